@@ -1,0 +1,100 @@
+dragonet-gc interface
+=====================
+
+This document gives what is seen at the pads of dragonet-gc: the pins and their timing, the SPI
+frame, the registers and memory windows, the interrupt, and the outcome wherever two requests
+can meet on one address or resource. The data path itself is in the specification
+(dragonet-gc specification).
+
+
+Pads
+----
+
+There are 64 pads, sixteen on each side: 43 signal pads, six core supply pairs, four I/O supply
+pairs and one extra I/O ground beside the video outputs. Inputs use sg13g2_IOPadIn and outputs
+sg13g2_IOPadOut16mA. Each side is listed in the order of placement, west to east on the north
+and south sides and north to south on the west and east sides.
+
+.. list-table:: Pad list
+   :header-rows: 1
+
+   * - Side
+     - Pads in order
+   * - north
+     - vdd_n0, vss_n0, iovdd_n, rst_n, irq, vdd_n1, vss_n1, spi_clk, spi_cs_n, vdd_n2, vss_n2,
+       spi_mosi, spi_miso, iovss_n, vdd_n3, vss_n3
+   * - east
+     - iovdd_e, vout_hs, vout_vs, vout_field, vout_data[9], vout_data[8], vout_data[7],
+       vout_data[6], vout_data[5], iovss_x, vout_data[4], vout_data[3], vout_data[2],
+       vout_data[1], vout_data[0], iovss_e
+   * - south
+     - iovdd_s, scan_in[0], scan_in[1], scan_in[2], scan_in[3], vdd_s, core_clk, vss_s, scan_clk,
+       test_mode, scan_en, scan_out[0], scan_out[1], scan_out[2], scan_out[3], iovss_s
+   * - west
+     - iovdd_w, adc_clamp, adc_data[9], adc_data[8], adc_data[7], adc_data[6], adc_data[5],
+       vid_clk, adc_data[4], adc_data[3], adc_data[2], adc_data[1], adc_data[0], vdd_w, vss_w,
+       iovss_w
+
+The machine-readable pad list is ``flow/pads.tcl``, from which the ring is placed.
+
+.. list-table:: Signal pins
+   :header-rows: 1
+
+   * - Pin
+     - Direction
+     - Clock
+     - Function
+   * - adc_data[9:0]
+     - in
+     - vid_clk
+     - ADC code, offset binary, sampled on the rising edge
+   * - vid_clk
+     - in
+     -
+     - 27 MHz video clock, shared with the ADC and the decoder
+   * - adc_clamp
+     - out
+     - vid_clk
+     - clamp pulse to the ADC, high during the back porch once locked
+   * - vout_data[9:0]
+     - out
+     - vid_clk
+     - output code, offset binary
+   * - vout_hs, vout_vs, vout_field
+     - out
+     - vid_clk
+     - horizontal sync, vertical sync and field flags, aligned with vout_data
+   * - core_clk
+     - in
+     -
+     - 135 MHz core clock
+   * - rst_n
+     - in
+     - none
+     - reset, low active, asynchronous
+   * - spi_clk, spi_cs_n, spi_mosi
+     - in
+     - spi_clk
+     - SPI slave, mode 0
+   * - spi_miso
+     - out
+     - spi_clk
+     - SPI data out, changes on the falling edge
+   * - irq
+     - out
+     - none
+     - interrupt, high active, level
+   * - test_mode, scan_en
+     - in
+     - none
+     - test controls, low in functional mode
+   * - scan_clk
+     - in
+     -
+     - scan clock, 20 MHz
+   * - scan_in[3:0], scan_out[3:0]
+     - in, out
+     - scan_clk
+     - scan chains 0 to 3
+
+.. include:: units/interface_registers.rst

@@ -1,0 +1,316 @@
+dragonet-gc specification
+=========================
+
+dragonet-gc is a ghost-cancelling composite video processor in IHP SG13G2. It sits between the
+video ADC and a multistandard decoder in an analog-TV receiver. It takes 10-bit NTSC or PAL
+composite video at 27 MHz, mixes it to complex baseband at the colour subcarrier, removes echoes
+with a recursive canceller of 24 complex taps at 13.5 Msps, and drives 10-bit composite video with
+HS, VS and field flags back out at 27 MHz. The taps adapt by LMS from the colour burst on every
+line and from the ghost-cancel reference line, averaged over 16 fields, against a stored
+waveform.
+
+The chip is one flat level named ``dragonet`` with the top module ``dragonet_chip``, which holds
+the 64 pads and ``dragonet_core``. The pads, registers and SPI frame are specified in the
+interface document (dragonet-gc interface). This document is the design's specification: the
+data path and its arithmetic, the schedules, the clocks and resets, the floorplan and the budgets.
+
+.. contents::
+   :local:
+   :depth: 1
+
+
+Data path
+---------
+
+Samples move from west to east. Every unit in the core_clk domain takes a sample when its input
+valid strobe is high for one cycle, and presents its result with its own one-cycle valid strobe.
+No unit stalls its source: each accepts a sample in any cycle, and the canceller is the only
+unit with a schedule of its own.
+
+.. list-table:: Streams between units
+   :header-rows: 1
+
+   * - Stream
+     - From, to
+     - Rate
+     - Content
+   * - ``adc``
+     - pads, video_input (vid_clk)
+     - 27 MS/s
+     - ADC code ``a`` (10 bits, unsigned)
+   * - ``in``
+     - video_input, sync_separator
+     - 27 MS/s
+     - ``a`` after the input FIFO
+   * - ``ss``
+     - sync_separator, carrier_nco
+     - 27 MS/s
+     - ``a`` with its tags
+   * - ``mx``
+     - carrier_nco, decimator
+     - 27 MS/s
+     - complex ``x`` (2 x 16 bits), tags, NCO phase (10 bits)
+   * - ``dc``
+     - decimator, canceller
+     - 13.5 MS/s
+     - complex (2 x 16 bits), tags
+   * - ``y``
+     - canceller, interpolator, lms_engine, reference_averager, carrier_nco
+     - 13.5 MS/s
+     - complex canceller output (2 x 16 bits), tags
+   * - ``ip``
+     - interpolator, remixer
+     - 27 MS/s
+     - complex (2 x 16 bits), tags
+   * - ``rm``
+     - remixer, video_output
+     - 27 MS/s
+     - output code (10 bits), HS, VS, field
+   * - ``vout``
+     - video_output, pads (vid_clk)
+     - 27 MS/s
+     - output code and flags
+
+Numbers are two's complement unless stated. Rounding is half up: a right shift by ``s`` with
+rounding is ``(v + 2**(s-1)) >> s`` with an arithmetic shift. Saturation clamps to the range of
+the stated width. A complex value ``(i, q)`` stands for ``i + jq``, and ``conj(i, q) = (i, -q)``.
+The scale of the complex samples is ``2**15`` for 1.0.
+
+Sample tags
+~~~~~~~~~~~
+
+Each sample carries eight tag bits from the sync separator to the output, so that timing gates
+and flags stay aligned with the video whatever the latency of a unit.
+
+.. list-table:: Tag bits
+   :header-rows: 1
+
+   * - Bit
+     - Name
+     - Meaning on the sample
+   * - 0
+     - line_start
+     - first sample of a line (the 50% point of the leading sync edge)
+   * - 1
+     - hs
+     - horizontal sync flag for the output
+   * - 2
+     - vs
+     - vertical sync flag for the output
+   * - 3
+     - field
+     - field flag for the output (0 first field, 1 second)
+   * - 4
+     - burst
+     - burst gate
+   * - 5
+     - ref
+     - sample lies on the programmed reference line
+   * - 6
+     - vswitch
+     - PAL V switch positive on this line (1 in NTSC)
+   * - 7
+     - locked
+     - the sync separator is locked to line and field timing
+
+A unit that reduces the rate (the decimator) gives each output sample the tags of the newer of
+its two input samples, with line_start set if either input had it. A unit that raises the rate
+(the interpolator) gives both output samples the tags of its input sample, with line_start on the
+first of the two only. Each unit delays the tags by exactly its own group delay in samples.
+
+Line and sample positions
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A line has 1,716 samples at 27 MS/s in NTSC and 1,728 in PAL. The decimator's phase is set by
+line_start, so a line has 858 or 864 decimated samples and the line_start sample is always the
+first of a decimated pair. Positions within a line count from 0 at line_start, at either rate.
+
+
+Canceller arithmetic
+--------------------
+
+The canceller computes
+
+``y[n] = sat16(round((x[n] * 2**15 - sum_k c_k * y[n - d_k]) / 2**15))``
+
+with the complex products and the sum at full precision and a single rounding and saturation at
+the end. ``c_k`` is the upper 16 bits of the tap's 24-bit coefficient ``C_k`` (``c_k = C_k >> 8``,
+scale ``2**15`` for 1.0). The 8 extra fraction bits of ``C_k`` are kept for the LMS.
+
+.. list-table:: Taps (TAPS = 24)
+   :header-rows: 1
+
+   * - Taps ``k``
+     - Group
+     - Delay ``d_k``
+   * - 0 to 7
+     - near
+     - ``k + 1`` (1 to 8)
+   * - 8 to 15
+     - window A
+     - ``win_a + k - 8``, ``9 <= win_a <= 1009``
+   * - 16 to 23
+     - window B
+     - ``win_b + k - 16``, ``9 <= win_b <= 1009``
+
+A window start outside its range is clamped into it when the register is written. With
+``cancel_enable`` low, ``y[n] = x[n]`` and the taps still adapt from nothing: the LMS is
+stopped by its own enables.
+
+
+Coefficient update schedule
+---------------------------
+
+Coefficients change only between two samples, at the slot boundary before a given canceller input
+sample, so that the model and the chip agree sample for sample. Let ``p`` be the decimated
+position in the line of the sample that the canceller is about to start.
+
+.. list-table:: Update slots
+   :header-rows: 1
+
+   * - ``p``
+     - Update applied before the sample
+   * - 0 to 7
+     - burst increment of near tap ``p`` (delay ``p + 1``), from the burst of the previous line
+   * - 8
+     - one reference-line increment, of tap ``k`` on the ``k``-th line of an update sequence
+
+SPI writes of a coefficient and the clear command take effect at the next slot boundary, or at
+once while no sample is being processed. They are not tied to a sample, so a host that needs a
+known starting point freezes the taps first. A tap that the SPI port writes and the LMS engine
+increments at one boundary takes the SPI value, and the increment is dropped. With ``freeze``
+set no increment is applied. Every coefficient update saturates ``C_k`` to 24 bits.
+
+
+Loops
+-----
+
+Carrier NCO
+~~~~~~~~~~~
+
+The NCO is a 32-bit phase accumulator that advances by ``nco_freq + freq_adj`` at each input
+sample. The mixer takes the phase ``theta = acc[31:22]`` and computes
+``x = round((a - 512) * (cos theta, -sin theta) / 2**5)`` with 12-bit sine and cosine values
+(amplitude 2047).
+
+The phase detector sits at the canceller output, so that the taps that remove a ghost are also a
+zero of the carrier loop. Over the burst gate of a line the carrier unit accumulates
+``E = sum y[n] * conj(P_L)``, where ``P_L`` is the programmed burst phasor ``P`` on lines with
+vswitch set and ``conj(P)`` on the others. At the next line_start at its own input, with ``e``
+the imaginary part of ``E`` shifted and saturated as the carrier unit's section states, the loop
+filter adds ``e >> ki_shift`` to ``freq_adj`` and adds ``e >> kp_shift`` to the accumulator once.
+
+Burst LMS
+~~~~~~~~~
+
+During the burst gate at the canceller output the LMS engine accumulates, for each near tap
+``d = 1 .. 8``, ``G_d = sum (y[n] - P_L) * conj(y[n - d])`` at full precision. At the next line it
+sends the increments ``round(G_d / 2**(7 + mu_burst))``, saturated to 24 bits, which the canceller
+adds to ``C_(d-1)`` in slots ``p = 0 .. 7``. A line whose burst gate held no sample gives no
+increment.
+
+Reference-line LMS
+~~~~~~~~~~~~~~~~~~
+
+The reference averager adds the canceller output ``y`` over ``N = 2**avg_fields_log2`` fields
+(16 by default) into 512 samples ``A[m]`` of 2 x 24 bits, starting ``S`` decimated samples after
+the line_start of the programmed reference line. Field ``f`` is weighted by its polarity ``s_f``
+(plus or minus 1) and turned by ``j**q_f``, where ``q_f`` is the upper two bits of the NCO phase
+at that line_start. The polarity comes from the programmed eight-field sequence, whose position
+is found from the received fields before averaging starts, so the result does not depend on the
+field at which reception starts. The reference section below gives the alignment.
+
+After the last field, with ``Wv[i]`` the stored waveform sample ``i`` (0 to 511, zero outside) in
+units of ``y / 16``, the error and the regressor of tap ``k`` at capture sample ``m`` are
+
+``e[m] = (A[m] >> avg_fields_log2) - 16 * Wv[S + m - W]``
+
+``r_k[m] = 16 * Wv[S + m - d_k - W]``
+
+and ``G_k = sum e[m] * conj(r_k[m])`` over ``m = 0 .. 511``. The increment
+``round(G_k / 2**(7 + mu_ref))``, saturated to 24 bits, is applied to tap ``k`` in slot ``p = 8``
+of the ``k``-th line of the update sequence, which starts at the first line_start after the
+gradients are ready.
+
+
+Output forming
+--------------
+
+The complex stream represents the video band shifted down by the subcarrier. After
+interpolation to 27 MS/s the remixer turns it back up with the NCO phase that the same sample had
+at the mixer, ``w = ip * (cos theta, sin theta)``. The real part of ``w`` alone returns the
+chroma band at half its gain, because the decimator removed the image of the negative video
+frequencies above 6.75 MHz minus the subcarrier. The output is therefore formed as
+
+``v = Re w - H(Im w)``
+
+where ``H`` is a Hilbert transformer (a real, antisymmetric FIR) and ``Re w`` is delayed by its
+group delay. Where both images of a video frequency are present, the two terms add to the
+input whatever ``H``'s gain; where only the positive image is present, ``H`` has unit gain, so
+every video frequency leaves at unit gain. The output code is ``sat10u(round(v) + 512)``.
+
+
+Clocks, resets and modes
+------------------------
+
+.. list-table:: Clocks
+   :header-rows: 1
+
+   * - Clock
+     - Pad
+     - Frequency
+     - Domain
+   * - core_clk
+     - core_clk
+     - 135 MHz
+     - processing, registers, SRAMs
+   * - vid_clk
+     - vid_clk
+     - 27 MHz
+     - ADC capture, clamp output, video output
+   * - spi_clk
+     - spi_clk
+     - up to 10 MHz, during a frame
+     - SPI shift register
+   * - scan_clk
+     - scan_clk
+     - 20 MHz in shift mode
+     - every register in test mode
+
+The three functional clocks are mutually asynchronous. Each passes a clock multiplexer that
+selects scan_clk while test_mode is high. The LMS engine and the reference averager run on gated
+core_clk. Crossings use two-flop synchronizers, Gray-coded FIFO pointers, and a toggle handshake
+with held data for SPI requests.
+
+.. list-table:: Resets
+   :header-rows: 1
+
+   * - Reset
+     - Clears
+     - Minimum length
+   * - rst_n pad low
+     - every register in every domain, asynchronously
+     - 200 ns
+   * - soft reset of the video interface
+     - input and output FIFOs, capture and output registers, clamp
+     - fixed, 32 core_clk cycles
+   * - soft reset of the pipeline
+     - sync separator, NCO, filters, canceller samples and history sequencer, LMS engine,
+       averager, remixer; coefficients and registers are kept
+     - fixed, 32 core_clk cycles
+   * - spi_cs_n high
+     - SPI bit counter, shift register and MISO register
+     - one spi_clk period
+
+The register bits that start the soft resets clear themselves. The unit sections and the
+interface document give what each port does during each reset.
+
+
+Unit sections
+-------------
+
+.. include:: units/front_end.rst
+.. include:: units/canceller.rst
+.. include:: units/lms.rst
+.. include:: units/back_end.rst
+.. include:: units/control.rst
