@@ -431,7 +431,9 @@ module dragonet_core #(
         .ack_rdata      (spi_ack_rdata)
     );
 
-    register_file u_register_file (
+    register_file #(
+        .TAPS (TAPS)
+    ) u_register_file (
         .clk                  (core_clk),
         .rst_n                (core_rst_n),
         .spi_req_toggle       (spi_req_toggle),
