@@ -1,0 +1,384 @@
+LMS engine and reference averager
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The LMS engine (``lms_engine``) forms the coefficient increments from the burst on every line and
+from the averaged reference line, and hands them to the canceller over the update bus. The
+reference averager (``reference_averager``) aligns the reference polarity sequence with the
+received fields, accumulates the reference line into the average memory, and holds the stored
+waveform. The engine runs on lms_clk and the averager's capture logic on avg_clk. The three
+SRAMs, their arbitration and the two register-port windows run on the free core_clk, so that the
+windows work while the gated clocks are stopped.
+
+Both units take the canceller output stream ``y`` with its tags. Positions in this section are
+decimated positions counted from the ``y`` sample that carries line_start (position 0).
+
+Memories
+^^^^^^^^
+
+.. list-table:: Memory layout
+   :header-rows: 1
+
+   * - Instance
+     - Word ``w`` (0 to 255)
+     - Bits 23:0
+     - Bits 47:24
+   * - ``avg_bank0``
+     - ``A[2w]``
+     - ``A_i``
+     - ``A_q``
+   * - ``avg_bank1``
+     - ``A[2w + 1]``
+     - ``A_i``
+     - ``A_q``
+   * - ``wave_bank``
+     - ``Wv[2w]`` and ``Wv[2w + 1]``
+     - ``Wv[2w]`` as ``{q[11:0], i[11:0]}``
+     - ``Wv[2w + 1]`` as ``{q[11:0], i[11:0]}``
+
+Average sample ``m`` is held in bank ``m[0]`` at word ``m[8:1]``, so a sequential read of the
+average alternates between the banks. The stored waveform ``Wv`` has 512 samples of 12-bit I
+and Q in two's complement, in units of ``y / 16``: a waveform value ``v`` stands for the canceller
+output ``16 v``, and 2,047 is about 1.0. The waveform covers the line positions ``W`` to
+``W + 511`` of the reference line, with ``W = cfg_ref_w``.
+
+.. list-table:: Register-port windows
+   :header-rows: 1
+
+   * - Window
+     - Address
+     - Data (24 bits)
+     - Access
+   * - wave
+     - ``wave_addr``, the sample 0 to 511
+     - ``{q[11:0], i[11:0]}``
+     - read and write; a write changes only its own half of the word (bit mask)
+   * - avgmem
+     - ``avgmem_addr = 2m + part``
+     - ``A_i[m]`` for part 0, ``A_q[m]`` for part 1
+     - read only
+
+Both windows use the memory handshake of the register port. The request is served in the
+first cycle in which no unit of the reference path uses that SRAM. The read is issued in that
+cycle (cycle ``t``), and ``ack`` is asserted with the data in cycle ``t + 2``. A write is issued
+and acknowledged in the same way. The engine leaves the waveform SRAM idle for at least one cycle
+in every 15, and the averager uses each SRAM for at most two cycles per ``y`` sample, so a window
+access is acknowledged at most 17 cycles after its request.
+
+Reference averaging
+^^^^^^^^^^^^^^^^^^^
+
+Averaging runs in rounds of ``N`` fields. ``N = 2**L`` with ``L = min(cfg_avg_fields_log2, 4)``,
+so a round has 1, 2, 4, 8 or 16 fields. Every field holds one reference line, and a reference
+line start is a ``y`` sample with line_start, ref and locked set. At each reference line start
+the averager latches ``q = ref_quadrant`` from the carrier unit.
+
+The capture of a field takes the 512 ``y`` samples at positions ``S`` to ``S + 511`` after the
+reference line start, counted in ``y`` samples across any following line_start. Capture sample
+``m`` is the ``y`` sample at position ``S + m``. ``S`` is ``cfg_ref_s`` while averaging and
+``cfg_ref_w`` while probing. ``S`` may run to 2,047, so a capture can reach about three lines
+past the reference line start, which covers the windows at delays of 512 and more (DR-1).
+
+Each capture sample is weighted by the field's polarity ``s`` and turned by ``j**q`` (DR-4).
+Both are applied as one quarter-turn ``u = q + 2 * (1 - s_bit)`` (mod 4), where ``s_bit`` is the
+polarity bit of the field, so ``t = j**u * y`` exactly, with ``j * (i, q) = (-q, i)``. The I and Q
+parts of ``t`` are 17 bits. In the first field of a round the averager writes
+``A[m] = t``. In every later field it reads ``A[m]``, adds ``t`` and writes the sum back. At
+most 16 fields of 16-bit samples are added, so the 24-bit sums never overflow.
+
+After the last capture sample of field ``N`` the averager asserts ``avg_ready`` and holds the
+average until the engine pulses ``avg_consumed``. The next round starts at the first reference
+line start after ``avg_consumed``, with the polarity sequence still in step.
+
+Polarity alignment
+^^^^^^^^^^^^^^^^^^
+
+``cfg_ref_polarity`` holds the transmitted eight-field polarity sequence, bit ``i`` for field
+``i`` of the sequence, 1 for positive. The default, + - + - - + - +, is 0xA5. Stepping a table
+through this sequence from the field at which reception starts would invert every weight for a
+receiver that starts four fields into the sequence, and the average would be minus the
+reference. The averager therefore finds the sequence position from the received fields before
+it averages.
+
+The averager probes single fields at ``S = W``, so that capture sample ``m`` lines up with
+``Wv[m]``. For each probe field it computes the correlation
+
+``c = sum over m of (t_i[m] * Wv_i[m] + t_q[m] * Wv_q[m])``, with ``t = j**q * y``,
+
+which is the real part of ``sum t * conj(Wv)``. The field's sign is positive for ``c > 0`` and
+negative for ``c < 0``. A probe with ``c = 0`` decides nothing: the signs collected so far are
+discarded and probing goes on with the next field.
+
+The last four signs ``g_0`` (oldest) to ``g_3`` are kept. After each probe field with four signs
+in hand the averager looks for the positions ``p`` (0 to 7) for which
+``cfg_ref_polarity[(p + i) mod 8] = g_i`` for ``i = 0 .. 3``. If exactly one ``p`` matches, the
+sequence is aligned: the last probe field was field ``(p + 3) mod 8`` of the sequence,
+ref_aligned is set and averaging starts at the next reference line start. Otherwise probing goes
+on, and the oldest sign drops out. Every four consecutive signs of the default sequence occur at
+one cyclic position only, so with clean probe signs the default aligns after four fields.
+
+Once aligned, the sequence position advances by one at every reference line start, whether or
+not the field is captured (for example while the engine holds the average).
+
+Probing starts at the first reference line start while the averager is enabled and not aligned.
+A ``y`` sample with locked low clears ref_aligned, ends any capture, discards the round and the
+collected signs, and probing starts again at the next reference line start. While ``avg_ready``
+is high the average is left to the engine, and the new probe starts after ``avg_consumed``.
+
+Burst LMS
+^^^^^^^^^
+
+The engine tracks a burst window on each line. The window opens at the ``y`` sample with
+line_start. It closes at the first sample without the burst tag that follows a burst sample,
+or at the sample at position 192 if none came. A burst sample in the open window is used when
+cfg_burst_lms_enable is set. For ``y[n]`` and the near values ``y[n - d]`` taken from
+``near_i`` and ``near_q`` in the same cycle as ``y_valid``, the engine adds
+
+``(y[n] - P_L) * conj(y[n - d])``, for ``d = 1 .. 8``,
+
+to ``G_d`` at full precision. ``P_L`` is ``(cfg_burst_i, cfg_burst_q)`` on a sample with
+vswitch set and ``(cfg_burst_i, -cfg_burst_q)`` otherwise (DR-3). The first burst sample of a
+window overwrites ``G_d`` and drops any increment that is still pending.
+
+When the window closes after at least one burst sample, the engine forms
+``inc_d = sat24(round(G_d / 2**(7 + cfg_mu_burst)))`` and marks the eight increments pending.
+The pending increment of near tap ``p`` (delay ``p + 1``) is offered in slot ``p`` (0 to 7) and
+consumed when the canceller takes it. An increment that is not taken before the next window's
+first burst sample is dropped.
+
+Reference-line LMS
+^^^^^^^^^^^^^^^^^^
+
+At the first window close after ``avg_ready`` the engine latches ``W``, ``S``, ``L``,
+``cfg_win_a``, ``cfg_win_b`` and ``cfg_mu_ref`` and computes the gradient of tap 0. For tap
+``k`` with delay ``d_k`` it reads, for ``m = 0 .. 511``,
+
+``e[m] = (A[m] >>> L) - 16 * Wv[S + m - W]`` and ``Wv[S + m - d_k - W]``,
+
+with ``Wv`` zero outside 0 to 511, and accumulates ``sum e[m] * conj(Wv[S + m - d_k - W])``. The
+specification's gradient ``G_k`` is 16 times this sum, so the increment
+``sat24(round(G_k / 2**(7 + cfg_mu_ref)))`` is formed as the sum rounded by
+``3 + cfg_mu_ref`` bits, which gives the same value.
+
+The increment of tap ``k`` is offered in the first slot ``p = 8`` after it is formed. When it is
+taken, the gradient of tap ``k + 1`` is computed from the next window close, so tap ``k`` is
+updated on the ``k``-th line of the sequence. After the take of tap ``TAPS - 1`` the engine pulses
+``avg_consumed`` and ``event_ref_done`` in the same cycle.
+
+Update bus
+^^^^^^^^^^
+
+The engine drives ``upd_valid``, ``upd_tap``, ``upd_inc_i`` and ``upd_inc_q`` from registers
+that follow ``upd_pos`` with one cycle of delay. For ``upd_pos`` 0 to 7 it offers the pending
+burst increment of near tap ``upd_pos``, for ``upd_pos = 8`` the pending reference increment,
+and for 9 to 15 nothing. An offer is consumed in the cycle in which ``upd_take`` is high while
+``upd_valid`` is high, and ``upd_valid`` falls in the next cycle. The increments are 24-bit two's
+complement in units of the coefficient LSB (``C_k``). Takes are expected only in slots
+``p <= 8``, with ``upd_pos`` stable for the two cycles before ``upd_take``.
+
+A lowered enable withdraws its offers at once: with cfg_burst_lms_enable low no burst increment
+is pending, and with cfg_ref_lms_enable low the reference sequence returns to idle.
+
+Interface assumptions
+^^^^^^^^^^^^^^^^^^^^^
+
+.. list-table:: What the engine and the averager expect from their neighbours
+   :header-rows: 1
+
+   * - Signal
+     - Assumption
+   * - ``near_i``, ``near_q``
+     - in the ``y_valid`` cycle of ``y[n]``, field ``d - 1`` (bits ``16(d-1)`` up) holds
+       ``y[n - d]``
+   * - ``y_valid``
+     - at least 9 cycles between samples
+   * - burst tag
+     - one gate a line, with its first sample after position 9 and its last before position 191
+   * - ``ref_quadrant``
+     - valid in the ``y_valid`` cycle of the reference line start at the canceller output
+   * - ``upd_pos``
+     - saturates at 15 past position 15, so that positions 16 to 23 are not taken for 0 to 7
+
+The burst window limits the gate to 191 samples, which bounds ``G_d`` to 42 bits. The gradient
+of a reference tap takes about 1,100 cycles (two cycles for each ``m`` and one idle cycle in 15),
+so it is complete about 120 samples after the window close, long before the next slot ``p = 8``.
+
+Event timing
+^^^^^^^^^^^^
+
+The reference model (classes ``LmsEngine`` and ``ReferenceAverager``) is sample-level. The chip
+model calls, in each canceller slot, ``LmsEngine.update_for(p)`` and ``LmsEngine.take(p)`` for
+the slot boundary, and then ``LmsEngine.push_y`` before ``ReferenceAverager.push_y`` for the
+output sample. A write to an enable is followed by ``apply_config`` on both classes, because the
+hardware acts on it at once. The RTL gives the same results provided the assumptions above hold.
+
+.. list-table:: Events and the sample at which they take effect
+   :header-rows: 1
+
+   * - Event
+     - Model
+     - RTL
+   * - burst increments pending
+     - at the ``y`` sample that closes the window
+     - about 30 cycles later
+   * - gradient of reference tap ``k`` formed
+     - at the ``y`` sample that closes the window
+     - about 1,100 cycles later
+   * - field counted, ``avg_ready`` set
+     - at capture sample 511
+     - one cycle after it
+   * - probe sign taken, ref_aligned set
+     - at capture sample 511
+     - eight cycles after it, before the next sample
+   * - ``avg_consumed``, ``event_ref_done``
+     - at the take of tap ``TAPS - 1``
+     - the cycle after that take
+   * - enable lowered
+     - ``apply_config``
+     - next clock edge
+
+Meetings on a memory
+^^^^^^^^^^^^^^^^^^^^
+
+.. list-table:: Outcome of a register-port access that meets the reference path
+   :header-rows: 1
+
+   * - Access
+     - Meets
+     - Outcome
+   * - wave write
+     - gradient computation
+     - the reads issued after the write see the new sample. The gradient in progress can mix
+       the old and the new waveform, and every later tap uses the new one
+   * - wave write
+     - probe capture
+     - probe samples read after the write use the new value
+   * - wave read
+     - any
+     - the stored value, at most 17 cycles after the request
+   * - avgmem read
+     - averaging capture
+     - the partial sum of ``A[m]``. It includes the current field's sample ``m`` if that
+       sample's write-back (four cycles after its ``y_valid``) came before the read. In the first
+       field of a round, samples not yet written still hold the previous round's values
+   * - avgmem read
+     - gradient computation
+     - the average as formed, which does not change until ``avg_consumed``
+
+A host that needs a consistent waveform writes it with cfg_ref_lms_enable low. A change of
+``cfg_ref_s``, ``cfg_ref_w`` or ``cfg_avg_fields_log2`` while enabled takes effect in the
+averager at the first field of the next round and in the engine at the gradient of tap 0, so
+one round can use the old capture start with the new one. These registers must be written with
+cfg_ref_lms_enable low.
+
+Clock gating
+^^^^^^^^^^^^
+
+``lms_clock_enable`` and ``avg_clock_enable`` are formed on core_clk from the ``y`` stream, the
+update bus, the enables and registers of the gated logic that change only while their clock
+runs. Every event that changes a gated register raises the enable in the same cycle, so the
+registers that the free side reads (statuses, ``avg_ready``, pulses, memory requests) never
+hold a value that missed an event. A pulse or request register keeps its clock enabled until
+it has fallen.
+
+The LMS clock runs for each ``y`` sample in the burst window, while a product, an increment or a
+gradient is in flight, and for the slots ``p = 0 .. 8`` that have a pending offer. The averager's
+clock runs for each reference line start, each sample of a capture, the capture pipeline, a
+sample with locked low, and changes of the enable. In the unit test (case ntsc) the LMS clock was
+enabled for 128,543 of 1,767,515 cycles (7.3%).
+
+Reset and enables
+^^^^^^^^^^^^^^^^^
+
+The pipeline reset clears every register of both units. The SRAM contents are kept, so the
+stored waveform survives a pipeline reset, while the average is rebuilt by the next round. The
+windows acknowledge nothing while the reset is asserted, and an access pending at its end is
+served from the first cycle after it.
+
+With cfg_ref_lms_enable low the averager is idle with ref_aligned, ``avg_field_count`` and
+``avg_ready`` low, the engine's reference sequence is idle and no reference increment is
+offered. When the enable is set again, probing starts at the next reference line start. With
+cfg_burst_lms_enable low no burst sample is accumulated and no burst increment is offered. A
+window whose first burst sample came with the enable low forms no increments.
+
+Statuses
+^^^^^^^^
+
+.. list-table:: Status outputs
+   :header-rows: 1
+
+   * - Status
+     - Meaning
+   * - ref_aligned
+     - the polarity sequence is aligned with the received fields
+   * - avg_field_count
+     - fields added in the current round, 0 to ``N``; it stays at ``N`` while ``avg_ready`` is high
+   * - ref_busy
+     - a capture is running or the average is held for the engine
+
+Review cases
+^^^^^^^^^^^^
+
+.. list-table:: Review findings handled here
+   :header-rows: 1
+
+   * - Finding
+     - Handling
+     - Covered by
+   * - DR-1, window taps at delays of 512 and more
+     - capture start ``S`` up to 2,047, target and regressor taken from ``Wv`` at ``S + m - W``
+       and ``S + m - d_k - W``
+     - unit test cases pal_far (echo at 810, ``S = W + 802``) and lock (echo at 1,020,
+       ``S = W + 1,016``). In pal_far the largest increment goes to the tap at delay 810
+   * - DR-3, PAL burst against one phasor
+     - ``P_L`` is ``conj(P)`` on lines with vswitch clear
+     - unit test cases pal_far and lock, bit-exact against the model
+   * - DR-4, PAL fields averaged with a sign alone
+     - each field turned by ``j**q`` and weighted by its polarity
+     - unit test cases pal_far and lock, where ``q`` follows the PAL sequence 0, 1, 3, 0, 2, 3,
+       1, 2
+   * - The reference polarity sequence is not aligned with the received fields
+     - probe and alignment, as above
+     - unit test case ntsc, reception four fields into the sequence, and case lock, alignment
+       again after a loss of lock
+
+Unit test
+^^^^^^^^^
+
+The testbench drives the ``y`` stream with its tags, the near values of the same stream and the
+update bus with 10-cycle slots, and loads the waveform through the wave window. Vectors come
+from the reference model. It checks every offer at its take, the statuses, the event count,
+and reads of both windows. Two copies of the units run side by side, one on gated clocks and one
+on the free clock, and their statuses and pulses must agree in every cycle.
+
+.. list-table:: Unit test results (simulator runs of the unit test)
+   :header-rows: 1
+
+   * - Case
+     - Content
+     - Takes checked
+     - Result
+   * - ntsc
+     - NTSC, echo at delay 3, 1,024 average reads during the gradients, random wave reads
+     - 1,854
+     - pass
+   * - pal_far
+     - PAL, echo at 810, ``S = W + 802``, window B at 806
+     - 1,854
+     - pass
+   * - lock
+     - PAL, rounds of 4 fields, loss of lock in a held round, both enables dropped in a round
+     - 2,070
+     - pass
+
+The testbench was seen to fail on a wrong expected increment and on a wrong expected average
+word, and on a copy of the averager whose clock enable lacks the term for a change of the
+enable. The following are not covered: a write to the waveform during a gradient (the model
+cannot place it), a change of the capture configuration while enabled, a pipeline reset in
+mid-round, ``TAPS`` other than 24, and mutation testing of these units.
+
+Known weaknesses
+^^^^^^^^^^^^^^^^
+
+The alignment rests on four probe signs. A wrong sign from a noisy or ghosted probe field can
+match another position of the sequence, and the round is then averaged with wrong weights. No
+check of the average against the waveform follows the alignment.

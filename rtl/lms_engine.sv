@@ -1,0 +1,671 @@
+module lms_engine #(
+    parameter int TAPS = 24
+) (
+    input  logic         core_clk,
+    input  logic         lms_clk,
+    input  logic         rst_n,
+    output logic         lms_clock_enable,
+    input  logic         cfg_pal,
+    input  logic         cfg_burst_lms_enable,
+    input  logic         cfg_ref_lms_enable,
+    input  logic [15:0]  cfg_burst_i,
+    input  logic [15:0]  cfg_burst_q,
+    input  logic [4:0]   cfg_mu_burst,
+    input  logic [4:0]   cfg_mu_ref,
+    input  logic [9:0]   cfg_win_a,
+    input  logic [9:0]   cfg_win_b,
+    input  logic [9:0]   cfg_ref_w,
+    input  logic [10:0]  cfg_ref_s,
+    input  logic [2:0]   cfg_avg_fields_log2,
+    input  logic         y_valid,
+    input  logic [15:0]  y_i,
+    input  logic [15:0]  y_q,
+    // the engine reads line_start, burst and vswitch of the tags
+    /* verilator lint_off UNUSEDSIGNAL */
+    input  logic [7:0]   y_tags,
+    /* verilator lint_on UNUSEDSIGNAL */
+    input  logic [127:0] near_i,
+    input  logic [127:0] near_q,
+    input  logic         upd_take,
+    input  logic [3:0]   upd_pos,
+    output logic         upd_valid,
+    output logic [4:0]   upd_tap,
+    output logic [23:0]  upd_inc_i,
+    output logic [23:0]  upd_inc_q,
+    input  logic         avg_ready,
+    output logic         avg_consumed,
+    output logic         avg_req,
+    output logic [8:0]   avg_addr,
+    input  logic         avg_rvalid,
+    input  logic [47:0]  avg_rdata,
+    output logic         wave_req,
+    output logic [8:0]   wave_addr,
+    input  logic         wave_rvalid,
+    input  logic [23:0]  wave_rdata,
+    output logic         event_ref_done
+);
+
+    localparam int WINDOW_TAPS = (TAPS - 8) / 2;
+    localparam logic [7:0] WINDOW_LIMIT = 8'd192;
+    localparam logic [3:0] REF_SELECT = 4'd8;
+
+    typedef enum logic [2:0] {
+        REF_IDLE,
+        REF_DUE,
+        REF_SETUP,
+        REF_RUN,
+        REF_DRAIN,
+        REF_FORM,
+        REF_ROUNDING,
+        REF_OFFER
+    } ref_state_t;
+
+    typedef enum logic [1:0] {
+        FORM_IDLE,
+        FORM_WAIT,
+        FORM_FEED
+    } form_state_t;
+
+    // burst window
+    logic       window_open;
+    logic [7:0] position;
+    logic       burst_seen;
+    logic       burst_active;
+    logic       sample_in_window;
+    logic [7:0] sample_position;
+    logic       seen_before;
+    logic       limit_close;
+    logic       burst_sample;
+    logic       first_burst;
+    logic       window_close;
+    logic       use_burst;
+    logic       form_request;
+
+    assign sample_in_window = y_valid && (y_tags[0] || window_open);
+    assign sample_position = y_tags[0] ? 8'd0 : position + 8'd1;
+    assign seen_before = burst_seen && !y_tags[0];
+    assign limit_close = sample_in_window && sample_position == WINDOW_LIMIT;
+    assign burst_sample = sample_in_window && !limit_close && y_tags[4];
+    assign first_burst = burst_sample && !seen_before;
+    assign window_close = limit_close || (sample_in_window && !y_tags[4] && seen_before);
+    assign use_burst = burst_sample && (first_burst ? cfg_burst_lms_enable : burst_active);
+    assign form_request = window_close && seen_before && burst_active && cfg_burst_lms_enable;
+
+    always_ff @(posedge lms_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            window_open <= 1'b0;
+            position <= '0;
+            burst_seen <= 1'b0;
+            burst_active <= 1'b0;
+        end else if (sample_in_window) begin
+            window_open <= !window_close;
+            position <= sample_position;
+            burst_seen <= burst_sample || seen_before;
+            if (first_burst) begin
+                burst_active <= cfg_burst_lms_enable;
+            end
+        end
+    end
+
+    // burst error and near samples
+    logic signed [17:0] burst_error_i;
+    logic signed [17:0] burst_error_q;
+    logic signed [17:0] sample_i;
+    logic signed [17:0] sample_q;
+    logic signed [17:0] phasor_i;
+    logic signed [17:0] phasor_q;
+    logic               conjugate_phasor;
+    logic [15:0]        near_hold_i [8];
+    logic [15:0]        near_hold_q [8];
+    logic               issue_busy;
+    logic [2:0]         issue_index;
+    logic               issue_first;
+
+    assign sample_i = 18'($signed(y_i));
+    assign sample_q = 18'($signed(y_q));
+    assign phasor_i = 18'($signed(cfg_burst_i));
+    assign phasor_q = 18'($signed(cfg_burst_q));
+    assign conjugate_phasor = cfg_pal && !y_tags[6];
+
+    always_ff @(posedge lms_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            burst_error_i <= '0;
+            burst_error_q <= '0;
+            for (int d = 0; d < 8; d++) begin
+                near_hold_i[d] <= '0;
+                near_hold_q[d] <= '0;
+            end
+            issue_busy <= 1'b0;
+            issue_index <= '0;
+            issue_first <= 1'b0;
+        end else begin
+            if (use_burst) begin
+                burst_error_i <= sample_i - phasor_i;
+                burst_error_q <= conjugate_phasor ? sample_q + phasor_q : sample_q - phasor_q;
+                for (int d = 0; d < 8; d++) begin
+                    near_hold_i[d] <= near_i[16*d +: 16];
+                    near_hold_q[d] <= near_q[16*d +: 16];
+                end
+                issue_busy <= 1'b1;
+                issue_index <= '0;
+                issue_first <= first_burst;
+            end else if (issue_busy) begin
+                issue_index <= issue_index + 3'd1;
+                if (issue_index == 3'd7) begin
+                    issue_busy <= 1'b0;
+                end
+            end
+        end
+    end
+
+    // reference sequencer state
+    ref_state_t         ref_state;
+    logic [4:0]         ref_tap;
+    logic [2:0]         ref_log2;
+    logic [4:0]         ref_mu;
+    logic [9:0]         ref_win_a;
+    logic [9:0]         ref_win_b;
+    logic signed [13:0] ref_offset;
+    logic [8:0]         ref_m;
+    logic [3:0]         ref_phase;
+    logic signed [13:0] target_index;
+    logic signed [13:0] regressor_index;
+    logic               request_is_a;
+    logic               request_is_b;
+    logic [1:0]         return_a;
+    logic [1:0]         return_a_wave;
+    logic [1:0]         return_b;
+    logic [1:0]         return_b_wave;
+    logic signed [17:0] ref_error_i;
+    logic signed [17:0] ref_error_q;
+    logic signed [23:0] ref_inc_i;
+    logic signed [23:0] ref_inc_q;
+
+    // shared complex multiplier
+    logic signed [17:0] op_a_i;
+    logic signed [17:0] op_a_q;
+    logic signed [15:0] op_b_i;
+    logic signed [15:0] op_b_q;
+    logic               s0_valid;
+    logic [3:0]         s0_select;
+    logic               s0_first;
+    logic               s1_valid;
+    logic [3:0]         s1_select;
+    logic               s1_first;
+    logic               s2_valid;
+    logic [3:0]         s2_select;
+    logic               s2_first;
+    logic               s3_valid;
+    logic [3:0]         s3_select;
+    logic               s3_first;
+    logic signed [33:0] product_ii;
+    logic signed [33:0] product_qq;
+    logic signed [33:0] product_qi;
+    logic signed [33:0] product_iq;
+    logic signed [34:0] combined_i;
+    logic signed [34:0] combined_q;
+    logic               ref_operand;
+    logic signed [15:0] wave_sample_i;
+    logic signed [15:0] wave_sample_q;
+
+    assign wave_sample_i = 16'($signed(wave_rdata[11:0]));
+    assign wave_sample_q = 16'($signed(wave_rdata[23:12]));
+    assign ref_operand = return_b[1];
+
+    always_ff @(posedge lms_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            op_a_i <= '0;
+            op_a_q <= '0;
+            op_b_i <= '0;
+            op_b_q <= '0;
+            s0_valid <= 1'b0;
+            s0_select <= '0;
+            s0_first <= 1'b0;
+        end else if (issue_busy) begin
+            op_a_i <= burst_error_i;
+            op_a_q <= burst_error_q;
+            op_b_i <= near_hold_i[issue_index];
+            op_b_q <= near_hold_q[issue_index];
+            s0_valid <= 1'b1;
+            s0_select <= {1'b0, issue_index};
+            s0_first <= issue_first;
+        end else if (ref_operand) begin
+            op_a_i <= ref_error_i;
+            op_a_q <= ref_error_q;
+            op_b_i <= return_b_wave[1] ? wave_sample_i : 16'sd0;
+            op_b_q <= return_b_wave[1] ? wave_sample_q : 16'sd0;
+            s0_valid <= 1'b1;
+            s0_select <= REF_SELECT;
+            s0_first <= 1'b0;
+        end else begin
+            s0_valid <= 1'b0;
+        end
+    end
+
+    lms_multiplier u_multiplier_ii (
+        .clk     (lms_clk),
+        .rst_n   (rst_n),
+        .a       (op_a_i),
+        .b       (op_b_i),
+        .product (product_ii)
+    );
+
+    lms_multiplier u_multiplier_qq (
+        .clk     (lms_clk),
+        .rst_n   (rst_n),
+        .a       (op_a_q),
+        .b       (op_b_q),
+        .product (product_qq)
+    );
+
+    lms_multiplier u_multiplier_qi (
+        .clk     (lms_clk),
+        .rst_n   (rst_n),
+        .a       (op_a_q),
+        .b       (op_b_i),
+        .product (product_qi)
+    );
+
+    lms_multiplier u_multiplier_iq (
+        .clk     (lms_clk),
+        .rst_n   (rst_n),
+        .a       (op_a_i),
+        .b       (op_b_q),
+        .product (product_iq)
+    );
+
+    // conj on the second operand
+    always_ff @(posedge lms_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            s1_valid <= 1'b0;
+            s1_select <= '0;
+            s1_first <= 1'b0;
+            s2_valid <= 1'b0;
+            s2_select <= '0;
+            s2_first <= 1'b0;
+            s3_valid <= 1'b0;
+            s3_select <= '0;
+            s3_first <= 1'b0;
+            combined_i <= '0;
+            combined_q <= '0;
+        end else begin
+            s1_valid <= s0_valid;
+            s1_select <= s0_select;
+            s1_first <= s0_first;
+            s2_valid <= s1_valid;
+            s2_select <= s1_select;
+            s2_first <= s1_first;
+            s3_valid <= s2_valid;
+            s3_select <= s2_select;
+            s3_first <= s2_first;
+            combined_i <= 35'(product_ii) + 35'(product_qq);
+            combined_q <= 35'(product_qi) - 35'(product_iq);
+        end
+    end
+
+    // accumulators and rounding
+    logic signed [41:0] burst_acc_i [8];
+    logic signed [41:0] burst_acc_q [8];
+    logic signed [41:0] ref_acc_i;
+    logic signed [41:0] ref_acc_q;
+    logic signed [41:0] add_base_i;
+    logic signed [41:0] add_base_q;
+    logic signed [41:0] sum_i;
+    logic signed [41:0] sum_q;
+    form_state_t        form_state;
+    logic [2:0]         form_index;
+    logic               burst_in_flight;
+    logic               ref_in_flight;
+    logic               feed_burst;
+    logic               feed_ref;
+    logic signed [41:0] round_value_i;
+    logic signed [41:0] round_value_q;
+    logic [5:0]         round_shift;
+    logic signed [23:0] round_result_i;
+    logic signed [23:0] round_result_q;
+    logic [2:0]         round_valid;
+    logic [2:0]         round_ref;
+    logic [2:0]         round_index [3];
+    logic [7:0]         burst_pending;
+    logic               offer_burst;
+    logic               offer_ref;
+    logic               offered_ref;
+    logic               taken;
+    logic               last_tap;
+
+    assign add_base_i = s3_select[3] ? ref_acc_i : burst_acc_i[s3_select[2:0]];
+    assign add_base_q = s3_select[3] ? ref_acc_q : burst_acc_q[s3_select[2:0]];
+    assign sum_i = (s3_first ? 42'sd0 : add_base_i) + 42'(combined_i);
+    assign sum_q = (s3_first ? 42'sd0 : add_base_q) + 42'(combined_q);
+
+    assign burst_in_flight = issue_busy
+        || (s0_valid && !s0_select[3])
+        || (s1_valid && !s1_select[3])
+        || (s2_valid && !s2_select[3])
+        || (s3_valid && !s3_select[3]);
+    assign ref_in_flight = avg_req || wave_req
+        || (return_a != '0) || (return_b != '0)
+        || (s0_valid && s0_select[3])
+        || (s1_valid && s1_select[3])
+        || (s2_valid && s2_select[3])
+        || (s3_valid && s3_select[3]);
+
+    assign feed_burst = form_state == FORM_FEED;
+    assign feed_ref = ref_state == REF_FORM && !feed_burst;
+    assign round_value_i = feed_burst ? burst_acc_i[form_index] : ref_acc_i;
+    assign round_value_q = feed_burst ? burst_acc_q[form_index] : ref_acc_q;
+    assign round_shift = feed_burst ? 6'd7 + 6'(cfg_mu_burst) : 6'd3 + 6'(ref_mu);
+
+    lms_round u_round_i (
+        .clk    (lms_clk),
+        .rst_n  (rst_n),
+        .value  (round_value_i),
+        .shift  (round_shift),
+        .result (round_result_i)
+    );
+
+    lms_round u_round_q (
+        .clk    (lms_clk),
+        .rst_n  (rst_n),
+        .value  (round_value_q),
+        .shift  (round_shift),
+        .result (round_result_q)
+    );
+
+    always_ff @(posedge lms_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            form_state <= FORM_IDLE;
+            form_index <= '0;
+            round_valid <= '0;
+            round_ref <= '0;
+            for (int stage = 0; stage < 3; stage++) begin
+                round_index[stage] <= '0;
+            end
+        end else begin
+            case (form_state)
+                FORM_IDLE: begin
+                    if (form_request) begin
+                        form_state <= FORM_WAIT;
+                    end
+                end
+                FORM_WAIT: begin
+                    if (!burst_in_flight) begin
+                        form_state <= FORM_FEED;
+                        form_index <= '0;
+                    end
+                end
+                default: begin
+                    form_index <= form_index + 3'd1;
+                    if (form_index == 3'd7) begin
+                        form_state <= FORM_IDLE;
+                    end
+                end
+            endcase
+            round_valid <= {round_valid[1:0], feed_burst || feed_ref};
+            round_ref <= {round_ref[1:0], feed_ref};
+            round_index[0] <= form_index;
+            round_index[1] <= round_index[0];
+            round_index[2] <= round_index[1];
+        end
+    end
+
+    always_ff @(posedge lms_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            for (int d = 0; d < 8; d++) begin
+                burst_acc_i[d] <= '0;
+                burst_acc_q[d] <= '0;
+            end
+            ref_acc_i <= '0;
+            ref_acc_q <= '0;
+            ref_inc_i <= '0;
+            ref_inc_q <= '0;
+        end else begin
+            if (s3_valid && s3_select[3]) begin
+                ref_acc_i <= sum_i;
+                ref_acc_q <= sum_q;
+            end else if (ref_state == REF_SETUP) begin
+                ref_acc_i <= '0;
+                ref_acc_q <= '0;
+            end
+            if (s3_valid && !s3_select[3]) begin
+                burst_acc_i[s3_select[2:0]] <= sum_i;
+                burst_acc_q[s3_select[2:0]] <= sum_q;
+            end
+            if (round_valid[2] && !round_ref[2]) begin
+                burst_acc_i[round_index[2]] <= 42'(round_result_i);
+                burst_acc_q[round_index[2]] <= 42'(round_result_q);
+            end
+            if (round_valid[2] && round_ref[2]) begin
+                ref_inc_i <= round_result_i;
+                ref_inc_q <= round_result_q;
+            end
+        end
+    end
+
+    // reference sequencer
+    logic [10:0]        tap_delay;
+    logic               run_allowed;
+    logic               target_in_range;
+    logic               regressor_in_range;
+    logic signed [17:0] mean_i;
+    logic signed [17:0] mean_q;
+    logic signed [17:0] target_scaled_i;
+    logic signed [17:0] target_scaled_q;
+
+    always_comb begin
+        if (ref_tap < 5'd8) begin
+            tap_delay = 11'(ref_tap) + 11'd1;
+        end else if (32'(ref_tap) < 8 + WINDOW_TAPS) begin
+            tap_delay = 11'(ref_win_a) + 11'(ref_tap) - 11'd8;
+        end else begin
+            tap_delay = 11'(ref_win_b) + 11'(ref_tap) - 11'(8 + WINDOW_TAPS);
+        end
+    end
+
+    assign run_allowed = !window_open && form_state == FORM_IDLE;
+    assign target_in_range = !target_index[13] && target_index[12:9] == '0;
+    assign regressor_in_range = !regressor_index[13] && regressor_index[12:9] == '0;
+    assign mean_i = 18'($signed(avg_rdata[23:0]) >>> ref_log2);
+    assign mean_q = 18'($signed(avg_rdata[47:24]) >>> ref_log2);
+    assign target_scaled_i = return_a_wave[1] ? 18'(wave_sample_i) <<< 4 : 18'sd0;
+    assign target_scaled_q = return_a_wave[1] ? 18'(wave_sample_q) <<< 4 : 18'sd0;
+
+    always_ff @(posedge lms_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            ref_state <= REF_IDLE;
+            ref_tap <= '0;
+            ref_log2 <= '0;
+            ref_mu <= '0;
+            ref_win_a <= '0;
+            ref_win_b <= '0;
+            ref_offset <= '0;
+            ref_m <= '0;
+            ref_phase <= '0;
+            target_index <= '0;
+            regressor_index <= '0;
+            avg_req <= 1'b0;
+            avg_addr <= '0;
+            wave_req <= 1'b0;
+            wave_addr <= '0;
+            request_is_a <= 1'b0;
+            request_is_b <= 1'b0;
+            return_a <= '0;
+            return_a_wave <= '0;
+            return_b <= '0;
+            return_b_wave <= '0;
+            ref_error_i <= '0;
+            ref_error_q <= '0;
+        end else begin
+            avg_req <= 1'b0;
+            wave_req <= 1'b0;
+            request_is_a <= 1'b0;
+            request_is_b <= 1'b0;
+            return_a <= {return_a[0], request_is_a};
+            return_a_wave <= {return_a_wave[0], request_is_a && wave_req};
+            return_b <= {return_b[0], request_is_b};
+            return_b_wave <= {return_b_wave[0], request_is_b && wave_req};
+            if (return_a[1]) begin
+                ref_error_i <= mean_i - target_scaled_i;
+                ref_error_q <= mean_q - target_scaled_q;
+            end
+
+            case (ref_state)
+                REF_IDLE: begin
+                    if (window_close && avg_ready) begin
+                        ref_state <= REF_SETUP;
+                        ref_tap <= '0;
+                        ref_log2 <= cfg_avg_fields_log2 > 3'd4 ? 3'd4 : cfg_avg_fields_log2;
+                        ref_mu <= cfg_mu_ref;
+                        ref_win_a <= cfg_win_a;
+                        ref_win_b <= cfg_win_b;
+                        ref_offset <= 14'(cfg_ref_s) - 14'(cfg_ref_w);
+                    end
+                end
+                REF_DUE: begin
+                    if (window_close) begin
+                        ref_state <= REF_SETUP;
+                    end
+                end
+                REF_SETUP: begin
+                    ref_state <= REF_RUN;
+                    ref_m <= '0;
+                    ref_phase <= '0;
+                    target_index <= ref_offset;
+                    regressor_index <= ref_offset - 14'(tap_delay);
+                end
+                REF_RUN: begin
+                    // one idle cycle in every 15 leaves the waveform memory to the register port
+                    if (ref_phase == 4'd14) begin
+                        ref_phase <= '0;
+                    end else if (ref_phase[0]) begin
+                        wave_req <= regressor_in_range;
+                        wave_addr <= regressor_index[8:0];
+                        request_is_b <= 1'b1;
+                        ref_phase <= ref_phase + 4'd1;
+                        ref_m <= ref_m + 9'd1;
+                        target_index <= target_index + 14'sd1;
+                        regressor_index <= regressor_index + 14'sd1;
+                        if (ref_m == 9'd511) begin
+                            ref_state <= REF_DRAIN;
+                        end
+                    end else if (run_allowed) begin
+                        avg_req <= 1'b1;
+                        avg_addr <= ref_m;
+                        wave_req <= target_in_range;
+                        wave_addr <= target_index[8:0];
+                        request_is_a <= 1'b1;
+                        ref_phase <= ref_phase + 4'd1;
+                    end
+                end
+                REF_DRAIN: begin
+                    if (!ref_in_flight) begin
+                        ref_state <= REF_FORM;
+                    end
+                end
+                REF_FORM: begin
+                    if (feed_ref) begin
+                        ref_state <= REF_ROUNDING;
+                    end
+                end
+                REF_ROUNDING: begin
+                    if (round_valid[2] && round_ref[2]) begin
+                        ref_state <= REF_OFFER;
+                    end
+                end
+                default: begin
+                    if (taken && offered_ref) begin
+                        ref_state <= last_tap ? REF_IDLE : REF_DUE;
+                        ref_tap <= ref_tap + 5'd1;
+                    end
+                end
+            endcase
+
+            if (!cfg_ref_lms_enable) begin
+                ref_state <= REF_IDLE;
+            end
+        end
+    end
+
+    // update bus
+    assign offer_burst = !upd_pos[3] && burst_pending[upd_pos[2:0]] && cfg_burst_lms_enable;
+    assign offer_ref = upd_pos == 4'd8 && ref_state == REF_OFFER && cfg_ref_lms_enable;
+    assign taken = upd_valid && upd_take;
+    assign last_tap = 32'(ref_tap) == TAPS - 1;
+
+    always_ff @(posedge lms_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            upd_valid <= 1'b0;
+            upd_tap <= '0;
+            upd_inc_i <= '0;
+            upd_inc_q <= '0;
+            offered_ref <= 1'b0;
+            burst_pending <= '0;
+            avg_consumed <= 1'b0;
+            event_ref_done <= 1'b0;
+        end else begin
+            if (taken) begin
+                upd_valid <= 1'b0;
+            end else begin
+                upd_valid <= offer_burst || offer_ref;
+                offered_ref <= offer_ref;
+                if (offer_ref) begin
+                    upd_tap <= ref_tap;
+                    upd_inc_i <= ref_inc_i;
+                    upd_inc_q <= ref_inc_q;
+                end else begin
+                    upd_tap <= {2'b00, upd_pos[2:0]};
+                    upd_inc_i <= burst_acc_i[upd_pos[2:0]][23:0];
+                    upd_inc_q <= burst_acc_q[upd_pos[2:0]][23:0];
+                end
+            end
+
+            avg_consumed <= taken && offered_ref && last_tap && ref_state == REF_OFFER;
+            event_ref_done <= taken && offered_ref && last_tap && ref_state == REF_OFFER;
+
+            if (round_valid[2] && !round_ref[2] && round_index[2] == 3'd7) begin
+                burst_pending <= 8'hff;
+            end
+            if (taken && !offered_ref) begin
+                burst_pending[upd_tap[2:0]] <= 1'b0;
+            end
+            if (first_burst || !cfg_burst_lms_enable) begin
+                burst_pending <= '0;
+            end
+        end
+    end
+
+    // clock enable, from core_clk logic and registers that only change while the clock runs
+    assign lms_clock_enable = sample_in_window
+        || burst_in_flight
+        || form_state != FORM_IDLE
+        || round_valid != '0
+        || ref_in_flight
+        || (ref_state != REF_IDLE && ref_state != REF_DUE && ref_state != REF_OFFER)
+        || (ref_state != REF_IDLE && !cfg_ref_lms_enable)
+        || (ref_state == REF_OFFER && upd_pos == 4'd8)
+        || (burst_pending != '0 && (!upd_pos[3] || !cfg_burst_lms_enable))
+        || upd_valid
+        || avg_consumed
+        || event_ref_done;
+
+    // checks
+    // the assertions read rst_n only to stay quiet in reset, so no synchronous reset is built
+    /* verilator lint_off SYNCASYNCNET */
+    assert property (@(posedge lms_clk) disable iff (!rst_n) !(issue_busy && ref_operand))
+    else $error("burst and reference products collide");
+
+    assert property (@(posedge lms_clk) disable iff (!rst_n) !(use_burst && issue_busy && issue_index != 3'd7))
+    else $error("burst samples closer than 9 cycles");
+
+    assert property (@(posedge lms_clk) disable iff (!rst_n) !return_a[1] || avg_rvalid)
+    else $error("average read not returned");
+
+    assert property (@(posedge lms_clk) disable iff (!rst_n)
+        wave_rvalid == ((return_a[1] && return_a_wave[1]) || (return_b[1] && return_b_wave[1])))
+    else $error("waveform read return out of step");
+
+    assert property (@(posedge core_clk) disable iff (!rst_n) !taken || lms_clock_enable)
+    else $error("increment taken while the LMS clock is stopped");
+    /* verilator lint_on SYNCASYNCNET */
+
+endmodule

@@ -1,0 +1,57 @@
+#!/usr/bin/env bash
+# usage: tests/unit/lms/run.sh BUILD_DIR
+set -euo pipefail
+
+root=$(cd "$(dirname "$0")/../../.." && pwd)
+build=$(mkdir -p "${1:?build folder}" && cd "$1" && pwd)
+models=${PDK_ROOT:?PDK_ROOT is not set}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+cases="ntsc pal_far lock"
+
+# lint
+verilator --lint-only -Wall -DFUNCTIONAL --top-module lms_engine \
+    "$root/rtl/lms_multiplier.sv" "$root/rtl/lms_round.sv" "$root/rtl/lms_engine.sv"
+verilator --lint-only -Wall -DFUNCTIONAL --top-module reference_averager "$root/tests/unit/lms/lint.vlt" \
+    "$root/rtl/sram_256x48.sv" "$root/rtl/lms_multiplier.sv" "$root/rtl/averager_window.sv" \
+    "$root/rtl/reference_averager.sv" \
+    "$models/RM_IHPSG13_1P_core_behavioral_bm_bist.v" "$models/RM_IHPSG13_1P_256x48_c2_bm_bist.v"
+
+# vectors from the reference model
+for name in $cases; do
+    python3 "$root/tests/unit/lms/make_vectors.py" "$name" "$build/$name.vec"
+done
+
+# testbench
+sed "s#^#$root/#" "$root/tests/unit/lms/files.f" > "$build/files.f"
+verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style --assert -DFUNCTIONAL \
+    --top-module tb_lms -Mdir "$build/obj" -f "$build/files.f" \
+    "$models/RM_IHPSG13_1P_core_behavioral_bm_bist.v" "$models/RM_IHPSG13_1P_256x48_c2_bm_bist.v" \
+    > "$build/build.log"
+
+failed=0
+for name in $cases; do
+    if "$build/obj/Vtb_lms" "+vectors=$build/$name.vec" > "$build/$name.log" 2>&1 && grep -q '^PASS' "$build/$name.log"; then
+        echo "$name: PASS"
+    else
+        echo "$name: FAIL (see $build/$name.log)"
+        failed=1
+    fi
+done
+
+# the testbench must reject a wrong increment and a wrong average word
+awk 'BEGIN { done = 0 } $1 == "S" && $8 == 1 && $2 == 8 && !done { $10 = $10 + 1; done = 1 } { print }' \
+    "$build/lock.vec" > "$build/bad_increment.vec"
+awk 'BEGIN { done = 0 } $1 == "A" && $2 == 300 && !done { $3 = $3 + 1; done = 1 } { print }' \
+    "$build/lock.vec" > "$build/bad_average.vec"
+for name in bad_increment bad_average; do
+    if "$build/obj/Vtb_lms" "+vectors=$build/$name.vec" > "$build/$name.log" 2>&1; then
+        echo "$name: testbench passed a wrong expectation"
+        failed=1
+    elif grep -q '^ERROR' "$build/$name.log"; then
+        echo "$name: rejected as it must be"
+    else
+        echo "$name: testbench stopped without a check message (see $build/$name.log)"
+        failed=1
+    fi
+done
+
+exit $failed
