@@ -1,0 +1,404 @@
+Front end
+~~~~~~~~~
+
+The front end takes the ADC codes at the west pads into the core_clk domain, finds line and field
+timing, mixes the video to complex baseband with the burst-locked NCO and halves the rate. It
+consists of four units, each a module of the same name: ``video_input``, ``sync_separator``,
+``carrier_nco`` and ``decimator``. The sine and cosine table is the module ``carrier_table``,
+which the remixer instantiates as well. The bit-exact model of the sync separator, the carrier
+unit and the decimator is in ``model/front_end.py`` (classes ``SyncSeparator``, ``CarrierNco``
+and ``Decimator``).
+
+Each unit takes a sample in any cycle in which its input valid is high, including consecutive
+cycles, and keeps exactly one output sample for each input sample (two for the decimator).
+
+Video input
+^^^^^^^^^^^
+
+``adc_data`` is captured on the rising edge of vid_clk by a register placed at the pads. The
+captured code is written into an asynchronous FIFO of 8 words of 10 bits on the next vid_clk
+edge, one word every vid_clk cycle. On the core_clk side the FIFO is read whenever it is not
+empty, and the word leaves as ``in_sample`` with ``in_valid`` two register stages later. The
+latency from the capturing vid_clk edge to ``in_valid`` is one vid_clk cycle plus four to five
+core_clk cycles. The FIFO holds one or two words in steady operation.
+
+Writes start when the core side has left its reset, as seen through a synchronizer on vid_clk,
+so no sample captured during a core-side reset enters the FIFO. The write enable is also
+synchronized back into core_clk, and a word read while it is low is dropped. The enable is
+checked one cycle after the read, because it crosses in its own synchronizer beside the write
+pointer.
+
+A write that finds the FIFO full starts an overflow. The first full write of each overflow
+toggles a flag in the vid_clk domain, which is synchronized into core_clk, and each change gives
+a one-cycle pulse on ``event_overflow``. The FIFO can only fill if core_clk stops or runs slower
+than vid_clk.
+
+``clamp_gate`` from the sync separator is a core_clk register output. It passes a two-flop
+synchronizer on vid_clk and then the ``adc_clamp`` output register, so ``adc_clamp`` follows
+``clamp_gate`` two to three vid_clk edges later.
+
+.. list-table:: Video input during reset
+   :header-rows: 1
+
+   * - Reset
+     - Behaviour
+   * - vid_clk side (``vid_rst_n``)
+     - capture register, write side of the FIFO, overflow flag and ``adc_clamp`` cleared
+   * - core_clk side (``core_rst_n``)
+     - read side of the FIFO, ``in_valid`` and ``event_overflow`` cleared; writes stop within
+       three vid_clk cycles
+
+The clock and reset unit asserts both video resets together and releases each in its own
+domain. After such a reset the first sample that reaches ``in_valid`` was captured after both
+resets ended, in either order of release. A reset of one side alone, which the clock and reset
+unit does not produce, leaves the two FIFO pointers apart. The words between them are read and
+dropped, and one ``event_overflow`` pulse can follow. A core-side reset alone must last at
+least four vid_clk cycles (20 core_clk cycles) for the write side to stop.
+
+Sync separator
+^^^^^^^^^^^^^^
+
+The sync separator works on the raw codes. A sample is low when its code is below
+``cfg_sync_threshold`` (reset value 128, half way between sync tip and blanking). A leading
+edge is a low sample that follows at least 16 samples at or above the threshold. The unit delays
+the samples by two (``ss_sample`` at output ``n`` is ``in_sample`` ``n - 2``), so that it can
+place line_start on a sync edge that arrives up to two samples later than predicted.
+
+Line timing comes from a flywheel counter of the output position in the line, which wraps after
+``L`` samples (1,716 NTSC, 1,728 PAL, by ``cfg_pal``). The window of a line is the five input
+samples from two before to two after the predicted line start. A leading edge realigns the
+flywheel when it falls in the window, and while hunting (not locked and no line yet confirmed)
+also outside it. Equalizing pulses, serrations and burst troughs at other places are ignored once
+a line has been confirmed.
+
+Line starts are placed on even sample indices only, counting from 0 at the first output sample
+after the pipeline reset. This keeps every line an even number of samples long, so the
+decimator's pairs and the remixer's phase pairing never slip. A realigning edge on an even index
+gets line_start itself. An edge on an odd index gives line_start to the sample before it, which
+lies next to the 50% crossing on the other side.
+
+A line with no leading edge in its window is a miss. A line is confirmed when its realigning
+edge lay in the window and the pulse that it started ended after 96 to 191 low samples (a
+horizontal sync pulse is 127). The locking rules are:
+
+.. list-table:: Line lock
+   :header-rows: 1
+
+   * - State
+     - Event
+     - Action
+   * - hunting
+     - confirmed line
+     - count up, line lock at 4 confirmed lines
+   * - hunting
+     - miss
+     - count cleared, the next leading edge realigns
+   * - line locked
+     - miss
+     - line lock lost after 4 consecutive misses
+   * - line locked
+     - edge in the window
+     - miss count cleared
+
+Vertical sync is found from broad pulses. A low run that reaches 256 samples is a broad pulse.
+The first broad pulse of a field is one with no other broad pulse in the four preceding line
+starts. When it is found, the line counter is set to 0 and the field bit is set from the
+flywheel position at the start of the pulse: a pulse that starts in the first or last quarter
+of the line (position at or above 1,280 or below 512) starts at a line start and gives field 0,
+one that starts near the middle gives field 1. Line 0 is therefore the line in which the first
+broad pulse of the field starts. The line counter counts line starts from there and stops at
+1,023. No number of lines per field is assumed.
+
+``sync_locked`` is high when the flywheel is line locked and a field start has been found since
+line lock was gained. Losing line lock clears it, and ``event_lock_lost`` pulses for one cycle
+when it falls.
+
+The tags of an output sample are computed from its flywheel position ``p``, its line number
+and the lock state after that sample:
+
+.. list-table:: Sync separator tags
+   :header-rows: 1
+
+   * - Tag
+     - Set on the output sample when
+   * - line_start
+     - ``p = 0``, also before lock
+   * - hs
+     - locked and ``p`` in 0 to 126
+   * - vs
+     - locked and line 0 to 2; it rises at the sample that leaves as the first broad pulse
+       is recognized (253 samples after its leading edge)
+   * - field
+     - locked and field bit set
+   * - burst
+     - locked, line confirmed by a sync pulse of 96 to 191 samples, and ``p`` in 143 to 210
+       (NTSC) or 151 to 211 (PAL)
+   * - ref
+     - locked and line number equal to ``cfg_ref_line``
+   * - vswitch
+     - locked, and in PAL a toggle that changes at every line_start, in NTSC always
+   * - locked
+     - ``sync_locked``
+
+The burst gates follow the standards' burst start (5.3 us NTSC, 5.6 us PAL after the 50% point)
+and length (9 and 10 subcarrier cycles) at 27 MS/s. ``clamp_gate`` is high for positions 220 to
+275 on lines confirmed by a normal sync pulse while locked, which lies in the back porch after
+the burst in both standards. The line number changes at the field start in the middle of line 0,
+so ``cfg_ref_line`` must be 1 or more for the reference line to be whole.
+
+The pipeline takes three core_clk cycles from ``in_valid`` to ``ss_valid``. A pipeline reset
+clears the flywheel to position 0, the line counter to 1,023, the lock state, the sample delay
+(two output samples of code 0 follow a reset) and ``clamp_gate``. ``ss_valid`` stays low during
+the reset.
+
+Test signal levels
+^^^^^^^^^^^^^^^^^^
+
+The test signals use these levels and timings, in ADC codes and samples at 27 MS/s from the
+line's 50% point.
+
+.. list-table:: Test signal levels
+   :header-rows: 1
+
+   * - Item
+     - NTSC
+     - PAL
+   * - sync tip
+     - 16
+     - 16
+   * - blanking and black
+     - 240
+     - 240
+   * - white
+     - 800
+     - 800
+   * - burst amplitude about blanking
+     - 112
+     - 112
+   * - horizontal sync
+     - 127
+     - 127
+   * - equalizing pulse
+     - 62
+     - 63
+   * - broad pulse
+     - 731
+     - 737
+   * - burst start and length
+     - 143, 68 samples (9 cycles)
+     - 151, 61 samples (10 cycles)
+   * - lines with broad pulses, field 0
+     - 0 to 2, pulses at 0 and 858
+     - 0, 1 and the first half of 2
+   * - lines with broad pulses, field 1
+     - second half of 0, 1, 2, first half of 3
+     - second half of 0, 1, 2
+
+Equalizing pulses come at every half line before and after the broad pulses, as the standards
+give them (six and six in NTSC, five and five in PAL). The burst is present on every line that
+begins with a horizontal sync pulse, and its level sits on blanking.
+
+Carrier NCO and mixer
+^^^^^^^^^^^^^^^^^^^^^
+
+The NCO is a 32-bit accumulator ``acc``. Input sample ``n`` uses ``theta = acc[31:22]`` and the
+accumulator then advances by ``cfg_nco_freq + freq_adj`` (plus the proportional term at a loop
+update). The nominal values of ``cfg_nco_freq`` are 0x21F07C1F (NTSC) and 0x2A098ACB (PAL).
+``freq_adj`` is 24 bits, signed, and saturates.
+
+The table has 256 entries of 11 bits for the first quarter of a cycle, offset by half a step,
+``S[k] = round(2047 * sin(2*pi*(k + 0.5) / 1024))``. With ``theta = 256*u + k``,
+``sin theta`` is ``S[k]``, ``S[255 - k]``, ``-S[k]`` and ``-S[255 - k]`` for ``u`` = 0 to 3, and
+``cos theta = sin(theta + 256)``. Both outputs are 12 bits, signed, amplitude 2047. The
+combinational module ``carrier_table`` (``theta[9:0]`` in, ``cos_value[11:0]`` and
+``sin_value[11:0]`` out) computes them, and must be placed between registers.
+
+The mixer computes, with ``d = a - 512``,
+
+``mx_i = (d * cos theta + 16) >> 5`` and ``mx_q = (-(d * sin theta) + 16) >> 5``
+
+which is the specification's rounding. The result always fits 16 bits (at most 32,752 in
+magnitude), so no saturation is needed. ``mx_phase`` is the sample's ``theta`` and ``mx_tags``
+are ``ss_tags`` with bit 6 replaced by the corrected V switch (below). The mixer takes four
+core_clk cycles from ``ss_valid`` to ``mx_valid``.
+
+Carrier loop
+^^^^^^^^^^^^
+
+The phase detector works on the canceller output. For each ``y`` sample with the burst tag, the
+unit accumulates ``E = y * conj(P_L)`` into two 40-bit sums, with ``P = (cfg_burst_i,
+cfg_burst_q)`` and ``P_L = P`` when ``y_tags[6]`` is set and ``conj(P)`` otherwise. The burst of
+a line is complete at the first ``y`` sample without the burst tag. ``E`` is then kept for the
+loop and the sums are cleared.
+
+At the next line_start at its own input (``ss_tags[0]``), a kept ``E`` is used once:
+
+* ``e`` is the imaginary part of ``E`` saturated to 32 bits, with no shift,
+* ``freq_adj`` becomes ``sat24(freq_adj + (e >> cfg_ki_shift))``,
+* the accumulator step of that sample gets ``e >> cfg_kp_shift`` added once (modulo ``2**32``),
+
+with arithmetic shifts. The theta of the line_start sample itself is not changed. The loop
+terms settle four core_clk cycles after a burst is complete, and a burst completed later than
+that before a line_start waits for the following line_start. The burst ends about 1,500 samples
+before the next line_start, so this never happens while locked. The two multipliers of the
+phase detector take one ``y`` sample over two cycles, so ``y_valid`` must not be high in two
+consecutive cycles (an assertion checks it). In the model, ``CarrierNco.push_y`` handles
+``y`` samples and ``CarrierNco.push`` applies the update at a line_start with the ``E`` kept
+before it. While ``cfg_nco_enable`` is low, ``freq_adj`` is held at 0 and no proportional term
+is added. The lock detector and the V switch correction still run.
+
+With ``N`` burst samples at 13.5 MS/s (34 NTSC, 31 PAL) and a burst of magnitude ``B`` at the
+canceller output, ``e`` is ``N * |P| * B`` times the phase error in radians. One radian is
+``2**32 / (2*pi)`` accumulator units, so at ``B = |P| = 3,584`` the proportional gain is
+``0.64 / 2**kp_shift`` per line in NTSC (0.58 in PAL), and the integral gain is ``L`` times
+``0.64 / 2**ki_shift``. The recommended settings ``kp_shift = 4`` and ``ki_shift = 21`` give a
+natural frequency of 0.023 rad per line (57 Hz in NTSC), damping 0.87 and a time constant of
+about 50 lines. The burst LMS shares the error at the canceller output, so the correct taps are
+a zero of both loops. Its time constant must be at least ten times the carrier loop's at the
+settings used, so that the NCO takes out a phase error before the taps can rotate the burst.
+
+``nco_locked`` is set after 8 consecutive loop updates with ``|e|`` below ``2**25`` (about 5
+degrees at nominal burst) and the real part of ``E`` above ``2**27`` (a burst of at least 30%
+of nominal in phase with ``P_L``). An update that fails either test clears it.
+
+``ref_quadrant`` is ``theta[9:8]`` of the input sample that carries both line_start and ref.
+
+PAL V switch correction
+^^^^^^^^^^^^^^^^^^^^^^^
+
+The sync separator's V switch toggle has an arbitrary phase. In PAL the carrier unit compares
+the ``E`` of successive completed bursts. With the correct phase every burst gives the same
+``E``. With the wrong phase the bursts alternate between ``P**2`` and ``conj(P)**2`` against
+the reference, 180 degrees apart for a burst phasor at 45 degrees. Each kept ``E`` is shifted
+right by 22 and saturated to 8 bits per part (``Es``). If the dot product of ``Es`` with the
+previous ``Es`` is below -1,024 for two completions in a row, a correction bit is inverted at
+the next line_start at the input, and the previous ``Es`` is discarded. ``mx_tags[6]`` is
+``ss_tags[6]`` exclusive-or the correction bit while locked, and 0 before lock. In NTSC the
+correction bit stays 0. ``P`` must lie between 22.5 and 67.5 degrees from the real axis in PAL,
+for example (2534, 2534).
+
+Decimator
+^^^^^^^^^
+
+The decimator is a 23-tap halfband low-pass on I and on Q. Only the centre and the odd offsets
+from it are non-zero. The coefficients, at a scale of ``2**15``, are:
+
+.. list-table:: Halfband coefficients
+   :header-rows: 1
+
+   * - Offset from centre
+     - 0
+     - 1
+     - 3
+     - 5
+     - 7
+     - 9
+     - 11
+   * - Coefficient
+     - 16384
+     - 10240
+     - -2925
+     - 1275
+     - -545
+     - 196
+     - -49
+
+They come from an equiripple design on the passband from 0 to 4.5 MHz with the DC gain trimmed
+to exactly 1 (``tests/unit/front_end/halfband_design.py``). The passband ripple is within
+0.00067 (0.006 dB) and the stopband from 9.0 MHz is 63.5 dB down.
+
+Input samples are taken in pairs. The line_start sample is the first of a pair, and an odd
+first sample left before a line_start is dropped. For the pair ``(c, c + 1)`` the output is
+
+``dc = sat16((16384 * x[c] + sum_k h_k * (x[c - k] + x[c + k]) + 2**14) >> 15)``
+
+for ``k`` = 1, 3, ... 11. It is computed when input ``c + 11`` arrives, so the group delay is
+11 input samples, and leaves five core_clk cycles later. I and Q share one set of multipliers in
+consecutive cycles, which is possible because outputs are at least two cycles apart. The output tags are those of ``c + 1``
+with line_start set if either sample had it. The history before the first sample after a reset
+is zero, so the first output belongs to the pair of input samples 0 and 1. Since the sync
+separator keeps every line even, decimated sample ``m`` always belongs to input samples
+``2m`` and ``2m + 1``.
+
+Latency
+^^^^^^^
+
+.. list-table:: Front end latency
+   :header-rows: 1
+
+   * - Stage
+     - Latency
+   * - capture register and FIFO
+     - 1 vid_clk cycle and 4 to 5 core_clk cycles
+   * - sync separator
+     - 2 samples and 3 core_clk cycles
+   * - mixer
+     - 4 core_clk cycles
+   * - decimator
+     - 11 samples and 5 core_clk cycles
+
+From the capturing vid_clk edge to ``dc_valid`` the front end takes 14 vid_clk cycles and 16 to
+17 core_clk cycles, about 17.4 vid_clk cycles, of which 13 are sample delays. The mixer and
+decimator stay within 12 samples. The two samples of look-ahead in the sync separator come on
+top of the capture and FIFO stage.
+
+Unit test
+^^^^^^^^^
+
+The unit test (``tests/unit/front_end/run.py``) lints the four units, generates test signals
+and expected outputs from the model, and compares the RTL against the model sample by sample:
+``ss`` samples with their tags, clamp gate, lock and lock-lost event, ``mx`` samples with tags
+and phase, and every ``dc`` sample. ``nco_locked`` and ``ref_quadrant`` are compared on
+line_start samples, where they change. Input samples come with random gaps, including
+consecutive cycles, and the decimator output is fed back as ``y`` six cycles later, standing in
+for a canceller with zero taps. The loop settings of the test are ``kp_shift = 1`` and
+``ki_shift = 22`` (``ki_shift = 18`` with the frequency offset), faster than the recommended
+ones so that the short runs reach lock.
+
+.. list-table:: Unit test cases
+   :header-rows: 1
+
+   * - Case
+     - Input
+     - What it reaches
+   * - ntsc
+     - six short fields, noise, burst at 40 degrees
+     - sync and carrier lock
+   * - pal
+     - six short fields, noise
+     - sync lock
+   * - pal_flip
+     - four short fields, V switch opposite to the raw toggle
+     - one V switch correction, carrier lock
+   * - ntsc_offset
+     - subcarrier 300 Hz above nominal
+     - integral path (``freq_adj`` near 21,700)
+   * - ntsc_open
+     - ``cfg_nco_enable`` low, ``cfg_ref_line`` 12
+     - open loop
+   * - ntsc_jitter
+     - sync edges moved by up to 3 samples from line to line
+     - realignment in the window at both parities, misses
+   * - pal_dropout
+     - 9,000 samples of blanking in the middle
+     - lock loss and relock
+   * - random, random_pal
+     - random codes, threshold 128 and 300
+     - hunting without lock
+   * - decimator
+     - random samples and line_start spacing, full-scale values
+     - dropped odd samples, saturation
+   * - video_input
+     - counting codes, three seeds
+     - resets in both release orders, overflow, resets of one side
+
+Every case passed in Verilator 5.046. A corrupted expected line and a burst gate moved by one
+sample were each seen to fail the chain testbench. In the model runs the carrier loop locked in
+ntsc and pal_flip but not in pal and ntsc_offset. In pal the burst phase differs by about 10
+degrees between the two fields of a frame, which keeps ``|e|`` above the lock threshold at these
+gains. This comes from the rectangular burst envelope of the unit test's own signal and was not
+studied further.
+
+The following are not covered by the unit test: a change of ``cfg_pal``, ``cfg_nco_freq`` or the
+gains during a run, the loop with the recommended gains, ``cfg_ref_line`` at 0, and the unit's
+behaviour with a real canceller in the loop, which the chip testbench covers.

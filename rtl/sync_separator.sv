@@ -1,0 +1,293 @@
+module sync_separator (
+    input  logic       clk,
+    input  logic       rst_n,
+    input  logic       cfg_pal,
+    input  logic [9:0] cfg_sync_threshold,
+    input  logic [9:0] cfg_ref_line,
+    input  logic       in_valid,
+    input  logic [9:0] in_sample,
+    output logic       ss_valid,
+    output logic [9:0] ss_sample,
+    output logic [7:0] ss_tags,
+    output logic       clamp_gate,
+    output logic       sync_locked,
+    output logic       event_lock_lost
+);
+
+    // slicer
+    logic       low;
+    logic       previous_low;
+    logic [4:0] high_count;
+    logic [8:0] low_count;
+    logic       slice_valid;
+    logic [9:0] slice_sample;
+    logic       slice_edge;
+    logic       slice_run_start;
+    logic       slice_rise;
+    logic       slice_normal;
+    logic       slice_broad;
+
+    assign low = in_sample < cfg_sync_threshold;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            previous_low    <= 1'b0;
+            high_count      <= '0;
+            low_count       <= '0;
+            slice_valid     <= 1'b0;
+            slice_sample    <= '0;
+            slice_edge      <= 1'b0;
+            slice_run_start <= 1'b0;
+            slice_rise      <= 1'b0;
+            slice_normal    <= 1'b0;
+            slice_broad     <= 1'b0;
+        end else begin
+            slice_valid <= in_valid;
+            if (in_valid) begin
+                slice_sample    <= in_sample;
+                slice_edge      <= low && !previous_low && high_count[4];
+                slice_run_start <= low && !previous_low;
+                slice_rise      <= !low && previous_low;
+                slice_normal    <= (low_count >= 9'd96) && (low_count <= 9'd191);
+                slice_broad     <= low && (low_count == 9'd255);
+                previous_low    <= low;
+                if (low) begin
+                    high_count <= '0;
+                    if (low_count != 9'd511) begin
+                        low_count <= low_count + 9'd1;
+                    end
+                end else begin
+                    low_count <= '0;
+                    if (!high_count[4]) begin
+                        high_count <= high_count + 5'd1;
+                    end
+                end
+            end
+        end
+    end
+
+    // flywheel
+    logic [10:0] line_length;
+    logic [10:0] position;
+    logic [10:0] predicted;
+    logic [10:0] next_position;
+    logic        output_odd;
+    logic        in_window;
+    logic        hunting_free;
+    logic        realign;
+    logic        hit;
+    logic        miss_check;
+    logic        miss;
+    logic        confirm;
+    logic        next_line_start;
+    logic        window_seen;
+    logic [1:0]  good_count;
+    logic [1:0]  miss_count;
+    logic        line_locked;
+    logic        line_locked_next;
+    logic        lock_lost;
+    logic        sync_pending;
+    logic        sync_hit;
+    logic        line_normal;
+    logic [9:0]  delay_first;
+    logic [9:0]  delay_second;
+    logic        flywheel_valid;
+    logic [9:0]  flywheel_sample;
+
+    assign line_length  = cfg_pal ? 11'd1728 : 11'd1716;
+    assign predicted    = ((position >= line_length - 11'd1) && !output_odd) ? 11'd0 : position + 11'd1;
+    assign in_window    = (predicted >= line_length - 11'd4) || (predicted == 11'd0);
+    assign hunting_free = !line_locked && (good_count == 2'd0);
+    assign realign      = slice_edge && (in_window || hunting_free);
+    assign hit          = slice_edge && in_window;
+    assign miss_check   = predicted == 11'd1;
+    assign miss         = miss_check && !window_seen;
+    assign confirm      = slice_rise && sync_pending && sync_hit && slice_normal;
+
+    // an edge on an odd sample gives line_start to the sample before it
+    always_comb begin
+        if (realign) begin
+            next_position = output_odd ? line_length - 11'd1 : line_length - 11'd2;
+        end else begin
+            next_position = predicted;
+        end
+    end
+
+    assign next_line_start = next_position == 11'd0;
+
+    always_comb begin
+        line_locked_next = line_locked;
+        lock_lost        = 1'b0;
+        if (!line_locked) begin
+            if (!miss && confirm && (good_count == 2'd3)) begin
+                line_locked_next = 1'b1;
+            end
+        end else if (miss && (miss_count == 2'd3)) begin
+            line_locked_next = 1'b0;
+            lock_lost        = 1'b1;
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            position        <= '0;
+            output_odd      <= 1'b0;
+            window_seen     <= 1'b0;
+            good_count      <= '0;
+            miss_count      <= '0;
+            line_locked     <= 1'b0;
+            sync_pending    <= 1'b0;
+            sync_hit        <= 1'b0;
+            line_normal     <= 1'b0;
+            delay_first     <= '0;
+            delay_second    <= '0;
+            flywheel_valid  <= 1'b0;
+            flywheel_sample <= '0;
+        end else begin
+            flywheel_valid <= slice_valid;
+            if (slice_valid) begin
+                position    <= next_position;
+                output_odd  <= !output_odd;
+                line_locked <= line_locked_next;
+
+                // window check
+                if (miss_check) begin
+                    window_seen <= realign;
+                end else if (realign) begin
+                    window_seen <= 1'b1;
+                end
+
+                // lock counters
+                if (!line_locked) begin
+                    if (miss) begin
+                        good_count <= '0;
+                    end else if (confirm) begin
+                        good_count <= good_count + 2'd1;
+                    end
+                end else if (miss) begin
+                    miss_count <= miss_count + 2'd1;
+                    good_count <= '0;
+                end else if (hit) begin
+                    miss_count <= '0;
+                end
+
+                // sync pulse of the line
+                if (next_line_start) begin
+                    line_normal <= 1'b0;
+                end else if (slice_rise && sync_pending && slice_normal) begin
+                    line_normal <= 1'b1;
+                end
+                if (realign) begin
+                    sync_pending <= 1'b1;
+                    sync_hit     <= hit;
+                end else if (slice_rise) begin
+                    sync_pending <= 1'b0;
+                end
+
+                // two samples of look-ahead
+                delay_first     <= slice_sample;
+                delay_second    <= delay_first;
+                flywheel_sample <= delay_second;
+            end
+        end
+    end
+
+    // field
+    logic       run_half;
+    logic [2:0] broad_count;
+    logic       field_start;
+    logic       field_valid;
+    logic       field_bit;
+    logic [9:0] line_number;
+    logic       line_toggle;
+    logic       locked_state;
+
+    assign field_start = slice_broad && (broad_count == 3'd0);
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            run_half     <= 1'b0;
+            broad_count  <= '0;
+            field_valid  <= 1'b0;
+            field_bit    <= 1'b0;
+            line_number  <= 10'd1023;
+            line_toggle  <= 1'b0;
+            locked_state <= 1'b0;
+        end else if (slice_valid) begin
+            if (slice_run_start) begin
+                run_half <= (next_position >= 11'd512) && (next_position < 11'd1280);
+            end
+            if (slice_broad) begin
+                broad_count <= 3'd4;
+            end else if (next_line_start && (broad_count != 3'd0)) begin
+                broad_count <= broad_count - 3'd1;
+            end
+            if (field_start) begin
+                line_number <= '0;
+                field_bit   <= run_half;
+            end else if (next_line_start && (line_number != 10'd1023)) begin
+                line_number <= line_number + 10'd1;
+            end
+            if (lock_lost) begin
+                field_valid <= 1'b0;
+            end else if (field_start && line_locked_next) begin
+                field_valid <= 1'b1;
+            end
+            if (next_line_start) begin
+                line_toggle <= !line_toggle;
+            end
+            locked_state <= line_locked_next && !lock_lost && (field_valid || (field_start && line_locked_next));
+        end
+    end
+
+    // tags
+    logic       in_burst;
+    logic       in_clamp;
+    logic [7:0] tags;
+
+    always_comb begin
+        if (cfg_pal) begin
+            in_burst = (position >= 11'd151) && (position <= 11'd211);
+        end else begin
+            in_burst = (position >= 11'd143) && (position <= 11'd210);
+        end
+    end
+
+    assign in_clamp = (position >= 11'd220) && (position <= 11'd275);
+
+    always_comb begin
+        tags    = '0;
+        tags[0] = position == 11'd0;
+        if (locked_state) begin
+            tags[1] = position <= 11'd126;
+            tags[2] = line_number <= 10'd2;
+            tags[3] = field_bit;
+            tags[4] = line_normal && in_burst;
+            tags[5] = line_number == cfg_ref_line;
+            tags[6] = line_toggle || !cfg_pal;
+            tags[7] = 1'b1;
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            ss_valid        <= 1'b0;
+            ss_sample       <= '0;
+            ss_tags         <= '0;
+            clamp_gate      <= 1'b0;
+            sync_locked     <= 1'b0;
+            event_lock_lost <= 1'b0;
+        end else begin
+            ss_valid        <= flywheel_valid;
+            event_lock_lost <= 1'b0;
+            if (flywheel_valid) begin
+                ss_sample       <= flywheel_sample;
+                ss_tags         <= tags;
+                clamp_gate      <= locked_state && line_normal && in_clamp;
+                sync_locked     <= locked_state;
+                event_lock_lost <= sync_locked && !locked_state;
+            end
+        end
+    end
+
+endmodule

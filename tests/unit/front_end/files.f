@@ -1,0 +1,8 @@
+rtl/synchronizer.sv
+rtl/async_fifo.sv
+rtl/carrier_table.sv
+rtl/carrier_multiplier.sv
+rtl/sync_separator.sv
+rtl/carrier_nco.sv
+rtl/decimator.sv
+rtl/video_input.sv
