@@ -1,0 +1,6 @@
+rtl/sram_256x32.sv
+rtl/tap_unit.sv
+rtl/coefficient_bank.sv
+rtl/history_sequencer.sv
+rtl/canceller.sv
+tests/unit/canceller/tb_canceller.sv
