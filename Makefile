@@ -1,0 +1,72 @@
+include tools/tools.mk
+
+PYTHON ?= python3
+BUILD ?= build
+RTL_FILES = $(shell $(PYTHON) scripts/design_files.py rtl)
+BENCH_FILES = $(shell $(PYTHON) scripts/design_files.py bench)
+BENCH_RUNS = $(shell $(PYTHON) scripts/design_files.py runs)
+IO_MODEL = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/verilog/sg13g2_io.v
+
+.PHONY: all lint bench vectors model-cases synth equiv early check-floorplan ci signoff units clean
+
+all: place
+
+# rtl
+lint:
+	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL --top-module dragonet_core $(filter-out rtl/dragonet_chip.sv rtl/sram_%.sv,$(RTL_FILES)) rtl/sram_256x32.sv rtl/sram_256x48.sv $(SRAM_MODELS) $(IO_MODEL)
+
+# model and vectors
+vectors:
+	$(PYTHON) model/make_vectors.py
+
+model-cases:
+	$(PYTHON) model/cases.py
+
+# testbench, every run of design.json in the simulator
+bench:
+	mkdir -p $(BUILD)/bench
+	@for run in $(BENCH_RUNS); do \
+	  echo "== $$run"; \
+	  $(SIM) --threads $(SIM_THREADS) --top dragonet_tb $(SRAM_MODELS) $(IO_MODEL) $(CELL_MODELS) $(RTL_FILES) $(BENCH_FILES) $$(echo $$run | tr ',' ' ') > $(BUILD)/bench/$$(echo $$run | tr ' +=,' '____').log 2>&1; \
+	  tail -1 $(BUILD)/bench/$$(echo $$run | tr ' +=,' '____').log; \
+	done
+
+# synthesis
+synth: $(BUILD)/synth/dragonet_chip.v
+
+$(BUILD)/synth/dragonet_chip.v: $(RTL_FILES) constraints/func.sdc tools/synth.tcl
+	mkdir -p $(BUILD)/synth
+	$(SYNTH) tools/synth.tcl $(BUILD)/synth constraints/func.sdc $(RTL_FILES) > $(BUILD)/synth/synth.log 2>&1 || (tail -30 $(BUILD)/synth/synth.log; exit 1)
+	$(PYTHON) scripts/count_cells.py $(BUILD)/synth/dragonet_chip.v
+
+-include flow/flow.mk
+
+clean:
+	rm -rf $(BUILD)/*
+
+# unit tests
+units: unit-control unit-front-end unit-canceller unit-lms unit-back-end
+
+unit-canceller:
+	mkdir -p $(BUILD)/unit_canceller
+	@for taps in 16 24 32; do \
+	  $(PYTHON) tests/unit/canceller/make_vectors.py --taps $$taps --seed 1 --output $(BUILD)/unit_canceller/vectors_$$taps.txt && \
+	  $(SIM) --threads $(SIM_THREADS) $(SRAM_MODELS) -f tests/unit/canceller/files.f --top tb_canceller -G TAPS=$$taps +vectors=$(BUILD)/unit_canceller/vectors_$$taps.txt || exit 1; \
+	done
+
+unit-front-end:
+	$(PYTHON) tests/unit/front_end/run.py
+
+unit-lms:
+	tests/unit/lms/run.sh $(BUILD)/unit_lms
+
+unit-control:
+	$(PYTHON) tests/unit/control/make_vectors.py --out $(BUILD)/unit_control/frames.hex
+	$(SIM) --threads $(SIM_THREADS) $(SRAM_MODELS) -f tests/unit/control/files.f --top tb_control +vectors=$(BUILD)/unit_control/frames.hex
+
+unit-back-end:
+	$(PYTHON) tests/unit/back_end/make_vectors.py --out $(BUILD)/unit_back_end/vectors
+	$(SIM) --threads $(SIM_THREADS) -f tests/unit/back_end/files.f --top tb_back_end +vectors=$(BUILD)/unit_back_end/vectors
+	$(SIM) --threads $(SIM_THREADS) -f tests/unit/back_end/files.f --top tb_video_output
+	$(SIM) --threads $(SIM_THREADS) -f tests/unit/back_end/files.f --top tb_video_output +vid_period=37039
+	$(PYTHON) tests/unit/back_end/design_filters.py --check

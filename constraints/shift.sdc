@@ -1,0 +1,32 @@
+set_units -time ns -capacitance pF
+
+# scan clock, which every clock multiplexer selects in test mode
+create_clock -name scan_clk -period 50.0 [get_ports scan_clk]
+set_clock_uncertainty -setup 1.0 [get_clocks scan_clk]
+set_clock_uncertainty -hold 0.05 [get_clocks scan_clk]
+
+# shift mode
+set_case_analysis 1 [get_ports test_mode]
+set_case_analysis 1 [get_ports scan_en]
+
+# board
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X -input_transition_rise 2.0 -input_transition_fall 2.0 [all_inputs]
+set_load 10.0 [all_outputs]
+
+# on-chip variation
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# scan pads
+set_input_delay -clock scan_clk -max 20.0 [get_ports {scan_in[*]}]
+set_input_delay -clock scan_clk -min 0.0 [get_ports {scan_in[*]}]
+set_output_delay -clock scan_clk -max 20.0 [get_ports {scan_out[*]}]
+set_output_delay -clock scan_clk -min 0.0 [get_ports {scan_out[*]}]
+
+# asynchronous reset, which the tester holds inactive while shifting
+set_max_delay 50.0 -ignore_clock_latency -from [get_ports rst_n]
+# the raw reset has no hold requirement while it is held
+set_false_path -hold -from [get_ports rst_n]
+
+# functional outputs toggle with the shifted data and are not compared by the tester
+set_false_path -to [get_ports {vout_data[*] vout_hs vout_vs vout_field adc_clamp spi_miso irq}]

@@ -1,0 +1,99 @@
+Design review
+=============
+
+The plan was reviewed from the requirements and the plan alone before design work, and a second
+set of cases was found later by reading the plan. Each row gives the failing case, its severity,
+the change made and the test or run that covers it. Rows marked open are listed in the README.
+
+.. list-table:: Findings
+   :header-rows: 1
+   :widths: 8 34 8 30 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - NTSC with one echo at 810 samples and a window at 806 to 813: the regressor ``W[m - d]``
+       is outside the waveform for every capture sample, so taps at delays of 512 and more never
+       adapt.
+     - high
+     - The stored waveform has a line position ``W`` and the capture start ``S`` runs to
+       ``W + 1016``; error and regressor are taken at ``S + m - W`` and ``S + m - d - W``
+       (specification, Reference-line LMS).
+     - model case 2; bench run ``windows``
+   * - DR-2
+     - A frame with one register write, then spi_cs_n high resets the request toggle, which the
+       core sees as a second request to address 0.
+     - high
+     - spi_cs_n clears only the bit counter, shift register and MISO register; the toggle, held
+       fields and acknowledge synchronizer are reset by rst_n alone.
+     - bench run ``spi``
+   * - DR-3
+     - PAL with no echo: the burst swings by 90 degrees line to line, so one phasor leaves the
+       chroma 3 dB low and a line-rate swing in the near taps.
+     - high
+     - Carrier loop and burst LMS compare against ``P`` or ``conj(P)`` by the V switch.
+     - model case 4; bench run ``pal``
+   * - DR-4
+     - PAL reference-line phases step by 90 and 180 degrees, so a sign alone averages to 0.71 at
+       45 degrees.
+     - high
+     - Each field is turned by ``j**q`` from the NCO phase at the start of the reference line.
+     - model case 3; bench run ``average``
+   * - DR-5
+     - The falling-edge SPI output register at the end of a scan chain reaches scan_out at
+       31.3 ns against 29 ns.
+     - high
+     - That register is first in its chain, right after scan_in.
+     - floorplan check (chains); shift-mode timing
+   * - DR-6
+     - Delay 1 enters in cycle 7 and the loop takes 6 cycles, so y[n] written in cycle 8 of its own
+       slot does not exist yet.
+     - medium
+     - Slot n writes y[n - 1] in cycle 8; y[n] is ready by cycle 5 of slot n + 1.
+     - RTL assertion on the loop latency; bench run ``windows`` at delay 9
+   * - DR-7
+     - At 32 taps two window units read the same bank in cycle 0.
+     - medium
+     - Reads are scheduled by bank, unit k reading bank (t + k) mod 4 in cycle t.
+     - RTL assertion on bank requests; canceller unit test at every alignment modulo 4
+   * - DR-8
+     - The 250 um tap channel holds about half of the logic put in it.
+     - medium
+     - A 600 um channel with hist_bank2 and hist_bank3 flush on the south edge.
+     - first placement's density map
+   * - DR-9
+     - The locked cell limit is twice the planned count.
+     - medium
+     - No change: the limit is a ceiling on synthesis, and the project's own cell count holds the
+       planned size.
+     - cell count at each synthesis
+   * - C-1
+     - With P = 1 and a near ghost of 0.3j, a carrier loop locked at the canceller input leaves the
+       true burst at -16.7 degrees, and the burst LMS moves the near taps until the ghost returns.
+     - high
+     - The carrier loop's phase detector sits at the canceller output, so the correct taps are a
+       zero of both loops.
+     - model case 6
+   * - C-2
+     - Reception that starts four fields into the polarity sequence inverts every weight and the
+       average is minus the reference.
+     - high
+     - The sequence position is found from four probe fields correlated with the stored waveform
+       before averaging, and again after each loss of lock.
+     - model case 3; bench run ``average``
+   * - C-3
+     - With zero taps a subcarrier leaves at half gain because the decimator removes its negative
+       image.
+     - high
+     - The output is formed as ``Re w - H(Im w)`` with a Hilbert transformer, which returns every
+       video frequency at unit gain.
+     - model case 5; bench run ``workload``
+   * - C-4
+     - rst_n released near the spi_clk edge that loads the held registers writes a wrong register.
+     - medium
+     - An armed flag, cleared by rst_n and set only by spi_cs_n high after release, makes the port
+       ignore a frame that overlaps reset.
+     - bench run ``resets``
