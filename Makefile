@@ -1,4 +1,5 @@
 include tools/tools.mk
+include tools/flow_tools.mk
 
 PYTHON ?= python3
 BUILD ?= build
@@ -7,7 +8,7 @@ BENCH_FILES = $(shell $(PYTHON) scripts/design_files.py bench)
 BENCH_RUNS = $(shell $(PYTHON) scripts/design_files.py runs)
 IO_MODEL = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/verilog/sg13g2_io.v
 
-.PHONY: all lint bench vectors model-cases synth equiv early check-floorplan ci signoff units clean
+.PHONY: all lint bench vectors model-cases synth equiv early ci signoff units clean
 
 all: place
 

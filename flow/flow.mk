@@ -1,0 +1,61 @@
+FLOW_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+FLOW_BUILD ?= $(FLOW_ROOT)/build/flow
+FLOW_NETLIST ?= $(FLOW_ROOT)/build/synth/dragonet_chip.v
+FLOW_SDC ?= $(FLOW_ROOT)/constraints/func.sdc
+FLOW_RESULTS = $(FLOW_BUILD)/results/ihp-sg13g2/dragonet/base
+FLOW_REPORTS = $(FLOW_BUILD)/reports/ihp-sg13g2/dragonet/base
+PYTHON ?= python3
+LAYOUT_PYTHON ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),$(PYTHON))
+
+include $(FLOW_ROOT)/tools/flow_tools.mk
+
+PLATFORM_ROOT = $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_LEFS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef \
+	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_256x48_c2_bm_bist.lef
+FLOW_LEFS = $(PLATFORM_ROOT)/lef/sg13g2_tech.lef $(PLATFORM_ROOT)/lef/sg13g2_stdcell.lef \
+	$(PLATFORM_ROOT)/lef/sg13g2_io.lef $(PLATFORM_ROOT)/lef/bondpad_70x70.lef $(SRAM_LEFS)
+
+FLOW_VARIABLES = DESIGN_CONFIG=$(FLOW_ROOT)/flow/config.mk WORK_HOME=$(FLOW_BUILD) \
+	DRAGONET_ROOT=$(FLOW_ROOT) DRAGONET_BUILD=$(FLOW_BUILD) \
+	DRAGONET_NETLIST=$(FLOW_NETLIST) DRAGONET_SDC=$(FLOW_SDC) \
+	NUM_CORES=$(PNR_THREADS) $(PNR_FLOW_VARIABLES)
+
+# synthesis runs outside the stock flow, so its steps are marked as made
+FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile $(FLOW_VARIABLES) \
+	-o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
+
+FLOORPLAN_INPUTS = $(FLOW_NETLIST) $(FLOW_SDC) $(FLOW_BUILD)/floorplan.mk \
+	$(addprefix $(FLOW_ROOT)/flow/,config.mk pads.tcl pad_ring.tcl tracks.tcl scan_swap.tcl \
+	macro_place.tcl rows.tcl pdn.tcl pad_straps.tcl supply_check.tcl)
+PLACE_INPUTS = $(FLOW_RESULTS)/2_floorplan.odb \
+	$(addprefix $(FLOW_ROOT)/flow/,scan_stitch.tcl place_repair.tcl place_report.tcl)
+
+.PHONY: floorplan place check-floorplan
+
+floorplan: $(FLOW_RESULTS)/2_floorplan.odb
+
+place: $(FLOW_RESULTS)/3_place.def $(FLOW_BUILD)/placed.png
+
+$(FLOW_BUILD)/floorplan.mk: $(FLOW_NETLIST) $(FLOW_ROOT)/flow/floorplan.py $(FLOW_ROOT)/flow/pads.tcl
+	mkdir -p $(FLOW_BUILD)
+	$(PYTHON) $(FLOW_ROOT)/flow/floorplan.py --netlist $(FLOW_NETLIST) --pads $(FLOW_ROOT)/flow/pads.tcl \
+		$(addprefix --lef ,$(FLOW_LEFS)) --output $@
+
+$(FLOW_RESULTS)/2_floorplan.odb: $(FLOORPLAN_INPUTS)
+	mkdir -p $(FLOW_RESULTS)
+	cp $(FLOW_NETLIST) $(FLOW_RESULTS)/1_2_yosys.v
+	cp $(FLOW_SDC) $(FLOW_RESULTS)/1_2_yosys.sdc
+	$(FLOW_MAKE) do-1_synth do-floorplan
+
+$(FLOW_RESULTS)/3_place.def: $(PLACE_INPUTS)
+	$(FLOW_MAKE) do-place
+
+$(FLOW_BUILD)/placed.png: $(FLOW_RESULTS)/3_place.def $(FLOW_ROOT)/flow/picture.py
+	$(LAYOUT_PYTHON) $(FLOW_ROOT)/flow/picture.py --def $< $(addprefix --lef ,$(FLOW_LEFS)) \
+		--png $@
+
+check-floorplan: $(FLOW_RESULTS)/3_place.def
+	$(PYTHON) $(FLOW_ROOT)/scripts/check_floorplan.py --def $< --config $(FLOW_ROOT)/flow/config.mk \
+		--floorplan $(FLOW_BUILD)/floorplan.mk --pads $(FLOW_ROOT)/flow/pads.tcl \
+		--interface $(FLOW_ROOT)/doc/interface.rst $(addprefix --lef ,$(FLOW_LEFS)) \
+		> $(FLOW_BUILD)/check_floorplan.log; status=$$?; grep -v '^pass' $(FLOW_BUILD)/check_floorplan.log; exit $$status
