@@ -48,8 +48,15 @@ set_max_delay 15.0 -ignore_clock_latency -to [get_ports irq]
 # the level has no hold requirement at the board
 set_false_path -hold -to [get_ports irq]
 
-# scan outputs carry functional register values in this mode and are read by nobody
-set_false_path -to [get_ports {scan_out[*]}]
+# test pins
+# scan_in reaches only scan-data pins that scan_en low deselects, and scan_out carries a functional register that nobody reads, so both are only bounded
+set_max_delay 20.0 -ignore_clock_latency -from [get_ports {scan_in[*]}]
+# the bound above leaves hold unchecked on the deselected scan-data pins
+set_false_path -hold -from [get_ports {scan_in[*]}]
+# scan_out in functional mode, bounded like scan_in
+set_max_delay 20.0 -ignore_clock_latency -to [get_ports {scan_out[*]}]
+# no hold requirement on an output that nobody samples in this mode
+set_false_path -hold -to [get_ports {scan_out[*]}]
 
 # clock-domain crossings
 # gray pointers, toggles and held data cross through two-flop synchronizers; the bound keeps pointer bits within one destination cycle
