@@ -8,7 +8,7 @@ BENCH_FILES = $(shell $(PYTHON) scripts/design_files.py bench)
 BENCH_RUNS = $(shell $(PYTHON) scripts/design_files.py runs)
 IO_MODEL = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/verilog/sg13g2_io.v
 
-.PHONY: all lint bench vectors model-cases synth equiv early ci signoff units clean
+.PHONY: all lint bench vectors model-cases synth cell-count equiv early ci signoff units clean
 
 all: place
 
@@ -38,7 +38,13 @@ synth: $(BUILD)/synth/dragonet_chip.v
 $(BUILD)/synth/dragonet_chip.v: $(RTL_FILES) constraints/func.sdc tools/synth.tcl
 	mkdir -p $(BUILD)/synth
 	$(SYNTH) tools/synth.tcl $(BUILD)/synth constraints/func.sdc $(RTL_FILES) > $(BUILD)/synth/synth.log 2>&1 || (tail -30 $(BUILD)/synth/synth.log; exit 1)
-	$(PYTHON) scripts/count_cells.py $(BUILD)/synth/dragonet_chip.v
+	grep -E 'FLOW-040|FLOW-044' $(BUILD)/synth/synth.log || true
+
+# logic cells by unit, from a build with each unit kept apart
+cell-count:
+	mkdir -p $(BUILD)/count
+	$(SYNTH) tools/count_units.tcl $(BUILD)/count constraints/func.sdc $(RTL_FILES) > $(BUILD)/count/count.log 2>&1 || (tail -30 $(BUILD)/count/count.log; exit 1)
+	$(PYTHON) scripts/count_cells.py $(BUILD)/count/units.rpt | tee $(BUILD)/count/cells.txt
 
 -include flow/flow.mk
 
