@@ -56,43 +56,49 @@ module decimator (
         end
     end
 
-    // symmetric pre-adds for the pair centred on entry 11
+    // symmetric pre-adds for the pair centred on entry 11. The I sums go straight into the
+    // operand registers and the Q sums follow a cycle later, to keep the I/Q select off the multipliers.
     logic               sum_valid;
-    logic signed [16:0] sum_i [6];
-    logic signed [16:0] sum_q [6];
-    logic signed [15:0] centre_i;
-    logic signed [15:0] centre_q;
+    logic signed [16:0] operand [6];
+    logic signed [15:0] operand_centre;
+    logic signed [16:0] held_q [6];
+    logic signed [15:0] held_centre_q;
     logic [7:0]         sum_tags;
+    logic               sum_load;
+
+    assign sum_load = filter_start && second_history[CENTRE-1];
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             sum_valid <= 1'b0;
             for (int index = 0; index < 6; index++) begin
-                sum_i[index] <= '0;
-                sum_q[index] <= '0;
+                operand[index] <= '0;
+                held_q[index]  <= '0;
             end
-            centre_i <= '0;
-            centre_q <= '0;
-            sum_tags <= '0;
+            operand_centre <= '0;
+            held_centre_q  <= '0;
+            sum_tags       <= '0;
         end else begin
-            sum_valid <= filter_start && second_history[CENTRE-1];
-            if (filter_start && second_history[CENTRE-1]) begin
+            sum_valid <= sum_load;
+            if (sum_load) begin
                 for (int index = 0; index < 6; index++) begin
-                    sum_i[index] <= 17'(window_i[CENTRE - 2 * index - 1]) + 17'(window_i[CENTRE + 2 * index + 1]);
-                    sum_q[index] <= 17'(window_q[CENTRE - 2 * index - 1]) + 17'(window_q[CENTRE + 2 * index + 1]);
+                    operand[index] <= 17'(window_i[CENTRE - 2 * index - 1]) + 17'(window_i[CENTRE + 2 * index + 1]);
+                    held_q[index]  <= 17'(window_q[CENTRE - 2 * index - 1]) + 17'(window_q[CENTRE + 2 * index + 1]);
                 end
-                centre_i <= window_i[CENTRE];
-                centre_q <= window_q[CENTRE];
-                sum_tags <= {tag_history[CENTRE-1][7:1], tag_history[CENTRE-1][0] || tag_history[CENTRE][0]};
+                operand_centre <= window_i[CENTRE];
+                held_centre_q  <= window_q[CENTRE];
+                sum_tags       <= {tag_history[CENTRE-1][7:1], tag_history[CENTRE-1][0] || tag_history[CENTRE][0]};
+            end else if (sum_valid) begin
+                for (int index = 0; index < 6; index++) begin
+                    operand[index] <= held_q[index];
+                end
+                operand_centre <= held_centre_q;
             end
         end
     end
 
-    // weighted sums, I in the first cycle and Q in the next, sharing one set of multipliers;
-    // outputs are at least two cycles apart, so the pre-adds hold for both
+    // weighted sums, I in the first cycle and Q in the next, sharing one set of multipliers
     logic               weigh_second;
-    logic signed [16:0] operand [6];
-    logic signed [15:0] operand_centre;
     logic signed [31:0] weighted_first;
     logic signed [31:0] weighted_second;
     logic               part_valid;
@@ -101,13 +107,6 @@ module decimator (
     logic signed [31:0] part_second_i;
     logic signed [31:0] part_second_q;
     logic [7:0]         part_tags;
-
-    always_comb begin
-        for (int index = 0; index < 6; index++) begin
-            operand[index] = weigh_second ? sum_q[index] : sum_i[index];
-        end
-        operand_centre = weigh_second ? centre_q : centre_i;
-    end
 
     // the rounding constant rides in the second half
     assign weighted_first  = 32'(operand[0]) * 32'sd10240 - 32'(operand[1]) * 32'sd2925
@@ -136,6 +135,14 @@ module decimator (
                 part_first_q  <= weighted_first;
                 part_second_q <= weighted_second;
             end
+        end
+    end
+
+    // a new pair while the Q operands are loading would lose them
+    always_ff @(posedge clk) begin
+        if (sum_load) begin
+            assert (!sum_valid)
+                else $error("decimator: outputs less than two cycles apart");
         end
     end
 

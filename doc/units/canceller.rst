@@ -106,8 +106,9 @@ idle starts two cycles later, and ``y_valid`` follows ``dc_valid`` by 18 cycles 
      -
 
 Tap ``7 - t`` has delay ``8 - t``, so the delay-1 tap enters in cycle 7. Its operand is the
-``y`` register and its path is the operand register, two multiplier stages, the complex combine,
-the accumulator, the final sum and the rounding stage, 8 cycles up to the load of ``y[n]``
+``y`` register and its path is the near operand register, the tap unit's own operand register,
+the multiplier, the complex combine, the accumulator, the final sum and the rounding stage,
+8 cycles up to the load of ``y[n]``
 against the 10 that the requirements allow. ``y[n]`` is in the register from cycle 15, which is
 cycle 6 of the next slot when that slot has 9 cycles, one cycle before the delay-1 tap needs it.
 While ``y[n-1]`` is still in flight at the start of slot ``n``, the near operands for delays 8 to
@@ -118,10 +119,11 @@ Arithmetic
 ^^^^^^^^^^
 
 A tap unit multiplies the coefficient ``c_k = C_k >> 8`` by ``y[n - d_k]`` as a complex product
-of 16-bit operands. Each of the four real products is formed in two stages: the coefficient
-times the signed upper byte and times the unsigned lower byte of ``y``, then their sum. The
-complex combine gives the real and imaginary parts as 33-bit values, which are subtracted from a
-40-bit accumulator. The near accumulator starts at ``x[n] * 2**15 + 2**14`` and the window
+of 16-bit operands. The operands are registered at the input of the unit. The multiplier stage
+forms each of the four real products as two parts, the coefficient times the signed upper byte
+and times the unsigned lower byte of ``y``. The next stage adds the eight parts into the real and
+imaginary parts of the complex product as 33-bit values, which are subtracted from a 40-bit
+accumulator. From operand to accumulator the unit takes 4 cycles. The near accumulator starts at ``x[n] * 2**15 + 2**14`` and the window
 accumulators at zero, so the final sum of all accumulators holds the rounded value and
 ``y[n]`` is its bits 30 to 15. Where bits 39 to 30 are not all equal, ``y`` saturates to 32767
 or -32768 and ``event_saturation`` is pulsed with ``y_valid``. The 40 bits hold the largest sum
