@@ -190,8 +190,11 @@ Carrier NCO
 
 The NCO is a 32-bit phase accumulator that advances by ``nco_freq + freq_adj`` at each input
 sample. The mixer takes the phase ``theta = acc[31:22]`` and computes
-``x = round((a - 512) * (cos theta, -sin theta) / 2**5)`` with 12-bit sine and cosine values
-(amplitude 2047).
+``x = sat16(round((a - blank_level) * (cos theta, -sin theta) / 2**5))`` with 12-bit sine and
+cosine values (amplitude 2047). ``blank_level`` is the ADC code of blanking, which the clamp
+pulse holds fixed on the board (240 by default). Blanking must mix to zero, because any offset
+from it becomes a tone at minus the subcarrier that fills the burst gate and acts on the burst
+LMS and the phase detector. Codes more than 512 above ``blank_level`` can saturate ``x``.
 
 The phase detector sits at the canceller output, so that the taps that remove a ghost are also a
 zero of the carrier loop. Over the burst gate of a line the carrier unit accumulates
@@ -246,8 +249,10 @@ frequencies above 6.75 MHz minus the subcarrier. The output is therefore formed 
 
 where ``H`` is a Hilbert transformer (a real, antisymmetric FIR) and ``Re w`` is delayed by its
 group delay. Where both images of a video frequency are present, the two terms add to the
-input whatever ``H``'s gain; where only the positive image is present, ``H`` has unit gain, so
-every video frequency leaves at unit gain. The output code is ``sat10u(round(v) + 512)``.
+input whatever ``H``'s gain. Where only the positive image is present, ``H`` has unit gain, so
+every video frequency leaves at unit gain. The output code is
+``sat10u(round(v) + blank_level)``, which restores the offset that the mixer removed, so that
+with every tap at zero the output returns the input code.
 
 
 Clocks, resets and modes
@@ -314,3 +319,4 @@ Unit sections
 .. include:: units/lms.rst
 .. include:: units/back_end.rst
 .. include:: units/control.rst
+.. include:: units/test_signals.rst

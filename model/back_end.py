@@ -27,6 +27,7 @@ def round_shift(value, shift):
     return (value + (1 << (shift - 1))) >> shift
 
 
+# the remixer instantiates the front end's carrier_table module
 def carrier_table(theta):
     return carrier_cos(theta), carrier_sin(theta)
 
@@ -55,9 +56,10 @@ class Interpolator:
 
 
 class Remixer:
-    def __init__(self, delay=REMIX_DELAY, table=carrier_table):
+    def __init__(self, delay=REMIX_DELAY, table=carrier_table, blank_level=240):
         self.delay = delay
         self.table = table
+        self.blank_level = blank_level
         self.phases = []
         self.count = 0
         self.real = [0] * (HILBERT_DELAY + 1)
@@ -90,7 +92,7 @@ class Remixer:
             hilbert += coefficient * (older - newer)
 
         value = (self.real[HILBERT_DELAY] << 15) - hilbert
-        code = round_shift(value * 1025, 32) + 512
+        code = round_shift(value * 1025, 32) + self.blank_level
         code = max(0, min(1023, code))
         flags = self.flags[HILBERT_DELAY]
         return {"code": code, "hs": flags & 1, "vs": (flags >> 1) & 1, "field": (flags >> 2) & 1}

@@ -4,7 +4,7 @@ import numpy as np
 
 from back_end import Interpolator, Remixer, VideoOutput
 from canceller import Canceller
-from front_end import CarrierNco, Decimator, SyncSeparator, carrier_cos, carrier_sin
+from front_end import CarrierNco, Decimator, SyncSeparator
 from lms import LmsEngine, ReferenceAverager
 from registers import REGISTERS
 
@@ -46,10 +46,6 @@ def register_writes(settings):
     return writes
 
 
-def carrier_table(theta):
-    return carrier_cos(theta), carrier_sin(theta)
-
-
 def to_signed(value, bits):
     value &= (1 << bits) - 1
     return value - (1 << bits) if value >> (bits - 1) else value
@@ -75,7 +71,7 @@ class Dragonet:
         self.nco = CarrierNco(pal=bool(s["pal"]), nco_enable=bool(s["nco_enable"]),
                               nco_freq=s["nco_freq"], kp_shift=s["kp_shift"],
                               ki_shift=s["ki_shift"], burst_i=to_signed(s["burst_i"], 16),
-                              burst_q=to_signed(s["burst_q"], 16))
+                              burst_q=to_signed(s["burst_q"], 16), blank_level=s["blank_level"])
         self.decimator = Decimator()
 
         self.canceller = Canceller(taps)
@@ -105,7 +101,7 @@ class Dragonet:
             self.load_waveform(waveform)
 
         self.interpolator = Interpolator()
-        self.remixer = Remixer(REMIX_DELAY, table=carrier_table)
+        self.remixer = Remixer(REMIX_DELAY, blank_level=s["blank_level"])
         self.video_output = VideoOutput()
 
         self.trace = None
@@ -166,7 +162,7 @@ class Dragonet:
         ready = self.averager.avg_ready
         done = self.lms.event_ref_done
         self.lms.push_y(y, near)
-        self.averager.push_y(y, self.nco.ref_quadrant)
+        self.averager.push_y(y, self.nco.ref_quadrant, self.nco.nco_locked)
         if self.averager.avg_ready and not ready:
             self.averages.append(list(self.averager.average))
         if self.lms.event_ref_done != done:

@@ -77,6 +77,7 @@ class SyncSeparator:
         self.broad_count = 0
         self.field_valid = False
         self.field_bit = False
+        self.field_pending = False
         self.line_number = 1023
         self.toggle = False
 
@@ -168,9 +169,14 @@ class SyncSeparator:
             self.broad_count = 4
         elif line_start and self.broad_count > 0:
             self.broad_count -= 1
+        # a second field counts from the first full line after its broad pulse starts
         if field_start:
-            self.line_number = 0
             self.field_bit = self.run_half
+            self.field_pending = self.run_half
+            self.line_number = 1023 if self.run_half else 0
+        elif line_start and self.field_pending:
+            self.field_pending = False
+            self.line_number = 0
         elif line_start:
             self.line_number = min(self.line_number + 1, 1023)
         if lock_lost:
@@ -194,7 +200,7 @@ class SyncSeparator:
         tags = int(line_start)
         if locked:
             tags |= int(position <= 126) << 1
-            tags |= int(self.line_number <= 2) << 2
+            tags |= int(self.line_number <= 2 or self.field_pending) << 2
             tags |= int(self.field_bit) << 3
             tags |= int(self.line_normal and in_burst) << 4
             tags |= int(self.line_number == self.ref_line) << 5
@@ -214,8 +220,8 @@ class CarrierNco:
     at a line_start with the E of the last burst completed before that push.
     """
 
-    def __init__(self, pal=False, nco_enable=True, nco_freq=None, kp_shift=4, ki_shift=21,
-                 burst_i=3584, burst_q=0):
+    def __init__(self, pal=False, nco_enable=True, nco_freq=None, kp_shift=2, ki_shift=17,
+                 burst_i=3584, burst_q=0, blank_level=240):
         self.pal = pal
         self.nco_enable = nco_enable
         if nco_freq is None:
@@ -225,6 +231,7 @@ class CarrierNco:
         self.ki_shift = ki_shift
         self.burst_i = burst_i
         self.burst_q = burst_q
+        self.blank_level = blank_level
 
         self.accumulator = 0
         self.freq_adj = 0
@@ -275,9 +282,9 @@ class CarrierNco:
             self.ref_quadrant = theta >> 8
 
         # mixer
-        offset = ss['code'] - 512
-        i = (offset * carrier_cos(theta) + 16) >> 5
-        q = (-(offset * carrier_sin(theta)) + 16) >> 5
+        offset = ss['code'] - self.blank_level
+        i = saturate((offset * carrier_cos(theta) + 16) >> 5, 16)
+        q = saturate((-(offset * carrier_sin(theta)) + 16) >> 5, 16)
         vswitch = tag_bit(tags, 7) & (tag_bit(tags, 6) ^ int(self.flip))
         out_tags = (tags & ~0x40) | (vswitch << 6)
         return {'i': i, 'q': q, 'tags': out_tags, 'phase': theta}

@@ -50,6 +50,7 @@ class ReferenceAverager:
         self.wave = [0] * 512
         self.average = [(0, 0)] * 512
         self.avg_ready = False
+        self.carrier_locked = False
         self._clear()
 
     def _clear(self):
@@ -92,12 +93,15 @@ class ReferenceAverager:
         if not self.config["ref_lms_enable"]:
             self._clear()
 
-    def push_y(self, y, ref_quadrant):
+    def push_y(self, y, ref_quadrant, nco_locked):
+        tags = y["tags"]
+        # the carrier lock is taken at each line_start of y, where it no longer changes
+        if bit(tags, LINE_START):
+            self.carrier_locked = bool(nco_locked)
         if not self.config["ref_lms_enable"]:
             self._clear()
             return
-        tags = y["tags"]
-        if not bit(tags, LOCKED):
+        if not bit(tags, LOCKED) or not self.carrier_locked:
             self._lose_alignment()
             return
 

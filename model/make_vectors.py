@@ -51,14 +51,14 @@ SETS = {
     },
     "average_ntsc": {
         "standard": "ntsc",
-        "fields": 7,
+        "fields": 12,
         "first_field": 0,
         "echoes": [Echo(2, complex(0.1, -0.1))],
         "registers": {"ref_lms_enable": 1, "avg_fields_log2": 1, "mu_ref": 5},
     },
     "average_pal": {
         "standard": "pal",
-        "fields": 7,
+        "fields": 12,
         "first_field": 4,
         "echoes": [],
         "registers": {"ref_lms_enable": 1, "avg_fields_log2": 1, "mu_ref": 5},
@@ -89,9 +89,7 @@ def build(name, spec, out_dir):
     writes = register_writes(settings)
     if settings.get("ref_lms_enable"):
         clean = VideoSource(SourceConfig(standard=spec["standard"], lines=SHORT_LINES))
-        # the bench compares against the model, so a waveform taken while the PAL carrier
-        # loop still swings is a valid stimulus, though not an accurate reference
-        waveform = derive_waveform(clean, settings, fields=8, require_lock=not settings["pal"])
+        waveform = derive_waveform(clean, settings, fields=8)
         for index, (i, q) in enumerate(waveform):
             writes.append((WAVE_BASE + index, ((q & 0xFFF) << 16) | (i & 0xFFF)))
     taps = {}

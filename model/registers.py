@@ -51,8 +51,8 @@ REGISTERS = [
         Field("nco_freq", 0, 32, 0x21F07C1F),
     ]),
     Register(0x007, "NCO_GAIN", "rw", [
-        Field("kp_shift", 0, 5, 4),
-        Field("ki_shift", 8, 5, 21),
+        Field("kp_shift", 0, 5, 2),
+        Field("ki_shift", 8, 5, 17),
     ]),
     Register(0x008, "LMS_STEP", "rw", [
         Field("mu_burst", 0, 5, 8),
@@ -75,6 +75,7 @@ REGISTERS = [
     ]),
     Register(0x00D, "SYNC", "rw", [
         Field("sync_threshold", 0, 10, 128),
+        Field("blank_level", 16, 10, 240),
     ]),
     Register(0x00E, "SAT_COUNT", "clear", [
         Field("sat_count", 0, 16, 0),
@@ -255,5 +256,5 @@ class RegisterFile:
         names = ("pal", "cancel_enable", "burst_lms_enable", "ref_lms_enable", "freeze", "nco_enable",
                  "burst_i", "burst_q", "nco_freq", "kp_shift", "ki_shift", "mu_burst", "mu_ref",
                  "win_a", "win_b", "ref_line", "ref_w", "ref_s", "ref_polarity", "avg_fields_log2",
-                 "sync_threshold")
+                 "sync_threshold", "blank_level")
         return {"cfg_" + name: self.fields[name] for name in names}

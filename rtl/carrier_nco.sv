@@ -8,6 +8,7 @@ module carrier_nco (
     input  logic [4:0]  cfg_ki_shift,
     input  logic [15:0] cfg_burst_i,
     input  logic [15:0] cfg_burst_q,
+    input  logic [9:0]  cfg_blank_level,
     input  logic        ss_valid,
     input  logic [9:0]  ss_sample,
     input  logic [7:0]  ss_tags,
@@ -384,20 +385,20 @@ module carrier_nco (
     logic [11:0]        table_cos;
     logic [11:0]        table_sin;
     logic               mix_valid;
-    logic signed [9:0]  mix_offset;
+    logic signed [10:0] mix_offset;
     logic signed [11:0] mix_cos;
     logic signed [11:0] mix_negative_sin;
     logic [7:0]         mix_tags;
     logic [9:0]         mix_phase;
-    logic signed [21:0] product_i;
-    logic signed [21:0] product_q;
+    logic signed [22:0] product_i;
+    logic signed [22:0] product_q;
     logic [1:0]         stage_valid;
     logic [7:0]         stage_tags [2];
     logic [9:0]         stage_phase [2];
     /* verilator lint_off UNUSEDSIGNAL */
     // the rounding shift drops the low five bits
-    logic signed [21:0] rounded_i;
-    logic signed [21:0] rounded_q;
+    logic signed [22:0] rounded_i;
+    logic signed [22:0] rounded_q;
     /* verilator lint_on UNUSEDSIGNAL */
 
     carrier_table u_carrier_table (
@@ -417,7 +418,7 @@ module carrier_nco (
         end else begin
             mix_valid <= ss_valid;
             if (ss_valid) begin
-                mix_offset       <= {!ss_sample[9], ss_sample[8:0]};
+                mix_offset       <= $signed({1'b0, ss_sample}) - $signed({1'b0, cfg_blank_level});
                 mix_cos          <= table_cos;
                 mix_negative_sin <= -table_sin;
                 mix_tags         <= {ss_tags[7], ss_tags[7] && (ss_tags[6] ^ flip_now), ss_tags[5:0]};
@@ -427,7 +428,7 @@ module carrier_nco (
     end
 
     carrier_multiplier #(
-        .A_WIDTH (10),
+        .A_WIDTH (11),
         .B_WIDTH (12)
     ) u_multiplier_i (
         .clk     (clk),
@@ -438,7 +439,7 @@ module carrier_nco (
     );
 
     carrier_multiplier #(
-        .A_WIDTH (10),
+        .A_WIDTH (11),
         .B_WIDTH (12)
     ) u_multiplier_q (
         .clk     (clk),
@@ -464,9 +465,19 @@ module carrier_nco (
         end
     end
 
-    // the products stay within 21 bits, so no saturation after rounding
-    assign rounded_i = product_i + 22'sd16;
-    assign rounded_q = product_q + 22'sd16;
+    // a code far above blanking exceeds 16 bits after the shift and is saturated
+    assign rounded_i = product_i + 23'sd16;
+    assign rounded_q = product_q + 23'sd16;
+
+    function automatic logic [15:0] saturate_mix(input logic signed [17:0] value);
+        if (value > 18'sd32767) begin
+            return 16'h7FFF;
+        end
+        if (value < -18'sd32768) begin
+            return 16'h8000;
+        end
+        return value[15:0];
+    endfunction
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -478,8 +489,8 @@ module carrier_nco (
         end else begin
             mx_valid <= stage_valid[1];
             if (stage_valid[1]) begin
-                mx_i     <= rounded_i[20:5];
-                mx_q     <= rounded_q[20:5];
+                mx_i     <= saturate_mix(rounded_i[22:5]);
+                mx_q     <= saturate_mix(rounded_q[22:5]);
                 mx_tags  <= stage_tags[1];
                 mx_phase <= stage_phase[1];
             end

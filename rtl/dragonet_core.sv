@@ -64,6 +64,7 @@ module dragonet_core #(
     logic [7:0]  cfg_ref_polarity;
     logic [2:0]  cfg_avg_fields_log2;
     logic [9:0]  cfg_sync_threshold;
+    logic [9:0]  cfg_blank_level;
 
     // status and events
     logic       sync_locked;
@@ -221,6 +222,7 @@ module dragonet_core #(
         .cfg_ki_shift   (cfg_ki_shift),
         .cfg_burst_i    (cfg_burst_i),
         .cfg_burst_q    (cfg_burst_q),
+        .cfg_blank_level (cfg_blank_level),
         .ss_valid       (ss_valid),
         .ss_sample      (ss_sample),
         .ss_tags        (ss_tags),
@@ -345,6 +347,7 @@ module dragonet_core #(
         .cfg_ref_polarity    (cfg_ref_polarity),
         .cfg_avg_fields_log2 (cfg_avg_fields_log2),
         .ref_quadrant        (ref_quadrant),
+        .nco_locked          (nco_locked),
         .y_valid             (y_valid),
         .y_i                 (y_i),
         .y_q                 (y_q),
@@ -388,17 +391,18 @@ module dragonet_core #(
     );
 
     remixer u_remixer (
-        .clk      (core_clk),
-        .rst_n    (pipe_rst_n),
-        .mx_valid (mx_valid),
-        .mx_phase (mx_phase),
-        .ip_valid (ip_valid),
-        .ip_i     (ip_i),
-        .ip_q     (ip_q),
-        .ip_tags  (ip_tags),
-        .rm_valid (rm_valid),
-        .rm_data  (rm_data),
-        .rm_flags (rm_flags)
+        .clk             (core_clk),
+        .rst_n           (pipe_rst_n),
+        .cfg_blank_level (cfg_blank_level),
+        .mx_valid        (mx_valid),
+        .mx_phase        (mx_phase),
+        .ip_valid        (ip_valid),
+        .ip_i            (ip_i),
+        .ip_q            (ip_q),
+        .ip_tags         (ip_tags),
+        .rm_valid        (rm_valid),
+        .rm_data         (rm_data),
+        .rm_flags        (rm_flags)
     );
 
     video_output u_video_output (
@@ -464,6 +468,7 @@ module dragonet_core #(
         .cfg_ref_polarity     (cfg_ref_polarity),
         .cfg_avg_fields_log2  (cfg_avg_fields_log2),
         .cfg_sync_threshold   (cfg_sync_threshold),
+        .cfg_blank_level      (cfg_blank_level),
         .soft_reset_video     (soft_reset_video),
         .soft_reset_pipeline  (soft_reset_pipeline),
         .sync_locked          (sync_locked),

@@ -9,6 +9,7 @@ module reference_averager (
     input  logic [7:0]  cfg_ref_polarity,
     input  logic [2:0]  cfg_avg_fields_log2,
     input  logic [1:0]  ref_quadrant,
+    input  logic        nco_locked,
     input  logic        y_valid,
     input  logic [15:0] y_i,
     input  logic [15:0] y_q,
@@ -85,6 +86,8 @@ module reference_averager (
     logic [11:0] sample_offset;
 
     logic        ref_start;
+    logic        carrier_held;
+    logic        carrier_ok;
     logic [2:0]  fields_log2;
     logic        decide;
     logic signed [39:0] correlation;
@@ -95,6 +98,17 @@ module reference_averager (
     logic        unique_match;
 
     assign ref_start = y_valid && y_tags[0] && y_tags[5] && y_tags[7];
+
+    // the carrier lock is taken at each line_start of y, where it no longer changes
+    assign carrier_ok = y_tags[0] ? nco_locked : carrier_held;
+
+    always_ff @(posedge core_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            carrier_held <= 1'b0;
+        end else if (y_valid && y_tags[0]) begin
+            carrier_held <= nco_locked;
+        end
+    end
     assign fields_log2 = cfg_avg_fields_log2 > 3'd4 ? 3'd4 : cfg_avg_fields_log2;
     assign new_sign = !correlation[39];
     assign shifted_signs = {new_sign, signs[3:1]};
@@ -176,7 +190,7 @@ module reference_averager (
                 end
             end
 
-            if (y_valid && !y_tags[7]) begin
+            if (y_valid && (!y_tags[7] || !carrier_ok)) begin
                 aligned_next = 1'b0;
                 capturing_next = 1'b0;
                 sign_count_next = '0;
@@ -554,7 +568,7 @@ module reference_averager (
 
     // clock enable, from core_clk logic and registers that only change while the clock runs
     assign avg_clock_enable = (y_valid && ((y_tags[0] && y_tags[5]) || capturing))
-        || (y_valid && !y_tags[7] && mode != MODE_IDLE && mode != MODE_DISABLED)
+        || (y_valid && (!y_tags[7] || !carrier_ok) && mode != MODE_IDLE && mode != MODE_DISABLED)
         || (cfg_ref_lms_enable == (mode == MODE_DISABLED))
         || (avg_consumed && mode == MODE_HOLD)
         || capture_read

@@ -33,6 +33,7 @@ module register_file #(
     output logic [7:0]  cfg_ref_polarity,
     output logic [2:0]  cfg_avg_fields_log2,
     output logic [9:0]  cfg_sync_threshold,
+    output logic [9:0]  cfg_blank_level,
     output logic        soft_reset_video,
     output logic        soft_reset_pipeline,
 
@@ -286,7 +287,7 @@ module register_file #(
             REG_REF_LINE:     register_rdata = {22'd0, cfg_ref_line};
             REG_REF_POSITION: register_rdata = {5'd0, cfg_ref_s, 6'd0, cfg_ref_w};
             REG_REF_AVERAGE:  register_rdata = {21'd0, cfg_avg_fields_log2, cfg_ref_polarity};
-            REG_SYNC:         register_rdata = {22'd0, cfg_sync_threshold};
+            REG_SYNC:         register_rdata = {6'd0, cfg_blank_level, 6'd0, cfg_sync_threshold};
             REG_SAT_COUNT:    register_rdata = {16'd0, sat_count};
             REG_SAT_LIMIT:    register_rdata = {16'd0, sat_limit};
             REG_SCRATCH:      register_rdata = scratch;
@@ -328,8 +329,8 @@ module register_file #(
             cfg_burst_i          <= 16'd3584;
             cfg_burst_q          <= 16'd0;
             cfg_nco_freq         <= 32'h21F07C1F;
-            cfg_kp_shift         <= 5'd4;
-            cfg_ki_shift         <= 5'd21;
+            cfg_kp_shift         <= 5'd2;
+            cfg_ki_shift         <= 5'd17;
             cfg_mu_burst         <= 5'd8;
             cfg_mu_ref           <= 5'd8;
             cfg_win_a            <= 10'd9;
@@ -340,6 +341,7 @@ module register_file #(
             cfg_ref_polarity     <= 8'b10100101;
             cfg_avg_fields_log2  <= 3'd4;
             cfg_sync_threshold   <= 10'd128;
+            cfg_blank_level      <= 10'd240;
             irq_enable           <= '0;
             sat_limit            <= '0;
             scratch              <= '0;
@@ -388,6 +390,7 @@ module register_file #(
                 end
                 REG_SYNC: begin
                     cfg_sync_threshold <= cmd_wdata[9:0];
+                    cfg_blank_level    <= cmd_wdata[25:16];
                 end
                 REG_SAT_LIMIT: begin
                     sat_limit <= cmd_wdata[15:0];

@@ -1,6 +1,7 @@
 module remixer (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic [9:0]  cfg_blank_level,
     input  logic        mx_valid,
     input  logic [9:0]  mx_phase,
     input  logic        ip_valid,
@@ -22,8 +23,7 @@ module remixer (
 
     localparam logic signed [27:0] PRODUCT_ROUNDING = 28'sd512;
 
-    // half of the rounding step plus the offset of 512 codes
-    localparam logic signed [47:0] CODE_ROUNDING = 48'sh0200_8000_0000;
+    localparam logic signed [47:0] CODE_ROUNDING = 48'sh0000_8000_0000;
 
     logic [9:0]  phase_buffer [PHASE_DEPTH];
     logic [5:0]  write_index;
@@ -193,8 +193,8 @@ module remixer (
         end
     end
 
-    // code = sat10u(round(v * 1025 / 2**32) + 512)
-    assign scaled    = (48'(value) <<< 10) + 48'(value) + CODE_ROUNDING;
+    // code = sat10u(round(v * 1025 / 2**32) + blanking level)
+    assign scaled    = (48'(value) <<< 10) + 48'(value) + CODE_ROUNDING + {6'd0, cfg_blank_level, 32'd0};
     assign code_wide = scaled[47:32];
 
     always_ff @(posedge clk or negedge rst_n) begin

@@ -198,6 +198,7 @@ module sync_separator (
     logic       field_start;
     logic       field_valid;
     logic       field_bit;
+    logic       field_pending;
     logic [9:0] line_number;
     logic       line_toggle;
     logic       locked_state;
@@ -209,8 +210,9 @@ module sync_separator (
             run_half     <= 1'b0;
             broad_count  <= '0;
             field_valid  <= 1'b0;
-            field_bit    <= 1'b0;
-            line_number  <= 10'd1023;
+            field_bit     <= 1'b0;
+            field_pending <= 1'b0;
+            line_number   <= 10'd1023;
             line_toggle  <= 1'b0;
             locked_state <= 1'b0;
         end else if (slice_valid) begin
@@ -222,9 +224,14 @@ module sync_separator (
             end else if (next_line_start && (broad_count != 3'd0)) begin
                 broad_count <= broad_count - 3'd1;
             end
+            // a second field counts from the first full line after its broad pulse starts
             if (field_start) begin
-                line_number <= '0;
-                field_bit   <= run_half;
+                field_bit     <= run_half;
+                field_pending <= run_half;
+                line_number   <= run_half ? 10'd1023 : 10'd0;
+            end else if (next_line_start && field_pending) begin
+                field_pending <= 1'b0;
+                line_number   <= '0;
             end else if (next_line_start && (line_number != 10'd1023)) begin
                 line_number <= line_number + 10'd1;
             end
@@ -260,7 +267,7 @@ module sync_separator (
         tags[0] = position == 11'd0;
         if (locked_state) begin
             tags[1] = position <= 11'd126;
-            tags[2] = line_number <= 10'd2;
+            tags[2] = (line_number <= 10'd2) || field_pending;
             tags[3] = field_bit;
             tags[4] = line_normal && in_burst;
             tags[5] = line_number == cfg_ref_line;

@@ -116,11 +116,13 @@ sample ``n``,
 
 ``v[n] = re[n - 7] * 2**15 - H[n]``
 
-``code[n] = sat10u(((v[n] * 1025 + 2**31) >> 32) + 512)``
+``code[n] = sat10u(((v[n] * 1025 + 2**31) >> 32) + cfg_blank_level)``
 
-The scaling undoes the mixer's ``2047 / 2**5`` and the remixer's 2047. The gain of the whole
-path for a low-frequency input is ``2047**2 * 1025 / 2**32 = 0.99999928``, so a zero-tap path
-returns the input code. The rounding to ``2**-10`` of ``re`` and ``im`` keeps 7 bits below the
+``cfg_blank_level`` is the same register field that the mixer subtracts (reset value 240), so
+blanking leaves at its own code. The scaling undoes the mixer's ``2047 / 2**5`` and the
+remixer's 2047. The gain of the whole path for a low-frequency input is
+``2047**2 * 1025 / 2**32 = 0.99999928``, so a zero-tap path returns the input code wherever the
+mixer did not saturate. The rounding to ``2**-10`` of ``re`` and ``im`` keeps 7 bits below the
 output code.
 
 ``rm_flags`` is ``{field, vs, hs}`` from bits 3, 2 and 1 of ``ip_tags``, delayed by the same 7
@@ -290,7 +292,8 @@ The unit test (``tests/unit/back_end``) runs in the simulator with ``files.f``:
   remixer and compares every ``ip`` and ``rm`` sample with the model. The segments are full-scale
   random samples, tags and phases, NTSC tones with a detuned NCO phase cut by a pipeline reset in
   mid-traffic, PAL tones starting in the first cycle after that reset, and full-scale constants
-  that saturate the interpolator and the output code. Canceller samples come 9 or 10 cycles
+  that saturate the interpolator and the output code. The blanking level is 512 in the random
+  segment, 240 in the tone segments and 1023 in the constant one. Canceller samples come 9 or 10 cycles
   apart and mixer phases every 5 or 6 cycles. A corrupted expected file made it fail.
 * ``tb_video_output`` checks the start-up, outputs of 0 before a start, consecutive words at a
   constant latency, an underflow restart, an overflow flush and restart with one ``event_error``

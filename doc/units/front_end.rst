@@ -103,11 +103,16 @@ horizontal sync pulse is 127). The locking rules are:
 Vertical sync is found from broad pulses. A low run that reaches 256 samples is a broad pulse.
 The first broad pulse of a field is one with no other broad pulse in the four preceding line
 starts. When it is found, the line counter is set to 0 and the field bit is set from the
-flywheel position at the start of the pulse: a pulse that starts in the first or last quarter
+flywheel position at the start of the pulse. A pulse that starts in the first or last quarter
 of the line (position at or above 1,280 or below 512) starts at a line start and gives field 0,
-one that starts near the middle gives field 1. Line 0 is therefore the line in which the first
-broad pulse of the field starts. The line counter counts line starts from there and stops at
-1,023. No number of lines per field is assumed.
+and one that starts near the middle gives field 1.
+
+In field 0, line 0 is the line in which the first broad pulse starts. In field 1 the line
+counter is set to 1,023 when the pulse is recognized, and line 0 is the first full line that
+starts after the pulse start, half a line later. A line of the picture therefore has the same
+number in both fields, as broadcast practice places the test lines (NTSC lines 19 and 282 carry
+the same test line), and ``cfg_ref_line`` selects the same line in both. The line counter counts
+line starts from line 0 and stops at 1,023. No number of lines per field is assumed.
 
 ``sync_locked`` is high when the flywheel is line locked and a field start has been found since
 line lock was gained. Losing line lock clears it, and ``event_lock_lost`` pulses for one cycle
@@ -126,8 +131,9 @@ and the lock state after that sample:
    * - hs
      - locked and ``p`` in 0 to 126
    * - vs
-     - locked and line 0 to 2; it rises at the sample that leaves as the first broad pulse
-       is recognized (253 samples after its leading edge)
+     - locked, and line 0 to 2 or the half line of field 1 before its line 0. It rises at the
+       sample that leaves as the first broad pulse is recognized (253 samples after its
+       leading edge) in both fields
    * - field
      - locked and field bit set
    * - burst
@@ -143,8 +149,8 @@ and the lock state after that sample:
 The burst gates follow the standards' burst start (5.3 us NTSC, 5.6 us PAL after the 50% point)
 and length (9 and 10 subcarrier cycles) at 27 MS/s. ``clamp_gate`` is high for positions 220 to
 275 on lines confirmed by a normal sync pulse while locked, which lies in the back porch after
-the burst in both standards. The line number changes at the field start in the middle of line 0,
-so ``cfg_ref_line`` must be 1 or more for the reference line to be whole.
+the burst in both standards. In field 0 the line number changes at the field start in the middle
+of line 0, so ``cfg_ref_line`` must be 1 or more for the reference line to be whole.
 
 The pipeline takes three core_clk cycles from ``in_valid`` to ``ss_valid``. A pipeline reset
 clears the flywheel to position 0, the line counter to 1,023, the lock state, the sample delay
@@ -213,12 +219,15 @@ The table has 256 entries of 11 bits for the first quarter of a cycle, offset by
 combinational module ``carrier_table`` (``theta[9:0]`` in, ``cos_value[11:0]`` and
 ``sin_value[11:0]`` out) computes them, and must be placed between registers.
 
-The mixer computes, with ``d = a - 512``,
+The mixer computes, with ``d = a - cfg_blank_level`` (11 bits, signed),
 
-``mx_i = (d * cos theta + 16) >> 5`` and ``mx_q = (-(d * sin theta) + 16) >> 5``
+``mx_i = sat16((d * cos theta + 16) >> 5)`` and ``mx_q = sat16((-(d * sin theta) + 16) >> 5)``
 
-which is the specification's rounding. The result always fits 16 bits (at most 32,752 in
-magnitude), so no saturation is needed. ``mx_phase`` is the sample's ``theta`` and ``mx_tags``
+which is the specification's rounding. ``cfg_blank_level`` (reset value 240) is the blanking
+code that the clamp sets at the ADC. Blanking then mixes to zero, and the burst gate holds the
+burst alone. Codes up to 512 above ``cfg_blank_level`` never saturate (at most 32,752 in
+magnitude). Above that, ``mx_i`` or ``mx_q`` saturates near the peaks of the cosine or sine, which
+with the default level affects codes above 752. ``mx_phase`` is the sample's ``theta`` and ``mx_tags``
 are ``ss_tags`` with bit 6 replaced by the corrected V switch (below). The mixer takes four
 core_clk cycles from ``ss_valid`` to ``mx_valid``.
 
@@ -251,9 +260,41 @@ With ``N`` burst samples at 13.5 MS/s (34 NTSC, 31 PAL) and a burst of magnitude
 canceller output, ``e`` is ``N * |P| * B`` times the phase error in radians. One radian is
 ``2**32 / (2*pi)`` accumulator units, so at ``B = |P| = 3,584`` the proportional gain is
 ``0.64 / 2**kp_shift`` per line in NTSC (0.58 in PAL), and the integral gain is ``L`` times
-``0.64 / 2**ki_shift``. The recommended settings ``kp_shift = 4`` and ``ki_shift = 21`` give a
-natural frequency of 0.023 rad per line (57 Hz in NTSC), damping 0.87 and a time constant of
-about 50 lines. The burst LMS shares the error at the canceller output, so the correct taps are
+``0.64 / 2**ki_shift``. The reset values ``kp_shift = 2`` and ``ki_shift = 17`` give a
+natural frequency of 0.092 rad per line (230 Hz in NTSC), damping 0.87 and a time constant of
+about 12 lines. They were chosen with ``tests/unit/front_end/loop_gains.py``, which runs the chip
+model on six clean fields of the test signals with the LMS off:
+
+.. list-table:: Carrier lock in the chip model (loop_gains.py)
+   :header-rows: 1
+
+   * - Standard
+     - ``kp_shift``, ``ki_shift``
+     - ``nco_locked`` first set
+     - Losses
+     - Set at the end (line 123 NTSC, 111 PAL)
+   * - NTSC
+     - 2, 17
+     - line 96
+     - 0
+     - yes
+   * - NTSC
+     - 4, 21
+     - line 98
+     - 1
+     - no
+   * - PAL
+     - 2, 17
+     - line 52
+     - 1
+     - yes
+   * - PAL
+     - 4, 21
+     - line 90
+     - 0
+     - yes
+
+The loop was not run with an echo or with the burst LMS for this choice. The burst LMS shares the error at the canceller output, so the correct taps are
 a zero of both loops. Its time constant must be at least ten times the carrier loop's at the
 settings used, so that the NCO takes out a phase error before the taps can rotate the burst.
 
@@ -352,8 +393,8 @@ and phase, and every ``dc`` sample. ``nco_locked`` and ``ref_quadrant`` are comp
 line_start samples, where they change. Input samples come with random gaps, including
 consecutive cycles, and the decimator output is fed back as ``y`` six cycles later, standing in
 for a canceller with zero taps. The loop settings of the test are ``kp_shift = 1`` and
-``ki_shift = 22`` (``ki_shift = 18`` with the frequency offset), faster than the recommended
-ones so that the short runs reach lock.
+``ki_shift = 22`` (``ki_shift = 18`` with the frequency offset). ``cfg_blank_level`` is 240,
+except in random (0) and random_pal (1023), where the mixer saturates at both ends.
 
 .. list-table:: Unit test cases
    :header-rows: 1
@@ -400,5 +441,5 @@ gains. This comes from the rectangular burst envelope of the unit test's own sig
 studied further.
 
 The following are not covered by the unit test: a change of ``cfg_pal``, ``cfg_nco_freq`` or the
-gains during a run, the loop with the recommended gains, ``cfg_ref_line`` at 0, and the unit's
+gains during a run, the loop with the reset gains, ``cfg_ref_line`` at 0, and the unit's
 behaviour with a real canceller in the loop, which the chip testbench covers.

@@ -105,7 +105,7 @@ unmapped addresses are ignored, and reads of unmapped addresses return 0. Bits n
    * - 0x00D
      - SYNC
      - read/write
-     - 0x00000080
+     - 0x00F00080
    * - 0x00E
      - SAT_COUNT
      - read-only, cleared by any write
@@ -230,7 +230,7 @@ unmapped addresses are ignored, and reads of unmapped addresses return 0. Bits n
    * - NCO_GAIN
      - 4:0, 12:8
      - kp_shift, ki_shift
-     - 4, 21
+     - 2, 17
      - carrier loop filter shifts (front end section, Carrier loop)
    * - LMS_STEP
      - 4:0, 12:8
@@ -267,6 +267,11 @@ unmapped addresses are ignored, and reads of unmapped addresses return 0. Bits n
      - sync_threshold
      - 128
      - sync slicer level in ADC codes
+   * - SYNC
+     - 25:16
+     - blank_level
+     - 240
+     - blanking code set by the ADC clamp, removed by the mixer and restored at the output
    * - SAT_COUNT
      - 15:0
      - sat_count

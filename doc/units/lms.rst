@@ -119,9 +119,18 @@ one cyclic position only, so with clean probe signs the default aligns after fou
 Once aligned, the sequence position advances by one at every reference line start, whether or
 not the field is captured (for example while the engine holds the average).
 
-Probing starts at the first reference line start while the averager is enabled and not aligned.
-A ``y`` sample with locked low clears ref_aligned, ends any capture, discards the round and the
-collected signs, and probing starts again at the next reference line start. While ``avg_ready``
+Probing and averaging need both locks: the sync lock (the locked tag of each ``y`` sample) and
+the carrier lock (``nco_locked`` from the carrier unit). A round that started while the carrier
+loop settles would average reference lines turned by the remaining phase error. The averager takes ``nco_locked`` at every ``y`` sample with
+line_start and holds it for the rest of the line. The carrier unit changes ``nco_locked`` only at
+a line_start at its own input, which leads the same line_start of ``y`` by the mixer, decimator
+and canceller latency, so the value taken is the one of the current line in both the chip and
+the model.
+
+Probing starts at the first reference line start while the averager is enabled, not aligned and
+both locks are held. A ``y`` sample with locked low, or a line_start of ``y`` with ``nco_locked``
+low, clears ref_aligned, ends any capture, discards the round and the collected signs, and
+probing starts again at the next reference line start with both locks held. While ``avg_ready``
 is high the average is left to the engine, and the new probe starts after ``avg_consumed``.
 
 Burst LMS
@@ -283,7 +292,7 @@ it has fallen.
 The LMS clock runs for each ``y`` sample in the burst window, while a product, an increment or a
 gradient is in flight, and for the slots ``p = 0 .. 8`` that have a pending offer. The averager's
 clock runs for each reference line start, each sample of a capture, the capture pipeline, a
-sample with locked low, and changes of the enable. In the unit test (case ntsc) the LMS clock was
+sample with either lock low, and changes of the enable. In the unit test (case ntsc) the LMS clock was
 enabled for 128,543 of 1,767,515 cycles (7.3%).
 
 Reset and enables
@@ -339,7 +348,7 @@ Review cases
    * - The reference polarity sequence is not aligned with the received fields
      - probe and alignment, as above
      - unit test case ntsc, reception four fields into the sequence, and case lock, alignment
-       again after a loss of lock
+       again after a loss of sync lock and after a loss of carrier lock
 
 Unit test
 ^^^^^^^^^

@@ -96,17 +96,19 @@ a quiet line. The vectors use a shorter layout of ten lines with the reference l
      - PAL second field
    * - default (entry 2)
      - 8
-     - 9
-     - 7
      - 8
+     - 7
+     - 7
    * - vectors (entry 1)
      - 7
-     - 8
-     - 6
      - 7
+     - 6
+     - 6
 
-The line numbers differ between the fields because the sync separator counts the second field
-from the line in which its first broad pulse starts, half a line before the next line start.
+The numbers agree between the fields because the sync separator counts the second field from
+the first full line after its first broad pulse starts. ``model/video_source.py`` still derives
+the second field's number as one higher (``VideoSource.chip_line``), which the cases do not use,
+because they take the number of the first field.
 
 Reference line
 ^^^^^^^^^^^^^^
@@ -155,9 +157,10 @@ For each ADC code the chip model calls, in this order: ``SyncSeparator.push``,
 each decimated sample it asks the LMS engine for the update of the slot position ``p`` (0 to 8)
 that the canceller gives, applies it and takes it, then calls ``Canceller.push``,
 ``CarrierNco.push_y``, ``LmsEngine.push_y`` with ``y[n - 1]`` to ``y[n - 8]`` and
-``ReferenceAverager.push_y`` with ``ref_quadrant``, and passes ``y`` to the interpolator and the
-remixer. The remixer pairs interpolator output ``m`` with mixer sample ``m - 8`` and uses the
-carrier unit's table. The output code for ADC sample ``k`` leaves as output sample ``k + 17``
+``ReferenceAverager.push_y`` with ``ref_quadrant`` and ``nco_locked``, and passes ``y`` to the
+interpolator and the remixer. The remixer pairs interpolator output ``m`` with mixer sample
+``m - 8`` and uses its default table, which is the carrier unit's. The mixer and the remixer
+take ``blank_level`` from the register settings. The output code for ADC sample ``k`` leaves as output sample ``k + 17``
 (2 samples in the sync separator, 8 in the filters and 7 in the Hilbert transformer).
 
 Model cases
@@ -183,36 +186,36 @@ signal energy. The output error of case 5 is measured the same way against the i
    * - 1 ``near_echo``
      - NTSC, echo 0.15 + 0.26j at delay 1, burst and reference LMS, 40 fields
      - FAIL
-     - residual -10.7 dB before, -5.2 dB after, no reference round completed
+     - residual -11.0 dB before, -5.4 dB after, no reference round completed
    * - 2 ``window_echoes``
      - NTSC, echoes 0.2 at 1,005 and 0.1 - 0.15j at 1,013, windows at 1,001 and 1,009,
        ``S`` = 1,150, reference LMS only, 40 fields
      - FAIL
-     - residual -10.9 dB before and after, no reference round completed
+     - residual -11.0 dB before, -10.4 dB after, no reference round completed
    * - 3 ``average_ntsc_field0``, ``average_ntsc_field4``
      - NTSC, no echo, start at field 0 and at field 4, taps frozen, 20 fields
-     - FAIL
-     - no average completed, alignment never found
+     - PASS
+     - average error -57.3 dB in both, worst 38 in ``y`` units
    * - 3 ``average_pal_field0``, ``average_pal_field4``
      - PAL, as above
-     - FAIL
-     - stored waveform not derived, carrier loop not locked
+     - PASS
+     - average error -41.3 dB and -41.8 dB, worst 115 in ``y`` units
    * - 4 ``pal_near_idle``
      - PAL, no echo, burst LMS, 30 fields
      - FAIL
-     - largest near tap 0.73, output burst error 26%
+     - largest near tap 0.0057 (limit 0.02), output burst error 2.2% (limit 2%)
    * - 5 ``zero_taps_ntsc``
      - NTSC, all taps zero, 4 fields
-     - PASS
-     - in-band error -60.7 dB (0.30 codes rms), chroma gain 0.9956 to 1.0004
+     - FAIL
+     - in-band error -30.2 dB (9.89 codes rms), chroma gain 0.9693 to 1.0007
    * - 5 ``zero_taps_pal``
      - PAL, as above
-     - PASS
-     - in-band error -55.7 dB (0.52 codes rms), chroma gain 1.0007 to 1.0017
+     - FAIL
+     - in-band error -32.3 dB (7.74 codes rms), chroma gain 0.9740 to 1.0012
    * - 6 ``loops_near_ghost``
      - NTSC, echo 0.3j at delay 1, tap 0 preset to 0.3j, burst LMS and carrier loop, 20 fields
      - FAIL
-     - tap drift 0.72, other near taps up to 0.64, burst phase error 0.34 degrees
+     - tap drift 0.030, other near taps up to 0.030 (limit 0.01), burst phase error 0.11 degrees
 
 The failing cases stay in as listed misses. Their causes are given under Open issues.
 
@@ -242,9 +245,6 @@ the first field so that the sync separator has line lock at the first vertical i
 
 The model starts from reset at the first code of ``NAME_adc.hex`` with the registers already
 written, so a bench must load the registers before the first sample reaches the core.
-The stored waveform of ``average_pal`` is taken without ``nco_locked``, which the PAL carrier
-loop does not reach (see Open issues). It is a valid stimulus for the comparison with the model
-but not an accurate reference.
 
 .. list-table:: Vector sets
    :header-rows: 1
@@ -262,41 +262,35 @@ but not an accurate reference.
      - NTSC, 2 fields, echoes 0.2 + 0.1j at 9 and -0.15 + 0.1j at 1,016
      - windows at 9 and 1,009, taps 8 and 23 preset to the echoes
    * - ``average_ntsc``
-     - NTSC, 7 fields from field 0, echo 0.1 - 0.1j at 2
+     - NTSC, 12 fields from field 0, echo 0.1 - 0.1j at 2
      - reference LMS, ``avg_fields_log2`` = 1, stored waveform loaded
    * - ``average_pal``
-     - PAL, 7 fields from field 4, no echo
+     - PAL, 12 fields from field 4, no echo
      - reference LMS, ``avg_fields_log2`` = 1, stored waveform loaded
 
-The five sets hold 755,568 ADC codes (3.8 million core cycles) and 6.7 MB. Neither averaging set
-completes an average in the model, for the reason given under Open issues, so no
-``NAME_average.hex`` is written. The averaging sets are about 1.2 million core cycles each,
-longer than a bench run should be, because alignment takes four probe fields before the first
-averaged field.
+The five sets hold 1,074,078 ADC codes (5.4 million core cycles) and 9.7 MB. Each averaging set
+completes one average in the model, and its ``NAME_average.hex`` is written. The averaging sets
+are about 2 million core cycles each, longer than a bench run should be, because averaging waits
+for the carrier lock (about five short fields) and then for four probe fields.
 
 Open issues
 ^^^^^^^^^^^
 
-The mixer subtracts 512 from the ADC code, but blanking sits at code 240. The 272 codes between
-them reach the canceller output as a tone at minus the subcarrier (about 17,400 in ``y`` units,
-five times the burst), which lies in the decimator's passband and fills the burst gate. The burst
-LMS drives the near taps towards a notch for that tone, so with no echo they grow to 0.35 in
-magnitude within six NTSC fields (cases 4 and 6). The tone also swings the PAL carrier loop's
-phase detector by about 6 degrees on a four-line cycle, above the lock detector's 5 degrees, so
-``nco_locked`` never sets in PAL and the PAL stored waveform cannot be derived (case 3, PAL).
+The mixer subtracts ``blank_level`` (240), so a code more than 512 above blanking can saturate
+the 16-bit mixer output. The test lines reach white at 800 and the bars' chroma peaks near it,
+and case 5 fell from -60.7 dB (NTSC) and -55.7 dB (PAL) with the former offset of 512 to the
+figures above. The complex format has room for 512 codes either side of the offset, and the
+input swing from sync tip to peak white is not centred on blanking. A mixer scale of ``2**-6``
+would hold the whole code range but halves the burst at the canceller output and with it the
+loop gains, the lock thresholds, the V switch scaling and the LMS steps. It has not been tried.
 
-The sync separator numbers the second field's lines from the line in which its first broad
-pulse starts, half a line before the next line start, so a line gets a number one higher than
-the same line of the first field. ``cfg_ref_line`` then tags the reference line in the first
-field and the blank line before it in the second. The probe never finds four consistent signs
-and no average completes (cases 1, 2 and 3).
+Cases 1 and 2 complete no reference round in 40 fields, although case 3 averages and aligns in
+20. The cause was not found. A carrier lock that falls while the echo or the adapting taps move
+the burst would restart the averager, and was not checked.
 
-The averager starts probing and averaging without waiting for ``nco_locked``. A round that
-starts while the carrier loop settles averages reference lines turned by the remaining phase
-error, and its gradient is wrong by that much.
-
-The register file's reset value of ``ki_shift`` (10) leaves the carrier loop unlocked with these
-signals, so every case sets 17.
+In cases 4 and 6 the near taps stay within 0.03 of their values, against 0.73 before the
+blanking fix, but above the limits. The burst gate includes the rise and fall of the burst
+envelope, where the output differs from ``P``. That was not checked as the cause.
 
 The decimator's transition band passes the chroma image at minus twice the subcarrier, which
 returns at the output near 9.9 MHz (NTSC) at about -20 dB against the chroma. It lies outside

@@ -67,9 +67,9 @@ def tone_segment(generator, count, step, amplitude):
     return samples, phases
 
 
-def expected(samples, phases):
+def expected(samples, phases, blank_level):
     interpolator = Interpolator()
-    remixer = Remixer()
+    remixer = Remixer(blank_level=blank_level)
     for theta in phases:
         remixer.push_phase(theta)
     ip_samples = []
@@ -92,24 +92,25 @@ def main():
 
     # random full scale, ntsc tones cut by a pipeline reset, pal tones from the first cycle after
     # that reset, and a quiet segment at full scale with a constant phase
+    # the blanking level is 240 apart from the random segment (512) and the quiet one (1023)
     segments = []
     samples, phases = random_segment(generator, 2000)
-    segments.append((samples, phases, len(samples)))
+    segments.append((samples, phases, len(samples), 512))
     samples, phases = tone_segment(generator, 2000, NTSC_NCO_STEP, 20000)
-    segments.append((samples, phases, 1234))
+    segments.append((samples, phases, 1234, 240))
     samples, phases = tone_segment(generator, 2000, PAL_NCO_STEP, 30000)
-    segments.append((samples, phases, len(samples)))
+    segments.append((samples, phases, len(samples), 240))
     constant = [{"i": 32767, "q": -32768, "tags": 0x0E}] * 100 + [{"i": -32768, "q": 32767, "tags": 0}] * 100
-    segments.append((constant, [generator.randint(0, 1023)] * 416, len(constant)))
+    segments.append((constant, [generator.randint(0, 1023)] * 416, len(constant), 1023))
 
     with open(folder / "segments.txt", "w") as plan, \
             open(folder / "y.hex", "w") as y_file, \
             open(folder / "phase.hex", "w") as phase_file, \
             open(folder / "ip.hex", "w") as ip_file, \
             open(folder / "rm.hex", "w") as rm_file:
-        for samples, phases, cut in segments:
-            ip_samples, rm_samples = expected(samples, phases)
-            plan.write(f"{len(samples)} {len(phases)} {len(ip_samples)} {cut}\n")
+        for samples, phases, cut, blank_level in segments:
+            ip_samples, rm_samples = expected(samples, phases, blank_level)
+            plan.write(f"{len(samples)} {len(phases)} {len(ip_samples)} {cut} {blank_level}\n")
             for sample in samples:
                 y_file.write(f"{wrap16(sample['i']):04x} {wrap16(sample['q']):04x} {sample['tags']:02x}\n")
             for theta in phases:

@@ -20,6 +20,7 @@ module tb_back_end;
     logic        rm_valid;
     logic [9:0]  rm_data;
     logic [2:0]  rm_flags;
+    logic [9:0]  blank_level = 10'd240;
 
     interpolator u_interpolator (
         .clk      (clk),
@@ -37,6 +38,7 @@ module tb_back_end;
     remixer u_remixer (
         .clk      (clk),
         .rst_n    (rst_n),
+        .cfg_blank_level (blank_level),
         .mx_valid (mx_valid),
         .mx_phase (mx_phase),
         .ip_valid (ip_valid),
@@ -56,6 +58,7 @@ module tb_back_end;
     int phase_count [8];
     int ip_count [8];
     int cut_count [8];
+    int blank_count [8];
     logic [39:0] y_vector [$];
     logic [9:0]  phase_vector [$];
     logic [39:0] ip_vector [$];
@@ -68,16 +71,18 @@ module tb_back_end;
         int b;
         int c;
         int d;
+        int e;
         file = $fopen({folder, "/segments.txt"}, "r");
         if (file == 0) $fatal(1, "cannot open %s/segments.txt", folder);
         segment_count = 0;
         while (!$feof(file)) begin
-            fields = $fscanf(file, "%d %d %d %d\n", a, b, c, d);
-            if (fields == 4) begin
+            fields = $fscanf(file, "%d %d %d %d %d\n", a, b, c, d, e);
+            if (fields == 5) begin
                 y_count[segment_count] = a;
                 phase_count[segment_count] = b;
                 ip_count[segment_count] = c;
                 cut_count[segment_count] = d;
+                blank_count[segment_count] = e;
                 segment_count++;
             end else if (fields != -1) begin
                 $fatal(1, "unparsed line in segments.txt");
@@ -221,6 +226,7 @@ module tb_back_end;
         rst_n <= 1'b1;
 
         for (int segment = 0; segment < segment_count; segment++) begin
+            blank_level = blank_count[segment][9:0];
             run_segment(segment);
             if (cut_count[segment] != y_count[segment]) begin
                 $display("segment %0d: pipeline reset after %0d samples, %0d outputs compared", segment,

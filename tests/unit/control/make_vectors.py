@@ -33,6 +33,7 @@ CFG_ORDER = (
     ("cfg_nco_freq", 32), ("cfg_kp_shift", 5), ("cfg_ki_shift", 5), ("cfg_mu_burst", 5),
     ("cfg_mu_ref", 5), ("cfg_win_a", 10), ("cfg_win_b", 10), ("cfg_ref_line", 10), ("cfg_ref_w", 10),
     ("cfg_ref_s", 11), ("cfg_ref_polarity", 8), ("cfg_avg_fields_log2", 3), ("cfg_sync_threshold", 10),
+    ("cfg_blank_level", 10),
 )
 
 EVENT_BITS = {"saturation": 0, "lock_lost": 1, "input_overflow": 2, "output_error": 3, "ref_done": 4}

@@ -91,6 +91,7 @@ module tb_control;
     logic [7:0]  cfg_ref_polarity;
     logic [2:0]  cfg_avg_fields_log2;
     logic [9:0]  cfg_sync_threshold;
+    logic [9:0]  cfg_blank_level;
 
     logic        sync_locked = 1'b0;
     logic        nco_locked = 1'b0;
@@ -217,6 +218,7 @@ module tb_control;
         .cfg_ref_polarity     (cfg_ref_polarity),
         .cfg_avg_fields_log2  (cfg_avg_fields_log2),
         .cfg_sync_threshold   (cfg_sync_threshold),
+        .cfg_blank_level      (cfg_blank_level),
         .soft_reset_video     (soft_reset_video),
         .soft_reset_pipeline  (soft_reset_pipeline),
         .sync_locked          (sync_locked),
@@ -453,10 +455,10 @@ module tb_control;
     int           cycles;
     string        vector_file;
 
-    assign actual_cfg = {30'd0, cfg_pal, cfg_cancel_enable, cfg_burst_lms_enable, cfg_ref_lms_enable, cfg_freeze,
+    assign actual_cfg = {20'd0, cfg_pal, cfg_cancel_enable, cfg_burst_lms_enable, cfg_ref_lms_enable, cfg_freeze,
                          cfg_nco_enable, cfg_burst_i, cfg_burst_q, cfg_nco_freq, cfg_kp_shift, cfg_ki_shift,
                          cfg_mu_burst, cfg_mu_ref, cfg_win_a, cfg_win_b, cfg_ref_line, cfg_ref_w, cfg_ref_s,
-                         cfg_ref_polarity, cfg_avg_fields_log2, cfg_sync_threshold};
+                         cfg_ref_polarity, cfg_avg_fields_log2, cfg_sync_threshold, cfg_blank_level};
 
     task automatic check_equal(input string what, input logic [31:0] actual, input logic [31:0] expected);
         checks++;

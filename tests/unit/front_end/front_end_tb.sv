@@ -15,6 +15,7 @@ module front_end_tb;
     int unsigned burst_i;
     int unsigned burst_q;
     int unsigned nco_enable;
+    int unsigned blank;
     int unsigned seed;
     string       vectors;
 
@@ -68,6 +69,7 @@ module front_end_tb;
         .cfg_ki_shift   (ki[4:0]),
         .cfg_burst_i    (burst_i[15:0]),
         .cfg_burst_q    (burst_q[15:0]),
+        .cfg_blank_level (blank[9:0]),
         .ss_valid       (ss_valid),
         .ss_sample      (ss_sample),
         .ss_tags        (ss_tags),
@@ -218,7 +220,8 @@ module front_end_tb;
             || !$value$plusargs("ref_line=%d", ref_line) || !$value$plusargs("nco_freq=%d", nco_freq)
             || !$value$plusargs("kp=%d", kp) || !$value$plusargs("ki=%d", ki)
             || !$value$plusargs("burst_i=%d", burst_i) || !$value$plusargs("burst_q=%d", burst_q)
-            || !$value$plusargs("nco_enable=%d", nco_enable) || !$value$plusargs("seed=%d", seed)) begin
+            || !$value$plusargs("nco_enable=%d", nco_enable) || !$value$plusargs("blank=%d", blank)
+            || !$value$plusargs("seed=%d", seed)) begin
             $fatal(1, "missing configuration plusarg");
         end
         input_file = $fopen({vectors, ".in"}, "r");

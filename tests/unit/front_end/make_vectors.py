@@ -137,7 +137,8 @@ def write(folder, name, suffix, lines):
 def chain_case(folder, name, codes, pal, seed, threshold=128, ref_line=8, nco=None):
     nco = dict(nco or {})
     settings = {'nco_freq': PAL_NCO_FREQ if pal else NTSC_NCO_FREQ, 'kp_shift': 1, 'ki_shift': 22,
-                'burst_i': 2534 if pal else 3584, 'burst_q': 2534 if pal else 0, 'nco_enable': True}
+                'burst_i': 2534 if pal else 3584, 'burst_q': 2534 if pal else 0, 'nco_enable': True,
+                'blank_level': BLANKING}
     settings.update(nco)
     ss_lines, mx_lines, dc_lines, summary = run_chain(codes, pal, threshold, ref_line, settings)
     write(folder, name, "in", ["%03x" % code for code in codes])
@@ -148,7 +149,8 @@ def chain_case(folder, name, codes, pal, seed, threshold=128, ref_line=8, nco=No
                  "+nco_freq=%d" % settings['nco_freq'], "+kp=%d" % settings['kp_shift'],
                  "+ki=%d" % settings['ki_shift'], "+burst_i=%d" % (settings['burst_i'] & 0xFFFF),
                  "+burst_q=%d" % (settings['burst_q'] & 0xFFFF),
-                 "+nco_enable=%d" % int(settings['nco_enable']), "+seed=%d" % seed]
+                 "+nco_enable=%d" % int(settings['nco_enable']), "+blank=%d" % settings['blank_level'],
+                 "+seed=%d" % seed]
     write(folder, name, "args", [" ".join(arguments)])
     print("%-14s %7d samples, sync locked %d, carrier locked %d, freq_adj %d, flip %d" % (
         name, len(codes), summary['locked'], summary['nco_locked'], summary['freq_adj'], summary['flip']))
@@ -200,9 +202,11 @@ def main():
     chain_case(folder, "pal_dropout", dropout(composite('pal', lines_per_field=16, fields=6, start=300, noise=1.0,
                                                         seed=9), 60000, 9000), True, 20)
     generator = random.Random(7)
-    chain_case(folder, "random", [generator.randrange(1024) for _ in range(40000)], False, 15)
+    chain_case(folder, "random", [generator.randrange(1024) for _ in range(40000)], False, 15,
+               nco={'blank_level': 0})
     chain_case(folder, "random_pal", [generator.choice([16, 240, 500, generator.randrange(1024)])
-                                      for _ in range(40000)], True, 16, threshold=300)
+                                      for _ in range(40000)], True, 16, threshold=300,
+               nco={'blank_level': 1023})
     decimator_case(folder, "decimator", 17)
 
 

@@ -20,15 +20,19 @@ CASES = {
     # NTSC, reception starting four fields into the polarity sequence
     "ntsc": dict(pal=False, fields=34, lines_per_field=6, phase=4, ref_s_offset=0,
                  echo_delay=3, echo_gain=0.25, win_a=9, win_b=600, fields_log2=4,
-                 mu_burst=6, mu_ref=10, lock_loss=None, spi_noise=True),
+                 mu_burst=6, mu_ref=10, lock_loss=None, spi_noise=True,
+                 carrier_from=1, carrier_loss=None),
     # PAL with quarter-turns and an echo beyond 512 samples reached through S
     "pal_far": dict(pal=True, fields=34, lines_per_field=6, phase=3, ref_s_offset=802,
                     echo_delay=810, echo_gain=0.3, win_a=40, win_b=806, fields_log2=4,
-                    mu_burst=4, mu_ref=12, lock_loss=None, spi_noise=False),
-    # short rounds, a loss of lock in the middle of a round, enables switched
+                    mu_burst=4, mu_ref=12, lock_loss=None, spi_noise=False,
+                    carrier_from=0, carrier_loss=None),
+    # short rounds, a loss of sync lock and a loss of carrier lock in the middle of a round,
+    # the second at the line start inside a capture that reaches into the next line
     "lock": dict(pal=True, fields=38, lines_per_field=6, phase=6, ref_s_offset=1016,
                  echo_delay=1020, echo_gain=0.2, win_a=1009, win_b=9, fields_log2=2,
-                 mu_burst=0, mu_ref=0, lock_loss=7, spi_noise=True),
+                 mu_burst=0, mu_ref=0, lock_loss=7, spi_noise=True,
+                 carrier_from=0, carrier_loss=14),
 }
 
 
@@ -91,6 +95,7 @@ def main():
     ideal = []
     tags = []
     quadrants = []
+    carrier = []
     warmup_lines = 2
     total_lines = warmup_lines + case["fields"] * case["lines_per_field"]
     for line in range(total_lines):
@@ -105,6 +110,12 @@ def main():
         else:
             quadrant = 2 * ((field + case["phase"]) % 2)
         polarity = (DEFAULT_POLARITY >> ((field + case["phase"]) % 8)) & 1
+
+        # the carrier lock, moved below to change a few samples before the line start
+        carrier_locked = field >= case["carrier_from"]
+        if case["carrier_loss"] is not None and field == case["carrier_loss"] \
+                and (line - warmup_lines) % case["lines_per_field"] == 2:
+            carrier_locked = False
         for position in range(line_length):
             value = (rng.randint(-600, 600), rng.randint(-600, 600))
             if BURST_FIRST <= position <= BURST_LAST:
@@ -123,6 +134,10 @@ def main():
             ideal.append(value)
             tags.append(tag)
             quadrants.append(quadrant)
+            carrier.append(carrier_locked)
+
+    lead = 6
+    carrier = carrier[lead:] + carrier[-1:] * lead
 
     # echo on the stream
     delay = case["echo_delay"]
@@ -193,15 +208,16 @@ def main():
             y = {"i": sample[0], "q": sample[1], "tags": tags[slot - 1]}
             near = {"i": [h[0] for h in history], "q": [h[1] for h in history]}
             engine.push_y(y, near)
-            averager.push_y(y, quadrants[slot - 1])
+            averager.push_y(y, quadrants[slot - 1], carrier[slot - 1])
             history = [sample] + history[:7]
             present, y_i, y_q, tag, quadrant = 1, sample[0], sample[1], tags[slot - 1], quadrants[slot - 1]
+            carrier_locked = carrier[slot - 1]
         else:
-            present, y_i, y_q, tag, quadrant = 0, 0, 0, 0, 0
+            present, y_i, y_q, tag, quadrant, carrier_locked = 0, 0, 0, 0, 0, 0
         out.line("S", position, present, y_i & 0xFFFF, y_q & 0xFFFF, tag, quadrant,
                  int(valid), tap, increment_i & 0xFFFFFF, increment_q & 0xFFFFFF,
                  before["ref_aligned"], before["avg_field_count"], before["avg_ready"],
-                 engine.event_ref_done)
+                 engine.event_ref_done, int(carrier_locked))
 
     out.line("E", engine.event_ref_done)
     print(f"{arguments.case}: {len(samples)} samples, {engine.event_ref_done} reference rounds done, "

@@ -31,6 +31,7 @@ module tb_lms;
     logic [127:0] near_i = '0;
     logic [127:0] near_q = '0;
     logic [1:0]   ref_quadrant = '0;
+    logic         nco_locked = 1'b0;
     logic         upd_take = 1'b0;
     logic [3:0]   upd_pos = 4'd15;
 
@@ -141,6 +142,7 @@ module tb_lms;
             .cfg_ref_polarity    (cfg_ref_polarity),
             .cfg_avg_fields_log2 (cfg_avg_fields_log2),
             .ref_quadrant        (ref_quadrant),
+            .nco_locked          (nco_locked),
             .y_valid             (y_valid),
             .y_i                 (y_i),
             .y_q                 (y_q),
@@ -282,6 +284,7 @@ module tb_lms;
     int    sample_q;
     int    tags;
     int    quadrant;
+    int    carrier_locked;
     int    expected_valid;
     int    expected_tap;
     int    expected_inc_i;
@@ -322,6 +325,7 @@ module tb_lms;
             if (cycle == 0) begin
                 upd_pos = position[3:0];
                 ref_quadrant = quadrant[1:0];
+                nco_locked = carrier_locked[0];
             end
             if (cycle == 3 && position <= 8) begin
                 upd_take = 1'b1;
@@ -412,10 +416,11 @@ module tb_lms;
                 access.kind = kind[0];
                 queue.push_back(access);
             end else if (kind == "S") begin
-                code = $fscanf(file, "%d %d %d %d %d %d %d %d %d %d %d %d %d %d", position, present, sample_i,
+                code = $fscanf(file, "%d %d %d %d %d %d %d %d %d %d %d %d %d %d %d", position, present, sample_i,
                                sample_q, tags, quadrant, expected_valid, expected_tap, expected_inc_i,
-                               expected_inc_q, expected_aligned, expected_count, expected_ready, expected_done);
-                if (code != 14) begin
+                               expected_inc_q, expected_aligned, expected_count, expected_ready, expected_done,
+                               carrier_locked);
+                if (code != 15) begin
                     $fatal(1, "unparsed slot line in %s", path);
                 end
                 run_slot();
