@@ -30,6 +30,10 @@ set_design_rules -same_polarity
 read_rtl -top dragonet_chip -ignore_assertions {*}$rtl_files
 link_design dragonet_chip
 read_sdc $sdc_file
+
+# synthesis times the reset pad's 50 ns bound as a vid_clk recovery check of under 1 ns and then relaxes
+# the whole clock (FLOW-042), so the bound is left to placement and sign-off timing
+set_false_path -from [get_ports rst_n]
 set_tie_cells -high {sg13g2_tiehi L_HI} -low {sg13g2_tielo L_LO}
 
 synthesize -effort medium -stages $out_dir/stages
