@@ -14,7 +14,7 @@ all: place
 
 # rtl
 lint:
-	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL --top-module dragonet_core $(filter-out rtl/dragonet_chip.sv rtl/sram_%.sv,$(RTL_FILES)) rtl/sram_256x32.sv rtl/sram_256x48.sv $(SRAM_MODELS) $(IO_MODEL)
+	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL --top-module dragonet_core $(filter-out rtl/dragonet_chip.sv,$(RTL_FILES)) $(CELL_MODELS) $(SRAM_MODELS)
 
 # model and vectors
 vectors:
@@ -62,12 +62,13 @@ unit-canceller:
 	done
 
 unit-front-end:
-	$(PYTHON) tests/unit/front_end/run.py
+	$(PYTHON) tests/unit/front_end/run.py $(BUILD)/unit_front_end
 
 unit-lms:
 	tests/unit/lms/run.sh $(BUILD)/unit_lms
 
 unit-control:
+	mkdir -p $(BUILD)/unit_control
 	$(PYTHON) tests/unit/control/make_vectors.py --out $(BUILD)/unit_control/frames.hex
 	$(SIM) --threads $(SIM_THREADS) $(SRAM_MODELS) -f tests/unit/control/files.f --top tb_control +vectors=$(BUILD)/unit_control/frames.hex
 

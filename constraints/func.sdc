@@ -11,7 +11,9 @@ set_clock_uncertainty -setup 2.0 [get_clocks spi_clk]
 set_clock_uncertainty -hold 0.05 [get_clocks {core_clk vid_clk spi_clk}]
 
 # functional mode
+# test_mode low selects the functional clocks and resets at every multiplexer
 set_case_analysis 0 [get_ports test_mode]
+# scan_en low selects the functional data input of every scan flop
 set_case_analysis 0 [get_ports scan_en]
 
 # board

@@ -6,7 +6,9 @@ set_clock_uncertainty -setup 1.0 [get_clocks scan_clk]
 set_clock_uncertainty -hold 0.05 [get_clocks scan_clk]
 
 # shift mode
+# test_mode high selects scan_clk at every clock multiplexer and the raw reset at every reset multiplexer
 set_case_analysis 1 [get_ports test_mode]
+# scan_en high selects the scan-data input of every scan flop
 set_case_analysis 1 [get_ports scan_en]
 
 # board
@@ -28,5 +30,8 @@ set_max_delay 50.0 -ignore_clock_latency -from [get_ports rst_n]
 # the raw reset has no hold requirement while it is held
 set_false_path -hold -from [get_ports rst_n]
 
-# functional outputs toggle with the shifted data and are not compared by the tester
-set_false_path -to [get_ports {vout_data[*] vout_hs vout_vs vout_field adc_clamp spi_miso irq}]
+# functional pins, which the tester drives and strobes with the scan pads
+set_input_delay -clock scan_clk -max 20.0 [get_ports {adc_data[*] spi_mosi spi_cs_n}]
+set_input_delay -clock scan_clk -min 0.0 [get_ports {adc_data[*] spi_mosi spi_cs_n}]
+set_output_delay -clock scan_clk -max 20.0 [get_ports {vout_data[*] vout_hs vout_vs vout_field adc_clamp spi_miso irq}]
+set_output_delay -clock scan_clk -min 0.0 [get_ports {vout_data[*] vout_hs vout_vs vout_field adc_clamp spi_miso irq}]
