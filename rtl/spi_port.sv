@@ -19,6 +19,7 @@ module spi_port (
     localparam logic [5:0] FRAME_BITS = 6'd56;
 
     logic        deselected;
+    logic        frame_rst_n;
     logic        frame_clocked;
     logic        armed;
     logic [5:0]  bit_count;
@@ -51,8 +52,10 @@ module spi_port (
     assign answer_ready = read_requested && (ack_toggle_sync == req_toggle);
 
     // frame state is cleared by spi_cs_n high as well as by rst_n
-    always_ff @(posedge spi_clk or negedge spi_rst_n or posedge spi_cs_n) begin
-        if (!spi_rst_n || spi_cs_n) begin
+    assign frame_rst_n = spi_rst_n & ~spi_cs_n;
+
+    always_ff @(posedge spi_clk or negedge frame_rst_n) begin
+        if (!frame_rst_n) begin
             armed          <= 1'b0;
             bit_count      <= '0;
             header         <= '0;
@@ -112,8 +115,8 @@ module spi_port (
     );
 
     // miso launches on the falling edge, half a period ahead of the sampling edge
-    always_ff @(negedge spi_clk or negedge spi_rst_n or posedge spi_cs_n) begin
-        if (!spi_rst_n || spi_cs_n) begin
+    always_ff @(negedge spi_clk or negedge frame_rst_n) begin
+        if (!frame_rst_n) begin
             miso_reg <= 1'b0;
         end else begin
             miso_reg <= data_phase && data_shift[31];
