@@ -4,7 +4,7 @@ dragonet-gc specification
 dragonet-gc is a ghost-cancelling composite video processor in IHP SG13G2. It sits between the
 video ADC and a multistandard decoder in an analog-TV receiver. It takes 10-bit NTSC or PAL
 composite video at 27 MHz, mixes it to complex baseband at the colour subcarrier, removes echoes
-with a recursive canceller of 24 complex taps at 13.5 Msps, and drives 10-bit composite video with
+with a recursive canceller of 16 complex taps at 13.5 Msps, and drives 10-bit composite video with
 HS, VS and field flags back out at 27 MHz. The taps adapt by LMS from the colour burst on every
 line and from the ghost-cancel reference line, averaged over 16 fields, against a stored
 waveform.
@@ -137,7 +137,10 @@ with the complex products and the sum at full precision and a single rounding an
 the end. ``c_k`` is the upper 16 bits of the tap's 24-bit coefficient ``C_k`` (``c_k = C_k >> 8``,
 scale ``2**15`` for 1.0). The 8 extra fraction bits of ``C_k`` are kept for the LMS.
 
-.. list-table:: Taps (TAPS = 24)
+The tap count ``TAPS`` is 16 (16, 24 and 32 are supported). Taps 0 to 7 are the near taps, and
+each window holds ``K = (TAPS - 8) / 2`` taps.
+
+.. list-table:: Taps (TAPS = 16, K = 4)
    :header-rows: 1
 
    * - Taps ``k``
@@ -146,14 +149,16 @@ scale ``2**15`` for 1.0). The 8 extra fraction bits of ``C_k`` are kept for the 
    * - 0 to 7
      - near
      - ``k + 1`` (1 to 8)
-   * - 8 to 15
+   * - 8 to 11
      - window A
-     - ``win_a + k - 8``, ``9 <= win_a <= 1009``
-   * - 16 to 23
+     - ``win_a + k - 8``, ``9 <= win_a <= 1017 - K``
+   * - 12 to 15
      - window B
-     - ``win_b + k - 16``, ``9 <= win_b <= 1009``
+     - ``win_b + k - 8 - K``, ``9 <= win_b <= 1017 - K``
 
-A window start outside its range is clamped into it when the register is written. With
+The last tap of a window therefore reaches a delay of 1,016 samples (75 us) at the largest start,
+which is 1,013 at TAPS = 16. A window start outside its range is clamped into it when the
+register is written. With
 ``cancel_enable`` low, ``y[n] = x[n]`` and the taps still adapt from nothing: the LMS is
 stopped by its own enables.
 
@@ -190,24 +195,27 @@ Carrier NCO
 
 The NCO is a 32-bit phase accumulator that advances by ``nco_freq + freq_adj`` at each input
 sample. The mixer takes the phase ``theta = acc[31:22]`` and computes
-``x = sat16(round((a - blank_level) * (cos theta, -sin theta) / 2**5))`` with 12-bit sine and
+``x = round((a - blank_level) * (cos theta, -sin theta) / 2**6)`` with 12-bit sine and
 cosine values (amplitude 2047). ``blank_level`` is the ADC code of blanking, which the clamp
 pulse holds fixed on the board (240 by default). Blanking must mix to zero, because any offset
 from it becomes a tone at minus the subcarrier that fills the burst gate and acts on the burst
-LMS and the phase detector. Codes more than 512 above ``blank_level`` can saturate ``x``.
+LMS and the phase detector. The scale ``2**-6`` keeps ``x`` within 16 bits for every code and
+every ``blank_level`` (1023 * 2047 / 64 is below 32,767), so white and the chroma above it pass
+unclipped. A burst of 112 codes gives about 1,792 at the canceller output.
 
 The phase detector sits at the canceller output, so that the taps that remove a ghost are also a
 zero of the carrier loop. Over the burst gate of a line the carrier unit accumulates
 ``E = sum y[n] * conj(P_L)``, where ``P_L`` is the programmed burst phasor ``P`` on lines with
 vswitch set and ``conj(P)`` on the others. At the next line_start at its own input, with ``e``
-the imaginary part of ``E`` shifted and saturated as the carrier unit's section states, the loop
+six times the imaginary part of ``E``, saturated to 32 bits, the loop
 filter adds ``e >> ki_shift`` to ``freq_adj`` and adds ``e >> kp_shift`` to the accumulator once.
 
 Burst LMS
 ~~~~~~~~~
 
 During the burst gate at the canceller output the LMS engine accumulates, for each near tap
-``d = 1 .. 8``, ``G_d = sum (y[n] - P_L) * conj(y[n - d])`` at full precision. At the next line it
+``d = 1 .. 8``, ``G_d = sum (m[n] - P_L) * conj(y[n - d])`` at full precision, where
+``m[n] = (y[n] + y[n - 1] + 1) >> 1`` per part is the mean of two successive outputs. At the next line it
 sends the increments ``round(G_d / 2**(7 + mu_burst))``, saturated to 24 bits, which the canceller
 adds to ``C_(d-1)`` in slots ``p = 0 .. 7``. A line whose burst gate held no sample gives no
 increment.

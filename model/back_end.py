@@ -92,7 +92,7 @@ class Remixer:
             hilbert += coefficient * (older - newer)
 
         value = (self.real[HILBERT_DELAY] << 15) - hilbert
-        code = round_shift(value * 1025, 32) + self.blank_level
+        code = round_shift(value * 1025, 31) + self.blank_level
         code = max(0, min(1023, code))
         flags = self.flags[HILBERT_DELAY]
         return {"code": code, "hs": flags & 1, "vs": (flags >> 1) & 1, "field": (flags >> 2) & 1}

@@ -21,7 +21,7 @@ class Canceller:
     boundary, which is the next push(), or until commit() when the chip is idle.
     """
 
-    def __init__(self, taps=24):
+    def __init__(self, taps=16):
         if taps not in (16, 24, 32):
             raise ValueError("taps must be 16, 24 or 32")
         self.taps = taps

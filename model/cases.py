@@ -36,9 +36,9 @@ def standard_settings(source):
         "avg_fields_log2": 3,
     }
     if pal:
-        settings.update(burst_i=2534, burst_q=2534)
+        settings.update(burst_i=1267, burst_q=1267)
     else:
-        settings.update(burst_i=3584, burst_q=0)
+        settings.update(burst_i=1792, burst_q=0)
     return settings
 
 

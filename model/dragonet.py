@@ -6,7 +6,7 @@ from back_end import Interpolator, Remixer, VideoOutput
 from canceller import Canceller
 from front_end import CarrierNco, Decimator, SyncSeparator
 from lms import LmsEngine, ReferenceAverager
-from registers import REGISTERS
+from registers import REGISTERS, TAPS
 
 # mixer samples between a mixer sample and the interpolator output that carries it
 REMIX_DELAY = 8
@@ -56,7 +56,7 @@ def pack_wave(i, q):
 
 
 class Dragonet:
-    def __init__(self, settings=None, taps=24, waveform=None):
+    def __init__(self, settings=None, taps=TAPS, waveform=None):
         self.settings = register_defaults()
         if settings:
             unknown = set(settings) - set(self.settings)
@@ -204,7 +204,7 @@ def turn(i, q, quarter_turns):
     return q, -i
 
 
-def derive_waveform(source, settings, fields=6, taps=24, require_lock=True):
+def derive_waveform(source, settings, fields=6, taps=TAPS, require_lock=True):
     """Stored waveform from the clean reference line through the front end, in units of y / 16.
 
     The clean stream (every field positive) runs once with the reference signal and once with

@@ -194,9 +194,9 @@ class SyncSeparator:
 
         # tags
         if self.pal:
-            in_burst = 151 <= position <= 211
+            in_burst = 160 <= position <= 203
         else:
-            in_burst = 143 <= position <= 210
+            in_burst = 152 <= position <= 202
         tags = int(line_start)
         if locked:
             tags |= int(position <= 126) << 1
@@ -221,7 +221,7 @@ class CarrierNco:
     """
 
     def __init__(self, pal=False, nco_enable=True, nco_freq=None, kp_shift=2, ki_shift=17,
-                 burst_i=3584, burst_q=0, blank_level=240):
+                 burst_i=1792, burst_q=0, blank_level=240):
         self.pal = pal
         self.nco_enable = nco_enable
         if nco_freq is None:
@@ -258,8 +258,8 @@ class CarrierNco:
         if line_start and self.kept is not None:
             real, imaginary = self.kept
             self.kept = None
-            error = saturate(imaginary, 32)
-            if abs(error) < (1 << 25) and real > (1 << 27):
+            error = saturate(6 * imaginary, 32)
+            if abs(error) < (1 << 25) and real > (1 << 24):
                 self.lock_count = min(self.lock_count + 1, 8)
             else:
                 self.lock_count = 0
@@ -283,8 +283,8 @@ class CarrierNco:
 
         # mixer
         offset = ss['code'] - self.blank_level
-        i = saturate((offset * carrier_cos(theta) + 16) >> 5, 16)
-        q = saturate((-(offset * carrier_sin(theta)) + 16) >> 5, 16)
+        i = (offset * carrier_cos(theta) + 32) >> 6
+        q = (-(offset * carrier_sin(theta)) + 32) >> 6
         vswitch = tag_bit(tags, 7) & (tag_bit(tags, 6) ^ int(self.flip))
         out_tags = (tags & ~0x40) | (vswitch << 6)
         return {'i': i, 'q': q, 'tags': out_tags, 'phase': theta}
@@ -311,7 +311,7 @@ class CarrierNco:
             self.negative_count = 0
             self.flip_pending = False
             return
-        scaled = (saturate(real >> 22, 8), saturate(imaginary >> 22, 8))
+        scaled = (saturate(real >> 20, 8), saturate(imaginary >> 20, 8))
         if self.previous_scaled is not None:
             dot = scaled[0] * self.previous_scaled[0] + scaled[1] * self.previous_scaled[1]
             if dot < -1024:

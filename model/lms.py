@@ -201,7 +201,7 @@ class ReferenceAverager:
 # LmsEngine.push_y before ReferenceAverager.push_y for the output sample; after a write
 # to an enable it calls apply_config on both, because the hardware acts on it at once
 class LmsEngine:
-    def __init__(self, config, averager, taps=24):
+    def __init__(self, config, averager, taps=16):
         self.config = config
         self.averager = averager
         self.taps = taps
@@ -264,8 +264,9 @@ class LmsEngine:
         phasor_q = wrap(config["burst_q"], 16)
         if config["pal"] and not bit(y["tags"], VSWITCH):
             phasor_q = -phasor_q
-        error_i = y["i"] - phasor_i
-        error_q = y["q"] - phasor_q
+        # the pair mean has a zero near the decimator's image of the burst at 6.3 MHz (NTSC)
+        error_i = ((y["i"] + near["i"][0] + 1) >> 1) - phasor_i
+        error_q = ((y["q"] + near["q"][0] + 1) >> 1) - phasor_q
         for delay in range(8):
             near_i = near["i"][delay]
             near_q = near["q"][delay]

@@ -7,7 +7,7 @@ Window = namedtuple("Window", "name base size access")
 # access: rw, ro (writes ignored), w1c (write 1 to clear), clear (any write clears),
 # command fields (cmd) read as 0 and act once when written with 1
 
-TAPS = 24
+TAPS = 16
 ID_VALUE = 0x44470100 | TAPS
 
 REGISTERS = [
@@ -44,7 +44,7 @@ REGISTERS = [
         Field("enable", 0, 5, 0),
     ]),
     Register(0x005, "BURST_PHASOR", "rw", [
-        Field("burst_i", 0, 16, 3584),
+        Field("burst_i", 0, 16, 1792),
         Field("burst_q", 16, 16, 0),
     ]),
     Register(0x006, "NCO_FREQ", "rw", [
@@ -55,8 +55,8 @@ REGISTERS = [
         Field("ki_shift", 8, 5, 17),
     ]),
     Register(0x008, "LMS_STEP", "rw", [
-        Field("mu_burst", 0, 5, 8),
-        Field("mu_ref", 8, 5, 8),
+        Field("mu_burst", 0, 5, 6),
+        Field("mu_ref", 8, 5, 6),
     ]),
     Register(0x009, "WINDOW", "rw", [
         Field("win_a", 0, 10, 9),
@@ -101,7 +101,8 @@ IRQ_BITS = ("saturation", "lock_lost", "input_overflow", "output_error", "ref_do
 STATUS_INPUTS = ("sync_locked", "nco_locked", "output_started", "ref_aligned", "ref_busy", "avg_field_count")
 
 WINDOW_MIN = 9
-WINDOW_MAX = 1009
+# the last tap of a window reaches delay 1,016 at the largest start
+WINDOW_MAX = 1017 - (TAPS - 8) // 2
 AVG_FIELDS_LOG2_MAX = 4
 SAT_COUNT_MAX = 0xFFFF
 SOFT_RESET_CYCLES = 32

@@ -210,11 +210,12 @@ class VideoSource:
     def chip_line(self, f, entry):
         """Line number that the sync separator gives entry `entry` of field f.
 
-        The sync separator numbers from the line in which the first broad pulse starts, so an
-        entry of the field whose broad pulses start at a half line gets a number one higher.
+        A field whose broad pulses start at a line start is numbered from that line, and one whose
+        pulses start at a half line from the first full line after it, so an entry of the layout
+        gets the same number in both fields.
         """
         broad = f * self.field_half_lines + self.offset + self.pre
-        return (self.entry_line_start(f, entry) // self.standard.line_samples) - broad // 2
+        return (self.entry_line_start(f, entry) // self.standard.line_samples) - (broad + 1) // 2
 
     def reference_line_number(self):
         entry = self.lines.index("reference")

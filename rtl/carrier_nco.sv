@@ -161,6 +161,7 @@ module carrier_nco (
     end
 
     // loop filter terms, settled three cycles after a burst is kept
+    logic signed [42:0] error_wide;
     logic signed [31:0] error;
     logic               lock_pass;
     logic signed [31:0] error_integral;
@@ -174,6 +175,8 @@ module carrier_nco (
     logic               update_ready;
     logic               apply;
 
+    // six times the burst sum keeps the loop gain of the longer gate at half the burst
+    assign error_wide     = (43'(kept_imaginary) <<< 2) + (43'(kept_imaginary) <<< 1);
     assign error_integral = error >>> cfg_ki_shift;
     assign freq_adj_sum   = 33'(freq_adj) + 33'(error_integral);
 
@@ -185,14 +188,14 @@ module carrier_nco (
             proportional       <= '0;
             step_update        <= '0;
         end else begin
-            if (kept_imaginary > 40'sd2147483647) begin
+            if (error_wide > 43'sd2147483647) begin
                 error <= 32'sh7fffffff;
-            end else if (kept_imaginary < -40'sd2147483648) begin
+            end else if (error_wide < -43'sd2147483648) begin
                 error <= 32'sh80000000;
             end else begin
-                error <= kept_imaginary[31:0];
+                error <= error_wide[31:0];
             end
-            lock_pass <= (error < 32'sd33554432) && (error > -32'sd33554432) && (kept_real > 40'sd134217728);
+            lock_pass <= (error < 32'sd33554432) && (error > -32'sd33554432) && (kept_real > 40'sd16777216);
 
             if (freq_adj_sum > 33'sd8388607) begin
                 freq_adj_candidate <= 24'sh7fffff;
@@ -337,8 +340,8 @@ module carrier_nco (
                 flip_pending <= 1'b0;
             end
             if (detect_stage[0]) begin
-                scaled_real      <= saturate_scaled(kept_real[39:22]);
-                scaled_imaginary <= saturate_scaled(kept_imaginary[39:22]);
+                scaled_real      <= saturate_scaled(kept_real[39:20]);
+                scaled_imaginary <= saturate_scaled(kept_imaginary[39:20]);
             end
             if (detect_stage[1]) begin
                 dot                <= 17'(scaled_real * previous_real) + 17'(scaled_imaginary * previous_imaginary);
@@ -371,11 +374,11 @@ module carrier_nco (
         end
     end
 
-    function automatic logic signed [7:0] saturate_scaled(input logic signed [17:0] value);
-        if (value > 18'sd127) begin
+    function automatic logic signed [7:0] saturate_scaled(input logic signed [19:0] value);
+        if (value > 20'sd127) begin
             return 8'sd127;
         end
-        if (value < -18'sd128) begin
+        if (value < -20'sd128) begin
             return -8'sd128;
         end
         return value[7:0];
@@ -396,7 +399,7 @@ module carrier_nco (
     logic [7:0]         stage_tags [2];
     logic [9:0]         stage_phase [2];
     /* verilator lint_off UNUSEDSIGNAL */
-    // the rounding shift drops the low five bits
+    // the rounding shift drops the low six bits, and bit 22 only copies the sign
     logic signed [22:0] rounded_i;
     logic signed [22:0] rounded_q;
     /* verilator lint_on UNUSEDSIGNAL */
@@ -465,19 +468,9 @@ module carrier_nco (
         end
     end
 
-    // a code far above blanking exceeds 16 bits after the shift and is saturated
-    assign rounded_i = product_i + 23'sd16;
-    assign rounded_q = product_q + 23'sd16;
-
-    function automatic logic [15:0] saturate_mix(input logic signed [17:0] value);
-        if (value > 18'sd32767) begin
-            return 16'h7FFF;
-        end
-        if (value < -18'sd32768) begin
-            return 16'h8000;
-        end
-        return value[15:0];
-    endfunction
+    // 1023 * 2047 / 64 is below 32767, so no code or blanking level can overflow 16 bits
+    assign rounded_i = product_i + 23'sd32;
+    assign rounded_q = product_q + 23'sd32;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -489,8 +482,8 @@ module carrier_nco (
         end else begin
             mx_valid <= stage_valid[1];
             if (stage_valid[1]) begin
-                mx_i     <= saturate_mix(rounded_i[22:5]);
-                mx_q     <= saturate_mix(rounded_q[22:5]);
+                mx_i     <= rounded_i[21:6];
+                mx_q     <= rounded_q[21:6];
                 mx_tags  <= stage_tags[1];
                 mx_phase <= stage_phase[1];
             end

@@ -1,5 +1,5 @@
 module dragonet_core #(
-    parameter int TAPS = 24
+    parameter int TAPS = 16
 ) (
     input  logic       core_clk_in,
     input  logic       vid_clk_in,

@@ -1,5 +1,5 @@
 module lms_engine #(
-    parameter int TAPS = 24
+    parameter int TAPS = 16
 ) (
     input  logic         core_clk,
     input  logic         lms_clk,
@@ -112,6 +112,8 @@ module lms_engine #(
     logic signed [17:0] burst_error_q;
     logic signed [17:0] sample_i;
     logic signed [17:0] sample_q;
+    logic signed [17:0] pair_mean_i;
+    logic signed [17:0] pair_mean_q;
     logic signed [17:0] phasor_i;
     logic signed [17:0] phasor_q;
     logic               conjugate_phasor;
@@ -121,8 +123,12 @@ module lms_engine #(
     logic [2:0]         issue_index;
     logic               issue_first;
 
-    assign sample_i = 18'($signed(y_i));
-    assign sample_q = 18'($signed(y_q));
+    // the error takes the mean of y and y[n - 1], whose zero at half the rate removes most of
+    // the decimator's image of the burst (6.3 MHz in NTSC), which would otherwise bias every tap
+    assign sample_i = 18'($signed(y_i)) + 18'($signed(near_i[15:0])) + 18'sd1;
+    assign sample_q = 18'($signed(y_q)) + 18'($signed(near_q[15:0])) + 18'sd1;
+    assign pair_mean_i = sample_i >>> 1;
+    assign pair_mean_q = sample_q >>> 1;
     assign phasor_i = 18'($signed(cfg_burst_i));
     assign phasor_q = 18'($signed(cfg_burst_q));
     assign conjugate_phasor = cfg_pal && !y_tags[6];
@@ -140,8 +146,8 @@ module lms_engine #(
             issue_first <= 1'b0;
         end else begin
             if (use_burst) begin
-                burst_error_i <= sample_i - phasor_i;
-                burst_error_q <= conjugate_phasor ? sample_q + phasor_q : sample_q - phasor_q;
+                burst_error_i <= pair_mean_i - phasor_i;
+                burst_error_q <= conjugate_phasor ? pair_mean_q + phasor_q : pair_mean_q - phasor_q;
                 for (int d = 0; d < 8; d++) begin
                     near_hold_i[d] <= near_i[16*d +: 16];
                     near_hold_q[d] <= near_q[16*d +: 16];

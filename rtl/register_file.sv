@@ -1,5 +1,5 @@
 module register_file #(
-    parameter int TAPS = 24
+    parameter int TAPS = 16
 ) (
     input  logic        clk,
     input  logic        rst_n,
@@ -95,7 +95,7 @@ module register_file #(
     localparam logic [31:0] ID_VALUE = {16'h4447, 8'h01, 8'(TAPS)};
     localparam logic [7:0]  COEF_WORDS = 8'(2 * TAPS);
     localparam logic [9:0]  WINDOW_MIN = 10'd9;
-    localparam logic [9:0]  WINDOW_MAX = 10'd1009;
+    localparam logic [9:0]  WINDOW_MAX = 10'(1017 - (TAPS - 8) / 2);
     localparam logic [2:0]  AVG_FIELDS_LOG2_MAX = 3'd4;
 
     typedef enum logic [1:0] {
@@ -326,13 +326,13 @@ module register_file #(
             cfg_ref_lms_enable   <= 1'b0;
             cfg_freeze           <= 1'b0;
             cfg_nco_enable       <= 1'b1;
-            cfg_burst_i          <= 16'd3584;
+            cfg_burst_i          <= 16'd1792;
             cfg_burst_q          <= 16'd0;
             cfg_nco_freq         <= 32'h21F07C1F;
             cfg_kp_shift         <= 5'd2;
             cfg_ki_shift         <= 5'd17;
-            cfg_mu_burst         <= 5'd8;
-            cfg_mu_ref           <= 5'd8;
+            cfg_mu_burst         <= 5'd6;
+            cfg_mu_ref           <= 5'd6;
             cfg_win_a            <= 10'd9;
             cfg_win_b            <= 10'd500;
             cfg_ref_line         <= 10'd15;

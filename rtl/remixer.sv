@@ -23,7 +23,7 @@ module remixer (
 
     localparam logic signed [27:0] PRODUCT_ROUNDING = 28'sd512;
 
-    localparam logic signed [47:0] CODE_ROUNDING = 48'sh0000_8000_0000;
+    localparam logic signed [47:0] CODE_ROUNDING = 48'sh0000_4000_0000;
 
     logic [9:0]  phase_buffer [PHASE_DEPTH];
     logic [5:0]  write_index;
@@ -193,9 +193,9 @@ module remixer (
         end
     end
 
-    // code = sat10u(round(v * 1025 / 2**32) + blanking level)
-    assign scaled    = (48'(value) <<< 10) + 48'(value) + CODE_ROUNDING + {6'd0, cfg_blank_level, 32'd0};
-    assign code_wide = scaled[47:32];
+    // code = sat10u(round(v * 1025 / 2**31) + blanking level)
+    assign scaled    = (48'(value) <<< 10) + 48'(value) + CODE_ROUNDING + {7'd0, cfg_blank_level, 31'd0};
+    assign code_wide = scaled[46:31];
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin

@@ -254,9 +254,9 @@ module sync_separator (
 
     always_comb begin
         if (cfg_pal) begin
-            in_burst = (position >= 11'd151) && (position <= 11'd211);
+            in_burst = (position >= 11'd160) && (position <= 11'd203);
         end else begin
-            in_burst = (position >= 11'd143) && (position <= 11'd210);
+            in_burst = (position >= 11'd152) && (position <= 11'd202);
         end
     end
 

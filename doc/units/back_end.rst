@@ -116,13 +116,13 @@ sample ``n``,
 
 ``v[n] = re[n - 7] * 2**15 - H[n]``
 
-``code[n] = sat10u(((v[n] * 1025 + 2**31) >> 32) + cfg_blank_level)``
+``code[n] = sat10u(((v[n] * 1025 + 2**30) >> 31) + cfg_blank_level)``
 
 ``cfg_blank_level`` is the same register field that the mixer subtracts (reset value 240), so
-blanking leaves at its own code. The scaling undoes the mixer's ``2047 / 2**5`` and the
+blanking leaves at its own code. The scaling undoes the mixer's ``2047 / 2**6`` and the
 remixer's 2047. The gain of the whole path for a low-frequency input is
-``2047**2 * 1025 / 2**32 = 0.99999928``, so a zero-tap path returns the input code wherever the
-mixer did not saturate. The rounding to ``2**-10`` of ``re`` and ``im`` keeps 7 bits below the
+``2047**2 * 1025 / 2**32 = 0.99999928``, so a zero-tap path returns the input code for every
+code from 0 to 1,023. The rounding to ``2**-10`` of ``re`` and ``im`` keeps 6 bits below the
 output code.
 
 ``rm_flags`` is ``{field, vs, hs}`` from bits 3, 2 and 1 of ``ip_tags``, delayed by the same 7

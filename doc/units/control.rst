@@ -208,7 +208,7 @@ data stable until the unit's one-cycle ``ack``, takes read data in the ack cycle
 which covers every cycle in which pipe_rst_n is low, no window request is raised and window
 accesses are answered at once with zero.
 
-The coefficient window is sized by the parameter ``TAPS`` (default 24, 2 x TAPS words). The ID
+The coefficient window is sized by the parameter ``TAPS`` (default 16, 2 x TAPS words). The ID
 register reports it in its low byte.
 
 Wrappers

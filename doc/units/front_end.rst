@@ -137,8 +137,8 @@ and the lock state after that sample:
    * - field
      - locked and field bit set
    * - burst
-     - locked, line confirmed by a sync pulse of 96 to 191 samples, and ``p`` in 143 to 210
-       (NTSC) or 151 to 211 (PAL)
+     - locked, line confirmed by a sync pulse of 96 to 191 samples, and ``p`` in 152 to 202
+       (NTSC) or 160 to 203 (PAL)
    * - ref
      - locked and line number equal to ``cfg_ref_line``
    * - vswitch
@@ -146,8 +146,14 @@ and the lock state after that sample:
    * - locked
      - ``sync_locked``
 
-The burst gates follow the standards' burst start (5.3 us NTSC, 5.6 us PAL after the 50% point)
-and length (9 and 10 subcarrier cycles) at 27 MS/s. ``clamp_gate`` is high for positions 220 to
+The burst gates cover only the flat part of the burst as it reaches the canceller output. The
+burst's 50% points lie at positions 143 and 211 (NTSC) or 151 and 212 (PAL), from the standards'
+burst start (5.3 us and 5.6 us after the 50% point of sync) and length (9 and 10 subcarrier
+cycles). Each gate starts 9 samples after the first and ends 8 or 9 samples before the second,
+which leaves out the envelope's edge (7 samples either side of its 50% point for a 300 ns rise)
+and the decimator's spread. On the edges ``y`` falls to half of ``P``, and a gate that includes
+them pulls the near taps away from zero on a clean signal. The gates hold 25 (NTSC) and 22 (PAL)
+decimated samples. ``clamp_gate`` is high for positions 220 to
 275 on lines confirmed by a normal sync pulse while locked, which lies in the back porch after
 the burst in both standards. In field 0 the line number changes at the field start in the middle
 of line 0, so ``cfg_ref_line`` must be 1 or more for the reference line to be whole.
@@ -221,13 +227,12 @@ combinational module ``carrier_table`` (``theta[9:0]`` in, ``cos_value[11:0]`` a
 
 The mixer computes, with ``d = a - cfg_blank_level`` (11 bits, signed),
 
-``mx_i = sat16((d * cos theta + 16) >> 5)`` and ``mx_q = sat16((-(d * sin theta) + 16) >> 5)``
+``mx_i = (d * cos theta + 32) >> 6`` and ``mx_q = (-(d * sin theta) + 32) >> 6``
 
 which is the specification's rounding. ``cfg_blank_level`` (reset value 240) is the blanking
 code that the clamp sets at the ADC. Blanking then mixes to zero, and the burst gate holds the
-burst alone. Codes up to 512 above ``cfg_blank_level`` never saturate (at most 32,752 in
-magnitude). Above that, ``mx_i`` or ``mx_q`` saturates near the peaks of the cosine or sine, which
-with the default level affects codes above 752. ``mx_phase`` is the sample's ``theta`` and ``mx_tags``
+burst alone. ``|d|`` is at most 1,023, so the result is at most 32,720 in magnitude and needs no
+saturation for any code or level. ``mx_phase`` is the sample's ``theta`` and ``mx_tags``
 are ``ss_tags`` with bit 6 replaced by the corrected V switch (below). The mixer takes four
 core_clk cycles from ``ss_valid`` to ``mx_valid``.
 
@@ -242,7 +247,7 @@ loop and the sums are cleared.
 
 At the next line_start at its own input (``ss_tags[0]``), a kept ``E`` is used once:
 
-* ``e`` is the imaginary part of ``E`` saturated to 32 bits, with no shift,
+* ``e`` is six times the imaginary part of ``E``, saturated to 32 bits,
 * ``freq_adj`` becomes ``sat24(freq_adj + (e >> cfg_ki_shift))``,
 * the accumulator step of that sample gets ``e >> cfg_kp_shift`` added once (modulo ``2**32``),
 
@@ -256,14 +261,17 @@ consecutive cycles (an assertion checks it). In the model, ``CarrierNco.push_y``
 before it. While ``cfg_nco_enable`` is low, ``freq_adj`` is held at 0 and no proportional term
 is added. The lock detector and the V switch correction still run.
 
-With ``N`` burst samples at 13.5 MS/s (34 NTSC, 31 PAL) and a burst of magnitude ``B`` at the
-canceller output, ``e`` is ``N * |P| * B`` times the phase error in radians. One radian is
-``2**32 / (2*pi)`` accumulator units, so at ``B = |P| = 3,584`` the proportional gain is
-``0.64 / 2**kp_shift`` per line in NTSC (0.58 in PAL), and the integral gain is ``L`` times
-``0.64 / 2**ki_shift``. The reset values ``kp_shift = 2`` and ``ki_shift = 17`` give a
-natural frequency of 0.092 rad per line (230 Hz in NTSC), damping 0.87 and a time constant of
-about 12 lines. They were chosen with ``tests/unit/front_end/loop_gains.py``, which runs the chip
-model on six clean fields of the test signals with the LMS off:
+With ``N`` burst samples at 13.5 MS/s (25 NTSC, 22 PAL) and a burst of magnitude ``B`` at the
+canceller output, ``e`` is ``6 * N * |P| * B`` times the phase error in radians. One radian is
+``2**32 / (2*pi)`` accumulator units, so at ``B = |P| = 1,792`` the proportional gain is
+``0.70 / 2**kp_shift`` per line in NTSC (0.62 in PAL), and the integral gain is ``L`` times
+``0.70 / 2**ki_shift``. The factor 6 keeps these gains within 10% of those of the earlier full
+burst gate at twice the burst level (0.64 and 0.58), so the loop's bandwidth in time is kept.
+The reset values ``kp_shift = 2`` and ``ki_shift = 17`` give a natural frequency of 0.096 rad per
+line (240 Hz in NTSC), damping 0.92 and a time constant of about 11 lines. They were chosen with ``tests/unit/front_end/loop_gains.py``, which runs the chip
+model on six clean fields of the test signals with the LMS off. The table below is from that
+script at the former mixer scale ``2**-5`` and the former full burst gate, and has not been
+rerun for the present loop:
 
 .. list-table:: Carrier lock in the chip model (loop_gains.py)
    :header-rows: 1
@@ -298,9 +306,9 @@ The loop was not run with an echo or with the burst LMS for this choice. The bur
 a zero of both loops. Its time constant must be at least ten times the carrier loop's at the
 settings used, so that the NCO takes out a phase error before the taps can rotate the burst.
 
-``nco_locked`` is set after 8 consecutive loop updates with ``|e|`` below ``2**25`` (about 5
-degrees at nominal burst) and the real part of ``E`` above ``2**27`` (a burst of at least 30%
-of nominal in phase with ``P_L``). An update that fails either test clears it.
+``nco_locked`` is set after 8 consecutive loop updates with ``|e|`` below ``2**25`` (4.0 degrees
+in NTSC and 4.5 degrees in PAL at nominal burst) and the real part of ``E`` above ``2**24`` (a
+burst of at least 21% of nominal in phase with ``P_L`` in NTSC, 24% in PAL). An update that fails either test clears it.
 
 ``ref_quadrant`` is ``theta[9:8]`` of the input sample that carries both line_start and ref.
 
@@ -311,12 +319,13 @@ The sync separator's V switch toggle has an arbitrary phase. In PAL the carrier 
 the ``E`` of successive completed bursts. With the correct phase every burst gives the same
 ``E``. With the wrong phase the bursts alternate between ``P**2`` and ``conj(P)**2`` against
 the reference, 180 degrees apart for a burst phasor at 45 degrees. Each kept ``E`` is shifted
-right by 22 and saturated to 8 bits per part (``Es``). If the dot product of ``Es`` with the
+right by 20 and saturated to 8 bits per part (``Es``). A nominal PAL burst gives ``|Es|`` of
+about 67, so the test below needs a burst of at least half the nominal level. If the dot product of ``Es`` with the
 previous ``Es`` is below -1,024 for two completions in a row, a correction bit is inverted at
 the next line_start at the input, and the previous ``Es`` is discarded. ``mx_tags[6]`` is
 ``ss_tags[6]`` exclusive-or the correction bit while locked, and 0 before lock. In NTSC the
 correction bit stays 0. ``P`` must lie between 22.5 and 67.5 degrees from the real axis in PAL,
-for example (2534, 2534).
+for example (1267, 1267).
 
 Decimator
 ^^^^^^^^^
@@ -394,7 +403,8 @@ line_start samples, where they change. Input samples come with random gaps, incl
 consecutive cycles, and the decimator output is fed back as ``y`` six cycles later, standing in
 for a canceller with zero taps. The loop settings of the test are ``kp_shift = 1`` and
 ``ki_shift = 22`` (``ki_shift = 18`` with the frequency offset). ``cfg_blank_level`` is 240,
-except in random (0) and random_pal (1023), where the mixer saturates at both ends.
+except in random (0) and random_pal (1023), which take the mixer to its largest values at
+both ends.
 
 .. list-table:: Unit test cases
    :header-rows: 1
@@ -433,8 +443,10 @@ except in random (0) and random_pal (1023), where the mixer saturates at both en
      - counting codes, three seeds
      - resets in both release orders, overflow, resets of one side
 
-Every case passed in Verilator 5.046. A corrupted expected line and a burst gate moved by one
-sample were each seen to fail the chain testbench. In the model runs the carrier loop locked in
+Every case passed in Verilator 5.046 with the present mixer scale, burst gate and error scaling.
+A corrupted expected line and a burst gate moved by one sample were each seen to fail the chain
+testbench, before those changes. The lock results that follow are from the model runs before
+those changes and were not read again. In the model runs the carrier loop locked in
 ntsc and pal_flip but not in pal and ntsc_offset. In pal the burst phase differs by about 10
 degrees between the two fields of a frame, which keeps ``|e|`` above the lock threshold at these
 gains. This comes from the rectangular burst envelope of the unit test's own signal and was not

@@ -130,7 +130,7 @@ unmapped addresses are ignored, and reads of unmapped addresses return 0. Bits n
    * - ID
      - 31:16, 15:8, 7:0
      - id
-     - 0x4447, 0x01, 24
+     - 0x4447, 0x01, 16
      - device code, revision, tap count (TAPS)
    * - CONTROL
      - 0
@@ -220,7 +220,7 @@ unmapped addresses are ignored, and reads of unmapped addresses return 0. Bits n
    * - BURST_PHASOR
      - 15:0, 31:16
      - burst_i, burst_q
-     - 3584, 0
+     - 1792, 0
      - programmed burst phasor P, two's complement, scale 2**15
    * - NCO_FREQ
      - 31:0
@@ -235,13 +235,14 @@ unmapped addresses are ignored, and reads of unmapped addresses return 0. Bits n
    * - LMS_STEP
      - 4:0, 12:8
      - mu_burst, mu_ref
-     - 8, 8
+     - 6, 6
      - LMS step shifts
    * - WINDOW
      - 9:0, 25:16
      - win_a, win_b
      - 9, 500
-     - first delay of each window, clamped into 9 to 1009 when written
+     - first delay of each window, clamped into 9 to ``1017 - (TAPS - 8) / 2`` (1,013) when
+       written
    * - REF_LINE
      - 9:0
      - ref_line
@@ -293,8 +294,9 @@ Each write with a command bit set starts its command once, and a soft reset that
 running restarts its count of 32 cycles. The configuration bits in a CONTROL write that starts a
 command are written as well.
 
-The window starts are clamped independently: a value below 9 is stored as 9 and a value above
-1009 as 1009.
+The window starts are clamped independently. A value below 9 is stored as 9, and a value above
+``1017 - (TAPS - 8) / 2`` is stored as that limit (1,013 at TAPS = 16), so the last tap of a
+window reaches delay 1,016.
 
 
 Memory windows
@@ -307,7 +309,7 @@ Memory windows
      - Contents
      - Access
      - Word
-   * - 0x100 to 0x12F
+   * - 0x100 to 0x11F
      - coefficients, address 0x100 + 2k + part (part 0 I, 1 Q) for tap k
      - read/write
      - 24-bit coefficient C_k in bits 23:0, sign-extended to 32 bits on read
@@ -325,7 +327,7 @@ Memory windows
      - read-only
      - q[15:0] in bits 31:16, i[15:0] in bits 15:0
 
-The coefficient window holds 2 x TAPS words. At TAPS = 24 it ends at 0x12F, and the addresses
+The coefficient window holds 2 x TAPS words. At TAPS = 16 it ends at 0x11F, and the addresses
 after it up to 0x1FF are unmapped. History location n holds y[j] for the latest sample j with
 j mod 1024 = n.
 

@@ -142,9 +142,14 @@ or at the sample at position 192 if none came. A burst sample in the open window
 cfg_burst_lms_enable is set. For ``y[n]`` and the near values ``y[n - d]`` taken from
 ``near_i`` and ``near_q`` in the same cycle as ``y_valid``, the engine adds
 
-``(y[n] - P_L) * conj(y[n - d])``, for ``d = 1 .. 8``,
+``(m[n] - P_L) * conj(y[n - d])``, for ``d = 1 .. 8``, with ``m[n] = (y[n] + y[n - 1] + 1) >>> 1``
+per part,
 
-to ``G_d`` at full precision. ``P_L`` is ``(cfg_burst_i, cfg_burst_q)`` on a sample with
+to ``G_d`` at full precision. The mean of two successive samples has a zero at half the sample
+rate. In NTSC the decimator passes the burst's image at minus twice the subcarrier at about a
+third of the burst, and it reaches the canceller output near 6.3 MHz. The image correlates with
+itself in ``y[n - d]``, so an error taken from ``y[n]`` alone moves every near tap on a clean
+signal. The mean reduces that image to about a tenth. ``P_L`` is ``(cfg_burst_i, cfg_burst_q)`` on a sample with
 vswitch set and ``(cfg_burst_i, -cfg_burst_q)`` otherwise (DR-3). The first burst sample of a
 window overwrites ``G_d`` and drops any increment that is still pending.
 
@@ -383,7 +388,7 @@ The testbench was seen to fail on a wrong expected increment and on a wrong expe
 word, and on a copy of the averager whose clock enable lacks the term for a change of the
 enable. The following are not covered: a write to the waveform during a gradient (the model
 cannot place it), a change of the capture configuration while enabled, a pipeline reset in
-mid-round, ``TAPS`` other than 24, and mutation testing of these units.
+mid-round, ``TAPS`` other than 16, and mutation testing of these units.
 
 Known weaknesses
 ^^^^^^^^^^^^^^^^

@@ -34,8 +34,8 @@ the line's first sample, so the first sample below the slicing level is the line
      - 180 degrees
      - 135 degrees (V switch positive), 225 degrees
    * - burst phasor ``P`` used
-     - (3584, 0)
-     - (2534, 2534)
+     - (1792, 0)
+     - (1267, 1267)
 
 The subcarrier phase runs on from sample to sample across lines and fields, and is 45 degrees at
 sample 0 of the colour sequence. With the phasors above the carrier loop then places the NCO
@@ -106,9 +106,8 @@ a quiet line. The vectors use a shorter layout of ten lines with the reference l
      - 6
 
 The numbers agree between the fields because the sync separator counts the second field from
-the first full line after its first broad pulse starts. ``model/video_source.py`` still derives
-the second field's number as one higher (``VideoSource.chip_line``), which the cases do not use,
-because they take the number of the first field.
+the first full line after its first broad pulse starts, and ``VideoSource.chip_line`` gives the
+same number for both.
 
 Reference line
 ^^^^^^^^^^^^^^
@@ -169,14 +168,14 @@ Model cases
 The cases are defined in ``tests/cases/*.toml`` and run by ``model/cases.py``, which prints PASS
 or FAIL with the figure of each case and fails on any error. Unless a case sets otherwise, every
 case uses ``kp_shift`` = 2 and ``ki_shift`` = 17 (a carrier loop time constant of about 12
-lines), ``mu_burst`` = 8, ``avg_fields_log2`` = 3, ``W = S`` = 160, no noise and the default
-layout. Cases in which the reference LMS adapts use ``mu_ref`` = 5. Residual echo is the output
+lines), ``mu_burst`` = 6, ``avg_fields_log2`` = 3, ``W = S`` = 160, no noise and the default
+layout. Cases in which the reference LMS adapts use ``mu_ref`` = 3. Residual echo is the output
 minus the output of the echo-free signal through the same model with the LMS off, on the active
 part of every ramp, bars and pulse line of the last field, low-pass filtered at 5.5 MHz, as energy relative to the test lines'
 signal energy. The output error of case 5 is measured the same way against the input delayed by
 17 samples.
 
-.. list-table:: Model case results (one run of model/cases.py over every case file)
+.. list-table:: Model case results (model/cases.py over every case file, in two processes)
    :header-rows: 1
 
    * - Case
@@ -186,36 +185,37 @@ signal energy. The output error of case 5 is measured the same way against the i
    * - 1 ``near_echo``
      - NTSC, echo 0.15 + 0.26j at delay 1, burst and reference LMS, 40 fields
      - FAIL
-     - residual -11.0 dB before, -5.4 dB after, no reference round completed
+     - residual -10.7 dB before, -8.4 dB after, no reference round completed
    * - 2 ``window_echoes``
-     - NTSC, echoes 0.2 at 1,005 and 0.1 - 0.15j at 1,013, windows at 1,001 and 1,009,
+     - NTSC, echoes 0.2 at 1,005 and 0.1 - 0.15j at 1,013, windows at 1,004 and 1,012,
        ``S`` = 1,150, reference LMS only, 40 fields
      - FAIL
-     - residual -11.0 dB before, -10.4 dB after, no reference round completed
+     - residual -10.9 dB before, -9.5 dB after, no reference round completed
    * - 3 ``average_ntsc_field0``, ``average_ntsc_field4``
      - NTSC, no echo, start at field 0 and at field 4, taps frozen, 20 fields
      - PASS
-     - average error -57.3 dB in both, worst 38 in ``y`` units
+     - average error -53.5 dB in both, worst 23 in ``y`` units
    * - 3 ``average_pal_field0``, ``average_pal_field4``
      - PAL, as above
      - PASS
-     - average error -41.3 dB and -41.8 dB, worst 115 in ``y`` units
+     - average error -45.2 dB and -45.9 dB, worst 41 and 38 in ``y`` units
    * - 4 ``pal_near_idle``
      - PAL, no echo, burst LMS, 30 fields
-     - FAIL
-     - largest near tap 0.0057 (limit 0.02), output burst error 2.2% (limit 2%)
+     - PASS
+     - largest near tap 0.0005 (limit 0.02), output burst error 0.1% (limit 2%)
    * - 5 ``zero_taps_ntsc``
      - NTSC, all taps zero, 4 fields
-     - FAIL
-     - in-band error -30.2 dB (9.89 codes rms), chroma gain 0.9693 to 1.0007
+     - PASS
+     - in-band error -58.8 dB (0.37 codes rms), chroma gain 0.9954 to 1.0005
    * - 5 ``zero_taps_pal``
      - PAL, as above
-     - FAIL
-     - in-band error -32.3 dB (7.74 codes rms), chroma gain 0.9740 to 1.0012
+     - PASS
+     - in-band error -54.5 dB (0.60 codes rms), chroma gain 1.0010 to 1.0015
    * - 6 ``loops_near_ghost``
      - NTSC, echo 0.3j at delay 1, tap 0 preset to 0.3j, burst LMS and carrier loop, 20 fields
-     - FAIL
-     - tap drift 0.030, other near taps up to 0.030 (limit 0.01), burst phase error 0.11 degrees
+     - PASS
+     - tap drift 0.0031, other near taps up to 0.0059 (limit 0.01), burst phase error
+       -0.26 degrees
 
 The failing cases stay in as listed misses. Their causes are given under Open issues.
 
@@ -239,7 +239,7 @@ the first field so that the sync separator has line lock at the first vertical i
      - register port writes, address in bits 47:32 and data in bits 31:0, in order, with the
        CONTROL register last
    * - ``NAME_taps.hex``
-     - the 48 coefficient words after the last sample (I then Q for each tap, 24 bits)
+     - the 32 coefficient words after the last sample (I then Q for each tap, 24 bits)
    * - ``NAME_average.hex``
      - the first completed average, 1,024 words of 24 bits (I then Q), where one completes
 
@@ -260,7 +260,7 @@ written, so a bench must load the registers before the first sample reaches the 
      - burst LMS
    * - ``windows``
      - NTSC, 2 fields, echoes 0.2 + 0.1j at 9 and -0.15 + 0.1j at 1,016
-     - windows at 9 and 1,009, taps 8 and 23 preset to the echoes
+     - windows at 9 and 1,013, taps 8 and 15 preset to the echoes
    * - ``average_ntsc``
      - NTSC, 12 fields from field 0, echo 0.1 - 0.1j at 2
      - reference LMS, ``avg_fields_log2`` = 1, stored waveform loaded
@@ -268,7 +268,8 @@ written, so a bench must load the registers before the first sample reaches the 
      - PAL, 12 fields from field 4, no echo
      - reference LMS, ``avg_fields_log2`` = 1, stored waveform loaded
 
-The five sets hold 1,074,078 ADC codes (5.4 million core cycles) and 9.7 MB. Each averaging set
+The five sets hold 1,074,078 ADC codes (5.4 million core cycles) and 9.7 MB, which is above
+the 8 MB that the vectors should keep to. Each averaging set
 completes one average in the model, and its ``NAME_average.hex`` is written. The averaging sets
 are about 2 million core cycles each, longer than a bench run should be, because averaging waits
 for the carrier lock (about five short fields) and then for four probe fields.
@@ -276,22 +277,26 @@ for the carrier lock (about five short fields) and then for four probe fields.
 Open issues
 ^^^^^^^^^^^
 
-The mixer subtracts ``blank_level`` (240), so a code more than 512 above blanking can saturate
-the 16-bit mixer output. The test lines reach white at 800 and the bars' chroma peaks near it,
-and case 5 fell from -60.7 dB (NTSC) and -55.7 dB (PAL) with the former offset of 512 to the
-figures above. The complex format has room for 512 codes either side of the offset, and the
-input swing from sync tip to peak white is not centred on blanking. A mixer scale of ``2**-6``
-would hold the whole code range but halves the burst at the canceller output and with it the
-loop gains, the lock thresholds, the V switch scaling and the LMS steps. It has not been tried.
+Cases 1 and 2 still complete no reference round in 40 fields, while case 3 averages and aligns
+in 20. In a run of case 1 over its first 14 fields, at the present mixer scale but with the
+former burst gate and burst LMS error, the carrier lock held from line 96, the
+averager aligned at line 175 and counted five of its eight fields by line 278, so the lock did
+not fall in that span. The later fields were not traced, and the cause is not known. A carrier
+lock that falls once the burst LMS or an echo of the picture moves the burst, which restarts the
+averager, remains the likely cause and was not checked. In case 2 the echoes at 1,005 and 1,013
+samples land picture content of the line before on the burst of the next, and the same check
+applies.
 
-Cases 1 and 2 complete no reference round in 40 fields, although case 3 averages and aligns in
-20. The cause was not found. A carrier lock that falls while the echo or the adapting taps move
-the burst would restart the averager, and was not checked.
-
-In cases 4 and 6 the near taps stay within 0.03 of their values, against 0.73 before the
-blanking fix, but above the limits. The burst gate includes the rise and fall of the burst
-envelope, where the output differs from ``P``. That was not checked as the cause.
+Before the burst gate and the burst LMS error were changed, cases 4 and 6 failed with the near
+taps up to 0.0057 (PAL) and 0.095 (NTSC, run at the former mixer scale) away from their values.
+Two causes were found with the chip model on clean signals with the taps at zero. The former
+gate held the rise and fall of the burst envelope, where ``y`` drops to half of ``P``, which
+gave a burst LMS gradient of about 0.024 of ``|P|**2`` per sample in PAL. In NTSC the burst's
+image near 6.3 MHz swings ``y`` by about 30% from sample to sample on the burst, and gave a
+gradient of about 0.1 of ``|P|**2`` per sample on every near tap, with or without the edges.
+The shorter gate and the mean of two samples in the burst error remove both.
 
 The decimator's transition band passes the chroma image at minus twice the subcarrier, which
 returns at the output near 9.9 MHz (NTSC) at about -20 dB against the chroma. It lies outside
-the video band and outside the measurement of case 5.
+the video band and outside the measurement of case 5. On the burst it is the image that the burst
+LMS error now suppresses, and the carrier loop's phase detector still sees it.

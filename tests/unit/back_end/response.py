@@ -39,8 +39,8 @@ def run_tone(step, frequency):
         remixer.push_phase(theta)
         offset = code - 512
         mixed = {
-            "i": (offset * carrier_cos(theta) + 16) >> 5,
-            "q": (-(offset * carrier_sin(theta)) + 16) >> 5,
+            "i": (offset * carrier_cos(theta) + 32) >> 6,
+            "q": (-(offset * carrier_sin(theta)) + 32) >> 6,
             "tags": 0,
         }
         decimated = decimator.push(mixed)

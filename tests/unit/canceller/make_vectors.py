@@ -23,7 +23,6 @@ PIPE_RESET = 6
 COEF_RESET = 7
 HIST_READ = 8
 
-EDGE_STARTS = [9, 10, 11, 12, 1006, 1007, 1008, 1009]
 
 
 class Generator:
@@ -32,6 +31,8 @@ class Generator:
         self.taps = taps
         self.samples = samples
         self.model = Canceller(taps)
+        self.window_max = 1017 - (taps - 8) // 2
+        self.edge_starts = [9, 10, 11, 12] + list(range(self.window_max - 3, self.window_max + 1))
         self.memory = [None] * 1024
         self.records = []
         self.line_left = 0
@@ -50,8 +51,8 @@ class Generator:
 
     def window_start(self):
         if self.rng.random() < 0.6:
-            return self.rng.choice(EDGE_STARTS)
-        return self.rng.randint(9, 1009)
+            return self.rng.choice(self.edge_starts)
+        return self.rng.randint(9, self.window_max)
 
     def tags(self):
         tags = self.rng.getrandbits(8) & 0xFE
@@ -163,7 +164,7 @@ class Generator:
         model = self.model
         if first:
             model.win_a = 9
-            model.win_b = 1009
+            model.win_b = self.window_max
             events.append([WINDOWS, model.win_a, model.win_b, 0])
             for tap in range(self.taps):
                 for part in range(2):
@@ -281,7 +282,7 @@ class Generator:
             for tap in range(8, self.taps):
                 delay = model.delay_of(tap)
                 if delay <= index:
-                    if delay >= 1009:
+                    if delay >= 1013:
                         self.stats['far_reads'] += 1
                     if delay == 9:
                         self.stats['delay9_reads'] += 1

@@ -26,7 +26,7 @@ def main():
                 "ki_shift": ki_shift,
             }
             if standard == "pal":
-                settings.update(burst_i=2534, burst_q=2534)
+                settings.update(burst_i=1267, burst_q=1267)
             chip = Dragonet(settings)
             first = None
             losses = 0

@@ -137,7 +137,7 @@ def write(folder, name, suffix, lines):
 def chain_case(folder, name, codes, pal, seed, threshold=128, ref_line=8, nco=None):
     nco = dict(nco or {})
     settings = {'nco_freq': PAL_NCO_FREQ if pal else NTSC_NCO_FREQ, 'kp_shift': 1, 'ki_shift': 22,
-                'burst_i': 2534 if pal else 3584, 'burst_q': 2534 if pal else 0, 'nco_enable': True,
+                'burst_i': 1267 if pal else 1792, 'burst_q': 1267 if pal else 0, 'nco_enable': True,
                 'blank_level': BLANKING}
     settings.update(nco)
     ss_lines, mx_lines, dc_lines, summary = run_chain(codes, pal, threshold, ref_line, settings)

@@ -62,7 +62,7 @@ def main():
     parser.add_argument("case", choices=sorted(CASES))
     parser.add_argument("output")
     parser.add_argument("--seed", type=int, default=1)
-    parser.add_argument("--taps", type=int, default=24)
+    parser.add_argument("--taps", type=int, default=16)
     arguments = parser.parse_args()
     case = CASES[arguments.case]
     rng = random.Random(arguments.seed)

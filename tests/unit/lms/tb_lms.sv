@@ -1,6 +1,6 @@
 module tb_lms;
 
-    localparam int TAPS = 24;
+    localparam int TAPS = 16;
     localparam int COPIES = 2;
 
     logic core_clk = 1'b0;
