@@ -1,0 +1,972 @@
+`timescale 1ns/1ps
+
+module dragonet_tb;
+
+    import dragonet_tb_pkg::*;
+
+    // Model output sample k carries input sample k - 17: two samples in the sync separator,
+    // eight from the mixer to the interpolator output and seven in the Hilbert transformer.
+    localparam int MODEL_DELAY = 17;
+
+    // After vid_clk starts with the video input in reset, the first code written into the input
+    // FIFO is the one captured on this rising edge, counted from 1.
+    localparam int FIRST_WRITTEN_EDGE = 5;
+
+    localparam int LATENCY_LIMIT = 48;
+    localparam real CYCLES_PER_SAMPLE_LIMIT = 10.0;
+    localparam int SYNC_THRESHOLD = 128;
+
+    // clocks
+
+    real core_period_ns = 7.407;
+    real vid_period_ns;
+    real vid_phase_ns = 2.9;
+    bit clocks_configured;
+    bit vid_running;
+    bit core_paused;
+    logic core_clk = 1'b0;
+    logic vid_clk = 1'b0;
+    longint vid_slot;
+
+    initial begin : core_clock
+        realtime next_edge;
+        wait (clocks_configured);
+        next_edge = core_period_ns / 2.0;
+        forever begin
+            #(next_edge - $realtime);
+            if (core_clk || !core_paused) begin
+                core_clk = ~core_clk;
+            end
+            next_edge += core_period_ns / 2.0;
+        end
+    end
+
+    // vid_clk edges stay on one grid whether or not the clock runs, and it restarts only on a
+    // rising slot, so its phase against core_clk is the same after every restart.
+    initial begin : vid_clock
+        realtime next_edge;
+        wait (clocks_configured);
+        next_edge = vid_phase_ns;
+        forever begin
+            #(next_edge - $realtime);
+            if (vid_clk) begin
+                vid_clk = 1'b0;
+            end
+            else if (vid_running && vid_slot % 2 == 0) begin
+                vid_clk = 1'b1;
+            end
+            vid_slot++;
+            next_edge += vid_period_ns / 2.0;
+        end
+    end
+
+    // pins
+
+    logic rst_n = 1'b0;
+    logic scan_clk = 1'b0;
+    logic test_mode = 1'b0;
+    logic scan_en = 1'b0;
+    logic [3:0] scan_in = 4'h0;
+    wire [3:0] scan_out;
+    wire [9:0] adc_data;
+    wire adc_clamp;
+    wire [9:0] vout_data;
+    wire vout_hs;
+    wire vout_vs;
+    wire vout_field;
+    wire spi_clk;
+    wire spi_cs_n;
+    wire spi_mosi;
+    wire spi_miso;
+    wire irq;
+
+    dragonet_chip dut (
+        .adc_data   (adc_data),
+        .vid_clk    (vid_clk),
+        .adc_clamp  (adc_clamp),
+        .vout_data  (vout_data),
+        .vout_hs    (vout_hs),
+        .vout_vs    (vout_vs),
+        .vout_field (vout_field),
+        .spi_clk    (spi_clk),
+        .spi_cs_n   (spi_cs_n),
+        .spi_mosi   (spi_mosi),
+        .spi_miso   (spi_miso),
+        .rst_n      (rst_n),
+        .irq        (irq),
+        .core_clk   (core_clk),
+        .scan_clk   (scan_clk),
+        .test_mode  (test_mode),
+        .scan_en    (scan_en),
+        .scan_in    (scan_in),
+        .scan_out   (scan_out)
+    );
+
+    video_source source (
+        .vid_clk  (vid_clk),
+        .adc_data (adc_data)
+    );
+
+    output_checker monitor (
+        .vid_clk    (vid_clk),
+        .core_clk   (core_clk),
+        .vout_data  (vout_data),
+        .vout_hs    (vout_hs),
+        .vout_vs    (vout_vs),
+        .vout_field (vout_field)
+    );
+
+    spi_host spi (
+        .spi_clk  (spi_clk),
+        .spi_cs_n (spi_cs_n),
+        .spi_mosi (spi_mosi),
+        .spi_miso (spi_miso)
+    );
+
+    // watchdog
+
+    real deadline_ns = 2.0e6;
+
+    initial begin : watchdog
+        wait (clocks_configured);
+        while ($realtime < deadline_ns) begin
+            #(10000.0);
+        end
+        miss($sformatf("watchdog: run %s did not end within %0.0f ns", test_name, deadline_ns));
+        finish_run();
+    end
+
+    // helpers
+
+    task automatic wait_core(input int cycles);
+        repeat (cycles) @(posedge core_clk);
+    endtask
+
+    task automatic wait_vid(input int cycles);
+        repeat (cycles) @(posedge vid_clk);
+    endtask
+
+    task automatic reg_write(input int unsigned address, input logic [31:0] data);
+        spi.write(address, data);
+    endtask
+
+    task automatic reg_read(input int unsigned address, output logic [31:0] data);
+        spi.read(address, data);
+    endtask
+
+    task automatic reg_expect(input int unsigned address, input logic [31:0] expected,
+                              input string what);
+        logic [31:0] value;
+        spi.read(address, value);
+        if (value !== expected) begin
+            miss($sformatf("%s: read 0x%08h from 0x%03h, expected 0x%08h", what, value, address,
+                           expected));
+        end
+    endtask
+
+    task automatic reset_pulse(input real length_ns);
+        rst_n = 1'b0;
+        #(length_ns);
+        rst_n = 1'b1;
+    endtask
+
+    task automatic check_outputs_known(input string when);
+        if ($isunknown({vout_data, vout_hs, vout_vs, vout_field, adc_clamp, irq, spi_miso})) begin
+            miss($sformatf("an output pin is unknown %s", when));
+        end
+    endtask
+
+    // The ID register reports TAPS in its low byte, which sizes the coefficient window.
+    int taps;
+    logic [31:0] id_value;
+
+    task automatic read_id();
+        logic [31:0] value;
+        reg_read(REG_ID, value);
+        if (value[31:8] != ID_DEVICE[31:8] || !(value[7:0] inside {8'd16, 8'd24, 8'd32})) begin
+            miss($sformatf("ID reads 0x%08h, expected 0x444701 and a tap count of 16, 24 or 32", value));
+        end
+        else if (taps == 0) begin
+            taps = value[7:0];
+            id_value = value;
+        end
+        else if (value != id_value) begin
+            miss($sformatf("ID reads 0x%08h, against 0x%08h before", value, id_value));
+        end
+    endtask
+
+    function automatic logic [31:0] sign_extend24(input logic [23:0] value);
+        return {{8{value[23]}}, value};
+    endfunction
+
+    // vector sets
+
+    localparam int MAX_WRITES = 2048;
+    logic [47:0] register_writes[MAX_WRITES];
+    int write_count;
+
+    string vector_folder = "tb/vectors";
+
+    function automatic string vector_path(input string set, input string kind);
+        return $sformatf("%s/%s_%s.hex", vector_folder, set, kind);
+    endfunction
+
+    task automatic load_register_writes(input string set);
+        for (int i = 0; i < MAX_WRITES; i++) begin
+            register_writes[i] = '1;
+        end
+        $readmemh(vector_path(set, "registers"), register_writes);
+        write_count = 0;
+        while (write_count < MAX_WRITES && register_writes[write_count] !== '1) begin
+            write_count++;
+        end
+        if (write_count == 0) begin
+            miss($sformatf("no register writes read from %s", vector_path(set, "registers")));
+        end
+    endtask
+
+    task automatic apply_register_writes();
+        for (int i = 0; i < write_count; i++) begin
+            reg_write(register_writes[i][46:32], register_writes[i][31:0]);
+        end
+    endtask
+
+    logic [23:0] expected_words[1024];
+    int expected_word_count;
+
+    task automatic load_words(input string path, input int size);
+        for (int i = 0; i < 1024; i++) begin
+            expected_words[i] = 'x;
+        end
+        $readmemh(path, expected_words);
+        expected_word_count = 0;
+        while (expected_word_count < size && !$isunknown(expected_words[expected_word_count])) begin
+            expected_word_count++;
+        end
+        if (expected_word_count != size) begin
+            miss($sformatf("%s holds %0d words, expected %0d", path, expected_word_count, size));
+        end
+    endtask
+
+    // Starts the pipeline at sample 0 of the set: vid_clk is held low through reset and the
+    // register writes, so the core takes no sample before the set's first one.
+    task automatic start_vector_set(input string set);
+        vid_running = 0;
+        rst_n = 1'b0;
+        source.load(vector_path(set, "adc"));
+        monitor.load(vector_path(set, "expected"));
+        load_register_writes(set);
+        #(400.0);
+        rst_n = 1'b1;
+        wait_core(8);
+        check_outputs_known("after reset");
+        read_id();
+        apply_register_writes();
+        source.start(FIRST_WRITTEN_EDGE);
+        monitor.arm(source.capture_edge(0), 1);
+        vid_running = 1;
+    endtask
+
+    // Stops vid_clk after the edge that writes the last code into the input FIFO, so that the
+    // core takes exactly the samples of the set, and waits for the pipeline to settle.
+    task automatic stop_after_last_sample();
+        longint last_write;
+        last_write = source.capture_edge(source.sample_count - 1) + 1;
+        while (source.edge_count < last_write) begin
+            @(negedge vid_clk);
+        end
+        vid_running = 0;
+        monitor.disarm();
+        wait_core(400);
+    endtask
+
+    task automatic check_latency_and_throughput(input bit print_figures);
+        longint latency;
+        real cycles_per_sample;
+        if (!monitor.aligned) begin
+            miss("the run ended before the output was aligned with the expected samples");
+            return;
+        end
+        latency = monitor.offset + MODEL_DELAY;
+        cycles_per_sample = monitor.cycles_per_sample();
+        $display("pad-to-pad latency %0d vid_clk cycles, %0.3f core_clk cycles per complex sample over %0d output samples",
+                 latency, cycles_per_sample, monitor.checked);
+        if (print_figures) begin
+            $display("FIGURE latency_vid_cycles %0d", latency);
+            $display("FIGURE core_cycles_per_sample %0.3f", cycles_per_sample);
+        end
+        if (latency > LATENCY_LIMIT || latency < MODEL_DELAY) begin
+            miss($sformatf("pad-to-pad latency %0d vid_clk cycles is outside %0d to %0d", latency,
+                           MODEL_DELAY, LATENCY_LIMIT));
+        end
+        if (monitor.checked < 1000) begin
+            miss($sformatf("only %0d output samples were compared", monitor.checked));
+        end
+        else if (cycles_per_sample > CYCLES_PER_SAMPLE_LIMIT) begin
+            miss($sformatf("%0.3f core_clk cycles per complex sample, above %0.1f", cycles_per_sample,
+                           CYCLES_PER_SAMPLE_LIMIT));
+        end
+    endtask
+
+    task automatic check_taps(input string set);
+        logic [31:0] value;
+        load_words(vector_path(set, "taps"), 2 * taps);
+        for (int i = 0; i < 2 * taps; i++) begin
+            reg_read(WIN_COEF + i, value);
+            if (value !== sign_extend24(expected_words[i])) begin
+                miss($sformatf("tap %0d %s is 0x%06h, the model has 0x%06h", i / 2, i % 2 ? "Q" : "I",
+                               value[23:0], expected_words[i]));
+            end
+        end
+    endtask
+
+    task automatic check_average(input string set, input int step);
+        logic [31:0] value;
+        load_words(vector_path(set, "average"), 1024);
+        for (int i = 0; i < 1024; i += step) begin
+            reg_read(WIN_AVERAGE + i, value);
+            if (value !== sign_extend24(expected_words[i])) begin
+                miss($sformatf("average %0d %s is 0x%06h, the model has 0x%06h", i / 2,
+                               i % 2 ? "Q" : "I", value[23:0], expected_words[i]));
+            end
+        end
+    endtask
+
+    task automatic run_vector_set(input string set, input bit print_figures);
+        logic [31:0] status;
+        start_vector_set(set);
+        stop_after_last_sample();
+        monitor.report();
+        check_latency_and_throughput(print_figures);
+        check_taps(set);
+        reg_read(REG_STATUS, status);
+        if ((status & (STAT_SYNC_LOCKED | STAT_OUTPUT_STARTED)) != (STAT_SYNC_LOCKED | STAT_OUTPUT_STARTED)) begin
+            miss($sformatf("STATUS is 0x%08h at the end of the set, expected sync_locked and output_started",
+                           status));
+        end
+    endtask
+
+    // runs
+
+    initial begin : run
+        string name;
+        int seed;
+        if ($value$plusargs("period_ns=%f", core_period_ns)) begin
+            if (core_period_ns <= 0.0) begin
+                $fatal(1, "+period_ns must be positive");
+            end
+        end
+        if (!$value$plusargs("test=%s", name)) begin
+            name = "workload";
+        end
+        void'($value$plusargs("vectors=%s", vector_folder));
+        if (!$value$plusargs("seed=%d", seed)) begin
+            seed = 1;
+        end
+        void'($urandom(seed));
+        test_name = name;
+        vid_period_ns = 5.0 * core_period_ns;
+        clocks_configured = 1;
+        $display("run %s, core_clk %0.3f ns, vid_clk %0.3f ns, seed %0d", name, core_period_ns,
+                 vid_period_ns, seed);
+
+        case (name)
+            "workload": run_workload();
+            "pal": run_pal();
+            "windows": run_windows();
+            "average_ntsc": run_average("average_ntsc");
+            "average_pal": run_average("average_pal");
+            "spi": run_spi();
+            "resets": run_resets();
+            "reset_sweep": run_reset_sweep();
+            default: miss($sformatf("unknown run %s", name));
+        endcase
+        finish_run();
+    end
+
+    task automatic run_workload();
+        deadline_ns = 8.0e6;
+        run_vector_set("workload_ntsc", 1);
+    endtask
+
+    // DR-3: with no echo the near taps stay within the model case's 0.02 of zero
+    localparam int NEAR_TAP_LIMIT = 167772;
+
+    task automatic run_pal();
+        logic [31:0] value;
+        deadline_ns = 8.0e6;
+        run_vector_set("pal", 0);
+        for (int i = 0; i < 16; i++) begin
+            reg_read(WIN_COEF + i, value);
+            if ($signed(value) > NEAR_TAP_LIMIT || $signed(value) < -NEAR_TAP_LIMIT) begin
+                miss($sformatf("near tap %0d %s is %0d, beyond 0.02 of 1.0 with no echo", i / 2,
+                               i % 2 ? "Q" : "I", $signed(value)));
+            end
+        end
+    endtask
+
+    task automatic run_windows();
+        deadline_ns = 8.0e6;
+        run_vector_set("windows", 0);
+    endtask
+
+    task automatic run_average(input string set);
+        deadline_ns = 3.0e7;
+        run_vector_set(set, 0);
+        check_average(set, 8);
+    endtask
+
+    // register image
+
+    logic [31:0] register_image[REGISTER_COUNT];
+
+    // A window of (TAPS - 8) / 2 taps must end at delay 1,016 at the latest, so its start is
+    // clamped to 1,009 at 24 taps.
+    function automatic logic [9:0] clamp_window(input logic [9:0] value);
+        int last_start;
+        last_start = 1017 - (taps - 8) / 2;
+        if (value < 10'd9) begin
+            return 10'd9;
+        end
+        if (value > 10'(last_start)) begin
+            return 10'(last_start);
+        end
+        return value;
+    endfunction
+
+    // value that a register holds after a write, by the interface document's rules
+    function automatic logic [31:0] stored_value(input int index, input logic [31:0] data);
+        logic [31:0] value;
+        value = data & REGISTER_WRITABLE[index];
+        if (REGISTER_ADDRESS[index] == REG_WINDOW) begin
+            value[9:0] = clamp_window(value[9:0]);
+            value[25:16] = clamp_window(value[25:16]);
+        end
+        if (REGISTER_ADDRESS[index] == REG_REF_AVERAGE && value[10:8] > 3'd4) begin
+            value[10:8] = 3'd4;
+        end
+        return value;
+    endfunction
+
+    task automatic reset_image();
+        for (int r = 0; r < REGISTER_COUNT; r++) begin
+            register_image[r] = REGISTER_RESET[r];
+        end
+        register_image[register_index(REG_ID)] = id_value;
+    endtask
+
+    task automatic write_image(input int index, input logic [31:0] data);
+        reg_write(REGISTER_ADDRESS[index], data);
+        if (REGISTER_WRITABLE[index] != 0) begin
+            register_image[index] = stored_value(index, data);
+        end
+    endtask
+
+    task automatic check_image(input string when);
+        for (int r = 0; r < REGISTER_COUNT; r++) begin
+            reg_expect(REGISTER_ADDRESS[r], register_image[r], when);
+        end
+    endtask
+
+    function automatic int register_index(input int unsigned address);
+        for (int r = 0; r < REGISTER_COUNT; r++) begin
+            if (REGISTER_ADDRESS[r] == address) begin
+                return r;
+            end
+        end
+        return -1;
+    endfunction
+
+    localparam logic [31:0] COMMAND_BITS = CTRL_CLEAR_TAPS | CTRL_SOFT_RESET_VIDEO | CTRL_SOFT_RESET_PIPELINE;
+
+    // video latency from the sync edges
+
+    // Each falling sync edge at the output is paired with the one input edge captured 10 to 60
+    // vid_clk cycles before it. This needs no model, so it also holds across resets.
+    function automatic int paired_latency(input longint output_edge);
+        longint difference;
+        foreach (source.crossings[i]) begin
+            difference = output_edge - source.capture_edge(source.crossings[i]);
+            if (difference >= 10 && difference <= 60) begin
+                return int'(difference);
+            end
+        end
+        return -1;
+    endfunction
+
+    // Waits for count more output sync edges and returns their latency, which must not change.
+    task automatic edge_latency(input int count, input string when, output int latency);
+        int first;
+        int value;
+        first = monitor.crossings.size();
+        latency = -1;
+        while (monitor.crossings.size() < first + count) begin
+            @(posedge vid_clk);
+        end
+        for (int i = first; i < first + count; i++) begin
+            value = paired_latency(monitor.crossings[i]);
+            if (value < 0) begin
+                miss($sformatf("output sync edge at vid_clk edge %0d %s has no input edge 10 to 60 cycles before",
+                               monitor.crossings[i], when));
+            end
+            else if (latency < 0) begin
+                latency = value;
+            end
+            else if (value != latency) begin
+                miss($sformatf("latency moved from %0d to %0d vid_clk cycles %s", latency, value, when));
+            end
+        end
+    endtask
+
+    // A restart sets the output FIFO's latency anew, one cycle either way by the phase of its
+    // fourth word, and the sync edges then pair one sample apart by the line_start parity.
+    task automatic check_restart_latency(input int reference, input string when);
+        int latency;
+        wait_vid(150);
+        edge_latency(2, when, latency);
+        $display("latency %0d vid_clk cycles %s", latency, when);
+        if (latency >= 0 && (latency < reference - 2 || latency > reference + 2)) begin
+            miss($sformatf("latency %0d vid_clk cycles %s, against %0d before", latency, when, reference));
+        end
+        check_outputs_known(when);
+    endtask
+
+    task automatic start_synthetic_video();
+        source.use_synthetic();
+        source.start(1);
+        monitor.arm(source.capture_edge(0), 0);
+        vid_running = 1;
+    endtask
+
+    // spi run
+
+    localparam int UNMAPPED[11] = '{'h010, 'h03E, 'h040, 'h0FF, 'h130, 'h1FF, 'h7FF, 'hA00, 'h1400, 'h2400, 'h7FFF};
+    localparam int CUT_BITS[8] = '{1, 8, 15, 16, 24, 40, 54, 55};
+    localparam int RELEASE_BITS[6] = '{1, 8, 15, 16, 24, 55};
+    localparam int WAVE_SAMPLES[12] = '{0, 1, 2, 3, 254, 255, 256, 257, 400, 401, 510, 511};
+    localparam logic [31:0] PATTERNS[4] = '{32'hFFFF_FFFF, 32'h0000_0000, 32'h5A5A_A5A5, 32'h0003_0001};
+
+    task automatic run_spi();
+        logic [31:0] value;
+        logic [31:0] data;
+        logic [31:0] wave[512];
+        logic [31:0] control;
+        deadline_ns = 2.0e7;
+
+        // reset values with vid_clk stopped
+        vid_running = 0;
+        reset_pulse(400.0);
+        wait_core(8);
+        check_outputs_known("after reset");
+        read_id();
+        reset_image();
+        check_image("reset value");
+        reg_expect(REG_STATUS, 0, "STATUS with vid_clk stopped");
+        reg_expect(REG_IRQ_STATUS, 0, "IRQ_STATUS after reset");
+        foreach (UNMAPPED[i]) begin
+            reg_expect(UNMAPPED[i], 0, "UNMAPPED address");
+        end
+
+        // one write a frame, back to back, each followed by a read of every register
+        for (int r = 0; r < REGISTER_COUNT; r++) begin
+            data = $urandom();
+            if (REGISTER_ADDRESS[r] == REG_CONTROL) begin
+                data &= ~COMMAND_BITS;
+            end
+            write_image(r, data);
+            check_image($sformatf("after a single write to 0x%03h", REGISTER_ADDRESS[r]));
+        end
+
+        // patterns through the masks and clamps
+        foreach (PATTERNS[p]) begin
+            for (int r = 0; r < REGISTER_COUNT; r++) begin
+                data = PATTERNS[p];
+                if (REGISTER_ADDRESS[r] == REG_CONTROL) begin
+                    data &= ~COMMAND_BITS;
+                end
+                write_image(r, data);
+            end
+            reg_write(REG_STATUS, PATTERNS[p]);
+            reg_write(REG_IRQ_STATUS, PATTERNS[p]);
+            foreach (UNMAPPED[i]) begin
+                reg_write(UNMAPPED[i], PATTERNS[p]);
+            end
+            check_image($sformatf("after writing 0x%08h everywhere", PATTERNS[p]));
+            reg_expect(REG_STATUS, 0, "STATUS after a write");
+            reg_expect(REG_IRQ_STATUS, 0, "IRQ_STATUS after a write");
+        end
+        foreach (UNMAPPED[i]) begin
+            reg_expect(UNMAPPED[i], 0, "UNMAPPED address after writes");
+        end
+
+        // frames cut short by spi_cs_n (DR-2)
+        write_image(register_index(REG_SCRATCH), 32'h1234_5678);
+        foreach (CUT_BITS[i]) begin
+            spi.cut(1'b1, REG_SCRATCH, 32'hDEAD_0000 | CUT_BITS[i], CUT_BITS[i]);
+            reg_expect(REG_SCRATCH, 32'h1234_5678, $sformatf("SCRATCH after a write frame cut after %0d bits",
+                                                                CUT_BITS[i]));
+        end
+        foreach (CUT_BITS[i]) begin
+            spi.cut(1'b0, REG_SCRATCH, 32'h0, CUT_BITS[i]);
+            reg_expect(REG_ID, id_value, $sformatf("ID after a read frame cut after %0d bits", CUT_BITS[i]));
+        end
+        check_image("after cut frames");
+
+        // rst_n pulsed inside a write frame
+        fork
+            spi.write(REG_SCRATCH, 32'h0BAD_0001);
+            begin
+                wait (spi.in_frame && spi.bit_index == 30);
+                #(20.0);
+                reset_pulse(200.0);
+            end
+        join
+        reset_image();
+        check_image("after rst_n inside a write frame");
+
+        // rst_n released inside a frame whose remaining bits form a complete write (C-4)
+        foreach (RELEASE_BITS[i]) begin
+            logic [127:0] bits;
+            logic [127:0] ignored;
+            int j;
+            j = RELEASE_BITS[i];
+            bits = {72'h0, spi.frame(1'b1, REG_SCRATCH, 32'hC0DE_0000 | j)};
+            bits |= 128'(spi.frame(1'b1, REG_SCRATCH, 32'hBAD0_0000 | j)) << 56;
+            rst_n = 1'b0;
+            #(200.0);
+            fork
+                spi.transfer(bits, 56 + j, ignored);
+                begin
+                    wait (spi.in_frame && spi.bit_index == j - 1);
+                    @(negedge spi_clk);
+                    #(5.0);
+                    rst_n = 1'b1;
+                end
+            join
+            reg_expect(REG_SCRATCH, 0, $sformatf("SCRATCH after rst_n was released before bit %0d of a frame", j));
+            reg_write(REG_SCRATCH, 32'h600D_0000 | j);
+            reg_expect(REG_SCRATCH, 32'h600D_0000 | j, "SCRATCH written in the first frame after");
+        end
+        reset_image();
+        write_image(register_index(REG_SCRATCH), 32'h600D_0037);
+
+        // memory windows with video running
+        start_synthetic_video();
+        control = CTRL_NCO_ENABLE | CTRL_FREEZE;
+        write_image(register_index(REG_CONTROL), control);
+        for (int i = 0; i < 2 * taps; i++) begin
+            reg_write(WIN_COEF + i, coefficient_pattern(i));
+        end
+        for (int i = 0; i < 2 * taps; i++) begin
+            reg_expect(WIN_COEF + i, sign_extend24(coefficient_pattern(i)), $sformatf("coefficient word %0d", i));
+        end
+        reg_write(REG_CONTROL, control | CTRL_CLEAR_TAPS);
+        reg_expect(REG_CONTROL, control, "CONTROL after clear_taps");
+        for (int i = 0; i < 2 * taps; i++) begin
+            reg_expect(WIN_COEF + i, 0, $sformatf("coefficient word %0d after clear_taps", i));
+        end
+
+        foreach (WAVE_SAMPLES[i]) begin
+            data = $urandom();
+            wave[WAVE_SAMPLES[i]] = {{4{data[27]}}, data[27:16], {4{data[11]}}, data[11:0]};
+            reg_write(WIN_WAVE + WAVE_SAMPLES[i], data);
+        end
+        foreach (WAVE_SAMPLES[i]) begin
+            reg_expect(WIN_WAVE + WAVE_SAMPLES[i], wave[WAVE_SAMPLES[i]],
+                       $sformatf("waveform sample %0d", WAVE_SAMPLES[i]));
+        end
+        check_image("after window accesses");
+
+        run_interrupts(control);
+    endtask
+
+    function automatic logic [23:0] coefficient_pattern(input int i);
+        return 24'((i * 24'h3A5F1) ^ 24'h812345);
+    endfunction
+
+    task automatic expect_irq(input logic level, input string when);
+        wait_core(2);
+        if (irq !== level) begin
+            miss($sformatf("irq is %b %s, expected %b", irq, when, level));
+        end
+    endtask
+
+    task automatic run_interrupts(input logic [31:0] control);
+        logic [31:0] count;
+        logic [31:0] later;
+        wait_vid(4 * 1716);
+        reg_expect(REG_STATUS, STAT_SYNC_LOCKED | STAT_OUTPUT_STARTED,
+                   "STATUS bits 0 and 2 with the synthetic video");
+        reg_write(REG_IRQ_STATUS, 32'h1F);
+        reg_expect(REG_IRQ_STATUS, 0, "IRQ_STATUS after clearing every bit");
+
+        // saturation: taps of delay 1 and 2 at -1.0 make the loop grow until y saturates
+        reg_write(REG_CONTROL, control | CTRL_CANCEL_ENABLE);
+        reg_write(REG_IRQ_ENABLE, IRQ_SATURATION);
+        reg_write(REG_SAT_LIMIT, 5);
+        reg_write(REG_SAT_COUNT, 0);
+        expect_irq(1'b0, "before saturation");
+        reg_write(WIN_COEF + 0, 24'h800000);
+        reg_write(WIN_COEF + 2, 24'h800000);
+        wait_core(200);
+        reg_read(REG_SAT_COUNT, count);
+        if (count < 5 || count > 16'hFFFF) begin
+            miss($sformatf("SAT_COUNT is %0d with an unstable loop", count));
+        end
+        reg_expect(REG_IRQ_STATUS, IRQ_SATURATION, "IRQ_STATUS once SAT_COUNT passed SAT_LIMIT");
+        expect_irq(1'b1, "with saturation pending and enabled");
+        reg_write(REG_IRQ_ENABLE, 0);
+        expect_irq(1'b0, "with saturation pending and disabled");
+        reg_write(REG_IRQ_ENABLE, IRQ_SATURATION);
+        reg_write(REG_IRQ_STATUS, IRQ_SATURATION);
+        reg_expect(REG_IRQ_STATUS, 0, "IRQ_STATUS cleared while SAT_COUNT is past SAT_LIMIT");
+        expect_irq(1'b0, "after clearing saturation");
+        reg_write(REG_SAT_COUNT, 32'hFFFF_FFFF);
+        wait_core(200);
+        reg_expect(REG_IRQ_STATUS, IRQ_SATURATION, "IRQ_STATUS after SAT_COUNT was cleared and counted up again");
+        reg_write(REG_CONTROL, control | CTRL_CLEAR_TAPS);
+        wait_core(200);
+        reg_read(REG_SAT_COUNT, count);
+        wait_core(400);
+        reg_read(REG_SAT_COUNT, later);
+        if (later != count) begin
+            miss($sformatf("SAT_COUNT moved from %0d to %0d after clear_taps", count, later));
+        end
+        reg_write(REG_IRQ_STATUS, 32'h1F);
+
+        // lock lost when the sync pulses stop
+        reg_write(REG_IRQ_ENABLE, IRQ_LOCK_LOST);
+        source.blank = 1;
+        wait_vid(6 * 1716);
+        reg_read(REG_STATUS, count);
+        if (count[0] !== 1'b0) begin
+            miss("STATUS.sync_locked still set six lines after the sync pulses stopped");
+        end
+        reg_expect(REG_IRQ_STATUS, IRQ_LOCK_LOST, "IRQ_STATUS after the sync pulses stopped");
+        expect_irq(1'b1, "after lock was lost");
+        source.blank = 0;
+        reg_write(REG_IRQ_STATUS, IRQ_LOCK_LOST);
+        expect_irq(1'b0, "after clearing lock_lost");
+
+        // core_clk stopped for 20 vid_clk cycles: the input FIFO overflows and the output
+        // FIFO runs dry
+        reg_write(REG_IRQ_ENABLE, IRQ_INPUT_OVERFLOW | IRQ_OUTPUT_ERROR);
+        @(posedge core_clk);
+        core_paused = 1;
+        wait_vid(20);
+        core_paused = 0;
+        wait_core(50);
+        reg_read(REG_IRQ_STATUS, count);
+        if ((count & (IRQ_INPUT_OVERFLOW | IRQ_OUTPUT_ERROR)) != (IRQ_INPUT_OVERFLOW | IRQ_OUTPUT_ERROR)) begin
+            miss($sformatf("IRQ_STATUS is 0x%02h after core_clk stopped for 20 vid_clk cycles, expected bits 2 and 3",
+                           count));
+        end
+        expect_irq(1'b1, "after the FIFO events");
+        reg_write(REG_IRQ_STATUS, 32'h1F);
+        reg_write(REG_IRQ_ENABLE, 0);
+        expect_irq(1'b0, "with every interrupt disabled");
+    endtask
+
+    // resets run
+
+    task automatic run_resets();
+        int reference;
+        int latency;
+        logic [31:0] control;
+        deadline_ns = 2.0e7;
+        vid_running = 1;
+        reset_pulse(400.0);
+        wait_core(8);
+        read_id();
+        start_synthetic_video();
+        wait_vid(200);
+        edge_latency(3, "after power-up", reference);
+        $display("latency from the sync edges after power-up: %0d vid_clk cycles", reference);
+        if (reference > LATENCY_LIMIT) begin
+            miss($sformatf("latency %0d vid_clk cycles after power-up, above %0d", reference, LATENCY_LIMIT));
+        end
+
+        // kept state: the canceller off, so that the coefficients do not touch the video
+        control = CTRL_NCO_ENABLE;
+        reg_write(REG_CONTROL, control);
+        reg_write(REG_SCRATCH, 32'h5C0F_F5E7);
+        reg_write(WIN_COEF + 5, 24'h123456);
+        reg_write(REG_IRQ_STATUS, 32'h1F);
+
+        // soft video reset
+        reg_write(REG_CONTROL, control | CTRL_SOFT_RESET_VIDEO);
+        reg_expect(WIN_COEF + 5, 32'h0012_3456, "coefficient in the first access after the soft video reset");
+        reg_expect(REG_CONTROL, control, "CONTROL after the soft video reset");
+        reg_expect(REG_SCRATCH, 32'h5C0F_F5E7, "SCRATCH after the soft video reset");
+        check_restart_latency(reference, "after the soft video reset");
+
+        // soft pipeline reset
+        reg_write(REG_IRQ_STATUS, 32'h1F);
+        reg_write(REG_CONTROL, control | CTRL_SOFT_RESET_PIPELINE);
+        reg_expect(WIN_COEF + 5, 32'h0012_3456, "coefficient in the first access after the soft pipeline reset");
+        reg_expect(REG_SCRATCH, 32'h5C0F_F5E7, "SCRATCH after the soft pipeline reset");
+        check_restart_latency(reference, "after the soft pipeline reset");
+        reg_read(REG_IRQ_STATUS, control);
+        if (!control[3]) begin
+            miss("IRQ_STATUS.output_error not set after the output FIFO ran dry in the soft pipeline reset");
+        end
+        control = CTRL_NCO_ENABLE;
+
+        // spi_cs_n high for one spi_clk period in mid-frame, then the next frame at once
+        spi.cut(1'b1, REG_SCRATCH, 32'h0BAD_C500, 30);
+        reg_write(REG_SCRATCH, 32'h0005_C500);
+        reg_expect(REG_SCRATCH, 32'h0005_C500, "SCRATCH written in the frame after a cut one");
+        edge_latency(2, "across SPI frames", latency);
+        if (latency >= 0 && (latency < reference - 2 || latency > reference + 2)) begin
+            miss($sformatf("latency %0d vid_clk cycles across SPI frames, against %0d", latency, reference));
+        end
+
+        // rst_n alone at its minimum length, with a frame in the first cycle after it
+        reset_pulse(200.0);
+        reg_expect(REG_ID, id_value, "ID in the frame that starts as rst_n is released");
+        reg_expect(REG_SCRATCH, 0, "SCRATCH after rst_n");
+        reg_expect(REG_CONTROL, 32'h42, "CONTROL after rst_n");
+        reg_expect(WIN_COEF + 5, 0, "coefficient after rst_n");
+        check_restart_latency(reference, "after rst_n");
+
+        check_clamp();
+    endtask
+
+    // adc_clamp: one pulse a line once locked. clamp_gate rises with the sample at position 220,
+    // one vid_clk cycle, two samples and 6 to 7 core_clk cycles after its capture, and adc_clamp
+    // follows it by two to three vid_clk cycles, so it rises 225 to 229 cycles after the
+    // capture of the line's sync edge.
+    task automatic check_clamp();
+        longint rise;
+        longint width;
+        int offset;
+        int pulses;
+        wait_vid(6 * 1716);
+        for (int line = 0; line < 3; line++) begin
+            @(posedge adc_clamp);
+            rise = source.edge_count;
+            @(negedge adc_clamp);
+            width = source.edge_count - rise;
+            offset = -1;
+            foreach (source.crossings[i]) begin
+                if (rise - source.capture_edge(source.crossings[i]) >= 0
+                        && rise - source.capture_edge(source.crossings[i]) < 1716) begin
+                    offset = int'(rise - source.capture_edge(source.crossings[i]));
+                end
+            end
+            $display("adc_clamp high for %0d vid_clk cycles from %0d cycles after the input sync edge",
+                     width, offset);
+            if (width < 55 || width > 57) begin
+                miss($sformatf("adc_clamp high for %0d vid_clk cycles, expected 56 (positions 220 to 275)", width));
+            end
+            if (offset < 225 || offset > 229) begin
+                miss($sformatf("adc_clamp rises %0d vid_clk cycles after the input sync edge", offset));
+            end
+        end
+    endtask
+
+    // reset sweep run
+
+    task automatic run_reset_sweep();
+        int reference;
+        int latency;
+        deadline_ns = 4.0e7;
+        vid_running = 1;
+        reset_pulse(400.0);
+        wait_core(8);
+        read_id();
+        start_synthetic_video();
+        wait_vid(200);
+        edge_latency(2, "after power-up", reference);
+
+        // every reset at once: both soft resets running, a frame in progress, then rst_n
+        for (int k = 0; k < 4; k++) begin
+            int delay;
+            delay = $urandom_range(0, 40);
+            reg_write(REG_SCRATCH, 32'h7000_0000 | k);
+            fork
+                begin
+                    reg_write(REG_CONTROL, 32'h42 | CTRL_SOFT_RESET_VIDEO | CTRL_SOFT_RESET_PIPELINE);
+                    reg_write(REG_SCRATCH, 32'hBAD0_0000 | k);
+                end
+                begin
+                    wait (spi.frames > 0 && spi.in_frame && spi.bit_index == 55);
+                    @(negedge spi_clk);
+                    wait_core(delay);
+                    reset_pulse(200.0);
+                end
+            join
+            reg_expect(REG_ID, id_value, $sformatf("ID after every reset together, rst_n %0d cycles into the soft resets", delay));
+            reg_expect(REG_CONTROL, 32'h42, "CONTROL after every reset together");
+            reg_write(REG_SCRATCH, 32'h0000_5CA7);
+            reg_expect(REG_SCRATCH, 32'h0000_5CA7, "SCRATCH after every reset together");
+            check_restart_latency(reference, $sformatf("after every reset together (%0d)", k));
+        end
+
+        // rst_n released at each half core_clk cycle of a vid_clk period
+        for (int i = 0; i < 10; i++) begin
+            @(posedge vid_clk);
+            rst_n = 1'b0;
+            #(200.0);
+            @(posedge vid_clk);
+            #(i * core_period_ns / 2.0 + 0.3);
+            rst_n = 1'b1;
+            reg_expect(REG_ID, id_value, $sformatf("ID after rst_n released %0d half core_clk cycles after vid_clk", i));
+            reg_write(REG_SCRATCH, 32'h5EE0_0000 | i);
+            reg_expect(REG_SCRATCH, 32'h5EE0_0000 | i, "SCRATCH after the swept rst_n");
+            check_restart_latency(reference, $sformatf("after rst_n released at phase %0d", i));
+        end
+
+        // rst_n in each core_clk cycle of a register write's handshake
+        for (int k = 0; k < 12; k++) begin
+            fork
+                reg_write(REG_SCRATCH, 32'h4A5D_0000 | k);
+                begin
+                    wait (spi.in_frame && spi.bit_index == 55);
+                    @(posedge core_clk);
+                    wait_core(k);
+                    reset_pulse(200.0);
+                end
+            join
+            reg_expect(REG_SCRATCH, 0, $sformatf("SCRATCH after rst_n %0d cycles into a write handshake", k));
+            reg_expect(REG_ID, id_value, "ID after rst_n in a write handshake");
+            reg_write(REG_SCRATCH, 32'h0600_0000 | k);
+            reg_expect(REG_SCRATCH, 32'h0600_0000 | k, "SCRATCH written after rst_n in a write handshake");
+        end
+
+        // rst_n in each core_clk cycle of a register read's handshake
+        for (int k = 0; k < 12; k++) begin
+            logic [31:0] ignored;
+            fork
+                reg_read(REG_ID, ignored);
+                begin
+                    wait (spi.in_frame && spi.bit_index == 15);
+                    @(posedge core_clk);
+                    wait_core(k);
+                    reset_pulse(200.0);
+                end
+            join
+            reg_expect(REG_ID, id_value, $sformatf("ID read after rst_n %0d cycles into a read handshake", k));
+            reg_expect(REG_CONTROL, 32'h42, "CONTROL after rst_n in a read handshake");
+        end
+
+        // soft resets started in each core_clk cycle of a vid_clk period
+        for (int j = 0; j < 10; j++) begin
+            string kind;
+            logic [31:0] command;
+            if (j < 5) begin
+                kind = "video";
+                command = CTRL_SOFT_RESET_VIDEO;
+            end
+            else begin
+                kind = "pipeline";
+                command = CTRL_SOFT_RESET_PIPELINE;
+            end
+            @(posedge vid_clk);
+            #((j % 5) * core_period_ns + 1.0);
+            reg_write(REG_CONTROL, 32'h42 | command);
+            reg_expect(REG_CONTROL, 32'h42, "CONTROL after a soft reset");
+            check_restart_latency(reference, $sformatf("after a soft %s reset at phase %0d", kind, j % 5));
+        end
+    endtask
+endmodule
