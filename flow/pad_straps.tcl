@@ -156,6 +156,14 @@ foreach inst [$block getInsts] {
         }
     }
     lassign $widest across_low across_high
+
+    # a strap wider than 20 um got no via array onto its ring, so it is centred in its room at that width
+    set width_cap [expr {20 * $dbu}]
+    if {$across_high - $across_low > $width_cap} {
+        set centre [expr {($across_low + $across_high) / 2}]
+        set across_low [expr {$centre - $width_cap / 2}]
+        set across_high [expr {$centre + $width_cap / 2}]
+    }
     if {$across_high - $across_low < 10 * $dbu} {
         utl::error FLW 732 "no room for a strap from [$inst getName] to the $net_name ring"
     }
