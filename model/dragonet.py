@@ -142,6 +142,7 @@ class Dragonet:
 
     def _cancel(self, dc):
         canceller = self.canceller
+        done = self.lms.event_ref_done
         position = canceller.position_of_next(dc["tags"])
         if position <= 8:
             valid, tap, inc_i, inc_q = self.lms.update_for(position)
@@ -160,7 +161,6 @@ class Dragonet:
         if self.nco.kept is not None and self.nco.kept is not kept:
             self.nco_history.append(self.nco.kept)
         ready = self.averager.avg_ready
-        done = self.lms.event_ref_done
         self.lms.push_y(y, near)
         self.averager.push_y(y, self.nco.ref_quadrant, self.nco.nco_locked)
         if self.averager.avg_ready and not ready:
