@@ -42,3 +42,20 @@ reason = "scan flops are swapped after the floorplan and stitched after the firs
 [[timing.macro_pin]]
 name = ["pad_vout_data*/pad", "pad_vout_hs/pad", "pad_vout_vs/pad", "pad_vout_field/pad", "pad_adc_clamp/pad", "pad_spi_miso/pad", "pad_irq/pad", "pad_scan_out*/pad"]
 reason = "the board's 10 pF load is above the output pad's Liberty max_capacitance of 2.1 pF but inside its delay tables, which reach 15 pF"
+
+# pins that the specification budgets in one mode only, timed in the other as the tester or board drives them
+
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["func"]
+input_ns = [0.0, 0.0]
+
+[[timing.port]]
+name = ["adc_data*", "spi_mosi", "spi_cs_n"]
+modes = ["shift"]
+input_ns = [0.0, 20.0]
+
+[[timing.port]]
+name = ["vout_*", "adc_clamp", "spi_miso", "irq"]
+modes = ["shift"]
+output_ns = [0.0, 20.0]
