@@ -1,0 +1,69 @@
+# equivalence of the synthesized and the placed netlist against the rtl
+
+EQUIV ?= eqcheck
+EQUIV_THREADS ?= 8
+EQUIV_BUDGET ?= 540
+EQUIV_DIR = $(BUILD)/equiv
+EQUIV_KIT = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+EQUIV_LIBS = $(EQUIV_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	$(EQUIV_KIT)/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
+	$(EQUIV_KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib \
+	$(EQUIV_KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_256x48_c2_bm_bist_slow_1p08V_125C.lib
+EQUIV_SYNTH_NETLIST = $(BUILD)/synth/dragonet_chip.v
+EQUIV_LAYOUT = $(FLOW_RESULTS)/3_place.def
+EQUIV_REFERENCE = $(EQUIV_DIR)/reference/dragonet_chip.v
+
+# Synthesis and placement run only where their outputs are missing. Where the rtl is newer
+# than the layout, the check fails, as it should.
+EQUIV_MISSING_SYNTH = $(if $(wildcard $(EQUIV_SYNTH_NETLIST)),,$(EQUIV_SYNTH_NETLIST))
+EQUIV_MISSING_LAYOUT = $(if $(wildcard $(EQUIV_LAYOUT)),,$(EQUIV_LAYOUT))
+
+# scan is inserted by the layout, so the check holds it in functional mode
+EQUIV_JOB = $(PYTHON) tools/equiv_job.py --reference $(EQUIV_REFERENCE) $(addprefix --lib ,$(EQUIV_LIBS)) \
+	--remove-port scan_out --constant scan_en=0 --constant test_mode=0 \
+	--hints $(BUILD)/synth/stages \
+	--threads $(EQUIV_THREADS) --budget $(EQUIV_BUDGET)
+
+# The checker refuses a working folder reached through a link, and build/ is one.
+# Only exit 0 is a pass: 1 is a difference, 2 no answer within the budget.
+EQUIV_RUN = cd $$(realpath $(1)) && { $(EQUIV) --config job.yaml > run.log 2>&1; status=$$?; \
+	grep -h 'Verdict' run.log || tail -5 run.log; echo "equivalence check in $(1): exit $$status"; }
+
+.PHONY: equiv equiv-synth equiv-reference equiv-netlist equiv-bad equiv-bad-deep equiv-bad-box
+
+equiv-reference:
+	mkdir -p $(EQUIV_DIR)/reference
+	$(SYNTH) ref --top dragonet_chip $(addprefix --lib ,$(EQUIV_LIBS)) --remove-port scan_out \
+		--ignore-assertions --threads $(EQUIV_THREADS) --findings $(EQUIV_DIR)/reference/findings.txt \
+		-o $(EQUIV_REFERENCE) $(RTL_FILES) > $(EQUIV_DIR)/reference/ref.log 2>&1 \
+		|| (tail -20 $(EQUIV_DIR)/reference/ref.log; exit 1)
+
+equiv-synth: equiv-reference $(EQUIV_MISSING_SYNTH)
+	$(EQUIV_JOB) --work $(EQUIV_DIR)/synth --netlist $(EQUIV_SYNTH_NETLIST)
+	$(call EQUIV_RUN,$(EQUIV_DIR)/synth); exit $$status
+
+equiv-netlist: $(EQUIV_MISSING_SYNTH) $(EQUIV_MISSING_LAYOUT)
+	mkdir -p $(EQUIV_DIR)
+	PLACED_LAYOUT=$(EQUIV_LAYOUT) PLACED_NETLIST=$(EQUIV_DIR)/placed.v \
+		LAYOUT_LEFS="$(FLOW_LEFS)" LAYOUT_LIBS="$(EQUIV_LIBS)" \
+		$(PNR) -no_init -no_splash -threads $(PNR_THREADS) -exit flow/write_netlist.tcl \
+		> $(EQUIV_DIR)/write_netlist.log 2>&1 || (tail -20 $(EQUIV_DIR)/write_netlist.log; exit 1)
+
+# Pads are compared at their pins, so in the copy of the placed netlist the scan_out pads get
+# their rtl inputs (low) in place of the chain ends, which are not compared. The scan enable
+# tree is fed from the port past its pad, so that the constant reaches every scan register.
+EQUIV_PLACED_JOB = $(EQUIV_JOB) --tie-low 'pad_scan_out*/c2p' --bypass pad_scan_en/pad/p2c
+
+equiv: equiv-reference equiv-netlist
+	$(EQUIV_PLACED_JOB) --work $(EQUIV_DIR)/placed --netlist $(EQUIV_DIR)/placed.v
+	$(call EQUIV_RUN,$(EQUIV_DIR)/placed); exit $$status
+
+# One gate of the placed netlist changed, which the check must find (exit 1): the first NAND
+# of the netlist, and a gate that drives a memory or pad input.
+equiv-bad: equiv-bad-deep equiv-bad-box
+
+equiv-bad-deep equiv-bad-box: equiv-bad-%: equiv-reference equiv-netlist
+	$(PYTHON) tests/cases/equiv_bad_netlist.py $(if $(filter box,$*),--at-box) \
+		$(EQUIV_DIR)/placed.v $(EQUIV_DIR)/placed_bad_$*.v
+	$(EQUIV_PLACED_JOB) --work $(EQUIV_DIR)/bad_$* --netlist $(EQUIV_DIR)/placed_bad_$*.v
+	$(call EQUIV_RUN,$(EQUIV_DIR)/bad_$*); test "$$status" = 1
