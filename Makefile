@@ -47,6 +47,7 @@ cell-count:
 	$(PYTHON) scripts/count_cells.py $(BUILD)/count/units.rpt | tee $(BUILD)/count/cells.txt
 
 -include flow/flow.mk
+-include tools/equiv.mk
 
 clean:
 	rm -rf $(BUILD)/*
@@ -78,3 +79,15 @@ unit-back-end:
 	$(SIM) --threads $(SIM_THREADS) -f tests/unit/back_end/files.f --top tb_video_output
 	$(SIM) --threads $(SIM_THREADS) -f tests/unit/back_end/files.f --top tb_video_output +vid_period=37039
 	$(PYTHON) tests/unit/back_end/design_filters.py --check
+
+# what CI runs at every landing
+SIGNOFF_THREADS ?= 8
+
+ci:
+	signoff run signoff/dragonet.toml --only lock,design,bench,mutants -j $(SIGNOFF_THREADS) --out $(BUILD)/ci/function
+	$(MAKE) synth
+	$(MAKE) cell-count
+	$(MAKE) place
+	$(MAKE) check-floorplan
+	$(MAKE) equiv
+	signoff run signoff/dragonet.toml --early $(FLOW_RESULTS)/3_place.def -j $(SIGNOFF_THREADS) --out $(BUILD)/ci/early
