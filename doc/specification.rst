@@ -96,7 +96,8 @@ and flags stay aligned with the video whatever the latency of a unit.
      - horizontal sync flag for the output
    * - 2
      - vs
-     - vertical sync flag for the output
+     - vertical sync flag for the output. It rises once per field, at a field start that the
+       sync separator accepts
    * - 3
      - field
      - field flag for the output (0 first field, 1 second)
@@ -105,7 +106,8 @@ and flags stay aligned with the video whatever the latency of a unit.
      - burst gate
    * - 5
      - ref
-     - sample lies on the programmed reference line
+     - sample lies on the programmed reference line. Only the first line_start with ref after
+       a rise of vs starts a reference line
    * - 6
      - vswitch
      - PAL V switch positive on this line (1 in NTSC)
@@ -229,7 +231,9 @@ the line_start of the programmed reference line. Field ``f`` is weighted by its 
 (plus or minus 1) and turned by ``j**q_f``, where ``q_f`` is the upper two bits of the NCO phase
 at that line_start. The polarity comes from the programmed eight-field sequence, whose position
 is found from the received fields before averaging starts, so the result does not depend on the
-field at which reception starts. The reference section below gives the alignment.
+field at which reception starts. The sequence steps once per field, at the first reference
+line start after a rise of the vs tag, and it stays aligned through a loss of carrier lock that
+is not a loss of sync lock. The reference section below gives the alignment.
 
 After the last field, with ``Wv[i]`` the stored waveform sample ``i`` (0 to 511, zero outside) in
 units of ``y / 16``, the error and the regressor of tap ``k`` at capture sample ``m`` are

@@ -10,6 +10,8 @@ PAL_NCO_FREQ = 0x2A098ACB
 HALFBAND_CENTRE = 16384
 HALFBAND_TAPS = (10240, -2925, 1275, -545, 196, -49)
 
+EDGE_RUN = 48
+
 QUARTER_TABLE = [int(math.floor(2047 * math.sin(2 * math.pi * (k + 0.5) / 1024) + 0.5))
                  for k in range(256)]
 
@@ -57,8 +59,10 @@ class SyncSeparator:
 
         # slicer
         self.previous_low = False
-        self.high_count = 0
+        self.gap_count = 0
         self.low_count = 0
+        self.run_after_gap = False
+        self.run_placed = False
 
         # flywheel and lock
         self.delay = [0, 0]
@@ -80,6 +84,8 @@ class SyncSeparator:
         self.field_pending = False
         self.line_number = 1023
         self.toggle = False
+        self.field_lines = 0
+        self.period_known = False
 
         self.locked = False
         self.event_lock_lost = False
@@ -92,16 +98,22 @@ class SyncSeparator:
 
         # slicer
         low = code < self.threshold
-        edge = low and not self.previous_low and self.high_count >= 16
         run_start = low and not self.previous_low
         rise = (not low) and self.previous_low
+        if run_start:
+            self.run_after_gap = self.gap_count >= 16
+        # a low run counts as a sync edge only once it is EDGE_RUN samples long, so that chroma
+        # dipping below the slicer level in the picture never realigns the flywheel
+        edge = low and self.low_count == EDGE_RUN - 1 and self.run_after_gap
         normal = 96 <= self.low_count <= 191
-        broad = low and self.low_count == 255
+        # the gap counts the samples since the last run of EDGE_RUN or more, short runs included
+        if low and self.low_count >= EDGE_RUN - 1:
+            self.gap_count = 0
+        else:
+            self.gap_count = min(self.gap_count + 1, 16)
         if low:
             self.low_count = min(self.low_count + 1, 511)
-            self.high_count = 0
         else:
-            self.high_count = min(self.high_count + 1, 16)
             self.low_count = 0
         self.previous_low = low
 
@@ -110,17 +122,17 @@ class SyncSeparator:
             predicted = 0
         else:
             predicted = self.position + 1
-        in_window = predicted >= length - 4 or predicted == 0
+        in_window = EDGE_RUN - 7 <= predicted <= EDGE_RUN + 1
         hunting_free = not self.line_locked and self.good_count == 0
         realign = edge and (in_window or hunting_free)
         hit = edge and in_window
         if realign:
-            position = length - 1 if self.output_odd else length - 2
+            position = EDGE_RUN - 3 if self.output_odd else EDGE_RUN - 2
         else:
             position = predicted
 
         # window and lock
-        miss_check = predicted == 1
+        miss_check = predicted == EDGE_RUN + 2
         miss = miss_check and not self.window_seen
         if miss_check:
             self.window_seen = realign
@@ -162,15 +174,22 @@ class SyncSeparator:
             self.sync_pending = False
 
         # field
+        half = length // 2
         if run_start:
             self.run_half = 512 <= position < 1280
-        field_start = broad and self.broad_count == 0
+            self.run_placed = (position >= length - 10 or position <= 6
+                               or half - 10 <= position <= half + 6)
+        broad = low and self.low_count == 256 and self.run_placed
+        expected = not self.period_known or self.line_number + 2 >= self.field_lines
+        field_start = broad and self.broad_count == 0 and expected
         if broad:
             self.broad_count = 4
         elif line_start and self.broad_count > 0:
             self.broad_count -= 1
         # a second field counts from the first full line after its broad pulse starts
         if field_start:
+            self.period_known = self.field_valid and self.line_number != 1023
+            self.field_lines = self.line_number
             self.field_bit = self.run_half
             self.field_pending = self.run_half
             self.line_number = 1023 if self.run_half else 0
@@ -181,6 +200,7 @@ class SyncSeparator:
             self.line_number = min(self.line_number + 1, 1023)
         if lock_lost:
             self.field_valid = False
+            self.period_known = False
         elif field_start and self.line_locked:
             self.field_valid = True
         if line_start:

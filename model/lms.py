@@ -1,4 +1,5 @@
 LINE_START = 0
+VS = 2
 BURST = 4
 REF = 5
 VSWITCH = 6
@@ -51,9 +52,11 @@ class ReferenceAverager:
         self.average = [(0, 0)] * 512
         self.avg_ready = False
         self.carrier_locked = False
+        self.previous_vs = False
         self._clear()
 
     def _clear(self):
+        self.field_armed = False
         self.mode = "idle"
         self.ref_aligned = False
         self.capturing = False
@@ -68,7 +71,14 @@ class ReferenceAverager:
     def _polarity(self, position):
         return bit(self.config["ref_polarity"], position % 8)
 
+    def _pause(self):
+        self.capturing = False
+        self.signs = []
+        if self.mode == "average":
+            self.field_count = 0
+
     def _lose_alignment(self):
+        self.field_armed = False
         self.ref_aligned = False
         self.capturing = False
         self.signs = []
@@ -98,14 +108,31 @@ class ReferenceAverager:
         # the carrier lock is taken at each line_start of y, where it no longer changes
         if bit(tags, LINE_START):
             self.carrier_locked = bool(nco_locked)
+        vs_rise = bit(tags, VS) and not self.previous_vs
+        self.previous_vs = bool(bit(tags, VS))
         if not self.config["ref_lms_enable"]:
             self._clear()
             return
-        if not bit(tags, LOCKED) or not self.carrier_locked:
+        if not bit(tags, LOCKED):
             self._lose_alignment()
             return
 
-        if bit(tags, LINE_START) and bit(tags, REF):
+        # one reference start per field: a start counts only after a vertical sync has begun
+        # since the last one that counted
+        if vs_rise:
+            self.field_armed = True
+        ref_start = bit(tags, LINE_START) and bit(tags, REF) and self.field_armed
+        if ref_start:
+            self.field_armed = False
+
+        # a carrier-lock loss pauses the capture but keeps the polarity alignment
+        if not self.carrier_locked:
+            self._pause()
+            if ref_start and self.ref_aligned:
+                self.sequence_position = (self.sequence_position + 1) % 8
+            return
+
+        if ref_start:
             if self.capturing:
                 self._lose_alignment()
             if self.ref_aligned:

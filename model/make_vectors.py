@@ -25,6 +25,13 @@ WAVE_BASE = 0x800
 # vertical interval
 LEAD_LINES = 6
 
+# the average sets end this many samples after the first average completes, with the fields as
+# an upper bound, and their fields hold only the reference line and its neighbours, to keep
+# the runs short
+AVERAGE_MARGIN = 2000
+AVERAGE_FIELDS = 14
+AVERAGE_LINES = ("blank", "reference", "blank", "bars", "blank")
+
 SHORT_LINES = (
     "blank", "reference", "blank", "ramp", "bars", "pulse", "bars", "ramp", "bars", "blank",
 )
@@ -42,23 +49,29 @@ SETS = {
         "echoes": [],
         "registers": {"burst_lms_enable": 1, "mu_burst": 6},
     },
+    # window starts 102 and 611 are 2 and 3 modulo 4, the default 9 and 500 of the average sets
+    # 1 and 0
     "windows": {
         "standard": "ntsc",
-        "fields": 2,
-        "echoes": [Echo(9, complex(0.2, 0.1)), Echo(1016, complex(-0.15, 0.1))],
-        "registers": {"win_a": 9, "win_b": 1013},
+        "fields": 1,
+        "echoes": [Echo(102, complex(0.2, 0.1)), Echo(614, complex(-0.15, 0.1))],
+        "registers": {"win_a": 102, "win_b": 611},
         "taps": {8: complex(0.2, 0.1), 15: complex(-0.15, 0.1)},
     },
     "average_ntsc": {
         "standard": "ntsc",
-        "fields": 12,
+        "fields": AVERAGE_FIELDS,
+        "lines": AVERAGE_LINES,
+        "stop_after_average": True,
         "first_field": 0,
         "echoes": [Echo(2, complex(0.1, -0.1))],
         "registers": {"ref_lms_enable": 1, "avg_fields_log2": 1, "mu_ref": 3},
     },
     "average_pal": {
         "standard": "pal",
-        "fields": 12,
+        "fields": AVERAGE_FIELDS,
+        "lines": AVERAGE_LINES,
+        "stop_after_average": True,
         "first_field": 4,
         "echoes": [],
         "registers": {"ref_lms_enable": 1, "avg_fields_log2": 1, "mu_ref": 3},
@@ -78,8 +91,17 @@ def control_last(writes):
     return [w for w in writes if w[0] != control] + [w for w in writes if w[0] == control]
 
 
+def average_end(chip, codes):
+    for index, code in enumerate(codes):
+        chip.push(code)
+        if chip.averages:
+            return index + AVERAGE_MARGIN
+    raise RuntimeError("no average completes in the set")
+
+
 def build(name, spec, out_dir):
-    config = SourceConfig(standard=spec["standard"], lines=SHORT_LINES,
+    lines = spec.get("lines", SHORT_LINES)
+    config = SourceConfig(standard=spec["standard"], lines=lines,
                           first_field=spec.get("first_field", 0), echoes=spec["echoes"])
     source = VideoSource(config)
     settings = standard_settings(source)
@@ -88,7 +110,7 @@ def build(name, spec, out_dir):
     waveform = None
     writes = register_writes(settings)
     if settings.get("ref_lms_enable"):
-        clean = VideoSource(SourceConfig(standard=spec["standard"], lines=SHORT_LINES))
+        clean = VideoSource(SourceConfig(standard=spec["standard"], lines=lines))
         waveform = derive_waveform(clean, settings, fields=8)
         for index, (i, q) in enumerate(waveform):
             writes.append((WAVE_BASE + index, ((q & 0xFFF) << 16) | (i & 0xFFF)))
@@ -105,6 +127,8 @@ def build(name, spec, out_dir):
         chip.write_tap(tap, value)
     lead = LEAD_LINES * source.standard.line_samples
     codes = source.samples(spec["fields"], lead=lead)
+    if spec.get("stop_after_average"):
+        codes = codes[:average_end(Dragonet(settings, waveform=waveform), codes)]
     out, flags = chip.run(codes)
 
     write_words(out_dir / f"{name}_adc.hex", codes, 3)
@@ -115,12 +139,22 @@ def build(name, spec, out_dir):
         final_taps.append(chip.canceller.coef_i[tap] & 0xFFFFFF)
         final_taps.append(chip.canceller.coef_q[tap] & 0xFFFFFF)
     write_words(out_dir / f"{name}_taps.hex", final_taps, 6)
-    if chip.averages:
+    # the average memory as it stands after the last sample
+    if settings.get("ref_lms_enable"):
         words = []
-        for i, q in chip.averages[0]:
+        for i, q in chip.averager.average:
             words += [i & 0xFFFFFF, q & 0xFFFFFF]
         write_words(out_dir / f"{name}_average.hex", words, 6)
-    return len(codes), len(out), len(writes), len(chip.averages)
+    summary = {
+        "samples": len(codes),
+        "outputs": len(out),
+        "writes": len(writes),
+        "averages": len(chip.averages),
+        "rounds": chip.ref_done,
+        "capturing": chip.averager.capturing,
+        "locked": chip.sync.locked,
+    }
+    return summary
 
 
 def main():
@@ -134,9 +168,11 @@ def main():
         if name not in SETS:
             print(f"unknown vector set {name}")
             return 1
-        samples, outputs, writes, averages = build(name, SETS[name], out_dir)
-        print(f"{name}: {samples} ADC codes, {outputs} output samples, {writes} register writes, "
-              f"{averages} averages")
+        summary = build(name, SETS[name], out_dir)
+        print(f"{name}: {summary['samples']} ADC codes, {summary['outputs']} output samples, "
+              f"{summary['writes']} register writes, {summary['averages']} averages, "
+              f"{summary['rounds']} update rounds, sync locked {summary['locked']}, "
+              f"capture open at the end {summary['capturing']}")
     return 0
 
 

@@ -13,7 +13,7 @@ module reference_averager (
     input  logic        y_valid,
     input  logic [15:0] y_i,
     input  logic [15:0] y_q,
-    // the averager reads line_start, ref and locked of the tags
+    // the averager reads line_start, vs, ref and locked of the tags
     /* verilator lint_off UNUSEDSIGNAL */
     input  logic [7:0]  y_tags,
     /* verilator lint_on UNUSEDSIGNAL */
@@ -64,6 +64,7 @@ module reference_averager (
     logic [2:0]  sign_count;
     logic [10:0] round_start;
     logic [2:0]  round_log2;
+    logic        field_armed;
 
     mode_t       mode_next;
     logic        aligned_next;
@@ -80,6 +81,8 @@ module reference_averager (
     logic [10:0] round_start_next;
     logic [2:0]  round_log2_next;
     logic        avg_ready_next;
+    logic        armed_next;
+    logic        ref_accept;
     logic        sample_take;
     logic        sample_last;
     logic [8:0]  sample_m;
@@ -88,6 +91,8 @@ module reference_averager (
     logic        ref_start;
     logic        carrier_held;
     logic        carrier_ok;
+    logic        vs_previous;
+    logic        vs_rise;
     logic [2:0]  fields_log2;
     logic        decide;
     logic signed [39:0] correlation;
@@ -109,6 +114,16 @@ module reference_averager (
             carrier_held <= nco_locked;
         end
     end
+
+    always_ff @(posedge core_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            vs_previous <= 1'b0;
+        end else if (y_valid) begin
+            vs_previous <= y_tags[2];
+        end
+    end
+
+    assign vs_rise = y_valid && y_tags[2] && !vs_previous;
     assign fields_log2 = cfg_avg_fields_log2 > 3'd4 ? 3'd4 : cfg_avg_fields_log2;
     assign new_sign = !correlation[39];
     assign shifted_signs = {new_sign, signs[3:1]};
@@ -148,6 +163,8 @@ module reference_averager (
         round_start_next = round_start;
         round_log2_next = round_log2;
         avg_ready_next = avg_ready;
+        armed_next = field_armed;
+        ref_accept = 1'b0;
         sample_take = 1'b0;
         sample_last = 1'b0;
         sample_offset = '0;
@@ -160,6 +177,7 @@ module reference_averager (
             sequence_next = '0;
             sign_count_next = '0;
             avg_ready_next = 1'b0;
+            armed_next = 1'b0;
         end else begin
             if (mode_next == MODE_DISABLED) begin
                 mode_next = MODE_IDLE;
@@ -190,16 +208,41 @@ module reference_averager (
                 end
             end
 
-            if (y_valid && (!y_tags[7] || !carrier_ok)) begin
+            if (y_valid && !y_tags[7]) begin
                 aligned_next = 1'b0;
                 capturing_next = 1'b0;
                 sign_count_next = '0;
+                armed_next = 1'b0;
                 if (mode_next != MODE_HOLD) begin
                     mode_next = MODE_IDLE;
                     field_count_next = '0;
                 end
+            end else if (y_valid && !carrier_ok) begin
+                // a carrier-lock loss stops the capture and restarts the round, but the polarity
+                // alignment is kept and still steps once per field
+                if (vs_rise) begin
+                    armed_next = 1'b1;
+                end
+                ref_accept = ref_start && armed_next;
+                if (ref_accept) begin
+                    armed_next = 1'b0;
+                end
+                capturing_next = 1'b0;
+                sign_count_next = '0;
+                if (mode_next == MODE_AVERAGE) begin
+                    field_count_next = '0;
+                end
+                if (ref_accept && aligned_next) begin
+                    sequence_next = sequence_next + 3'd1;
+                end
             end else if (y_valid) begin
-                if (ref_start) begin
+                // one reference start per field, the first after a vertical sync begins
+                if (vs_rise) begin
+                    armed_next = 1'b1;
+                end
+                ref_accept = ref_start && armed_next;
+                if (ref_accept) begin
+                    armed_next = 1'b0;
                     if (capturing_next) begin
                         aligned_next = 1'b0;
                         capturing_next = 1'b0;
@@ -275,7 +318,9 @@ module reference_averager (
             round_start <= '0;
             round_log2 <= '0;
             avg_ready <= 1'b0;
+            field_armed <= 1'b0;
         end else begin
+            field_armed <= armed_next;
             mode <= mode_next;
             ref_aligned <= aligned_next;
             capturing <= capturing_next;
@@ -567,7 +612,8 @@ module reference_averager (
         : (window_avg_bank ? avg_bank1_rdata[23:0] : avg_bank0_rdata[23:0]);
 
     // clock enable, from core_clk logic and registers that only change while the clock runs
-    assign avg_clock_enable = (y_valid && ((y_tags[0] && y_tags[5]) || capturing))
+    assign avg_clock_enable = (y_valid && ((y_tags[0] && y_tags[5]) || capturing || vs_rise))
+        || (y_valid && !y_tags[7] && field_armed)
         || (y_valid && (!y_tags[7] || !carrier_ok) && mode != MODE_IDLE && mode != MODE_DISABLED)
         || (cfg_ref_lms_enable == (mode == MODE_DISABLED))
         || (avg_consumed && mode == MODE_HOLD)

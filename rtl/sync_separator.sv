@@ -17,7 +17,7 @@ module sync_separator (
     // slicer
     logic       low;
     logic       previous_low;
-    logic [4:0] high_count;
+    logic [4:0] gap_count;
     logic [8:0] low_count;
     logic       slice_valid;
     logic [9:0] slice_sample;
@@ -26,13 +26,16 @@ module sync_separator (
     logic       slice_rise;
     logic       slice_normal;
     logic       slice_broad;
+    logic       run_after_gap;
+
+    localparam logic [8:0] EDGE_RUN = 9'd48;
 
     assign low = in_sample < cfg_sync_threshold;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             previous_low    <= 1'b0;
-            high_count      <= '0;
+            gap_count       <= '0;
             low_count       <= '0;
             slice_valid     <= 1'b0;
             slice_sample    <= '0;
@@ -41,26 +44,34 @@ module sync_separator (
             slice_rise      <= 1'b0;
             slice_normal    <= 1'b0;
             slice_broad     <= 1'b0;
+            run_after_gap  <= 1'b0;
         end else begin
             slice_valid <= in_valid;
             if (in_valid) begin
                 slice_sample    <= in_sample;
-                slice_edge      <= low && !previous_low && high_count[4];
+                // a low run is a sync edge only once it is EDGE_RUN samples long, so that chroma
+                // dipping below the slicer level in the picture never realigns the flywheel
+                slice_edge      <= low && (low_count == EDGE_RUN - 9'd1) && run_after_gap;
                 slice_run_start <= low && !previous_low;
                 slice_rise      <= !low && previous_low;
                 slice_normal    <= (low_count >= 9'd96) && (low_count <= 9'd191);
                 slice_broad     <= low && (low_count == 9'd255);
                 previous_low    <= low;
+                if (low && !previous_low) begin
+                    run_after_gap <= gap_count[4];
+                end
+                // the gap counts the samples since the last long run, short runs included
+                if (low && (low_count >= EDGE_RUN - 9'd1)) begin
+                    gap_count <= '0;
+                end else if (!gap_count[4]) begin
+                    gap_count <= gap_count + 5'd1;
+                end
                 if (low) begin
-                    high_count <= '0;
                     if (low_count != 9'd511) begin
                         low_count <= low_count + 9'd1;
                     end
                 end else begin
                     low_count <= '0;
-                    if (!high_count[4]) begin
-                        high_count <= high_count + 5'd1;
-                    end
                 end
             end
         end
@@ -96,18 +107,19 @@ module sync_separator (
 
     assign line_length  = cfg_pal ? 11'd1728 : 11'd1716;
     assign predicted    = ((position >= line_length - 11'd1) && !output_odd) ? 11'd0 : position + 11'd1;
-    assign in_window    = (predicted >= line_length - 11'd4) || (predicted == 11'd0);
+    assign in_window    = (predicted >= 11'(EDGE_RUN) - 11'd7) && (predicted <= 11'(EDGE_RUN) + 11'd1);
     assign hunting_free = !line_locked && (good_count == 2'd0);
     assign realign      = slice_edge && (in_window || hunting_free);
     assign hit          = slice_edge && in_window;
-    assign miss_check   = predicted == 11'd1;
+    assign miss_check   = predicted == 11'(EDGE_RUN) + 11'd2;
     assign miss         = miss_check && !window_seen;
     assign confirm      = slice_rise && sync_pending && sync_hit && slice_normal;
 
-    // an edge on an odd sample gives line_start to the sample before it
+    // the edge lies EDGE_RUN - 1 samples back, and an edge on an odd sample gives line_start to
+    // the sample before it
     always_comb begin
         if (realign) begin
-            next_position = output_odd ? line_length - 11'd1 : line_length - 11'd2;
+            next_position = output_odd ? 11'(EDGE_RUN) - 11'd3 : 11'(EDGE_RUN) - 11'd2;
         end else begin
             next_position = predicted;
         end
@@ -194,6 +206,12 @@ module sync_separator (
 
     // field
     logic       run_half;
+    logic       run_placed;
+    logic [10:0] half_line;
+    logic       broad;
+    logic       field_expected;
+    logic       period_known;
+    logic [9:0] field_lines;
     logic [2:0] broad_count;
     logic       field_start;
     logic       field_valid;
@@ -203,11 +221,19 @@ module sync_separator (
     logic       line_toggle;
     logic       locked_state;
 
-    assign field_start = slice_broad && (broad_count == 3'd0);
+    // a field start needs a broad pulse that begins on a half-line boundary of the flywheel, and
+    // once the field length is known, no earlier than two lines before the predicted field end
+    assign half_line      = cfg_pal ? 11'd864 : 11'd858;
+    assign broad          = slice_broad && run_placed;
+    assign field_expected = !period_known || ({1'b0, line_number} + 11'd2 >= {1'b0, field_lines});
+    assign field_start    = broad && (broad_count == 3'd0) && field_expected;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             run_half     <= 1'b0;
+            run_placed   <= 1'b0;
+            period_known <= 1'b0;
+            field_lines  <= '0;
             broad_count  <= '0;
             field_valid  <= 1'b0;
             field_bit     <= 1'b0;
@@ -217,15 +243,23 @@ module sync_separator (
             locked_state <= 1'b0;
         end else if (slice_valid) begin
             if (slice_run_start) begin
-                run_half <= (next_position >= 11'd512) && (next_position < 11'd1280);
+                run_half   <= (next_position >= 11'd512) && (next_position < 11'd1280);
+                run_placed <= (next_position >= line_length - 11'd10) || (next_position <= 11'd6)
+                              || ((next_position >= half_line - 11'd10) && (next_position <= half_line + 11'd6));
             end
-            if (slice_broad) begin
+            if (broad) begin
                 broad_count <= 3'd4;
             end else if (next_line_start && (broad_count != 3'd0)) begin
                 broad_count <= broad_count - 3'd1;
             end
             // a second field counts from the first full line after its broad pulse starts
+            if (lock_lost) begin
+                period_known <= 1'b0;
+            end else if (field_start) begin
+                period_known <= field_valid && (line_number != 10'd1023);
+            end
             if (field_start) begin
+                field_lines   <= line_number;
                 field_bit     <= run_half;
                 field_pending <= run_half;
                 line_number   <= run_half ? 10'd1023 : 10'd0;

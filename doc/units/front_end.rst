@@ -60,22 +60,34 @@ Sync separator
 
 The sync separator works on the raw codes. A sample is low when its code is below
 ``cfg_sync_threshold`` (reset value 128, half way between sync tip and blanking). A leading
-edge is a low sample that follows at least 16 samples at or above the threshold. The unit delays
-the samples by two (``ss_sample`` at output ``n`` is ``in_sample`` ``n - 2``), so that it can
-place line_start on a sync edge that arrives up to two samples later than predicted.
+edge is the first sample of a low run that lasts at least 48 samples (1.8 us) and starts at
+least 16 samples after the end of the previous run of that length. The edge is recognized at
+the 48th low sample of the run. Shorter runs are ignored, and they do not count as the end of a
+gap either, because legal video crosses the threshold inside the picture: the chroma of the 75%
+blue and red bars reaches code 100 and crosses it every subcarrier cycle, and an echo of such a
+line can carry the crossings into the front porch. Every sync pulse is longer than 48 samples
+(the equalizing pulse, the shortest, is 62). The unit delays the samples by two (``ss_sample``
+at output ``n`` is ``in_sample`` ``n - 2``).
 
 Line timing comes from a flywheel counter of the output position in the line, which wraps after
-``L`` samples (1,716 NTSC, 1,728 PAL, by ``cfg_pal``). The window of a line is the five input
-samples from two before to two after the predicted line start. A leading edge realigns the
+``L`` samples (1,716 NTSC, 1,728 PAL, by ``cfg_pal``). The window of a line is the nine input
+samples from four before to four after the predicted line start. An echo of the picture that
+overlaps the sync edge moves its threshold crossing. With the two echoes of the windows vector
+set (gains 0.22 and 0.18) successive edges move by up to five samples against the flywheel in
+the model, which a window of two samples either side does not hold. A leading edge realigns the
 flywheel when it falls in the window, and while hunting (not locked and no line yet confirmed)
-also outside it. Equalizing pulses, serrations and burst troughs at other places are ignored once
-a line has been confirmed.
+also outside it. Equalizing pulses, serrations and edges at other places are ignored once a
+line has been confirmed, so an edge away from the predicted line start never restarts the line
+count. The realignment takes effect when the edge is recognized. The flywheel position of the
+output sample then in hand is set to 45 or 46, the value that it has if the line started at the
+edge, so line_start is always placed by the flywheel. An edge up to four samples off the
+prediction makes that line up to four samples longer or shorter.
 
 Line starts are placed on even sample indices only, counting from 0 at the first output sample
 after the pipeline reset. This keeps every line an even number of samples long, so the
 decimator's pairs and the remixer's phase pairing never slip. A realigning edge on an even index
-gets line_start itself. An edge on an odd index gives line_start to the sample before it, which
-lies next to the 50% crossing on the other side.
+is placed at position 0. An edge on an odd index is placed at position 1, so the sample before
+it, which lies next to the 50% crossing on the other side, is the line start.
 
 A line with no leading edge in its window is a miss. A line is confirmed when its realigning
 edge lay in the window and the pulse that it started ended after 96 to 191 low samples (a
@@ -100,10 +112,21 @@ horizontal sync pulse is 127). The locking rules are:
      - edge in the window
      - miss count cleared
 
-Vertical sync is found from broad pulses. A low run that reaches 256 samples is a broad pulse.
+Vertical sync is found from broad pulses. A broad pulse is a low run that reaches 256 samples
+and starts on a half-line boundary of the flywheel: the output position at its first low sample
+lies within 10 samples before to 6 samples after position ``L - 2`` or ``L / 2 - 2``, the values
+for a run that starts exactly at a line start or a half line. A long low run elsewhere in the
+line is ignored. It is formed where an echo of the picture falls below the threshold next to a
+sync pulse, and it must neither start a field nor hold off the real one.
+
 The first broad pulse of a field is one with no other broad pulse in the four preceding line
-starts. When it is found, the line counter is set to 0 and the field bit is set from the
-flywheel position at the start of the pulse. A pulse that starts in the first or last quarter
+starts. It starts a field unless the field length is known and the line counter is more than
+two lines short of it. The field length is the line count at the previous accepted field start.
+It becomes known at the second field start after line lock is gained, and is forgotten when
+line lock is lost. Before that, any first broad pulse starts a field. A field start that is
+refused leaves the line count running, so the next vertical sync is accepted. When a field
+start is accepted, the line counter is set to 0 and the field bit is set from the flywheel
+position at the start of the pulse. A pulse that starts in the first or last quarter
 of the line (position at or above 1,280 or below 512) starts at a line start and gives field 0,
 and one that starts near the middle gives field 1.
 
@@ -159,7 +182,8 @@ the burst in both standards. In field 0 the line number changes at the field sta
 of line 0, so ``cfg_ref_line`` must be 1 or more for the reference line to be whole.
 
 The pipeline takes three core_clk cycles from ``in_valid`` to ``ss_valid``. A pipeline reset
-clears the flywheel to position 0, the line counter to 1,023, the lock state, the sample delay
+clears the flywheel to position 0, the line counter to 1,023, the lock state and the field
+length, the sample delay
 (two output samples of code 0 follow a reset) and ``clamp_gate``. ``ss_valid`` stays low during
 the reset.
 

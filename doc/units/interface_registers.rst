@@ -53,7 +53,7 @@ unmapped addresses are ignored, and reads of unmapped addresses return 0. Bits n
    * - 0x000
      - ID
      - read-only
-     - 0x44470118
+     - 0x44470110
    * - 0x001
      - CONTROL
      - read/write, commands
@@ -73,7 +73,7 @@ unmapped addresses are ignored, and reads of unmapped addresses return 0. Bits n
    * - 0x005
      - BURST_PHASOR
      - read/write
-     - 0x00000E00
+     - 0x00000700
    * - 0x006
      - NCO_FREQ
      - read/write
@@ -81,11 +81,11 @@ unmapped addresses are ignored, and reads of unmapped addresses return 0. Bits n
    * - 0x007
      - NCO_GAIN
      - read/write
-     - 0x00001504
+     - 0x00001102
    * - 0x008
      - LMS_STEP
      - read/write
-     - 0x00000808
+     - 0x00000606
    * - 0x009
      - WINDOW
      - read/write, clamped

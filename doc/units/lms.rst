@@ -68,9 +68,14 @@ Reference averaging
 ^^^^^^^^^^^^^^^^^^^
 
 Averaging runs in rounds of ``N`` fields. ``N = 2**L`` with ``L = min(cfg_avg_fields_log2, 4)``,
-so a round has 1, 2, 4, 8 or 16 fields. Every field holds one reference line, and a reference
-line start is a ``y`` sample with line_start, ref and locked set. At each reference line start
-the averager latches ``q = ref_quadrant`` from the carrier unit.
+so a round has 1, 2, 4, 8 or 16 fields. Every field holds one reference line. A reference line
+start is a ``y`` sample with line_start, ref and locked set that is the first such sample since
+the vs tag last rose. The averager keeps a flag that is set by a ``y`` sample whose vs tag is
+high after a sample with vs low, and cleared by the reference line start that it admits, by a
+sample with locked low and while the averager is disabled. A second line with the ref tag in
+the same field is therefore ignored, and the polarity sequence steps once per field even if the
+line count of the sync separator were restarted. At each reference line start the averager
+latches ``q = ref_quadrant`` from the carrier unit.
 
 The capture of a field takes the 512 ``y`` samples at positions ``S`` to ``S + 511`` after the
 reference line start, counted in ``y`` samples across any following line_start. Capture sample
@@ -117,7 +122,8 @@ on, and the oldest sign drops out. Every four consecutive signs of the default s
 one cyclic position only, so with clean probe signs the default aligns after four fields.
 
 Once aligned, the sequence position advances by one at every reference line start, whether or
-not the field is captured (for example while the engine holds the average).
+not the field is captured (for example while the engine holds the average or the carrier lock
+is lost).
 
 Probing and averaging need both locks: the sync lock (the locked tag of each ``y`` sample) and
 the carrier lock (``nco_locked`` from the carrier unit). A round that started while the carrier
@@ -128,10 +134,19 @@ and canceller latency, so the value taken is the one of the current line in both
 the model.
 
 Probing starts at the first reference line start while the averager is enabled, not aligned and
-both locks are held. A ``y`` sample with locked low, or a line_start of ``y`` with ``nco_locked``
-low, clears ref_aligned, ends any capture, discards the round and the collected signs, and
-probing starts again at the next reference line start with both locks held. While ``avg_ready``
-is high the average is left to the engine, and the new probe starts after ``avg_consumed``.
+both locks are held. A ``y`` sample with locked low clears ref_aligned, ends any capture,
+discards the round and the collected signs, and probing starts again at the next reference line
+start with both locks held. While ``avg_ready`` is high the average is left to the engine, and
+the new probe starts after ``avg_consumed``.
+
+A loss of carrier lock alone (a line of ``y`` taken with ``nco_locked`` low while locked stays
+high) keeps ref_aligned and the sequence position, because the sync separator still counts the
+fields. Each update round turns the burst a little, so the carrier lock can drop for a few lines
+after an update, and probing again would cost four fields a round. For every ``y`` sample of
+such a line the averager ends any capture and discards the collected probe signs. While
+averaging it also restarts the round (``avg_field_count`` returns to 0), so that a field cut
+short never enters the average. A round in hold is kept. The first reference line start with
+both locks held then starts a probe or the first field of the round again.
 
 Burst LMS
 ^^^^^^^^^
@@ -297,8 +312,8 @@ it has fallen.
 The LMS clock runs for each ``y`` sample in the burst window, while a product, an increment or a
 gradient is in flight, and for the slots ``p = 0 .. 8`` that have a pending offer. The averager's
 clock runs for each reference line start, each sample of a capture, the capture pipeline, a
-sample with either lock low, and changes of the enable. In the unit test (case ntsc) the LMS clock was
-enabled for 128,543 of 1,767,515 cycles (7.3%).
+sample with either lock low, a rise of the vs tag, and changes of the enable. In the unit test (case ntsc) the LMS clock was
+enabled for 119,663 of 1,767,515 cycles (6.8%).
 
 Reset and enables
 ^^^^^^^^^^^^^^^^^
@@ -353,13 +368,13 @@ Review cases
    * - The reference polarity sequence is not aligned with the received fields
      - probe and alignment, as above
      - unit test case ntsc, reception four fields into the sequence, and case lock, alignment
-       again after a loss of sync lock and after a loss of carrier lock
+       again after a loss of sync lock and alignment kept through a loss of carrier lock
 
 Unit test
 ^^^^^^^^^
 
-The testbench drives the ``y`` stream with its tags, the near values of the same stream and the
-update bus with 10-cycle slots, and loads the waveform through the wave window. Vectors come
+The testbench drives the ``y`` stream with its tags (vs on the first line of each field, ref on
+the second), the near values of the same stream and the update bus with 10-cycle slots, and loads the waveform through the wave window. Vectors come
 from the reference model. It checks every offer at its take, the statuses, the event count,
 and reads of both windows. Two copies of the units run side by side, one on gated clocks and one
 on the free clock, and their statuses and pulses must agree in every cycle.
@@ -380,7 +395,8 @@ on the free clock, and their statuses and pulses must agree in every cycle.
      - 1,854
      - pass
    * - lock
-     - PAL, rounds of 4 fields, loss of lock in a held round, both enables dropped in a round
+     - PAL, rounds of 4 fields, loss of lock in a held round, loss of carrier lock alone in a
+       round (alignment kept), both enables dropped in a round
      - 2,070
      - pass
 

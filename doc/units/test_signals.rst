@@ -84,7 +84,9 @@ The layout is a list of line types, the same in both fields, as a transmitter pl
 lines (NTSC lines 19 and 282 carry the same test line). The default layout of the model cases
 is: blank, blank, reference, blank, ramp, bars, pulse, bars, ramp, bars, blank. The line after
 the reference line is blank, so an echo of the reference line up to 1,016 samples late lands on
-a quiet line. The vectors use a shorter layout of ten lines with the reference line second.
+a quiet line. The vectors use a shorter layout of ten lines with the reference line second,
+and the average sets one of five lines (blank, reference, blank, bars, blank), with the
+reference line at the same entry.
 
 .. list-table:: Line numbers of the reference line (sync separator numbering)
    :header-rows: 1
@@ -99,7 +101,7 @@ a quiet line. The vectors use a shorter layout of ten lines with the reference l
      - 8
      - 7
      - 7
-   * - vectors (entry 1)
+   * - vectors and average sets (entry 1)
      - 7
      - 7
      - 6
@@ -175,7 +177,7 @@ part of every ramp, bars and pulse line of the last field, low-pass filtered at 
 signal energy. The output error of case 5 is measured the same way against the input delayed by
 17 samples.
 
-.. list-table:: Model case results (model/cases.py over every case file, in two processes)
+.. list-table:: Model case results (model/cases.py over every case file, in three processes)
    :header-rows: 1
 
    * - Case
@@ -185,12 +187,12 @@ signal energy. The output error of case 5 is measured the same way against the i
    * - 1 ``near_echo``
      - NTSC, echo 0.15 + 0.26j at delay 1, burst and reference LMS, 40 fields
      - FAIL
-     - residual -10.7 dB before, -8.4 dB after, no reference round completed
+     - residual -10.7 dB before, -10.6 dB after, three reference rounds
    * - 2 ``window_echoes``
      - NTSC, echoes 0.2 at 1,005 and 0.1 - 0.15j at 1,013, windows at 1,004 and 1,012,
        ``S`` = 1,150, reference LMS only, 40 fields
      - FAIL
-     - residual -10.9 dB before, -9.5 dB after, no reference round completed
+     - residual -10.9 dB before, -19.4 dB after, three reference rounds
    * - 3 ``average_ntsc_field0``, ``average_ntsc_field4``
      - NTSC, no echo, start at field 0 and at field 4, taps frozen, 20 fields
      - PASS
@@ -198,11 +200,11 @@ signal energy. The output error of case 5 is measured the same way against the i
    * - 3 ``average_pal_field0``, ``average_pal_field4``
      - PAL, as above
      - PASS
-     - average error -45.2 dB and -45.9 dB, worst 41 and 38 in ``y`` units
+     - average error -48.2 dB and -48.8 dB, worst 37 and 32 in ``y`` units
    * - 4 ``pal_near_idle``
      - PAL, no echo, burst LMS, 30 fields
      - PASS
-     - largest near tap 0.0005 (limit 0.02), output burst error 0.1% (limit 2%)
+     - largest near tap 0.0001 (limit 0.02), output burst error 0.1% (limit 2%)
    * - 5 ``zero_taps_ntsc``
      - NTSC, all taps zero, 4 fields
      - PASS
@@ -210,12 +212,12 @@ signal energy. The output error of case 5 is measured the same way against the i
    * - 5 ``zero_taps_pal``
      - PAL, as above
      - PASS
-     - in-band error -54.5 dB (0.60 codes rms), chroma gain 1.0010 to 1.0015
+     - in-band error -54.5 dB (0.60 codes rms), chroma gain 1.0011 to 1.0014
    * - 6 ``loops_near_ghost``
      - NTSC, echo 0.3j at delay 1, tap 0 preset to 0.3j, burst LMS and carrier loop, 20 fields
      - PASS
-     - tap drift 0.0031, other near taps up to 0.0059 (limit 0.01), burst phase error
-       -0.26 degrees
+     - tap drift 0.0033, other near taps up to 0.0062 (limit 0.01), burst phase error
+       -0.25 degrees
 
 The failing cases stay in as listed misses. Their causes are given under Open issues.
 
@@ -241,7 +243,8 @@ the first field so that the sync separator has line lock at the first vertical i
    * - ``NAME_taps.hex``
      - the 32 coefficient words after the last sample (I then Q for each tap, 24 bits)
    * - ``NAME_average.hex``
-     - the first completed average, 1,024 words of 24 bits (I then Q), where one completes
+     - the average memory after the last sample, 1,024 words of 24 bits (I then Q), for the
+       sets with the reference LMS on
 
 The model starts from reset at the first code of ``NAME_adc.hex`` with the registers already
 written, so a bench must load the registers before the first sample reaches the core.
@@ -259,33 +262,54 @@ written, so a bench must load the registers before the first sample reaches the 
      - PAL, 3 fields, no echo
      - burst LMS
    * - ``windows``
-     - NTSC, 2 fields, echoes 0.2 + 0.1j at 9 and -0.15 + 0.1j at 1,016
-     - windows at 9 and 1,013, taps 8 and 15 preset to the echoes
+     - NTSC, 1 field, echoes 0.2 + 0.1j at 102 and -0.15 + 0.1j at 614
+     - windows at 102 and 611, taps 8 and 15 preset to the echoes
    * - ``average_ntsc``
-     - NTSC, 12 fields from field 0, echo 0.1 - 0.1j at 2
+     - NTSC from field 0, echo 0.1 - 0.1j at 2, five-line fields, 305,371 samples
      - reference LMS, ``avg_fields_log2`` = 1, stored waveform loaded
    * - ``average_pal``
-     - PAL, 12 fields from field 4, no echo
+     - PAL from field 4, no echo, five-line fields, 287,611 samples
      - reference LMS, ``avg_fields_log2`` = 1, stored waveform loaded
 
-The five sets hold 1,074,078 ADC codes (5.4 million core cycles) and 9.7 MB, which is above
-the 8 MB that the vectors should keep to. Each averaging set
-completes one average in the model, and its ``NAME_average.hex`` is written. The averaging sets
-are about 2 million core cycles each, longer than a bench run should be, because averaging waits
-for the carrier lock (about five short fields) and then for four probe fields.
+The window starts of the sets cover every alignment modulo 4 of the history banks: 102 and
+611 in ``windows`` (2 and 3), with taps preset, and the defaults 9 and 500 in the average sets
+(1 and 0), where the reference LMS moves the window taps.
+
+An average set ends 2,000 samples after the first average completes in the model, with 14
+fields as the upper bound, so ``NAME_average.hex`` holds that completed average, and the update
+round that follows has just started. The carrier lock takes about 90 lines, and four probe fields
+and the two averaged fields follow, so the average sets cannot be cut to six fields and still
+complete an average. The five sets hold 848,510 ADC codes (4.2 million core cycles) and 7.7 MB.
+In the sign-off bench check on these sets every run passed, and the eight runs took 49.6 s of
+simulation in all (average_ntsc 16.9 s, average_pal 13.6 s), above the 40 s that the runs should
+keep to.
 
 Open issues
 ^^^^^^^^^^^
 
-Cases 1 and 2 still complete no reference round in 40 fields, while case 3 averages and aligns
-in 20. In a run of case 1 over its first 14 fields, at the present mixer scale but with the
-former burst gate and burst LMS error, the carrier lock held from line 96, the
-averager aligned at line 175 and counted five of its eight fields by line 278, so the lock did
-not fall in that span. The later fields were not traced, and the cause is not known. A carrier
-lock that falls once the burst LMS or an echo of the picture moves the burst, which restarts the
-averager, remains the likely cause and was not checked. In case 2 the echoes at 1,005 and 1,013
-samples land picture content of the line before on the burst of the next, and the same check
-applies.
+Cases 1 and 2 still miss their bar. Before the present sync separator, case 2 had a second
+field start in every field, at line 12 or 18 of the count: the echo of the blue and black bars
+joined the sync pulse into one low run of 370 samples, which was taken for a broad pulse and
+restarted the line count. The averager stepped its polarity twice per field and averaged with
+the wrong signs. The separator now takes a broad pulse only on a half-line boundary of the
+flywheel and near the predicted field end, the averager steps once per field, and it keeps its
+alignment through the carrier-lock losses that follow each update round. In model runs of both
+cases the reference line start now comes once per field (34,320 and 36,036 samples apart), and
+the cases complete three rounds each.
+
+The next cause is the convergence of the reference LMS. Each round applies one gradient step
+from one average, and the regressors of neighbouring taps are strongly correlated. For the
+stored NTSC waveform of case 1 the normalized autocorrelation is 0.58 at lag 1 and 0.32 at
+lag 3, and the eigenvalues of its 8 x 8 correlation matrix over the near taps run from 0.0003 to
+2.33. A delay-1 echo ``g`` gives increments in proportion to ``g`` times that autocorrelation at
+lag ``k - 1``, so the first round spreads it over the taps at delays 2 and 4. In a model run of
+case 1 with the burst LMS off, tap d1 held -0.009 + 0.146j after round 1 and -0.055 + 0.138j
+after round 2, against 0.15 + 0.26j, with d2 at 0.141 - 0.047j and 0.118 - 0.037j. Case 2 shows
+the same spread over the window taps next to 1,005 and 1,013. In the same run the carrier lock
+fell at the start of each update round and again in mid-round, and the averager restarted the
+round, which cost two fields of the 40. A reference update that converges in a few rounds (a
+step normalized by the waveform's correlation, or more rounds of fewer fields) has not been
+tried.
 
 Before the burst gate and the burst LMS error were changed, cases 4 and 6 failed with the near
 taps up to 0.0057 (PAL) and 0.095 (NTSC, run at the former mixer scale) away from their values.

@@ -131,6 +131,7 @@ def main():
             tag = (1 if position == 0 else 0) | (1 << 4 if BURST_FIRST <= position <= BURST_LAST else 0)
             tag |= (1 << 5 if is_ref else 0) | (vswitch << 6) | ((1 if locked else 0) << 7)
             tag |= (1 << 1 if position < 64 else 0) | ((field & 1) << 3)
+            tag |= (1 << 2) if locked and line >= warmup_lines and (line - warmup_lines) % case["lines_per_field"] == 0 else 0
             ideal.append(value)
             tags.append(tag)
             quadrants.append(quadrant)
