@@ -2,8 +2,10 @@ Design review
 =============
 
 The plan was reviewed from the requirements and the plan alone before design work, and a second
-set of cases was found later by reading the plan. Each row gives the failing case, its severity,
-the change made and the test or run that covers it. Rows marked open are listed in the README.
+set of cases (C-1 to C-4) was found later by reading the plan. Faults that the project's own runs
+found afterwards are added as F rows. Each row gives the failing case, its severity, the change
+made and the test or run that covers it. Model cases are those of ``model/cases.py``
+(tests/cases), bench runs those of the chip testbench.
 
 .. list-table:: Findings
    :header-rows: 1
@@ -22,7 +24,7 @@ the change made and the test or run that covers it. Rows marked open are listed 
      - The stored waveform has a line position ``W`` and the capture start ``S`` runs to
        ``W + 1016``; error and regressor are taken at ``S + m - W`` and ``S + m - d - W``
        (specification, Reference-line LMS).
-     - model case 2; bench run ``windows``
+     - model case window_echoes (open: -19.4 dB against -30 dB); bench run ``windows``
    * - DR-2
      - A frame with one register write, then spi_cs_n high resets the request toggle, which the
        core sees as a second request to address 0.
@@ -35,13 +37,13 @@ the change made and the test or run that covers it. Rows marked open are listed 
        chroma 3 dB low and a line-rate swing in the near taps.
      - high
      - Carrier loop and burst LMS compare against ``P`` or ``conj(P)`` by the V switch.
-     - model case 4; bench run ``pal``
+     - model case pal_near_idle; bench run ``pal``
    * - DR-4
      - PAL reference-line phases step by 90 and 180 degrees, so a sign alone averages to 0.71 at
        45 degrees.
      - high
      - Each field is turned by ``j**q`` from the NCO phase at the start of the reference line.
-     - model case 3; bench run ``average``
+     - model cases average_ntsc and average_pal; bench runs ``average_ntsc`` and ``average_pal``
    * - DR-5
      - The falling-edge SPI output register at the end of a scan chain reaches scan_out at
        31.3 ns against 29 ns.
@@ -53,7 +55,7 @@ the change made and the test or run that covers it. Rows marked open are listed 
        slot does not exist yet.
      - medium
      - Slot n writes y[n - 1] in cycle 8; y[n] is ready by cycle 5 of slot n + 1.
-     - RTL assertion on the loop latency; bench run ``windows`` at delay 9
+     - RTL assertion on the loop latency; canceller unit test with windows at delay 9
    * - DR-7
      - At 32 taps two window units read the same bank in cycle 0.
      - medium
@@ -76,24 +78,64 @@ the change made and the test or run that covers it. Rows marked open are listed 
      - high
      - The carrier loop's phase detector sits at the canceller output, so the correct taps are a
        zero of both loops.
-     - model case 6
+     - model case loops_near_ghost
    * - C-2
      - Reception that starts four fields into the polarity sequence inverts every weight and the
        average is minus the reference.
      - high
      - The sequence position is found from four probe fields correlated with the stored waveform
        before averaging, and again after each loss of lock.
-     - model case 3; bench run ``average``
+     - model cases average_*_field4; bench run ``average_pal``, which starts at field 4
    * - C-3
      - With zero taps a subcarrier leaves at half gain because the decimator removes its negative
        image.
      - high
      - The output is formed as ``Re w - H(Im w)`` with a Hilbert transformer, which returns every
        video frequency at unit gain.
-     - model case 5; bench run ``workload``
+     - model cases zero_taps_ntsc and zero_taps_pal; back-end response check (PAL tones at 1.0 and 1.5 MHz leave at 0.97, open)
    * - C-4
      - rst_n released near the spi_clk edge that loads the held registers writes a wrong register.
      - medium
      - An armed flag, cleared by rst_n and set only by spi_cs_n high after release, makes the port
        ignore a frame that overlaps reset.
-     - bench run ``resets``
+     - bench run ``spi`` (rst_n released during a frame); control unit test
+   * - F-1
+     - The mixer took 512 as zero while the back porch sits at code 240, so a tone at minus the
+       subcarrier, five times the burst, filled the burst gate and the burst LMS built a notch
+       against it.
+     - high
+     - The mixer subtracts the programmed blanking level and the remixer adds it back.
+     - model cases pal_near_idle and zero_taps_*
+   * - F-2
+     - After F-1, codes above 752 overflowed the 16-bit mixer output at the scale 2**-5, so white
+       and saturated colours clipped.
+     - high
+     - The mixer scale is 2**-6; every loop gain and step was scaled with it.
+     - model cases zero_taps_*
+   * - F-3
+     - The second field numbered its lines from the half-line broad pulse, one line early, so the
+       reference line was tagged on different lines in the two fields.
+     - medium
+     - Line 0 of the second field is the first full line after the broad pulse.
+     - model cases average_*
+   * - F-4
+     - An echo of the bars joined a sync pulse into one long low run, taken for a broad pulse,
+       which restarted the line count and tagged the reference line twice a field, so the
+       polarity sequence stepped twice a field.
+     - high
+     - A field start needs a broad pulse on a half-line boundary near the predicted field end,
+       and the averager steps once per field.
+     - model case window_echoes; bench run ``windows``
+   * - F-5
+     - The burst gate took in the burst envelope's edges and the decimator's image of the burst,
+       which biased every near tap.
+     - medium
+     - The gate lies inside the envelope and the burst error takes the mean of two outputs.
+     - model cases pal_near_idle and loops_near_ghost
+   * - F-6
+     - The reference-line LMS takes one gradient step per averaged round, and the stored
+       waveform's correlation between neighbouring delays spreads each step over several taps,
+       so three rounds in 40 fields leave -10.6 dB of a near echo and -19.4 dB of far echoes.
+     - high
+     - Open: the update needs several steps per round or a decorrelated regressor.
+     - model cases near_echo and window_echoes (listed misses)

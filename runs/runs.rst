@@ -1,0 +1,60 @@
+Runs
+====
+
+One row for each run that decided something. Timing is at the slow corner with 5% derates and
+the constraints' uncertainty; hold is the worst of the slow and fast corners. Clocks are ideal
+before the clock tree. Area is the core's side and its utilization.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - core_clk WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area
+     - Record
+   * - synth-1
+     - 55d0f8e
+     - synthesis, 24 taps
+     - -0.54 ns (estimate)
+     -
+     -
+     -
+     -
+     - 90,636 cells
+     - synth-1.rst
+   * - synth-2
+     - 18f5ef3
+     - synthesis, 16 taps
+     - +0.21 ns (estimate)
+     -
+     -
+     -
+     -
+     - 83,122 cells
+     - synth-1.rst
+   * - place-1
+     - 81e532c
+     - global placement, 24 taps
+     - +0.899 ns
+     - 0
+     - +0.422 ns
+     - not routed
+     - not routed
+     - 1,896 um, 55.2%
+     - place-2.rst
+   * - place-2
+     - 18f5ef3
+     - global placement, 16 taps
+     - +0.691 ns
+     - 0
+     - +0.338 ns
+     - not routed
+     - not routed
+     - 1,819 um, 55.5%
+     - place-2.rst
