@@ -59,6 +59,7 @@
       "+test=workload",
       "+test=pal",
       "+test=windows",
+      "+test=saturation",
       "+test=average_ntsc",
       "+test=average_pal",
       "+test=spi +seed=1",

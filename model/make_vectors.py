@@ -50,13 +50,23 @@ SETS = {
         "registers": {"burst_lms_enable": 1, "mu_burst": 6},
     },
     # window starts 102 and 611 are 2 and 3 modulo 4, the default 9 and 500 of the average sets
-    # 1 and 0
+    # 1 and 0. The set starts in the active part of a line, so that the first samples after a
+    # restart are far from blanking.
     "windows": {
         "standard": "ntsc",
         "fields": 1,
+        "first_sample": 300,
         "echoes": [Echo(102, complex(0.2, 0.1)), Echo(614, complex(-0.15, 0.1))],
         "registers": {"win_a": 102, "win_b": 611},
         "taps": {8: complex(0.2, 0.1), 15: complex(-0.15, 0.1)},
+    },
+    # a burst phasor at full scale against the step of 2**-7 drives the burst increments past
+    # 24 bits in both directions
+    "saturation": {
+        "standard": "ntsc",
+        "fields": 1,
+        "echoes": [],
+        "registers": {"burst_lms_enable": 1, "mu_burst": 0, "burst_i": -32768, "burst_q": 0},
     },
     "average_ntsc": {
         "standard": "ntsc",
@@ -126,7 +136,7 @@ def build(name, spec, out_dir):
     for tap, value in taps.items():
         chip.write_tap(tap, value)
     lead = LEAD_LINES * source.standard.line_samples
-    codes = source.samples(spec["fields"], lead=lead)
+    codes = source.samples(spec["fields"], lead=lead)[spec.get("first_sample", 0):]
     if spec.get("stop_after_average"):
         codes = codes[:average_end(Dragonet(settings, waveform=waveform), codes)]
     out, flags = chip.run(codes)

@@ -320,16 +320,39 @@ module dragonet_tb;
         end
     endtask
 
+    // Every step-th word is read, moved on by 0 to 3 words in turn, so that I and Q words of
+    // both average banks are read (the bank is bit 1 of the word address).
     task automatic check_average(input string set, input int step);
         logic [31:0] value;
+        int word;
         load_words(vector_path(set, "average"), 1024);
         for (int i = 0; i < 1024; i += step) begin
-            reg_read(WIN_AVERAGE + i, value);
-            if (value !== sign_extend24(expected_words[i])) begin
-                miss($sformatf("average %0d %s is 0x%06h, the model has 0x%06h", i / 2,
-                               i % 2 ? "Q" : "I", value[23:0], expected_words[i]));
+            word = i + (i / step) % 4;
+            reg_read(WIN_AVERAGE + word, value);
+            if (value !== sign_extend24(expected_words[word])) begin
+                miss($sformatf("average %0d %s is 0x%06h, the model has 0x%06h", word / 2,
+                               word % 2 ? "Q" : "I", value[23:0], expected_words[word]));
             end
         end
+    endtask
+
+    // Both soft resets with vid_clk stopped put the video interface and the pipeline where
+    // rst_n leaves them, with the registers and coefficients kept, so the set plays again from
+    // sample 0 against the same expected samples.
+    task automatic restart_vector_set(input string set);
+        logic [31:0] control;
+        control = 32'h42;
+        for (int i = 0; i < write_count; i++) begin
+            if (register_writes[i][46:32] == REG_CONTROL) begin
+                control = register_writes[i][31:0];
+            end
+        end
+        vid_running = 0;
+        reg_write(REG_CONTROL, control | CTRL_SOFT_RESET_VIDEO | CTRL_SOFT_RESET_PIPELINE);
+        reg_expect(REG_CONTROL, control, "CONTROL after both soft resets");
+        source.start(FIRST_WRITTEN_EDGE);
+        monitor.arm(source.capture_edge(0), 1);
+        vid_running = 1;
     endtask
 
     task automatic run_vector_set(input string set, input bit print_figures);
@@ -374,6 +397,7 @@ module dragonet_tb;
             "workload": run_workload();
             "pal": run_pal();
             "windows": run_windows();
+            "saturation": run_saturation();
             "average_ntsc": run_average("average_ntsc");
             "average_pal": run_average("average_pal");
             "spi": run_spi();
@@ -408,6 +432,19 @@ module dragonet_tb;
     task automatic run_windows();
         deadline_ns = 8.0e6;
         run_vector_set("windows", 0);
+
+        // the same set after both soft resets
+        restart_vector_set("windows");
+        stop_after_last_sample();
+        monitor.report();
+        check_latency_and_throughput(0);
+        check_taps("windows");
+    endtask
+
+    // the largest burst step on a phasor of -1.0, so that the increments saturate at 24 bits
+    task automatic run_saturation();
+        deadline_ns = 8.0e6;
+        run_vector_set("saturation", 0);
     endtask
 
     task automatic run_average(input string set);
