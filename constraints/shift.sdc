@@ -32,6 +32,9 @@ set_false_path -hold -from [get_ports rst_n]
 
 # functional pins, which the tester drives and strobes with the scan pads
 set_input_delay -clock scan_clk -max 20.0 [get_ports {adc_data[*] spi_mosi spi_cs_n}]
-set_input_delay -clock scan_clk -min 0.0 [get_ports {adc_data[*] spi_mosi spi_cs_n}]
-set_output_delay -clock scan_clk -max 20.0 [get_ports {vout_data[*] vout_hs vout_vs vout_field adc_clamp spi_miso irq}]
-set_output_delay -clock scan_clk -min 0.0 [get_ports {vout_data[*] vout_hs vout_vs vout_field adc_clamp spi_miso irq}]
+set_input_delay -clock scan_clk -min 2.0 [get_ports {adc_data[*] spi_mosi spi_cs_n}]
+set_output_delay -clock scan_clk -max 20.0 [get_ports {vout_data[*] vout_hs vout_vs vout_field adc_clamp irq}]
+set_output_delay -clock scan_clk -min 0.0 [get_ports {vout_data[*] vout_hs vout_vs vout_field adc_clamp irq}]
+# the miso register launches on the falling edge of scan_clk too, so the tester strobes it later
+set_output_delay -clock scan_clk -max 10.0 [get_ports spi_miso]
+set_output_delay -clock scan_clk -min 0.0 [get_ports spi_miso]

@@ -58,3 +58,24 @@ export SCAN_CHAINS = 4
 export SCAN_FIRST = *u_spi_port*miso*
 export SCAN_NOT_LAST = *sync_stage1*
 export SCAN_DOMAINS = spi_clk core_clk vid_clk
+
+# clock tree, with timing repaired in the hook after the constraints are read again
+# Liberty limits every IHP net to a fanout of 8, clock nets included.
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 160
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(DRAGONET_FLOW)/cts_repair.tcl
+# hold into the SRAMs needs the margin at the fast corner
+export HOLD_SLACK_MARGIN = 0.1
+# scan shift constraints, for hold on the chains and at the test pins
+export DRAGONET_SHIFT_SDC = $(DRAGONET_ROOT)/constraints/shift.sdc
+export SETUP_SLACK_MARGIN = 0.0
+
+# global route
+export PRE_GLOBAL_ROUTE_TCL = $(DRAGONET_FLOW)/route_layers.tcl
+export POST_GLOBAL_ROUTE_TCL = $(DRAGONET_FLOW)/route_report.tcl
+
+# detailed route and fill cells
+# Decap cells placed after routing break M1.b, so the rows take plain fill only. The wide fill
+# cells come first, because their Activ and GatPoly count towards the chip's density minimums.
+export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1

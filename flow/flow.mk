@@ -59,3 +59,59 @@ check-floorplan: $(FLOW_RESULTS)/3_place.def
 		--floorplan $(FLOW_BUILD)/floorplan.mk --pads $(FLOW_ROOT)/flow/pads.tcl \
 		--interface $(FLOW_ROOT)/doc/interface.rst $(addprefix --lef ,$(FLOW_LEFS)) \
 		> $(FLOW_BUILD)/check_floorplan.log; status=$$?; grep -v '^pass' $(FLOW_BUILD)/check_floorplan.log; exit $$status
+
+# clock tree, routing and GDS, each stage from the database of the one before
+CTS_INPUTS = $(FLOW_RESULTS)/3_place.def \
+	$(addprefix $(FLOW_ROOT)/flow/,cts_repair.tcl clock_report.tcl stage_timing.tcl)
+GRT_INPUTS = $(FLOW_RESULTS)/4_cts.odb $(addprefix $(FLOW_ROOT)/flow/,route_layers.tcl route_report.tcl)
+
+.PHONY: cts grt route gds signoff
+
+cts: $(FLOW_RESULTS)/4_cts.odb
+
+grt: $(FLOW_RESULTS)/5_1_grt.odb
+
+route: $(FLOW_RESULTS)/5_route.odb
+
+$(FLOW_RESULTS)/4_cts.odb: $(CTS_INPUTS)
+	$(FLOW_MAKE) do-cts
+
+$(FLOW_RESULTS)/5_1_grt.odb: $(GRT_INPUTS)
+	$(FLOW_MAKE) do-5_1_grt
+
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_1_grt.odb
+	$(FLOW_MAKE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# GDS: the stock merge, then the kit's seal ring and the fill, both written flat into the top cell
+KIT_SCRIPTS = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts
+FINAL_DEF = $(FLOW_BUILD)/final.def
+FINAL_GDS = $(FLOW_BUILD)/final.gds
+
+gds: $(FINAL_GDS) $(FINAL_DEF)
+
+$(FLOW_RESULTS)/6_final.def: $(FLOW_RESULTS)/5_route.odb
+	$(FLOW_MAKE) do-finish
+
+$(FLOW_RESULTS)/6_1_merged.gds: $(FLOW_RESULTS)/6_final.def
+	$(FLOW_MAKE) do-klayout_tech do-klayout do-gds-merged
+
+$(FLOW_BUILD)/seal_ring.gds: $(FLOW_BUILD)/floorplan.mk
+	PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout klayout -n sg13g2 -zz \
+		-r $(KIT_SCRIPTS)/sealring.py -rd output=$@ \
+		-rd width=$$(awk '/^export DIE_AREA/ {print $$6 - $$4}' $<) \
+		-rd height=$$(awk '/^export DIE_AREA/ {print $$7 - $$5}' $<)
+
+$(FINAL_GDS): $(FLOW_RESULTS)/6_1_merged.gds $(FLOW_BUILD)/seal_ring.gds $(FLOW_ROOT)/flow/fill.py
+	$(LAYOUT_PYTHON) $(FLOW_ROOT)/flow/fill.py --gds $< --def $(FLOW_RESULTS)/6_final.def \
+		--top dragonet_chip --seal $(FLOW_BUILD)/seal_ring.gds --output $@ > $(FLOW_BUILD)/fill.log \
+		|| (cat $(FLOW_BUILD)/fill.log; rm -f $@; exit 1)
+	cat $(FLOW_BUILD)/fill.log
+
+$(FINAL_DEF): $(FLOW_RESULTS)/6_final.def
+	cp $< $@
+
+# sign-off from a clean checkout, every stage first
+signoff:
+	$(MAKE) synth
+	$(MAKE) gds
+	signoff run signoff/dragonet.toml -j $(SIGNOFF_THREADS) -D build=$(BUILD) --out $(BUILD)/signoff/dragonet

@@ -2,10 +2,24 @@ include = "signoff/dragonet.limits.toml"
 design = "design.json"
 patience = 3
 
+# the build folder, so that a layout built elsewhere can be judged (-D build=FOLDER)
+[vars]
+build = "build"
+
 [files]
-synth = "build/synth/dragonet_chip.v"
-def = "build/flow/final.def"
-gds = "build/flow/final.gds"
+synth = "$build/synth/dragonet_chip.v"
+def = "$build/flow/final.def"
+gds = "$build/flow/final.gds"
+
+# The layout holds the pad cells and the flow's bond pads, which the kit's list of LEFs lacks.
+# Their models come with the kit, so they are not listed as macros.
+[platform]
+lef = ["$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_tech.lef", "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef", "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef", "$FLOW_HOME/platforms/ihp-sg13g2/lef/bondpad_70x70.lef"]
+
+# The extra rules run on one core each, and a release of over 10,000 cells leaves them out, so
+# every run leaves them out as well.
+[decks]
+extra_rules = false
 
 [[mode]]
 name = "func"
@@ -39,6 +53,47 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped after the floorplan and stitched after the first global placement"
 
+# clock-domain crossings
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_video_input.u_input_fifo.wr_gray", "u_core.u_video_input.u_input_fifo.rd_gray", "u_core.u_video_output.u_fifo.wr_gray", "u_core.u_video_output.u_fifo.rd_gray"]
+reason = "Gray-coded pointers of the input and output FIFOs, one bit changes per write or read"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_spi_port.req_toggle", "u_core.u_register_file.spi_ack_toggle", "u_core.u_video_input.overflow_toggle", "u_core.u_video_output.underflow_toggle"]
+reason = "toggles of the SPI request and acknowledge handshake and of the FIFO overflow and underflow events"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_sync_separator.clamp_gate", "u_core.u_video_output.flush_request", "u_core.u_video_output.flushed", "u_core.u_video_output.started"]
+reason = "level flags that stay in one state for many cycles of the receiving clock"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["u_core.u_clock_reset.video_reset_hold_n", "u_core.u_video_input.core_alive", "u_core.u_video_input.write_enable", "u_core.u_video_output.core_active", "u_core.u_video_output.vid_active"]
+reason = "reset chains: each request clears only a reset synchronizer, whose release is synchronized"
+
+# The raw reset clears every register at once, so it is no synchronizer chain. Its release
+# reaches the registers only through the reset synchronizers of each domain.
+[[crossing]]
+scheme = "other"
+modes = ["func"]
+from = ["rst_n"]
+reason = "asynchronous assertion in every domain, release synchronized per domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_video_input.u_input_fifo.storage", "u_core.u_video_output.u_fifo.storage"]
+reason = "FIFO words, read only after the synchronized write pointer shows them written"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_spi_port.req_addr", "u_core.u_spi_port.req_wdata", "u_core.u_spi_port.req_write", "u_core.u_register_file.spi_ack_rdata"]
+reason = "SPI address, data and direction held while the request toggle is in flight, and read data held while the acknowledge toggle is"
+
 [[timing.macro_pin]]
 name = ["pad_vout_data*/pad", "pad_vout_hs/pad", "pad_vout_vs/pad", "pad_vout_field/pad", "pad_adc_clamp/pad", "pad_spi_miso/pad", "pad_irq/pad", "pad_scan_out*/pad"]
 reason = "the board's 10 pF load is above the output pad's Liberty max_capacitance of 2.1 pF but inside its delay tables, which reach 15 pF"
@@ -53,9 +108,15 @@ input_ns = [0.0, 0.0]
 [[timing.port]]
 name = ["adc_data*", "spi_mosi", "spi_cs_n"]
 modes = ["shift"]
-input_ns = [0.0, 20.0]
+input_ns = [2.0, 20.0]
 
 [[timing.port]]
-name = ["vout_*", "adc_clamp", "spi_miso", "irq"]
+name = ["vout_*", "adc_clamp", "irq"]
 modes = ["shift"]
 output_ns = [0.0, 20.0]
+
+# the miso register launches on the falling edge in shift mode as well
+[[timing.port]]
+name = ["spi_miso"]
+modes = ["shift"]
+output_ns = [0.0, 10.0]

@@ -1,0 +1,195 @@
+import argparse
+import re
+import sys
+import time
+
+import klayout.db as db
+
+# layer numbers of the kit, drawing and filler datatypes
+ACTIV = 1
+GATPOLY = 5
+METALS = {"Metal1": 8, "Metal2": 10, "Metal3": 30, "Metal4": 50, "Metal5": 67,
+          "TopMetal1": 126, "TopMetal2": 134}
+DRAWING = 0
+PIN = 2
+FILLER = 22
+NOFILL = 23
+
+# fill squares as (size, pitch) in um, large ones in open areas and small ones between the
+# wires of the core, and their spacing to drawn metal
+METAL_FILL = [(4.5, 5.5), (1.0, 1.6), (0.6, 1.1)]
+TOP_METAL_FILL = [(8.0, 11.0)]
+METAL_SPACING = 0.42
+TOP_METAL_SPACING = 3.0
+
+# Last, on the vertical layers, bars of 0.3 um by 2 um fit where two tracks of the 0.48 um
+# grid are free. They start 0.09 um right of a track, in the middle of the 0.1 um range that
+# keeps them 0.42 um from wires on the tracks beside.
+BAR_LAYERS = {"Metal2", "Metal4"}
+BAR = (0.3, 2.0)
+BAR_STEPS = (0.96, 2.5)
+BAR_ORIGINS = (0.09, 0.57)
+
+START = time.time()
+
+
+def note(text):
+    print(f"{time.time() - START:7.1f} s  {text}", flush=True)
+
+
+def die_box(def_path):
+    units = None
+    with open(def_path) as handle:
+        for line in handle:
+            match = re.match(r"\s*UNITS DISTANCE MICRONS (\d+)", line)
+            if match:
+                units = int(match.group(1))
+            match = re.match(r"\s*DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", line)
+            if match and units:
+                return [int(value) / units for value in match.groups()]
+    sys.exit(f"no DIEAREA in {def_path}")
+
+
+def shapes_of(layout, cell, store, layer, datatype):
+    index = layout.find_layer(layer, datatype)
+    if index is None:
+        return db.Region()
+    return db.Region(cell.begin_shapes_rec(index), store)
+
+
+def add_fill(layout, top, room, layer, size, steps, origins):
+    """rectangles on fixed lattices wherever they fit in the room, written flat into the top cell"""
+    dbu = layout.dbu
+    width, height = size if isinstance(size, tuple) else (size, size)
+    index = layout.layer(layer, FILLER)
+    pattern = layout.create_cell(f"fill_{layer}")
+    shape = db.Box(0, 0, round(width / dbu), round(height / dbu))
+    pattern.shapes(index).insert(shape)
+    holder = layout.create_cell(f"fill_holder_{layer}")
+    row = db.Vector(round(steps[0] / dbu), 0)
+    column = db.Vector(0, round(steps[1] / dbu))
+    for x, y in origins:
+        holder.fill_region(room, pattern.cell_index(), shape, row, column,
+                           db.Point(round(x / dbu), round(y / dbu)), None, db.Vector(), None, db.Box())
+    holder.flatten(True)
+    count = holder.shapes(index).size()
+    top.shapes(index).insert(holder.shapes(index))
+    holder.delete()
+    return count
+
+
+def density(layout, top, store, layer, area):
+    shapes = shapes_of(layout, top, store, layer, DRAWING) + shapes_of(layout, top, store, layer, FILLER)
+    return shapes.merged().area() / area
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--gds", required=True)
+    parser.add_argument("--def", dest="def_path", required=True)
+    parser.add_argument("--top", required=True)
+    parser.add_argument("--seal", help="GDS of the seal ring, copied flat into the top cell")
+    parser.add_argument("--output", required=True)
+    parser.add_argument("--layers", nargs="*", help="metal layers to fill, all if not given")
+    parser.add_argument("--device", type=float, nargs=2, default=(4.9, 6.1), metavar=("SIZE", "PITCH"),
+                        help="Activ and GatPoly fill squares")
+    arguments = parser.parse_args()
+
+    layout = db.Layout()
+    layout.read(arguments.gds)
+    dbu = layout.dbu
+    top = layout.cell(arguments.top)
+    if top is None:
+        sys.exit(f"no cell {arguments.top} in {arguments.gds}")
+    x0, y0, x1, y1 = die_box(arguments.def_path)
+    die = db.Box(round(x0 / dbu), round(y0 / dbu), round(x1 / dbu), round(y1 / dbu))
+    note("read")
+
+    # seal ring as shapes of the top cell, not as an instance
+    if arguments.seal:
+        seal = db.Layout()
+        seal.read(arguments.seal)
+        seal_top = seal.top_cell()
+        seal_top.flatten(True)
+        for index in seal.layer_indexes():
+            info = seal.get_info(index)
+            top.shapes(layout.layer(info.layer, info.datatype)).insert(seal_top.shapes(index))
+        note("seal ring")
+
+    # fill keeps 5 um from the seal ring and stays inside it
+    seal_shapes = db.Region()
+    for index in layout.layer_indexes():
+        info = layout.get_info(index)
+        if info.datatype == DRAWING:
+            seal_shapes.insert(top.shapes(index))
+    seal_shapes &= db.Region(die) - db.Region(die.enlarged(-round(80 / dbu), -round(80 / dbu)))
+    room = db.Region(die.enlarged(-round(40 / dbu), -round(40 / dbu))) - seal_shapes.sized(round(5 / dbu))
+
+    # cell outlines keep device fill out, pads and blocks keep all fill out, vias of the grid neither
+    outlines = db.Region()
+    blocks = db.Region()
+    ring_fillers = db.Region()
+    for instance in top.each_inst():
+        name = instance.cell.name
+        if name.startswith("VIA"):
+            continue
+        outlines.insert(instance.bbox())
+        if re.match(r"sg13g2_(Corner|Filler\d)", name):
+            ring_fillers.insert(instance.bbox())
+        elif not name.startswith("sg13g2_") or name.startswith("sg13g2_IOPad"):
+            blocks.insert(instance.bbox())
+    outlines.merge()
+    blocks.merge()
+    ring_fillers.merge()
+    note(f"outlines of {top.child_instances()} instances")
+
+    # Activ and GatPoly squares alternate like a checkerboard, 1.2 um apart, so that each layer
+    # gets about a third of the free area and every poly square keeps 1.1 um from Activ fill
+    size, pitch = arguments.device
+    device_room = room - outlines.sized(round(1.1 / dbu))
+    steps = (2 * pitch, 2 * pitch)
+    count = add_fill(layout, top, device_room, ACTIV, size, steps, [(0, 0), (pitch, pitch)])
+    note(f"Activ fill {count}")
+    activ_fill = db.Region(top.shapes(layout.layer(ACTIV, FILLER)))
+    poly_room = device_room - activ_fill.sized(round(1.1 / dbu))
+    count = add_fill(layout, top, poly_room, GATPOLY, size, steps, [(pitch, 0), (0, pitch)])
+    note(f"GatPoly fill {count}")
+
+    # metal squares clear of drawn metal, pins and blocks
+    store = db.DeepShapeStore()
+    store.threads = 4
+    for name, layer in METALS.items():
+        if arguments.layers and name not in arguments.layers:
+            continue
+        drawn = (shapes_of(layout, top, store, layer, DRAWING) + shapes_of(layout, top, store, layer, PIN)
+                 + shapes_of(layout, top, store, layer, NOFILL))
+        top_metal = name.startswith("TopMetal")
+        keep = round((TOP_METAL_SPACING if top_metal else METAL_SPACING) / dbu)
+        # The pad ring's fillers and corners have no Metal2 and 70% or more of every other metal,
+        # so only Metal2 fill goes over them.
+        keep_out = blocks if name == "Metal2" else blocks + ring_fillers
+        metal_room = room - keep_out.sized(keep) - drawn.sized(keep)
+        for size, pitch in TOP_METAL_FILL if top_metal else METAL_FILL:
+            count = add_fill(layout, top, metal_room, layer, size, (pitch, pitch), [(0, 0)])
+            note(f"{name} fill {count} squares of {size} um")
+            placed = db.Region(top.shapes(layout.layer(layer, FILLER)))
+            metal_room -= placed.sized(round((pitch - size) / dbu))
+        if name in BAR_LAYERS:
+            for origin in BAR_ORIGINS:
+                count = add_fill(layout, top, metal_room, layer, BAR, BAR_STEPS, [(origin, 0)])
+                note(f"{name} fill {count} bars")
+                placed = db.Region(top.shapes(layout.layer(layer, FILLER)))
+                metal_room -= placed.sized(round(METAL_SPACING / dbu))
+
+    # global densities over the die, drawn and fill together
+    for name, layer in [("Activ", ACTIV), ("GatPoly", GATPOLY)] + list(METALS.items()):
+        note(f"density {name} {100 * density(layout, top, store, layer, die.area()):.1f}%")
+
+    options = db.SaveLayoutOptions()
+    options.write_context_info = False
+    layout.write(arguments.output, options)
+    note(f"wrote {arguments.output}")
+
+
+if __name__ == "__main__":
+    main()

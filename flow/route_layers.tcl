@@ -1,0 +1,7 @@
+# Metal2 carries most pin access and Metal3 most short wires, so the global router leaves
+# them more room, which shortens detailed routing
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.15
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)

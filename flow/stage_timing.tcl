@@ -1,0 +1,28 @@
+# setup at the slow corner and hold at the fast one, by clock, for the stage in ::timing_stage
+set reports $::env(REPORTS_DIR)
+set timing [open $reports/${::timing_stage}_timing.rpt w]
+foreach clock [all_clocks] {
+    set group [get_name $clock]
+    foreach {check corner} {max slow min fast} {
+        set paths [find_timing_paths -path_delay $check -corner $corner -path_group $group \
+            -group_path_count 100000 -endpoint_path_count 1 -slack_max 0]
+        set worst [find_timing_paths -path_delay $check -corner $corner -path_group $group -group_path_count 1]
+        if {[llength $worst] == 0} {
+            puts $timing [format "%-5s %-4s %-10s no path" [expr {$check eq "max" ? "setup" : "hold"}] $corner $group]
+            continue
+        }
+        set tns 0.0
+        foreach path $paths {
+            set tns [expr {$tns + [$path slack]}]
+        }
+        puts $timing [format "%-5s %-4s %-10s wns %8.3f tns %10.3f failing %6d" \
+            [expr {$check eq "max" ? "setup" : "hold"}] $corner $group \
+            [sta::time_sta_ui [[lindex $worst 0] slack]] [sta::time_sta_ui $tns] [llength $paths]]
+    }
+}
+close $timing
+report_checks -path_delay max -corner slow -group_path_count 3 -format full_clock_expanded \
+    -fields {slew capacitance fanout} > $reports/${::timing_stage}_setup_paths.rpt
+report_checks -path_delay min -corner fast -group_path_count 3 -format full_clock_expanded \
+    > $reports/${::timing_stage}_hold_paths.rpt
+report_design_area
