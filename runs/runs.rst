@@ -58,3 +58,33 @@ before the clock tree. Area is the core's side and its utilization.
      - not routed
      - 1,819 um, 55.5%
      - place-2.rst
+   * - route-1
+     - 1d14972
+     - routed, GDS
+     - +0.92 ns (extracted)
+     - 0
+     - +0.100 ns (shift -0.765 ns)
+     - 1 edge, 1 track
+     - 0
+     - 1,819 um, 57%
+     - route-1.rst, signoff-1.rst
+   * - route-2
+     - 1d14972
+     - routed, GDS, sign-off run
+     - +0.88 ns (extracted)
+     - 0
+     - +0.100 ns (shift -0.045 ns)
+     - none
+     - 0 (router)
+     - 1,819 um, 57%
+     - route-2.rst, signoff-2.rst
+   * - ci-1
+     - da06f5a
+     - CI from a clean clone, through placement
+     - +0.570 ns
+     - 0
+     - +0.313 ns
+     - not routed
+     - not routed
+     - 1,819 um, 55%
+     - ci-1.rst
