@@ -91,3 +91,7 @@ ci:
 	$(MAKE) check-floorplan
 	$(MAKE) equiv
 	signoff run signoff/dragonet.toml --early $(FLOW_RESULTS)/3_place.def -j $(SIGNOFF_THREADS) --out $(BUILD)/ci/early
+
+# signal routing on Metal1 to Metal5, read from the routed DEF
+check-layers:
+	$(PYTHON) scripts/check_signal_layers.py $(BUILD)/flow/final.def
