@@ -19,7 +19,7 @@ Hand-off
      - ``make gds``
      - ``build/flow/final.gds``
    * - routed DEF
-     - ``make route``
+     - ``make gds``
      - ``build/flow/final.def``
    * - synthesized netlist
      - ``make synth``
