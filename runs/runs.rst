@@ -88,3 +88,13 @@ before the clock tree. Area is the core's side and its utilization.
      - not routed
      - 1,819 um, 55%
      - ci-1.rst
+   * - signoff-3
+     - 1d14972
+     - whole sign-off on route-2
+     - met in every mode and corner
+     - 0
+     - shift -0.045 ns at fast, 1 endpoint
+     - none
+     - 0 (kit deck, main rules)
+     - 2,690 um die
+     - signoff-3.rst
