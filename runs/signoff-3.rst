@@ -23,7 +23,9 @@ the run that started it ended; its checks that had ended agreed with these.
    * - mutants
      - open: 25 of 30 caught over all modules (bar 26); control logic passes
    * - record
-     - error: runs/signoff.csv had no row yet; a run with ``--record`` on slack and goals wrote it
+     - error: runs/signoff.csv had no row yet; a run with ``--only slack,goals --record`` on the same
+       layout wrote its period and slacks (setup +0.761 ns, hold -0.045 ns), and there slack read
+       OPEN, with only the listed hold miss left
    * - rtl, drc, lvs, goals
      - pass; drc with the kit's main rules and density, the extra rules left out as for a release
        of over 10,000 cells; rtl with 1,350 of 34,358 points resting on 20,000 random cycles
