@@ -48,6 +48,8 @@ cell-count:
 
 -include flow/flow.mk
 -include tools/equiv.mk
+include tools/checks.mk
+include scripts/checks.mk
 
 clean:
 	rm -rf $(BUILD)/*
@@ -84,7 +86,8 @@ unit-back-end:
 SIGNOFF_THREADS ?= 8
 
 ci:
-	signoff run signoff/dragonet.toml --only lock,design,bench,mutants -j $(SIGNOFF_THREADS) --out $(BUILD)/ci/function
+	signoff run signoff/dragonet.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_THREADS) --out $(BUILD)/ci/function
+	$(MAKE) checks-selftest
 	$(MAKE) synth
 	$(MAKE) cell-count
 	$(MAKE) place

@@ -1,0 +1,70 @@
+# the project's own checks of a layout and its sign-off run, and their bad inputs
+
+CHECKS_DIR = $(BUILD)/checks
+CHECKS_NETLIST ?= $(BUILD)/synth/dragonet_chip.v
+CHECKS_PLACED_DEF ?= $(FLOW_RESULTS)/3_place.def
+CHECKS_FLOORPLAN ?= $(FLOW_BUILD)/floorplan.mk
+CHECKS_DEF ?= $(FINAL_DEF)
+CHECKS_GDS ?= $(FINAL_GDS)
+CHECKS_SIGNOFF ?= $(BUILD)/signoff/dragonet
+
+CHECKS_TECH_LEF = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
+CHECKS_RING_LEFS = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_io.lef \
+	$(FLOW_HOME)/platforms/ihp-sg13g2/lef/bondpad_70x70.lef $(SRAM_LEFS)
+CHECKS_LAYOUT_PYTHON = $(if $(PYTHON_EXE),$(PYTHON_EXE),$(PYTHON))
+
+# Each check writes NAME.log and NAME.status, so that one miss does not hide the others.
+CHECKS_RUN = { $(2); } > $(CHECKS_DIR)/$(1).log 2>&1; echo $$? > $(CHECKS_DIR)/$(1).status; tail -1 $(CHECKS_DIR)/$(1).log
+
+CHECKS = reset_state_rtl reset_state_netlist utilization current_density pad_ring
+
+.PHONY: checks checks-selftest reset-state-bad
+
+checks:
+	rm -rf $(CHECKS_DIR)/*.log $(CHECKS_DIR)/*.status
+	mkdir -p $(CHECKS_DIR)
+	$(call CHECKS_RUN,reset_state_rtl,$(RESET_STATE_SIM) $(CELL_MODELS) $(RTL_FILES) tb/reset_state_tb.sv)
+	$(call CHECKS_RUN,reset_state_netlist,$(RESET_STATE_SIM) $(NETLIST_CELL_MODELS) $(CHECKS_NETLIST) tb/reset_state_tb.sv)
+	$(call CHECKS_RUN,utilization,$(PYTHON) scripts/check_utilization.py --def $(CHECKS_PLACED_DEF) \
+		--netlist $(CHECKS_NETLIST) --floorplan $(CHECKS_FLOORPLAN) $(addprefix --lef ,$(FLOW_LEFS)))
+	$(call CHECKS_RUN,current_density,$(PYTHON) scripts/check_current_density.py --tech $(CHECKS_TECH_LEF) \
+		$(addprefix --lef ,$(CHECKS_RING_LEFS)) --def $(CHECKS_DEF) \
+		--current VDD=$(CHECKS_SIGNOFF)/ir/VDD.current.csv --current VSS=$(CHECKS_SIGNOFF)/ir/VSS.current.csv)
+	$(call CHECKS_RUN,pad_ring,$(CHECKS_LAYOUT_PYTHON) scripts/check_pad_ring.py --gds $(CHECKS_GDS) \
+		--interface doc/interface.rst --pads flow/pads.tcl)
+	@{ echo "checks of $(CHECKS_DEF), $(CHECKS_GDS) and $(CHECKS_SIGNOFF)"; \
+	  for name in $(CHECKS); do \
+	    status=$$(cat $(CHECKS_DIR)/$$name.status); \
+	    verdict=$$(test "$$status" = 0 && echo pass || echo FAIL); \
+	    printf '%-20s %-4s  %s\n' $$name $$verdict "$$(grep -E '^(pass|FAIL) |core_clk cycles checked' $(CHECKS_DIR)/$$name.log | tail -1 | sed 's/^[a-zA-Z]*  //')"; \
+	  done; } | tee $(CHECKS_DIR)/summary.txt
+	@! grep -q '^[a-z_]* *FAIL' $(CHECKS_DIR)/summary.txt
+
+# Every bad input must fail its check with the expected report line.
+CHECKS_EXPECT_FAIL = { $(2); } > $(CHECKS_DIR)/bad_$(1).log 2>&1; status=$$?; \
+	if [ $$status = 0 ] || ! grep -q -- $(3) $(CHECKS_DIR)/bad_$(1).log; then \
+	  echo "$(1): the bad input was not caught (exit $$status)"; exit 1; fi; \
+	echo "$(1): failed as expected (exit $$status)"
+
+checks-selftest: reset-state-bad
+	mkdir -p $(CHECKS_DIR)
+	$(call CHECKS_EXPECT_FAIL,utilization,$(PYTHON) scripts/check_utilization.py \
+		--def tests/cases/utilization_case.def --netlist tests/cases/utilization_case.v \
+		--floorplan tests/cases/utilization_core_large.mk $(addprefix --lef ,$(FLOW_LEFS)),'FAIL  utilization 48.40%')
+	$(call CHECKS_EXPECT_FAIL,current_density,$(PYTHON) scripts/check_current_density.py --tech $(CHECKS_TECH_LEF) \
+		--def tests/cases/current_density_case.def --current VDD=tests/cases/current_density_over.csv,'FAIL  2 layer')
+	$(CHECKS_LAYOUT_PYTHON) tests/cases/pad_ring_faults.py --pads flow/pads.tcl --chip rtl/dragonet_chip.sv \
+		--output $(CHECKS_DIR)/pad_ring_faults.gds
+	$(call CHECKS_EXPECT_FAIL,pad_ring,$(CHECKS_LAYOUT_PYTHON) scripts/check_pad_ring.py \
+		--gds $(CHECKS_DIR)/pad_ring_faults.gds --interface doc/interface.rst --pads flow/pads.tcl,'FAIL  4 mismatches')
+
+# the RTL with the reset of vout_hs removed, on which the four-state simulation must fail
+RESET_BAD_DIR = $(CHECKS_DIR)/no_reset
+
+reset-state-bad:
+	rm -rf $(RESET_BAD_DIR)
+	mkdir -p $(RESET_BAD_DIR)
+	cp $(RTL_FILES) $(RESET_BAD_DIR)/
+	$(PYTHON) tests/cases/reset_state_no_reset.py rtl/video_output.sv vout_hs $(RESET_BAD_DIR)/video_output.sv
+	$(call CHECKS_EXPECT_FAIL,reset_state,$(RESET_STATE_SIM) $(CELL_MODELS) \
+		$(addprefix $(RESET_BAD_DIR)/,$(notdir $(RTL_FILES))) tb/reset_state_tb.sv,'unknown at .* vout_hs')
