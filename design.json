@@ -12,7 +12,7 @@
     "rtl/video_input.sv",
     "rtl/sync_separator.sv",
     "rtl/carrier_table.sv",
-    "rtl/carrier_multiplier.sv",
+    "rtl/carrier_sine.sv",
     "rtl/carrier_nco.sv",
     "rtl/decimator.sv",
     "rtl/tap_unit.sv",

@@ -28,214 +28,312 @@ module carrier_nco (
     output logic        nco_locked
 );
 
-    // phase detector input
-    logic               detector_valid;
-    logic signed [15:0] detector_i;
-    logic signed [15:0] detector_q;
-    logic               detector_burst;
-    logic               detector_vswitch;
-    logic               detector_complete;
-    logic               in_burst;
+    // sample hand-off. A sample starts in any cycle that is not the second cycle of the previous one.
+    // Samples that arrive meanwhile wait in a queue, which holds the burst that the input FIFO
+    // delivers after core_clk has stopped (eight words and those written while they are read).
+    localparam int QUEUE_DEPTH = 5;
 
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            detector_valid    <= 1'b0;
-            detector_i        <= '0;
-            detector_q        <= '0;
-            detector_burst    <= 1'b0;
-            detector_vswitch  <= 1'b0;
-            detector_complete <= 1'b0;
-            in_burst          <= 1'b0;
-        end else begin
-            detector_valid <= y_valid;
-            if (y_valid) begin
-                detector_i        <= y_i;
-                detector_q        <= y_q;
-                detector_burst    <= y_tags[4];
-                detector_vswitch  <= y_tags[6];
-                detector_complete <= !y_tags[4] && in_burst;
-                in_burst          <= y_tags[4];
-            end
-        end
-    end
-
-    // products, real part in the first cycle and imaginary part in the second
-    logic               second_part;
-    logic signed [15:0] operand_burst_i;
-    logic signed [15:0] operand_burst_q;
-    logic signed [31:0] product_burst_i;
-    logic signed [31:0] product_burst_q;
-
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            second_part <= 1'b0;
-        end else begin
-            second_part <= detector_valid;
-        end
-    end
-
-    assign operand_burst_i = second_part ? detector_q : detector_i;
-    assign operand_burst_q = second_part ? detector_i : detector_q;
-
-    carrier_multiplier #(
-        .A_WIDTH (16),
-        .B_WIDTH (16)
-    ) u_multiplier_burst_i (
-        .clk     (clk),
-        .rst_n   (rst_n),
-        .a       (operand_burst_i),
-        .b       (cfg_burst_i),
-        .product (product_burst_i)
-    );
-
-    carrier_multiplier #(
-        .A_WIDTH (16),
-        .B_WIDTH (16)
-    ) u_multiplier_burst_q (
-        .clk     (clk),
-        .rst_n   (rst_n),
-        .a       (operand_burst_q),
-        .b       (cfg_burst_q),
-        .product (product_burst_q)
-    );
-
-    // accumulation of E = y * conj(P_L)
-    logic [2:0]         part_valid;
-    logic [2:0]         part_burst;
-    logic [2:0]         part_vswitch;
-    logic [2:0]         part_complete;
-    logic               accumulate_real;
-    logic               accumulate_imaginary;
-    logic               subtract_q;
-    logic signed [39:0] sum_real;
-    logic signed [39:0] sum_imaginary;
-    logic signed [39:0] term;
-    logic signed [39:0] kept_real;
-    logic signed [39:0] kept_imaginary;
-    logic               kept_valid;
-    logic               kept_event;
-    logic [1:0]         kept_age;
-
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            part_valid    <= '0;
-            part_burst    <= '0;
-            part_vswitch  <= '0;
-            part_complete <= '0;
-        end else begin
-            part_valid    <= {part_valid[1:0], detector_valid};
-            part_burst    <= {part_burst[1:0], detector_burst};
-            part_vswitch  <= {part_vswitch[1:0], detector_vswitch};
-            part_complete <= {part_complete[1:0], detector_complete};
-        end
-    end
-
-    // part_valid[1] marks the real products, part_valid[2] the imaginary ones
-    assign accumulate_real      = part_valid[1] && part_burst[1];
-    assign accumulate_imaginary = part_valid[2] && part_burst[2];
-    assign subtract_q           = accumulate_imaginary ? part_vswitch[2] : !part_vswitch[1];
-    assign term                 = subtract_q ? 40'(product_burst_i) - 40'(product_burst_q)
-                                             : 40'(product_burst_i) + 40'(product_burst_q);
-    assign kept_event           = part_valid[2] && part_complete[2];
-
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            sum_real       <= '0;
-            sum_imaginary  <= '0;
-            kept_real      <= '0;
-            kept_imaginary <= '0;
-        end else begin
-            if (accumulate_real) begin
-                sum_real <= sum_real + term;
-            end
-            if (accumulate_imaginary) begin
-                sum_imaginary <= sum_imaginary + term;
-            end
-            if (kept_event) begin
-                kept_real      <= sum_real;
-                kept_imaginary <= sum_imaginary;
-                sum_real       <= '0;
-                sum_imaginary  <= '0;
-            end
-        end
-    end
-
-    // loop filter terms, settled three cycles after a burst is kept
-    logic signed [42:0] error_wide;
-    logic signed [31:0] error;
-    logic               lock_pass;
-    logic signed [31:0] error_integral;
-    logic signed [31:0] proportional;
-    logic signed [32:0] freq_adj_sum;
+    logic               second;
+    logic [2:0]         queue_count;
+    logic [17:0]        queue [QUEUE_DEPTH];
+    logic               queue_empty;
+    logic               take_queue;
+    logic               take_input;
+    logic               push;
+    logic               start;
+    logic [9:0]         start_sample;
+    logic [7:0]         start_tags;
+    logic               apply;
+    logic               update_ready;
     logic signed [23:0] freq_adj_candidate;
     logic signed [23:0] freq_adj;
-    logic signed [23:0] freq_adj_next;
-    logic [31:0]        step_update;
-    logic [31:0]        step_normal;
-    logic               update_ready;
-    logic               apply;
 
-    // six times the burst sum keeps the loop gain of the longer gate at half the burst
-    assign error_wide     = (43'(kept_imaginary) <<< 2) + (43'(kept_imaginary) <<< 1);
-    assign error_integral = error >>> cfg_ki_shift;
-    assign freq_adj_sum   = 33'(freq_adj) + 33'(error_integral);
+    assign queue_empty  = queue_count == 3'd0;
+    assign take_queue   = !second && !queue_empty;
+    assign take_input   = !second && queue_empty && ss_valid;
+    assign push         = ss_valid && !take_input;
+    assign start        = take_queue || take_input;
+    assign start_sample = queue_empty ? ss_sample : queue[0][9:0];
+    assign start_tags   = queue_empty ? ss_tags : queue[0][17:10];
+    assign apply        = start && start_tags[0] && update_ready;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            error              <= '0;
-            lock_pass          <= 1'b0;
-            freq_adj_candidate <= '0;
-            proportional       <= '0;
-            step_update        <= '0;
-        end else begin
-            if (error_wide > 43'sd2147483647) begin
-                error <= 32'sh7fffffff;
-            end else if (error_wide < -43'sd2147483648) begin
-                error <= 32'sh80000000;
-            end else begin
-                error <= error_wide[31:0];
+            queue_count <= '0;
+            for (int index = 0; index < QUEUE_DEPTH; index++) begin
+                queue[index] <= '0;
             end
-            lock_pass <= (error < 32'sd33554432) && (error > -32'sd33554432) && (kept_real > 40'sd16777216);
+        end else begin
+            queue_count <= queue_count + 3'(push) - 3'(take_queue);
+            for (int index = 0; index < QUEUE_DEPTH; index++) begin
+                if (take_queue) begin
+                    if (push && (3'(index) == queue_count - 3'd1)) begin
+                        queue[index] <= {ss_tags, ss_sample};
+                    end else if (index < QUEUE_DEPTH - 1) begin
+                        queue[index] <= queue[index + 1];
+                    end
+                end else if (push && (3'(index) == queue_count)) begin
+                    queue[index] <= {ss_tags, ss_sample};
+                end
+            end
+        end
+    end
 
-            if (freq_adj_sum > 33'sd8388607) begin
+    // burst sums. The V switch tag is constant within a burst, so E follows from the plain sums:
+    // real part sum_i * P_i +- sum_q * P_q, imaginary part sum_q * P_i -+ sum_i * P_q.
+    logic               in_burst;
+    logic               burst_sample;
+    logic               burst_complete;
+    logic               burst_vswitch;
+    logic signed [21:0] sum_i;
+    logic signed [21:0] sum_q;
+
+    assign burst_sample   = y_valid && y_tags[4];
+    assign burst_complete = y_valid && !y_tags[4] && in_burst;
+
+    // the first sample of a burst starts the sums afresh
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            in_burst      <= 1'b0;
+            burst_vswitch <= 1'b0;
+            sum_i         <= '0;
+            sum_q         <= '0;
+        end else begin
+            if (y_valid) begin
+                in_burst <= y_tags[4];
+            end
+            if (burst_sample) begin
+                burst_vswitch <= y_tags[6];
+                sum_i         <= (in_burst ? sum_i : 22'sd0) + 22'(signed'(y_i));
+                sum_q         <= (in_burst ? sum_q : 22'sd0) + 22'(signed'(y_q));
+            end
+        end
+    end
+
+    // loop sequencer, one shared adder on the product register. Products are formed one bit of the
+    // multiplier a cycle, most significant bit first, two products interleaved.
+    //   steps 0 to 31    real part of E
+    //   steps 32 to 63   imaginary part of E
+    //   step 64          three times the imaginary part
+    //   step 65          error, saturated
+    //   steps 96 to 127  error shifted right one bit a cycle, loop terms picked off
+    //   steps 128 to 143 pal dot product of the scaled E with the previous one
+    //   step 144         v switch decision
+    //   steps 145, 146   accumulator step of the next update, cfg_nco_freq + proportional + candidate
+    logic               busy;
+    logic [7:0]         step;
+    logic               multiply_phase;
+    logic               dot_phase;
+    logic               shift_phase;
+    logic               triple_step;
+    logic               frequency_step;
+    logic               candidate_step;
+    logic               second_term;
+    logic               restart;
+    logic [7:0]         step_next;
+    logic               busy_next;
+    logic               next_dot;
+    logic               next_multiply;
+    logic               next_second;
+    logic               top_bit;
+    logic               factor_bit;
+    logic               negate;
+    logic [15:0]        burst_factor;
+    logic [7:0]         previous_factor;
+    logic signed [21:0] operand;
+    logic signed [21:0] operand_next;
+    logic signed [39:0] product;
+    logic signed [39:0] product_base;
+    logic signed [39:0] product_term;
+    logic               product_carry;
+    logic signed [31:0] error;
+    logic               real_pass;
+    logic               lock_pass;
+    logic signed [24:0] integral;
+    logic signed [31:0] proportional;
+    logic signed [7:0]  scaled_real;
+    logic signed [7:0]  scaled_imaginary;
+    logic signed [7:0]  previous_real;
+    logic signed [7:0]  previous_imaginary;
+
+    assign shift_phase = busy && (step[7:5] == 3'b011);
+
+    // the operand, the multiplier bit, its sign and the adder's inputs are decoded one step ahead
+    // and registered, which keeps the step decoding off the adder path. The sign bit of the
+    // multiplier has negative weight.
+    assign step_next       = burst_complete ? 8'd0 : step + 8'd1;
+    assign busy_next       = burst_complete || (busy && (step != 8'd146));
+    assign next_dot        = step_next[7:4] == 4'b1000;
+    assign next_multiply   = step_next[7:6] == 2'b00;
+    assign next_second     = step_next[0];
+    assign top_bit         = next_dot ? (step_next[3:1] == 3'd0) : (step_next[4:1] == 4'd0);
+    assign burst_factor    = next_second ? cfg_burst_q : cfg_burst_i;
+    assign previous_factor = next_second ? previous_imaginary : previous_real;
+
+    always_comb begin
+        if (next_dot) begin
+            operand_next = 22'(next_second ? scaled_imaginary : scaled_real);
+        end else if (step_next[5] ^ next_second) begin
+            operand_next = sum_q;
+        end else begin
+            operand_next = sum_i;
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            multiply_phase <= 1'b0;
+            dot_phase      <= 1'b0;
+            triple_step    <= 1'b0;
+            frequency_step <= 1'b0;
+            candidate_step <= 1'b0;
+            second_term    <= 1'b0;
+            restart        <= 1'b0;
+            factor_bit     <= 1'b0;
+            negate         <= 1'b0;
+            operand        <= '0;
+        end else begin
+            multiply_phase <= busy_next && next_multiply;
+            dot_phase      <= busy_next && next_dot;
+            triple_step    <= busy_next && (step_next == 8'd64);
+            frequency_step <= busy_next && (step_next == 8'd145);
+            candidate_step <= busy_next && (step_next == 8'd146);
+            second_term    <= next_second;
+            restart        <= next_dot ? (step_next[3:0] == 4'd0) : (step_next[4:0] == 5'd0);
+            factor_bit     <= next_dot ? previous_factor[~step_next[3:1]] : burst_factor[~step_next[4:1]];
+            negate         <= top_bit ^ (next_multiply && next_second && (step_next[5] ? burst_vswitch : !burst_vswitch));
+            operand        <= operand_next;
+        end
+    end
+
+    always_comb begin
+        product_base  = '0;
+        product_term  = '0;
+        product_carry = 1'b0;
+        if (triple_step) begin
+            product_base = product <<< 1;
+            product_term = product;
+        end else if (frequency_step) begin
+            product_base = 40'(proportional);
+            product_term = 40'(cfg_nco_freq);
+        end else if (candidate_step) begin
+            product_base = product;
+            product_term = 40'(freq_adj_candidate);
+        end else begin
+            if (second_term) begin
+                product_base = product;
+            end else if (!restart) begin
+                product_base = product <<< 1;
+            end
+            if (factor_bit) begin
+                product_term  = negate ? ~40'(operand) : 40'(operand);
+                product_carry = negate;
+            end
+        end
+    end
+
+    // six times the burst sum keeps the loop gain of the longer gate at half the burst
+    always_comb begin
+        if (product > 40'sd1073741823) begin
+            error = 32'sh7fffffff;
+        end else if (product < -40'sd1073741824) begin
+            error = 32'sh80000000;
+        end else begin
+            error = {product[30:0], 1'b0};
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            busy         <= 1'b0;
+            step         <= '0;
+            product      <= '0;
+            real_pass    <= 1'b0;
+            lock_pass    <= 1'b0;
+            integral     <= '0;
+            proportional <= '0;
+            update_ready <= 1'b0;
+        end else begin
+            if (burst_complete) begin
+                busy         <= 1'b1;
+                step         <= '0;
+                update_ready <= 1'b0;
+            end else if (busy) begin
+                step <= step_next;
+                if (step == 8'd146) begin
+                    busy         <= 1'b0;
+                    update_ready <= 1'b1;
+                end
+            end else if (apply) begin
+                update_ready <= 1'b0;
+            end
+
+            if (multiply_phase || dot_phase || triple_step || frequency_step || candidate_step) begin
+                product <= product_base + product_term + 40'(product_carry);
+            end
+            if (busy && (step == 8'd32)) begin
+                real_pass <= product > 40'sd16777216;
+            end
+            if (busy && (step == 8'd65)) begin
+                product <= 40'(error);
+            end
+            if (busy && (step == 8'd66)) begin
+                lock_pass <= real_pass && (product < 40'sd33554432) && (product > -40'sd33554432);
+            end
+            if (shift_phase) begin
+                product <= product >>> 1;
+                if (step[4:0] == cfg_ki_shift) begin
+                    integral <= saturate_integral(product);
+                end
+                if (step[4:0] == cfg_kp_shift) begin
+                    proportional <= product[31:0];
+                end
+            end
+        end
+    end
+
+    function automatic logic signed [24:0] saturate_integral(input logic signed [39:0] value);
+        if (value > 40'sd16777215) begin
+            return 25'sh0ffffff;
+        end
+        if (value < -40'sd16777216) begin
+            return 25'sh1000000;
+        end
+        return value[24:0];
+    endfunction
+
+    // loop filter terms. The integral term is held clamped to 25 bits, which gives the same saturated
+    // frequency adjustment as the full 32-bit term.
+    logic signed [25:0] freq_adj_sum;
+    logic signed [23:0] freq_adj_next;
+    logic [31:0]        step_normal;
+
+    assign freq_adj_sum = 26'(freq_adj) + 26'(integral);
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            freq_adj_candidate <= '0;
+        end else begin
+            if (freq_adj_sum > 26'sd8388607) begin
                 freq_adj_candidate <= 24'sh7fffff;
-            end else if (freq_adj_sum < -33'sd8388608) begin
+            end else if (freq_adj_sum < -26'sd8388608) begin
                 freq_adj_candidate <= 24'sh800000;
             end else begin
                 freq_adj_candidate <= freq_adj_sum[23:0];
             end
-            proportional <= error >>> cfg_kp_shift;
-            step_update  <= cfg_nco_freq + 32'(freq_adj_candidate) + proportional;
         end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            kept_valid <= 1'b0;
-            kept_age   <= '0;
-        end else begin
-            if (kept_event) begin
-                kept_valid <= 1'b1;
-                kept_age   <= '0;
-            end else begin
-                if (apply) begin
-                    kept_valid <= 1'b0;
-                end
-                if (kept_age != 2'd3) begin
-                    kept_age <= kept_age + 2'd1;
-                end
-            end
-        end
-    end
-
-    assign update_ready = kept_valid && (kept_age == 2'd3);
-    assign apply        = ss_valid && ss_tags[0] && update_ready;
-
-    // accumulator
+    // accumulator, advanced in the cycle after a sample starts, in which no other sample can start
     logic [31:0] accumulator;
+    logic [9:0]  table_angle;
     logic [9:0]  theta;
+    logic        advance;
+    logic        advance_update;
+    logic [31:0] accumulator_next;
 
-    assign theta = accumulator[31:22];
+    assign theta            = accumulator[31:22];
+    assign accumulator_next = advance ? accumulator + (advance_update ? product[31:0] : step_normal) : accumulator;
 
     always_comb begin
         if (!cfg_nco_enable) begin
@@ -249,21 +347,19 @@ module carrier_nco (
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            accumulator <= '0;
-            freq_adj    <= '0;
-            step_normal <= '0;
+            accumulator    <= '0;
+            table_angle    <= 10'd256;
+            advance        <= 1'b0;
+            advance_update <= 1'b0;
+            freq_adj       <= '0;
+            step_normal    <= '0;
         end else begin
-            freq_adj    <= freq_adj_next;
-            step_normal <= cfg_nco_freq + 32'(freq_adj_next);
-            if (ss_valid) begin
-                if (apply && cfg_nco_enable) begin
-                    accumulator <= accumulator + step_update;
-                end else if (!cfg_nco_enable) begin
-                    accumulator <= accumulator + cfg_nco_freq;
-                end else begin
-                    accumulator <= accumulator + step_normal;
-                end
-            end
+            freq_adj       <= freq_adj_next;
+            step_normal    <= cfg_nco_freq + 32'(freq_adj_next);
+            advance        <= start;
+            advance_update <= apply && cfg_nco_enable;
+            accumulator    <= accumulator_next;
+            table_angle    <= start ? {theta[9:8] + 2'd2, theta[7:0]} : {accumulator_next[31:30] + 2'd1, accumulator_next[29:22]};
         end
     end
 
@@ -290,30 +386,23 @@ module carrier_nco (
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             ref_quadrant <= '0;
-        end else if (ss_valid && ss_tags[0] && ss_tags[5]) begin
+        end else if (start && start_tags[0] && start_tags[5]) begin
             ref_quadrant <= theta[9:8];
         end
     end
 
     // pal v switch correction
-    logic signed [7:0]  scaled_real;
-    logic signed [7:0]  scaled_imaginary;
-    logic signed [7:0]  previous_real;
-    logic signed [7:0]  previous_imaginary;
-    logic               previous_valid;
-    logic signed [16:0] dot;
-    logic               dot_previous_valid;
-    logic [2:0]         detect_stage;
-    logic [1:0]         negative_count;
-    logic [1:0]         negative_count_next;
-    logic               flip;
-    logic               flip_pending;
-    logic               flip_now;
+    logic       previous_valid;
+    logic [1:0] negative_count;
+    logic [1:0] negative_count_next;
+    logic       flip;
+    logic       flip_pending;
+    logic       flip_now;
 
     always_comb begin
         negative_count_next = negative_count;
-        if (dot_previous_valid) begin
-            negative_count_next = (dot < -17'sd1024) ? negative_count + 2'd1 : 2'd0;
+        if (previous_valid) begin
+            negative_count_next = (product < -40'sd1024) ? negative_count + 2'd1 : 2'd0;
         end
     end
 
@@ -324,30 +413,23 @@ module carrier_nco (
             previous_real      <= '0;
             previous_imaginary <= '0;
             previous_valid     <= 1'b0;
-            dot                <= '0;
-            dot_previous_valid <= 1'b0;
-            detect_stage       <= '0;
             negative_count     <= '0;
             flip_pending       <= 1'b0;
         end else if (!cfg_pal) begin
             previous_valid <= 1'b0;
-            detect_stage   <= '0;
             negative_count <= '0;
             flip_pending   <= 1'b0;
         end else begin
-            detect_stage <= {detect_stage[1:0], kept_event};
-            if (ss_valid && ss_tags[0] && flip_pending) begin
+            if (start && start_tags[0] && flip_pending) begin
                 flip_pending <= 1'b0;
             end
-            if (detect_stage[0]) begin
-                scaled_real      <= saturate_scaled(kept_real[39:20]);
-                scaled_imaginary <= saturate_scaled(kept_imaginary[39:20]);
+            if (busy && (step == 8'd32)) begin
+                scaled_real <= saturate_scaled(product[39:20]);
             end
-            if (detect_stage[1]) begin
-                dot                <= 17'(scaled_real * previous_real) + 17'(scaled_imaginary * previous_imaginary);
-                dot_previous_valid <= previous_valid;
+            if (busy && (step == 8'd64)) begin
+                scaled_imaginary <= saturate_scaled(product[39:20]);
             end
-            if (detect_stage[2]) begin
+            if (busy && (step == 8'd144)) begin
                 if (negative_count_next == 2'd2) begin
                     flip_pending   <= 1'b1;
                     negative_count <= '0;
@@ -362,14 +444,14 @@ module carrier_nco (
         end
     end
 
-    assign flip_now = cfg_pal && (flip ^ (ss_tags[0] && flip_pending));
+    assign flip_now = cfg_pal && (flip ^ (start_tags[0] && flip_pending));
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             flip <= 1'b0;
         end else if (!cfg_pal) begin
             flip <= 1'b0;
-        end else if (ss_valid) begin
+        end else if (start) begin
             flip <= flip_now;
         end
     end
@@ -384,116 +466,87 @@ module carrier_nco (
         return value[7:0];
     endfunction
 
-    // mixer
-    logic [11:0]        table_cos;
-    logic [11:0]        table_sin;
-    logic               mix_valid;
+    // mixer, one multiplier for both products. The cosine is sin(theta + 256) and the negated sine
+    // sin(theta + 512), so a single sine table serves both cycles.
+    logic [9:0]         theta_held;
+    logic [11:0]        table_value;
     logic signed [10:0] mix_offset;
-    logic signed [11:0] mix_cos;
-    logic signed [11:0] mix_negative_sin;
-    logic [7:0]         mix_tags;
-    logic [9:0]         mix_phase;
-    logic signed [22:0] product_i;
-    logic signed [22:0] product_q;
-    logic [1:0]         stage_valid;
-    logic [7:0]         stage_tags [2];
-    logic [9:0]         stage_phase [2];
+    logic signed [11:0] mix_carrier;
     /* verilator lint_off UNUSEDSIGNAL */
     // the rounding shift drops the low six bits, and bit 22 only copies the sign
-    logic signed [22:0] rounded_i;
-    logic signed [22:0] rounded_q;
+    logic signed [22:0] mix_sum;
     /* verilator lint_on UNUSEDSIGNAL */
+    logic [15:0]        mix_product;
+    logic signed [16:0] partial_high;
+    logic signed [17:0] partial_low;
+    logic [7:0]         tags_held;
+    logic [7:0]         tags_delayed [2];
+    logic [9:0]         phase_delayed [2];
+    logic [1:0]         valid_delayed;
 
-    carrier_table u_carrier_table (
-        .theta     (theta),
-        .cos_value (table_cos),
-        .sin_value (table_sin)
+    assign mix_sum = (23'(partial_high) <<< 6) + 23'(partial_low) + 23'sd32;
+
+    carrier_sine u_carrier_sine (
+        .angle (table_angle),
+        .value (table_value)
     );
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            mix_valid        <= 1'b0;
-            mix_offset       <= '0;
-            mix_cos          <= '0;
-            mix_negative_sin <= '0;
-            mix_tags         <= '0;
-            mix_phase        <= '0;
-        end else begin
-            mix_valid <= ss_valid;
-            if (ss_valid) begin
-                mix_offset       <= $signed({1'b0, ss_sample}) - $signed({1'b0, cfg_blank_level});
-                mix_cos          <= table_cos;
-                mix_negative_sin <= -table_sin;
-                mix_tags         <= {ss_tags[7], ss_tags[7] && (ss_tags[6] ^ flip_now), ss_tags[5:0]};
-                mix_phase        <= theta;
-            end
-        end
-    end
-
-    carrier_multiplier #(
-        .A_WIDTH (11),
-        .B_WIDTH (12)
-    ) u_multiplier_i (
-        .clk     (clk),
-        .rst_n   (rst_n),
-        .a       (mix_offset),
-        .b       (mix_cos),
-        .product (product_i)
-    );
-
-    carrier_multiplier #(
-        .A_WIDTH (11),
-        .B_WIDTH (12)
-    ) u_multiplier_q (
-        .clk     (clk),
-        .rst_n   (rst_n),
-        .a       (mix_offset),
-        .b       (mix_negative_sin),
-        .product (product_q)
-    );
-
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            stage_valid <= '0;
+            second        <= 1'b0;
+            theta_held    <= '0;
+            tags_held     <= '0;
+            mix_offset    <= '0;
+            mix_carrier   <= '0;
+            partial_high  <= '0;
+            partial_low   <= '0;
+            mix_product   <= '0;
+            valid_delayed <= '0;
             for (int index = 0; index < 2; index++) begin
-                stage_tags[index]  <= '0;
-                stage_phase[index] <= '0;
+                tags_delayed[index]  <= '0;
+                phase_delayed[index] <= '0;
             end
+            mx_valid      <= 1'b0;
+            mx_i          <= '0;
+            mx_tags       <= '0;
+            mx_phase      <= '0;
         end else begin
-            stage_valid    <= {stage_valid[0], mix_valid};
-            stage_tags[0]  <= mix_tags;
-            stage_phase[0] <= mix_phase;
-            stage_tags[1]  <= stage_tags[0];
-            stage_phase[1] <= stage_phase[0];
+            second      <= start;
+            theta_held  <= theta;
+            tags_held   <= {start_tags[7], start_tags[7] && (start_tags[6] ^ flip_now), start_tags[5:0]};
+            if (start) begin
+                mix_offset <= $signed({1'b0, start_sample}) - $signed({1'b0, cfg_blank_level});
+            end
+            mix_carrier   <= table_value;
+
+            // the carrier value is split in halves of six bits, one partial product each
+            partial_high <= 17'(mix_offset * $signed(mix_carrier[11:6]));
+            partial_low  <= 18'(mix_offset * $signed({1'b0, mix_carrier[5:0]}));
+            mix_product  <= mix_sum[21:6];
+
+            valid_delayed    <= {valid_delayed[0], second};
+            tags_delayed[0]  <= tags_held;
+            tags_delayed[1]  <= tags_delayed[0];
+            phase_delayed[0] <= theta_held;
+            phase_delayed[1] <= phase_delayed[0];
+            mx_valid         <= valid_delayed[1];
+            mx_i             <= mix_product;
+            mx_tags          <= tags_delayed[1];
+            mx_phase         <= phase_delayed[1];
         end
     end
 
     // 1023 * 2047 / 64 is below 32767, so no code or blanking level can overflow 16 bits
-    assign rounded_i = product_i + 23'sd32;
-    assign rounded_q = product_q + 23'sd32;
+    assign mx_q = mix_product;
 
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            mx_valid <= 1'b0;
-            mx_i     <= '0;
-            mx_q     <= '0;
-            mx_tags  <= '0;
-            mx_phase <= '0;
-        end else begin
-            mx_valid <= stage_valid[1];
-            if (stage_valid[1]) begin
-                mx_i     <= rounded_i[21:6];
-                mx_q     <= rounded_q[21:6];
-                mx_tags  <= stage_tags[1];
-                mx_phase <= stage_phase[1];
-            end
-        end
-    end
-
-    // the multipliers take one y sample over two cycles
     /* verilator lint_off SYNCASYNCNET */
-    assert property (@(posedge clk) disable iff (!rst_n) !(y_valid && detector_valid))
-        else $error("y_valid in consecutive cycles");
+    assert property (@(posedge clk) disable iff (!rst_n) !(push && !take_queue && (queue_count == 3'(QUEUE_DEPTH))))
+        else $error("carrier_nco: sample lost at the full queue");
+    // the sums are read by the sequencer until it has finished
+    assert property (@(posedge clk) disable iff (!rst_n) !(burst_sample && busy))
+        else $error("carrier_nco: burst sample while the loop sequencer runs");
+    assert property (@(posedge clk) disable iff (!rst_n) !(burst_sample && in_burst && (y_tags[6] != burst_vswitch)))
+        else $error("carrier_nco: v switch changed within a burst");
     /* verilator lint_on SYNCASYNCNET */
 
 endmodule

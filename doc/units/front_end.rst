@@ -9,8 +9,10 @@ which the remixer instantiates as well. The bit-exact model of the sync separato
 unit and the decimator is in ``model/front_end.py`` (classes ``SyncSeparator``, ``CarrierNco``
 and ``Decimator``).
 
-Each unit takes a sample in any cycle in which its input valid is high, including consecutive
-cycles, and keeps exactly one output sample for each input sample (two for the decimator).
+Each unit keeps exactly one output sample for each input sample (two for the decimator). The
+video input and the sync separator take a sample in any cycle in which their input valid is
+high, including consecutive cycles. The carrier unit queues samples that come faster than one
+in two cycles, and the decimator needs an idle cycle between samples, as their sections describe.
 
 Video input
 ^^^^^^^^^^^
@@ -245,9 +247,11 @@ update). The nominal values of ``cfg_nco_freq`` are 0x21F07C1F (NTSC) and 0x2A09
 The table has 256 entries of 11 bits for the first quarter of a cycle, offset by half a step,
 ``S[k] = round(2047 * sin(2*pi*(k + 0.5) / 1024))``. With ``theta = 256*u + k``,
 ``sin theta`` is ``S[k]``, ``S[255 - k]``, ``-S[k]`` and ``-S[255 - k]`` for ``u`` = 0 to 3, and
-``cos theta = sin(theta + 256)``. Both outputs are 12 bits, signed, amplitude 2047. The
-combinational module ``carrier_table`` (``theta[9:0]`` in, ``cos_value[11:0]`` and
-``sin_value[11:0]`` out) computes them, and must be placed between registers.
+``cos theta = sin(theta + 256)``. Values are 12 bits, signed, amplitude 2047. The combinational
+module ``carrier_sine`` (``angle[9:0]`` in, ``value[11:0]`` out) holds one such lookup. The
+module ``carrier_table`` (``theta[9:0]`` in, ``cos_value[11:0]`` and ``sin_value[11:0]`` out)
+gives both at once for the remixer. Both are generated from the model by
+``tests/unit/front_end/make_carrier_table.py`` and must be placed between registers.
 
 The mixer computes, with ``d = a - cfg_blank_level`` (11 bits, signed),
 
@@ -257,17 +261,62 @@ which is the specification's rounding. ``cfg_blank_level`` (reset value 240) is 
 code that the clamp sets at the ADC. Blanking then mixes to zero, and the burst gate holds the
 burst alone. ``|d|`` is at most 1,023, so the result is at most 32,720 in magnitude and needs no
 saturation for any code or level. ``mx_phase`` is the sample's ``theta`` and ``mx_tags``
-are ``ss_tags`` with bit 6 replaced by the corrected V switch (below). The mixer takes four
-core_clk cycles from ``ss_valid`` to ``mx_valid``.
+are ``ss_tags`` with bit 6 replaced by the corrected V switch (below).
+
+One multiplier and one sine lookup serve both products. Since ``-sin theta = sin(theta + 512)``
+exactly in this table, the lookup takes ``theta + 256`` in the first cycle of a sample and
+``theta + 512`` in the second, from a register that is loaded ahead of each lookup. The
+multiplier splits the carrier value into two halves of six bits with a partial product each, and
+adds them with the rounding constant in the next cycle, so ``mx_q`` is bits 21 to 6 of that sum.
+A sample starts when it arrives, and the loop update, ``ref_quadrant`` and the V switch
+correction act at the start. The accumulator advances in the following cycle, in which no
+other sample can start.
+
+.. list-table:: Mixer schedule for a sample that starts in cycle t
+   :header-rows: 1
+
+   * - Cycle
+     - Work
+   * - t
+     - lookup of ``theta + 256``, ``d`` formed
+   * - t + 1
+     - partial products of ``d * cos theta``, lookup of ``theta + 512``, accumulator advanced,
+       no start allowed
+   * - t + 2
+     - sum of the first product, partial products of ``-d * sin theta``
+   * - t + 3
+     - sum of the second product, ``mx_i`` taken from the first
+   * - t + 4
+     - ``mx_valid`` with both parts, tags and phase
+
+A sample that arrives while the previous one is in its first cycle, or while others wait, waits
+in a queue of five samples and starts as soon as the mixer is free. The queue takes the burst
+that the input FIFO delivers when core_clk resumes after a stop (its eight words and those
+written while they are read), up to eleven samples in consecutive cycles. A sample that finds
+the queue full would be lost, which an assertion reports. ``mx_valid`` is never high in two
+consecutive cycles. The mixer takes four core_clk cycles from ``ss_valid`` to ``mx_valid`` for
+a sample that does not wait. ``mx_i``, ``mx_q``, ``mx_tags`` and ``mx_phase`` are valid only in
+the ``mx_valid`` cycle.
 
 Carrier loop
 ^^^^^^^^^^^^
 
 The phase detector works on the canceller output. For each ``y`` sample with the burst tag, the
-unit accumulates ``E = y * conj(P_L)`` into two 40-bit sums, with ``P = (cfg_burst_i,
-cfg_burst_q)`` and ``P_L = P`` when ``y_tags[6]`` is set and ``conj(P)`` otherwise. The burst of
-a line is complete at the first ``y`` sample without the burst tag. ``E`` is then kept for the
-loop and the sums are cleared.
+unit accumulates ``E = y * conj(P_L)``, with ``P = (cfg_burst_i, cfg_burst_q)`` and ``P_L = P``
+when ``y_tags[6]`` is set and ``conj(P)`` otherwise. The burst of a line is complete at the first
+``y`` sample without the burst tag. ``E`` is then kept for the loop and a new burst starts from
+zero.
+
+Because ``P_L`` is the same for every sample of a burst, the unit sums ``y_i`` and ``y_q`` over
+the burst in two registers of 22 bits, and forms ``E`` from the two sums once the burst is
+complete:
+
+``Re E = Si * Pi + s * Sq * Pq`` and ``Im E = Sq * Pi - s * Si * Pq``
+
+with ``s = +1`` when ``y_tags[6]`` is set and ``-1`` otherwise. This equals the model's 40-bit
+sum of products for bursts of up to 64 samples, and the burst gate holds at most 26. The V switch
+tag must not change within a burst, which an assertion checks. The sync separator changes it only
+at line starts, and the burst tag requires lock.
 
 At the next line_start at its own input (``ss_tags[0]``), a kept ``E`` is used once:
 
@@ -275,15 +324,47 @@ At the next line_start at its own input (``ss_tags[0]``), a kept ``E`` is used o
 * ``freq_adj`` becomes ``sat24(freq_adj + (e >> cfg_ki_shift))``,
 * the accumulator step of that sample gets ``e >> cfg_kp_shift`` added once (modulo ``2**32``),
 
-with arithmetic shifts. The theta of the line_start sample itself is not changed. The loop
-terms settle four core_clk cycles after a burst is complete, and a burst completed later than
-that before a line_start waits for the following line_start. The burst ends about 1,500 samples
-before the next line_start, so this never happens while locked. The two multipliers of the
-phase detector take one ``y`` sample over two cycles, so ``y_valid`` must not be high in two
-consecutive cycles (an assertion checks it). In the model, ``CarrierNco.push_y`` handles
-``y`` samples and ``CarrierNco.push`` applies the update at a line_start with the ``E`` kept
-before it. While ``cfg_nco_enable`` is low, ``freq_adj`` is held at 0 and no proportional term
-is added. The lock detector and the V switch correction still run.
+with arithmetic shifts. The theta of the line_start sample itself is not changed. In the model,
+``CarrierNco.push_y`` handles ``y`` samples and ``CarrierNco.push`` applies the update at a
+line_start with the ``E`` kept before it. While ``cfg_nco_enable`` is low, ``freq_adj`` is held
+at 0 and no proportional term is added. The lock detector and the V switch correction still run.
+
+A sequencer forms the loop terms after each completed burst on one 40-bit adder and register.
+The products are built one bit of ``P`` a cycle, most significant bit first, with the real and
+imaginary parts' two products interleaved.
+
+.. list-table:: Loop sequencer steps after a completed burst
+   :header-rows: 1
+
+   * - Step
+     - Work
+   * - 0 to 31
+     - real part of ``E``
+   * - 32 to 63
+     - imaginary part of ``E``, lock test of the real part, PAL scaling of the real part
+   * - 64, 65
+     - three times the imaginary part, then ``e``, PAL scaling of the imaginary part
+   * - 66
+     - lock test of ``e``
+   * - 96 to 127
+     - ``e`` shifted right one bit a step, both loop terms taken at their shift counts
+   * - 128 to 143
+     - PAL dot product of ``Es`` with the previous ``Es``
+   * - 144
+     - PAL V switch decision
+   * - 145, 146
+     - accumulator step of the update, ``cfg_nco_freq`` plus the proportional term plus the new
+       ``freq_adj``
+
+The integral term is held clamped to 25 bits, which gives the same saturated ``freq_adj``. The
+loop terms are ready 147 core_clk cycles after the burst is complete. A burst completed later
+than that before a line_start waits for the following line_start. The burst ends about 1,500
+samples before the next line_start, so this never happens while locked. No burst sample may
+arrive while the sequencer runs (an assertion checks it), which the sync separator's gate, one
+burst per line, ensures. The sequencer reads the gains and ``cfg_nco_freq`` while it runs, so
+a change of them after a burst has been processed reaches the loop update of the next burst.
+The step between updates follows ``cfg_nco_freq`` one cycle after a change. ``y`` samples may
+come in consecutive cycles.
 
 With ``N`` burst samples at 13.5 MS/s (25 NTSC, 22 PAL) and a burst of magnitude ``B`` at the
 canceller output, ``e`` is ``6 * N * |P| * B`` times the phase error in radians. One radian is
@@ -330,6 +411,9 @@ The loop was not run with an echo or with the burst LMS for this choice. The bur
 a zero of both loops. Its time constant must be at least ten times the carrier loop's at the
 settings used, so that the NCO takes out a phase error before the taps can rotate the burst.
 
+A reset clears the accumulator, ``freq_adj``, the queue, the burst sums and the sequencer, so a
+burst in progress is dropped and no loop update is pending afterwards.
+
 ``nco_locked`` is set after 8 consecutive loop updates with ``|e|`` below ``2**25`` (4.0 degrees
 in NTSC and 4.5 degrees in PAL at nominal burst) and the real part of ``E`` above ``2**24`` (a
 burst of at least 21% of nominal in phase with ``P_L`` in NTSC, 24% in PAL). An update that fails either test clears it.
@@ -346,7 +430,8 @@ the reference, 180 degrees apart for a burst phasor at 45 degrees. Each kept ``E
 right by 20 and saturated to 8 bits per part (``Es``). A nominal PAL burst gives ``|Es|`` of
 about 67, so the test below needs a burst of at least half the nominal level. If the dot product of ``Es`` with the
 previous ``Es`` is below -1,024 for two completions in a row, a correction bit is inverted at
-the next line_start at the input, and the previous ``Es`` is discarded. ``mx_tags[6]`` is
+the next line_start at the input, and the previous ``Es`` is discarded. The decision is taken at
+step 144 of the loop sequencer. ``mx_tags[6]`` is
 ``ss_tags[6]`` exclusive-or the correction bit while locked, and 0 before lock. In NTSC the
 correction bit stays 0. ``P`` must lie between 22.5 and 67.5 degrees from the real axis in PAL,
 for example (1267, 1267).
@@ -387,12 +472,37 @@ first sample left before a line_start is dropped. For the pair ``(c, c + 1)`` th
 ``dc = sat16((16384 * x[c] + sum_k h_k * (x[c - k] + x[c + k]) + 2**14) >> 15)``
 
 for ``k`` = 1, 3, ... 11. It is computed when input ``c + 11`` arrives, so the group delay is
-11 input samples, and leaves five core_clk cycles later. I and Q share one set of multipliers in
-consecutive cycles, which is possible because outputs are at least two cycles apart. The output tags are those of ``c + 1``
-with line_start set if either sample had it. The history before the first sample after a reset
-is zero, so the first output belongs to the pair of input samples 0 and 1. Since the sync
-separator keeps every line even, decimated sample ``m`` always belongs to input samples
-``2m`` and ``2m + 1``.
+11 input samples. The output tags are those of ``c + 1`` with line_start set if either sample
+had it. The history before the first sample after a reset is zero, so the first output belongs
+to the pair of input samples 0 and 1. Since the sync separator keeps every line even, decimated
+sample ``m`` always belongs to input samples ``2m`` and ``2m + 1``.
+
+The history holds I and Q interleaved in one shift register of 45 words of 16 bits. I enters in
+the ``mx_valid`` cycle and Q in the next, so after either shift the even words hold one part,
+word ``2j`` being input ``n - j``. One filter over the even words and word 22 serves both parts.
+``mx_valid`` must not be high in two consecutive cycles (an assertion checks it), which the
+mixer ensures.
+
+.. list-table:: Decimator schedule when input c + 11 arrives in cycle u
+   :header-rows: 1
+
+   * - Cycle
+     - Work
+   * - u
+     - I of the input shifted in
+   * - u + 1
+     - pre-adds of the pairs over I, Q of the input shifted in
+   * - u + 2
+     - weighted sum over I, pre-adds over Q
+   * - u + 3
+     - I rounded and saturated, weighted sum over Q
+   * - u + 4
+     - Q rounded and saturated
+   * - u + 5
+     - ``dc_valid``
+
+The decimator takes five core_clk cycles from the ``mx_valid`` of input ``c + 11`` to
+``dc_valid``. ``dc_i``, ``dc_q`` and ``dc_tags`` are valid only in the ``dc_valid`` cycle.
 
 Latency
 ^^^^^^^
@@ -407,7 +517,7 @@ Latency
    * - sync separator
      - 2 samples and 3 core_clk cycles
    * - mixer
-     - 4 core_clk cycles
+     - 4 core_clk cycles, more for a sample that waits in the queue
    * - decimator
      - 11 samples and 5 core_clk cycles
 
@@ -424,7 +534,8 @@ and expected outputs from the model, and compares the RTL against the model samp
 ``ss`` samples with their tags, clamp gate, lock and lock-lost event, ``mx`` samples with tags
 and phase, and every ``dc`` sample. ``nco_locked`` and ``ref_quadrant`` are compared on
 line_start samples, where they change. Input samples come with random gaps, including
-consecutive cycles, and the decimator output is fed back as ``y`` six cycles later, standing in
+consecutive cycles, and ten samples back to back every 5,000 fill the carrier unit's queue. The
+decimator case sends ``mx`` samples one to three idle cycles apart. The decimator output is fed back as ``y`` six cycles later, standing in
 for a canceller with zero taps. The loop settings of the test are ``kp_shift = 1`` and
 ``ki_shift = 22`` (``ki_shift = 18`` with the frequency offset). ``cfg_blank_level`` is 240,
 except in random (0) and random_pal (1023), which take the mixer to its largest values at
@@ -467,7 +578,12 @@ both ends.
      - counting codes, three seeds
      - resets in both release orders, overflow, resets of one side
 
-Every case passed in Verilator 5.046 with the present mixer scale, burst gate and error scaling.
+Every case passed in Verilator 5.046 with the present mixer scale, burst gate and error scaling,
+and again after the mixer, the loop sequencer and the decimator were rebuilt on shared
+arithmetic. The queue assertion was seen to fail when the ten-sample burst met a waiting
+backlog, and the decimator assertion when ``mx`` samples came in consecutive cycles. The
+assertions on the V switch within a burst and on burst samples during the sequencer have not
+been seen to fail, because no stimulus breaks those rules.
 A corrupted expected line and a burst gate moved by one sample were each seen to fail the chain
 testbench, before those changes. The lock results that follow are from the model runs before
 those changes and were not read again. In the model runs the carrier loop locked in

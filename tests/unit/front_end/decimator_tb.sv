@@ -79,7 +79,8 @@ module decimator_tb;
         @(posedge clk);
 
         while ($fscanf(input_file, "%h %h %h\n", value_i, value_q, tags) == 3) begin
-            gap = $urandom_range(0, 3);
+            // the mixer leaves at least one idle cycle between samples
+            gap = $urandom_range(1, 3);
             repeat (gap) @(posedge clk);
             mx_valid <= 1'b1;
             mx_i <= value_i[15:0];

@@ -1,7 +1,6 @@
 rtl/synchronizer.sv
 rtl/async_fifo.sv
-rtl/carrier_table.sv
-rtl/carrier_multiplier.sv
+rtl/carrier_sine.sv
 rtl/sync_separator.sv
 rtl/carrier_nco.sv
 rtl/decimator.sv

@@ -210,6 +210,7 @@ module front_end_tb;
         int input_file;
         int code;
         int gap;
+        int burst_left;
         int status;
         int watchdog;
 
@@ -235,6 +236,7 @@ module front_end_tb;
 
         in_valid  = 1'b0;
         in_sample = '0;
+        burst_left = 0;
         repeat (5) @(posedge clk);
         rst_n <= 1'b1;
         repeat (3) @(posedge clk);
@@ -247,6 +249,20 @@ module front_end_tb;
                 gap = 4;
             end else begin
                 gap = $urandom_range(1, 8);
+            end
+
+            // every 5,000 samples a pause, ten samples back to back and five at the normal rate, as the
+            // input FIFO delivers them after core_clk stopped
+            if ((input_count % 5000) == 2500) begin
+                burst_left = 15;
+                gap = 12;
+            end else if (burst_left > 5) begin
+                gap = 0;
+            end else if (burst_left > 0) begin
+                gap = 4;
+            end
+            if (burst_left > 0) begin
+                burst_left--;
             end
             repeat (gap) @(posedge clk);
             in_valid  <= 1'b1;
