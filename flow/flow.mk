@@ -89,8 +89,30 @@ FINAL_GDS = $(FLOW_BUILD)/final.gds
 
 gds: $(FINAL_GDS) $(FINAL_DEF)
 
-$(FLOW_RESULTS)/6_final.def: $(FLOW_RESULTS)/5_route.odb
-	$(FLOW_MAKE) do-finish
+# hold ECO on the routed database
+# The stage takes the parasitics of this build's last sign-off run where they were extracted from
+# the routed layout itself, and the router's own extraction otherwise.
+ECO_PARASITICS ?= $(abspath $(FLOW_BUILD)/../signoff/dragonet/parasitics)
+ECO_HOLD_MARGIN ?= 0.05
+
+.PHONY: eco
+
+eco: $(FLOW_RESULTS)/5_4_eco.odb
+
+$(FLOW_RESULTS)/5_4_eco.odb: $(FLOW_RESULTS)/5_route.odb $(FLOW_ROOT)/flow/eco_hold.tcl \
+		$(FLOW_ROOT)/flow/route_layers.tcl $(FLOW_ROOT)/constraints/shift.sdc $(FLOW_ROOT)/tools/flow_tools.mk
+	$(FLOW_MAKE) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco_hold.tcl RUN_LOG_NAME_STEM=5_4_eco \
+		ECO_PARASITICS=$(ECO_PARASITICS) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+		ECO_REPAIR_ARGS="$(PNR_ECO_REPAIR_ARGS)"
+	test -f $@
+
+# The chip's metal fill is drawn into the GDS, so the stock fill step is a plain copy, and the
+# ECO's database takes its place ahead of the final report.
+$(FLOW_RESULTS)/6_final.def: $(FLOW_RESULTS)/5_4_eco.odb
+	cp $(FLOW_RESULTS)/5_4_eco.odb $(FLOW_RESULTS)/6_1_fill.odb
+	cp $(FLOW_RESULTS)/5_4_eco.sdc $(FLOW_RESULTS)/6_1_fill.sdc
+	cp $(FLOW_RESULTS)/5_4_eco.sdc $(FLOW_RESULTS)/6_final.sdc
+	$(FLOW_MAKE) do-6_report
 
 $(FLOW_RESULTS)/6_1_merged.gds: $(FLOW_RESULTS)/6_final.def
 	$(FLOW_MAKE) do-klayout_tech do-klayout do-gds-merged
@@ -111,7 +133,42 @@ $(FINAL_DEF): $(FLOW_RESULTS)/6_final.def
 	cp $< $@
 
 # sign-off from a clean checkout, every stage first
+# The own checks and the hand-off views are made whatever the verdict, and any miss fails the target.
 signoff:
 	$(MAKE) synth
 	$(MAKE) gds
-	signoff run signoff/dragonet.toml -j $(SIGNOFF_THREADS) -D build=$(BUILD) --out $(BUILD)/signoff/dragonet
+	status=0; \
+	signoff run signoff/dragonet.toml -j $(SIGNOFF_THREADS) -D build=$(BUILD) --out $(BUILD)/signoff/dragonet || status=1; \
+	$(MAKE) checks CHECKS_SIGNOFF=$(BUILD)/signoff/dragonet || status=1; \
+	$(MAKE) check-layers || status=1; \
+	$(MAKE) handoff || status=1; \
+	exit $$status
+
+# hand-off views of the final layout
+# The kit's extraction rules hold one model. The typical SPEF is that extraction, and the slow and
+# fast ones scale its capacitance by 1.12 and 0.88, as the sign-off corners' extractions do.
+HANDOFF_DIR ?= $(abspath $(FLOW_BUILD)/../handoff)
+HANDOFF_SDC = $(HANDOFF_DIR)/views/func_without_drivers.sdc
+
+.PHONY: handoff
+
+handoff: $(FLOW_RESULTS)/6_final.def $(addprefix $(FLOW_ROOT)/flow/,handoff_layout.tcl handoff_liberty.tcl)
+	rm -rf $(HANDOFF_DIR)
+	mkdir -p $(HANDOFF_DIR)/views
+	$(FLOW_MAKE) run RUN_SCRIPT=$(FLOW_ROOT)/flow/handoff_layout.tcl RUN_LOG_NAME_STEM=handoff_layout \
+		HANDOFF_DIR=$(HANDOFF_DIR)
+	for file in dragonet_chip.lef dragonet_chip.v dragonet_chip_typ_1p20V_25C.spef dragonet_chip_func.sdc \
+		dragonet_chip_shift.sdc; do test -s $(HANDOFF_DIR)/$$file || exit 1; done
+	sed -e '1,20s/^\*C_UNIT 1 PF$$/*C_UNIT 1.12 PF/' $(HANDOFF_DIR)/dragonet_chip_typ_1p20V_25C.spef \
+		> $(HANDOFF_DIR)/dragonet_chip_slow_1p08V_125C.spef
+	sed -e '1,20s/^\*C_UNIT 1 PF$$/*C_UNIT 0.88 PF/' $(HANDOFF_DIR)/dragonet_chip_typ_1p20V_25C.spef \
+		> $(HANDOFF_DIR)/dragonet_chip_fast_1p32V_m40C.spef
+	grep -q '^\*C_UNIT 1.12 PF$$' $(HANDOFF_DIR)/dragonet_chip_slow_1p08V_125C.spef
+	grep -q '^\*C_UNIT 0.88 PF$$' $(HANDOFF_DIR)/dragonet_chip_fast_1p32V_m40C.spef
+	grep -v '^set_driving_cell' $(FLOW_SDC) > $(HANDOFF_SDC)
+	for corner in slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C; do \
+		$(FLOW_MAKE) run RUN_SCRIPT=$(FLOW_ROOT)/flow/handoff_liberty.tcl RUN_LOG_NAME_STEM=handoff_$$corner \
+			HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_SDC=$(HANDOFF_SDC) HANDOFF_CORNER=$$corner || exit 1; \
+		test -s $(HANDOFF_DIR)/dragonet_chip_$$corner.lib || exit 1; \
+	done
+	ls -l $(HANDOFF_DIR)

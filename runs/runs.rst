@@ -98,3 +98,13 @@ before the clock tree. Area is the core's side and its utilization.
      - 0 (kit deck, main rules)
      - 2,690 um die
      - signoff-3.rst
+   * - eco-1
+     - 0394c42
+     - hold ECO on route-2, GDS
+     - +0.761 ns (sign-off)
+     - 0
+     - +0.056 ns (shift, fast)
+     - none
+     - 0 (router)
+     - 2,690 um die
+     - eco-1.rst
