@@ -43,60 +43,69 @@ module canceller #(
 
     localparam int UNITS = (TAPS - 8) / 8;
 
-    // input buffer, head at entry 0
+    // input buffer, a ring of four entries
     logic [2:0]  fifo_count;
+    logic [1:0]  fifo_write;
+    logic [1:0]  fifo_read;
     logic [15:0] fifo_i [4];
     logic [15:0] fifo_q [4];
     logic [7:0]  fifo_tags [4];
-    logic [3:0]  fifo_pos [4];
-    logic [3:0]  last_pos;
-    logic [3:0]  input_pos;
+    logic [15:0] head_i;
+    logic [15:0] head_q;
+    logic [7:0]  head_tags;
     logic        head_settled;
     logic        slot_start;
     logic [2:0]  fifo_fill;
 
-    assign input_pos = dc_tags[0] ? 4'd0 : ((last_pos == 4'd15) ? 4'd15 : last_pos + 4'd1);
     assign fifo_fill = fifo_count - {2'd0, slot_start};
+    assign head_i = fifo_i[fifo_read];
+    assign head_q = fifo_q[fifo_read];
+    assign head_tags = fifo_tags[fifo_read];
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             fifo_count   <= '0;
-            last_pos     <= 4'd15;
+            fifo_write   <= '0;
+            fifo_read    <= '0;
             head_settled <= 1'b0;
             for (int entry = 0; entry < 4; entry++) begin
                 fifo_i[entry]    <= '0;
                 fifo_q[entry]    <= '0;
                 fifo_tags[entry] <= '0;
-                fifo_pos[entry]  <= 4'd15;
             end
         end else begin
             fifo_count   <= fifo_fill + {2'd0, dc_valid};
             head_settled <= (fifo_count != 3'd0) && !slot_start;
+            if (slot_start) begin
+                fifo_read <= fifo_read + 2'd1;
+            end
             if (dc_valid) begin
-                last_pos <= input_pos;
+                fifo_write            <= fifo_write + 2'd1;
+                fifo_i[fifo_write]    <= dc_i;
+                fifo_q[fifo_write]    <= dc_q;
+                fifo_tags[fifo_write] <= dc_tags;
             end
-            for (int entry = 0; entry < 4; entry++) begin
-                if (slot_start && (entry < 3)) begin
-                    fifo_i[entry]    <= fifo_i[(entry + 1) % 4];
-                    fifo_q[entry]    <= fifo_q[(entry + 1) % 4];
-                    fifo_tags[entry] <= fifo_tags[(entry + 1) % 4];
-                    fifo_pos[entry]  <= fifo_pos[(entry + 1) % 4];
-                end
-                if (dc_valid && (fifo_fill == 3'(entry))) begin
-                    fifo_i[entry]    <= dc_i;
-                    fifo_q[entry]    <= dc_q;
-                    fifo_tags[entry] <= dc_tags;
-                    fifo_pos[entry]  <= input_pos;
-                end
-            end
+        end
+    end
+
+    // line position of the head sample, counted on from the sample that started before it
+    logic [3:0] last_pos;
+    logic [3:0] head_pos;
+
+    assign head_pos = head_tags[0] ? 4'd0 : ((last_pos == 4'd15) ? 4'd15 : last_pos + 4'd1);
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            last_pos <= 4'd15;
+        end else if (slot_start) begin
+            last_pos <= head_pos;
         end
     end
 
     no_input_overflow: assert property (@(posedge clk) disable iff (!rst_n) !(dc_valid && (fifo_fill == 3'd4)));
 
     // slot sequencer: stage[c] marks cycle c of a slot, and a slot may start after cycle 8
-    logic [14:0] stage;
-    logic [2:0]  op_cycle;
+    logic [12:0] stage;
     logic        head_valid;
 
     assign head_valid = (fifo_count != 3'd0) && head_settled;
@@ -104,38 +113,42 @@ module canceller #(
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            stage    <= '0;
-            op_cycle <= '0;
+            stage <= '0;
         end else begin
-            stage    <= {stage[13:0], slot_start};
-            op_cycle <= slot_start ? 3'd0 : op_cycle + 3'd1;
+            stage <= {stage[11:0], slot_start};
         end
     end
 
     // update bus
-    assign upd_pos = ((fifo_count != 3'd0) && (fifo_pos[0] <= 4'd8)) ? fifo_pos[0] : 4'hF;
-    assign upd_take = slot_start && (fifo_pos[0] <= 4'd8);
+    assign upd_pos = ((fifo_count != 3'd0) && (head_pos <= 4'd8)) ? head_pos : 4'hF;
+    assign upd_take = slot_start && (head_pos <= 4'd8);
 
-    // sample registers of the running slot
+    // sample registers of the running slot. Operands are read up to cycle 9, which may be
+    // cycle 0 of the next slot, so the cancel enable for them is copied in cycle 1.
     logic [15:0] slot_x_i;
     logic [15:0] slot_x_q;
     logic [7:0]  slot_tags;
     logic        slot_cancel;
+    logic        operand_cancel;
     logic [7:0]  result_tags;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            slot_x_i    <= '0;
-            slot_x_q    <= '0;
-            slot_tags   <= '0;
-            slot_cancel <= 1'b0;
-            result_tags <= '0;
+            slot_x_i       <= '0;
+            slot_x_q       <= '0;
+            slot_tags      <= '0;
+            slot_cancel    <= 1'b0;
+            operand_cancel <= 1'b0;
+            result_tags    <= '0;
         end else begin
             if (slot_start) begin
-                slot_x_i    <= fifo_i[0];
-                slot_x_q    <= fifo_q[0];
-                slot_tags   <= fifo_tags[0];
+                slot_x_i    <= head_i;
+                slot_x_q    <= head_q;
+                slot_tags   <= head_tags;
                 slot_cancel <= cfg_cancel_enable;
+            end
+            if (stage[1]) begin
+                operand_cancel <= slot_cancel;
             end
             if (stage[8]) begin
                 result_tags <= slot_tags;
@@ -143,39 +156,119 @@ module canceller #(
         end
     end
 
-    // coefficient changes wait until no slot reads them, and while a sample waits they
-    // wait for its slot boundary so that they land together with its update
-    logic coef_quiet;
-    logic apply_now;
-    logic clear_pending;
-    logic clear_go;
-    logic write_go;
-    logic read_go;
-    logic increment_go;
+    // coefficient changes land in cycles 0 and 1, between the operand reads of two slots, one a
+    // cycle so that one value bus serves every bank. An increment held over a pipeline reset
+    // goes as soon as no slot runs, before a later slot can take another.
+    localparam int BANKS = UNITS + 1;
 
-    assign coef_quiet = !(|stage[7:0]);
-    assign apply_now = slot_start || (coef_quiet && (fifo_count == 3'd0));
-    assign clear_go = clear_pending && apply_now;
-    assign write_go = coef_req && coef_we && !coef_ack && apply_now;
-    assign read_go = coef_req && !coef_we && !coef_ack;
-    assign increment_go = upd_take && upd_valid && !cfg_freeze;
+    logic        coef_quiet;
+    logic        idle_now;
+    logic        clear_pending;
+    logic        boundary_clear;
+    logic        boundary_write;
+    logic        clear_go;
+    logic        write_request;
+    logic        write_go;
+    logic        read_request;
+    logic        read_go;
+    logic        increment_take;
+    logic        increment_pending;
+    logic        increment_go;
+    logic [4:0]  increment_tap;
+    logic [23:0] increment_i;
+    logic [23:0] increment_q;
+    logic [23:0] current_i;
+    logic [23:0] current_q;
+    logic [24:0] sum_i;
+    logic [24:0] sum_q;
+    logic [23:0] updated_i;
+    logic [23:0] updated_q;
+    logic [23:0] value_i;
+    logic [23:0] value_q;
+
+    assign coef_quiet = !(|stage[9:0]);
+    assign idle_now = coef_quiet && (fifo_count == 3'd0);
+    assign write_request = coef_req && coef_we && !coef_ack;
+    assign read_request = coef_req && !coef_we && !coef_ack;
+    assign increment_take = upd_take && upd_valid && !cfg_freeze && !clear_pending
+        && !(write_request && (coef_addr[5:1] == upd_tap));
+    assign increment_go = increment_pending && (stage[1] || coef_quiet);
+    assign clear_go = clear_pending && (boundary_clear || (idle_now && !increment_pending));
+    assign write_go = write_request && ((boundary_write && !boundary_clear)
+        || (idle_now && !increment_pending && !clear_pending));
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            boundary_clear <= 1'b0;
+            boundary_write <= 1'b0;
+        end else begin
+            boundary_clear <= slot_start && clear_pending;
+            boundary_write <= (slot_start && write_request) || (boundary_clear && boundary_write);
+        end
+    end
 
     always_ff @(posedge clk or negedge coef_rst_n) begin
         if (!coef_rst_n) begin
-            clear_pending <= 1'b0;
+            clear_pending     <= 1'b0;
+            increment_pending <= 1'b0;
+            increment_tap     <= '0;
+            increment_i       <= '0;
+            increment_q       <= '0;
         end else begin
-            clear_pending <= (clear_pending && !clear_go) || cmd_clear_taps;
+            clear_pending     <= (clear_pending && !clear_go) || cmd_clear_taps;
+            increment_pending <= increment_take || (increment_pending && !increment_go);
+            if (increment_take) begin
+                increment_tap <= upd_tap;
+                increment_i   <= upd_inc_i;
+                increment_q   <= upd_inc_q;
+            end
+        end
+    end
+
+    // one saturating adder pair serves every bank, reading the tap through its operand port
+    logic [2:0]  bank_select [BANKS];
+    logic [2:0]  free_select;
+    logic [23:0] bank_c_i [BANKS];
+    logic [23:0] bank_c_q [BANKS];
+
+    assign free_select = increment_pending ? increment_tap[2:0] : coef_addr[3:1];
+
+    always_comb begin
+        current_i = '0;
+        current_q = '0;
+        for (int bank = 0; bank < BANKS; bank++) begin
+            if (increment_tap[4:3] == 2'(bank)) begin
+                current_i = bank_c_i[bank];
+                current_q = bank_c_q[bank];
+            end
+        end
+    end
+
+    assign sum_i = {current_i[23], current_i} + {increment_i[23], increment_i};
+    assign sum_q = {current_q[23], current_q} + {increment_q[23], increment_q};
+
+    always_comb begin
+        updated_i = sum_i[23:0];
+        if (sum_i[24] != sum_i[23]) begin
+            updated_i = sum_i[24] ? 24'h800000 : 24'h7FFFFF;
+        end
+        updated_q = sum_q[23:0];
+        if (sum_q[24] != sum_q[23]) begin
+            updated_q = sum_q[24] ? 24'h800000 : 24'h7FFFFF;
+        end
+        value_i = updated_i;
+        value_q = updated_q;
+        if (write_go) begin
+            value_i = coef_wdata;
+            value_q = coef_wdata;
+        end
+        if (clear_go) begin
+            value_i = '0;
+            value_q = '0;
         end
     end
 
     // coefficient banks, one beside each tap unit
-    localparam int BANKS = UNITS + 1;
-
-    logic [2:0]  bank_select [BANKS];
-    logic [15:0] bank_c_i [BANKS];
-    logic [15:0] bank_c_q [BANKS];
-    logic [23:0] bank_read [BANKS];
-
     for (genvar bank = 0; bank < BANKS; bank++) begin : g_coef
         coefficient_bank #(
             .BANK (2'(bank))
@@ -185,22 +278,37 @@ module canceller #(
             .tap_select    (bank_select[bank]),
             .c_i           (bank_c_i[bank]),
             .c_q           (bank_c_q[bank]),
-            .read_tap      (coef_addr[3:1]),
-            .read_part     (coef_addr[0]),
-            .read_data     (bank_read[bank]),
             .clear         (clear_go),
             .write         (write_go),
             .write_tap     (coef_addr[5:1]),
             .write_part    (coef_addr[0]),
-            .write_data    (coef_wdata),
             .increment     (increment_go),
-            .increment_tap (upd_tap),
-            .increment_i   (upd_inc_i),
-            .increment_q   (upd_inc_q)
+            .increment_tap (increment_tap),
+            .value_i       (value_i),
+            .value_q       (value_q)
         );
     end
 
-    // coefficient window
+    // coefficient window. A read waits until the operand port of its bank shows the tap, which
+    // every slot does once in cycles 2 to 9. Cycles 0 and 1 are skipped, since a slot start's
+    // changes are only partly made there.
+    logic       read_in_range;
+    logic [2:0] read_port_tap;
+
+    assign read_in_range = {1'b0, coef_addr[5:1]} < 6'(TAPS);
+
+    always_comb begin
+        read_port_tap = '0;
+        for (int bank = 0; bank < BANKS; bank++) begin
+            if (coef_addr[5:4] == 2'(bank)) begin
+                read_port_tap = bank_select[bank];
+            end
+        end
+    end
+
+    assign read_go = read_request && (!read_in_range
+        || ((read_port_tap == coef_addr[3:1]) && !stage[0] && !stage[1]));
+
     always_ff @(posedge clk or negedge coef_rst_n) begin
         if (!coef_rst_n) begin
             coef_ack   <= 1'b0;
@@ -210,129 +318,108 @@ module canceller #(
             if (read_go) begin
                 coef_rdata <= '0;
                 for (int bank = 0; bank < BANKS; bank++) begin
-                    if (coef_addr[5:4] == 2'(bank)) begin
-                        coef_rdata <= bank_read[bank];
+                    if (read_in_range && (coef_addr[5:4] == 2'(bank))) begin
+                        coef_rdata <= coef_addr[0] ? bank_c_q[bank] : bank_c_i[bank];
                     end
                 end
             end
         end
     end
 
-    // near unit operands: taps 7 down to 0 in cycles 0 to 7, so delay 1 comes last
+    // near unit operands: taps 7 down to 0 in cycles 2 to 9, so delay 1 comes last
     logic [15:0] near_hist_i [9];
     logic [15:0] near_hist_q [9];
     logic [1:0]  y_outstanding;
     logic        near_pending;
+    logic        near_active;
+    logic        operand_cycle;
+    logic [2:0]  near_tap;
     logic [2:0]  near_index;
     logic [15:0] near_operand_i [8];
     logic [15:0] near_operand_q [8];
-    logic        near_op_valid;
-    logic        near_op_first;
-    logic [15:0] near_op_c_i;
-    logic [15:0] near_op_c_q;
-    logic [15:0] near_op_y_i;
-    logic [15:0] near_op_y_q;
+    logic [15:0] near_c_i;
+    logic [15:0] near_c_q;
+    logic [15:0] near_y_i;
+    logic [15:0] near_y_q;
     logic        y_load;
 
-    assign y_load = stage[14];
+    assign y_load = stage[12];
 
-    // near_hist[0] is the y register and near_hist[d] holds y[n-d] after y[n] is loaded,
-    // so the index drops by one while the previous y is still in the pipeline
-    assign near_pending = (y_outstanding == 2'd2);
-    assign near_index = 3'd7 - op_cycle - {2'd0, near_pending};
+    // near_hist[0] is the y register and near_hist[d] holds y[n-d] after y[n] is loaded, so the
+    // index drops by one while the previous y is still in the pipeline. A slot that started in
+    // cycle 8 is already counted in cycle 9, which stage[0] takes back out.
+    assign near_pending = (y_outstanding == 2'd2) && !stage[0];
+    assign operand_cycle = |stage[9:2];
+    assign near_active = operand_cancel && operand_cycle;
+    assign near_index = near_tap - {2'd0, near_pending};
+    assign bank_select[0] = operand_cycle ? near_tap : free_select;
+    assign near_c_i = near_active ? bank_c_i[0][23:8] : 16'd0;
+    assign near_c_q = near_active ? bank_c_q[0][23:8] : 16'd0;
+    assign near_y_i = near_operand_i[near_index];
+    assign near_y_q = near_operand_q[near_index];
+
+    // the tap count runs apart from the slot start, which can fall in cycle 8
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            near_tap <= '0;
+        end else begin
+            near_tap <= stage[1] ? 3'd7 : near_tap - 3'd1;
+        end
+    end
 
     for (genvar delay = 0; delay < 8; delay++) begin : g_near_operand
         assign near_operand_i[delay] = near_hist_i[delay];
         assign near_operand_q[delay] = near_hist_q[delay];
     end
-    assign bank_select[0] = 3'd7 - op_cycle;
 
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            near_op_valid <= 1'b0;
-            near_op_first <= 1'b0;
-            near_op_c_i   <= '0;
-            near_op_c_q   <= '0;
-            near_op_y_i   <= '0;
-            near_op_y_q   <= '0;
-        end else begin
-            near_op_valid <= |stage[7:0];
-            near_op_first <= stage[0];
-            near_op_c_i   <= slot_cancel ? bank_c_i[0] : 16'd0;
-            near_op_c_q   <= slot_cancel ? bank_c_q[0] : 16'd0;
-            near_op_y_i   <= near_operand_i[near_index];
-            near_op_y_q   <= near_operand_q[near_index];
-        end
-    end
-
-    // the rounding constant 2**14 rides in the initial value of the near accumulator
-    logic signed [39:0] near_init_i;
-    logic signed [39:0] near_init_q;
-    logic signed [39:0] near_acc_i;
-    logic signed [39:0] near_acc_q;
-
-    assign near_init_i = {{9{slot_x_i[15]}}, slot_x_i, 15'd0} + 40'sd16384;
-    assign near_init_q = {{9{slot_x_q[15]}}, slot_x_q, 15'd0} + 40'sd16384;
+    logic signed [24:0] k1_high [BANKS];
+    logic signed [24:0] k1_low [BANKS];
+    logic signed [24:0] k2_high [BANKS];
+    logic signed [24:0] k2_low [BANKS];
+    logic signed [24:0] k3_high [BANKS];
+    logic signed [24:0] k3_low [BANKS];
 
     tap_unit u_near_unit (
-        .clk      (clk),
-        .rst_n    (rst_n),
-        .in_valid (near_op_valid),
-        .in_first (near_op_first),
-        .c_i      (near_op_c_i),
-        .c_q      (near_op_c_q),
-        .y_i      (near_op_y_i),
-        .y_q      (near_op_y_q),
-        .init_i   (near_init_i),
-        .init_q   (near_init_q),
-        .acc_i    (near_acc_i),
-        .acc_q    (near_acc_q)
+        .clk     (clk),
+        .rst_n   (rst_n),
+        .c_i     (near_c_i),
+        .c_q     (near_c_q),
+        .y_i     (near_y_i),
+        .y_q     (near_y_q),
+        .k1_high (k1_high[0]),
+        .k1_low  (k1_low[0]),
+        .k2_high (k2_high[0]),
+        .k2_low  (k2_low[0]),
+        .k3_high (k3_high[0]),
+        .k3_low  (k3_low[0])
     );
 
-    // window units
-    logic [UNITS-1:0]   select_valid;
-    logic [UNITS-1:0]   select_first;
-    logic [3*UNITS-1:0] select_tap;
+    // window units read the coefficient in the cycle in which the sample arrives
+    logic [3*UNITS-1:0]  read_tap;
     logic [16*UNITS-1:0] read_i;
     logic [16*UNITS-1:0] read_q;
-    logic signed [39:0] window_acc_i [UNITS];
-    logic signed [39:0] window_acc_q [UNITS];
 
     for (genvar unit = 0; unit < UNITS; unit++) begin : g_window
-        logic        op_valid;
-        logic        op_first;
-        logic [15:0] op_c_i;
-        logic [15:0] op_c_q;
+        logic [15:0] window_c_i;
+        logic [15:0] window_c_q;
 
-        assign bank_select[unit + 1] = select_tap[3*unit +: 3];
-
-        always_ff @(posedge clk or negedge rst_n) begin
-            if (!rst_n) begin
-                op_valid <= 1'b0;
-                op_first <= 1'b0;
-                op_c_i   <= '0;
-                op_c_q   <= '0;
-            end else begin
-                op_valid <= select_valid[unit];
-                op_first <= select_first[unit];
-                op_c_i   <= slot_cancel ? bank_c_i[unit + 1] : 16'd0;
-                op_c_q   <= slot_cancel ? bank_c_q[unit + 1] : 16'd0;
-            end
-        end
+        assign bank_select[unit + 1] = operand_cycle ? read_tap[3*unit +: 3] : free_select;
+        assign window_c_i = operand_cancel ? bank_c_i[unit + 1][23:8] : 16'd0;
+        assign window_c_q = operand_cancel ? bank_c_q[unit + 1][23:8] : 16'd0;
 
         tap_unit u_window_unit (
-            .clk      (clk),
-            .rst_n    (rst_n),
-            .in_valid (op_valid),
-            .in_first (op_first),
-            .c_i      (op_c_i),
-            .c_q      (op_c_q),
-            .y_i      (read_i[16*unit +: 16]),
-            .y_q      (read_q[16*unit +: 16]),
-            .init_i   (40'sd0),
-            .init_q   (40'sd0),
-            .acc_i    (window_acc_i[unit]),
-            .acc_q    (window_acc_q[unit])
+            .clk     (clk),
+            .rst_n   (rst_n),
+            .c_i     (window_c_i),
+            .c_q     (window_c_q),
+            .y_i     (read_i[16*unit +: 16]),
+            .y_q     (read_q[16*unit +: 16]),
+            .k1_high (k1_high[unit + 1]),
+            .k1_low  (k1_low[unit + 1]),
+            .k2_high (k2_high[unit + 1]),
+            .k2_low  (k2_low[unit + 1]),
+            .k3_high (k3_high[unit + 1]),
+            .k3_low  (k3_low[unit + 1])
         );
     end
 
@@ -347,9 +434,7 @@ module canceller #(
         .cfg_win_b    (cfg_win_b),
         .y_i          (near_hist_i[0]),
         .y_q          (near_hist_q[0]),
-        .select_valid (select_valid),
-        .select_first (select_first),
-        .select_tap   (select_tap),
+        .read_tap     (read_tap),
         .read_i       (read_i),
         .read_q       (read_q),
         .hist_req     (hist_req),
@@ -358,47 +443,59 @@ module canceller #(
         .hist_rdata   (hist_rdata)
     );
 
-    // final sum in cycle 13, keeping the integer part
-    logic signed [39:0] total_i;
-    logic signed [39:0] total_q;
-    logic signed [24:0] sum_i;
-    logic signed [24:0] sum_q;
+    // one accumulator for every unit, running in every cycle since idle units give zero products.
+    // The rounding constant 2**14 rides in the start value.
+    localparam int ACC_WIDTH = 33 + $clog2(TAPS);
+
+    logic signed [ACC_WIDTH-1:0] acc_i;
+    logic signed [ACC_WIDTH-1:0] acc_q;
+    logic signed [ACC_WIDTH-1:0] acc_next_i;
+    logic signed [ACC_WIDTH-1:0] acc_next_q;
 
     always_comb begin
-        total_i = near_acc_i;
-        total_q = near_acc_q;
-        for (int unit = 0; unit < UNITS; unit++) begin
-            total_i = total_i + window_acc_i[unit];
-            total_q = total_q + window_acc_q[unit];
+        if (stage[4]) begin
+            acc_next_i = ACC_WIDTH'($signed({slot_x_i, 15'd16384}));
+            acc_next_q = ACC_WIDTH'($signed({slot_x_q, 15'd16384}));
+        end else begin
+            acc_next_i = acc_i;
+            acc_next_q = acc_q;
+        end
+        for (int bank = 0; bank < BANKS; bank++) begin
+            acc_next_i = acc_next_i
+                - (ACC_WIDTH'(k1_high[bank]) <<< 8) - ACC_WIDTH'(k1_low[bank])
+                + (ACC_WIDTH'(k2_high[bank]) <<< 8) + ACC_WIDTH'(k2_low[bank]);
+            acc_next_q = acc_next_q
+                - (ACC_WIDTH'(k1_high[bank]) <<< 8) - ACC_WIDTH'(k1_low[bank])
+                - (ACC_WIDTH'(k3_high[bank]) <<< 8) - ACC_WIDTH'(k3_low[bank]);
         end
     end
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            sum_i <= '0;
-            sum_q <= '0;
-        end else if (stage[13]) begin
-            sum_i <= total_i[39:15];
-            sum_q <= total_q[39:15];
+            acc_i <= '0;
+            acc_q <= '0;
+        end else begin
+            acc_i <= acc_next_i;
+            acc_q <= acc_next_q;
         end
     end
 
-    // round and saturate in cycle 14
+    // round and saturate in cycle 12
     logic [15:0] rounded_i;
     logic [15:0] rounded_q;
     logic        saturated_i;
     logic        saturated_q;
 
     always_comb begin
-        saturated_i = sum_i[24:15] != {10{sum_i[24]}};
-        saturated_q = sum_q[24:15] != {10{sum_q[24]}};
-        rounded_i = sum_i[15:0];
-        rounded_q = sum_q[15:0];
+        saturated_i = acc_i[ACC_WIDTH-1:30] != {(ACC_WIDTH - 30){acc_i[ACC_WIDTH-1]}};
+        saturated_q = acc_q[ACC_WIDTH-1:30] != {(ACC_WIDTH - 30){acc_q[ACC_WIDTH-1]}};
+        rounded_i = acc_i[30:15];
+        rounded_q = acc_q[30:15];
         if (saturated_i) begin
-            rounded_i = sum_i[24] ? 16'h8000 : 16'h7FFF;
+            rounded_i = acc_i[ACC_WIDTH-1] ? 16'h8000 : 16'h7FFF;
         end
         if (saturated_q) begin
-            rounded_q = sum_q[24] ? 16'h8000 : 16'h7FFF;
+            rounded_q = acc_q[ACC_WIDTH-1] ? 16'h8000 : 16'h7FFF;
         end
     end
 
@@ -436,14 +533,14 @@ module canceller #(
         assign near_q[16*(delay - 1) +: 16] = near_hist_q[delay];
     end
 
-    // delay-1 loop: y[n-1] must be in the y register when the near unit takes it in cycle 7,
+    // delay-1 loop: y[n-1] must be in the y register when the near unit takes it in cycle 9,
     // and y[n] must be loaded within 10 cycles, counting that cycle
     logic [3:0] loop_age;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             loop_age <= '0;
-        end else if (stage[7]) begin
+        end else if (stage[9]) begin
             loop_age <= 4'd2;
         end else if (y_load) begin
             loop_age <= '0;
@@ -452,7 +549,7 @@ module canceller #(
         end
     end
 
-    loop_operand_ready: assert property (@(posedge clk) disable iff (!rst_n) stage[7] |-> !near_pending);
+    loop_operand_ready: assert property (@(posedge clk) disable iff (!rst_n) stage[9] |-> !near_pending);
     loop_closes: assert property (@(posedge clk) disable iff (!rst_n) y_load |-> (loop_age != 4'd0) && (loop_age <= 4'd10));
     outstanding_bound: assert property (@(posedge clk) disable iff (!rst_n) y_outstanding <= 2'd2);
 

@@ -12,9 +12,7 @@ module history_sequencer #(
     input  logic [15:0]         y_i,
     input  logic [15:0]         y_q,
 
-    output logic [UNITS-1:0]    select_valid,
-    output logic [UNITS-1:0]    select_first,
-    output logic [3*UNITS-1:0]  select_tap,
+    output logic [3*UNITS-1:0]  read_tap,
     output logic [16*UNITS-1:0] read_i,
     output logic [16*UNITS-1:0] read_q,
 
@@ -244,47 +242,41 @@ module history_sequencer #(
         .rdata (bank_rdata[3])
     );
 
-    // window unit pipeline: issue, coefficient select, read data
-    logic [UNITS-1:0] issue_valid;
-    logic [UNITS-1:0] issue_first;
+    // window unit pipeline: issue, bank access, read data with its tap. A unit that reads
+    // nothing gets a zero sample, so that its products are zero.
     logic [UNITS-1:0] issue_zero;
     logic [2:0]       issue_tap [UNITS];
     logic [1:0]       issue_bank [UNITS];
-    logic [UNITS-1:0] select_zero;
-    logic [1:0]       select_bank [UNITS];
+    logic [UNITS-1:0] access_zero;
+    logic [2:0]       access_tap [UNITS];
+    logic [1:0]       access_bank [UNITS];
     logic [UNITS-1:0] data_zero;
     logic [1:0]       data_bank [UNITS];
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            issue_valid  <= '0;
-            issue_first  <= '0;
-            issue_zero   <= '0;
-            select_valid <= '0;
-            select_first <= '0;
-            select_zero  <= '0;
-            select_tap   <= '0;
-            data_zero    <= '0;
+            issue_zero  <= '1;
+            access_zero <= '1;
+            data_zero   <= '1;
+            read_tap    <= '0;
             for (int unit = 0; unit < UNITS; unit++) begin
                 issue_tap[unit]   <= '0;
                 issue_bank[unit]  <= '0;
-                select_bank[unit] <= '0;
+                access_tap[unit]  <= '0;
+                access_bank[unit] <= '0;
                 data_bank[unit]   <= '0;
             end
         end else begin
             for (int unit = 0; unit < UNITS; unit++) begin
-                issue_valid[unit]           <= read_next;
-                issue_first[unit]           <= slot_start;
-                issue_zero[unit]            <= unit_zero[unit];
-                issue_tap[unit]             <= unit_tap[unit];
-                issue_bank[unit]            <= unit_bank[unit];
-                select_valid[unit]          <= issue_valid[unit];
-                select_first[unit]          <= issue_first[unit];
-                select_zero[unit]           <= issue_zero[unit];
-                select_tap[3*unit +: 3]     <= issue_tap[unit];
-                select_bank[unit]           <= issue_bank[unit];
-                data_zero[unit]             <= select_zero[unit];
-                data_bank[unit]             <= select_bank[unit];
+                issue_zero[unit]          <= unit_zero[unit] || !read_next;
+                issue_tap[unit]           <= unit_tap[unit];
+                issue_bank[unit]          <= unit_bank[unit];
+                access_zero[unit]         <= issue_zero[unit];
+                access_tap[unit]          <= issue_tap[unit];
+                access_bank[unit]         <= issue_bank[unit];
+                data_zero[unit]           <= access_zero[unit];
+                data_bank[unit]           <= access_bank[unit];
+                read_tap[3*unit +: 3]     <= access_tap[unit];
             end
         end
     end
@@ -297,27 +289,24 @@ module history_sequencer #(
         end
     end
 
-    // history window
-    logic [2:0]  hist_pipe;
-    logic [1:0]  hist_bank;
+    // history window, with the data straight from the bank's capture register in the ack cycle
+    logic [1:0] hist_pipe;
+    logic [1:0] hist_bank;
 
     assign hist_waiting = hist_req && !hist_ack && !(|hist_pipe);
+    assign hist_rdata = bank_rdata[hist_bank];
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            hist_pipe  <= '0;
-            hist_bank  <= '0;
-            hist_ack   <= 1'b0;
-            hist_rdata <= '0;
+            hist_pipe <= '0;
+            hist_bank <= '0;
+            hist_ack  <= 1'b0;
         end else begin
-            hist_pipe <= {hist_pipe[1:0], hist_issue};
+            hist_pipe <= {hist_pipe[0], hist_issue};
             if (hist_issue) begin
                 hist_bank <= hist_addr[1:0];
             end
-            hist_ack <= hist_pipe[2];
-            if (hist_pipe[2]) begin
-                hist_rdata <= bank_rdata[hist_bank];
-            end
+            hist_ack <= hist_pipe[1];
         end
     end
 

@@ -52,13 +52,15 @@ and up are the window units and take the window taps in delay order, eight each.
 Input buffer and line position
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-Each ``dc_valid`` writes the sample into a buffer of four entries. A sample is accepted in any
-cycle. A write to a full buffer is an overflow, which the input rate never causes and an
+Each ``dc_valid`` writes the sample into a ring buffer of four entries. A sample is accepted in
+any cycle. A write to a full buffer is an overflow, which the input rate never causes and an
 assertion reports.
 
-Every sample is given its decimated line position ``p`` as it is written. ``p`` is 0 on a sample
-with line_start (tag bit 0) and otherwise the previous sample's ``p`` plus one, held at 15. After
-a pipeline reset the previous ``p`` counts as 15, so positions start at the first line_start.
+Every sample has a decimated line position ``p``. ``p`` is 0 on a sample with line_start (tag
+bit 0) and otherwise the previous sample's ``p`` plus one, held at 15. The buffer forms ``p`` for
+the oldest buffered sample from the ``p`` of the sample that started before it, which gives the
+same value because samples start in the order in which they arrive. After a pipeline reset the
+previous ``p`` counts as 15, so positions start at the first line_start.
 
 
 Slot schedule
@@ -67,7 +69,13 @@ Slot schedule
 A slot starts at the end of a cycle in which the oldest buffered sample has waited at least one
 full cycle and no slot is in its cycles 0 to 7. The next slot therefore starts after cycle 8 when
 a sample is waiting, and after cycle 9 or later otherwise. A sample written while the canceller is
-idle starts two cycles later, and ``y_valid`` follows ``dc_valid`` by 18 cycles at the least.
+idle starts two cycles later, and ``y_valid`` follows ``dc_valid`` by 16 cycles at the least.
+
+The window units read the history banks in cycles 0 to 7 and get each sample two cycles later.
+The near unit runs two cycles behind the reads, so that both kinds of unit present a tap to their
+multipliers in cycles 2 to 9 and a single accumulator takes every product. Cycle 9 is cycle 0 of
+the next slot when that slot has 9 cycles, which the two schedules allow because the next
+slot's first operands come in its own cycle 2.
 
 .. list-table:: Slot of sample n (cycle 0 is the first after the start)
    :header-rows: 1
@@ -75,63 +83,92 @@ idle starts two cycles later, and ``y_valid`` follows ``dc_valid`` by 18 cycles 
    * - Cycle
      - Near unit
      - Window units
-     - History banks
-   * - 0 to 7
-     - tap ``7 - t`` (delay ``8 - t``) in cycle ``t``
-     - read request in cycle ``t``
-     - unit ``k`` (1 up) reads bank ``(t + k - 1) mod 4``
-   * - 2 to 9
+     - History banks and coefficients
+   * - 0
      -
-     - multiplier operands in cycle ``t + 2``
+     - read request
+     - unit ``k`` (1 up) reads bank ``(t + k - 1) mod 4`` in cycle ``t``, and a pending clear or
+       write changes the coefficients
+   * - 1
+     -
+     - read request
+     - a taken increment, or a write that followed a clear, changes the coefficients
+   * - 2 to 7
+     - tap ``9 - c`` (delay ``10 - c``) in cycle ``c``
+     - read request, and the sample read in cycle ``c - 2`` with its coefficient
      -
    * - 8
-     -
-     -
+     - tap 1 (delay 2)
+     - sample of cycle 6
      - ``y[n-1]`` written
-   * - 11
-     - last product accumulated
+   * - 9
+     - tap 0 (delay 1)
+     - sample of cycle 7
+     - free for the history window
+   * - 3 to 10
+     - product stage
+     - product stage
      -
+   * - 4 to 11
+     - accumulate
+     - accumulate
      -
    * - 12
-     -
-     - last product accumulated
-     -
-   * - 13
-     - final sum
-     -
-     -
-   * - 14
      - round, saturate, load ``y[n]``
      -
      -
 
-Tap ``7 - t`` has delay ``8 - t``, so the delay-1 tap enters in cycle 7. Its operand is the
-``y`` register and its path is the near operand register, the tap unit's own operand register,
-the multiplier, the complex combine, the accumulator, the final sum and the rounding stage,
-8 cycles up to the load of ``y[n]``
-against the 10 that the requirements allow. ``y[n]`` is in the register from cycle 15, which is
-cycle 6 of the next slot when that slot has 9 cycles, one cycle before the delay-1 tap needs it.
-While ``y[n-1]`` is still in flight at the start of slot ``n``, the near operands for delays 8 to
-2 are taken one place further along the near shift register.
+The near unit takes the delay-1 tap in cycle 9. Its operand is the ``y`` register and its path is
+the unit's operand register, the product stage, the accumulator and the rounding stage, 4 cycles
+up to the load of ``y[n]`` against the 10 that the requirements allow. ``y[n]`` is in the
+register from cycle 13, which is cycle 4 of the next slot when that slot has 9 cycles, five cycles
+before the delay-1 tap needs it. While ``y[n-1]`` is still in flight at the start of slot ``n``,
+which lasts at most to cycle 3, the near operands are taken one place further along the near
+shift register.
 
 
 Arithmetic
 ^^^^^^^^^^
 
-A tap unit multiplies the coefficient ``c_k = C_k >> 8`` by ``y[n - d_k]`` as a complex product
-of 16-bit operands. The operands are registered at the input of the unit. The multiplier stage
-forms each of the four real products as two parts, the coefficient times the signed upper byte
-and times the unsigned lower byte of ``y``. The next stage adds the eight parts into the real and
-imaginary parts of the complex product as 33-bit values, which are subtracted from a 40-bit
-accumulator. From operand to accumulator the unit takes 4 cycles. The near accumulator starts at ``x[n] * 2**15 + 2**14`` and the window
-accumulators at zero, so the final sum of all accumulators holds the rounded value and
-``y[n]`` is its bits 30 to 15. Where bits 39 to 30 are not all equal, ``y`` saturates to 32767
-or -32768 and ``event_saturation`` is pulsed with ``y_valid``. The 40 bits hold the largest sum
-of 32 taps without overflow.
+A tap unit multiplies the coefficient ``c = C >> 8`` by the sample ``y`` as a complex product of
+16-bit operands with three real products:
+
+.. list-table:: Products of a tap unit
+   :header-rows: 1
+
+   * - Product
+     - 16-bit factor
+     - 17-bit factor
+   * - ``k1``
+     - ``y_i``
+     - ``c_i + c_q``
+   * - ``k2``
+     - ``c_q``
+     - ``y_i + y_q``
+   * - ``k3``
+     - ``c_i``
+     - ``y_q - y_i``
+
+The real part of ``c * y`` is ``k1 - k2`` and the imaginary part ``k1 + k3``. The factors and the
+three sums are registered at the input of the unit. The product stage forms each product as two
+25-bit parts, the 17-bit factor times the signed upper byte and times the unsigned lower byte of
+the 16-bit factor. The accumulator stage subtracts the parts of every unit from one accumulator
+for I and one for Q, so that the operand register, the product stage and the accumulator take
+3 cycles.
+
+The accumulator starts at ``x[n] * 2**15 + 2**14`` in cycle 4, so it holds the rounded value in
+cycle 12 and ``y[n]`` is its bits 30 to 15. Where bit 30 and the bits above it are not all equal, ``y``
+saturates to 32767 or -32768 and ``event_saturation`` is pulsed with ``y_valid``. The accumulator
+has ``33 + clog2(TAPS)`` bits, 37 at 16 taps and 38 at 24 and 32. A complex product part is at
+most ``2**31`` in magnitude, so the exact sum of ``TAPS`` of them with the start value stays
+inside that width, and two's complement sums of that width give the exact result whatever the
+order of the terms.
 
 With ``cfg_cancel_enable`` low, every coefficient operand is zero and ``y[n] = x[n]``. The
 history and the near shift register still record ``y``. ``cfg_cancel_enable``, ``cfg_win_a`` and
-``cfg_win_b`` are sampled when a slot starts and hold for that sample.
+``cfg_win_b`` are sampled when a slot starts and hold for that sample. A window unit that reads
+no sample in a cycle gets a zero sample, and the near unit a zero coefficient, so that idle units
+add nothing and the accumulator needs no enable.
 
 .. list-table:: Window taps by unit
    :header-rows: 1
@@ -159,7 +196,8 @@ history and the near shift register still record ``y``. ``cfg_cancel_enable``, `
 
 Each unit holds two groups of four consecutive delays, and each group has one tap in every bank.
 In cycles 0 to 3 a unit reads its first group and in cycles 4 to 7 its second, taking in cycle
-``t`` the tap whose sample lies in the bank that it reads in that cycle.
+``t`` the tap whose sample lies in the bank that it reads in that cycle. The tap number travels
+with the read, and the coefficient is read in cycle ``t + 2`` together with the sample.
 
 
 History memory
@@ -173,9 +211,10 @@ cycle 8, and slot 0 writes nothing. A window tap of delay ``d`` reads location `
 one since the pipeline reset. The banks' content after reset is never used.
 
 The history window reads location ``hist_addr`` (the location, not a delay) in the first cycle in
-which the slot leaves its bank free. ``hist_ack`` follows 3 cycles after that read with
-``hist_rdata = {q, i}``. At 32 taps every bank is free at least once in 4 cycles and in cycle 9, so
-the acknowledgement comes within 8 cycles of ``hist_req``. A read of the location that the
+which the slot leaves its bank free. ``hist_ack`` follows 2 cycles after that read with
+``hist_rdata = {q, i}`` straight from the capture register of the bank, so the data is valid in
+the acknowledge cycle only. At 32 taps every bank is free at least once in 4 cycles and in cycle 9,
+so the acknowledgement comes within 7 cycles of ``hist_req``. A read of the location that the
 running slot writes returns the new sample when it is served after cycle 8. No bank is ever
 given two requests in one cycle, which an assertion checks.
 
@@ -185,22 +224,55 @@ Coefficients
 
 Each tap has a 24-bit ``C`` for I and for Q, in the coefficient bank of its unit. The
 coefficients are reset by ``coef_rst_n`` alone and keep their values through a pipeline reset.
-They change only at the end of a cycle in which no slot is in its cycles 0 to 7, so a slot sees
-one set of values from cycle 0 to its last read in cycle 8.
+The units read them in cycles 2 to 9 of a slot. They change only in cycles 0 and 1 of a slot, or
+while the canceller is idle (no slot in its cycles 0 to 9 and no sample buffered), so a slot sees
+one set of values over all its reads. One value bus serves every bank, and at most one change
+lands in a cycle. Each bank has one read port, the operand port, which a tap unit uses in cycles
+2 to 9. The saturating adder pair for the increments reads the current coefficient through it in
+cycle 1, and a register read takes its tap from it as the register port below describes.
 
 Update bus. While the oldest buffered sample has ``p`` from 0 to 8, ``upd_pos`` shows ``p``,
 otherwise ``4'hF``. ``upd_pos`` is stable for at least two cycles before that sample starts.
 ``upd_take`` is high in the cycle at whose end the sample starts, and only for ``p`` up to 8. If
-``upd_valid`` is high in that cycle and ``cfg_freeze`` is low, ``{upd_inc_i, upd_inc_q}`` is added
-to tap ``upd_tap`` with saturation to 24 bits, and the sample already uses the result. A tap
-number at or above ``TAPS`` is ignored.
+``upd_valid`` is high in that cycle and ``cfg_freeze`` is low, the increment ``{upd_inc_i,
+upd_inc_q}`` and ``upd_tap`` are taken into a register, and in cycle 1 the increment is added to
+tap ``upd_tap`` with saturation to 24 bits, so the sample already uses the result. A tap number at
+or above ``TAPS`` is ignored.
 
 Register port. A coefficient read (``coef_req`` with ``coef_we`` low, ``coef_addr = 2k + part``,
-part 0 for I and 1 for Q) is acknowledged in the next cycle with the value held in the request
-cycle. A write and the clear command are held until the next slot starts, and take effect at its
-start together with that sample's update. When no sample is buffered and no slot is in cycles 0
-to 7, they take effect at once. The write is acknowledged in the cycle after it takes effect.
-An address at or above ``2 * TAPS`` reads zero and its write is dropped, though acknowledged.
+part 0 for I and 1 for Q) goes through the operand port of the tap's bank. It is served in the
+first cycle outside cycles 0 and 1 of a slot in which that port shows the tap, and acknowledged in
+the next cycle with the value of the serving cycle. While no unit reads the bank that is at once.
+Otherwise the running slot shows every tap of the bank in its cycles 2 to 9, so the
+acknowledgement comes within 17 cycles of the request, and a read never sees the changes of a
+slot start in part.
+
+A write and the clear command that are pending when a slot starts take effect in cycles 0 and 1
+of that slot, in the order of the table below. Those that arrive later wait for the next slot or
+for the canceller to be idle. While it is idle they take effect at once, one a cycle: an
+increment held over a pipeline reset first, then a clear, then a write. That increment does not
+wait for the buffer to be empty, so it lands before any later slot takes another. The write is
+acknowledged in the cycle after it takes effect. An address at or above ``2 * TAPS`` reads zero
+and its write is dropped, though acknowledged.
+
+.. list-table:: Coefficient changes in a slot
+   :header-rows: 1
+
+   * - Pending at the slot start
+     - Cycle 0
+     - Cycle 1
+   * - clear
+     - every tap zero
+     -
+   * - clear and write
+     - every tap zero
+     - written part set
+   * - write
+     - written part set
+     - increment, unless it is for the written tap
+   * - neither
+     -
+     - increment
 
 .. list-table:: Changes that meet at one slot start
    :header-rows: 1
@@ -228,9 +300,10 @@ Resets
 ``rst_n`` clears the input buffer, the slot sequencer, the tap pipelines, the near shift register,
 the sample index and the history window. Samples buffered or in flight are lost, and no
 ``y_valid`` is given for them. The history banks keep their content, which the zero rule hides.
-An update taken before the reset stays applied. While ``rst_n`` is low the history window gives no
+An update taken before the reset stays applied: it is added in cycle 1 or, if the reset comes
+first, at once, since no slot is running then. While ``rst_n`` is low the history window gives no
 acknowledgement, and a held request is served after the reset ends. ``coef_rst_n`` clears the
-coefficients, a pending clear and the coefficient window.
+coefficients, a pending clear, a taken increment and the coefficient window.
 
 
 Checks in the RTL

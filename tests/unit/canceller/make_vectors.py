@@ -233,7 +233,9 @@ class Generator:
                 events = self.idle_events(n, True)
             elif lost_next:
                 mode = MODE_SLOT
-                events = [[PIPE_RESET, self.rng.randint(9, 13), 0, 0]]
+                # the reset lands in cycle 4 to 11 of the slot of the lost sample, after the
+                # previous output and before its own, which is loaded in cycle 12
+                events = [[PIPE_RESET, self.rng.randint(4, 11), 0, 0]]
                 lost_next = False
             elif n == saturation_at:
                 mode = MODE_IDLE
@@ -256,6 +258,11 @@ class Generator:
                 self.time += 200
             elif mode == MODE_SLOT:
                 self.stats['slot_events'] += 1
+
+            if mode == MODE_IDLE and any(event[0] == PIPE_RESET for event in events):
+                # the reset restarts the line position count, so the update slot moves
+                position = model.position_of_next(tags)
+                entry = self.update_entry(position)
 
             if mode == MODE_SLOT and events[0][0] == PIPE_RESET:
                 model.reset_pipeline()

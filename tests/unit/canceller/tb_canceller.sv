@@ -292,7 +292,7 @@ module tb_canceller;
             @(posedge clk);
             wait_cycles++;
         end while (!coef_ack && wait_cycles < 100);
-        if (!coef_ack || wait_cycles > 4) begin
+        if (!coef_ack || wait_cycles > 17) begin
             fail($sformatf("coefficient read took %0d cycles", wait_cycles));
         end else if (coef_rdata !== 24'(expected)) begin
             fail($sformatf("coefficient %0d part %0d read %06x, expected %06x", tap, part,
@@ -461,6 +461,13 @@ module tb_canceller;
                 end else begin
                     int write_event;
                     int hist_event;
+                    // a coefficient read waits for its tap on the operand port, so it goes
+                    // before the sample, which keeps the boundary from moving under it
+                    for (int e = 0; e < events; e++) begin
+                        if (event_word[e][1] == 2) begin
+                            run_event(2, event_word[e][2], event_word[e][3], event_word[e][4]);
+                        end
+                    end
                     send(n);
                     write_event = -1;
                     hist_event = -1;
@@ -469,7 +476,7 @@ module tb_canceller;
                             write_event = e;
                         end else if (event_word[e][1] == 8) begin
                             hist_event = e;
-                        end else begin
+                        end else if (event_word[e][1] != 2) begin
                             run_event(event_word[e][1], event_word[e][2], event_word[e][3], event_word[e][4]);
                         end
                     end
