@@ -24,7 +24,6 @@
     "rtl/lms_engine.sv",
     "rtl/averager_window.sv",
     "rtl/reference_averager.sv",
-    "rtl/halfband_interpolation.sv",
     "rtl/interpolator.sv",
     "rtl/hilbert_filter.sv",
     "rtl/remixer.sv",

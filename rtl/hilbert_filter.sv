@@ -1,86 +1,137 @@
 module hilbert_filter (
     input  logic               clk,
     input  logic               rst_n,
-    input  logic               sample_valid,
+    input  logic [6:1]         stage,
     input  logic signed [17:0] sample,
-    output logic signed [35:0] result
+    output logic signed [32:0] result
 );
 
-    localparam logic signed [15:0] H1 = 16'sd20180;
-    localparam logic signed [15:0] H3 = 16'sd5560;
-    localparam logic signed [15:0] H5 = 16'sd1924;
-    localparam logic signed [15:0] H7 = 16'sd720;
+    logic signed [17:0] im_history [14];
+    logic signed [17:0] re_history [7];
+    logic signed [17:0] older;
+    logic signed [17:0] newer;
+    logic signed [18:0] difference;
 
-    logic signed [17:0] history [14];
-    logic signed [18:0] difference1;
-    logic signed [18:0] difference3;
-    logic signed [18:0] difference5;
-    logic signed [18:0] difference7;
-    logic signed [34:0] product1;
-    logic signed [34:0] product3;
-    logic signed [34:0] product5;
-    logic signed [34:0] product7;
-    logic signed [35:0] partial13;
-    logic signed [35:0] partial57;
+    logic [5:0]         next_high;
+    logic [6:0]         next_low;
+    logic [5:0]         coefficient_high;
+    logic [6:0]         coefficient_low;
+    logic signed [24:0] product_high;
+    logic signed [25:0] product_low;
+    logic signed [32:0] product;
+    logic signed [32:0] accumulator_base;
 
-    // history[k] holds the sample k steps before the newest
+    // im[n] comes in stage 4 and re[n] in stage 6, each shifted into its own line
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             for (int index = 0; index < 14; index++) begin
-                history[index] <= '0;
+                im_history[index] <= '0;
             end
-        end else if (sample_valid) begin
-            history[0] <= sample;
+        end else if (stage[4]) begin
+            im_history[0] <= sample;
             for (int index = 1; index < 14; index++) begin
-                history[index] <= history[index - 1];
+                im_history[index] <= im_history[index - 1];
             end
         end
     end
 
-    // older minus newer at offsets 1, 3, 5 and 7 from the sample seven steps back
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            difference1 <= '0;
-            difference3 <= '0;
-            difference5 <= '0;
-            difference7 <= '0;
-        end else if (sample_valid) begin
-            difference1 <= 19'(history[7]) - 19'(history[5]);
-            difference3 <= 19'(history[9]) - 19'(history[3]);
-            difference5 <= 19'(history[11]) - 19'(history[1]);
-            difference7 <= 19'(history[13]) - 19'(sample);
+            for (int index = 0; index < 7; index++) begin
+                re_history[index] <= '0;
+            end
+        end else if (stage[6]) begin
+            re_history[0] <= sample;
+            for (int index = 1; index < 7; index++) begin
+                re_history[index] <= re_history[index - 1];
+            end
+        end
+    end
+
+    // differences im[n - 7 - k] - im[n - 7 + k]
+    // Before stage 4 the line holds im[n - 1] to im[n - 14], so k = 1, 3, 5 go first and k = 7
+    // takes im[n] from the input as it arrives.
+    always_comb begin
+        case (1'b1)
+            stage[1]: begin
+                older = im_history[7];
+                newer = im_history[5];
+            end
+            stage[2]: begin
+                older = im_history[9];
+                newer = im_history[3];
+            end
+            stage[3]: begin
+                older = im_history[11];
+                newer = im_history[1];
+            end
+            default: begin
+                older = im_history[13];
+                newer = sample;
+            end
+        endcase
+    end
+
+    // h_k / 4 (5045, 1390, 481, 180 for k = 1, 3, 5, 7), split at bit 7, one product each
+    always_comb begin
+        case (1'b1)
+            stage[1]: begin
+                next_high = 6'd39;
+                next_low  = 7'd53;
+            end
+            stage[2]: begin
+                next_high = 6'd10;
+                next_low  = 7'd110;
+            end
+            stage[3]: begin
+                next_high = 6'd3;
+                next_low  = 7'd97;
+            end
+            default: begin
+                next_high = 6'd1;
+                next_low  = 7'd52;
+            end
+        endcase
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            difference       <= '0;
+            coefficient_high <= '0;
+            coefficient_low  <= '0;
+        end else begin
+            difference       <= 19'(older) - 19'(newer);
+            coefficient_high <= next_high;
+            coefficient_low  <= next_low;
         end
     end
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            product1 <= '0;
-            product3 <= '0;
-            product5 <= '0;
-            product7 <= '0;
+            product_high <= '0;
+            product_low  <= '0;
         end else begin
-            product1 <= 35'(difference1) * 35'(H1);
-            product3 <= 35'(difference3) * 35'(H3);
-            product5 <= 35'(difference5) * 35'(H5);
-            product7 <= 35'(difference7) * 35'(H7);
+            product_high <= 25'(difference) * $signed({19'd0, coefficient_high});
+            product_low  <= 26'(difference) * $signed({19'd0, coefficient_low});
         end
     end
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            partial13 <= '0;
-            partial57 <= '0;
+            product <= '0;
         end else begin
-            partial13 <= 36'(product1) + 36'(product3);
-            partial57 <= 36'(product5) + 36'(product7);
+            product <= (33'(product_high) <<< 7) + 33'(product_low);
         end
     end
+
+    // result = (re[n - 7] * 2**15 - H[n]) / 4, built in stages 4 to 7
+    assign accumulator_base = stage[4] ? (33'(re_history[6]) <<< 13) : result;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             result <= '0;
         end else begin
-            result <= partial13 + partial57;
+            result <= accumulator_base - product;
         end
     end
 

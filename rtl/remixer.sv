@@ -1,6 +1,9 @@
 module remixer (
     input  logic        clk,
+    // the assertions read rst_n as a level as well
+    /* verilator lint_off SYNCASYNCNET */
     input  logic        rst_n,
+    /* verilator lint_on SYNCASYNCNET */
     input  logic [9:0]  cfg_blank_level,
     input  logic        mx_valid,
     input  logic [9:0]  mx_phase,
@@ -18,85 +21,95 @@ module remixer (
 
     // ip sample m is paired with mixer sample m - REMIX_DELAY
     localparam int REMIX_DELAY = 8;
-    localparam int PHASE_DEPTH = 64;
+    localparam int PHASE_DEPTH = 36;
+    localparam logic [5:0] LAST_INDEX = 6'(PHASE_DEPTH - 1);
     localparam logic [5:0] READ_START = 6'(PHASE_DEPTH - REMIX_DELAY);
 
     localparam logic signed [27:0] PRODUCT_ROUNDING = 28'sd512;
+    localparam logic signed [44:0] CODE_ROUNDING    = 45'sd268435456;
 
-    localparam logic signed [47:0] CODE_ROUNDING = 48'sh0000_4000_0000;
+    logic [9:0]         phase_memory [PHASE_DEPTH];
+    logic [5:0]         write_index;
+    logic [5:0]         read_index;
+    logic               write_lap;
+    logic               read_lap;
+    logic [9:0]         theta;
+    logic [11:0]        table_cos;
+    logic [11:0]        table_sin;
+    logic signed [11:0] carrier;
 
-    logic [9:0]  phase_buffer [PHASE_DEPTH];
-    logic [5:0]  write_index;
-    logic [5:0]  read_index;
-    logic [9:0]  theta;
-    logic [11:0] table_cos;
-    logic [11:0] table_sin;
-    logic signed [11:0] cosine;
-    logic signed [11:0] sine;
+    logic [9:1]         stage;
+    logic signed [15:0] operand;
+    logic signed [21:0] product_high;
+    logic signed [21:0] product_low;
+    logic signed [27:0] product;
+    logic signed [27:0] rotation_base;
+    logic signed [27:0] rotation;
 
-    logic signed [5:0]  cos_high;
-    logic signed [6:0]  cos_low;
-    logic signed [5:0]  sin_high;
-    logic signed [6:0]  sin_low;
-    logic signed [21:0] ic_high;
-    logic signed [22:0] ic_low;
-    logic signed [21:0] qs_high;
-    logic signed [22:0] qs_low;
-    logic signed [21:0] is_high;
-    logic signed [22:0] is_low;
-    logic signed [21:0] qc_high;
-    logic signed [22:0] qc_low;
-    logic [2:0]         flags_in;
+    logic [2:0]         flag_history [7];
+    logic [2:0]         flag_delay [6];
 
-    // the low bits of these sums fall away in the rounding shifts
+    logic signed [32:0] value;
+    // the low 29 bits only carry into the code
     /* verilator lint_off UNUSEDSIGNAL */
-    logic signed [27:0] real_sum;
-    logic signed [27:0] imaginary_sum;
-    logic signed [47:0] scaled;
+    logic signed [44:0] scaled;
     /* verilator lint_on UNUSEDSIGNAL */
-    logic signed [17:0] real_rounded;
-    logic signed [17:0] imaginary_rounded;
-    logic [2:0]         flags_rounded;
-
-    logic signed [17:0] real_history [7];
-    logic [2:0]         flags_history [7];
-    logic signed [17:0] real_delayed;
-    logic [2:0]         flags_delayed;
-    logic signed [35:0] hilbert_result;
-
-    logic signed [36:0] value;
-    logic [2:0]         flags_value;
     logic signed [15:0] code_wide;
 
-    logic [6:0]         stage_valid;
-
-    // phase buffer, written at every mixer sample
+    // stage k is the k-th cycle after ip_valid; samples are at least four cycles apart
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            write_index <= '0;
-            for (int index = 0; index < PHASE_DEPTH; index++) begin
-                phase_buffer[index] <= '0;
-            end
-        end else if (mx_valid) begin
-            write_index <= write_index + 6'd1;
-            phase_buffer[write_index] <= mx_phase;
+            stage <= '0;
+        end else begin
+            stage <= {stage[8:1], ip_valid};
         end
     end
 
-    // phase of the next ip sample, fetched ahead of it
+    // phase memory, written at every mixer sample
+    // The entries are cleared so that ip samples 0 to 7 take phase 0. The lap bits only let the
+    // assertions tell a full memory from an empty one.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            write_index <= '0;
+            write_lap   <= 1'b0;
+            for (int index = 0; index < PHASE_DEPTH; index++) begin
+                phase_memory[index] <= '0;
+            end
+        end else if (mx_valid) begin
+            phase_memory[write_index] <= mx_phase;
+            if (write_index == LAST_INDEX) begin
+                write_index <= '0;
+                write_lap   <= !write_lap;
+            end else begin
+                write_index <= write_index + 6'd1;
+            end
+        end
+    end
+
+    // the phase of the next ip sample is read from stage 3 on
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             read_index <= READ_START;
-            theta      <= '0;
-            cosine     <= '0;
-            sine       <= '0;
-        end else begin
-            if (ip_valid) begin
+            read_lap   <= 1'b1;
+        end else if (stage[2]) begin
+            if (read_index == LAST_INDEX) begin
+                read_index <= '0;
+                read_lap   <= !read_lap;
+            end else begin
                 read_index <= read_index + 6'd1;
             end
-            theta  <= phase_buffer[read_index];
-            cosine <= table_cos;
-            sine   <= table_sin;
+        end
+    end
+
+    // one table serves both parts: cos theta is sin (theta + 90 degrees)
+    // The table takes its angle from a register, so that synthesis keeps a single table.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            theta <= '0;
+        end else if (ip_valid || stage[1]) begin
+            theta <= phase_memory[read_index] + 10'd256;
+        end else begin
+            theta <= phase_memory[read_index];
         end
     end
 
@@ -106,96 +119,96 @@ module remixer (
         .sin_value (table_sin)
     );
 
-    // w = ip * (cos, sin), each 16x12 product split on bit 6 of the table value
-    assign cos_high = cosine[11:6];
-    assign cos_low  = {1'b0, cosine[5:0]};
-    assign sin_high = sine[11:6];
-    assign sin_low  = {1'b0, sine[5:0]};
-
+    // the carrier register holds sin, cos, cos, sin in stages 1 to 4
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            ic_high  <= '0;
-            ic_low   <= '0;
-            qs_high  <= '0;
-            qs_low   <= '0;
-            is_high  <= '0;
-            is_low   <= '0;
-            qc_high  <= '0;
-            qc_low   <= '0;
-            flags_in <= '0;
-        end else if (ip_valid) begin
-            ic_high  <= 22'($signed(ip_i)) * 22'(cos_high);
-            ic_low   <= 23'($signed(ip_i)) * 23'(cos_low);
-            qs_high  <= 22'($signed(ip_q)) * 22'(sin_high);
-            qs_low   <= 23'($signed(ip_q)) * 23'(sin_low);
-            is_high  <= 22'($signed(ip_i)) * 22'(sin_high);
-            is_low   <= 23'($signed(ip_i)) * 23'(sin_low);
-            qc_high  <= 22'($signed(ip_q)) * 22'(cos_high);
-            qc_low   <= 23'($signed(ip_q)) * 23'(cos_low);
-            flags_in <= {ip_tags[3], ip_tags[2], ip_tags[1]};
+            carrier <= '0;
+        end else begin
+            carrier <= table_sin;
         end
     end
 
-    assign real_sum = (28'(ic_high) <<< 6) + 28'(ic_low) - (28'(qs_high) <<< 6) - 28'(qs_low)
-                      + PRODUCT_ROUNDING;
-    assign imaginary_sum = (28'(is_high) <<< 6) + 28'(is_low) + (28'(qc_high) <<< 6) + 28'(qc_low)
-                           + PRODUCT_ROUNDING;
-
+    // rotation: ip_i * s, ip_q * c, ip_i * c, ip_q * s in stages 1 to 4, each 16 by 12 product
+    // split on bit 6 of the carrier value
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            real_rounded      <= '0;
-            imaginary_rounded <= '0;
-            flags_rounded     <= '0;
-        end else if (stage_valid[0]) begin
-            real_rounded      <= real_sum[27:10];
-            imaginary_rounded <= imaginary_sum[27:10];
-            flags_rounded     <= flags_in;
+            operand <= '0;
+        end else if (stage[1] || stage[3]) begin
+            operand <= ip_q;
+        end else begin
+            operand <= ip_i;
         end
     end
 
-    // Re w and the flags wait seven samples, the group delay of the hilbert transformer
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            for (int index = 0; index < 7; index++) begin
-                real_history[index]  <= '0;
-                flags_history[index] <= '0;
-            end
-            real_delayed  <= '0;
-            flags_delayed <= '0;
-        end else if (stage_valid[1]) begin
-            real_history[0]  <= real_rounded;
-            flags_history[0] <= flags_rounded;
-            for (int index = 1; index < 7; index++) begin
-                real_history[index]  <= real_history[index - 1];
-                flags_history[index] <= flags_history[index - 1];
-            end
-            real_delayed  <= real_history[6];
-            flags_delayed <= flags_history[6];
+            product_high <= '0;
+            product_low  <= '0;
+        end else begin
+            product_high <= 22'(operand) * 22'($signed(carrier[11:6]));
+            product_low  <= 22'(operand) * $signed({16'd0, carrier[5:0]});
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            product <= '0;
+        end else begin
+            product <= (28'(product_high) <<< 6) + 28'(product_low);
+        end
+    end
+
+    // im = i * s + q * c is complete after stage 4, re = i * c - q * s after stage 6
+    assign rotation_base = (stage[3] || stage[5]) ? PRODUCT_ROUNDING : rotation;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            rotation <= '0;
+        end else if (stage[6]) begin
+            rotation <= rotation_base - product;
+        end else begin
+            rotation <= rotation_base + product;
         end
     end
 
     hilbert_filter u_hilbert (
-        .clk          (clk),
-        .rst_n        (rst_n),
-        .sample_valid (stage_valid[1]),
-        .sample       (imaginary_rounded),
-        .result       (hilbert_result)
+        .clk    (clk),
+        .rst_n  (rst_n),
+        .stage  (stage[7:2]),
+        .sample (rotation[27:10]),
+        .result (value)
     );
 
-    // v = Re w - H(Im w); real_delayed is read here before the next sample can replace it
+    // flags of ip sample n - 7, taken from their line in stage 3 and carried to stage 9
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            value       <= '0;
-            flags_value <= '0;
-        end else if (stage_valid[5]) begin
-            value       <= (37'(real_delayed) <<< 15) - 37'(hilbert_result);
-            flags_value <= flags_delayed;
+            for (int index = 0; index < 7; index++) begin
+                flag_history[index] <= '0;
+            end
+        end else if (stage[3]) begin
+            flag_history[0] <= ip_tags[3:1];
+            for (int index = 1; index < 7; index++) begin
+                flag_history[index] <= flag_history[index - 1];
+            end
         end
     end
 
-    // code = sat10u(round(v * 1025 / 2**31) + blanking level)
-    assign scaled    = (48'(value) <<< 10) + 48'(value) + CODE_ROUNDING + {7'd0, cfg_blank_level, 31'd0};
-    assign code_wide = scaled[46:31];
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            for (int index = 0; index < 6; index++) begin
+                flag_delay[index] <= '0;
+            end
+        end else begin
+            flag_delay[0] <= flag_history[6];
+            for (int index = 1; index < 6; index++) begin
+                flag_delay[index] <= flag_delay[index - 1];
+            end
+        end
+    end
+
+    // code = sat10u(round(4 * value * 1025 / 2**31) + blanking level)
+    assign scaled    = (45'(value) <<< 10) + 45'(value) + CODE_ROUNDING + {6'd0, cfg_blank_level, 29'd0};
+    assign code_wide = scaled[44:29];
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -203,9 +216,9 @@ module remixer (
             rm_data  <= '0;
             rm_flags <= '0;
         end else begin
-            rm_valid <= stage_valid[6];
-            if (stage_valid[6]) begin
-                rm_flags <= flags_value;
+            rm_valid <= stage[9];
+            if (stage[9]) begin
+                rm_flags <= flag_delay[5];
                 if (code_wide < 16'sd0) begin
                     rm_data <= 10'd0;
                 end else if (code_wide > 16'sd1023) begin
@@ -217,52 +230,26 @@ module remixer (
         end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            stage_valid <= '0;
-        end else begin
-            stage_valid <= {stage_valid[5:0], ip_valid};
-        end
-    end
+    // the interpolator holds ip_i, ip_q and ip_tags until its next ip_valid, and the rotation
+    // reads them in stages 0 to 3
+    assert property (@(posedge clk) disable iff (!rst_n)
+                     ip_valid |-> !(stage[1] || stage[2] || stage[3]))
+        else $error("remixer: ip samples closer than four cycles");
 
-    // the held stage registers and the phase fetch need ip samples at least four cycles apart
-    logic [1:0] ip_gap;
+    assert property (@(posedge clk) disable iff (!rst_n)
+                     (stage[1] || stage[2] || stage[3]) |-> $stable(ip_i) && $stable(ip_q) && $stable(ip_tags))
+        else $error("remixer: ip sample changed while it is rotated");
 
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            ip_gap <= 2'd3;
-        end else if (ip_valid) begin
-            ip_gap <= 2'd0;
-        end else if (ip_gap != 2'd3) begin
-            ip_gap <= ip_gap + 2'd1;
-        end
-    end
+    // the phase of ip sample m is written before the table first reads it, and not yet overwritten
+    // when it is last read in stage 2
+    logic [6:0] phases_held;
 
-    always_ff @(posedge clk) begin
-        if (ip_valid) begin
-            assert (ip_gap == 2'd3)
-                else $error("remixer: ip samples closer than four cycles");
-        end
-    end
+    assign phases_held = ((write_lap != read_lap) ? 7'(PHASE_DEPTH) : 7'd0) + 7'(write_index) - 7'(read_index);
 
-    // written phases minus ip samples: the entry for m - REMIX_DELAY must be written and not yet overwritten
-    logic signed [7:0] phase_lead;
+    assert property (@(posedge clk) disable iff (!rst_n) ip_valid |-> phases_held >= 7'd2)
+        else $error("remixer: phase of ip sample not yet written");
 
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            phase_lead <= '0;
-        end else begin
-            phase_lead <= phase_lead + 8'(mx_valid) - 8'(ip_valid);
-        end
-    end
-
-    always_ff @(posedge clk) begin
-        if (ip_valid) begin
-            assert (phase_lead >= 8'sd2 - 8'(REMIX_DELAY))
-                else $error("remixer: phase of ip sample not yet written");
-            assert (phase_lead <= 8'(PHASE_DEPTH - REMIX_DELAY))
-                else $error("remixer: phase buffer overrun");
-        end
-    end
+    assert property (@(posedge clk) disable iff (!rst_n) stage[2] |-> phases_held <= 7'(PHASE_DEPTH))
+        else $error("remixer: phase memory overrun");
 
 endmodule

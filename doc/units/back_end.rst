@@ -5,10 +5,10 @@ The back end turns the canceller output back into composite video. The interpola
 rate of the complex stream ``y`` to 27 MS/s, the remixer turns it back up to the subcarrier with
 the phase that each sample had at the mixer and forms the real output code with a Hilbert
 transformer, and the video output unit carries the codes and flags into the vid_clk domain and
-drives the east pads. The units are the modules ``interpolator`` (with ``halfband_interpolation``
-for each of I and Q), ``remixer`` (with ``hilbert_filter`` and the carrier unit's
-``carrier_table``) and ``video_output``. The bit-exact model is in ``model/back_end.py`` (classes
-``Interpolator`` and ``Remixer``, and ``VideoOutput``, which passes the codes unchanged).
+drives the east pads. The units are the modules ``interpolator``, ``remixer`` (with
+``hilbert_filter`` and the carrier unit's ``carrier_table``) and ``video_output``. The bit-exact
+model is in ``model/back_end.py`` (classes ``Interpolator`` and ``Remixer``, and ``VideoOutput``,
+which passes the codes unchanged).
 
 The interpolator and the remixer are on pipe_rst_n. The video output unit is on the two video
 resets.
@@ -52,10 +52,57 @@ With ``d[n]`` the ``n``-th ``y`` sample since the pipeline reset (zero before it
 for I and Q separately. The first is exact and needs no rounding. Both carry the tags of
 ``d[n - 4]``, and line_start is cleared on the second. The group delay is 7 samples at 27 MS/s.
 
-The first sample leaves one cycle after ``y_valid`` (``ip_valid`` high in the second cycle) and
-the second five cycles after the first. ``y_valid`` must not come while the pair is still going
-out, which an assertion checks. At the canceller's shortest slot of 9 cycles the two samples of
-consecutive inputs are still 4 cycles apart, which the remixer needs.
+One multiplier serves both parts and all four pairs. The products of sample ``n`` are not formed
+together: the pairs that do not contain ``d[n]`` are already summed in the idle part of the
+previous slot, so only the outer pair ``d[n - 7] + d[n]`` remains when ``d[n]`` arrives. Each
+pair is formed by one adder, multiplied in one stage as two products (the coefficient split into
+a signed upper and an unsigned lower byte, 79 and 101 for 20325), the two products are added in
+the next stage, and the result is added to the sum of its part in the one after. The sums are
+32 bits wide, which holds every value, and start at the rounding constant ``2**14``. After a
+pipeline reset both sums hold ``2**14``, which is the sum of the zero history.
+
+The history holds ``d[n]`` to ``d[n - 6]`` for I and ``d[n]`` to ``d[n - 7]`` for Q, and the
+tags of ``d[n - 1]`` to ``d[n - 4]``. The I outer pair is formed from ``y_i`` in the ``y_valid``
+cycle, before the history shifts, so I needs no eighth entry.
+
+.. list-table:: Interpolator schedule (cycle 0 has ``y_valid``)
+   :header-rows: 1
+
+   * - Cycle
+     - Pair formed
+     - Coefficient
+     - Output
+   * - 0
+     - I: ``d[n] + d[n - 7]``
+     - -580
+     - ``d[n - 4]`` loaded
+   * - 1
+     - Q: ``d[n] + d[n - 7]``
+     - -580
+     - ``ip_valid``, first sample
+   * - 3, 4
+     - I, Q: ``d[n - 2] + d[n - 3]``
+     - 20325
+     -
+   * - 5, 6
+     - I, Q: ``d[n - 1] + d[n - 4]``
+     - -5378
+     - cycle 5: sums of sample ``n`` loaded; cycle 6: ``ip_valid``, second sample
+   * - 7, 8
+     - I, Q: ``d[n] + d[n - 5]``
+     - 2017
+     -
+
+The pairs of cycles 3 to 8 belong to sample ``n + 1``. The outer pair of a cycle ``c`` reaches its
+sum in cycle ``c + 3``, so the I sum of sample ``n`` is complete from cycle 4 and the Q sum from
+cycle 5, and the first pair of sample ``n + 1`` replaces them in cycles 6 and 7. Both sums are
+shifted right by 15 and saturated to 16 bits as they are loaded into ``ip_i`` and ``ip_q``.
+
+The first sample leaves one cycle after ``y_valid`` and the second five cycles after the first,
+as before the multiplier was shared. ``ip_i``, ``ip_q`` and ``ip_tags`` hold their values until
+the next output, which the remixer relies on. ``y_valid`` must not come before cycle 9, which an
+assertion checks. At the canceller's shortest slot of 9 cycles the two samples of consecutive
+inputs are still 4 cycles apart, which the remixer needs.
 
 Remixer
 ^^^^^^^
@@ -63,18 +110,22 @@ Remixer
 Phase pairing
 """""""""""""
 
-The remixer writes ``mx_phase`` into a buffer of 64 entries at every ``mx_valid`` and reads it
-for each ``ip`` sample. Both counters start at the pipeline reset. ``ip`` sample ``m`` takes the
-phase of mixer sample ``m - 8``, and phase 0 for ``m < 8``. The offset follows from the sample
+The remixer writes ``mx_phase`` into a phase memory of 36 entries at every ``mx_valid`` and reads
+it for each ``ip`` sample. Both indices start at the pipeline reset, the read index 8 entries
+behind the write index, and the entries are cleared so that ``ip`` samples 0 to 7 take phase 0.
+``ip`` sample ``m`` takes the phase of mixer sample ``m - 8``. The offset follows from the sample
 counts alone. The decimator's output ``k`` is centred on mixer sample ``2k`` because it emits
 nothing for its zero history, and the interpolator's first output for input ``k`` is
 ``d[k - 4]``, so ``ip`` sample ``2k`` is centred on mixer sample ``2k - 8``. The sync separator
 keeps every line even, so the pairing never slips.
 
-In operation an ``ip`` sample arrives about 16 mixer samples after the phase that it reads was
-written, well inside the buffer. Assertions check that the entry is written at least two samples
-before it is used and not yet overwritten. The phase for the next ``ip`` sample is fetched from
-the buffer and the table two cycles ahead of it.
+The depth follows from the number of phases held. When ``ip`` sample ``m`` arrives, the mixer was
+11 to 16 samples ahead of it in the bench runs, so the memory holds 19 to 24 phases. Each sample
+waiting in the canceller's input buffer adds two, and the buffer holds at most four, so at most 32
+phases are held when an ``ip`` sample arrives. The bench run spi came to 22 samples ahead. Its
+phase is read for the last time two cycles later, when up to two more can have been written, which
+36 entries hold. Assertions check that the phase is written before it is first read and not
+overwritten before it is last read. The unit test runs a segment at the longest wait.
 
 Rotation
 """"""""
@@ -85,8 +136,10 @@ With ``c = cos theta`` and ``s = sin theta`` from ``carrier_table`` (12 bits, am
 
 ``im = (ip_i * s + ip_q * c + 512) >> 10``
 
-are 18-bit signed values. Each 16 by 12 product is formed as two partial products in the first
-stage and summed with the rounding in the second.
+are 18-bit signed values. One multiplier forms the four products one per cycle, each as two
+partial products split on bit 6 of the table value, which are added in the next stage and
+accumulated in the one after. The table is used once a cycle as well. It gives only the sine,
+and ``c`` is read as the sine of ``theta + 256``, which the model defines as the cosine.
 
 Output forming
 """"""""""""""
@@ -125,9 +178,73 @@ remixer's 2047. The gain of the whole path for a low-frequency input is
 code from 0 to 1,023. The rounding to ``2**-10`` of ``re`` and ``im`` keeps 6 bits below the
 output code.
 
+The Hilbert transformer has one multiplier. It takes the difference of two ``im`` samples in one
+stage, multiplies it by ``h_k / 4`` (every ``h_k`` is a multiple of 4) as two partial products
+split on bit 7, adds them in the next stage and subtracts the product from the sum in the one
+after. The sum starts at ``re[n - 7] * 2**13``, so it ends at ``v[n] / 4``, and the code is formed
+from it as ``sat10u((((v / 4) * 1025 + 2**28) >> 29) + cfg_blank_level)``, which equals the form
+above. The terms for ``k = 1, 3, 5`` use only samples already in the line, so they go first, and
+the term for ``k = 7`` takes ``im[n]`` as it arrives.
+
 ``rm_flags`` is ``{field, vs, hs}`` from bits 3, 2 and 1 of ``ip_tags``, delayed by the same 7
-samples. ``rm_valid`` comes 8 cycles after the ``ip_valid`` of the sample that completes the
-output.
+samples.
+
+.. list-table:: Remixer schedule of ``ip`` sample ``n`` (stage 0 has ``ip_valid``)
+   :header-rows: 1
+
+   * - Stage
+     - Rotation
+     - Hilbert transformer
+     - Other
+   * - 0
+     - operand ``ip_i``
+     -
+     - angle ``theta + 256`` loaded
+   * - 1
+     - product ``ip_i s``, operand ``ip_q``
+     -
+     -
+   * - 2
+     - product ``ip_q c``
+     - difference ``k = 1``
+     - last read of the phase memory
+   * - 3
+     - product ``ip_i c``, sum starts
+     - difference ``k = 3``
+     - flags into their line
+   * - 4
+     - product ``ip_q s``, ``im`` complete
+     - difference ``k = 5``
+     -
+   * - 5
+     - sum starts again
+     - difference ``k = 7``, ``im[n]`` into the line, sum starts from ``re[n - 7] * 2**13``
+     -
+   * - 6
+     - ``re`` complete
+     -
+     -
+   * - 7
+     -
+     - ``re[n]`` into the line
+     -
+   * - 8
+     -
+     - last product subtracted
+     -
+   * - 9
+     -
+     -
+     - code and flags loaded
+   * - 10
+     -
+     -
+     - ``rm_valid``
+
+A step named in a stage is registered at the end of that stage. Samples are at least four cycles
+apart, so no stage serves two samples at once. The interpolator holds ``ip_i``, ``ip_q`` and
+``ip_tags`` until its next output, and the remixer reads them in stages 0 to 3. Assertions check
+both.
 
 Review case C-3
 """""""""""""""
@@ -232,12 +349,13 @@ Latency
 ^^^^^^^
 
 From the ``y_valid`` of a canceller sample to the ``rm_valid`` of the code that carries it there
-are 85 core_clk cycles, or 17 samples at 27 MS/s: 40 cycles until the interpolator sends the
-sample as a first output, 35 cycles for the seven samples of the Hilbert transformer's delay,
-and the pipeline of the interpolator (2 cycles after the later ``y_valid``, plus 5 for the second
-output) and of the remixer (8 cycles). The plan allows 18. The unit test measured 79 to 86
-cycles from the edge that raises ``y_valid`` to the one that raises ``rm_valid``, with canceller
-slots of 9 and 10 cycles (the two simulators order that first edge differently by one cycle).
+are 86 core_clk cycles at slots of 10 cycles, about 17 samples at 27 MS/s: 70 cycles for the seven
+slots until ``y[n + 7]``, whose second output completes that code, 6 in the interpolator and 10
+in the remixer. The remixer takes two cycles more than with parallel multipliers, because each
+product and each sum has a stage of its own, and the interpolator's timing is unchanged. The unit
+test measured 81 to 87 cycles from the edge that raises ``y_valid`` to the one that raises
+``rm_valid``, with canceller slots of 9 and 10 cycles. The plan allows 18 samples. In the bench
+run workload the pad-to-pad latency went from 43 to 44 vid_clk cycles with this change.
 
 In the unit test the time from the core_clk edge that writes a word to the vid_clk edge that
 loads it into the output registers was 4.0 to 6.4 vid_clk cycles, with the data path's arrival
@@ -248,40 +366,52 @@ which the plan allows 7.
 Size
 ^^^^
 
-A trial synthesis of each unit alone at the slow corner (1.08 V, 125 C) met 7.407 ns by the
-synthesis estimate with 0.03 to 3.09 ns to spare.
+Every multiplier, adder and table of the interpolator and the remixer serves one product or sum
+a cycle. The counts below are logic cells from ``make cell-count``, which keeps each unit apart
+and flattens its submodules, at the slow corner (1.08 V, 125 C).
 
-.. list-table:: Trial synthesis
+.. list-table:: Logic cells (make cell-count)
    :header-rows: 1
 
    * - Unit
-     - Cells
-     - Registers
+     - Parallel multipliers
+     - Shared multipliers
+     - Registers before
+     - Registers after
      - Plan
    * - interpolator
-     - 4,669
-     - 866
+     - 5,242
+     - 2,893
+     - 886
+     - 466
      - 2,500
-   * - remixer
-     - 11,481
-     - 1,669
+   * - remixer with the Hilbert transformer
+     - 12,022
+     - 6,456
+     - 1,713
+     - 1,099
      - 1,000
-   * - of which Hilbert transformer
-     - 2,786
-     - 538
-     -
-   * - of which carrier_table
-     - 1,029
-     - 0
-     -
-   * - video_output
-     - 1,050
-     - 280
-     - 500
 
-The back end is about 17,200 cells against the plan's 4,000. The phase buffer (640 registers and
-its read multiplexer), the Hilbert transformer and the four rotation products, none of which the
-plan counted, make up most of the difference. The figures are estimates before placement.
+Most of what remains is storage. A register that holds its value between samples takes three
+cells in this library (the flip-flop, an AND-OR gate and an inverter), against one for a register
+that loads in every cycle. A trial shift register of 144 such bits took 432 cells. The remixer
+holds 360 bits of phases and 378 bits of ``re`` and ``im`` history, and the interpolator 240 bits
+of history, 32 of tags and 104 of sums and outputs. Synthesized with its submodules kept apart,
+the remixer's own logic (phase memory, rotation, output code) counts 3,104 cells with 572
+registers, the Hilbert transformer 2,869 with 527, and the table 430. The remixer is therefore
+well above the plan's 1,000 cells, which did not count the phase memory, the rotation or the
+Hilbert transformer.
+
+Without the angle register in front of the table the remixer counted 7,269 cells, which points to
+synthesis building the table once for each angle.
+
+Synthesis of the chip (``make synth``) meets core_clk by its layout estimate with 0.16 ns to
+spare (FLOW-040 in the synthesis log), where synth-2 of the run records gave 0.21 ns. In the
+register-to-register timing report of the same run the Hilbert transformer's lower partial
+product is the latest path of the chip at -0.95 ns, against -0.88 ns for the next, a product of
+the canceller. Every product of this size ends in a ripple adder of about 25 bits. Other forms of
+the Hilbert multiplier (a signed lower part, three partial products, the coefficients decoded in
+the multiplier stage) gave -0.80 to -1.16 ns in the same report.
 
 Verification
 ^^^^^^^^^^^^
@@ -293,8 +423,13 @@ The unit test (``tests/unit/back_end``) runs in the simulator with ``files.f``:
   random samples, tags and phases, NTSC tones with a detuned NCO phase cut by a pipeline reset in
   mid-traffic, PAL tones starting in the first cycle after that reset, and full-scale constants
   that saturate the interpolator and the output code. The blanking level is 512 in the random
-  segment, 240 in the tone segments and 1023 in the constant one. Canceller samples come 9 or 10 cycles
-  apart and mixer phases every 5 or 6 cycles. A corrupted expected file made it fail.
+  segment, 240 in the tone segments and 1023 in the constant one. Canceller samples come 9 or 10
+  cycles apart and mixer phases every 5 or 6 cycles. Each canceller sample waits for the mixer
+  to be 12 (random and constant segments), 16 (NTSC) or 24 (PAL) samples ahead, the last being
+  the longest wait of the chip, so the phase memory is used to its depth. A corrupted expected
+  file made it fail, and so did three bad inputs, each caught by its assertion: a wait of 30
+  samples (phase memory overrun), of -8 samples (phase not yet written) and canceller samples 8
+  cycles apart (``+lead=30``, ``+lead=-8``, ``+gap=8``).
 * ``tb_video_output`` checks the start-up, outputs of 0 before a start, consecutive words at a
   constant latency, an underflow restart, an overflow flush and restart with one ``event_error``
   each, a video reset in mid-traffic and five resets at different phases, and that no word is
@@ -304,6 +439,9 @@ The unit test (``tests/unit/back_end``) runs in the simulator with ``files.f``:
 * ``design_filters.py --check`` fails when the model's coefficients differ from the design.
 * ``response.py`` is the gain check above, with its two misses.
 
-Both testbenches also passed from a random start state of each unit (one seed each). A netlist
+``tb_back_end`` also passed from a random start state of the interpolator and of the remixer (seeds
+1 and 2 each), and ``tb_video_output`` from one of the video output unit (one seed). A netlist
 run, and the video reset in every cycle of a transfer between the clocks (it was applied at five
-phases), were not run.
+phases), were not run. The assertion that ``ip_i``, ``ip_q`` and ``ip_tags`` stay unchanged while
+the remixer reads them fired with canceller samples 8 cycles apart, but no input of the
+interpolator within its rules can make it fail.

@@ -1,7 +1,6 @@
 rtl/synchronizer.sv
 rtl/async_fifo.sv
 rtl/carrier_table.sv
-rtl/halfband_interpolation.sv
 rtl/interpolator.sv
 rtl/hilbert_filter.sv
 rtl/remixer.sv

@@ -27,7 +27,7 @@ def random_segment(generator, count):
             "q": generator.randint(-32768, 32767),
             "tags": generator.randint(0, 255),
         })
-    phases = [generator.randint(0, 1023) for _ in range(2 * count + 16)]
+    phases = [generator.randint(0, 1023) for _ in range(2 * count + 32)]
     return samples, phases
 
 
@@ -61,7 +61,7 @@ def tone_segment(generator, count, step, amplitude):
     accumulator = generator.randint(0, (1 << 32) - 1)
     detuned = step + generator.randint(-4000, 4000)
     phases = []
-    for _ in range(2 * count + 16):
+    for _ in range(2 * count + 32):
         phases.append(accumulator >> 22)
         accumulator = (accumulator + detuned) & 0xFFFFFFFF
     return samples, phases
@@ -93,24 +93,27 @@ def main():
     # random full scale, ntsc tones cut by a pipeline reset, pal tones from the first cycle after
     # that reset, and a quiet segment at full scale with a constant phase
     # the blanking level is 240 apart from the random segment (512) and the quiet one (1023)
+    # the lead is the mixer sample count by which y[k] waits beyond 2 * k: 12 is the shortest wait
+    # of the chip, 16 its usual longest, and 24 its longest with four samples waiting in the
+    # canceller's input buffer
     segments = []
     samples, phases = random_segment(generator, 2000)
-    segments.append((samples, phases, len(samples), 512))
+    segments.append((samples, phases, len(samples), 512, 12))
     samples, phases = tone_segment(generator, 2000, NTSC_NCO_STEP, 20000)
-    segments.append((samples, phases, 1234, 240))
+    segments.append((samples, phases, 1234, 240, 16))
     samples, phases = tone_segment(generator, 2000, PAL_NCO_STEP, 30000)
-    segments.append((samples, phases, len(samples), 240))
+    segments.append((samples, phases, len(samples), 240, 24))
     constant = [{"i": 32767, "q": -32768, "tags": 0x0E}] * 100 + [{"i": -32768, "q": 32767, "tags": 0}] * 100
-    segments.append((constant, [generator.randint(0, 1023)] * 416, len(constant), 1023))
+    segments.append((constant, [generator.randint(0, 1023)] * 432, len(constant), 1023, 12))
 
     with open(folder / "segments.txt", "w") as plan, \
             open(folder / "y.hex", "w") as y_file, \
             open(folder / "phase.hex", "w") as phase_file, \
             open(folder / "ip.hex", "w") as ip_file, \
             open(folder / "rm.hex", "w") as rm_file:
-        for samples, phases, cut, blank_level in segments:
+        for samples, phases, cut, blank_level, lead in segments:
             ip_samples, rm_samples = expected(samples, phases, blank_level)
-            plan.write(f"{len(samples)} {len(phases)} {len(ip_samples)} {cut} {blank_level}\n")
+            plan.write(f"{len(samples)} {len(phases)} {len(ip_samples)} {cut} {blank_level} {lead}\n")
             for sample in samples:
                 y_file.write(f"{wrap16(sample['i']):04x} {wrap16(sample['q']):04x} {sample['tags']:02x}\n")
             for theta in phases:

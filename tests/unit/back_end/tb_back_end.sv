@@ -59,6 +59,7 @@ module tb_back_end;
     int ip_count [8];
     int cut_count [8];
     int blank_count [8];
+    int lead_count [8];
     logic [39:0] y_vector [$];
     logic [9:0]  phase_vector [$];
     logic [39:0] ip_vector [$];
@@ -72,17 +73,19 @@ module tb_back_end;
         int c;
         int d;
         int e;
+        int f;
         file = $fopen({folder, "/segments.txt"}, "r");
         if (file == 0) $fatal(1, "cannot open %s/segments.txt", folder);
         segment_count = 0;
         while (!$feof(file)) begin
-            fields = $fscanf(file, "%d %d %d %d %d\n", a, b, c, d, e);
-            if (fields == 5) begin
+            fields = $fscanf(file, "%d %d %d %d %d %d\n", a, b, c, d, e, f);
+            if (fields == 6) begin
                 y_count[segment_count] = a;
                 phase_count[segment_count] = b;
                 ip_count[segment_count] = c;
                 cut_count[segment_count] = d;
                 blank_count[segment_count] = e;
+                lead_count[segment_count] = f;
                 segment_count++;
             end else if (fields != -1) begin
                 $fatal(1, "unparsed line in segments.txt");
@@ -171,8 +174,13 @@ module tb_back_end;
 
     // stimulus: mixer phases every five cycles, and canceller samples at least nine cycles apart,
     // each only after the mixer sample that the decimator would need for it
+    // y[k] waits for mixer sample 2 * k + lead, which sets how many phases the remixer holds.
+    // +lead= and +gap= override the segment's lead and the shortest canceller slot, which the
+    // assertion checks are seen to catch.
     int y_base = 0;
     int phase_base = 0;
+    int lead_override = 0;
+    int shortest_gap = 9;
 
     task automatic run_segment(input int segment);
         int y_index;
@@ -180,11 +188,13 @@ module tb_back_end;
         int since_y;
         int since_phase;
         int gap;
+        int lead;
+        lead = (lead_override != 0) ? lead_override : lead_count[segment];
         y_index = 0;
         phase_index = 0;
         since_y = 100;
         since_phase = 100;
-        gap = 9;
+        gap = shortest_gap;
         ip_seen = 0;
         rm_seen = 0;
         while (y_index < cut_count[segment] || (cut_count[segment] == y_count[segment]
@@ -200,13 +210,13 @@ module tb_back_end;
                 phase_index++;
                 since_phase = ($urandom_range(0, 7) == 0) ? 1 : 0;
             end
-            if (y_index < cut_count[segment] && since_y >= gap && phase_index >= 2 * y_index + 12) begin
+            if (y_index < cut_count[segment] && since_y >= gap && phase_index >= 2 * y_index + lead) begin
                 {y_tags, y_i, y_q} = {y_vector[y_base + y_index][39:32], y_vector[y_base + y_index][31:0]};
                 y_valid <= 1'b1;
                 y_cycle[y_index % 8192] = cycle;
                 y_index++;
                 since_y = 0;
-                gap = 9 + $urandom_range(0, 1);
+                gap = shortest_gap + $urandom_range(0, 1);
             end
         end
         @(posedge clk);
@@ -219,6 +229,8 @@ module tb_back_end;
     initial begin
         string folder;
         if (!$value$plusargs("vectors=%s", folder)) folder = "build/unit_back_end/vectors";
+        void'($value$plusargs("lead=%d", lead_override));
+        void'($value$plusargs("gap=%d", shortest_gap));
         load_vectors(folder);
         $display("loaded %0d segments", segment_count);
 
