@@ -136,6 +136,21 @@ made and the test or run that covers it. Model cases are those of ``model/cases.
      - The reference-line LMS takes one gradient step per averaged round, and the stored
        waveform's correlation between neighbouring delays spreads each step over several taps,
        so three rounds in 40 fields leave -10.6 dB of a near echo and -19.4 dB of far echoes.
+       Two causes were found. The single step is one. The other lies in the two cases: their
+       echo gains are not a composite gain turned by the subcarrier phase over the delay, so
+       each echo acts on the luma image below 3.17 MHz (NTSC) with the conjugate of its gain,
+       which one complex tap per delay cannot follow. With the echo gains written into the taps and the
+       LMS off, the residual is -18.1 dB and -22.6 dB.
      - high
-     - Open: the update needs several steps per round or a decorrelated regressor.
-     - model cases near_echo and window_echoes (listed misses)
+     - Partly fixed, in the model only. The block solve (LMS engine and reference averager,
+       Block solve of a round) makes eight passes of coordinate descent over the taps and a delay-0 term while
+       the average is held, each step normalized by the waveform energy and the error updated
+       in place. It gives -16.8 dB and -21.8 dB on the two cases, and on delayed copies of the
+       composite signal at the same delays -38.9 dB (near_ghost, against -17.4 dB with one
+       step) and -47.7 dB (window_ghosts, against -39.8 dB). The RTL still takes one step,
+       because the averager needs the window delays or the engine a write path into the
+       average banks. near_echo and window_echoes stay listed misses. They need a tap response
+       that changes at the composite zero frequency, where most of the luma lies. That was
+       reasoned, and no search over tap settings was run.
+     - model cases near_echo and window_echoes (listed misses), near_ghost (listed miss until
+       the RTL has the solve) and window_ghosts, each run with and without ``--ref-solve``

@@ -89,8 +89,11 @@ def test_segments(source, fields, last):
     return segments
 
 
+REF_SOLVE = False
+
+
 def run_chip(source, settings, fields, waveform=None, taps=None, trace=False):
-    chip = Dragonet(settings, waveform=waveform)
+    chip = Dragonet(settings, waveform=waveform, ref_solve=REF_SOLVE)
     if taps:
         for tap, value in taps.items():
             chip.write_tap(tap, value)
@@ -151,6 +154,18 @@ def echo_residual(case, cache):
     expected = {}
     for echo in case.get("echo", []):
         expected[echo["delay"]] = complex(*echo["gain"])
+
+    # the same echoes with their own gains written into the taps and the LMS off
+    tap_of = {chip.canceller.delay_of(tap): tap for tap in range(chip.taps)}
+    preset_text = "not every echo delay is a tap delay"
+    if expected and all(delay in tap_of for delay in expected):
+        preset = {}
+        for delay, gain in expected.items():
+            preset[tap_of[delay]] = complex(round(gain.real * ONE), round(gain.imag * ONE))
+        _, _, preset_out, _ = run_chip(echo_source, quiet, short, taps=preset)
+        preset = output_segments(preset_out, clean_segments)
+        preset_db = energy_db([p - c for p, c in zip(preset, clean)], clean)
+        preset_text = f"{preset_db:.1f} dB with the taps at the echo gains"
     shown = []
     for tap in range(chip.taps):
         delay = chip.canceller.delay_of(tap)
@@ -160,7 +175,7 @@ def echo_residual(case, cache):
     passed = after_db <= limit
     figure = (f"residual {before_db:.1f} dB before, {after_db:.1f} dB after "
               f"(limit {limit} dB), rounds {chip.ref_done}")
-    detail = "taps " + " ".join(shown)
+    detail = "taps " + " ".join(shown) + f"; {preset_text}"
     return passed, figure, detail
 
 
@@ -295,7 +310,11 @@ KINDS = {
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("cases", nargs="*", help="case files (default: every file in tests/cases)")
+    parser.add_argument("--ref-solve", action="store_true",
+                        help="reference-line update by the block solver")
     args = parser.parse_args()
+    global REF_SOLVE
+    REF_SOLVE = args.ref_solve
     paths = [Path(p) for p in args.cases] or sorted(CASE_DIR.glob("*.toml"))
     if not paths:
         print("FAIL no case files found")

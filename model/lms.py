@@ -7,6 +7,8 @@ LOCKED = 7
 
 WINDOW_LIMIT = 192
 CAPTURE_LENGTH = 512
+REF_PASSES = 8
+SOLVE_LINES = 32
 
 
 def bit(value, index):
@@ -228,8 +230,9 @@ class ReferenceAverager:
 # LmsEngine.push_y before ReferenceAverager.push_y for the output sample; after a write
 # to an enable it calls apply_config on both, because the hardware acts on it at once
 class LmsEngine:
-    def __init__(self, config, averager, taps=16):
+    def __init__(self, config, averager, taps=16, solve=False):
         self.config = config
+        self.solve = solve
         self.averager = averager
         self.taps = taps
         self.window_open = False
@@ -323,9 +326,23 @@ class LmsEngine:
                 "mu_ref": config["mu_ref"],
             }
             self.ref_tap = 0
-            self._ref_gradient()
+            if self.solve:
+                self._ref_solve()
+                self.ref_state = "solving"
+                self.solve_wait = SOLVE_LINES
+            else:
+                self._ref_gradient()
+        elif self.ref_state == "solving":
+            self.solve_wait -= 1
+            if self.solve_wait == 0:
+                self.ref_increment = self.ref_totals[0]
+                self.ref_state = "offer"
         elif self.ref_state == "due":
-            self._ref_gradient()
+            if self.solve:
+                self.ref_increment = self.ref_totals[self.ref_tap]
+                self.ref_state = "offer"
+            else:
+                self._ref_gradient()
 
     def _ref_gradient(self):
         config = self.ref_config
@@ -347,6 +364,51 @@ class LmsEngine:
             saturate(round_shift(total_q, shift), 24),
         )
         self.ref_state = "offer"
+
+    def _ref_solve(self):
+        """Coordinate descent over the taps on the round's block least-squares problem."""
+        config = self.ref_config
+        offset = config["ref_s"] - config["ref_w"]
+        log2 = config["log2"]
+        error = []
+        for index in range(CAPTURE_LENGTH):
+            average = self.averager.average[index]
+            target = self.averager.wave_sample(offset + index)
+            error.append([(average[0] >> log2) - 16 * target[0],
+                          (average[1] >> log2) - 16 * target[1]])
+        energy = 0
+        for index in range(CAPTURE_LENGTH):
+            wave_i, wave_q = self.averager.wave_sample(index)
+            energy += wave_i * wave_i + wave_q * wave_q
+        self.ref_totals = [(0, 0)] * self.taps
+        if energy == 0:
+            return
+
+        # the last coordinate, at delay 0, takes up the gain and phase error that the carrier
+        # loop leaves in the round, which the near taps would otherwise try to follow
+        delays = [self.tap_delay(tap) for tap in range(self.taps)] + [0]
+        for _ in range(REF_PASSES):
+            for tap, delay in enumerate(delays):
+                start = offset - delay
+                total_i = 0
+                total_q = 0
+                for index in range(CAPTURE_LENGTH):
+                    wave_i, wave_q = self.averager.wave_sample(start + index)
+                    error_i, error_q = error[index]
+                    total_i += error_i * wave_i + error_q * wave_q
+                    total_q += error_q * wave_i - error_i * wave_q
+                step_i = saturate(((total_i << 20) + energy) // (2 * energy), 24)
+                step_q = saturate(((total_q << 20) + energy) // (2 * energy), 24)
+                for index in range(CAPTURE_LENGTH):
+                    wave_i, wave_q = self.averager.wave_sample(start + index)
+                    error_i, error_q = error[index]
+                    error_i -= round_shift(step_i * wave_i - step_q * wave_q, 19)
+                    error_q -= round_shift(step_i * wave_q + step_q * wave_i, 19)
+                    error[index] = [saturate(error_i, 24), saturate(error_q, 24)]
+                if tap < self.taps:
+                    old = self.ref_totals[tap]
+                    self.ref_totals[tap] = (saturate(old[0] + step_i, 24),
+                                            saturate(old[1] + step_q, 24))
 
     def update_for(self, position):
         config = self.config

@@ -47,7 +47,6 @@ module lms_engine #(
 
     localparam int WINDOW_TAPS = (TAPS - 8) / 2;
     localparam logic [7:0] WINDOW_LIMIT = 8'd192;
-    localparam logic [3:0] REF_SELECT = 4'd8;
 
     typedef enum logic [2:0] {
         REF_IDLE,
@@ -156,6 +155,10 @@ module lms_engine #(
                 issue_index <= '0;
                 issue_first <= first_burst;
             end else if (issue_busy) begin
+                for (int d = 0; d < 7; d++) begin
+                    near_hold_i[d] <= near_hold_i[d + 1];
+                    near_hold_q[d] <= near_hold_q[d + 1];
+                end
                 issue_index <= issue_index + 3'd1;
                 if (issue_index == 3'd7) begin
                     issue_busy <= 1'b0;
@@ -187,27 +190,32 @@ module lms_engine #(
     logic signed [23:0] ref_inc_i;
     logic signed [23:0] ref_inc_q;
 
-    // shared complex multiplier
+    // shared complex multiplier, three real products with the sums formed ahead of them
+    logic signed [17:0] operand_a_i;
+    logic signed [17:0] operand_a_q;
+    logic signed [15:0] operand_b_i;
+    logic signed [15:0] operand_b_q;
+    logic signed [18:0] op_a_sum;
     logic signed [17:0] op_a_i;
     logic signed [17:0] op_a_q;
     logic signed [15:0] op_b_i;
-    logic signed [15:0] op_b_q;
+    logic signed [16:0] op_b_sum;
+    logic signed [16:0] op_b_difference;
     logic               s0_valid;
-    logic [3:0]         s0_select;
+    logic               s0_ref;
     logic               s0_first;
     logic               s1_valid;
-    logic [3:0]         s1_select;
+    logic               s1_ref;
     logic               s1_first;
     logic               s2_valid;
-    logic [3:0]         s2_select;
+    logic               s2_ref;
     logic               s2_first;
     logic               s3_valid;
-    logic [3:0]         s3_select;
+    logic               s3_ref;
     logic               s3_first;
-    logic signed [33:0] product_ii;
-    logic signed [33:0] product_qq;
-    logic signed [33:0] product_qi;
-    logic signed [33:0] product_iq;
+    logic signed [34:0] product_sum;
+    logic signed [34:0] product_i;
+    logic signed [34:0] product_q;
     logic signed [34:0] combined_i;
     logic signed [34:0] combined_q;
     logic               ref_operand;
@@ -218,94 +226,98 @@ module lms_engine #(
     assign wave_sample_q = 16'($signed(wave_rdata[23:12]));
     assign ref_operand = return_b[1];
 
+    assign operand_a_i = issue_busy ? burst_error_i : ref_error_i;
+    assign operand_a_q = issue_busy ? burst_error_q : ref_error_q;
+    assign operand_b_i = issue_busy ? 16'(near_hold_i[0]) : (return_b_wave[1] ? wave_sample_i : 16'sd0);
+    assign operand_b_q = issue_busy ? 16'(near_hold_q[0]) : (return_b_wave[1] ? wave_sample_q : 16'sd0);
+
     always_ff @(posedge lms_clk or negedge rst_n) begin
         if (!rst_n) begin
+            op_a_sum <= '0;
             op_a_i <= '0;
             op_a_q <= '0;
             op_b_i <= '0;
-            op_b_q <= '0;
+            op_b_sum <= '0;
+            op_b_difference <= '0;
             s0_valid <= 1'b0;
-            s0_select <= '0;
+            s0_ref <= 1'b0;
             s0_first <= 1'b0;
-        end else if (issue_busy) begin
-            op_a_i <= burst_error_i;
-            op_a_q <= burst_error_q;
-            op_b_i <= near_hold_i[issue_index];
-            op_b_q <= near_hold_q[issue_index];
+        end else if (issue_busy || ref_operand) begin
+            op_a_sum <= 19'(operand_a_i) + 19'(operand_a_q);
+            op_a_i <= operand_a_i;
+            op_a_q <= operand_a_q;
+            op_b_i <= operand_b_i;
+            op_b_sum <= 17'(operand_b_i) + 17'(operand_b_q);
+            op_b_difference <= 17'(operand_b_i) - 17'(operand_b_q);
             s0_valid <= 1'b1;
-            s0_select <= {1'b0, issue_index};
-            s0_first <= issue_first;
-        end else if (ref_operand) begin
-            op_a_i <= ref_error_i;
-            op_a_q <= ref_error_q;
-            op_b_i <= return_b_wave[1] ? wave_sample_i : 16'sd0;
-            op_b_q <= return_b_wave[1] ? wave_sample_q : 16'sd0;
-            s0_valid <= 1'b1;
-            s0_select <= REF_SELECT;
-            s0_first <= 1'b0;
+            s0_ref <= !issue_busy;
+            s0_first <= issue_busy && issue_first;
         end else begin
             s0_valid <= 1'b0;
         end
     end
 
-    lms_multiplier u_multiplier_ii (
+    // a * conj(b) = (ai + j aq)(bi - j bq): real ai bi + aq bq = bi (ai + aq) - aq (bi - bq),
+    // imaginary aq bi - ai bq = bi (ai + aq) - ai (bi + bq)
+    lms_multiplier #(
+        .A_WIDTH (19),
+        .B_WIDTH (16)
+    ) u_multiplier_sum (
         .clk     (lms_clk),
         .rst_n   (rst_n),
-        .a       (op_a_i),
+        .a       (op_a_sum),
         .b       (op_b_i),
-        .product (product_ii)
+        .product (product_sum)
     );
 
-    lms_multiplier u_multiplier_qq (
+    lms_multiplier #(
+        .A_WIDTH (18),
+        .B_WIDTH (17)
+    ) u_multiplier_q (
         .clk     (lms_clk),
         .rst_n   (rst_n),
         .a       (op_a_q),
-        .b       (op_b_q),
-        .product (product_qq)
+        .b       (op_b_difference),
+        .product (product_q)
     );
 
-    lms_multiplier u_multiplier_qi (
-        .clk     (lms_clk),
-        .rst_n   (rst_n),
-        .a       (op_a_q),
-        .b       (op_b_i),
-        .product (product_qi)
-    );
-
-    lms_multiplier u_multiplier_iq (
+    lms_multiplier #(
+        .A_WIDTH (18),
+        .B_WIDTH (17)
+    ) u_multiplier_i (
         .clk     (lms_clk),
         .rst_n   (rst_n),
         .a       (op_a_i),
-        .b       (op_b_q),
-        .product (product_iq)
+        .b       (op_b_sum),
+        .product (product_i)
     );
 
-    // conj on the second operand
+    // complex combine
     always_ff @(posedge lms_clk or negedge rst_n) begin
         if (!rst_n) begin
             s1_valid <= 1'b0;
-            s1_select <= '0;
+            s1_ref <= 1'b0;
             s1_first <= 1'b0;
             s2_valid <= 1'b0;
-            s2_select <= '0;
+            s2_ref <= 1'b0;
             s2_first <= 1'b0;
             s3_valid <= 1'b0;
-            s3_select <= '0;
+            s3_ref <= 1'b0;
             s3_first <= 1'b0;
             combined_i <= '0;
             combined_q <= '0;
         end else begin
             s1_valid <= s0_valid;
-            s1_select <= s0_select;
+            s1_ref <= s0_ref;
             s1_first <= s0_first;
             s2_valid <= s1_valid;
-            s2_select <= s1_select;
+            s2_ref <= s1_ref;
             s2_first <= s1_first;
             s3_valid <= s2_valid;
-            s3_select <= s2_select;
+            s3_ref <= s2_ref;
             s3_first <= s2_first;
-            combined_i <= 35'(product_ii) + 35'(product_qq);
-            combined_q <= 35'(product_qi) - 35'(product_iq);
+            combined_i <= product_sum - product_q;
+            combined_q <= product_sum - product_i;
         end
     end
 
@@ -319,19 +331,20 @@ module lms_engine #(
     logic signed [41:0] sum_i;
     logic signed [41:0] sum_q;
     form_state_t        form_state;
-    logic [2:0]         form_index;
+    logic [4:0]         form_index;
     logic               burst_in_flight;
     logic               ref_in_flight;
     logic               feed_burst;
     logic               feed_ref;
-    logic signed [41:0] round_value_i;
-    logic signed [41:0] round_value_q;
+    logic               feed_part;
+    logic               ref_feed_part;
+    logic signed [41:0] round_value;
     logic [5:0]         round_shift;
-    logic signed [23:0] round_result_i;
-    logic signed [23:0] round_result_q;
+    logic signed [23:0] round_result;
     logic [2:0]         round_valid;
     logic [2:0]         round_ref;
-    logic [2:0]         round_index [3];
+    logic [2:0]         round_part;
+    logic               burst_turn;
     logic [7:0]         burst_pending;
     logic               offer_burst;
     logic               offer_ref;
@@ -339,43 +352,46 @@ module lms_engine #(
     logic               taken;
     logic               last_tap;
 
-    assign add_base_i = s3_select[3] ? ref_acc_i : burst_acc_i[s3_select[2:0]];
-    assign add_base_q = s3_select[3] ? ref_acc_q : burst_acc_q[s3_select[2:0]];
+    // the burst gradients form a ring that turns once per product and once per cycle of
+    // forming, so the tap in hand is always at position 0 and a full round of turns restores
+    // tap d to position d for the update bus
+    assign add_base_i = s3_ref ? ref_acc_i : burst_acc_i[0];
+    assign add_base_q = s3_ref ? ref_acc_q : burst_acc_q[0];
     assign sum_i = (s3_first ? 42'sd0 : add_base_i) + 42'(combined_i);
     assign sum_q = (s3_first ? 42'sd0 : add_base_q) + 42'(combined_q);
 
     assign burst_in_flight = issue_busy
-        || (s0_valid && !s0_select[3])
-        || (s1_valid && !s1_select[3])
-        || (s2_valid && !s2_select[3])
-        || (s3_valid && !s3_select[3]);
+        || (s0_valid && !s0_ref)
+        || (s1_valid && !s1_ref)
+        || (s2_valid && !s2_ref)
+        || (s3_valid && !s3_ref);
     assign ref_in_flight = avg_req || wave_req
         || (return_a != '0) || (return_b != '0)
-        || (s0_valid && s0_select[3])
-        || (s1_valid && s1_select[3])
-        || (s2_valid && s2_select[3])
-        || (s3_valid && s3_select[3]);
+        || (s0_valid && s0_ref)
+        || (s1_valid && s1_ref)
+        || (s2_valid && s2_ref)
+        || (s3_valid && s3_ref);
 
-    assign feed_burst = form_state == FORM_FEED;
+    // one rounding unit takes the I part and then the Q part of each gradient
+    assign feed_burst = form_state == FORM_FEED && !form_index[4];
     assign feed_ref = ref_state == REF_FORM && !feed_burst;
-    assign round_value_i = feed_burst ? burst_acc_i[form_index] : ref_acc_i;
-    assign round_value_q = feed_burst ? burst_acc_q[form_index] : ref_acc_q;
+    assign feed_part = feed_burst ? form_index[0] : ref_feed_part;
+    always_comb begin
+        if (feed_burst) begin
+            round_value = feed_part ? burst_acc_q[0] : burst_acc_i[0];
+        end else begin
+            round_value = feed_part ? ref_acc_q : ref_acc_i;
+        end
+    end
+    assign burst_turn = (s3_valid && !s3_ref) || (form_state == FORM_FEED && form_index[0]);
     assign round_shift = feed_burst ? 6'd7 + 6'(cfg_mu_burst) : 6'd3 + 6'(ref_mu);
 
-    lms_round u_round_i (
+    lms_round u_round (
         .clk    (lms_clk),
         .rst_n  (rst_n),
-        .value  (round_value_i),
+        .value  (round_value),
         .shift  (round_shift),
-        .result (round_result_i)
-    );
-
-    lms_round u_round_q (
-        .clk    (lms_clk),
-        .rst_n  (rst_n),
-        .value  (round_value_q),
-        .shift  (round_shift),
-        .result (round_result_q)
+        .result (round_result)
     );
 
     always_ff @(posedge lms_clk or negedge rst_n) begin
@@ -384,9 +400,7 @@ module lms_engine #(
             form_index <= '0;
             round_valid <= '0;
             round_ref <= '0;
-            for (int stage = 0; stage < 3; stage++) begin
-                round_index[stage] <= '0;
-            end
+            round_part <= '0;
         end else begin
             case (form_state)
                 FORM_IDLE: begin
@@ -401,17 +415,15 @@ module lms_engine #(
                     end
                 end
                 default: begin
-                    form_index <= form_index + 3'd1;
-                    if (form_index == 3'd7) begin
+                    form_index <= form_index + 5'd1;
+                    if (form_index == 5'd31) begin
                         form_state <= FORM_IDLE;
                     end
                 end
             endcase
             round_valid <= {round_valid[1:0], feed_burst || feed_ref};
             round_ref <= {round_ref[1:0], feed_ref};
-            round_index[0] <= form_index;
-            round_index[1] <= round_index[0];
-            round_index[2] <= round_index[1];
+            round_part <= {round_part[1:0], feed_part};
         end
     end
 
@@ -426,24 +438,39 @@ module lms_engine #(
             ref_inc_i <= '0;
             ref_inc_q <= '0;
         end else begin
-            if (s3_valid && s3_select[3]) begin
+            if (s3_valid && s3_ref) begin
                 ref_acc_i <= sum_i;
                 ref_acc_q <= sum_q;
             end else if (ref_state == REF_SETUP) begin
                 ref_acc_i <= '0;
                 ref_acc_q <= '0;
             end
-            if (s3_valid && !s3_select[3]) begin
-                burst_acc_i[s3_select[2:0]] <= sum_i;
-                burst_acc_q[s3_select[2:0]] <= sum_q;
+            if (burst_turn) begin
+                for (int d = 0; d < 7; d++) begin
+                    burst_acc_i[d] <= burst_acc_i[d + 1];
+                    burst_acc_q[d] <= burst_acc_q[d + 1];
+                end
+                burst_acc_i[7] <= burst_acc_i[0];
+                burst_acc_q[7] <= burst_acc_q[0];
             end
-            if (round_valid[2] && !round_ref[2]) begin
-                burst_acc_i[round_index[2]] <= 42'(round_result_i);
-                burst_acc_q[round_index[2]] <= 42'(round_result_q);
+            if (s3_valid && !s3_ref) begin
+                burst_acc_i[7] <= sum_i;
+                burst_acc_q[7] <= sum_q;
             end
-            if (round_valid[2] && round_ref[2]) begin
-                ref_inc_i <= round_result_i;
-                ref_inc_q <= round_result_q;
+
+            // the ring turns after every second feed, so the rounded I part returns at
+            // position 7 in a turning cycle and the Q part a cycle later at position 6
+            if (round_valid[2] && !round_ref[2] && !round_part[2]) begin
+                burst_acc_i[6] <= 42'(round_result);
+            end
+            if (round_valid[2] && !round_ref[2] && round_part[2]) begin
+                burst_acc_q[6] <= 42'(round_result);
+            end
+            if (round_valid[2] && round_ref[2] && !round_part[2]) begin
+                ref_inc_i <= round_result;
+            end
+            if (round_valid[2] && round_ref[2] && round_part[2]) begin
+                ref_inc_q <= round_result;
             end
         end
     end
@@ -479,6 +506,7 @@ module lms_engine #(
     always_ff @(posedge lms_clk or negedge rst_n) begin
         if (!rst_n) begin
             ref_state <= REF_IDLE;
+            ref_feed_part <= 1'b0;
             ref_tap <= '0;
             ref_log2 <= '0;
             ref_mu <= '0;
@@ -534,6 +562,7 @@ module lms_engine #(
                 end
                 REF_SETUP: begin
                     ref_state <= REF_RUN;
+                    ref_feed_part <= 1'b0;
                     ref_m <= '0;
                     ref_phase <= '0;
                     target_index <= ref_offset;
@@ -570,11 +599,14 @@ module lms_engine #(
                 end
                 REF_FORM: begin
                     if (feed_ref) begin
-                        ref_state <= REF_ROUNDING;
+                        ref_feed_part <= !ref_feed_part;
+                        if (ref_feed_part) begin
+                            ref_state <= REF_ROUNDING;
+                        end
                     end
                 end
                 REF_ROUNDING: begin
-                    if (round_valid[2] && round_ref[2]) begin
+                    if (round_valid[2] && round_ref[2] && round_part[2]) begin
                         ref_state <= REF_OFFER;
                     end
                 end
@@ -628,7 +660,7 @@ module lms_engine #(
             avg_consumed <= taken && offered_ref && last_tap && ref_state == REF_OFFER;
             event_ref_done <= taken && offered_ref && last_tap && ref_state == REF_OFFER;
 
-            if (round_valid[2] && !round_ref[2] && round_index[2] == 3'd7) begin
+            if (form_state == FORM_FEED && form_index == 5'd31) begin
                 burst_pending <= 8'hff;
             end
             if (taken && !offered_ref) begin

@@ -387,13 +387,13 @@ module reference_averager (
     logic signed [23:0] old_i;
     logic signed [23:0] old_q;
     logic [23:0]        wave_word;
-    logic signed [17:0] probe_a;
-    logic signed [15:0] probe_b;
-    logic signed [15:0] probe_wave_q;
+    logic signed [16:0] probe_a;
+    logic signed [11:0] probe_b;
+    logic signed [11:0] probe_wave_q;
     logic               probe_second;
     logic [2:0]         probe_step;
     logic [2:0]         probe_last;
-    logic signed [33:0] probe_product;
+    logic signed [28:0] probe_product;
     logic [47:0]        avg_bank0_rdata;
     logic [47:0]        avg_bank1_rdata;
     logic [47:0]        wave_bank_rdata;
@@ -444,12 +444,12 @@ module reference_averager (
 
             // probe correlation, one multiplier used twice per sample
             if (capture_return[1] && capture_probe) begin
-                probe_a <= 18'(capture_i);
-                probe_b <= 16'($signed(wave_word[11:0]));
-                probe_wave_q <= 16'($signed(wave_word[23:12]));
+                probe_a <= capture_i;
+                probe_b <= wave_word[11:0];
+                probe_wave_q <= wave_word[23:12];
                 probe_second <= 1'b1;
             end else if (probe_second) begin
-                probe_a <= 18'(capture_q);
+                probe_a <= capture_q;
                 probe_b <= probe_wave_q;
             end
             probe_step <= {probe_step[1:0], (capture_return[1] && capture_probe) || probe_second};
@@ -463,7 +463,10 @@ module reference_averager (
         end
     end
 
-    lms_multiplier u_probe_multiplier (
+    lms_multiplier #(
+        .A_WIDTH (17),
+        .B_WIDTH (12)
+    ) u_probe_multiplier (
         .clk     (avg_clk),
         .rst_n   (rst_n),
         .a       (probe_a),

@@ -193,6 +193,189 @@ taken, the gradient of tap ``k + 1`` is computed from the next window close, so 
 updated on the ``k``-th line of the sequence. After the take of tap ``TAPS - 1`` the engine pulses
 ``avg_consumed`` and ``event_ref_done`` in the same cycle.
 
+Engine datapath
+^^^^^^^^^^^^^^^
+
+The burst and reference products share one complex multiplier, which forms ``a * conj(b)`` from
+three real products. Their operand sums are formed and registered ahead of them. The real part
+is the first product minus the second, and the imaginary part the first minus the third. Each
+real product is split on the low eight bits of its second operand over two pipeline stages.
+
+.. list-table:: Real products of the complex multiplier
+   :header-rows: 1
+
+   * - Product
+     - Operand bits
+     - Result bits
+   * - ``b_i (a_i + a_q)``
+     - 19 x 16
+     - 35
+   * - ``a_q (b_i - b_q)``
+     - 18 x 17
+     - 35
+   * - ``a_i (b_i + b_q)``
+     - 18 x 17
+     - 35
+
+For a burst sample ``a`` is the burst error and ``b`` the near sample ``y[n - d]``. For the
+reference gradient ``a`` is ``e[m]`` and ``b`` the waveform sample. The eight near samples of a
+burst sample are loaded into a shift register and read at its head, one a cycle. The products
+of a burst sample take eight consecutive cycles, and the reference gradient uses the multiplier
+only outside the burst window.
+
+.. list-table:: Multiplier pipeline (cycles after the operands are chosen)
+   :header-rows: 1
+
+   * - Cycle
+     - Stage
+   * - 1
+     - operands and operand sums registered
+   * - 2
+     - partial products registered
+   * - 3
+     - products registered
+   * - 4
+     - real and imaginary parts registered, then added to the gradient in hand
+
+The eight burst gradients ``G_d`` (42 bits per part) form a ring. Position 0 holds the gradient in
+hand, and the ring turns once for each product of a burst sample, so ``d = 1 .. 8`` pass
+position 0 in order and every gradient is back in place after the eight products. The update bus
+reads the increments at fixed positions once forming is done.
+
+One rounding unit (three stages: bias, arithmetic shift, saturation to 24 bits) forms the
+increments, the I part and then the Q part of each gradient. Forming starts when no burst
+product is in flight and takes 32 cycles.
+
+.. list-table:: Forming of the burst increments (cycle ``c`` = 0 to 31)
+   :header-rows: 1
+
+   * - Cycle
+     - Action
+   * - even ``c`` below 16
+     - I part at position 0 enters the rounding unit
+   * - odd ``c`` below 16
+     - Q part at position 0 enters the rounding unit
+   * - every odd ``c``
+     - the ring turns at the end of the cycle
+   * - ``c + 3`` after a feed of I
+     - rounded I written at position 6 as the ring turns
+   * - ``c + 3`` after a feed of Q
+     - rounded Q written at position 6
+   * - 31
+     - increments marked pending, after 16 turns that bring the ring back in place
+
+The reference increment goes through the same unit, I and Q in two cycles outside the burst
+forming. The averager's probe correlation uses one real multiplier of 17 x 12 bits (the turned
+``y`` part and the waveform part), two products per capture sample.
+
+Block solve of a round
+^^^^^^^^^^^^^^^^^^^^^^
+
+One gradient step per round moves the taps slowly, because neighbouring delays of the stored
+waveform are strongly correlated and each step spreads over several taps. The block solve
+replaces the gradient of each tap by the solution of the round's least-squares problem, found
+by coordinate descent while the average is held. It is defined in the reference model (class
+``LmsEngine`` with ``solve`` set) and is not yet built in the RTL, which still takes one gradient
+step per tap. The chip model selects it with ``ref_solve``, and ``model/cases.py --ref-solve``
+runs the model cases with it.
+
+The solve starts at the first window close after ``avg_ready``, from the same latched
+configuration as the gradient. The error ``e[m]`` of the reference-line LMS is formed once and
+kept per capture sample. The waveform energy is
+
+``E = sum |Wv[i]|**2`` over ``i = 0 .. 511``
+
+and the coordinates are the ``TAPS`` taps in tap order, followed by one more coordinate at delay 0
+whose regressor is the target ``Wv[S + m - W]`` itself. The delay-0 coordinate takes up the gain
+and phase error that the carrier loop leaves in the round. Its steps are never sent, and without
+it the near taps follow that error. Eight passes are made over the coordinates. For coordinate
+``k`` with delay ``d_k``, and ``r[m] = Wv[S + m - d_k - W]`` (zero outside 0 to 511), each step
+computes
+
+``g = sum e[m] * conj(r[m])`` over ``m = 0 .. 511``, at full precision
+
+``step = sat24(floor((g * 2**20 + E) / (2 * E)))`` per part, which is ``g * 2**19 / E`` rounded
+half up
+
+``e[m] = sat24(e[m] - round(step * r[m] / 2**19))`` per part, for every ``m``
+
+and adds the step to the tap's total, saturated to 24 bits. The error is held in 24 bits per
+part, the width of an average word, and ``g`` needs 46 bits. The step is in units of the
+coefficient LSB, because the tap's regressor in units of ``y`` is ``16 r[m]`` and a coefficient
+LSB is ``2**-23``. It minimizes the error energy along the tap when the tap's regressor lies
+wholly inside the capture. A regressor cut off by the capture has less energy than ``E``, so its
+step falls short of the minimum, which slows the descent but keeps it stable. With ``E = 0``
+every total is zero. ``cfg_mu_ref`` does not enter the solve. The totals are offered in place of the gradients,
+tap ``k`` on the ``k``-th line of the update sequence, which starts at the 32nd window close
+after the solve started.
+
+The solve is exact only for a round that starts with the taps at zero. With ``y = x / (1 + C)``
+the exact target of a later round is the error filtered by ``1 + C`` with the current
+coefficients, which the engine does not hold, so each round solves for the remaining echo only
+approximately. This follows from the canceller arithmetic and was not measured on its own.
+
+.. list-table:: Planned RTL schedule of the block solve (one complex multiplier, core cycles)
+   :header-rows: 1
+
+   * - Step
+     - Count
+     - Cycles
+   * - energy, one read per waveform word
+     - 1
+     - 260
+   * - coordinate step: correlation with ``r_k`` fused with the in-place update by the step of
+       the previous coordinate (two cycles per ``m``), then the division
+     - 17 x 8 = 136
+     - 1,100 each
+   * - total
+     -
+     - about 160,000 with the idle cycles, or 19 lines, against the 32 lines allowed and a
+       field of 2.25 million
+
+Each step needs two regressor words every two samples, one read and one write of the error per
+sample, and one idle cycle in 16 for the register-port windows. The error can be held in the
+average banks in place of ``A[m]``, so no memory is added. The averager then needs the window
+delays (``cfg_win_a`` and ``cfg_win_b``), or the engine a write path into the average banks.
+Neither is in the present port list, so the RTL waits for that change.
+
+.. list-table:: Model cases with one gradient step and with the block solve (model/cases.py)
+   :header-rows: 1
+
+   * - Case
+     - Echoes
+     - Gradient step
+     - Block solve
+     - Taps at the echo gains, LMS off
+   * - near_echo
+     - delay 1, 0.15 + 0.26j
+     - -10.6 dB
+     - -16.8 dB
+     - -18.1 dB
+   * - window_echoes
+     - delays 1,005 and 1,013
+     - -19.4 dB
+     - -21.8 dB
+     - -22.6 dB
+   * - near_ghost
+     - delay 1, composite 0.3
+     - -17.4 dB
+     - -38.9 dB
+     - -59.9 dB
+   * - window_ghosts
+     - delays 1,005 and 1,013, composite 0.2 and -0.18
+     - -39.8 dB
+     - -47.7 dB
+     - -50.8 dB
+
+The echoes of near_echo and window_echoes have baseband gains that are not a composite gain
+turned by the subcarrier phase over the delay. Such an echo acts on the luma image that the
+complex stream keeps below 3.17 MHz (NTSC) with the conjugate of its gain, which one complex tap
+per delay cannot follow. With the echo's own gains written into the taps and the LMS off, the
+residual is -18.1 dB and -22.6 dB, short of the -30 dB limit. near_ghost and window_ghosts hold
+delayed copies of the composite signal at the same delays. The last column comes from the
+cases' own runs with the taps preset, and the other figures from ``model/cases.py`` with and
+without ``--ref-solve``.
+
 Update bus
 ^^^^^^^^^^
 
@@ -248,7 +431,7 @@ hardware acts on it at once. The RTL gives the same results provided the assumpt
      - RTL
    * - burst increments pending
      - at the ``y`` sample that closes the window
-     - about 30 cycles later
+     - about 35 cycles later
    * - gradient of reference tap ``k`` formed
      - at the ``y`` sample that closes the window
      - about 1,100 cycles later
@@ -400,6 +583,11 @@ on the free clock, and their statuses and pulses must agree in every cycle.
      - 2,070
      - pass
 
+Before the testbench, ``check_block_solve.py`` runs the model's block solve on averages built
+from one echo (delays 1, 3 and 810, the last through ``S = W + 802``) with a noise-like waveform
+and the taps at zero. The echo's tap must come within 0.01 of the echo gain and every other tap
+below 0.01. All three pass, and with no passes all three fail. The check covers the model only.
+
 The testbench was seen to fail on a wrong expected increment and on a wrong expected average
 word, and on a copy of the averager whose clock enable lacks the term for a change of the
 enable. The following are not covered: a write to the waveform during a gradient (the model
@@ -412,3 +600,12 @@ Known weaknesses
 The alignment rests on four probe signs. A wrong sign from a noisy or ghosted probe field can
 match another position of the sequence, and the round is then averaged with wrong weights. No
 check of the average against the waveform follows the alignment.
+
+The block solve identifies the taps only within the band of the stored waveform. On a slow
+chirp it put an echo at delay 3 almost wholly on the tap at delay 1, because the regressors of
+neighbouring delays are nearly collinear there. An echo that the taps cannot follow drives the
+near taps far from it with either update: with a baseband gain of 0.3 at delay 1 (a quadrature
+echo of the composite signal) the residual after 40 fields was -4.1 dB with one gradient step
+and -2.9 dB with the block solve, against -12.7 dB before adaptation and -13.2 dB with the
+taps at the echo gain. These runs used a copy of near_echo with that gain and are not kept as
+cases.

@@ -15,6 +15,9 @@ verilator --lint-only -Wall -DFUNCTIONAL --top-module reference_averager "$root/
     "$root/rtl/reference_averager.sv" \
     "$models/RM_IHPSG13_1P_core_behavioral_bm_bist.v" "$models/RM_IHPSG13_1P_256x48_c2_bm_bist.v"
 
+# block solve of the model on known echoes
+python3 "$root/tests/unit/lms/check_block_solve.py"
+
 # vectors from the reference model
 for name in $cases; do
     python3 "$root/tests/unit/lms/make_vectors.py" "$name" "$build/$name.vec"
