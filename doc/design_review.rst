@@ -154,3 +154,15 @@ made and the test or run that covers it. Model cases are those of ``model/cases.
        reasoned, and no search over tap settings was run.
      - model cases near_echo and window_echoes (listed misses), near_ghost (listed miss until
        the RTL has the solve) and window_ghosts, each run with and without ``--ref-solve``
+
+Changes after the review
+------------------------
+
+Before RTL freeze the units were rebuilt to come closer to the planned size, from 78,483 to
+56,286 logic cells at 16 taps. The rebuild shares multipliers and adders over the cycles of a
+sample, and changes no unit boundary, clock, memory, sample format or schedule of the
+specification. Three changes touch the plan's description of the canceller and were not put
+before a second review: each complex product of the tap units takes three real multiplies in
+place of four, one accumulator takes every unit's products in place of a final sum of partial
+sums, and the delay-1 loop now closes in 4 core cycles. The bench and the unit tests hold every
+unit bit-exact with the model, and the pad-to-pad latency stays at 43 vid_clk cycles.

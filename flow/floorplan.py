@@ -83,6 +83,7 @@ def main():
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--pads", required=True)
     parser.add_argument("--output", required=True)
+    parser.add_argument("--core-side", type=float, help="the core side fixed at RTL freeze, in um")
     args = parser.parse_args()
 
     sizes, classes = read_lef_sizes(args.lef)
@@ -138,6 +139,11 @@ def main():
     side_by_stack = 4 * sram_height + TAP_CHANNEL + LMS_BAND + BACK_TO_BACK
     side_by_row = 2 * reference_width + SIDE_BY_SIDE + 2 * HALO
     core_side = max(side_by_area, side_by_stack, side_by_row)
+    if args.core_side:
+        if args.core_side < max(side_by_stack, side_by_row):
+            fail("the fixed core side %.1f um is below the SRAM stack's %.1f um"
+                 % (args.core_side, max(side_by_stack, side_by_row)))
+        core_side = args.core_side
     core_width = snap_up(core_side, SITE_WIDTH)
     core_height = snap_up(core_side, ROW_HEIGHT)
 

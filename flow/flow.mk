@@ -36,10 +36,13 @@ floorplan: $(FLOW_RESULTS)/2_floorplan.odb
 
 place: $(FLOW_RESULTS)/3_place.def $(FLOW_BUILD)/placed.png
 
+# the core side from 54% utilization of the netlist of the RTL freeze (7340a3d), held for later netlists
+FLOORPLAN_CORE_SIDE ?= 1619.1
+
 $(FLOW_BUILD)/floorplan.mk: $(FLOW_NETLIST) $(FLOW_ROOT)/flow/floorplan.py $(FLOW_ROOT)/flow/pads.tcl
 	mkdir -p $(FLOW_BUILD)
 	$(PYTHON) $(FLOW_ROOT)/flow/floorplan.py --netlist $(FLOW_NETLIST) --pads $(FLOW_ROOT)/flow/pads.tcl \
-		$(addprefix --lef ,$(FLOW_LEFS)) --output $@
+		$(addprefix --lef ,$(FLOW_LEFS)) --core-side $(FLOORPLAN_CORE_SIDE) --output $@
 
 $(FLOW_RESULTS)/2_floorplan.odb: $(FLOORPLAN_INPUTS)
 	mkdir -p $(FLOW_RESULTS)
