@@ -4,3 +4,7 @@
 NETLIST_CELL_MODELS = -nospecify $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v \
 	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v
 RESET_STATE_SIM = $(SIM) --threads $(SIM_THREADS) --top reset_state_tb $(SRAM_MODELS) $(IO_MODEL)
+
+# scan shift check on the routed netlist, with the chain lengths in an argument file
+SCAN_SHIFT_SIM = $(SIM) --threads $(SIM_THREADS) --top scan_shift_tb $(SRAM_MODELS) $(IO_MODEL) $(NETLIST_CELL_MODELS)
+SIM_ARGUMENT_FILE = -f
