@@ -143,6 +143,7 @@ signoff:
 	status=0; \
 	signoff run signoff/dragonet.toml -j $(SIGNOFF_THREADS) -D build=$(BUILD) --out $(BUILD)/signoff/dragonet || status=1; \
 	$(MAKE) checks CHECKS_SIGNOFF=$(BUILD)/signoff/dragonet || status=1; \
+	$(MAKE) scan-shift-bad || status=1; \
 	$(MAKE) check-layers || status=1; \
 	$(MAKE) handoff || status=1; \
 	exit $$status

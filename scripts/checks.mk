@@ -7,6 +7,8 @@ CHECKS_FLOORPLAN ?= $(FLOW_BUILD)/floorplan.mk
 CHECKS_DEF ?= $(FINAL_DEF)
 CHECKS_GDS ?= $(FINAL_GDS)
 CHECKS_SIGNOFF ?= $(BUILD)/signoff/dragonet
+CHECKS_ROUTED_NETLIST ?= $(FLOW_RESULTS)/6_final.v
+CHECKS_CHAIN_REPORT ?= $(FLOW_REPORTS)/scan_chains.rpt
 
 CHECKS_TECH_LEF = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
 CHECKS_RING_LEFS = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_io.lef \
@@ -16,13 +18,13 @@ CHECKS_LAYOUT_PYTHON = $(if $(PYTHON_EXE),$(PYTHON_EXE),$(PYTHON))
 # Each check writes NAME.log and NAME.status, so that one miss does not hide the others.
 CHECKS_RUN = { $(2); } > $(CHECKS_DIR)/$(1).log 2>&1; echo $$? > $(CHECKS_DIR)/$(1).status; tail -1 $(CHECKS_DIR)/$(1).log
 
-CHECKS = reset_state_rtl reset_state_netlist utilization current_density pad_ring
+CHECKS = reset_state_rtl reset_state_netlist utilization current_density pad_ring scan_shift
 
-.PHONY: checks checks-selftest reset-state-bad
+.PHONY: checks checks-selftest reset-state-bad scan-shift scan-shift-bad
 
 checks:
 	rm -rf $(CHECKS_DIR)/*.log $(CHECKS_DIR)/*.status
-	mkdir -p $(CHECKS_DIR)
+	mkdir -p $(CHECKS_DIR) $(SCAN_DIR)
 	$(call CHECKS_RUN,reset_state_rtl,$(RESET_STATE_SIM) $(CELL_MODELS) $(RTL_FILES) tb/reset_state_tb.sv)
 	$(call CHECKS_RUN,reset_state_netlist,$(RESET_STATE_SIM) $(NETLIST_CELL_MODELS) $(CHECKS_NETLIST) tb/reset_state_tb.sv)
 	$(call CHECKS_RUN,utilization,$(PYTHON) scripts/check_utilization.py --def $(CHECKS_PLACED_DEF) \
@@ -32,11 +34,12 @@ checks:
 		--current VDD=$(CHECKS_SIGNOFF)/ir/VDD.current.csv --current VSS=$(CHECKS_SIGNOFF)/ir/VSS.current.csv)
 	$(call CHECKS_RUN,pad_ring,$(CHECKS_LAYOUT_PYTHON) scripts/check_pad_ring.py --gds $(CHECKS_GDS) \
 		--interface doc/interface.rst --pads flow/pads.tcl)
-	@{ echo "checks of $(CHECKS_DEF), $(CHECKS_GDS) and $(CHECKS_SIGNOFF)"; \
+	$(call CHECKS_RUN,scan_shift,$(SCAN_SHIFT))
+	@{ echo "checks of $(CHECKS_DEF), $(CHECKS_GDS), $(CHECKS_ROUTED_NETLIST) and $(CHECKS_SIGNOFF)"; \
 	  for name in $(CHECKS); do \
 	    status=$$(cat $(CHECKS_DIR)/$$name.status); \
 	    verdict=$$(test "$$status" = 0 && echo pass || echo FAIL); \
-	    printf '%-20s %-4s  %s\n' $$name $$verdict "$$(grep -E '^(pass|FAIL) |core_clk cycles checked' $(CHECKS_DIR)/$$name.log | tail -1 | sed 's/^[a-zA-Z]*  //')"; \
+	    printf '%-20s %-4s  %s\n' $$name $$verdict "$$(grep -E '^(pass|FAIL) |core_clk cycles checked|chains shifted' $(CHECKS_DIR)/$$name.log | tail -1 | sed 's/^[a-zA-Z]*  //')"; \
 	  done; } | tee $(CHECKS_DIR)/summary.txt
 	@! grep -q '^[a-z_]* *FAIL' $(CHECKS_DIR)/summary.txt
 
@@ -68,3 +71,34 @@ reset-state-bad:
 	$(PYTHON) tests/cases/reset_state_no_reset.py rtl/video_output.sv vout_hs $(RESET_BAD_DIR)/video_output.sv
 	$(call CHECKS_EXPECT_FAIL,reset_state,$(RESET_STATE_SIM) $(CELL_MODELS) \
 		$(addprefix $(RESET_BAD_DIR)/,$(notdir $(RTL_FILES))) tb/reset_state_tb.sv,'unknown at .* vout_hs')
+
+# Every chain of the routed netlist shifts a pattern of its own from scan_in to scan_out, with
+# the chain lengths taken from the flow's chain report.
+SCAN_DIR = $(CHECKS_DIR)/scan_shift
+SCAN_SHIFT = $(PYTHON) scripts/scan_chains.py --report $(CHECKS_CHAIN_REPORT) --netlist $(CHECKS_ROUTED_NETLIST) \
+	--output $(SCAN_DIR)/chains.f && \
+	$(SCAN_SHIFT_SIM) $(CHECKS_ROUTED_NETLIST) tb/scan_shift_tb.sv $(SIM_ARGUMENT_FILE) $(SCAN_DIR)/chains.f
+
+scan-shift:
+	mkdir -p $(SCAN_DIR)
+	$(call CHECKS_RUN,scan_shift,$(SCAN_SHIFT))
+	@test "$$(cat $(CHECKS_DIR)/scan_shift.status)" = 0
+
+# The routed netlist with two neighbours of chain 1 exchanged, one register short of its report,
+# and the good netlist with the length of chain 3 left out. Both need a routed netlist, which CI
+# does not build, so this target stays out of checks-selftest.
+SCAN_BAD_DIR = $(CHECKS_DIR)/scan_shift_bad
+SCAN_BAD_NETLIST = $(SCAN_BAD_DIR)/broken_chain.v
+
+scan-shift-bad:
+	rm -rf $(SCAN_BAD_DIR)
+	mkdir -p $(SCAN_BAD_DIR)
+	$(PYTHON) tests/cases/scan_chain_break.py --netlist $(CHECKS_ROUTED_NETLIST) --report $(CHECKS_CHAIN_REPORT) \
+		--chain 1 --position 1000 --output $(SCAN_BAD_NETLIST)
+	$(PYTHON) scripts/scan_chains.py --report $(CHECKS_CHAIN_REPORT) --netlist $(SCAN_BAD_NETLIST) \
+		--output $(SCAN_BAD_DIR)/chains.f
+	$(call CHECKS_EXPECT_FAIL,scan_shift,$(SCAN_SHIFT_SIM) $(SCAN_BAD_NETLIST) tb/scan_shift_tb.sv \
+		$(SIM_ARGUMENT_FILE) $(SCAN_BAD_DIR)/chains.f,'SCAN SHIFT FAIL: 1 of 4 chains')
+	grep -v '^+chain3_' $(SCAN_BAD_DIR)/chains.f > $(SCAN_BAD_DIR)/chain3_unknown.f
+	$(call CHECKS_EXPECT_FAIL,scan_shift_unknown,$(SCAN_SHIFT_SIM) $(CHECKS_ROUTED_NETLIST) tb/scan_shift_tb.sv \
+		$(SIM_ARGUMENT_FILE) $(SCAN_BAD_DIR)/chain3_unknown.f,'SCAN SHIFT FAIL: a chain length is unknown')
