@@ -123,16 +123,21 @@ foreach inst [$block getInsts] {
         set pieces [list [list $pin_layer $start $end]]
     }
 
-    # the strap keeps clear of the other net's straps that run out to the ring
+    # The strap keeps clear of the straps that run out to the ring, the other net's and its own
+    # net's as well, since a core strap of its own net that ends in the ring beside it leaves a gap
+    # under the minimum spacing. The rings themselves are where the straps end.
     set spacing [expr {5 * $dbu}]
     set free [list [list [expr {($vertical ? $pin_x0 : $pin_y0) + $inset}] [expr {($vertical ? $pin_x1 : $pin_y1) - $inset}]]]
     foreach piece $pieces {
         lassign $piece layer_name from to
         set low [expr {min($from, $to)}]
         set high [expr {max($from, $to)}]
-        foreach other_swire [[$block findNet $other_net($net_name)] getSWires] {
+        foreach other_swire [concat [[$block findNet $other_net($net_name)] getSWires] [$net getSWires]] {
             foreach box [$other_swire getWires] {
                 if {[$box isVia] || [[$box getTechLayer] getName] ne $layer_name} {
+                    continue
+                }
+                if {[$box getWireShapeType] eq "RING" && [[$other_swire getNet] getName] eq $net_name} {
                     continue
                 }
                 if {$vertical} {
