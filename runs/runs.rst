@@ -108,3 +108,46 @@ before the clock tree. Area is the core's side and its utilization.
      - 0 (router)
      - 2,690 um die
      - eco-1.rst
+   * - synth-3
+     - 7340a3d
+     - synthesis, units on shared arithmetic, RTL freeze
+     - +0.28 ns (estimate)
+     - -
+     - -
+     - -
+     - -
+     - 56,286 logic cells
+     - synth-3.rst
+
+   * - route-3
+     - e156851
+     - routed, hold ECO, GDS (RTL of 7340a3d)
+     - +1.222 ns (global route)
+     - 0
+     - +0.101 ns (global route)
+     - 2 tracks, rerouted
+     - 0 (router)
+     - 1,619.5 um, 53.9% placed, 58% routed
+     - route-3.rst
+
+   * - signoff-4
+     - 4e530e8
+     - whole sign-off on the first build of route-3, stopped after slack, electrical and power
+     - met in every mode and corner
+     - 0
+     - met
+     - -
+     - not run
+     - 2,490 um die
+     - route-3.rst
+
+   * - signoff-5
+     - e156851
+     - whole sign-off on route-3
+     - +1.018 ns
+     - 0
+     - +0.058 ns (func, fast)
+     - none
+     - 0 (kit deck, main rules)
+     - 2,490 um die, 6,200,100 um2
+     - signoff-5.rst
