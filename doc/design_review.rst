@@ -147,9 +147,13 @@ made and the test or run that covers it. Model cases are those of ``model/cases.
        the average is held, each step normalized by the waveform energy and the error updated
        in place. It gives -16.8 dB and -21.8 dB on the two cases, and on delayed copies of the
        composite signal at the same delays -38.9 dB (near_ghost, against -17.4 dB with one
-       step) and -47.7 dB (window_ghosts, against -39.8 dB). The RTL still takes one step,
-       because the averager needs the window delays or the engine a write path into the
-       average banks. near_echo and window_echoes stay listed misses. They need a tap response
+       step) and -47.7 dB (window_ghosts, against -39.8 dB). The frozen RTL still takes one
+       step. A solver built in the averager with one multiplier matched the model bit for bit
+       in the LMS unit test (near_ghost -36.0 dB, window_ghosts -49.2 dB with its longer
+       schedule), but it adds about 4,500 logic cells, and in the outline of the freeze the
+       placed utilization rose to 60.4% against the floorplan check's 54% plus or minus 4, so
+       it is not part of the design. A smaller solver, or an outline derived again, is the next
+       step. near_echo and window_echoes stay listed misses. They need a tap response
        that changes at the composite zero frequency, where most of the luma lies. That was
        reasoned, and no search over tap settings was run.
      - model cases near_echo and window_echoes (listed misses), near_ghost (listed miss until
