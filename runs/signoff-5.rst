@@ -84,3 +84,15 @@ density at 0.539 of the limit at worst (Metal1 on VSS), the pad list against the
 with labels) and the scan shift of the four chains (16,385 bits, no miss), all passing; every
 signal segment of the routed DEF lies on Metal1 to Metal5 (``make check-layers``). The hand-off
 views were written from the same database (``make handoff``).
+
+::
+
+   reset_state_rtl      pass  1500 core_clk cycles checked, 0 with an unknown output pad
+   reset_state_netlist  pass  1500 core_clk cycles checked, 0 with an unknown output pad
+   utilization          pass  utilization 53.91%, specification 54% +- 1 point
+   current_density      pass  worst ratio 0.539 (Metal1 on VSS), every layer of every rail within the technology LEF's limit
+   pad_ring             pass  64 pads match the pad list in cell, side, order and label
+   scan_shift           pass  4 chains shifted, 16385 bits checked, 0 misses
+
+Latency and throughput are held to their limits by the sign-off command's goals check (43
+vid_clk cycles against 48, 10 core cycles per sample against 10), so no own script repeats it.
