@@ -151,3 +151,14 @@ before the clock tree. Area is the core's side and its utilization.
      - 0 (kit deck, main rules)
      - 2,490 um die, 6,200,100 um2
      - signoff-5.rst
+
+   * - signoff-6
+     - 6d8492d
+     - whole sign-off on route-3, SIGNOFF OPEN (routing top layer only)
+     - +1.018 ns
+     - 0
+     - +0.058 ns (func, fast)
+     - none
+     - 0 (kit deck, main rules)
+     - 2,490 um die, 6,200,100 um2
+     - signoff-6.rst
