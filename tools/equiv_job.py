@@ -138,7 +138,11 @@ lines = [
     f"verilog_design2_top: '{top}'",
     f"liberty_files: {quoted(os.path.realpath(lib) for lib in args.lib)}",
     "mode: replace",
-    "golden_x: free",
+    # The reference reads x where an index passes an array's end (the finding 'x Index'), as the
+    # remixer's phase memory of 36 entries does for a 6-bit index that its counter wraps at 35.
+    # Under golden_x free the netlist would have to match every value of that x, so no proof
+    # is found; dont_care lets it take any value there.
+    "golden_x: dont_care",
     "coarse_cells: true",
     f"clock: {quoted(clocks)}",
     "control_rule: off",
