@@ -162,3 +162,25 @@ before the clock tree. Area is the core's side and its utilization.
      - 0 (kit deck, main rules)
      - 2,490 um die, 6,200,100 um2
      - signoff-6.rst
+
+   * - ci-2
+     - cb6a817
+     - CI from a clean clone, through placement and equivalence
+     - +1.275 ns (placed, ideal clocks)
+     - 0
+     - +0.278 ns (fast)
+     - not routed
+     - not routed
+     - 1,619.5 um, 53.9%
+     - ci-2.rst
+
+   * - signoff-7
+     - cb6a817
+     - make signoff from a clean checkout, SIGNOFF OPEN (routing top layer only)
+     - +1.018 ns
+     - 0
+     - +0.058 ns (func, fast)
+     - none
+     - 0 (kit deck, main rules)
+     - 2,490 um die, 6,200,100 um2
+     - signoff-7.rst
