@@ -152,7 +152,7 @@ made and the test or run that covers it. Model cases are those of ``model/cases.
        in the LMS unit test (near_ghost -36.0 dB, window_ghosts -49.2 dB with its longer
        schedule), but it adds about 4,500 logic cells, and in the outline of the freeze the
        placed utilization rose to 60.4% against the floorplan check's 54% plus or minus 4, so
-       it is not part of the design. A smaller solver, or an outline derived again, is the next
+       it is not part of the design, and that trial RTL was not kept. A smaller solver, or an outline derived again, is the next
        step. near_echo and window_echoes stay listed misses. They need a tap response
        that changes at the composite zero frequency, where most of the luma lies. That was
        reasoned, and no search over tap settings was run.
