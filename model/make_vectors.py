@@ -25,9 +25,9 @@ WAVE_BASE = 0x800
 # vertical interval
 LEAD_LINES = 6
 
-# the average sets end this many samples after the first average completes, with the fields as
-# an upper bound, and their fields hold only the reference line and its neighbours, to keep
-# the runs short
+# The average sets end this many samples after the first average completes, or after the
+# reference round that follows it has updated the last tap, with the fields as an upper bound.
+# Their fields hold only the reference line and its neighbours, to keep the runs short.
 AVERAGE_MARGIN = 2000
 AVERAGE_FIELDS = 14
 AVERAGE_LINES = ("blank", "reference", "blank", "bars", "blank")
@@ -49,8 +49,8 @@ SETS = {
         "echoes": [],
         "registers": {"burst_lms_enable": 1, "mu_burst": 6},
     },
-    # window starts 102 and 611 are 2 and 3 modulo 4, the default 9 and 500 of the average sets
-    # 1 and 0. The set starts in the active part of a line, so that the first samples after a
+    # window starts 102 and 611 are 2 and 3 modulo 4, and those of the average sets (9, and 100
+    # or 500) 1 and 0. The set starts in the active part of a line, so that the first samples after a
     # restart are far from blanking.
     "windows": {
         "standard": "ntsc",
@@ -68,20 +68,21 @@ SETS = {
         "echoes": [],
         "registers": {"burst_lms_enable": 1, "mu_burst": 0, "burst_i": -32768, "burst_q": 0},
     },
+    # window B at 100 lies inside the capture, so that its taps get gradients of their own
     "average_ntsc": {
         "standard": "ntsc",
         "fields": AVERAGE_FIELDS,
         "lines": AVERAGE_LINES,
-        "stop_after_average": True,
+        "stop_after": "round",
         "first_field": 0,
         "echoes": [Echo(2, complex(0.1, -0.1))],
-        "registers": {"ref_lms_enable": 1, "avg_fields_log2": 1, "mu_ref": 3},
+        "registers": {"ref_lms_enable": 1, "avg_fields_log2": 1, "mu_ref": 3, "win_b": 100},
     },
     "average_pal": {
         "standard": "pal",
         "fields": AVERAGE_FIELDS,
         "lines": AVERAGE_LINES,
-        "stop_after_average": True,
+        "stop_after": "average",
         "first_field": 4,
         "echoes": [],
         "registers": {"ref_lms_enable": 1, "avg_fields_log2": 1, "mu_ref": 3},
@@ -101,12 +102,12 @@ def control_last(writes):
     return [w for w in writes if w[0] != control] + [w for w in writes if w[0] == control]
 
 
-def average_end(chip, codes):
+def average_end(chip, codes, stop):
     for index, code in enumerate(codes):
         chip.push(code)
-        if chip.averages:
+        if (chip.ref_done if stop == "round" else chip.averages):
             return index + AVERAGE_MARGIN
-    raise RuntimeError("no average completes in the set")
+    raise RuntimeError(f"no {stop} completes in the set")
 
 
 def build(name, spec, out_dir):
@@ -137,8 +138,8 @@ def build(name, spec, out_dir):
         chip.write_tap(tap, value)
     lead = LEAD_LINES * source.standard.line_samples
     codes = source.samples(spec["fields"], lead=lead)[spec.get("first_sample", 0):]
-    if spec.get("stop_after_average"):
-        codes = codes[:average_end(Dragonet(settings, waveform=waveform), codes)]
+    if spec.get("stop_after"):
+        codes = codes[:average_end(Dragonet(settings, waveform=waveform), codes, spec["stop_after"])]
     out, flags = chip.run(codes)
 
     write_words(out_dir / f"{name}_adc.hex", codes, 3)
