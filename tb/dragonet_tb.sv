@@ -355,9 +355,8 @@ module dragonet_tb;
         vid_running = 1;
     endtask
 
-    task automatic run_vector_set(input string set, input bit print_figures);
+    task automatic finish_vector_set(input string set, input bit print_figures);
         logic [31:0] status;
-        start_vector_set(set);
         stop_after_last_sample();
         monitor.report();
         check_latency_and_throughput(print_figures);
@@ -366,6 +365,33 @@ module dragonet_tb;
         if ((status & (STAT_SYNC_LOCKED | STAT_OUTPUT_STARTED)) != (STAT_SYNC_LOCKED | STAT_OUTPUT_STARTED)) begin
             miss($sformatf("STATUS is 0x%08h at the end of the set, expected sync_locked and output_started",
                            status));
+        end
+    endtask
+
+    task automatic run_vector_set(input string set, input bit print_figures);
+        start_vector_set(set);
+        finish_vector_set(set, print_figures);
+    endtask
+
+    // Holds core_clk low from the first core_clk edge after the capture of the given sample
+    // for a number of vid_clk cycles, while the video keeps coming.
+    task automatic pause_core(input int sample, input int vid_cycles);
+        while (source.edge_count < source.capture_edge(sample)) begin
+            @(posedge vid_clk);
+        end
+        @(posedge core_clk);
+        core_paused = 1;
+        wait_vid(vid_cycles);
+        core_paused = 0;
+    endtask
+
+    task automatic expect_irq_status(input logic [31:0] mask, input logic [31:0] expected,
+                                     input string when);
+        logic [31:0] value;
+        reg_read(REG_IRQ_STATUS, value);
+        if ((value & mask) != expected) begin
+            miss($sformatf("IRQ_STATUS is 0x%02h %s, expected 0x%02h under the mask 0x%02h", value,
+                           when, expected, mask));
         end
     endtask
 
@@ -398,8 +424,8 @@ module dragonet_tb;
             "pal": run_pal();
             "windows": run_windows();
             "saturation": run_saturation();
-            "average_ntsc": run_average("average_ntsc");
-            "average_pal": run_average("average_pal");
+            "average_ntsc": run_average("average_ntsc", 1);
+            "average_pal": run_average("average_pal", 0);
             "spi": run_spi();
             "resets": run_resets();
             "reset_sweep": run_reset_sweep();
@@ -441,16 +467,29 @@ module dragonet_tb;
         check_taps("windows");
     endtask
 
-    // the largest burst step on a phasor of -1.0, so that the increments saturate at 24 bits
+    // The stop ends 120 samples into line 20, just ahead of its burst. The input FIFO then
+    // hands its backlog to the carrier unit in consecutive cycles, which queues two samples,
+    // and the canceller catches up with short slots in the burst gate. Three cycles are the
+    // most that the output FIFO covers without running dry.
+    localparam int PAUSE_SAMPLE = 20 * 1716 + 120;
+    localparam int PAUSE_VID_CYCLES = 3;
+
+    // the largest burst step on a phasor of -1.0, so that the increments saturate at 24 bits,
+    // with core_clk stopped once and every sample still in place
     task automatic run_saturation();
         deadline_ns = 8.0e6;
-        run_vector_set("saturation", 0);
+        start_vector_set("saturation");
+        pause_core(PAUSE_SAMPLE, PAUSE_VID_CYCLES);
+        finish_vector_set("saturation", 0);
+        expect_irq_status(IRQ_INPUT_OVERFLOW | IRQ_OUTPUT_ERROR, 0, "after core_clk stopped for three vid_clk cycles");
     endtask
 
-    task automatic run_average(input string set);
+    task automatic run_average(input string set, input bit round);
         deadline_ns = 3.0e7;
         run_vector_set(set, 0);
         check_average(set, 8);
+        expect_irq_status(IRQ_REF_DONE, round ? IRQ_REF_DONE : 0,
+                          round ? "after the reference round" : "before any reference round ends");
     endtask
 
     // register image
@@ -686,6 +725,17 @@ module dragonet_tb;
         end
         reset_image();
         write_image(register_index(REG_SCRATCH), 32'h600D_0037);
+
+        // clear_taps with vid_clk stopped acts at once, and a write after it lands
+        reg_write(WIN_COEF + 0, coefficient_pattern(0));
+        reg_write(WIN_COEF + 2 * taps - 1, coefficient_pattern(1));
+        reg_write(REG_CONTROL, 32'h42 | CTRL_CLEAR_TAPS);
+        reg_expect(WIN_COEF + 0, 0, "coefficient word 0 after clear_taps with vid_clk stopped");
+        reg_expect(WIN_COEF + 2 * taps - 1, 0, "last coefficient word after clear_taps with vid_clk stopped");
+        reg_write(WIN_COEF + 3, coefficient_pattern(3));
+        reg_expect(WIN_COEF + 3, sign_extend24(coefficient_pattern(3)), "coefficient word 3 written after clear_taps");
+        reg_write(WIN_COEF + 3, 0);
+        check_image("after clear_taps with vid_clk stopped");
 
         // memory windows with video running
         start_synthetic_video();
