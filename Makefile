@@ -26,11 +26,15 @@ model-cases:
 # testbench, every run of design.json in the simulator
 bench:
 	mkdir -p $(BUILD)/bench
-	@for run in $(BENCH_RUNS); do \
+	@failed=0; \
+	for run in $(BENCH_RUNS); do \
+	  log=$(BUILD)/bench/$$(echo $$run | tr ' +=,' '____').log; \
 	  echo "== $$run"; \
-	  $(SIM) --threads $(SIM_THREADS) --top dragonet_tb $(SRAM_MODELS) $(IO_MODEL) $(CELL_MODELS) $(RTL_FILES) $(BENCH_FILES) $$(echo $$run | tr ',' ' ') > $(BUILD)/bench/$$(echo $$run | tr ' +=,' '____').log 2>&1; \
-	  tail -1 $(BUILD)/bench/$$(echo $$run | tr ' +=,' '____').log; \
-	done
+	  $(SIM) --threads $(SIM_THREADS) --top dragonet_tb $(SRAM_MODELS) $(IO_MODEL) $(CELL_MODELS) $(RTL_FILES) $(BENCH_FILES) $$(echo $$run | tr ',' ' ') > $$log 2>&1 || failed=1; \
+	  grep -q '^BENCH PASS' $$log && ! grep -q '^BENCH FAIL' $$log || failed=1; \
+	  tail -1 $$log; \
+	done; \
+	exit $$failed
 
 # synthesis
 synth: $(BUILD)/synth/dragonet_chip.v
