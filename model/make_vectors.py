@@ -68,13 +68,15 @@ SETS = {
         "echoes": [],
         "registers": {"burst_lms_enable": 1, "mu_burst": 0, "burst_i": -32768, "burst_q": 0},
     },
-    # window B at 100 lies inside the capture, so that its taps get gradients of their own
+    # Window B at 100 lies inside the capture, so that its taps get gradients of their own.
+    # Starting at field 4 puts the four probes on fields 2 to 5 of the polarity sequence, so the
+    # alignment matches at position 2, where average_pal matches at 3.
     "average_ntsc": {
         "standard": "ntsc",
         "fields": AVERAGE_FIELDS,
         "lines": AVERAGE_LINES,
         "stop_after": "round",
-        "first_field": 0,
+        "first_field": 4,
         "echoes": [Echo(2, complex(0.1, -0.1))],
         "registers": {"ref_lms_enable": 1, "avg_fields_log2": 1, "mu_ref": 3, "win_b": 100},
     },
