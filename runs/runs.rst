@@ -184,3 +184,14 @@ before the clock tree. Area is the core's side and its utilization.
      - 0 (kit deck, main rules)
      - 2,490 um die, 6,200,100 um2
      - signoff-7.rst
+
+   * - signoff-8
+     - 337fb2a
+     - function checks with the extended bench on route-3's netlists
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - signoff-8.rst
