@@ -67,7 +67,7 @@ made and the test or run that covers it. Model cases are those of ``model/cases.
      - A 600 um channel with hist_bank2 and hist_bank3 flush on the south edge.
      - first placement's density map
    * - DR-9
-     - The locked cell limit is twice the planned count.
+     - The locked cell limit is twice the planned count (about 32,000 at the time).
      - medium
      - No change: the limit is a ceiling on synthesis, and the project's own cell count holds the
        planned size.

@@ -330,6 +330,14 @@ The RTL was frozen at commit 7340a3d, and the outline below is fixed from its ne
 RTL change needs a reason from a report, a review finding or a failing test, named in its
 commit.
 
+The planned size is 58,000 logic cells at 16 taps. The plan's first estimate of about 32,000
+was corrected after synthesis at the smallest tap count, for two reasons. The kit has no
+flip-flop with an enable, so every register that holds its value takes a multiplexer in front
+of it (8,924 registers, most of which hold for several cycles of a sample). The units already
+share their multipliers and adders over the ten core cycles of a sample, which took the netlist
+from 78,483 to 56,286 logic cells, and what is left is mostly held state. The margin above the
+frozen netlist is kept for the block solve of the reference round (LMS engine).
+
 The die is square and core-limited. The core is sized from the synthesized netlist so that the
 cells after the scan swap and the seven SRAMs fill 54% of it. Synthesis buffers are left out of
 that sum, since the floorplan removes them before placement. The frozen netlist has 56,286 logic

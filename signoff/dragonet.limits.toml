@@ -1,8 +1,8 @@
 kind = "block"
 kit = "ihp-sg13g2"
 
-# twice the planned size of about 32,000 cells
-cells = 64000
+# planned size at 16 taps, corrected from about 32,000 after synthesis at the smallest tap count
+cells = 58000
 
 [limits]
 ir_drop_pct = 3
@@ -117,3 +117,15 @@ max = 10.0
 [[goal]]
 figure = "bench_latency_vid_cycles"
 max = 48
+
+# outline fixed at RTL freeze from 54% utilization of the frozen netlist with scan: square die of 2,490 um
+
+[[goal]]
+figure = "die_area_um2"
+max = 6200100
+
+[[goal]]
+figure = "die_square"
+value = "die_width_um - die_height_um"
+min = 0
+max = 0
