@@ -96,6 +96,7 @@ ci:
 	$(MAKE) cell-count
 	$(MAKE) place
 	$(MAKE) check-floorplan
+	$(MAKE) check-floorplan-bad
 	$(MAKE) equiv
 	signoff run signoff/dragonet.toml --early $(FLOW_RESULTS)/3_place.def -j $(SIGNOFF_THREADS) --out $(BUILD)/ci/early
 

@@ -63,6 +63,27 @@ check-floorplan: $(FLOW_RESULTS)/3_place.def
 		--interface $(FLOW_ROOT)/doc/interface.rst $(addprefix --lef ,$(FLOW_LEFS)) \
 		> $(FLOW_BUILD)/check_floorplan.log; status=$$?; grep -v '^pass' $(FLOW_BUILD)/check_floorplan.log; exit $$status
 
+# the floorplan check on two bad floorplans of the same placement: the core moved by 10 um, and
+# the core cut to 95% of its side, which pushes the utilization over the ceiling
+FLOORPLAN_BAD_DIR = $(FLOW_BUILD)/floorplan_bad
+
+.PHONY: check-floorplan-bad
+
+check-floorplan-bad: $(FLOW_RESULTS)/3_place.def
+	mkdir -p $(FLOORPLAN_BAD_DIR)
+	awk '/^export CORE_AREA/ {$$4 += 10; $$6 += 10} {print}' $(FLOW_BUILD)/floorplan.mk > $(FLOORPLAN_BAD_DIR)/moved.mk
+	awk '/^export CORE_AREA/ {$$6 = $$4 + 0.95 * ($$6 - $$4); $$7 = $$5 + 0.95 * ($$7 - $$5)} {print}' \
+		$(FLOW_BUILD)/floorplan.mk > $(FLOORPLAN_BAD_DIR)/small.mk
+	for case in moved:outline small:utilization; do \
+		$(PYTHON) $(FLOW_ROOT)/scripts/check_floorplan.py --def $< --config $(FLOW_ROOT)/flow/config.mk \
+			--floorplan $(FLOORPLAN_BAD_DIR)/$${case%%:*}.mk --pads $(FLOW_ROOT)/flow/pads.tcl \
+			--interface $(FLOW_ROOT)/doc/interface.rst $(addprefix --lef ,$(FLOW_LEFS)) \
+			> $(FLOORPLAN_BAD_DIR)/$${case%%:*}.log; status=$$?; \
+		if [ $$status = 0 ] || ! grep -q "^FAIL  $${case##*:}:" $(FLOORPLAN_BAD_DIR)/$${case%%:*}.log; then \
+			echo "check-floorplan-bad: $${case%%:*} floorplan not caught"; exit 1; fi; \
+		grep "^FAIL  $${case##*:}:" $(FLOORPLAN_BAD_DIR)/$${case%%:*}.log; \
+	done
+
 # clock tree, routing and GDS, each stage from the database of the one before
 CTS_INPUTS = $(FLOW_RESULTS)/3_place.def \
 	$(addprefix $(FLOW_ROOT)/flow/,cts_repair.tcl clock_report.tcl stage_timing.tcl)

@@ -6,8 +6,9 @@ import math
 import re
 import sys
 
-TARGET_UTILIZATION = 54.0
-UTILIZATION_TOLERANCE = 4.0
+UTILIZATION_CEILING = 59.0
+FROZEN_DIE = (0.0, 0.0, 2490.0, 2490.0)
+FROZEN_CORE = (434.880, 430.920, 2054.400, 2052.540)
 HALO = 40.0
 MIN_PIN_CHANNEL = 200.0
 TAP_CHANNEL = 600.0
@@ -199,9 +200,16 @@ def main():
         elif kind == "CORE" and not component["master"].startswith(("sg13g2_fill", "sg13g2_decap")):
             cell_area += width * height
     utilization = 100 * (cell_area + macro_area) / core_area
-    check.expect(abs(utilization - TARGET_UTILIZATION) <= UTILIZATION_TOLERANCE, "utilization",
-                 "%.1f%% of %.0f um2 (cells %.0f, macros %.0f), target %.0f%% +- %.0f"
-                 % (utilization, core_area, cell_area, macro_area, TARGET_UTILIZATION, UTILIZATION_TOLERANCE))
+    check.expect(utilization <= UTILIZATION_CEILING, "utilization",
+                 "%.1f%% of %.0f um2 (cells %.0f, macros %.0f), ceiling %.0f%%"
+                 % (utilization, core_area, cell_area, macro_area, UTILIZATION_CEILING))
+
+    # outline of the freeze
+    outline = list(design["die"]) + core
+    check.expect(all(abs(value - frozen) < 0.001 for value, frozen in zip(outline, FROZEN_DIE + FROZEN_CORE)),
+                 "outline", "die %s and core %s, frozen %s and %s"
+                 % (" ".join("%.3f" % v for v in design["die"]), " ".join("%.3f" % v for v in core),
+                    " ".join("%.3f" % v for v in FROZEN_DIE), " ".join("%.3f" % v for v in FROZEN_CORE)))
     unplaced = [name for name, c in components.items() if c["status"] == "UNPLACED"]
     check.expect(not unplaced, "placement", "%d unplaced components" % len(unplaced))
 

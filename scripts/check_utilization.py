@@ -1,12 +1,14 @@
 #!/usr/bin/env python3
-"""Core utilization of the scan-inserted netlist and the SRAMs against the specification's 54%."""
+"""Outline of the freeze, and core utilization of the scan-inserted netlist and the SRAMs under the
+specification's routable ceiling."""
 
 import argparse
 import re
 import sys
 
-TARGET = 54.0
-TOLERANCE = 1.0
+CEILING = 57.0
+FROZEN_CORE = (434.880, 430.920, 2054.400, 2052.540)
+FROZEN_DIE = (0.0, 0.0, 2490.0, 2490.0)
 UNCOUNTED_PREFIXES = ("sg13g2_fill", "sg13g2_decap", "sg13g2_tap")
 SCAN_MASTER = re.compile(r"sg13g2_sdf")
 BUFFER = re.compile(r"sg13g2_buf_")
@@ -31,15 +33,15 @@ def read_lef(paths):
     return macros
 
 
-def read_core(path):
+def read_area(path, key):
     for line in open(path):
-        match = re.match(r"\s*export\s+CORE_AREA\s*=\s*(.*)$", line)
+        match = re.match(r"\s*export\s+%s\s*=\s*(.*)$" % key, line)
         if match:
             values = [float(value) for value in match.group(1).split()]
             if len(values) != 4 or values[2] <= values[0] or values[3] <= values[1]:
-                fail("unreadable CORE_AREA in %s: %s" % (path, line.strip()))
+                fail("unreadable %s in %s: %s" % (key, path, line.strip()))
             return values
-    fail("no CORE_AREA in %s" % path)
+    fail("no %s in %s" % (key, path))
 
 
 def read_netlist(path, top):
@@ -89,7 +91,8 @@ def main():
     args = parser.parse_args()
 
     macros = read_lef(args.lef)
-    core = read_core(args.floorplan)
+    core = read_area(args.floorplan, "CORE_AREA")
+    die = read_area(args.floorplan, "DIE_AREA")
     netlist = read_netlist(args.netlist, args.top)
     components = read_components(args.def_file)
 
@@ -156,10 +159,15 @@ def main():
     print("not counted: %d cells that placement added, %.0f um2, and cell resizing after the floorplan"
           % (added_count, added_area))
     print("not counted: pads, bond pads, fill and decap cells")
-    verdict = abs(utilization - TARGET) <= TOLERANCE
-    print("%s  utilization %.2f%%, specification %.0f%% +- %.0f point"
-          % ("pass" if verdict else "FAIL", utilization, TARGET, TOLERANCE))
-    return 0 if verdict else 1
+    outline = all(abs(value - frozen) < 0.001 for value, frozen in zip(core + die, FROZEN_CORE + FROZEN_DIE))
+    print("%s  outline: die %s, core %s, frozen die %s, core %s"
+          % ("pass" if outline else "FAIL", " ".join("%.3f" % v for v in die),
+             " ".join("%.3f" % v for v in core), " ".join("%.3f" % v for v in FROZEN_DIE),
+             " ".join("%.3f" % v for v in FROZEN_CORE)))
+    verdict = utilization <= CEILING
+    print("%s  utilization %.2f%%, specification's ceiling %.0f%%"
+          % ("pass" if verdict else "FAIL", utilization, CEILING))
+    return 0 if verdict and outline else 1
 
 
 if __name__ == "__main__":

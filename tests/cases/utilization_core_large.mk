@@ -1,3 +1,3 @@
-# floorplan of utilization_case.def with a core of 48.4% instead of 54%
+# floorplan of utilization_case.def with an outline other than the frozen one (utilization 48.4%)
 export DIE_AREA = 0 0 400.000 400.000
 export CORE_AREA = 40.000 40.000 360.000 360.000
