@@ -89,11 +89,8 @@ def test_segments(source, fields, last):
     return segments
 
 
-REF_SOLVE = False
-
-
 def run_chip(source, settings, fields, waveform=None, taps=None, trace=False):
-    chip = Dragonet(settings, waveform=waveform, ref_solve=REF_SOLVE)
+    chip = Dragonet(settings, waveform=waveform)
     if taps:
         for tap, value in taps.items():
             chip.write_tap(tap, value)
@@ -310,11 +307,7 @@ KINDS = {
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("cases", nargs="*", help="case files (default: every file in tests/cases)")
-    parser.add_argument("--ref-solve", action="store_true",
-                        help="reference-line update by the block solver")
     args = parser.parse_args()
-    global REF_SOLVE
-    REF_SOLVE = args.ref_solve
     paths = [Path(p) for p in args.cases] or sorted(CASE_DIR.glob("*.toml"))
     if not paths:
         print("FAIL no case files found")

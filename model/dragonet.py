@@ -56,7 +56,7 @@ def pack_wave(i, q):
 
 
 class Dragonet:
-    def __init__(self, settings=None, taps=TAPS, waveform=None, ref_solve=False):
+    def __init__(self, settings=None, taps=TAPS, waveform=None):
         self.settings = register_defaults()
         if settings:
             unknown = set(settings) - set(self.settings)
@@ -96,7 +96,7 @@ class Dragonet:
             "avg_fields_log2": s["avg_fields_log2"],
         }
         self.averager = ReferenceAverager(self.lms_config)
-        self.lms = LmsEngine(self.lms_config, self.averager, taps, solve=ref_solve)
+        self.lms = LmsEngine(self.lms_config, self.averager, taps)
         if waveform is not None:
             self.load_waveform(waveform)
 

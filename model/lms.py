@@ -8,7 +8,10 @@ LOCKED = 7
 WINDOW_LIMIT = 192
 CAPTURE_LENGTH = 512
 REF_PASSES = 8
-SOLVE_LINES = 32
+ERROR_WIDTH = 18
+STEP_WIDTH = 24
+STEP_SHIFT = 19
+STEP_REDUCTION = 6
 
 
 def bit(value, index):
@@ -230,9 +233,8 @@ class ReferenceAverager:
 # LmsEngine.push_y before ReferenceAverager.push_y for the output sample; after a write
 # to an enable it calls apply_config on both, because the hardware acts on it at once
 class LmsEngine:
-    def __init__(self, config, averager, taps=16, solve=False):
+    def __init__(self, config, averager, taps=16):
         self.config = config
-        self.solve = solve
         self.averager = averager
         self.taps = taps
         self.window_open = False
@@ -243,6 +245,8 @@ class LmsEngine:
         self.pending = [None] * 8
         self.ref_state = "idle"
         self.ref_tap = 0
+        self.ref_pass = 0
+        self.energy = 0
         self.ref_increment = (0, 0)
         self.event_ref_done = 0
         self.avg_consumed = 0
@@ -323,92 +327,74 @@ class LmsEngine:
                 "log2": min(config["avg_fields_log2"], 4),
                 "win_a": config["win_a"],
                 "win_b": config["win_b"],
-                "mu_ref": config["mu_ref"],
             }
+            self._solve_start()
             self.ref_tap = 0
-            if self.solve:
-                self._ref_solve()
-                self.ref_state = "solving"
-                self.solve_wait = SOLVE_LINES
-            else:
-                self._ref_gradient()
-        elif self.ref_state == "solving":
-            self.solve_wait -= 1
-            if self.solve_wait == 0:
-                self.ref_increment = self.ref_totals[0]
-                self.ref_state = "offer"
+            self.ref_pass = 0
+            self.ref_state = "due"
         elif self.ref_state == "due":
-            if self.solve:
-                self.ref_increment = self.ref_totals[self.ref_tap]
-                self.ref_state = "offer"
-            else:
-                self._ref_gradient()
+            self._solve_step()
 
-    def _ref_gradient(self):
-        config = self.ref_config
-        offset = config["ref_s"] - config["ref_w"]
-        delay = self.tap_delay(self.ref_tap)
-        total_i = 0
-        total_q = 0
-        for index in range(CAPTURE_LENGTH):
-            average = self.averager.average[index]
-            target = self.averager.wave_sample(offset + index)
-            regressor = self.averager.wave_sample(offset + index - delay)
-            error_i = (average[0] >> config["log2"]) - 16 * target[0]
-            error_q = (average[1] >> config["log2"]) - 16 * target[1]
-            total_i += error_i * regressor[0] + error_q * regressor[1]
-            total_q += error_q * regressor[0] - error_i * regressor[1]
-        shift = 3 + config["mu_ref"]
-        self.ref_increment = (
-            saturate(round_shift(total_i, shift), 24),
-            saturate(round_shift(total_q, shift), 24),
-        )
-        self.ref_state = "offer"
-
-    def _ref_solve(self):
-        """Coordinate descent over the taps on the round's block least-squares problem."""
+    def _solve_start(self):
+        """Error of the held average against the target, written over the average, and the
+        waveform energy."""
         config = self.ref_config
         offset = config["ref_s"] - config["ref_w"]
         log2 = config["log2"]
-        error = []
+        average = self.averager.average
         for index in range(CAPTURE_LENGTH):
-            average = self.averager.average[index]
             target = self.averager.wave_sample(offset + index)
-            error.append([(average[0] >> log2) - 16 * target[0],
-                          (average[1] >> log2) - 16 * target[1]])
-        energy = 0
+            average[index] = (saturate((average[index][0] >> log2) - 16 * target[0], ERROR_WIDTH),
+                              saturate((average[index][1] >> log2) - 16 * target[1], ERROR_WIDTH))
+        self.energy = 0
         for index in range(CAPTURE_LENGTH):
             wave_i, wave_q = self.averager.wave_sample(index)
-            energy += wave_i * wave_i + wave_q * wave_q
-        self.ref_totals = [(0, 0)] * self.taps
-        if energy == 0:
-            return
+            self.energy += wave_i * wave_i + wave_q * wave_q
 
-        # the last coordinate, at delay 0, takes up the gain and phase error that the carrier
-        # loop leaves in the round, which the near taps would otherwise try to follow
-        delays = [self.tap_delay(tap) for tap in range(self.taps)] + [0]
-        for _ in range(REF_PASSES):
-            for tap, delay in enumerate(delays):
-                start = offset - delay
-                total_i = 0
-                total_q = 0
-                for index in range(CAPTURE_LENGTH):
-                    wave_i, wave_q = self.averager.wave_sample(start + index)
-                    error_i, error_q = error[index]
-                    total_i += error_i * wave_i + error_q * wave_q
-                    total_q += error_q * wave_i - error_i * wave_q
-                step_i = saturate(((total_i << 20) + energy) // (2 * energy), 24)
-                step_q = saturate(((total_q << 20) + energy) // (2 * energy), 24)
-                for index in range(CAPTURE_LENGTH):
-                    wave_i, wave_q = self.averager.wave_sample(start + index)
-                    error_i, error_q = error[index]
-                    error_i -= round_shift(step_i * wave_i - step_q * wave_q, 19)
-                    error_q -= round_shift(step_i * wave_q + step_q * wave_i, 19)
-                    error[index] = [saturate(error_i, 24), saturate(error_q, 24)]
-                if tap < self.taps:
-                    old = self.ref_totals[tap]
-                    self.ref_totals[tap] = (saturate(old[0] + step_i, 24),
-                                            saturate(old[1] + step_q, 24))
+    # the coordinate after the last tap sits at delay 0 and is never offered: it takes up the
+    # gain and phase error that the carrier loop leaves in the round, which the near taps would
+    # otherwise follow
+    def coordinate_delay(self, coordinate):
+        return self.tap_delay(coordinate) if coordinate < self.taps else 0
+
+    def solve_step_value(self, total):
+        if self.energy == 0:
+            return 0
+        return saturate((total << STEP_SHIFT) // self.energy, STEP_WIDTH)
+
+    def _solve_step(self):
+        """One coordinate of the descent: correlation, step, and the error updated in place."""
+        config = self.ref_config
+        start = config["ref_s"] - config["ref_w"] - self.coordinate_delay(self.ref_tap)
+        error = self.averager.average
+        total_i = 0
+        total_q = 0
+        for index in range(CAPTURE_LENGTH):
+            wave_i, wave_q = self.averager.wave_sample(start + index)
+            error_i, error_q = error[index]
+            total_i += error_i * wave_i + error_q * wave_q
+            total_q += error_q * wave_i - error_i * wave_q
+        step_i = self.solve_step_value(total_i)
+        step_q = self.solve_step_value(total_q)
+
+        # the update product takes the step without its low bits, so that it fits the
+        # multiplier's 18-bit operand
+        reduced_i = step_i >> STEP_REDUCTION
+        reduced_q = step_q >> STEP_REDUCTION
+        shift = STEP_SHIFT - STEP_REDUCTION
+        for index in range(CAPTURE_LENGTH):
+            wave_i, wave_q = self.averager.wave_sample(start + index)
+            error_i, error_q = error[index]
+            error_i -= round_shift(reduced_i * wave_i - reduced_q * wave_q, shift)
+            error_q -= round_shift(reduced_i * wave_q + reduced_q * wave_i, shift)
+            error[index] = (saturate(error_i, ERROR_WIDTH), saturate(error_q, ERROR_WIDTH))
+
+        if self.ref_tap < self.taps:
+            self.ref_increment = (step_i, step_q)
+            self.ref_state = "offer"
+        else:
+            self.ref_tap = 0
+            self.ref_pass += 1
 
     def update_for(self, position):
         config = self.config
@@ -429,11 +415,13 @@ class LmsEngine:
         if position < 8:
             self.pending[position] = None
         elif position == 8 and self.ref_state == "offer":
-            self.ref_tap += 1
-            if self.ref_tap == self.taps:
+            # the delay-0 coordinate of the last pass would change no tap, so the solve ends
+            # with the take of the last tap
+            if self.ref_tap == self.taps - 1 and self.ref_pass == REF_PASSES - 1:
                 self.ref_state = "idle"
                 self.event_ref_done += 1
                 self.avg_consumed += 1
                 self.averager.consume()
             else:
+                self.ref_tap += 1
                 self.ref_state = "due"

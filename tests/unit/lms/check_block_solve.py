@@ -37,9 +37,9 @@ def solve(delay, gain, offset, win_a, win_b):
     wave = waveform()
     for index, (i, q) in enumerate(wave):
         averager.wave_write(index, ((q & 0xFFF) << 12) | (i & 0xFFF))
-    engine = LmsEngine(config, averager, taps=16, solve=True)
+    engine = LmsEngine(config, averager, taps=16)
     engine.ref_config = {"ref_w": 0, "ref_s": offset, "log2": LOG2, "win_a": win_a,
-                         "win_b": win_b, "mu_ref": 0}
+                         "win_b": win_b}
 
     # average of 2**LOG2 fields of y = s + gain * s[n - delay]
     average = []
@@ -49,15 +49,26 @@ def solve(delay, gain, offset, win_a, win_b):
         y = 16 * (direct + gain * echo)
         average.append((round(y.real) << LOG2, round(y.imag) << LOG2))
     averager.average = average
-    engine._ref_solve()
-    return engine
+    averager.avg_ready = True
+
+    # one coordinate step per window close, each offered step taken at once
+    engine._solve_start()
+    engine.ref_state = "due"
+    totals = [0j] * 16
+    while engine.ref_state != "idle":
+        engine._solve_step()
+        if engine.ref_state == "offer":
+            step = engine.update_for(8)
+            totals[step[1]] += complex(step[2], step[3])
+            engine.take(8)
+    return engine, totals
 
 
 def main():
     failures = 0
     for delay, gain, offset, win_a, win_b in CASES:
-        engine = solve(delay, gain, offset, win_a, win_b)
-        totals = [complex(i, q) / ONE for i, q in engine.ref_totals]
+        engine, totals = solve(delay, gain, offset, win_a, win_b)
+        totals = [value / ONE for value in totals]
         tap = [engine.tap_delay(k) for k in range(16)].index(delay)
         error = abs(totals[tap] - gain)
         others = max(abs(t) for k, t in enumerate(totals) if k != tap)
