@@ -122,7 +122,9 @@ module dragonet_core #(
     logic        avg_ready;
     logic        avg_consumed;
     logic        lms_avg_req;
+    logic        lms_avg_we;
     logic [8:0]  lms_avg_addr;
+    logic [47:0] lms_avg_wdata;
     logic        lms_avg_rvalid;
     logic [47:0] lms_avg_rdata;
     logic        lms_wave_req;
@@ -305,7 +307,6 @@ module dragonet_core #(
         .cfg_burst_i          (cfg_burst_i),
         .cfg_burst_q          (cfg_burst_q),
         .cfg_mu_burst         (cfg_mu_burst),
-        .cfg_mu_ref           (cfg_mu_ref),
         .cfg_win_a            (cfg_win_a),
         .cfg_win_b            (cfg_win_b),
         .cfg_ref_w            (cfg_ref_w),
@@ -326,7 +327,9 @@ module dragonet_core #(
         .avg_ready            (avg_ready),
         .avg_consumed         (avg_consumed),
         .avg_req              (lms_avg_req),
+        .avg_we               (lms_avg_we),
         .avg_addr             (lms_avg_addr),
+        .avg_wdata            (lms_avg_wdata),
         .avg_rvalid           (lms_avg_rvalid),
         .avg_rdata            (lms_avg_rdata),
         .wave_req             (lms_wave_req),
@@ -355,7 +358,9 @@ module dragonet_core #(
         .avg_ready           (avg_ready),
         .avg_consumed        (avg_consumed),
         .lms_avg_req         (lms_avg_req),
+        .lms_avg_we          (lms_avg_we),
         .lms_avg_addr        (lms_avg_addr),
+        .lms_avg_wdata       (lms_avg_wdata),
         .lms_avg_rvalid      (lms_avg_rvalid),
         .lms_avg_rdata       (lms_avg_rdata),
         .lms_wave_req        (lms_wave_req),

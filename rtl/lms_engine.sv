@@ -11,7 +11,6 @@ module lms_engine #(
     input  logic [15:0]  cfg_burst_i,
     input  logic [15:0]  cfg_burst_q,
     input  logic [4:0]   cfg_mu_burst,
-    input  logic [4:0]   cfg_mu_ref,
     input  logic [9:0]   cfg_win_a,
     input  logic [9:0]   cfg_win_b,
     input  logic [9:0]   cfg_ref_w,
@@ -35,7 +34,9 @@ module lms_engine #(
     input  logic         avg_ready,
     output logic         avg_consumed,
     output logic         avg_req,
+    output logic         avg_we,
     output logic [8:0]   avg_addr,
+    output logic [47:0]  avg_wdata,
     input  logic         avg_rvalid,
     input  logic [47:0]  avg_rdata,
     output logic         wave_req,
@@ -48,16 +49,23 @@ module lms_engine #(
     localparam int WINDOW_TAPS = (TAPS - 8) / 2;
     localparam logic [7:0] WINDOW_LIMIT = 8'd192;
 
+    localparam int SOLVE_PASSES = 8;
+
     typedef enum logic [2:0] {
         REF_IDLE,
         REF_DUE,
         REF_SETUP,
         REF_RUN,
         REF_DRAIN,
-        REF_FORM,
-        REF_ROUNDING,
+        REF_DIVIDE,
         REF_OFFER
     } ref_state_t;
+
+    typedef enum logic [1:0] {
+        SWEEP_INIT,
+        SWEEP_CORRELATE,
+        SWEEP_UPDATE
+    } sweep_t;
 
     typedef enum logic [1:0] {
         FORM_IDLE,
@@ -167,11 +175,13 @@ module lms_engine #(
         end
     end
 
-    // reference sequencer state
+    // solve state
     ref_state_t         ref_state;
+    sweep_t             sweep;
     logic [4:0]         ref_tap;
+    logic               ref_zero;
+    logic [2:0]         ref_pass;
     logic [2:0]         ref_log2;
-    logic [4:0]         ref_mu;
     logic [9:0]         ref_win_a;
     logic [9:0]         ref_win_b;
     logic signed [13:0] ref_offset;
@@ -179,6 +189,8 @@ module lms_engine #(
     logic [3:0]         ref_phase;
     logic signed [13:0] target_index;
     logic signed [13:0] regressor_index;
+    logic [8:0]         read_m;
+    logic [8:0]         write_m;
     logic               request_is_a;
     logic               request_is_b;
     logic [1:0]         return_a;
@@ -189,12 +201,18 @@ module lms_engine #(
     logic signed [17:0] ref_error_q;
     logic signed [23:0] ref_inc_i;
     logic signed [23:0] ref_inc_q;
+    logic [32:0]        energy;
+    logic               energy_zero;
 
     // shared complex multiplier, three real products with the sums formed ahead of them
     logic signed [17:0] operand_a_i;
     logic signed [17:0] operand_a_q;
+    logic signed [17:0] solve_a_i;
+    logic signed [17:0] solve_a_q;
     logic signed [15:0] operand_b_i;
     logic signed [15:0] operand_b_q;
+    logic signed [15:0] solve_b_i;
+    logic signed [15:0] solve_b_q;
     logic signed [18:0] op_a_sum;
     logic signed [17:0] op_a_i;
     logic signed [17:0] op_a_q;
@@ -226,10 +244,39 @@ module lms_engine #(
     assign wave_sample_q = 16'($signed(wave_rdata[23:12]));
     assign ref_operand = return_b[1];
 
-    assign operand_a_i = issue_busy ? burst_error_i : ref_error_i;
-    assign operand_a_q = issue_busy ? burst_error_q : ref_error_q;
-    assign operand_b_i = issue_busy ? 16'(near_hold_i[0]) : (return_b_wave[1] ? wave_sample_i : 16'sd0);
-    assign operand_b_q = issue_busy ? 16'(near_hold_q[0]) : (return_b_wave[1] ? wave_sample_q : 16'sd0);
+    // the energy takes Wv * conj(Wv), the correlation e * conj(r), and the update the reduced
+    // step times -conj(r), so that the accumulator adds -step * r to the error
+    always_comb begin
+        case (sweep)
+            SWEEP_INIT: begin
+                solve_a_i = 18'(wave_sample_i);
+                solve_a_q = 18'(wave_sample_q);
+            end
+            SWEEP_UPDATE: begin
+                solve_a_i = ref_inc_i[23:6];
+                solve_a_q = ref_inc_q[23:6];
+            end
+            default: begin
+                solve_a_i = ref_error_i;
+                solve_a_q = ref_error_q;
+            end
+        endcase
+        if (!return_b_wave[1]) begin
+            solve_b_i = 16'sd0;
+            solve_b_q = 16'sd0;
+        end else if (sweep == SWEEP_UPDATE) begin
+            solve_b_i = -wave_sample_i;
+            solve_b_q = wave_sample_q;
+        end else begin
+            solve_b_i = wave_sample_i;
+            solve_b_q = wave_sample_q;
+        end
+    end
+
+    assign operand_a_i = issue_busy ? burst_error_i : solve_a_i;
+    assign operand_a_q = issue_busy ? burst_error_q : solve_a_q;
+    assign operand_b_i = issue_busy ? 16'(near_hold_i[0]) : solve_b_i;
+    assign operand_b_q = issue_busy ? 16'(near_hold_q[0]) : solve_b_q;
 
     always_ff @(posedge lms_clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -326,6 +373,8 @@ module lms_engine #(
     logic signed [41:0] burst_acc_q [8];
     logic signed [41:0] ref_acc_i;
     logic signed [41:0] ref_acc_q;
+    logic signed [41:0] update_base_i;
+    logic signed [41:0] update_base_q;
     logic signed [41:0] add_base_i;
     logic signed [41:0] add_base_q;
     logic signed [41:0] sum_i;
@@ -335,14 +384,10 @@ module lms_engine #(
     logic               burst_in_flight;
     logic               ref_in_flight;
     logic               feed_burst;
-    logic               feed_ref;
-    logic               feed_part;
-    logic               ref_feed_part;
     logic signed [41:0] round_value;
     logic [5:0]         round_shift;
     logic signed [23:0] round_result;
     logic [2:0]         round_valid;
-    logic [2:0]         round_ref;
     logic [2:0]         round_part;
     logic               burst_turn;
     logic [7:0]         burst_pending;
@@ -351,12 +396,28 @@ module lms_engine #(
     logic               offered_ref;
     logic               taken;
     logic               last_tap;
+    logic               last_take;
+
+    // e * 2**13 + 2**12 - 1 plus the negated product is the rounded update times 2**13
+    assign update_base_i = {{5{avg_rdata[23]}}, avg_rdata[23:0], 13'h0fff};
+    assign update_base_q = {{5{avg_rdata[47]}}, avg_rdata[47:24], 13'h0fff};
 
     // the burst gradients form a ring that turns once per product and once per cycle of
     // forming, so the tap in hand is always at position 0 and a full round of turns restores
     // tap d to position d for the update bus
-    assign add_base_i = s3_ref ? ref_acc_i : burst_acc_i[0];
-    assign add_base_q = s3_ref ? ref_acc_q : burst_acc_q[0];
+    always_comb begin
+        if (!s3_ref) begin
+            add_base_i = burst_acc_i[0];
+            add_base_q = burst_acc_q[0];
+        end else if (sweep == SWEEP_UPDATE) begin
+            add_base_i = update_base_i;
+            add_base_q = update_base_q;
+        end else begin
+            add_base_i = ref_acc_i;
+            add_base_q = ref_acc_q;
+        end
+    end
+
     assign sum_i = (s3_first ? 42'sd0 : add_base_i) + 42'(combined_i);
     assign sum_q = (s3_first ? 42'sd0 : add_base_q) + 42'(combined_q);
 
@@ -372,19 +433,11 @@ module lms_engine #(
         || (s2_valid && s2_ref)
         || (s3_valid && s3_ref);
 
-    // one rounding unit takes the I part and then the Q part of each gradient
+    // the rounding unit takes the I part and then the Q part of each burst gradient
     assign feed_burst = form_state == FORM_FEED && !form_index[4];
-    assign feed_ref = ref_state == REF_FORM && !feed_burst;
-    assign feed_part = feed_burst ? form_index[0] : ref_feed_part;
-    always_comb begin
-        if (feed_burst) begin
-            round_value = feed_part ? burst_acc_q[0] : burst_acc_i[0];
-        end else begin
-            round_value = feed_part ? ref_acc_q : ref_acc_i;
-        end
-    end
+    assign round_value = form_index[0] ? burst_acc_q[0] : burst_acc_i[0];
     assign burst_turn = (s3_valid && !s3_ref) || (form_state == FORM_FEED && form_index[0]);
-    assign round_shift = feed_burst ? 6'd7 + 6'(cfg_mu_burst) : 6'd3 + 6'(ref_mu);
+    assign round_shift = 6'd7 + 6'(cfg_mu_burst);
 
     lms_round u_round (
         .clk    (lms_clk),
@@ -399,7 +452,6 @@ module lms_engine #(
             form_state <= FORM_IDLE;
             form_index <= '0;
             round_valid <= '0;
-            round_ref <= '0;
             round_part <= '0;
         end else begin
             case (form_state)
@@ -421,9 +473,43 @@ module lms_engine #(
                     end
                 end
             endcase
-            round_valid <= {round_valid[1:0], feed_burst || feed_ref};
-            round_ref <= {round_ref[1:0], feed_ref};
-            round_part <= {round_part[1:0], feed_part};
+            round_valid <= {round_valid[1:0], feed_burst};
+            round_part <= {round_part[1:0], form_index[0]};
+        end
+    end
+
+    // serial divider
+    logic [5:0]         divide_count;
+    logic               divide_part;
+    logic               divide_sign;
+    logic               divide_overflow;
+    logic [32:0]        remainder;
+    logic               dividend_bit;
+    logic [33:0]        remainder_shifted;
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [34:0]        remainder_difference;
+    /* verilator lint_on UNUSEDSIGNAL */
+    logic               quotient_bit;
+    logic               divide_last;
+    logic [21:0]        divide_in_hand;
+    logic signed [23:0] divide_result;
+
+    // g XOR its sign, followed by 19 copies of the sign, divided by E gives floor(g * 2**19 / E)
+    // with the quotient bits XORed by the sign as well
+    assign dividend_bit = (divide_part ? ref_acc_q[41] : ref_acc_i[41]) ^ divide_sign;
+    assign remainder_shifted = {remainder, dividend_bit};
+    assign remainder_difference = {1'b0, remainder_shifted} - {2'b00, energy};
+    assign quotient_bit = !remainder_difference[34];
+    assign divide_last = divide_count == 6'd60;
+    assign divide_in_hand = divide_part ? ref_inc_q[21:0] : ref_inc_i[21:0];
+
+    always_comb begin
+        if (energy_zero) begin
+            divide_result = '0;
+        end else if (divide_overflow) begin
+            divide_result = divide_sign ? {1'b1, 23'd0} : {1'b0, {23{1'b1}}};
+        end else begin
+            divide_result = {divide_sign, divide_in_hand, quotient_bit ^ divide_sign};
         end
     end
 
@@ -437,6 +523,11 @@ module lms_engine #(
             ref_acc_q <= '0;
             ref_inc_i <= '0;
             ref_inc_q <= '0;
+            divide_count <= '0;
+            divide_part <= 1'b0;
+            divide_sign <= 1'b0;
+            divide_overflow <= 1'b0;
+            remainder <= '0;
         end else begin
             if (s3_valid && s3_ref) begin
                 ref_acc_i <= sum_i;
@@ -444,7 +535,38 @@ module lms_engine #(
             end else if (ref_state == REF_SETUP) begin
                 ref_acc_i <= '0;
                 ref_acc_q <= '0;
+            end else if (ref_state == REF_DIVIDE && !divide_part) begin
+                ref_acc_i <= ref_acc_i <<< 1;
+            end else if (ref_state == REF_DIVIDE) begin
+                ref_acc_q <= ref_acc_q <<< 1;
             end
+
+            if (ref_state == REF_DRAIN && !ref_in_flight && sweep == SWEEP_CORRELATE) begin
+                divide_count <= '0;
+                divide_part <= 1'b0;
+                divide_sign <= ref_acc_i[41];
+                divide_overflow <= 1'b0;
+                remainder <= '0;
+            end else if (ref_state == REF_DIVIDE) begin
+                divide_count <= divide_count + 6'd1;
+                remainder <= quotient_bit ? remainder_difference[32:0] : remainder_shifted[32:0];
+                if (divide_count < 6'd38) begin
+                    divide_overflow <= divide_overflow || quotient_bit;
+                end
+                if (!divide_part) begin
+                    ref_inc_i <= divide_last ? divide_result : {ref_inc_i[22:0], quotient_bit ^ divide_sign};
+                end else begin
+                    ref_inc_q <= divide_last ? divide_result : {ref_inc_q[22:0], quotient_bit ^ divide_sign};
+                end
+                if (divide_last) begin
+                    divide_count <= '0;
+                    divide_part <= 1'b1;
+                    divide_sign <= ref_acc_q[41];
+                    divide_overflow <= 1'b0;
+                    remainder <= '0;
+                end
+            end
+
             if (burst_turn) begin
                 for (int d = 0; d < 7; d++) begin
                     burst_acc_i[d] <= burst_acc_i[d + 1];
@@ -460,33 +582,37 @@ module lms_engine #(
 
             // the ring turns after every second feed, so the rounded I part returns at
             // position 7 in a turning cycle and the Q part a cycle later at position 6
-            if (round_valid[2] && !round_ref[2] && !round_part[2]) begin
+            if (round_valid[2] && !round_part[2]) begin
                 burst_acc_i[6] <= 42'(round_result);
             end
-            if (round_valid[2] && !round_ref[2] && round_part[2]) begin
+            if (round_valid[2] && round_part[2]) begin
                 burst_acc_q[6] <= 42'(round_result);
-            end
-            if (round_valid[2] && round_ref[2] && !round_part[2]) begin
-                ref_inc_i <= round_result;
-            end
-            if (round_valid[2] && round_ref[2] && round_part[2]) begin
-                ref_inc_q <= round_result;
             end
         end
     end
 
-    // reference sequencer
+    // solve sequencer
     logic [10:0]        tap_delay;
     logic               run_allowed;
+    logic               sweep_active;
     logic               target_in_range;
     logic               regressor_in_range;
     logic signed [17:0] mean_i;
     logic signed [17:0] mean_q;
     logic signed [17:0] target_scaled_i;
     logic signed [17:0] target_scaled_q;
+    logic signed [17:0] updated_i;
+    logic signed [17:0] updated_q;
+    logic               issue_step;
+    logic               issue_even;
+    logic               issue_odd;
+    logic               write_back;
+    logic               update_read;
 
     always_comb begin
-        if (ref_tap < 5'd8) begin
+        if (ref_zero) begin
+            tap_delay = '0;
+        end else if (ref_tap < 5'd8) begin
             tap_delay = 11'(ref_tap) + 11'd1;
         end else if (32'(ref_tap) < 8 + WINDOW_TAPS) begin
             tap_delay = 11'(ref_win_a) + 11'(ref_tap) - 11'd8;
@@ -495,21 +621,49 @@ module lms_engine #(
         end
     end
 
+    // the error after an update is sum >>> 13, saturated to 18 bits
+    function automatic logic signed [17:0] saturate_error(input logic signed [28:0] value);
+        if (!value[28] && value[27:17] != '0) begin
+            return 18'sh1ffff;
+        end else if (value[28] && value[27:17] != '1) begin
+            return -18'sh20000;
+        end
+        return value[17:0];
+    endfunction
+
     assign run_allowed = !window_open && form_state == FORM_IDLE;
+    assign sweep_active = cfg_ref_lms_enable && (ref_state == REF_RUN || ref_state == REF_DRAIN);
     assign target_in_range = !target_index[13] && target_index[12:9] == '0;
     assign regressor_in_range = !regressor_index[13] && regressor_index[12:9] == '0;
     assign mean_i = 18'($signed(avg_rdata[23:0]) >>> ref_log2);
     assign mean_q = 18'($signed(avg_rdata[47:24]) >>> ref_log2);
     assign target_scaled_i = return_a_wave[1] ? 18'(wave_sample_i) <<< 4 : 18'sd0;
     assign target_scaled_q = return_a_wave[1] ? 18'(wave_sample_q) <<< 4 : 18'sd0;
+    assign updated_i = saturate_error(sum_i[41:13]);
+    assign updated_q = saturate_error(sum_q[41:13]);
+
+    // the first sweep writes each error three cycles after its read, and the update sweep
+    // reads the error to meet its product at the accumulator and writes it a cycle later, so
+    // the engine's reads fall on one parity of the cycle count and its writes on the other
+    assign write_back = sweep_active
+        && ((sweep == SWEEP_INIT && return_a[1]) || (sweep == SWEEP_UPDATE && s3_valid && s3_ref));
+    assign update_read = sweep_active && sweep == SWEEP_UPDATE && s0_valid && s0_ref;
+
+    // seven samples in a frame of 16 cycles, started only outside the burst window and its
+    // forming; the last two cycles are left to the register port
+    assign issue_step = ref_state == REF_RUN && (ref_phase != 4'd0 || run_allowed);
+    assign issue_even = issue_step && ref_phase < 4'd14 && !ref_phase[0] && sweep != SWEEP_UPDATE;
+    assign issue_odd = issue_step && ref_phase < 4'd14 && ref_phase[0];
+    assign avg_wdata = {{6{ref_error_q[17]}}, ref_error_q, {6{ref_error_i[17]}}, ref_error_i};
 
     always_ff @(posedge lms_clk or negedge rst_n) begin
         if (!rst_n) begin
             ref_state <= REF_IDLE;
-            ref_feed_part <= 1'b0;
+            sweep <= SWEEP_INIT;
             ref_tap <= '0;
+            ref_zero <= 1'b0;
+            ref_pass <= '0;
             ref_log2 <= '0;
-            ref_mu <= '0;
             ref_win_a <= '0;
             ref_win_b <= '0;
             ref_offset <= '0;
@@ -517,7 +671,12 @@ module lms_engine #(
             ref_phase <= '0;
             target_index <= '0;
             regressor_index <= '0;
+            read_m <= '0;
+            write_m <= '0;
+            energy <= '0;
+            energy_zero <= 1'b0;
             avg_req <= 1'b0;
+            avg_we <= 1'b0;
             avg_addr <= '0;
             wave_req <= 1'b0;
             wave_addr <= '0;
@@ -531,6 +690,7 @@ module lms_engine #(
             ref_error_q <= '0;
         end else begin
             avg_req <= 1'b0;
+            avg_we <= 1'b0;
             wave_req <= 1'b0;
             request_is_a <= 1'b0;
             request_is_b <= 1'b0;
@@ -541,15 +701,20 @@ module lms_engine #(
             if (return_a[1]) begin
                 ref_error_i <= mean_i - target_scaled_i;
                 ref_error_q <= mean_q - target_scaled_q;
+            end else if (s3_valid && s3_ref && sweep == SWEEP_UPDATE) begin
+                ref_error_i <= updated_i;
+                ref_error_q <= updated_q;
             end
 
             case (ref_state)
                 REF_IDLE: begin
                     if (window_close && avg_ready) begin
                         ref_state <= REF_SETUP;
+                        sweep <= SWEEP_INIT;
                         ref_tap <= '0;
+                        ref_zero <= 1'b0;
+                        ref_pass <= '0;
                         ref_log2 <= cfg_avg_fields_log2 > 3'd4 ? 3'd4 : cfg_avg_fields_log2;
-                        ref_mu <= cfg_mu_ref;
                         ref_win_a <= cfg_win_a;
                         ref_win_b <= cfg_win_b;
                         ref_offset <= 14'(cfg_ref_s) - 14'(cfg_ref_w);
@@ -558,68 +723,105 @@ module lms_engine #(
                 REF_DUE: begin
                     if (window_close) begin
                         ref_state <= REF_SETUP;
+                        sweep <= SWEEP_CORRELATE;
                     end
                 end
                 REF_SETUP: begin
                     ref_state <= REF_RUN;
-                    ref_feed_part <= 1'b0;
                     ref_m <= '0;
                     ref_phase <= '0;
+                    read_m <= '0;
+                    write_m <= '0;
                     target_index <= ref_offset;
                     regressor_index <= ref_offset - 14'(tap_delay);
                 end
                 REF_RUN: begin
-                    // one idle cycle in every 15 leaves the waveform memory to the register port
-                    if (ref_phase == 4'd14) begin
-                        ref_phase <= '0;
-                    end else if (ref_phase[0]) begin
-                        wave_req <= regressor_in_range;
-                        wave_addr <= regressor_index[8:0];
-                        request_is_b <= 1'b1;
+                    if (issue_step) begin
                         ref_phase <= ref_phase + 4'd1;
+                    end
+                    if (issue_even) begin
+                        avg_req <= 1'b1;
+                        avg_addr <= ref_m;
+                        wave_req <= sweep == SWEEP_INIT && target_in_range;
+                        wave_addr <= target_index[8:0];
+                        request_is_a <= 1'b1;
+                    end
+                    if (issue_odd) begin
+                        wave_req <= sweep == SWEEP_INIT || regressor_in_range;
+                        wave_addr <= sweep == SWEEP_INIT ? ref_m : regressor_index[8:0];
+                        request_is_b <= 1'b1;
                         ref_m <= ref_m + 9'd1;
                         target_index <= target_index + 14'sd1;
                         regressor_index <= regressor_index + 14'sd1;
                         if (ref_m == 9'd511) begin
                             ref_state <= REF_DRAIN;
                         end
-                    end else if (run_allowed) begin
-                        avg_req <= 1'b1;
-                        avg_addr <= ref_m;
-                        wave_req <= target_in_range;
-                        wave_addr <= target_index[8:0];
-                        request_is_a <= 1'b1;
-                        ref_phase <= ref_phase + 4'd1;
                     end
                 end
                 REF_DRAIN: begin
                     if (!ref_in_flight) begin
-                        ref_state <= REF_FORM;
+                        case (sweep)
+                            SWEEP_INIT: begin
+                                ref_state <= REF_DUE;
+                                ref_log2 <= '0;
+                                energy <= ref_acc_i[32:0];
+                                energy_zero <= ref_acc_i[32:0] == '0;
+                            end
+                            SWEEP_CORRELATE: begin
+                                ref_state <= REF_DIVIDE;
+                            end
+                            default: begin
+                                if (ref_zero) begin
+                                    ref_state <= REF_DUE;
+                                    ref_zero <= 1'b0;
+                                    ref_tap <= '0;
+                                    ref_pass <= ref_pass + 3'd1;
+                                end else begin
+                                    ref_state <= REF_OFFER;
+                                end
+                            end
+                        endcase
                     end
                 end
-                REF_FORM: begin
-                    if (feed_ref) begin
-                        ref_feed_part <= !ref_feed_part;
-                        if (ref_feed_part) begin
-                            ref_state <= REF_ROUNDING;
-                        end
-                    end
-                end
-                REF_ROUNDING: begin
-                    if (round_valid[2] && round_ref[2] && round_part[2]) begin
-                        ref_state <= REF_OFFER;
+                REF_DIVIDE: begin
+                    if (divide_last && divide_part) begin
+                        ref_state <= REF_SETUP;
+                        sweep <= SWEEP_UPDATE;
                     end
                 end
                 default: begin
                     if (taken && offered_ref) begin
-                        ref_state <= last_tap ? REF_IDLE : REF_DUE;
-                        ref_tap <= ref_tap + 5'd1;
+                        if (last_take) begin
+                            ref_state <= REF_IDLE;
+                        end else if (last_tap) begin
+                            ref_state <= REF_DUE;
+                            ref_zero <= 1'b1;
+                        end else begin
+                            ref_state <= REF_DUE;
+                            ref_tap <= ref_tap + 5'd1;
+                        end
                     end
                 end
             endcase
 
+            if (update_read) begin
+                avg_req <= 1'b1;
+                avg_addr <= read_m;
+                read_m <= read_m + 9'd1;
+            end
+            if (write_back) begin
+                avg_req <= 1'b1;
+                avg_we <= 1'b1;
+                avg_addr <= write_m;
+                write_m <= write_m + 9'd1;
+            end
+
             if (!cfg_ref_lms_enable) begin
                 ref_state <= REF_IDLE;
+                avg_req <= 1'b0;
+                wave_req <= 1'b0;
+                request_is_a <= 1'b0;
+                request_is_b <= 1'b0;
             end
         end
     end
@@ -629,6 +831,7 @@ module lms_engine #(
     assign offer_ref = upd_pos == 4'd8 && ref_state == REF_OFFER && cfg_ref_lms_enable;
     assign taken = upd_valid && upd_take;
     assign last_tap = 32'(ref_tap) == TAPS - 1;
+    assign last_take = last_tap && 32'(ref_pass) == SOLVE_PASSES - 1;
 
     always_ff @(posedge lms_clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -657,8 +860,8 @@ module lms_engine #(
                 end
             end
 
-            avg_consumed <= taken && offered_ref && last_tap && ref_state == REF_OFFER;
-            event_ref_done <= taken && offered_ref && last_tap && ref_state == REF_OFFER;
+            avg_consumed <= taken && offered_ref && last_take && ref_state == REF_OFFER;
+            event_ref_done <= taken && offered_ref && last_take && ref_state == REF_OFFER;
 
             if (form_state == FORM_FEED && form_index == 5'd31) begin
                 burst_pending <= 8'hff;
@@ -701,6 +904,15 @@ module lms_engine #(
     assert property (@(posedge lms_clk) disable iff (!rst_n)
         wave_rvalid == ((return_a[1] && return_a_wave[1]) || (return_b[1] && return_b_wave[1])))
     else $error("waveform read return out of step");
+
+    assert property (@(posedge lms_clk) disable iff (!rst_n)
+        !(window_close && (ref_state == REF_SETUP || ref_state == REF_RUN || ref_state == REF_DRAIN
+                           || ref_state == REF_DIVIDE)))
+    else $error("window closed while a solve step was still running");
+
+    assert property (@(posedge lms_clk) disable iff (!rst_n)
+        !(issue_even && (update_read || write_back)) && !(update_read && write_back))
+    else $error("two solve accesses meet on the average port");
 
     assert property (@(posedge core_clk) disable iff (!rst_n) !taken || lms_clock_enable)
     else $error("increment taken while the LMS clock is stopped");

@@ -20,7 +20,9 @@ module reference_averager (
     output logic        avg_ready,
     input  logic        avg_consumed,
     input  logic        lms_avg_req,
+    input  logic        lms_avg_we,
     input  logic [8:0]  lms_avg_addr,
+    input  logic [47:0] lms_avg_wdata,
     output logic        lms_avg_rvalid,
     output logic [47:0] lms_avg_rdata,
     input  logic        lms_wave_req,
@@ -397,6 +399,7 @@ module reference_averager (
     logic [47:0]        avg_bank0_rdata;
     logic [47:0]        avg_bank1_rdata;
     logic [47:0]        wave_bank_rdata;
+    logic [47:0]        avg_bank_wdata;
 
     assign bank_word = capture_m[0] ? avg_bank1_rdata : avg_bank0_rdata;
     assign old_i = capture_first ? 24'sd0 : $signed(bank_word[23:0]);
@@ -508,7 +511,9 @@ module reference_averager (
     always_comb begin
         for (int b = 0; b < 2; b++) begin
             avg_bank_en[b] = avg_bank_used[b] || (avgmem_issue && avgmem_bank == b[0]);
-            avg_bank_we[b] = capture_write && capture_m[0] == b[0] && !(lms_avg_req && lms_avg_addr[0] == b[0]);
+            avg_bank_we[b] = lms_avg_req && lms_avg_addr[0] == b[0]
+                ? lms_avg_we
+                : capture_write && capture_m[0] == b[0];
             if (lms_avg_req && lms_avg_addr[0] == b[0]) begin
                 avg_bank_addr[b] = lms_avg_addr[8:1];
             end else if ((capture_read || capture_write) && capture_m[0] == b[0]) begin
@@ -537,6 +542,9 @@ module reference_averager (
         .ack         (wave_ack)
     );
 
+    // the engine writes the solve's error only while the average is held, when no capture runs
+    assign avg_bank_wdata = lms_avg_we ? lms_avg_wdata : capture_sum;
+
     assign wave_en = wave_used || wave_issue;
     assign wave_write = !wave_used && wave_issue && wave_we;
 
@@ -555,7 +563,7 @@ module reference_averager (
         .en    (avg_bank_en[0]),
         .we    (avg_bank_we[0]),
         .addr  (avg_bank_addr[0]),
-        .wdata (capture_sum),
+        .wdata (avg_bank_wdata),
         .wmask ({48{1'b1}}),
         .rdata (avg_bank0_rdata)
     );
@@ -565,7 +573,7 @@ module reference_averager (
         .en    (avg_bank_en[1]),
         .we    (avg_bank_we[1]),
         .addr  (avg_bank_addr[1]),
-        .wdata (capture_sum),
+        .wdata (avg_bank_wdata),
         .wmask ({48{1'b1}}),
         .rdata (avg_bank1_rdata)
     );
@@ -591,7 +599,7 @@ module reference_averager (
             window_avg_bank <= 1'b0;
             window_avg_part <= 1'b0;
         end else begin
-            avg_return <= {avg_return[0], lms_avg_req};
+            avg_return <= {avg_return[0], lms_avg_req && !lms_avg_we};
             avg_return_bank <= {avg_return_bank[0], lms_avg_addr[0]};
             wave_return <= {wave_return[0], lms_wave_req};
             wave_return_half <= {wave_return_half[0], lms_wave_addr[0]};

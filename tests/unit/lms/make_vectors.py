@@ -18,22 +18,36 @@ PAL_QUADRANTS = [0, 1, 3, 0, 2, 3, 1, 2]
 
 CASES = {
     # NTSC, reception starting four fields into the polarity sequence
-    "ntsc": dict(pal=False, fields=34, lines_per_field=6, phase=4, ref_s_offset=0,
+    "ntsc": dict(pal=False, fields=48, lines_per_field=6, phase=4, ref_s_offset=0,
                  echo_delay=3, echo_gain=0.25, win_a=9, win_b=600, fields_log2=4,
-                 mu_burst=6, mu_ref=10, lock_loss=None, spi_noise=True,
-                 carrier_from=1, carrier_loss=None),
+                 mu_burst=6, lock_loss=None, spi_noise=True, burst_lms=True,
+                 carrier_from=1, carrier_loss=(), wave="tones", residual_limit=None),
     # PAL with quarter-turns and an echo beyond 512 samples reached through S
-    "pal_far": dict(pal=True, fields=34, lines_per_field=6, phase=3, ref_s_offset=802,
+    "pal_far": dict(pal=True, fields=48, lines_per_field=6, phase=3, ref_s_offset=802,
                     echo_delay=810, echo_gain=0.3, win_a=40, win_b=806, fields_log2=4,
-                    mu_burst=4, mu_ref=12, lock_loss=None, spi_noise=False,
-                    carrier_from=0, carrier_loss=None),
-    # short rounds, a loss of sync lock and a loss of carrier lock in the middle of a round,
-    # the second at the line start inside a capture that reaches into the next line
-    "lock": dict(pal=True, fields=38, lines_per_field=6, phase=6, ref_s_offset=1016,
+                    mu_burst=4, lock_loss=None, spi_noise=False, burst_lms=True,
+                    carrier_from=0, carrier_loss=(), wave="tones", residual_limit=None),
+    # short rounds; a loss of sync lock as the first solve starts, a loss of carrier lock and
+    # both enables dropped during it; a second whole solve, and a loss of carrier lock at the
+    # line start inside a capture that reaches into the next line
+    "lock": dict(pal=True, fields=58, lines_per_field=6, phase=6, ref_s_offset=1016,
                  echo_delay=1020, echo_gain=0.2, win_a=1009, win_b=9, fields_log2=2,
-                 mu_burst=0, mu_ref=0, lock_loss=7, spi_noise=True,
-                 carrier_from=0, carrier_loss=14),
+                 mu_burst=0, lock_loss=7, spi_noise=True, burst_lms=True,
+                 carrier_from=0, carrier_loss=(14, 53), wave="tones", residual_limit=None),
+    # the near_ghost echo of the model cases (a composite copy at 0.3, delay 1) on a
+    # noise-like waveform, burst LMS off, so that the taps come from the solve alone
+    "near_ghost": dict(pal=False, fields=48, lines_per_field=6, phase=0, ref_s_offset=0,
+                       echo_delay=1, echo_gain=complex(-0.028517, -0.298642), win_a=9,
+                       win_b=600, fields_log2=4, mu_burst=6, lock_loss=None, spi_noise=True,
+                       burst_lms=False, carrier_from=0, carrier_loss=(), wave="noise",
+                       residual_limit=-30.0),
 }
+
+# reads of the average window fall in this part of a line, after the solve's sweeps of the
+# line have ended, so that the model's value is the one in memory
+AVERAGE_READ_FIRST = 450
+AVERAGE_READ_LAST = 800
+ONE = 1 << 23
 
 
 class Writer:
@@ -57,12 +71,42 @@ def wave_pattern(rng):
     return samples
 
 
+def noise_pattern(rng):
+    # neighbouring delays are nearly orthogonal on this waveform, so the solve can tell a
+    # delay-1 echo from its neighbours
+    samples = []
+    for index in range(512):
+        envelope = math.exp(-((index - 256) / 150.0) ** 2)
+        value_i = round(700 * envelope * rng.gauss(0.0, 1.0))
+        value_q = round(700 * envelope * rng.gauss(0.0, 1.0))
+        samples.append((max(-2048, min(2047, value_i)), max(-2048, min(2047, value_q))))
+    return samples
+
+
+def residual_db(wave, delay, gain, taps, tap_delay):
+    """Echo left on 16 Wv by the recursive canceller with the given taps."""
+    clean = [16 * complex(i, q) for i, q in wave] + [0j] * 64
+    received = [value + (gain * clean[index - delay] if index >= delay else 0)
+                for index, value in enumerate(clean)]
+    out = []
+    for index, value in enumerate(received):
+        for tap, coefficient in enumerate(taps):
+            past = index - tap_delay(tap)
+            if coefficient and past >= 0:
+                value -= coefficient / ONE * out[past]
+        out.append(value)
+    error = sum(abs(o - c) ** 2 for o, c in zip(out, clean))
+    return 10 * math.log10(max(error, 1e-30) / sum(abs(c) ** 2 for c in clean))
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("case", choices=sorted(CASES))
     parser.add_argument("output")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--taps", type=int, default=16)
+    parser.add_argument("--scale-taps", type=float, default=1.0,
+                        help="scale the taken steps before the residual check (a bad input for it)")
     arguments = parser.parse_args()
     case = CASES[arguments.case]
     rng = random.Random(arguments.seed)
@@ -71,12 +115,11 @@ def main():
     ref_w = 120
     config = {
         "pal": int(case["pal"]),
-        "burst_lms_enable": 1,
+        "burst_lms_enable": int(case["burst_lms"]),
         "ref_lms_enable": 1,
         "burst_i": 9000,
         "burst_q": -14000 if case["pal"] else -6000,
         "mu_burst": case["mu_burst"],
-        "mu_ref": case["mu_ref"],
         "win_a": case["win_a"],
         "win_b": case["win_b"],
         "ref_w": ref_w,
@@ -91,7 +134,7 @@ def main():
         out.line("C", key, value)
 
     # stream of y samples with tags, built line by line
-    wave = wave_pattern(rng)
+    wave = noise_pattern(rng) if case["wave"] == "noise" else wave_pattern(rng)
     ideal = []
     tags = []
     quadrants = []
@@ -113,7 +156,7 @@ def main():
 
         # the carrier lock, moved below to change a few samples before the line start
         carrier_locked = field >= case["carrier_from"]
-        if case["carrier_loss"] is not None and field == case["carrier_loss"] \
+        if field in case["carrier_loss"] \
                 and (line - warmup_lines) % case["lines_per_field"] == 2:
             carrier_locked = False
         for position in range(line_length):
@@ -142,11 +185,14 @@ def main():
 
     # echo on the stream
     delay = case["echo_delay"]
+    gain = complex(case["echo_gain"])
     samples = []
     for index, value in enumerate(ideal):
         echo = ideal[index - delay] if index >= delay else (0, 0)
-        sample_i = wrap(max(-32768, min(32767, value[0] + int(case["echo_gain"] * echo[0]))), 16)
-        sample_q = wrap(max(-32768, min(32767, value[1] + int(case["echo_gain"] * echo[1]))), 16)
+        echo_i = gain.real * echo[0] - gain.imag * echo[1]
+        echo_q = gain.real * echo[1] + gain.imag * echo[0]
+        sample_i = wrap(max(-32768, min(32767, value[0] + int(echo_i))), 16)
+        sample_q = wrap(max(-32768, min(32767, value[1] + int(echo_q))), 16)
         samples.append((sample_i, sample_q))
 
     # register-port program: waveform written during the unlocked warm-up lines
@@ -158,7 +204,9 @@ def main():
         spi_at.setdefault(1100 + index, []).append(("R", index, None))
 
     history = [(0, 0)] * 8
-    previous_ready = 0
+    average_cursor = 0
+    average_reads = 0
+    taken = [0j] * arguments.taps
     changes = {}
     if arguments.case == "lock":
         # both enables dropped in the middle of an averaging round, between ref line captures
@@ -182,17 +230,16 @@ def main():
                 out.line("W", address, data)
             elif kind == "R":
                 out.line("R", address, averager.wave_read(address))
-        status = averager.status()
         if case["spi_noise"] and rng.random() < 0.01:
             address = rng.randrange(512)
             out.line("R", address, averager.wave_read(address))
-        if status["avg_ready"] and not previous_ready:
-            for address in range(1024):
-                spi_at.setdefault(slot + 1 + address, []).append(("A", address, None))
-        previous_ready = status["avg_ready"]
-        for kind, address, data in spi_at.get(slot, []):
-            if kind == "A":
-                out.line("A", address, averager.avgmem_read(address))
+
+        # the held average and then the solve's error, read every second slot
+        solving = averager.avg_ready or engine.ref_state != "idle"
+        if solving and AVERAGE_READ_FIRST <= slot % line_length <= AVERAGE_READ_LAST and slot % 2 == 0:
+            out.line("A", average_cursor, averager.avgmem_read(average_cursor))
+            average_cursor = (average_cursor + 1) % 1024
+            average_reads += 1
 
         # status as seen between the slot boundary and the output sample
         before = averager.status()
@@ -204,6 +251,8 @@ def main():
         valid, tap, increment_i, increment_q = engine.update_for(position) if position <= 8 else (False, 0, 0, 0)
         if valid:
             engine.take(position)
+            if position == 8:
+                taken[tap] += complex(wrap(increment_i, 24), wrap(increment_q, 24))
         if slot >= 1:
             sample = samples[slot - 1]
             y = {"i": sample[0], "q": sample[1], "tags": tags[slot - 1]}
@@ -222,7 +271,22 @@ def main():
 
     out.line("E", engine.event_ref_done)
     print(f"{arguments.case}: {len(samples)} samples, {engine.event_ref_done} reference rounds done, "
-          f"aligned {averager.ref_aligned}")
+          f"aligned {averager.ref_aligned}, {average_reads} average reads")
+
+    # the testbench matches every take, so these taps are the RTL's as well
+    if case["residual_limit"] is None:
+        return 0
+    taps = [value * arguments.scale_taps for value in taken]
+    before = residual_db(wave, delay, gain, [0] * arguments.taps, engine.tap_delay)
+    after = residual_db(wave, delay, gain, taps, engine.tap_delay)
+    passed = engine.event_ref_done >= 1 and after <= case["residual_limit"]
+    largest = max(range(arguments.taps), key=lambda tap: abs(taps[tap]))
+    print(f"{'PASS' if passed else 'FAIL'} {arguments.case}: residual echo on 16 Wv {before:.1f} dB "
+          f"before, {after:.1f} dB after {engine.event_ref_done} solve(s) (limit "
+          f"{case['residual_limit']} dB); largest tap {engine.tap_delay(largest)} at "
+          f"{taps[largest].real / ONE:+.4f}{taps[largest].imag / ONE:+.4f}j against "
+          f"{gain.real:+.4f}{gain.imag:+.4f}j")
+    return 0 if passed else 1
 
 
 def slot_position(slot, line_length):
@@ -230,4 +294,4 @@ def slot_position(slot, line_length):
 
 
 if __name__ == "__main__":
-    main()
+    sys.exit(main())

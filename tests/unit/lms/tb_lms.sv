@@ -15,7 +15,6 @@ module tb_lms;
     logic [15:0] cfg_burst_i = '0;
     logic [15:0] cfg_burst_q = '0;
     logic [4:0]  cfg_mu_burst = '0;
-    logic [4:0]  cfg_mu_ref = '0;
     logic [9:0]  cfg_win_a = 10'd9;
     logic [9:0]  cfg_win_b = 10'd9;
     logic [9:0]  cfg_ref_w = '0;
@@ -68,7 +67,9 @@ module tb_lms;
         logic        lms_gate;
         logic        avg_gate;
         logic        avg_req;
+        logic        avg_we;
         logic [8:0]  avg_addr;
+        logic [47:0] avg_wdata;
         logic        avg_rvalid;
         logic [47:0] avg_rdata;
         logic        lms_wave_req;
@@ -100,7 +101,6 @@ module tb_lms;
             .cfg_burst_i          (cfg_burst_i),
             .cfg_burst_q          (cfg_burst_q),
             .cfg_mu_burst         (cfg_mu_burst),
-            .cfg_mu_ref           (cfg_mu_ref),
             .cfg_win_a            (cfg_win_a),
             .cfg_win_b            (cfg_win_b),
             .cfg_ref_w            (cfg_ref_w),
@@ -121,7 +121,9 @@ module tb_lms;
             .avg_ready            (avg_ready[copy]),
             .avg_consumed         (avg_consumed[copy]),
             .avg_req              (avg_req),
+            .avg_we               (avg_we),
             .avg_addr             (avg_addr),
+            .avg_wdata            (avg_wdata),
             .avg_rvalid           (avg_rvalid),
             .avg_rdata            (avg_rdata),
             .wave_req             (lms_wave_req),
@@ -150,7 +152,9 @@ module tb_lms;
             .avg_ready           (avg_ready[copy]),
             .avg_consumed        (avg_consumed[copy]),
             .lms_avg_req         (avg_req),
+            .lms_avg_we          (avg_we),
             .lms_avg_addr        (avg_addr),
+            .lms_avg_wdata       (avg_wdata),
             .lms_avg_rvalid      (avg_rvalid),
             .lms_avg_rdata       (avg_rdata),
             .lms_wave_req        (lms_wave_req),
@@ -306,7 +310,6 @@ module tb_lms;
             "burst_i": cfg_burst_i = setting[15:0];
             "burst_q": cfg_burst_q = setting[15:0];
             "mu_burst": cfg_mu_burst = setting[4:0];
-            "mu_ref": cfg_mu_ref = setting[4:0];
             "win_a": cfg_win_a = setting[9:0];
             "win_b": cfg_win_b = setting[9:0];
             "ref_w": cfg_ref_w = setting[9:0];
