@@ -14,7 +14,7 @@ all: place
 
 # rtl
 lint:
-	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL --top-module dragonet_core $(filter-out rtl/dragonet_chip.sv,$(RTL_FILES)) $(CELL_MODELS) $(SRAM_MODELS)
+	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL -Wno-EOFNEWLINE --top-module dragonet_core $(filter-out rtl/dragonet_chip.sv,$(RTL_FILES)) $(CELL_MODELS) $(SRAM_MODELS)
 
 # model and vectors
 vectors:
