@@ -214,6 +214,40 @@ module tb_lms;
         end
     end
 
+    // length of the solve steps and their margin to the next window close, in copy 1
+    int  step_cycles = 0;
+    int  step_longest = 0;
+    int  step_count = 0;
+    int  since_step = -1;
+    int  margin_least = 1 << 30;
+    logic step_busy;
+
+    assign step_busy = int'(g_copy[1].u_lms_engine.ref_state) >= 2 && int'(g_copy[1].u_lms_engine.ref_state) <= 5;
+
+    always @(posedge core_clk) begin
+        if (rst_n) begin
+            if (step_busy) begin
+                step_cycles++;
+                since_step = -1;
+            end else if (step_cycles != 0) begin
+                step_count++;
+                if (step_cycles > step_longest) begin
+                    step_longest = step_cycles;
+                end
+                step_cycles = 0;
+                since_step = 0;
+            end else if (since_step >= 0) begin
+                since_step++;
+            end
+            if (g_copy[1].u_lms_engine.window_close && since_step >= 0) begin
+                if (since_step < margin_least) begin
+                    margin_least = since_step;
+                end
+                since_step = -1;
+            end
+        end
+    end
+
     // register-port access queue
     typedef struct {
         byte   kind;
@@ -444,6 +478,8 @@ module tb_lms;
                  takes_checked, increments_seen, status_checked, window_accesses);
         $display("longest window access %0d cycles, reference rounds done %0d, LMS clock enabled %0d of %0d cycles",
                  window_latency_max, done_count[0], gated_cycles, cycles);
+        $display("%0d solve steps, longest %0d cycles, least margin to the next window close %0d cycles",
+                 step_count, step_longest, margin_least);
         if (errors != 0 || takes_checked == 0 || window_accesses == 0) begin
             $fatal(1, "FAIL: %0d errors", errors);
         end
