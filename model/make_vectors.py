@@ -30,6 +30,9 @@ LEAD_LINES = 6
 # Their fields hold only the reference line and its neighbours, to keep the runs short.
 AVERAGE_MARGIN = 2000
 AVERAGE_FIELDS = 14
+
+# a solve takes 136 lines after the first average, about ten of these short fields
+SOLVE_FIELDS = 26
 AVERAGE_LINES = ("blank", "reference", "blank", "bars", "blank")
 
 SHORT_LINES = (
@@ -68,12 +71,12 @@ SETS = {
         "echoes": [],
         "registers": {"burst_lms_enable": 1, "mu_burst": 0, "burst_i": -32768, "burst_q": 0},
     },
-    # Window B at 100 lies inside the capture, so that its taps get gradients of their own.
+    # Window B at 100 lies inside the capture, so that its taps get steps of their own.
     # Starting at field 4 puts the four probes on fields 2 to 5 of the polarity sequence, so the
     # alignment matches at position 2, where average_pal matches at 3.
     "average_ntsc": {
         "standard": "ntsc",
-        "fields": AVERAGE_FIELDS,
+        "fields": SOLVE_FIELDS,
         "lines": AVERAGE_LINES,
         "stop_after": "round",
         "first_field": 4,
