@@ -142,25 +142,31 @@ made and the test or run that covers it. Model cases are those of ``model/cases.
        which one complex tap per delay cannot follow. With the echo gains written into the taps and the
        LMS off, the residual is -18.1 dB and -22.6 dB.
      - high
-     - Partly fixed, in the model only. The block solve (LMS engine and reference averager,
-       Block solve of a round) makes eight passes of coordinate descent over the taps and a delay-0 term while
-       the average is held, each step normalized by the waveform energy and the error updated
-       in place. It gives -16.8 dB and -21.8 dB on the two cases, and on delayed copies of the
-       composite signal at the same delays -38.9 dB (near_ghost, against -17.4 dB with one
-       step) and -47.7 dB (window_ghosts, against -39.8 dB). The frozen RTL still takes one
-       step. A solver built in the averager with one multiplier matched the model bit for bit
-       in the LMS unit test (near_ghost -36.0 dB, window_ghosts -49.2 dB with its longer
-       schedule), but it adds about 4,500 logic cells, and in the outline of the freeze the
-       placed utilization rose to 60.4% against the floorplan check's 54% plus or minus 4, so
-       it is not part of the design, and that trial RTL was not kept. A smaller solver, or an outline derived again, is the next
-       step. near_echo and window_echoes stay listed misses. They need a tap response
-       that changes at the composite zero frequency, where most of the luma lies. That was
-       reasoned, and no search over tap settings was run.
-     - model cases near_echo and window_echoes (listed misses), near_ghost (listed miss until
-       the RTL has the solve) and window_ghosts, each run with and without ``--ref-solve``
+     - Fixed for delayed copies of the composite signal, in the model and the RTL. The LMS
+       engine solves each averaged round by coordinate descent (LMS engine and reference
+       averager, Reference-line LMS and Block solve of a round): eight passes over the taps and
+       a delay-0 coordinate, one step at each burst window close, each step normalized by the
+       waveform energy and the error updated in place in the average banks. It shares the
+       engine's multiplier, accumulator and update bus, and adds 1,044 logic cells (56,396 to
+       57,440 by the count with units kept apart), where an earlier trial with a multiplier of
+       its own in the averager added about 4,500 and was not kept. The model cases give -35.6 dB
+       on near_ghost (against -17.4 dB with one step) and -49.1 dB on window_ghosts (against
+       -39.8 dB). The LMS unit test matches the model take by take through whole solves, and its
+       case near_ghost leaves -41.5 dB of the echo on the reference waveform. near_echo (-11.2
+       dB) and window_echoes (-21.7 dB) stay listed misses. They need a tap response that
+       changes at the composite zero frequency, where most of the luma lies. That was reasoned,
+       and no search over tap settings was run. The layout was not rebuilt for this RTL, so its
+       placed utilization is not measured.
+     - model cases near_ghost and window_ghosts, near_echo and window_echoes (listed misses),
+       LMS unit test case near_ghost
 
 Changes after the review
 ------------------------
+
+After the RTL freeze the reference-line LMS was changed from one gradient step per round to the
+block solve of finding F-6, with the averager's port list extended by the engine's write path
+into the average banks. This change of the reference update was not put before a second
+review.
 
 Before RTL freeze the units were rebuilt to come closer to the planned size, from 78,483 to
 56,286 logic cells at 16 taps. The rebuild shares multipliers and adders over the cycles of a

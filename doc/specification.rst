@@ -242,10 +242,13 @@ units of ``y / 16``, the error and the regressor of tap ``k`` at capture sample 
 
 ``r_k[m] = 16 * Wv[S + m - d_k - W]``
 
-and ``G_k = sum e[m] * conj(r_k[m])`` over ``m = 0 .. 511``. The increment
-``round(G_k / 2**(7 + mu_ref))``, saturated to 24 bits, is applied to tap ``k`` in slot ``p = 8``
-of the ``k``-th line of the update sequence, which starts at the first line_start after the
-gradients are ready.
+While the average is held, the LMS engine solves the round's least-squares problem for the taps
+by coordinate descent: eight passes over the taps and a coordinate at delay 0, each step the
+exact minimum along its coordinate for a regressor inside the capture, with the error updated
+after every step. One step is computed at each burst window close, and the step of tap ``k`` is
+applied to it in the next slot ``p = 8``. The solve ends about 136 lines after the average is
+complete, with the event ref_done, and the next round starts. The LMS section gives the
+arithmetic and its schedule. ``mu_ref`` has no effect.
 
 
 Output forming
@@ -335,8 +338,9 @@ was corrected after synthesis at the smallest tap count, for two reasons. The ki
 flip-flop with an enable, so every register that holds its value takes a multiplexer in front
 of it (8,924 registers, most of which hold for several cycles of a sample). The units already
 share their multipliers and adders over the ten core cycles of a sample, which took the netlist
-from 78,483 to 56,286 logic cells, and what is left is mostly held state. The margin above the
-frozen netlist is kept for the block solve of the reference round (LMS engine).
+from 78,483 to 56,286 logic cells, and what is left is mostly held state. The block solve of the
+reference round (LMS engine), built after the freeze because of review finding F-6, added 1,044
+logic cells by the count with units kept apart (56,396 to 57,440), within the planned size.
 
 The die is square and core-limited. The core is sized from the synthesized netlist so that the
 cells after the scan swap and the seven SRAMs fill 54% of it. Synthesis buffers are left out of

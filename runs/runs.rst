@@ -118,6 +118,16 @@ before the clock tree. Area is the core's side and its utilization.
      - -
      - 56,286 logic cells
      - synth-3.rst
+   * - synth-4
+     - 3ba2b9d
+     - synthesis, block solve of the reference round
+     - +0.14 ns (estimate)
+     - -
+     - -
+     - -
+     - -
+     - 56,909 logic cells
+     - synth-4.rst
 
    * - route-3
      - e156851

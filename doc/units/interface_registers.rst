@@ -236,7 +236,7 @@ unmapped addresses are ignored, and reads of unmapped addresses return 0. Bits n
      - 4:0, 12:8
      - mu_burst, mu_ref
      - 6, 6
-     - LMS step shifts
+     - burst LMS step shift; mu_ref is stored and read back but has no effect
    * - WINDOW
      - 9:0, 25:16
      - win_a, win_b
@@ -319,9 +319,10 @@ Memory windows
      - q[11:0] in bits 27:16, i[11:0] in bits 11:0; read sign-extends each into 31:16 and
        15:0
    * - 0x1000 to 0x13FF
-     - averaged reference, 0x1000 + 2m + part for capture sample m
+     - averaged reference, 0x1000 + 2m + part for capture sample m; the solve's error once a
+       solve has started
      - read-only
-     - 24-bit sum, sign-extended to 32 bits
+     - 24-bit sum, or the 18-bit error sign-extended to 24 bits, sign-extended to 32 bits
    * - 0x2000 to 0x23FF
      - canceller output history, memory location n at 0x2000 + n
      - read-only
@@ -352,7 +353,8 @@ so it follows a change of either register one core_clk cycle later.
    * - 3
      - the video output reported an error (event_output_error, see the back end section)
    * - 4
-     - the last increment of a reference-line update was applied
+     - the solve of an averaged round ended: the last step (tap ``TAPS - 1`` in the eighth pass)
+       was taken, about 136 lines after the average was complete
 
 A status bit is set by its event and cleared by writing 1 to it. Writing SAT_LIMIT to a value
 that SAT_COUNT has already passed sets nothing until SAT_COUNT is cleared and counts up to it.
@@ -383,10 +385,22 @@ and the chip's own activity can meet on one register, memory or reset.
      - returns the coefficient as it is in the cycle of the acknowledge, before or after a
        boundary's increment
    * - SPI waveform write or read while the LMS engine reads the waveform
-     - the SPI access waits for an idle cycle of the memory; which gradient sees the new sample
-       is given in the reference averager section of the specification
+     - the SPI access waits for an idle cycle of the memory, at most 17 core_clk cycles; a
+       write between two steps of a solve is used by every later step, one during a step can
+       mix old and new samples in that step, and the waveform energy of the solve is not
+       recomputed until its next round
    * - SPI read of the averaged reference during averaging
      - returns the partial sum held in the memory at the acknowledge
+   * - SPI read of the averaged reference during a solve
+     - returns the average until the first window close after the average is complete, and
+       the solve's error from then on; during the init or an update sweep (the first 2,515
+       core_clk cycles after a window close) a word can be read before or after its update
+   * - SPI coefficient write or clear_taps during a solve
+     - the tap takes the SPI value, and the solve's later steps are added to it
+   * - soft pipeline reset, loss of sync or carrier lock, or ref_lms_enable cleared during a
+       solve
+     - the reset and ref_lms_enable drop the solve without setting ref_done, and the taps keep
+       the steps already taken; a loss of lock leaves the solve running
    * - SPI read of the history while the canceller writes it
      - served in a spare cycle of the slot; returns the sample held at that cycle
    * - SPI access during the soft pipeline reset

@@ -23,20 +23,22 @@ Memories
      - Bits 23:0
      - Bits 47:24
    * - ``avg_bank0``
-     - ``A[2w]``
-     - ``A_i``
-     - ``A_q``
+     - ``A[2w]``, or ``e[2w]`` during a solve
+     - ``A_i`` or ``e_i``
+     - ``A_q`` or ``e_q``
    * - ``avg_bank1``
-     - ``A[2w + 1]``
-     - ``A_i``
-     - ``A_q``
+     - ``A[2w + 1]``, or ``e[2w + 1]`` during a solve
+     - ``A_i`` or ``e_i``
+     - ``A_q`` or ``e_q``
    * - ``wave_bank``
      - ``Wv[2w]`` and ``Wv[2w + 1]``
      - ``Wv[2w]`` as ``{q[11:0], i[11:0]}``
      - ``Wv[2w + 1]`` as ``{q[11:0], i[11:0]}``
 
 Average sample ``m`` is held in bank ``m[0]`` at word ``m[8:1]``, so a sequential read of the
-average alternates between the banks. The stored waveform ``Wv`` has 512 samples of 12-bit I
+average alternates between the banks. From the first window close of a solve until the first
+field of the next round, the banks hold the solve's error ``e[m]`` in place of ``A[m]``, each
+part an 18-bit value sign-extended to 24 bits. The stored waveform ``Wv`` has 512 samples of 12-bit I
 and Q in two's complement, in units of ``y / 16``: a waveform value ``v`` stands for the canceller
 output ``16 v``, and 2,047 is about 1.0. The waveform covers the line positions ``W`` to
 ``W + 511`` of the reference line, with ``W = cfg_ref_w``.
@@ -54,14 +56,15 @@ output ``16 v``, and 2,047 is about 1.0. The waveform covers the line positions 
      - read and write; a write changes only its own half of the word (bit mask)
    * - avgmem
      - ``avgmem_addr = 2m + part``
-     - ``A_i[m]`` for part 0, ``A_q[m]`` for part 1
+     - ``A_i[m]`` (or ``e_i[m]``) for part 0, ``A_q[m]`` (or ``e_q[m]``) for part 1
      - read only
 
 Both windows use the memory handshake of the register port. The request is served in the
 first cycle in which no unit of the reference path uses that SRAM. The read is issued in that
 cycle (cycle ``t``), and ``ack`` is asserted with the data in cycle ``t + 2``. A write is issued
-and acknowledged in the same way. The engine leaves the waveform SRAM idle for at least one cycle
-in every 15, and the averager uses each SRAM for at most two cycles per ``y`` sample, so a window
+and acknowledged in the same way. The engine leaves the waveform SRAM idle for at least two
+cycles in every 16 and each average bank for at least two cycles in every 4 (Block solve of
+a round), and the averager uses each SRAM for at most two cycles per ``y`` sample, so a window
 access is acknowledged at most 17 cycles after its request.
 
 Reference averaging
@@ -177,21 +180,62 @@ first burst sample is dropped.
 Reference-line LMS
 ^^^^^^^^^^^^^^^^^^
 
+The engine solves each averaged round by coordinate descent on the round's least-squares
+problem while the average is held. One gradient step per round moves the taps slowly, because
+neighbouring delays of the stored waveform are strongly correlated and each step spreads over
+several taps. The solve runs in step with the lines: every computation of the solve is tied to
+a window close of the burst LMS, so the sample-level model gives the same steps as the RTL.
+
 At the first window close after ``avg_ready`` the engine latches ``W``, ``S``, ``L``,
-``cfg_win_a``, ``cfg_win_b`` and ``cfg_mu_ref`` and computes the gradient of tap 0. For tap
-``k`` with delay ``d_k`` it reads, for ``m = 0 .. 511``,
+``cfg_win_a`` and ``cfg_win_b``, and runs the init. With ``Wv`` zero outside 0 to 511 it writes
 
-``e[m] = (A[m] >>> L) - 16 * Wv[S + m - W]`` and ``Wv[S + m - d_k - W]``,
+``e[m] = (A[m] >>> L) - 16 * Wv[S + m - W]``, for ``m = 0 .. 511``
 
-with ``Wv`` zero outside 0 to 511, and accumulates ``sum e[m] * conj(Wv[S + m - d_k - W])``. The
-specification's gradient ``G_k`` is 16 times this sum, so the increment
-``sat24(round(G_k / 2**(7 + cfg_mu_ref)))`` is formed as the sum rounded by
-``3 + cfg_mu_ref`` bits, which gives the same value.
+over ``A[m]`` in the average banks, and forms the waveform energy
 
-The increment of tap ``k`` is offered in the first slot ``p = 8`` after it is formed. When it is
-taken, the gradient of tap ``k + 1`` is computed from the next window close, so tap ``k`` is
-updated on the ``k``-th line of the sequence. After the take of tap ``TAPS - 1`` the engine pulses
-``avg_consumed`` and ``event_ref_done`` in the same cycle.
+``E = sum |Wv[i]|**2`` over ``i = 0 .. 511``.
+
+Each part of ``e`` lies within plus or minus 2**16 at the init (a capture part is at most 2**15
+in size, and so is ``16 Wv``), and it is held in 18 bits. ``E`` is at most 2**32 and is held in
+33 bits.
+
+Every later window close runs one coordinate step. The coordinates are the ``TAPS`` taps in
+tap order, followed by one coordinate at delay 0 whose regressor is the target itself. The
+delay-0 coordinate takes up the gain and phase error that the carrier loop leaves in the round,
+and without it the near taps follow that error. For coordinate ``k`` with delay ``d_k`` (0 for
+the delay-0 coordinate) and ``r[m] = Wv[S + m - d_k - W]``, the step computes
+
+``g = sum e[m] * conj(r[m])`` over ``m = 0 .. 511``
+
+``step = sat24(floor(g * 2**19 / E))`` per part, and 0 when ``E = 0``
+
+``e[m] = sat18(e[m] - round((step >>> 6) * r[m] / 2**13))`` per part, for every ``m``
+
+where ``round(x / 2**13)`` is ``(x + 2**12) >>> 13``. ``|g|`` is at most
+``512 * 2 * 2**17 * 2**11 = 2**38`` per part, so it fits the engine's 42-bit accumulator. The
+step is in units of the coefficient LSB: the tap's regressor in units of ``y`` is ``16 r[m]``
+and a coefficient LSB is ``2**-23``, so the step minimizes the error energy along the
+coordinate when its regressor lies wholly inside the capture. A regressor cut off by the capture
+has less energy than ``E``, so its step falls short of the minimum, which slows the descent but
+keeps it stable. The update drops the low 6 bits of the step so that the product fits the
+multiplier's 18-bit operand.
+
+The step of a tap is offered on the update bus in the next slot ``p = 8``. When it is taken
+the next coordinate becomes due, and its step is computed at the next window close. The step of
+the delay-0 coordinate is never offered, and the next coordinate is due at once. Eight passes
+are made over the ``TAPS + 1`` coordinates. The delay-0 step of the last pass would change no
+tap and is left out, so the solve ends with the take of tap ``TAPS - 1`` in the eighth pass. The
+engine then pulses ``avg_consumed`` and ``event_ref_done`` in the same cycle, and the next round
+starts. A solve takes ``1 + 8 (TAPS + 1) - 1`` window closes (136 lines at 16 taps, about half
+a field), and offers ``8 TAPS`` steps.
+
+The solve is exact only for a round that starts with the taps at zero. With ``y = x / (1 + C)``
+the exact target of a later round is the error filtered by ``1 + C`` with the current
+coefficients, which the engine does not hold, so each round solves for the remaining echo only
+approximately. This follows from the canceller arithmetic and was not measured on its own.
+
+``cfg_mu_ref`` has no effect. The register keeps its field, which is written and read back as
+before.
 
 Engine datapath
 ^^^^^^^^^^^^^^^
@@ -217,11 +261,34 @@ real product is split on the low eight bits of its second operand over two pipel
      - 18 x 17
      - 35
 
-For a burst sample ``a`` is the burst error and ``b`` the near sample ``y[n - d]``. For the
-reference gradient ``a`` is ``e[m]`` and ``b`` the waveform sample. The eight near samples of a
-burst sample are loaded into a shift register and read at its head, one a cycle. The products
-of a burst sample take eight consecutive cycles, and the reference gradient uses the multiplier
-only outside the burst window.
+For a burst sample ``a`` is the burst error and ``b`` the near sample ``y[n - d]``. The eight
+near samples of a burst sample are loaded into a shift register and read at its head, one a
+cycle, and the products of a burst sample take eight consecutive cycles. The solve uses the
+multiplier only outside the burst window and burst forming, with the operands of the table
+below.
+
+.. list-table:: Operands of the solve
+   :header-rows: 1
+
+   * - Sweep
+     - ``a``
+     - ``b``
+     - Accumulator
+   * - init
+     - ``Wv[m]``
+     - ``Wv[m]``
+     - ``E`` in the real part
+   * - correlation
+     - ``e[m]``
+     - ``r[m]``
+     - ``g``
+   * - update
+     - ``step >>> 6``
+     - ``-conj(r[m])``
+     - ``e[m] * 2**13 + 2**12 - 1`` plus the product, one sample at a time
+
+The update's sum shifted right by 13 is ``e[m] - round((step >>> 6) * r[m] / 2**13)`` exactly,
+so the update needs no rounding unit. It is saturated to 18 bits and written back.
 
 .. list-table:: Multiplier pipeline (cycles after the operands are chosen)
    :header-rows: 1
@@ -264,131 +331,190 @@ product is in flight and takes 32 cycles.
    * - 31
      - increments marked pending, after 16 turns that bring the ring back in place
 
-The reference increment goes through the same unit, I and Q in two cycles outside the burst
-forming. The averager's probe correlation uses one real multiplier of 17 x 12 bits (the turned
+The averager's probe correlation uses one real multiplier of 17 x 12 bits (the turned
 ``y`` part and the waveform part), two products per capture sample.
 
 Block solve of a round
 ^^^^^^^^^^^^^^^^^^^^^^
 
-One gradient step per round moves the taps slowly, because neighbouring delays of the stored
-waveform are strongly correlated and each step spreads over several taps. The block solve
-replaces the gradient of each tap by the solution of the round's least-squares problem, found
-by coordinate descent while the average is held. It is defined in the reference model (class
-``LmsEngine`` with ``solve`` set) and is not yet built in the RTL, which still takes one gradient
-step per tap. The chip model selects it with ``ref_solve``, and ``model/cases.py --ref-solve``
-runs the model cases with it.
+Each sweep reads the samples ``m = 0 .. 511`` in order, seven samples in a frame of 16 cycles.
+A frame starts only while the burst window is closed and burst forming is idle, and once
+started it runs to its end. Its cycles 14 and 15 issue nothing, and are left to the register
+port. Cycles 0 to 13 form seven pairs. The even cycle of a pair reads the average bank and, in
+the init, the target sample. The odd cycle reads the waveform (``Wv[m]`` in the init, ``r[m]``
+otherwise). Writes of the error fall on the other parity of the cycle count from the engine's
+reads of the average banks, so they never meet on the engine's port.
 
-The solve starts at the first window close after ``avg_ready``, from the same latched
-configuration as the gradient. The error ``e[m]`` of the reference-line LMS is formed once and
-kept per capture sample. The waveform energy is
-
-``E = sum |Wv[i]|**2`` over ``i = 0 .. 511``
-
-and the coordinates are the ``TAPS`` taps in tap order, followed by one more coordinate at delay 0
-whose regressor is the target ``Wv[S + m - W]`` itself. The delay-0 coordinate takes up the gain
-and phase error that the carrier loop leaves in the round. Its steps are never sent, and without
-it the near taps follow that error. Eight passes are made over the coordinates. For coordinate
-``k`` with delay ``d_k``, and ``r[m] = Wv[S + m - d_k - W]`` (zero outside 0 to 511), each step
-computes
-
-``g = sum e[m] * conj(r[m])`` over ``m = 0 .. 511``, at full precision
-
-``step = sat24(floor((g * 2**20 + E) / (2 * E)))`` per part, which is ``g * 2**19 / E`` rounded
-half up
-
-``e[m] = sat24(e[m] - round(step * r[m] / 2**19))`` per part, for every ``m``
-
-and adds the step to the tap's total, saturated to 24 bits. The error is held in 24 bits per
-part, the width of an average word, and ``g`` needs 46 bits. The step is in units of the
-coefficient LSB, because the tap's regressor in units of ``y`` is ``16 r[m]`` and a coefficient
-LSB is ``2**-23``. It minimizes the error energy along the tap when the tap's regressor lies
-wholly inside the capture. A regressor cut off by the capture has less energy than ``E``, so its
-step falls short of the minimum, which slows the descent but keeps it stable. With ``E = 0``
-every total is zero. ``cfg_mu_ref`` does not enter the solve. The totals are offered in place of the gradients,
-tap ``k`` on the ``k``-th line of the update sequence, which starts at the 32nd window close
-after the solve started.
-
-The solve is exact only for a round that starts with the taps at zero. With ``y = x / (1 + C)``
-the exact target of a later round is the error filtered by ``1 + C`` with the current
-coefficients, which the engine does not hold, so each round solves for the remaining echo only
-approximately. This follows from the canceller arithmetic and was not measured on its own.
-
-.. list-table:: Planned RTL schedule of the block solve (one complex multiplier, core cycles)
+.. list-table:: Schedule of a solve at 16 taps (core cycles, from the unit test)
    :header-rows: 1
 
    * - Step
      - Count
-     - Cycles
-   * - energy, one read per waveform word
+     - Cycles each
+   * - init sweep: ``e`` written over ``A``, energy through the multiplier
      - 1
-     - 260
-   * - coordinate step: correlation with ``r_k`` fused with the in-place update by the step of
-       the previous coordinate (two cycles per ``m``), then the division
-     - 17 x 8 = 136
-     - 1,100 each
+     - 1,180
+   * - correlation sweep
+     - 135
+     - 1,180
+   * - division, I and then Q, 61 cycles each
+     - 135
+     - 122
+   * - update sweep, written back in place
+     - 135
+     - 1,180
+   * - coordinate step, from the window close to the offer, with the wait for burst forming
+     - 135
+     - at most 2,515
+   * - whole solve
+     - 136 window closes
+     - 136 lines, 8.7 ms in NTSC and in PAL
+
+.. list-table:: Memory use in a frame of 16 cycles
+   :header-rows: 1
+
+   * - Sweep
+     - Average banks
+     - Waveform
+   * - init
+     - 7 reads of ``A[m]``, each followed 3 cycles later by the write of ``e[m]``
+     - 7 reads of the target, 7 reads of ``Wv[m]``
+   * - correlation
+     - 7 reads of ``e[m]``
+     - 7 reads of ``r[m]``
+   * - update
+     - 7 reads of ``e[m]``, 4 cycles after the read of ``r[m]``, and 7 writes 3 cycles after
+       each read
+     - 7 reads of ``r[m]``
+
+The error uses the two average banks in place of the average, so no memory is added. The
+engine's writes reach the banks through the averager's arbitration, which gives the engine's
+request the bank and takes its write data in place of the capture's. The averager captures
+nothing while the average is held.
+
+The division is a restoring division of ``|g|`` by ``E``, one quotient bit a cycle. It takes
+the bits of ``g`` XORed with the sign of ``g``, followed by 19 copies of the sign, and XORs the
+quotient bits with the sign, which gives ``floor(g * 2**19 / E)`` for either sign without a
+negation. A quotient bit at a weight of 2**23 or more saturates the step. The remainder is held
+in 33 bits.
+
+.. list-table:: State of the solve
+   :header-rows: 1
+
+   * - State
+     - Bits
+   * - latched ``S - W``, ``L``, window starts
+     - 14, 3, 2 x 10
+   * - coordinate, delay-0 flag, pass
+     - 5, 1, 3
+   * - ``E`` and its zero flag
+     - 33, 1
+   * - ``g`` in the reference accumulator
+     - 2 x 42
+   * - the step in hand, which the update bus offers
+     - 2 x 24
+   * - divider remainder, count, part, sign, overflow
+     - 33, 6, 1, 1, 1
+   * - sample counters of the issue, the update's reads and the writes
+     - 3 x 9
+   * - ``e[m]``
+     - 512 x 2 x 18, in the average banks
+
+A step ends at most 2,515 cycles after its window close. Forming the burst increments takes
+about 35 cycles after the close, and the sweeps then run without a pause until the next line
+starts, because they pause only for the burst window. With the window closed at position 192,
+the latest that the engine allows, the next line starts 6,660 cycles later in NTSC (666 samples)
+and 6,720 in PAL, so a step ends with at least 4,100 cycles to spare before the next line, and
+its offer waits for the slot ``p = 8`` of that line. The next window close comes one line after
+the last one, at least 8,580 cycles later. In the unit test the least time from the end of a
+step to the next window close was 6,064 cycles (burst ending at position 105). The engine's
+assertion fails if a window closes while a step is still running.
+
+The earlier trial of this solve added a multiplier and datapath of its own in the averager
+(about 4,500 logic cells) and was not kept. The solve as built shares the engine's complex
+multiplier, accumulator and update bus.
+
+.. list-table:: Logic cells by unit (make cell-count, with units kept apart)
+   :header-rows: 1
+
+   * - Unit
+     - One gradient step (commit 7340a3d)
+     - Block solve
+     - Change
+   * - lms_engine
+     - 13,037
+     - 14,098
+     - +1,061
+   * - reference_averager
+     - 3,629
+     - 3,751
+     - +122
+   * - every other unit
+     - 39,730
+     - 39,591
+     - -139
    * - total
-     -
-     - about 160,000 with the idle cycles, or 19 lines, against the 32 lines allowed and a
-       field of 2.25 million
+     - 56,396
+     - 57,440
+     - +1,044
 
-Each step needs two regressor words every two samples, one read and one write of the error per
-sample, and one idle cycle in 16 for the register-port windows. The error can be held in the
-average banks in place of ``A[m]``, so no memory is added. The averager then needs the window
-delays (``cfg_win_a`` and ``cfg_win_b``), or the engine a write path into the average banks.
-Neither is in the present port list, so the RTL waits for that change.
+The other units' RTL is unchanged, and their counts move by up to 134 cells because synthesis
+optimizes the whole chip at once. The chip's flat synthesis (``make synth``, run synth-4) gives
+56,909 logic cells with 9,016 registers, against 56,286 at the freeze, and meets the core clock
+with 0.14 ns to spare by its estimate of the layout, against 0.28 ns. The layout was not
+rebuilt for this RTL.
 
-.. list-table:: Model cases with one gradient step and with the block solve (model/cases.py)
+.. list-table:: Model cases (make model-cases)
    :header-rows: 1
 
    * - Case
      - Echoes
-     - Gradient step
+     - Gradient step (RTL freeze)
      - Block solve
      - Taps at the echo gains, LMS off
    * - near_echo
      - delay 1, 0.15 + 0.26j
      - -10.6 dB
-     - -16.8 dB
+     - -11.2 dB
      - -18.1 dB
    * - window_echoes
      - delays 1,005 and 1,013
      - -19.4 dB
-     - -21.8 dB
+     - -21.7 dB
      - -22.6 dB
    * - near_ghost
      - delay 1, composite 0.3
      - -17.4 dB
-     - -38.9 dB
+     - -35.6 dB
      - -59.9 dB
    * - window_ghosts
      - delays 1,005 and 1,013, composite 0.2 and -0.18
      - -39.8 dB
-     - -47.7 dB
+     - -49.1 dB
      - -50.8 dB
 
 The echoes of near_echo and window_echoes have baseband gains that are not a composite gain
 turned by the subcarrier phase over the delay. Such an echo acts on the luma image that the
 complex stream keeps below 3.17 MHz (NTSC) with the conjugate of its gain, which one complex tap
 per delay cannot follow. With the echo's own gains written into the taps and the LMS off, the
-residual is -18.1 dB and -22.6 dB, short of the -30 dB limit. near_ghost and window_ghosts hold
-delayed copies of the composite signal at the same delays. The last column comes from the
-cases' own runs with the taps preset, and the other figures from ``model/cases.py`` with and
-without ``--ref-solve``.
+residual is -18.1 dB and -22.6 dB, short of the -30 dB limit, so both cases stay misses with
+the solve. near_ghost and window_ghosts hold delayed copies of the composite signal at the same
+delays, and both meet the limit. The last column comes from the cases' own runs with the taps
+preset.
 
 Update bus
 ^^^^^^^^^^
 
 The engine drives ``upd_valid``, ``upd_tap``, ``upd_inc_i`` and ``upd_inc_q`` from registers
 that follow ``upd_pos`` with one cycle of delay. For ``upd_pos`` 0 to 7 it offers the pending
-burst increment of near tap ``upd_pos``, for ``upd_pos = 8`` the pending reference increment,
+burst increment of near tap ``upd_pos``, for ``upd_pos = 8`` the step of the solve in hand,
 and for 9 to 15 nothing. An offer is consumed in the cycle in which ``upd_take`` is high while
 ``upd_valid`` is high, and ``upd_valid`` falls in the next cycle. The increments are 24-bit two's
 complement in units of the coefficient LSB (``C_k``). Takes are expected only in slots
 ``p <= 8``, with ``upd_pos`` stable for the two cycles before ``upd_take``.
 
 A lowered enable withdraws its offers at once: with cfg_burst_lms_enable low no burst increment
-is pending, and with cfg_ref_lms_enable low the reference sequence returns to idle.
+is pending, and with cfg_ref_lms_enable low the solve returns to idle.
 
 Interface assumptions
 ^^^^^^^^^^^^^^^^^^^^^
@@ -410,9 +536,11 @@ Interface assumptions
    * - ``upd_pos``
      - saturates at 15 past position 15, so that positions 16 to 23 are not taken for 0 to 7
 
-The burst window limits the gate to 191 samples, which bounds ``G_d`` to 42 bits. The gradient
-of a reference tap takes about 1,100 cycles (two cycles for each ``m`` and one idle cycle in 15),
-so it is complete about 120 samples after the window close, long before the next slot ``p = 8``.
+The burst window limits the gate to 191 samples, which bounds ``G_d`` to 42 bits. A burst gate
+that starts after position 9 puts the slot ``p = 8`` of a line ahead of its window close, so the
+take of a step comes before the next step is computed, as in the model. It also leaves at least
+90 cycles between a line start and the first burst product, more than the 23 cycles that a
+started frame of the solve needs to leave the multiplier.
 
 Event timing
 ^^^^^^^^^^^^
@@ -432,9 +560,12 @@ hardware acts on it at once. The RTL gives the same results provided the assumpt
    * - burst increments pending
      - at the ``y`` sample that closes the window
      - about 35 cycles later
-   * - gradient of reference tap ``k`` formed
+   * - solve init, ``e`` written over the average
      - at the ``y`` sample that closes the window
-     - about 1,100 cycles later
+     - over the next 1,180 cycles
+   * - step of a coordinate formed, ``e`` updated, step offered
+     - at the ``y`` sample that closes the window
+     - at most 2,515 cycles later
    * - field counted, ``avg_ready`` set
      - at capture sample 511
      - one cycle after it
@@ -442,7 +573,7 @@ hardware acts on it at once. The RTL gives the same results provided the assumpt
      - at capture sample 511
      - eight cycles after it, before the next sample
    * - ``avg_consumed``, ``event_ref_done``
-     - at the take of tap ``TAPS - 1``
+     - at the take of tap ``TAPS - 1`` in the eighth pass
      - the cycle after that take
    * - enable lowered
      - ``apply_config``
@@ -458,10 +589,6 @@ Meetings on a memory
      - Meets
      - Outcome
    * - wave write
-     - gradient computation
-     - the reads issued after the write see the new sample. The gradient in progress can mix
-       the old and the new waveform, and every later tap uses the new one
-   * - wave write
      - probe capture
      - probe samples read after the write use the new value
    * - wave read
@@ -471,16 +598,71 @@ Meetings on a memory
      - averaging capture
      - the partial sum of ``A[m]``. It includes the current field's sample ``m`` if that
        sample's write-back (four cycles after its ``y_valid``) came before the read. In the first
-       field of a round, samples not yet written still hold the previous round's values
+       field of a round, samples not yet written still hold the values of the last solve
    * - avgmem read
-     - gradient computation
-     - the average as formed, which does not change until ``avg_consumed``
+     - average held, before the first window close
+     - the average as formed
+
+Meetings with a solve in progress are given in the next table. A solve is in progress from the
+first window close after ``avg_ready`` until ``avg_consumed``. Its sweeps run in the first 2,515
+cycles after each window close, and the time between them is idle.
+
+.. list-table:: Outcome of a request or event that meets a solve in progress
+   :header-rows: 1
+
+   * - Meets the solve
+     - Outcome
+     - Model
+   * - burst LMS
+     - The sweeps wait while the burst window is open and while burst forming runs, and the
+       burst products never wait for the solve. Burst increments are offered in slots 0 to 7
+       as usual, so a near tap takes its burst increment and its solve step, each at its own
+       take.
+     - same, unit test cases ntsc, pal_far and lock
+   * - SPI write to a tap, or clear_taps
+     - The tap takes the SPI value (clear_taps: every tap is zero), and the steps offered later
+       are added to it. The solve does not see the write, so the steps already taken are lost
+       and the rest are those of the round as captured.
+     - the chip model can place it at a sample (``Dragonet.write_tap``); no case or test does
+   * - SPI write to the waveform
+     - A write between sweeps is used by every later sweep. ``E`` is kept from the init, so
+       the later steps are scaled by the energy of the old waveform. A write during a sweep
+       can mix the old and the new sample within that step.
+     - a write between sweeps is placed exactly; one during a sweep is not
+   * - SPI read of the waveform
+     - the stored value, at most 17 cycles after the request
+     - same
+   * - SPI read of the average memory
+     - Between sweeps, the error ``e[m]`` as the model holds it, an 18-bit value sign-extended
+       to 24 bits. During the init or an update sweep, word ``m`` is read before or after its
+       write. After ``avg_consumed`` the last error stays until the next round's first field
+       writes each word.
+     - between sweeps, unit test (every second slot from position 450 to 800 of each line)
+   * - soft reset of the pipeline
+     - The engine and the averager are cleared and the solve is dropped without
+       ``avg_consumed`` or ``event_ref_done``. The steps already taken stay in the taps, the
+       average banks keep the partial error until the first field of a later round, and
+       probing starts again.
+     - not modelled
+   * - loss of sync lock
+     - The held round and the solve go on. The solve takes one step at each window close, so it
+       waits while no line starts reach the engine.
+     - same, unit test case lock (field 7)
+   * - loss of carrier lock
+     - The held round and the solve go on.
+     - same, unit test case lock (field 14)
+   * - cfg_ref_lms_enable lowered
+     - The solve stops at the next clock edge, with no ``avg_consumed`` or ``event_ref_done``,
+       and no step is offered. ``avg_ready`` and ref_aligned fall. The steps already taken stay
+       in the taps, and the next round starts with probing once the enable is set again.
+     - same, unit test case lock (field 20)
 
 A host that needs a consistent waveform writes it with cfg_ref_lms_enable low. A change of
 ``cfg_ref_s``, ``cfg_ref_w`` or ``cfg_avg_fields_log2`` while enabled takes effect in the
-averager at the first field of the next round and in the engine at the gradient of tap 0, so
-one round can use the old capture start with the new one. These registers must be written with
-cfg_ref_lms_enable low.
+averager at the first field of the next round and in the engine at the next solve, so one round
+can use the old capture start with the new one. A change of ``cfg_win_a`` or ``cfg_win_b``
+during a solve reaches the canceller at once but the solve only at its next round. These
+registers must be written with cfg_ref_lms_enable low.
 
 Clock gating
 ^^^^^^^^^^^^
@@ -492,23 +674,25 @@ registers that the free side reads (statuses, ``avg_ready``, pulses, memory requ
 hold a value that missed an event. A pulse or request register keeps its clock enabled until
 it has fallen.
 
-The LMS clock runs for each ``y`` sample in the burst window, while a product, an increment or a
-gradient is in flight, and for the slots ``p = 0 .. 8`` that have a pending offer. The averager's
+The LMS clock runs for each ``y`` sample in the burst window, while a product or an increment
+is in flight, while a step of the solve runs, and for the slots ``p = 0 .. 8`` that have a
+pending offer. The averager's
 clock runs for each reference line start, each sample of a capture, the capture pipeline, a
-sample with either lock low, a rise of the vs tag, and changes of the enable. In the unit test (case ntsc) the LMS clock was
-enabled for 119,663 of 1,767,515 cycles (6.8%).
+sample with either lock low, a rise of the vs tag, and changes of the enable. In the unit test
+(case ntsc, with one whole solve) the LMS clock was enabled for 486,063 of 2,488,235 cycles
+(19.5%).
 
 Reset and enables
 ^^^^^^^^^^^^^^^^^
 
 The pipeline reset clears every register of both units. The SRAM contents are kept, so the
-stored waveform survives a pipeline reset, while the average is rebuilt by the next round. The
+stored waveform survives a pipeline reset, while the average is rebuilt by the next round. A
+solve in progress is dropped. The
 windows acknowledge nothing while the reset is asserted, and an access pending at its end is
 served from the first cycle after it.
 
 With cfg_ref_lms_enable low the averager is idle with ref_aligned, ``avg_field_count`` and
-``avg_ready`` low, the engine's reference sequence is idle and no reference increment is
-offered. When the enable is set again, probing starts at the next reference line start. With
+``avg_ready`` low, the engine's solve is idle and no step is offered. When the enable is set again, probing starts at the next reference line start. With
 cfg_burst_lms_enable low no burst sample is accumulated and no burst increment is offered. A
 window whose first burst sample came with the enable low forms no increments.
 
@@ -525,7 +709,7 @@ Statuses
    * - avg_field_count
      - fields added in the current round, 0 to ``N``; it stays at ``N`` while ``avg_ready`` is high
    * - ref_busy
-     - a capture is running or the average is held for the engine
+     - a capture is running, or the average is held for the engine (through the solve)
 
 Review cases
 ^^^^^^^^^^^^
@@ -540,7 +724,7 @@ Review cases
      - capture start ``S`` up to 2,047, target and regressor taken from ``Wv`` at ``S + m - W``
        and ``S + m - d_k - W``
      - unit test cases pal_far (echo at 810, ``S = W + 802``) and lock (echo at 1,020,
-       ``S = W + 1,016``). In pal_far the largest increment goes to the tap at delay 810
+       ``S = W + 1,016``), bit-exact against the model through whole solves
    * - DR-3, PAL burst against one phasor
      - ``P_L`` is ``conj(P)`` on lines with vswitch clear
      - unit test cases pal_far and lock, bit-exact against the model
@@ -557,12 +741,17 @@ Unit test
 ^^^^^^^^^
 
 The testbench drives the ``y`` stream with its tags (vs on the first line of each field, ref on
-the second), the near values of the same stream and the update bus with 10-cycle slots, and loads the waveform through the wave window. Vectors come
-from the reference model. It checks every offer at its take, the statuses, the event count,
-and reads of both windows. Two copies of the units run side by side, one on gated clocks and one
-on the free clock, and their statuses and pulses must agree in every cycle.
+the second), the near values of the same stream and the update bus with 10-cycle slots, and
+loads the waveform through the wave window. Vectors come from the reference model. It checks
+every offer at its take, the statuses at every slot, the event count, reads of the wave window,
+and reads of the average window in every second slot from position 450 to 800 of each line
+while the average is held. Those reads see the held average before the first window close and
+the error between the sweeps of the solve. Two copies of the units run side by side, one on
+gated clocks and one on the free clock, and their statuses and pulses must agree in every
+cycle. The engine's assertions (among them a window close during a solve step and two solve
+accesses on the average port in one cycle) run in both copies.
 
-.. list-table:: Unit test results (simulator runs of the unit test)
+.. list-table:: Unit test results (make unit-lms)
    :header-rows: 1
 
    * - Case
@@ -570,29 +759,51 @@ on the free clock, and their statuses and pulses must agree in every cycle.
      - Takes checked
      - Result
    * - ntsc
-     - NTSC, echo at delay 3, 1,024 average reads during the gradients, random wave reads
-     - 1,854
+     - NTSC, echo at delay 3, one whole solve, 24,020 average reads, random wave reads
+     - 2,610
      - pass
    * - pal_far
-     - PAL, echo at 810, ``S = W + 802``, window B at 806
-     - 1,854
+     - PAL, echo at 810, ``S = W + 802``, window B at 806, one whole solve, 24,051 average
+       reads
+     - 2,610
      - pass
    * - lock
-     - PAL, rounds of 4 fields, loss of lock in a held round, loss of carrier lock alone in a
-       round (alignment kept), both enables dropped in a round
-     - 2,070
+     - PAL, rounds of 4 fields. A loss of sync lock as the first solve starts, a loss of
+       carrier lock and both enables dropped during it, a second whole solve, and a loss of
+       carrier lock inside the capture of the next round (alignment kept), 38,216 average
+       reads
+     - 3,150
      - pass
+   * - near_ghost
+     - NTSC, the echo of the model case near_ghost (0.3 of the composite signal at delay 1,
+       baseband gain -0.0285 - 0.2986j) on a noise-like waveform, burst LMS off, one whole
+       solve
+     - 2,610
+     - pass, residual -41.5 dB
 
-Before the testbench, ``check_block_solve.py`` runs the model's block solve on averages built
-from one echo (delays 1, 3 and 810, the last through ``S = W + 802``) with a noise-like waveform
-and the taps at zero. The echo's tap must come within 0.01 of the echo gain and every other tap
-below 0.01. All three pass, and with no passes all three fail. The check covers the model only.
+In case near_ghost the vector generator sums the steps that the model offers at their takes,
+which the testbench matches take by take, and runs the recursive canceller with those taps on
+``16 Wv`` carrying the same echo. The residual echo is -10.5 dB with the taps at zero and -41.5
+dB after the solve, against the -30 dB limit of the model cases. The tap at delay 1 ends at
+-0.0264 - 0.2948j. The figure is on the reference waveform only, not on test lines.
 
-The testbench was seen to fail on a wrong expected increment and on a wrong expected average
-word, and on a copy of the averager whose clock enable lacks the term for a change of the
-enable. The following are not covered: a write to the waveform during a gradient (the model
-cannot place it), a change of the capture configuration while enabled, a pipeline reset in
-mid-round, ``TAPS`` other than 16, and mutation testing of these units.
+Before the testbench, ``check_block_solve.py`` runs the model's solve on averages built from one
+echo (delays 1, 3 and 810, the last through ``S = W + 802``) with a noise-like waveform and the
+taps at zero, taking every offered step at once. The echo's tap must come within 0.01 of the
+echo gain and every other tap below 0.01. All three pass. The check covers the model only.
+
+The testbench was seen to reject each of these bad inputs, which ``make unit-lms`` runs every
+time: a wrong expected step (``bad_step``), a wrong word of the held average (``bad_average``),
+a wrong word of the error during a solve (``bad_error``), and a line start inserted 142 slots
+after a step's window close, which the engine's assertion reports as a window close during a
+step (``bad_early_close``). The residual check of near_ghost fails on the same steps scaled by
+0.9 (-29.1 dB, ``bad_taps``). Before the solve, the testbench was also seen to fail on a copy of
+the averager whose clock enable lacks the term for a change of the enable.
+
+The following are not covered: a write to the waveform or to a tap during a solve, a pipeline
+reset during a solve, a change of the capture configuration while enabled, ``TAPS`` other than
+16, and mutation testing of these units. The assertion on two solve accesses at the average
+port was not seen to fail, because no bad input reaches it without a change of the RTL.
 
 Known weaknesses
 ^^^^^^^^^^^^^^^^
@@ -601,11 +812,14 @@ The alignment rests on four probe signs. A wrong sign from a noisy or ghosted pr
 match another position of the sequence, and the round is then averaged with wrong weights. No
 check of the average against the waveform follows the alignment.
 
-The block solve identifies the taps only within the band of the stored waveform. On a slow
-chirp it put an echo at delay 3 almost wholly on the tap at delay 1, because the regressors of
-neighbouring delays are nearly collinear there. An echo that the taps cannot follow drives the
+The block solve identifies the taps only within the band of the stored waveform. On the
+narrow-band waveform of the unit test cases ntsc and pal_far the echo is spread over
+neighbouring taps (ntsc: echo 0.25 at delay 3, steps summing to 0.137 at delay 1 and 0.097 at
+delay 3), because the regressors of neighbouring delays are nearly collinear there. The same was
+seen with the model on a slow chirp. An echo that the taps cannot follow drives the
 near taps far from it with either update: with a baseband gain of 0.3 at delay 1 (a quadrature
 echo of the composite signal) the residual after 40 fields was -4.1 dB with one gradient step
 and -2.9 dB with the block solve, against -12.7 dB before adaptation and -13.2 dB with the
-taps at the echo gain. These runs used a copy of near_echo with that gain and are not kept as
+taps at the echo gain. These runs used a copy of near_echo with that gain and the model's solve
+before it was built in the RTL (step rounded to nearest, 24-bit error), and are not kept as
 cases.
