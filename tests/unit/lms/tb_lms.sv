@@ -15,7 +15,6 @@ module tb_lms;
     logic [15:0] cfg_burst_i = '0;
     logic [15:0] cfg_burst_q = '0;
     logic [4:0]  cfg_mu_burst = '0;
-    logic [4:0]  cfg_mu_ref = '0;
     logic [9:0]  cfg_win_a = 10'd9;
     logic [9:0]  cfg_win_b = 10'd9;
     logic [9:0]  cfg_ref_w = '0;
@@ -68,7 +67,9 @@ module tb_lms;
         logic        lms_gate;
         logic        avg_gate;
         logic        avg_req;
+        logic        avg_we;
         logic [8:0]  avg_addr;
+        logic [47:0] avg_wdata;
         logic        avg_rvalid;
         logic [47:0] avg_rdata;
         logic        lms_wave_req;
@@ -100,7 +101,6 @@ module tb_lms;
             .cfg_burst_i          (cfg_burst_i),
             .cfg_burst_q          (cfg_burst_q),
             .cfg_mu_burst         (cfg_mu_burst),
-            .cfg_mu_ref           (cfg_mu_ref),
             .cfg_win_a            (cfg_win_a),
             .cfg_win_b            (cfg_win_b),
             .cfg_ref_w            (cfg_ref_w),
@@ -121,7 +121,9 @@ module tb_lms;
             .avg_ready            (avg_ready[copy]),
             .avg_consumed         (avg_consumed[copy]),
             .avg_req              (avg_req),
+            .avg_we               (avg_we),
             .avg_addr             (avg_addr),
+            .avg_wdata            (avg_wdata),
             .avg_rvalid           (avg_rvalid),
             .avg_rdata            (avg_rdata),
             .wave_req             (lms_wave_req),
@@ -150,7 +152,9 @@ module tb_lms;
             .avg_ready           (avg_ready[copy]),
             .avg_consumed        (avg_consumed[copy]),
             .lms_avg_req         (avg_req),
+            .lms_avg_we          (avg_we),
             .lms_avg_addr        (avg_addr),
+            .lms_avg_wdata       (avg_wdata),
             .lms_avg_rvalid      (avg_rvalid),
             .lms_avg_rdata       (avg_rdata),
             .lms_wave_req        (lms_wave_req),
@@ -206,6 +210,40 @@ module tb_lms;
                 || ref_busy[0] != ref_busy[1] || avg_ready[0] != avg_ready[1]
                 || avg_consumed[0] != avg_consumed[1] || event_ref_done[0] != event_ref_done[1]) begin
                 fail("gated copy differs from free-running copy in status or events");
+            end
+        end
+    end
+
+    // length of the solve steps and their margin to the next window close, in copy 1
+    int  step_cycles = 0;
+    int  step_longest = 0;
+    int  step_count = 0;
+    int  since_step = -1;
+    int  margin_least = 1 << 30;
+    logic step_busy;
+
+    assign step_busy = int'(g_copy[1].u_lms_engine.ref_state) >= 2 && int'(g_copy[1].u_lms_engine.ref_state) <= 5;
+
+    always @(posedge core_clk) begin
+        if (rst_n) begin
+            if (step_busy) begin
+                step_cycles++;
+                since_step = -1;
+            end else if (step_cycles != 0) begin
+                step_count++;
+                if (step_cycles > step_longest) begin
+                    step_longest = step_cycles;
+                end
+                step_cycles = 0;
+                since_step = 0;
+            end else if (since_step >= 0) begin
+                since_step++;
+            end
+            if (g_copy[1].u_lms_engine.window_close && since_step >= 0) begin
+                if (since_step < margin_least) begin
+                    margin_least = since_step;
+                end
+                since_step = -1;
             end
         end
     end
@@ -306,7 +344,6 @@ module tb_lms;
             "burst_i": cfg_burst_i = setting[15:0];
             "burst_q": cfg_burst_q = setting[15:0];
             "mu_burst": cfg_mu_burst = setting[4:0];
-            "mu_ref": cfg_mu_ref = setting[4:0];
             "win_a": cfg_win_a = setting[9:0];
             "win_b": cfg_win_b = setting[9:0];
             "ref_w": cfg_ref_w = setting[9:0];
@@ -441,6 +478,8 @@ module tb_lms;
                  takes_checked, increments_seen, status_checked, window_accesses);
         $display("longest window access %0d cycles, reference rounds done %0d, LMS clock enabled %0d of %0d cycles",
                  window_latency_max, done_count[0], gated_cycles, cycles);
+        $display("%0d solve steps, longest %0d cycles, least margin to the next window close %0d cycles",
+                 step_count, step_longest, margin_least);
         if (errors != 0 || takes_checked == 0 || window_accesses == 0) begin
             $fatal(1, "FAIL: %0d errors", errors);
         end
