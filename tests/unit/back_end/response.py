@@ -3,7 +3,7 @@
 
 A real tone enters the mixer at a fixed NCO frequency, passes the decimator, the interpolator
 and the remixer, and the output amplitude is fitted at the tone frequency. The check fails when
-a tone between 0.5 and 5.0 MHz leaves with a gain outside 1 +- GAIN_LIMIT.
+a tone between 0.5 and 5.5 MHz leaves with a gain outside 1 +- GAIN_LIMIT.
 """
 
 import argparse
@@ -19,7 +19,8 @@ from back_end import Interpolator, Remixer  # noqa: E402
 from front_end import Decimator, carrier_cos, carrier_sin  # noqa: E402
 
 STANDARDS = {"ntsc": 0x21F07C1F, "pal": 0x2A098ACB}
-FREQUENCIES_MHZ = (0.5, 1.0, 1.5, 2.0, 2.5, 3.0, 3.58, 4.0, 4.43, 5.0)
+# a 0.25 MHz grid over the band, and both subcarriers
+FREQUENCIES_MHZ = tuple(sorted([0.5 + 0.25 * step for step in range(21)] + [3.58, 4.43]))
 GAIN_LIMIT = 0.02
 AMPLITUDE = 200
 LENGTH = 6000
@@ -65,6 +66,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.parse_args()
     failures = 0
+    worst = {}
     print("standard  MHz    gain     phase(deg)  residual(codes)")
     for name, step in STANDARDS.items():
         for frequency in FREQUENCIES_MHZ:
@@ -72,7 +74,11 @@ def main():
             verdict = "ok" if abs(gain - 1.0) <= GAIN_LIMIT else "FAIL"
             if verdict != "ok":
                 failures += 1
+            if name not in worst or abs(gain - 1.0) > abs(worst[name][0] - 1.0):
+                worst[name] = (gain, frequency)
             print(f"{name:8s}  {frequency:4.2f}  {gain:7.4f}  {phase:8.2f}  {residual:8.3f}  {verdict}")
+    for name, (gain, frequency) in worst.items():
+        print(f"worst {name} {gain:.4f} at {frequency:.2f} MHz")
     print(f"{len(STANDARDS) * len(FREQUENCIES_MHZ) - failures} passed, {failures} failed")
     return 1 if failures else 0
 
