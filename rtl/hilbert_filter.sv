@@ -72,24 +72,24 @@ module hilbert_filter (
         endcase
     end
 
-    // h_k / 4 (5045, 1390, 481, 180 for k = 1, 3, 5, 7), split at bit 7, one product each
+    // h_k / 4 (4984, 1716, 613, 450 for k = 1, 3, 5, 7), split at bit 7, one product each
     always_comb begin
         case (1'b1)
             stage[1]: begin
-                next_high = 6'd39;
-                next_low  = 7'd53;
+                next_high = 6'd38;
+                next_low  = 7'd120;
             end
             stage[2]: begin
-                next_high = 6'd10;
-                next_low  = 7'd110;
+                next_high = 6'd13;
+                next_low  = 7'd52;
             end
             stage[3]: begin
-                next_high = 6'd3;
-                next_low  = 7'd97;
+                next_high = 6'd4;
+                next_low  = 7'd101;
             end
             default: begin
-                next_high = 6'd1;
-                next_low  = 7'd52;
+                next_high = 6'd3;
+                next_low  = 7'd66;
             end
         endcase
     end
