@@ -126,7 +126,7 @@ def design_hilbert(halfband):
     sines = np.stack([2 * np.sin(omega * (2 * i + 1)) / SCALE for i in range(count)], 1)
 
     # Each standard's own chroma band counts 1.5 times. With equal weights the NTSC bars lost
-    # 1.8% of their chroma, against 1.3% here, for 0.05% more at the worst frequency.
+    # 1.8% of their chroma, against 1.3% here, for 0.08% more at the worst frequency.
     basis = []
     target = []
     weights = []
