@@ -90,9 +90,13 @@ made and the test or run that covers it. Model cases are those of ``model/cases.
      - With zero taps a subcarrier leaves at half gain because the decimator removes its negative
        image.
      - high
-     - The output is formed as ``Re w - H(Im w)`` with a Hilbert transformer, which returns every
-       video frequency at unit gain.
-     - model cases zero_taps_ntsc and zero_taps_pal; back-end response check (PAL tones at 1.0 and 1.5 MHz leave at 0.97, open)
+     - The output is formed as ``Re w - H(Im w)`` with a Hilbert transformer. Its first
+       coefficients, fitted to unit gain from 2.3 to 5.5 MHz, left PAL tones from 0.75 to
+       1.75 MHz at 0.969 to 0.979, because their negative image passes the halfbands only in
+       part while the Hilbert gain is still low. The coefficients are now fitted to the output
+       gain of both standards (back end section, Review case C-3).
+     - model cases zero_taps_ntsc and zero_taps_pal; back-end response check, 46 tones from 0.5
+       to 5.5 MHz, worst 0.9834
    * - C-4
      - rst_n released near the spi_clk edge that loads the held registers writes a wrong register.
      - medium

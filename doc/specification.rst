@@ -261,8 +261,11 @@ frequencies above 6.75 MHz minus the subcarrier. The output is therefore formed 
 
 where ``H`` is a Hilbert transformer (a real, antisymmetric FIR) and ``Re w`` is delayed by its
 group delay. Where both images of a video frequency are present, the two terms add to the
-input whatever ``H``'s gain. Where only the positive image is present, ``H`` has unit gain, so
-every video frequency leaves at unit gain. The output code is
+input whatever ``H``'s gain. Where only the positive image is present, ``H`` needs unit gain.
+Where the negative image is present only in part, as for PAL from about 0.5 to 2.3 MHz, a
+shortfall of ``H`` lowers the output, so ``H`` is fitted to the output gain of both standards
+rather than to unit gain of its own. Every video frequency from 0.5 to 5.5 MHz must leave
+within 2% of unit gain. The output code is
 ``sat10u(round(v) + blank_level)``, which restores the offset that the mixer removed, so that
 with every tap at zero the output returns the input code.
 

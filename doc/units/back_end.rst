@@ -156,14 +156,15 @@ The Hilbert transformer has 15 taps, antisymmetric, with coefficients at the odd
      - 5
      - 7
    * - ``h_k``
-     - 20180
-     - 5560
-     - 1924
-     - 720
+     - 19936
+     - 6864
+     - 2452
+     - 1800
 
-Its gain is ``2 * sum h_k sin(2 pi f k / 27 MHz) / 2**15``, which stays within 0.493% of 1 from
-2.3 MHz to 5.5 MHz (the specification asks for 0.5%). With ``re[n]``, ``im[n]`` for ``ip``
-sample ``n``,
+Its gain is ``Hg = 2 * sum h_k sin(2 pi f k / 27 MHz) / 2**15``. The coefficients are not fitted
+to a unit ``Hg``. They are fitted to the gain of the whole output for NTSC and PAL from 0 to
+5.5 MHz, as Review case C-3 below explains, so ``Hg`` lies between 0.963 and 1.044 from 2.3 to
+5.5 MHz and reaches 0.797 at 1 MHz. With ``re[n]``, ``im[n]`` for ``ip`` sample ``n``,
 
 ``H[n] = sum h_k * (im[n - 7 - k] - im[n - 7 + k])``
 
@@ -250,52 +251,245 @@ Review case C-3
 """""""""""""""
 
 With all taps zero a subcarrier left at half gain, because the decimator removes the negative
-image of video frequencies above about 2.3 MHz. The output forming above is the fix. It was
+image of video frequencies above about 2.3 MHz. The output forming above is the fix. It is
 checked on the model with ``tests/unit/back_end/response.py``, which sends a 200-code tone
 through the mixer, the decimator, the interpolator and the remixer with the canceller bypassed
-and fits the output at the tone frequency. The run of this section's revision gave:
+and fits the output at the tone frequency. The tones lie on a 0.25 MHz grid from 0.5 to
+5.5 MHz, with both subcarriers added, and each must leave at a gain within 2% of 1.
 
-.. list-table:: Gain from ADC code to output code, all taps zero
+A video tone at ``f`` reaches baseband as two images, ``f - fsc`` and ``-(f + fsc)``, which pass
+the decimator and the interpolator at gains ``G1`` and ``G2``. The output gain is then
+
+``G = (G1 + G2) / 2 + Hg (G1 - G2) / 2``
+
+so ``Hg`` does not matter where the images pass alike, and must be 1 where only one passes.
+Between these cases a shortfall of ``Hg`` costs ``(1 - Hg) (G1 - G2) / 2``. With the first
+Hilbert coefficients (20180, 5560, 1924, 720), fitted to a unit ``Hg`` from 2.3 to 5.5 MHz, PAL
+tones from 0.75 to 1.75 MHz failed. Their negative images lie 5.2 to 6.2 MHz below the
+subcarrier, in the transition bands of the decimator and the interpolator, while ``Hg`` is
+still low. ``design_filters.py --images`` computes ``G1``, ``G2`` and ``Hg`` from the
+coefficients. At the five failing tones its prediction of ``G`` agreed with the measured gain
+within 0.0002, so the rounding of the arithmetic plays no part there.
+
+.. list-table:: PAL tones with the first Hilbert coefficients (design_filters.py --images and response.py)
    :header-rows: 1
 
    * - Tone (MHz)
-     - 0.5
-     - 1.0
-     - 1.5
-     - 2.0
-     - 2.5
-     - 3.0
-     - 3.58
-     - 4.43
-     - 5.0
-   * - NTSC
-     - 1.0000
-     - 0.9967
-     - 0.9954
-     - 1.0007
-     - 1.0050
-     - 1.0025
-     - 0.9980
-     - 1.0045
-     - 1.0065
-   * - PAL
-     - 0.9891
+     - ``G1``
+     - ``G2``
+     - ``Hg``
+     - ``G`` predicted
+     - ``G`` measured
+   * - 0.75
+     - 1.0016
+     - 0.9095
+     - 0.515
+     - 0.9793
+     - 0.9792
+   * - 1.00
+     - 0.9993
+     - 0.8402
+     - 0.654
+     - 0.9718
      - 0.9716
-     - 0.9711
-     - 0.9882
-     - 1.0029
-     - 1.0054
-     - 1.0009
-     - 1.0013
-     - 1.0050
+   * - 1.25
+     - 0.9976
+     - 0.7482
+     - 0.769
+     - 0.9688
+     - 0.9690
+   * - 1.50
+     - 0.9968
+     - 0.6372
+     - 0.859
+     - 0.9714
+     - 0.9712
+   * - 1.75
+     - 0.9970
+     - 0.5148
+     - 0.924
+     - 0.9788
+     - 0.9789
 
-Every tone leaves with the input's phase at the 15-sample pairing offset. The check holds the gain
-to 1 within 2% and fails at PAL 1.0 and 1.5 MHz. Below 2.3 MHz both images are present, but in
-PAL the negative image lies at 5.4 to 6.0 MHz below the subcarrier, in the transition band of
-the decimator and the interpolator, and the Hilbert transformer's gain there is well below 1.
-The output is then ``G1 - (1 - Hg) (G1 - G2) / 2`` for image gains ``G1``, ``G2`` and Hilbert gain
-``Hg``, about 3% low. This is an open miss of the system's output forming, not of the
-arithmetic. The same tones also leave a component at 13.5 MHz minus the tone frequency (for
+A 15-tap Hilbert transformer with odd taps cannot reach a gain near 1 at 1 MHz and hold it to
+5.5 MHz. The coefficients are therefore fitted by ``design_filters.py`` to ``G`` itself, for
+NTSC and PAL together from 0 to 5.5 MHz, as a minimax fit rounded to multiples of 4. The band of
+0.5 MHz on each side of a standard's own subcarrier counts 1.5 times. With equal weights the
+worst tone was 1.0163 (NTSC, 4.75 MHz), but the NTSC bars of the zero-tap model case lost 1.8%
+of their chroma, against 1.3% with the weight. The interpolator, the tap count, the schedule and every word
+length are unchanged, so the fix adds no latency and no register. The bench run workload measured
+43 vid_clk cycles from pad to pad after the change, as before it.
+
+Two other forms were tried on the model and not kept. Fitting the interpolator and the Hilbert
+transformer together gave a worst tone of 1.0114, but it spread the ripple to dc, where the
+luminance gain is set by the two halfbands at the subcarrier: 1.011 in both standards, which
+raised the in-band error of the zero-tap cases to -39.4 dB, and the interpolator's stopband fell
+to 35.7 dB. A longer Hilbert transformer needs a fifth product in a slot of four cycles and two
+more samples of delay.
+
+The run of ``response.py`` at this revision gave:
+
+.. list-table:: Gain from ADC code to output code, all taps zero (response.py)
+   :header-rows: 1
+
+   * - Tone (MHz)
+     - NTSC before
+     - NTSC after
+     - PAL before
+     - PAL after
+   * - 0.50
+     - 1.0000
+     - 0.9990
+     - 0.9891
+     - 0.9912
+   * - 0.75
+     - 0.9995
+     - 0.9987
+     - 0.9792
+     - 0.9855
+   * - 1.00
+     - 0.9967
+     - 0.9973
+     - 0.9716
+     - 0.9834
+   * - 1.25
+     - 0.9960
+     - 0.9980
+     - 0.9690
+     - 0.9868
+   * - 1.50
+     - 0.9955
+     - 1.0005
+     - 0.9712
+     - 0.9957
+   * - 1.75
+     - 0.9978
+     - 1.0050
+     - 0.9789
+     - 1.0049
+   * - 2.00
+     - 1.0007
+     - 1.0098
+     - 0.9864
+     - 1.0098
+   * - 2.25
+     - 1.0018
+     - 1.0112
+     - 0.9887
+     - 1.0028
+   * - 2.50
+     - 1.0043
+     - 1.0090
+     - 1.0004
+     - 1.0096
+   * - 2.75
+     - 1.0022
+     - 1.0022
+     - 1.0054
+     - 1.0054
+   * - 3.00
+     - 1.0026
+     - 0.9967
+     - 1.0053
+     - 0.9972
+   * - 3.25
+     - 0.9982
+     - 0.9897
+     - 1.0037
+     - 0.9927
+   * - 3.50
+     - 0.9979
+     - 0.9892
+     - 1.0015
+     - 0.9912
+   * - 3.58
+     - 0.9979
+     - 0.9894
+     - 1.0009
+     - 0.9912
+   * - 3.75
+     - 0.9978
+     - 0.9916
+     - 0.9993
+     - 0.9934
+   * - 4.00
+     - 0.9999
+     - 0.9990
+     - 0.9992
+     - 0.9989
+   * - 4.25
+     - 1.0023
+     - 1.0072
+     - 1.0006
+     - 1.0057
+   * - 4.43
+     - 1.0045
+     - 1.0119
+     - 1.0013
+     - 1.0084
+   * - 4.50
+     - 1.0056
+     - 1.0127
+     - 1.0005
+     - 1.0100
+   * - 4.75
+     - 1.0069
+     - 1.0153
+     - 1.0033
+     - 1.0116
+   * - 5.00
+     - 1.0064
+     - 1.0109
+     - 1.0050
+     - 1.0071
+   * - 5.25
+     - 1.0029
+     - 0.9991
+     - 1.0041
+     - 0.9999
+   * - 5.50
+     - 1.0001
+     - 0.9838
+     - 1.0005
+     - 0.9855
+
+Every tone leaves with the input's phase at the 15-sample pairing offset. The worst gain after the
+fix is 0.9834 (PAL, 1.0 MHz), within the 2% of the check. Before the fix five PAL tones failed,
+the worst at 0.9690 (1.25 MHz). The prediction of ``--images`` agreed with these runs within
+0.0024 at every tone except PAL 2.0 to 2.5 MHz, where the measured gain lies 0.2% to 1.4% below
+it (0.9887 against 0.9968 at 2.25 MHz before the fix). There the negative image lies within
+0.1 MHz of half the decimated rate, and the cause of the difference has not been found. The
+design is therefore judged by the measured tones, and the band between them is covered only by
+the 0.25 MHz grid and by the prediction, which gives 0.9831 to 1.0169 from 0 to 5.5 MHz. The fix has a cost elsewhere. Where only the positive image passes,
+the gain now follows ``(1 + Hg) / 2`` instead of staying within 0.25% of 1, so the chroma band
+moved by about 1% (NTSC 0.9894 and PAL 1.0084 at the subcarrier), and the in-band error of the
+zero-tap model cases rose from -58.8 to -49.1 dB (NTSC) and from -54.5 to -49.9 dB (PAL), within
+their limit of -35 dB.
+
+.. list-table:: Zero-tap model cases (make model-cases)
+   :header-rows: 1
+
+   * - Case
+     - In-band error before
+     - In-band error after
+     - Chroma gain before
+     - Chroma gain after
+   * - zero_taps_ntsc
+     - -58.8 dB (0.37 codes rms)
+     - -49.1 dB (1.12 codes rms)
+     - 0.9954 to 1.0005
+     - 0.9869 to 0.9915
+   * - zero_taps_pal
+     - -54.5 dB (0.60 codes rms)
+     - -49.9 dB (1.02 codes rms)
+     - 1.0011 to 1.0014
+     - 1.0085 to 1.0090
+
+Near dc the gain is that of the decimator and the interpolator at the subcarrier, which the fix
+does not change: 1.0006 for NTSC and 0.9987 for PAL by the prediction of ``--images``. A PAL
+input 783 codes above blanking can therefore leave one code low, which the statement on the
+scaling above does not cover. This was found by calculation and has not been measured on a
+constant input. The same tones also leave a component at 13.5 MHz minus the tone frequency (for
 example 10.5 MHz at a quarter of the tone for a 3.0 MHz NTSC tone), the interpolator's image of
 the part of the negative image that lies in the halfband transition. It is above the video band.
 
@@ -405,6 +599,14 @@ Hilbert transformer.
 Without the angle register in front of the table the remixer counted 7,269 cells, which points to
 synthesis building the table once for each angle.
 
+The Hilbert coefficients of Review case C-3 changed only the four constants of
+``hilbert_filter``. With ``make cell-count`` the remixer went from 6,409 to 6,465 cells, with
+the same 1,099 registers, and the chip total from 56,396 to 56,387. Units whose RTL did not
+change moved by up to 80 cells in the same pair of runs (the canceller by -63, the decimator by
+-80, the interpolator by +45), because the count is a timing-driven build of the whole chip and
+its estimate of the core_clk miss went from 0.49 to 0.27 ns. Each count was repeated and gave
+the same figures.
+
 Synthesis of the chip (``make synth``) meets core_clk by its layout estimate with 0.16 ns to
 spare (FLOW-040 in the synthesis log), where synth-2 of the run records gave 0.21 ns. In the
 register-to-register timing report of the same run the Hilbert transformer's lower partial
@@ -437,7 +639,8 @@ The unit test (``tests/unit/back_end``) runs in the simulator with ``files.f``:
   (``+vid_period=``). Three altered copies of the unit (start level 6, no flush, no underflow
   detection) each made it fail.
 * ``design_filters.py --check`` fails when the model's coefficients differ from the design.
-* ``response.py`` is the gain check above, with its two misses.
+* ``response.py`` is the gain check of Review case C-3. It passes every tone, and it failed five
+  PAL tones with the first Hilbert coefficients.
 
 ``tb_back_end`` also passed from a random start state of the interpolator and of the remixer (seeds
 1 and 2 each), and ``tb_video_output`` from one of the video output unit (one seed). A netlist
