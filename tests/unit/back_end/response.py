@@ -30,7 +30,9 @@ SETTLE = 200
 def run_tone(step, frequency):
     decimator = Decimator()
     interpolator = Interpolator()
-    remixer = Remixer()
+    # The output is centred on the same 512 that the mixer input is, because a tone and its
+    # 13.5 MHz image around a blanking level of 240 reach below code 0 and clip.
+    remixer = Remixer(blank_level=512)
     accumulator = 0
     output = []
     for index in range(LENGTH):
