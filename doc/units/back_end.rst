@@ -366,44 +366,44 @@ The run of ``response.py`` at this revision gave:
      - 0.9978
      - 1.0050
      - 0.9789
-     - 1.0049
+     - 1.0068
    * - 2.00
      - 1.0007
      - 1.0098
-     - 0.9864
-     - 1.0098
+     - 0.9882
+     - 1.0143
    * - 2.25
      - 1.0018
      - 1.0112
-     - 0.9887
-     - 1.0028
+     - 0.9967
+     - 1.0153
    * - 2.50
-     - 1.0043
-     - 1.0090
-     - 1.0004
-     - 1.0096
+     - 1.0050
+     - 1.0101
+     - 1.0029
+     - 1.0129
    * - 2.75
-     - 1.0022
-     - 1.0022
-     - 1.0054
-     - 1.0054
+     - 1.0048
+     - 1.0048
+     - 1.0057
+     - 1.0056
    * - 3.00
      - 1.0026
      - 0.9967
      - 1.0053
      - 0.9972
    * - 3.25
-     - 0.9982
-     - 0.9897
+     - 1.0010
+     - 0.9912
      - 1.0037
      - 0.9927
    * - 3.50
-     - 0.9979
+     - 0.9986
      - 0.9892
      - 1.0015
      - 0.9912
    * - 3.58
-     - 0.9979
+     - 0.9980
      - 0.9894
      - 1.0009
      - 0.9912
@@ -455,12 +455,13 @@ The run of ``response.py`` at this revision gave:
 
 Every tone leaves with the input's phase at the 15-sample pairing offset. The worst gain after the
 fix is 0.9834 (PAL, 1.0 MHz), within the 2% of the check. Before the fix five PAL tones failed,
-the worst at 0.9690 (1.25 MHz). The prediction of ``--images`` agreed with these runs within
-0.0024 at every tone except PAL 2.0 to 2.5 MHz, where the measured gain lies 0.2% to 1.4% below
-it (0.9887 against 0.9968 at 2.25 MHz before the fix). There the negative image lies within
-0.1 MHz of half the decimated rate, and the cause of the difference has not been found. The
-design is therefore judged by the measured tones, and the band between them is covered only by
-the 0.25 MHz grid and by the prediction, which gives 0.9831 to 1.0169 from 0 to 5.5 MHz. The fix has a cost elsewhere. Where only the positive image passes,
+the worst at 0.9690 (1.25 MHz). The prediction of ``--images`` agreed with both runs within
+0.0016 at every tone, and it gives 0.9831 to 1.0169 over the whole band from 0 to 5.5 MHz.
+
+The check centres the output on code 512, the offset of its input. At the blanking level of 240,
+PAL tones from 2.0 to 2.5 MHz and NTSC tones from 2.5 to 3.5 MHz, with their image at 13.5 MHz
+minus the tone, reached below code 0 and clipped, which read up to 1.4% low (PAL, 2.25 MHz).
+The figures above are from the check with that fault removed. The fix has a cost elsewhere. Where only the positive image passes,
 the gain now follows ``(1 + Hg) / 2`` instead of staying within 0.25% of 1, so the chroma band
 moved by about 1% (NTSC 0.9894 and PAL 1.0084 at the subcarrier), and the in-band error of the
 zero-tap model cases rose from -58.8 to -49.1 dB (NTSC) and from -54.5 to -49.9 dB (PAL), within
