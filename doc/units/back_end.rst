@@ -606,7 +606,11 @@ the same 1,099 registers, and the chip total from 56,396 to 56,387. Units whose 
 change moved by up to 80 cells in the same pair of runs (the canceller by -63, the decimator by
 -80, the interpolator by +45), because the count is a timing-driven build of the whole chip and
 its estimate of the core_clk miss went from 0.49 to 0.27 ns. Each count was repeated and gave
-the same figures.
+the same figures. Synthesis of the chip (``make synth``) with the frozen and the new
+coefficients met core_clk by its layout estimate with 0.28 and 0.23 ns to spare. No Hilbert
+path was among the 20 latest of either register-to-register report, whose worst path moved
+from a canceller product (-0.97 ns) to an LMS product (-1.12 ns), although neither unit
+changed. No layout was run with the new coefficients.
 
 Synthesis of the chip (``make synth``) meets core_clk by its layout estimate with 0.16 ns to
 spare (FLOW-040 in the synthesis log), where synth-2 of the run records gave 0.21 ns. In the
