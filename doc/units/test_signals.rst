@@ -204,15 +204,15 @@ signal energy. The output error of case 5 is measured the same way against the i
    * - 4 ``pal_near_idle``
      - PAL, no echo, burst LMS, 30 fields
      - PASS
-     - largest near tap 0.0001 (limit 0.02), output burst error 0.1% (limit 2%)
+     - largest near tap 0.0001 (limit 0.02), output burst error 0.9% (limit 2%), the PAL chroma gain of the output forming
    * - 5 ``zero_taps_ntsc``
      - NTSC, all taps zero, 4 fields
      - PASS
-     - in-band error -58.8 dB (0.37 codes rms), chroma gain 0.9954 to 1.0005
+     - in-band error -49.1 dB (1.12 codes rms), chroma gain 0.9869 to 0.9915
    * - 5 ``zero_taps_pal``
      - PAL, as above
      - PASS
-     - in-band error -54.5 dB (0.60 codes rms), chroma gain 1.0011 to 1.0014
+     - in-band error -49.9 dB (1.02 codes rms), chroma gain 1.0085 to 1.0090
    * - 6 ``loops_near_ghost``
      - NTSC, echo 0.3j at delay 1, tap 0 preset to 0.3j, burst LMS and carrier loop, 20 fields
      - PASS
