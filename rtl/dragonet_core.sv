@@ -70,6 +70,7 @@ module dragonet_core #(
     logic       sync_locked;
     logic       nco_locked;
     logic       output_started;
+    logic       capture_active;
     logic       ref_aligned;
     logic [4:0] avg_field_count;
     logic       ref_busy;
@@ -193,7 +194,8 @@ module dragonet_core #(
         .core_rst_n      (video_core_rst_n),
         .in_valid        (in_valid),
         .in_sample       (in_sample),
-        .event_overflow  (event_input_overflow)
+        .event_overflow  (event_input_overflow),
+        .capture_active  (capture_active)
     );
 
     sync_separator u_sync_separator (
@@ -408,11 +410,13 @@ module dragonet_core #(
     video_output u_video_output (
         .core_clk         (core_clk),
         .core_rst_n       (video_core_rst_n),
+        .pipe_rst_n       (pipe_rst_n),
         .rm_valid         (rm_valid),
         .rm_data          (rm_data),
         .rm_flags         (rm_flags),
         .vid_clk          (vid_clk),
         .vid_rst_n        (video_vid_rst_n),
+        .capture_active   (capture_active),
         .vout_data        (vout_data),
         .vout_hs          (vout_hs),
         .vout_vs          (vout_vs),

@@ -8,7 +8,8 @@ module video_input (
     input  logic       core_rst_n,
     output logic       in_valid,
     output logic [9:0] in_sample,
-    output logic       event_overflow
+    output logic       event_overflow,
+    output logic       capture_active
 );
 
     // capture at the pads
@@ -64,6 +65,8 @@ module video_input (
             end
         end
     end
+
+    assign capture_active = write_enable;
 
     // input fifo
     logic       read_empty;

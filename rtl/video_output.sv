@@ -1,11 +1,13 @@
 module video_output (
     input  logic       core_clk,
     input  logic       core_rst_n,
+    input  logic       pipe_rst_n,
     input  logic       rm_valid,
     input  logic [9:0] rm_data,
     input  logic [2:0] rm_flags,
     input  logic       vid_clk,
     input  logic       vid_rst_n,
+    input  logic       capture_active,
     output logic [9:0] vout_data,
     output logic       vout_hs,
     output logic       vout_vs,
@@ -15,6 +17,7 @@ module video_output (
 );
 
     localparam int START_LEVEL = 4;
+    localparam int START_DELAY = 25;
 
     logic [12:0] write_word;
     logic        write_enable;
@@ -27,6 +30,7 @@ module video_output (
     logic        underflow_seen;
     logic        flush_request;
     logic        flush_release;
+    logic        pipe_fresh;
 
     logic        read_enable;
     logic [12:0] read_word;
@@ -39,6 +43,12 @@ module video_output (
     logic        flushed;
     logic        underflow_toggle;
     logic        start_now;
+    logic        start_ready;
+    logic        first_start;
+    logic        late_start;
+    logic        timed_start;
+    logic        pipe_fresh_vid;
+    logic [5:0]  start_count;
     logic        underflow;
     logic        deliver;
 
@@ -104,6 +114,16 @@ module video_output (
         end
     end
 
+    // set by the pipeline reset and cleared by its first output word, so that the vid side can
+    // tell a video reset with a fresh pipeline from one while the pipeline holds older samples
+    always_ff @(posedge core_clk or negedge pipe_rst_n) begin
+        if (!pipe_rst_n) begin
+            pipe_fresh <= 1'b1;
+        end else if (rm_valid) begin
+            pipe_fresh <= 1'b0;
+        end
+    end
+
     always_ff @(posedge core_clk or negedge core_rst_n) begin
         if (!core_rst_n) begin
             underflow_seen <= 1'b0;
@@ -147,6 +167,13 @@ module video_output (
         .q     (core_active_vid)
     );
 
+    synchronizer u_pipe_fresh_sync (
+        .clk   (vid_clk),
+        .rst_n (vid_rst_n),
+        .d     (pipe_fresh),
+        .q     (pipe_fresh_vid)
+    );
+
     synchronizer u_flush_sync (
         .clk   (vid_clk),
         .rst_n (vid_rst_n),
@@ -154,7 +181,37 @@ module video_output (
         .q     (flush_vid)
     );
 
-    assign start_now   = !flush_vid && !started && core_active_vid && (read_level >= 5'(START_LEVEL));
+    // After a reset that cleared the pipeline as well, the first start comes a fixed count of
+    // vid_clk cycles after the first capture, so that a clock stop while the first words arrive
+    // cannot move the latency. After a video reset alone the pipeline still holds older samples,
+    // so that start, a timed start that finds the fifo empty, and every restart after an
+    // underflow or a flush wait for the start level.
+    always_ff @(posedge vid_clk or negedge vid_rst_n) begin
+        if (!vid_rst_n) begin
+            start_count <= '0;
+            first_start <= 1'b1;
+            late_start  <= 1'b0;
+            timed_start <= 1'b0;
+        end else begin
+            if (capture_active && start_count == '0) begin
+                timed_start <= pipe_fresh_vid;
+            end
+            if (capture_active && start_count != 6'(START_DELAY)) begin
+                start_count <= start_count + 6'd1;
+            end
+            if (started) begin
+                first_start <= 1'b0;
+            end
+            if (first_start && start_count == 6'(START_DELAY) && fifo_empty) begin
+                late_start <= 1'b1;
+            end
+        end
+    end
+
+    assign start_ready = first_start && timed_start && !late_start
+        ? start_count == 6'(START_DELAY) && !fifo_empty
+        : read_level >= 5'(START_LEVEL);
+    assign start_now   = !flush_vid && !started && core_active_vid && start_ready;
     assign underflow   = !flush_vid && started && (fifo_empty || !core_active_vid);
     assign deliver     = start_now || (started && !underflow && !flush_vid);
     assign read_enable = deliver || (flush_vid && !fifo_empty);
