@@ -67,7 +67,7 @@ reason = "toggles of the SPI request and acknowledge handshake and of the FIFO o
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_core.u_sync_separator.clamp_gate", "u_core.u_video_output.flush_request", "u_core.u_video_output.flushed", "u_core.u_video_output.started"]
+from = ["u_core.u_sync_separator.clamp_gate", "u_core.u_video_output.flush_request", "u_core.u_video_output.flushed", "u_core.u_video_output.started", "u_core.u_video_output.pipe_fresh"]
 reason = "level flags that stay in one state for many cycles of the receiving clock"
 
 [[crossing]]
