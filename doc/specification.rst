@@ -322,6 +322,75 @@ with held data for SPI requests.
 The register bits that start the soft resets clear themselves. The unit sections and the
 interface document give what each port does during each reset.
 
+Clock stops
+~~~~~~~~~~~
+
+vid_clk may stop at any time and for any length, for example while a tuner gates the ADC clock
+during a channel change. The capture register and the video output registers stop with it, so
+the video outputs and adc_clamp hold their last values. The core keeps running and carries the
+samples already taken on into the output FIFO. When vid_clk restarts, the output goes on with
+the sample after the last one presented. No sample is lost or repeated, and the pad-to-pad
+latency counted in vid_clk cycles is the same as before the stop.
+
+core_clk may be held for up to 15 cycles at a time, with at least 40 vid_clk cycles between the
+end of one hold and the start of the next. During the hold the output is read from the output
+FIFO and the new samples wait in the input FIFO. The core then catches up with canceller slots
+of 9 cycles, which regain one core_clk cycle each. The output and the latency do not change. A
+longer hold runs the output FIFO dry and pulses output_error, and a hold of 20 vid_clk cycles
+also overflows the input FIFO. Samples are lost in both cases, and the output starts again with
+a new latency. The allowance is one cycle below what the RTL covers at a latency of 43, to leave
+a cycle for the phase at which the pointer synchronizers take a word in silicon.
+
+The latency is set when the output FIFO starts reading at its level of four words, and the two
+FIFOs keep it from then on. Both rules rest on the words that the output FIFO holds at the
+latency ``L``:
+
+* A vid_clk stop leaves ``L - 28`` or ``L - 29`` words in the output FIFO once the core has
+  drained. The samples that are not there are the one in the capture register, the 17 of the
+  model's delay, and the 10 or 11 that the sync separator and the decimator hold until later
+  samples arrive, by the parity of the last sample taken. The FIFO holds 16 words, so a stop is
+  lossless only for ``L <= 44``. At 44 the stop fills it exactly.
+* A core_clk hold is covered by the words that the output FIFO holds ahead of its reads. The
+  longest hold without an underflow is ``5 (L - 43) + 16`` core_clk cycles.
+
+From every reset with both clocks running the design sets a latency of 43, which meets both
+rules. A clock stop while the output starts changes the latency that is set, and so does a
+restart after an underflow. The design then misses one of the rules, which is an open fault:
+
+.. list-table:: Latency set at the start of the output (RTL, trial runs of the bench)
+   :header-rows: 1
+
+   * - Start
+     - Latency
+     - Words after a vid_clk stop
+     - Longest core_clk hold
+   * - any reset with both clocks running
+     - 43
+     - 14 or 15
+     - 16
+   * - core_clk held for 6 cycles while the first words reach the output FIFO, in the 16
+       vid_clk cycles before the output starts
+     - 44
+     - 15 or 16
+     - 21, by the rule above
+   * - core_clk held for 7 to 16 cycles at that time
+     - 45 or 46
+     - 16 to 18, so the FIFO overflows (at 45 for one of the two parities)
+     - 26 or 31, by the rule above
+   * - vid_clk stopped in the last three cycles before the output starts
+     - 40 to 42
+     - 11 to 14
+     - 1, 6 or 11
+   * - restart after an underflow
+     - 47, and 49 or 50 after two holds of 16 cycles less than 36 vid_clk cycles apart
+     - 18 or more, so the FIFO overflows
+     - 36 or more, by the rule above
+
+When a vid_clk stop overflows the output FIFO, the core side finds it full, pulses
+output_error and flushes it. The words in the FIFO and those that arrive before the flush ends
+are lost, the outputs are 0 until the FIFO reaches its start level again, and the latency that
+is set then is 43. A latency of 49 or 50 is above the limit of 48.
+
 
 Floorplan
 ---------
