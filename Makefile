@@ -23,7 +23,10 @@ vectors:
 model-cases:
 	$(PYTHON) model/cases.py
 
-# testbench, every run of design.json in the simulator
+# testbench, every run of design.json in the simulator, then the runs that show open faults
+# of the design (test plan, Listed failures), each of which must end in BENCH FAIL
+BENCH_LISTED_FAILURES = +test=start_hold +test=start_stop +test=start_stop_hold
+
 bench:
 	mkdir -p $(BUILD)/bench
 	@failed=0; \
@@ -33,6 +36,18 @@ bench:
 	  $(SIM) --threads $(SIM_THREADS) --top dragonet_tb $(SRAM_MODELS) $(IO_MODEL) $(CELL_MODELS) $(RTL_FILES) $(BENCH_FILES) $$(echo $$run | tr ',' ' ') > $$log 2>&1 || failed=1; \
 	  grep -q '^BENCH PASS' $$log && ! grep -q '^BENCH FAIL' $$log || failed=1; \
 	  tail -1 $$log; \
+	done; \
+	for run in $(BENCH_LISTED_FAILURES); do \
+	  log=$(BUILD)/bench/$$(echo $$run | tr ' +=,' '____').log; \
+	  echo "== $$run (listed failure)"; \
+	  $(SIM) --threads $(SIM_THREADS) --top dragonet_tb $(SRAM_MODELS) $(IO_MODEL) $(CELL_MODELS) $(RTL_FILES) $(BENCH_FILES) $$(echo $$run | tr ',' ' ') > $$log 2>&1; \
+	  if grep -q '^BENCH FAIL' $$log; then \
+	    echo "fails as listed, $$(grep -c '^MISS' $$log) misses"; \
+	  elif grep -q '^BENCH PASS' $$log; then \
+	    echo "passes now: move it from BENCH_LISTED_FAILURES to design.json"; failed=1; \
+	  else \
+	    echo "ended without a verdict"; failed=1; \
+	  fi; \
 	done; \
 	exit $$failed
 

@@ -42,7 +42,11 @@ module dragonet_tb;
     end
 
     // vid_clk edges stay on one grid whether or not the clock runs, and it restarts only on a
-    // rising slot, so its phase against core_clk is the same after every restart.
+    // rising slot. While it is stopped the grid can be moved by whole core_clk periods, so that
+    // it restarts at another core_clk cycle of the vid_clk period, still 2.9 ns after a rising
+    // edge of core_clk.
+    int vid_move_cycles;
+
     initial begin : vid_clock
         realtime next_edge;
         wait (clocks_configured);
@@ -57,6 +61,10 @@ module dragonet_tb;
             end
             vid_slot++;
             next_edge += vid_period_ns / 2.0;
+            if (!vid_running) begin
+                next_edge += vid_move_cycles * core_period_ns;
+                vid_move_cycles = 0;
+            end
         end
     end
 
@@ -385,6 +393,37 @@ module dragonet_tb;
         core_paused = 0;
     endtask
 
+    // Holds core_clk low for a number of its cycles, from the given core_clk cycle after the
+    // capture of a sample. The release falls between two edge slots of core_clk, so that the
+    // clock resumes on a rising slot.
+    task automatic hold_core(input int sample, input int delay, input int cycles);
+        while (source.edge_count < source.capture_edge(sample)) begin
+            @(posedge vid_clk);
+        end
+        wait_core(delay);
+        @(posedge core_clk);
+        core_paused = 1;
+        #((cycles + 0.25) * core_period_ns);
+        core_paused = 0;
+    endtask
+
+    // Stops vid_clk low after the edge that captures a sample, for a number of vid_clk periods,
+    // and restarts it moved on by a number of core_clk periods. The checker leaves the core_clk
+    // cycles of the stop out of the throughput.
+    task automatic stop_vid(input int sample, input int periods, input int move);
+        while (source.edge_count < source.capture_edge(sample)) begin
+            @(posedge vid_clk);
+        end
+        @(negedge vid_clk);
+        vid_running = 0;
+        monitor.held = 1;
+        vid_move_cycles = move;
+        #(periods * vid_period_ns);
+        vid_running = 1;
+        @(posedge vid_clk);
+        monitor.held = 0;
+    endtask
+
     task automatic expect_irq_status(input logic [31:0] mask, input logic [31:0] expected,
                                      input string when);
         logic [31:0] value;
@@ -429,6 +468,9 @@ module dragonet_tb;
             "spi": run_spi();
             "resets": run_resets();
             "reset_sweep": run_reset_sweep();
+            "start_hold": run_start_hold();
+            "start_stop": run_start_stop(START_STOP_DRY_EDGE, 0);
+            "start_stop_hold": run_start_stop(START_STOP_SHORT_EDGE, 1);
             default: miss($sformatf("unknown run %s", name));
         endcase
         finish_run();
@@ -455,16 +497,52 @@ module dragonet_tb;
         end
     endtask
 
-    task automatic run_windows();
-        deadline_ns = 8.0e6;
-        run_vector_set("windows", 0);
+    // vid_clk stops in the first pass: sample after which it stops, length in vid_clk periods,
+    // and the core_clk periods by which its edges move on at the restart. The set starts at
+    // position 300 of a line, so that sample n lies at position (n + 300) mod 1716.
+    localparam int VID_STOPS = 8;
+    localparam int VID_STOP_SAMPLE[VID_STOPS] = '{5000, 6501, 8000, 11003, 16890, 20443, 24725, 28856};
+    localparam int VID_STOP_PERIODS[VID_STOPS] = '{1, 2, 40, 5400, 40, 300, 40, 1000};
+    localparam int VID_STOP_MOVE[VID_STOPS] = '{0, 1, 2, 3, 4, 1, 3, 2};
 
-        // the same set after both soft resets
+    // A core_clk hold of 6 cycles while the first words reach the output FIFO sets a latency of
+    // 44, and a vid_clk stop after an even sample count then fills the FIFO to 16 words.
+    localparam int START_HOLD_EDGE = 24;
+    localparam int START_HOLD_CYCLES = 6;
+    localparam int FULL_STOPS = 4;
+    localparam int FULL_STOP_SAMPLE[FULL_STOPS] = '{9000, 12001, 15002, 18003};
+    localparam int FULL_LATENCY = 44;
+
+    task automatic run_windows();
+        logic [31:0] status;
+        deadline_ns = 8.0e6;
+        start_vector_set("windows");
+        for (int i = 0; i < VID_STOPS; i++) begin
+            stop_vid(VID_STOP_SAMPLE[i], VID_STOP_PERIODS[i], VID_STOP_MOVE[i]);
+        end
+        finish_vector_set("windows", 0);
+        expect_irq_status(IRQ_INPUT_OVERFLOW | IRQ_OUTPUT_ERROR, 0, "after the vid_clk stops of the first pass");
+
+        // the same set after both soft resets, at a latency of 44
         restart_vector_set("windows");
+        wait_vid(START_HOLD_EDGE);
+        @(posedge core_clk);
+        core_paused = 1;
+        #((START_HOLD_CYCLES + 0.25) * core_period_ns);
+        core_paused = 0;
+        for (int i = 0; i < FULL_STOPS; i++) begin
+            stop_vid(FULL_STOP_SAMPLE[i], 100 + i, i);
+        end
         stop_after_last_sample();
         monitor.report();
         check_latency_and_throughput(0);
+        if (monitor.offset + MODEL_DELAY != FULL_LATENCY) begin
+            miss($sformatf("the second pass runs at a latency of %0d, so its vid_clk stops do not fill the output FIFO",
+                           monitor.offset + MODEL_DELAY));
+        end
         check_taps("windows");
+        reg_read(REG_STATUS, status);
+        expect_irq_status(IRQ_INPUT_OVERFLOW | IRQ_OUTPUT_ERROR, 0, "after the vid_clk stops of the second pass");
     endtask
 
     // The stop ends 120 samples into line 20, just ahead of its burst. The input FIFO then
@@ -476,12 +554,83 @@ module dragonet_tb;
 
     // the largest burst step on a phasor of -1.0, so that the increments saturate at 24 bits,
     // with core_clk stopped once and every sample still in place
+    // core_clk holds of the longest allowed length, 15 cycles, each started in another core_clk
+    // cycle of a sample pair, 8 samples ahead of a line start so that the catch-up meets the
+    // burst update slots. The last hold follows the one before it by the shortest allowed gap
+    // of 40 vid_clk cycles.
+    localparam int CORE_HOLDS = 11;
+    localparam int CORE_HOLD_CYCLES = 15;
+    localparam int CORE_HOLD_GAP = 40;
+
     task automatic run_saturation();
+        int sample;
         deadline_ns = 8.0e6;
         start_vector_set("saturation");
+        for (int i = 0; i < CORE_HOLDS; i++) begin
+            sample = (4 + i) * 1716 - 8;
+            if (i == CORE_HOLDS - 1) begin
+                sample = (3 + i) * 1716 - 8 + CORE_HOLD_CYCLES / 5 + 2 + CORE_HOLD_GAP;
+            end
+            hold_core(sample, i % 10, CORE_HOLD_CYCLES);
+        end
         pause_core(PAUSE_SAMPLE, PAUSE_VID_CYCLES);
         finish_vector_set("saturation", 0);
-        expect_irq_status(IRQ_INPUT_OVERFLOW | IRQ_OUTPUT_ERROR, 0, "after core_clk stopped for three vid_clk cycles");
+        expect_irq_status(IRQ_INPUT_OVERFLOW | IRQ_OUTPUT_ERROR, 0, "after the core_clk holds and stop");
+    endtask
+
+    // Listed failures of the design (test plan, Listed failures): a clock stop while the output
+    // FIFO starts sets a latency at which a later stop of the other clock loses samples. Both
+    // play the first 14,000 samples of the windows set.
+    localparam int LISTED_LAST_SAMPLE = 14000;
+    localparam int LISTED_EVENT_SAMPLE = 9000;
+
+    task automatic end_vector_set_at(input int last_sample);
+        while (source.edge_count < source.capture_edge(last_sample) + 1) begin
+            @(negedge vid_clk);
+        end
+        vid_running = 0;
+        monitor.disarm();
+        wait_core(400);
+        monitor.report();
+        check_latency_and_throughput(0);
+    endtask
+
+    // core_clk held for 16 cycles in the start, then vid_clk stopped after an even sample count
+    task automatic run_start_hold();
+        deadline_ns = 4.0e6;
+        start_vector_set("windows");
+        wait_vid(START_HOLD_EDGE);
+        @(posedge core_clk);
+        core_paused = 1;
+        #((16 + 0.25) * core_period_ns);
+        core_paused = 0;
+        stop_vid(LISTED_EVENT_SAMPLE, 100, 0);
+        end_vector_set_at(LISTED_LAST_SAMPLE);
+        expect_irq_status(IRQ_INPUT_OVERFLOW | IRQ_OUTPUT_ERROR, 0, "after a vid_clk stop at the latency set by a core_clk hold in the start");
+    endtask
+
+    // vid_clk stopped for 40 cycles in the start. Stopped 19 to 24 edges after it starts, the
+    // output FIFO runs dry after the restart. Stopped 25 to 27 edges after, the latency set is
+    // 40 to 42, at which the longest allowed core_clk hold runs the FIFO dry.
+    localparam int START_STOP_DRY_EDGE = 21;
+    localparam int START_STOP_SHORT_EDGE = 25;
+
+    task automatic run_start_stop(input int stop_edge, input bit hold);
+        deadline_ns = 4.0e6;
+        start_vector_set("windows");
+        wait_vid(stop_edge);
+        @(negedge vid_clk);
+        vid_running = 0;
+        monitor.held = 1;
+        #(40 * vid_period_ns);
+        vid_running = 1;
+        @(posedge vid_clk);
+        monitor.held = 0;
+        if (hold) begin
+            hold_core(LISTED_EVENT_SAMPLE, 0, CORE_HOLD_CYCLES);
+        end
+        end_vector_set_at(LISTED_LAST_SAMPLE);
+        expect_irq_status(IRQ_INPUT_OVERFLOW | IRQ_OUTPUT_ERROR, 0, "after a vid_clk stop in the start");
     endtask
 
     task automatic run_average(input string set, input bit round);

@@ -43,8 +43,13 @@ module output_checker (
     longint crossings[$];
     int high_run;
 
+    // core_clk cycles while the bench holds vid_clk stopped do not count for the throughput
+    bit held;
+
     always @(posedge core_clk) begin
-        core_cycles++;
+        if (!held) begin
+            core_cycles++;
+        end
     end
 
     always @(posedge vid_clk) begin
