@@ -355,42 +355,53 @@ latency ``L``:
 
 From every reset with both clocks running the design sets a latency of 43, which meets both
 rules. A clock stop while the output starts changes the latency that is set, and so does a
-restart after an underflow. The design then misses one of the rules, which is an open fault:
+restart after an underflow. The design then misses one of the rules, which is an open fault.
 
-.. list-table:: Latency set at the start of the output (RTL, trial runs of the bench)
+.. list-table:: Latency set at the start of the output (RTL)
    :header-rows: 1
 
    * - Start
      - Latency
      - Words after a vid_clk stop
      - Longest core_clk hold
+     - Runs
    * - any reset with both clocks running
      - 43
      - 14 or 15
      - 16
-   * - core_clk held for 6 cycles while the first words reach the output FIFO, in the 16
-       vid_clk cycles before the output starts
+     - every bench run, trial runs for the hold
+   * - core_clk held for 6 cycles while the first words reach the output FIFO
      - 44
      - 15 or 16
      - 21, by the rule above
+     - ``windows``, second pass
    * - core_clk held for 7 to 16 cycles at that time
      - 45 or 46
      - 16 to 18, so the FIFO overflows (at 45 for one of the two parities)
      - 26 or 31, by the rule above
-   * - vid_clk stopped in the last three cycles before the output starts
+     - ``start_hold`` (46), trial runs
+   * - vid_clk stopped in the ten cycles before the output starts, early in them
+     - the FIFO runs dry after the restart and 4 to 6 samples are presented as 0, then 43
+     - 14 or 15
+     - 16
+     - ``start_stop``, trial runs
+   * - vid_clk stopped late in those ten cycles
      - 40 to 42
      - 11 to 14
      - 1, 6 or 11
+     - ``start_stop_hold`` (40), trial runs
    * - restart after an underflow
      - 47, and 49 or 50 after two holds of 16 cycles less than 36 vid_clk cycles apart
      - 18 or more, so the FIFO overflows
      - 36 or more, by the rule above
+     - trial runs
 
-When a vid_clk stop overflows the output FIFO, the core side finds it full, pulses
-output_error and flushes it. The words in the FIFO and those that arrive before the flush ends
-are lost, the outputs are 0 until the FIFO reaches its start level again, and the latency that
-is set then is 43. A latency of 49 or 50 is above the limit of 48.
-
+A core_clk hold changes the latency when it falls in the 16 vid_clk cycles before the output
+starts, and a vid_clk stop when it falls in the 10 before. When a vid_clk stop overflows the
+output FIFO, the core side finds it full, pulses output_error and flushes it. The words in the
+FIFO and those that arrive before the flush ends are lost, the outputs are 0 until the FIFO
+reaches its start level again, and the latency that is set then is 43. A latency of 49 or 50 is
+above the limit of 48.
 
 Floorplan
 ---------
