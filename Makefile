@@ -25,7 +25,7 @@ model-cases:
 
 # testbench, every run of design.json in the simulator, then the runs that show open faults
 # of the design (test plan, Listed failures), each of which must end in BENCH FAIL
-BENCH_LISTED_FAILURES = +test=start_hold +test=start_stop +test=start_stop_hold
+BENCH_LISTED_FAILURES =
 
 bench:
 	mkdir -p $(BUILD)/bench

@@ -63,7 +63,10 @@
       "+test=average_pal",
       "+test=spi +seed=1",
       "+test=resets +seed=1",
-      "+test=reset_sweep +seed=2"
+      "+test=reset_sweep +seed=2",
+      "+test=start_hold",
+      "+test=start_stop",
+      "+test=start_stop_hold"
     ]
   },
   "spec": "doc/specification.rst",

@@ -347,67 +347,59 @@ also overflows the input FIFO. Samples are lost in both cases, and the output st
 a new latency. The allowance is one cycle below what the RTL covers at a latency of 43, to leave
 a cycle for the phase at which the pointer synchronizers take a word in silicon.
 
-The latency is set when the output FIFO starts reading at its level of four words, and the two
-FIFOs keep it from then on. Both rules rest on the words that the output FIFO holds at the
+The latency is set when the output FIFO first starts reading, and the two FIFOs keep it from
+then on. After a reset that clears the pipeline as well as the video interface (rst_n, or both
+soft resets together) the first read comes exactly 25 vid_clk cycles after the first capture,
+which gives a latency of 43. Both events are counted on vid_clk, so a vid_clk stop or a core_clk
+hold while the first words arrive cannot move it. After a soft reset of the video interface
+alone, the pipeline still holds samples taken before it, and the first read waits for the
+FIFO's start level of four words instead. That also gives 43 with both clocks running, but a
+clock stop in the 16 vid_clk cycles before such a start can move it by up to three cycles
+either way, so the clocks must run until STATUS.output_started is set after that reset. The
+latency then meets both rules below, which rest on the words that the output FIFO holds at the
 latency ``L``:
 
 * A vid_clk stop leaves ``L - 28`` or ``L - 29`` words in the output FIFO once the core has
   drained. The samples that are not there are the one in the capture register, the 17 of the
   model's delay, and the 10 or 11 that the sync separator and the decimator hold until later
   samples arrive, by the parity of the last sample taken. The FIFO holds 16 words, so a stop is
-  lossless only for ``L <= 44``. At 44 the stop fills it exactly.
+  lossless for ``L <= 44``. At 43 it leaves 14 or 15 words.
 * A core_clk hold is covered by the words that the output FIFO holds ahead of its reads. The
-  longest hold without an underflow is ``5 (L - 43) + 16`` core_clk cycles.
+  longest hold without an underflow is ``5 (L - 43) + 16`` core_clk cycles, 16 at 43.
 
-From every reset with both clocks running the design sets a latency of 43, which meets both
-rules. A clock stop while the output starts changes the latency that is set, and so does a
-restart after an underflow. The design then misses one of the rules, which is an open fault.
-
-.. list-table:: Latency set at the start of the output (RTL)
+.. list-table:: Clock stops in the output's start (bench runs)
    :header-rows: 1
 
    * - Start
      - Latency
-     - Words after a vid_clk stop
-     - Longest core_clk hold
      - Runs
    * - any reset with both clocks running
      - 43
-     - 14 or 15
-     - 16
-     - every bench run, trial runs for the hold
+     - every bench run
    * - core_clk held for 6 cycles while the first words reach the output FIFO
-     - 44
-     - 15 or 16
-     - 21, by the rule above
+     - 43
      - ``windows``, second pass
-   * - core_clk held for 7 to 16 cycles at that time
-     - 45 or 46
-     - 16 to 18, so the FIFO overflows (at 45 for one of the two parities)
-     - 26 or 31, by the rule above
-     - ``start_hold`` (46), trial runs
-   * - vid_clk stopped in the ten cycles before the output starts, early in them
-     - the FIFO runs dry after the restart and 4 to 6 samples are presented as 0, then 43
-     - 14 or 15
-     - 16
-     - ``start_stop``, trial runs
-   * - vid_clk stopped late in those ten cycles
-     - 40 to 42
-     - 11 to 14
-     - 1, 6 or 11
-     - ``start_stop_hold`` (40), trial runs
-   * - restart after an underflow
-     - 47, and 49 or 50 after two holds of 16 cycles less than 36 vid_clk cycles apart
-     - 18 or more, so the FIFO overflows
-     - 36 or more, by the rule above
-     - trial runs
+   * - core_clk held for 16 cycles at that time, then vid_clk stopped
+     - 43, no sample lost
+     - ``start_hold``
+   * - vid_clk stopped early in the ten cycles before the output starts
+     - 43, no sample lost
+     - ``start_stop``
+   * - vid_clk stopped late in those ten cycles, then core_clk held for 15 cycles
+     - 43, no sample lost
+     - ``start_stop_hold``
 
-A core_clk hold changes the latency when it falls in the 16 vid_clk cycles before the output
-starts, and a vid_clk stop when it falls in the 10 before. When a vid_clk stop overflows the
-output FIFO, the core side finds it full, pulses output_error and flushes it. The words in the
-FIFO and those that arrive before the flush ends are lost, the outputs are 0 until the FIFO
-reaches its start level again, and the latency that is set then is 43. A latency of 49 or 50 is
-above the limit of 48.
+Before the output start was timed from the first capture, these runs set latencies of 40 to 46
+and lost samples (the output FIFO overflowed at 45 and 46, and ran dry at 40).
+
+A core_clk hold longer than the allowance runs the output FIFO dry. The vid side pulses
+output_error and presents 0 until the FIFO reaches its start level again, and the latency that
+is set then depends on how far the core has caught up: 47 after one underflow, and 49 or 50
+after two holds of 16 cycles less than 36 vid_clk cycles apart, in trial runs. The latter is above the limit of 48. When a vid_clk stop overflows the output FIFO (which
+takes a latency of 45 or more), the core side finds it full, pulses output_error and flushes
+it, the words in the FIFO and those that arrive before the flush ends are lost, and the latency
+that is set then is 43. After either error a reset of both the video interface and the
+pipeline sets the latency of 43 again.
 
 Floorplan
 ---------

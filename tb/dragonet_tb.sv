@@ -505,13 +505,14 @@ module dragonet_tb;
     localparam int VID_STOP_PERIODS[VID_STOPS] = '{1, 2, 40, 5400, 40, 300, 40, 1000};
     localparam int VID_STOP_MOVE[VID_STOPS] = '{0, 1, 2, 3, 4, 1, 3, 2};
 
-    // A core_clk hold of 6 cycles while the first words reach the output FIFO sets a latency of
-    // 44, and a vid_clk stop after an even sample count then fills the FIFO to 16 words.
+    // A core_clk hold of 6 cycles while the first words reach the output FIFO must leave the
+    // latency at 43, since the output start is timed from the first capture, and the vid_clk
+    // stops after it must lose nothing.
     localparam int START_HOLD_EDGE = 24;
     localparam int START_HOLD_CYCLES = 6;
     localparam int FULL_STOPS = 4;
     localparam int FULL_STOP_SAMPLE[FULL_STOPS] = '{9000, 12001, 15002, 18003};
-    localparam int FULL_LATENCY = 44;
+    localparam int SECOND_PASS_LATENCY = 43;
 
     task automatic run_windows();
         logic [31:0] status;
@@ -523,7 +524,7 @@ module dragonet_tb;
         finish_vector_set("windows", 0);
         expect_irq_status(IRQ_INPUT_OVERFLOW | IRQ_OUTPUT_ERROR, 0, "after the vid_clk stops of the first pass");
 
-        // the same set after both soft resets, at a latency of 44
+        // the same set after both soft resets, with a core_clk hold in the output's start
         restart_vector_set("windows");
         wait_vid(START_HOLD_EDGE);
         @(posedge core_clk);
@@ -536,9 +537,9 @@ module dragonet_tb;
         stop_after_last_sample();
         monitor.report();
         check_latency_and_throughput(0);
-        if (monitor.offset + MODEL_DELAY != FULL_LATENCY) begin
-            miss($sformatf("the second pass runs at a latency of %0d, so its vid_clk stops do not fill the output FIFO",
-                           monitor.offset + MODEL_DELAY));
+        if (monitor.offset + MODEL_DELAY != SECOND_PASS_LATENCY) begin
+            miss($sformatf("the second pass runs at a latency of %0d, against %0d after a core_clk hold in the output's start",
+                           monitor.offset + MODEL_DELAY, SECOND_PASS_LATENCY));
         end
         check_taps("windows");
         reg_read(REG_STATUS, status);
