@@ -169,8 +169,58 @@ Changes after the review
 
 After the RTL freeze the reference-line LMS was changed from one gradient step per round to the
 block solve of finding F-6, with the averager's port list extended by the engine's write path
-into the average banks. This change of the reference update was not put before a second
-review.
+into the average banks. The Hilbert transformer was refitted (finding C-3), and the output
+FIFO's first start was timed from the first capture (specification, Clock stops).
+
+Review of the changes
+---------------------
+
+The canceller on three real multiplies, its shared accumulator and 4-cycle delay-1 loop, the
+front and back end on shared arithmetic, and the block solve were reviewed afresh against the
+requirements and the specification only, by working concrete cases through the RTL, the model
+and the unit tests. The review found the three faults below, all of low severity, and found
+the canceller's products, accumulator width, slot and bank schedule, the solve's divider (a
+bit-level model matched it on 200,000 cases), its operand widths and memory schedule, and the
+front end's phase detector sound on the cases worked. It did not look at the interpolator,
+remixer and Hilbert RTL beyond their documents, the decimator, the solve's clock-gating terms,
+a pipeline reset or an SPI write during a solve, or the layout.
+
+.. list-table:: Findings on the changes after the freeze
+   :header-rows: 1
+
+   * - ID
+     - Finding
+     - Severity
+     - Resolution
+     - Test or run
+   * - R-1
+     - The solve's initial error wrapped in 18 bits in the RTL where the model saturates it.
+       With ``cfg_avg_fields_log2`` written from 4 to 0 after ``avg_ready`` and before the
+       solve's first window close, average word 216 read 0x00d7a7 in the RTL against the
+       model's 0xfe0000, and the unit test stopped with 47,706 errors.
+     - low
+     - Fixed: the engine forms the initial error at 25 bits and saturates it to 18, as the
+       model does.
+     - LMS unit test case depth_change, which writes that change (passes after the fix)
+   * - R-2
+     - The specification's update-slot table gave one reference increment of tap ``k`` on the
+       ``k``-th line, while the solve offers eight steps a tap with an empty line for the
+       delay-0 coordinate.
+     - low
+     - Fixed in the specification (Coefficient update schedule).
+     - LMS unit test case near_ghost, takes at ``p = 8``
+   * - R-3
+     - The back end section said that the shared back end took the pad-to-pad latency from 43
+       to 44 vid_clk cycles, against 43 everywhere else.
+     - low
+     - Fixed in the back end section: bench run workload measures 43.
+     - bench run workload
+
+The review also noted, without a run, that ``upd_valid`` is a register, so a take in the first
+cycle after cfg_ref_lms_enable falls still adds a solve step and, at the last take, pulses
+``avg_consumed`` and ``event_ref_done``, where the LMS section says that a lowered enable
+withdraws the offer at once. It is a one-cycle race and is listed as a weakness of the LMS
+engine, not fixed.
 
 Before RTL freeze the units were rebuilt to come closer to the planned size, from 78,483 to
 56,286 logic cells at 16 taps. The rebuild shares multipliers and adders over the cycles of a

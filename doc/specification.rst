@@ -180,7 +180,9 @@ position in the line of the sample that the canceller is about to start.
    * - 0 to 7
      - burst increment of near tap ``p`` (delay ``p + 1``), from the burst of the previous line
    * - 8
-     - one reference-line increment, of tap ``k`` on the ``k``-th line of an update sequence
+     - one step of the block solve of the reference round (LMS engine, Block solve). The solve
+       offers tap ``k`` of pass ``j`` (``k`` = 0 to 15, ``j`` = 0 to 7) on line ``17 j + k`` of
+       its coordinate steps, and nothing on line ``17 j + 16``, the delay-0 coordinate
 
 SPI writes of a coefficient and the clear command take effect at the next slot boundary, or at
 once while no sample is being processed. They are not tied to a sample, so a host that needs a

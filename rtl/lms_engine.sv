@@ -597,10 +597,14 @@ module lms_engine #(
     logic               sweep_active;
     logic               target_in_range;
     logic               regressor_in_range;
-    logic signed [17:0] mean_i;
-    logic signed [17:0] mean_q;
+    logic signed [23:0] mean_i;
+    logic signed [23:0] mean_q;
     logic signed [17:0] target_scaled_i;
     logic signed [17:0] target_scaled_q;
+    logic signed [24:0] initial_i;
+    logic signed [24:0] initial_q;
+    logic signed [17:0] initial_error_i;
+    logic signed [17:0] initial_error_q;
     logic signed [17:0] updated_i;
     logic signed [17:0] updated_q;
     logic               issue_step;
@@ -635,8 +639,14 @@ module lms_engine #(
     assign sweep_active = cfg_ref_lms_enable && (ref_state == REF_RUN || ref_state == REF_DRAIN);
     assign target_in_range = !target_index[13] && target_index[12:9] == '0;
     assign regressor_in_range = !regressor_index[13] && regressor_index[12:9] == '0;
-    assign mean_i = 18'($signed(avg_rdata[23:0]) >>> ref_log2);
-    assign mean_q = 18'($signed(avg_rdata[47:24]) >>> ref_log2);
+    // the initial error saturates at 18 bits, so that a round depth changed while enabled gives
+    // the model's result and not a wrapped one
+    assign mean_i = $signed(avg_rdata[23:0]) >>> ref_log2;
+    assign mean_q = $signed(avg_rdata[47:24]) >>> ref_log2;
+    assign initial_i = 25'(mean_i) - 25'(target_scaled_i);
+    assign initial_q = 25'(mean_q) - 25'(target_scaled_q);
+    assign initial_error_i = initial_i[24:17] == {8{initial_i[24]}} ? initial_i[17:0] : {initial_i[24], {17{!initial_i[24]}}};
+    assign initial_error_q = initial_q[24:17] == {8{initial_q[24]}} ? initial_q[17:0] : {initial_q[24], {17{!initial_q[24]}}};
     assign target_scaled_i = return_a_wave[1] ? 18'(wave_sample_i) <<< 4 : 18'sd0;
     assign target_scaled_q = return_a_wave[1] ? 18'(wave_sample_q) <<< 4 : 18'sd0;
     assign updated_i = saturate_error(sum_i[41:13]);
@@ -699,8 +709,8 @@ module lms_engine #(
             return_b <= {return_b[0], request_is_b};
             return_b_wave <= {return_b_wave[0], request_is_b && wave_req};
             if (return_a[1]) begin
-                ref_error_i <= mean_i - target_scaled_i;
-                ref_error_q <= mean_q - target_scaled_q;
+                ref_error_i <= initial_error_i;
+                ref_error_q <= initial_error_q;
             end else if (s3_valid && s3_ref && sweep == SWEEP_UPDATE) begin
                 ref_error_i <= updated_i;
                 ref_error_q <= updated_q;

@@ -550,7 +550,7 @@ in the remixer. The remixer takes two cycles more than with parallel multipliers
 product and each sum has a stage of its own, and the interpolator's timing is unchanged. The unit
 test measured 81 to 87 cycles from the edge that raises ``y_valid`` to the one that raises
 ``rm_valid``, with canceller slots of 9 and 10 cycles. The plan allows 18 samples. In the bench
-run workload the pad-to-pad latency went from 43 to 44 vid_clk cycles with this change.
+run workload the pad-to-pad latency is 43 vid_clk cycles.
 
 In the unit test the time from the core_clk edge that writes a word to the vid_clk edge that
 loads it into the output registers was 4.0 to 6.4 vid_clk cycles, with the data path's arrival

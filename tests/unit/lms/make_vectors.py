@@ -41,6 +41,13 @@ CASES = {
                        win_b=600, fields_log2=4, mu_burst=6, lock_loss=None, spi_noise=True,
                        burst_lms=False, carrier_from=0, carrier_loss=(), wave="noise",
                        residual_limit=-30.0),
+    # near_ghost with the round depth written to 1 field while the average is held, ahead of the
+    # solve's first window close, so that the initial error leaves 18 bits and saturates
+    "depth_change": dict(pal=False, fields=48, lines_per_field=6, phase=0, ref_s_offset=0,
+                         echo_delay=1, echo_gain=complex(-0.028517, -0.298642), win_a=9,
+                         win_b=600, fields_log2=4, mu_burst=6, lock_loss=None, spi_noise=True,
+                         burst_lms=False, carrier_from=0, carrier_loss=(), wave="noise",
+                         residual_limit=None, depth_change_slot=101100),
 }
 
 # reads of the average window fall in this part of a line, after the solve's sweeps of the
@@ -215,6 +222,9 @@ def main():
         changes[dropped] = [("ref_lms_enable", 0), ("burst_lms_enable", 0)]
         changes[dropped + 3000] = [("ref_lms_enable", 1)]
         changes[dropped + field_slots + 5] = [("burst_lms_enable", 1)]
+
+    if case.get("depth_change_slot"):
+        changes[case["depth_change_slot"]] = [("avg_fields_log2", 0)]
 
     for slot in range(len(samples) + 1):
         for key, value in changes.get(slot, []):

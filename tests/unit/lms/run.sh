@@ -5,7 +5,7 @@ set -euo pipefail
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 build=$(mkdir -p "${1:?build folder}" && cd "$1" && pwd)
 models=${PDK_ROOT:?PDK_ROOT is not set}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
-cases="ntsc pal_far lock near_ghost"
+cases="ntsc pal_far lock near_ghost depth_change"
 
 # lint
 verilator --lint-only -Wall -DFUNCTIONAL --top-module lms_engine \
