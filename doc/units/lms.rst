@@ -808,6 +808,11 @@ port was not seen to fail, because no bad input reaches it without a change of t
 Known weaknesses
 ^^^^^^^^^^^^^^^^
 
+``upd_valid`` is a register, so a take in the first cycle after cfg_ref_lms_enable falls still
+adds the offered solve step, and at the last take of a solve also pulses ``avg_consumed`` and
+``event_ref_done``, although a lowered enable withdraws its offers. The race is one core_clk
+cycle wide, was found by reading the RTL, and has no run.
+
 The alignment rests on four probe signs. A wrong sign from a noisy or ghosted probe field can
 match another position of the sequence, and the round is then averaged with wrong weights. No
 check of the average against the waveform follows the alignment.
