@@ -8,3 +8,6 @@ RESET_STATE_SIM = $(SIM) --threads $(SIM_THREADS) --top reset_state_tb $(SRAM_MO
 # scan shift check on the routed netlist, with the chain lengths in an argument file
 SCAN_SHIFT_SIM = $(SIM) --threads $(SIM_THREADS) --top scan_shift_tb $(SRAM_MODELS) $(IO_MODEL) $(NETLIST_CELL_MODELS)
 SIM_ARGUMENT_FILE = -f
+
+# timer session of the exception listing
+EXCEPTION_SESSION = $(PNR) -threads 4 -exit
