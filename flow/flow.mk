@@ -144,6 +144,8 @@ signoff:
 	signoff run signoff/dragonet.toml -j $(SIGNOFF_THREADS) -D build=$(BUILD) --out $(BUILD)/signoff/dragonet || status=1; \
 	$(MAKE) checks CHECKS_SIGNOFF=$(BUILD)/signoff/dragonet || status=1; \
 	$(MAKE) scan-shift-bad || status=1; \
+	$(MAKE) exceptions CHECKS_SIGNOFF=$(BUILD)/signoff/dragonet || status=1; \
+	$(MAKE) exceptions-bad || status=1; \
 	$(MAKE) check-layers || status=1; \
 	$(MAKE) handoff || status=1; \
 	exit $$status

@@ -102,3 +102,54 @@ scan-shift-bad:
 	grep -v '^+chain3_' $(SCAN_BAD_DIR)/chains.f > $(SCAN_BAD_DIR)/chain3_unknown.f
 	$(call CHECKS_EXPECT_FAIL,scan_shift_unknown,$(SCAN_SHIFT_SIM) $(CHECKS_ROUTED_NETLIST) tb/scan_shift_tb.sv \
 		$(SIM_ARGUMENT_FILE) $(SCAN_BAD_DIR)/chain3_unknown.f,'SCAN SHIFT FAIL: a chain length is unknown')
+
+# Each exception of each mode is listed with the endpoints that it covers, in a timer session on the
+# routed netlist, and every excepted endpoint must be a listed crossing, the raw reset, a test pin
+# or the scan-data input of a scan flop.
+EXCEPTIONS_DIR = $(BUILD)/exceptions
+EXCEPTIONS_NETLIST ?= $(CHECKS_ROUTED_NETLIST)
+EXCEPTIONS_TABLE ?= doc/exception_table.rst
+EXCEPTIONS_LIBS = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
+	$(foreach macro,RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist,\
+	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib)
+EXCEPTIONS_CLASSES = --config signoff/dragonet.toml --raw-reset rst_n \
+	--test-pin test_mode --test-pin scan_en --test-pin scan_clk --test-pin 'scan_in*' --test-pin 'scan_out*' \
+	--scan-data-pin SCD
+EXCEPTIONS_REPORT ?= $(wildcard $(CHECKS_SIGNOFF)/report.json)
+
+# $(1) mode, $(2) constraints, $(3) listing
+EXCEPTIONS_LIST = EXCEPTIONS_MODE=$(1) EXCEPTIONS_SDC=$(2) EXCEPTIONS_OUTPUT=$(3) \
+	EXCEPTIONS_NETLIST=$(EXCEPTIONS_NETLIST) EXCEPTIONS_TOP=dragonet_chip EXCEPTIONS_LIBS="$(EXCEPTIONS_LIBS)" \
+	$(EXCEPTION_SESSION) scripts/exception_paths.tcl > $(3:.tsv=.log) 2>&1 || (tail -20 $(3:.tsv=.log); exit 1)
+
+.PHONY: exception-listing exceptions exception-table exceptions-bad
+
+exception-listing:
+	rm -rf $(EXCEPTIONS_DIR)/func.* $(EXCEPTIONS_DIR)/shift.*
+	mkdir -p $(EXCEPTIONS_DIR)
+	$(call EXCEPTIONS_LIST,func,constraints/func.sdc,$(EXCEPTIONS_DIR)/func.tsv)
+	$(call EXCEPTIONS_LIST,shift,constraints/shift.sdc,$(EXCEPTIONS_DIR)/shift.tsv)
+
+exceptions: exception-listing
+	$(PYTHON) scripts/exception_table.py --listing $(EXCEPTIONS_DIR)/func.tsv --listing $(EXCEPTIONS_DIR)/shift.tsv \
+		$(EXCEPTIONS_CLASSES) $(if $(EXCEPTIONS_REPORT),--report $(EXCEPTIONS_REPORT)) \
+		--table $(EXCEPTIONS_DIR)/exception_table.rst --check
+
+# the committed table of the constraints record, written whatever the check finds
+exception-table: exception-listing
+	$(PYTHON) scripts/exception_table.py --listing $(EXCEPTIONS_DIR)/func.tsv --listing $(EXCEPTIONS_DIR)/shift.tsv \
+		$(EXCEPTIONS_CLASSES) $(if $(EXCEPTIONS_REPORT),--report $(EXCEPTIONS_REPORT)) \
+		--source "the routed netlist $(notdir $(EXCEPTIONS_NETLIST)) and constraints/func.sdc and shift.sdc" \
+		--table $(EXCEPTIONS_TABLE)
+
+# the functional constraints with a false path over all of core_clk added, which the check must report
+EXCEPTIONS_BAD_DIR = $(EXCEPTIONS_DIR)/blanket
+
+exceptions-bad:
+	rm -rf $(EXCEPTIONS_BAD_DIR)
+	mkdir -p $(EXCEPTIONS_BAD_DIR) $(CHECKS_DIR)
+	cat constraints/func.sdc tests/cases/blanket_false_path.sdc > $(EXCEPTIONS_BAD_DIR)/func.sdc
+	$(call EXCEPTIONS_LIST,func,$(EXCEPTIONS_BAD_DIR)/func.sdc,$(EXCEPTIONS_BAD_DIR)/func.tsv)
+	$(call CHECKS_EXPECT_FAIL,exceptions,$(PYTHON) scripts/exception_table.py \
+		--listing $(EXCEPTIONS_BAD_DIR)/func.tsv $(EXCEPTIONS_CLASSES) --check,'inside one clock. from .* (core_clk) to core_clk')
