@@ -150,13 +150,16 @@ def list_table(title, header, rows, widths=None):
 
 
 def clock_span(paths, clock_of_endpoint):
-    launch = sorted({path[1] for path in paths if path[1] != "-"})
+    launch = sorted({path[1] for path in paths})
     capture = sorted({path[3] if path[3] != "-" else clock_of_endpoint.get(path[2], "-") for path in paths})
-    launch_text = ", ".join(launch) if launch else "none"
-    capture_text = ", ".join(clock for clock in capture if clock != "-")
-    if "-" in capture:
-        capture_text = (capture_text + ", " if capture_text else "") + "port"
-    return "%s to %s" % (launch_text, capture_text or "none")
+    return "%s to %s" % (clock_list(launch, "no clock"), clock_list(capture, "a port or unclocked pin"))
+
+
+def clock_list(clocks, unclocked):
+    names = [clock for clock in clocks if clock != "-"]
+    if "-" in clocks:
+        names.append(unclocked)
+    return " and ".join([", ".join(names[:-1]), names[-1]]) if len(names) > 1 else names[0]
 
 
 def main():
