@@ -195,3 +195,14 @@ before the clock tree. Area is the core's side and its utilization.
      - -
      - -
      - signoff-8.rst
+
+   * - exceptions-1
+     - 9a81003
+     - endpoints of every timing exception on the routed netlist of make signoff at f1bac78
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - exceptions-1.rst
