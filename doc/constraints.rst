@@ -130,6 +130,13 @@ The crossing bounds cover 142 endpoints in the functional mode. Of these, 135 ar
 registers that a ``[[crossing]]`` entry names, and the other seven are the scan-data paths above.
 The 64-path limit was not reached at any endpoint.
 
+The sign-off command counts 20 exceptions and 34,914 excepted endpoints of 53,828 timed ones, in
+signoff-7 and again in the whole sign-off run on the build of f1bac78. The listing finds the same
+20 exceptions and 34,906 endpoints summed over them. The sign-off command reports only the total,
+so the difference of 8 endpoints was not traced. The four reset-multiplexer inputs under the
+functional rst_n bound show that two ways of counting can differ at pins where a path ends
+without a check.
+
 Not covered
 -----------
 

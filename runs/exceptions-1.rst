@@ -42,6 +42,15 @@ five scan-data steps between domains as outside, since their start registers are
 registers of another clock. They were then given their own class, because scan_en low deselects
 them in this mode and the shift mode times them on scan_clk. The constraints were not changed.
 
+The whole sign-off run on the same build reported the same figures as signoff-7 for the
+exceptions, and ``make exceptions`` printed them beside its own:
+
+::
+
+   sign-off report: 20 exceptions, 34914 excepted endpoints of 53828 timed; listing: 20 exceptions, 34906 endpoints
+
+The difference of 8 endpoints was not traced, because the sign-off report gives only the total.
+
 The irq path stays outside, and ``make exceptions`` fails on it. It is listed as pending under
 the key ``exceptions``.
 
