@@ -76,10 +76,11 @@ read_sdc $stripped
 
 # options of an exception, read by running its line with the command captured
 namespace eval capture {}
+foreach name $path_commands {
+  proc ::capture::$name {args} {return $args}
+}
+
 proc exception_options {command} {
-  foreach name {set_false_path set_max_delay set_min_delay set_multicycle_path} {
-    proc ::capture::$name {args} {return $args}
-  }
   set words [namespace eval ::capture $command]
   set options {}
   set side both
