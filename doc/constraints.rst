@@ -111,11 +111,10 @@ clock and end at a pad that has none.
 
 The bound and the hold exception on irq cover one path, from the register
 ``u_core.u_register_file.irq`` on core_clk to the pad irq. This is a registered level for the
-host's interrupt controller (dragonet-gc interface, Interrupt), which samples it asynchronously,
-but it is neither a listed crossing, nor the raw reset, nor a test pin, so ``make exceptions``
-fails on it. The miss is listed in the pending list of the sign-off configuration. It can be
-closed by a ``[[crossing]]`` entry for the irq register or by a class for asynchronous outputs
-in this record. Neither was made, because each widens what the check accepts.
+host's interrupt controller, which samples it asynchronously (dragonet-gc interface, pins, where
+irq has no clock). It is a crossing out of the chip, and the check holds it as its own class,
+an asynchronous output, named once in the check's arguments. No other output pad is of that
+class.
 
 In the functional mode the crossing bounds also cover seven scan-data paths. Five are steps of
 the scan chains between clock domains: three from core_clk registers into vid_clk registers

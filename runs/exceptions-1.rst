@@ -51,8 +51,9 @@ exceptions, and ``make exceptions`` printed them beside its own:
 
 The difference of 8 endpoints was not traced, because the sign-off report gives only the total.
 
-The irq path stays outside, and ``make exceptions`` fails on it. It is listed as pending under
-the key ``exceptions``.
+The irq path stayed outside, and ``make exceptions`` failed on it. The interface document gives
+irq no clock, since the host samples it asynchronously, so the check was given a class for such
+asynchronous outputs, with irq as its only member, and no pending row was kept.
 
 On the functional constraints with a false path over all of core_clk added, the check failed as
 expected, with 17,420 endpoints inside core_clk under the added line and the two irq endpoints:

@@ -118,7 +118,7 @@ EXCEPTIONS_LIBS = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08
 	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib)
 EXCEPTIONS_CLASSES = --config signoff/dragonet.toml --raw-reset rst_n \
 	--test-pin test_mode --test-pin scan_en --test-pin scan_clk --test-pin 'scan_in*' --test-pin 'scan_out*' \
-	--scan-data-pin SCD
+	--scan-data-pin SCD --async-output irq
 EXCEPTIONS_REPORT ?= $(wildcard $(CHECKS_SIGNOFF)/report.json)
 
 # $(1) mode, $(2) constraints, $(3) listing

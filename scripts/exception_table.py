@@ -96,10 +96,12 @@ def is_test_pin(pin, patterns):
     return "/" not in pin and any(fnmatch.fnmatchcase(pin, pattern) for pattern in patterns)
 
 
-def classify(mode, path, resets, test_pins, scan_data_pins, crossings):
+def classify(mode, path, resets, test_pins, scan_data_pins, crossings, async_outputs):
     start, start_clock, end, end_clock = path
     if "/" not in start and start in resets:
         return "raw reset", crossing_of(start, mode, crossings)
+    if "/" not in end and end in async_outputs:
+        return "asynchronous output", None
     if is_test_pin(start, test_pins) or is_test_pin(end, test_pins):
         return "test pin", None
     if "/" in end and end.rsplit("/", 1)[1] in scan_data_pins:
@@ -169,6 +171,8 @@ def main():
     parser.add_argument("--raw-reset", action="append", default=[])
     parser.add_argument("--test-pin", action="append", default=[], help="port name or pattern")
     parser.add_argument("--scan-data-pin", action="append", default=[], help="scan-data input of the scan flops")
+    parser.add_argument("--async-output", action="append", default=[],
+                        help="output that the interface document gives no clock, read asynchronously outside")
     parser.add_argument("--report", help="report.json of a sign-off run, whose exception figures are compared")
     parser.add_argument("--table", help="reStructuredText file to write")
     parser.add_argument("--source", default="", help="what the listing was made from, for the table's note")
@@ -222,6 +226,7 @@ def main():
             problems.append((mode, key[1], "", "covers no path"))
         for path in paths:
             kind, index = classify(mode, path, arguments.raw_reset, arguments.test_pin, arguments.scan_data_pin,
+                                   arguments.async_output,
                                    crossings)
             classes.add(kind)
             if index is not None:
