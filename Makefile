@@ -54,6 +54,7 @@ cell-count:
 -include tools/equiv.mk
 include tools/checks.mk
 include scripts/checks.mk
+include scripts/reports.mk
 
 clean:
 	rm -rf $(BUILD)/*

@@ -2,6 +2,7 @@
 """The pad list of the interface document against the pad ring in the GDS."""
 
 import argparse
+import csv
 import re
 import sys
 
@@ -89,6 +90,24 @@ def read_pad_order(path):
     return {side: names.split() for side, names in sides.items()}
 
 
+def read_pad_list(path):
+    try:
+        text = open(path).read()
+    except OSError as error:
+        fail("no pad list to check: %s" % error)
+    table = re.search(r"csv-table::.*?\n   :header: (.*?)\n(?:   :.*?\n)*\n((?:   .*\n?)+)", text)
+    if not table:
+        fail("no csv table in %s" % path)
+    header = next(csv.reader([table.group(1)], skipinitialspace=True))
+    rows = []
+    for line in table.group(2).splitlines():
+        cells = next(csv.reader([line.strip()], skipinitialspace=True))
+        if len(cells) != len(header):
+            fail("unreadable pad list row in %s: %s" % (path, line.strip()))
+        rows.append(dict(zip(header, cells)))
+    return rows
+
+
 def side_of(box, die):
     centre = box.center()
     distances = {"south": centre.y - die.bottom, "north": die.top - centre.y,
@@ -106,6 +125,7 @@ def main():
     parser.add_argument("--gds", required=True)
     parser.add_argument("--interface", required=True, help="interface document with the pad list")
     parser.add_argument("--pads", required=True, help="pad order of the flow")
+    parser.add_argument("--pad-list", help="generated pad list to hold to the GDS as well")
     parser.add_argument("--top", default="dragonet_chip")
     args = parser.parse_args()
 
@@ -183,6 +203,38 @@ def main():
         stray = len(placed[side]) - len(names)
         if stray > 0:
             misses.append("%s side: %d pad cells beyond the pad list" % (side, stray))
+    # the generated pad list, row by row, against the same pads
+    if args.pad_list:
+        rows = read_pad_list(args.pad_list)
+        if len(rows) != len(pads):
+            misses.append("%d rows in the pad list %s, %d pad cells in the GDS" % (len(rows), args.pad_list, len(pads)))
+        for row in rows:
+            side, order = row["Side"], int(row["Order"])
+            where = "pad list row %s %d (%s)" % (side, order, row["Net"])
+            if side not in placed or not 0 < order <= len(placed[side]):
+                misses.append("%s: no such pad in the GDS" % where)
+                continue
+            pad = placed[side][order - 1]
+            centre = pad["box"].center()
+            corner = (centre.x - die.left) if side in ("north", "south") else (die.top - centre.y)
+            if abs(corner * unit - float(row["Centre from corner (um)"])) > unit:
+                misses.append("%s: centre %.3f um from the corner in the GDS, %s in the list"
+                              % (where, corner * unit, row["Centre from corner (um)"]))
+            if pad["cell"] != row["Cell"]:
+                misses.append("%s: cell %s in the GDS, %s in the list" % (where, pad["cell"], row["Cell"]))
+            if pad["bond"] is None:
+                continue
+            bond_x, bond_y = (float(value) for value in row["Bond pad centre (um)"].split(","))
+            bond = pad["bond"].center()
+            if abs(bond.x * unit - bond_x) > unit or abs(bond.y * unit - bond_y) > unit:
+                misses.append("%s: bond pad centre %.3f, %.3f um in the GDS, %s in the list"
+                              % (where, bond.x * unit, bond.y * unit, row["Bond pad centre (um)"]))
+            strings = [string for string, on_metal in pad["labels"]]
+            if strings != [row["Net"]]:
+                misses.append("%s: labels %s on its bond pad, net %s in the list" % (where, strings or "none", row["Net"]))
+        print("pad list %s: %d rows checked for side, order, centre, bond pad centre, cell and net"
+              % (args.pad_list, len(rows)))
+
     used = sum(1 for pad in pads if pad["bond"] is not None)
     if len(bond_pads) != len(pads) or used != len(pads):
         misses.append("%d bond pads for %d pad cells, %d paired" % (len(bond_pads), len(pads), used))
@@ -194,7 +246,8 @@ def main():
     if misses:
         print("FAIL  %d mismatches between the pad list and the GDS" % len(misses))
         return 1
-    print("pass  %d pads match the pad list in cell, side, order and label" % len(pads))
+    print("pass  %d pads match the pad list in cell, side, order and label%s"
+          % (len(pads), ", and the generated pad list in position too" if args.pad_list else ""))
     return 0
 
 

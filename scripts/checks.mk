@@ -33,7 +33,7 @@ checks:
 		$(addprefix --lef ,$(CHECKS_RING_LEFS)) --def $(CHECKS_DEF) \
 		--current VDD=$(CHECKS_SIGNOFF)/ir/VDD.current.csv --current VSS=$(CHECKS_SIGNOFF)/ir/VSS.current.csv)
 	$(call CHECKS_RUN,pad_ring,$(CHECKS_LAYOUT_PYTHON) scripts/check_pad_ring.py --gds $(CHECKS_GDS) \
-		--interface doc/interface.rst --pads flow/pads.tcl)
+		--interface doc/interface.rst --pads flow/pads.tcl --pad-list $(PAD_LIST))
 	$(call CHECKS_RUN,scan_shift,$(SCAN_SHIFT))
 	@{ echo "checks of $(CHECKS_DEF), $(CHECKS_GDS), $(CHECKS_ROUTED_NETLIST) and $(CHECKS_SIGNOFF)"; \
 	  for name in $(CHECKS); do \

@@ -120,3 +120,9 @@ output_ns = [0.0, 20.0]
 name = ["spi_miso"]
 modes = ["shift"]
 output_ns = [0.0, 10.0]
+
+# hand-off tables, each written to build/reports by make reports and committed under doc/handoff
+
+[[rebuilt]]
+committed = "doc/handoff/pad_list.rst"
+built = "$build/reports/pad_list.rst"
