@@ -149,30 +149,40 @@ signoff:
 	exit $$status
 
 # hand-off views of the final layout
-# The kit's extraction rules hold one model. The typical SPEF is that extraction, and the slow and
-# fast ones scale its capacitance by 1.12 and 0.88, as the sign-off corners' extractions do.
+# The kit's extraction rules hold one model. The slow and fast corners extract with copies whose
+# capacitance is scaled by 1.12 and 0.88, which is how the sign-off corners place maximum and
+# minimum RC. Resistance stays nominal at every corner, as there. The extraction reads the routed
+# DEF with the technology LEF's cut resistances, as the sign-off extraction does.
 HANDOFF_DIR ?= $(abspath $(FLOW_BUILD)/../handoff)
-HANDOFF_SDC = $(HANDOFF_DIR)/views/func_without_drivers.sdc
+HANDOFF_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+HANDOFF_RULES = typ_1p20V_25C $(PLATFORM_ROOT)/rcx_patterns.rules \
+	slow_1p08V_125C $(HANDOFF_DIR)/views/slow.rules fast_1p32V_m40C $(HANDOFF_DIR)/views/fast.rules
+HANDOFF_VIEWS = dragonet_chip.lef dragonet_chip.v dragonet_chip_physical.v dragonet_chip_func.sdc dragonet_chip_shift.sdc \
+	$(foreach corner,$(HANDOFF_CORNERS),dragonet_chip_$(corner).spef) \
+	$(foreach mode,func shift,$(foreach corner,$(HANDOFF_CORNERS),dragonet_chip_$(mode)_$(corner).lib))
 
 .PHONY: handoff
 
-handoff: $(FLOW_RESULTS)/6_final.def $(addprefix $(FLOW_ROOT)/flow/,handoff_layout.tcl handoff_liberty.tcl)
+handoff: $(FLOW_RESULTS)/6_final.def $(FINAL_DEF) \
+		$(addprefix $(FLOW_ROOT)/flow/,handoff_layout.tcl handoff_parasitics.tcl handoff_liberty.tcl corner_rules.py)
 	rm -rf $(HANDOFF_DIR)
 	mkdir -p $(HANDOFF_DIR)/views
+	$(PYTHON) $(FLOW_ROOT)/flow/corner_rules.py --rules $(PLATFORM_ROOT)/rcx_patterns.rules --capacitance 1.12 \
+		--output $(HANDOFF_DIR)/views/slow.rules
+	$(PYTHON) $(FLOW_ROOT)/flow/corner_rules.py --rules $(PLATFORM_ROOT)/rcx_patterns.rules --capacitance 0.88 \
+		--output $(HANDOFF_DIR)/views/fast.rules
 	$(FLOW_MAKE) run RUN_SCRIPT=$(FLOW_ROOT)/flow/handoff_layout.tcl RUN_LOG_NAME_STEM=handoff_layout \
 		HANDOFF_DIR=$(HANDOFF_DIR)
-	for file in dragonet_chip.lef dragonet_chip.v dragonet_chip_typ_1p20V_25C.spef dragonet_chip_func.sdc \
-		dragonet_chip_shift.sdc; do test -s $(HANDOFF_DIR)/$$file || exit 1; done
-	sed -e '1,20s/^\*C_UNIT 1 PF$$/*C_UNIT 1.12 PF/' $(HANDOFF_DIR)/dragonet_chip_typ_1p20V_25C.spef \
-		> $(HANDOFF_DIR)/dragonet_chip_slow_1p08V_125C.spef
-	sed -e '1,20s/^\*C_UNIT 1 PF$$/*C_UNIT 0.88 PF/' $(HANDOFF_DIR)/dragonet_chip_typ_1p20V_25C.spef \
-		> $(HANDOFF_DIR)/dragonet_chip_fast_1p32V_m40C.spef
-	grep -q '^\*C_UNIT 1.12 PF$$' $(HANDOFF_DIR)/dragonet_chip_slow_1p08V_125C.spef
-	grep -q '^\*C_UNIT 0.88 PF$$' $(HANDOFF_DIR)/dragonet_chip_fast_1p32V_m40C.spef
-	grep -v '^set_driving_cell' $(FLOW_SDC) > $(HANDOFF_SDC)
-	for corner in slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C; do \
-		$(FLOW_MAKE) run RUN_SCRIPT=$(FLOW_ROOT)/flow/handoff_liberty.tcl RUN_LOG_NAME_STEM=handoff_$$corner \
-			HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_SDC=$(HANDOFF_SDC) HANDOFF_CORNER=$$corner || exit 1; \
-		test -s $(HANDOFF_DIR)/dragonet_chip_$$corner.lib || exit 1; \
+	HANDOFF_LEFS="$(FLOW_LEFS)" HANDOFF_DEF=$(FINAL_DEF) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_RULES="$(HANDOFF_RULES)" \
+		$(EXTRACTOR) $(FLOW_ROOT)/flow/handoff_parasitics.tcl > $(HANDOFF_DIR)/views/parasitics.log 2>&1 \
+		|| (tail -20 $(HANDOFF_DIR)/views/parasitics.log; exit 1)
+	for mode in func shift; do \
+		grep -v '^set_driving_cell' $(FLOW_ROOT)/constraints/$$mode.sdc > $(HANDOFF_DIR)/views/$${mode}_without_drivers.sdc || exit 1; \
+		for corner in $(HANDOFF_CORNERS); do \
+			$(FLOW_MAKE) run RUN_SCRIPT=$(FLOW_ROOT)/flow/handoff_liberty.tcl RUN_LOG_NAME_STEM=handoff_$${mode}_$$corner \
+				HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_SDC=$(HANDOFF_DIR)/views/$${mode}_without_drivers.sdc \
+				HANDOFF_MODE=$$mode HANDOFF_CORNER=$$corner || exit 1; \
+		done; \
 	done
+	for file in $(HANDOFF_VIEWS); do test -s $(HANDOFF_DIR)/$$file || { echo "missing view $$file"; exit 1; }; done
 	ls -l $(HANDOFF_DIR)

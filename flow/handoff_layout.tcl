@@ -5,13 +5,9 @@ set out $::env(HANDOFF_DIR)
 # abstract, with every layer that the chip uses blocked over the die
 write_abstract_lef -bloat_occupied_layers $out/dragonet_chip.lef
 
-# netlist, without fill, pad fillers, corners and bond pads
+# netlists, with and without fill, pad fillers, corners and bond pads
 write_verilog -remove_cells [find_physical_only_masters] $out/dragonet_chip.v
-
-# parasitics with the kit's rules, which hold one model
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $out/dragonet_chip_typ_1p20V_25C.spef
+write_verilog $out/dragonet_chip_physical.v
 
 # constraints of each mode, as the timer holds them on the built tree
 set_mode func
