@@ -9,9 +9,9 @@ REPORTS_COMMITTED = doc/handoff
 REPORTS_RUN ?= $(notdir $(abspath $(REPORTS_SIGNOFF)))
 REPORTS_COMMIT ?= $(shell git rev-parse --short HEAD)
 PAD_LIST = $(REPORTS_DIR)/pad_list.rst
-REPORT_FILES = pad_list.rst
+REPORT_FILES = pad_list.rst io_budgets.rst
 
-.PHONY: pad-list reports reports-update pad-list-bad
+.PHONY: pad-list port-timing io-budgets handoff-check reports reports-update pad-list-bad
 
 pad-list:
 	mkdir -p $(REPORTS_DIR)
@@ -19,7 +19,70 @@ pad-list:
 	$(PYTHON) scripts/pad_list.py --def $(REPORTS_DEF) --pads flow/pads.tcl --interface doc/interface.rst \
 		--lef $(PLATFORM_ROOT)/lef/sg13g2_io.lef --lef $(PLATFORM_ROOT)/lef/bondpad_70x70.lef --output $(PAD_LIST)
 
-reports: pad-list
+# worst setup and hold path of every port, on the run's parasitics, in each mode at the slow and fast corners
+PORT_DIR = $(REPORTS_DIR)/ports
+PORT_TABLES = $(foreach mode,func shift,$(foreach role,slow fast,$(PORT_DIR)/$(mode)_$(role).tsv))
+PORT_CORNER_slow = slow_1p08V_125C
+PORT_CORNER_fast = fast_1p32V_m40C
+SRAM_LIBS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
+PORT_LIBS_slow = $(PLATFORM_ROOT)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
+	$(SRAM_LIBS)/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib \
+	$(SRAM_LIBS)/RM_IHPSG13_1P_256x48_c2_bm_bist_slow_1p08V_125C.lib
+# the SRAMs have no view at -40 C, so the fast corner takes their -55 C view, as sign-off does
+PORT_LIBS_fast = $(PLATFORM_ROOT)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib \
+	$(SRAM_LIBS)/RM_IHPSG13_1P_256x32_c2_bm_bist_fast_1p32V_m55C.lib \
+	$(SRAM_LIBS)/RM_IHPSG13_1P_256x48_c2_bm_bist_fast_1p32V_m55C.lib
+
+port-timing:
+	rm -rf $(PORT_DIR)
+	mkdir -p $(PORT_DIR)
+	$(MAKE) --no-print-directory -j 2 PNR_THREADS=2 $(PORT_TABLES)
+
+$(PORT_DIR)/%.tsv:
+	test -s $(REPORTS_DEF)
+	test -s $(REPORTS_SIGNOFF)/parasitics/$(PORT_CORNER_$(word 2,$(subst _, ,$*))).spef
+	PORT_LIBS="$(PORT_LIBS_$(word 2,$(subst _, ,$*)))" PORT_LEFS="$(FLOW_LEFS)" PORT_DEF=$(REPORTS_DEF) \
+	PORT_SPEF=$(REPORTS_SIGNOFF)/parasitics/$(PORT_CORNER_$(word 2,$(subst _, ,$*))).spef \
+	PORT_SDC=$(abspath constraints/$(word 1,$(subst _, ,$*)).sdc) PORT_OUT=$@ \
+	$(PORT_TIMER) flow/port_timing.tcl > $(PORT_DIR)/$*.log 2>&1 || (tail -20 $(PORT_DIR)/$*.log; rm -f $@; exit 1)
+	test -s $@
+
+io-budgets: port-timing
+	$(PYTHON) scripts/io_budgets.py --signoff $(REPORTS_SIGNOFF) --ports $(PORT_DIR) --pad-list $(PAD_LIST) \
+		--mode func --mode shift --corner slow=$(PORT_CORNER_slow) --corner fast=$(PORT_CORNER_fast) \
+		--run $(REPORTS_RUN) --output $(REPORTS_DIR)/io_budgets.rst
+
+# the hand-off views read back in fresh sessions: abstract and netlists, parasitics against the run's,
+# and the Liberty views timed in a top of their own against the flat port tables
+MODEL_DIR = $(REPORTS_DIR)/models
+
+handoff-check: port-timing
+	rm -rf $(MODEL_DIR)
+	mkdir -p $(MODEL_DIR)
+	for netlist in dragonet_chip dragonet_chip_physical; do \
+		READBACK_LEFS="$(FLOW_LEFS)" READBACK_ABSTRACT=$(HANDOFF_DIR)/dragonet_chip.lef \
+		READBACK_NETLIST=$(HANDOFF_DIR)/$$netlist.v $(PNR_SESSION) flow/handoff_readback.tcl \
+			> $(MODEL_DIR)/readback_$$netlist.log 2>&1 || { tail -20 $(MODEL_DIR)/readback_$$netlist.log; exit 1; }; \
+		grep -h '^abstract: \|^netlist: ' $(MODEL_DIR)/readback_$$netlist.log | sed "s/^/$$netlist /" \
+			| tee -a $(MODEL_DIR)/readback.txt; \
+	done
+	test $$(grep -c '^dragonet_chip.*netlist: ' $(MODEL_DIR)/readback.txt) = 2
+	$(PYTHON) scripts/spef_compare.py --signoff $(REPORTS_SIGNOFF)/parasitics --handoff $(HANDOFF_DIR) \
+		$(foreach corner,$(HANDOFF_CORNERS),--corner $(corner)) | tee $(MODEL_DIR)/parasitics.txt
+	for mode in func shift; do for role in slow fast; do \
+		corner=$$(case $$role in slow) echo $(PORT_CORNER_slow);; fast) echo $(PORT_CORNER_fast);; esac); \
+		PORT_LIBS="$$(echo $(PLATFORM_ROOT)/lib/sg13g2_stdcell_$${corner}.lib)" \
+		PORT_LEFS="$(PLATFORM_ROOT)/lef/sg13g2_tech.lef $(PLATFORM_ROOT)/lef/sg13g2_stdcell.lef $(HANDOFF_DIR)/dragonet_chip.lef" \
+		PORT_MODEL=$(HANDOFF_DIR)/dragonet_chip_$${mode}_$${corner}.lib PORT_SDC=$(abspath constraints)/$$mode.sdc \
+		PORT_OUT=$(MODEL_DIR)/$${mode}_$${role}.tsv $(PORT_TIMER) flow/port_timing.tcl \
+			> $(MODEL_DIR)/$${mode}_$${role}.log 2>&1 || { tail -20 $(MODEL_DIR)/$${mode}_$${role}.log; exit 1; }; \
+	done; done
+	$(PYTHON) scripts/liberty_compare.py --flat $(PORT_DIR) --model $(MODEL_DIR) --mode func --mode shift \
+		--role slow --role fast --run $(REPORTS_RUN) --output $(REPORTS_DIR)/liberty_check.rst
+
+reports: pad-list io-budgets
 	ls $(REPORTS_DIR)
 
 reports-update:
