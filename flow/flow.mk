@@ -136,16 +136,25 @@ $(FINAL_DEF): $(FLOW_RESULTS)/6_final.def
 	cp $< $@
 
 # sign-off from a clean checkout, every stage first
-# The own checks and the hand-off views are made whatever the verdict, and any miss fails the target.
+# The own checks, the hand-off views and the reports are made whatever the verdict, and any miss
+# fails the target. The port slack of the I/O budget table comes from a timing run of the sign-off
+# command ahead of the whole run, so that the whole run's rebuilt check judges the table built from
+# this layout. The reports are then made again from the whole run.
 signoff:
 	$(MAKE) synth
 	$(MAKE) gds
 	status=0; \
+	$(MAKE) pad-list || status=1; \
+	signoff run signoff/dragonet.toml --only slack -j $(SIGNOFF_THREADS) -D build=$(BUILD) --out $(BUILD)/signoff/ports || status=1; \
+	$(MAKE) io-budgets REPORTS_SIGNOFF=$(BUILD)/signoff/ports || status=1; \
 	signoff run signoff/dragonet.toml -j $(SIGNOFF_THREADS) -D build=$(BUILD) --out $(BUILD)/signoff/dragonet || status=1; \
 	$(MAKE) checks CHECKS_SIGNOFF=$(BUILD)/signoff/dragonet || status=1; \
 	$(MAKE) scan-shift-bad || status=1; \
 	$(MAKE) check-layers || status=1; \
 	$(MAKE) handoff || status=1; \
+	$(MAKE) reports || status=1; \
+	$(MAKE) handoff-check || status=1; \
+	$(MAKE) pad-list-bad io-budgets-bad || status=1; \
 	exit $$status
 
 # hand-off views of the final layout

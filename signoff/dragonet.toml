@@ -126,3 +126,8 @@ output_ns = [0.0, 10.0]
 [[rebuilt]]
 committed = "doc/handoff/pad_list.rst"
 built = "$build/reports/pad_list.rst"
+
+# built by make signoff from a timing run of this command ahead of the whole run
+[[rebuilt]]
+committed = "doc/handoff/io_budgets.rst"
+built = "$build/reports/io_budgets.rst"
