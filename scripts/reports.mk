@@ -1,17 +1,20 @@
 # hand-off reports of a routed layout and its sign-off run
-# Each report is written to build/reports and compared with its committed copy in doc/handoff by
-# the sign-off command's rebuilt check. make reports-update copies a new set over the committed one.
+# Each report is written to build/reports, and make reports-update copies a new set over the
+# committed one in doc/handoff. The sign-off command's rebuilt check holds the committed pad list
+# and I/O budget table to the ones just built.
 
 REPORTS_DIR ?= $(BUILD)/reports
 REPORTS_DEF ?= $(FINAL_DEF)
 REPORTS_SIGNOFF ?= $(BUILD)/signoff/dragonet
 REPORTS_COMMITTED = doc/handoff
-REPORTS_RUN ?= $(notdir $(abspath $(REPORTS_SIGNOFF)))
+# name of the sign-off run, as runs/ will record it
+REPORTS_RUN ?= unnamed
 REPORTS_COMMIT ?= $(shell git rev-parse --short HEAD)
 PAD_LIST = $(REPORTS_DIR)/pad_list.rst
-REPORT_FILES = pad_list.rst io_budgets.rst
+REPORT_FILES = pad_list.rst io_budgets.rst timing.rst ir_em.rst ir_drop.png liberty_check.rst
 
-.PHONY: pad-list port-timing io-budgets handoff-check reports reports-update pad-list-bad
+.PHONY: pad-list port-timing io-budgets timing-excerpts ir-report handoff-check reports reports-update \
+	pad-list-bad io-budgets-bad
 
 pad-list:
 	mkdir -p $(REPORTS_DIR)
@@ -82,12 +85,37 @@ handoff-check: port-timing
 	$(PYTHON) scripts/liberty_compare.py --flat $(PORT_DIR) --model $(MODEL_DIR) --mode func --mode shift \
 		--role slow --role fast --run $(REPORTS_RUN) --output $(REPORTS_DIR)/liberty_check.rst
 
-reports: pad-list io-budgets
-	ls $(REPORTS_DIR)
+timing-excerpts: port-timing
+	$(PYTHON) scripts/timing_excerpts.py --signoff $(REPORTS_SIGNOFF) --ports $(PORT_DIR) --mode func --mode shift \
+		--corner slow=$(PORT_CORNER_slow) --corner fast=$(PORT_CORNER_fast) --run $(REPORTS_RUN) \
+		--commit $(REPORTS_COMMIT) --chain-report $(CHECKS_CHAIN_REPORT) --output $(REPORTS_DIR)/timing.rst
+
+# the current density check runs again on the same run, and its log goes into the report whatever its verdict
+ir-report: pad-list
+	$(PYTHON) scripts/check_current_density.py --tech $(CHECKS_TECH_LEF) $(addprefix --lef ,$(CHECKS_RING_LEFS)) \
+		--def $(REPORTS_DEF) --current VDD=$(REPORTS_SIGNOFF)/ir/VDD.current.csv \
+		--current VSS=$(REPORTS_SIGNOFF)/ir/VSS.current.csv > $(REPORTS_DIR)/current_density.log 2>&1 || true
+	$(PYTHON) scripts/ir_report.py --signoff $(REPORTS_SIGNOFF) --pad-list $(PAD_LIST) \
+		--current-density $(REPORTS_DIR)/current_density.log --run $(REPORTS_RUN) \
+		--output $(REPORTS_DIR)/ir_em.rst --png $(REPORTS_DIR)/ir_drop.png
+
+reports: pad-list io-budgets timing-excerpts ir-report
+	ls -l $(REPORTS_DIR)
 
 reports-update:
 	mkdir -p $(REPORTS_COMMITTED)
 	cp $(addprefix $(REPORTS_DIR)/,$(REPORT_FILES)) $(REPORTS_COMMITTED)/
+
+# port tables in which spi_mosi has no hold figure in functional mode at the slow corner
+io-budgets-bad:
+	rm -rf $(CHECKS_DIR)/ports_gap
+	mkdir -p $(CHECKS_DIR)/ports_gap
+	cp $(PORT_DIR)/*.tsv $(CHECKS_DIR)/ports_gap/
+	sed -i 's/^spi_mosi\tinput\tmin\t[^\t]*\t.*/spi_mosi\tinput\tmin\tnone\t-\t-\t-\t-/' $(CHECKS_DIR)/ports_gap/func_slow.tsv
+	$(call CHECKS_EXPECT_FAIL,io_budgets,$(PYTHON) scripts/io_budgets.py --signoff $(REPORTS_SIGNOFF) \
+		--ports $(CHECKS_DIR)/ports_gap --pad-list $(PAD_LIST) --mode func --mode shift \
+		--corner slow=$(PORT_CORNER_slow) --corner fast=$(PORT_CORNER_fast) --run bad \
+		--output $(CHECKS_DIR)/io_budgets_bad.rst,'FAIL  spi_mosi func slow corner: no hold slack')
 
 # the pad list with two nets exchanged, a centre moved and a cell changed, held to the real GDS
 pad-list-bad:
