@@ -43,10 +43,9 @@ set ::clock_tree_built 1
 foreach sdc $::env(PORT_SDC) {
     source $sdc
 }
-# the model holds the clock trees in its arcs
-if {![info exists ::env(PORT_MODEL)]} {
-    set_propagated_clock [all_clocks]
-}
+# The model's clock pins carry the insertion delay as clock tree path arcs, which the timer adds
+# only to a propagated clock. With ideal clocks the view is off by the whole insertion delay.
+set_propagated_clock [all_clocks]
 
 set out [open $::env(PORT_OUT) w]
 puts $out [join {port direction delay slack kind startpoint endpoint clock} \t]

@@ -5,6 +5,8 @@ import argparse
 import os
 import sys
 
+NOTED_NS = 0.02
+
 
 def fail(message):
     print("FAIL  " + message)
@@ -42,6 +44,7 @@ def main():
     args = parser.parse_args()
 
     rows = []
+    noted = []
     worst = 0.0
     for mode in args.mode:
         for role in args.role:
@@ -67,6 +70,8 @@ def main():
                 differences = [model - flat for flat, model in zip(entry["flat"], entry["model"])]
                 if differences:
                     worst = max(worst, max(abs(value) for value in differences))
+                    if max(abs(value) for value in differences) > NOTED_NS:
+                        noted.append("%s %s %s %s" % (mode, role, group, check))
                 rows.append([mode, role, group, check,
                              "%+.3f" % min(entry["flat"]) if entry["flat"] else "-",
                              "%+.3f" % min(entry["model"]) if entry["model"] else "-",
@@ -85,6 +90,8 @@ def main():
     for row in [["Mode", "Corner", "Pins", "Check", "Flat", "Liberty view", "View minus flat", "Timed in one only"]] + rows:
         lines.append("   * - %s" % row[0])
         lines += ["     - %s" % cell for cell in row[1:]]
+    lines += ["", "Pin groups whose view and flat slack differ by more than %.3f ns: %s."
+              % (NOTED_NS, "; ".join(noted) if noted else "none"), ""]
     with open(args.output, "w") as handle:
         handle.write("\n".join(lines) + "\n")
     print("%d pin groups compared, largest difference %.3f ns, written to %s" % (len(rows), worst, args.output))
