@@ -86,6 +86,7 @@ def main():
     parser.add_argument("--run", required=True, help="name of the sign-off run")
     parser.add_argument("--output", required=True)
     parser.add_argument("--png", required=True)
+    parser.add_argument("--figure", help="path of the picture as the including document sees it")
     args = parser.parse_args()
 
     report_path = os.path.join(args.signoff, "report.json")
@@ -128,7 +129,7 @@ def main():
     lines += [".. list-table:: Power of the final netlist on the workload", "   :header-rows: 1", "",
               "   * - Figure", "     - Value"]
     for name in wanted:
-        lines += ["   * - ``%s``" % name, "     - %s" % figures[name]]
+        lines += ["   * - ``%s``" % name, "     - %.3f" % figures[name]]
     lines.append("")
 
     # feed points
@@ -176,7 +177,7 @@ def main():
     size = os.path.getsize(args.png)
     if size > 200000:
         fail("%s is %d bytes, over 200 kB" % (args.png, size))
-    lines += [".. figure:: %s" % os.path.basename(args.png), "   :width: 496", "",
+    lines += [".. figure:: %s" % (args.figure or os.path.basename(args.png)), "   :width: 496", "",
               "   Static drop of VDD (left) and rise of VSS (right) over the die, worst pin in each %.1f um "
               "square, from blue at 0 to red at %.2f mV. White has no cell pin." % (die[0] / PIXELS, worst * 1000), ""]
 

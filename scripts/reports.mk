@@ -97,7 +97,7 @@ ir-report: pad-list
 		--current VSS=$(REPORTS_SIGNOFF)/ir/VSS.current.csv > $(REPORTS_DIR)/current_density.log 2>&1 || true
 	$(PYTHON) scripts/ir_report.py --signoff $(REPORTS_SIGNOFF) --pad-list $(PAD_LIST) \
 		--current-density $(REPORTS_DIR)/current_density.log --run $(REPORTS_RUN) \
-		--output $(REPORTS_DIR)/ir_em.rst --png $(REPORTS_DIR)/ir_drop.png
+		--output $(REPORTS_DIR)/ir_em.rst --png $(REPORTS_DIR)/ir_drop.png --figure handoff/ir_drop.png
 
 reports: pad-list io-budgets timing-excerpts ir-report
 	ls -l $(REPORTS_DIR)
