@@ -2,14 +2,21 @@ Integration notes
 =================
 
 dragonet-gc is delivered as one flat chip, ``dragonet_chip``, with its pad ring, seal ring and
-fill. The board sees the 43 signal pads of the interface document, whose pad list is
-``flow/pads.tcl``, and the supply pads: six core pairs at 1.2 V and four I/O pairs and one extra
-I/O ground at 3.3 V.
+metal fill on a square die of 2,490 um. The board sees 43 signal pads and 21 supply pads: six
+core pairs (VDD, VSS) at 1.2 V, four I/O pairs (IOVDD, IOVSS) at 3.3 V and one extra I/O ground
+beside the video outputs. The pins, registers and SPI frame are specified in the interface
+document (dragonet-gc interface).
 
-Hand-off
---------
+The tables below marked as generated are written by ``make reports`` from the routed layout and
+its sign-off run, and are committed under ``doc/handoff``. Each names the run that it comes
+from. The layout in them is the rebuild of route-3 by ``make signoff`` on a clean checkout of
+f1bac78, and its sign-off run is signoff-9. The chip is not signed off (see Known limits).
 
-.. list-table:: Views and where the flow writes them
+
+Views
+-----
+
+.. list-table:: Hand-off views
    :header-rows: 1
 
    * - View
@@ -21,60 +28,235 @@ Hand-off
    * - routed DEF
      - ``make gds``
      - ``build/flow/final.def``
-   * - synthesized netlist
-     - ``make synth``
-     - ``build/synth/dragonet_chip.v``
-   * - placed netlist
-     - ``make equiv``
-     - ``build/equiv/placed.v``
-   * - constraints
-     - committed
-     - ``constraints/func.sdc``, ``constraints/shift.sdc``
-   * - parasitics and timing reports
-     - ``make signoff``
-     - ``build/signoff/dragonet/``
-   * - LEF abstract, Liberty, final netlist, SPEF and SDC
+   * - LEF abstract
      - ``make handoff``
-     - ``build/handoff/``
+     - ``build/handoff/dragonet_chip.lef``
+   * - netlist without physical cells
+     - ``make handoff``
+     - ``build/handoff/dragonet_chip.v``
+   * - netlist with fill, pad fillers, corners and bond pads
+     - ``make handoff``
+     - ``build/handoff/dragonet_chip_physical.v``
+   * - parasitics at each corner
+     - ``make handoff``
+     - ``build/handoff/dragonet_chip_CORNER.spef``
+   * - constraints of each mode on the built tree
+     - ``make handoff``
+     - ``build/handoff/dragonet_chip_func.sdc``, ``dragonet_chip_shift.sdc``
+   * - timing model of each mode at each corner
+     - ``make handoff``
+     - ``build/handoff/dragonet_chip_MODE_CORNER.lib``
+   * - pad list, I/O budgets, timing, IR and EM reports
+     - ``make reports``
+     - ``build/reports/``, committed in ``doc/handoff/``
+   * - read-back of the views
+     - ``make handoff-check``
+     - ``build/reports/models/``, ``build/reports/liberty_check.rst``
 
-The hand-off views are written from the final database, after the hold ECO described below.
+The corners are slow_1p08V_125C, typ_1p20V_25C and fast_1p32V_m40C. The views are written from
+the final database, after the hold ECO described below.
 
-.. list-table:: Hand-off views in ``build/handoff/``
-   :header-rows: 1
+GDS
+~~~
 
-   * - File
-     - Contents
-   * - ``dragonet_chip.lef``
-     - abstract of the chip: outline, pins on the pads, and every layer that the chip uses
-       blocked over the die
-   * - ``dragonet_chip_CORNER.lib``
-     - timing model of the functional mode at slow_1p08V_125C, typ_1p20V_25C and
-       fast_1p32V_m40C
-   * - ``dragonet_chip.v``
-     - final netlist without fill, pad fillers, corner cells and bond pads
-   * - ``dragonet_chip_CORNER.spef``
-     - parasitics of the routed chip at each corner
-   * - ``dragonet_chip_func.sdc``, ``dragonet_chip_shift.sdc``
-     - constraints of each mode as the timer holds them, with propagated clocks
+The GDS is the stock merge of the routed database, with the kit's seal ring and the chip's own
+metal fill written flat into the top cell (``flow/fill.py``). Its pins are the 70 um bond pads
+on TopMetal2, labelled with the port name, or with the net name on supply pads.
+
+LEF abstract
+~~~~~~~~~~~~
 
 The abstract blocks Metal1 to TopMetal1 over the whole die and TopMetal2 inside the bond pads'
 outer edge, so the pins, which are the bond pads' own TopMetal2 squares, lie under the
 obstruction. The abstract serves the package and the board, which bond to the pads, and no
 router can reach a pin through it.
 
-Each Liberty view is written in a session that holds that corner's libraries alone, because with
-several corners loaded every view gets the slow corner's clock-to-output, which hides hold at the
-next level. The views are timed from the functional constraints without their driving cells, since
-the model would otherwise count the board's driver into every arc. Integration must therefore
-apply its own input transitions. The SRAMs have no view at -40 C, so the fast view uses their
--55 C view, as sign-off does.
+Parasitics
+~~~~~~~~~~
 
-The kit's extraction rules hold a single model. The typical SPEF is that extraction, with the via
-resistances of the technology LEF. The slow and fast files carry the same values with a
-capacitance unit of 1.12 pF and 0.88 pF, which is how the sign-off corners place maximum and
-minimum capacitance. Resistance is not scaled. The shift mode has no Liberty view, and the
-functional views leave out the exceptions that end at a port (the bounds on irq and scan_out), so
-those arcs are tighter than the constraints.
+The kit has one extraction deck with one model. Each corner is extracted on its own from the
+routed DEF with the technology LEF's cut resistances: the typical corner with the kit's rules,
+the slow corner with a copy whose coupling and ground capacitance is scaled by 1.12, and the
+fast corner with a copy scaled by 0.88 (``flow/corner_rules.py``). Resistance stays nominal.
+This is how the sign-off corners place maximum and minimum RC, and ``make handoff-check`` finds
+the net capacitance of every corner equal to the sign-off run's within 0.5%. The slow and fast
+values are estimates, since no corner deck exists to check the scaling against. The bond pad
+nets carry no parasitics, as in the sign-off extraction.
+
+Timing models
+~~~~~~~~~~~~~
+
+There is one Liberty view for each mode at each corner, because the functional and the shift
+mode time different clocks at the same pins. Each view is written in a session that holds that
+corner's libraries alone, because with several corners loaded every view gets the slow corner's
+clock-to-output, which hides hold at the next level. The views are timed from the constraints
+of the mode without their driving cells, since the model would otherwise count the board's
+driver into every arc, so integration must apply its own input transitions. The SRAMs have no
+view at -40 C, so the fast views use their -55 C view, as sign-off does.
+
+Each view carries the chip's clock insertion delay as clock tree path arcs on its clock pins,
+which a timer adds only to a propagated clock. The views must therefore be timed with
+propagated clocks. With ideal clocks they are off by the whole insertion delay (about 1.9 ns at
+the video port at the slow corner, optimistic for hold at the inputs and for setup at the
+outputs, seen in handoff-1).
+
+The models leave out the exceptions that end at a port (the bounds on irq and scan_out in
+functional mode), so those arcs are tighter than the constraints. The bound of 50 ns on rst_n is
+left out as well, so the view times rst_n by its recovery check alone. ``make handoff-check``
+times each view in a top of its own with the full constraints of its mode and propagated clocks,
+and compares the port slack with flat timing of the routed chip on the sign-off parasitics. The
+groups that differ are those of the left-out exceptions: irq and scan_out, which are tighter in
+the view, rst_n, which is looser in the view because only its recovery check is left, and scan_in
+in functional mode, whose flat paths into the spi_clk domain are bounded by the 7 ns between
+core_clk and spi_clk. The table names them.
+
+.. include:: handoff/liberty_check.rst
+
+Read-back
+~~~~~~~~~
+
+``make handoff-check`` reads the abstract and both netlists into the router in sessions of
+their own and links each netlist with the kit's LEFs, and reads each Liberty view into the
+timer. Its summary is ``build/reports/models/readback.txt``. In handoff-1 the abstract read as
+2,490 x 2,490 um with 43 signal pins, 4 supply pins and 64 TopMetal2 pin shapes, and both
+netlists linked with the 64 pad cells, the seven SRAMs and the 43 ports.
+
+
+Pads and bonding
+----------------
+
+The pads sit at a pitch of 102 um, sixteen on each side, and each has a bond pad of
+70 x 70 um on TopMetal2 outside it. The table gives each pad's centre along its side, counted
+from the west end on the north and south sides and from the north end on the east and west
+sides, and the centre of its bond pad from the die's lower left corner.
+
+.. include:: handoff/pad_list.rst
+
+The pad ring check (``make checks``) holds this table to the GDS: cell, side, order, centre,
+bond pad centre and the label on the bond pad, for every pad. It fails on a copy of the table
+with two nets exchanged, a centre moved by 10 um and a cell changed (``make pad-list-bad``).
+
+
+Supplies
+--------
+
+.. list-table:: Supplies
+   :header-rows: 1
+
+   * - Net
+     - Voltage
+     - Pads
+     - Feeds
+   * - VDD, VSS
+     - 1.2 V
+     - six of each: four on the north side, one on the south and one on the west
+     - the core ring and grid, the SRAMs, the core side of every pad
+   * - IOVDD, IOVSS
+     - 3.3 V
+     - four IOVDD, five IOVSS (one extra beside the video outputs)
+     - the pad ring's drivers and receivers
+
+Only the twelve core supply pads feed the core ring, each through a 20 um strap on its own top
+layer. The static drop at the workload's power is in the IR and EM section.
+
+
+Clocks
+------
+
+.. list-table:: Clocks at the pads
+   :header-rows: 1
+
+   * - Clock
+     - Frequency
+     - Source
+   * - core_clk
+     - 135 MHz
+     - the board's generator, which must also give vid_clk, at exactly five times its frequency
+   * - vid_clk
+     - 27 MHz
+     - the board's video clock, shared with the ADC and the decoder
+   * - spi_clk
+     - up to 10 MHz, only during a frame
+     - the host
+   * - scan_clk
+     - 20 MHz, test mode only
+     - the tester
+
+The video port is system-synchronous on vid_clk. The slot sequencer absorbs a small offset
+between core_clk and vid_clk, but not a free-running core_clk.
+
+
+Reset sequence
+--------------
+
+rst_n must be held low for at least 200 ns with core_clk and vid_clk running. It clears every
+register in every domain at once, and its release reaches each domain through that domain's
+reset synchronizer. A frame that is under way when rst_n is released is ignored, and so is every
+frame until spi_cs_n has been high with rst_n high. The two soft resets (CONTROL bits 8 and 9)
+last a fixed 32 core_clk cycles and clear themselves. spi_cs_n must be high for at least one
+spi_clk period between frames.
+
+
+Programming at power-up
+-----------------------
+
+After rst_n is released and spi_cs_n has been high, the host programs the chip over SPI, one
+32-bit word a frame:
+
+1. Read ID (0x000) and compare it with 0x44470110.
+2. For PAL, set CONTROL.pal and write NCO_FREQ (0x2A097B42 for the PAL subcarrier) and
+   BURST_PHASOR. The reset values are those of NTSC.
+3. Write NCO_GAIN, LMS_STEP, WINDOW, REF_LINE, REF_POSITION, REF_AVERAGE and SYNC where the
+   board's signal needs other values than the reset ones.
+4. Load the stored waveform of the reference line into its window (sample m at 0x800 + m).
+5. Set IRQ_ENABLE, then CONTROL.burst_lms_enable and CONTROL.ref_lms_enable.
+6. Wait for STATUS.sync_locked, nco_locked and output_started.
+
+The bench runs write their registers before their first sample. The
+interface document gives the outcome of an access that meets the LMS engine or the averager on
+the same memory.
+
+
+Test mode and scan
+------------------
+
+test_mode and scan_en must be tied low on the board and the scan_in pads held low. In test,
+test_mode high selects scan_clk at every clock multiplexer and the raw reset at every reset
+multiplexer, and scan_en high shifts the four chains from scan_in[N] to scan_out[N] at 20 MHz.
+The MISO register launches on the falling edge of scan_clk, so the tester strobes spi_miso
+later than the other outputs (10 ns of output delay against 20 ns). The chains are listed in the
+timing section, and the scan shift check (``make scan-shift``) shifts a pattern through each
+on the routed netlist.
+
+
+I/O budgets
+-----------
+
+Every signal pad is timed in both modes at the slow and fast corners with the board's 10 pF on
+each output and a 2 ns transition on each input. The table gives the budget from the
+constraints as the sign-off timer held them, and the worst setup and hold slack at the pad. A
+hold figure reads "no check" only where a constraint removes hold (rst_n, irq and scan_out in
+functional mode, and scan_in paths that cross into spi_clk). The generator fails when a timed
+pad has no figure, and when any figure differs from the sign-off run's own by more than 0.5 ps.
+
+.. include:: handoff/io_budgets.rst
+
+The output pads' Liberty limits (2.1 pF, 1.2 ns) lie below the board's load, which the pads'
+tables still cover. The sign-off configuration lists those pins, so their slew over 1.2 ns at
+10 pF is judged against the table range.
+
+
+Timing
+------
+
+.. include:: handoff/timing.rst
+
+
+IR and EM
+---------
+
+.. include:: handoff/ir_em.rst
+
 
 Hold ECO
 --------
@@ -87,72 +269,68 @@ The stage reads the parasitics of the build's last sign-off run when every corne
 than the routed database and older than the output of an earlier ECO, which that run would
 otherwise have judged. In every other case, a clean build among them, the router extracts the
 layout with the kit's rules, and the slow and fast corners scale that capacitance by 1.12 and
-0.88 as for the hand-off views. The log line ``eco parasitics`` names the source that was used.
+0.88. The log line ``eco parasitics`` names the source that was used.
 
 Both modes are timed at once, the functional mode and the shift mode each at the slow and the
 fast corner. Hold is repaired at the fast corner to a margin of 0.05 ns (``ECO_HOLD_MARGIN``),
 only at the endpoints below it, and setup at the slow corner is kept. Every cell that was placed
 before stays locked, so the legalization places only the new cells. The nets whose pins or cells
 changed lose their wires and are routed again after an incremental global route, and the fill
-cells are placed again. Those nets are then extracted afresh for the stage's closing report
-(``5_4_eco_timing.rpt``, with the changes in ``5_4_eco_changes.rpt``).
+cells are placed again.
 
-.. list-table:: The ECO on route-2 with the parasitics of signoff-3 (run eco-1)
+On route-2 with the parasitics of signoff-3 (run eco-1) the stage added two cells on the two
+endpoints below the margin and took shift hold at the fast corner from -0.045 ns to +0.056 ns in
+sign-off, with every other figure unchanged. With its own extraction in place of sign-off's, the
+stage read that layout 0.02 ns optimistic for hold at the chain step, which the 0.05 ns margin
+covers. The cause of the difference was not traced.
+
+
+Known limits and weaknesses
+---------------------------
+
+.. list-table::
    :header-rows: 1
 
-   * - Figure
-     - Stage, before
-     - Stage, after
-     - Sign-off, before (signoff-3)
-     - Sign-off, after (eco-1)
-   * - functional setup, slow
-     - +0.759 ns
-     - +0.759 ns
-     - +0.761 ns
-     - +0.761 ns
-   * - functional hold, fast
-     - +0.041 ns
-     - +0.057 ns
-     - +0.041 ns
-     - +0.056 ns
-   * - shift setup, slow
-     - +1.154 ns
-     - +1.154 ns
-     - +1.141 ns
-     - +1.141 ns
-   * - shift hold, fast
-     - -0.041 ns
-     - +0.057 ns
-     - -0.045 ns
-     - +0.056 ns
-
-The stage added two cells (sg13g2_dlygate4sd2_1 and sg13g2_buf_1) on the two endpoints below the
-margin, the chain step into ``u_core.u_remixer.phase_buffer[32][3]`` (now +0.104 ns) and the
-address pin ``A_ADDR[1]`` of ``hist_bank3`` (now +0.077 ns). Four nets were routed again, with no
-router violation or antenna left, and no other cell moved. The sign-off figures come from its
-slack check alone, with the electrical check, which passed.
-
-With its own extraction in place of sign-off's, the stage read the route-2 layout 0.02 ns
-optimistic for hold at the chain step (-0.023 ns against -0.045 ns) and up to 0.35 ns pessimistic
-for setup in shift mode. The 0.05 ns margin covers the hold offset that was seen, but the cause of
-the difference was not traced.
-
-Board
------
-
-The video port is system-synchronous on vid_clk, which the board shares between the ADC, this
-chip and the decoder. core_clk must come from the same generator as vid_clk at exactly five
-times its frequency; the slot sequencer absorbs a small offset but not a free-running clock.
-spi_clk runs only during a frame, at up to 10 MHz. rst_n must stay low for at least 200 ns with
-core_clk and vid_clk running. test_mode and scan_en must be tied low in the application, and
-scan_in held low.
-
-The board's load is 10 pF on every output pad, above the pads' Liberty capacitance limit of
-2.1 pF but within their delay tables; the output budgets were timed with that load.
-
-Open items for integration
---------------------------
-
-The chip is not signed off; the README's status and ``signoff/pending`` list what is open,
-among them the echo cancellation of the reference-line LMS, which does not yet reach its target
-in the model cases.
+   * - Item
+     - Figure
+     - Source
+   * - not signed off: the routing top-layer item counts the bond pads' own TopMetal2 pins as
+       routing, a fault of the check; an own script shows every signal segment on Metal1 to
+       Metal5
+     - 43 nets counted
+     - signoff-5 to signoff-9, ``signoff/pending``
+   * - echo removal on the frozen RTL: one reference-line gradient step per averaged round
+     - near_ghost -17.4 dB against -30 dB
+     - model cases, README
+   * - echoes that one complex tap per delay cannot follow
+     - near_echo -10.6 dB, window_echoes -19.4 dB
+     - model cases
+   * - PAL tones
+     - 0.97 gain at 1.0 and 1.5 MHz
+     - model cases zero_taps_pal
+   * - mutants that survive the bench
+     - 29 of 30 and 17 of 20 caught
+     - signoff-8, test plan
+   * - output FIFO margin against a vid_clk stop, by reasoning
+     - one word at a latency of 43; a latency of 45 or more would overflow it
+     - test plan
+   * - no bench run reads the history window or overflows the output FIFO
+     - 
+     - test plan
+   * - the deep bad input of the equivalence check gets no answer
+     - exit 2 within the budget
+     - equivalence bad-input record
+   * - signoff-9 fails its record check, because ``runs/signoff.csv`` has no die_square row
+     - 16 of 17 record items
+     - signoff-9
+   * - Liberty views against flat timing: the exceptions that end at a port are left out, and
+       the views must be timed with propagated clocks
+     - the groups in the comparison table
+     - handoff-1 on signoff-9
+   * - slow and fast parasitics are scaled from one deck
+     - capacitance x1.12 and x0.88, resistance nominal
+     - estimate
+   * - the router's own timer and extractor do not reproduce the sign-off figures, so the
+       reports use the sign-off command's open timer (tools README)
+     - port slack up to 19 ps off, capacitance 6% higher
+     - handoff-1

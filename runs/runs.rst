@@ -195,3 +195,26 @@ before the clock tree. Area is the core's side and its utilization.
      - -
      - -
      - signoff-8.rst
+
+   * - signoff-9
+     - f1bac78
+     - make signoff from a clean checkout, SIGNOFF FAIL (record: die_square missing from
+       runs/signoff.csv), routing top layer open
+     - +1.018 ns
+     - 0
+     - +0.058 ns (func, fast)
+     - none
+     - 0 (kit deck, main rules)
+     - 2,490 um die, 6,200,100 um2
+     - handoff-1.rst
+
+   * - handoff-1
+     - 06d7c0d
+     - hand-off views, read-back and reports on the layout of signoff-9
+     - +1.018 ns (port timing on the run's parasitics)
+     - 0
+     - +0.058 ns (func, fast)
+     - none
+     - not run
+     - 2,490 um die
+     - handoff-1.rst
