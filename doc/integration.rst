@@ -235,9 +235,10 @@ I/O budgets
 Every signal pad is timed in both modes at the slow and fast corners with the board's 10 pF on
 each output and a 2 ns transition on each input. The table gives the budget from the
 constraints as the sign-off timer held them, and the worst setup and hold slack at the pad. A
-hold figure reads "no check" only where a constraint removes hold (rst_n, irq and scan_out in
-functional mode, and scan_in paths that cross into spi_clk). The generator fails when a timed
-pad has no figure, and when any figure differs from the sign-off run's own by more than 0.5 ps.
+hold figure reads "no check" only where a constraint removes hold (rst_n in both modes, irq and
+scan_out in functional mode, and scan_in paths that cross into spi_clk). The generator fails
+when a timed pad has no figure, and when any figure differs from the sign-off run's own by more
+than 0.5 ps.
 
 .. include:: handoff/io_budgets.rst
 
