@@ -130,7 +130,8 @@ def main():
               "   * - Figure", "     - Value"]
     for name in wanted:
         lines += ["   * - ``%s``" % name, "     - %.3f" % figures[name]]
-    lines.append("")
+    lines += ["", "Power check: %s." % "; ".join("%s %s" % (item.get("name"), item.get("text"))
+                                              for item in checks["power"].get("items", [])), ""]
 
     # feed points
     lines += [".. list-table:: Feed points of the core rails, the bond pads of the supply pads (um)",
