@@ -1,0 +1,125 @@
+# hand-off reports of a routed layout and its sign-off run
+# Each report is written to build/reports, and make reports-update copies a new set over the
+# committed one in doc/handoff. The sign-off command's rebuilt check holds the committed pad list
+# and I/O budget table to the ones just built.
+
+REPORTS_DIR ?= $(BUILD)/reports
+REPORTS_DEF ?= $(FINAL_DEF)
+REPORTS_SIGNOFF ?= $(BUILD)/signoff/dragonet
+REPORTS_COMMITTED = doc/handoff
+# name of the sign-off run, as runs/ will record it
+REPORTS_RUN ?= unnamed
+REPORTS_COMMIT ?= $(shell git rev-parse --short HEAD)
+PAD_LIST = $(REPORTS_DIR)/pad_list.rst
+REPORT_FILES = pad_list.rst io_budgets.rst timing.rst ir_em.rst ir_drop.png liberty_check.rst
+
+.PHONY: pad-list port-timing io-budgets timing-excerpts ir-report handoff-check reports reports-update \
+	pad-list-bad io-budgets-bad
+
+pad-list:
+	mkdir -p $(REPORTS_DIR)
+	test -s $(REPORTS_DEF)
+	$(PYTHON) scripts/pad_list.py --def $(REPORTS_DEF) --pads flow/pads.tcl --interface doc/interface.rst \
+		--lef $(PLATFORM_ROOT)/lef/sg13g2_io.lef --lef $(PLATFORM_ROOT)/lef/bondpad_70x70.lef --output $(PAD_LIST)
+
+# worst setup and hold path of every port, on the run's parasitics, in each mode at the slow and fast corners
+PORT_DIR = $(REPORTS_DIR)/ports
+PORT_TABLES = $(foreach mode,func shift,$(foreach role,slow fast,$(PORT_DIR)/$(mode)_$(role).tsv))
+PORT_CORNER_slow = slow_1p08V_125C
+PORT_CORNER_fast = fast_1p32V_m40C
+SRAM_LIBS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
+PORT_LIBS_slow = $(PLATFORM_ROOT)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
+	$(SRAM_LIBS)/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib \
+	$(SRAM_LIBS)/RM_IHPSG13_1P_256x48_c2_bm_bist_slow_1p08V_125C.lib
+# the SRAMs have no view at -40 C, so the fast corner takes their -55 C view, as sign-off does
+PORT_LIBS_fast = $(PLATFORM_ROOT)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib \
+	$(SRAM_LIBS)/RM_IHPSG13_1P_256x32_c2_bm_bist_fast_1p32V_m55C.lib \
+	$(SRAM_LIBS)/RM_IHPSG13_1P_256x48_c2_bm_bist_fast_1p32V_m55C.lib
+
+port-timing:
+	rm -rf $(PORT_DIR)
+	mkdir -p $(PORT_DIR)
+	$(MAKE) --no-print-directory -j 2 PNR_THREADS=2 $(PORT_TABLES)
+
+$(PORT_DIR)/%.tsv:
+	test -s $(REPORTS_DEF)
+	test -s $(REPORTS_SIGNOFF)/parasitics/$(PORT_CORNER_$(word 2,$(subst _, ,$*))).spef
+	PORT_LIBS="$(PORT_LIBS_$(word 2,$(subst _, ,$*)))" PORT_LEFS="$(FLOW_LEFS)" PORT_DEF=$(REPORTS_DEF) \
+	PORT_SPEF=$(REPORTS_SIGNOFF)/parasitics/$(PORT_CORNER_$(word 2,$(subst _, ,$*))).spef \
+	PORT_SDC=$(abspath constraints/$(word 1,$(subst _, ,$*)).sdc) PORT_OUT=$@ \
+	$(PORT_TIMER) flow/port_timing.tcl > $(PORT_DIR)/$*.log 2>&1 || (tail -20 $(PORT_DIR)/$*.log; rm -f $@; exit 1)
+	test -s $@
+
+io-budgets: port-timing
+	$(PYTHON) scripts/io_budgets.py --signoff $(REPORTS_SIGNOFF) --ports $(PORT_DIR) --pad-list $(PAD_LIST) \
+		--mode func --mode shift --corner slow=$(PORT_CORNER_slow) --corner fast=$(PORT_CORNER_fast) \
+		--run $(REPORTS_RUN) --output $(REPORTS_DIR)/io_budgets.rst
+
+# the hand-off views read back in fresh sessions: abstract and netlists, parasitics against the run's,
+# and the Liberty views timed in a top of their own against the flat port tables
+MODEL_DIR = $(REPORTS_DIR)/models
+
+handoff-check: port-timing
+	rm -rf $(MODEL_DIR)
+	mkdir -p $(MODEL_DIR)
+	for netlist in dragonet_chip dragonet_chip_physical; do \
+		READBACK_LEFS="$(FLOW_LEFS)" READBACK_ABSTRACT=$(HANDOFF_DIR)/dragonet_chip.lef \
+		READBACK_NETLIST=$(HANDOFF_DIR)/$$netlist.v $(PNR_SESSION) flow/handoff_readback.tcl \
+			> $(MODEL_DIR)/readback_$$netlist.log 2>&1 || { tail -20 $(MODEL_DIR)/readback_$$netlist.log; exit 1; }; \
+		grep -h '^abstract: \|^netlist: ' $(MODEL_DIR)/readback_$$netlist.log | sed "s/^/$$netlist /" \
+			| tee -a $(MODEL_DIR)/readback.txt; \
+	done
+	test $$(grep -c '^dragonet_chip.*netlist: ' $(MODEL_DIR)/readback.txt) = 2
+	$(PYTHON) scripts/spef_compare.py --signoff $(REPORTS_SIGNOFF)/parasitics --handoff $(HANDOFF_DIR) \
+		$(foreach corner,$(HANDOFF_CORNERS),--corner $(corner)) | tee $(MODEL_DIR)/parasitics.txt
+	for mode in func shift; do for role in slow fast; do \
+		corner=$$(case $$role in slow) echo $(PORT_CORNER_slow);; fast) echo $(PORT_CORNER_fast);; esac); \
+		PORT_LIBS="$$(echo $(PLATFORM_ROOT)/lib/sg13g2_stdcell_$${corner}.lib)" \
+		PORT_LEFS="$(PLATFORM_ROOT)/lef/sg13g2_tech.lef $(PLATFORM_ROOT)/lef/sg13g2_stdcell.lef $(HANDOFF_DIR)/dragonet_chip.lef" \
+		PORT_MODEL=$(HANDOFF_DIR)/dragonet_chip_$${mode}_$${corner}.lib PORT_SDC=$(abspath constraints)/$$mode.sdc \
+		PORT_OUT=$(MODEL_DIR)/$${mode}_$${role}.tsv $(PORT_TIMER) flow/port_timing.tcl \
+			> $(MODEL_DIR)/$${mode}_$${role}.log 2>&1 || { tail -20 $(MODEL_DIR)/$${mode}_$${role}.log; exit 1; }; \
+	done; done
+	$(PYTHON) scripts/liberty_compare.py --flat $(PORT_DIR) --model $(MODEL_DIR) --mode func --mode shift \
+		--role slow --role fast --run $(REPORTS_RUN) --output $(REPORTS_DIR)/liberty_check.rst
+
+timing-excerpts: port-timing
+	$(PYTHON) scripts/timing_excerpts.py --signoff $(REPORTS_SIGNOFF) --ports $(PORT_DIR) --mode func --mode shift \
+		--corner slow=$(PORT_CORNER_slow) --corner fast=$(PORT_CORNER_fast) --run $(REPORTS_RUN) \
+		--commit $(REPORTS_COMMIT) --chain-report $(CHECKS_CHAIN_REPORT) --output $(REPORTS_DIR)/timing.rst
+
+# the current density check runs again on the same run, and its log goes into the report whatever its verdict
+ir-report: pad-list
+	$(PYTHON) scripts/check_current_density.py --tech $(CHECKS_TECH_LEF) $(addprefix --lef ,$(CHECKS_RING_LEFS)) \
+		--def $(REPORTS_DEF) --current VDD=$(REPORTS_SIGNOFF)/ir/VDD.current.csv \
+		--current VSS=$(REPORTS_SIGNOFF)/ir/VSS.current.csv > $(REPORTS_DIR)/current_density.log 2>&1 || true
+	$(PYTHON) scripts/ir_report.py --signoff $(REPORTS_SIGNOFF) --pad-list $(PAD_LIST) \
+		--current-density $(REPORTS_DIR)/current_density.log --run $(REPORTS_RUN) \
+		--output $(REPORTS_DIR)/ir_em.rst --png $(REPORTS_DIR)/ir_drop.png --figure handoff/ir_drop.png
+
+reports: pad-list io-budgets timing-excerpts ir-report
+	ls -l $(REPORTS_DIR)
+
+reports-update:
+	mkdir -p $(REPORTS_COMMITTED)
+	cp $(addprefix $(REPORTS_DIR)/,$(REPORT_FILES)) $(REPORTS_COMMITTED)/
+
+# port tables in which spi_mosi has no hold figure in functional mode at the slow corner
+io-budgets-bad:
+	rm -rf $(CHECKS_DIR)/ports_gap
+	mkdir -p $(CHECKS_DIR)/ports_gap
+	cp $(PORT_DIR)/*.tsv $(CHECKS_DIR)/ports_gap/
+	sed -i 's/^spi_mosi\tinput\tmin\t[^\t]*\t.*/spi_mosi\tinput\tmin\tnone\t-\t-\t-\t-/' $(CHECKS_DIR)/ports_gap/func_slow.tsv
+	$(call CHECKS_EXPECT_FAIL,io_budgets,$(PYTHON) scripts/io_budgets.py --signoff $(REPORTS_SIGNOFF) \
+		--ports $(CHECKS_DIR)/ports_gap --pad-list $(PAD_LIST) --mode func --mode shift \
+		--corner slow=$(PORT_CORNER_slow) --corner fast=$(PORT_CORNER_fast) --run bad \
+		--output $(CHECKS_DIR)/io_budgets_bad.rst,'FAIL  spi_mosi func slow corner: no hold slack')
+
+# the pad list with two nets exchanged, a centre moved and a cell changed, held to the real GDS
+pad-list-bad:
+	mkdir -p $(CHECKS_DIR)
+	$(PYTHON) tests/cases/pad_list_faults.py --pad-list $(PAD_LIST) --output $(CHECKS_DIR)/pad_list_faults.rst
+	$(call CHECKS_EXPECT_FAIL,pad_list,$(CHECKS_LAYOUT_PYTHON) scripts/check_pad_ring.py --gds $(CHECKS_GDS) \
+		--interface doc/interface.rst --pads flow/pads.tcl --pad-list $(CHECKS_DIR)/pad_list_faults.rst,'FAIL  4 mismatches')
