@@ -494,11 +494,30 @@ rebuilt for this RTL.
      - -50.8 dB
 
 The echoes of near_echo and window_echoes have baseband gains that are not a composite gain
-turned by the subcarrier phase over the delay. Such an echo acts on the luma image that the
-complex stream keeps below 3.17 MHz (NTSC) with the conjugate of its gain, which one complex tap
-per delay cannot follow. With the echo's own gains written into the taps and the LMS off, the
-residual is -18.1 dB and -22.6 dB, short of the -30 dB limit, so both cases stay misses with
-the solve. near_ghost and window_ghosts hold delayed copies of the composite signal at the same
+turned by the subcarrier phase over the delay. The residual that one complex tap per delay can
+reach on such an echo follows from the two images of the composite signal. Write the composite
+``x`` through its analytic signal ``xa``, so that ``x = (xa + conj(xa)) / 2``, and the echo at
+delay ``t`` as ``Re(G xa(n - t))`` with a complex composite gain ``G``. A plain echo has ``G``
+real, and a quadrature part of the echo makes ``G`` complex. Mixing by ``exp(-j w n)`` at the
+subcarrier gives the stream ``z = A + B``, with ``A`` from ``xa`` and ``B`` from ``conj(xa)``,
+and the echo adds ``g1 A(n - t) + g2 B(n - t)`` with ``g1 = G exp(-j w t)``, the baseband gain
+of the case, and ``g2 = conj(G) exp(-j w t)``. A tap ``c`` at that delay adds
+``c (A + B)(n - t)``. ``A`` and ``B`` lie in different bands, so with powers ``PA`` and ``PB``
+the echo left is ``|g1 - c|**2 PA + |g2 - c|**2 PB``, least at
+``c = (g1 PA + g2 PB) / (PA + PB)``, where it is ``|g1 - g2|**2 PA PB / (PA + PB)``. Since
+``|g1 - g2| = 2 |Im G|`` and the two images of a real signal carry equal power, the residual
+relative to the signal is
+
+``R = (Im G)**2``, summed over the echoes,
+
+whatever the taps do. For near_echo (``g1 = 0.15 + 0.26j`` at 2 samples of 27 MHz, a subcarrier
+turn of 1.666 rad) ``Im G = 0.125`` and ``R = -18.1 dB``, which the run with the taps at the echo
+gain measures exactly. For window_echoes ``Im G`` is 0.028 and 0.064, and ``R = -23.1 dB``
+against -22.7 dB measured, where the recursion of the far taps adds a little. Both lie short of
+the -30 dB limit, so both cases stay misses with the solve, whose best figures are -11.2 dB and
+-21.7 dB. The solve stays further from the bound on near_echo. By reasoning, not by a run, the burst
+LMS pulls the near taps towards ``g1``, the gain on the chroma image that the burst alone
+shows. near_ghost and window_ghosts hold delayed copies of the composite signal at the same
 delays, and both meet the limit. The last column comes from the cases' own runs with the taps
 preset.
 
