@@ -579,11 +579,9 @@ module dragonet_tb;
         expect_irq_status(IRQ_INPUT_OVERFLOW | IRQ_OUTPUT_ERROR, 0, "after the core_clk holds and stop");
     endtask
 
-    // Listed failures of the design (test plan, Listed failures): a clock stop while the output
-    // FIFO starts sets a latency at which a later stop of the other clock loses samples. Both
-    // play the first 14,000 samples of the windows set.
-    localparam int LISTED_LAST_SAMPLE = 14000;
-    localparam int LISTED_EVENT_SAMPLE = 9000;
+    // clock stops while the output FIFO starts, on the first 14,000 samples of the windows set
+    localparam int START_RUN_LAST_SAMPLE = 14000;
+    localparam int START_RUN_EVENT_SAMPLE = 9000;
 
     task automatic end_vector_set_at(input int last_sample);
         while (source.edge_count < source.capture_edge(last_sample) + 1) begin
@@ -605,14 +603,14 @@ module dragonet_tb;
         core_paused = 1;
         #((16 + 0.25) * core_period_ns);
         core_paused = 0;
-        stop_vid(LISTED_EVENT_SAMPLE, 100, 0);
-        end_vector_set_at(LISTED_LAST_SAMPLE);
+        stop_vid(START_RUN_EVENT_SAMPLE, 100, 0);
+        end_vector_set_at(START_RUN_LAST_SAMPLE);
         expect_irq_status(IRQ_INPUT_OVERFLOW | IRQ_OUTPUT_ERROR, 0, "after a vid_clk stop at the latency set by a core_clk hold in the start");
     endtask
 
-    // vid_clk stopped for 40 cycles in the start. Stopped 19 to 24 edges after it starts, the
-    // output FIFO runs dry after the restart. Stopped 25 to 27 edges after, the latency set is
-    // 40 to 42, at which the longest allowed core_clk hold runs the FIFO dry.
+    // vid_clk stopped for 40 cycles early and late in the ten cycles before the output starts.
+    // Before the start was timed these stops ran the output FIFO dry after the restart, or set
+    // a latency of 40 at which the longest allowed core_clk hold ran it dry.
     localparam int START_STOP_DRY_EDGE = 21;
     localparam int START_STOP_SHORT_EDGE = 25;
 
@@ -628,9 +626,9 @@ module dragonet_tb;
         @(posedge vid_clk);
         monitor.held = 0;
         if (hold) begin
-            hold_core(LISTED_EVENT_SAMPLE, 0, CORE_HOLD_CYCLES);
+            hold_core(START_RUN_EVENT_SAMPLE, 0, CORE_HOLD_CYCLES);
         end
-        end_vector_set_at(LISTED_LAST_SAMPLE);
+        end_vector_set_at(START_RUN_LAST_SAMPLE);
         expect_irq_status(IRQ_INPUT_OVERFLOW | IRQ_OUTPUT_ERROR, 0, "after a vid_clk stop in the start");
     endtask
 
