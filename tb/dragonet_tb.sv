@@ -577,6 +577,73 @@ module dragonet_tb;
         pause_core(PAUSE_SAMPLE, PAUSE_VID_CYCLES);
         finish_vector_set("saturation", 0);
         expect_irq_status(IRQ_INPUT_OVERFLOW | IRQ_OUTPUT_ERROR, 0, "after the core_clk holds and stop");
+        sweep_freeze_clear();
+    endtask
+
+    // One CONTROL write that sets freeze and clear_taps must leave every tap at zero, whichever
+    // slot boundary it meets: a boundary's increment is either dropped by the clear or applied
+    // ahead of a later clear, and freeze stops the rest. Each pass lands the write at another
+    // core_clk cycle of the catch-up after a hold at a line start, where samples wait and the
+    // burst increments are offered up to seven cycles ahead of their slots. The passes replay
+    // lines 19 to 22 of the set, where the burst LMS offers increments, and go back by whole
+    // line pairs so that sync and the carrier stay locked. The frame starts before the hold,
+    // and its offsets were aimed from a trial run at the slots p = 0 and 1, 3 cycles apart so
+    // that a slot boundary of the catch-up falls between two of them.
+    localparam int CLEAR_PASSES = 4;
+    localparam int CLEAR_FIRST_LINE = 19;
+    localparam int CLEAR_HOLD_LINE = 21;
+    localparam int CLEAR_LOOP_SAMPLES = 4 * 1716;
+    localparam int CLEAR_FRAME_LEAD = 160;
+    localparam int CLEAR_FRAME_DELAY_CYCLES = 131;
+    localparam int CLEAR_STEP_CYCLES = 3;
+
+    task automatic sweep_freeze_clear();
+        logic [31:0] control;
+        logic [31:0] value;
+        int first;
+        int hold_sample;
+        control = CTRL_NCO_ENABLE | CTRL_BURST_LMS_ENABLE;
+        first = CLEAR_FIRST_LINE * 1716 + (source.sample_count + 1 - CLEAR_FIRST_LINE * 1716) % (2 * 1716);
+        hold_sample = CLEAR_HOLD_LINE * 1716;
+        reg_write(REG_CONTROL, control | CTRL_FREEZE);
+        source.resume(first);
+        vid_running = 1;
+        for (int pass = 0; pass < CLEAR_PASSES; pass++) begin
+            if (pass > 0) begin
+                while (source.edge_count < source.capture_edge(first + CLEAR_LOOP_SAMPLES - 1)) begin
+                    @(posedge vid_clk);
+                end
+                @(negedge vid_clk);
+                source.resume(first);
+            end
+            reg_write(REG_CONTROL, control);
+            fork
+                hold_core(hold_sample, 0, CORE_HOLD_CYCLES);
+                begin
+                    while (source.edge_count < source.capture_edge(hold_sample - CLEAR_FRAME_LEAD)) begin
+                        @(posedge vid_clk);
+                    end
+                    #((CLEAR_FRAME_DELAY_CYCLES + pass * CLEAR_STEP_CYCLES) * core_period_ns);
+                    reg_write(REG_CONTROL, control | CTRL_FREEZE | CTRL_CLEAR_TAPS);
+                end
+            join
+            for (int i = 0; i < 16; i++) begin
+                reg_read(WIN_COEF + i, value);
+                if (value != 0) begin
+                    miss($sformatf("near tap %0d %s is 0x%06h after freeze and clear_taps in one write (pass %0d)",
+                                   i / 2, i % 2 ? "Q" : "I", value[23:0], pass));
+                end
+            end
+        end
+
+        // the increments that the passes cleared must exist
+        reg_write(REG_CONTROL, control);
+        wait_vid(1716);
+        reg_read(WIN_COEF, value);
+        if (value == 0) begin
+            miss("near tap 0 is still zero a line after freeze was cleared, so the passes had no increment to clear");
+        end
+        vid_running = 0;
     endtask
 
     // clock stops while the output FIFO starts, on the first 14,000 samples of the windows set
@@ -634,10 +701,72 @@ module dragonet_tb;
 
     task automatic run_average(input string set, input bit round);
         deadline_ns = 3.0e7;
-        run_vector_set(set, 0);
+        start_vector_set(set);
+        if (!round) begin
+            move_windows_at_solve_start();
+        end
+        finish_vector_set(set, 0);
         check_average(set, 8);
         expect_irq_status(IRQ_REF_DONE, round ? IRQ_REF_DONE : 0,
                           round ? "after the reference round" : "before any reference round ends");
+        if (!round) begin
+            check_window_latch();
+        end
+    endtask
+
+    // The solve latches both window starts from WINDOW at its start and keeps them to its end,
+    // so the taps of window A and window B always take their delays from one written value.
+    // The PAL set runs with both windows beyond the capture, where every step is zero, and one
+    // write moves both inside it just ahead of the window close that starts the solve. Once
+    // the set has ended a second write moves both outside again, which the solve must ignore.
+    // Window A and window B must then get steps of the same kind: both zero if the first write
+    // came after the latch, both nonzero if it came before. The window taps stay zero until
+    // the set has ended, so the model's samples do not depend on the windows. The first write
+    // was aimed from a trial run at five core_clk cycles ahead of the latch, in the gap after
+    // the engine's clock edge before it, and the design passes wherever it lands.
+    localparam logic [31:0] WINDOWS_OUTSIDE = {6'd0, 10'd600, 6'd0, 10'd600};
+    localparam logic [31:0] WINDOWS_INSIDE = {6'd0, 10'd100, 6'd0, 10'd9};
+    localparam int SOLVE_START_SAMPLE = 286048;
+    localparam int SOLVE_WRITE_DELAY_CYCLES = 38;
+    localparam int PAL_LINE = 1728;
+    localparam int SOLVE_EXTRA_LINES = 18;
+
+    task automatic move_windows_at_solve_start();
+        reg_write(REG_WINDOW, WINDOWS_OUTSIDE);
+        while (source.edge_count < source.capture_edge(SOLVE_START_SAMPLE)) begin
+            @(posedge vid_clk);
+        end
+        #(SOLVE_WRITE_DELAY_CYCLES * core_period_ns);
+        reg_write(REG_WINDOW, WINDOWS_INSIDE);
+    endtask
+
+    // The set ends one line into the solve. The video goes on from an earlier line of the set
+    // at the same line position, so that sync stays locked, until the steps of the first pass
+    // have reached tap 12, the first tap of window B. The capture register still holds a copy
+    // of the last sample, which takes the line position before the resumed one.
+    task automatic check_window_latch();
+        logic [31:0] value;
+        logic [47:0] first_a;
+        logic [47:0] first_b;
+        reg_write(REG_WINDOW, WINDOWS_OUTSIDE);
+        source.resume(source.sample_count + 1 - SOLVE_EXTRA_LINES * PAL_LINE);
+        vid_running = 1;
+        wait_vid(SOLVE_EXTRA_LINES * PAL_LINE - 1);
+        vid_running = 0;
+        wait_core(400);
+        reg_read(WIN_COEF + 16, value);
+        first_a[23:0] = value[23:0];
+        reg_read(WIN_COEF + 17, value);
+        first_a[47:24] = value[23:0];
+        reg_read(WIN_COEF + 24, value);
+        first_b[23:0] = value[23:0];
+        reg_read(WIN_COEF + 25, value);
+        first_b[47:24] = value[23:0];
+        $display("first taps of the windows after the first pass of the solve: A 0x%012h, B 0x%012h", first_a, first_b);
+        if ((first_a == 0) != (first_b == 0)) begin
+            miss($sformatf("tap 8 is 0x%012h and tap 12 is 0x%012h, so the solve took its window starts from two WINDOW values",
+                           first_a, first_b));
+        end
     endtask
 
     // register image

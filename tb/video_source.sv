@@ -95,6 +95,13 @@ module video_source (
         playing = 1;
     endtask
 
+    // The next capture edge takes the given sample, and the samples after it follow.
+    task automatic resume(input int sample);
+        first_capture_edge = edge_count + 1 - longint'(sample);
+        adc_data = code_of(longint'(sample));
+        playing = 1;
+    endtask
+
     task automatic stop();
         playing = 0;
     endtask
