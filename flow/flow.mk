@@ -157,6 +157,9 @@ $(FINAL_DEF): $(FLOW_RESULTS)/6_final.def
 	cp $< $@
 
 # sign-off from a clean checkout, every stage first
+# SIGNOFF_RECORD=--record writes the run's figures into runs/signoff.csv in place of comparing
+# them, for the first run on a new layout.
+SIGNOFF_RECORD ?=
 # The own checks, the hand-off views and the reports are made whatever the verdict, and any miss
 # fails the target. The port slack of the I/O budget table comes from a timing run of the sign-off
 # command ahead of the whole run, so that the whole run's rebuilt check judges the table built from
@@ -168,7 +171,7 @@ signoff:
 	$(MAKE) pad-list || status=1; \
 	signoff run signoff/dragonet.toml --only slack -j $(SIGNOFF_THREADS) -D build=$(BUILD) --out $(BUILD)/signoff/ports || status=1; \
 	$(MAKE) io-budgets REPORTS_SIGNOFF=$(BUILD)/signoff/ports || status=1; \
-	signoff run signoff/dragonet.toml -j $(SIGNOFF_THREADS) -D build=$(BUILD) --out $(BUILD)/signoff/dragonet || status=1; \
+	signoff run signoff/dragonet.toml -j $(SIGNOFF_THREADS) -D build=$(BUILD) --out $(BUILD)/signoff/dragonet $(SIGNOFF_RECORD) || status=1; \
 	$(MAKE) checks CHECKS_SIGNOFF=$(BUILD)/signoff/dragonet || status=1; \
 	$(MAKE) scan-shift-bad || status=1; \
 	$(MAKE) exceptions CHECKS_SIGNOFF=$(BUILD)/signoff/dragonet || status=1; \

@@ -239,3 +239,28 @@ before the clock tree. Area is the core's side and its utilization.
      - not run
      - 2,490 um die
      - handoff-1.rst
+
+   * - route-4
+     - 17adb4f
+     - the final RTL (block solve, Hilbert refit, timed output start, R-1) to the GDS in the
+       frozen outline
+     - +0.769 ns (router's extraction)
+     - 0
+     - +0.053 ns after the ECO
+     - 5 tracks on 5 edges, rerouted
+     - 0
+     - 56.8% placed, 58% routed
+     - route-4.rst
+
+   * - signoff-10
+     - 40426b7
+     - whole run with --record on route-4, SIGNOFF FAIL: port skew of scan_clk in the shift
+       mode (1.669 ns against 1.5); fixed by delay cells ahead of the SPI clock mux in the ECO
+     - +0.821 ns
+     - 0
+     - +0.037 ns (shift, fast)
+     - none
+     - 0 (kit deck, main rules)
+     - 58.5% routed
+     - signoff-10.rst
+
