@@ -114,10 +114,11 @@ lassign [layout_state $block] cells_before nets_before
 # scan_clk delay to the SPI clock mux
 # In the shift mode the SPI registers hang on a short tree and took scan_clk up to 1.67 ns
 # ahead of the mean of the port registers at the slow corner (signoff-10), over the 3% of the
-# period that sign-off allows. Two delay cells ahead of the A1 inputs of the SPI clock mux and
-# of its clones, the second split by eight for the fanout limit, move that tree about 1.4 ns
+# period that sign-off allows. A delay cell ahead of the A1 inputs of the SPI clock mux and of
+# its clones, with buffers after it for the fanout limit of eight, moves that tree about 0.85 ns
 # later. A1 is selected only in test mode, so the functional clocks do not change, and the
-# hold repair below covers the shift paths into the SPI registers.
+# hold repair below covers the shift paths into the SPI registers. Two delay cells (1.4 ns)
+# broke the removal check from spi_cs_n in the shift mode, which the hold repair leaves alone.
 set spi_mux_pins [get_pins -quiet {*u_spi_clk_mux*mux_cell/A1}]
 if {[llength $spi_mux_pins] == 0} {
     error "no A1 input of the SPI clock mux found"
@@ -125,7 +126,7 @@ if {[llength $spi_mux_pins] == 0} {
 set scan_delay [insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins $spi_mux_pins \
     -load_pins_on_diff_nets -buffer_name spi_scan_delay -net_name spi_scan_delay]
 for {set first 0} {$first < [llength $spi_mux_pins]} {incr first 8} {
-    insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins [lrange $spi_mux_pins $first [expr {$first + 7}]] \
+    insert_buffer -buffer_cell sg13g2_buf_2 -load_pins [lrange $spi_mux_pins $first [expr {$first + 7}]] \
         -buffer_name spi_scan_delay -net_name spi_scan_delay
 }
 puts "eco scan_clk delay ahead of [llength $spi_mux_pins] SPI clock mux inputs"

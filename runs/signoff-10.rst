@@ -40,19 +40,22 @@ arrival in the shift mode rose by 0.9 ns, while its functional insertion fell fr
 3.35 ns.
 
 The fix is in the hold ECO stage (flow/eco_hold.tcl): a delay cell ahead of the scan_clk inputs
-(A1) of the SPI clock multiplexer and its 15 clones, and two more after it that drive eight
-inputs each, move the SPI tree about 1.4 ns later in the shift mode only, since A1 is selected
+(A1) of the SPI clock multiplexer and its 15 clones, with two buffers after it that drive eight
+inputs each, moves the SPI tree about 0.85 ns later in the shift mode only, since A1 is selected
 only with test_mode high. The ECO's hold repair then pads the shift paths into the SPI
-registers. The functional clocks are unchanged. A first version with one cell driving all 16
-inputs passed the clocks and slack checks in a partial run (eco2: clocks 16 of 16, slack 42 of
-42) but failed the fanout limit of 8 at every corner of both modes, so the second stage was
-split. The ECO of the final version read, by the router's extraction:
+registers. The functional clocks are unchanged. Two earlier versions were judged by partial runs
+of the slack, clocks and electrical checks and dropped: one delay cell driving all 16 inputs
+passed clocks and slack (run eco2) but broke the fanout limit of 8, and two delay cells (1.4 ns)
+broke the removal check from spi_cs_n to the SPI registers in the shift mode (-0.279 ns, slow),
+which the hold repair does not mend. On the final version the partial run passed electrical 19
+of 19, slack 42 of 42 (setup +0.834 ns, hold +0.031 ns) and clocks 16 of 16. The ECO read, by
+the router's own extraction, as a build from a clean checkout does:
 
 ::
 
-   before  func  setup slow   0.833  hold fast   0.041  ends under 0.050: 1
-   before  shift setup slow   2.609  hold fast  -0.304  ends under 0.050: 12
-   after   func  setup slow   0.833  hold fast   0.053  ends under 0.050: 0
-   after   shift setup slow   2.940  hold fast   0.052  ends under 0.050: 0
+   before  func  setup slow   0.769  hold fast   0.040  ends under 0.050: 1
+   before  shift setup slow   1.355  hold fast  -0.297  ends under 0.050: 11
+   after   func  setup slow   0.769  hold fast   0.053  ends under 0.050: 0
+   after   shift setup slow   0.050  hold fast   0.051  ends under 0.050: 0
 
-The next whole run (signoff-11, make signoff from a clean checkout) judges it.
+signoff-11, make signoff from a clean checkout, judges the whole layout.
