@@ -96,7 +96,7 @@ def is_test_pin(pin, patterns):
     return "/" not in pin and any(fnmatch.fnmatchcase(pin, pattern) for pattern in patterns)
 
 
-def classify(mode, path, resets, test_pins, scan_data_pins, crossings, async_outputs):
+def classify(mode, path, resets, test_pins, scan_data_pins, async_outputs, crossings):
     start, start_clock, end, end_clock = path
     if "/" not in start and start in resets:
         return "raw reset", crossing_of(start, mode, crossings)
