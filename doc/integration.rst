@@ -9,8 +9,9 @@ document (dragonet-gc interface).
 
 The tables below marked as generated are written by ``make reports`` from the routed layout and
 its sign-off run, and are committed under ``doc/handoff``. Each names the run that it comes
-from. The layout in them is the rebuild of route-3 by ``make signoff`` on a clean checkout of
-f1bac78, and its sign-off run is signoff-9. The chip is not signed off (see Known limits).
+from. The layout in them is route-4, the final RTL in the frozen outline, built by
+``make signoff`` on a clean checkout of 1577a7d, and its sign-off run is signoff-11. The chip is
+not signed off (see Known limits).
 
 
 Views
@@ -299,35 +300,34 @@ Known limits and weaknesses
        routing, a fault of the check; an own script shows every signal segment on Metal1 to
        Metal5
      - 43 nets counted
-     - signoff-5 to signoff-9, ``signoff/pending``
-   * - echo removal on the frozen RTL: one reference-line gradient step per averaged round
-     - near_ghost -17.4 dB against -30 dB
-     - model cases, README
-   * - echoes that one complex tap per delay cannot follow
-     - near_echo -10.6 dB, window_echoes -19.4 dB
+     - signoff-5 to signoff-11, ``signoff/pending``
+   * - echoes with a quadrature part, which one complex tap per delay cannot remove to -30 dB
+       (bound derived in the LMS section)
+     - near_echo -11.2 dB (bound -18.1 dB), window_echoes -21.7 dB (bound -23.1 dB)
      - model cases
-   * - PAL tones
-     - 0.97 gain at 1.0 and 1.5 MHz
-     - model cases zero_taps_pal
+   * - zero-tap response after the Hilbert refit
+     - -49.1 dB NTSC, -49.9 dB PAL, tones within 2%, worst 0.9834
+     - model cases, back-end response check
    * - mutants that survive the bench
-     - 29 of 30 and 17 of 20 caught
-     - signoff-8, test plan
-   * - output FIFO margin against a vid_clk stop, by reasoning
-     - one word at a latency of 43; a latency of 45 or more would overflow it
-     - test plan
-   * - no bench run reads the history window or overflows the output FIFO
+     - 14 (output FIFO full flag) and 103 (history read wait)
+     - signoff-11, test plan
+   * - latency after an underflow, outside the allowed core_clk holds
+     - 47 in trial runs, 49 or 50 after two close holds; a reset of both the video interface and
+       the pipeline sets 43 again
+     - specification, Clock stops
+   * - a take of a solve step in the cycle after cfg_ref_lms_enable falls still applies it
+     - one core_clk cycle, by reading the RTL
+     - LMS section
+   * - no bench run reads the history window
      - 
      - test plan
    * - the deep bad input of the equivalence check gets no answer
      - exit 2 within the budget
      - equivalence bad-input record
-   * - signoff-9 fails its record check, because ``runs/signoff.csv`` has no die_square row
-     - 16 of 17 record items
-     - signoff-9
    * - Liberty views against flat timing: the exceptions that end at a port are left out, and
        the views must be timed with propagated clocks
      - the groups in the comparison table
-     - handoff-1 on signoff-9
+     - handoff-1 on signoff-9, make handoff-check in signoff-11
    * - slow and fast parasitics are scaled from one deck
      - capacitance x1.12 and x0.88, resistance nominal
      - estimate
@@ -335,3 +335,8 @@ Known limits and weaknesses
        reports use the sign-off command's open timer (tools README)
      - port slack up to 19 ps off, capacitance 6% higher
      - handoff-1
+
+Work that is listed and not started: cell recovery (the netlist's 57,056 logic cells are within
+the planned 58,000, and the enable multiplexers in front of held registers
+could move behind clock gates), the release run of the sign-off command with its release bars
+on this layout, and a chip-level read of the history window.

@@ -264,3 +264,15 @@ before the clock tree. Area is the core's side and its utilization.
      - 58.5% routed
      - signoff-10.rst
 
+   * - signoff-11
+     - 1577a7d
+     - make signoff from a clean checkout with --record, SIGNOFF OPEN (routing top layer, a
+       fault of the check); the own exception check crashed and was fixed after
+     - +0.834 ns
+     - 0
+     - +0.031 ns (shift, fast)
+     - none
+     - 0 (kit deck, main rules)
+     - 58.5% routed
+     - signoff-11.rst
+
