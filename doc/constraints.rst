@@ -59,8 +59,10 @@ Case analysis excepts no path and has no endpoints in the table. In the function
 deselects the scan-data inputs of the 8,924 scan registers, and in the shift mode their
 functional data inputs.
 
-The table was generated in run exceptions-1, on the routed netlist that ``make signoff`` built
-from commit f1bac78, whose RTL is that of the freeze. Endpoint names are those of that netlist.
+The table below was generated from the listing of signoff-11, on the routed netlist of route-4
+that ``make signoff`` built from commit 1577a7d, and endpoint names are those of that netlist.
+The findings in the text were first made in run exceptions-1 on the build of f1bac78, whose RTL
+is that of the freeze, and the counts of both runs are given where they differ.
 
 .. include:: exception_table.rst
 
@@ -131,7 +133,8 @@ The 64-path limit was not reached at any endpoint.
 
 The sign-off command counts 20 exceptions and 34,914 excepted endpoints of 53,828 timed ones, in
 signoff-7 and again in the whole sign-off run on the build of f1bac78. The listing finds the same
-20 exceptions and 34,906 endpoints summed over them. The sign-off command reports only the total,
+20 exceptions and 34,906 endpoints summed over them. On route-4 (signoff-11) the command counts
+35,328 of 54,454 and the listing 35,320, with every endpoint in one of the classes above. The sign-off command reports only the total,
 so the difference of 8 endpoints was not traced. The four reset-multiplexer inputs under the
 functional rst_n bound show that two ways of counting can differ at pins where a path ends
 without a check.
