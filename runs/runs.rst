@@ -276,3 +276,14 @@ before the clock tree. Area is the core's side and its utilization.
      - 58.5% routed
      - signoff-11.rst
 
+   * - ci-3
+     - 8372356
+     - CI from a clean clone, pass in 20 minutes
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ci-3.rst
+
