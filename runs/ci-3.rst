@@ -2,7 +2,7 @@ ci-3: CI from a clean clone of the final design
 ===============================================
 
 ``.ci/run`` ran on a clean clone of commit 8372356 with an empty HOME and 6 threads for the
-sign-off command, while nothing else ran on the machine, and passed in 20 minutes. It ran the
+sign-off command, partly beside the end of signoff-11, and passed in 20 minutes. It ran the
 sign-off command's design, bench, mutant and coverage checks (lock not applicable in a clone),
 the own checks on their bad inputs, synthesis, the cell count, placement, the floorplan check
 and its two bad floorplans, the equivalence check of the placed netlist (EQUIVALENT, exit 0) and
