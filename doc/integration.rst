@@ -7,11 +7,15 @@ core pairs (VDD, VSS) at 1.2 V, four I/O pairs (IOVDD, IOVSS) at 3.3 V and one e
 beside the video outputs. The pins, registers and SPI frame are specified in the interface
 document (dragonet-gc interface).
 
-The tables below marked as generated are written by ``make reports`` from the routed layout and
-its sign-off run, and are committed under ``doc/handoff``. Each names the run that it comes
-from. The layout in them is route-4, the final RTL in the frozen outline, built by
-``make signoff`` on a clean checkout of 1577a7d, and its sign-off run is signoff-11. The chip is
-not signed off (see Known limits).
+The views and tables belong to release 1.0, whose release commit is b5c383e (dragonet-gc
+release notes, Release 1.0). The tables below marked as generated are written by
+``make reports`` from the routed layout and its sign-off run, and are committed under
+``doc/handoff``. Each names the run that it comes from. The layout in them is route-4, the final
+RTL in the frozen outline. They were generated in signoff-11 (``make signoff`` on a clean
+checkout of 1577a7d). signoff-12, ``make signoff`` on a clean clone of the release commit, built
+every table again and found each equal to the committed one but for the run's name and commit,
+so the tables of signoff-11 stand. The I/O budget table names signoff-12, because the sign-off
+command's rebuilt check holds the committed table to the one that the run builds. The chip is not signed off (see Known limits).
 
 
 Views
@@ -56,6 +60,26 @@ Views
 
 The corners are slow_1p08V_125C, typ_1p20V_25C and fast_1p32V_m40C. The views are written from
 the final database, after the hold ECO described below.
+
+Rebuilding the views
+~~~~~~~~~~~~~~~~~~~~
+
+Every view of the release rebuilds from the release commit alone, with the kit in
+``$PDK_ROOT``, the flow scripts in ``$FLOW_HOME`` and the tools that the tools README names:
+
+::
+
+   git clone REPOSITORY dragonet-gc && cd dragonet-gc && git checkout b5c383e
+   make signoff SIGNOFF_THREADS=12 PNR_THREADS=8 REPORTS_RUN=NAME
+
+``make signoff`` builds synthesis, the layout and the GDS, runs the sign-off command and the own
+checks, writes the views to ``build/handoff`` and the reports to ``build/reports``, and reads
+the views back. The layout repeats exactly only at the same thread count of the layout tools:
+the release was built with ``PNR_THREADS=8``. ``make gds`` followed by ``make handoff`` gives
+the layout and the views without the sign-off run. The reports need a sign-off run in
+``build/signoff/dragonet``, and the I/O budget table the slack run in ``build/signoff/ports``,
+both of which ``make signoff`` makes. The committed tables can be compared with the rebuilt ones
+by ``diff`` of ``doc/handoff`` and ``build/reports``; they differ in the run's name and commit.
 
 GDS
 ~~~
@@ -120,7 +144,8 @@ Read-back
 their own and links each netlist with the kit's LEFs, and reads each Liberty view into the
 timer. Its summary is ``build/reports/models/readback.txt``. In handoff-1 the abstract read as
 2,490 x 2,490 um with 43 signal pins, 4 supply pins and 64 TopMetal2 pin shapes, and both
-netlists linked with the 64 pad cells, the seven SRAMs and the 43 ports.
+netlists linked with the 64 pad cells, the seven SRAMs and the 43 ports. In signoff-12 it read the same, with 69,546
+instances in the netlist and 153,932 in the physical netlist.
 
 
 Pads and bonding
@@ -300,7 +325,7 @@ Known limits and weaknesses
        routing, a fault of the check; an own script shows every signal segment on Metal1 to
        Metal5
      - 43 nets counted
-     - signoff-5 to signoff-11, ``signoff/pending``
+     - signoff-5 to signoff-12 and release-1, ``signoff/pending``
    * - echoes with a quadrature part, which one complex tap per delay cannot remove to -30 dB
        (bound derived in the LMS section)
      - near_echo -11.2 dB (bound -18.1 dB), window_echoes -21.7 dB (bound -23.1 dB)
@@ -337,6 +362,5 @@ Known limits and weaknesses
      - handoff-1
 
 Work that is listed and not started: cell recovery (the netlist's 57,056 logic cells are within
-the planned 58,000, and the enable multiplexers in front of held registers
-could move behind clock gates), the release run of the sign-off command with its release bars
-on this layout, and a chip-level read of the history window.
+the planned 58,000, and the enable multiplexers in front of held registers could move behind
+clock gates), power recovery, and a chip-level read of the history window.

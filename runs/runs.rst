@@ -287,3 +287,27 @@ before the clock tree. Area is the core's side and its utilization.
      - -
      - ci-3.rst
 
+   * - signoff-12
+     - b5c383e
+     - make signoff from a clean clone of the release candidate, compared with signoff-11's record:
+       SIGNOFF OPEN (routing top layer, a fault of the check), make signoff exit 0, every figure
+       equal to signoff-11's
+     - +0.834 ns
+     - 0
+     - +0.031 ns (shift, fast)
+     - none
+     - 0 (kit deck, main rules)
+     - 58.5% routed
+     - signoff-12.rst
+
+   * - release-1
+     - b5c383e
+     - the sign-off command's release run on the build of signoff-12: SIGNOFF FAIL, exit 1, with
+       only the listed routing top-layer item open
+     - +0.834 ns
+     - 0
+     - +0.031 ns (shift, fast)
+     - none
+     - 0 (kit deck, main rules)
+     - 58.5% routed
+     - release-1.rst

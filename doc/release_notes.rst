@@ -1,0 +1,93 @@
+dragonet-gc release notes
+=========================
+
+Release 1.0
+-----------
+
+Release commit: b5c383e. The views, reports and figures of this release were built from that
+commit by ``make signoff`` in a clean clone (run signoff-12), and the sign-off command's release
+run (run release-1) judged the same build. The commit that declares the release changes
+documents and run records only.
+
+What the block is
+~~~~~~~~~~~~~~~~~
+
+dragonet-gc is a ghost-cancelling composite video processor in IHP SG13G2: one flat chip,
+``dragonet_chip`` (level ``dragonet``), on a square die of 2,490 um with 64 pads, seven SRAMs,
+seal ring and metal fill. It takes 10-bit NTSC or PAL composite video at 27 MHz from the video
+ADC, mixes it to complex baseband at the colour subcarrier, removes echoes with a recursive
+canceller of 16 complex taps that adapt by LMS from the colour burst and from the ghost-cancel
+reference line (with a block solve of each averaged reference round), and drives 10-bit
+composite video with HS, VS and field flags back out at 27 MHz, 43 vid_clk cycles after it came
+in. The core runs at 135 MHz; a host programs it over SPI, and four scan chains serve test.
+The dragonet-gc specification and dragonet-gc interface describe it in full.
+
+Views handed over
+~~~~~~~~~~~~~~~~~
+
+Each view is rebuilt from the release commit; the Integration notes, section Views, give the
+targets and files, and section Rebuilding the views the commands.
+
+- GDS with pads, bond pads, seal ring and metal fill, and the routed DEF.
+- LEF abstract of the chip, for the package and the board.
+- Netlists without and with physical cells (fill, pad fillers, corners, bond pads).
+- Parasitics (SPEF) at slow_1p08V_125C, typ_1p20V_25C and fast_1p32V_m40C.
+- Constraints of the functional and the shift mode on the built clock trees.
+- Liberty timing models of both modes at the three corners, each written in a session of its
+  own corner.
+- Pad list, I/O budgets, timing excerpts, and the IR and EM report with its drop map, generated
+  and committed as the Integration notes' tables.
+
+Verdicts
+~~~~~~~~
+
+- signoff-12, ``make signoff SIGNOFF_THREADS=12 PNR_THREADS=8 REPORTS_RUN=signoff-12`` on a clean
+  clone of the release commit: exit 0. The sign-off command gave SIGNOFF OPEN, 29 checks passed,
+  only the routing top-layer item open; every own check passed and failed on its bad input; the
+  record check found every figure equal to signoff-11's.
+- release-1, ``signoff run signoff/dragonet.toml --release`` on the same build: exit 1, SIGNOFF
+  FAIL, 29 checks passed, the routing top-layer item the only one open. Under the release bars an
+  open item fails the run.
+- Neither run is SIGNOFF PASS, so release 1.0 is not signed off. The open item is a fault of the
+  check, listed with a 'tool:' reason; the own signal-layer check stands in for it.
+
+Figures of signoff-12 (run records signoff-12 and release-1 in the runs table): worst setup
++0.834 ns (functional mode, slow corner) at 135 MHz, worst hold +0.031 ns (shift mode, fast
+corner); every signal pad's I/O budget met in both modes at the slow and fast corners; 57,056
+logic cells with 9,028 registers; 58.5% routed utilization; 65.7 mW on the workload; IR drop
+0.53% on each rail; worst DC current density 0.824 of the limit; DRC clean on the kit's main
+rules and density, with the extra rules left out as at every release of this size; LVS 25 of 25;
+coverage 98.55% of lines and 97.90% of branches; mutants 29 of 30 and 19 of 20; latency 43
+vid_clk cycles; 10.0 core cycles per sample.
+
+Listed misses
+~~~~~~~~~~~~~
+
+- The routing top-layer item: the check counts the bond pads' own TopMetal2 pins as routing
+  (43 nets); a 'tool:' row in the pending list, with the own signal-layer check, which finds every
+  signal segment on Metal1 to Metal5, standing in.
+- near_echo (-11.2 dB) and window_echoes (-21.7 dB) against -30 dB: echoes with a quadrature
+  part, which one complex tap per delay can remove only to -18.1 and -23.1 dB (dragonet-gc
+  specification, LMS engine and reference averager).
+- Mutant survivors 14 (output FIFO full flag, equivalent by reasoning at the fixed latency, not
+  proved) and 103 (history read wait, which no run reaches, not proved).
+- The weaknesses in the Top-level test plan and the Integration notes, section Known limits and
+  weaknesses: the bench's runs near the sign-off command's advice of 40 s in
+  all (44 s in release-1; signoff-12 gave no note, so under 40 s), the one-cycle race of a take against a
+  lowered reference enable, the latency after an out-of-specification underflow, no chip-level
+  read of the history window, the deep bad input of the equivalence check without an answer.
+- Parasitics of the slow and fast corners: the typical extraction with its capacitance scaled by
+  1.12 and 0.88, estimates, since the kit has one extraction deck.
+
+Next release
+~~~~~~~~~~~~
+
+- Cell recovery, listed and not started: the netlist's 57,056 logic cells are within the planned
+  58,000, and the enable multiplexers in front of held registers could move behind clock gates.
+- Power recovery, listed and not started: the 65.7 mW of the workload (signoff-12) were measured
+  after the RTL freeze and not worked on since; the LMS engine and the averager keep the two
+  clock gates of the plan.
+- The routing top-layer item: tried again with each new version of the sign-off command; the
+  row in the pending list goes once the check stops counting the bond pads' own TopMetal2 pins.
+- A bench run that reads the history window at chip level, and a test that reaches the two
+  surviving mutants (or a proof that they are equivalent).
