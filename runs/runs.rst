@@ -311,3 +311,14 @@ before the clock tree. Area is the core's side and its utilization.
      - 0 (kit deck, main rules)
      - 58.5% routed
      - release-1.rst
+
+   * - ci-4
+     - f92b905
+     - CI from a clean clone of the release declaration, pass in 8 minutes
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ci-4.rst
