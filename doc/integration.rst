@@ -7,15 +7,15 @@ core pairs (VDD, VSS) at 1.2 V, four I/O pairs (IOVDD, IOVSS) at 3.3 V and one e
 beside the video outputs. The pins, registers and SPI frame are specified in the interface
 document (dragonet-gc interface).
 
-The views and tables belong to release 1.0, whose release commit is b5c383e (dragonet-gc
-release notes, Release 1.0). The tables below marked as generated are written by
-``make reports`` from the routed layout and its sign-off run, and are committed under
-``doc/handoff``. Each names the run that it comes from. The layout in them is route-4, the final
-RTL in the frozen outline. They were generated in signoff-11 (``make signoff`` on a clean
-checkout of 1577a7d). signoff-12, ``make signoff`` on a clean clone of the release commit, built
-every table again and found each equal to the committed one but for the run's name and commit,
-so the tables of signoff-11 stand. The I/O budget table names signoff-12, because the sign-off
-command's rebuilt check holds the committed table to the one that the run builds. The chip is not signed off (see Known limits).
+The views and tables belong to release 1.0, whose release commit is b5c383e (dragonet-gc release
+notes, Release 1.0). The tables below marked as generated are written by ``make reports`` from
+the routed layout and its sign-off run, and are committed under ``doc/handoff``. Each names the
+run that it comes from. The layout in them is route-4, the final RTL in the frozen outline. They
+were generated in signoff-11 (``make signoff`` on a clean checkout of 1577a7d). signoff-12,
+``make signoff`` on a clean clone of the release commit, built every table again and found each
+equal to the committed one but for the run's name and commit, so the tables of signoff-11 stand.
+The I/O budget table names signoff-12, because the sign-off command's rebuilt check holds the
+committed table to the one that the run builds. The chip is not signed off (see Known limits).
 
 
 Views
@@ -140,12 +140,12 @@ core_clk and spi_clk. The table names them.
 Read-back
 ~~~~~~~~~
 
-``make handoff-check`` reads the abstract and both netlists into the router in sessions of
-their own and links each netlist with the kit's LEFs, and reads each Liberty view into the
-timer. Its summary is ``build/reports/models/readback.txt``. In handoff-1 the abstract read as
-2,490 x 2,490 um with 43 signal pins, 4 supply pins and 64 TopMetal2 pin shapes, and both
-netlists linked with the 64 pad cells, the seven SRAMs and the 43 ports. In signoff-12 it read the same, with 69,546
-instances in the netlist and 153,932 in the physical netlist.
+``make handoff-check`` reads the abstract and both netlists into the router in sessions of their
+own and links each netlist with the kit's LEFs, and reads each Liberty view into the timer. Its
+summary is ``build/reports/models/readback.txt``. In handoff-1 the abstract read as 2,490 x
+2,490 um with 43 signal pins, 4 supply pins and 64 TopMetal2 pin shapes, and both netlists
+linked with the 64 pad cells, the seven SRAMs and the 43 ports. In signoff-12 it read the same,
+with 69,546 instances in the netlist and 153,932 in the physical netlist.
 
 
 Pads and bonding

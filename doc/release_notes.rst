@@ -72,8 +72,8 @@ Listed misses
 - Mutant survivors 14 (output FIFO full flag, equivalent by reasoning at the fixed latency, not
   proved) and 103 (history read wait, which no run reaches, not proved).
 - The weaknesses in the Top-level test plan and the Integration notes, section Known limits and
-  weaknesses: the bench's runs near the sign-off command's advice of 40 s in
-  all (44 s in release-1; signoff-12 gave no note, so under 40 s), the one-cycle race of a take against a
+  weaknesses: the bench's runs near the sign-off command's advice of 40 s in all (44 s in
+  release-1; signoff-12 gave no note, so under 40 s), the one-cycle race of a take against a
   lowered reference enable, the latency after an out-of-specification underflow, no chip-level
   read of the history window, the deep bad input of the equivalence check without an answer.
 - Parasitics of the slow and fast corners: the typical extraction with its capacitance scaled by
