@@ -13,13 +13,19 @@ module async_fifo #(
     input  logic                  rd_en,
     output logic [WIDTH-1:0]      rd_data,
     output logic                  rd_empty,
-    output logic [DEPTH_LOG2:0]   rd_level
+    output logic [DEPTH_LOG2:0]   rd_level,
+
+    input  logic                  test_mode
 );
 
     localparam int DEPTH = 1 << DEPTH_LOG2;
     localparam logic [DEPTH_LOG2:0] FULL_DIFFERENCE = (DEPTH_LOG2 + 1)'(3) << (DEPTH_LOG2 - 1);
 
+    // Each word is written by a block of its own on its own gated clock, which the simulator
+    // reports as several drivers of one array. No word has two drivers.
+    /* verilator lint_off MULTIDRIVEN */
     logic [WIDTH-1:0] storage [DEPTH];
+    /* verilator lint_on MULTIDRIVEN */
 
     logic [DEPTH_LOG2:0] wr_binary;
     logic [DEPTH_LOG2:0] wr_gray;
@@ -51,14 +57,23 @@ module async_fifo #(
         end
     end
 
-    // storage
-    always_ff @(posedge wr_clk or negedge wr_rst_n) begin
-        if (!wr_rst_n) begin
-            for (int index = 0; index < DEPTH; index++) begin
-                storage[index] <= '0;
+    // storage, a gated clock for each word
+    for (genvar word = 0; word < DEPTH; word++) begin : g_word
+        logic word_clk;
+
+        clock_gate u_word_gate (
+            .clk         (wr_clk),
+            .enable      (wr_push && (wr_binary[DEPTH_LOG2-1:0] == DEPTH_LOG2'(word))),
+            .test_enable (test_mode),
+            .gclk        (word_clk)
+        );
+
+        always_ff @(posedge word_clk or negedge wr_rst_n) begin
+            if (!wr_rst_n) begin
+                storage[word] <= '0;
+            end else begin
+                storage[word] <= wr_data;
             end
-        end else if (wr_push) begin
-            storage[wr_binary[DEPTH_LOG2-1:0]] <= wr_data;
         end
     end
 

@@ -197,7 +197,8 @@ module dragonet_core #(
         .in_valid        (in_valid),
         .in_sample       (in_sample),
         .event_overflow  (event_input_overflow),
-        .capture_active  (capture_active)
+        .capture_active  (capture_active),
+        .test_mode       (test_mode)
     );
 
     sync_separator u_sync_separator (
@@ -427,7 +428,8 @@ module dragonet_core #(
         .vout_vs          (vout_vs),
         .vout_field       (vout_field),
         .output_started   (output_started),
-        .event_error      (event_output_error)
+        .event_error      (event_output_error),
+        .test_mode        (test_mode)
     );
 
     spi_port u_spi_port (

@@ -9,7 +9,8 @@ module video_input (
     output logic       in_valid,
     output logic [9:0] in_sample,
     output logic       event_overflow,
-    output logic       capture_active
+    output logic       capture_active,
+    input  logic       test_mode
 );
 
     // capture at the pads
@@ -80,17 +81,18 @@ module video_input (
         .WIDTH      (10),
         .DEPTH_LOG2 (3)
     ) u_input_fifo (
-        .wr_clk   (vid_clk),
-        .wr_rst_n (vid_rst_n),
-        .wr_en    (write_enable),
-        .wr_data  (adc_capture),
-        .wr_full  (write_full),
-        .rd_clk   (core_clk),
-        .rd_rst_n (core_rst_n),
-        .rd_en    (!read_empty),
-        .rd_data  (read_data),
-        .rd_empty (read_empty),
-        .rd_level (read_level)
+        .wr_clk    (vid_clk),
+        .wr_rst_n  (vid_rst_n),
+        .wr_en     (write_enable),
+        .wr_data   (adc_capture),
+        .wr_full   (write_full),
+        .rd_clk    (core_clk),
+        .rd_rst_n  (core_rst_n),
+        .rd_en     (!read_empty),
+        .rd_data   (read_data),
+        .rd_empty  (read_empty),
+        .rd_level  (read_level),
+        .test_mode (test_mode)
     );
 
     // Words read while the write side is stopped are left over from before a reset of one

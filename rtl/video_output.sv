@@ -13,7 +13,8 @@ module video_output (
     output logic       vout_vs,
     output logic       vout_field,
     output logic       output_started,
-    output logic       event_error
+    output logic       event_error,
+    input  logic       test_mode
 );
 
     localparam int START_LEVEL = 4;
@@ -138,17 +139,18 @@ module video_output (
         .WIDTH      (13),
         .DEPTH_LOG2 (4)
     ) u_fifo (
-        .wr_clk   (core_clk),
-        .wr_rst_n (core_rst_n),
-        .wr_en    (write_enable),
-        .wr_data  (write_word),
-        .wr_full  (fifo_full),
-        .rd_clk   (vid_clk),
-        .rd_rst_n (vid_rst_n),
-        .rd_en    (read_enable),
-        .rd_data  (read_word),
-        .rd_empty (fifo_empty),
-        .rd_level (read_level)
+        .wr_clk    (core_clk),
+        .wr_rst_n  (core_rst_n),
+        .wr_en     (write_enable),
+        .wr_data   (write_word),
+        .wr_full   (fifo_full),
+        .rd_clk    (vid_clk),
+        .rd_rst_n  (vid_rst_n),
+        .rd_en     (read_enable),
+        .rd_data   (read_word),
+        .rd_empty  (fifo_empty),
+        .rd_level  (read_level),
+        .test_mode (test_mode)
     );
 
     // vid side

@@ -35,17 +35,18 @@ module fifo_lane #(
         .WIDTH      (WIDTH),
         .DEPTH_LOG2 (DEPTH_LOG2)
     ) dut (
-        .wr_clk   (wr_clk),
-        .wr_rst_n (wr_rst_n),
-        .wr_en    (wr_en),
-        .wr_data  (wr_data),
-        .wr_full  (wr_full),
-        .rd_clk   (rd_clk),
-        .rd_rst_n (rd_rst_n),
-        .rd_en    (rd_en),
-        .rd_data  (rd_data),
-        .rd_empty (rd_empty),
-        .rd_level (rd_level)
+        .wr_clk    (wr_clk),
+        .wr_rst_n  (wr_rst_n),
+        .wr_en     (wr_en),
+        .wr_data   (wr_data),
+        .wr_full   (wr_full),
+        .rd_clk    (rd_clk),
+        .rd_rst_n  (rd_rst_n),
+        .rd_en     (rd_en),
+        .rd_data   (rd_data),
+        .rd_empty  (rd_empty),
+        .rd_level  (rd_level),
+        .test_mode (1'b0)
     );
 
     initial begin

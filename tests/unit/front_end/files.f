@@ -1,3 +1,5 @@
+rtl/clock_gate.sv
+tests/unit/control/kit_cells.sv
 rtl/synchronizer.sv
 rtl/async_fifo.sv
 rtl/carrier_sine.sv

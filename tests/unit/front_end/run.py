@@ -47,7 +47,7 @@ def main():
     results = []
 
     for module in FRONT_END_MODULES:
-        results.append(step("lint " + module, ["verilator", "--lint-only", "-Wall", "--top-module", module] + files))
+        results.append(step("lint " + module, ["verilator", "--lint-only", "-Wall", "-Wno-DECLFILENAME", "--top-module", module] + files))
 
     results.append(step("vectors", [sys.executable, os.path.join(HERE, "make_vectors.py"), vectors]))
 

@@ -35,7 +35,9 @@ module video_input_tb;
         .core_rst_n     (core_rst_n),
         .in_valid       (in_valid),
         .in_sample      (in_sample),
-        .event_overflow (event_overflow)
+        .event_overflow (event_overflow),
+        .capture_active (),
+        .test_mode      (1'b0)
     );
 
     int errors;
