@@ -55,7 +55,7 @@ $(PORT_DIR)/%.tsv:
 io-budgets: port-timing
 	$(PYTHON) scripts/io_budgets.py --signoff $(REPORTS_SIGNOFF) --ports $(PORT_DIR) --pad-list $(PAD_LIST) \
 		--mode func --mode shift --corner slow=$(PORT_CORNER_slow) --corner fast=$(PORT_CORNER_fast) \
-		--run $(REPORTS_RUN) --output $(REPORTS_DIR)/io_budgets.rst
+		--output $(REPORTS_DIR)/io_budgets.rst
 
 # the hand-off views read back in fresh sessions: abstract and netlists, parasitics against the run's,
 # and the Liberty views timed in a top of their own against the flat port tables
@@ -114,7 +114,7 @@ io-budgets-bad:
 	sed -i 's/^spi_mosi\tinput\tmin\t[^\t]*\t.*/spi_mosi\tinput\tmin\tnone\t-\t-\t-\t-/' $(CHECKS_DIR)/ports_gap/func_slow.tsv
 	$(call CHECKS_EXPECT_FAIL,io_budgets,$(PYTHON) scripts/io_budgets.py --signoff $(REPORTS_SIGNOFF) \
 		--ports $(CHECKS_DIR)/ports_gap --pad-list $(PAD_LIST) --mode func --mode shift \
-		--corner slow=$(PORT_CORNER_slow) --corner fast=$(PORT_CORNER_fast) --run bad \
+		--corner slow=$(PORT_CORNER_slow) --corner fast=$(PORT_CORNER_fast) \
 		--output $(CHECKS_DIR)/io_budgets_bad.rst,'FAIL  spi_mosi func slow corner: no hold slack')
 
 # the pad list with two nets exchanged, a centre moved and a cell changed, held to the real GDS
