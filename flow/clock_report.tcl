@@ -80,6 +80,76 @@ foreach net [$block getNets] {
     }
 }
 puts $report "clock nets over a fanout of 8: $over"
+
+# clock gates: each gate's clock pin, and the register clock pins below the gates against the free ones
+proc tree_sinks {net} {
+    set sinks {}
+    set nets [list $net]
+    while {[llength $nets] > 0} {
+        set nets [lassign $nets net]
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            if {[regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} {
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                        lappend nets [$output getNet]
+                    }
+                }
+            } else {
+                lappend sinks [$inst getName]/[[$iterm getMTerm] getName]
+            }
+        }
+    }
+    return $sinks
+}
+
+set gated_pins {}
+foreach clock {core_clk vid_clk spi_clk} {
+    set gate_pins {}
+    set below {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} {
+            continue
+        }
+        set clock_pin [get_pins [$inst getName]/CLK]
+        if {[lsearch -exact [get_property $clock_pin clocks] [get_clocks $clock]] < 0} {
+            continue
+        }
+        lappend gate_pins $clock_pin
+        foreach sink [tree_sinks [[$inst findITerm GCLK] getNet]] {
+            lappend below $sink
+        }
+    }
+    if {[llength $gate_pins] == 0} {
+        puts $report [format "%-9s gates 0" $clock]
+        continue
+    }
+    set below_registers [get_pins -quiet $below -filter "is_clock==1"]
+    set below_names {}
+    foreach pin $below_registers {
+        lappend below_names [get_full_name $pin]
+    }
+    set below_names [lsort $below_names]
+    set free_pins {}
+    foreach pin [all_registers -clock $clock -clock_pins] {
+        if {[lsearch -sorted -exact $below_names [get_full_name $pin]] < 0} {
+            lappend free_pins $pin
+        }
+    }
+    lappend gated_pins {*}$below_registers
+    puts $report [format "%-9s gates %d, %d pins below them, %d registers" $clock [llength $gate_pins] \
+        [llength $below] [llength $below_registers]]
+    foreach {label pins} [list "gate CLK" $gate_pins "below gates" $below_registers "free registers" $free_pins] {
+        if {[llength $pins] == 0} {
+            continue
+        }
+        lassign [arrival_spread $pins] count low mean high
+        puts $report [format "  %-15s %6d %7.3f %7.3f %7.3f" $label $count $low $mean $high]
+    }
+}
 close $report
 
 report_clock_skew
