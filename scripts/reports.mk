@@ -123,3 +123,71 @@ pad-list-bad:
 	$(PYTHON) tests/cases/pad_list_faults.py --pad-list $(PAD_LIST) --output $(CHECKS_DIR)/pad_list_faults.rst
 	$(call CHECKS_EXPECT_FAIL,pad_list,$(CHECKS_LAYOUT_PYTHON) scripts/check_pad_ring.py --gds $(CHECKS_GDS) \
 		--interface doc/interface.rst --pads flow/pads.tcl --pad-list $(CHECKS_DIR)/pad_list_faults.rst,'FAIL  4 mismatches')
+
+# Registers that take their own output back to D within two cells, and registers behind clock
+# gates, by unit of the synthesized netlist, with the holding registers' power when a power table
+# is given. POWER_TABLE= leaves the power out.
+HOLD_NETLIST ?= $(BUILD)/synth/dragonet_chip.v
+POWER_TABLE ?= $(REPORTS_SIGNOFF)/power/instances.tsv
+POWER_REPORT ?= $(REPORTS_SIGNOFF)/report.json
+POWER_NETLIST ?= $(FLOW_RESULTS)/6_final.v
+POWER_LIBS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib \
+	$(SRAM_LIBS)/RM_IHPSG13_1P_256x32_c2_bm_bist_typ_1p20V_25C.lib \
+	$(SRAM_LIBS)/RM_IHPSG13_1P_256x48_c2_bm_bist_typ_1p20V_25C.lib
+UNIT_POWER ?= $(REPORTS_DIR)/unit_power.rst
+UNIT_POWER_BEFORE ?= doc/power/unit_power_1.0.rst
+UNIT_POWER_AFTER ?= $(UNIT_POWER)
+
+.PHONY: hold-registers unit-power unit-power-compare hold-registers-bad unit-power-bad
+
+hold-registers:
+	mkdir -p $(REPORTS_DIR)
+	$(PYTHON) scripts/hold_registers.py --netlist $(HOLD_NETLIST) $(addprefix --liberty ,$(POWER_LIBS)) \
+		$(if $(POWER_TABLE),--power $(POWER_TABLE)) > $(REPORTS_DIR)/hold_registers.txt \
+		|| { cat $(REPORTS_DIR)/hold_registers.txt; exit 1; }
+	cat $(REPORTS_DIR)/hold_registers.txt
+
+# power of each unit of a sign-off run, by class, with the class totals held to the run's report
+unit-power:
+	mkdir -p $(dir $(UNIT_POWER))
+	$(PYTHON) scripts/unit_power.py table --power $(POWER_TABLE) --report $(POWER_REPORT) --netlist $(POWER_NETLIST) \
+		--sdc constraints/func.sdc $(addprefix --liberty ,$(POWER_LIBS)) --run $(REPORTS_RUN) --output $(UNIT_POWER)
+
+unit-power-compare:
+	mkdir -p $(REPORTS_DIR)
+	$(PYTHON) scripts/unit_power.py compare --before $(UNIT_POWER_BEFORE) --after $(UNIT_POWER_AFTER) \
+		--output $(REPORTS_DIR)/unit_power_compare.rst
+
+# the synthesized netlist with one register's D on a declared net that nothing drives, and on a
+# net that is not declared at all
+HOLD_BAD_DIR = $(CHECKS_DIR)/hold_registers_bad
+HOLD_BAD_REGISTER = u_core.u_decimator.history[0][0]$$_DFFE_PP0P_
+
+hold-registers-bad:
+	rm -rf $(HOLD_BAD_DIR)
+	mkdir -p $(HOLD_BAD_DIR)
+	$(PYTHON) tests/cases/rename_data_net.py --netlist $(HOLD_NETLIST) --register '$(HOLD_BAD_REGISTER)' \
+		--declare --output $(HOLD_BAD_DIR)/open_data.v
+	$(call CHECKS_EXPECT_FAIL,hold_registers_open,$(PYTHON) scripts/hold_registers.py \
+		--netlist $(HOLD_BAD_DIR)/open_data.v $(addprefix --liberty ,$(POWER_LIBS)),'FAIL  net .* has no driver')
+	$(PYTHON) tests/cases/rename_data_net.py --netlist $(HOLD_NETLIST) --register '$(HOLD_BAD_REGISTER)' \
+		--output $(HOLD_BAD_DIR)/undeclared_data.v
+	$(call CHECKS_EXPECT_FAIL,hold_registers_undeclared,$(PYTHON) scripts/hold_registers.py \
+		--netlist $(HOLD_BAD_DIR)/undeclared_data.v $(addprefix --liberty ,$(POWER_LIBS)),'FAIL  .* is not declared')
+
+# the power table cut off inside a line, and the run's report with its clock power 0.1 mW higher
+POWER_BAD_DIR = $(CHECKS_DIR)/unit_power_bad
+UNIT_POWER_BAD = $(PYTHON) scripts/unit_power.py table --netlist $(POWER_NETLIST) --sdc constraints/func.sdc \
+	$(addprefix --liberty ,$(POWER_LIBS)) --run bad --output $(POWER_BAD_DIR)/unit_power.rst
+
+unit-power-bad:
+	rm -rf $(POWER_BAD_DIR)
+	mkdir -p $(POWER_BAD_DIR)
+	head -c 5000000 $(POWER_TABLE) > $(POWER_BAD_DIR)/instances.tsv
+	$(call CHECKS_EXPECT_FAIL,unit_power_cut,$(UNIT_POWER_BAD) --power $(POWER_BAD_DIR)/instances.tsv \
+		--report $(POWER_REPORT),'FAIL  .*: unreadable line')
+	$(PYTHON) -c 'import json, sys; report = json.load(open(sys.argv[1])); report["figures"]["clock_power_mw"] += 0.1; \
+		json.dump(report, open(sys.argv[2], "w"), indent=1)' $(POWER_REPORT) $(POWER_BAD_DIR)/report.json
+	$(call CHECKS_EXPECT_FAIL,unit_power_totals,$(UNIT_POWER_BAD) --power $(POWER_TABLE) \
+		--report $(POWER_BAD_DIR)/report.json,'FAIL  clock power')
