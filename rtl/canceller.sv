@@ -38,7 +38,8 @@ module canceller #(
     input  logic [9:0]        hist_addr,
     output logic              hist_ack,
     output logic [31:0]       hist_rdata,
-    output logic              event_saturation
+    output logic              event_saturation,
+    input  logic              test_mode
 );
 
     localparam int UNITS = (TAPS - 8) / 8;
@@ -285,7 +286,8 @@ module canceller #(
             .increment     (increment_go),
             .increment_tap (increment_tap),
             .value_i       (value_i),
-            .value_q       (value_q)
+            .value_q       (value_q),
+            .test_mode     (test_mode)
         );
     end
 

@@ -15,11 +15,17 @@ module coefficient_bank #(
     input  logic        increment,
     input  logic [4:0]  increment_tap,
     input  logic [23:0] value_i,
-    input  logic [23:0] value_q
+    input  logic [23:0] value_q,
+
+    input  logic        test_mode
 );
 
+    // Every coefficient is written by a separate block on a gated clock, which the simulator
+    // reports as several drivers of one array. No coefficient has two drivers.
+    /* verilator lint_off MULTIDRIVEN */
     logic [23:0] coef_i [8];
     logic [23:0] coef_q [8];
+    /* verilator lint_on MULTIDRIVEN */
 
     // one read port serves the tap unit, the increment and the register window
     assign c_i = coef_i[tap_select];
@@ -41,20 +47,38 @@ module coefficient_bank #(
         end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            for (int tap = 0; tap < 8; tap++) begin
+    // a gate for each part of each tap
+    for (genvar tap = 0; tap < 8; tap++) begin : g_tap
+        logic coef_i_clk;
+        logic coef_q_clk;
+
+        clock_gate u_coef_i_gate (
+            .clk         (clk),
+            .enable      (load_i[tap]),
+            .test_enable (test_mode),
+            .gclk        (coef_i_clk)
+        );
+
+        clock_gate u_coef_q_gate (
+            .clk         (clk),
+            .enable      (load_q[tap]),
+            .test_enable (test_mode),
+            .gclk        (coef_q_clk)
+        );
+
+        always_ff @(posedge coef_i_clk or negedge rst_n) begin
+            if (!rst_n) begin
                 coef_i[tap] <= '0;
-                coef_q[tap] <= '0;
+            end else begin
+                coef_i[tap] <= value_i;
             end
-        end else begin
-            for (int tap = 0; tap < 8; tap++) begin
-                if (load_i[tap]) begin
-                    coef_i[tap] <= value_i;
-                end
-                if (load_q[tap]) begin
-                    coef_q[tap] <= value_q;
-                end
+        end
+
+        always_ff @(posedge coef_q_clk or negedge rst_n) begin
+            if (!rst_n) begin
+                coef_q[tap] <= '0;
+            end else begin
+                coef_q[tap] <= value_q;
             end
         end
     end

@@ -294,7 +294,8 @@ module dragonet_core #(
         .hist_addr         (hist_addr),
         .hist_ack          (hist_ack),
         .hist_rdata        (hist_rdata),
-        .event_saturation  (event_saturation)
+        .event_saturation  (event_saturation),
+        .test_mode         (test_mode)
     );
 
     lms_engine #(

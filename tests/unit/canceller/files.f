@@ -1,3 +1,5 @@
+rtl/clock_gate.sv
+tests/unit/control/kit_cells.sv
 rtl/sram_256x32.sv
 rtl/tap_unit.sv
 rtl/coefficient_bank.sv

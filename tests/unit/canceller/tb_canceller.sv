@@ -81,7 +81,8 @@ module tb_canceller;
         .hist_addr         (hist_addr),
         .hist_ack          (hist_ack),
         .hist_rdata        (hist_rdata),
-        .event_saturation  (event_saturation)
+        .event_saturation  (event_saturation),
+        .test_mode         (1'b0)
     );
 
     int errors = 0;
