@@ -442,7 +442,8 @@ module canceller #(
         .hist_req     (hist_req),
         .hist_addr    (hist_addr),
         .hist_ack     (hist_ack),
-        .hist_rdata   (hist_rdata)
+        .hist_rdata   (hist_rdata),
+        .test_mode    (test_mode)
     );
 
     // one accumulator for every unit, running in every cycle since idle units give zero products.

@@ -19,7 +19,9 @@ module history_sequencer #(
     input  logic                hist_req,
     input  logic [9:0]          hist_addr,
     output logic                hist_ack,
-    output logic [31:0]         hist_rdata
+    output logic [31:0]         hist_rdata,
+
+    input  logic                test_mode
 );
 
     localparam int WINDOW = (TAPS - 8) / 2;
@@ -31,8 +33,16 @@ module history_sequencer #(
     logic [9:0] slot_filled;
     logic [9:0] slot_win_a;
     logic [9:0] slot_win_b;
+    logic       slot_start_clk;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    clock_gate u_slot_start_gate (
+        .clk         (clk),
+        .enable      (slot_start),
+        .test_enable (test_mode),
+        .gclk        (slot_start_clk)
+    );
+
+    always_ff @(posedge slot_start_clk or negedge rst_n) begin
         if (!rst_n) begin
             next_index  <= '0;
             next_filled <= '0;
@@ -40,7 +50,7 @@ module history_sequencer #(
             slot_filled <= '0;
             slot_win_a  <= 10'd9;
             slot_win_b  <= 10'd9;
-        end else if (slot_start) begin
+        end else begin
             next_index  <= next_index + 10'd1;
             next_filled <= (next_filled == 10'd1023) ? next_filled : next_filled + 10'd1;
             slot_index  <= next_index;
