@@ -48,9 +48,13 @@ module canceller #(
     logic [2:0]  fifo_count;
     logic [1:0]  fifo_write;
     logic [1:0]  fifo_read;
+    // Every entry is written by a separate block on a gated clock, which the simulator reports
+    // as several drivers of one array. No entry has two drivers.
+    /* verilator lint_off MULTIDRIVEN */
     logic [15:0] fifo_i [4];
     logic [15:0] fifo_q [4];
     logic [7:0]  fifo_tags [4];
+    /* verilator lint_on MULTIDRIVEN */
     logic [15:0] head_i;
     logic [15:0] head_q;
     logic [7:0]  head_tags;
@@ -67,25 +71,55 @@ module canceller #(
         if (!rst_n) begin
             fifo_count   <= '0;
             fifo_write   <= '0;
-            fifo_read    <= '0;
             head_settled <= 1'b0;
-            for (int entry = 0; entry < 4; entry++) begin
-                fifo_i[entry]    <= '0;
-                fifo_q[entry]    <= '0;
-                fifo_tags[entry] <= '0;
-            end
         end else begin
             fifo_count   <= fifo_fill + {2'd0, dc_valid};
             head_settled <= (fifo_count != 3'd0) && !slot_start;
-            if (slot_start) begin
-                fifo_read <= fifo_read + 2'd1;
-            end
             if (dc_valid) begin
-                fifo_write            <= fifo_write + 2'd1;
-                fifo_i[fifo_write]    <= dc_i;
-                fifo_q[fifo_write]    <= dc_q;
-                fifo_tags[fifo_write] <= dc_tags;
+                fifo_write <= fifo_write + 2'd1;
             end
+        end
+    end
+
+    // entries, a gate each
+    for (genvar entry = 0; entry < 4; entry++) begin : g_fifo_entry
+        logic fifo_entry_clk;
+
+        clock_gate u_fifo_entry_gate (
+            .clk         (clk),
+            .enable      (dc_valid && (fifo_write == 2'(entry))),
+            .test_enable (test_mode),
+            .gclk        (fifo_entry_clk)
+        );
+
+        always_ff @(posedge fifo_entry_clk or negedge rst_n) begin
+            if (!rst_n) begin
+                fifo_i[entry]    <= '0;
+                fifo_q[entry]    <= '0;
+                fifo_tags[entry] <= '0;
+            end else begin
+                fifo_i[entry]    <= dc_i;
+                fifo_q[entry]    <= dc_q;
+                fifo_tags[entry] <= dc_tags;
+            end
+        end
+    end
+
+    // registers loaded as a slot starts
+    logic slot_start_clk;
+
+    clock_gate u_slot_start_gate (
+        .clk         (clk),
+        .enable      (slot_start),
+        .test_enable (test_mode),
+        .gclk        (slot_start_clk)
+    );
+
+    always_ff @(posedge slot_start_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            fifo_read <= '0;
+        end else begin
+            fifo_read <= fifo_read + 2'd1;
         end
     end
 
@@ -95,10 +129,10 @@ module canceller #(
 
     assign head_pos = head_tags[0] ? 4'd0 : ((last_pos == 4'd15) ? 4'd15 : last_pos + 4'd1);
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge slot_start_clk or negedge rst_n) begin
         if (!rst_n) begin
             last_pos <= 4'd15;
-        end else if (slot_start) begin
+        end else begin
             last_pos <= head_pos;
         end
     end
@@ -133,27 +167,43 @@ module canceller #(
     logic        operand_cancel;
     logic [7:0]  result_tags;
 
+    always_ff @(posedge slot_start_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            slot_x_i    <= '0;
+            slot_x_q    <= '0;
+            slot_tags   <= '0;
+            slot_cancel <= 1'b0;
+        end else begin
+            slot_x_i    <= head_i;
+            slot_x_q    <= head_q;
+            slot_tags   <= head_tags;
+            slot_cancel <= cfg_cancel_enable;
+        end
+    end
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            slot_x_i       <= '0;
-            slot_x_q       <= '0;
-            slot_tags      <= '0;
-            slot_cancel    <= 1'b0;
             operand_cancel <= 1'b0;
-            result_tags    <= '0;
+        end else if (stage[1]) begin
+            operand_cancel <= slot_cancel;
+        end
+    end
+
+    // result tags, taken in cycle 8
+    logic result_tags_clk;
+
+    clock_gate u_result_tags_gate (
+        .clk         (clk),
+        .enable      (stage[8]),
+        .test_enable (test_mode),
+        .gclk        (result_tags_clk)
+    );
+
+    always_ff @(posedge result_tags_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            result_tags <= '0;
         end else begin
-            if (slot_start) begin
-                slot_x_i    <= head_i;
-                slot_x_q    <= head_q;
-                slot_tags   <= head_tags;
-                slot_cancel <= cfg_cancel_enable;
-            end
-            if (stage[1]) begin
-                operand_cancel <= slot_cancel;
-            end
-            if (stage[8]) begin
-                result_tags <= slot_tags;
-            end
+            result_tags <= slot_tags;
         end
     end
 
@@ -212,17 +262,31 @@ module canceller #(
         if (!coef_rst_n) begin
             clear_pending     <= 1'b0;
             increment_pending <= 1'b0;
-            increment_tap     <= '0;
-            increment_i       <= '0;
-            increment_q       <= '0;
         end else begin
             clear_pending     <= (clear_pending && !clear_go) || cmd_clear_taps;
             increment_pending <= increment_take || (increment_pending && !increment_go);
-            if (increment_take) begin
-                increment_tap <= upd_tap;
-                increment_i   <= upd_inc_i;
-                increment_q   <= upd_inc_q;
-            end
+        end
+    end
+
+    // taken increment
+    logic increment_clk;
+
+    clock_gate u_increment_gate (
+        .clk         (clk),
+        .enable      (increment_take),
+        .test_enable (test_mode),
+        .gclk        (increment_clk)
+    );
+
+    always_ff @(posedge increment_clk or negedge coef_rst_n) begin
+        if (!coef_rst_n) begin
+            increment_tap <= '0;
+            increment_i   <= '0;
+            increment_q   <= '0;
+        end else begin
+            increment_tap <= upd_tap;
+            increment_i   <= upd_inc_i;
+            increment_q   <= upd_inc_q;
         end
     end
 
@@ -313,24 +377,41 @@ module canceller #(
 
     always_ff @(posedge clk or negedge coef_rst_n) begin
         if (!coef_rst_n) begin
-            coef_ack   <= 1'b0;
-            coef_rdata <= '0;
+            coef_ack <= 1'b0;
         end else begin
             coef_ack <= write_go || read_go;
-            if (read_go) begin
-                coef_rdata <= '0;
-                for (int bank = 0; bank < BANKS; bank++) begin
-                    if (read_in_range && (coef_addr[5:4] == 2'(bank))) begin
-                        coef_rdata <= coef_addr[0] ? bank_c_q[bank] : bank_c_i[bank];
-                    end
+        end
+    end
+
+    logic coef_rdata_clk;
+
+    clock_gate u_coef_rdata_gate (
+        .clk         (clk),
+        .enable      (read_go),
+        .test_enable (test_mode),
+        .gclk        (coef_rdata_clk)
+    );
+
+    always_ff @(posedge coef_rdata_clk or negedge coef_rst_n) begin
+        if (!coef_rst_n) begin
+            coef_rdata <= '0;
+        end else begin
+            coef_rdata <= '0;
+            for (int bank = 0; bank < BANKS; bank++) begin
+                if (read_in_range && (coef_addr[5:4] == 2'(bank))) begin
+                    coef_rdata <= coef_addr[0] ? bank_c_q[bank] : bank_c_i[bank];
                 end
             end
         end
     end
 
     // near unit operands: taps 7 down to 0 in cycles 2 to 9, so delay 1 comes last
+    // Every row is written by a separate block on a gated clock, which the simulator reports as
+    // several drivers of one array. No row has two drivers.
+    /* verilator lint_off MULTIDRIVEN */
     logic [15:0] near_hist_i [9];
     logic [15:0] near_hist_q [9];
+    /* verilator lint_on MULTIDRIVEN */
     logic [1:0]  y_outstanding;
     logic        near_pending;
     logic        near_active;
@@ -505,25 +586,54 @@ module canceller #(
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             y_valid          <= 1'b0;
-            y_tags           <= '0;
             event_saturation <= 1'b0;
             y_outstanding    <= '0;
-            for (int delay = 0; delay < 9; delay++) begin
-                near_hist_i[delay] <= '0;
-                near_hist_q[delay] <= '0;
-            end
         end else begin
             y_valid          <= y_load;
             event_saturation <= y_load && (saturated_i || saturated_q);
             y_outstanding    <= y_outstanding + {1'b0, slot_start} - {1'b0, y_load};
-            if (y_load) begin
-                y_tags         <= result_tags;
-                near_hist_i[0] <= rounded_i;
-                near_hist_q[0] <= rounded_q;
-                for (int delay = 1; delay < 9; delay++) begin
-                    near_hist_i[delay] <= near_hist_i[delay - 1];
-                    near_hist_q[delay] <= near_hist_q[delay - 1];
-                end
+        end
+    end
+
+    // y register and near shift register, 296 bits on three gates of one enable
+    logic [2:0]  y_load_clk;
+    logic [15:0] near_next_i [9];
+    logic [15:0] near_next_q [9];
+
+    for (genvar part = 0; part < 3; part++) begin : g_y_load
+        clock_gate u_y_load_gate (
+            .clk         (clk),
+            .enable      (y_load),
+            .test_enable (test_mode),
+            .gclk        (y_load_clk[part])
+        );
+    end
+
+    always_comb begin
+        near_next_i[0] = rounded_i;
+        near_next_q[0] = rounded_q;
+        for (int delay = 1; delay < 9; delay++) begin
+            near_next_i[delay] = near_hist_i[delay - 1];
+            near_next_q[delay] = near_hist_q[delay - 1];
+        end
+    end
+
+    always_ff @(posedge y_load_clk[0] or negedge rst_n) begin
+        if (!rst_n) begin
+            y_tags <= '0;
+        end else begin
+            y_tags <= result_tags;
+        end
+    end
+
+    for (genvar delay = 0; delay < 9; delay++) begin : g_near_hist
+        always_ff @(posedge y_load_clk[delay / 3] or negedge rst_n) begin
+            if (!rst_n) begin
+                near_hist_i[delay] <= '0;
+                near_hist_q[delay] <= '0;
+            end else begin
+                near_hist_i[delay] <= near_next_i[delay];
+                near_hist_q[delay] <= near_next_q[delay];
             end
         end
     end
@@ -539,15 +649,24 @@ module canceller #(
     // delay-1 loop: y[n-1] must be in the y register when the near unit takes it in cycle 9,
     // and y[n] must be loaded within 10 cycles, counting that cycle
     logic [3:0] loop_age;
+    logic       loop_age_clk;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    // only the assertions read loop_age, so synthesis removes it together with its gate
+    clock_gate u_loop_age_gate (
+        .clk         (clk),
+        .enable      (stage[9] || y_load || ((loop_age != 4'd0) && (loop_age != 4'd15))),
+        .test_enable (test_mode),
+        .gclk        (loop_age_clk)
+    );
+
+    always_ff @(posedge loop_age_clk or negedge rst_n) begin
         if (!rst_n) begin
             loop_age <= '0;
         end else if (stage[9]) begin
             loop_age <= 4'd2;
         end else if (y_load) begin
             loop_age <= '0;
-        end else if ((loop_age != 4'd0) && (loop_age != 4'd15)) begin
+        end else begin
             loop_age <= loop_age + 4'd1;
         end
     end
