@@ -113,6 +113,46 @@ module tb_canceller;
         end
     end
 
+    // gate enables, known from the first clock edge in reset on
+    localparam int BANKS = TAPS / 8;
+
+    logic [16*BANKS-1:0] bank_enables;
+    logic [12:0]         unit_enables;
+
+    for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank_enables
+        for (genvar tap = 0; tap < 8; tap++) begin : g_tap_enables
+            assign bank_enables[16*bank + 2*tap] = dut.g_coef[bank].u_coefficient_bank.g_tap[tap].u_coef_i_gate.enable;
+            assign bank_enables[16*bank + 2*tap + 1] = dut.g_coef[bank].u_coefficient_bank.g_tap[tap].u_coef_q_gate.enable;
+        end
+    end
+
+    assign unit_enables = {
+        dut.g_fifo_entry[0].u_fifo_entry_gate.enable,
+        dut.g_fifo_entry[1].u_fifo_entry_gate.enable,
+        dut.g_fifo_entry[2].u_fifo_entry_gate.enable,
+        dut.g_fifo_entry[3].u_fifo_entry_gate.enable,
+        dut.u_slot_start_gate.enable,
+        dut.u_result_tags_gate.enable,
+        dut.u_increment_gate.enable,
+        dut.u_coef_rdata_gate.enable,
+        dut.g_y_load[0].u_y_load_gate.enable,
+        dut.g_y_load[1].u_y_load_gate.enable,
+        dut.g_y_load[2].u_y_load_gate.enable,
+        dut.u_loop_age_gate.enable,
+        dut.u_history.u_slot_start_gate.enable
+    };
+
+    int enable_checks = 0;
+
+    always @(posedge clk) begin
+        if (cycle > 0) begin
+            enable_checks++;
+            if ($isunknown(bank_enables) || $isunknown(unit_enables)) begin
+                fail($sformatf("unknown gate enable, banks %b, others %b", bank_enables, unit_enables));
+            end
+        end
+    end
+
     // update bus responder, one entry for each sample at positions 0 to 8
     logic [3:0]  update_pos [$];
     logic        update_valid [$];
@@ -520,6 +560,7 @@ module tb_canceller;
         $display("  dc_valid to y_valid: %0d to %0d cycles", latency_min, latency_max);
         $display("  %0d updates taken, %0d applied, %0d coefficient writes, %0d reads, %0d history reads, %0d clears",
                  takes, applied, coef_writes, coef_reads, hist_reads, clears);
+        $display("  %0d gate enables known in %0d cycles", $bits(bank_enables) + $bits(unit_enables), enable_checks);
         if (errors == 0) begin
             $display("PASS");
         end else begin
