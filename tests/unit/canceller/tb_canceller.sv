@@ -343,6 +343,15 @@ module tb_canceller;
         coef_reads++;
     endtask
 
+    // one acknowledgement for each history read, none without a request
+    int hist_acks = 0;
+
+    always @(posedge clk) begin
+        if (hist_ack) begin
+            hist_acks++;
+        end
+    end
+
     task automatic hist_read(input int location, input int expected, input int known);
         int wait_cycles;
         hist_req <= 1'b1;
@@ -553,6 +562,9 @@ module tb_canceller;
         end
         if (saturations == 0) begin
             fail("no saturated output was seen");
+        end
+        if (hist_acks != hist_reads) begin
+            fail($sformatf("%0d history acknowledgements for %0d reads", hist_acks, hist_reads));
         end
 
         $display("canceller TAPS=%0d: %0d samples, %0d outputs, %0d nine-cycle slots, %0d saturated",
