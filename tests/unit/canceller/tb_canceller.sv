@@ -81,7 +81,8 @@ module tb_canceller;
         .hist_addr         (hist_addr),
         .hist_ack          (hist_ack),
         .hist_rdata        (hist_rdata),
-        .event_saturation  (event_saturation)
+        .event_saturation  (event_saturation),
+        .test_mode         (1'b0)
     );
 
     int errors = 0;
@@ -109,6 +110,46 @@ module tb_canceller;
                 nine_cycle_slots <= nine_cycle_slots + 1;
             end
             last_start <= cycle;
+        end
+    end
+
+    // gate enables, known from the first clock edge in reset on
+    localparam int BANKS = TAPS / 8;
+
+    logic [16*BANKS-1:0] bank_enables;
+    logic [12:0]         unit_enables;
+
+    for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank_enables
+        for (genvar tap = 0; tap < 8; tap++) begin : g_tap_enables
+            assign bank_enables[16*bank + 2*tap] = dut.g_coef[bank].u_coefficient_bank.g_tap[tap].u_coef_i_gate.enable;
+            assign bank_enables[16*bank + 2*tap + 1] = dut.g_coef[bank].u_coefficient_bank.g_tap[tap].u_coef_q_gate.enable;
+        end
+    end
+
+    assign unit_enables = {
+        dut.g_fifo_entry[0].u_fifo_entry_gate.enable,
+        dut.g_fifo_entry[1].u_fifo_entry_gate.enable,
+        dut.g_fifo_entry[2].u_fifo_entry_gate.enable,
+        dut.g_fifo_entry[3].u_fifo_entry_gate.enable,
+        dut.u_slot_start_gate.enable,
+        dut.u_result_tags_gate.enable,
+        dut.u_increment_gate.enable,
+        dut.u_coef_rdata_gate.enable,
+        dut.g_y_load[0].u_y_load_gate.enable,
+        dut.g_y_load[1].u_y_load_gate.enable,
+        dut.g_y_load[2].u_y_load_gate.enable,
+        dut.u_loop_age_gate.enable,
+        dut.u_history.u_slot_start_gate.enable
+    };
+
+    int enable_checks = 0;
+
+    always @(posedge clk) begin
+        if (cycle > 0) begin
+            enable_checks++;
+            if ($isunknown(bank_enables) || $isunknown(unit_enables)) begin
+                fail($sformatf("unknown gate enable, banks %b, others %b", bank_enables, unit_enables));
+            end
         end
     end
 
@@ -301,6 +342,15 @@ module tb_canceller;
         coef_req <= 1'b0;
         coef_reads++;
     endtask
+
+    // one acknowledgement for each history read, none without a request
+    int hist_acks = 0;
+
+    always @(posedge clk) begin
+        if (hist_ack) begin
+            hist_acks++;
+        end
+    end
 
     task automatic hist_read(input int location, input int expected, input int known);
         int wait_cycles;
@@ -513,12 +563,16 @@ module tb_canceller;
         if (saturations == 0) begin
             fail("no saturated output was seen");
         end
+        if (hist_acks != hist_reads) begin
+            fail($sformatf("%0d history acknowledgements for %0d reads", hist_acks, hist_reads));
+        end
 
         $display("canceller TAPS=%0d: %0d samples, %0d outputs, %0d nine-cycle slots, %0d saturated",
                  TAPS, samples, outputs, nine_cycle_slots, saturations);
         $display("  dc_valid to y_valid: %0d to %0d cycles", latency_min, latency_max);
         $display("  %0d updates taken, %0d applied, %0d coefficient writes, %0d reads, %0d history reads, %0d clears",
                  takes, applied, coef_writes, coef_reads, hist_reads, clears);
+        $display("  %0d gate enables known in %0d cycles", $bits(bank_enables) + $bits(unit_enables), enable_checks);
         if (errors == 0) begin
             $display("PASS");
         end else begin
