@@ -78,15 +78,17 @@ module decimator_tb;
         rst_n = 1'b1;
         @(posedge clk);
 
+        // Inputs change on the falling edge. Verilator can apply an assignment made just after a rising
+        // edge to the registers of that same edge, and a clock gate sees it only one edge later.
         while ($fscanf(input_file, "%h %h %h\n", value_i, value_q, tags) == 3) begin
             // the mixer leaves at least one idle cycle between samples
             gap = $urandom_range(1, 3);
-            repeat (gap) @(posedge clk);
+            repeat (gap) @(negedge clk);
             mx_valid <= 1'b1;
             mx_i <= value_i[15:0];
             mx_q <= value_q[15:0];
             mx_tags <= tags[7:0];
-            @(posedge clk);
+            @(negedge clk);
             mx_valid <= 1'b0;
         end
         repeat (20) @(posedge clk);

@@ -241,6 +241,9 @@ module front_end_tb;
         rst_n <= 1'b1;
         repeat (3) @(posedge clk);
 
+        // Inputs change on the falling edge. Verilator can apply an assignment made just after a rising
+        // edge to the registers of that same edge, and a clock gate sees it only one edge later.
+        @(negedge clk);
         while ($fscanf(input_file, "%h\n", code) == 1) begin
             gap = $urandom_range(0, 99);
             if (gap < 10) begin
@@ -264,11 +267,11 @@ module front_end_tb;
             if (burst_left > 0) begin
                 burst_left--;
             end
-            repeat (gap) @(posedge clk);
+            repeat (gap) @(negedge clk);
             in_valid  <= 1'b1;
             in_sample <= code[9:0];
             input_count++;
-            @(posedge clk);
+            @(negedge clk);
             in_valid <= 1'b0;
         end
 
