@@ -8,24 +8,34 @@ module decimator (
     output logic        dc_valid,
     output logic [15:0] dc_i,
     output logic [15:0] dc_q,
-    output logic [7:0]  dc_tags
+    output logic [7:0]  dc_tags,
+    input  logic        test_mode
 );
 
     localparam int TAPS = 23;
     localparam int CENTRE = 11;
     localparam int DEPTH = 2 * TAPS - 1;
+    localparam int GATE_WORDS = 8;
+    localparam int HISTORY_GATES = (DEPTH + GATE_WORDS - 1) / GATE_WORDS;
 
     // I and Q history, interleaved. I enters with mx_valid and Q one cycle later, so after either
     // shift the even entries hold one component, entry 2 * j being input n - j.
     logic               q_pending;
     logic [15:0]        q_held;
     logic               shift;
+    // one block per history word on the gated clock of its bank, which lint reports as several
+    // drivers of the array
+    /* verilator lint_off MULTIDRIVEN */
     logic signed [15:0] history [DEPTH];
+    /* verilator lint_on MULTIDRIVEN */
+    logic signed [15:0] history_next [DEPTH];
+    logic               history_clk [HISTORY_GATES];
     logic [7:0]         tag_history [CENTRE];
     logic               older_line_start;
     logic [CENTRE-1:0]  second_history;
     logic               last_was_first;
     logic               sample_first;
+    logic               sample_clk;
 
     assign shift        = mx_valid || q_pending;
     assign sample_first = mx_tags[0] || !last_was_first;
@@ -34,22 +44,48 @@ module decimator (
         if (!rst_n) begin
             q_pending <= 1'b0;
             q_held    <= '0;
-            for (int index = 0; index < DEPTH; index++) begin
-                history[index] <= '0;
-            end
         end else begin
             q_pending <= mx_valid;
             q_held    <= mx_q;
-            if (shift) begin
-                history[0] <= mx_valid ? mx_i : q_held;
-                for (int index = 1; index < DEPTH; index++) begin
-                    history[index] <= history[index - 1];
-                end
+        end
+    end
+
+    // history shift, eight words to a gate
+    always_comb begin
+        history_next[0] = mx_valid ? mx_i : q_held;
+        for (int index = 1; index < DEPTH; index++) begin
+            history_next[index] = history[index - 1];
+        end
+    end
+
+    for (genvar bank = 0; bank < HISTORY_GATES; bank++) begin : g_history_gate
+        clock_gate u_history_gate (
+            .clk         (clk),
+            .enable      (shift),
+            .test_enable (test_mode),
+            .gclk        (history_clk[bank])
+        );
+    end
+
+    for (genvar word = 0; word < DEPTH; word++) begin : g_history
+        always_ff @(posedge history_clk[word / GATE_WORDS] or negedge rst_n) begin
+            if (!rst_n) begin
+                history[word] <= '0;
+            end else begin
+                history[word] <= history_next[word];
             end
         end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    // tags and pair flags, one step per sample
+    clock_gate u_sample_gate (
+        .clk         (clk),
+        .enable      (mx_valid),
+        .test_enable (test_mode),
+        .gclk        (sample_clk)
+    );
+
+    always_ff @(posedge sample_clk or negedge rst_n) begin
         if (!rst_n) begin
             for (int index = 0; index < CENTRE; index++) begin
                 tag_history[index] <= '0;
@@ -57,7 +93,7 @@ module decimator (
             older_line_start <= 1'b0;
             second_history <= '0;
             last_was_first <= 1'b0;
-        end else if (mx_valid) begin
+        end else begin
             tag_history[0] <= mx_tags;
             for (int index = 1; index < CENTRE; index++) begin
                 tag_history[index] <= tag_history[index - 1];

@@ -245,16 +245,17 @@ module dragonet_core #(
     );
 
     decimator u_decimator (
-        .clk      (core_clk),
-        .rst_n    (pipe_rst_n),
-        .mx_valid (mx_valid),
-        .mx_i     (mx_i),
-        .mx_q     (mx_q),
-        .mx_tags  (mx_tags),
-        .dc_valid (dc_valid),
-        .dc_i     (dc_i),
-        .dc_q     (dc_q),
-        .dc_tags  (dc_tags)
+        .clk       (core_clk),
+        .rst_n     (pipe_rst_n),
+        .mx_valid  (mx_valid),
+        .mx_i      (mx_i),
+        .mx_q      (mx_q),
+        .mx_tags   (mx_tags),
+        .dc_valid  (dc_valid),
+        .dc_i      (dc_i),
+        .dc_q      (dc_q),
+        .dc_tags   (dc_tags),
+        .test_mode (test_mode)
     );
 
     canceller #(

@@ -15,16 +15,17 @@ module decimator_tb;
     logic [7:0]  dc_tags;
 
     decimator u_decimator (
-        .clk      (clk),
-        .rst_n    (rst_n),
-        .mx_valid (mx_valid),
-        .mx_i     (mx_i),
-        .mx_q     (mx_q),
-        .mx_tags  (mx_tags),
-        .dc_valid (dc_valid),
-        .dc_i     (dc_i),
-        .dc_q     (dc_q),
-        .dc_tags  (dc_tags)
+        .clk       (clk),
+        .rst_n     (rst_n),
+        .mx_valid  (mx_valid),
+        .mx_i      (mx_i),
+        .mx_q      (mx_q),
+        .mx_tags   (mx_tags),
+        .dc_valid  (dc_valid),
+        .dc_i      (dc_i),
+        .dc_q      (dc_q),
+        .dc_tags   (dc_tags),
+        .test_mode (1'b0)
     );
 
     string vectors;

@@ -53,7 +53,8 @@ def main():
 
     benches = {
         "front_end_tb": files + [os.path.join(HERE, "front_end_tb.sv")],
-        "decimator_tb": [os.path.join(ROOT, "rtl", "decimator.sv"), os.path.join(HERE, "decimator_tb.sv")],
+        "decimator_tb": [os.path.join(ROOT, "rtl", "clock_gate.sv"), os.path.join(ROOT, "tests", "unit", "control", "kit_cells.sv"),
+                         os.path.join(ROOT, "rtl", "decimator.sv"), os.path.join(HERE, "decimator_tb.sv")],
         "video_input_tb": files + [os.path.join(HERE, "video_input_tb.sv")],
     }
     built = {}
