@@ -25,7 +25,8 @@ module carrier_nco (
     output logic [7:0]  mx_tags,
     output logic [9:0]  mx_phase,
     output logic [1:0]  ref_quadrant,
-    output logic        nco_locked
+    output logic        nco_locked,
+    input  logic        test_mode
 );
 
     // sample hand-off. A sample starts in any cycle that is not the second cycle of the previous one.
@@ -35,7 +36,11 @@ module carrier_nco (
 
     logic               second;
     logic [2:0]         queue_count;
+    // one block per queue row on its own gated clock, which lint reports as several drivers of
+    // the array
+    /* verilator lint_off MULTIDRIVEN */
     logic [17:0]        queue [QUEUE_DEPTH];
+    /* verilator lint_on MULTIDRIVEN */
     logic               queue_empty;
     logic               take_queue;
     logic               take_input;
@@ -60,21 +65,37 @@ module carrier_nco (
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             queue_count <= '0;
-            for (int index = 0; index < QUEUE_DEPTH; index++) begin
-                queue[index] <= '0;
-            end
         end else begin
             queue_count <= queue_count + 3'(push) - 3'(take_queue);
-            for (int index = 0; index < QUEUE_DEPTH; index++) begin
-                if (take_queue) begin
-                    if (push && (3'(index) == queue_count - 3'd1)) begin
-                        queue[index] <= {ss_tags, ss_sample};
-                    end else if (index < QUEUE_DEPTH - 1) begin
-                        queue[index] <= queue[index + 1];
-                    end
-                end else if (push && (3'(index) == queue_count)) begin
-                    queue[index] <= {ss_tags, ss_sample};
-                end
+        end
+    end
+
+    // queue rows, one gate each. The top row never moves down, so its own index stands in for the
+    // row above in a branch that its enable never reaches.
+    for (genvar row = 0; row < QUEUE_DEPTH; row++) begin : g_queue
+        localparam int ABOVE = (row < QUEUE_DEPTH - 1) ? row + 1 : row;
+
+        logic row_push;
+        logic row_shift;
+        logic queue_clk;
+
+        assign row_push  = push && (3'(row) == (take_queue ? queue_count - 3'd1 : queue_count));
+        assign row_shift = take_queue && (row < QUEUE_DEPTH - 1);
+
+        clock_gate u_queue_gate (
+            .clk         (clk),
+            .enable      (row_push || row_shift),
+            .test_enable (test_mode),
+            .gclk        (queue_clk)
+        );
+
+        always_ff @(posedge queue_clk or negedge rst_n) begin
+            if (!rst_n) begin
+                queue[row] <= '0;
+            end else if (row_shift && !row_push) begin
+                queue[row] <= queue[ABOVE];
+            end else begin
+                queue[row] <= {ss_tags, ss_sample};
             end
         end
     end
@@ -87,26 +108,38 @@ module carrier_nco (
     logic               burst_vswitch;
     logic signed [21:0] sum_i;
     logic signed [21:0] sum_q;
+    logic               burst_clk;
 
     assign burst_sample   = y_valid && y_tags[4];
     assign burst_complete = y_valid && !y_tags[4] && in_burst;
 
-    // the first sample of a burst starts the sums afresh
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            in_burst      <= 1'b0;
-            burst_vswitch <= 1'b0;
-            sum_i         <= '0;
-            sum_q         <= '0;
+            in_burst <= 1'b0;
         end else begin
             if (y_valid) begin
                 in_burst <= y_tags[4];
             end
-            if (burst_sample) begin
-                burst_vswitch <= y_tags[6];
-                sum_i         <= (in_burst ? sum_i : 22'sd0) + 22'(signed'(y_i));
-                sum_q         <= (in_burst ? sum_q : 22'sd0) + 22'(signed'(y_q));
-            end
+        end
+    end
+
+    // the first sample of a burst starts the sums afresh
+    clock_gate u_burst_gate (
+        .clk         (clk),
+        .enable      (burst_sample),
+        .test_enable (test_mode),
+        .gclk        (burst_clk)
+    );
+
+    always_ff @(posedge burst_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            burst_vswitch <= 1'b0;
+            sum_i         <= '0;
+            sum_q         <= '0;
+        end else begin
+            burst_vswitch <= y_tags[6];
+            sum_i         <= (in_burst ? sum_i : 22'sd0) + 22'(signed'(y_i));
+            sum_q         <= (in_burst ? sum_q : 22'sd0) + 22'(signed'(y_q));
         end
     end
 
@@ -155,8 +188,15 @@ module carrier_nco (
     logic signed [7:0]  scaled_imaginary;
     logic signed [7:0]  previous_real;
     logic signed [7:0]  previous_imaginary;
+    logic               step_clk;
+    logic               product_load;
+    logic               product_clk;
+    logic               integral_clk;
+    logic               proportional_clk;
 
-    assign shift_phase = busy && (step[7:5] == 3'b011);
+    assign shift_phase  = busy && (step[7:5] == 3'b011);
+    assign product_load = multiply_phase || dot_phase || triple_step || frequency_step || candidate_step
+                          || (busy && (step == 8'd65)) || shift_phase;
 
     // the operand, the multiplier bit, its sign and the adder's inputs are decoded one step ahead
     // and registered, which keeps the step decoding off the adder path. The sign bit of the
@@ -246,20 +286,14 @@ module carrier_nco (
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             busy         <= 1'b0;
-            step         <= '0;
-            product      <= '0;
             real_pass    <= 1'b0;
             lock_pass    <= 1'b0;
-            integral     <= '0;
-            proportional <= '0;
             update_ready <= 1'b0;
         end else begin
             if (burst_complete) begin
                 busy         <= 1'b1;
-                step         <= '0;
                 update_ready <= 1'b0;
             end else if (busy) begin
-                step <= step_next;
                 if (step == 8'd146) begin
                     busy         <= 1'b0;
                     update_ready <= 1'b1;
@@ -268,27 +302,83 @@ module carrier_nco (
                 update_ready <= 1'b0;
             end
 
-            if (multiply_phase || dot_phase || triple_step || frequency_step || candidate_step) begin
-                product <= product_base + product_term + 40'(product_carry);
-            end
             if (busy && (step == 8'd32)) begin
                 real_pass <= product > 40'sd16777216;
-            end
-            if (busy && (step == 8'd65)) begin
-                product <= 40'(error);
             end
             if (busy && (step == 8'd66)) begin
                 lock_pass <= real_pass && (product < 40'sd33554432) && (product > -40'sd33554432);
             end
+        end
+    end
+
+    // step counter
+    clock_gate u_step_gate (
+        .clk         (clk),
+        .enable      (burst_complete || busy),
+        .test_enable (test_mode),
+        .gclk        (step_clk)
+    );
+
+    always_ff @(posedge step_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            step <= '0;
+        end else if (burst_complete) begin
+            step <= '0;
+        end else begin
+            step <= step_next;
+        end
+    end
+
+    // product register, the later assignments taking precedence
+    clock_gate u_product_gate (
+        .clk         (clk),
+        .enable      (product_load),
+        .test_enable (test_mode),
+        .gclk        (product_clk)
+    );
+
+    always_ff @(posedge product_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            product <= '0;
+        end else begin
+            product <= product_base + product_term + 40'(product_carry);
+            if (busy && (step == 8'd65)) begin
+                product <= 40'(error);
+            end
             if (shift_phase) begin
                 product <= product >>> 1;
-                if (step[4:0] == cfg_ki_shift) begin
-                    integral <= saturate_integral(product);
-                end
-                if (step[4:0] == cfg_kp_shift) begin
-                    proportional <= product[31:0];
-                end
             end
+        end
+    end
+
+    // loop terms, taken at their shift counts
+    clock_gate u_integral_gate (
+        .clk         (clk),
+        .enable      (shift_phase && (step[4:0] == cfg_ki_shift)),
+        .test_enable (test_mode),
+        .gclk        (integral_clk)
+    );
+
+    always_ff @(posedge integral_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            integral <= '0;
+        end else begin
+            integral <= saturate_integral(product);
+        end
+    end
+
+    clock_gate u_proportional_gate (
+        .clk         (clk),
+        .enable      (shift_phase && (step[4:0] == cfg_kp_shift)),
+        .test_enable (test_mode),
+        .gclk        (proportional_clk)
+    );
+
+    always_ff @(posedge proportional_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            proportional <= '0;
+        end else begin
+            proportional <= product[31:0];
         end
     end
 
@@ -330,10 +420,14 @@ module carrier_nco (
     logic [9:0]  theta;
     logic        advance;
     logic        advance_update;
-    logic [31:0] accumulator_next;
+    logic [31:0] accumulator_sum;
+    logic [9:0]  theta_next;
+    logic        accumulator_clk;
+    logic        freq_adj_clk;
 
     assign theta            = accumulator[31:22];
-    assign accumulator_next = advance ? accumulator + (advance_update ? product[31:0] : step_normal) : accumulator;
+    assign accumulator_sum  = accumulator + (advance_update ? product[31:0] : step_normal);
+    assign theta_next       = advance ? accumulator_sum[31:22] : theta;
 
     always_comb begin
         if (!cfg_nco_enable) begin
@@ -347,39 +441,82 @@ module carrier_nco (
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            accumulator    <= '0;
             table_angle    <= 10'd256;
             advance        <= 1'b0;
             advance_update <= 1'b0;
-            freq_adj       <= '0;
             step_normal    <= '0;
         end else begin
-            freq_adj       <= freq_adj_next;
             step_normal    <= cfg_nco_freq + 32'(freq_adj_next);
             advance        <= start;
             advance_update <= apply && cfg_nco_enable;
-            accumulator    <= accumulator_next;
-            table_angle    <= start ? {theta[9:8] + 2'd2, theta[7:0]} : {accumulator_next[31:30] + 2'd1, accumulator_next[29:22]};
+            table_angle    <= start ? {theta[9:8] + 2'd2, theta[7:0]} : {theta_next[9:8] + 2'd1, theta_next[7:0]};
+        end
+    end
+
+    clock_gate u_accumulator_gate (
+        .clk         (clk),
+        .enable      (advance),
+        .test_enable (test_mode),
+        .gclk        (accumulator_clk)
+    );
+
+    always_ff @(posedge accumulator_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            accumulator <= '0;
+        end else begin
+            accumulator <= accumulator_sum;
+        end
+    end
+
+    // the register takes freq_adj_next whole, since step_normal needs its hold arm anyway
+    clock_gate u_freq_adj_gate (
+        .clk         (clk),
+        .enable      (!cfg_nco_enable || apply),
+        .test_enable (test_mode),
+        .gclk        (freq_adj_clk)
+    );
+
+    always_ff @(posedge freq_adj_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            freq_adj <= '0;
+        end else begin
+            freq_adj <= freq_adj_next;
         end
     end
 
     // carrier lock
     logic [3:0] lock_count;
+    logic       lock_count_clk;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            lock_count <= '0;
             nco_locked <= 1'b0;
         end else if (apply) begin
             if (!lock_pass) begin
-                lock_count <= '0;
                 nco_locked <= 1'b0;
             end else if (lock_count == 4'd7) begin
-                lock_count <= 4'd8;
                 nco_locked <= 1'b1;
-            end else if (lock_count != 4'd8) begin
-                lock_count <= lock_count + 4'd1;
             end
+        end
+    end
+
+    // the count stops at 8 while the updates pass
+    clock_gate u_lock_count_gate (
+        .clk         (clk),
+        .enable      (apply && (!lock_pass || (lock_count != 4'd8))),
+        .test_enable (test_mode),
+        .gclk        (lock_count_clk)
+    );
+
+    always_ff @(posedge lock_count_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            lock_count <= '0;
+        end else if (!lock_pass) begin
+            lock_count <= '0;
+        end else if (lock_count == 4'd7) begin
+            lock_count <= 4'd8;
+        end else begin
+            lock_count <= lock_count + 4'd1;
         end
     end
 
@@ -398,6 +535,9 @@ module carrier_nco (
     logic       flip;
     logic       flip_pending;
     logic       flip_now;
+    logic       scaled_real_clk;
+    logic       scaled_imaginary_clk;
+    logic       previous_clk;
 
     always_comb begin
         negative_count_next = negative_count;
@@ -408,13 +548,9 @@ module carrier_nco (
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            scaled_real        <= '0;
-            scaled_imaginary   <= '0;
-            previous_real      <= '0;
-            previous_imaginary <= '0;
-            previous_valid     <= 1'b0;
-            negative_count     <= '0;
-            flip_pending       <= 1'b0;
+            previous_valid <= 1'b0;
+            negative_count <= '0;
+            flip_pending   <= 1'b0;
         end else if (!cfg_pal) begin
             previous_valid <= 1'b0;
             negative_count <= '0;
@@ -423,24 +559,64 @@ module carrier_nco (
             if (start && start_tags[0] && flip_pending) begin
                 flip_pending <= 1'b0;
             end
-            if (busy && (step == 8'd32)) begin
-                scaled_real <= saturate_scaled(product[39:20]);
-            end
-            if (busy && (step == 8'd64)) begin
-                scaled_imaginary <= saturate_scaled(product[39:20]);
-            end
             if (busy && (step == 8'd144)) begin
                 if (negative_count_next == 2'd2) begin
                     flip_pending   <= 1'b1;
                     negative_count <= '0;
                     previous_valid <= 1'b0;
                 end else begin
-                    negative_count     <= negative_count_next;
-                    previous_real      <= scaled_real;
-                    previous_imaginary <= scaled_imaginary;
-                    previous_valid     <= 1'b1;
+                    negative_count <= negative_count_next;
+                    previous_valid <= 1'b1;
                 end
             end
+        end
+    end
+
+    // scaled E of this burst and of the previous one
+    clock_gate u_scaled_real_gate (
+        .clk         (clk),
+        .enable      (cfg_pal && busy && (step == 8'd32)),
+        .test_enable (test_mode),
+        .gclk        (scaled_real_clk)
+    );
+
+    always_ff @(posedge scaled_real_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            scaled_real <= '0;
+        end else begin
+            scaled_real <= saturate_scaled(product[39:20]);
+        end
+    end
+
+    clock_gate u_scaled_imaginary_gate (
+        .clk         (clk),
+        .enable      (cfg_pal && busy && (step == 8'd64)),
+        .test_enable (test_mode),
+        .gclk        (scaled_imaginary_clk)
+    );
+
+    always_ff @(posedge scaled_imaginary_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            scaled_imaginary <= '0;
+        end else begin
+            scaled_imaginary <= saturate_scaled(product[39:20]);
+        end
+    end
+
+    clock_gate u_previous_gate (
+        .clk         (clk),
+        .enable      (cfg_pal && busy && (step == 8'd144) && (negative_count_next != 2'd2)),
+        .test_enable (test_mode),
+        .gclk        (previous_clk)
+    );
+
+    always_ff @(posedge previous_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            previous_real      <= '0;
+            previous_imaginary <= '0;
+        end else begin
+            previous_real      <= scaled_real;
+            previous_imaginary <= scaled_imaginary;
         end
     end
 
@@ -483,6 +659,7 @@ module carrier_nco (
     logic [7:0]         tags_delayed [2];
     logic [9:0]         phase_delayed [2];
     logic [1:0]         valid_delayed;
+    logic               mix_offset_clk;
 
     assign mix_sum = (23'(partial_high) <<< 6) + 23'(partial_low) + 23'sd32;
 
@@ -496,7 +673,6 @@ module carrier_nco (
             second        <= 1'b0;
             theta_held    <= '0;
             tags_held     <= '0;
-            mix_offset    <= '0;
             mix_carrier   <= '0;
             partial_high  <= '0;
             partial_low   <= '0;
@@ -514,10 +690,7 @@ module carrier_nco (
             second      <= start;
             theta_held  <= theta;
             tags_held   <= {start_tags[7], start_tags[7] && (start_tags[6] ^ flip_now), start_tags[5:0]};
-            if (start) begin
-                mix_offset <= $signed({1'b0, start_sample}) - $signed({1'b0, cfg_blank_level});
-            end
-            mix_carrier   <= table_value;
+            mix_carrier <= table_value;
 
             // the carrier value is split in halves of six bits, one partial product each
             partial_high <= 17'(mix_offset * $signed(mix_carrier[11:6]));
@@ -533,6 +706,22 @@ module carrier_nco (
             mx_i             <= mix_product;
             mx_tags          <= tags_delayed[1];
             mx_phase         <= phase_delayed[1];
+        end
+    end
+
+    // sample offset from blanking
+    clock_gate u_mix_offset_gate (
+        .clk         (clk),
+        .enable      (start),
+        .test_enable (test_mode),
+        .gclk        (mix_offset_clk)
+    );
+
+    always_ff @(posedge mix_offset_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            mix_offset <= '0;
+        end else begin
+            mix_offset <= $signed({1'b0, start_sample}) - $signed({1'b0, cfg_blank_level});
         end
     end
 

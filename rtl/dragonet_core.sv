@@ -241,7 +241,8 @@ module dragonet_core #(
         .mx_tags        (mx_tags),
         .mx_phase       (mx_phase),
         .ref_quadrant   (ref_quadrant),
-        .nco_locked     (nco_locked)
+        .nco_locked     (nco_locked),
+        .test_mode      (test_mode)
     );
 
     decimator u_decimator (

@@ -83,7 +83,8 @@ module front_end_tb;
         .mx_tags        (mx_tags),
         .mx_phase       (mx_phase),
         .ref_quadrant   (ref_quadrant),
-        .nco_locked     (nco_locked)
+        .nco_locked     (nco_locked),
+        .test_mode      (1'b0)
     );
 
     decimator u_decimator (
