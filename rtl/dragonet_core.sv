@@ -214,7 +214,8 @@ module dragonet_core #(
         .ss_tags            (ss_tags),
         .clamp_gate         (clamp_gate),
         .sync_locked        (sync_locked),
-        .event_lock_lost    (event_lock_lost)
+        .event_lock_lost    (event_lock_lost),
+        .test_mode          (test_mode)
     );
 
     carrier_nco u_carrier_nco (

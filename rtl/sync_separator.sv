@@ -11,7 +11,8 @@ module sync_separator (
     output logic [7:0] ss_tags,
     output logic       clamp_gate,
     output logic       sync_locked,
-    output logic       event_lock_lost
+    output logic       event_lock_lost,
+    input  logic       test_mode
 );
 
     // slicer
@@ -27,53 +28,95 @@ module sync_separator (
     logic       slice_normal;
     logic       slice_broad;
     logic       run_after_gap;
+    logic       slice_clk;
+    logic       gap_count_load;
+    logic       gap_count_clk;
+    logic       low_count_load;
+    logic       low_count_clk;
 
     localparam logic [8:0] EDGE_RUN = 9'd48;
 
-    assign low = in_sample < cfg_sync_threshold;
+    assign low            = in_sample < cfg_sync_threshold;
+    assign gap_count_load = in_valid && ((low && (low_count >= EDGE_RUN - 9'd1)) || !gap_count[4]);
+    assign low_count_load = in_valid && (!low || (low_count != 9'd511));
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
+            slice_valid   <= 1'b0;
+            run_after_gap <= 1'b0;
+        end else begin
+            slice_valid <= in_valid;
+            if (in_valid) begin
+                if (low && !previous_low) begin
+                    run_after_gap <= gap_count[4];
+                end
+            end
+        end
+    end
+
+    // slicer outputs
+    clock_gate u_slice_gate (
+        .clk         (clk),
+        .enable      (in_valid),
+        .test_enable (test_mode),
+        .gclk        (slice_clk)
+    );
+
+    always_ff @(posedge slice_clk or negedge rst_n) begin
+        if (!rst_n) begin
             previous_low    <= 1'b0;
-            gap_count       <= '0;
-            low_count       <= '0;
-            slice_valid     <= 1'b0;
             slice_sample    <= '0;
             slice_edge      <= 1'b0;
             slice_run_start <= 1'b0;
             slice_rise      <= 1'b0;
             slice_normal    <= 1'b0;
             slice_broad     <= 1'b0;
-            run_after_gap  <= 1'b0;
         end else begin
-            slice_valid <= in_valid;
-            if (in_valid) begin
-                slice_sample    <= in_sample;
-                // a low run is a sync edge only once it is EDGE_RUN samples long, so that chroma
-                // dipping below the slicer level in the picture never realigns the flywheel
-                slice_edge      <= low && (low_count == EDGE_RUN - 9'd1) && run_after_gap;
-                slice_run_start <= low && !previous_low;
-                slice_rise      <= !low && previous_low;
-                slice_normal    <= (low_count >= 9'd96) && (low_count <= 9'd191);
-                slice_broad     <= low && (low_count == 9'd255);
-                previous_low    <= low;
-                if (low && !previous_low) begin
-                    run_after_gap <= gap_count[4];
-                end
-                // the gap counts the samples since the last long run, short runs included
-                if (low && (low_count >= EDGE_RUN - 9'd1)) begin
-                    gap_count <= '0;
-                end else if (!gap_count[4]) begin
-                    gap_count <= gap_count + 5'd1;
-                end
-                if (low) begin
-                    if (low_count != 9'd511) begin
-                        low_count <= low_count + 9'd1;
-                    end
-                end else begin
-                    low_count <= '0;
-                end
-            end
+            slice_sample    <= in_sample;
+            // a low run is a sync edge only once it is EDGE_RUN samples long, so that chroma
+            // dipping below the slicer level in the picture never realigns the flywheel
+            slice_edge      <= low && (low_count == EDGE_RUN - 9'd1) && run_after_gap;
+            slice_run_start <= low && !previous_low;
+            slice_rise      <= !low && previous_low;
+            slice_normal    <= (low_count >= 9'd96) && (low_count <= 9'd191);
+            slice_broad     <= low && (low_count == 9'd255);
+            previous_low    <= low;
+        end
+    end
+
+    // the gap counts the samples since the last long run, short runs included
+    clock_gate u_gap_count_gate (
+        .clk         (clk),
+        .enable      (gap_count_load),
+        .test_enable (test_mode),
+        .gclk        (gap_count_clk)
+    );
+
+    always_ff @(posedge gap_count_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            gap_count <= '0;
+        end else if (low && (low_count >= EDGE_RUN - 9'd1)) begin
+            gap_count <= '0;
+        end else begin
+            gap_count <= gap_count + 5'd1;
+        end
+    end
+
+    // low run length
+    clock_gate u_low_count_gate (
+        .clk         (clk),
+        .enable      (low_count_load),
+        .test_enable (test_mode),
+        .gclk        (low_count_clk)
+    );
+
+    always_ff @(posedge low_count_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            low_count <= '0;
+        end else if (low) begin
+            low_count <= low_count + 9'd1;
+        end else begin
+            low_count <= '0;
         end
     end
 
@@ -104,6 +147,7 @@ module sync_separator (
     logic [9:0]  delay_second;
     logic        flywheel_valid;
     logic [9:0]  flywheel_sample;
+    logic        flywheel_clk;
 
     assign line_length  = cfg_pal ? 11'd1728 : 11'd1716;
     assign predicted    = ((position >= line_length - 11'd1) && !output_odd) ? 11'd0 : position + 11'd1;
@@ -142,26 +186,16 @@ module sync_separator (
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            position        <= '0;
-            output_odd      <= 1'b0;
-            window_seen     <= 1'b0;
-            good_count      <= '0;
-            miss_count      <= '0;
-            line_locked     <= 1'b0;
-            sync_pending    <= 1'b0;
-            sync_hit        <= 1'b0;
-            line_normal     <= 1'b0;
-            delay_first     <= '0;
-            delay_second    <= '0;
-            flywheel_valid  <= 1'b0;
-            flywheel_sample <= '0;
+            window_seen    <= 1'b0;
+            good_count     <= '0;
+            miss_count     <= '0;
+            sync_pending   <= 1'b0;
+            sync_hit       <= 1'b0;
+            line_normal    <= 1'b0;
+            flywheel_valid <= 1'b0;
         end else begin
             flywheel_valid <= slice_valid;
             if (slice_valid) begin
-                position    <= next_position;
-                output_odd  <= !output_odd;
-                line_locked <= line_locked_next;
-
                 // window check
                 if (miss_check) begin
                     window_seen <= realign;
@@ -195,11 +229,6 @@ module sync_separator (
                 end else if (slice_rise) begin
                     sync_pending <= 1'b0;
                 end
-
-                // two samples of look-ahead
-                delay_first     <= slice_sample;
-                delay_second    <= delay_first;
-                flywheel_sample <= delay_second;
             end
         end
     end
@@ -220,6 +249,9 @@ module sync_separator (
     logic [9:0] line_number;
     logic       line_toggle;
     logic       locked_state;
+    logic       field_start_clk;
+    logic       line_number_load;
+    logic       line_number_clk;
 
     // a field start needs a broad pulse that begins on a half-line boundary of the flywheel, and
     // once the field length is known, no earlier than two lines before the predicted field end
@@ -228,19 +260,18 @@ module sync_separator (
     assign field_expected = !period_known || ({1'b0, line_number} + 11'd2 >= {1'b0, field_lines});
     assign field_start    = broad && (broad_count == 3'd0) && field_expected;
 
+    assign line_number_load = slice_valid && (field_start || (next_line_start && field_pending)
+                                              || (next_line_start && (line_number != 10'd1023)));
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            run_half     <= 1'b0;
-            run_placed   <= 1'b0;
-            period_known <= 1'b0;
-            field_lines  <= '0;
-            broad_count  <= '0;
-            field_valid  <= 1'b0;
-            field_bit     <= 1'b0;
+            run_half      <= 1'b0;
+            run_placed    <= 1'b0;
+            period_known  <= 1'b0;
+            broad_count   <= '0;
+            field_valid   <= 1'b0;
             field_pending <= 1'b0;
-            line_number   <= 10'd1023;
-            line_toggle  <= 1'b0;
-            locked_state <= 1'b0;
+            line_toggle   <= 1'b0;
         end else if (slice_valid) begin
             if (slice_run_start) begin
                 run_half   <= (next_position >= 11'd512) && (next_position < 11'd1280);
@@ -259,15 +290,9 @@ module sync_separator (
                 period_known <= field_valid && (line_number != 10'd1023);
             end
             if (field_start) begin
-                field_lines   <= line_number;
-                field_bit     <= run_half;
                 field_pending <= run_half;
-                line_number   <= run_half ? 10'd1023 : 10'd0;
             end else if (next_line_start && field_pending) begin
                 field_pending <= 1'b0;
-                line_number   <= '0;
-            end else if (next_line_start && (line_number != 10'd1023)) begin
-                line_number <= line_number + 10'd1;
             end
             if (lock_lost) begin
                 field_valid <= 1'b0;
@@ -277,7 +302,74 @@ module sync_separator (
             if (next_line_start) begin
                 line_toggle <= !line_toggle;
             end
+        end
+    end
+
+    // field length and parity
+    clock_gate u_field_start_gate (
+        .clk         (clk),
+        .enable      (slice_valid && field_start),
+        .test_enable (test_mode),
+        .gclk        (field_start_clk)
+    );
+
+    always_ff @(posedge field_start_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            field_lines <= '0;
+            field_bit   <= 1'b0;
+        end else begin
+            field_lines <= line_number;
+            field_bit   <= run_half;
+        end
+    end
+
+    // line counter
+    clock_gate u_line_number_gate (
+        .clk         (clk),
+        .enable      (line_number_load),
+        .test_enable (test_mode),
+        .gclk        (line_number_clk)
+    );
+
+    always_ff @(posedge line_number_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            line_number <= 10'd1023;
+        end else if (field_start) begin
+            line_number <= run_half ? 10'd1023 : 10'd0;
+        end else if (field_pending) begin
+            line_number <= '0;
+        end else begin
+            line_number <= line_number + 10'd1;
+        end
+    end
+
+    // flywheel position, lock state and look-ahead
+    clock_gate u_flywheel_gate (
+        .clk         (clk),
+        .enable      (slice_valid),
+        .test_enable (test_mode),
+        .gclk        (flywheel_clk)
+    );
+
+    always_ff @(posedge flywheel_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            position        <= '0;
+            output_odd      <= 1'b0;
+            line_locked     <= 1'b0;
+            locked_state    <= 1'b0;
+            delay_first     <= '0;
+            delay_second    <= '0;
+            flywheel_sample <= '0;
+        end else begin
+            position     <= next_position;
+            output_odd   <= !output_odd;
+            line_locked  <= line_locked_next;
             locked_state <= line_locked_next && !lock_lost && (field_valid || (field_start && line_locked_next));
+
+            // two samples of look-ahead
+            delay_first     <= slice_sample;
+            delay_second    <= delay_first;
+            flywheel_sample <= delay_second;
         end
     end
 
@@ -285,6 +377,7 @@ module sync_separator (
     logic       in_burst;
     logic       in_clamp;
     logic [7:0] tags;
+    logic       output_clk;
 
     always_comb begin
         if (cfg_pal) begin
@@ -313,21 +406,35 @@ module sync_separator (
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             ss_valid        <= 1'b0;
-            ss_sample       <= '0;
-            ss_tags         <= '0;
-            clamp_gate      <= 1'b0;
-            sync_locked     <= 1'b0;
             event_lock_lost <= 1'b0;
         end else begin
             ss_valid        <= flywheel_valid;
             event_lock_lost <= 1'b0;
             if (flywheel_valid) begin
-                ss_sample       <= flywheel_sample;
-                ss_tags         <= tags;
-                clamp_gate      <= locked_state && line_normal && in_clamp;
-                sync_locked     <= locked_state;
                 event_lock_lost <= sync_locked && !locked_state;
             end
+        end
+    end
+
+    // output sample
+    clock_gate u_output_gate (
+        .clk         (clk),
+        .enable      (flywheel_valid),
+        .test_enable (test_mode),
+        .gclk        (output_clk)
+    );
+
+    always_ff @(posedge output_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            ss_sample   <= '0;
+            ss_tags     <= '0;
+            clamp_gate  <= 1'b0;
+            sync_locked <= 1'b0;
+        end else begin
+            ss_sample   <= flywheel_sample;
+            ss_tags     <= tags;
+            clamp_gate  <= locked_state && line_normal && in_clamp;
+            sync_locked <= locked_state;
         end
     end
 

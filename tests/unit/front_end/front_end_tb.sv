@@ -56,7 +56,8 @@ module front_end_tb;
         .ss_tags            (ss_tags),
         .clamp_gate         (clamp_gate),
         .sync_locked        (sync_locked),
-        .event_lock_lost    (event_lock_lost)
+        .event_lock_lost    (event_lock_lost),
+        .test_mode          (1'b0)
     );
 
     carrier_nco u_carrier_nco (
