@@ -101,6 +101,8 @@ module video_input (
     logic       write_active_core;
     logic       read_valid;
     logic [9:0] read_sample;
+    logic       read_sample_clk;
+    logic       in_sample_clk;
 
     synchronizer #(
         .WIDTH (1)
@@ -113,19 +115,43 @@ module video_input (
 
     always_ff @(posedge core_clk or negedge core_rst_n) begin
         if (!core_rst_n) begin
-            read_valid  <= 1'b0;
-            read_sample <= '0;
-            in_valid    <= 1'b0;
-            in_sample   <= '0;
+            read_valid <= 1'b0;
+            in_valid   <= 1'b0;
         end else begin
             read_valid <= !read_empty;
-            if (!read_empty) begin
-                read_sample <= read_data;
-            end
-            in_valid <= read_valid && write_active_core;
-            if (read_valid) begin
-                in_sample <= read_sample;
-            end
+            in_valid   <= read_valid && write_active_core;
+        end
+    end
+
+    // read word
+    clock_gate u_read_sample_gate (
+        .clk         (core_clk),
+        .enable      (!read_empty),
+        .test_enable (test_mode),
+        .gclk        (read_sample_clk)
+    );
+
+    always_ff @(posedge read_sample_clk or negedge core_rst_n) begin
+        if (!core_rst_n) begin
+            read_sample <= '0;
+        end else begin
+            read_sample <= read_data;
+        end
+    end
+
+    // sample out
+    clock_gate u_in_sample_gate (
+        .clk         (core_clk),
+        .enable      (read_valid),
+        .test_enable (test_mode),
+        .gclk        (in_sample_clk)
+    );
+
+    always_ff @(posedge in_sample_clk or negedge core_rst_n) begin
+        if (!core_rst_n) begin
+            in_sample <= '0;
+        end else begin
+            in_sample <= read_sample;
         end
     end
 
