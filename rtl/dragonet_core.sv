@@ -214,7 +214,8 @@ module dragonet_core #(
         .ss_tags            (ss_tags),
         .clamp_gate         (clamp_gate),
         .sync_locked        (sync_locked),
-        .event_lock_lost    (event_lock_lost)
+        .event_lock_lost    (event_lock_lost),
+        .test_mode          (test_mode)
     );
 
     carrier_nco u_carrier_nco (
@@ -241,20 +242,22 @@ module dragonet_core #(
         .mx_tags        (mx_tags),
         .mx_phase       (mx_phase),
         .ref_quadrant   (ref_quadrant),
-        .nco_locked     (nco_locked)
+        .nco_locked     (nco_locked),
+        .test_mode      (test_mode)
     );
 
     decimator u_decimator (
-        .clk      (core_clk),
-        .rst_n    (pipe_rst_n),
-        .mx_valid (mx_valid),
-        .mx_i     (mx_i),
-        .mx_q     (mx_q),
-        .mx_tags  (mx_tags),
-        .dc_valid (dc_valid),
-        .dc_i     (dc_i),
-        .dc_q     (dc_q),
-        .dc_tags  (dc_tags)
+        .clk       (core_clk),
+        .rst_n     (pipe_rst_n),
+        .mx_valid  (mx_valid),
+        .mx_i      (mx_i),
+        .mx_q      (mx_q),
+        .mx_tags   (mx_tags),
+        .dc_valid  (dc_valid),
+        .dc_i      (dc_i),
+        .dc_q      (dc_q),
+        .dc_tags   (dc_tags),
+        .test_mode (test_mode)
     );
 
     canceller #(

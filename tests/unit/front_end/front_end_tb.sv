@@ -56,7 +56,8 @@ module front_end_tb;
         .ss_tags            (ss_tags),
         .clamp_gate         (clamp_gate),
         .sync_locked        (sync_locked),
-        .event_lock_lost    (event_lock_lost)
+        .event_lock_lost    (event_lock_lost),
+        .test_mode          (1'b0)
     );
 
     carrier_nco u_carrier_nco (
@@ -83,20 +84,22 @@ module front_end_tb;
         .mx_tags        (mx_tags),
         .mx_phase       (mx_phase),
         .ref_quadrant   (ref_quadrant),
-        .nco_locked     (nco_locked)
+        .nco_locked     (nco_locked),
+        .test_mode      (1'b0)
     );
 
     decimator u_decimator (
-        .clk      (clk),
-        .rst_n    (rst_n),
-        .mx_valid (mx_valid),
-        .mx_i     (mx_i),
-        .mx_q     (mx_q),
-        .mx_tags  (mx_tags),
-        .dc_valid (dc_valid),
-        .dc_i     (dc_i),
-        .dc_q     (dc_q),
-        .dc_tags  (dc_tags)
+        .clk       (clk),
+        .rst_n     (rst_n),
+        .mx_valid  (mx_valid),
+        .mx_i      (mx_i),
+        .mx_q      (mx_q),
+        .mx_tags   (mx_tags),
+        .dc_valid  (dc_valid),
+        .dc_i      (dc_i),
+        .dc_q      (dc_q),
+        .dc_tags   (dc_tags),
+        .test_mode (1'b0)
     );
 
     // zero taps: y is the decimator output a few cycles later
@@ -241,6 +244,9 @@ module front_end_tb;
         rst_n <= 1'b1;
         repeat (3) @(posedge clk);
 
+        // Inputs change on the falling edge. Verilator can apply an assignment made just after a rising
+        // edge to the registers of that same edge, and a clock gate sees it only one edge later.
+        @(negedge clk);
         while ($fscanf(input_file, "%h\n", code) == 1) begin
             gap = $urandom_range(0, 99);
             if (gap < 10) begin
@@ -264,11 +270,11 @@ module front_end_tb;
             if (burst_left > 0) begin
                 burst_left--;
             end
-            repeat (gap) @(posedge clk);
+            repeat (gap) @(negedge clk);
             in_valid  <= 1'b1;
             in_sample <= code[9:0];
             input_count++;
-            @(posedge clk);
+            @(negedge clk);
             in_valid <= 1'b0;
         end
 
