@@ -513,7 +513,8 @@ module dragonet_core #(
         .avgmem_addr          (avgmem_addr),
         .avgmem_ack           (avgmem_ack),
         .avgmem_rdata         (avgmem_rdata),
-        .irq                  (irq)
+        .irq                  (irq),
+        .test_mode            (test_mode)
     );
 
     // scan chains are stitched after placement

@@ -70,7 +70,9 @@ module register_file #(
     input  logic        avgmem_ack,
     input  logic [23:0] avgmem_rdata,
 
-    output logic        irq
+    output logic        irq,
+
+    input  logic        test_mode
 );
 
     // register indices
@@ -142,6 +144,33 @@ module register_file #(
     logic [9:0]  write_win_b;
     logic [2:0]  write_avg_fields_log2;
 
+    logic        window_access;
+    logic        window_refused;
+    logic        window_done;
+    logic        answer_load;
+    logic        video_reset_start;
+    logic        pipeline_reset_start;
+    logic        saturation_count_clear;
+
+    logic        decode_clk;
+    logic        answer_clk;
+    logic        control_clk;
+    logic        interrupt_enable_clk;
+    logic        burst_phasor_clk;
+    logic        nco_frequency_clk;
+    logic        nco_gain_clk;
+    logic        lms_step_clk;
+    logic        window_clk;
+    logic        reference_line_clk;
+    logic        reference_position_clk;
+    logic        reference_average_clk;
+    logic        sync_clk;
+    logic        saturation_limit_clk;
+    logic        scratch_clk;
+    logic        video_reset_count_clk;
+    logic        pipeline_reset_count_clk;
+    logic        saturation_count_clk;
+
     synchronizer u_req_sync (
         .clk   (clk),
         .rst_n (rst_n),
@@ -151,7 +180,8 @@ module register_file #(
 
     // request capture and decode
     // spi_req_write, spi_req_addr and spi_req_wdata are held by the SPI port from the toggle
-    // until the next frame, so they are taken once the synchronized toggle shows a new request
+    // until the next frame, so they are taken once the synchronized toggle shows a new request.
+    // As the first core_clk registers of that crossing they stay on the free clock.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             cmd_toggle <= 1'b0;
@@ -166,7 +196,14 @@ module register_file #(
         end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    clock_gate u_decode_gate (
+        .clk         (clk),
+        .enable      (!rst_n || state == DECODE),
+        .test_enable (test_mode),
+        .gclk        (decode_clk)
+    );
+
+    always_ff @(posedge decode_clk or negedge rst_n) begin
         if (!rst_n) begin
             in_registers   <= 1'b0;
             in_coef        <= 1'b0;
@@ -174,7 +211,7 @@ module register_file #(
             in_avgmem      <= 1'b0;
             in_hist        <= 1'b0;
             register_index <= '0;
-        end else if (state == DECODE) begin
+        end else begin
             in_registers   <= (cmd_addr[14:6] == 9'h000);
             in_coef        <= (cmd_addr[14:8] == 7'h01) && (cmd_addr[7:0] < COEF_WORDS);
             in_wave        <= (cmd_addr[14:9] == 6'b000100);
@@ -188,16 +225,17 @@ module register_file #(
     assign window_read_only = in_avgmem || in_hist;
     assign window_blocked   = soft_reset_pipeline || pipeline_reset_tail;
     assign register_write   = (state == ACCESS) && in_registers && cmd_write;
+    assign window_access    = in_coef || in_wave || in_avgmem || in_hist;
+    assign window_refused   = window_blocked || (cmd_write && window_read_only);
+    assign window_done      = (coef_req && coef_ack) || (wave_req && wave_ack) || (avgmem_req && avgmem_ack) || (hist_req && hist_ack);
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            state          <= IDLE;
-            spi_ack_toggle <= 1'b0;
-            spi_ack_rdata  <= '0;
-            coef_req       <= 1'b0;
-            wave_req       <= 1'b0;
-            avgmem_req     <= 1'b0;
-            hist_req       <= 1'b0;
+            state      <= IDLE;
+            coef_req   <= 1'b0;
+            wave_req   <= 1'b0;
+            avgmem_req <= 1'b0;
+            hist_req   <= 1'b0;
         end else begin
             case (state)
                 IDLE: begin
@@ -211,11 +249,9 @@ module register_file #(
                 end
 
                 ACCESS: begin
-                    if (in_coef || in_wave || in_avgmem || in_hist) begin
-                        if (window_blocked || (cmd_write && window_read_only)) begin
-                            spi_ack_rdata  <= '0;
-                            spi_ack_toggle <= cmd_toggle;
-                            state          <= IDLE;
+                    if (window_access) begin
+                        if (window_refused) begin
+                            state <= IDLE;
                         end else begin
                             coef_req   <= in_coef;
                             wave_req   <= in_wave;
@@ -224,32 +260,25 @@ module register_file #(
                             state      <= WAIT_ACK;
                         end
                     end else begin
-                        spi_ack_rdata  <= (in_registers && !cmd_write) ? register_rdata : '0;
-                        spi_ack_toggle <= cmd_toggle;
-                        state          <= IDLE;
+                        state <= IDLE;
                     end
                 end
 
                 WAIT_ACK: begin
                     if (coef_req && coef_ack) begin
-                        coef_req      <= 1'b0;
-                        spi_ack_rdata <= {{8{coef_rdata[23]}}, coef_rdata};
+                        coef_req <= 1'b0;
                     end
                     if (wave_req && wave_ack) begin
-                        wave_req      <= 1'b0;
-                        spi_ack_rdata <= {{4{wave_rdata[23]}}, wave_rdata[23:12], {4{wave_rdata[11]}}, wave_rdata[11:0]};
+                        wave_req <= 1'b0;
                     end
                     if (avgmem_req && avgmem_ack) begin
-                        avgmem_req    <= 1'b0;
-                        spi_ack_rdata <= {{8{avgmem_rdata[23]}}, avgmem_rdata};
+                        avgmem_req <= 1'b0;
                     end
                     if (hist_req && hist_ack) begin
-                        hist_req      <= 1'b0;
-                        spi_ack_rdata <= hist_rdata;
+                        hist_req <= 1'b0;
                     end
-                    if ((coef_req && coef_ack) || (wave_req && wave_ack) || (avgmem_req && avgmem_ack) || (hist_req && hist_ack)) begin
-                        spi_ack_toggle <= cmd_toggle;
-                        state          <= IDLE;
+                    if (window_done) begin
+                        state <= IDLE;
                     end
                 end
 
@@ -257,6 +286,41 @@ module register_file #(
                     state <= IDLE;
                 end
             endcase
+        end
+    end
+
+    // answer
+    assign answer_load = ((state == ACCESS) && (!window_access || window_refused)) || ((state == WAIT_ACK) && window_done);
+
+    clock_gate u_answer_gate (
+        .clk         (clk),
+        .enable      (!rst_n || answer_load),
+        .test_enable (test_mode),
+        .gclk        (answer_clk)
+    );
+
+    // the gate opens in WAIT_ACK only on an acknowledge, so the coefficient window needs no condition of its own
+    always_ff @(posedge answer_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            spi_ack_toggle <= 1'b0;
+            spi_ack_rdata  <= '0;
+        end else begin
+            spi_ack_toggle <= cmd_toggle;
+            if (state == WAIT_ACK) begin
+                if (hist_req && hist_ack) begin
+                    spi_ack_rdata <= hist_rdata;
+                end else if (avgmem_req && avgmem_ack) begin
+                    spi_ack_rdata <= {{8{avgmem_rdata[23]}}, avgmem_rdata};
+                end else if (wave_req && wave_ack) begin
+                    spi_ack_rdata <= {{4{wave_rdata[23]}}, wave_rdata[23:12], {4{wave_rdata[11]}}, wave_rdata[11:0]};
+                end else begin
+                    spi_ack_rdata <= {{8{coef_rdata[23]}}, coef_rdata};
+                end
+            end else if (window_access) begin
+                spi_ack_rdata <= '0;
+            end else begin
+                spi_ack_rdata <= (in_registers && !cmd_write) ? register_rdata : '0;
+            end
         end
     end
 
@@ -317,8 +381,15 @@ module register_file #(
         end
     end
 
-    // configuration registers
-    always_ff @(posedge clk or negedge rst_n) begin
+    // configuration registers, one gate each
+    clock_gate u_control_gate (
+        .clk         (clk),
+        .enable      (!rst_n || (register_write && register_index == REG_CONTROL)),
+        .test_enable (test_mode),
+        .gclk        (control_clk)
+    );
+
+    always_ff @(posedge control_clk or negedge rst_n) begin
         if (!rst_n) begin
             cfg_pal              <= 1'b0;
             cfg_cancel_enable    <= 1'b1;
@@ -326,81 +397,207 @@ module register_file #(
             cfg_ref_lms_enable   <= 1'b0;
             cfg_freeze           <= 1'b0;
             cfg_nco_enable       <= 1'b1;
-            cfg_burst_i          <= 16'd1792;
-            cfg_burst_q          <= 16'd0;
-            cfg_nco_freq         <= 32'h21F07C1F;
-            cfg_kp_shift         <= 5'd2;
-            cfg_ki_shift         <= 5'd17;
-            cfg_mu_burst         <= 5'd6;
-            cfg_mu_ref           <= 5'd6;
-            cfg_win_a            <= 10'd9;
-            cfg_win_b            <= 10'd500;
-            cfg_ref_line         <= 10'd15;
-            cfg_ref_w            <= 10'd0;
-            cfg_ref_s            <= 11'd0;
-            cfg_ref_polarity     <= 8'b10100101;
-            cfg_avg_fields_log2  <= 3'd4;
-            cfg_sync_threshold   <= 10'd128;
-            cfg_blank_level      <= 10'd240;
-            irq_enable           <= '0;
-            sat_limit            <= '0;
-            scratch              <= '0;
-        end else if (register_write) begin
-            case (register_index)
-                REG_CONTROL: begin
-                    cfg_pal              <= cmd_wdata[0];
-                    cfg_cancel_enable    <= cmd_wdata[1];
-                    cfg_burst_lms_enable <= cmd_wdata[2];
-                    cfg_ref_lms_enable   <= cmd_wdata[3];
-                    cfg_freeze           <= cmd_wdata[4];
-                    cfg_nco_enable       <= cmd_wdata[6];
-                end
-                REG_IRQ_ENABLE: begin
-                    irq_enable <= cmd_wdata[4:0];
-                end
-                REG_BURST_PHASOR: begin
-                    cfg_burst_i <= cmd_wdata[15:0];
-                    cfg_burst_q <= cmd_wdata[31:16];
-                end
-                REG_NCO_FREQ: begin
-                    cfg_nco_freq <= cmd_wdata;
-                end
-                REG_NCO_GAIN: begin
-                    cfg_kp_shift <= cmd_wdata[4:0];
-                    cfg_ki_shift <= cmd_wdata[12:8];
-                end
-                REG_LMS_STEP: begin
-                    cfg_mu_burst <= cmd_wdata[4:0];
-                    cfg_mu_ref   <= cmd_wdata[12:8];
-                end
-                REG_WINDOW: begin
-                    cfg_win_a <= write_win_a;
-                    cfg_win_b <= write_win_b;
-                end
-                REG_REF_LINE: begin
-                    cfg_ref_line <= cmd_wdata[9:0];
-                end
-                REG_REF_POSITION: begin
-                    cfg_ref_w <= cmd_wdata[9:0];
-                    cfg_ref_s <= cmd_wdata[26:16];
-                end
-                REG_REF_AVERAGE: begin
-                    cfg_ref_polarity    <= cmd_wdata[7:0];
-                    cfg_avg_fields_log2 <= write_avg_fields_log2;
-                end
-                REG_SYNC: begin
-                    cfg_sync_threshold <= cmd_wdata[9:0];
-                    cfg_blank_level    <= cmd_wdata[25:16];
-                end
-                REG_SAT_LIMIT: begin
-                    sat_limit <= cmd_wdata[15:0];
-                end
-                REG_SCRATCH: begin
-                    scratch <= cmd_wdata;
-                end
-                default: begin
-                end
-            endcase
+        end else begin
+            cfg_pal              <= cmd_wdata[0];
+            cfg_cancel_enable    <= cmd_wdata[1];
+            cfg_burst_lms_enable <= cmd_wdata[2];
+            cfg_ref_lms_enable   <= cmd_wdata[3];
+            cfg_freeze           <= cmd_wdata[4];
+            cfg_nco_enable       <= cmd_wdata[6];
+        end
+    end
+
+    clock_gate u_interrupt_enable_gate (
+        .clk         (clk),
+        .enable      (!rst_n || (register_write && register_index == REG_IRQ_ENABLE)),
+        .test_enable (test_mode),
+        .gclk        (interrupt_enable_clk)
+    );
+
+    always_ff @(posedge interrupt_enable_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            irq_enable <= '0;
+        end else begin
+            irq_enable <= cmd_wdata[4:0];
+        end
+    end
+
+    clock_gate u_burst_phasor_gate (
+        .clk         (clk),
+        .enable      (!rst_n || (register_write && register_index == REG_BURST_PHASOR)),
+        .test_enable (test_mode),
+        .gclk        (burst_phasor_clk)
+    );
+
+    always_ff @(posedge burst_phasor_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            cfg_burst_i <= 16'd1792;
+            cfg_burst_q <= 16'd0;
+        end else begin
+            cfg_burst_i <= cmd_wdata[15:0];
+            cfg_burst_q <= cmd_wdata[31:16];
+        end
+    end
+
+    clock_gate u_nco_frequency_gate (
+        .clk         (clk),
+        .enable      (!rst_n || (register_write && register_index == REG_NCO_FREQ)),
+        .test_enable (test_mode),
+        .gclk        (nco_frequency_clk)
+    );
+
+    always_ff @(posedge nco_frequency_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            cfg_nco_freq <= 32'h21F07C1F;
+        end else begin
+            cfg_nco_freq <= cmd_wdata;
+        end
+    end
+
+    clock_gate u_nco_gain_gate (
+        .clk         (clk),
+        .enable      (!rst_n || (register_write && register_index == REG_NCO_GAIN)),
+        .test_enable (test_mode),
+        .gclk        (nco_gain_clk)
+    );
+
+    always_ff @(posedge nco_gain_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            cfg_kp_shift <= 5'd2;
+            cfg_ki_shift <= 5'd17;
+        end else begin
+            cfg_kp_shift <= cmd_wdata[4:0];
+            cfg_ki_shift <= cmd_wdata[12:8];
+        end
+    end
+
+    clock_gate u_lms_step_gate (
+        .clk         (clk),
+        .enable      (!rst_n || (register_write && register_index == REG_LMS_STEP)),
+        .test_enable (test_mode),
+        .gclk        (lms_step_clk)
+    );
+
+    always_ff @(posedge lms_step_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            cfg_mu_burst <= 5'd6;
+            cfg_mu_ref   <= 5'd6;
+        end else begin
+            cfg_mu_burst <= cmd_wdata[4:0];
+            cfg_mu_ref   <= cmd_wdata[12:8];
+        end
+    end
+
+    clock_gate u_window_gate (
+        .clk         (clk),
+        .enable      (!rst_n || (register_write && register_index == REG_WINDOW)),
+        .test_enable (test_mode),
+        .gclk        (window_clk)
+    );
+
+    always_ff @(posedge window_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            cfg_win_a <= 10'd9;
+            cfg_win_b <= 10'd500;
+        end else begin
+            cfg_win_a <= write_win_a;
+            cfg_win_b <= write_win_b;
+        end
+    end
+
+    clock_gate u_reference_line_gate (
+        .clk         (clk),
+        .enable      (!rst_n || (register_write && register_index == REG_REF_LINE)),
+        .test_enable (test_mode),
+        .gclk        (reference_line_clk)
+    );
+
+    always_ff @(posedge reference_line_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            cfg_ref_line <= 10'd15;
+        end else begin
+            cfg_ref_line <= cmd_wdata[9:0];
+        end
+    end
+
+    clock_gate u_reference_position_gate (
+        .clk         (clk),
+        .enable      (!rst_n || (register_write && register_index == REG_REF_POSITION)),
+        .test_enable (test_mode),
+        .gclk        (reference_position_clk)
+    );
+
+    always_ff @(posedge reference_position_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            cfg_ref_w <= 10'd0;
+            cfg_ref_s <= 11'd0;
+        end else begin
+            cfg_ref_w <= cmd_wdata[9:0];
+            cfg_ref_s <= cmd_wdata[26:16];
+        end
+    end
+
+    clock_gate u_reference_average_gate (
+        .clk         (clk),
+        .enable      (!rst_n || (register_write && register_index == REG_REF_AVERAGE)),
+        .test_enable (test_mode),
+        .gclk        (reference_average_clk)
+    );
+
+    always_ff @(posedge reference_average_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            cfg_ref_polarity    <= 8'b10100101;
+            cfg_avg_fields_log2 <= 3'd4;
+        end else begin
+            cfg_ref_polarity    <= cmd_wdata[7:0];
+            cfg_avg_fields_log2 <= write_avg_fields_log2;
+        end
+    end
+
+    clock_gate u_sync_gate (
+        .clk         (clk),
+        .enable      (!rst_n || (register_write && register_index == REG_SYNC)),
+        .test_enable (test_mode),
+        .gclk        (sync_clk)
+    );
+
+    always_ff @(posedge sync_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            cfg_sync_threshold <= 10'd128;
+            cfg_blank_level    <= 10'd240;
+        end else begin
+            cfg_sync_threshold <= cmd_wdata[9:0];
+            cfg_blank_level    <= cmd_wdata[25:16];
+        end
+    end
+
+    clock_gate u_saturation_limit_gate (
+        .clk         (clk),
+        .enable      (!rst_n || (register_write && register_index == REG_SAT_LIMIT)),
+        .test_enable (test_mode),
+        .gclk        (saturation_limit_clk)
+    );
+
+    always_ff @(posedge saturation_limit_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            sat_limit <= '0;
+        end else begin
+            sat_limit <= cmd_wdata[15:0];
+        end
+    end
+
+    clock_gate u_scratch_gate (
+        .clk         (clk),
+        .enable      (!rst_n || (register_write && register_index == REG_SCRATCH)),
+        .test_enable (test_mode),
+        .gclk        (scratch_clk)
+    );
+
+    always_ff @(posedge scratch_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            scratch <= '0;
+        end else begin
+            scratch <= cmd_wdata;
         end
     end
 
@@ -414,34 +611,25 @@ module register_file #(
     end
 
     // soft resets, each exactly 32 cycles; a new start during one restarts its count
+    assign video_reset_start    = register_write && register_index == REG_CONTROL && cmd_wdata[8];
+    assign pipeline_reset_start = register_write && register_index == REG_CONTROL && cmd_wdata[9];
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            soft_reset_video     <= 1'b0;
-            soft_reset_pipeline  <= 1'b0;
-            video_reset_count    <= '0;
-            pipeline_reset_count <= '0;
-            pipeline_reset_tail  <= 1'b0;
+            soft_reset_video    <= 1'b0;
+            soft_reset_pipeline <= 1'b0;
+            pipeline_reset_tail <= 1'b0;
         end else begin
-            if (register_write && register_index == REG_CONTROL && cmd_wdata[8]) begin
-                soft_reset_video  <= 1'b1;
-                video_reset_count <= 5'd31;
-            end else if (soft_reset_video) begin
-                if (video_reset_count == 5'd0) begin
-                    soft_reset_video <= 1'b0;
-                end else begin
-                    video_reset_count <= video_reset_count - 5'd1;
-                end
+            if (video_reset_start) begin
+                soft_reset_video <= 1'b1;
+            end else if (soft_reset_video && video_reset_count == 5'd0) begin
+                soft_reset_video <= 1'b0;
             end
 
-            if (register_write && register_index == REG_CONTROL && cmd_wdata[9]) begin
-                soft_reset_pipeline  <= 1'b1;
-                pipeline_reset_count <= 5'd31;
-            end else if (soft_reset_pipeline) begin
-                if (pipeline_reset_count == 5'd0) begin
-                    soft_reset_pipeline <= 1'b0;
-                end else begin
-                    pipeline_reset_count <= pipeline_reset_count - 5'd1;
-                end
+            if (pipeline_reset_start) begin
+                soft_reset_pipeline <= 1'b1;
+            end else if (soft_reset_pipeline && pipeline_reset_count == 5'd0) begin
+                soft_reset_pipeline <= 1'b0;
             end
 
             // the pipeline reset net follows soft_reset_pipeline one cycle late
@@ -449,12 +637,54 @@ module register_file #(
         end
     end
 
-    // saturation counter
-    assign sat_count_base    = (register_write && register_index == REG_SAT_COUNT) ? 16'd0 : sat_count;
-    assign sat_count_full    = (sat_count_base == 16'hFFFF);
-    assign sat_limit_reached = event_saturation && !sat_count_full && (sat_count_base + 16'd1 == sat_limit);
+    clock_gate u_video_reset_count_gate (
+        .clk         (clk),
+        .enable      (!rst_n || video_reset_start || (soft_reset_video && video_reset_count != 5'd0)),
+        .test_enable (test_mode),
+        .gclk        (video_reset_count_clk)
+    );
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge video_reset_count_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            video_reset_count <= '0;
+        end else if (video_reset_start) begin
+            video_reset_count <= 5'd31;
+        end else begin
+            video_reset_count <= video_reset_count - 5'd1;
+        end
+    end
+
+    clock_gate u_pipeline_reset_count_gate (
+        .clk         (clk),
+        .enable      (!rst_n || pipeline_reset_start || (soft_reset_pipeline && pipeline_reset_count != 5'd0)),
+        .test_enable (test_mode),
+        .gclk        (pipeline_reset_count_clk)
+    );
+
+    always_ff @(posedge pipeline_reset_count_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            pipeline_reset_count <= '0;
+        end else if (pipeline_reset_start) begin
+            pipeline_reset_count <= 5'd31;
+        end else begin
+            pipeline_reset_count <= pipeline_reset_count - 5'd1;
+        end
+    end
+
+    // saturation counter
+    assign saturation_count_clear = register_write && register_index == REG_SAT_COUNT;
+    assign sat_count_base         = saturation_count_clear ? 16'd0 : sat_count;
+    assign sat_count_full         = (sat_count_base == 16'hFFFF);
+    assign sat_limit_reached      = event_saturation && !sat_count_full && (sat_count_base + 16'd1 == sat_limit);
+
+    clock_gate u_saturation_count_gate (
+        .clk         (clk),
+        .enable      (!rst_n || (event_saturation && !sat_count_full) || saturation_count_clear),
+        .test_enable (test_mode),
+        .gclk        (saturation_count_clk)
+    );
+
+    always_ff @(posedge saturation_count_clk or negedge rst_n) begin
         if (!rst_n) begin
             sat_count <= '0;
         end else if (event_saturation && !sat_count_full) begin

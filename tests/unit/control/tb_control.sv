@@ -252,7 +252,8 @@ module tb_control;
         .avgmem_addr          (avgmem_addr),
         .avgmem_ack           (avgmem_ack),
         .avgmem_rdata         (avgmem_rdata),
-        .irq                  (irq)
+        .irq                  (irq),
+        .test_mode            (test_mode)
     );
 
     // memory window stand-ins
@@ -275,6 +276,46 @@ module tb_control;
         .clk (core_clk), .rst_n (pipe_rst_n), .req (hist_req), .we (1'b0), .addr (hist_addr),
         .wdata (32'd0), .ack (hist_ack), .rdata (hist_rdata)
     );
+
+    // gated clocks of the register file
+    localparam int GATES = 18;
+    localparam int GATE_DECODE = 0;
+    localparam int GATE_ANSWER = 1;
+    localparam int GATE_CONTROL = 2;
+    localparam int GATE_SCRATCH = 14;
+    localparam int GATE_VIDEO_RESET_COUNT = 15;
+    localparam int GATE_SATURATION_COUNT = 17;
+
+    logic [GATES-1:0] gate_clocks;
+    int               gate_edges [GATES];
+
+    assign gate_clocks = {
+        u_register_file.saturation_count_clk,
+        u_register_file.pipeline_reset_count_clk,
+        u_register_file.video_reset_count_clk,
+        u_register_file.scratch_clk,
+        u_register_file.saturation_limit_clk,
+        u_register_file.sync_clk,
+        u_register_file.reference_average_clk,
+        u_register_file.reference_position_clk,
+        u_register_file.reference_line_clk,
+        u_register_file.window_clk,
+        u_register_file.lms_step_clk,
+        u_register_file.nco_gain_clk,
+        u_register_file.nco_frequency_clk,
+        u_register_file.burst_phasor_clk,
+        u_register_file.interrupt_enable_clk,
+        u_register_file.control_clk,
+        u_register_file.answer_clk,
+        u_register_file.decode_clk
+    };
+
+    for (genvar gate = 0; gate < GATES; gate++) begin : g_gate_edges
+        initial gate_edges[gate] = 0;
+        always @(posedge gate_clocks[gate]) begin
+            gate_edges[gate]++;
+        end
+    end
 
     // no window request may reach a unit in reset
     always @(posedge core_clk) begin
@@ -637,6 +678,75 @@ module tb_control;
         check_equal("lms_clk pulses", gated_edges, enabled_cycles);
     endtask
 
+    // register gates: each opens exactly once for each load of its registers
+    task automatic expect_gate_edges(input string step, input int start [GATES], input int expected [GATES]);
+        for (int gate = 0; gate < GATES; gate++) begin
+            checks++;
+            if (gate_edges[gate] - start[gate] != expected[gate]) begin
+                fail($sformatf("%s: gate %0d gave %0d clock edges, expected %0d", step, gate, gate_edges[gate] - start[gate], expected[gate]));
+            end
+        end
+    endtask
+
+    task automatic check_register_gates();
+        int          start [GATES];
+        int          expected [GATES];
+        logic [31:0] read_data;
+
+        #(2 * SPI_HALF);
+        rst_n = 1'b0;
+        #250;
+        direct_mode   = 1'b0;
+        direct_toggle = 1'b0;
+        #50;
+        rst_n = 1'b1;
+        #200;
+
+        start = gate_edges;
+        repeat (100) @(posedge core_clk);
+        expected = '{default: 0};
+        expect_gate_edges("idle", start, expected);
+
+        start = gate_edges;
+        spi_frame(56, frame_of(1'b1, 15'h003F, 32'hC3A5_5A3C), read_data);
+        repeat (20) @(posedge core_clk);
+        expected = '{default: 0};
+        expected[GATE_DECODE]  = 1;
+        expected[GATE_ANSWER]  = 1;
+        expected[GATE_SCRATCH] = 1;
+        expect_gate_edges("scratch write", start, expected);
+
+        start = gate_edges;
+        spi_frame(56, frame_of(1'b0, 15'h003F, 32'd0), read_data);
+        repeat (20) @(posedge core_clk);
+        check_equal("scratch read after the gate test write", read_data, 32'hC3A5_5A3C);
+        expected = '{default: 0};
+        expected[GATE_DECODE] = 1;
+        expected[GATE_ANSWER] = 1;
+        expect_gate_edges("scratch read", start, expected);
+
+        start = gate_edges;
+        @(posedge core_clk);
+        events <= 5'b00001;
+        @(posedge core_clk);
+        events <= '0;
+        repeat (20) @(posedge core_clk);
+        expected = '{default: 0};
+        expected[GATE_SATURATION_COUNT] = 1;
+        expect_gate_edges("saturation event", start, expected);
+
+        // the count loads 31 on the start and then counts down to 0
+        start = gate_edges;
+        spi_frame(56, frame_of(1'b1, 15'h0001, 32'h0000_0102), read_data);
+        repeat (100) @(posedge core_clk);
+        expected = '{default: 0};
+        expected[GATE_DECODE]            = 1;
+        expected[GATE_ANSWER]            = 1;
+        expected[GATE_CONTROL]           = 1;
+        expected[GATE_VIDEO_RESET_COUNT] = 32;
+        expect_gate_edges("soft video reset", start, expected);
+    endtask
+
     // test mode: every clock is scan_clk, the gates are open and the resets follow the pad
     task automatic check_test_mode();
         #100;
@@ -647,6 +757,9 @@ module tb_control;
             checks++;
             if (core_clk !== scan_clk || vid_clk !== scan_clk || spi_clk !== scan_clk || lms_clk !== scan_clk || avg_clk !== scan_clk) begin
                 fail("a clock does not follow scan_clk in test mode");
+            end
+            if (gate_clocks !== {GATES{scan_clk}}) begin
+                fail($sformatf("register gate clocks %05h do not follow scan_clk %0d in test mode", gate_clocks, scan_clk));
             end
         end
         rst_n = 1'b0;
@@ -690,6 +803,7 @@ module tb_control;
         #200;
 
         play_commands();
+        check_register_gates();
         check_clock_gate();
         check_test_mode();
 
