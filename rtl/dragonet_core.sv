@@ -443,7 +443,8 @@ module dragonet_core #(
         .req_addr       (spi_req_addr),
         .req_wdata      (spi_req_wdata),
         .ack_toggle     (spi_ack_toggle),
-        .ack_rdata      (spi_ack_rdata)
+        .ack_rdata      (spi_ack_rdata),
+        .test_mode      (test_mode)
     );
 
     register_file #(

@@ -6,10 +6,14 @@ module spi_port (
     output logic        spi_miso,
     output logic        req_toggle,
     output logic        req_write,
+    // bit 0 of each is written on the free spi_clk and the others on gated clocks
+    // verilator lint_off MULTIDRIVEN
     output logic [14:0] req_addr,
     output logic [31:0] req_wdata,
+    // verilator lint_on MULTIDRIVEN
     input  logic        ack_toggle,
-    input  logic [31:0] ack_rdata
+    input  logic [31:0] ack_rdata,
+    input  logic        test_mode
 );
 
     localparam logic [5:0] LAST_ADDRESS_BIT = 6'd15;
@@ -31,6 +35,10 @@ module spi_port (
     logic        header_phase;
     logic        data_phase;
     logic        answer_ready;
+    logic        issue_read;
+    logic        issue_write;
+    logic        request_clk;
+    logic        write_data_clk;
 
     // armed flag
     // A frame under way when rst_n is released must be dropped whole, or its remaining bits would
@@ -54,6 +62,8 @@ module spi_port (
     // frame state is cleared by spi_cs_n high as well as by rst_n
     assign frame_rst_n = spi_rst_n & ~spi_cs_n;
 
+    // The frame registers stay on the free spi_clk. spi_cs_n clears them, so their clock arrival
+    // is part of that pad's budget.
     always_ff @(posedge spi_clk or negedge frame_rst_n) begin
         if (!frame_rst_n) begin
             armed          <= 1'b0;
@@ -87,23 +97,58 @@ module spi_port (
     end
 
     // request to the core, cleared by rst_n alone
+    assign issue_read  = armed && bit_count == LAST_ADDRESS_BIT && !header[14];
+    assign issue_write = armed && bit_count == LAST_DATA_BIT && header[15];
+
+    clock_gate u_request_gate (
+        .clk         (spi_clk),
+        .enable      (issue_read || issue_write),
+        .test_enable (test_mode),
+        .gclk        (request_clk)
+    );
+
+    always_ff @(posedge request_clk or negedge spi_rst_n) begin
+        if (!spi_rst_n) begin
+            req_toggle     <= 1'b0;
+            req_write      <= 1'b0;
+            req_addr[14:1] <= '0;
+        end else if (issue_read) begin
+            req_toggle     <= !req_toggle;
+            req_write      <= 1'b0;
+            req_addr[14:1] <= header[13:0];
+        end else begin
+            req_toggle     <= !req_toggle;
+            req_write      <= 1'b1;
+            req_addr[14:1] <= header[14:1];
+        end
+    end
+
+    clock_gate u_write_data_gate (
+        .clk         (spi_clk),
+        .enable      (issue_write),
+        .test_enable (test_mode),
+        .gclk        (write_data_clk)
+    );
+
+    always_ff @(posedge write_data_clk or negedge spi_rst_n) begin
+        if (!spi_rst_n) begin
+            req_wdata[31:1] <= '0;
+        end else begin
+            req_wdata[31:1] <= data_shift[30:0];
+        end
+    end
+
+    // The two bits that take spi_mosi stay on the free spi_clk, because their clock arrival is
+    // part of that pad's budget.
     always_ff @(posedge spi_clk or negedge spi_rst_n) begin
         if (!spi_rst_n) begin
-            req_toggle <= 1'b0;
-            req_write  <= 1'b0;
-            req_addr   <= '0;
-            req_wdata  <= '0;
-        end else if (armed) begin
-            if (bit_count == LAST_ADDRESS_BIT && !header[14]) begin
-                req_toggle <= !req_toggle;
-                req_write  <= 1'b0;
-                req_addr   <= {header[13:0], spi_mosi};
-            end else if (bit_count == LAST_DATA_BIT && header[15]) begin
-                req_toggle <= !req_toggle;
-                req_write  <= 1'b1;
-                req_addr   <= header[14:0];
-                req_wdata  <= {data_shift[30:0], spi_mosi};
-            end
+            req_addr[0]  <= 1'b0;
+            req_wdata[0] <= 1'b0;
+        end else if (issue_read) begin
+            req_addr[0] <= spi_mosi;
+        end else if (issue_write) begin
+            req_addr[0]  <= header[0];
+            req_wdata[0] <= spi_mosi;
         end
     end
 

@@ -178,7 +178,8 @@ module tb_control;
         .req_addr   (port_req_addr),
         .req_wdata  (port_req_wdata),
         .ack_toggle (ack_toggle),
-        .ack_rdata  (ack_rdata)
+        .ack_rdata  (ack_rdata),
+        .test_mode  (test_mode)
     );
 
     // the direct path reaches the register file without the SPI port, for accesses closer than a frame
@@ -277,19 +278,23 @@ module tb_control;
         .wdata (32'd0), .ack (hist_ack), .rdata (hist_rdata)
     );
 
-    // gated clocks of the register file
-    localparam int GATES = 18;
+    // gated clocks of the register file and the SPI port
+    localparam int GATES = 20;
     localparam int GATE_DECODE = 0;
     localparam int GATE_ANSWER = 1;
     localparam int GATE_CONTROL = 2;
     localparam int GATE_SCRATCH = 14;
     localparam int GATE_VIDEO_RESET_COUNT = 15;
     localparam int GATE_SATURATION_COUNT = 17;
+    localparam int GATE_REQUEST = 18;
+    localparam int GATE_WRITE_DATA = 19;
 
     logic [GATES-1:0] gate_clocks;
     int               gate_edges [GATES];
 
     assign gate_clocks = {
+        u_spi_port.write_data_clk,
+        u_spi_port.request_clk,
         u_register_file.saturation_count_clk,
         u_register_file.pipeline_reset_count_clk,
         u_register_file.video_reset_count_clk,
@@ -711,9 +716,11 @@ module tb_control;
         spi_frame(56, frame_of(1'b1, 15'h003F, 32'hC3A5_5A3C), read_data);
         repeat (20) @(posedge core_clk);
         expected = '{default: 0};
-        expected[GATE_DECODE]  = 1;
-        expected[GATE_ANSWER]  = 1;
-        expected[GATE_SCRATCH] = 1;
+        expected[GATE_REQUEST]    = 1;
+        expected[GATE_WRITE_DATA] = 1;
+        expected[GATE_DECODE]     = 1;
+        expected[GATE_ANSWER]     = 1;
+        expected[GATE_SCRATCH]    = 1;
         expect_gate_edges("scratch write", start, expected);
 
         start = gate_edges;
@@ -721,8 +728,9 @@ module tb_control;
         repeat (20) @(posedge core_clk);
         check_equal("scratch read after the gate test write", read_data, 32'hC3A5_5A3C);
         expected = '{default: 0};
-        expected[GATE_DECODE] = 1;
-        expected[GATE_ANSWER] = 1;
+        expected[GATE_REQUEST] = 1;
+        expected[GATE_DECODE]  = 1;
+        expected[GATE_ANSWER]  = 1;
         expect_gate_edges("scratch read", start, expected);
 
         start = gate_edges;
@@ -740,6 +748,8 @@ module tb_control;
         spi_frame(56, frame_of(1'b1, 15'h0001, 32'h0000_0102), read_data);
         repeat (100) @(posedge core_clk);
         expected = '{default: 0};
+        expected[GATE_REQUEST]           = 1;
+        expected[GATE_WRITE_DATA]        = 1;
         expected[GATE_DECODE]            = 1;
         expected[GATE_ANSWER]            = 1;
         expected[GATE_CONTROL]           = 1;
