@@ -447,7 +447,8 @@ module dragonet_core #(
         .req_addr       (spi_req_addr),
         .req_wdata      (spi_req_wdata),
         .ack_toggle     (spi_ack_toggle),
-        .ack_rdata      (spi_ack_rdata)
+        .ack_rdata      (spi_ack_rdata),
+        .test_mode      (test_mode)
     );
 
     register_file #(
@@ -517,7 +518,8 @@ module dragonet_core #(
         .avgmem_addr          (avgmem_addr),
         .avgmem_ack           (avgmem_ack),
         .avgmem_rdata         (avgmem_rdata),
-        .irq                  (irq)
+        .irq                  (irq),
+        .test_mode            (test_mode)
     );
 
     // scan chains are stitched after placement
