@@ -386,16 +386,17 @@ module dragonet_core #(
     );
 
     interpolator u_interpolator (
-        .clk      (core_clk),
-        .rst_n    (pipe_rst_n),
-        .y_valid  (y_valid),
-        .y_i      (y_i),
-        .y_q      (y_q),
-        .y_tags   (y_tags),
-        .ip_valid (ip_valid),
-        .ip_i     (ip_i),
-        .ip_q     (ip_q),
-        .ip_tags  (ip_tags)
+        .clk       (core_clk),
+        .rst_n     (pipe_rst_n),
+        .y_valid   (y_valid),
+        .y_i       (y_i),
+        .y_q       (y_q),
+        .y_tags    (y_tags),
+        .ip_valid  (ip_valid),
+        .ip_i      (ip_i),
+        .ip_q      (ip_q),
+        .ip_tags   (ip_tags),
+        .test_mode (test_mode)
     );
 
     remixer u_remixer (

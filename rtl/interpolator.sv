@@ -11,7 +11,11 @@ module interpolator (
     output logic        ip_valid,
     output logic [15:0] ip_i,
     output logic [15:0] ip_q,
-    output logic [7:0]  ip_tags
+    // bits 7 to 1 are on the tag gate and bit 0 on the output gate
+    /* verilator lint_off MULTIDRIVEN */
+    output logic [7:0]  ip_tags,
+    /* verilator lint_on MULTIDRIVEN */
+    input  logic        test_mode
 );
 
     localparam logic [3:0] STEP_IDLE = 4'd0;
@@ -60,44 +64,93 @@ module interpolator (
     logic signed [15:0] result_i;
     logic signed [15:0] result_q;
 
+    logic               step_clk;
+    logic               history_i_clk;
+    logic               history_q_clk;
+    logic               tag_clk;
+    logic               output_clk;
+
     // slot steps: step k is the k-th cycle after y_valid
-    always_ff @(posedge clk or negedge rst_n) begin
+    clock_gate u_step_gate (
+        .clk         (clk),
+        .enable      (y_valid || step != STEP_IDLE),
+        .test_enable (test_mode),
+        .gclk        (step_clk)
+    );
+
+    always_ff @(posedge step_clk or negedge rst_n) begin
         if (!rst_n) begin
             step <= STEP_IDLE;
         end else if (y_valid) begin
             step <= 4'd1;
         end else if (step == STEP_LAST) begin
             step <= STEP_IDLE;
-        end else if (step != STEP_IDLE) begin
+        end else begin
             step <= step + 4'd1;
         end
     end
 
     // history[k] holds dc[n - k] once dc[n] is in, the tags from dc[n] to dc[n - 3]
-    always_ff @(posedge clk or negedge rst_n) begin
+    // three gates on y_valid, at most 128 bits each
+    clock_gate u_history_i_gate (
+        .clk         (clk),
+        .enable      (y_valid),
+        .test_enable (test_mode),
+        .gclk        (history_i_clk)
+    );
+
+    clock_gate u_history_q_gate (
+        .clk         (clk),
+        .enable      (y_valid),
+        .test_enable (test_mode),
+        .gclk        (history_q_clk)
+    );
+
+    clock_gate u_tag_gate (
+        .clk         (clk),
+        .enable      (y_valid),
+        .test_enable (test_mode),
+        .gclk        (tag_clk)
+    );
+
+    always_ff @(posedge history_i_clk or negedge rst_n) begin
         if (!rst_n) begin
             for (int index = 0; index < 7; index++) begin
                 history_i[index] <= '0;
             end
-            for (int index = 0; index < 8; index++) begin
-                history_q[index] <= '0;
-            end
-            for (int index = 0; index < 4; index++) begin
-                tag_history[index] <= '0;
-            end
-        end else if (y_valid) begin
-            history_i[0]   <= y_i;
-            history_q[0]   <= y_q;
-            tag_history[0] <= y_tags;
+        end else begin
+            history_i[0] <= y_i;
             for (int index = 1; index < 7; index++) begin
                 history_i[index] <= history_i[index - 1];
             end
+        end
+    end
+
+    always_ff @(posedge history_q_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            for (int index = 0; index < 8; index++) begin
+                history_q[index] <= '0;
+            end
+        end else begin
+            history_q[0] <= y_q;
             for (int index = 1; index < 8; index++) begin
                 history_q[index] <= history_q[index - 1];
             end
+        end
+    end
+
+    always_ff @(posedge tag_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            for (int index = 0; index < 4; index++) begin
+                tag_history[index] <= '0;
+            end
+            ip_tags[7:1] <= '0;
+        end else begin
+            tag_history[0] <= y_tags;
             for (int index = 1; index < 4; index++) begin
                 tag_history[index] <= tag_history[index - 1];
             end
+            ip_tags[7:1] <= tag_history[3][7:1];
         end
     end
 
@@ -222,6 +275,9 @@ module interpolator (
     assign sum      = sum_base + product;
 
     // the history before reset is zero, so the first sample's sums start at the rounding constant
+    // The sums stay on clk because their reset value is not zero. In simulation a gated register
+    // is cleared only at an edge of rst_n, and a run that starts with every register at zero and
+    // rst_n already low has none.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             total_i <= ROUNDING;
@@ -243,21 +299,31 @@ module interpolator (
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             ip_valid <= 1'b0;
-            ip_i     <= '0;
-            ip_q     <= '0;
-            ip_tags  <= '0;
+        end else begin
+            ip_valid <= y_valid || step == 4'd5;
+        end
+    end
+
+    clock_gate u_output_gate (
+        .clk         (clk),
+        .enable      (y_valid || step == 4'd5),
+        .test_enable (test_mode),
+        .gclk        (output_clk)
+    );
+
+    always_ff @(posedge output_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            ip_i       <= '0;
+            ip_q       <= '0;
+            ip_tags[0] <= 1'b0;
         end else if (y_valid) begin
-            ip_valid <= 1'b1;
-            ip_i     <= history_i[3];
-            ip_q     <= history_q[3];
-            ip_tags  <= tag_history[3];
-        end else if (step == 4'd5) begin
-            ip_valid   <= 1'b1;
+            ip_i       <= history_i[3];
+            ip_q       <= history_q[3];
+            ip_tags[0] <= tag_history[3][0];
+        end else begin
             ip_i       <= result_i;
             ip_q       <= result_q;
             ip_tags[0] <= 1'b0;
-        end else begin
-            ip_valid <= 1'b0;
         end
     end
 

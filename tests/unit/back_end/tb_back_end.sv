@@ -6,7 +6,7 @@ module tb_back_end;
     localparam int RESET_CYCLES = 32;
 
     logic        clk = 1'b0;
-    logic        rst_n = 1'b0;
+    logic        rst_n = 1'b1;
     logic        y_valid = 1'b0;
     logic [15:0] y_i = '0;
     logic [15:0] y_q = '0;
@@ -23,16 +23,17 @@ module tb_back_end;
     logic [9:0]  blank_level = 10'd240;
 
     interpolator u_interpolator (
-        .clk      (clk),
-        .rst_n    (rst_n),
-        .y_valid  (y_valid),
-        .y_i      (y_i),
-        .y_q      (y_q),
-        .y_tags   (y_tags),
-        .ip_valid (ip_valid),
-        .ip_i     (ip_i),
-        .ip_q     (ip_q),
-        .ip_tags  (ip_tags)
+        .clk       (clk),
+        .rst_n     (rst_n),
+        .y_valid   (y_valid),
+        .y_i       (y_i),
+        .y_q       (y_q),
+        .y_tags    (y_tags),
+        .ip_valid  (ip_valid),
+        .ip_i      (ip_i),
+        .ip_q      (ip_q),
+        .ip_tags   (ip_tags),
+        .test_mode (1'b0)
     );
 
     remixer u_remixer (
@@ -234,6 +235,10 @@ module tb_back_end;
         load_vectors(folder);
         $display("loaded %0d segments", segment_count);
 
+        // The reset is asserted with a falling edge, as the reset synchronizers give it in the
+        // chip. A gated register gets no clock edge while its gate is closed, so a reset held
+        // low from time 0 would never clear it in simulation.
+        rst_n <= 1'b0;
         repeat (5) @(posedge clk);
         rst_n <= 1'b1;
 
