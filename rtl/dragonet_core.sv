@@ -411,7 +411,8 @@ module dragonet_core #(
         .ip_tags         (ip_tags),
         .rm_valid        (rm_valid),
         .rm_data         (rm_data),
-        .rm_flags        (rm_flags)
+        .rm_flags        (rm_flags),
+        .test_mode       (test_mode)
     );
 
     video_output u_video_output (

@@ -3,10 +3,14 @@ module hilbert_filter (
     input  logic               rst_n,
     input  logic [6:1]         stage,
     input  logic signed [17:0] sample,
-    output logic signed [32:0] result
+    output logic signed [32:0] result,
+    input  logic               test_mode
 );
 
+    // the rows are written by blocks of their own on two gated clocks
+    /* verilator lint_off MULTIDRIVEN */
     logic signed [17:0] im_history [14];
+    /* verilator lint_on MULTIDRIVEN */
     logic signed [17:0] re_history [7];
     logic signed [17:0] older;
     logic signed [17:0] newer;
@@ -21,26 +25,61 @@ module hilbert_filter (
     logic signed [32:0] product;
     logic signed [32:0] accumulator_base;
 
+    logic               im_newer_clk;
+    logic               im_older_clk;
+    logic               re_history_clk;
+
     // im[n] comes in stage 4 and re[n] in stage 6, each shifted into its own line
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            for (int index = 0; index < 14; index++) begin
-                im_history[index] <= '0;
-            end
-        end else if (stage[4]) begin
-            im_history[0] <= sample;
-            for (int index = 1; index < 14; index++) begin
-                im_history[index] <= im_history[index - 1];
+    // The im line holds 252 bits, so rows 0 to 6 and rows 7 to 13 take a gate each.
+    clock_gate u_im_newer_gate (
+        .clk         (clk),
+        .enable      (stage[4]),
+        .test_enable (test_mode),
+        .gclk        (im_newer_clk)
+    );
+
+    clock_gate u_im_older_gate (
+        .clk         (clk),
+        .enable      (stage[4]),
+        .test_enable (test_mode),
+        .gclk        (im_older_clk)
+    );
+
+    // im line, one block per row
+    for (genvar row = 0; row < 14; row++) begin : g_im_row
+        logic signed [17:0] row_input;
+        logic               row_clk;
+
+        if (row == 0) begin : g_first
+            assign row_input = sample;
+        end else begin : g_next
+            assign row_input = im_history[row - 1];
+        end
+
+        assign row_clk = (row < 7) ? im_newer_clk : im_older_clk;
+
+        always_ff @(posedge row_clk or negedge rst_n) begin
+            if (!rst_n) begin
+                im_history[row] <= '0;
+            end else begin
+                im_history[row] <= row_input;
             end
         end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    clock_gate u_re_history_gate (
+        .clk         (clk),
+        .enable      (stage[6]),
+        .test_enable (test_mode),
+        .gclk        (re_history_clk)
+    );
+
+    always_ff @(posedge re_history_clk or negedge rst_n) begin
         if (!rst_n) begin
             for (int index = 0; index < 7; index++) begin
                 re_history[index] <= '0;
             end
-        end else if (stage[6]) begin
+        end else begin
             re_history[0] <= sample;
             for (int index = 1; index < 7; index++) begin
                 re_history[index] <= re_history[index - 1];

@@ -16,7 +16,8 @@ module remixer (
     /* verilator lint_on UNUSEDSIGNAL */
     output logic        rm_valid,
     output logic [9:0]  rm_data,
-    output logic [2:0]  rm_flags
+    output logic [2:0]  rm_flags,
+    input  logic        test_mode
 );
 
     // ip sample m is paired with mixer sample m - REMIX_DELAY
@@ -28,7 +29,10 @@ module remixer (
     localparam logic signed [27:0] PRODUCT_ROUNDING = 28'sd512;
     localparam logic signed [44:0] CODE_ROUNDING    = 45'sd268435456;
 
+    // each entry is written on a gated clock of its own
+    /* verilator lint_off MULTIDRIVEN */
     logic [9:0]         phase_memory [PHASE_DEPTH];
+    /* verilator lint_on MULTIDRIVEN */
     logic [5:0]         write_index;
     logic [5:0]         read_index;
     logic               write_lap;
@@ -56,6 +60,10 @@ module remixer (
     /* verilator lint_on UNUSEDSIGNAL */
     logic signed [15:0] code_wide;
 
+    logic               write_index_clk;
+    logic               flag_history_clk;
+    logic               output_clk;
+
     // stage k is the k-th cycle after ip_valid; samples are at least four cycles apart
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -68,25 +76,57 @@ module remixer (
     // phase memory, written at every mixer sample
     // The entries are cleared so that ip samples 0 to 7 take phase 0. The lap bits only let the
     // assertions tell a full memory from an empty one.
-    always_ff @(posedge clk or negedge rst_n) begin
+    for (genvar entry = 0; entry < PHASE_DEPTH; entry++) begin : g_phase_entry
+        logic phase_entry_clk;
+
+        clock_gate u_phase_entry_gate (
+            .clk         (clk),
+            .enable      (mx_valid && write_index == 6'(entry)),
+            .test_enable (test_mode),
+            .gclk        (phase_entry_clk)
+        );
+
+        always_ff @(posedge phase_entry_clk or negedge rst_n) begin
+            if (!rst_n) begin
+                phase_memory[entry] <= '0;
+            end else begin
+                phase_memory[entry] <= mx_phase;
+            end
+        end
+    end
+
+    clock_gate u_write_index_gate (
+        .clk         (clk),
+        .enable      (mx_valid),
+        .test_enable (test_mode),
+        .gclk        (write_index_clk)
+    );
+
+    always_ff @(posedge write_index_clk or negedge rst_n) begin
         if (!rst_n) begin
             write_index <= '0;
-            write_lap   <= 1'b0;
-            for (int index = 0; index < PHASE_DEPTH; index++) begin
-                phase_memory[index] <= '0;
-            end
+        end else if (write_index == LAST_INDEX) begin
+            write_index <= '0;
+        end else begin
+            write_index <= write_index + 6'd1;
+        end
+    end
+
+    // the lap bit loads only as the index wraps, so it stays on clk
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            write_lap <= 1'b0;
         end else if (mx_valid) begin
-            phase_memory[write_index] <= mx_phase;
             if (write_index == LAST_INDEX) begin
-                write_index <= '0;
-                write_lap   <= !write_lap;
-            end else begin
-                write_index <= write_index + 6'd1;
+                write_lap <= !write_lap;
             end
         end
     end
 
     // the phase of the next ip sample is read from stage 3 on
+    // The read index stays on clk because its reset value is not zero. In simulation a gated
+    // register is cleared only at an edge of rst_n, and a run that starts with every register at
+    // zero and rst_n already low has none.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             read_index <= READ_START;
@@ -172,20 +212,28 @@ module remixer (
     end
 
     hilbert_filter u_hilbert (
-        .clk    (clk),
-        .rst_n  (rst_n),
-        .stage  (stage[7:2]),
-        .sample (rotation[27:10]),
-        .result (value)
+        .clk       (clk),
+        .rst_n     (rst_n),
+        .stage     (stage[7:2]),
+        .sample    (rotation[27:10]),
+        .result    (value),
+        .test_mode (test_mode)
     );
 
     // flags of ip sample n - 7, taken from their line in stage 3 and carried to stage 9
-    always_ff @(posedge clk or negedge rst_n) begin
+    clock_gate u_flag_history_gate (
+        .clk         (clk),
+        .enable      (stage[3]),
+        .test_enable (test_mode),
+        .gclk        (flag_history_clk)
+    );
+
+    always_ff @(posedge flag_history_clk or negedge rst_n) begin
         if (!rst_n) begin
             for (int index = 0; index < 7; index++) begin
                 flag_history[index] <= '0;
             end
-        end else if (stage[3]) begin
+        end else begin
             flag_history[0] <= ip_tags[3:1];
             for (int index = 1; index < 7; index++) begin
                 flag_history[index] <= flag_history[index - 1];
@@ -213,19 +261,30 @@ module remixer (
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             rm_valid <= 1'b0;
+        end else begin
+            rm_valid <= stage[9];
+        end
+    end
+
+    clock_gate u_output_gate (
+        .clk         (clk),
+        .enable      (stage[9]),
+        .test_enable (test_mode),
+        .gclk        (output_clk)
+    );
+
+    always_ff @(posedge output_clk or negedge rst_n) begin
+        if (!rst_n) begin
             rm_data  <= '0;
             rm_flags <= '0;
         end else begin
-            rm_valid <= stage[9];
-            if (stage[9]) begin
-                rm_flags <= flag_delay[5];
-                if (code_wide < 16'sd0) begin
-                    rm_data <= 10'd0;
-                end else if (code_wide > 16'sd1023) begin
-                    rm_data <= 10'd1023;
-                end else begin
-                    rm_data <= code_wide[9:0];
-                end
+            rm_flags <= flag_delay[5];
+            if (code_wide < 16'sd0) begin
+                rm_data <= 10'd0;
+            end else if (code_wide > 16'sd1023) begin
+                rm_data <= 10'd1023;
+            end else begin
+                rm_data <= code_wide[9:0];
             end
         end
     end

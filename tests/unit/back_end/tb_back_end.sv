@@ -48,7 +48,8 @@ module tb_back_end;
         .ip_tags  (ip_tags),
         .rm_valid (rm_valid),
         .rm_data  (rm_data),
-        .rm_flags (rm_flags)
+        .rm_flags (rm_flags),
+        .test_mode (1'b0)
     );
 
     always #(CORE_PERIOD / 2) clk = !clk;
