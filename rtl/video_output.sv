@@ -50,6 +50,7 @@ module video_output (
     logic        timed_start;
     logic        pipe_fresh_vid;
     logic [5:0]  start_count;
+    logic        start_count_clk;
     logic        underflow;
     logic        deliver;
 
@@ -188,18 +189,29 @@ module video_output (
     // cannot move the latency. After a video reset alone the pipeline still holds older samples,
     // so that start, a timed start that finds the fifo empty, and every restart after an
     // underflow or a flush wait for the start level.
-    always_ff @(posedge vid_clk or negedge vid_rst_n) begin
+    clock_gate u_start_count_gate (
+        .clk         (vid_clk),
+        .enable      (capture_active && start_count != 6'(START_DELAY)),
+        .test_enable (test_mode),
+        .gclk        (start_count_clk)
+    );
+
+    always_ff @(posedge start_count_clk or negedge vid_rst_n) begin
         if (!vid_rst_n) begin
             start_count <= '0;
+        end else begin
+            start_count <= start_count + 6'd1;
+        end
+    end
+
+    always_ff @(posedge vid_clk or negedge vid_rst_n) begin
+        if (!vid_rst_n) begin
             first_start <= 1'b1;
             late_start  <= 1'b0;
             timed_start <= 1'b0;
         end else begin
             if (capture_active && start_count == '0) begin
                 timed_start <= pipe_fresh_vid;
-            end
-            if (capture_active && start_count != 6'(START_DELAY)) begin
-                start_count <= start_count + 6'd1;
             end
             if (started) begin
                 first_start <= 1'b0;
