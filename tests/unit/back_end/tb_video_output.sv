@@ -165,6 +165,10 @@ module tb_video_output;
             $display("write while a reset is active");
             errors++;
         end
+        if (u_dut.flushed && u_dut.write_enable) begin
+            $display("write while the vid side reports the fifo flushed");
+            errors++;
+        end
     end
 
     always @(negedge vid_clk) begin
