@@ -63,7 +63,7 @@ module async_fifo #(
 
         clock_gate u_word_gate (
             .clk         (wr_clk),
-            .enable      (wr_push && (wr_binary[DEPTH_LOG2-1:0] == DEPTH_LOG2'(word))),
+            .enable      (!wr_rst_n || (wr_push && (wr_binary[DEPTH_LOG2-1:0] == DEPTH_LOG2'(word)))),
             .test_enable (test_mode),
             .gclk        (word_clk)
         );

@@ -87,7 +87,7 @@ module canceller #(
 
         clock_gate u_fifo_entry_gate (
             .clk         (clk),
-            .enable      (dc_valid && (fifo_write == 2'(entry))),
+            .enable      (!rst_n || (dc_valid && (fifo_write == 2'(entry)))),
             .test_enable (test_mode),
             .gclk        (fifo_entry_clk)
         );
@@ -110,7 +110,7 @@ module canceller #(
 
     clock_gate u_slot_start_gate (
         .clk         (clk),
-        .enable      (slot_start),
+        .enable      (!rst_n || slot_start),
         .test_enable (test_mode),
         .gclk        (slot_start_clk)
     );
@@ -194,7 +194,7 @@ module canceller #(
 
     clock_gate u_result_tags_gate (
         .clk         (clk),
-        .enable      (stage[8]),
+        .enable      (!rst_n || stage[8]),
         .test_enable (test_mode),
         .gclk        (result_tags_clk)
     );
@@ -273,7 +273,7 @@ module canceller #(
 
     clock_gate u_increment_gate (
         .clk         (clk),
-        .enable      (increment_take),
+        .enable      (!coef_rst_n || increment_take),
         .test_enable (test_mode),
         .gclk        (increment_clk)
     );
@@ -387,7 +387,7 @@ module canceller #(
 
     clock_gate u_coef_rdata_gate (
         .clk         (clk),
-        .enable      (read_go),
+        .enable      (!coef_rst_n || read_go),
         .test_enable (test_mode),
         .gclk        (coef_rdata_clk)
     );
@@ -603,7 +603,7 @@ module canceller #(
     for (genvar part = 0; part < 3; part++) begin : g_y_load
         clock_gate u_y_load_gate (
             .clk         (clk),
-            .enable      (y_load),
+            .enable      (!rst_n || y_load),
             .test_enable (test_mode),
             .gclk        (y_load_clk[part])
         );
@@ -654,7 +654,7 @@ module canceller #(
     // only the assertions read loop_age, so synthesis removes it together with its gate
     clock_gate u_loop_age_gate (
         .clk         (clk),
-        .enable      (stage[9] || y_load || ((loop_age != 4'd0) && (loop_age != 4'd15))),
+        .enable      (!rst_n || (stage[9] || y_load || ((loop_age != 4'd0) && (loop_age != 4'd15)))),
         .test_enable (test_mode),
         .gclk        (loop_age_clk)
     );

@@ -84,7 +84,7 @@ module carrier_nco (
 
         clock_gate u_queue_gate (
             .clk         (clk),
-            .enable      (row_push || row_shift),
+            .enable      (!rst_n || row_push || row_shift),
             .test_enable (test_mode),
             .gclk        (queue_clk)
         );
@@ -126,7 +126,7 @@ module carrier_nco (
     // the first sample of a burst starts the sums afresh
     clock_gate u_burst_gate (
         .clk         (clk),
-        .enable      (burst_sample),
+        .enable      (!rst_n || burst_sample),
         .test_enable (test_mode),
         .gclk        (burst_clk)
     );
@@ -314,7 +314,7 @@ module carrier_nco (
     // step counter
     clock_gate u_step_gate (
         .clk         (clk),
-        .enable      (burst_complete || busy),
+        .enable      (!rst_n || burst_complete || busy),
         .test_enable (test_mode),
         .gclk        (step_clk)
     );
@@ -332,7 +332,7 @@ module carrier_nco (
     // product register, the later assignments taking precedence
     clock_gate u_product_gate (
         .clk         (clk),
-        .enable      (product_load),
+        .enable      (!rst_n || product_load),
         .test_enable (test_mode),
         .gclk        (product_clk)
     );
@@ -354,7 +354,7 @@ module carrier_nco (
     // loop terms, taken at their shift counts
     clock_gate u_integral_gate (
         .clk         (clk),
-        .enable      (shift_phase && (step[4:0] == cfg_ki_shift)),
+        .enable      (!rst_n || (shift_phase && (step[4:0] == cfg_ki_shift))),
         .test_enable (test_mode),
         .gclk        (integral_clk)
     );
@@ -369,7 +369,7 @@ module carrier_nco (
 
     clock_gate u_proportional_gate (
         .clk         (clk),
-        .enable      (shift_phase && (step[4:0] == cfg_kp_shift)),
+        .enable      (!rst_n || (shift_phase && (step[4:0] == cfg_kp_shift))),
         .test_enable (test_mode),
         .gclk        (proportional_clk)
     );
@@ -455,7 +455,7 @@ module carrier_nco (
 
     clock_gate u_accumulator_gate (
         .clk         (clk),
-        .enable      (advance),
+        .enable      (!rst_n || advance),
         .test_enable (test_mode),
         .gclk        (accumulator_clk)
     );
@@ -471,7 +471,7 @@ module carrier_nco (
     // the register takes freq_adj_next whole, since step_normal needs its hold arm anyway
     clock_gate u_freq_adj_gate (
         .clk         (clk),
-        .enable      (!cfg_nco_enable || apply),
+        .enable      (!rst_n || !cfg_nco_enable || apply),
         .test_enable (test_mode),
         .gclk        (freq_adj_clk)
     );
@@ -503,7 +503,7 @@ module carrier_nco (
     // the count stops at 8 while the updates pass
     clock_gate u_lock_count_gate (
         .clk         (clk),
-        .enable      (apply && (!lock_pass || (lock_count != 4'd8))),
+        .enable      (!rst_n || (apply && (!lock_pass || (lock_count != 4'd8)))),
         .test_enable (test_mode),
         .gclk        (lock_count_clk)
     );
@@ -575,7 +575,7 @@ module carrier_nco (
     // scaled E of this burst and of the previous one
     clock_gate u_scaled_real_gate (
         .clk         (clk),
-        .enable      (cfg_pal && busy && (step == 8'd32)),
+        .enable      (!rst_n || (cfg_pal && busy && (step == 8'd32))),
         .test_enable (test_mode),
         .gclk        (scaled_real_clk)
     );
@@ -590,7 +590,7 @@ module carrier_nco (
 
     clock_gate u_scaled_imaginary_gate (
         .clk         (clk),
-        .enable      (cfg_pal && busy && (step == 8'd64)),
+        .enable      (!rst_n || (cfg_pal && busy && (step == 8'd64))),
         .test_enable (test_mode),
         .gclk        (scaled_imaginary_clk)
     );
@@ -605,7 +605,7 @@ module carrier_nco (
 
     clock_gate u_previous_gate (
         .clk         (clk),
-        .enable      (cfg_pal && busy && (step == 8'd144) && (negative_count_next != 2'd2)),
+        .enable      (!rst_n || (cfg_pal && busy && (step == 8'd144) && (negative_count_next != 2'd2))),
         .test_enable (test_mode),
         .gclk        (previous_clk)
     );
@@ -712,7 +712,7 @@ module carrier_nco (
     // sample offset from blanking
     clock_gate u_mix_offset_gate (
         .clk         (clk),
-        .enable      (start),
+        .enable      (!rst_n || start),
         .test_enable (test_mode),
         .gclk        (mix_offset_clk)
     );

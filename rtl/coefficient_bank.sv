@@ -54,14 +54,14 @@ module coefficient_bank #(
 
         clock_gate u_coef_i_gate (
             .clk         (clk),
-            .enable      (load_i[tap]),
+            .enable      (!rst_n || load_i[tap]),
             .test_enable (test_mode),
             .gclk        (coef_i_clk)
         );
 
         clock_gate u_coef_q_gate (
             .clk         (clk),
-            .enable      (load_q[tap]),
+            .enable      (!rst_n || load_q[tap]),
             .test_enable (test_mode),
             .gclk        (coef_q_clk)
         );

@@ -61,7 +61,7 @@ module decimator (
     for (genvar bank = 0; bank < HISTORY_GATES; bank++) begin : g_history_gate
         clock_gate u_history_gate (
             .clk         (clk),
-            .enable      (shift),
+            .enable      (!rst_n || shift),
             .test_enable (test_mode),
             .gclk        (history_clk[bank])
         );
@@ -80,7 +80,7 @@ module decimator (
     // tags and pair flags, one step per sample
     clock_gate u_sample_gate (
         .clk         (clk),
-        .enable      (mx_valid),
+        .enable      (!rst_n || mx_valid),
         .test_enable (test_mode),
         .gclk        (sample_clk)
     );

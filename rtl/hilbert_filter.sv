@@ -33,14 +33,14 @@ module hilbert_filter (
     // The im line holds 252 bits, so rows 0 to 6 and rows 7 to 13 take a gate each.
     clock_gate u_im_newer_gate (
         .clk         (clk),
-        .enable      (stage[4]),
+        .enable      (!rst_n || stage[4]),
         .test_enable (test_mode),
         .gclk        (im_newer_clk)
     );
 
     clock_gate u_im_older_gate (
         .clk         (clk),
-        .enable      (stage[4]),
+        .enable      (!rst_n || stage[4]),
         .test_enable (test_mode),
         .gclk        (im_older_clk)
     );
@@ -69,7 +69,7 @@ module hilbert_filter (
 
     clock_gate u_re_history_gate (
         .clk         (clk),
-        .enable      (stage[6]),
+        .enable      (!rst_n || stage[6]),
         .test_enable (test_mode),
         .gclk        (re_history_clk)
     );

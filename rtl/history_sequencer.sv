@@ -37,7 +37,7 @@ module history_sequencer #(
 
     clock_gate u_slot_start_gate (
         .clk         (clk),
-        .enable      (slot_start),
+        .enable      (!rst_n || slot_start),
         .test_enable (test_mode),
         .gclk        (slot_start_clk)
     );

@@ -73,7 +73,7 @@ module interpolator (
     // slot steps: step k is the k-th cycle after y_valid
     clock_gate u_step_gate (
         .clk         (clk),
-        .enable      (y_valid || step != STEP_IDLE),
+        .enable      (!rst_n || (y_valid || step != STEP_IDLE)),
         .test_enable (test_mode),
         .gclk        (step_clk)
     );
@@ -94,21 +94,21 @@ module interpolator (
     // three gates on y_valid, at most 128 bits each
     clock_gate u_history_i_gate (
         .clk         (clk),
-        .enable      (y_valid),
+        .enable      (!rst_n || y_valid),
         .test_enable (test_mode),
         .gclk        (history_i_clk)
     );
 
     clock_gate u_history_q_gate (
         .clk         (clk),
-        .enable      (y_valid),
+        .enable      (!rst_n || y_valid),
         .test_enable (test_mode),
         .gclk        (history_q_clk)
     );
 
     clock_gate u_tag_gate (
         .clk         (clk),
-        .enable      (y_valid),
+        .enable      (!rst_n || y_valid),
         .test_enable (test_mode),
         .gclk        (tag_clk)
     );
@@ -275,19 +275,36 @@ module interpolator (
     assign sum      = sum_base + product;
 
     // the history before reset is zero, so the first sample's sums start at the rounding constant
-    // The sums stay on clk because their reset value is not zero. In simulation a gated register
-    // is cleared only at an edge of rst_n, and a run that starts with every register at zero and
-    // rst_n already low has none.
-    always_ff @(posedge clk or negedge rst_n) begin
+    logic total_i_clk;
+    logic total_q_clk;
+
+    clock_gate u_total_i_gate (
+        .clk         (clk),
+        .enable      (!rst_n || (sum_valid && !sum_q)),
+        .test_enable (test_mode),
+        .gclk        (total_i_clk)
+    );
+
+    clock_gate u_total_q_gate (
+        .clk         (clk),
+        .enable      (!rst_n || (sum_valid && sum_q)),
+        .test_enable (test_mode),
+        .gclk        (total_q_clk)
+    );
+
+    always_ff @(posedge total_i_clk or negedge rst_n) begin
         if (!rst_n) begin
             total_i <= ROUNDING;
+        end else begin
+            total_i <= sum;
+        end
+    end
+
+    always_ff @(posedge total_q_clk or negedge rst_n) begin
+        if (!rst_n) begin
             total_q <= ROUNDING;
-        end else if (sum_valid) begin
-            if (sum_q) begin
-                total_q <= sum;
-            end else begin
-                total_i <= sum;
-            end
+        end else begin
+            total_q <= sum;
         end
     end
 
@@ -306,7 +323,7 @@ module interpolator (
 
     clock_gate u_output_gate (
         .clk         (clk),
-        .enable      (y_valid || step == 4'd5),
+        .enable      (!rst_n || (y_valid || step == 4'd5)),
         .test_enable (test_mode),
         .gclk        (output_clk)
     );

@@ -81,7 +81,7 @@ module remixer (
 
         clock_gate u_phase_entry_gate (
             .clk         (clk),
-            .enable      (mx_valid && write_index == 6'(entry)),
+            .enable      (!rst_n || (mx_valid && write_index == 6'(entry))),
             .test_enable (test_mode),
             .gclk        (phase_entry_clk)
         );
@@ -97,7 +97,7 @@ module remixer (
 
     clock_gate u_write_index_gate (
         .clk         (clk),
-        .enable      (mx_valid),
+        .enable      (!rst_n || mx_valid),
         .test_enable (test_mode),
         .gclk        (write_index_clk)
     );
@@ -124,20 +124,24 @@ module remixer (
     end
 
     // the phase of the next ip sample is read from stage 3 on
-    // The read index stays on clk because its reset value is not zero. In simulation a gated
-    // register is cleared only at an edge of rst_n, and a run that starts with every register at
-    // zero and rst_n already low has none.
-    always_ff @(posedge clk or negedge rst_n) begin
+    logic read_index_clk;
+
+    clock_gate u_read_index_gate (
+        .clk         (clk),
+        .enable      (!rst_n || stage[2]),
+        .test_enable (test_mode),
+        .gclk        (read_index_clk)
+    );
+
+    always_ff @(posedge read_index_clk or negedge rst_n) begin
         if (!rst_n) begin
             read_index <= READ_START;
             read_lap   <= 1'b1;
-        end else if (stage[2]) begin
-            if (read_index == LAST_INDEX) begin
-                read_index <= '0;
-                read_lap   <= !read_lap;
-            end else begin
-                read_index <= read_index + 6'd1;
-            end
+        end else if (read_index == LAST_INDEX) begin
+            read_index <= '0;
+            read_lap   <= !read_lap;
+        end else begin
+            read_index <= read_index + 6'd1;
         end
     end
 
@@ -223,7 +227,7 @@ module remixer (
     // flags of ip sample n - 7, taken from their line in stage 3 and carried to stage 9
     clock_gate u_flag_history_gate (
         .clk         (clk),
-        .enable      (stage[3]),
+        .enable      (!rst_n || stage[3]),
         .test_enable (test_mode),
         .gclk        (flag_history_clk)
     );
@@ -268,7 +272,7 @@ module remixer (
 
     clock_gate u_output_gate (
         .clk         (clk),
-        .enable      (stage[9]),
+        .enable      (!rst_n || stage[9]),
         .test_enable (test_mode),
         .gclk        (output_clk)
     );

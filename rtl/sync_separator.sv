@@ -57,7 +57,7 @@ module sync_separator (
     // slicer outputs
     clock_gate u_slice_gate (
         .clk         (clk),
-        .enable      (in_valid),
+        .enable      (!rst_n || in_valid),
         .test_enable (test_mode),
         .gclk        (slice_clk)
     );
@@ -87,7 +87,7 @@ module sync_separator (
     // the gap counts the samples since the last long run, short runs included
     clock_gate u_gap_count_gate (
         .clk         (clk),
-        .enable      (gap_count_load),
+        .enable      (!rst_n || gap_count_load),
         .test_enable (test_mode),
         .gclk        (gap_count_clk)
     );
@@ -105,7 +105,7 @@ module sync_separator (
     // low run length
     clock_gate u_low_count_gate (
         .clk         (clk),
-        .enable      (low_count_load),
+        .enable      (!rst_n || low_count_load),
         .test_enable (test_mode),
         .gclk        (low_count_clk)
     );
@@ -308,7 +308,7 @@ module sync_separator (
     // field length and parity
     clock_gate u_field_start_gate (
         .clk         (clk),
-        .enable      (slice_valid && field_start),
+        .enable      (!rst_n || (slice_valid && field_start)),
         .test_enable (test_mode),
         .gclk        (field_start_clk)
     );
@@ -326,7 +326,7 @@ module sync_separator (
     // line counter
     clock_gate u_line_number_gate (
         .clk         (clk),
-        .enable      (line_number_load),
+        .enable      (!rst_n || line_number_load),
         .test_enable (test_mode),
         .gclk        (line_number_clk)
     );
@@ -346,7 +346,7 @@ module sync_separator (
     // flywheel position, lock state and look-ahead
     clock_gate u_flywheel_gate (
         .clk         (clk),
-        .enable      (slice_valid),
+        .enable      (!rst_n || slice_valid),
         .test_enable (test_mode),
         .gclk        (flywheel_clk)
     );
@@ -419,7 +419,7 @@ module sync_separator (
     // output sample
     clock_gate u_output_gate (
         .clk         (clk),
-        .enable      (flywheel_valid),
+        .enable      (!rst_n || flywheel_valid),
         .test_enable (test_mode),
         .gclk        (output_clk)
     );

@@ -126,7 +126,7 @@ module video_input (
     // read word
     clock_gate u_read_sample_gate (
         .clk         (core_clk),
-        .enable      (!read_empty),
+        .enable      (!core_rst_n || !read_empty),
         .test_enable (test_mode),
         .gclk        (read_sample_clk)
     );
@@ -142,7 +142,7 @@ module video_input (
     // sample out
     clock_gate u_in_sample_gate (
         .clk         (core_clk),
-        .enable      (read_valid),
+        .enable      (!core_rst_n || read_valid),
         .test_enable (test_mode),
         .gclk        (in_sample_clk)
     );

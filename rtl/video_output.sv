@@ -191,7 +191,7 @@ module video_output (
     // underflow or a flush wait for the start level.
     clock_gate u_start_count_gate (
         .clk         (vid_clk),
-        .enable      (capture_active && start_count != 6'(START_DELAY)),
+        .enable      (!vid_rst_n || (capture_active && start_count != 6'(START_DELAY))),
         .test_enable (test_mode),
         .gclk        (start_count_clk)
     );

@@ -75,7 +75,9 @@ module decimator_tb;
         mx_i = '0;
         mx_q = '0;
         mx_tags = '0;
+        // reset is released on the falling edge as well, since it opens every clock gate
         repeat (4) @(posedge clk);
+        @(negedge clk);
         rst_n = 1'b1;
         @(posedge clk);
 

@@ -240,7 +240,9 @@ module front_end_tb;
         in_valid  = 1'b0;
         in_sample = '0;
         burst_left = 0;
+        // reset is released on the falling edge as well, since it opens every clock gate
         repeat (5) @(posedge clk);
+        @(negedge clk);
         rst_n <= 1'b1;
         repeat (3) @(posedge clk);
 
