@@ -330,6 +330,136 @@ with held data for SPI requests.
 The register bits that start the soft resets clear themselves. The unit sections and the
 interface document give what each port does during each reset.
 
+Clock gates
+~~~~~~~~~~~
+
+The kit has no flip-flop with an enable, so a register that holds its value takes its own output
+back through a multiplexer and takes every clock edge. Most registers of the data path load once
+per sample, that is once in ten core_clk cycles, so from release 1.1 they sit behind clock gates
+of their own. The LMS engine and the reference averager keep the two domain gates of release 1.0
+(control unit section) and get no further gates.
+
+A register goes behind a gate when its code holds its value on some cycles and at least four
+register bits of its unit share the same load condition. The load condition is the OR of every
+condition under which the register is assigned, so synchronous clears open the gate too. At
+most 128 bits sit behind one gate, and a larger set under one condition is split by word or
+array row into gates with the same enable. Registers that load on every cycle, the
+synchronizer stages, the falling-edge registers of the SPI port and the registers that capture
+from or drive a pad stay on the free clock, the latter because their clock arrival is budgeted at
+the ports.
+
+.. list-table:: Clock gates by unit (synthesized netlist of release 1.1)
+   :header-rows: 1
+
+   * - Unit
+     - Clock
+     - Gates
+     - Registers behind them
+     - Registers
+   * - canceller
+     - core_clk
+     - 44
+     - 1,416
+     - 2,243
+   * - remixer
+     - core_clk
+     - 43
+     - 784
+     - 1,099
+   * - carrier NCO
+     - core_clk
+     - 17
+     - 343
+     - 607
+   * - register file
+     - core_clk
+     - 18
+     - 295
+     - 362
+   * - decimator
+     - core_clk
+     - 7
+     - 821
+     - 1,050
+   * - interpolator
+     - core_clk
+     - 7
+     - 355
+     - 466
+   * - sync separator
+     - core_clk
+     - 7
+     - 115
+     - 137
+   * - video output
+     - core_clk, vid_clk
+     - 17
+     - 214
+     - 294
+   * - video input
+     - vid_clk, core_clk
+     - 10
+     - 100
+     - 159
+   * - SPI port
+     - spi_clk
+     - 2
+     - 47
+     - 109
+   * - LMS engine and reference averager (release 1.0)
+     - core_clk
+     - 2
+     - 2,339
+     - 2,496
+
+Every gate is a clock_gate wrapper around the kit's sg13g2_slgcp_1, instantiated in the RTL next
+to its registers. Synthesis infers no gate behind the test clock multiplexers, which every clock
+passes (tools/README.rst). The gate's latch is open while its clock is low, so the enable that is
+high before a rising edge lets exactly that edge through, as the register's enable did before.
+The enable is formed from registers of the gate's own clock through a few levels of logic, never
+from another clock domain, and it is known from reset on because every register that it reads has
+an asynchronous reset.
+
+.. list-table:: Clock gate signals
+   :header-rows: 1
+
+   * - Pin
+     - Driven by
+     - Reason
+   * - CLK
+     - the unit's clock after the test multiplexer
+     - the gate is a leaf of its clock's tree
+   * - GATE
+     - the register group's load condition, or its reset
+     - opens the gate for the edge at the end of the cycle
+   * - SCE
+     - test_mode
+     - constant in every mode, so every gate is open in shift and capture and every register
+       shifts on scan_clk; scan_en would toggle during a test and make the test enable a timed
+       path to every gate
+   * - GCLK
+     - the register group, through its own subtree
+     -
+
+Each gate is placed next to its registers and is a sink of its clock's tree, and the tree below a
+gate reaches its registers. The gate's clock pin therefore sees the clock earlier than the
+registers behind it, by the gate's delay and its subtree. The enable's setup is checked at the
+gate against that earlier edge, and its hold against the same edge at the fast corner, by the
+timing of both modes (the Liberty view of the gate carries both checks).
+
+Every gate except the SPI port's two is held open while the asynchronous reset of its registers
+is asserted, so the enable is the load condition ORed with that reset. The registers are cleared
+by the reset in any case, and the open gate gives them clock edges throughout the reset, so a
+simulation that starts with the reset already asserted clears them as well. The reset is released
+on an edge of the gate's own clock through the reset synchronizers, so the term is timed like any
+other enable. The SPI port's gates keep their plain enable because their reset comes from the pad
+and spi_clk does not run during it. The soft resets are asynchronous clears from registers of the
+reset unit, so they open the gates too. In shift mode test_mode is high, so every gate is open and
+scan_clk reaches every register. When a clock stops low, the latch follows the enable and the
+gated clock stays low, so no edge is made and none is lost when the clock starts again. The
+sign-off power check simulates the workload on the routed netlist, so the activity behind each
+gate is that of the workload itself.
+
 Clock stops
 ~~~~~~~~~~~
 
