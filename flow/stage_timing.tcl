@@ -35,8 +35,12 @@ foreach {check corner} {max slow min fast} {
     }
     set failing [find_timing_paths -to $gate_pins -path_delay $check -corner $corner \
         -group_path_count 100000 -endpoint_path_count 1 -slack_max 0]
+    set slack [[lindex $worst 0] slack]
+    foreach path $worst {
+        set slack [expr {min($slack, [$path slack])}]
+    }
     puts $timing [format "%-5s %-4s %-10s wns %8.3f failing %6d of %d" $label $corner "gates" \
-        [sta::time_sta_ui [[lindex $worst 0] slack]] [llength $failing] [llength $gate_pins]]
+        [sta::time_sta_ui $slack] [llength $failing] [llength $gate_pins]]
 }
 close $timing
 report_checks -path_delay max -corner slow -group_path_count 3 -format full_clock_expanded \

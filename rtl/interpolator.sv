@@ -64,28 +64,21 @@ module interpolator (
     logic signed [15:0] result_i;
     logic signed [15:0] result_q;
 
-    logic               step_clk;
     logic               history_i_clk;
     logic               history_q_clk;
     logic               tag_clk;
     logic               output_clk;
 
     // slot steps: step k is the k-th cycle after y_valid
-    clock_gate u_step_gate (
-        .clk         (clk),
-        .enable      (!rst_n || (y_valid || step != STEP_IDLE)),
-        .test_enable (test_mode),
-        .gclk        (step_clk)
-    );
-
-    always_ff @(posedge step_clk or negedge rst_n) begin
+    // The counter runs in nine cycles of each ten, so it stays on clk.
+    always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             step <= STEP_IDLE;
         end else if (y_valid) begin
             step <= 4'd1;
         end else if (step == STEP_LAST) begin
             step <= STEP_IDLE;
-        end else begin
+        end else if (step != STEP_IDLE) begin
             step <= step + 4'd1;
         end
     end
