@@ -230,3 +230,63 @@ before a second review: each complex product of the tap units takes three real m
 place of four, one accumulator takes every unit's products in place of a final sum of partial
 sums, and the delay-1 loop now closes in 4 core cycles. The bench and the unit tests hold every
 unit bit-exact with the model, and the pad-to-pad latency stays at 43 vid_clk cycles.
+
+Review of the clock gates
+-------------------------
+
+Release 1.1 puts the registers that hold between samples behind clock gates (specification,
+Clock gates). The change was reviewed afresh from the requirements, the specification and the
+RTL change alone. The review worked enable setup at the slow corner against the gate's earlier
+clock (the deepest enable, the sync separator's line number, by hand at about 1.5 ns of margin),
+enable hold at the fast corner, shift and capture, each reset and its release, clock stops,
+enables from other domains and the activity behind the gates, and found the faults G-1 to G-3.
+G-4 and G-5 were found while the change was built and released. The review did not run the
+chip testbench, synthesis, timing or the power check, and it did not time the shift registers
+whose rows sit behind different gates. Those are covered by the runs named in the table.
+
+.. list-table:: Findings on the clock gates
+   :header-rows: 1
+
+   * - ID
+     - Failing case
+     - Severity
+     - Resolution
+     - Test or run
+   * - G-1
+     - Every gate's SCE is test_mode, so in capture every gate is open whatever its enable. A
+       defect that holds the canceller's slot start gate shut stops slot_x, fifo_read and
+       last_pos in functional mode, and no scan pattern can observe it. This now covers the
+       enable logic of 173 gates where release 1.0 had two.
+     - medium
+     - Kept, and written into the specification (Clock gates): the project has no test pattern
+       generation, and scan_en on SCE would make the enable of every gate a timed path of the
+       shift mode. The enable cones are covered by the functional bench only. Listed.
+     - none: no stuck-at coverage figure exists for the chip
+   * - G-2
+     - The interpolator's step counter gate was open in 9 cycles of each 10 (enable
+       ``y_valid || step != STEP_IDLE``) for 4 bits, so it saved less than its own latch and
+       clock pin take.
+     - low
+     - Fixed: the counter is back on the free clock.
+     - bench run workload, power check of signoff-13
+   * - G-3
+     - The specification described only a clock that stops low. A clock stopped high leaves the
+       latch closed and GCLK high, which is safe but was not written down.
+     - low
+     - Fixed in the specification (Clock gates).
+     - reasoning only
+   * - G-4
+     - A gated register is cleared in simulation only at an edge of its asynchronous reset. The
+       sign-off bench and the netlist simulations start with the reset synchronizers' outputs
+       already low, so registers behind a closed gate kept their start values: the register
+       file read 0 from every configuration register in the spi run, and the interpolator sums
+       and the remixer read index (reset values not zero) failed every run.
+     - high
+     - Fixed: every gate but the SPI port's two opens while its registers' reset is asserted.
+     - sign-off bench and gatesim of signoff-13; unit tests of the control and back end
+   * - G-5
+     - A make signoff under another REPORTS_RUN than the committed I/O budget table's ended
+       SIGNOFF FAIL on the rebuilt check alone, since the table named its run on two lines.
+     - medium
+     - Fixed: the table no longer names its run or commit.
+     - signoff-13, a make signoff whose run name differs from every committed label

@@ -436,7 +436,8 @@ an asynchronous reset.
      - test_mode
      - constant in every mode, so every gate is open in shift and capture and every register
        shifts on scan_clk; scan_en would toggle during a test and make the test enable a timed
-       path to every gate
+       path to every gate. In capture the enables are therefore not observed, so their logic
+       is tested by the functional bench only
    * - GCLK
      - the register group, through its own subtree
      -
@@ -456,7 +457,8 @@ other enable. The SPI port's gates keep their plain enable because their reset c
 and spi_clk does not run during it. The soft resets are asynchronous clears from registers of the
 reset unit, so they open the gates too. In shift mode test_mode is high, so every gate is open and
 scan_clk reaches every register. When a clock stops low, the latch follows the enable and the
-gated clock stays low, so no edge is made and none is lost when the clock starts again. The
+gated clock stays low. When it stops high, the latch stays closed and the gated clock stays as
+it was. In both cases no edge is made and none is lost when the clock starts again. The
 sign-off power check simulates the workload on the routed netlist, so the activity behind each
 gate is that of the workload itself.
 
