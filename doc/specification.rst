@@ -383,8 +383,8 @@ the ports.
      - 1,050
    * - interpolator
      - core_clk
-     - 7
-     - 355
+     - 6
+     - 351
      - 466
    * - sync separator
      - core_clk
