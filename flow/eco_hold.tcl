@@ -111,25 +111,42 @@ source $::env(DRAGONET_FLOW)/route_layers.tcl
 global_route -start_incremental
 lassign [layout_state $block] cells_before nets_before
 
-# scan_clk delay to the SPI clock mux
-# In the shift mode the SPI registers hang on a short tree and took scan_clk up to 1.67 ns
-# ahead of the mean of the port registers at the slow corner (signoff-10), over the 3% of the
-# period that sign-off allows. A delay cell ahead of the A1 inputs of the SPI clock mux and of
-# its clones, with buffers after it for the fanout limit of eight, moves that tree about 0.85 ns
-# later. A1 is selected only in test mode, so the functional clocks do not change, and the
-# hold repair below covers the shift paths into the SPI registers. Two delay cells (1.4 ns)
-# broke the removal check from spi_cs_n in the shift mode, which the hold repair leaves alone.
-set spi_mux_pins [get_pins -quiet {*u_spi_clk_mux*mux_cell/A1}]
-if {[llength $spi_mux_pins] == 0} {
-    error "no A1 input of the SPI clock mux found"
+# scan_clk delays to the video and SPI clock muxes
+# In the shift mode scan_clk reaches every register through the three clock muxes, and the
+# port registers must take it within 3% of the period (1.5 ns) of the mean of all registers,
+# which the core_clk tree sets. The video and SPI trees are short, and with the clock gates of
+# release 1.1 the core tree took scan_clk at a mean of 4.76 ns at the slow corner, where the
+# ADC capture registers took it at 1.15 ns, the video outputs at 2.68 ns and the SPI registers
+# at 2.83 ns with one delay cell. Delay cells ahead of the A1 inputs of each mux and of its
+# clones, with buffers after them for the fanout limit of eight, move those trees later (about
+# 0.85 ns a cell at the slow corner). A1 is selected only in test mode, so the functional clocks
+# do not change, and the hold repair below covers the shift paths into these registers.
+proc delay_scan_clock {pattern count name} {
+    set pins [get_pins -quiet $pattern]
+    if {[llength $pins] == 0} {
+        error "no pin $pattern found"
+    }
+    for {set cell 0} {$cell < $count} {incr cell} {
+        insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins $pins -load_pins_on_diff_nets \
+            -buffer_name $name -net_name $name
+    }
+    for {set first 0} {$first < [llength $pins]} {incr first 8} {
+        insert_buffer -buffer_cell sg13g2_buf_2 -load_pins [lrange $pins $first [expr {$first + 7}]] \
+            -buffer_name $name -net_name $name
+    }
+    puts "eco scan_clk delay of $count cells ahead of [llength $pins] pins $pattern"
 }
-set scan_delay [insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins $spi_mux_pins \
-    -load_pins_on_diff_nets -buffer_name spi_scan_delay -net_name spi_scan_delay]
-for {set first 0} {$first < [llength $spi_mux_pins]} {incr first 8} {
-    insert_buffer -buffer_cell sg13g2_buf_2 -load_pins [lrange $spi_mux_pins $first [expr {$first + 7}]] \
-        -buffer_name spi_scan_delay -net_name spi_scan_delay
-}
-puts "eco scan_clk delay ahead of [llength $spi_mux_pins] SPI clock mux inputs"
+delay_scan_clock {*u_vid_clk_mux*mux_cell/A1} 3 vid_scan_delay
+delay_scan_clock {*u_spi_clk_mux*mux_cell/A1} 2 spi_scan_delay
+
+# spi_cs_n clears the SPI frame registers, and its removal check in the shift mode would fail
+# behind the SPI tree's second delay cell (signoff-10's layout, at 1.4 ns), so the pad's input
+# takes one delay cell as well. Its functional setup has over 24 ns to spare.
+set select_net [get_nets -of_objects [get_pins pad_spi_cs_n/p2c]]
+set select_loads [get_pins -of_objects $select_net -filter "direction == input"]
+insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins $select_loads -load_pins_on_diff_nets \
+    -buffer_name select_delay -net_name select_delay
+puts "eco spi_cs_n delay ahead of [llength $select_loads] pins"
 
 # Every placed cell is locked through the repair and the legalization, so that only the new
 # hold cells take sites and no routed cell moves.
@@ -195,6 +212,13 @@ global_route -end_incremental
 detailed_route -output_drc $reports/5_4_eco_drc.rpt -verbose 1
 if {![design_is_routed]} {
     error "nets left unrouted after the ECO"
+}
+
+# antennas
+# The sign-off check read a ratio of 202.6 against 200 on an SRAM address net that the router's
+# own check had passed, so the repair here keeps a margin of 10% and routes the diodes in.
+if {[repair_antennas -ratio_margin 10]} {
+    detailed_route -output_drc $reports/5_4_eco_drc.rpt -verbose 1
 }
 check_antennas -report_file $reports/5_4_eco_antennas.log
 filler_placement $::env(FILL_CELLS)
