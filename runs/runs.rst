@@ -322,3 +322,16 @@ before the clock tree. Area is the core's side and its utilization.
      - -
      - -
      - ci-4.rst
+
+   * - route-5
+     - 29d48d9, 2197a22
+     - the RTL with clock gates (174, then 173) to the GDS in the frozen outline, and a whole
+       sign-off run on the first build: SIGNOFF FAIL on the port skew of scan_clk in the shift
+       mode (3.612 ns) and one antenna ratio (202.58); both fixed in the ECO stage
+     - +0.671 ns (first build, sign-off)
+     - 0
+     - +0.066 ns (sign-off)
+     - none
+     - 0 (kit deck, main rules)
+     - 55.7% routed
+     - route-5.rst
