@@ -551,6 +551,10 @@ from 78,483 to 56,286 logic cells, and what is left is mostly held state. The bl
 reference round (LMS engine), built after the freeze because of review finding F-6, added 1,044
 logic cells by the count with units kept apart (56,396 to 57,440), within the planned size.
 
+Release 1.1 puts the registers that hold between samples behind clock gates (Clock gates), so
+their multiplexers go. Its netlist has 48,253 logic cells with 9,028 registers and 173 clock
+gates, and it is placed in the same outline.
+
 The die is square and core-limited. The core is sized from the synthesized netlist so that the
 cells after the scan swap and the seven SRAMs fill 54% of it. Synthesis buffers are left out of
 that sum, since the floorplan removes them before placement. The frozen netlist has 56,286 logic

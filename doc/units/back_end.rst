@@ -597,6 +597,11 @@ registers, the Hilbert transformer 2,869 with 527, and the table 430. The remixe
 well above the plan's 1,000 cells, which did not count the phase memory, the rotation or the
 Hilbert transformer.
 
+From release 1.1 the interpolator's history, tags, sums and outputs and the remixer's phase
+memory, indices, flags, output code and Hilbert history sit behind clock gates (specification,
+Clock gates), which removes their multiplexers: by ``make cell-count`` the interpolator counted
+2,218 logic cells and the remixer 4,798 with the gates of all but the sums and the read index.
+
 Without the angle register in front of the table the remixer counted 7,269 cells, which points to
 synthesis building the table once for each angle.
 

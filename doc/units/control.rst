@@ -13,7 +13,8 @@ Each functional clock passes a ``clock_mux`` that selects scan_clk while test_mo
 mux is the kit cell sg13g2_mux2_1, instantiated so that synthesis keeps exactly one cell at each
 clock root. The gated clocks are taken after the core_clk mux by ``clock_gate``, the kit's
 latch-based gate sg13g2_slgcp_1, with test_mode on its test enable so that both gated clocks run
-in test mode.
+in test mode. From release 1.1 the other units hold gates of their own for their registers that hold
+between loads (specification, Clock gates); the register file has 18 and the SPI port 2.
 
 .. list-table:: Clock cells in clock_reset
    :header-rows: 1
