@@ -134,8 +134,10 @@ The 64-path limit was not reached at any endpoint.
 The sign-off command counts 20 exceptions and 34,914 excepted endpoints of 53,828 timed ones, in
 signoff-7 and again in the whole sign-off run on the build of f1bac78. The listing finds the same
 20 exceptions and 34,906 endpoints summed over them. On route-4 (signoff-11) the command counts
-35,328 of 54,454 and the listing 35,320, with every endpoint in one of the classes above. The sign-off command reports only the total,
-so the difference of 8 endpoints was not traced. The four reset-multiplexer inputs under the
+35,328 of 54,454 and the listing 35,320, with every endpoint in one of the classes above. With
+the clock gates of release 1.1 (signoff-13) the command counts 36,006 of 54,796 and the listing
+35,998, since the gates' enable pins under the raw reset's bound are new endpoints. The sign-off
+command reports only the total, so the difference of 8 endpoints was not traced. The four reset-multiplexer inputs under the
 functional rst_n bound show that two ways of counting can differ at pins where a path ends
 without a check.
 
