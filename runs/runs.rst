@@ -335,3 +335,15 @@ before the clock tree. Area is the core's side and its utilization.
      - 0 (kit deck, main rules)
      - 55.7% routed
      - route-5.rst
+
+   * - signoff-13
+     - 4c21e52
+     - make signoff with --record from a clean clone of the release 1.1 candidate: exit 0,
+       SIGNOFF OPEN with only the listed routing top-layer item open, 39 minutes
+     - +0.597 ns
+     - 0
+     - +0.068 ns (shift, fast)
+     - none
+     - 0 (kit deck, main rules)
+     - 56.2% routed
+     - signoff-13.rst
