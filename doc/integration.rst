@@ -7,16 +7,23 @@ core pairs (VDD, VSS) at 1.2 V, four I/O pairs (IOVDD, IOVSS) at 3.3 V and one e
 beside the video outputs. The pins, registers and SPI frame are specified in the interface
 document (dragonet-gc interface).
 
-The views and tables belong to release 1.0, whose release commit is b5c383e (dragonet-gc release
-notes, Release 1.0). The tables below marked as generated are written by ``make reports`` from
-the routed layout and its sign-off run, and are committed under ``doc/handoff``. Each names the
-run that it comes from. The layout in them is route-4, the final RTL in the frozen outline. They
-were generated in signoff-11 (``make signoff`` on a clean checkout of 1577a7d). signoff-12,
-``make signoff`` on a clean clone of the release commit, built every table again and found each
-equal to the committed one but for the run's name and commit, so the tables of signoff-11 stand.
-The I/O budget table names signoff-12, because the sign-off command's rebuilt check holds the
-committed table to the one that the run builds. The chip is not signed off (see Known limits).
+The views and tables belong to release 1.1, whose release commit is 4c21e52 (dragonet-gc release
+notes, Release 1.1). The tables below marked as generated are written by ``make reports`` from
+the routed layout and its sign-off run, and are committed under ``doc/handoff``. The layout in
+them is route-5, the RTL with the clock gates in the frozen outline, and they were generated in
+signoff-13 (``make signoff`` on a clean clone of the release commit). The pad list and the I/O
+budget table name no run, so the sign-off command's rebuilt check, which holds them to the ones
+that a run builds, passes under any run name. The chip is not signed off (see Known limits).
 
+Release 1.1 changes no pin, register, mode or timing budget at the board. What integration sees
+changed is the power on the workload, 39.33 mW at the typical corner against 65.66 mW at 1.0
+(``doc/power/unit_power_compare.rst`` by unit), and the clock insertion delay: core_clk reaches
+its registers at 3.94 to 4.18 ns at the slow corner against 3.00 to 3.24 ns, one clock gate and
+its subtree deeper. The Liberty views carry that delay in their core_clk arcs, which reach the
+pads only through scan_in and irq in the functional mode, and hold no power data, so the
+power figure above is the one to budget with. vid_clk and spi_clk keep the trees of 1.0 in the
+functional mode; in the shift mode scan_clk reaches the video and SPI trees through the ECO's
+delay cells, which the shift views carry.
 
 Views
 -----
@@ -69,17 +76,20 @@ Every view of the release rebuilds from the release commit alone, with the kit i
 
 ::
 
-   git clone REPOSITORY dragonet-gc && cd dragonet-gc && git checkout b5c383e
-   make signoff SIGNOFF_THREADS=12 PNR_THREADS=8 REPORTS_RUN=NAME
+   git clone REPOSITORY dragonet-gc && cd dragonet-gc && git checkout 4c21e52
+   make signoff SIGNOFF_THREADS=12 PNR_THREADS=8 REPORTS_RUN=NAME SIGNOFF_RECORD=--record
 
 ``make signoff`` builds synthesis, the layout and the GDS, runs the sign-off command and the own
 checks, writes the views to ``build/handoff`` and the reports to ``build/reports``, and reads
 the views back. The layout repeats exactly only at the same thread count of the layout tools:
-the release was built with ``PNR_THREADS=8``. ``make gds`` followed by ``make handoff`` gives
+the release was built with ``PNR_THREADS=8``, and route-5 came out byte for byte the same at 6
+threads. ``make gds`` followed by ``make handoff`` gives
 the layout and the views without the sign-off run. The reports need a sign-off run in
 ``build/signoff/dragonet``, and the I/O budget table the slack run in ``build/signoff/ports``,
 both of which ``make signoff`` makes. The committed tables can be compared with the rebuilt ones
-by ``diff`` of ``doc/handoff`` and ``build/reports``; they differ in the run's name and commit.
+by ``diff`` of ``doc/handoff`` and ``build/reports``; the timing, IR and Liberty tables differ in
+the run's name. Release 1.0 rebuilds the same way from b5c383e with ``REPORTS_RUN=signoff-12``
+and without ``SIGNOFF_RECORD``, since its I/O budget table names that run.
 
 GDS
 ~~~
@@ -325,7 +335,7 @@ Known limits and weaknesses
        routing, a fault of the check; an own script shows every signal segment on Metal1 to
        Metal5
      - 43 nets counted
-     - signoff-5 to signoff-12 and release-1, ``signoff/pending``
+     - signoff-5 to signoff-13, release-1 and release-2, ``signoff/pending``
    * - echoes with a quadrature part, which one complex tap per delay cannot remove to -30 dB
        (bound derived in the LMS section)
      - near_echo -11.2 dB (bound -18.1 dB), window_echoes -21.7 dB (bound -23.1 dB)
@@ -334,8 +344,11 @@ Known limits and weaknesses
      - -49.1 dB NTSC, -49.9 dB PAL, tones within 2%, worst 0.9834
      - model cases, back-end response check
    * - mutants that survive the bench
-     - 14 (output FIFO full flag) and 103 (history read wait)
-     - signoff-11, test plan
+     - 15 (SPI turnaround compare) at 1.1; 14 and 103 at 1.0
+     - signoff-13, signoff-11, test plan
+   * - clock gates' enable logic not observed in scan capture, since test_mode opens every gate
+     - 171 gates of release 1.1
+     - design review G-1
    * - latency after an underflow, outside the allowed core_clk holds
      - 47 in trial runs, 49 or 50 after two close holds; a reset of both the video interface and
        the pipeline sets 43 again

@@ -1,6 +1,67 @@
 dragonet-gc release notes
 =========================
 
+Release 1.1
+-----------
+
+Release commit: 4c21e52. The views, reports and figures of this release were built from that
+commit by ``make signoff`` with ``--record`` in a clean clone (run signoff-13), and the sign-off
+command's release run (run release-2) judged the same build. The later commits change documents
+and run records only.
+
+What changed
+~~~~~~~~~~~~
+
+Release 1.1 is a power and area release of the same block. The registers that hold between
+samples sit behind clock gates (dragonet-gc specification, Clock gates): 171 new gates in the
+canceller, remixer, register file, carrier NCO, decimator, interpolator, sync separator, video
+output, video input and SPI port, beside the two gates of 1.0, with 6,825 of the 9,028 registers
+behind a gate. Every gate is the kit's latch-based gate with test_mode on its test enable, and
+every gate but the SPI port's two is held open while its registers' reset is asserted. The
+function, the pins, the register map, the latency of 43 vid_clk cycles and the throughput of 10
+core cycles a sample are those of 1.0, and the chip testbench and its vectors are unchanged.
+
+The layout keeps the outline of 1.0. The ECO stage now also delays scan_clk ahead of the video
+clock multiplexer (three delay cells) and the SPI multiplexer (two) and spi_cs_n (one), since the
+core_clk tree took scan_clk about 1 ns later with the gates, and it repairs antennas with a
+margin. The I/O budget table no longer names the run that made it.
+
+Verdicts
+~~~~~~~~
+
+- signoff-13, ``make signoff SIGNOFF_THREADS=12 PNR_THREADS=8 REPORTS_RUN=signoff-13
+  SIGNOFF_RECORD=--record`` on a clean clone of the release commit: exit 0. The sign-off command
+  gave SIGNOFF OPEN, 28 checks passed, only the routing top-layer item open; every own check
+  passed and failed on its bad input; the rebuilt check passed under the new run name.
+- release-2, ``signoff run signoff/dragonet.toml --release`` on the same build: RELEASE_NOTE
+- Neither run is SIGNOFF PASS, so release 1.1 is not signed off, for the same listed fault of
+  the check as 1.0.
+
+Figures of signoff-13 against 1.0 (signoff-12): 39.33 mW on the workload against 65.66 (clock
+network 10.30 against 16.04, sequential 19.44 against 37.94, combinational 6.49 against 7.74,
+SRAMs 0.77, pads 2.32 against 3.18 mW); 48,253 logic cells against 57,056; worst setup +0.597 ns
+(functional, slow) against +0.834; worst hold +0.068 ns (shift, fast) against +0.031; every
+signal pad's I/O budget met in both modes at the slow and fast corners; core_clk at the
+registers 3.94 to 4.18 ns at the slow corner against 3.00 to 3.24; IR drop 0.32%; DC current
+density 0.485 of the limit; DRC clean on the kit's main rules and density; LVS 25 of 25;
+coverage 98.58% of lines and 97.84% of branches; mutants 29 of 30 and 20 of 20; latency 43;
+10.0 core cycles per sample. The power of each unit before and after is in the generated table
+``doc/power/unit_power_compare.rst``: the canceller 16.75 to 9.69 mW, the remixer 8.67 to 5.71,
+the decimator 7.54 to 4.62, the interpolator 3.91 to 2.53, the carrier NCO 3.77 to 1.95, the
+register file 2.11 to 0.44, the clock tree 16.03 to 9.88.
+
+Listed misses
+~~~~~~~~~~~~~
+
+- The routing top-layer item, as at 1.0, with the own signal-layer check standing in.
+- near_echo (-11.2 dB) and window_echoes (-21.7 dB) against -30 dB, as at 1.0.
+- Mutant survivor 15 (SPI turnaround compare), equivalent by reasoning, not proved.
+- The clock gates' enable logic is not observed in scan capture (design review G-1).
+- No formal proof of the gated RTL against 1.0's RTL; the bench holds the function bit-exact.
+- The bench's runs took 76 s in signoff-13 on a loaded machine, against the advice of 40 s.
+- The weaknesses of 1.0 in the test plan and the integration notes, and the scaled slow and fast
+  hand-off parasitics.
+
 Release 1.0
 -----------
 
