@@ -82,8 +82,8 @@ Every view of the release rebuilds from the release commit alone, with the kit i
 ``make signoff`` builds synthesis, the layout and the GDS, runs the sign-off command and the own
 checks, writes the views to ``build/handoff`` and the reports to ``build/reports``, and reads
 the views back. The layout repeats exactly only at the same thread count of the layout tools:
-the release was built with ``PNR_THREADS=8``, and route-5 came out byte for byte the same at 6
-threads. ``make gds`` followed by ``make handoff`` gives
+the release was built with ``PNR_THREADS=8``, and signoff-13's routed DEF equals byte for byte
+that of a build of the same commit made in a working tree at that count. ``make gds`` followed by ``make handoff`` gives
 the layout and the views without the sign-off run. The reports need a sign-off run in
 ``build/signoff/dragonet``, and the I/O budget table the slack run in ``build/signoff/ports``,
 both of which ``make signoff`` makes. The committed tables can be compared with the rebuilt ones
