@@ -111,6 +111,29 @@ functional mode (its ``sta.tsv``). The insertion rose by about 1 ns, the gate an
 below it, and the spread stayed at 0.23 ns. DRC is clean on the kit's main rules and density,
 with the extra rules left out as in every release run of this size, and LVS matched 25 of 25.
 
+Enable checks at the clock gates
+--------------------------------
+
+The sign-off timing holds each gate's enable to setup and hold against the gate's own clock
+pin. Read from the run's timing tables (``sta.tsv``, the 173 GATE pins, paths from rst_n left
+out since their bound is the raw reset's):
+
+.. list-table:: Worst enable slack at the gates (ns)
+   :header-rows: 1
+
+   * - Mode
+     - Setup, slow
+     - Hold, slow
+     - Hold, fast
+   * - func
+     - +1.343 (canceller increment gate, from stage[0])
+     - +0.808 (video input sample gate)
+     - +0.278 (sync separator gap count gate, from in_valid)
+   * - shift
+     - +43.174
+     - +0.741
+     - +0.234
+
 Power by unit
 -------------
 
