@@ -33,7 +33,9 @@ Verdicts
   SIGNOFF_RECORD=--record`` on a clean clone of the release commit: exit 0. The sign-off command
   gave SIGNOFF OPEN, 28 checks passed, only the routing top-layer item open; every own check
   passed and failed on its bad input; the rebuilt check passed under the new run name.
-- release-2, ``signoff run signoff/dragonet.toml --release`` on the same build: RELEASE_NOTE
+- release-2, ``signoff run signoff/dragonet.toml --release`` on the same build: exit 1, SIGNOFF
+  FAIL, 29 checks passed, the routing top-layer item the only one open; the record check found
+  all 18 figures equal to those that signoff-13 wrote.
 - Neither run is SIGNOFF PASS, so release 1.1 is not signed off, for the same listed fault of
   the check as 1.0.
 

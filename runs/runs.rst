@@ -347,3 +347,15 @@ before the clock tree. Area is the core's side and its utilization.
      - 0 (kit deck, main rules)
      - 56.2% routed
      - signoff-13.rst
+
+   * - release-2
+     - 4c21e52
+     - the sign-off command's release run on the build of signoff-13: SIGNOFF FAIL, exit 1, with
+       only the listed routing top-layer item open
+     - +0.597 ns
+     - 0
+     - +0.068 ns (shift, fast)
+     - none
+     - 0 (kit deck, main rules)
+     - 56.2% routed
+     - release-2.rst
