@@ -359,3 +359,14 @@ before the clock tree. Area is the core's side and its utilization.
      - 0 (kit deck, main rules)
      - 56.2% routed
      - release-2.rst
+
+   * - ci-5
+     - 566203c
+     - CI from a clean clone of the release 1.1 declaration, pass in 12 minutes
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ci-5.rst
