@@ -60,7 +60,9 @@ Listed misses
 - Mutant survivor 15 (SPI turnaround compare), equivalent by reasoning, not proved.
 - The clock gates' enable logic is not observed in scan capture (design review G-1).
 - No formal proof of the gated RTL against 1.0's RTL; the bench holds the function bit-exact.
-- The bench's runs took 76 s in signoff-13 on a loaded machine, against the advice of 40 s.
+- The bench's runs took 68 s in all in ci-5 with no other run beside it (76 s in signoff-13,
+  85 s in release-2), against the advice of 40 s and under 40 s at 1.0: the gated clocks cost
+  the simulator time.
 - The weaknesses of 1.0 in the test plan and the integration notes, and the scaled slow and fast
   hand-off parasitics.
 

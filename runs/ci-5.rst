@@ -13,6 +13,7 @@ exit 0) and the early run on the placed design.
 
    PASS  design       14 of 14 items passed, 2 s
    PASS  bench        18 of 18 items passed, 59 s
+         note: the runs took 68 s in all; over 40 s makes gatesim and mutants slow
    PASS  coverage     3 of 3 items passed, 74 s
    PASS  mutants      2 of 2 items passed, 629 s
    FAIL  outline: die 0.000 0.000 2490.000 2490.000 and core 444.880 430.920 2064.400 2052.540, ...

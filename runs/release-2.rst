@@ -26,5 +26,5 @@ It took 25 minutes and exited 1.
 The only open item is the routing top-layer item, the ``tool:`` row of ``signoff/pending``:
 under the release bars a listed item still fails the run, as in release-1. The record check
 compared the run's figures with those that signoff-13 wrote into ``runs/signoff.csv`` and found
-all 18 equal within their tolerances. The bench's runs took 85 s, over the advice of 40 s, on a
-machine loaded by the run's other checks (76 s in signoff-13, under 40 s in signoff-12).
+all 18 equal within their tolerances. The bench's runs took 85 s, over the advice of 40 s (76 s in
+signoff-13, 68 s in ci-5 alone, under 40 s in signoff-12).

@@ -42,8 +42,9 @@ Sign-off command
    frozen, levels, faults, record
 
 The lock check had nothing to compare in a clone outside the project's working folder, as in
-signoff-12. The bench's twelve runs took 76 s in all with the machine loaded by the run's other
-checks, against under 40 s in signoff-12; the advice is 40 s.
+signoff-12. The bench's twelve runs took 76 s in all, against under 40 s in signoff-12; the advice is 40
+s. CI (ci-5), with no other run beside it, took 68 s, so most of the rise comes from the gated
+clocks in the simulator, not from the load.
 
 .. list-table:: Figures against release 1.0 (signoff-12)
    :header-rows: 1
