@@ -6,8 +6,8 @@ Release 1.1
 
 Release commit: 4c21e52. The views, reports and figures of this release were built from that
 commit by ``make signoff`` with ``--record`` in a clean clone (run signoff-13), and the sign-off
-command's release run (run release-2) judged the same build. The later commits change documents
-and run records only.
+command's release run (run release-2) judged the same build. The later commits change documents,
+run records and the report tables generated in its runs only.
 
 What changed
 ~~~~~~~~~~~~
