@@ -135,6 +135,13 @@ out since their bound is the raw reset's):
      - +0.741
      - +0.234
 
+Each gate sits at its registers: in the run's routed database a router session (a few lines
+walking each gate's clock net through the tree's buffers to its registers, not committed) put
+the 173 gates at a median of 11.6 um (mean 31.1 um) from the centroid of their registers, whose
+farthest register lies a median of 69.3 um from it. The largest distances are those of release
+1.0's two domain gates, 366 um for the averager's 325 registers and 140 um for the LMS engine's
+2,014, and 143 um for one coefficient bank gate of 24 registers.
+
 Power by unit
 -------------
 
