@@ -88,7 +88,7 @@ unit-front-end:
 	$(PYTHON) tests/unit/front_end/run.py $(BUILD)/unit_front_end
 
 unit-lms:
-	tests/unit/lms/run.sh $(BUILD)/unit_lms
+	SIM="$(SIM) --threads $(SIM_THREADS)" tests/unit/lms/run.sh $(BUILD)/unit_lms
 
 unit-control:
 	mkdir -p $(BUILD)/unit_control

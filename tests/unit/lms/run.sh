@@ -79,4 +79,15 @@ else
     echo "bad_taps: rejected as it must be ($(grep -o 'residual.*limit -30.0 dB' "$build/bad_taps.log"))"
 fi
 
+# enables lowered around a take
+simulator=${SIM:?the simulator command, which make unit-lms passes}
+if (cd "$build" && $simulator "$root/rtl/lms_multiplier.sv" "$root/rtl/lms_round.sv" "$root/rtl/lms_engine.sv" \
+        "$root/tests/unit/lms/tb_lms_enable.sv" --top tb_lms_enable > "$build/enable_take.log" 2>&1) \
+        && grep -q '^PASS' "$build/enable_take.log"; then
+    echo "enable_take: PASS"
+else
+    echo "enable_take: FAIL, $(grep -c '^ERROR' "$build/enable_take.log") failing cycles (see $build/enable_take.log)"
+    failed=1
+fi
+
 exit $failed
