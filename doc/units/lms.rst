@@ -799,6 +799,11 @@ accesses on the average port in one cycle) run in both copies.
        solve
      - 2,610
      - pass, residual -41.5 dB
+   * - enable_take
+     - the engine alone, an enable lowered around a burst increment, a solve step or the
+       last take of a solve, 204 cases
+     - 63,357 applied in each copy
+     - fail, 26 failing cycles in 22 cases
 
 In case near_ghost the vector generator sums the steps that the model offers at their takes,
 which the testbench matches take by take, and runs the recursive canceller with those taps on
@@ -824,13 +829,43 @@ reset during a solve, a change of the capture configuration while enabled, ``TAP
 16, and mutation testing of these units. The assertion on two solve accesses at the average
 port was not seen to fail, because no bad input reaches it without a change of the RTL.
 
+Enable against a take
+"""""""""""""""""""""
+
+The testbench ``tb_lms_enable`` runs the engine alone, with memories that answer after the
+averager's two cycles, on a gated and a free-running copy. The update bus is driven as the canceller
+drives it, with ``upd_pos`` set two or nine cycles before a take of one cycle at the slot start.
+Each case starts from reset and brings the engine to one of four offers: the burst increment of slot
+0 or of slot 7, the first step of a solve, or the last take of a solve (tap 15 of pass 7, after 136
+window closes). Then cfg_burst_lms_enable, cfg_ref_lms_enable or both fall in one cycle, from two
+cycles before ``upd_valid`` rises to the cycle after the take, and stay low. A cycle fails if a take
+meets an offer whose own enable is low (cfg_ref_lms_enable in slot 8, cfg_burst_lms_enable in slots
+0 to 7), if ``avg_consumed`` or ``event_ref_done`` is high in any cycle but the one after a last
+take that stands, or if the offer is missing at its take when only the other enable fell or the
+enable fell after the take. At the lead of nine cycles the cycle two before the rise is the take of
+the slot before, so that offer is held to the same rule. On the RTL of release 1.1 the test fails in
+26 cycles of 22 cases. Each is a take in the first cycle with the offer's enable low (22) or the
+events in the cycle after such a last take (4), and no case fails where the enable falls earlier or
+later, or where only the other enable falls. On a copy of the engine whose ``upd_valid`` is the held
+offer gated by the offer's own enable, with the take decided on that output, all 204 cases passed
+(copy not kept). Built and run alone in the simulator at commit 7db555e, the test took 14 s and 17 s
+in two runs. Three of the failing lines on release 1.1:
+
+::
+
+    ERROR solve step, cfg_ref_lms_enable lowered at take, lead 2: cycle take: gated copy applies tap 0 of slot 8 with cfg_ref_lms_enable low; free copy applies tap 0 of slot 8 with cfg_ref_lms_enable low
+    ERROR last take, cfg_ref_lms_enable lowered at take, lead 2: cycle take+1: gated copy avg_consumed 1 event_ref_done 1, expected 0; free copy avg_consumed 1 event_ref_done 1, expected 0
+    ERROR burst slot 0, cfg_burst_lms_enable lowered at take, lead 2: cycle take: gated copy applies tap 0 of slot 0 with cfg_burst_lms_enable low; free copy applies tap 0 of slot 0 with cfg_burst_lms_enable low
+
 Known weaknesses
 ^^^^^^^^^^^^^^^^
 
 ``upd_valid`` is a register, so a take in the first cycle after cfg_ref_lms_enable falls still
 adds the offered solve step, and at the last take of a solve also pulses ``avg_consumed`` and
-``event_ref_done``, although a lowered enable withdraws its offers. The race is one core_clk
-cycle wide, was found by reading the RTL, and has no run.
+``event_ref_done``, although a lowered enable withdraws its offers. A take in the first cycle
+after cfg_burst_lms_enable falls adds a burst increment in the same way. The race is one
+core_clk cycle wide and was found by reading the RTL. The unit test's enable cases fail on it
+(Unit test, Enable against a take).
 
 The alignment rests on four probe signs. A wrong sign from a noisy or ghosted probe field can
 match another position of the sequence, and the round is then averaged with wrong weights. No
