@@ -327,7 +327,7 @@ module dragonet_core #(
         .near_q               (near_q),
         .upd_take             (upd_take),
         .upd_pos              (upd_pos),
-        .upd_valid            (upd_valid),
+        .upd_offer            (upd_valid),
         .upd_tap              (upd_tap),
         .upd_inc_i            (upd_inc_i),
         .upd_inc_q            (upd_inc_q),

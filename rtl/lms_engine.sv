@@ -27,7 +27,7 @@ module lms_engine #(
     input  logic [127:0] near_q,
     input  logic         upd_take,
     input  logic [3:0]   upd_pos,
-    output logic         upd_valid,
+    output logic         upd_offer,
     output logic [4:0]   upd_tap,
     output logic [23:0]  upd_inc_i,
     output logic [23:0]  upd_inc_q,
@@ -393,6 +393,7 @@ module lms_engine #(
     logic [7:0]         burst_pending;
     logic               offer_burst;
     logic               offer_ref;
+    logic               upd_valid;
     logic               offered_ref;
     logic               taken;
     logic               last_tap;
@@ -839,7 +840,11 @@ module lms_engine #(
     // update bus
     assign offer_burst = !upd_pos[3] && burst_pending[upd_pos[2:0]] && cfg_burst_lms_enable;
     assign offer_ref = upd_pos == 4'd8 && ref_state == REF_OFFER && cfg_ref_lms_enable;
-    assign taken = upd_valid && upd_take;
+    // upd_valid holds an offer from the cycle after its slot position; the bus sees it only
+    // while the enable of its kind stands, so that a take in the cycle after the enable falls
+    // applies nothing
+    assign upd_offer = upd_valid && (offered_ref ? cfg_ref_lms_enable : cfg_burst_lms_enable);
+    assign taken = upd_offer && upd_take;
     assign last_tap = 32'(ref_tap) == TAPS - 1;
     assign last_take = last_tap && 32'(ref_pass) == SOLVE_PASSES - 1;
 

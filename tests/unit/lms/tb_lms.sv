@@ -114,7 +114,7 @@ module tb_lms;
             .near_q               (near_q),
             .upd_take             (upd_take),
             .upd_pos              (upd_pos),
-            .upd_valid            (upd_valid[copy]),
+            .upd_offer            (upd_valid[copy]),
             .upd_tap              (upd_tap[copy]),
             .upd_inc_i            (upd_inc_i[copy]),
             .upd_inc_q            (upd_inc_q[copy]),
