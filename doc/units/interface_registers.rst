@@ -397,6 +397,12 @@ and the chip's own activity can meet on one register, memory or reset.
        core_clk cycles after a window close) a word can be read before or after its update
    * - SPI coefficient write or clear_taps during a solve
      - the tap takes the SPI value, and the solve's later steps are added to it
+   * - CONTROL write that clears burst_lms_enable or ref_lms_enable, against a take of an
+       offer of its kind
+     - the offer leaves the update bus in the first core_clk cycle in which the register reads
+       0; a take from that cycle on applies nothing, and a last take of a solve then sets
+       neither ref_done nor the averager's consumed flag; a take in an earlier cycle stands;
+       clearing the other enable leaves the offer standing
    * - soft pipeline reset, loss of sync or carrier lock, or ref_lms_enable cleared during a
        solve
      - the reset and ref_lms_enable drop the solve without setting ref_done, and the taps keep

@@ -524,16 +524,24 @@ preset.
 Update bus
 ^^^^^^^^^^
 
-The engine drives ``upd_valid``, ``upd_tap``, ``upd_inc_i`` and ``upd_inc_q`` from registers
-that follow ``upd_pos`` with one cycle of delay. For ``upd_pos`` 0 to 7 it offers the pending
+The engine drives ``upd_tap``, ``upd_inc_i`` and ``upd_inc_q`` from registers that follow
+``upd_pos`` with one cycle of delay. A register of the engine, also named ``upd_valid``, holds
+the offer in the same way, and the bus's ``upd_valid`` (the engine's output ``upd_offer``) is
+that register while the enable of the offer's kind is set: cfg_ref_lms_enable for a step of the
+solve, cfg_burst_lms_enable for a burst increment. For ``upd_pos`` 0 to 7 it offers the pending
 burst increment of near tap ``upd_pos``, for ``upd_pos = 8`` the step of the solve in hand,
 and for 9 to 15 nothing. An offer is consumed in the cycle in which ``upd_take`` is high while
 ``upd_valid`` is high, and ``upd_valid`` falls in the next cycle. The increments are 24-bit two's
 complement in units of the coefficient LSB (``C_k``). Takes are expected only in slots
 ``p <= 8``, with ``upd_pos`` stable for the two cycles before ``upd_take``.
 
-A lowered enable withdraws its offers at once: with cfg_burst_lms_enable low no burst increment
-is pending, and with cfg_ref_lms_enable low the solve returns to idle.
+A lowered enable withdraws its offers at once. From the first core_clk cycle in which the
+enable reads low, its offer is off the bus, and a take in that cycle applies nothing and, at the
+last take of a solve, pulses neither ``avg_consumed`` nor ``event_ref_done``. A take in an earlier
+cycle stands. The held register clears at the next edge of the LMS clock, whose enable reads the
+register and not the bus, and from then on no burst increment is pending while
+cfg_burst_lms_enable is low, and the solve is idle while cfg_ref_lms_enable is low. The other
+enable has no effect on an offer.
 
 Interface assumptions
 ^^^^^^^^^^^^^^^^^^^^^
@@ -802,8 +810,8 @@ accesses on the average port in one cycle) run in both copies.
    * - enable_take
      - the engine alone, an enable lowered around a burst increment, a solve step or the
        last take of a solve, 204 cases
-     - 63,357 applied in each copy
-     - fail, 26 failing cycles in 22 cases
+     - 63,335 applied in each copy
+     - pass (release 1.1's engine: fail, 26 failing cycles in 22 cases)
 
 In case near_ghost the vector generator sums the steps that the model offers at their takes,
 which the testbench matches take by take, and runs the recursive canceller with those taps on
@@ -848,7 +856,8 @@ the slot before, so that offer is held to the same rule. On the RTL of release 1
 events in the cycle after such a last take (4), and no case fails where the enable falls earlier or
 later, or where only the other enable falls. On a copy of the engine whose ``upd_valid`` is the held
 offer gated by the offer's own enable, with the take decided on that output, all 204 cases passed
-(copy not kept). Built and run alone in the simulator at commit 7db555e, the test took 14 s and 17 s
+(copy not kept), and they pass on the engine of release 1.2, which is built that way (commit
+f7aa289, make unit-lms). Built and run alone in the simulator at commit 7db555e, the test took 14 s and 17 s
 in two runs. Three of the failing lines on release 1.1:
 
 ::
@@ -860,12 +869,11 @@ in two runs. Three of the failing lines on release 1.1:
 Known weaknesses
 ^^^^^^^^^^^^^^^^
 
-``upd_valid`` is a register, so a take in the first cycle after cfg_ref_lms_enable falls still
-adds the offered solve step, and at the last take of a solve also pulses ``avg_consumed`` and
-``event_ref_done``, although a lowered enable withdraws its offers. A take in the first cycle
-after cfg_burst_lms_enable falls adds a burst increment in the same way. The race is one
-core_clk cycle wide and was found by reading the RTL. The unit test's enable cases fail on it
-(Unit test, Enable against a take).
+Up to release 1.1 the bus's ``upd_valid`` was the holding register itself, so a take in the
+first cycle after an enable fell still applied the offer, and at the last take of a solve also
+pulsed ``avg_consumed`` and ``event_ref_done``. Release 1.2 gates the register with the offer's
+enable (Update bus). The enable cases of the unit test fail on the engine of release 1.1 and pass
+on that of 1.2 (Unit test, Enable against a take).
 
 The alignment rests on four probe signs. A wrong sign from a noisy or ghosted probe field can
 match another position of the sequence, and the round is then averaged with wrong weights. No
