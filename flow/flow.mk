@@ -1,9 +1,11 @@
 FLOW_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 FLOW_BUILD ?= $(FLOW_ROOT)/build/flow
-FLOW_NETLIST ?= $(FLOW_ROOT)/build/synth/dragonet_chip.v
+FLOW_NETLIST ?= $(FLOW_BUILD)/base_netlist.v
 FLOW_SDC ?= $(FLOW_ROOT)/constraints/func.sdc
 FLOW_RESULTS = $(FLOW_BUILD)/results/ihp-sg13g2/dragonet/base
 FLOW_REPORTS = $(FLOW_BUILD)/reports/ihp-sg13g2/dragonet/base
+ECO_RESULTS = $(FLOW_BUILD)/results/ihp-sg13g2/dragonet/eco
+ECO_REPORTS = $(FLOW_BUILD)/reports/ihp-sg13g2/dragonet/eco
 PYTHON ?= python3
 LAYOUT_PYTHON ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),$(PYTHON))
 
@@ -29,6 +31,14 @@ FLOORPLAN_INPUTS = $(FLOW_NETLIST) $(FLOW_SDC) $(FLOW_BUILD)/floorplan.mk \
 	macro_place.tcl rows.tcl pdn.tcl pad_straps.tcl supply_check.tcl)
 PLACE_INPUTS = $(FLOW_RESULTS)/2_floorplan.odb \
 	$(addprefix $(FLOW_ROOT)/flow/,scan_stitch.tcl place_repair.tcl place_report.tcl)
+
+# Release 1.2 is an ECO on the routed layout of release 1.1, so the layout starts from 1.1's
+# synthesized netlist and not from the RTL.
+BASE_NETLIST_SOURCE = $(FLOW_ROOT)/flow/base/dragonet_chip_1.1.v.gz
+
+$(FLOW_BUILD)/base_netlist.v: $(BASE_NETLIST_SOURCE)
+	mkdir -p $(FLOW_BUILD)
+	gunzip -c $< > $@
 
 .PHONY: floorplan place check-floorplan
 
@@ -111,7 +121,7 @@ KIT_SCRIPTS = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts
 FINAL_DEF = $(FLOW_BUILD)/final.def
 FINAL_GDS = $(FLOW_BUILD)/final.gds
 
-gds: $(FINAL_GDS) $(FINAL_DEF)
+gds: $(BASE_DEF) $(BASE_GDS) $(FINAL_GDS) $(FINAL_DEF)
 
 # hold ECO on the routed database
 # The stage takes the parasitics of this build's last sign-off run where they were extracted from
@@ -147,13 +157,66 @@ $(FLOW_BUILD)/seal_ring.gds: $(FLOW_BUILD)/floorplan.mk
 		-rd width=$$(awk '/^export DIE_AREA/ {print $$6 - $$4}' $<) \
 		-rd height=$$(awk '/^export DIE_AREA/ {print $$7 - $$5}' $<)
 
-$(FINAL_GDS): $(FLOW_RESULTS)/6_1_merged.gds $(FLOW_BUILD)/seal_ring.gds $(FLOW_ROOT)/flow/fill.py
+# the base layout, release 1.1's, as DEF and as GDS with seal ring and fill
+BASE_DEF = $(FLOW_BUILD)/base.def
+BASE_GDS = $(FLOW_BUILD)/base.gds
+
+.PHONY: base eco-function
+
+base: $(BASE_DEF) $(BASE_GDS)
+
+$(BASE_GDS): $(FLOW_RESULTS)/6_1_merged.gds $(FLOW_BUILD)/seal_ring.gds $(FLOW_ROOT)/flow/fill.py
 	$(LAYOUT_PYTHON) $(FLOW_ROOT)/flow/fill.py --gds $< --def $(FLOW_RESULTS)/6_final.def \
+		--top dragonet_chip --seal $(FLOW_BUILD)/seal_ring.gds --output $@ > $(FLOW_BUILD)/base_fill.log \
+		|| (cat $(FLOW_BUILD)/base_fill.log; rm -f $@; exit 1)
+	cat $(FLOW_BUILD)/base_fill.log
+
+$(BASE_DEF): $(FLOW_RESULTS)/6_final.def
+	cp $< $@
+
+# logical ECO: the same patch on the base netlist, for the equivalence check against the RTL
+ECO_NETLIST = $(BUILD)/eco/logical.v
+
+.PHONY: eco-logical
+
+eco-logical: $(ECO_NETLIST)
+
+$(ECO_NETLIST): $(FLOW_NETLIST) $(addprefix $(FLOW_ROOT)/flow/,eco_patch.tcl eco_logical.tcl)
+	mkdir -p $(dir $@)
+	LAYOUT_LEFS="$(FLOW_LEFS)" LAYOUT_LIBS="$(EQUIV_LIBS)" ECO_BASE_NETLIST=$(FLOW_NETLIST) ECO_NETLIST=$@ \
+		DRAGONET_FLOW=$(FLOW_ROOT)/flow $(PNR_SESSION) $(FLOW_ROOT)/flow/eco_logical.tcl \
+		> $(dir $@)/logical.log 2>&1 || (tail -20 $(dir $@)/logical.log; rm -f $@; exit 1)
+	grep '^eco patch' $(dir $@)/logical.log
+
+# function ECO of release 1.2 and the spare cells, on the base after its hold ECO
+# The stage writes the fill database of the flow variant eco, whose final report and GDS merge
+# are the stock steps.
+ECO_FLOW_MAKE = $(FLOW_MAKE) FLOW_VARIANT=eco
+
+eco-function: $(ECO_RESULTS)/6_1_fill.odb
+
+$(ECO_RESULTS)/6_1_fill.odb: $(FLOW_RESULTS)/5_4_eco.odb \
+		$(addprefix $(FLOW_ROOT)/flow/,eco_function.tcl eco_patch.tcl spare_cells.tcl route_layers.tcl)
+	mkdir -p $(ECO_RESULTS)
+	cp $(FLOW_RESULTS)/5_4_eco.odb $(FLOW_RESULTS)/5_4_eco.sdc $(ECO_RESULTS)/
+	rm -f $@
+	$(ECO_FLOW_MAKE) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco_function.tcl RUN_LOG_NAME_STEM=5_5_eco_function
+	test -f $@
+
+$(ECO_RESULTS)/6_final.def: $(ECO_RESULTS)/6_1_fill.odb
+	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
+	$(ECO_FLOW_MAKE) do-6_report
+
+$(ECO_RESULTS)/6_1_merged.gds: $(ECO_RESULTS)/6_final.def
+	$(ECO_FLOW_MAKE) do-klayout_tech do-klayout do-gds-merged
+
+$(FINAL_GDS): $(ECO_RESULTS)/6_1_merged.gds $(FLOW_BUILD)/seal_ring.gds $(FLOW_ROOT)/flow/fill.py
+	$(LAYOUT_PYTHON) $(FLOW_ROOT)/flow/fill.py --gds $< --def $(ECO_RESULTS)/6_final.def \
 		--top dragonet_chip --seal $(FLOW_BUILD)/seal_ring.gds --output $@ > $(FLOW_BUILD)/fill.log \
 		|| (cat $(FLOW_BUILD)/fill.log; rm -f $@; exit 1)
 	cat $(FLOW_BUILD)/fill.log
 
-$(FINAL_DEF): $(FLOW_RESULTS)/6_final.def
+$(FINAL_DEF): $(ECO_RESULTS)/6_final.def
 	cp $< $@
 
 # sign-off from a clean checkout, every stage first
@@ -198,7 +261,7 @@ HANDOFF_VIEWS = dragonet_chip.lef dragonet_chip.v dragonet_chip_physical.v drago
 
 .PHONY: handoff
 
-handoff: $(FLOW_RESULTS)/6_final.def $(FINAL_DEF) \
+handoff: $(ECO_RESULTS)/6_final.def $(FINAL_DEF) \
 		$(addprefix $(FLOW_ROOT)/flow/,handoff_layout.tcl handoff_parasitics.tcl handoff_liberty.tcl corner_rules.py)
 	rm -rf $(HANDOFF_DIR)
 	mkdir -p $(HANDOFF_DIR)/views
@@ -206,7 +269,7 @@ handoff: $(FLOW_RESULTS)/6_final.def $(FINAL_DEF) \
 		--output $(HANDOFF_DIR)/views/slow.rules
 	$(PYTHON) $(FLOW_ROOT)/flow/corner_rules.py --rules $(PLATFORM_ROOT)/rcx_patterns.rules --capacitance 0.88 \
 		--output $(HANDOFF_DIR)/views/fast.rules
-	$(FLOW_MAKE) run RUN_SCRIPT=$(FLOW_ROOT)/flow/handoff_layout.tcl RUN_LOG_NAME_STEM=handoff_layout \
+	$(ECO_FLOW_MAKE) run RUN_SCRIPT=$(FLOW_ROOT)/flow/handoff_layout.tcl RUN_LOG_NAME_STEM=handoff_layout \
 		HANDOFF_DIR=$(HANDOFF_DIR)
 	HANDOFF_LEFS="$(FLOW_LEFS)" HANDOFF_DEF=$(FINAL_DEF) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_RULES="$(HANDOFF_RULES)" \
 		$(EXTRACTOR) $(FLOW_ROOT)/flow/handoff_parasitics.tcl > $(HANDOFF_DIR)/views/parasitics.log 2>&1 \
@@ -214,7 +277,7 @@ handoff: $(FLOW_RESULTS)/6_final.def $(FINAL_DEF) \
 	for mode in func shift; do \
 		grep -v '^set_driving_cell' $(FLOW_ROOT)/constraints/$$mode.sdc > $(HANDOFF_DIR)/views/$${mode}_without_drivers.sdc || exit 1; \
 		for corner in $(HANDOFF_CORNERS); do \
-			$(FLOW_MAKE) run RUN_SCRIPT=$(FLOW_ROOT)/flow/handoff_liberty.tcl RUN_LOG_NAME_STEM=handoff_$${mode}_$$corner \
+			$(ECO_FLOW_MAKE) run RUN_SCRIPT=$(FLOW_ROOT)/flow/handoff_liberty.tcl RUN_LOG_NAME_STEM=handoff_$${mode}_$$corner \
 				HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_SDC=$(HANDOFF_DIR)/views/$${mode}_without_drivers.sdc \
 				HANDOFF_MODE=$$mode HANDOFF_CORNER=$$corner || exit 1; \
 		done; \

@@ -12,6 +12,11 @@ foreach liberty $::env(LAYOUT_LIBS) {
     read_liberty $liberty
 }
 
+# the function patch of release 1.2, where the layout is the base's
+if {[info exists ::env(ECO_PATCH)] && $::env(ECO_PATCH) ne ""} {
+    source $::env(ECO_PATCH)
+}
+
 # pad fillers, corners and bond pads have no timing model and carry no logic
 set physical {}
 foreach lib [[ord::get_db] getLibs] {

@@ -130,7 +130,7 @@ pad-list-bad:
 HOLD_NETLIST ?= $(BUILD)/synth/dragonet_chip.v
 POWER_TABLE ?= $(REPORTS_SIGNOFF)/power/instances.tsv
 POWER_REPORT ?= $(REPORTS_SIGNOFF)/report.json
-POWER_NETLIST ?= $(FLOW_RESULTS)/6_final.v
+POWER_NETLIST ?= $(ECO_RESULTS)/6_final.v
 POWER_LIBS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
 	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib \
 	$(SRAM_LIBS)/RM_IHPSG13_1P_256x32_c2_bm_bist_typ_1p20V_25C.lib \

@@ -1,0 +1,12 @@
+foreach lef $::env(LAYOUT_LEFS) {
+    read_lef $lef
+}
+foreach liberty $::env(LAYOUT_LIBS) {
+    read_liberty $liberty
+}
+read_verilog $::env(ECO_BASE_NETLIST)
+link_design dragonet_chip
+
+source $::env(DRAGONET_FLOW)/eco_patch.tcl
+
+write_verilog $::env(ECO_NETLIST)
