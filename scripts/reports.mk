@@ -191,3 +191,38 @@ unit-power-bad:
 		json.dump(report, open(sys.argv[2], "w"), indent=1)' $(POWER_REPORT) $(POWER_BAD_DIR)/report.json
 	$(call CHECKS_EXPECT_FAIL,unit_power_totals,$(UNIT_POWER_BAD) --power $(POWER_TABLE) \
 		--report $(POWER_BAD_DIR)/report.json,'FAIL  clock power')
+
+# What an ECO layout changed against the layout that it was made on. The report fails on any base
+# cell other than fill that was moved, turned, resized or removed, and on any change to the pins,
+# die area, rows or tracks.
+ECO_BASE_DEF ?= $(FLOW_BUILD)/base.def
+ECO_BASE_GDS ?= $(FLOW_BUILD)/base.gds
+ECO_DEF ?= $(FLOW_BUILD)/final.def
+ECO_GDS ?= $(FLOW_BUILD)/final.gds
+ECO_REPORT ?= $(REPORTS_DIR)/eco_report.rst
+ECO_THREADS ?= 8
+ECO_LAYER_NAMES = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp
+ECO_COMPARE = $(CHECKS_LAYOUT_PYTHON) scripts/eco_report.py --base-def $(ECO_BASE_DEF) --base-gds $(ECO_BASE_GDS) \
+	--lef $(CHECKS_TECH_LEF) --layer-names $(ECO_LAYER_NAMES) --threads $(ECO_THREADS)
+
+.PHONY: eco-report eco-report-bad
+
+eco-report:
+	mkdir -p $(REPORTS_DIR)
+	$(ECO_COMPARE) --eco-def $(ECO_DEF) --eco-gds $(ECO_GDS) --output $(ECO_REPORT)
+
+# The ECO DEF with one logic cell of the base moved by one site (0.48 um), which the report must
+# name as a violation with exit status 1. The GDS is left as it is.
+ECO_BAD_DIR = $(CHECKS_DIR)/eco_report_bad
+ECO_BAD_CELL ?= u_core.u_video_output.vout_vs$$_DFF_PP0_
+
+eco-report-bad:
+	rm -rf $(ECO_BAD_DIR)
+	mkdir -p $(ECO_BAD_DIR)
+	$(PYTHON) tests/cases/def_faults.py --def $(ECO_DEF) --move '$(ECO_BAD_CELL)' 0.48 0 --output $(ECO_BAD_DIR)/moved.def
+	{ $(ECO_COMPARE) --eco-def $(ECO_BAD_DIR)/moved.def --eco-gds $(ECO_GDS) --output $(ECO_BAD_DIR)/eco_report.rst; } \
+		> $(ECO_BAD_DIR)/eco_report.log 2>&1; status=$$?; \
+	if [ $$status != 1 ] || ! grep -qF 'violation  base cell $(ECO_BAD_CELL) (' $(ECO_BAD_DIR)/eco_report.log; then \
+	  tail -5 $(ECO_BAD_DIR)/eco_report.log; echo "eco_report: the moved cell was not caught (exit $$status)"; exit 1; fi; \
+	grep '^violation\|^FAIL' $(ECO_BAD_DIR)/eco_report.log; echo "eco_report: failed as expected (exit 1)"
+

@@ -1,0 +1,522 @@
+#!/usr/bin/env python3
+"""What an ECO layout changed against the layout it was made on: cells, nets, the design's frame in
+the DEF, and every GDS layer of the flattened top cell."""
+
+import argparse
+import concurrent.futures
+import os
+import re
+import sys
+import time
+import xml.etree.ElementTree
+
+from layout import ReadError, class_of, read_def, read_lef
+
+CLASSES = ("logic", "tie", "fill")
+LISTED = 50
+
+
+def fail(message):
+    print("FAIL  " + message)
+    sys.exit(2)
+
+
+def literal(text):
+    return "``%s``" % text.replace("`", "'")
+
+
+def names_text(names):
+    return ", ".join(literal(name) for name in sorted(names)) if names else "none"
+
+
+def list_table(title, header, rows):
+    lines = [".. list-table:: %s" % title, "   :header-rows: 1", ""]
+    for row in [header] + rows:
+        for column, cell in enumerate(row):
+            text = "{:,}".format(cell) if isinstance(cell, int) else str(cell)
+            lines.append(("   * - " if column == 0 else "     - ") + (text or "none"))
+    return lines + [""]
+
+
+def heading(text, mark):
+    return [text, mark * len(text), ""]
+
+
+def micron(value, units):
+    return "%.3f" % (value / units)
+
+
+def location_text(component, units):
+    if component.location is None:
+        return component.status
+    return "%s (%s, %s) %s" % (component.status, micron(component.location[0], units),
+                               micron(component.location[1], units), component.orientation)
+
+
+def timed_read(path, vias):
+    start = time.time()
+    return read_def(path, vias), time.time() - start
+
+
+# components
+
+def compare_components(base, eco):
+    added = [name for name in eco.components if name not in base.components]
+    removed = [name for name in base.components if name not in eco.components]
+    changes = {"moved": [], "re-oriented": [], "resized": [], "status": [], "options": []}
+    for name, before in base.components.items():
+        after = eco.components.get(name)
+        if after is None:
+            continue
+        if after.location != before.location:
+            changes["moved"].append(name)
+        if after.orientation != before.orientation:
+            changes["re-oriented"].append(name)
+        if after.master != before.master:
+            changes["resized"].append(name)
+        if after.status != before.status:
+            changes["status"].append(name)
+        if after.options != before.options:
+            changes["options"].append(name)
+    return added, removed, changes
+
+
+def by_master(names, components):
+    groups = {}
+    for name in names:
+        groups.setdefault(components[name].master, []).append(name)
+    return groups
+
+
+def master_order(item):
+    return class_of(item[0]), item[0]
+
+
+def class_counts(names, components):
+    counts = dict.fromkeys(CLASSES, 0)
+    for name in names:
+        counts[class_of(components[name].master)] += 1
+    return counts
+
+
+# nets
+
+def compare_nets(base, eco):
+    added = [name for name in eco if name not in base]
+    removed = [name for name in base if name not in eco]
+    pins = []
+    routing = []
+    options = []
+    for name, before in base.items():
+        after = eco.get(name)
+        if after is None:
+            continue
+        if after.pins != before.pins:
+            pins.append(name)
+        if after.digests != before.digests:
+            routing.append(name)
+        if after.options != before.options:
+            options.append(name)
+    pin_set = set(pins)
+    quiet = [name for name in routing if name not in pin_set]
+    return {"added": added, "removed": removed, "pins": pins, "routing": routing, "quiet": quiet,
+            "options": options}
+
+
+def changed_layers(before, after):
+    layers = set(before.digests) | set(after.digests)
+    return sorted(layer for layer in layers if before.digests.get(layer) != after.digests.get(layer))
+
+
+def wire_length(net, units):
+    return "%.1f" % (sum(net.length.values()) / units)
+
+
+def pin_text(pins):
+    return ", ".join(literal("%s %s" % pin) for pin in sorted(pins)) if pins else "none"
+
+
+# frame
+
+def compare_statements(before, after):
+    """Statements only in before and only in after, as multisets."""
+    remaining = list(after)
+    only_before = []
+    for text in before:
+        if text in remaining:
+            remaining.remove(text)
+        else:
+            only_before.append(text)
+    return only_before, remaining
+
+
+def compare_keyed(before, after):
+    added = sorted(name for name in after if name not in before)
+    removed = sorted(name for name in before if name not in after)
+    changed = sorted(name for name in before if name in after and before[name] != after[name])
+    return added, removed, changed
+
+
+# gds
+
+def read_layer_names(path):
+    try:
+        root = xml.etree.ElementTree.parse(path).getroot()
+    except (OSError, xml.etree.ElementTree.ParseError) as error:
+        raise ReadError("cannot read the layer properties %s: %s" % (path, error))
+    names = {}
+    for properties in root.iter("properties"):
+        name = properties.findtext("name")
+        source = properties.findtext("source")
+        match = re.match(r"\s*(\d+)/(\d+)", source or "")
+        if name and match:
+            names.setdefault((int(match.group(1)), int(match.group(2))), name.strip())
+    if not names:
+        raise ReadError("no layer with a name and a layer/datatype source in %s" % path)
+    return names
+
+
+def compare_gds(args):
+    import klayout.db as db
+
+    layouts = []
+    for path in (args.base_gds, args.eco_gds):
+        layout = db.Layout()
+        try:
+            layout.read(path)
+        except RuntimeError as error:
+            raise ReadError("cannot read the GDS %s: %s" % (path, error))
+        if layout.cell(args.top) is None:
+            raise ReadError("the GDS %s has no cell %s" % (path, args.top))
+        layouts.append(layout)
+    if abs(layouts[0].dbu - layouts[1].dbu) > 1e-9:
+        raise ReadError("database units differ: %g and %g um" % (layouts[0].dbu, layouts[1].dbu))
+    dbu = layouts[0].dbu
+
+    layers = {}
+    for side, layout in enumerate(layouts):
+        for index in layout.layer_indexes():
+            info = layout.get_info(index)
+            layers.setdefault((info.layer, info.datatype), [None, None])[side] = index
+
+    # tiled XOR of every layer in one pass
+    processor = db.TilingProcessor()
+    processor.dbu = dbu
+    processor.tile_size(args.tile, args.tile)
+    processor.threads = args.threads
+    results = {}
+    script = []
+    for number, (key, indexes) in enumerate(sorted(layers.items())):
+        for side, prefix in ((0, "a"), (1, "b")):
+            if indexes[side] is None:
+                processor.input("%s%d" % (prefix, number), db.Region())
+            else:
+                processor.input("%s%d" % (prefix, number), layouts[side].cell(args.top).begin_shapes_rec(indexes[side]))
+        results[key] = db.Region()
+        processor.output("x%d" % number, results[key])
+        script.append("_output(x%d, a%d ^ b%d)" % (number, number, number))
+    processor.queue(";\n".join(script) + ";")
+    processor.execute("ECO XOR")
+
+    # clusters of each difference
+    gap = int(round(args.cluster_gap / dbu / 2))
+    report = {}
+    for key, difference in results.items():
+        if difference.is_empty():
+            report[key] = None
+            continue
+        difference.merge()
+        clusters = list(difference.sized(gap).merged().each())
+        grid = {}
+        cell = 50000
+        for number, cluster in enumerate(clusters):
+            box = cluster.bbox()
+            for column in range(box.left // cell, box.right // cell + 1):
+                for row in range(box.bottom // cell, box.top // cell + 1):
+                    grid.setdefault((column, row), []).append(number)
+        areas = [0] * len(clusters)
+        for polygon in difference.each():
+            corner = next(polygon.each_point_hull())
+            for number in grid.get((corner.x // cell, corner.y // cell), []):
+                if clusters[number].inside(corner):
+                    areas[number] += polygon.area()
+                    break
+        if sum(areas) != difference.area():
+            raise ReadError("layer %d/%d: the clusters hold %d of %d dbu2 of difference" % (key[0], key[1], sum(areas),
+                                                                                      difference.area()))
+        ranked = sorted(range(len(clusters)), key=lambda number: -areas[number])[:args.largest]
+        largest = [(clusters[number].bbox().enlarged(-gap, -gap), areas[number]) for number in ranked]
+        report[key] = (difference.area() * dbu * dbu, len(clusters), difference.bbox(), largest)
+    return report, dbu
+
+
+def box_text(box, dbu):
+    return "(%.2f, %.2f) to (%.2f, %.2f)" % (box.left * dbu, box.bottom * dbu, box.right * dbu, box.top * dbu)
+
+
+# report
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--base-def", required=True)
+    parser.add_argument("--eco-def", required=True)
+    parser.add_argument("--base-gds", required=True)
+    parser.add_argument("--eco-gds", required=True)
+    parser.add_argument("--lef", action="append", default=[], help="LEF with the vias that the DEFs name")
+    parser.add_argument("--layer-names", help="the kit's KLayout layer properties, for the layer names")
+    parser.add_argument("--top", default="dragonet_chip")
+    parser.add_argument("--threads", type=int, default=8)
+    parser.add_argument("--tile", type=float, default=200.0, help="XOR tile side (um)")
+    parser.add_argument("--cluster-gap", type=float, default=2.0,
+                        help="differences closer than this form one cluster (um)")
+    parser.add_argument("--largest", type=int, default=5, help="clusters listed by layer")
+    parser.add_argument("--output", required=True)
+    args = parser.parse_args()
+
+    start = time.time()
+    try:
+        for path in (args.base_def, args.eco_def, args.base_gds, args.eco_gds):
+            if not os.path.isfile(path):
+                raise ReadError("no file %s" % path)
+        _, vias = read_lef(args.lef) if args.lef else ({}, {})
+        names = read_layer_names(args.layer_names) if args.layer_names else {}
+        # klayout is loaded only after the two DEF readers have been forked
+        with concurrent.futures.ProcessPoolExecutor(max_workers=2) as pool:
+            reads = [pool.submit(timed_read, path, vias) for path in (args.base_def, args.eco_def)]
+            (base, base_time), (eco, eco_time) = [read.result() for read in reads]
+        gds_start = time.time()
+        layers, dbu = compare_gds(args)
+        gds_time = time.time() - gds_start
+    except ReadError as error:
+        fail(str(error))
+
+    violations = []
+    lines = [".. generated by scripts/eco_report.py from %s, %s, %s and %s"
+             % (args.base_def, args.eco_def, args.base_gds, args.eco_gds), ""]
+    lines += heading("ECO report", "=")
+    lines += ["The ECO layout (%s, %s) is compared with its base (%s, %s). Every cell of the base other "
+              "than a fill cell must keep its place, orientation and master, and the pins, die area, rows "
+              "and tracks must not change. Fill cells (%s) may be removed and added. The GDS is compared "
+              "layer by layer on the flattened top cell %s." % (
+                  literal(args.eco_def), literal(args.eco_gds), literal(args.base_def), literal(args.base_gds),
+                  "sg13g2_fill and sg13g2_decap", literal(args.top)), ""]
+    summary = []
+
+    # components
+    units = base.units()
+    added, removed, changes = compare_components(base, eco)
+    added_counts = class_counts(added, eco.components)
+    removed_counts = class_counts(removed, base.components)
+    sections = heading("Components", "-")
+    sections += list_table("Cells by change and class", ["Change", "Logic", "Tie", "Fill"],
+                           [["added"] + [added_counts[kind] for kind in CLASSES],
+                            ["removed"] + [removed_counts[kind] for kind in CLASSES]]
+                           + [[label] + [class_counts(changes[change], base.components)[kind] for kind in CLASSES]
+                              for change, label in (("moved", "moved"), ("re-oriented", "re-oriented"),
+                                                    ("resized", "resized"), ("status", "status changed"),
+                                                    ("options", "options changed"))])
+    rows = []
+    for master, group in sorted(by_master(added, eco.components).items(), key=master_order):
+        kind = class_of(master)
+        rows.append([literal(master), kind, len(group), names_text(group) if kind != "fill" else "counted"])
+    sections += list_table("Cells added, by master", ["Master", "Class", "Cells", "Names"], rows) if rows else \
+        ["No cell is added.", ""]
+    rows = []
+    for master, group in sorted(by_master(removed, base.components).items(), key=master_order):
+        kind = class_of(master)
+        rows.append([literal(master), kind, len(group), names_text(group) if kind != "fill" else "counted"])
+        if kind != "fill":
+            violations += ["base cell %s (%s) removed" % (name, master) for name in sorted(group)]
+    sections += list_table("Cells removed, by master", ["Master", "Class", "Cells", "Names"], rows) if rows else \
+        ["No cell is removed.", ""]
+    rows = []
+    for change in ("moved", "re-oriented", "resized"):
+        for name in sorted(changes[change]):
+            before, after = base.components[name], eco.components[name]
+            if class_of(before.master) == "fill":
+                continue
+            if change == "resized":
+                values = [before.master, after.master]
+            else:
+                values = [location_text(before, units), location_text(after, units)]
+            violations.append("base cell %s (%s) %s: %s to %s" % (name, before.master, change, values[0], values[1]))
+            rows.append([literal(name), literal(before.master), change] + [literal(value) for value in values])
+    sections += list_table("Cells of the base, other than fill, that changed (violations)",
+                           ["Cell", "Master", "Change", "Base", "ECO"], rows) if rows else \
+        ["Every cell of the base other than fill that is kept has its place, orientation and master.", ""]
+    transitions = {}
+    for change in ("status", "options"):
+        for name in changes[change]:
+            before, after = base.components[name], eco.components[name]
+            if change == "status":
+                pair = (before.status, after.status)
+            else:
+                pair = (before.options or "none", after.options or "none")
+            transitions.setdefault((change, pair), []).append(name)
+    rows = [[change, literal(pair[0]), literal(pair[1]), "{:,}".format(len(group)),
+             names_text(group) if len(group) <= LISTED else "counted"]
+            for (change, pair), group in sorted(transitions.items())]
+    if rows:
+        sections += list_table("Placement status and options of the base's cells that changed (reported, not "
+                               "violations)", ["Change", "Base", "ECO", "Cells", "Names"], rows)
+    summary.append("components: {:,} in the base, {:,} in the ECO; added {:,} (logic {:,}, tie {:,}, fill {:,}), "
+                   "removed {:,} (logic {:,}, tie {:,}, fill {:,}); moved {:,}, re-oriented {:,}, resized {:,}, "
+                   "status changed {:,}".format(
+                       len(base.components), len(eco.components), len(added), added_counts["logic"],
+                       added_counts["tie"], added_counts["fill"], len(removed), removed_counts["logic"],
+                       removed_counts["tie"], removed_counts["fill"], len(changes["moved"]),
+                       len(changes["re-oriented"]), len(changes["resized"]), len(changes["status"])))
+
+    # nets
+    for title, before_nets, after_nets in (("Nets", base.nets, eco.nets),
+                                          ("Special nets", base.special_nets, eco.special_nets)):
+        result = compare_nets(before_nets, after_nets)
+        sections += heading(title, "-")
+        sections += list_table("%s by change" % title, ["Change", "Nets"],
+                               [["in the base", len(before_nets)], ["in the ECO", len(after_nets)],
+                                ["added", len(result["added"])], ["removed", len(result["removed"])],
+                                ["pins changed", len(result["pins"])], ["routing changed", len(result["routing"])],
+                                ["routing changed with the same pins", len(result["quiet"])],
+                                ["options changed", len(result["options"])]])
+        rows = [[literal(name), pin_text(after_nets[name].pins), ", ".join(sorted(after_nets[name].digests)) or "none",
+                 wire_length(after_nets[name], units)] for name in sorted(result["added"])]
+        if rows:
+            sections += list_table("%s added" % title, ["Net", "Pins", "Layers", "Wire (um)"], rows)
+        rows = [[literal(name), pin_text(before_nets[name].pins)] for name in sorted(result["removed"])]
+        if rows:
+            sections += list_table("%s removed" % title, ["Net", "Pins"], rows)
+        rows = [[literal(name), pin_text(before_nets[name].pins - after_nets[name].pins),
+                 pin_text(after_nets[name].pins - before_nets[name].pins)] for name in sorted(result["pins"])]
+        if rows:
+            sections += list_table("%s whose pins changed" % title, ["Net", "Pins removed", "Pins added"], rows)
+        rows = []
+        for name in sorted(result["routing"]):
+            before, after = before_nets[name], after_nets[name]
+            rows.append([literal(name), "no" if name in result["quiet"] else "yes",
+                         ", ".join(changed_layers(before, after)), ", ".join(sorted(after.digests)) or "none",
+                         wire_length(before, units), wire_length(after, units)])
+        if rows:
+            sections += list_table("%s whose routing changed" % title,
+                                   ["Net", "Pins changed", "Layers changed", "Layers used", "Wire in the base (um)",
+                                    "Wire in the ECO (um)"], rows)
+        quiet_layers = {}
+        for name in result["quiet"]:
+            for layer in changed_layers(before_nets[name], after_nets[name]):
+                quiet_layers[layer] = quiet_layers.get(layer, 0) + 1
+        layer_text = ", ".join("%s %d" % item for item in sorted(quiet_layers.items()))
+        if result["quiet"]:
+            sections += ["{:,} of these nets kept their pins and were rerouted all the same, which the router can do "
+                         "to the neighbours of new wiring (changed layers, by nets: {}). They are reported, not "
+                         "counted as violations.".format(len(result["quiet"]), layer_text), ""]
+        rows = [[literal(name), literal(before_nets[name].options or "none"), literal(after_nets[name].options or "none")]
+                for name in sorted(result["options"])]
+        if rows:
+            sections += list_table("%s whose options changed" % title, ["Net", "Base", "ECO"], rows)
+        summary.append("{}: added {:,}, removed {:,}, pins changed {:,}, routing changed {:,}".format(
+            title.lower(), len(result["added"]), len(result["removed"]), len(result["pins"]), len(result["routing"])))
+        summary.append("{}: {:,} rerouted with their pins unchanged{}".format(
+            title.lower(), len(result["quiet"]), " (changed layers, by nets: %s)" % layer_text if layer_text else ""))
+
+    # frame of the design
+    sections += heading("Pins, die area, rows and tracks", "-")
+    rows = []
+    for keyword in ("DESIGN", "UNITS", "DIEAREA"):
+        before, after = base.header.get(keyword), eco.header.get(keyword)
+        rows.append([keyword, literal(before), literal(after), "unchanged" if before == after else "changed"])
+        if before != after:
+            violations.append("%s changed: %s to %s" % (keyword, before, after))
+    pins_added, pins_removed, pins_changed = compare_keyed(base.pins, eco.pins)
+    rows_added, rows_removed, rows_changed = compare_keyed(base.rows, eco.rows)
+    tracks_removed, tracks_added = compare_statements(base.tracks, eco.tracks)
+    for item, count, moved in (("pins", len(base.pins), (pins_added, pins_removed, pins_changed)),
+                               ("rows", len(base.rows), (rows_added, rows_removed, rows_changed)),
+                               ("tracks", len(base.tracks), (tracks_added, tracks_removed, []))):
+        changed = sum(len(group) for group in moved)
+        rows.append([item, count, "added %d, removed %d, changed %d" % tuple(len(group) for group in moved),
+                     "unchanged" if not changed else "changed"])
+        for kind, group in zip(("added", "removed", "changed"), moved):
+            violations += ["%s %s: %s" % (item[:-1], kind, name[:100]) for name in group]
+    sections += list_table("Frame of the design", ["Item", "Base", "ECO", "Verdict"], rows)
+    other = []
+    for section in sorted(set(base.sections) | set(eco.sections)):
+        if section in ("COMPONENTS", "PINS", "NETS", "SPECIALNETS"):
+            continue
+        gone, new = compare_statements(base.sections.get(section, []), eco.sections.get(section, []))
+        other.append([section, len(base.sections.get(section, [])), len(eco.sections.get(section, [])), len(gone),
+                      len(new)])
+    gone, new = compare_statements(base.grid, eco.grid)
+    other.append(["GCELLGRID", len(base.grid), len(eco.grid), len(gone), len(new)])
+    for keyword in ("VERSION", "DIVIDERCHAR", "BUSBITCHARS"):
+        same = base.header.get(keyword) == eco.header.get(keyword)
+        other.append([keyword, 1, 1, 0 if same else 1, 0 if same else 1])
+    sections += list_table("Other statements of the DEF (reported, not violations)",
+                           ["Section", "Base", "ECO", "Only in the base", "Only in the ECO"], other)
+    summary.append("pins, die area, rows, tracks: %s" % (
+        "unchanged" if not any(row[3] == "changed" for row in rows) else
+        ", ".join(row[0].lower() for row in rows if row[3] == "changed") + " changed"))
+
+    # gds
+    sections += heading("GDS", "-")
+    changed_rows = []
+    unchanged = []
+    for key in sorted(layers):
+        name = names.get(key, "%d/%d" % key)
+        if layers[key] is None:
+            unchanged.append("%s (%d/%d)" % (name, key[0], key[1]) if key in names else name)
+            continue
+        area, clusters, box, largest = layers[key]
+        changed_rows.append(["%d/%d" % key, name, "%.3f" % area, clusters, box_text(box, dbu),
+                             "; ".join("%s, %.3f um2" % (box_text(cluster, dbu), cluster_area * dbu * dbu)
+                                       for cluster, cluster_area in largest)])
+    if changed_rows:
+        sections += list_table("Layers that differ (XOR of the flattened top cell, clusters of differences "
+                               "closer than %.1f um)" % args.cluster_gap,
+                               ["Layer", "Name", "XOR area (um2)", "Clusters", "Bounding box of all (um)",
+                                "Largest clusters by XOR area (um)"], changed_rows)
+    else:
+        sections += ["No layer differs.", ""]
+    sections += ["Unchanged layers (%d): %s." % (len(unchanged), ", ".join(unchanged) if unchanged else "none"), "",
+                 "Text labels are not compared.", ""]
+    summary.append("GDS: %d of %d layers differ%s" % (len(changed_rows), len(layers), (
+        " (%s)" % ", ".join("%s %s um2" % (row[1], row[2]) for row in changed_rows)) if changed_rows else ""))
+
+    # verdict
+    lines += heading("Verdict", "-")
+    if violations:
+        lines += list_table("Violations (%d)" % len(violations), ["Violation"],
+                            [[literal(item)] for item in violations])
+    else:
+        lines += ["No violation: every base cell other than fill is where it was, with its orientation and master, "
+                  "and the pins, die area, rows and tracks are unchanged.", ""]
+    lines += sections
+    timing = ("DEF read in %.0f s (base) and %.0f s (ECO) side by side, GDS XOR in %.0f s, %.0f s in all with %d "
+              "threads" % (base_time, eco_time, gds_time, time.time() - start, args.threads))
+    lines += [timing + ".", ""]
+    directory = os.path.dirname(args.output)
+    if directory:
+        os.makedirs(directory, exist_ok=True)
+    with open(args.output, "w") as handle:
+        handle.write("\n".join(lines))
+
+    print("ECO report of %s against %s, written to %s" % (args.eco_def, args.base_def, args.output))
+    for line in summary:
+        print(line)
+    print(timing)
+    if violations:
+        for item in violations[:20]:
+            print("violation  " + item)
+        if len(violations) > 20:
+            print("violation  ... %d more in the report" % (len(violations) - 20))
+        print("FAIL  %d violations" % len(violations))
+        sys.exit(1)
+    print("pass  no violation")
+
+
+if __name__ == "__main__":
+    try:
+        main()
+    except SystemExit:
+        raise
+    except Exception as error:
+        print("FAIL  %s: %s" % (type(error).__name__, error))
+        sys.exit(2)
