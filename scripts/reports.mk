@@ -192,9 +192,9 @@ unit-power-bad:
 	$(call CHECKS_EXPECT_FAIL,unit_power_totals,$(UNIT_POWER_BAD) --power $(POWER_TABLE) \
 		--report $(POWER_BAD_DIR)/report.json,'FAIL  clock power')
 
-# What an ECO layout changed against the layout that it was made on. The report fails on any base
-# cell other than fill that was moved, turned, resized or removed, and on any change to the pins,
-# die area, rows or tracks.
+# What an ECO layout changed against the layout that it was made on, and the clock gates' distance
+# from their registers in a routed DEF. The ECO check fails on any base cell other than fill that
+# was moved, turned, resized or removed, and on any change to the pins, die area, rows or tracks.
 ECO_BASE_DEF ?= $(FLOW_BUILD)/base.def
 ECO_BASE_GDS ?= $(FLOW_BUILD)/base.gds
 ECO_DEF ?= $(FLOW_BUILD)/final.def
@@ -205,7 +205,11 @@ ECO_LAYER_NAMES = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp
 ECO_COMPARE = $(CHECKS_LAYOUT_PYTHON) scripts/eco_report.py --base-def $(ECO_BASE_DEF) --base-gds $(ECO_BASE_GDS) \
 	--lef $(CHECKS_TECH_LEF) --layer-names $(ECO_LAYER_NAMES) --threads $(ECO_THREADS)
 
-.PHONY: eco-report eco-report-bad
+GATE_DISTANCE_DEF ?= $(FINAL_DEF)
+GATE_DISTANCE_RUN ?= $(REPORTS_RUN)
+GATE_DISTANCE = $(PYTHON) scripts/gate_distance.py $(addprefix --lef ,$(FLOW_LEFS))
+
+.PHONY: eco-report eco-report-bad gate-distance gate-distance-bad
 
 eco-report:
 	mkdir -p $(REPORTS_DIR)
@@ -226,3 +230,27 @@ eco-report-bad:
 	  tail -5 $(ECO_BAD_DIR)/eco_report.log; echo "eco_report: the moved cell was not caught (exit $$status)"; exit 1; fi; \
 	grep '^violation\|^FAIL' $(ECO_BAD_DIR)/eco_report.log; echo "eco_report: failed as expected (exit 1)"
 
+gate-distance:
+	mkdir -p $(REPORTS_DIR)
+	$(GATE_DISTANCE) --def $(GATE_DISTANCE_DEF) --run $(GATE_DISTANCE_RUN) --output $(REPORTS_DIR)/gate_distance.rst
+
+# The DEF with one gate moved by 500 um, which must then head the table, and with another gate's
+# gated clock cut from its loads, on which the report must fail.
+GATE_BAD_DIR = $(CHECKS_DIR)/gate_distance_bad
+GATE_BAD_MOVED ?= u_core.u_sync_separator.u_flywheel_gate.gate_cell
+GATE_BAD_CUT ?= u_core.u_video_output.u_fifo.g_word[12].u_word_gate.gate_cell
+
+gate-distance-bad:
+	rm -rf $(GATE_BAD_DIR)
+	mkdir -p $(GATE_BAD_DIR)
+	$(PYTHON) tests/cases/def_faults.py --def $(GATE_DISTANCE_DEF) --move '$(GATE_BAD_MOVED)' 500 0 \
+		--output $(GATE_BAD_DIR)/moved.def
+	$(GATE_DISTANCE) --def $(GATE_BAD_DIR)/moved.def --run moved --output $(GATE_BAD_DIR)/moved.rst \
+		> $(GATE_BAD_DIR)/moved.log 2>&1 || { cat $(GATE_BAD_DIR)/moved.log; exit 1; }
+	grep -m1 '^largest' $(GATE_BAD_DIR)/moved.log | tee $(GATE_BAD_DIR)/top.txt
+	grep -qF 'largest  $(GATE_BAD_MOVED) (' $(GATE_BAD_DIR)/top.txt || \
+		{ echo "gate_distance: the moved gate is not on top"; exit 1; }
+	$(PYTHON) tests/cases/def_faults.py --def $(GATE_DISTANCE_DEF) --cut '$(GATE_BAD_CUT)' GCLK \
+		--output $(GATE_BAD_DIR)/cut.def
+	$(call CHECKS_EXPECT_FAIL,gate_distance,$(GATE_DISTANCE) --def $(GATE_BAD_DIR)/cut.def --run cut \
+		--output $(GATE_BAD_DIR)/cut.rst,'FAIL  gate .*u_word_gate.gate_cell: its gated clock reaches no register')
