@@ -322,6 +322,68 @@ stage read that layout 0.02 ns optimistic for hold at the chain step, which the 
 covers. The cause of the difference was not traced.
 
 
+Layout changes of an ECO
+------------------------
+
+Release 1.2 is to be made as an ECO on the routed layout of release 1.1. Every cell of 1.1 keeps
+its place, orientation and master, the fix and the spare cells go into free sites where fill
+cells are taken out, and only the nets whose pins change are routed again. ``make eco-report``
+holds an ECO layout to these rules and writes what it changed to
+``build/reports/eco_report.rst``, with a short summary on the console. The base is read from
+``ECO_BASE_DEF`` and ``ECO_BASE_GDS`` (``build/flow/base.def`` and ``base.gds``) and the ECO from
+``ECO_DEF`` and ``ECO_GDS`` (the build's final DEF and GDS).
+
+.. list-table:: What the ECO report compares
+   :header-rows: 1
+
+   * - Item
+     - Compared
+     - A change is
+   * - cells of the base other than fill
+     - presence, place, orientation and master
+     - a violation
+   * - fill cells (``sg13g2_fill_*``, ``sg13g2_decap_*``)
+     - removed and added, by master
+     - counted
+   * - cells added
+     - by master, logic and tie cells by name
+     - listed
+   * - placement status and options of the base's cells
+     - by cell
+     - reported
+   * - nets and special nets
+     - pins, and the wiring of each layer as segments with their ends and widths, vias and
+       patches in any order
+     - reported, with every net whose wiring changed while its pins did not named with its
+       layers
+   * - pins, design name, units, die area, rows, tracks
+     - statement by statement
+     - a violation
+   * - vias, rules, blockages, GCell grid and the other DEF statements
+     - statement by statement
+     - reported
+   * - GDS
+     - XOR of the flattened top cell on every layer, in tiles of 200 um on 8 threads
+     - reported by layer with the kit's layer name: XOR area, clusters of differences within
+       2 um, the five largest and the bounding box of all
+
+The report exits with 0 when no rule is broken, 1 on a violation, and 2 on an input that it
+cannot read: a missing file or section, a statement that the reader does not know, a section
+whose count does not match its header, or a GDS without the top cell. On signoff-13's layout
+against an ECO-like copy of it, each DEF (70 MB) was read in 8 to 10 s, both at once, and the XOR
+of the two GDS (250 MB each, metal fill included) took 60 to 75 s, 75 to 85 s in all with 8
+threads. ``make eco-report-bad`` moves one register of the base by one site (0.48 um) in a copy
+of the ECO DEF and passes only when the report exits with 1 and names that cell.
+
+``make gate-distance`` follows the gated clock of every clock gate (``sg13g2_slgcp_1``) of a routed
+DEF (``GATE_DISTANCE_DEF``, the build's final DEF) through buffers and inverters to the clock
+pins of its registers, and tables each gate with its unit, its registers and its distance from
+their centroid, measured between cell centres. It fails on a gate whose clock reaches no
+register, on a clock load of any other master, and on a DEF that it cannot read.
+``make gate-distance-bad`` moves one gate by 500 um, which must then head the table, and cuts the
+clock of another from its loads, on which the report must fail.
+
+
 Known limits and weaknesses
 ---------------------------
 
@@ -373,6 +435,12 @@ Known limits and weaknesses
        reports use the sign-off command's open timer (tools README)
      - port slack up to 19 ps off, capacitance 6% higher
      - handoff-1
+   * - the ECO report has been run only on the bad inputs and on an ECO-like copy of the 1.1
+       layout (fill cells replaced by a buffer and two spare groups, five new nets), not on a
+       real ECO. It compares no GDS text labels, and a wire that one DEF writes as one segment
+       and the other as two counts as changed
+     - 
+     - Layout changes of an ECO
 
 Work that is listed and not started: cell recovery (the netlist's 57,056 logic cells are within
 the planned 58,000, and the enable multiplexers in front of held registers could move behind
