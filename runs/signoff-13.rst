@@ -135,12 +135,19 @@ out since their bound is the raw reset's):
      - +0.741
      - +0.234
 
-Each gate sits at its registers: in the run's routed database a router session (a few lines
-walking each gate's clock net through the tree's buffers to its registers, not committed) put
-the 173 gates at a median of 11.6 um (mean 31.1 um) from the centroid of their registers, whose
-farthest register lies a median of 69.3 um from it. The largest distances are those of release
-1.0's two domain gates, 366 um for the averager's 325 registers and 140 um for the LMS engine's
-2,014, and 143 um for one coefficient bank gate of 24 registers.
+Each gate sits at its registers. ``make gate-distance`` on the run's routed DEF follows each
+gate's clock through the tree's buffers and inverters to its registers, and puts the 173 gates,
+with 6,825 registers behind them, at a median of 9.8 um (mean 29.8 um) from the centroid of
+their registers, measured between cell centres. The farthest register lies a median of 69.3 um
+from that centroid. The largest distances are those of release 1.0's two domain gates, 370 um
+for the averager's 325 registers and 136 um for the LMS engine's 2,014, and 146 um for one
+coefficient bank gate of 24 registers.
+
+An earlier count from a router session that was not kept gave a median of 11.6 um and a mean of
+31.1 um (366, 140 and 143 um for those gates). It measured between cell origins, and the script
+gives exactly those figures with ``--origins``. A register (16.8 um wide) has its origin about
+4.3 um further from its centre than a gate (8.16 um), so the origins move each distance by up to
+4.5 um, and 119 of the 173 gates come out farther.
 
 Power by unit
 -------------
