@@ -507,7 +507,7 @@ def main():
             print("violation  " + item)
         if len(violations) > 20:
             print("violation  ... %d more in the report" % (len(violations) - 20))
-        print("FAIL  %d violations" % len(violations))
+        print("FAIL  %d %s" % (len(violations), "violation" if len(violations) == 1 else "violations"))
         sys.exit(1)
     print("pass  no violation")
 

@@ -162,7 +162,8 @@ def main():
     if problems:
         for problem in problems:
             print("FAIL  " + problem)
-        print("FAIL  %d problems on the gated clocks of %d gates" % (len(problems), len(gates)))
+        print("FAIL  %d %s on the gated clocks of %d gates"
+              % (len(problems), "problem" if len(problems) == 1 else "problems", len(gates)))
         sys.exit(1)
 
     results.sort(key=lambda row: (-row[8], row[0]))
