@@ -19,17 +19,18 @@ EQUIV_MISSING_SYNTH = $(if $(wildcard $(EQUIV_SYNTH_NETLIST)),,$(EQUIV_SYNTH_NET
 EQUIV_MISSING_LAYOUT = $(if $(wildcard $(EQUIV_LAYOUT)),,$(EQUIV_LAYOUT))
 
 # scan is inserted by the layout, so the check holds it in functional mode
-EQUIV_JOB = $(PYTHON) tools/equiv_job.py --reference $(EQUIV_REFERENCE) $(addprefix --lib ,$(EQUIV_LIBS)) \
+EQUIV_JOB_ARGS = $(addprefix --lib ,$(EQUIV_LIBS)) \
 	--remove-port scan_out --constant scan_en=0 --constant test_mode=0 \
-	--hints $(BUILD)/synth/stages \
 	--threads $(EQUIV_THREADS) --budget $(EQUIV_BUDGET)
+EQUIV_JOB = $(PYTHON) tools/equiv_job.py --reference $(EQUIV_REFERENCE) $(EQUIV_JOB_ARGS) --hints $(BUILD)/synth/stages
 
 # The checker refuses a working folder reached through a link, and build/ is one.
 # Only exit 0 is a pass: 1 is a difference, 2 no answer within the budget.
 EQUIV_RUN = cd $$(realpath $(1)) && { $(EQUIV) --config job.yaml > run.log 2>&1; status=$$?; \
 	grep -h 'Verdict' run.log || tail -5 run.log; echo "equivalence check in $(1): exit $$status"; }
 
-.PHONY: equiv equiv-synth equiv-reference equiv-netlist equiv-bad equiv-bad-deep equiv-bad-box
+.PHONY: equiv equiv-synth equiv-reference equiv-netlist equiv-bad equiv-bad-deep equiv-bad-box \
+	equiv-logical equiv-logical-reference equiv-routed equiv-routed-netlist equiv-routed-rtl equiv-routed-logical
 
 equiv-reference:
 	mkdir -p $(EQUIV_DIR)/reference
@@ -44,11 +45,13 @@ equiv-synth: equiv-reference $(EQUIV_MISSING_SYNTH)
 
 equiv-netlist: $(EQUIV_MISSING_SYNTH) $(EQUIV_MISSING_LAYOUT)
 	mkdir -p $(EQUIV_DIR)
-	PLACED_LAYOUT=$(EQUIV_LAYOUT) PLACED_NETLIST=$(EQUIV_DIR)/placed.v \
+	PLACED_LAYOUT=$(EQUIV_LAYOUT) PLACED_NETLIST=$(EQUIV_DIR)/placed.v ECO_PATCH=$(FLOW_ROOT)/flow/eco_patch.tcl \
 		LAYOUT_LEFS="$(FLOW_LEFS)" LAYOUT_LIBS="$(EQUIV_LIBS)" \
 		$(PNR) -no_init -no_splash -threads $(PNR_THREADS) -exit flow/write_netlist.tcl \
 		> $(EQUIV_DIR)/write_netlist.log 2>&1 || (tail -20 $(EQUIV_DIR)/write_netlist.log; exit 1)
 
+# The layout is release 1.1's, so its netlist is written with the function patch of release 1.2
+# applied, as the ECO stage applies it to the routed database.
 # Pads are compared at their pins, so in the copy of the placed netlist the scan_out pads get
 # their rtl inputs (low) in place of the chain ends, which are not compared. The scan enable
 # tree is fed from the port past its pad, so that the constant reaches every scan register.
@@ -67,3 +70,38 @@ equiv-bad-deep equiv-bad-box: equiv-bad-%: equiv-reference equiv-netlist
 		$(EQUIV_DIR)/placed.v $(EQUIV_DIR)/placed_bad_$*.v
 	$(EQUIV_PLACED_JOB) --work $(EQUIV_DIR)/bad_$* --netlist $(EQUIV_DIR)/placed_bad_$*.v
 	$(call EQUIV_RUN,$(EQUIV_DIR)/bad_$*); test "$$status" = 1
+
+# the logical ECO, the base netlist with the function patch, against the rtl
+equiv-logical: equiv-reference $(EQUIV_MISSING_SYNTH) $(ECO_NETLIST)
+	$(EQUIV_JOB) --work $(EQUIV_DIR)/logical --netlist $(ECO_NETLIST)
+	$(call EQUIV_RUN,$(EQUIV_DIR)/logical); exit $$status
+
+# the routed netlist of the ECO against the rtl, and against the logical ECO's netlist
+EQUIV_LOGICAL_REFERENCE = $(EQUIV_DIR)/logical_reference/dragonet_chip.v
+
+equiv-logical-reference: $(ECO_NETLIST)
+	mkdir -p $(dir $(EQUIV_LOGICAL_REFERENCE))
+	$(SYNTH) ref --top dragonet_chip $(addprefix --lib ,$(EQUIV_LIBS)) --remove-port scan_out \
+		--ignore-assertions --threads $(EQUIV_THREADS) --findings $(dir $(EQUIV_LOGICAL_REFERENCE))/findings.txt \
+		-o $(EQUIV_LOGICAL_REFERENCE) $(ECO_NETLIST) > $(dir $(EQUIV_LOGICAL_REFERENCE))/ref.log 2>&1 \
+		|| (tail -20 $(dir $(EQUIV_LOGICAL_REFERENCE))/ref.log; exit 1)
+
+equiv-routed-netlist: $(ECO_RESULTS)/6_final.odb
+	mkdir -p $(EQUIV_DIR)
+	PLACED_LAYOUT=$(ECO_RESULTS)/6_final.odb PLACED_NETLIST=$(EQUIV_DIR)/routed.v \
+		LAYOUT_LEFS="$(FLOW_LEFS)" LAYOUT_LIBS="$(EQUIV_LIBS)" \
+		$(PNR) -no_init -no_splash -threads $(PNR_THREADS) -exit flow/write_netlist.tcl \
+		> $(EQUIV_DIR)/write_routed_netlist.log 2>&1 || (tail -20 $(EQUIV_DIR)/write_routed_netlist.log; exit 1)
+
+EQUIV_ROUTED_PADS = --tie-low 'pad_scan_out*/c2p' --bypass pad_scan_en/pad/p2c
+
+equiv-routed: equiv-routed-rtl equiv-routed-logical
+
+equiv-routed-rtl: equiv-reference equiv-routed-netlist
+	$(EQUIV_PLACED_JOB) --work $(EQUIV_DIR)/routed --netlist $(EQUIV_DIR)/routed.v
+	$(call EQUIV_RUN,$(EQUIV_DIR)/routed); exit $$status
+
+equiv-routed-logical: equiv-logical-reference equiv-routed-netlist
+	$(PYTHON) tools/equiv_job.py --reference $(EQUIV_LOGICAL_REFERENCE) $(EQUIV_JOB_ARGS) $(EQUIV_ROUTED_PADS) \
+		--work $(EQUIV_DIR)/routed_logical --netlist $(EQUIV_DIR)/routed.v
+	$(call EQUIV_RUN,$(EQUIV_DIR)/routed_logical); exit $$status
