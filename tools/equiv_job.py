@@ -81,6 +81,16 @@ def quoted(items):
     return "[" + ", ".join(f"'{item}'" for item in items) + "]"
 
 
+def levels(items, what):
+    values = {}
+    for item in items:
+        name, _, value = item.partition("=")
+        if value not in ("0", "1"):
+            fail(f"{what} {item} is not NAME=0 or NAME=1")
+        values[name] = value
+    return values
+
+
 parser = argparse.ArgumentParser()
 parser.add_argument("--work", required=True)
 parser.add_argument("--reference", required=True)
@@ -90,7 +100,12 @@ parser.add_argument("--lib", action="append", default=[])
 parser.add_argument("--remove-port", action="append", default=[])
 parser.add_argument("--tie-low", action="append", default=[])
 parser.add_argument("--bypass", action="append", default=[])
+parser.add_argument("--reference-bypass", action="append", default=[])
 parser.add_argument("--constant", action="append", default=[])
+parser.add_argument("--mode", choices=["replace", "reset"], default="replace")
+parser.add_argument("--reset", action="append", default=[])
+parser.add_argument("--reset-cycles", type=int, default=0)
+parser.add_argument("--race", choices=["free", "hold"], default="free")
 parser.add_argument("--hints", action="append", default=[])
 parser.add_argument("--threads", type=int, default=8)
 parser.add_argument("--budget", type=int, default=540)
@@ -114,7 +129,8 @@ boxes = args.reference + ".boxes"
 for path in [args.reference, boxes, args.netlist, *args.lib, *args.hints]:
     if not os.path.exists(path):
         fail(f"{path} is missing")
-shutil.copyfile(args.reference, os.path.join(inputs, "reference.v"))
+reference = bypass(open(args.reference).read(), top, args.reference_bypass, args.reference)
+open(os.path.join(inputs, "reference.v"), "w").write(reference)
 shutil.copyfile(boxes, os.path.join(inputs, "reference.v.boxes"))
 
 netlist = tie_low(open(args.netlist).read(), args.tie_low, args.netlist)
@@ -123,12 +139,10 @@ if args.remove_port:
     netlist = drop_ports(netlist, top, args.remove_port)
 open(os.path.join(inputs, "netlist.v"), "w").write(netlist)
 
-constants = {}
-for item in args.constant:
-    name, _, value = item.partition("=")
-    if value not in ("0", "1"):
-        fail(f"constant {item} is not NAME=0 or NAME=1")
-    constants[name] = value
+constants = levels(args.constant, "constant")
+resets = levels(args.reset, "reset")
+if args.mode == "reset" and (not resets or args.reset_cycles < 1):
+    fail("mode reset needs --reset and --reset-cycles")
 
 lines = [
     "input_paths:",
@@ -137,7 +151,7 @@ lines = [
     f"verilog_design1_top: '{top}'",
     f"verilog_design2_top: '{top}'",
     f"liberty_files: {quoted(os.path.realpath(lib) for lib in args.lib)}",
-    "mode: replace",
+    f"mode: {args.mode}",
     # The reference reads x where an index passes an array's end (the finding 'x Index'), as the
     # remixer's phase memory of 36 entries does for a 6-bit index that its counter wraps at 35.
     # Under golden_x free the netlist would have to match every value of that x, so no proof
@@ -147,6 +161,11 @@ lines = [
     f"clock: {quoted(clocks)}",
     "control_rule: off",
     "constants: {" + ", ".join(f"{name}: {value}" for name, value in constants.items()) + "}",
+    *([
+        "reset: {" + ", ".join(f"{name}: {value}" for name, value in resets.items()) + "}",
+        f"reset_cycles: {args.reset_cycles}",
+    ] if args.mode == "reset" else []),
+    *([f"race: {args.race}"] if args.race != "free" else []),
     f"hints: {quoted(os.path.realpath(hint) for hint in args.hints)}",
     f"threads: {args.threads}",
     f"budget_wall_s: {args.budget}",
