@@ -32,10 +32,12 @@ EQUIV_RUN = cd $$(realpath $(1)) && { $(EQUIV) --config job.yaml > run.log 2>&1;
 .PHONY: equiv equiv-synth equiv-reference equiv-netlist equiv-bad equiv-bad-deep equiv-bad-box \
 	equiv-logical equiv-logical-reference equiv-routed equiv-routed-netlist equiv-routed-rtl equiv-routed-logical
 
+EQUIV_WRITE_REFERENCE = $(SYNTH) ref --top dragonet_chip $(addprefix --lib ,$(EQUIV_LIBS)) --remove-port scan_out \
+	--ignore-assertions --threads $(EQUIV_THREADS)
+
 equiv-reference:
 	mkdir -p $(EQUIV_DIR)/reference
-	$(SYNTH) ref --top dragonet_chip $(addprefix --lib ,$(EQUIV_LIBS)) --remove-port scan_out \
-		--ignore-assertions --threads $(EQUIV_THREADS) --findings $(EQUIV_DIR)/reference/findings.txt \
+	$(EQUIV_WRITE_REFERENCE) --findings $(EQUIV_DIR)/reference/findings.txt \
 		-o $(EQUIV_REFERENCE) $(RTL_FILES) > $(EQUIV_DIR)/reference/ref.log 2>&1 \
 		|| (tail -20 $(EQUIV_DIR)/reference/ref.log; exit 1)
 
@@ -81,8 +83,7 @@ EQUIV_LOGICAL_REFERENCE = $(EQUIV_DIR)/logical_reference/dragonet_chip.v
 
 equiv-logical-reference: $(ECO_NETLIST)
 	mkdir -p $(dir $(EQUIV_LOGICAL_REFERENCE))
-	$(SYNTH) ref --top dragonet_chip $(addprefix --lib ,$(EQUIV_LIBS)) --remove-port scan_out \
-		--ignore-assertions --threads $(EQUIV_THREADS) --findings $(dir $(EQUIV_LOGICAL_REFERENCE))/findings.txt \
+	$(EQUIV_WRITE_REFERENCE) --findings $(dir $(EQUIV_LOGICAL_REFERENCE))/findings.txt \
 		-o $(EQUIV_LOGICAL_REFERENCE) $(ECO_NETLIST) > $(dir $(EQUIV_LOGICAL_REFERENCE))/ref.log 2>&1 \
 		|| (tail -20 $(dir $(EQUIV_LOGICAL_REFERENCE))/ref.log; exit 1)
 
@@ -105,3 +106,5 @@ equiv-routed-logical: equiv-logical-reference equiv-routed-netlist
 	$(PYTHON) tools/equiv_job.py --reference $(EQUIV_LOGICAL_REFERENCE) $(EQUIV_JOB_ARGS) $(EQUIV_ROUTED_PADS) \
 		--work $(EQUIV_DIR)/routed_logical --netlist $(EQUIV_DIR)/routed.v
 	$(call EQUIV_RUN,$(EQUIV_DIR)/routed_logical); exit $$status
+
+include tools/equiv_releases.mk
