@@ -1,11 +1,19 @@
-# rtl of this release against the rtl of the base release, both from the reset
+# rtl of release 1.1 against the rtl of release 1.0, both from the reset
+# Both come from the history, since release 1.2 changes the function. Release 1.1 is also
+# synthesized there, which gives the netlist that both proofs share and its hints; that netlist
+# is the base netlist of the layout (flow/base).
 
 EQUIV_BASE_COMMIT ?= b5c383e
+EQUIV_RELEASE_COMMIT ?= 4c21e52
 EQUIV_RELEASES_BUDGET ?= 1800
 EQUIV_RELEASES_DIR = $(EQUIV_DIR)/releases
 EQUIV_BASE_SOURCE = $(EQUIV_RELEASES_DIR)/base_source
 EQUIV_BASE_REFERENCE = $(EQUIV_RELEASES_DIR)/base_reference/dragonet_chip.v
 EQUIV_BAD_DIR = $(EQUIV_RELEASES_DIR)/bad
+EQUIV_RELEASE_SOURCE = $(EQUIV_RELEASES_DIR)/release_source
+EQUIV_RELEASE_REFERENCE = $(EQUIV_RELEASES_DIR)/release_reference/dragonet_chip.v
+EQUIV_RELEASE_NETLIST = $(EQUIV_RELEASE_SOURCE)/synth/dragonet_chip.v
+EQUIV_RELEASE_HINTS = $(EQUIV_RELEASE_SOURCE)/synth/stages
 
 # The reset chain has five stages: two in the core reset synchronizer, the soft reset register and
 # two in the video reset synchronizer.
@@ -29,7 +37,8 @@ EQUIV_RELEASES_JOB = $(PYTHON) tools/equiv_job.py $(addprefix --lib ,$(EQUIV_LIB
 	$(foreach port,$(EQUIV_THROUGH_PADS),--bypass pad_$(port)/pad/p2c --reference-bypass pad_$(port)/pad/p2c) \
 	--threads $(EQUIV_THREADS) --budget $(EQUIV_RELEASES_BUDGET)
 
-.PHONY: equiv-releases equiv-releases-base equiv-releases-own equiv-releases-bad equiv-base-reference
+.PHONY: equiv-releases equiv-releases-base equiv-releases-own equiv-releases-bad equiv-base-reference \
+	equiv-release-source
 
 # the base release's rtl, from the history
 equiv-base-reference:
@@ -40,33 +49,47 @@ equiv-base-reference:
 		$$($(PYTHON) $(CURDIR)/scripts/design_files.py rtl) > $(abspath $(dir $(EQUIV_BASE_REFERENCE)))/ref.log 2>&1 \
 		|| (tail -20 $(dir $(EQUIV_BASE_REFERENCE))/ref.log; exit 1)
 
-# Both proofs share the synthesized netlist of this release: equal to the base rtl and to this
-# rtl from the reset, so the two rtl are equal from the reset.
-equiv-releases: equiv-base-reference equiv-reference $(EQUIV_MISSING_SYNTH)
+# release 1.1's rtl, reference and synthesized netlist, from the history
+equiv-release-source:
+	rm -rf $(EQUIV_RELEASE_SOURCE) && mkdir -p $(EQUIV_RELEASE_SOURCE)/synth $(dir $(EQUIV_RELEASE_REFERENCE))
+	git archive $(EQUIV_RELEASE_COMMIT) rtl design.json constraints tools/synth.tcl tests/unit/control/kit_cells.sv \
+		| tar -x -C $(EQUIV_RELEASE_SOURCE)
+	cd $(EQUIV_RELEASE_SOURCE) && files="$$($(PYTHON) $(CURDIR)/scripts/design_files.py rtl)" && \
+		$(EQUIV_WRITE_REFERENCE) --findings $(abspath $(dir $(EQUIV_RELEASE_REFERENCE)))/findings.txt \
+		-o $(abspath $(EQUIV_RELEASE_REFERENCE)) $$files > $(abspath $(dir $(EQUIV_RELEASE_REFERENCE)))/ref.log 2>&1 && \
+		$(SYNTH) tools/synth.tcl synth constraints/func.sdc $$files > synth/synth.log 2>&1 \
+		|| (tail -20 $(EQUIV_RELEASE_SOURCE)/synth/synth.log; exit 1)
+	gunzip -c flow/base/dragonet_chip_1.1.v.gz | tail -n +2 > $(EQUIV_RELEASE_SOURCE)/base_netlist_body.v
+	tail -n +2 $(EQUIV_RELEASE_NETLIST) | cmp - $(EQUIV_RELEASE_SOURCE)/base_netlist_body.v \
+		&& echo "release 1.1 synthesized from $(EQUIV_RELEASE_COMMIT): equal to the base netlist of the layout"
+
+# Both proofs share release 1.1's synthesized netlist: equal to the 1.0 rtl and to the 1.1 rtl
+# from the reset, so the two rtl are equal from the reset.
+equiv-releases: equiv-base-reference equiv-release-source
 	$(EQUIV_RELEASES_JOB) --work $(EQUIV_RELEASES_DIR)/base --reference $(EQUIV_BASE_REFERENCE) \
-		--netlist $(EQUIV_SYNTH_NETLIST) --hints $(BUILD)/synth/stages
-	$(EQUIV_RELEASES_JOB) --work $(EQUIV_RELEASES_DIR)/own --reference $(EQUIV_REFERENCE) \
-		--netlist $(EQUIV_SYNTH_NETLIST) --hints $(BUILD)/synth/stages
+		--netlist $(EQUIV_RELEASE_NETLIST) --hints $(EQUIV_RELEASE_HINTS)
+	$(EQUIV_RELEASES_JOB) --work $(EQUIV_RELEASES_DIR)/own --reference $(EQUIV_RELEASE_REFERENCE) \
+		--netlist $(EQUIV_RELEASE_NETLIST) --hints $(EQUIV_RELEASE_HINTS)
 	($(call EQUIV_RUN,$(EQUIV_RELEASES_DIR)/base); exit $$status); base=$$?; \
 	($(call EQUIV_RUN,$(EQUIV_RELEASES_DIR)/own); exit $$status); own=$$?; \
 	test "$$base" = 0 && test "$$own" = 0
 
-equiv-releases-base: equiv-base-reference $(EQUIV_MISSING_SYNTH)
+equiv-releases-base: equiv-base-reference equiv-release-source
 	$(EQUIV_RELEASES_JOB) --work $(EQUIV_RELEASES_DIR)/base --reference $(EQUIV_BASE_REFERENCE) \
-		--netlist $(EQUIV_SYNTH_NETLIST) --hints $(BUILD)/synth/stages
+		--netlist $(EQUIV_RELEASE_NETLIST) --hints $(EQUIV_RELEASE_HINTS)
 	$(call EQUIV_RUN,$(EQUIV_RELEASES_DIR)/base); exit $$status
 
-equiv-releases-own: equiv-reference $(EQUIV_MISSING_SYNTH)
-	$(EQUIV_RELEASES_JOB) --work $(EQUIV_RELEASES_DIR)/own --reference $(EQUIV_REFERENCE) \
-		--netlist $(EQUIV_SYNTH_NETLIST) --hints $(BUILD)/synth/stages
+equiv-releases-own: equiv-release-source
+	$(EQUIV_RELEASES_JOB) --work $(EQUIV_RELEASES_DIR)/own --reference $(EQUIV_RELEASE_REFERENCE) \
+		--netlist $(EQUIV_RELEASE_NETLIST) --hints $(EQUIV_RELEASE_HINTS)
 	$(call EQUIV_RUN,$(EQUIV_RELEASES_DIR)/own); exit $$status
 
-# A copy of this rtl with the read term dropped from the SPI request gate, synthesized and
-# checked against the base rtl, which must give a difference (exit 1).
-equiv-releases-bad: equiv-base-reference
-	rm -rf $(EQUIV_BAD_DIR) && mkdir -p $(EQUIV_BAD_DIR)/rtl $(EQUIV_BAD_DIR)/synth
-	cp $(RTL_FILES) $(EQUIV_BAD_DIR)/rtl
-	$(PYTHON) tests/cases/equiv_bad_gate_enable.py rtl/spi_port.sv $(EQUIV_BAD_DIR)/rtl/spi_port.sv \
+# A copy of release 1.1's rtl with the read term dropped from the SPI request gate, synthesized
+# and checked against the 1.0 rtl, which must give a difference (exit 1).
+equiv-releases-bad: equiv-base-reference equiv-release-source
+	rm -rf $(EQUIV_BAD_DIR) && mkdir -p $(EQUIV_BAD_DIR)/synth
+	cp -r $(EQUIV_RELEASE_SOURCE)/rtl $(EQUIV_BAD_DIR)/rtl
+	$(PYTHON) tests/cases/equiv_bad_gate_enable.py $(EQUIV_RELEASE_SOURCE)/rtl/spi_port.sv $(EQUIV_BAD_DIR)/rtl/spi_port.sv \
 		--gate u_request_gate --term issue_read
 	$(SYNTH) tools/synth.tcl $(EQUIV_BAD_DIR)/synth constraints/func.sdc \
 		$(addprefix $(EQUIV_BAD_DIR)/,$(RTL_FILES)) > $(EQUIV_BAD_DIR)/synth/synth.log 2>&1 \
