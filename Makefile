@@ -114,6 +114,7 @@ ci:
 	$(MAKE) check-floorplan
 	$(MAKE) check-floorplan-bad
 	$(MAKE) equiv
+	$(MAKE) equiv-logical
 	signoff run signoff/dragonet.toml --early $(FLOW_RESULTS)/3_place.def -j $(SIGNOFF_THREADS) --out $(BUILD)/ci/early
 
 # signal routing on Metal1 to Metal5, read from the routed DEF

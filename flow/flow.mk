@@ -230,6 +230,7 @@ SIGNOFF_RECORD ?=
 signoff:
 	$(MAKE) synth
 	$(MAKE) gds
+	$(MAKE) eco-logical
 	status=0; \
 	$(MAKE) pad-list || status=1; \
 	signoff run signoff/dragonet.toml --only slack -j $(SIGNOFF_THREADS) -D build=$(BUILD) --out $(BUILD)/signoff/ports || status=1; \
@@ -240,6 +241,9 @@ signoff:
 	$(MAKE) exceptions CHECKS_SIGNOFF=$(BUILD)/signoff/dragonet || status=1; \
 	$(MAKE) exceptions-bad || status=1; \
 	$(MAKE) check-layers || status=1; \
+	$(MAKE) equiv-routed || status=1; \
+	$(MAKE) eco-report eco-report-bad || status=1; \
+	$(MAKE) gate-distance gate-distance-bad spare-list-bad || status=1; \
 	$(MAKE) handoff || status=1; \
 	$(MAKE) reports || status=1; \
 	$(MAKE) handoff-check || status=1; \

@@ -1,7 +1,8 @@
 # the project's own checks of a layout and its sign-off run, and their bad inputs
 
 CHECKS_DIR = $(BUILD)/checks
-CHECKS_NETLIST ?= $(BUILD)/synth/dragonet_chip.v
+CHECKS_NETLIST ?= $(ECO_NETLIST)
+CHECKS_PLACED_NETLIST ?= $(FLOW_NETLIST)
 CHECKS_PLACED_DEF ?= $(FLOW_RESULTS)/3_place.def
 CHECKS_FLOORPLAN ?= $(FLOW_BUILD)/floorplan.mk
 CHECKS_DEF ?= $(FINAL_DEF)
@@ -28,7 +29,7 @@ checks:
 	$(call CHECKS_RUN,reset_state_rtl,$(RESET_STATE_SIM) $(CELL_MODELS) $(RTL_FILES) tb/reset_state_tb.sv)
 	$(call CHECKS_RUN,reset_state_netlist,$(RESET_STATE_SIM) $(NETLIST_CELL_MODELS) $(CHECKS_NETLIST) tb/reset_state_tb.sv)
 	$(call CHECKS_RUN,utilization,$(PYTHON) scripts/check_utilization.py --def $(CHECKS_PLACED_DEF) \
-		--netlist $(CHECKS_NETLIST) --floorplan $(CHECKS_FLOORPLAN) $(addprefix --lef ,$(FLOW_LEFS)))
+		--netlist $(CHECKS_PLACED_NETLIST) --floorplan $(CHECKS_FLOORPLAN) $(addprefix --lef ,$(FLOW_LEFS)))
 	$(call CHECKS_RUN,current_density,$(PYTHON) scripts/check_current_density.py --tech $(CHECKS_TECH_LEF) \
 		$(addprefix --lef ,$(CHECKS_RING_LEFS)) --def $(CHECKS_DEF) \
 		--current VDD=$(CHECKS_SIGNOFF)/ir/VDD.current.csv --current VSS=$(CHECKS_SIGNOFF)/ir/VSS.current.csv)

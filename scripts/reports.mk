@@ -11,10 +11,10 @@ REPORTS_COMMITTED = doc/handoff
 REPORTS_RUN ?= unnamed
 REPORTS_COMMIT ?= $(shell git rev-parse --short HEAD)
 PAD_LIST = $(REPORTS_DIR)/pad_list.rst
-REPORT_FILES = pad_list.rst io_budgets.rst timing.rst ir_em.rst ir_drop.png liberty_check.rst
+REPORT_FILES = pad_list.rst io_budgets.rst timing.rst ir_em.rst ir_drop.png liberty_check.rst spare_cells.rst eco_report.rst gate_distance.rst
 
 .PHONY: pad-list port-timing io-budgets timing-excerpts ir-report handoff-check reports reports-update \
-	pad-list-bad io-budgets-bad
+	pad-list-bad io-budgets-bad spare-list spare-list-bad
 
 pad-list:
 	mkdir -p $(REPORTS_DIR)
@@ -99,7 +99,7 @@ ir-report: pad-list
 		--current-density $(REPORTS_DIR)/current_density.log --run $(REPORTS_RUN) \
 		--output $(REPORTS_DIR)/ir_em.rst --png $(REPORTS_DIR)/ir_drop.png --figure handoff/ir_drop.png
 
-reports: pad-list io-budgets timing-excerpts ir-report
+reports: pad-list io-budgets timing-excerpts ir-report spare-list
 	ls -l $(REPORTS_DIR)
 
 reports-update:
@@ -254,3 +254,19 @@ gate-distance-bad:
 		--output $(GATE_BAD_DIR)/cut.def
 	$(call CHECKS_EXPECT_FAIL,gate_distance,$(GATE_DISTANCE) --def $(GATE_BAD_DIR)/cut.def --run cut \
 		--output $(GATE_BAD_DIR)/cut.rst,'FAIL  gate .*u_word_gate.gate_cell: its gated clock reaches no register')
+
+# spare cells of the final layout, and the list's check on a layout with one spare output joined to
+# a tie net
+SPARE_BAD_DIR = $(CHECKS_DIR)/spare_bad
+
+spare-list:
+	mkdir -p $(REPORTS_DIR)
+	$(PYTHON) scripts/spare_list.py --def $(REPORTS_DEF) --run $(REPORTS_RUN) --output $(REPORTS_DIR)/spare_cells.rst
+
+spare-list-bad:
+	mkdir -p $(SPARE_BAD_DIR)
+	sed '0,/^    - spare_0_0_low_0 ( spare_0_0_tie_0 L_LO )/s//    - spare_0_0_low_0 ( spare_0_0_tie_0 L_LO ) ( spare_0_0_inv_0 Y )/' \
+		$(REPORTS_DEF) > $(SPARE_BAD_DIR)/joined.def
+	$(PYTHON) scripts/spare_list.py --def $(SPARE_BAD_DIR)/joined.def --run joined \
+		--output $(SPARE_BAD_DIR)/spare_cells.rst > $(SPARE_BAD_DIR)/joined.log; status=$$?; cat $(SPARE_BAD_DIR)/joined.log; \
+		test $$status = 1 && grep -q '^FAIL  output spare_0_0_inv_0/Y is connected' $(SPARE_BAD_DIR)/joined.log

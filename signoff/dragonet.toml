@@ -11,6 +11,12 @@ synth = "$build/synth/dragonet_chip.v"
 def = "$build/flow/final.def"
 gds = "$build/flow/final.gds"
 
+# Release 1.2 is a function ECO on the routed layout of release 1.1, which the flow rebuilds
+# from 1.1's netlist as its base.
+[frozen]
+start = "$build/flow/base.def"
+keep = ["placement", "clock_tree", "ports", "pins", "pin_order", "outline"]
+
 # The layout holds the pad cells and the flow's bond pads, which the kit's list of LEFs lacks.
 # Their models come with the kit, so they are not listed as macros.
 [platform]
