@@ -607,6 +607,76 @@ has Metal5 straps 2 um wide at a pitch of 10 um across its Metal4 supply pins, j
 TopMetal1, and VDDARRAY is tied to VDD. Only the twelve core supply pads feed the ring, each
 through a strap of 20 um on its own top layer.
 
+ECO and spare cells
+~~~~~~~~~~~~~~~~~~~
+
+Release 1.2 is made on the routed layout of release 1.1, as a released block is fixed. The
+layout is built from release 1.1's synthesized netlist (synthesis of commit 4c21e52, kept in the
+flow as the base netlist) through its hold ECO, which gives 1.1's routed database, and a
+function ECO stage then changes it. No cell of the base moves, turns or changes its cell, and
+only fill cells are taken out, where new cells go.
+
+The function patch gates the LMS engine's held offer (LMS engine, Update bus). It adds a mux2
+that selects the offer's enable (register file cfg_burst_lms_enable or cfg_ref_lms_enable by the
+engine's offered_ref) and an and2 of that enable with the engine's upd_valid register, and moves
+every load of upd_valid to the and2's output except two: the cone of the LMS clock gate's enable,
+which must see the held offer so that the clock runs until the register clears, and the scan
+data input of the next register of its chain. The patch finds these registers and loads by name
+and by tracing each load's cone, and fails if a load reaches both the clock gate's enable and
+another end. The same script patches the base netlist (the logical ECO, which the equivalence
+check proves against the RTL) and the routed database.
+
+In the routed database each new cell takes the nearest run of fill sites to its place that is wide
+enough: the patch's cells beside upd_valid, each spare cell beside its group's grid point. Only
+the fill cells under it are taken out. The nets whose pins changed lose their wires and are
+routed again by incremental global and detailed routing, the antenna check and repair follow, and
+the gaps are filled again. The detailed router may also reroute neighbouring nets whose pins did
+not change, to clear its own violations, and the ECO report lists them.
+
+Spare cells give a later fix a metal-only path. They stand in groups on a grid of 9 by 9 points
+over the core, at the centre of each of its 81 equal tiles. A point inside a memory or its halo of
+20 um takes no group, which leaves 64 groups. Each group holds the cells below, with every input
+tied low through tie cells of at most eight loads each, for the kit's fanout limit of 8, and every
+output open. The spare cells are named ``spare_<row>_<column>_<kind>_<n>`` and are marked
+dont_touch in the database. No spare flip-flop is placed, because every register must be in a
+scan chain and in the reset check, and a spare one would change both.
+
+.. list-table:: One spare group
+   :header-rows: 1
+
+   * - Cell
+     - Count
+     - Use in a fix
+   * - sg13g2_nand2_1
+     - 2
+     - gating and decoding terms
+   * - sg13g2_nor2_1
+     - 1
+     - gating terms
+   * - sg13g2_and2_1
+     - 1
+     - an enable after a register, as in the patch of release 1.2
+   * - sg13g2_a21oi_1
+     - 1
+     - an AND-OR term with inversion
+   * - sg13g2_inv_1
+     - 2
+     - polarity
+   * - sg13g2_buf_1
+     - 1
+     - a delay or a split of a load
+   * - sg13g2_mux2_1
+     - 1
+     - a select between two sources, as in the patch of release 1.2
+   * - sg13g2_tielo
+     - 3
+     - the inputs' ties
+
+The 64 groups hold 576 logic cells, 1.19% of the 48,253 logic cells of release 1.1, and 192 tie
+cells. A metal-only fix disconnects the chosen cells' inputs from their tie net and routes them
+and the output to the cells that it changes. The spare cell list with each cell's place is a
+generated table of the hand-off.
+
 Latency
 ~~~~~~~
 
