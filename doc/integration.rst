@@ -415,9 +415,10 @@ Known limits and weaknesses
      - 47 in trial runs, 49 or 50 after two close holds; a reset of both the video interface and
        the pipeline sets 43 again
      - specification, Clock stops
-   * - a take of a solve step in the cycle after cfg_ref_lms_enable falls still applies it
-     - one core_clk cycle, by reading the RTL
-     - LMS section
+   * - up to release 1.1, a take in the cycle after an LMS enable falls still applies the
+       offer; fixed in release 1.2
+     - one core_clk cycle
+     - LMS section, Known weaknesses; LMS unit test, Enable against a take
    * - no bench run reads the history window
      - 
      - test plan
@@ -442,6 +443,7 @@ Known limits and weaknesses
      - 
      - Layout changes of an ECO
 
-Work that is listed and not started: cell recovery (the netlist's 57,056 logic cells are within
-the planned 58,000, and the enable multiplexers in front of held registers could move behind
-clock gates), power recovery, and a chip-level read of the history window.
+Cell recovery and power recovery were made in release 1.1, which put the held registers behind
+clock gates: 57,056 logic cells became 48,253 and the workload's 65.66 mW became 39.33 mW
+(signoff-12 and signoff-13). Work that is listed and not started: a chip-level read of the
+history window.
