@@ -14,7 +14,7 @@ PAD_LIST = $(REPORTS_DIR)/pad_list.rst
 REPORT_FILES = pad_list.rst io_budgets.rst timing.rst ir_em.rst ir_drop.png liberty_check.rst spare_cells.rst eco_report.rst gate_distance.rst
 
 .PHONY: pad-list port-timing io-budgets timing-excerpts ir-report handoff-check reports reports-update \
-	pad-list-bad io-budgets-bad spare-list spare-list-bad
+	pad-list-bad io-budgets-bad spare-list spare-list-bad eco-picture
 
 pad-list:
 	mkdir -p $(REPORTS_DIR)
@@ -99,7 +99,7 @@ ir-report: pad-list
 		--current-density $(REPORTS_DIR)/current_density.log --run $(REPORTS_RUN) \
 		--output $(REPORTS_DIR)/ir_em.rst --png $(REPORTS_DIR)/ir_drop.png --figure handoff/ir_drop.png
 
-reports: pad-list io-budgets timing-excerpts ir-report spare-list
+reports: pad-list io-budgets timing-excerpts ir-report spare-list eco-picture
 	ls -l $(REPORTS_DIR)
 
 reports-update:
@@ -270,3 +270,9 @@ spare-list-bad:
 	$(PYTHON) scripts/spare_list.py --def $(SPARE_BAD_DIR)/joined.def --run joined \
 		--output $(SPARE_BAD_DIR)/spare_cells.rst > $(SPARE_BAD_DIR)/joined.log; status=$$?; cat $(SPARE_BAD_DIR)/joined.log; \
 		test $$status = 1 && grep -q '^FAIL  output spare_0_0_inv_0/Y is connected' $(SPARE_BAD_DIR)/joined.log
+
+# where the ECO put its cells, for the run records
+eco-picture:
+	mkdir -p $(REPORTS_DIR)
+	$(CHECKS_LAYOUT_PYTHON) scripts/eco_picture.py --def $(REPORTS_DEF) $(addprefix --lef ,$(SRAM_LEFS)) \
+		--png $(REPORTS_DIR)/eco.png --size 480
