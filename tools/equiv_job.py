@@ -77,6 +77,15 @@ def bypass(text, top, pads, where):
     return text
 
 
+def remove_instances(text, names, where):
+    for name in names:
+        header = re.compile(r"^[ \t]*\w+\s+\\?" + re.escape(name) + r"\s*\(.*?\);[ \t]*\n", re.M | re.S)
+        text, found = header.subn("", text)
+        if found != 1:
+            fail(f"{found} instances {name} in {where}, one expected")
+    return text
+
+
 def quoted(items):
     return "[" + ", ".join(f"'{item}'" for item in items) + "]"
 
@@ -100,6 +109,7 @@ parser.add_argument("--lib", action="append", default=[])
 parser.add_argument("--remove-port", action="append", default=[])
 parser.add_argument("--tie-low", action="append", default=[])
 parser.add_argument("--bypass", action="append", default=[])
+parser.add_argument("--remove-instance", action="append", default=[])
 parser.add_argument("--reference-bypass", action="append", default=[])
 parser.add_argument("--constant", action="append", default=[])
 parser.add_argument("--mode", choices=["replace", "reset"], default="replace")
@@ -135,6 +145,7 @@ shutil.copyfile(boxes, os.path.join(inputs, "reference.v.boxes"))
 
 netlist = tie_low(open(args.netlist).read(), args.tie_low, args.netlist)
 netlist = bypass(netlist, top, args.bypass, args.netlist)
+netlist = remove_instances(netlist, args.remove_instance, args.netlist)
 if args.remove_port:
     netlist = drop_ports(netlist, top, args.remove_port)
 open(os.path.join(inputs, "netlist.v"), "w").write(netlist)
