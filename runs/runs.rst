@@ -370,3 +370,16 @@ before the clock tree. Area is the core's side and its utilization.
      - -
      - -
      - ci-5.rst
+
+   * - eco-2
+     - 2002f8c
+     - function ECO and 64 spare groups on release 1.1's routed layout, rebuilt from its netlist;
+       sign-off command without lock, rebuilt and record: 28 passed, only the listed routing
+       top-layer item open; frozen placement 6 of 6
+     - +0.598 ns
+     - 0
+     - +0.069 ns (shift, fast)
+     - none
+     - 0 (kit deck, main rules)
+     - 56.4% routed
+     - eco-2.rst
