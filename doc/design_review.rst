@@ -290,3 +290,205 @@ whose rows sit behind different gates. Those are covered by the runs named in th
      - medium
      - Fixed: the table no longer names its run or commit.
      - signoff-13, a make signoff whose run name differs from every committed label
+
+Review of the update bus fix and the ECO
+----------------------------------------
+
+Release 1.2 gates the LMS engine's held offer with the enable of its kind (commit f7aa289) and is
+made as an ECO on release 1.1's routed layout, with 64 groups of spare cells (specification, ECO
+and spare cells). The change was reviewed afresh against the specification, the LMS section and
+the register meetings of the interface. The review worked cycle sequences through the RTL of the
+engine and the canceller, read the patch, ECO and spare cell scripts, traced the patch's cones on
+release 1.1's netlist, and read the ECO stage's log and reports and the sign-off command's run on
+a trial layout built from this branch's flow, which is not a run of record. It ran make unit-lms
+(enable_take: PASS, 204 cases), ran the patch on the base netlist and on the base's routed
+database with bad inputs, ran copies of the enable testbench and of the canceller unit test that
+are not committed, and timed the patch's paths on the trial layout with the sign-off run's slow
+and fast parasitics. It found the faults below. None of them changes the function of the trial
+layout.
+
+.. list-table:: Findings on the update bus fix and the ECO
+   :header-rows: 1
+   :widths: 18 38 7 22 15
+
+   * - Finding
+     - Case
+     - Severity
+     - Handling
+     - Covered by
+   * - E-1, nothing in the flow checks that the base of the ECO is release 1.1's netlist and
+       layout
+     - The [frozen] table of the sign-off configuration and the ECO report both compare the ECO
+       layout with build/flow/base.def, which the same build makes from flow/base, so a base
+       that is not 1.1's passes both. The base netlist is compared with a synthesis of 4c21e52
+       only by make equiv-releases, which neither make signoff nor make ci runs, and the
+       equality of base.def with signoff-13's routed DEF rests on one build, stated in a commit
+       message. Three ways lead to another base and pass every check: make signoff with
+       PNR_THREADS other than 8, the only count at which the integration notes say that the
+       layout repeats, a new flow/base netlist that is still equal to the RTL after the patch,
+       and base/5_4_eco.odb deleted after a sign-off run of 1.2. In the last case eco_hold.tcl
+       takes the sign-off parasitics, which are newer than 5_route.odb and older than the run,
+       and which belong to the ECO layout, not to the base.
+     - medium
+     - Commit digests of the base netlist and of signoff-13's routed DEF, and have make signoff
+       and make ci compare flow/base and base.def with them and fail on a difference. Give the
+       base's hold ECO the router's extraction, or a sign-off run of the base itself.
+     - not covered
+   * - E-2, the patch's check that the LMS clock enable reads upd_valid is met by the scan
+       input alone
+     - On a stitched database the kept loads include burst_pending[1]/SCD, so the check that
+       some load was kept passes when no load reaches the clock gate. A copy of eco_patch.tcl
+       whose gate pin name does not match (gate_cell_renamed), run on the base's routed
+       database, moved _042581_/B, the nor4 of the clock enable, to the gated net and finished
+       without an error ("2 loads moved to eco_upd_offer, 1 kept"). On the base netlist, which
+       has no scan, the same copy stops. The clock enable would then read the bus and not the
+       register, against the LMS section (Update bus).
+     - low
+     - Count the clock enable's loads apart from the scan input, and fail unless exactly the
+       expected ones are found.
+     - not covered (review run only)
+   * - E-3, the patch's other checks have no committed bad input
+     - The review saw each stop once on the base netlist. A buffer between upd_valid and both
+       of its loads gives "review_split_buffer/A reaches the LMS clock enable and 76 other
+       ends". A renamed upd_valid register gives "0 registers named
+       u_core.u_lms_engine.upd_valid, one expected". A second pass of the patch stops with a
+       Tcl error at the name clash, since the cell is not created, and writes no netlist. No make target runs
+       such inputs.
+     - low
+     - Add a target that writes these netlists from the base with a script in tests/cases and
+       needs each named error, and give the name clash a message of its own.
+     - not covered (review run only)
+   * - E-4, the patch takes a register's Q as its value without checking its polarity
+     - In release 1.1's netlist a register that resets to 1 holds its complement:
+       cfg_cancel_enable$_DFF_PP1_ drives _000074_, which _053822_ inverts. The four registers
+       that the patch reads reset to 0 and their Q nets carry their names, so this patch is
+       right. The same lookup would wire the complement of an enable that resets to 1, without
+       a message.
+     - low
+     - Fail unless the Q net is named after the register's signal.
+     - equivalence of the logical ECO (make ci) would find a wrong polarity, the patch does not
+   * - E-5, the ECO stage's timing report is optimistic against sign-off and leaves out the
+       shift mode
+     - eco_function.tcl extracts with the kit's nominal rules and reads the result at both
+       corners, where eco_hold.tcl scales the capacitance by 1.12 and 0.88 as sign-off does. On
+       the trial layout the stage reports +2.490 ns of setup through the patch and +0.778 ns
+       worst setup. With the sign-off run's slow parasitics the path from cfg_burst_lms_enable
+       to the canceller's increment gate has +2.226 ns, and the worst functional setup is
+       +0.598 ns. The report names no startpoint and times the functional mode only, while each
+       of the four nets whose pins changed drives a scan input (shift hold at the fast corner
+       +0.183 to +0.245 ns in the sign-off run).
+     - low
+     - Scale the extraction as the hold ECO does, print the startpoints, and time the shift
+       mode as well.
+     - slack section of the sign-off run on the trial layout (42 of 42)
+   * - E-6, the spare grid skips points within 20 um of a memory, while the SRAM keep-out is
+       40 um
+     - Grid points (0,4) at (1244.6, 521.0) um, (5,4) at (1244.6, 1421.9) um and (8,3) at
+       (1064.7, 1962.5) um lie in the 80 um channels between back-to-back SRAMs, inside the
+       placement blockages of the 40 um halo (Floorplan, outline table) but more than 20 um from
+       each macro. Their groups were kept, found no fill sites in the blockage, and took sites
+       64 to 89 um from the point (cell origins, the stage log gives at most 87.8 um), where
+       every other group lies within 41 um of its point. The ECO and spare cells subsection
+       gives a halo of 20 um.
+     - low
+     - Test the grid points against the database's placement blockages (61 groups), or place
+       those three groups at the channel ends on purpose, and give one halo figure.
+     - ECO stage log (spare cell distance), no check
+   * - E-7, the update bus assumption on upd_pos does not hold for the canceller, and the
+       enable test does not drive the canceller's usual timing
+     - The LMS section (Update bus) expects upd_pos stable for the two cycles before upd_take.
+       With the input buffer empty, a sample written in cycle c gives fifo_count 1 in c + 1, where
+       upd_pos shows its position and head_settled is 0, and slot_start with upd_take in c + 2,
+       so upd_pos was 15 in c. A monitor in a copy of the canceller unit test (16 taps, seed 1)
+       counted 700 of 1,005 takes with one cycle of upd_pos before the take. tb_lms_enable
+       drives leads of 2 and 9 cycles only. The engine is right at a lead of 1: a copy of the
+       testbench at that lead (48 cases) passed on release 1.2's engine and failed on 1.1's in
+       10 cycles.
+     - low
+     - State one cycle in the LMS section (Update bus) and in the testbench's description, and
+       add a lead of 1 to tb_lms_enable.
+     - not covered (review run only)
+   * - E-8, the Clock gates subsection says that every gate but the SPI port's two is open
+       while its registers' reset is asserted, which the LMS and averager gates are not
+     - u_lms_clk_gate takes lms_clock_enable and u_avg_clk_gate avg_clock_enable, and neither
+       has a reset term. In a soft pipeline reset of 32 cycles every term of lms_clock_enable
+       is low, so lms_clk stops for the whole reset, and avg_clk stops as well while
+       cfg_ref_lms_enable is 0. The registers clear through their asynchronous reset, so nothing
+       fails, but the statement is wrong for these two gates.
+     - low
+     - Name the two domain gates as the exception in the Clock gates subsection, with the
+       reason.
+     - reasoning only; gatesim of the sign-off run on the trial layout (24 of 24)
+   * - E-9, the base holds a buffer without a load, which the ECO keeps
+     - fanout16404 (sg13g2_buf_1 at 1411.2, 1326.8 um) drives net15971, which has no other pin,
+       in base.def and in the ECO layout. Its input net net13717 also feeds
+       spi_scan_delay17053, a delay cell of the hold ECO's scan_clk delay for the SPI clock
+       multiplexers. The ECO stage's antenna check warns that net15971 has route guides and no
+       wire. The cell serves no function.
+     - low
+     - None in release 1.2, since no base cell may be removed. At the next full layout the hold
+       ECO should remove a buffer that it leaves without loads.
+     - not covered (no check reports a cell without loads)
+
+The review found no fault in these cases. An enable falling around a take, with upd_pos two cycles
+ahead and T the take: in T - 3 (two before the rise) and T - 2 the offer is formed with the enable
+low and upd_valid never rises. In T - 1, with the rise, upd_valid is high and upd_offer low, and
+the register clears at the end of that cycle. In T neither the canceller's increment_take nor the
+engine's taken is high, so no increment is applied and neither avg_consumed nor event_ref_done
+pulses, and burst_pending clears or ref_state returns to REF_IDLE at the end of T. An enable that
+falls in T + 1 leaves the take of T standing, and at the last take of a solve the two events pulse
+in T + 1. This holds for the burst increments of slots 0 and 7, a solve step and the last take, for
+both enables at once, and an offer stays when only the other enable falls, since offered_ref
+selects the enable. An enable that rises again finds no offer, because upd_valid and burst_pending
+are clear and ref_state is REF_IDLE one edge after the fall: a copy of tb_lms_enable with the
+offer's own enable low for 1, 2 or 3 cycles and then set again (204 cases) passed on release 1.2
+and failed on 1.1's engine in 33 cycles. A CONTROL write loads the enables behind u_control_gate at
+the edge that ends the register file's access cycle, at any cycle of a slot. The take falls in
+cycle 0 of the slot (slot_start), and an increment that stands is written to its tap at the end of
+cycle 1. So a write whose value the engine reads in the cycle of the last take leaves 127 of the
+solve's 128 steps in the taps and no ref_done, and one a cycle later leaves all 128 and sets
+ref_done, while the averager drops the round in either case because its disabled branch comes
+before avg_consumed. A soft pipeline reset clears upd_valid asynchronously (recovery +4.628 ns at
+the slow corner, removal +0.661 ns at the fast corner in the sign-off run), while the canceller's
+increment_pending, on core_rst_n, applies a take of the last cycle before the reset after it; rst_n
+clears both. The LMS clock cannot stop with upd_valid high: the patch keeps _042581_ on the raw
+register, and burst_pending with cfg_burst_lms_enable low or ref_state away from REF_IDLE with
+cfg_ref_lms_enable low also hold the gate open, so the register always clears at the next edge. The
+new cells sit next to upd_valid (986.9, 1217.2 um): the mux2 at (995.5, 1220.9) um and the and2 at
+(994.1, 1224.7) um, with offered_ref at (961.0, 1251.2) um and the two enables in the register file
+at (1165.4, 1152.9) and (1202.9, 1152.9) um, whose nets grew from 35.8 and 61.0 um to 266.8 and
+281.9 um. At the slow corner (2% uncertainty, 5% derates, sign-off parasitics) the worst path from
+cfg_burst_lms_enable reaches the increment gate at (1741.4, 1421.3) um: its clock arrives at 4.357
+ns behind u_control_gate, and Q (0.555 ns), the mux2 (0.272 ns), the and2 (0.150 ns) and the
+canceller's existing cone (2.890 ns) give 8.224 ns against 10.450 ns required (gate clock 10.631
+ns, minus 0.148 ns of uncertainty and 0.222 ns of gating setup, plus 0.189 ns of common path),
++2.226 ns. From cfg_ref_lms_enable the slack is +2.241 ns, from offered_ref +2.350 ns and from
+upd_valid +2.643 ns, and the engine's update registers have at least +2.633 ns. Hold at the fast
+corner with the 50 ps margin is +0.435 ns (upd_valid to upd_tap[2]) and +0.490 and +0.495 ns from
+the enables. The sign-off run's functional setup at the slow corner (+0.598 ns) and hold at the
+fast corner (+0.078 ns) are those of signoff-13 (+0.597 and +0.078 ns). On release 1.1's netlist
+upd_valid has two loads: _042453_, the and2 with upd_take's cone, whose 76 ends hold the
+canceller's increment gate and the engine's update registers, and _042581_, the nor4 of
+round_valid[2], upd_valid, avg_consumed and event_ref_done, whose only end is the LMS clock gate.
+Moving the first and keeping the second gives exactly the RTL of f7aa289, and the trial's
+equivalence check of the placed base netlist with the patch against the RTL passed, as did the
+sign-off run's equivalence (6 of 6). The scan input stays on the raw register, which the chain must
+shift, since the gated value would follow the enables while they shift. Each spare group has 17
+inputs on three tie cells (8, 8 and 1 loads) and every output open. The 64 groups take 6,271 um2,
+0.24 points of the core, and leak 1.0 nW a group with the inputs low at the typical corner (63.7 nW
+in all, 172 nW at the slow corner), against 39.33 mW on the workload (signoff-13). The sign-off run
+on the trial layout passed structure (6 of 6), placement, antenna, electrical, DRC, equivalence and
+gatesim with them in. A fix of 1.2's size fits one group: group (4,3) lies 102 um from upd_valid.
+The groups hold no flip-flop, which the specification states with its reason, and no cell above
+drive 1, so a later fix that needs a state or drives a long net cannot be made in metal alone. The
+integration notes on this branch still list the take race as open, and the next commit on the main
+line rewrites that row.
+
+The sign-off command's run on the trial layout ended SIGNOFF PARTIAL: every section that ran
+passed (among them frozen 6 of 6 with 770 cells added and none moved, removed or resized, DRC 3 of
+3, LVS 25 of 25 and mutants 2 of 2) except routing, whose top layer item is the listed count of the
+bond pads' own pins, and lock, rebuilt and record were not run. Its placed utilization is 56.4%.
+The review did not run the logical or routed equivalence targets, the chip testbench (the trial's
+bench log shows 12 of 12 runs passing), a power or IR analysis of its own, or any check of the GDS
+beyond the ECO report. Timing of the 155 neighbouring nets that the router rerouted was taken from
+the sign-off run's totals only.
