@@ -110,11 +110,13 @@ ci:
 	$(MAKE) checks-selftest
 	$(MAKE) synth
 	$(MAKE) cell-count
+	$(MAKE) base-check-netlist
 	$(MAKE) place
 	$(MAKE) check-floorplan
 	$(MAKE) check-floorplan-bad
 	$(MAKE) equiv
 	$(MAKE) equiv-logical
+	$(MAKE) eco-patch-bad
 	signoff run signoff/dragonet.toml --early $(FLOW_RESULTS)/3_place.def -j $(SIGNOFF_THREADS) --out $(BUILD)/ci/early
 
 # signal routing on Metal1 to Metal5, read from the routed DEF

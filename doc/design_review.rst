@@ -492,3 +492,51 @@ The review did not run the logical or routed equivalence targets, the chip testb
 bench log shows 12 of 12 runs passing), a power or IR analysis of its own, or any check of the GDS
 beyond the ECO report. Timing of the 155 neighbouring nets that the router rerouted was taken from
 the sign-off run's totals only.
+
+The findings were handled as follows before the release run of 1.2. The trial layout's figures
+above are those of eco-2, built before these changes.
+
+.. list-table:: Handling of findings E-1 to E-9
+   :header-rows: 1
+   :widths: 10 55 35
+
+   * - Finding
+     - Change
+     - Covered by
+   * - E-1
+     - flow/base/digests.sha256 holds the digests of the base netlist and of signoff-13's
+       final.def; make base-check compares base_netlist.v and base.def with them and fails on a
+       difference, and make signoff runs it. make ci compares the netlist (base-check-netlist).
+     - make base-check in make signoff, base-check-netlist in make ci
+   * - E-2
+     - The patch counts the loads that it keeps for the LMS clock enable apart from the scan
+       input and stops if there is none.
+     - reasoning; the routed database passes with one such load
+   * - E-3, E-4
+     - The patch stops with a message of its own when it is applied a second time, and when the
+       Q net of a register that it reads is not named after the register (a register kept as
+       its complement). make eco-patch-bad runs the patch on three bad base netlists (a register
+       renamed, a Q net renamed, the patched netlist) and needs each message. The buffer that
+       feeds both cones was not made a committed case.
+     - make eco-patch-bad in make ci and make signoff
+   * - E-5
+     - The stage's lines name each path's startpoint, and the script says that its nominal
+       extraction reads setup about 0.2 ns better than sign-off. The shift mode and the scaled
+       corners are left to the sign-off command.
+     - sign-off slack check
+   * - E-6
+     - The spare grid skips points inside a memory's placement halo of 40 um: 61 groups, 549
+       logic cells and 183 tie cells, each within 37.7 um of its point.
+     - ECO stage log, spare cell list
+   * - E-7
+     - The LMS section asks for upd_pos stable from the cycle before the take, and the enable
+       test adds a lead of one cycle (252 cases): all pass on release 1.2, and release 1.1's
+       engine fails in 36 cycles of 30 cases.
+     - make unit-lms
+   * - E-8
+     - The Clock gates section names the two domain gates of release 1.0 as gates without a
+       reset term.
+     - specification
+   * - E-9
+     - None in release 1.2, since no base cell may be removed; listed for the next full layout.
+     - not covered

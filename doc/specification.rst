@@ -448,8 +448,11 @@ registers behind it, by the gate's delay and its subtree. The enable's setup is 
 gate against that earlier edge, and its hold against the same edge at the fast corner, by the
 timing of both modes (the Liberty view of the gate carries both checks).
 
-Every gate except the SPI port's two is held open while the asynchronous reset of its registers
-is asserted, so the enable is the load condition ORed with that reset. The registers are cleared
+Every gate of release 1.1 except the SPI port's two is held open while the asynchronous reset of
+its registers is asserted, so the enable is the load condition ORed with that reset. The two
+domain gates of release 1.0 (LMS engine and reference averager) have no reset term: during a
+soft pipeline reset the LMS clock stops, and the averager's clock stops while
+cfg_ref_lms_enable is low, and their registers are cleared by the asynchronous reset alone. The registers are cleared
 by the reset in any case, and the open gate gives them clock edges throughout the reset, so a
 simulation that starts with the reset already asserted clears them as well. The reset is released
 on an edge of the gate's own clock through the reset synchronizers, so the term is timed like any
@@ -634,8 +637,8 @@ the gaps are filled again. The detailed router may also reroute neighbouring net
 not change, to clear its own violations, and the ECO report lists them.
 
 Spare cells give a later fix a metal-only path. They stand in groups on a grid of 9 by 9 points
-over the core, at the centre of each of its 81 equal tiles. A point inside a memory or its halo of
-20 um takes no group, which leaves 64 groups. Each group holds the cells below, with every input
+over the core, at the centre of each of its 81 equal tiles. A point inside a memory or its
+placement halo of 40 um takes no group, which leaves 61 groups. Each group holds the cells below, with every input
 tied low through tie cells of at most eight loads each, for the kit's fanout limit of 8, and every
 output open. The spare cells are named ``spare_<row>_<column>_<kind>_<n>`` and are marked
 dont_touch in the database. No spare flip-flop is placed, because every register must be in a
@@ -672,7 +675,7 @@ scan chain and in the reset check, and a spare one would change both.
      - 3
      - the inputs' ties
 
-The 64 groups hold 576 logic cells, 1.19% of the 48,253 logic cells of release 1.1, and 192 tie
+The 61 groups hold 549 logic cells, 1.14% of the 48,253 logic cells of release 1.1, and 183 tie
 cells. A metal-only fix disconnects the chosen cells' inputs from their tie net and routes them
 and the output to the cells that it changes. The spare cell list with each cell's place is a
 generated table of the hand-off.

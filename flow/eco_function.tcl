@@ -236,7 +236,8 @@ if {[dict get $counts removed] > 0 || [dict get $counts changed] > 0} {
     error "the function ECO removed or changed cells of the base: $reports/5_5_eco_function_changes.rpt"
 }
 
-# timing through the patch, from the router's extraction
+# timing through the patch in the functional mode, from the router's extraction at nominal RC,
+# which reads setup about 0.2 ns better than sign-off; sign-off times both modes
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $results/5_5_eco_function.spef
@@ -246,8 +247,8 @@ set timing [open $reports/5_5_eco_function_timing.rpt w]
 foreach {corner kind} {slow max fast min} {
     foreach path [find_timing_paths -path_delay $kind -corner $corner -through [get_pins eco_upd_offer_gate/X] \
             -group_path_count 5 -endpoint_path_count 1] {
-        set line [format "%s %s through the patch: slack %.3f to %s" $corner $kind [get_property $path slack] \
-            [get_full_name [get_property $path endpoint]]]
+        set line [format "%s %s through the patch: slack %.3f from %s to %s" $corner $kind [get_property $path slack] \
+            [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
         puts $line
         puts $timing $line
     }

@@ -22,6 +22,10 @@ proc eco_register {block name} {
     if {$output eq "NULL" || [$output getNet] eq "NULL"} {
         error "eco patch: register [$inst getName] has no connected Q"
     }
+    # synthesis may keep a register as its complement, and then names its Q net otherwise
+    if {[[$output getNet] getName] ne $name} {
+        error "eco patch: the Q net of [$inst getName] is [[$output getNet] getName], not $name, so its polarity is unknown"
+    }
     return $inst
 }
 
@@ -72,6 +76,9 @@ proc eco_cone_ends {start} {
 
 set block [ord::get_db_block]
 set db [ord::get_db]
+if {[$block findInst eco_upd_offer_select] ne "NULL" || [$block findNet eco_upd_offer] ne "NULL"} {
+    error "eco patch: the patch is applied already (eco_upd_offer_select or eco_upd_offer exists)"
+}
 set held [eco_register $block u_core.u_lms_engine.upd_valid]
 set kind [eco_register $block u_core.u_lms_engine.offered_ref]
 set ref_enable [eco_register $block u_core.u_register_file.cfg_ref_lms_enable]
@@ -82,6 +89,7 @@ set clock_enable_pin u_core.u_clock_reset.u_lms_clk_gate.gate_cell/GATE
 set held_net [eco_output_net $held]
 set moved {}
 set kept {}
+set clock_loads 0
 foreach load [$held_net getITerms] {
     if {![$load isInputSignal]} {
         continue
@@ -102,6 +110,7 @@ foreach load [$held_net getITerms] {
     }
     if {$to_gate} {
         lappend kept $load
+        incr clock_loads
         puts "eco patch: keeps $load_name (LMS clock enable)"
     } else {
         lappend moved $load
@@ -111,7 +120,7 @@ foreach load [$held_net getITerms] {
 if {[llength $moved] == 0} {
     error "eco patch: no load of [$held_net getName] to move"
 }
-if {[llength $kept] == 0} {
+if {$clock_loads == 0} {
     error "eco patch: the LMS clock enable does not read [$held_net getName]"
 }
 

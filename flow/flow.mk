@@ -188,6 +188,43 @@ $(ECO_NETLIST): $(FLOW_NETLIST) $(addprefix $(FLOW_ROOT)/flow/,eco_patch.tcl eco
 		> $(dir $@)/logical.log 2>&1 || (tail -20 $(dir $@)/logical.log; rm -f $@; exit 1)
 	grep '^eco patch' $(dir $@)/logical.log
 
+# The base must be release 1.1's: its netlist as synthesis of 4c21e52 wrote it (but its first
+# line), and its routed DEF as signoff-13 wrote it, byte for byte. The digests are those of the
+# netlist in flow/base and of signoff-13's final.def.
+BASE_DIGESTS = $(FLOW_ROOT)/flow/base/digests.sha256
+
+.PHONY: base-check base-check-netlist eco-patch-bad
+
+base-check-netlist: $(FLOW_NETLIST)
+	cd $(FLOW_BUILD) && grep base_netlist.v $(BASE_DIGESTS) | sha256sum -c -
+
+base-check: $(FLOW_NETLIST) $(BASE_DEF)
+	cd $(FLOW_BUILD) && sha256sum -c $(BASE_DIGESTS)
+
+# The patch on three bad base netlists, each of which must stop it with its own message: a register
+# renamed, a register's Q net named otherwise (as for a register kept as its complement), and a
+# netlist that holds the patch already.
+ECO_BAD_NETLISTS = $(BUILD)/eco/bad
+ECO_PATCH_BAD_CASES = renamed:'0 registers named u_core.u_lms_engine.offered_ref' \
+	complement:'the Q net of u_core.u_lms_engine.upd_valid' twice:'the patch is applied already'
+
+eco-patch-bad: $(FLOW_NETLIST) $(ECO_NETLIST)
+	mkdir -p $(ECO_BAD_NETLISTS)
+	sed 's/u_core\.u_lms_engine\.offered_ref\$$_DFFE/u_core.u_lms_engine.offered_reg$$_DFFE/' $(FLOW_NETLIST) \
+		> $(ECO_BAD_NETLISTS)/renamed.v
+	sed 's/\\u_core\.u_lms_engine\.upd_valid /\\u_core.u_lms_engine.upd_valid_n /' $(FLOW_NETLIST) \
+		> $(ECO_BAD_NETLISTS)/complement.v
+	cp $(ECO_NETLIST) $(ECO_BAD_NETLISTS)/twice.v
+	for case in $(ECO_PATCH_BAD_CASES); do \
+		name=$${case%%:*}; message=$${case#*:}; \
+		LAYOUT_LEFS="$(FLOW_LEFS)" LAYOUT_LIBS="$(EQUIV_LIBS)" ECO_BASE_NETLIST=$(ECO_BAD_NETLISTS)/$$name.v \
+			ECO_NETLIST=$(ECO_BAD_NETLISTS)/$$name.out.v DRAGONET_FLOW=$(FLOW_ROOT)/flow \
+			$(PNR_SESSION) $(FLOW_ROOT)/flow/eco_logical.tcl > $(ECO_BAD_NETLISTS)/$$name.log 2>&1; \
+		if [ -f $(ECO_BAD_NETLISTS)/$$name.out.v ] || ! grep -q "$$message" $(ECO_BAD_NETLISTS)/$$name.log; then \
+			echo "eco-patch-bad: $$name was not stopped"; exit 1; fi; \
+		echo "eco-patch-bad: $$name stopped: $$(grep -o 'eco patch: .*' $(ECO_BAD_NETLISTS)/$$name.log | head -1)"; \
+	done
+
 # function ECO of release 1.2 and the spare cells, on the base after its hold ECO
 # The stage writes the fill database of the flow variant eco, whose final report and GDS merge
 # are the stock steps.
@@ -232,6 +269,8 @@ signoff:
 	$(MAKE) gds
 	$(MAKE) eco-logical
 	status=0; \
+	$(MAKE) base-check || status=1; \
+	$(MAKE) eco-patch-bad || status=1; \
 	$(MAKE) pad-list || status=1; \
 	signoff run signoff/dragonet.toml --only slack -j $(SIGNOFF_THREADS) -D build=$(BUILD) --out $(BUILD)/signoff/ports || status=1; \
 	$(MAKE) io-budgets REPORTS_SIGNOFF=$(BUILD)/signoff/ports || status=1; \

@@ -12,10 +12,10 @@ set spare_kinds {
 set spare_grid 9
 set spare_tie_loads 8
 
-# grid points clear of the memories
+# grid points clear of the memories and their placement halo of 40 um
 set core [$block getCoreArea]
 set dbu [$block getDbUnitsPerMicron]
-set halo [expr {int(20 * $dbu)}]
+set halo [expr {int(40 * $dbu)}]
 set blocked {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {

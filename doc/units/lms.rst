@@ -533,7 +533,8 @@ burst increment of near tap ``upd_pos``, for ``upd_pos = 8`` the step of the sol
 and for 9 to 15 nothing. An offer is consumed in the cycle in which ``upd_take`` is high while
 ``upd_valid`` is high, and ``upd_valid`` falls in the next cycle. The increments are 24-bit two's
 complement in units of the coefficient LSB (``C_k``). Takes are expected only in slots
-``p <= 8``, with ``upd_pos`` stable for the two cycles before ``upd_take``.
+``p <= 8``, with ``upd_pos`` stable from the cycle before ``upd_take`` on. The canceller gives
+one cycle when its input buffer was empty and more in steady flow.
 
 A lowered enable withdraws its offers at once. From the first core_clk cycle in which the
 enable reads low, its offer is off the bus, and a take in that cycle applies nothing and, at the
@@ -809,9 +810,9 @@ accesses on the average port in one cycle) run in both copies.
      - pass, residual -41.5 dB
    * - enable_take
      - the engine alone, an enable lowered around a burst increment, a solve step or the
-       last take of a solve, 204 cases
-     - 63,335 applied in each copy
-     - pass (release 1.1's engine: fail, 26 failing cycles in 22 cases)
+       last take of a solve, 252 cases
+     - 78,243 applied in each copy
+     - pass (release 1.1's engine: fail, 36 failing cycles in 30 cases)
 
 In case near_ghost the vector generator sums the steps that the model offers at their takes,
 which the testbench matches take by take, and runs the recursive canceller with those taps on
@@ -842,7 +843,8 @@ Enable against a take
 
 The testbench ``tb_lms_enable`` runs the engine alone, with memories that answer after the
 averager's two cycles, on a gated and a free-running copy. The update bus is driven as the canceller
-drives it, with ``upd_pos`` set two or nine cycles before a take of one cycle at the slot start.
+drives it, with ``upd_pos`` set one, two or nine cycles before a take of one cycle at the slot
+start (one is what the canceller gives when its input buffer was empty).
 Each case starts from reset and brings the engine to one of four offers: the burst increment of slot
 0 or of slot 7, the first step of a solve, or the last take of a solve (tap 15 of pass 7, after 136
 window closes). Then cfg_burst_lms_enable, cfg_ref_lms_enable or both fall in one cycle, from two
@@ -851,13 +853,15 @@ meets an offer whose own enable is low (cfg_ref_lms_enable in slot 8, cfg_burst_
 0 to 7), if ``avg_consumed`` or ``event_ref_done`` is high in any cycle but the one after a last
 take that stands, or if the offer is missing at its take when only the other enable fell or the
 enable fell after the take. At the lead of nine cycles the cycle two before the rise is the take of
-the slot before, so that offer is held to the same rule. On the RTL of release 1.1 the test fails in
-26 cycles of 22 cases. Each is a take in the first cycle with the offer's enable low (22) or the
-events in the cycle after such a last take (4), and no case fails where the enable falls earlier or
-later, or where only the other enable falls. On a copy of the engine whose ``upd_valid`` is the held
-offer gated by the offer's own enable, with the take decided on that output, all 204 cases passed
-(copy not kept), and they pass on the engine of release 1.2, which is built that way (commit
-f7aa289, make unit-lms). Built and run alone in the simulator at commit 7db555e, the test took 14 s and 17 s
+the slot before, so that offer is held to the same rule. On the RTL of release 1.1 the test
+failed in 26 cycles of 22 cases at the leads of two and nine cycles (commit 7db555e). Each is a
+take in the first cycle with the offer's enable low (22) or the events in the cycle after such a
+last take (4), and no case fails where the enable falls earlier or later, or where only the other
+enable falls. The lead of one cycle was added after the review of release 1.2 (finding E-7); with
+it the test fails on release 1.1's engine in 36 cycles of 30 cases. On a copy of the engine whose
+``upd_valid`` is the held offer gated by the offer's own enable, with the take decided on that
+output, all 204 cases of the first two leads passed (copy not kept), and all 252 pass on the
+engine of release 1.2, which is built that way (make unit-lms). Built and run alone in the simulator at commit 7db555e, the test took 14 s and 17 s
 in two runs. Three of the failing lines on release 1.1:
 
 ::

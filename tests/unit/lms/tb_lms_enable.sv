@@ -405,6 +405,9 @@ module tb_lms_enable;
     initial begin
         for (int case_kind = KIND_BURST_FIRST; case_kind <= KIND_LAST_TAKE; case_kind++) begin
             for (int case_lower = LOWER_BURST; case_lower <= LOWER_BOTH; case_lower++) begin
+                for (int offset = -2; offset <= 1; offset++) begin
+                    run_case(case_kind, case_lower, 1, offset);
+                end
                 for (int offset = -3; offset <= 1; offset++) begin
                     run_case(case_kind, case_lower, 2, offset);
                 end
