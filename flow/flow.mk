@@ -121,7 +121,6 @@ KIT_SCRIPTS = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts
 FINAL_DEF = $(FLOW_BUILD)/final.def
 FINAL_GDS = $(FLOW_BUILD)/final.gds
 
-gds: $(BASE_DEF) $(BASE_GDS) $(FINAL_GDS) $(FINAL_DEF)
 
 # hold ECO on the routed database
 # The stage takes the parasitics of this build's last sign-off run where they were extracted from
@@ -255,6 +254,9 @@ $(FINAL_GDS): $(ECO_RESULTS)/6_1_merged.gds $(FLOW_BUILD)/seal_ring.gds $(FLOW_R
 
 $(FINAL_DEF): $(ECO_RESULTS)/6_final.def
 	cp $< $@
+
+# the base's DEF and GDS as well, for the ECO report
+gds: $(BASE_DEF) $(BASE_GDS) $(FINAL_GDS) $(FINAL_DEF)
 
 # sign-off from a clean checkout, every stage first
 # SIGNOFF_RECORD=--record writes the run's figures into runs/signoff.csv in place of comparing
