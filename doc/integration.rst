@@ -7,16 +7,24 @@ core pairs (VDD, VSS) at 1.2 V, four I/O pairs (IOVDD, IOVSS) at 3.3 V and one e
 beside the video outputs. The pins, registers and SPI frame are specified in the interface
 document (dragonet-gc interface).
 
-The views and tables belong to release 1.1, whose release commit is 4c21e52 (dragonet-gc release
-notes, Release 1.1). The tables below marked as generated are written by ``make reports`` from
+The views and tables belong to release 1.2, whose release commit is fa358e3 (dragonet-gc release
+notes, Release 1.2). The tables below marked as generated are written by ``make reports`` from
 the routed layout and its sign-off run, and are committed under ``doc/handoff``. The layout in
-them is route-5, the RTL with the clock gates in the frozen outline, and they were generated in
-signoff-13 (``make signoff`` on a clean clone of the release commit). The pad list and the I/O
-budget table name no run, so the sign-off command's rebuilt check, which holds them to the ones
-that a run builds, passes under any run name. The chip is not signed off (see Known limits).
+them is route-5, release 1.1's layout rebuilt from its netlist, with the function ECO and the
+spare cells of release 1.2, and they were generated in signoff-15 (``make signoff`` on a clean
+clone of the release commit). The pad list and the I/O budget table name no run, so the sign-off
+command's rebuilt check, which holds them to the ones that a run builds, passes under any run
+name. The chip is not signed off (see Known limits).
 
-Release 1.1 changes no pin, register, mode or timing budget at the board. What integration sees
-changed is the power on the workload, 39.33 mW at the typical corner against 65.66 mW at 1.0
+Release 1.2 changes no pin, register, mode, timing budget or power figure at the board. Its ECO
+changed the netlists, the parasitics, the DEF and the GDS (layers Activ to Metal5 and their fill,
+inside the core; TopMetal1 and TopMetal2 unchanged), and left the LEF abstract and the hand-off
+constraints byte for byte those of 1.1. The Liberty views moved by under 0.1 ps, and the I/O
+budget table by 1 ps in eight figures. The ECO report and the spare cell list are generated
+tables of the hand-off (``doc/handoff/eco_report.rst``, ``doc/handoff/spare_cells.rst``).
+
+Release 1.1 changed no pin, register, mode or timing budget at the board. What integration saw
+changed was the power on the workload, 39.33 mW at the typical corner against 65.66 mW at 1.0
 (``doc/power/unit_power_compare.rst`` by unit), and the clock insertion delay: core_clk reaches
 its registers at 3.94 to 4.18 ns at the slow corner against 3.00 to 3.24 ns, one clock gate and
 its subtree deeper. The Liberty views carry that delay in their core_clk arcs, which reach the
@@ -76,20 +84,22 @@ Every view of the release rebuilds from the release commit alone, with the kit i
 
 ::
 
-   git clone REPOSITORY dragonet-gc && cd dragonet-gc && git checkout 4c21e52
+   git clone REPOSITORY dragonet-gc && cd dragonet-gc && git checkout fa358e3
    make signoff SIGNOFF_THREADS=12 PNR_THREADS=8 REPORTS_RUN=NAME SIGNOFF_RECORD=--record
 
 ``make signoff`` builds synthesis, the layout and the GDS, runs the sign-off command and the own
 checks, writes the views to ``build/handoff`` and the reports to ``build/reports``, and reads
 the views back. The layout repeats exactly only at the same thread count of the layout tools:
-the release was built with ``PNR_THREADS=8``, and signoff-13's routed DEF equals byte for byte
-that of a build of the same commit made in a working tree at that count. ``make gds`` followed by ``make handoff`` gives
+the release was built with ``PNR_THREADS=8``. The base layout of release 1.2 is held to
+signoff-13's routed DEF by digest (``make base-check``), and the ECO stage's DEF of signoff-14
+equalled that of a working-tree build byte for byte. ``make gds`` followed by ``make handoff`` gives
 the layout and the views without the sign-off run. The reports need a sign-off run in
 ``build/signoff/dragonet``, and the I/O budget table the slack run in ``build/signoff/ports``,
 both of which ``make signoff`` makes. The committed tables can be compared with the rebuilt ones
 by ``diff`` of ``doc/handoff`` and ``build/reports``; the timing, IR and Liberty tables differ in
 the run's name. Release 1.0 rebuilds the same way from b5c383e with ``REPORTS_RUN=signoff-12``
-and without ``SIGNOFF_RECORD``, since its I/O budget table names that run.
+and without ``SIGNOFF_RECORD``, since its I/O budget table names that run, and release 1.1
+from 4c21e52 with any run name.
 
 GDS
 ~~~
@@ -325,7 +335,7 @@ covers. The cause of the difference was not traced.
 Layout changes of an ECO
 ------------------------
 
-Release 1.2 is to be made as an ECO on the routed layout of release 1.1. Every cell of 1.1 keeps
+Release 1.2 is made as an ECO on the routed layout of release 1.1. Every cell of 1.1 keeps
 its place, orientation and master, the fix and the spare cells go into free sites where fill
 cells are taken out, and only the nets whose pins change are routed again. ``make eco-report``
 holds an ECO layout to these rules and writes what it changed to
@@ -436,12 +446,24 @@ Known limits and weaknesses
        reports use the sign-off command's open timer (tools README)
      - port slack up to 19 ps off, capacitance 6% higher
      - handoff-1
-   * - the ECO report has been run only on the bad inputs and on an ECO-like copy of the 1.1
-       layout (fill cells replaced by a buffer and two spare groups, five new nets), not on a
-       real ECO. It compares no GDS text labels, and a wire that one DEF writes as one segment
-       and the other as two counts as changed
+   * - the ECO report compares no GDS text labels, and a wire that one DEF writes as one
+       segment and the other as two counts as changed
      - 
      - Layout changes of an ECO
+   * - the ECO's router rerouted nets around the new cells whose pins did not change, so more
+       wiring changed than the ECO's own nets
+     - nets in the ECO report of signoff-15
+     - ECO report
+   * - release 1.1's RTL equals 1.0's from the reset only with each reset's end taken as settled
+       before the clock edge; with the race free, gated coefficient registers load at the edge
+       that releases the core reset, where 1.0 holds them. Not reached while removal timing is
+       met; the SPI port's reset release is not judged
+     - 
+     - make equiv-releases (tools README)
+   * - a buffer of the base drives no load (fanout16404 on net15971), kept since the ECO removes
+       no base cell
+     - 1 cell
+     - design review E-9
 
 Cell recovery and power recovery were made in release 1.1, which put the held registers behind
 clock gates: 57,056 logic cells became 48,253 and the workload's 65.66 mW became 39.33 mW

@@ -1,6 +1,67 @@
 dragonet-gc release notes
 =========================
 
+Release 1.2
+-----------
+
+Release commit: fa358e3. The views, reports and figures of this release were built from that
+commit by ``make signoff`` with ``--record`` in a clean clone (run signoff-15), and the sign-off
+command's release run (run release-3) judged the same build. The later commits change documents,
+run records and the report tables generated in its runs only.
+
+What changed
+~~~~~~~~~~~~
+
+Release 1.2 fixes one defect of the LMS engine: a take in the first core_clk cycle after
+cfg_ref_lms_enable or cfg_burst_lms_enable fell still applied the offered increment, and at the
+last take of a solve also pulsed the averager's consumed flag and ref_done. The bus now shows a
+held offer only while the enable of its kind is set (dragonet-gc specification, LMS engine,
+Update bus; the interface's register meetings give the order of an enable write against a take).
+The pins, register map, latency of 43 vid_clk cycles, throughput of 10 core cycles a sample and
+every bench run are those of 1.1.
+
+The fix is an ECO on release 1.1's routed layout, as a released block is fixed: two cells (a
+mux2 and an and2) beside the LMS engine's upd_valid register, and 61 groups of spare cells on a
+grid over the core (549 logic cells and 183 tie cells) for a later fix in metal. No cell of 1.1
+moved, turned, changed or was removed; fill cells were taken out where the new cells went. The
+ECO changed the layers from Activ and GatPoly to Metal5 and its fill inside the core, and left
+TopMetal1 and TopMetal2 as they were (``doc/handoff/eco_report.rst``). The spare cells and their
+places are listed in ``doc/handoff/spare_cells.rst``.
+
+Views: the LEF abstract and the constraints are those of 1.1. The netlists, the parasitics, the
+DEF and the GDS changed; the Liberty views moved by under 0.1 ps.
+
+Verdicts
+~~~~~~~~
+
+- signoff-15, ``make signoff SIGNOFF_THREADS=12 PNR_THREADS=8 REPORTS_RUN=signoff-15
+  SIGNOFF_RECORD=--record`` on a clean clone of the release commit: exit 0. SIGNOFF OPEN, 29
+  checks passed, only the routing top-layer item open; the frozen check found no cell of the
+  base moved, removed or resized; every own check passed and failed on its bad input.
+- release-3, ``signoff run signoff/dragonet.toml --release`` on the same build: exit 1, SIGNOFF
+  FAIL, 30 checks passed, the routing top-layer item the only one open; the record check found
+  all 18 figures equal to those that signoff-15 wrote.
+- Neither run is SIGNOFF PASS, so release 1.2 is not signed off, for the same listed fault of
+  the check as 1.0 and 1.1.
+
+Figures of signoff-15 against 1.1 (signoff-13): worst setup +0.598 ns (functional, slow) against
++0.597; worst hold +0.069 ns (shift, fast) against +0.068, +0.078 in the functional mode as at
+1.1; 39.33 mW on the workload as at 1.1, leakage 0.0143 mW against 0.0142; routed utilization
+56.39% against 56.16%; IR drop 0.32%; DRC clean; LVS 25 of 25; coverage 98.58% and 97.84%;
+mutants 29 of 30 and 19 of 20.
+
+Listed misses
+~~~~~~~~~~~~~
+
+- The routing top-layer item, as at 1.0 and 1.1.
+- near_echo and window_echoes against -30 dB, as at 1.0.
+- Mutant survivors 15 and 107, the second caught by the canceller unit test only.
+- The router rerouted nets around the new cells whose pins did not change.
+- The equivalence check's bad input of the logical ECO ended without an answer.
+- Release 1.1's RTL equals 1.0's from the reset under the race setting that takes each reset's
+  end as settled before the clock edge (README, Release 1.2).
+- The weaknesses of 1.1 and 1.0 in the test plan and the integration notes.
+
 Release 1.1
 -----------
 

@@ -383,3 +383,39 @@ before the clock tree. Area is the core's side and its utilization.
      - 0 (kit deck, main rules)
      - 56.4% routed
      - eco-2.rst
+
+   * - signoff-14
+     - 70ed46f
+     - make signoff from a clean clone of the first 1.2 candidate: exit 2, the rebuilt check
+       (I/O budget table 1 ps off in eight figures) and the ECO report (no base GDS) failed
+     - +0.598 ns
+     - 0
+     - +0.069 ns (shift, fast)
+     - none
+     - 0 (kit deck, main rules)
+     - 56.39% routed
+     - signoff-14.rst
+
+   * - signoff-15
+     - fa358e3
+     - make signoff from a clean clone of the release 1.2 commit: exit 0, SIGNOFF OPEN, 29
+       passed, only the listed routing top-layer item open; frozen 6 of 6, no base cell moved
+     - +0.598 ns
+     - 0
+     - +0.069 ns (shift, fast)
+     - none
+     - 0 (kit deck, main rules)
+     - 56.39% routed
+     - signoff-15.rst
+
+   * - release-3
+     - fa358e3
+     - the sign-off command's release run on the build of signoff-15: SIGNOFF FAIL, exit 1, with
+       only the listed routing top-layer item open; record 18 of 18
+     - +0.598 ns
+     - 0
+     - +0.069 ns (shift, fast)
+     - none
+     - 0 (kit deck, main rules)
+     - 56.39% routed
+     - release-3.rst

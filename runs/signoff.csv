@@ -1,17 +1,17 @@
 name,figure,value
 dragonet,bench_core_cycles_per_sample,10
 dragonet,bench_latency_vid_cycles,43
-dragonet,cell_area_um2,1.0643e+06
+dragonet,cell_area_um2,1.07031e+06
 dragonet,core_area_um2,2.62625e+06
 dragonet,die_area_um2,6.2001e+06
 dragonet,die_square,0
 dragonet,excepted_endpoints,36006
 dragonet,exceptions,20
-dragonet,hold_slack_ns,0.06833
+dragonet,hold_slack_ns,0.068552
 dragonet,max_delays_ns,92
 dragonet,period_ns,7.407
-dragonet,power_mw,39.3278
-dragonet,setup_slack_ns,0.597058
-dragonet,synth_cells,49605
+dragonet,power_mw,39.33
+dragonet,setup_slack_ns,0.597774
+dragonet,synth_cells,49586
 dragonet,timed_endpoints,54796
-dragonet,wire_length_um,3.12916e+06
+dragonet,wire_length_um,3.13435e+06
