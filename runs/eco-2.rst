@@ -9,7 +9,7 @@ byte; its GDS differs from signoff-13's only in the header's time stamp (first d
 byte 18). The ECO stage (``make eco-function``) then applies the patch of the logical ECO to the
 routed database and adds the spare cells.
 
-.. image:: eco.png
+.. image:: eco-2.png
    :width: 240
    :alt: the die with the seven SRAMs, the 64 spare groups in blue and the two patch cells in red
 
