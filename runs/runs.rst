@@ -419,3 +419,14 @@ before the clock tree. Area is the core's side and its utilization.
      - 0 (kit deck, main rules)
      - 56.39% routed
      - release-3.rst
+
+   * - ci-6
+     - e52e2d2
+     - CI from a clean clone of the release 1.2 declaration, pass in 14.5 minutes
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ci-6.rst
