@@ -36,7 +36,6 @@ Sign-off command
    PASS  mutants      2 of 2 items passed, 1139 s
          note: survivor 15 (all): rtl/spi_port.sv:91: u_core.u_spi_port.bit_count[0] stuck at 1
    PASS  lvs          25 of 25 items passed, 1400 s
-   N/A   lock         there is no ../shared/lock, so nothing was compared
    N/A   record       16 figures were written to runs/signoff.csv, not compared
    SIGNOFF OPEN dragonet (not signed off): 28 passed; open: routing; not applicable: lock,
    frozen, levels, faults, record

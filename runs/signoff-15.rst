@@ -36,7 +36,6 @@ Sign-off command
          note: survivor 15 (all): rtl/spi_port.sv:91: u_core.u_spi_port.bit_count[0] stuck at 1 ...
          note: survivor 107 (control): rtl/history_sequencer.sv:306: '!(|hist_pipe)' stuck at 1 ...
    PASS  lvs          25 of 25 items passed, 1397 s
-   N/A   lock         there is no ../shared/lock, so nothing was compared
    N/A   record       16 figures were written to runs/signoff.csv, not compared
    SIGNOFF OPEN dragonet (not signed off): 29 passed; open: routing; not applicable: lock, levels, faults, record
 
