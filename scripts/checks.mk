@@ -157,3 +157,20 @@ exceptions-bad:
 	$(call EXCEPTIONS_LIST,func,$(EXCEPTIONS_BAD_DIR)/func.sdc,$(EXCEPTIONS_BAD_DIR)/func.tsv)
 	$(call CHECKS_EXPECT_FAIL,exceptions,$(PYTHON) scripts/exception_table.py \
 		--listing $(EXCEPTIONS_BAD_DIR)/func.tsv $(EXCEPTIONS_CLASSES) --check,'inside one clock. from .* (core_clk) to core_clk')
+
+# Every clock gate's test enable must come from scan_en, in the synthesized netlist and in the
+# routed one. Release 1.2's routed netlist, whose gates take test_mode, is the bad input.
+TEST_ENABLE_COUNT = $(PYTHON) scripts/test_enable_count.py $(addprefix --liberty ,$(EXCEPTIONS_LIBS)) --expect scan_en --gates 173
+TEST_ENABLE_BAD_NETLIST ?= $(ECO_RESULTS)/6_final.v
+
+.PHONY: test-enable-count test-enable-count-synth test-enable-count-bad
+
+test-enable-count-synth: $(BUILD)/synth/dragonet_chip.v
+	$(TEST_ENABLE_COUNT) --netlist $<
+
+test-enable-count: test-enable-count-synth
+	$(TEST_ENABLE_COUNT) --netlist $(CHECKS_ROUTED_NETLIST)
+
+test-enable-count-bad:
+	mkdir -p $(CHECKS_DIR)
+	$(call CHECKS_EXPECT_FAIL,test_enable_count,$(TEST_ENABLE_COUNT) --netlist $(TEST_ENABLE_BAD_NETLIST),'FAIL  173 of 173 clock gates take their test enable from elsewhere than scan_en')

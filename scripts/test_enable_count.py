@@ -1,0 +1,100 @@
+#!/usr/bin/env python3
+"""Where the test enable of every clock gate comes from: the pad that drives it through buffers and inverters."""
+
+import argparse
+import os
+import sys
+from collections import Counter
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from netlist import ReadError, read_liberty, read_netlist  # noqa: E402
+
+TEST_ENABLE_PIN = "SCE"
+
+
+def fail(message):
+    print("FAIL  " + message)
+    sys.exit(1)
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--netlist", required=True, help="flat gate-level netlist, synthesized or routed")
+    parser.add_argument("--liberty", action="append", required=True, help="Liberty of the cells in the netlist")
+    parser.add_argument("--expect", required=True, help="the input port that must drive every gate's test enable")
+    parser.add_argument("--gates", type=int, required=True, help="clock gates that the netlist must hold")
+    args = parser.parse_args()
+
+    try:
+        cells = read_liberty(args.liberty)
+        netlist = read_netlist(args.netlist, cells)
+    except ReadError as error:
+        fail(str(error))
+
+    instances = netlist.instances
+
+    def source(net):
+        """The port behind a net, through buffers, inverters and input pads, and the inversions on the way."""
+        inversions = 0
+        path = []
+        while True:
+            if net.startswith("1'b"):
+                return "constant " + net, inversions, path
+            if net not in netlist.drivers:
+                return "undriven net " + net, inversions, path
+            instance, pin = netlist.drivers[net]
+            if instance is None:
+                return pin, inversions, path
+            cell_name, pins = instances[instance]
+            cell = cells[cell_name]
+            inputs = cell.inputs()
+            if cell.pad:
+                pad_nets = pins.get("pad", [])
+                if len(pad_nets) != 1:
+                    return "pad %s without a pad net" % instance, inversions, path
+                net = pad_nets[0]
+                path.append(instance)
+                continue
+            function = cell.functions.get(pin, "").replace(" ", "")
+            if cell.combinational() and len(inputs) == 1 and function in (inputs[0], "(%s)" % inputs[0]):
+                pass
+            elif cell.combinational() and len(inputs) == 1 and function in ("!%s" % inputs[0], "(!%s)" % inputs[0], "!(%s)" % inputs[0]):
+                inversions += 1
+            else:
+                return "%s (%s/%s)" % (instance, cell_name, pin), inversions, path
+            net = pins[inputs[0]][0]
+            path.append(instance)
+
+    gates = sorted(name for name, (cell_name, _) in instances.items() if cells[cell_name].clock_gate)
+    if len(gates) != args.gates:
+        fail("%d clock gates in %s, %d expected" % (len(gates), args.netlist, args.gates))
+
+    sources = Counter()
+    misses = []
+    depths = Counter()
+    for gate in gates:
+        nets = instances[gate][1].get(TEST_ENABLE_PIN, [])
+        if len(nets) != 1:
+            misses.append("%s: %s is not connected" % (gate, TEST_ENABLE_PIN))
+            continue
+        port, inversions, path = source(nets[0])
+        label = port if inversions % 2 == 0 else "inverted " + port
+        sources[label] += 1
+        depths[len(path)] += 1
+        if label != args.expect:
+            misses.append("%s: %s from %s through %d buffers and inverters" % (gate, TEST_ENABLE_PIN, label, max(len(path) - 1, 0)))
+
+    for label, count in sorted(sources.items()):
+        print("%-24s %d clock gates" % (label, count))
+    print("buffers and inverters between the pad and a gate: %s"
+          % ", ".join("%d for %d gates" % (depth - 1, count) for depth, count in sorted(depths.items())))
+    for miss in misses:
+        print("miss  " + miss)
+    if misses:
+        fail("%d of %d clock gates take their test enable from elsewhere than %s"
+             % (len(misses), len(gates), args.expect))
+    print("pass  %d of %d clock gates take their test enable from %s" % (len(gates), len(gates), args.expect))
+
+
+if __name__ == "__main__":
+    main()
