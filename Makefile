@@ -67,6 +67,17 @@ cell-count:
 
 -include flow/flow.mk
 -include tools/equiv.mk
+
+# The synthesized netlist alone, written over the final DEF, for a planted fault that needs no
+# layout (the sign-off faults group runs it in a copy of the project).
+.PHONY: fault-netlist-def
+
+fault-netlist-def: $(BUILD)/synth/dragonet_chip.v
+	mkdir -p $(dir $(FINAL_DEF))
+	LAYOUT_LEFS="$(FLOW_LEFS)" FAULT_NETLIST=$< FAULT_DEF=$(FINAL_DEF) $(PNR_SESSION) tests/faults/netlist_def.tcl \
+		> $(BUILD)/synth/fault_def.log 2>&1 || (tail -20 $(BUILD)/synth/fault_def.log; exit 1)
+	grep '^fault netlist' $(BUILD)/synth/fault_def.log
+
 include tools/checks.mk
 include scripts/checks.mk
 include scripts/reports.mk

@@ -137,3 +137,17 @@ built = "$build/reports/pad_list.rst"
 [[rebuilt]]
 committed = "doc/handoff/io_budgets.rst"
 built = "$build/reports/io_budgets.rst"
+
+# planted faults of this design's own hazards
+
+[[fault]]
+name = "update_bus_fix_out"
+patch = "tests/faults/update_bus_fix_out.patch"
+command = "make unit-lms"
+says = "enable_take: FAIL"
+
+[[fault]]
+name = "synchronizer_stage_dropped"
+patch = "tests/faults/synchronizer_stage_dropped.patch"
+build = "make fault-netlist-def"
+fails = "crossings:synchroniser/u_core.u_spi_port.req_toggle"
