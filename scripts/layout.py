@@ -53,7 +53,8 @@ def read_lef(paths):
             text = open(path).read()
         except OSError as error:
             raise ReadError("cannot read the LEF %s: %s" % (path, error.strerror))
-        for match in re.finditer(r"^\s*MACRO\s+(\S+)(.*?)^\s*END\s+\1\s*$", text, re.S | re.M):
+        # the name must end its line, so that a MACRO property definition starts no macro
+        for match in re.finditer(r"^\s*MACRO\s+(\S+)[ \t]*$(.*?)^\s*END\s+\1\s*$", text, re.S | re.M):
             macro = Macro(match.group(1))
             body = match.group(2)
             size = re.search(r"^\s*SIZE\s+([\d.]+)\s+BY\s+([\d.]+)\s*;", body, re.M)
