@@ -14,7 +14,7 @@ items:
    FAIL  rebuilt      1 of 2 items passed, 0 s
          fail doc/handoff/io_budgets.rst: differs from build/reports/io_budgets.rst
    SIGNOFF FAIL dragonet (not signed off): 28 passed; failed: rebuilt; open: routing; not applicable: lock, levels, faults, record
-   FAIL  no file /var/cache/dragonet/rel12/build/flow/base.gds
+   FAIL  no file build/flow/base.gds
 
 The I/O budget table of the ECO layout differs from 1.1's by 1 ps in eight figures (rst_n,
 spi_cs_n, vout_data[5], scan_out[0] and [2], adc_clamp, adc_data[7] and [8]), since the router
