@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
-"""Copy a DEF with one fault: a component moved, given another master or removed, or one pin's net
-cut from every other pin on it."""
+"""Copy a DEF with one fault: a component moved, given another master, removed or added, one pin's
+net cut from every other pin on it, or one pin taken off its net."""
 
 import argparse
 import re
@@ -11,11 +11,14 @@ parser.add_argument("--def", dest="def_path", required=True)
 parser.add_argument("--move", nargs=3, metavar=("COMPONENT", "DX", "DY"), help="shift in um")
 parser.add_argument("--master", nargs=2, metavar=("COMPONENT", "MASTER"))
 parser.add_argument("--remove", metavar="COMPONENT", help="removed with its net connections")
+parser.add_argument("--add", nargs=4, metavar=("COMPONENT", "MASTER", "X", "Y"), help="placed N at x, y in um")
 parser.add_argument("--cut", nargs=2, metavar=("COMPONENT", "PIN"), help="the net keeps only this pin")
+parser.add_argument("--disconnect", nargs=2, metavar=("COMPONENT", "PIN"), help="the pin leaves its net")
 parser.add_argument("--output", required=True)
 args = parser.parse_args()
-if sum(option is not None for option in (args.move, args.master, args.remove, args.cut)) != 1:
-    sys.exit("give exactly one of --move, --master, --remove and --cut")
+faults = (args.move, args.master, args.remove, args.add, args.cut, args.disconnect)
+if sum(option is not None for option in faults) != 1:
+    sys.exit("give exactly one of --move, --master, --remove, --add, --cut and --disconnect")
 
 lines = open(args.def_path).read().split("\n")
 units = int(next(line for line in lines if line.startswith("UNITS ")).split()[3])
@@ -63,6 +66,26 @@ if args.remove:
         lines[number], found = connection.subn("", lines[number])
         count += found
     print("%s removed with %d net connections" % (args.remove, count))
+
+if args.add:
+    name, master, x, y = args.add
+    if any(len(lines[index].split()) > 2 and lines[index].split()[1].replace("\\", "") == name
+           for index in range(start + 1, end)):
+        sys.exit("component %s exists already" % name)
+    lines.insert(end, "    - %s %s + PLACED ( %d %d ) N ;" % (name, master, round(float(x) * units),
+                                                            round(float(y) * units)))
+    lines[start] = "COMPONENTS %d ;" % (int(lines[start].split()[1]) + 1)
+    print("%s (%s) added at (%s, %s) um" % (name, master, x, y))
+
+if args.disconnect:
+    _, written = find(args.disconnect[0])
+    target = " ( %s %s )" % (written, args.disconnect[1])
+    nets = next(index for index, line in enumerate(lines) if line.startswith("NETS "))
+    found = [number for number in range(nets, len(lines)) if target in lines[number]]
+    if len(found) != 1 or lines[found[0]].count(target) != 1:
+        sys.exit("pin %s %s is on %d lines" % (args.disconnect[0], args.disconnect[1], len(found)))
+    lines[found[0]] = lines[found[0]].replace(target, "")
+    print("pin %s %s taken off its net" % tuple(args.disconnect))
 
 if args.cut:
     _, written = find(args.cut[0])
