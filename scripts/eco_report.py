@@ -3,6 +3,7 @@
 the DEF, and every GDS layer of the flattened top cell."""
 
 import argparse
+import collections
 import concurrent.futures
 import os
 import re
@@ -15,6 +16,14 @@ from paths import project_path
 
 CLASSES = ("logic", "tie", "fill")
 LISTED = 50
+
+# spare cells as flow/spare_cells.tcl names them, and the cells that a signal's distribution passes
+SPARE = re.compile(r"spare_(\d+)_(\d+)_([a-z0-9]+)_(\d+)$")
+TREE_MASTER = re.compile(r"sg13g2_(buf|inv)_\d+$")
+
+# layers of a metal-only change
+ROUTING_LAYERS = ("Metal1", "Via1", "Metal2", "Via2", "Metal3", "Via3", "Metal4", "Via4", "Metal5")
+HELD_LAYERS = ("NWell", "Activ", "GatPoly", "pSD", "nSD", "Cont", "TopMetal1", "TopMetal2")
 
 
 def fail(message):
@@ -135,6 +144,135 @@ def wire_length(net, units):
 
 def pin_text(pins):
     return ", ".join(literal("%s %s" % pin) for pin in sorted(pins)) if pins else "none"
+
+
+# connections
+
+def pin_nets(design):
+    nets = {}
+    for name, net in design.nets.items():
+        for pin in net.pins:
+            nets[pin] = name
+    return nets
+
+
+def direction(design, macros, instance, pin):
+    if instance == "PIN":
+        if pin not in design.pins:
+            raise ReadError("%s: a net names the pin %s, which is not in PINS" % (design.path, pin))
+        return "INPUT" if "+ DIRECTION OUTPUT" in design.pins[pin] else "OUTPUT"
+    component = design.components.get(instance)
+    if component is None:
+        raise ReadError("%s: a net names %s, which is no component" % (design.path, instance))
+    macro = macros.get(component.master)
+    if macro is None:
+        raise ReadError("%s: master %s of %s is in no LEF" % (design.path, component.master, instance))
+    if pin not in macro.directions:
+        raise ReadError("%s: %s is no pin of %s (%s)" % (design.path, pin, component.master, instance))
+    return macro.directions[pin]
+
+
+def only_pin(macros, master, way):
+    pins = [pin for pin, direction in macros[master].directions.items() if direction == way]
+    if len(pins) != 1:
+        raise ReadError("master %s has %d pins of direction %s, where a buffer has one" % (master, len(pins), way))
+    return pins[0]
+
+
+def connection_problems(base, eco, base_nets, eco_nets, changed, macros):
+    """Inputs connected in the base and open in the ECO, and changed nets without one driver."""
+    problems = []
+    for (instance, pin), net_name in sorted(base_nets.items()):
+        if instance == "PIN" or (instance, pin) in eco_nets or instance not in eco.components:
+            continue
+        if direction(eco, macros, instance, pin) == "INPUT":
+            problems.append("input %s/%s left unconnected (net %s in the base)" % (instance, pin, net_name))
+    for net_name in sorted(changed):
+        pins = eco.nets[net_name].pins
+        ways = {pin: direction(eco, macros, *pin) for pin in pins}
+        drivers = [pin for pin, way in ways.items() if way in ("OUTPUT", "INOUT")]
+        outputs = sorted("%s/%s" % pin for pin, way in ways.items() if way == "OUTPUT")
+        if pins and not drivers:
+            problems.append("net %s has no driver (%d %s)" % (net_name, len(pins), "pin" if len(pins) == 1 else "pins"))
+        if len(outputs) > 1:
+            problems.append("net %s has %d outputs: %s" % (net_name, len(outputs), ", ".join(outputs)))
+    return problems
+
+
+# distributions
+
+class Tree:
+    """Nets of a signal's distribution through buffers and inverters, with each net's polarity."""
+
+    def __init__(self, name):
+        self.name = name
+        self.inverted = {}
+        self.cells = {}
+        self.ends = {}
+
+    def label(self, net_name):
+        return "%s, inverted" % self.name if self.inverted[net_name] else self.name
+
+    def ends_below(self):
+        """Number of ends that each cell of the tree reaches."""
+        cells_on = collections.defaultdict(list)
+        for cell, (input_net, output_net) in self.cells.items():
+            cells_on[input_net].append(cell)
+        ends_on = collections.Counter(self.ends.values())
+        counts = {}
+
+        def count(net_name):
+            return ends_on[net_name] + sum(below(cell) for cell in cells_on[net_name])
+
+        def below(cell):
+            if cell not in counts:
+                output_net = self.cells[cell][1]
+                counts[cell] = count(output_net) if output_net is not None else 0
+            return counts[cell]
+
+        for cell in self.cells:
+            below(cell)
+        return counts
+
+
+def trace(name, start, design, nets, macros):
+    first = nets.get(start)
+    if first is None:
+        raise ReadError("%s: the %s distribution's source %s/%s is on no net" % (design.path, name, *start))
+    if direction(design, macros, *start) != "OUTPUT":
+        raise ReadError("the %s distribution's source %s/%s is no output" % (name, *start))
+    tree = Tree(name)
+    tree.inverted[first] = False
+    pending = [first]
+    while pending:
+        net_name = pending.pop()
+        for instance, pin in sorted(design.nets[net_name].pins):
+            if (instance, pin) == start or direction(design, macros, instance, pin) != "INPUT":
+                continue
+            master = design.components[instance].master if instance != "PIN" else ""
+            if not TREE_MASTER.match(master):
+                tree.ends[(instance, pin)] = net_name
+                continue
+            output_net = nets.get((instance, only_pin(macros, master, "OUTPUT")))
+            tree.cells[instance] = (net_name, output_net)
+            if output_net is not None and output_net not in tree.inverted:
+                tree.inverted[output_net] = tree.inverted[net_name] != master.startswith("sg13g2_inv")
+                pending.append(output_net)
+    return tree
+
+
+def loads_of(design, nets, macros, cell):
+    output = only_pin(macros, design.components[cell].master, "OUTPUT")
+    net_name = nets.get((cell, output))
+    if net_name is None:
+        return None, frozenset()
+    return net_name, design.nets[net_name].pins - {(cell, output)}
+
+
+def load_text(design, pins):
+    kinds = collections.Counter("%s %s" % (design.components[instance].master if instance != "PIN" else "PIN", pin)
+                                for instance, pin in pins)
+    return ", ".join("%d %s" % (count, kind) for kind, count in sorted(kinds.items())) or "none"
 
 
 # frame
@@ -263,8 +401,13 @@ def main():
     parser.add_argument("--eco-def", required=True)
     parser.add_argument("--base-gds", required=True)
     parser.add_argument("--eco-gds", required=True)
-    parser.add_argument("--lef", action="append", default=[], help="LEF with the vias that the DEFs name")
+    parser.add_argument("--lef", action="append", default=[],
+                        help="LEF with the vias that the DEFs name, and with the cells for --metal-only")
     parser.add_argument("--layer-names", help="the kit's KLayout layer properties, for the layer names")
+    parser.add_argument("--metal-only", action="store_true",
+                        help="hold the ECO to a change of the routing layers only: no cell added, removed or moved")
+    parser.add_argument("--distribution", action="append", default=[], metavar="NAME=INSTANCE/PIN",
+                        help="a signal followed from this output through buffers and inverters")
     parser.add_argument("--top", default="dragonet_chip")
     parser.add_argument("--threads", type=int, default=8)
     parser.add_argument("--tile", type=float, default=200.0, help="XOR tile side (um)")
@@ -276,15 +419,37 @@ def main():
 
     start = time.time()
     try:
+        sources = []
+        for item in args.distribution:
+            match = re.match(r"(\w+)=(\S+)/(\w+)$", item)
+            if match is None:
+                raise ReadError("unreadable --distribution %s, NAME=INSTANCE/PIN expected" % item)
+            sources.append((match.group(1), (match.group(2), match.group(3))))
         for path in (args.base_def, args.eco_def, args.base_gds, args.eco_gds):
             if not os.path.isfile(path):
                 raise ReadError("no file %s" % path)
-        _, vias = read_lef(args.lef) if args.lef else ({}, {})
+        macros, vias = read_lef(args.lef) if args.lef else ({}, {})
         names = read_layer_names(args.layer_names) if args.layer_names else {}
+        if (args.metal_only or sources) and not macros:
+            raise ReadError("no cell LEF given, which the connections and distributions need")
+        if args.metal_only:
+            known = {name.split(".")[0] for name in names.values()}
+            missing = [layer for layer in HELD_LAYERS + ROUTING_LAYERS if layer not in known]
+            if missing:
+                raise ReadError("the layer properties name no %s, which a metal-only report holds"
+                                % ", ".join(missing) if names else "a metal-only report needs --layer-names")
         # klayout is loaded only after the two DEF readers have been forked
         with concurrent.futures.ProcessPoolExecutor(max_workers=2) as pool:
             reads = [pool.submit(timed_read, path, vias) for path in (args.base_def, args.eco_def)]
             (base, base_time), (eco, eco_time) = [read.result() for read in reads]
+        if macros:
+            unknown = sorted({component.master for design in (base, eco) for component in design.components.values()
+                              if component.master not in macros})
+            if unknown:
+                raise ReadError("%d masters are in no LEF given: %s" % (len(unknown), ", ".join(unknown[:10])))
+        base_nets, eco_nets = pin_nets(base), pin_nets(eco)
+        trees = [(trace(name, source, base, base_nets, macros), trace(name, source, eco, eco_nets, macros))
+                 for name, source in sources]
         gds_start = time.time()
         layers, dbu = compare_gds(args)
         gds_time = time.time() - gds_start
@@ -295,12 +460,22 @@ def main():
     violations = []
     lines = [".. generated by scripts/eco_report.py from %s, %s, %s and %s" % tuple(paths), ""]
     lines += heading("ECO report", "=")
-    lines += ["The ECO layout (%s, %s) is compared with its base (%s, %s). Every cell of the base other "
-              "than a fill cell must keep its place, orientation and master, and the pins, die area, rows "
-              "and tracks must not change. Fill cells (%s) may be removed and added. The GDS is compared "
-              "layer by layer on the flattened top cell %s." % (
-                  literal(paths[1]), literal(paths[3]), literal(paths[0]), literal(paths[2]),
-                  "sg13g2_fill and sg13g2_decap", literal(args.top)), ""]
+    if args.metal_only:
+        lines += ["The ECO layout (%s, %s) is compared with its base (%s, %s) as a metal-only change. No "
+                  "cell may be added, removed, moved, turned or resized, fill and spare cells included, every "
+                  "input that is connected in the base must stay connected, every net whose pins changed must "
+                  "have one driver, and the pins, die area, rows and tracks must not change. In the GDS, which "
+                  "is compared layer by layer on the flattened top cell %s, only the routing layers Metal1 to "
+                  "Metal5 and Via1 to Via4 may differ." % (
+                      literal(paths[1]), literal(paths[3]), literal(paths[0]), literal(paths[2]),
+                      literal(args.top)), ""]
+    else:
+        lines += ["The ECO layout (%s, %s) is compared with its base (%s, %s). Every cell of the base other "
+                  "than a fill cell must keep its place, orientation and master, and the pins, die area, rows "
+                  "and tracks must not change. Fill cells (%s) may be removed and added. The GDS is compared "
+                  "layer by layer on the flattened top cell %s." % (
+                      literal(paths[1]), literal(paths[3]), literal(paths[0]), literal(paths[2]),
+                      "sg13g2_fill and sg13g2_decap", literal(args.top)), ""]
     summary = []
 
     # components
@@ -319,14 +494,18 @@ def main():
     rows = []
     for master, group in sorted(by_master(added, eco.components).items(), key=master_order):
         kind = class_of(master)
-        rows.append([literal(master), kind, len(group), names_text(group) if kind != "fill" else "counted"])
+        rows.append([literal(master), kind, len(group),
+                     names_text(group) if kind != "fill" or args.metal_only else "counted"])
+        if args.metal_only:
+            violations += ["cell %s (%s) added" % (name, master) for name in sorted(group)]
     sections += list_table("Cells added, by master", ["Master", "Class", "Cells", "Names"], rows) if rows else \
         ["No cell is added.", ""]
     rows = []
     for master, group in sorted(by_master(removed, base.components).items(), key=master_order):
         kind = class_of(master)
-        rows.append([literal(master), kind, len(group), names_text(group) if kind != "fill" else "counted"])
-        if kind != "fill":
+        rows.append([literal(master), kind, len(group),
+                     names_text(group) if kind != "fill" or args.metal_only else "counted"])
+        if kind != "fill" or args.metal_only:
             violations += ["base cell %s (%s) removed" % (name, master) for name in sorted(group)]
     sections += list_table("Cells removed, by master", ["Master", "Class", "Cells", "Names"], rows) if rows else \
         ["No cell is removed.", ""]
@@ -334,7 +513,7 @@ def main():
     for change in ("moved", "re-oriented", "resized"):
         for name in sorted(changes[change]):
             before, after = base.components[name], eco.components[name]
-            if class_of(before.master) == "fill":
+            if class_of(before.master) == "fill" and not args.metal_only:
                 continue
             if change == "resized":
                 values = [before.master, after.master]
@@ -342,9 +521,14 @@ def main():
                 values = [location_text(before, units), location_text(after, units)]
             violations.append("base cell %s (%s) %s: %s to %s" % (name, before.master, change, values[0], values[1]))
             rows.append([literal(name), literal(before.master), change] + [literal(value) for value in values])
-    sections += list_table("Cells of the base, other than fill, that changed (violations)",
-                           ["Cell", "Master", "Change", "Base", "ECO"], rows) if rows else \
-        ["Every cell of the base other than fill that is kept has its place, orientation and master.", ""]
+    if args.metal_only:
+        sections += list_table("Cells of the base that changed (violations)",
+                               ["Cell", "Master", "Change", "Base", "ECO"], rows) if rows else \
+            ["Every cell of the base, fill and spare cells included, has its place, orientation and master.", ""]
+    else:
+        sections += list_table("Cells of the base, other than fill, that changed (violations)",
+                               ["Cell", "Master", "Change", "Base", "ECO"], rows) if rows else \
+            ["Every cell of the base other than fill that is kept has its place, orientation and master.", ""]
     transitions = {}
     for change in ("status", "options"):
         for name in changes[change]:
@@ -367,6 +551,130 @@ def main():
                        added_counts["tie"], added_counts["fill"], len(removed), removed_counts["logic"],
                        removed_counts["tie"], removed_counts["fill"], len(changes["moved"]),
                        len(changes["re-oriented"]), len(changes["resized"]), len(changes["status"])))
+
+    # spare cells
+    spares = sorted(name for name in base.components if SPARE.match(name))
+    if spares and (args.metal_only or sources):
+        eco_labels = {}
+        for _, eco_tree in trees:
+            for net_name in eco_tree.inverted:
+                eco_labels.setdefault(net_name, eco_tree.label(net_name))
+        used = []
+        rows = []
+        for name in spares:
+            if name not in eco.components:
+                continue
+            master = base.components[name].master
+            pins = sorted(pin for pin, way in macros[master].directions.items() if way in ("INPUT", "OUTPUT"))
+            moves = []
+            for pin in pins:
+                before, after = base_nets.get((name, pin)), eco_nets.get((name, pin))
+                if before == after:
+                    continue
+                text = "%s: %s to %s" % (pin, before or "open", after or "open")
+                if after is not None:
+                    if after in eco_labels:
+                        text += " (%s)" % eco_labels[after]
+                    if macros[master].directions[pin] == "OUTPUT":
+                        text += ", loads %s" % load_text(eco, eco.nets[after].pins - {(name, pin)})
+                moves.append(text)
+            if moves:
+                used.append(name)
+                rows.append([literal(name), literal(master), "; ".join(literal(move) for move in moves)])
+        kinds = collections.Counter(base.components[name].master for name in spares)
+        kinds_used = collections.Counter(base.components[name].master for name in used)
+        sections += heading("Spare cells", "-")
+        sections += ["A spare cell counts as used when any of its pins is on another net than in the base, for "
+                     "example an input taken off its tie net or an output that was open.", ""]
+        sections += list_table("Spare cells used", ["Cell", "Master", "Pins whose net changed"], rows) if rows else \
+            ["No spare cell is used.", ""]
+        sections += list_table("Spare cells by master", ["Master", "In the base", "Used", "Left"],
+                               [[literal(master), kinds[master], kinds_used[master], kinds[master] - kinds_used[master]]
+                                for master in sorted(kinds)]
+                               + [["all", len(spares), len(used), len(spares) - len(used)]])
+        summary.append("spare cells: %d of %d used%s" % (len(used), len(spares),
+                                                          " (%s)" % ", ".join(used) if used else ""))
+
+    # distributions
+    if trees:
+        sections += heading("Distributions", "-")
+        sections += ["Each signal is followed from its source through buffers and inverters (%s and %s) in both "
+                     "layouts, with the polarity of every net. Its ends are the loads that are neither." % (
+                         literal("sg13g2_buf_*"), literal("sg13g2_inv_*")), ""]
+        sections += list_table("Distributions", ["Signal", "Source", "Buffers and inverters in the base", "In the ECO",
+                                                 "Ends in the base", "In the ECO"],
+                               [[base_tree.name, literal("%s/%s" % source), len(base_tree.cells), len(eco_tree.cells),
+                                 len(base_tree.ends), len(eco_tree.ends)]
+                                for (base_tree, eco_tree), (_, source) in zip(trees, sources)])
+        labels = {}
+        for base_tree, eco_tree in trees:
+            for tree, side in ((base_tree, 0), (eco_tree, 1)):
+                for pin, net_name in tree.ends.items():
+                    labels.setdefault(pin, ["none", "none"])
+                    if labels[pin][side] == "none":
+                        labels[pin][side] = tree.label(net_name)
+        moved = collections.defaultdict(list)
+        for pin, (before, after) in labels.items():
+            if before != after:
+                master = eco.components[pin[0]].master if pin[0] in eco.components else "PIN"
+                moved[(master, pin[1], before, after)].append(pin[0])
+        rows = [[literal("%s %s" % key[:2]), key[2], key[3], len(group),
+                 names_text(group) if len(group) <= LISTED else "counted"] for key, group in sorted(moved.items())]
+        sections += list_table("Ends that changed distribution", ["Master and pin", "Base", "ECO", "Ends", "Names"],
+                               rows) if rows else ["No end changed distribution.", ""]
+        for (master, pin, before, after), group in sorted(moved.items()):
+            summary.append("distributions: %d %s %s from %s to %s" % (len(group), master, pin, before, after))
+
+    for base_tree, eco_tree in trees:
+        name = base_tree.name
+        sections += heading("The %s distribution" % name, "~")
+        joined = sorted(set(eco_tree.cells) - set(base_tree.cells))
+        left = sorted(set(base_tree.cells) - set(eco_tree.cells))
+        for group, verb in ((joined, "joined"), (left, "left")):
+            if group:
+                sections += ["Buffers and inverters that %s it: %s." % (verb, names_text(group)), ""]
+        base_below, eco_below = base_tree.ends_below(), eco_tree.ends_below()
+        rows = []
+        lost = []
+        for cell in sorted(base_tree.cells):
+            if cell not in eco.components:
+                continue
+            master = eco.components[cell].master
+            _, before = loads_of(base, base_nets, macros, cell)
+            output_net, after = loads_of(eco, eco_nets, macros, cell)
+            if not before - after:
+                continue
+            lost.append(cell)
+            input_pin = only_pin(macros, master, "INPUT")
+            input_net = eco_nets.get((cell, input_pin))
+            if input_net is None:
+                state = "open"
+                violations.append("%s cell %s (%s): input %s left unconnected" % (name, cell, master, input_pin))
+            else:
+                drivers = sorted("%s/%s" % pin for pin in eco.nets[input_net].pins
+                                 if direction(eco, macros, *pin) in ("OUTPUT", "INOUT"))
+                state = "%s, from %s" % (input_net, ", ".join(drivers) or "no driver")
+                if not drivers:
+                    violations.append("%s cell %s (%s): input %s on net %s, which has no driver"
+                                      % (name, cell, master, input_pin, input_net))
+                if input_net in eco_tree.inverted:
+                    state += " (%s)" % eco_tree.label(input_net)
+            rows.append([literal(cell), literal(master), literal(state), output_net or "open", len(before), len(after),
+                         base_below[cell], eco_below.get(cell, 0), load_text(base, before - after)])
+        if rows:
+            sections += list_table("Buffers and inverters of the base's %s distribution whose output lost loads"
+                                   % name, ["Cell", "Master", "Input net in the ECO", "Output net", "Loads in the base",
+                                            "Loads in the ECO", "Ends below in the base", "Ends below in the ECO",
+                                            "Loads lost"], rows)
+            sections += ["A metal-only change keeps these cells, so each must still have its input on a driven "
+                         "net. A cell with no end below it in the ECO drives nothing that the signal serves.", ""]
+        else:
+            sections += ["No buffer or inverter of the distribution lost a load.", ""]
+        idle = [cell for cell in lost if eco_below.get(cell, 0) == 0]
+        summary.append("%s distribution: %d buffers and inverters in the base, %d in the ECO, %d ends in the base, %d "
+                       "in the ECO; %d lost loads, %d of them with no end below%s" % (
+                           name, len(base_tree.cells), len(eco_tree.cells), len(base_tree.ends), len(eco_tree.ends),
+                           len(lost), len(idle), " (%s)" % ", ".join(idle) if idle else ""))
 
     # nets
     for title, before_nets, after_nets in (("Nets", base.nets, eco.nets),
@@ -417,6 +725,18 @@ def main():
             title.lower(), len(result["added"]), len(result["removed"]), len(result["pins"]), len(result["routing"])))
         summary.append("{}: {:,} rerouted with their pins unchanged{}".format(
             title.lower(), len(result["quiet"]), " (changed layers, by nets: %s)" % layer_text if layer_text else ""))
+        if args.metal_only and result["quiet"]:
+            summary.append("{}: rerouted with their pins unchanged: {}{}".format(
+                title.lower(), ", ".join(sorted(result["quiet"])[:LISTED]),
+                ", and %d more in the report" % (len(result["quiet"]) - LISTED) if len(result["quiet"]) > LISTED else ""))
+        if args.metal_only and title == "Nets":
+            problems = connection_problems(base, eco, base_nets, eco_nets, result["added"] + result["pins"], macros)
+            violations += problems
+            sections += list_table("Connections that a metal-only change must keep (violations)", ["Problem"],
+                                   [[literal(problem)] for problem in problems]) if problems else \
+                ["Every input that is connected in the base is connected in the ECO, and each of the {:,} nets added "
+                 "or with changed pins has one driver.".format(len(result["added"]) + len(result["pins"])), ""]
+            summary.append("connections: %d %s" % (len(problems), "problem" if len(problems) == 1 else "problems"))
 
     # frame of the design
     sections += heading("Pins, die area, rows and tracks", "-")
@@ -478,6 +798,26 @@ def main():
         sections += ["No layer differs.", ""]
     sections += ["Unchanged layers (%d): %s." % (len(unchanged), ", ".join(unchanged) if unchanged else "none"), "",
                  "Text labels are not compared.", ""]
+    if args.metal_only:
+        rows = []
+        for layer in HELD_LAYERS:
+            keys = [key for key in sorted(layers) if names.get(key, "").split(".")[0] == layer]
+            differ = [key for key in keys if layers[key] is not None]
+            for key in differ:
+                violations.append("layer %s (%d/%d) differs by %.3f um2" % (names[key], key[0], key[1], layers[key][0]))
+            rows.append([layer, ", ".join("%s (%d/%d)" % (names[key], key[0], key[1]) for key in keys) or "none",
+                         "%.3f" % sum(layers[key][0] for key in differ),
+                         "differs (violation)" if differ else "unchanged" if keys else "in neither GDS"])
+        sections += list_table("Layers that a metal-only change must leave as they are", ["Layer", "Purposes in the "
+                               "GDS", "XOR area (um2)", "Verdict"], rows)
+        others = [key for key in sorted(layers) if layers[key] is not None
+                  and names.get(key, "").split(".")[0] not in ROUTING_LAYERS + HELD_LAYERS]
+        for key in others:
+            violations.append("layer %s (%d/%d), which is no routing layer, differs by %.3f um2"
+                              % (names.get(key, "unnamed"), key[0], key[1], layers[key][0]))
+        sections += ["Other layers that differ outside Metal1 to Metal5 and Via1 to Via4 (violations): %s."
+                     % ", ".join("%s (%d/%d)" % (names.get(key, "unnamed"), *key) for key in others) if others else
+                     "No other layer outside Metal1 to Metal5 and Via1 to Via4 differs.", ""]
     summary.append("GDS: %d of %d layers differ%s" % (len(changed_rows), len(layers), (
         " (%s)" % ", ".join("%s %s um2" % (row[1], row[2]) for row in changed_rows)) if changed_rows else ""))
 
@@ -486,6 +826,10 @@ def main():
     if violations:
         lines += list_table("Violations (%d)" % len(violations), ["Violation"],
                             [[literal(item)] for item in violations])
+    elif args.metal_only:
+        lines += ["No violation: no cell is added, removed, moved, turned or resized, every input that was connected "
+                  "is connected and every changed net has one driver, the pins, die area, rows and tracks are "
+                  "unchanged, and only routing layers differ in the GDS.", ""]
     else:
         lines += ["No violation: every base cell other than fill is where it was, with its orientation and master, "
                   "and the pins, die area, rows and tracks are unchanged.", ""]

@@ -193,17 +193,22 @@ unit-power-bad:
 		--report $(POWER_BAD_DIR)/report.json,'FAIL  clock power')
 
 # What an ECO layout changed against the layout that it was made on, and the clock gates' distance
-# from their registers in a routed DEF. The ECO check fails on any base cell other than fill that
-# was moved, turned, resized or removed, and on any change to the pins, die area, rows or tracks.
-ECO_BASE_DEF ?= $(FLOW_BUILD)/base.def
-ECO_BASE_GDS ?= $(FLOW_BUILD)/base.gds
+# from their registers in a routed DEF. Release 1.3 is a metal-only ECO on release 1.2's
+# layout, and the ECO check then fails on any cell added, removed, moved, turned or resized, fill
+# and spare cells included, on an input left open or a changed net without one driver, on any
+# change to the pins, die area, rows or tracks, and on a GDS layer other than Metal1 to Metal5 and
+# Via1 to Via4 that differs. ECO_MODE= applies release 1.2's rules instead, for a function ECO on
+# release 1.1 (ECO_BASE_DEF=$(FLOW_BUILD)/base.def ECO_BASE_GDS=$(FLOW_BUILD)/base.gds).
+ECO_BASE_DEF ?= $(FLOW_BUILD)/release12.def
+ECO_BASE_GDS ?= $(FLOW_BUILD)/release12.gds
 ECO_DEF ?= $(FLOW_BUILD)/final.def
 ECO_GDS ?= $(FLOW_BUILD)/final.gds
+ECO_MODE ?= --metal-only --distribution test_mode=pad_test_mode/p2c --distribution scan_en=pad_scan_en/p2c
 ECO_REPORT ?= $(REPORTS_DIR)/eco_report.rst
 ECO_THREADS ?= 8
 ECO_LAYER_NAMES = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp
 ECO_COMPARE = $(CHECKS_LAYOUT_PYTHON) scripts/eco_report.py --base-def $(ECO_BASE_DEF) --base-gds $(ECO_BASE_GDS) \
-	--lef $(CHECKS_TECH_LEF) --layer-names $(ECO_LAYER_NAMES) --threads $(ECO_THREADS)
+	$(addprefix --lef ,$(FLOW_LEFS)) --layer-names $(ECO_LAYER_NAMES) --threads $(ECO_THREADS) $(ECO_MODE)
 
 GATE_DISTANCE_DEF ?= $(FINAL_DEF)
 GATE_DISTANCE_RUN ?= $(REPORTS_RUN)
@@ -215,20 +220,35 @@ eco-report:
 	mkdir -p $(REPORTS_DIR)
 	$(ECO_COMPARE) --eco-def $(ECO_DEF) --eco-gds $(ECO_GDS) --output $(ECO_REPORT)
 
-# The ECO DEF with one logic cell of the base moved by one site (0.48 um), which the report must
-# name as a violation with exit status 1. The GDS is left as it is.
+# Bad copies of the ECO layout, each of which the report must fail with exit status 1 and name:
+# one logic cell of the base moved by one site (0.48 um), one fill cell added, one input of a
+# test_mode buffer taken off its net, and the GDS with a box on Activ and one on TopMetal1. The
+# DEF cases keep the ECO's GDS, and the GDS case keeps its DEF.
 ECO_BAD_DIR = $(CHECKS_DIR)/eco_report_bad
 ECO_BAD_CELL ?= u_core.u_video_output.vout_vs$$_DFF_PP0_
+ECO_BAD_FILL ?= eco_bad_fill
+ECO_BAD_INPUT ?= rebuffer1159
+ECO_BAD_PAREN = (
+ECO_BAD_CASE = { $(ECO_COMPARE) --eco-def $(2) --eco-gds $(3) --output $(ECO_BAD_DIR)/$(1).rst; } \
+	> $(ECO_BAD_DIR)/$(1).log 2>&1; status=$$?; \
+	if [ $$status != 1 ] || ! grep -qF -- $(4) $(ECO_BAD_DIR)/$(1).log; then \
+	  tail -5 $(ECO_BAD_DIR)/$(1).log; echo "eco_report $(1): the bad input was not caught (exit $$status)"; exit 1; fi; \
+	grep '^violation\|^FAIL' $(ECO_BAD_DIR)/$(1).log; echo "eco_report $(1): failed as expected (exit 1)"
 
 eco-report-bad:
 	rm -rf $(ECO_BAD_DIR)
 	mkdir -p $(ECO_BAD_DIR)
 	$(PYTHON) tests/cases/def_faults.py --def $(ECO_DEF) --move '$(ECO_BAD_CELL)' 0.48 0 --output $(ECO_BAD_DIR)/moved.def
-	{ $(ECO_COMPARE) --eco-def $(ECO_BAD_DIR)/moved.def --eco-gds $(ECO_GDS) --output $(ECO_BAD_DIR)/eco_report.rst; } \
-		> $(ECO_BAD_DIR)/eco_report.log 2>&1; status=$$?; \
-	if [ $$status != 1 ] || ! grep -qF 'violation  base cell $(ECO_BAD_CELL) (' $(ECO_BAD_DIR)/eco_report.log; then \
-	  tail -5 $(ECO_BAD_DIR)/eco_report.log; echo "eco_report: the moved cell was not caught (exit $$status)"; exit 1; fi; \
-	grep '^violation\|^FAIL' $(ECO_BAD_DIR)/eco_report.log; echo "eco_report: failed as expected (exit 1)"
+	$(call ECO_BAD_CASE,moved,$(ECO_BAD_DIR)/moved.def,$(ECO_GDS),'violation  base cell $(ECO_BAD_CELL) $(ECO_BAD_PAREN)')
+	$(PYTHON) tests/cases/def_faults.py --def $(ECO_DEF) --add $(ECO_BAD_FILL) sg13g2_fill_1 600 600 \
+		--output $(ECO_BAD_DIR)/added.def
+	$(call ECO_BAD_CASE,added,$(ECO_BAD_DIR)/added.def,$(ECO_GDS),'violation  cell $(ECO_BAD_FILL) (sg13g2_fill_1) added')
+	$(PYTHON) tests/cases/def_faults.py --def $(ECO_DEF) --disconnect $(ECO_BAD_INPUT) A --output $(ECO_BAD_DIR)/open.def
+	$(call ECO_BAD_CASE,open,$(ECO_BAD_DIR)/open.def,$(ECO_GDS),'violation  input $(ECO_BAD_INPUT)/A left unconnected')
+	$(CHECKS_LAYOUT_PYTHON) tests/cases/gds_faults.py --gds $(ECO_GDS) --box 1/0 600 600 601 601 \
+		--box 126/0 600 600 610 610 --output $(ECO_BAD_DIR)/layers.gds
+	$(call ECO_BAD_CASE,layers,$(ECO_DEF),$(ECO_BAD_DIR)/layers.gds,'violation  layer TopMetal1.drawing (126/0) differs')
+	grep -qF 'violation  layer Activ.drawing (1/0) differs' $(ECO_BAD_DIR)/layers.log
 
 gate-distance:
 	mkdir -p $(REPORTS_DIR)
