@@ -275,21 +275,29 @@ gate-distance-bad:
 	$(call CHECKS_EXPECT_FAIL,gate_distance,$(GATE_DISTANCE) --def $(GATE_BAD_DIR)/cut.def --run cut \
 		--output $(GATE_BAD_DIR)/cut.rst,'FAIL  gate .*u_word_gate.gate_cell: its gated clock reaches no register')
 
-# spare cells of the final layout, and the list's check on a layout with one spare output joined to
-# a tie net
+# Spare cells of the final layout, the used ones with their connections. The list's check must fail
+# on a layout with one spare output joined to a tie net, with one spare input taken off its net, and
+# with a tie net cut from all but one spare input, which leaves that input on a net without a driver.
 SPARE_BAD_DIR = $(CHECKS_DIR)/spare_bad
+SPARE_LIST = $(PYTHON) scripts/spare_list.py $(addprefix --lef ,$(FLOW_LEFS))
 
 spare-list:
 	mkdir -p $(REPORTS_DIR)
-	$(PYTHON) scripts/spare_list.py --def $(REPORTS_DEF) --run $(REPORTS_RUN) --output $(REPORTS_DIR)/spare_cells.rst
+	$(SPARE_LIST) --def $(REPORTS_DEF) --run $(REPORTS_RUN) --output $(REPORTS_DIR)/spare_cells.rst
 
 spare-list-bad:
 	mkdir -p $(SPARE_BAD_DIR)
 	sed '0,/^    - spare_0_0_low_0 ( spare_0_0_tie_0 L_LO )/s//    - spare_0_0_low_0 ( spare_0_0_tie_0 L_LO ) ( spare_0_0_inv_0 Y )/' \
 		$(REPORTS_DEF) > $(SPARE_BAD_DIR)/joined.def
-	$(PYTHON) scripts/spare_list.py --def $(SPARE_BAD_DIR)/joined.def --run joined \
+	$(SPARE_LIST) --def $(SPARE_BAD_DIR)/joined.def --run joined \
 		--output $(SPARE_BAD_DIR)/spare_cells.rst > $(SPARE_BAD_DIR)/joined.log; status=$$?; cat $(SPARE_BAD_DIR)/joined.log; \
 		test $$status = 1 && grep -q '^FAIL  output spare_0_0_inv_0/Y is connected' $(SPARE_BAD_DIR)/joined.log
+	$(PYTHON) tests/cases/def_faults.py --def $(REPORTS_DEF) --disconnect spare_0_0_nand2_0 A --output $(SPARE_BAD_DIR)/open.def
+	$(call CHECKS_EXPECT_FAIL,spare_list_open,$(SPARE_LIST) --def $(SPARE_BAD_DIR)/open.def --run open \
+		--output $(SPARE_BAD_DIR)/open.rst,'^FAIL  input spare_0_0_nand2_0/A is open')
+	$(PYTHON) tests/cases/def_faults.py --def $(REPORTS_DEF) --cut spare_0_0_buf_0 A --output $(SPARE_BAD_DIR)/cut.def
+	$(call CHECKS_EXPECT_FAIL,spare_list_cut,$(SPARE_LIST) --def $(SPARE_BAD_DIR)/cut.def --run cut \
+		--output $(SPARE_BAD_DIR)/cut.rst,'^FAIL  input spare_0_0_buf_0/A is on net spare_0_0_low_1. which has no driver')
 
 # where the ECO put its cells, for the run records
 eco-picture:
