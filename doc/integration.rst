@@ -337,53 +337,104 @@ Layout changes of an ECO
 
 Release 1.2 is made as an ECO on the routed layout of release 1.1. Every cell of 1.1 keeps
 its place, orientation and master, the fix and the spare cells go into free sites where fill
-cells are taken out, and only the nets whose pins change are routed again. ``make eco-report``
-holds an ECO layout to these rules and writes what it changed to
-``build/reports/eco_report.rst``, with a short summary on the console. The base is read from
-``ECO_BASE_DEF`` and ``ECO_BASE_GDS`` (``build/flow/base.def`` and ``base.gds``) and the ECO from
-``ECO_DEF`` and ``ECO_GDS`` (the build's final DEF and GDS).
+cells are taken out, and only the nets whose pins change are routed again. Release 1.3 is a
+metal-only ECO on the routed layout of 1.2: no cell is added, removed, moved, turned or resized,
+fill and spare cells included, and only metal and via layers change. The SCE pins of the clock
+gates move from the test_mode distribution to the scan_en distribution, in part through spare
+buffers whose input is taken off its tie net.
+
+``make eco-report`` holds an ECO layout to these rules and writes what it changed to
+``build/reports/eco_report.rst``, with a short summary on the console. By default it applies the
+metal-only rules of release 1.3 and traces the test_mode and scan_en distributions
+(``ECO_MODE``). The base is read from ``ECO_BASE_DEF`` and ``ECO_BASE_GDS``
+(``build/flow/release12.def`` and ``release12.gds``) and the ECO from ``ECO_DEF`` and ``ECO_GDS``
+(the build's final DEF and GDS). Release 1.2's report against 1.1 is made with ``ECO_MODE=``
+and the base set to ``build/flow/base.def`` and ``base.gds``.
 
 .. list-table:: What the ECO report compares
    :header-rows: 1
 
    * - Item
      - Compared
-     - A change is
+     - Metal-only ECO (release 1.3)
+     - Function ECO (release 1.2)
    * - cells of the base other than fill
      - presence, place, orientation and master
      - a violation
+     - a violation
    * - fill cells (``sg13g2_fill_*``, ``sg13g2_decap_*``)
-     - removed and added, by master
-     - counted
+     - presence, place, orientation and master
+     - a violation
+     - removed and added, counted by master
    * - cells added
-     - by master, logic and tie cells by name
-     - listed
+     - by master and name
+     - a violation
+     - listed, fill cells counted
    * - placement status and options of the base's cells
      - by cell
      - reported
+     - reported
+   * - spare cells (``spare_<row>_<column>_<kind>_<n>``)
+     - the net on each pin against the base
+     - every cell with a pin on another net is listed as used, with its new nets, and the used
+       and left cells are counted by master
+     - not compared
+   * - test_mode and scan_en distributions, from ``pad_test_mode/p2c`` and ``pad_scan_en/p2c``
+     - nets, with their polarity, through ``sg13g2_buf_*`` and ``sg13g2_inv_*`` cells, and the
+       other loads as ends
+     - ends that changed distribution and buffers or inverters whose output lost loads are
+       listed; such a cell with its input open or on a net without a driver is a violation
+     - not traced
+   * - connections
+     - every input connected in the base, and the drivers of each net added or with changed pins
+     - an open input, a net without a driver and a net with two outputs are violations
+     - not checked
    * - nets and special nets
      - pins, and the wiring of each layer as segments with their ends and widths, vias and
        patches in any order
      - reported, with every net whose wiring changed while its pins did not named with its
        layers
+     - the same
    * - pins, design name, units, die area, rows, tracks
      - statement by statement
+     - a violation
      - a violation
    * - vias, rules, blockages, GCell grid and the other DEF statements
      - statement by statement
      - reported
+     - reported
    * - GDS
      - XOR of the flattened top cell on every layer, in tiles of 200 um on 8 threads
+     - Metal1 to Metal5 and Via1 to Via4 reported as for release 1.2; a difference on NWell,
+       Activ, GatPoly, pSD, nSD, Cont, TopMetal1, TopMetal2 or any other layer is a violation
      - reported by layer with the kit's layer name: XOR area, clusters of differences within
        2 um, the five largest and the bounding box of all
 
 The report exits with 0 when no rule is broken, 1 on a violation, and 2 on an input that it
 cannot read: a missing file or section, a statement that the reader does not know, a section
-whose count does not match its header, or a GDS without the top cell. On signoff-13's layout
-against an ECO-like copy of it, each DEF (70 MB) was read in 8 to 10 s, both at once, and the XOR
-of the two GDS (250 MB each, metal fill included) took 60 to 75 s, 75 to 85 s in all with 8
-threads. ``make eco-report-bad`` moves one register of the base by one site (0.48 um) in a copy
-of the ECO DEF and passes only when the report exits with 1 and names that cell.
+whose count does not match its header, a GDS without the top cell, and in the metal-only mode a
+master without a LEF or layer properties that lack a layer that the rules name. On signoff-13's
+layout against an ECO-like copy of it, each DEF (70 MB) was read in 8 to 10 s, both at once, and
+the XOR of the two GDS (250 MB each, metal fill included) took 60 to 75 s, 75 to 85 s in all with 8
+threads. In the metal-only mode the same reads took 6 to 9 s and the whole report 96 to 115 s
+with 4 threads, on signoff-15's layout against a copy of it with eight SCE pins moved to scan_en,
+four of them through one spare buffer, and a few Metal2, Via2 and Metal3 shapes changed. That
+copy is not kept in the project, and release 1.3's own layout has not been through the report.
+
+``make eco-report-bad`` makes four bad copies of the ECO layout and passes only when the report
+exits with 1 and names each fault: one register of the base moved by one site (0.48 um), one
+fill cell added, the input of one test_mode buffer (``rebuffer1159``) taken off its net, and the
+GDS with a box on Activ and one on TopMetal1. It took 7.5 minutes with 4 threads on the copy
+above.
+
+``make spare-list`` lists the spare cells of a routed DEF with their places. A spare cell that a
+fix used, with an input off its tie net or its output connected, is marked with its new
+connections, and the cells left are counted by kind. The list fails on an unused spare input
+that is not on a tie net, on a spare output on a tie net, on a tie net with another driver or
+more than eight loads, on a used input whose net has not exactly one driver, and on a used cell
+whose output is open or drives no load. ``make spare-list-bad`` joins one spare output to a tie
+net, takes one spare input off its net, and cuts one tie net down to a single spare input, and
+each of these must fail.
 
 ``make gate-distance`` follows the gated clock of every clock gate (``sg13g2_slgcp_1``) of a routed
 DEF (``GATE_DISTANCE_DEF``, the build's final DEF) through buffers and inverters to the clock
@@ -448,6 +499,16 @@ Known limits and weaknesses
      - handoff-1
    * - the ECO report compares no GDS text labels, and a wire that one DEF writes as one
        segment and the other as two counts as changed
+     - 
+     - Layout changes of an ECO
+   * - the metal-only rules of the ECO report and the spare list's used cells have been run
+       only on a copy of signoff-15's layout made for the purpose and on the bad inputs, not on
+       release 1.3's layout
+     - 
+     - Layout changes of an ECO
+   * - the ECO report gives the polarity of each distribution's ends and does not judge it, and
+       takes a spare cell as used when the name of a pin's net changed, so that a renamed tie
+       net would mark its cells as used
      - 
      - Layout changes of an ECO
    * - the ECO's router rerouted nets around the new cells whose pins did not change, so more
