@@ -672,7 +672,7 @@ def main():
             sections += ["No buffer or inverter of the distribution lost a load.", ""]
         idle = [cell for cell in lost if eco_below.get(cell, 0) == 0]
         summary.append("%s distribution: %d buffers and inverters in the base, %d in the ECO, %d ends in the base, %d "
-                       "in the ECO; %d lost loads, %d of them with no end below%s" % (
+                       "in the ECO; %d with fewer loads, %d of them with no end below%s" % (
                            name, len(base_tree.cells), len(eco_tree.cells), len(base_tree.ends), len(eco_tree.ends),
                            len(lost), len(idle), " (%s)" % ", ".join(idle) if idle else ""))
 
