@@ -16,6 +16,9 @@ items:
    SIGNOFF FAIL dragonet (not signed off): 28 passed; failed: rebuilt; open: routing; not applicable: lock, levels, faults, record
    FAIL  no file build/flow/base.gds
 
+The last line named the clone's build folder by its absolute path. It is shown relative to the
+project's root here, and nothing else in it is changed.
+
 The I/O budget table of the ECO layout differs from 1.1's by 1 ps in eight figures (rst_n,
 spi_cs_n, vout_data[5], scan_out[0] and [2], adc_clamp, adc_data[7] and [8]), since the router
 rerouted neighbouring nets around the new cells; the committed table is now the one this run
