@@ -97,6 +97,7 @@ class Cell:
         self.macro = False
         self.flip_flop = False
         self.clock_pins = []
+        self.group = None
 
     def inputs(self):
         return [pin for pin, direction in self.directions.items() if direction == "input"]
@@ -129,6 +130,7 @@ def read_liberty(paths):
                 if group.kind != "cell" or not group.names:
                     continue
                 cell = Cell(group.names[0])
+                cell.group = group
                 attributes = group.attributes
                 cell.clock_gate = "clock_gating_integrated_cell" in attributes
                 cell.pad = attributes.get("pad_cell") == "true"
