@@ -69,6 +69,7 @@ cell-count:
 -include tools/equiv.mk
 include tools/checks.mk
 include scripts/checks.mk
+include scripts/capture.mk
 include scripts/reports.mk
 
 clean:
