@@ -6,6 +6,7 @@ SCAN_CAPTURE_CHAINS ?= $(CHECKS_CHAIN_REPORT)
 SCAN_CAPTURE_PATTERNS ?= 131072
 SCAN_CAPTURE_SEED ?= 1
 SCAN_CAPTURE_GATES ?= 173
+SCAN_CAPTURE_REDUNDANT ?= tests/scan/redundant_faults.txt
 SCAN_CAPTURE_SRAM_LIBS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
 SCAN_CAPTURE_LIBS = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
 	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib \
@@ -17,7 +18,8 @@ SCAN_CAPTURE_PINS = --pin test_mode=1 --pin scan_en=0 --pin rst_n=1 --pin spi_cs
 # $(1) netlist, $(2) chain report
 SCAN_CAPTURE = $(PYTHON) scripts/scan_capture.py --netlist $(1) --chains $(2) --chain-count 4 \
 	$(addprefix --liberty ,$(SCAN_CAPTURE_LIBS)) --clock scan_clk $(SCAN_CAPTURE_PINS) \
-	--gates $(SCAN_CAPTURE_GATES) --patterns $(SCAN_CAPTURE_PATTERNS) --seed $(SCAN_CAPTURE_SEED)
+	--gates $(SCAN_CAPTURE_GATES) --patterns $(SCAN_CAPTURE_PATTERNS) --seed $(SCAN_CAPTURE_SEED) \
+	--redundant $(SCAN_CAPTURE_REDUNDANT)
 
 .PHONY: scan-capture scan-capture-bad scan-capture-selftest
 
@@ -65,5 +67,8 @@ scan-capture-selftest:
 		> $(SCAN_CAPTURE_TINY_DIR)/unknown_cell.v
 	$(call CHECKS_EXPECT_FAIL,scan_capture_tiny_unknown_cell,$(SCAN_CAPTURE_TINY) \
 		--netlist $(SCAN_CAPTURE_TINY_DIR)/unknown_cell.v,'cell sg13g2_xor2_9 has no Liberty view')
+	echo 'gate_a stuck-at-0 a fault that the capture observes, listed as redundant' > $(SCAN_CAPTURE_TINY_DIR)/listed.txt
+	$(call CHECKS_EXPECT_FAIL,scan_capture_tiny_listed,$(SCAN_CAPTURE_TINY) --netlist tests/cases/scan_capture_tiny.v \
+		--redundant $(SCAN_CAPTURE_TINY_DIR)/listed.txt,'gate_a GATE stuck-at-0: observed in')
 
 checks-selftest: scan-capture-selftest

@@ -595,6 +595,7 @@ def main():
     parser.add_argument("--gates", type=int, required=True, help="number of clock gates the netlist must hold")
     parser.add_argument("--patterns", type=int, default=131072)
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--redundant", help="list of faults that no capture can observe, with the reason of each")
     args = parser.parse_args()
     started = time.time()
     try:
@@ -772,6 +773,10 @@ def capture(args):
     print("clock gates: %d, test pins on %s" % (len(gates), ", ".join(
         "%s (%d)" % item for item in sorted(by_source.items()))))
 
+    # faults listed as redundant, each with its reason
+    redundant = read_redundant(args.redundant, gates) if args.redundant else {}
+    listed = []
+
     # each enable stuck at 0 and at 1
     observed = 0
     fewest = None
@@ -809,22 +814,48 @@ def capture(args):
                 unknown |= all_ones & ~(capture_edge[register][0] | capture_edge[register][1]
                                         | faulty_edge[0] | faulty_edge[1])
             if detected and not other_pins:
+                if (gate, stuck) in redundant:
+                    misses.append("MISS  %s %s stuck-at-%d: observed in %d patterns, but listed as redundant" % (
+                        gate, model.enable, stuck, count(detected)))
                 observed += 1
                 if fewest is None or count(detected) < fewest[0]:
                     fewest = (count(detected), gate, model.enable, stuck)
                 continue
-            misses.append("MISS  %s %s stuck-at-%d: %s" % (gate, model.enable, stuck, cause(
-                stuck, model, facts, acts, behind, flipped, unknown, open_question, other_pins, sources[gate],
-                all_ones)))
+            text = cause(stuck, model, facts, acts, behind, flipped, unknown, open_question, other_pins,
+                         sources[gate], all_ones)
+            key = (gate, stuck)
+            if key in redundant and flipped and not open_question and not other_pins:
+                listed.append("REDUNDANT  %s %s stuck-at-%d: %s (listed: %s)" % (
+                    gate, model.enable, stuck, text, redundant[key]))
+                continue
+            misses.append("MISS  %s %s stuck-at-%d: %s%s" % (gate, model.enable, stuck, text,
+                                                              " (listed as redundant)" if key in redundant else ""))
     print("registers behind the gates: %d; SRAMs clocked behind a gate: %d" % (len(behind_total), len(clocked_macros)))
     if fewest is not None:
         print("fewest patterns observing a fault: %d (%s %s stuck-at-%d)" % fewest)
-    for line in misses:
+    for line in listed + misses:
         print(line)
     total = 2 * len(gates)
-    verdict = "PASS" if observed == total and total else "FAIL"
-    return "SCAN CAPTURE %s: %d of %d gate enable faults observed, %d patterns, seed %d" % (
-        verdict, observed, total, patterns, args.seed)
+    verdict = "PASS" if not misses and observed + len(listed) == total and total else "FAIL"
+    return "SCAN CAPTURE %s: %d of %d gate enable faults observed, %d listed as redundant, %d patterns, seed %d" % (
+        verdict, observed, total, len(listed), patterns, args.seed)
+
+
+def read_redundant(path, gates):
+    """Lines of GATE stuck-at-N REASON; a listed fault passes only where every flipped edge meets D equal to Q."""
+    listed = {}
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            line = line.strip()
+            if not line or line.startswith("#"):
+                continue
+            fields = line.split(None, 2)
+            if len(fields) < 3 or fields[1] not in ("stuck-at-0", "stuck-at-1"):
+                raise CheckError("%s:%d: expected GATE stuck-at-N REASON, found %r" % (path, number, line))
+            if fields[0] not in gates:
+                raise CheckError("%s:%d: %s is no clock gate of the netlist" % (path, number, fields[0]))
+            listed[(fields[0], int(fields[1][-1]))] = fields[2]
+    return listed
 
 
 def cause(stuck, model, facts, acts, behind, flipped, unknown, open_question, other_pins, source, all_ones):
