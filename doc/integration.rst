@@ -268,11 +268,23 @@ Test mode and scan
 
 test_mode and scan_en must be tied low on the board and the scan_in pads held low. In test,
 test_mode high selects scan_clk at every clock multiplexer and the raw reset at every reset
-multiplexer, and scan_en high shifts the four chains from scan_in[N] to scan_out[N] at 20 MHz.
-The MISO register launches on the falling edge of scan_clk, so the tester strobes spi_miso
-later than the other outputs (10 ns of output delay against 20 ns). The chains are listed in the
-timing section, and the scan shift check (``make scan-shift``) shifts a pattern through each
-on the routed netlist.
+multiplexer, and scan_en high shifts the four chains from scan_in[N] to scan_out[N] at 20 MHz
+with every clock gate open. The MISO register launches on the falling edge of scan_clk, so the
+tester strobes spi_miso later than the other outputs (10 ns of output delay against 20 ns). The
+chains are listed in the timing section, and the scan shift check (``make scan-shift``) shifts a
+pattern through each on the routed netlist.
+
+A capture is one scan_clk pulse with scan_en low, driven like scan_in (at most 20 ns after the
+edge before it). Each clock gate then follows its enable, so a register behind a closed gate keeps
+the value that the load left in it, and the unload shows the gates' enable logic. From release
+1.3 on, scan_en is timed from its pad to every scan flop and clock gate (hand-off table Scan
+enable timing). rst_n must stay high and spi_cs_n low through the load, the capture and the
+unload, since both reach registers asynchronously. The SRAMs' read data is unknown in a capture,
+so the expected responses must mask the registers that it reaches. No pattern generation tool is
+available for this design, so the expected responses of a test program must come from a
+simulation of the routed netlist (the hand-off's gate-level netlist with the kit's cell models).
+The scan capture check (``make scan-capture``) simulates a capture of that netlist and counts
+the gate enable faults that it observes.
 
 
 I/O budgets

@@ -84,10 +84,16 @@ The machine-readable pad list is ``flow/pads.tcl``, from which the ring is place
      - out
      - none
      - interrupt, high active, level
-   * - test_mode, scan_en
+   * - test_mode
      - in
      - none
-     - test controls, low in functional mode
+     - test mode, low in functional mode: selects scan_clk at every clock multiplexer and rst_n
+       at every reset multiplexer
+   * - scan_en
+     - in
+     - scan_clk
+     - scan enable, low in functional mode: high shifts the chains and opens every clock gate,
+       low captures with each gate following its enable
    * - scan_clk
      - in
      -

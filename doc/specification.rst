@@ -433,11 +433,11 @@ an asynchronous reset.
      - the register group's load condition, or its reset
      - opens the gate for the edge at the end of the cycle
    * - SCE
-     - test_mode
-     - constant in every mode, so every gate is open in shift and capture and every register
-       shifts on scan_clk; scan_en would toggle during a test and make the test enable a timed
-       path to every gate. In capture the enables are therefore not observed, so their logic
-       is tested by the functional bench only
+     - scan_en
+     - high in shift, so every gate is open and every register shifts on scan_clk. Low in
+       capture, so each gate follows its enable and a capture observes the enable logic. Low
+       in functional mode. scan_en is timed from its pad to every gate and scan flop (Scan
+       enable timing)
    * - GCLK
      - the register group, through its own subtree
      -
@@ -458,8 +458,10 @@ simulation that starts with the reset already asserted clears them as well. The 
 on an edge of the gate's own clock through the reset synchronizers, so the term is timed like any
 other enable. The SPI port's gates keep their plain enable because their reset comes from the pad
 and spi_clk does not run during it. The soft resets are asynchronous clears from registers of the
-reset unit, so they open the gates too. In shift mode test_mode is high, so every gate is open and
-scan_clk reaches every register. When a clock stops low, the latch follows the enable and the
+reset unit, so they open the gates too. In shift scan_en is high, so every gate is open and
+scan_clk reaches every register. In capture scan_en is low and a register behind a closed gate
+keeps its value, so the scan capture check of the routed netlist decides for each gate whether a
+stuck enable changes a captured bit. When a clock stops low, the latch follows the enable and the
 gated clock stays low. When it stops high, the latch stays closed and the gated clock stays as
 it was. In both cases no edge is made and none is lost when the clock starts again. The
 sign-off power check simulates the workload on the routed netlist, so the activity behind each
