@@ -484,3 +484,33 @@ def read_def(path, lef_vias=None):
         if number is not None and number != count:
             raise ReadError("%s declares %d in %s and lists %d" % (path, number, section, count))
     return design
+
+
+def read_components(path):
+    """Components and the distance unit of a DEF, read up to the end of its COMPONENTS section."""
+    components = {}
+    units = None
+    declared = None
+    for number, section, tokens in statements(path):
+        where = "%s:%d" % (path, number)
+        if section is None and tokens[0] == "UNITS":
+            units = int(tokens[-1])
+        elif section == "header" and tokens[0] == "COMPONENTS":
+            declared = int(tokens[1])
+        elif section == "COMPONENTS":
+            name, item = component(tokens, where)
+            components[name] = item
+        elif declared is not None:
+            break
+    if units is None or declared is None:
+        raise ReadError("%s has no UNITS or no COMPONENTS section" % path)
+    if declared != len(components):
+        raise ReadError("%s declares %d components and lists %d" % (path, declared, len(components)))
+    return components, units
+
+
+def centre(item, macros, units):
+    width, height = macros[item.master].size
+    if item.orientation in ("E", "W", "FE", "FW"):
+        width, height = height, width
+    return (item.location[0] / units + width / 2, item.location[1] / units + height / 2)
