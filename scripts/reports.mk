@@ -278,8 +278,8 @@ eco-picture:
 		--png $(REPORTS_DIR)/eco.png --size 480
 
 # Timing of scan_en from its pad to every test enable pin, in the shift mode's constraints without
-# the scan_en constant, on the routed netlist with the sign-off run's parasitics, one timer session
-# a corner. It is not a sign-off mode.
+# the scan_en constant, and of the capture cycle (constraints/capture.sdc), on the routed netlist
+# with the sign-off run's parasitics, one timer session a corner. Neither is a sign-off mode.
 TIMING_ROLES = slow fast
 SCAN_EN_DIR ?= $(REPORTS_DIR)/scan_en
 SCAN_EN_NETLIST ?= $(CHECKS_ROUTED_NETLIST)
@@ -290,6 +290,12 @@ SCAN_EN_INPUT_MAX ?= 20.0
 SCAN_EN_TABLE ?= $(REPORTS_DIR)/scan_en_timing.rst
 # a netlist that stands in for a later one, whose changed pins the parasitics may miss
 SCAN_EN_STAND_IN ?=
+CAPTURE_DIR ?= $(REPORTS_DIR)/capture
+CAPTURE_NETLIST ?= $(SCAN_EN_NETLIST)
+CAPTURE_DEF ?= $(SCAN_EN_DEF)
+CAPTURE_PARASITICS ?= $(SCAN_EN_PARASITICS)
+CAPTURE_SDC ?= constraints/capture.sdc
+CAPTURE_TABLE ?= $(REPORTS_DIR)/capture_timing.rst
 
 # $(1) script, $(2) corner role, $(3) netlist, $(4) parasitics folder, $(5) constraints, $(6) folder
 TIMING_SESSION = TIMING_LEFS="$(FLOW_LEFS)" TIMING_LIBS="$(PORT_LIBS_$(2))" TIMING_NETLIST=$(3) \
@@ -313,10 +319,10 @@ SCAN_EN_TABLE_COMMAND = $(PYTHON) scripts/scan_en_table.py \
 	--input-delay $(SCAN_EN_INPUT_MIN),$(SCAN_EN_INPUT_MAX) --run $(REPORTS_RUN) \
 	$(if $(SCAN_EN_STAND_IN),--stand-in "$(SCAN_EN_STAND_IN)") --output $(3)
 
-.PHONY: scan-en-timing scan-en-timing-bad
+.PHONY: scan-en-timing scan-en-timing-bad capture-timing
 
 # two sessions at once, on two threads each
-scan-en-timing scan-en-timing-bad: PNR_THREADS = 2
+scan-en-timing scan-en-timing-bad capture-timing: PNR_THREADS = 2
 
 scan-en-timing:
 	mkdir -p $(dir $(SCAN_EN_TABLE))
@@ -347,3 +353,14 @@ scan-en-timing-bad:
 	  || ! grep -qF 'none at $(SCAN_EN_BAD_REGISTER)/SCE (net unconnected)' $(SCAN_EN_BAD_DIR)/open.log; then \
 	  echo "scan_en_open: the bad input was not caught (exit $$status)"; exit 1; fi; \
 	echo "scan_en_open: failed as expected (exit $$status)"
+
+# $(1) folder, $(2) constraints, $(3) table
+CAPTURE_TABLE_COMMAND = $(PYTHON) scripts/capture_table.py \
+	$(foreach role,$(TIMING_ROLES),--corner $(role)=$(PORT_CORNER_$(role))=$(1)/$(role).tsv) \
+	--constraints $(2) --def $(CAPTURE_DEF) $(addprefix --lef ,$(FLOW_LEFS)) \
+	--netlist $(CAPTURE_NETLIST) --parasitics $(CAPTURE_PARASITICS) --run $(REPORTS_RUN) --output $(3)
+
+capture-timing:
+	mkdir -p $(dir $(CAPTURE_TABLE))
+	$(call TIMING_CORNERS,flow/capture_timing.tcl,$(CAPTURE_NETLIST),$(CAPTURE_PARASITICS),$(CAPTURE_SDC),$(CAPTURE_DIR))
+	$(call CAPTURE_TABLE_COMMAND,$(CAPTURE_DIR),$(CAPTURE_SDC),$(CAPTURE_TABLE)) --shift constraints/shift.sdc
