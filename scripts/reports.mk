@@ -319,10 +319,10 @@ SCAN_EN_TABLE_COMMAND = $(PYTHON) scripts/scan_en_table.py \
 	--input-delay $(SCAN_EN_INPUT_MIN),$(SCAN_EN_INPUT_MAX) --run $(REPORTS_RUN) \
 	$(if $(SCAN_EN_STAND_IN),--stand-in "$(SCAN_EN_STAND_IN)") --output $(3)
 
-.PHONY: scan-en-timing scan-en-timing-bad capture-timing
+.PHONY: scan-en-timing scan-en-timing-bad capture-timing capture-timing-bad
 
 # two sessions at once, on two threads each
-scan-en-timing scan-en-timing-bad capture-timing: PNR_THREADS = 2
+scan-en-timing scan-en-timing-bad capture-timing capture-timing-bad: PNR_THREADS = 2
 
 scan-en-timing:
 	mkdir -p $(dir $(SCAN_EN_TABLE))
@@ -364,3 +364,16 @@ capture-timing:
 	mkdir -p $(dir $(CAPTURE_TABLE))
 	$(call TIMING_CORNERS,flow/capture_timing.tcl,$(CAPTURE_NETLIST),$(CAPTURE_PARASITICS),$(CAPTURE_SDC),$(CAPTURE_DIR))
 	$(call CAPTURE_TABLE_COMMAND,$(CAPTURE_DIR),$(CAPTURE_SDC),$(CAPTURE_TABLE)) --shift constraints/shift.sdc
+
+# The capture constraints with 0.5 ns of hold uncertainty. The table must group the misses that this
+# makes, and the comparison with the shift mode's constraints must find the added line.
+CAPTURE_BAD_DIR = $(CHECKS_DIR)/capture_bad
+
+capture-timing-bad:
+	rm -rf $(CAPTURE_BAD_DIR)
+	mkdir -p $(CAPTURE_BAD_DIR)
+	cat $(CAPTURE_SDC) tests/cases/capture_hold_uncertainty.sdc > $(CAPTURE_BAD_DIR)/uncertain.sdc
+	$(call TIMING_CORNERS,flow/capture_timing.tcl,$(CAPTURE_NETLIST),$(CAPTURE_PARASITICS),$(CAPTURE_BAD_DIR)/uncertain.sdc,$(CAPTURE_BAD_DIR)/uncertain)
+	$(call CHECKS_EXPECT_FAIL,capture_hold,$(call CAPTURE_TABLE_COMMAND,$(CAPTURE_BAD_DIR)/uncertain,$(CAPTURE_BAD_DIR)/uncertain.sdc,$(CAPTURE_BAD_DIR)/uncertain.rst),'^FAIL  hold fast: [0-9]* endpoints below zero')
+	grep '^failing\|^FAIL' $(CHECKS_DIR)/bad_capture_hold.log | head -20
+	$(call CHECKS_EXPECT_FAIL,capture_constraints,$(call CAPTURE_TABLE_COMMAND,$(CAPTURE_BAD_DIR)/uncertain,$(CAPTURE_BAD_DIR)/uncertain.sdc,$(CAPTURE_BAD_DIR)/compared.rst) --shift constraints/shift.sdc,'differs from constraints/shift.sdc beyond scan_en')
