@@ -3,6 +3,7 @@
 tables of each corner."""
 
 import argparse
+import collections
 import os
 import re
 import sys
@@ -111,6 +112,7 @@ def main():
 
     corners = []
     try:
+        low, high = (float(value) for value in args.input_delay.split(","))
         for item in args.corner:
             role, name, path = item.split("=", 2)
             pins, origin = read_pins(path)
@@ -124,7 +126,6 @@ def main():
         print("FAIL  %s" % error)
         sys.exit(1)
 
-    low, high = (float(value) for value in args.input_delay.split(","))
     failures = []
     summary = []
     insertion_rows = []
@@ -171,25 +172,27 @@ def main():
              ""]
     text = ("Run %s. scan_en is timed from its pad to the test enable (SCE) of every scan flop and clock gate, "
             "in the shift mode's constraints with its scan_en constant left out, an input delay of %.1f ns (min) and "
-            "%.1f ns (max) on scan_clk, and propagated clocks. The delay limit of a row is the largest maximum or the "
-            "smallest minimum input delay at which every pin of the row would meet its check. The netlist is %s with the parasitics of %s, one "
-            "timer session a corner. Places are cell centres in the DEF %s."
+            "%.1f ns (max) on scan_clk, and propagated clocks. The delay limit of a row is the largest maximum or "
+            "the smallest minimum input delay at which every pin of the row would meet its check. The netlist is %s "
+            "with the parasitics of %s, one timer session a corner. Places are cell centres in the DEF %s."
             % (args.run, low, high, literal(args.netlist), literal(args.parasitics), literal(args.def_path)))
     if args.stand_in:
         text += " The netlist is a stand-in: %s." % args.stand_in
     lines += [text, ""]
     origins = sorted({origin for _, _, _, origin, _, _ in corners})
     lines += ["Every path enters the chip at %s." % " or ".join(literal(origin) for origin in origins)]
+    counts = collections.OrderedDict()
     for role, name, pins, origin, antenna, other in corners:
-        note = "At the %s corner (%s)" % (role, name)
+        counts.setdefault((len(antenna), len(other)), []).append("%s (%s)" % (role, name))
+    for (antenna, other), names in counts.items():
+        where = "At the %s corner" % names[0] if len(names) == 1 else "At the %s corners" % " and ".join(names)
         if antenna:
-            note += (" %d lines of the parasitics name antenna diodes that the netlist does not hold, so their pin "
-                     "capacitance is left out" % len(antenna))
+            lines[-1] += (" %s, %d lines of the parasitics name antenna diodes that the netlist does not hold, "
+                          "whose pin capacitance is therefore left out." % (where, antenna))
         if other:
-            note += "%s %d further lines did not match the netlist, so the pins that they name were timed without " \
-                    "their wires" % (" and" if antenna else "", len(other))
-        if antenna or other:
-            lines[-1] += " " + note + "."
+            lead = "A further %d lines" % other if antenna else "%s, %d lines" % (where, other)
+            lines[-1] += (" %s name pins that the netlist does not connect as the parasitics do, and those pins "
+                          "were timed without their wires." % lead)
     lines += [""]
     lines += list_table("Worst slack of scan_en at the test enable pins (ns)",
                         ["Class", "Corner", "Check", "Pins timed", "Worst slack", "Delay limit", "Pin", "Place (um)",
