@@ -368,12 +368,16 @@ capture-timing:
 # The capture constraints with 0.5 ns of hold uncertainty. The table must group the misses that this
 # makes, and the comparison with the shift mode's constraints must find the added line.
 CAPTURE_BAD_DIR = $(CHECKS_DIR)/capture_bad
+CAPTURE_BAD_SDC = $(CAPTURE_BAD_DIR)/uncertain.sdc
+CAPTURE_BAD_TABLES = $(CAPTURE_BAD_DIR)/uncertain
 
 capture-timing-bad:
 	rm -rf $(CAPTURE_BAD_DIR)
 	mkdir -p $(CAPTURE_BAD_DIR)
-	cat $(CAPTURE_SDC) tests/cases/capture_hold_uncertainty.sdc > $(CAPTURE_BAD_DIR)/uncertain.sdc
-	$(call TIMING_CORNERS,flow/capture_timing.tcl,$(CAPTURE_NETLIST),$(CAPTURE_PARASITICS),$(CAPTURE_BAD_DIR)/uncertain.sdc,$(CAPTURE_BAD_DIR)/uncertain)
-	$(call CHECKS_EXPECT_FAIL,capture_hold,$(call CAPTURE_TABLE_COMMAND,$(CAPTURE_BAD_DIR)/uncertain,$(CAPTURE_BAD_DIR)/uncertain.sdc,$(CAPTURE_BAD_DIR)/uncertain.rst),'^FAIL  hold fast: [0-9]* endpoints below zero')
-	grep '^failing\|^FAIL' $(CHECKS_DIR)/bad_capture_hold.log | head -20
-	$(call CHECKS_EXPECT_FAIL,capture_constraints,$(call CAPTURE_TABLE_COMMAND,$(CAPTURE_BAD_DIR)/uncertain,$(CAPTURE_BAD_DIR)/uncertain.sdc,$(CAPTURE_BAD_DIR)/compared.rst) --shift constraints/shift.sdc,'differs from constraints/shift.sdc beyond scan_en')
+	cat $(CAPTURE_SDC) tests/cases/capture_hold_uncertainty.sdc > $(CAPTURE_BAD_SDC)
+	$(call TIMING_CORNERS,flow/capture_timing.tcl,$(CAPTURE_NETLIST),$(CAPTURE_PARASITICS),$(CAPTURE_BAD_SDC),$(CAPTURE_BAD_TABLES))
+	$(call CHECKS_EXPECT_FAIL,capture_hold,$(call CAPTURE_TABLE_COMMAND,$(CAPTURE_BAD_TABLES),$(CAPTURE_BAD_SDC),\
+	$(CAPTURE_BAD_DIR)/uncertain.rst),'^FAIL  hold fast: [0-9]* endpoints below zero')
+	grep '^failing\|^FAIL' $(CHECKS_DIR)/bad_capture_hold.log
+	$(call CHECKS_EXPECT_FAIL,capture_constraints,$(call CAPTURE_TABLE_COMMAND,$(CAPTURE_BAD_TABLES),$(CAPTURE_BAD_SDC),\
+	$(CAPTURE_BAD_DIR)/compared.rst) --shift constraints/shift.sdc,'differs from constraints/shift.sdc beyond scan_en')
