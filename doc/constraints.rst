@@ -23,6 +23,10 @@ the board's driver and 10 pF load at every pad.
      - test_mode 1, scan_en 1
      - scan chains, scan pads, and every other pin against scan_clk as the tester drives it
 
+A third file, ``constraints/capture.sdc``, holds the capture cycle of a scan test (test_mode 1,
+scan_en 0) for an analysis (dragonet-gc integration notes, Test mode and scan). Sign-off does not
+run it.
+
 Exceptions
 ----------
 
@@ -57,7 +61,9 @@ mode holds four more endpoints than its hold exception: the inputs of the four r
 multiplexers that test_mode low deselects (``_051296_/A1`` and three more in this netlist).
 Case analysis excepts no path and has no endpoints in the table. In the functional mode it
 deselects the scan-data inputs of the 8,924 scan registers, and in the shift mode their
-functional data inputs.
+functional data inputs. The timer still checks both inputs in both modes, because the kit's scan
+flop carries their setup and hold checks without a condition on SCE, and only its clock-to-output
+arcs follow the case (run scan-timing-1).
 
 The table below was generated from the listing of signoff-11, on the routed netlist of route-4
 that ``make signoff`` built from commit 1577a7d, and endpoint names are those of that netlist.

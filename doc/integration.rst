@@ -274,6 +274,77 @@ later than the other outputs (10 ns of output delay against 20 ns). The chains a
 timing section, and the scan shift check (``make scan-shift``) shifts a pattern through each
 on the routed netlist.
 
+Scan enable
+~~~~~~~~~~~
+
+scan_en is a constant in both sign-off modes, so sign-off judges neither its pad budget (0 to
+20 ns on scan_clk, against the pin) nor any path from its pad. ``make scan-en-timing`` times
+those paths in timer sessions of its own, one a corner at the slow and the fast corner, with the
+shift mode's constraints less the scan_en constant and that budget as the pad's input delay. The
+constant stays in the sign-off modes, because a shift mode with scan_en free would bring these
+paths into sign-off. The endpoints are the test enables (SCE) of the 9,028 scan flops and, from
+release 1.3, of the 173 clock gates. The target reads the routed netlist (``SCAN_EN_NETLIST``),
+the sign-off run's parasitics (``SCAN_EN_PARASITICS``) and the routed DEF for the places of the
+worst pins (``SCAN_EN_DEF``).
+
+The target fails when the netlist has no pin of a class or a pin of a class has no figure, when
+scan_en reaches any other pin, when the table of a corner is missing, cut off or holds a line
+that it cannot read, when the parasitics name connections that the netlist does not hold
+(antenna diodes aside, which the routed netlist leaves out), and when any slack is below zero.
+``make scan-en-timing-bad`` shows it failing on a maximum input delay of 60 ns
+(``SCAN_EN_INPUT_MAX``) and on a copy of the netlist with the SCE of one scan flop left open.
+
+In run scan-timing-1 on release 1.2's layout (signoff-15's parasitics), setup is met by 3.782 ns
+at the slow corner, at the MISO register, which captures on the falling edge. Hold is missed at
+8,284 of the 9,028 scan flops at the slow corner and at 8,698 at the fast corner, by up to
+3.295 ns and 1.380 ns. The scan_en tree reaches the flops 0.201 to 5.584 ns after its pad at
+the slow corner (0.082 to 2.188 ns at the fast corner), while scan_clk arrives at them through
+the clock multiplexers and their trees, 4.0 ns after its pad at the worst flop (1.65 ns at the
+fast corner). A change of scan_en at the scan_clk edge, which the minimum of 0 ns allows,
+therefore reaches most flops before that edge does. Every flop meets hold when scan_en changes at
+least 3.3 ns after the scan_clk edge at the pins. In release 1.2 the clock gates take SCE from
+test_mode, so the table holds none of them and the target fails on that class too. On a
+stand-in netlist with the SCE of every gate on the net of the scan_en pad, the gates met setup
+by 29.150 ns or more and missed hold by up to 3.457 ns (slow) and 1.463 ns (fast), figures that
+lack the wires of the moved pins (run scan-timing-1).
+
+.. include:: handoff/scan_en_timing.rst
+
+Capture cycle
+~~~~~~~~~~~~~
+
+A scan test captures with test_mode high and scan_en low, clocked by scan_clk. These constraints
+(``constraints/capture.sdc``) are the shift mode's with scan_en low, and serve an analysis only:
+sign-off does not run them. ``make capture-timing`` times them at the slow and the fast corner,
+one session a corner, on the netlist, parasitics and DEF of the scan_en target
+(``CAPTURE_NETLIST``, ``CAPTURE_PARASITICS``, ``CAPTURE_DEF``), and sorts every endpoint by
+cause and by the clock trees of its launch and capture registers. A tree is named by the clock
+multiplexer that the register's clock passes in test mode, so that paths between the trees of
+formerly asynchronous clocks stand apart. For a failing group the table gives the path delay
+that would mend it and the box that holds its endpoints. The scan data inputs are listed apart
+and left out of the verdict, because scan_en low deselects them and the shift mode times them.
+
+The target fails on constraints that differ from the shift mode's anywhere but in scan_en, on a
+missing, cut-off or unreadable table, and on any endpoint below zero. ``make capture-timing-bad``
+adds 0.5 ns of hold uncertainty, after which the table groups 7,223 failing endpoints at the
+fast corner and 217 at the slow corner, and the comparison with the shift mode finds the added
+line.
+
+In scan-timing-1 no endpoint of the capture cycle fails. The worst setup slack is +2.736 ns
+(slow, from spi_cs_n to the reset of the MISO register) and the worst hold slack +0.069 ns
+(fast, into the reference waveform SRAM). Between trees the least hold margin is 0.120 ns, from
+core_clk to vid_clk registers at the fast corner.
+
+Note that the capture cycle adds no check to sign-off. The kit's scan flop carries the setup and
+hold checks of D and SCD without a condition on SCE, so the shift mode already times the
+functional data inputs, and only the flop's clock-to-output arcs follow scan_en. Sessions of the
+same script on the shift constraints gave the same 54,737 endpoint checks at each corner, with
+slacks within 0.4 ps of the capture cycle's. The clock gates' GATE checks carry no such
+condition either, and the stand-in with every gate's SCE on scan_en gave the same figures within
+0.3 ps (scan-timing-1).
+
+.. include:: handoff/capture_timing.rst
+
 
 I/O budgets
 -----------
@@ -464,6 +535,12 @@ Known limits and weaknesses
        no base cell
      - 1 cell
      - design review E-9
+   * - scan_en misses hold against the 0 ns minimum of its pad budget, since its tree reaches
+       the scan flops ahead of scan_clk; sign-off does not judge it (a constant in both modes),
+       and ``make scan-en-timing`` is not part of ``make signoff``
+     - -3.295 ns slow, -1.380 ns fast, at 8,284 and 8,698 of 9,028 scan flops; the gates of
+       release 1.3 -3.457 and -1.463 ns on a stand-in
+     - scan-timing-1, Scan enable
 
 Cell recovery and power recovery were made in release 1.1, which put the held registers behind
 clock gates: 57,056 logic cells became 48,253 and the workload's 65.66 mW became 39.33 mW
