@@ -430,3 +430,16 @@ before the clock tree. Area is the core's side and its utilization.
      - -
      - -
      - ci-6.rst
+
+   * - scan-timing-1
+     - 266eb78
+     - scan_en from its pad to every SCE, and the capture cycle, on release 1.2's routed netlist
+       with signoff-15's parasitics: scan_en misses hold at 8,284 of 9,028 scan flops, the
+       capture cycle is met
+     - -
+     - -
+     - -3.295 ns (scan_en, slow); capture +0.069 ns (fast)
+     - -
+     - -
+     - -
+     - scan-timing-1.rst
