@@ -4,6 +4,7 @@ each corner."""
 
 import argparse
 import collections
+import math
 import os
 import re
 import sys
@@ -91,9 +92,12 @@ def read_endpoints(path):
         if row["check"] not in LATE | EARLY:
             raise Incomplete("%s: unknown check %r" % (where, row["check"]))
         try:
-            row["slack"] = float(row["slack"])
+            slack = float(row["slack"])
         except ValueError:
+            slack = math.nan
+        if not math.isfinite(slack):
             raise Incomplete("%s: %r is no slack" % (where, row["slack"]))
+        row["slack"] = slack
         row["side"] = "setup" if row["check"] in LATE else "hold"
         row["cause"] = cause_of(row)
         rows.append(row)

@@ -4,6 +4,7 @@ tables of each corner."""
 
 import argparse
 import collections
+import math
 import os
 import re
 import sys
@@ -22,9 +23,12 @@ class Incomplete(Exception):
 
 def number(text, where):
     try:
-        return float(text)
+        value = float(text)
     except ValueError:
+        value = math.nan
+    if not math.isfinite(value):
         raise Incomplete("%s: %r is no number" % (where, text))
+    return value
 
 
 def read_pins(path):
