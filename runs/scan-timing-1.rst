@@ -15,7 +15,8 @@ commit 266eb78:
 
 Each target runs the slow and the fast corner in two sessions at once on two threads each, about
 0.7 GB apiece. The targets took 22 s, 47 s, 31 s and 30 s. The tables in ``doc/handoff`` are the
-output of the first and third.
+output of the first and third, and ``make scan-en-timing`` and ``make capture-timing`` at a2b5ff0,
+whose table scripts also refuse a slack that reads as nan, wrote them again byte for byte.
 
 Scan enable
 -----------
