@@ -302,11 +302,15 @@ the slow corner (0.082 to 2.188 ns at the fast corner), while scan_clk arrives a
 the clock multiplexers and their trees, 4.0 ns after its pad at the worst flop (1.65 ns at the
 fast corner). A change of scan_en at the scan_clk edge, which the minimum of 0 ns allows,
 therefore reaches most flops before that edge does. Every flop meets hold when scan_en changes at
-least 3.3 ns after the scan_clk edge at the pins. In release 1.2 the clock gates take SCE from
+least 3.3 ns after the scan_clk edge at the pins. A delay at the root of the tree would mend
+hold only within a narrow window: 3.295 to 3.782 ns at the slow corner, whose upper end is the
+setup margin of the MISO register's half period, and at least 1.380 ns at the fast corner. In
+release 1.2 the clock gates take SCE from
 test_mode, so the table holds none of them and the target fails on that class too. On a
 stand-in netlist with the SCE of every gate on the net of the scan_en pad, the gates met setup
 by 29.150 ns or more and missed hold by up to 3.457 ns (slow) and 1.463 ns (fast), figures that
-lack the wires of the moved pins (run scan-timing-1).
+lack the wires of the moved pins (run scan-timing-1). There the flops' setup margin at the slow
+corner fell to 3.297 ns, below the gates' hold deficit, so no delay at the root would mend both.
 
 .. include:: handoff/scan_en_timing.rst
 

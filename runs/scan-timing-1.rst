@@ -37,9 +37,11 @@ SCE straight from the pad's output net, so scan_en reaches it 0.48 ns after the 
 the pins at the slow corner, while scan_clk passes its own pad, a clock multiplexer and 20 tree
 stages and arrives at 4.02 ns (0.21 ns against 1.65 ns at the fast corner). A change of scan_en
 at the scan_clk edge, which the pad budget's minimum of 0 ns allows, thus lands before the edge
-at the flop. The minimum input delay at which every flop would meet hold is 3.295 ns. No fix was
-tried: the layout is frozen but for metal, and whether the tester or the tree should take the
-difference is for integration to judge.
+at the flop. The minimum input delay at which every flop would meet hold is 3.295 ns, and the
+largest maximum at which every flop meets setup is 23.782 ns, so a delay at the root of the tree
+would have to add 3.295 to 3.782 ns at the slow corner and at least 1.380 ns at the fast corner.
+No fix was tried: the layout is frozen but for metal, and whether the tester or the tree should
+take the difference is for integration to judge.
 
 The clock gates of release 1.2 take SCE from test_mode, so the target failed on that class as
 intended. For their figures a stand-in netlist was made for this run only and not committed:
@@ -80,7 +82,8 @@ The worst gates are those of the video interface (``u_start_count_gate`` of the 
 the slow corner, a word gate of the input FIFO at the fast corner), whose clock comes later
 through the hold ECO's delay cells on the vid_clk branch. The gates' figures show the size of
 the miss only, since the ECO of release 1.3 connects them in its own way and its extraction
-decides them.
+decides them. On the stand-in the window for a delay at the root closes: the gates need 3.457 ns
+at the slow corner, and the flops' setup allows 3.297 ns.
 
 Both bad inputs were caught:
 
