@@ -296,21 +296,21 @@ that it cannot read, when the parasitics name connections that the netlist does 
 
 In run scan-timing-1 on release 1.2's layout (signoff-15's parasitics), setup is met by 3.782 ns
 at the slow corner, at the MISO register, which captures on the falling edge. Hold is missed at
-8,284 of the 9,028 scan flops at the slow corner and at 8,698 at the fast corner, by up to
-3.295 ns and 1.380 ns. The scan_en tree reaches the flops 0.201 to 5.584 ns after its pad at
-the slow corner (0.082 to 2.188 ns at the fast corner), while scan_clk arrives at them through
-the clock multiplexers and their trees, 4.0 ns after its pad at the worst flop (1.65 ns at the
-fast corner). A change of scan_en at the scan_clk edge, which the minimum of 0 ns allows,
-therefore reaches most flops before that edge does. Every flop meets hold when scan_en changes at
-least 3.3 ns after the scan_clk edge at the pins. A delay at the root of the tree would mend
-hold only within a narrow window: 3.295 to 3.782 ns at the slow corner, whose upper end is the
-setup margin of the MISO register's half period, and at least 1.380 ns at the fast corner. In
-release 1.2 the clock gates take SCE from
-test_mode, so the table holds none of them and the target fails on that class too. On a
-stand-in netlist with the SCE of every gate on the net of the scan_en pad, the gates met setup
-by 29.150 ns or more and missed hold by up to 3.457 ns (slow) and 1.463 ns (fast), figures that
-lack the wires of the moved pins (run scan-timing-1). There the flops' setup margin at the slow
-corner fell to 3.297 ns, below the gates' hold deficit, so no delay at the root would mend both.
+8,284 of the 9,028 scan flops at the slow corner and at 8,698 at the fast corner, by up to 3.295
+ns and 1.380 ns. The scan_en tree reaches the flops 0.201 to 5.584 ns after its pad at the slow
+corner (0.082 to 2.188 ns at the fast corner), while scan_clk arrives at the worst flop through
+its own pad, a clock multiplexer and the tree 4.0 ns after the edge (1.65 ns at the fast
+corner). A change of scan_en at the scan_clk edge, which the minimum of 0 ns allows, therefore
+reaches most flops before that edge does. Every flop meets hold when scan_en changes at least
+3.3 ns after the scan_clk edge at the pins. A delay at the root of the tree would mend hold only
+within a narrow window: 3.295 to 3.782 ns at the slow corner, whose upper end is the setup
+margin of the MISO register's half period, and at least 1.380 ns at the fast corner. In release
+1.2 the clock gates take SCE from test_mode, so the table holds none of them and the target
+fails on that class too. On a stand-in netlist with the SCE of every gate on the net of the
+scan_en pad, the gates met setup by 29.150 ns or more and missed hold by up to 3.457 ns (slow)
+and 1.463 ns (fast), figures that lack the wires of the moved pins (run scan-timing-1). There
+the flops' setup margin at the slow corner fell to 3.297 ns, below the gates' hold deficit, so
+no delay at the root would mend both.
 
 .. include:: handoff/scan_en_timing.rst
 
