@@ -15,7 +15,7 @@ module async_fifo #(
     output logic                  rd_empty,
     output logic [DEPTH_LOG2:0]   rd_level,
 
-    input  logic                  test_mode
+    input  logic                  scan_en
 );
 
     localparam int DEPTH = 1 << DEPTH_LOG2;
@@ -64,7 +64,7 @@ module async_fifo #(
         clock_gate u_word_gate (
             .clk         (wr_clk),
             .enable      (!wr_rst_n || (wr_push && (wr_binary[DEPTH_LOG2-1:0] == DEPTH_LOG2'(word)))),
-            .test_enable (test_mode),
+            .test_enable (scan_en),
             .gclk        (word_clk)
         );
 

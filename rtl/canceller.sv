@@ -39,7 +39,7 @@ module canceller #(
     output logic              hist_ack,
     output logic [31:0]       hist_rdata,
     output logic              event_saturation,
-    input  logic              test_mode
+    input  logic              scan_en
 );
 
     localparam int UNITS = (TAPS - 8) / 8;
@@ -88,7 +88,7 @@ module canceller #(
         clock_gate u_fifo_entry_gate (
             .clk         (clk),
             .enable      (!rst_n || (dc_valid && (fifo_write == 2'(entry)))),
-            .test_enable (test_mode),
+            .test_enable (scan_en),
             .gclk        (fifo_entry_clk)
         );
 
@@ -111,7 +111,7 @@ module canceller #(
     clock_gate u_slot_start_gate (
         .clk         (clk),
         .enable      (!rst_n || slot_start),
-        .test_enable (test_mode),
+        .test_enable (scan_en),
         .gclk        (slot_start_clk)
     );
 
@@ -195,7 +195,7 @@ module canceller #(
     clock_gate u_result_tags_gate (
         .clk         (clk),
         .enable      (!rst_n || stage[8]),
-        .test_enable (test_mode),
+        .test_enable (scan_en),
         .gclk        (result_tags_clk)
     );
 
@@ -274,7 +274,7 @@ module canceller #(
     clock_gate u_increment_gate (
         .clk         (clk),
         .enable      (!coef_rst_n || increment_take),
-        .test_enable (test_mode),
+        .test_enable (scan_en),
         .gclk        (increment_clk)
     );
 
@@ -351,7 +351,7 @@ module canceller #(
             .increment_tap (increment_tap),
             .value_i       (value_i),
             .value_q       (value_q),
-            .test_mode     (test_mode)
+            .scan_en       (scan_en)
         );
     end
 
@@ -388,7 +388,7 @@ module canceller #(
     clock_gate u_coef_rdata_gate (
         .clk         (clk),
         .enable      (!coef_rst_n || read_go),
-        .test_enable (test_mode),
+        .test_enable (scan_en),
         .gclk        (coef_rdata_clk)
     );
 
@@ -524,7 +524,7 @@ module canceller #(
         .hist_addr    (hist_addr),
         .hist_ack     (hist_ack),
         .hist_rdata   (hist_rdata),
-        .test_mode    (test_mode)
+        .scan_en      (scan_en)
     );
 
     // one accumulator for every unit, running in every cycle since idle units give zero products.
@@ -604,7 +604,7 @@ module canceller #(
         clock_gate u_y_load_gate (
             .clk         (clk),
             .enable      (!rst_n || y_load),
-            .test_enable (test_mode),
+            .test_enable (scan_en),
             .gclk        (y_load_clk[part])
         );
     end
@@ -655,7 +655,7 @@ module canceller #(
     clock_gate u_loop_age_gate (
         .clk         (clk),
         .enable      (!rst_n || (stage[9] || y_load || ((loop_age != 4'd0) && (loop_age != 4'd15)))),
-        .test_enable (test_mode),
+        .test_enable (scan_en),
         .gclk        (loop_age_clk)
     );
 

@@ -26,7 +26,7 @@ module carrier_nco (
     output logic [9:0]  mx_phase,
     output logic [1:0]  ref_quadrant,
     output logic        nco_locked,
-    input  logic        test_mode
+    input  logic        scan_en
 );
 
     // sample hand-off. A sample starts in any cycle that is not the second cycle of the previous one.
@@ -85,7 +85,7 @@ module carrier_nco (
         clock_gate u_queue_gate (
             .clk         (clk),
             .enable      (!rst_n || row_push || row_shift),
-            .test_enable (test_mode),
+            .test_enable (scan_en),
             .gclk        (queue_clk)
         );
 
@@ -127,7 +127,7 @@ module carrier_nco (
     clock_gate u_burst_gate (
         .clk         (clk),
         .enable      (!rst_n || burst_sample),
-        .test_enable (test_mode),
+        .test_enable (scan_en),
         .gclk        (burst_clk)
     );
 
@@ -315,7 +315,7 @@ module carrier_nco (
     clock_gate u_step_gate (
         .clk         (clk),
         .enable      (!rst_n || burst_complete || busy),
-        .test_enable (test_mode),
+        .test_enable (scan_en),
         .gclk        (step_clk)
     );
 
@@ -333,7 +333,7 @@ module carrier_nco (
     clock_gate u_product_gate (
         .clk         (clk),
         .enable      (!rst_n || product_load),
-        .test_enable (test_mode),
+        .test_enable (scan_en),
         .gclk        (product_clk)
     );
 
@@ -355,7 +355,7 @@ module carrier_nco (
     clock_gate u_integral_gate (
         .clk         (clk),
         .enable      (!rst_n || (shift_phase && (step[4:0] == cfg_ki_shift))),
-        .test_enable (test_mode),
+        .test_enable (scan_en),
         .gclk        (integral_clk)
     );
 
@@ -370,7 +370,7 @@ module carrier_nco (
     clock_gate u_proportional_gate (
         .clk         (clk),
         .enable      (!rst_n || (shift_phase && (step[4:0] == cfg_kp_shift))),
-        .test_enable (test_mode),
+        .test_enable (scan_en),
         .gclk        (proportional_clk)
     );
 
@@ -456,7 +456,7 @@ module carrier_nco (
     clock_gate u_accumulator_gate (
         .clk         (clk),
         .enable      (!rst_n || advance),
-        .test_enable (test_mode),
+        .test_enable (scan_en),
         .gclk        (accumulator_clk)
     );
 
@@ -472,7 +472,7 @@ module carrier_nco (
     clock_gate u_freq_adj_gate (
         .clk         (clk),
         .enable      (!rst_n || !cfg_nco_enable || apply),
-        .test_enable (test_mode),
+        .test_enable (scan_en),
         .gclk        (freq_adj_clk)
     );
 
@@ -504,7 +504,7 @@ module carrier_nco (
     clock_gate u_lock_count_gate (
         .clk         (clk),
         .enable      (!rst_n || (apply && (!lock_pass || (lock_count != 4'd8)))),
-        .test_enable (test_mode),
+        .test_enable (scan_en),
         .gclk        (lock_count_clk)
     );
 
@@ -576,7 +576,7 @@ module carrier_nco (
     clock_gate u_scaled_real_gate (
         .clk         (clk),
         .enable      (!rst_n || (cfg_pal && busy && (step == 8'd32))),
-        .test_enable (test_mode),
+        .test_enable (scan_en),
         .gclk        (scaled_real_clk)
     );
 
@@ -591,7 +591,7 @@ module carrier_nco (
     clock_gate u_scaled_imaginary_gate (
         .clk         (clk),
         .enable      (!rst_n || (cfg_pal && busy && (step == 8'd64))),
-        .test_enable (test_mode),
+        .test_enable (scan_en),
         .gclk        (scaled_imaginary_clk)
     );
 
@@ -606,7 +606,7 @@ module carrier_nco (
     clock_gate u_previous_gate (
         .clk         (clk),
         .enable      (!rst_n || (cfg_pal && busy && (step == 8'd144) && (negative_count_next != 2'd2))),
-        .test_enable (test_mode),
+        .test_enable (scan_en),
         .gclk        (previous_clk)
     );
 
@@ -713,7 +713,7 @@ module carrier_nco (
     clock_gate u_mix_offset_gate (
         .clk         (clk),
         .enable      (!rst_n || start),
-        .test_enable (test_mode),
+        .test_enable (scan_en),
         .gclk        (mix_offset_clk)
     );
 

@@ -4,6 +4,7 @@ module clock_reset (
     input  logic spi_clk_in,
     input  logic scan_clk,
     input  logic test_mode,
+    input  logic scan_en,
     input  logic rst_n,
     input  logic soft_reset_video,
     input  logic soft_reset_pipeline,
@@ -50,14 +51,14 @@ module clock_reset (
     clock_gate u_lms_clk_gate (
         .clk         (core_clk),
         .enable      (lms_clock_enable),
-        .test_enable (test_mode),
+        .test_enable (scan_en),
         .gclk        (lms_clk)
     );
 
     clock_gate u_avg_clk_gate (
         .clk         (core_clk),
         .enable      (avg_clock_enable),
-        .test_enable (test_mode),
+        .test_enable (scan_en),
         .gclk        (avg_clk)
     );
 

@@ -17,7 +17,7 @@ module coefficient_bank #(
     input  logic [23:0] value_i,
     input  logic [23:0] value_q,
 
-    input  logic        test_mode
+    input  logic        scan_en
 );
 
     // Every coefficient is written by a separate block on a gated clock, which the simulator
@@ -55,14 +55,14 @@ module coefficient_bank #(
         clock_gate u_coef_i_gate (
             .clk         (clk),
             .enable      (!rst_n || load_i[tap]),
-            .test_enable (test_mode),
+            .test_enable (scan_en),
             .gclk        (coef_i_clk)
         );
 
         clock_gate u_coef_q_gate (
             .clk         (clk),
             .enable      (!rst_n || load_q[tap]),
-            .test_enable (test_mode),
+            .test_enable (scan_en),
             .gclk        (coef_q_clk)
         );
 

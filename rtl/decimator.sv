@@ -9,7 +9,7 @@ module decimator (
     output logic [15:0] dc_i,
     output logic [15:0] dc_q,
     output logic [7:0]  dc_tags,
-    input  logic        test_mode
+    input  logic        scan_en
 );
 
     localparam int TAPS = 23;
@@ -62,7 +62,7 @@ module decimator (
         clock_gate u_history_gate (
             .clk         (clk),
             .enable      (!rst_n || shift),
-            .test_enable (test_mode),
+            .test_enable (scan_en),
             .gclk        (history_clk[bank])
         );
     end
@@ -81,7 +81,7 @@ module decimator (
     clock_gate u_sample_gate (
         .clk         (clk),
         .enable      (!rst_n || mx_valid),
-        .test_enable (test_mode),
+        .test_enable (scan_en),
         .gclk        (sample_clk)
     );
 

@@ -169,6 +169,7 @@ module dragonet_core #(
         .spi_clk_in          (spi_clk_in),
         .scan_clk            (scan_clk),
         .test_mode           (test_mode),
+        .scan_en             (scan_en),
         .rst_n               (rst_n),
         .soft_reset_video    (soft_reset_video),
         .soft_reset_pipeline (soft_reset_pipeline),
@@ -198,7 +199,7 @@ module dragonet_core #(
         .in_sample       (in_sample),
         .event_overflow  (event_input_overflow),
         .capture_active  (capture_active),
-        .test_mode       (test_mode)
+        .scan_en         (scan_en)
     );
 
     sync_separator u_sync_separator (
@@ -215,7 +216,7 @@ module dragonet_core #(
         .clamp_gate         (clamp_gate),
         .sync_locked        (sync_locked),
         .event_lock_lost    (event_lock_lost),
-        .test_mode          (test_mode)
+        .scan_en            (scan_en)
     );
 
     carrier_nco u_carrier_nco (
@@ -243,7 +244,7 @@ module dragonet_core #(
         .mx_phase       (mx_phase),
         .ref_quadrant   (ref_quadrant),
         .nco_locked     (nco_locked),
-        .test_mode      (test_mode)
+        .scan_en        (scan_en)
     );
 
     decimator u_decimator (
@@ -257,7 +258,7 @@ module dragonet_core #(
         .dc_i      (dc_i),
         .dc_q      (dc_q),
         .dc_tags   (dc_tags),
-        .test_mode (test_mode)
+        .scan_en   (scan_en)
     );
 
     canceller #(
@@ -298,7 +299,7 @@ module dragonet_core #(
         .hist_ack          (hist_ack),
         .hist_rdata        (hist_rdata),
         .event_saturation  (event_saturation),
-        .test_mode         (test_mode)
+        .scan_en           (scan_en)
     );
 
     lms_engine #(
@@ -400,7 +401,7 @@ module dragonet_core #(
         .ip_i      (ip_i),
         .ip_q      (ip_q),
         .ip_tags   (ip_tags),
-        .test_mode (test_mode)
+        .scan_en   (scan_en)
     );
 
     remixer u_remixer (
@@ -416,7 +417,7 @@ module dragonet_core #(
         .rm_valid        (rm_valid),
         .rm_data         (rm_data),
         .rm_flags        (rm_flags),
-        .test_mode       (test_mode)
+        .scan_en         (scan_en)
     );
 
     video_output u_video_output (
@@ -435,7 +436,7 @@ module dragonet_core #(
         .vout_field       (vout_field),
         .output_started   (output_started),
         .event_error      (event_output_error),
-        .test_mode        (test_mode)
+        .scan_en          (scan_en)
     );
 
     spi_port u_spi_port (
@@ -450,7 +451,7 @@ module dragonet_core #(
         .req_wdata      (spi_req_wdata),
         .ack_toggle     (spi_ack_toggle),
         .ack_rdata      (spi_ack_rdata),
-        .test_mode      (test_mode)
+        .scan_en        (scan_en)
     );
 
     register_file #(
@@ -521,7 +522,7 @@ module dragonet_core #(
         .avgmem_ack           (avgmem_ack),
         .avgmem_rdata         (avgmem_rdata),
         .irq                  (irq),
-        .test_mode            (test_mode)
+        .scan_en              (scan_en)
     );
 
     // scan chains are stitched after placement

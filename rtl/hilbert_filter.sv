@@ -4,7 +4,7 @@ module hilbert_filter (
     input  logic [6:1]         stage,
     input  logic signed [17:0] sample,
     output logic signed [32:0] result,
-    input  logic               test_mode
+    input  logic               scan_en
 );
 
     // the rows are written by blocks of their own on two gated clocks
@@ -34,14 +34,14 @@ module hilbert_filter (
     clock_gate u_im_newer_gate (
         .clk         (clk),
         .enable      (!rst_n || stage[4]),
-        .test_enable (test_mode),
+        .test_enable (scan_en),
         .gclk        (im_newer_clk)
     );
 
     clock_gate u_im_older_gate (
         .clk         (clk),
         .enable      (!rst_n || stage[4]),
-        .test_enable (test_mode),
+        .test_enable (scan_en),
         .gclk        (im_older_clk)
     );
 
@@ -70,7 +70,7 @@ module hilbert_filter (
     clock_gate u_re_history_gate (
         .clk         (clk),
         .enable      (!rst_n || stage[6]),
-        .test_enable (test_mode),
+        .test_enable (scan_en),
         .gclk        (re_history_clk)
     );
 

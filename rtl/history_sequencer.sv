@@ -21,7 +21,7 @@ module history_sequencer #(
     output logic                hist_ack,
     output logic [31:0]         hist_rdata,
 
-    input  logic                test_mode
+    input  logic                scan_en
 );
 
     localparam int WINDOW = (TAPS - 8) / 2;
@@ -38,7 +38,7 @@ module history_sequencer #(
     clock_gate u_slot_start_gate (
         .clk         (clk),
         .enable      (!rst_n || slot_start),
-        .test_enable (test_mode),
+        .test_enable (scan_en),
         .gclk        (slot_start_clk)
     );
 

@@ -15,7 +15,7 @@ module interpolator (
     /* verilator lint_off MULTIDRIVEN */
     output logic [7:0]  ip_tags,
     /* verilator lint_on MULTIDRIVEN */
-    input  logic        test_mode
+    input  logic        scan_en
 );
 
     localparam logic [3:0] STEP_IDLE = 4'd0;
@@ -88,21 +88,21 @@ module interpolator (
     clock_gate u_history_i_gate (
         .clk         (clk),
         .enable      (!rst_n || y_valid),
-        .test_enable (test_mode),
+        .test_enable (scan_en),
         .gclk        (history_i_clk)
     );
 
     clock_gate u_history_q_gate (
         .clk         (clk),
         .enable      (!rst_n || y_valid),
-        .test_enable (test_mode),
+        .test_enable (scan_en),
         .gclk        (history_q_clk)
     );
 
     clock_gate u_tag_gate (
         .clk         (clk),
         .enable      (!rst_n || y_valid),
-        .test_enable (test_mode),
+        .test_enable (scan_en),
         .gclk        (tag_clk)
     );
 
@@ -274,14 +274,14 @@ module interpolator (
     clock_gate u_total_i_gate (
         .clk         (clk),
         .enable      (!rst_n || (sum_valid && !sum_q)),
-        .test_enable (test_mode),
+        .test_enable (scan_en),
         .gclk        (total_i_clk)
     );
 
     clock_gate u_total_q_gate (
         .clk         (clk),
         .enable      (!rst_n || (sum_valid && sum_q)),
-        .test_enable (test_mode),
+        .test_enable (scan_en),
         .gclk        (total_q_clk)
     );
 
@@ -317,7 +317,7 @@ module interpolator (
     clock_gate u_output_gate (
         .clk         (clk),
         .enable      (!rst_n || (y_valid || step == 4'd5)),
-        .test_enable (test_mode),
+        .test_enable (scan_en),
         .gclk        (output_clk)
     );
 

@@ -72,7 +72,7 @@ module register_file #(
 
     output logic        irq,
 
-    input  logic        test_mode
+    input  logic        scan_en
 );
 
     // register indices
@@ -199,7 +199,7 @@ module register_file #(
     clock_gate u_decode_gate (
         .clk         (clk),
         .enable      (!rst_n || state == DECODE),
-        .test_enable (test_mode),
+        .test_enable (scan_en),
         .gclk        (decode_clk)
     );
 
@@ -295,7 +295,7 @@ module register_file #(
     clock_gate u_answer_gate (
         .clk         (clk),
         .enable      (!rst_n || answer_load),
-        .test_enable (test_mode),
+        .test_enable (scan_en),
         .gclk        (answer_clk)
     );
 
@@ -385,7 +385,7 @@ module register_file #(
     clock_gate u_control_gate (
         .clk         (clk),
         .enable      (!rst_n || (register_write && register_index == REG_CONTROL)),
-        .test_enable (test_mode),
+        .test_enable (scan_en),
         .gclk        (control_clk)
     );
 
@@ -410,7 +410,7 @@ module register_file #(
     clock_gate u_interrupt_enable_gate (
         .clk         (clk),
         .enable      (!rst_n || (register_write && register_index == REG_IRQ_ENABLE)),
-        .test_enable (test_mode),
+        .test_enable (scan_en),
         .gclk        (interrupt_enable_clk)
     );
 
@@ -425,7 +425,7 @@ module register_file #(
     clock_gate u_burst_phasor_gate (
         .clk         (clk),
         .enable      (!rst_n || (register_write && register_index == REG_BURST_PHASOR)),
-        .test_enable (test_mode),
+        .test_enable (scan_en),
         .gclk        (burst_phasor_clk)
     );
 
@@ -442,7 +442,7 @@ module register_file #(
     clock_gate u_nco_frequency_gate (
         .clk         (clk),
         .enable      (!rst_n || (register_write && register_index == REG_NCO_FREQ)),
-        .test_enable (test_mode),
+        .test_enable (scan_en),
         .gclk        (nco_frequency_clk)
     );
 
@@ -457,7 +457,7 @@ module register_file #(
     clock_gate u_nco_gain_gate (
         .clk         (clk),
         .enable      (!rst_n || (register_write && register_index == REG_NCO_GAIN)),
-        .test_enable (test_mode),
+        .test_enable (scan_en),
         .gclk        (nco_gain_clk)
     );
 
@@ -474,7 +474,7 @@ module register_file #(
     clock_gate u_lms_step_gate (
         .clk         (clk),
         .enable      (!rst_n || (register_write && register_index == REG_LMS_STEP)),
-        .test_enable (test_mode),
+        .test_enable (scan_en),
         .gclk        (lms_step_clk)
     );
 
@@ -491,7 +491,7 @@ module register_file #(
     clock_gate u_window_gate (
         .clk         (clk),
         .enable      (!rst_n || (register_write && register_index == REG_WINDOW)),
-        .test_enable (test_mode),
+        .test_enable (scan_en),
         .gclk        (window_clk)
     );
 
@@ -508,7 +508,7 @@ module register_file #(
     clock_gate u_reference_line_gate (
         .clk         (clk),
         .enable      (!rst_n || (register_write && register_index == REG_REF_LINE)),
-        .test_enable (test_mode),
+        .test_enable (scan_en),
         .gclk        (reference_line_clk)
     );
 
@@ -523,7 +523,7 @@ module register_file #(
     clock_gate u_reference_position_gate (
         .clk         (clk),
         .enable      (!rst_n || (register_write && register_index == REG_REF_POSITION)),
-        .test_enable (test_mode),
+        .test_enable (scan_en),
         .gclk        (reference_position_clk)
     );
 
@@ -540,7 +540,7 @@ module register_file #(
     clock_gate u_reference_average_gate (
         .clk         (clk),
         .enable      (!rst_n || (register_write && register_index == REG_REF_AVERAGE)),
-        .test_enable (test_mode),
+        .test_enable (scan_en),
         .gclk        (reference_average_clk)
     );
 
@@ -557,7 +557,7 @@ module register_file #(
     clock_gate u_sync_gate (
         .clk         (clk),
         .enable      (!rst_n || (register_write && register_index == REG_SYNC)),
-        .test_enable (test_mode),
+        .test_enable (scan_en),
         .gclk        (sync_clk)
     );
 
@@ -574,7 +574,7 @@ module register_file #(
     clock_gate u_saturation_limit_gate (
         .clk         (clk),
         .enable      (!rst_n || (register_write && register_index == REG_SAT_LIMIT)),
-        .test_enable (test_mode),
+        .test_enable (scan_en),
         .gclk        (saturation_limit_clk)
     );
 
@@ -589,7 +589,7 @@ module register_file #(
     clock_gate u_scratch_gate (
         .clk         (clk),
         .enable      (!rst_n || (register_write && register_index == REG_SCRATCH)),
-        .test_enable (test_mode),
+        .test_enable (scan_en),
         .gclk        (scratch_clk)
     );
 
@@ -640,7 +640,7 @@ module register_file #(
     clock_gate u_video_reset_count_gate (
         .clk         (clk),
         .enable      (!rst_n || video_reset_start || (soft_reset_video && video_reset_count != 5'd0)),
-        .test_enable (test_mode),
+        .test_enable (scan_en),
         .gclk        (video_reset_count_clk)
     );
 
@@ -657,7 +657,7 @@ module register_file #(
     clock_gate u_pipeline_reset_count_gate (
         .clk         (clk),
         .enable      (!rst_n || pipeline_reset_start || (soft_reset_pipeline && pipeline_reset_count != 5'd0)),
-        .test_enable (test_mode),
+        .test_enable (scan_en),
         .gclk        (pipeline_reset_count_clk)
     );
 
@@ -680,7 +680,7 @@ module register_file #(
     clock_gate u_saturation_count_gate (
         .clk         (clk),
         .enable      (!rst_n || (event_saturation && !sat_count_full) || saturation_count_clear),
-        .test_enable (test_mode),
+        .test_enable (scan_en),
         .gclk        (saturation_count_clk)
     );
 

@@ -17,7 +17,7 @@ module remixer (
     output logic        rm_valid,
     output logic [9:0]  rm_data,
     output logic [2:0]  rm_flags,
-    input  logic        test_mode
+    input  logic        scan_en
 );
 
     // ip sample m is paired with mixer sample m - REMIX_DELAY
@@ -82,7 +82,7 @@ module remixer (
         clock_gate u_phase_entry_gate (
             .clk         (clk),
             .enable      (!rst_n || (mx_valid && write_index == 6'(entry))),
-            .test_enable (test_mode),
+            .test_enable (scan_en),
             .gclk        (phase_entry_clk)
         );
 
@@ -98,7 +98,7 @@ module remixer (
     clock_gate u_write_index_gate (
         .clk         (clk),
         .enable      (!rst_n || mx_valid),
-        .test_enable (test_mode),
+        .test_enable (scan_en),
         .gclk        (write_index_clk)
     );
 
@@ -129,7 +129,7 @@ module remixer (
     clock_gate u_read_index_gate (
         .clk         (clk),
         .enable      (!rst_n || stage[2]),
-        .test_enable (test_mode),
+        .test_enable (scan_en),
         .gclk        (read_index_clk)
     );
 
@@ -221,14 +221,14 @@ module remixer (
         .stage     (stage[7:2]),
         .sample    (rotation[27:10]),
         .result    (value),
-        .test_mode (test_mode)
+        .scan_en   (scan_en)
     );
 
     // flags of ip sample n - 7, taken from their line in stage 3 and carried to stage 9
     clock_gate u_flag_history_gate (
         .clk         (clk),
         .enable      (!rst_n || stage[3]),
-        .test_enable (test_mode),
+        .test_enable (scan_en),
         .gclk        (flag_history_clk)
     );
 
@@ -273,7 +273,7 @@ module remixer (
     clock_gate u_output_gate (
         .clk         (clk),
         .enable      (!rst_n || stage[9]),
-        .test_enable (test_mode),
+        .test_enable (scan_en),
         .gclk        (output_clk)
     );
 

@@ -13,7 +13,7 @@ module spi_port (
     // verilator lint_on MULTIDRIVEN
     input  logic        ack_toggle,
     input  logic [31:0] ack_rdata,
-    input  logic        test_mode
+    input  logic        scan_en
 );
 
     localparam logic [5:0] LAST_ADDRESS_BIT = 6'd15;
@@ -103,7 +103,7 @@ module spi_port (
     clock_gate u_request_gate (
         .clk         (spi_clk),
         .enable      (issue_read || issue_write),
-        .test_enable (test_mode),
+        .test_enable (scan_en),
         .gclk        (request_clk)
     );
 
@@ -126,7 +126,7 @@ module spi_port (
     clock_gate u_write_data_gate (
         .clk         (spi_clk),
         .enable      (issue_write),
-        .test_enable (test_mode),
+        .test_enable (scan_en),
         .gclk        (write_data_clk)
     );
 

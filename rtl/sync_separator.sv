@@ -12,7 +12,7 @@ module sync_separator (
     output logic       clamp_gate,
     output logic       sync_locked,
     output logic       event_lock_lost,
-    input  logic       test_mode
+    input  logic       scan_en
 );
 
     // slicer
@@ -58,7 +58,7 @@ module sync_separator (
     clock_gate u_slice_gate (
         .clk         (clk),
         .enable      (!rst_n || in_valid),
-        .test_enable (test_mode),
+        .test_enable (scan_en),
         .gclk        (slice_clk)
     );
 
@@ -88,7 +88,7 @@ module sync_separator (
     clock_gate u_gap_count_gate (
         .clk         (clk),
         .enable      (!rst_n || gap_count_load),
-        .test_enable (test_mode),
+        .test_enable (scan_en),
         .gclk        (gap_count_clk)
     );
 
@@ -106,7 +106,7 @@ module sync_separator (
     clock_gate u_low_count_gate (
         .clk         (clk),
         .enable      (!rst_n || low_count_load),
-        .test_enable (test_mode),
+        .test_enable (scan_en),
         .gclk        (low_count_clk)
     );
 
@@ -309,7 +309,7 @@ module sync_separator (
     clock_gate u_field_start_gate (
         .clk         (clk),
         .enable      (!rst_n || (slice_valid && field_start)),
-        .test_enable (test_mode),
+        .test_enable (scan_en),
         .gclk        (field_start_clk)
     );
 
@@ -327,7 +327,7 @@ module sync_separator (
     clock_gate u_line_number_gate (
         .clk         (clk),
         .enable      (!rst_n || line_number_load),
-        .test_enable (test_mode),
+        .test_enable (scan_en),
         .gclk        (line_number_clk)
     );
 
@@ -347,7 +347,7 @@ module sync_separator (
     clock_gate u_flywheel_gate (
         .clk         (clk),
         .enable      (!rst_n || slice_valid),
-        .test_enable (test_mode),
+        .test_enable (scan_en),
         .gclk        (flywheel_clk)
     );
 
@@ -420,7 +420,7 @@ module sync_separator (
     clock_gate u_output_gate (
         .clk         (clk),
         .enable      (!rst_n || flywheel_valid),
-        .test_enable (test_mode),
+        .test_enable (scan_en),
         .gclk        (output_clk)
     );
 

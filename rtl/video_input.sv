@@ -10,7 +10,7 @@ module video_input (
     output logic [9:0] in_sample,
     output logic       event_overflow,
     output logic       capture_active,
-    input  logic       test_mode
+    input  logic       scan_en
 );
 
     // capture at the pads
@@ -92,7 +92,7 @@ module video_input (
         .rd_data   (read_data),
         .rd_empty  (read_empty),
         .rd_level  (read_level),
-        .test_mode (test_mode)
+        .scan_en   (scan_en)
     );
 
     // Words read while the write side is stopped are left over from before a reset of one
@@ -127,7 +127,7 @@ module video_input (
     clock_gate u_read_sample_gate (
         .clk         (core_clk),
         .enable      (!core_rst_n || !read_empty),
-        .test_enable (test_mode),
+        .test_enable (scan_en),
         .gclk        (read_sample_clk)
     );
 
@@ -143,7 +143,7 @@ module video_input (
     clock_gate u_in_sample_gate (
         .clk         (core_clk),
         .enable      (!core_rst_n || read_valid),
-        .test_enable (test_mode),
+        .test_enable (scan_en),
         .gclk        (in_sample_clk)
     );
 

@@ -14,7 +14,7 @@ module video_output (
     output logic       vout_field,
     output logic       output_started,
     output logic       event_error,
-    input  logic       test_mode
+    input  logic       scan_en
 );
 
     localparam int START_LEVEL = 4;
@@ -151,7 +151,7 @@ module video_output (
         .rd_data   (read_word),
         .rd_empty  (fifo_empty),
         .rd_level  (read_level),
-        .test_mode (test_mode)
+        .scan_en   (scan_en)
     );
 
     // vid side
@@ -192,7 +192,7 @@ module video_output (
     clock_gate u_start_count_gate (
         .clk         (vid_clk),
         .enable      (!vid_rst_n || (capture_active && start_count != 6'(START_DELAY))),
-        .test_enable (test_mode),
+        .test_enable (scan_en),
         .gclk        (start_count_clk)
     );
 

@@ -33,7 +33,7 @@ module tb_back_end;
         .ip_i      (ip_i),
         .ip_q      (ip_q),
         .ip_tags   (ip_tags),
-        .test_mode (1'b0)
+        .scan_en   (1'b0)
     );
 
     remixer u_remixer (
@@ -49,7 +49,7 @@ module tb_back_end;
         .rm_valid (rm_valid),
         .rm_data  (rm_data),
         .rm_flags (rm_flags),
-        .test_mode (1'b0)
+        .scan_en   (1'b0)
     );
 
     always #(CORE_PERIOD / 2) clk = !clk;

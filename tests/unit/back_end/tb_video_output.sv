@@ -36,7 +36,7 @@ module tb_video_output;
         .vout_field     (vout_field),
         .output_started (output_started),
         .event_error    (event_error),
-        .test_mode      (1'b0)
+        .scan_en        (1'b0)
     );
 
     always #(CORE_PERIOD / 2) core_clk = !core_clk;

@@ -82,7 +82,7 @@ module tb_canceller;
         .hist_ack          (hist_ack),
         .hist_rdata        (hist_rdata),
         .event_saturation  (event_saturation),
-        .test_mode         (1'b0)
+        .scan_en           (1'b0)
     );
 
     int errors = 0;

@@ -46,7 +46,7 @@ module fifo_lane #(
         .rd_data   (rd_data),
         .rd_empty  (rd_empty),
         .rd_level  (rd_level),
-        .test_mode (1'b0)
+        .scan_en   (1'b0)
     );
 
     initial begin

@@ -32,6 +32,7 @@ module tb_control;
     logic scan_clk = 1'b0;
     logic scan_clk_run = 1'b0;
     logic test_mode = 1'b0;
+    logic scan_en = 1'b0;
     logic rst_n = 1'b1;
 
     logic spi_cs_n = 1'b1;
@@ -150,6 +151,7 @@ module tb_control;
         .spi_clk_in          (spi_clk_in),
         .scan_clk            (scan_clk),
         .test_mode           (test_mode),
+        .scan_en             (scan_en),
         .rst_n               (rst_n),
         .soft_reset_video    (soft_reset_video),
         .soft_reset_pipeline (soft_reset_pipeline),
@@ -179,7 +181,7 @@ module tb_control;
         .req_wdata  (port_req_wdata),
         .ack_toggle (ack_toggle),
         .ack_rdata  (ack_rdata),
-        .test_mode  (test_mode)
+        .scan_en    (scan_en)
     );
 
     // the direct path reaches the register file without the SPI port, for accesses closer than a frame
@@ -254,7 +256,7 @@ module tb_control;
         .avgmem_ack           (avgmem_ack),
         .avgmem_rdata         (avgmem_rdata),
         .irq                  (irq),
-        .test_mode            (test_mode)
+        .scan_en              (scan_en)
     );
 
     // memory window stand-ins
@@ -757,21 +759,48 @@ module tb_control;
         expect_gate_edges("soft video reset", start, expected);
     endtask
 
-    // test mode: every clock is scan_clk, the gates are open and the resets follow the pad
+    // test mode: every clock is scan_clk, the gates are open in shift and the resets follow the pad
     task automatic check_test_mode();
         #100;
         test_mode = 1'b1;
+        scan_en = 1'b1;
         scan_clk_run = 1'b1;
         repeat (20) begin
             #7;
             checks++;
             if (core_clk !== scan_clk || vid_clk !== scan_clk || spi_clk !== scan_clk || lms_clk !== scan_clk || avg_clk !== scan_clk) begin
-                fail("a clock does not follow scan_clk in test mode");
+                fail("a clock does not follow scan_clk in shift");
             end
             if (gate_clocks !== {GATES{scan_clk}}) begin
-                fail($sformatf("register gate clocks %05h do not follow scan_clk %0d in test mode", gate_clocks, scan_clk));
+                fail($sformatf("register gate clocks %05h do not follow scan_clk %0d in shift", gate_clocks, scan_clk));
             end
         end
+
+        // capture: scan_en low, so the domain gates follow their enables
+        @(negedge scan_clk);
+        scan_en = 1'b0;
+        lms_clock_enable = 1'b1;
+        avg_clock_enable = 1'b0;
+        repeat (20) begin
+            #7;
+            checks++;
+            if (core_clk !== scan_clk || lms_clk !== scan_clk || avg_clk !== 1'b0) begin
+                fail($sformatf("capture with the LMS enable high: lms_clk %0d avg_clk %0d scan_clk %0d", lms_clk, avg_clk, scan_clk));
+            end
+        end
+        @(negedge scan_clk);
+        lms_clock_enable = 1'b0;
+        avg_clock_enable = 1'b1;
+        repeat (20) begin
+            #7;
+            checks++;
+            if (lms_clk !== 1'b0 || avg_clk !== scan_clk) begin
+                fail($sformatf("capture with the averager enable high: lms_clk %0d avg_clk %0d scan_clk %0d", lms_clk, avg_clk, scan_clk));
+            end
+        end
+        @(negedge scan_clk);
+        avg_clock_enable = 1'b0;
+        scan_en = 1'b1;
         rst_n = 1'b0;
         #1;
         check_equal("resets low in test mode", {27'd0, core_rst_n, pipe_rst_n, video_core_rst_n, video_vid_rst_n, spi_rst_n}, 32'd0);
@@ -781,6 +810,7 @@ module tb_control;
         #100;
         scan_clk_run = 1'b0;
         #100;
+        scan_en = 1'b0;
         test_mode = 1'b0;
         #100;
     endtask

@@ -25,7 +25,7 @@ module decimator_tb;
         .dc_i      (dc_i),
         .dc_q      (dc_q),
         .dc_tags   (dc_tags),
-        .test_mode (1'b0)
+        .scan_en   (1'b0)
     );
 
     string vectors;

@@ -57,7 +57,7 @@ module front_end_tb;
         .clamp_gate         (clamp_gate),
         .sync_locked        (sync_locked),
         .event_lock_lost    (event_lock_lost),
-        .test_mode          (1'b0)
+        .scan_en            (1'b0)
     );
 
     carrier_nco u_carrier_nco (
@@ -85,7 +85,7 @@ module front_end_tb;
         .mx_phase       (mx_phase),
         .ref_quadrant   (ref_quadrant),
         .nco_locked     (nco_locked),
-        .test_mode      (1'b0)
+        .scan_en        (1'b0)
     );
 
     decimator u_decimator (
@@ -99,7 +99,7 @@ module front_end_tb;
         .dc_i      (dc_i),
         .dc_q      (dc_q),
         .dc_tags   (dc_tags),
-        .test_mode (1'b0)
+        .scan_en   (1'b0)
     );
 
     // zero taps: y is the decimator output a few cycles later

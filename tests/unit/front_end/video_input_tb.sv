@@ -37,7 +37,7 @@ module video_input_tb;
         .in_sample      (in_sample),
         .event_overflow (event_overflow),
         .capture_active (),
-        .test_mode      (1'b0)
+        .scan_en        (1'b0)
     );
 
     int errors;
