@@ -7,6 +7,6 @@ foreach liberty $::env(LAYOUT_LIBS) {
 read_verilog $::env(ECO_BASE_NETLIST)
 link_design dragonet_chip
 
-source $::env(DRAGONET_FLOW)/eco_patch.tcl
+source $::env(ECO_PATCH)
 
 write_verilog $::env(ECO_NETLIST)

@@ -183,7 +183,7 @@ eco-logical: $(ECO_NETLIST)
 $(ECO_NETLIST): $(FLOW_NETLIST) $(addprefix $(FLOW_ROOT)/flow/,eco_patch.tcl eco_logical.tcl)
 	mkdir -p $(dir $@)
 	LAYOUT_LEFS="$(FLOW_LEFS)" LAYOUT_LIBS="$(EQUIV_LIBS)" ECO_BASE_NETLIST=$(FLOW_NETLIST) ECO_NETLIST=$@ \
-		DRAGONET_FLOW=$(FLOW_ROOT)/flow $(PNR_SESSION) $(FLOW_ROOT)/flow/eco_logical.tcl \
+		ECO_PATCH=$(FLOW_ROOT)/flow/eco_patch.tcl DRAGONET_FLOW=$(FLOW_ROOT)/flow $(PNR_SESSION) $(FLOW_ROOT)/flow/eco_logical.tcl \
 		> $(dir $@)/logical.log 2>&1 || (tail -20 $(dir $@)/logical.log; rm -f $@; exit 1)
 	grep '^eco patch' $(dir $@)/logical.log
 
@@ -217,11 +217,49 @@ eco-patch-bad: $(FLOW_NETLIST) $(ECO_NETLIST)
 	for case in $(ECO_PATCH_BAD_CASES); do \
 		name=$${case%%:*}; message=$${case#*:}; \
 		LAYOUT_LEFS="$(FLOW_LEFS)" LAYOUT_LIBS="$(EQUIV_LIBS)" ECO_BASE_NETLIST=$(ECO_BAD_NETLISTS)/$$name.v \
-			ECO_NETLIST=$(ECO_BAD_NETLISTS)/$$name.out.v DRAGONET_FLOW=$(FLOW_ROOT)/flow \
+			ECO_NETLIST=$(ECO_BAD_NETLISTS)/$$name.out.v ECO_PATCH=$(FLOW_ROOT)/flow/eco_patch.tcl DRAGONET_FLOW=$(FLOW_ROOT)/flow \
 			$(PNR_SESSION) $(FLOW_ROOT)/flow/eco_logical.tcl > $(ECO_BAD_NETLISTS)/$$name.log 2>&1; \
 		if [ -f $(ECO_BAD_NETLISTS)/$$name.out.v ] || ! grep -q "$$message" $(ECO_BAD_NETLISTS)/$$name.log; then \
 			echo "eco-patch-bad: $$name was not stopped"; exit 1; fi; \
 		echo "eco-patch-bad: $$name stopped: $$(grep -o 'eco patch: .*' $(ECO_BAD_NETLISTS)/$$name.log | head -1)"; \
+	done
+
+# logical ECO of release 1.3: the test enable patch on release 1.2's logical ECO, every SCE on
+# the scan_en pad net
+SCAN_NETLIST = $(BUILD)/eco/scan_logical.v
+
+.PHONY: eco-scan-logical eco-scan-patch-bad
+
+eco-scan-logical: $(SCAN_NETLIST)
+
+$(SCAN_NETLIST): $(ECO_NETLIST) $(addprefix $(FLOW_ROOT)/flow/,eco_scan_patch.tcl eco_logical.tcl)
+	mkdir -p $(dir $@)
+	LAYOUT_LEFS="$(FLOW_LEFS)" LAYOUT_LIBS="$(EQUIV_LIBS)" ECO_BASE_NETLIST=$(ECO_NETLIST) ECO_NETLIST=$@ \
+		ECO_PATCH=$(FLOW_ROOT)/flow/eco_scan_patch.tcl $(PNR_SESSION) $(FLOW_ROOT)/flow/eco_logical.tcl \
+		> $(dir $@)/scan_logical.log 2>&1 || (tail -20 $(dir $@)/scan_logical.log; rm -f $@; exit 1)
+	grep '^eco scan patch' $(dir $@)/scan_logical.log
+
+# The test enable patch on three bad netlists, each of which must stop it with its own message:
+# one that holds the patch already, one with a gate's SCE on a register's output, and one with a
+# gate's SCE behind an inverter of test_mode.
+SCAN_BAD_NETLISTS = $(BUILD)/eco/scan_bad
+SCAN_BAD_GATE = u_core.u_spi_port.u_request_gate.gate_cell
+SCAN_PATCH_BAD_CASES = twice:'the patch is applied already' \
+	other:'not to pad_test_mode' inverted:'1 inversions from pad_test_mode'
+
+eco-scan-patch-bad: $(ECO_NETLIST) $(SCAN_NETLIST)
+	mkdir -p $(SCAN_BAD_NETLISTS)
+	cp $(SCAN_NETLIST) $(SCAN_BAD_NETLISTS)/twice.v
+	$(PYTHON) tests/cases/scan_patch_bad.py --netlist $(ECO_NETLIST) --gate '$(SCAN_BAD_GATE)' \
+		--other $(SCAN_BAD_NETLISTS)/other.v --inverted $(SCAN_BAD_NETLISTS)/inverted.v
+	for case in $(SCAN_PATCH_BAD_CASES); do \
+		name=$${case%%:*}; message=$${case#*:}; \
+		LAYOUT_LEFS="$(FLOW_LEFS)" LAYOUT_LIBS="$(EQUIV_LIBS)" ECO_BASE_NETLIST=$(SCAN_BAD_NETLISTS)/$$name.v \
+			ECO_NETLIST=$(SCAN_BAD_NETLISTS)/$$name.out.v ECO_PATCH=$(FLOW_ROOT)/flow/eco_scan_patch.tcl \
+			$(PNR_SESSION) $(FLOW_ROOT)/flow/eco_logical.tcl > $(SCAN_BAD_NETLISTS)/$$name.log 2>&1; \
+		if [ -f $(SCAN_BAD_NETLISTS)/$$name.out.v ] || ! grep -q "$$message" $(SCAN_BAD_NETLISTS)/$$name.log; then \
+			echo "eco-scan-patch-bad: $$name was not stopped"; exit 1; fi; \
+		echo "eco-scan-patch-bad: $$name stopped: $$(grep -o 'eco scan patch: .*' $(SCAN_BAD_NETLISTS)/$$name.log | head -1)"; \
 	done
 
 # function ECO of release 1.2 and the spare cells, on the base after its hold ECO

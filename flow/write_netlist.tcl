@@ -12,9 +12,11 @@ foreach liberty $::env(LAYOUT_LIBS) {
     read_liberty $liberty
 }
 
-# the function patch of release 1.2, where the layout is the base's
-if {[info exists ::env(ECO_PATCH)] && $::env(ECO_PATCH) ne ""} {
-    source $::env(ECO_PATCH)
+# the patches of the later releases, where the layout is the base's
+if {[info exists ::env(ECO_PATCH)]} {
+    foreach patch $::env(ECO_PATCH) {
+        source $patch
+    }
 }
 
 # pad fillers, corners and bond pads have no timing model and carry no logic
