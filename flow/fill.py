@@ -91,6 +91,8 @@ def main():
     parser.add_argument("--seal", help="GDS of the seal ring, copied flat into the top cell")
     parser.add_argument("--output", required=True)
     parser.add_argument("--layers", nargs="*", help="metal layers to fill, all if not given")
+    parser.add_argument("--keep-fill", help="GDS whose fill stays on every layer that --layers does not name, "
+                        "in place of new device fill and of new fill there")
     parser.add_argument("--device", type=float, nargs=2, default=(4.9, 6.1), metavar=("SIZE", "PITCH"),
                         help="Activ and GatPoly fill squares")
     arguments = parser.parse_args()
@@ -115,6 +117,24 @@ def main():
             info = seal.get_info(index)
             top.shapes(layout.layer(info.layer, info.datatype)).insert(seal_top.shapes(index))
         note("seal ring")
+
+    # An ECO that changed only some metal layers keeps the earlier fill on all others. Layers
+    # given to --layers that are not fill layers (vias) need nothing.
+    if arguments.keep_fill:
+        if not arguments.layers:
+            sys.exit("--keep-fill needs --layers")
+        refill = {METALS[name] for name in arguments.layers if name in METALS}
+        earlier = db.Layout()
+        earlier.read(arguments.keep_fill)
+        earlier_top = earlier.cell(arguments.top)
+        if earlier_top is None:
+            sys.exit(f"no cell {arguments.top} in {arguments.keep_fill}")
+        for index in earlier.layer_indexes():
+            info = earlier.get_info(index)
+            if info.datatype == FILLER and info.layer not in refill:
+                top.shapes(layout.layer(info.layer, FILLER)).insert(earlier_top.shapes(index))
+                note(f"kept fill of layer {info.layer}: {earlier_top.shapes(index).size()} shapes")
+        note(f"filled again: {' '.join(name for name in METALS if name in arguments.layers)}")
 
     # fill keeps 5 um from the seal ring and stays inside it
     seal_shapes = db.Region()
@@ -145,15 +165,16 @@ def main():
 
     # Activ and GatPoly squares alternate like a checkerboard, 1.2 um apart, so that each layer
     # gets about a third of the free area and every poly square keeps 1.1 um from Activ fill
-    size, pitch = arguments.device
-    device_room = room - outlines.sized(round(1.1 / dbu))
-    steps = (2 * pitch, 2 * pitch)
-    count = add_fill(layout, top, device_room, ACTIV, size, steps, [(0, 0), (pitch, pitch)])
-    note(f"Activ fill {count}")
-    activ_fill = db.Region(top.shapes(layout.layer(ACTIV, FILLER)))
-    poly_room = device_room - activ_fill.sized(round(1.1 / dbu))
-    count = add_fill(layout, top, poly_room, GATPOLY, size, steps, [(pitch, 0), (0, pitch)])
-    note(f"GatPoly fill {count}")
+    if not arguments.keep_fill:
+        size, pitch = arguments.device
+        device_room = room - outlines.sized(round(1.1 / dbu))
+        steps = (2 * pitch, 2 * pitch)
+        count = add_fill(layout, top, device_room, ACTIV, size, steps, [(0, 0), (pitch, pitch)])
+        note(f"Activ fill {count}")
+        activ_fill = db.Region(top.shapes(layout.layer(ACTIV, FILLER)))
+        poly_room = device_room - activ_fill.sized(round(1.1 / dbu))
+        count = add_fill(layout, top, poly_room, GATPOLY, size, steps, [(pitch, 0), (0, pitch)])
+        note(f"GatPoly fill {count}")
 
     # metal squares clear of drawn metal, pins and blocks
     store = db.DeepShapeStore()

@@ -6,6 +6,8 @@ FLOW_RESULTS = $(FLOW_BUILD)/results/ihp-sg13g2/dragonet/base
 FLOW_REPORTS = $(FLOW_BUILD)/reports/ihp-sg13g2/dragonet/base
 ECO_RESULTS = $(FLOW_BUILD)/results/ihp-sg13g2/dragonet/eco
 ECO_REPORTS = $(FLOW_BUILD)/reports/ihp-sg13g2/dragonet/eco
+SCAN_RESULTS = $(FLOW_BUILD)/results/ihp-sg13g2/dragonet/scan
+FINAL_RESULTS = $(SCAN_RESULTS)
 PYTHON ?= python3
 LAYOUT_PYTHON ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),$(PYTHON))
 
@@ -32,8 +34,8 @@ FLOORPLAN_INPUTS = $(FLOW_NETLIST) $(FLOW_SDC) $(FLOW_BUILD)/floorplan.mk \
 PLACE_INPUTS = $(FLOW_RESULTS)/2_floorplan.odb \
 	$(addprefix $(FLOW_ROOT)/flow/,scan_stitch.tcl place_repair.tcl place_report.tcl)
 
-# Release 1.2 is an ECO on the routed layout of release 1.1, so the layout starts from 1.1's
-# synthesized netlist and not from the RTL.
+# Release 1.2 is an ECO on the routed layout of release 1.1, and release 1.3 a metal-only ECO on
+# that of 1.2, so the layout starts from 1.1's synthesized netlist and not from the RTL.
 BASE_NETLIST_SOURCE = $(FLOW_ROOT)/flow/base/dragonet_chip_1.1.v.gz
 
 $(FLOW_BUILD)/base_netlist.v: $(BASE_NETLIST_SOURCE)
@@ -147,28 +149,18 @@ $(FLOW_RESULTS)/6_final.def: $(FLOW_RESULTS)/5_4_eco.odb
 	cp $(FLOW_RESULTS)/5_4_eco.sdc $(FLOW_RESULTS)/6_final.sdc
 	$(FLOW_MAKE) do-6_report
 
-$(FLOW_RESULTS)/6_1_merged.gds: $(FLOW_RESULTS)/6_final.def
-	$(FLOW_MAKE) do-klayout_tech do-klayout do-gds-merged
-
 $(FLOW_BUILD)/seal_ring.gds: $(FLOW_BUILD)/floorplan.mk
 	PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout klayout -n sg13g2 -zz \
 		-r $(KIT_SCRIPTS)/sealring.py -rd output=$@ \
 		-rd width=$$(awk '/^export DIE_AREA/ {print $$6 - $$4}' $<) \
 		-rd height=$$(awk '/^export DIE_AREA/ {print $$7 - $$5}' $<)
 
-# the base layout, release 1.1's, as DEF and as GDS with seal ring and fill
+# the base layout, release 1.1's, as DEF
 BASE_DEF = $(FLOW_BUILD)/base.def
-BASE_GDS = $(FLOW_BUILD)/base.gds
 
 .PHONY: base eco-function
 
-base: $(BASE_DEF) $(BASE_GDS)
-
-$(BASE_GDS): $(FLOW_RESULTS)/6_1_merged.gds $(FLOW_BUILD)/seal_ring.gds $(FLOW_ROOT)/flow/fill.py
-	$(LAYOUT_PYTHON) $(FLOW_ROOT)/flow/fill.py --gds $< --def $(FLOW_RESULTS)/6_final.def \
-		--top dragonet_chip --seal $(FLOW_BUILD)/seal_ring.gds --output $@ > $(FLOW_BUILD)/base_fill.log \
-		|| (cat $(FLOW_BUILD)/base_fill.log; rm -f $@; exit 1)
-	cat $(FLOW_BUILD)/base_fill.log
+base: $(BASE_DEF)
 
 $(BASE_DEF): $(FLOW_RESULTS)/6_final.def
 	cp $< $@
@@ -188,8 +180,9 @@ $(ECO_NETLIST): $(FLOW_NETLIST) $(addprefix $(FLOW_ROOT)/flow/,eco_patch.tcl eco
 	grep '^eco patch' $(dir $@)/logical.log
 
 # The base must be release 1.1's: its netlist as synthesis of 4c21e52 wrote it (but its first
-# line), and its routed DEF as signoff-13 wrote it, byte for byte. The digests are those of the
-# netlist in flow/base and of signoff-13's final.def.
+# line), and its routed DEF as signoff-13 wrote it, byte for byte. Release 1.2's final DEF must
+# be signoff-15's. The digests are those of the netlist in flow/base and of the final.def of
+# signoff-13 and signoff-15.
 BASE_DIGESTS = $(FLOW_ROOT)/flow/base/digests.sha256
 
 .PHONY: base-check base-check-netlist eco-patch-bad
@@ -197,7 +190,7 @@ BASE_DIGESTS = $(FLOW_ROOT)/flow/base/digests.sha256
 base-check-netlist: $(FLOW_NETLIST)
 	cd $(FLOW_BUILD) && grep base_netlist.v $(BASE_DIGESTS) | sha256sum -c -
 
-base-check: $(FLOW_NETLIST) $(BASE_DEF)
+base-check: $(FLOW_NETLIST) $(BASE_DEF) $(RELEASE12_DEF)
 	cd $(FLOW_BUILD) && sha256sum -c $(BASE_DIGESTS)
 
 # The patch on three bad base netlists, each of which must stop it with its own message: a register
@@ -284,17 +277,65 @@ $(ECO_RESULTS)/6_final.def: $(ECO_RESULTS)/6_1_fill.odb
 $(ECO_RESULTS)/6_1_merged.gds: $(ECO_RESULTS)/6_final.def
 	$(ECO_FLOW_MAKE) do-klayout_tech do-klayout do-gds-merged
 
-$(FINAL_GDS): $(ECO_RESULTS)/6_1_merged.gds $(FLOW_BUILD)/seal_ring.gds $(FLOW_ROOT)/flow/fill.py
+# release 1.2's layout, the start of release 1.3, as DEF and as GDS with seal ring and full fill
+RELEASE12_DEF = $(FLOW_BUILD)/release12.def
+RELEASE12_GDS = $(FLOW_BUILD)/release12.gds
+
+$(RELEASE12_GDS): $(ECO_RESULTS)/6_1_merged.gds $(FLOW_BUILD)/seal_ring.gds $(FLOW_ROOT)/flow/fill.py
 	$(LAYOUT_PYTHON) $(FLOW_ROOT)/flow/fill.py --gds $< --def $(ECO_RESULTS)/6_final.def \
-		--top dragonet_chip --seal $(FLOW_BUILD)/seal_ring.gds --output $@ > $(FLOW_BUILD)/fill.log \
+		--top dragonet_chip --seal $(FLOW_BUILD)/seal_ring.gds --output $@ > $(FLOW_BUILD)/release12_fill.log \
+		|| (cat $(FLOW_BUILD)/release12_fill.log; rm -f $@; exit 1)
+	cat $(FLOW_BUILD)/release12_fill.log
+
+$(RELEASE12_DEF): $(ECO_RESULTS)/6_final.def
+	cp $< $@
+
+# test enable ECO of release 1.3, in metal only, on release 1.2's final database
+# The first stage moves the test enables, routes the nets whose pins changed with every other
+# net's wires held, and splices their wiring into its DEF. The second makes the variant's fill
+# database from that DEF and checks it, and the final report and GDS merge are the stock steps.
+SCAN_FLOW_MAKE = $(FLOW_MAKE) FLOW_VARIANT=scan
+
+.PHONY: eco-scan
+
+eco-scan: $(SCAN_RESULTS)/6_1_fill.odb
+
+$(SCAN_RESULTS)/5_6_eco_scan.def: $(ECO_RESULTS)/6_final.def \
+		$(addprefix $(FLOW_ROOT)/flow/,eco_scan.tcl eco_scan_patch.tcl eco_scan_route.tcl def_splice.py route_layers.tcl)
+	mkdir -p $(SCAN_RESULTS)
+	cp $(ECO_RESULTS)/6_final.odb $(SCAN_RESULTS)/release12.odb
+	cp $(ECO_RESULTS)/6_final.sdc $(SCAN_RESULTS)/release12.sdc
+	rm -f $@
+	$(SCAN_FLOW_MAKE) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco_scan.tcl RUN_LOG_NAME_STEM=5_6_eco_scan \
+		ECO_SCAN_SPEF=$(ECO_RESULTS)/6_final.spef ECO_SCAN_PYTHON=$(PYTHON)
+	test -f $@
+
+$(SCAN_RESULTS)/6_1_fill.odb: $(SCAN_RESULTS)/5_6_eco_scan.def $(FLOW_ROOT)/flow/eco_scan_finish.tcl
+	rm -f $@
+	$(SCAN_FLOW_MAKE) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco_scan_finish.tcl RUN_LOG_NAME_STEM=5_7_eco_scan_finish
+	test -f $@
+
+$(SCAN_RESULTS)/6_final.def: $(SCAN_RESULTS)/6_1_fill.odb
+	cp $(SCAN_RESULTS)/6_1_fill.sdc $(SCAN_RESULTS)/6_final.sdc
+	$(SCAN_FLOW_MAKE) do-6_report
+
+$(SCAN_RESULTS)/6_1_merged.gds: $(SCAN_RESULTS)/6_final.def
+	$(SCAN_FLOW_MAKE) do-klayout_tech do-klayout do-gds-merged
+
+# The fill of release 1.2 stays on every layer that the ECO left alone, and only the metal layers
+# that its wires used before or after are filled again.
+$(FINAL_GDS): $(SCAN_RESULTS)/6_1_merged.gds $(RELEASE12_GDS) $(FLOW_BUILD)/seal_ring.gds $(FLOW_ROOT)/flow/fill.py
+	$(LAYOUT_PYTHON) $(FLOW_ROOT)/flow/fill.py --gds $< --def $(SCAN_RESULTS)/6_final.def \
+		--top dragonet_chip --seal $(FLOW_BUILD)/seal_ring.gds --keep-fill $(RELEASE12_GDS) \
+		--layers $$(cat $(SCAN_RESULTS)/5_7_eco_scan_layers.txt) --output $@ > $(FLOW_BUILD)/fill.log \
 		|| (cat $(FLOW_BUILD)/fill.log; rm -f $@; exit 1)
 	cat $(FLOW_BUILD)/fill.log
 
-$(FINAL_DEF): $(ECO_RESULTS)/6_final.def
+$(FINAL_DEF): $(SCAN_RESULTS)/6_final.def
 	cp $< $@
 
-# the base's DEF and GDS as well, for the ECO report
-gds: $(BASE_DEF) $(BASE_GDS) $(FINAL_GDS) $(FINAL_DEF)
+# release 1.2's DEF and GDS as well, the frozen start and the base of the ECO report
+gds: $(RELEASE12_DEF) $(RELEASE12_GDS) $(FINAL_GDS) $(FINAL_DEF)
 
 # sign-off from a clean checkout, every stage first
 # SIGNOFF_RECORD=--record writes the run's figures into runs/signoff.csv in place of comparing
@@ -344,7 +385,7 @@ HANDOFF_VIEWS = dragonet_chip.lef dragonet_chip.v dragonet_chip_physical.v drago
 
 .PHONY: handoff
 
-handoff: $(ECO_RESULTS)/6_final.def $(FINAL_DEF) \
+handoff: $(FINAL_RESULTS)/6_final.def $(FINAL_DEF) \
 		$(addprefix $(FLOW_ROOT)/flow/,handoff_layout.tcl handoff_parasitics.tcl handoff_liberty.tcl corner_rules.py)
 	rm -rf $(HANDOFF_DIR)
 	mkdir -p $(HANDOFF_DIR)/views
@@ -352,7 +393,7 @@ handoff: $(ECO_RESULTS)/6_final.def $(FINAL_DEF) \
 		--output $(HANDOFF_DIR)/views/slow.rules
 	$(PYTHON) $(FLOW_ROOT)/flow/corner_rules.py --rules $(PLATFORM_ROOT)/rcx_patterns.rules --capacitance 0.88 \
 		--output $(HANDOFF_DIR)/views/fast.rules
-	$(ECO_FLOW_MAKE) run RUN_SCRIPT=$(FLOW_ROOT)/flow/handoff_layout.tcl RUN_LOG_NAME_STEM=handoff_layout \
+	$(SCAN_FLOW_MAKE) run RUN_SCRIPT=$(FLOW_ROOT)/flow/handoff_layout.tcl RUN_LOG_NAME_STEM=handoff_layout \
 		HANDOFF_DIR=$(HANDOFF_DIR)
 	HANDOFF_LEFS="$(FLOW_LEFS)" HANDOFF_DEF=$(FINAL_DEF) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_RULES="$(HANDOFF_RULES)" \
 		$(EXTRACTOR) $(FLOW_ROOT)/flow/handoff_parasitics.tcl > $(HANDOFF_DIR)/views/parasitics.log 2>&1 \
@@ -360,7 +401,7 @@ handoff: $(ECO_RESULTS)/6_final.def $(FINAL_DEF) \
 	for mode in func shift; do \
 		grep -v '^set_driving_cell' $(FLOW_ROOT)/constraints/$$mode.sdc > $(HANDOFF_DIR)/views/$${mode}_without_drivers.sdc || exit 1; \
 		for corner in $(HANDOFF_CORNERS); do \
-			$(ECO_FLOW_MAKE) run RUN_SCRIPT=$(FLOW_ROOT)/flow/handoff_liberty.tcl RUN_LOG_NAME_STEM=handoff_$${mode}_$$corner \
+			$(SCAN_FLOW_MAKE) run RUN_SCRIPT=$(FLOW_ROOT)/flow/handoff_liberty.tcl RUN_LOG_NAME_STEM=handoff_$${mode}_$$corner \
 				HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_SDC=$(HANDOFF_DIR)/views/$${mode}_without_drivers.sdc \
 				HANDOFF_MODE=$$mode HANDOFF_CORNER=$$corner || exit 1; \
 		done; \

@@ -8,7 +8,7 @@ CHECKS_FLOORPLAN ?= $(FLOW_BUILD)/floorplan.mk
 CHECKS_DEF ?= $(FINAL_DEF)
 CHECKS_GDS ?= $(FINAL_GDS)
 CHECKS_SIGNOFF ?= $(BUILD)/signoff/dragonet
-CHECKS_ROUTED_NETLIST ?= $(ECO_RESULTS)/6_final.v
+CHECKS_ROUTED_NETLIST ?= $(FINAL_RESULTS)/6_final.v
 CHECKS_CHAIN_REPORT ?= $(FLOW_REPORTS)/scan_chains.rpt
 
 CHECKS_TECH_LEF = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef

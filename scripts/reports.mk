@@ -130,7 +130,7 @@ pad-list-bad:
 HOLD_NETLIST ?= $(BUILD)/synth/dragonet_chip.v
 POWER_TABLE ?= $(REPORTS_SIGNOFF)/power/instances.tsv
 POWER_REPORT ?= $(REPORTS_SIGNOFF)/report.json
-POWER_NETLIST ?= $(ECO_RESULTS)/6_final.v
+POWER_NETLIST ?= $(FINAL_RESULTS)/6_final.v
 POWER_LIBS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
 	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib \
 	$(SRAM_LIBS)/RM_IHPSG13_1P_256x32_c2_bm_bist_typ_1p20V_25C.lib \
@@ -195,8 +195,8 @@ unit-power-bad:
 # What an ECO layout changed against the layout that it was made on, and the clock gates' distance
 # from their registers in a routed DEF. The ECO check fails on any base cell other than fill that
 # was moved, turned, resized or removed, and on any change to the pins, die area, rows or tracks.
-ECO_BASE_DEF ?= $(FLOW_BUILD)/base.def
-ECO_BASE_GDS ?= $(FLOW_BUILD)/base.gds
+ECO_BASE_DEF ?= $(RELEASE12_DEF)
+ECO_BASE_GDS ?= $(RELEASE12_GDS)
 ECO_DEF ?= $(FLOW_BUILD)/final.def
 ECO_GDS ?= $(FLOW_BUILD)/final.gds
 ECO_REPORT ?= $(REPORTS_DIR)/eco_report.rst
