@@ -11,11 +11,15 @@ synth = "$build/synth/dragonet_chip.v"
 def = "$build/flow/final.def"
 gds = "$build/flow/final.gds"
 
-# Release 1.2 is a function ECO on the routed layout of release 1.1, which the flow rebuilds
-# from 1.1's netlist as its base.
+# Release 1.3 is a metal-only ECO on the routed layout of release 1.2, which the flow rebuilds
+# from 1.1's netlist through 1.2's function ECO. The check holds every listed layer, so the list
+# names the layers that the ECO leaves alone: all but Metal1 to Metal5 and Via1 to Via4, which
+# the ECO stage found in the old and new wires of the nets whose pins changed.
 [frozen]
-start = "$build/flow/base.def"
-keep = ["placement", "clock_tree", "ports", "pins", "pin_order", "outline"]
+start = "$build/flow/release12.def"
+keep = ["placement", "clock_tree", "ports", "pins", "pin_order", "outline", "base_layers"]
+layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
+reason = "the test enable of the clock gates moves from test_mode to scan_en in metal alone"
 
 # The layout holds the pad cells and the flow's bond pads, which the kit's list of LEFs lacks.
 # Their models come with the kit, so they are not listed as macros.
