@@ -117,6 +117,7 @@ ci:
 	$(MAKE) equiv
 	$(MAKE) equiv-logical
 	$(MAKE) eco-patch-bad
+	$(MAKE) eco-scan-patch-bad
 	signoff run signoff/dragonet.toml --early $(FLOW_RESULTS)/3_place.def -j $(SIGNOFF_THREADS) --out $(BUILD)/ci/early
 
 # signal routing on Metal1 to Metal5, read from the routed DEF

@@ -344,26 +344,26 @@ SIGNOFF_RECORD ?=
 # The own checks, the hand-off views and the reports are made whatever the verdict, and any miss
 # fails the target. The port slack of the I/O budget table comes from a timing run of the sign-off
 # command ahead of the whole run, so that the whole run's rebuilt check judges the table built from
-# this layout. The reports are then made again from the whole run.
+# this layout. The reports are then made again from the whole run. Checks of the layout that need
+# no argument go into SIGNOFF_LAYOUT_CHECKS, each made on its own.
+SIGNOFF_BAD_INPUTS = eco-patch-bad eco-scan-patch-bad
+SIGNOFF_LAYOUT_CHECKS = scan-shift-bad exceptions-bad check-layers equiv-routed equiv-logical-bad \
+	gate-distance gate-distance-bad spare-list-bad
+
 signoff:
 	$(MAKE) synth
 	$(MAKE) gds
-	$(MAKE) eco-logical
+	$(MAKE) eco-logical eco-scan-logical
 	status=0; \
 	$(MAKE) base-check || status=1; \
-	$(MAKE) eco-patch-bad || status=1; \
+	for target in $(SIGNOFF_BAD_INPUTS); do $(MAKE) $$target || status=1; done; \
 	$(MAKE) pad-list || status=1; \
 	signoff run signoff/dragonet.toml --only slack -j $(SIGNOFF_THREADS) -D build=$(BUILD) --out $(BUILD)/signoff/ports || status=1; \
 	$(MAKE) io-budgets REPORTS_SIGNOFF=$(BUILD)/signoff/ports || status=1; \
 	signoff run signoff/dragonet.toml -j $(SIGNOFF_THREADS) -D build=$(BUILD) --out $(BUILD)/signoff/dragonet $(SIGNOFF_RECORD) || status=1; \
 	$(MAKE) checks CHECKS_SIGNOFF=$(BUILD)/signoff/dragonet || status=1; \
-	$(MAKE) scan-shift-bad || status=1; \
 	$(MAKE) exceptions CHECKS_SIGNOFF=$(BUILD)/signoff/dragonet || status=1; \
-	$(MAKE) exceptions-bad || status=1; \
-	$(MAKE) check-layers || status=1; \
-	$(MAKE) equiv-routed || status=1; \
-	$(MAKE) eco-report eco-report-bad || status=1; \
-	$(MAKE) gate-distance gate-distance-bad spare-list-bad || status=1; \
+	for target in $(SIGNOFF_LAYOUT_CHECKS); do $(MAKE) $$target || status=1; done; \
 	$(MAKE) handoff || status=1; \
 	$(MAKE) reports || status=1; \
 	$(MAKE) handoff-check || status=1; \
