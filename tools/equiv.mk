@@ -108,11 +108,11 @@ equiv-routed-netlist: $(FINAL_RESULTS)/6_final.odb
 		$(PNR) -no_init -no_splash -threads $(PNR_THREADS) -exit flow/write_netlist.tcl \
 		> $(EQUIV_DIR)/write_routed_netlist.log 2>&1 || (tail -20 $(EQUIV_DIR)/write_routed_netlist.log; exit 1)
 
-# The logical ECO's netlist has no scan, so its reference drops the scan pads, which drive
+# The logical ECO's netlist has no scan, so its reference drops the scan data pads, which drive
 # nothing there and whose outputs are not compared. In the routed netlist they are taken out once
-# the scan enable port feeds its tree directly and the scan inputs feed the chain heads, which are
-# never selected.
-EQUIV_ROUTED_PADS = --bypass pad_scan_en/pad/p2c --remove-instance pad_scan_en --reference-bypass pad_scan_en/pad/p2c \
+# the scan inputs feed the chain heads, which are never selected. The scan enable pad drives the
+# clock gates in both, so both keep it, and the port feeds its tree past it.
+EQUIV_ROUTED_PADS = --bypass pad_scan_en/pad/p2c --reference-bypass pad_scan_en/pad/p2c \
 	$(foreach chain,0 1 2 3,--bypass pad_scan_in$(chain)/pad/p2c --remove-instance pad_scan_in$(chain) \
 	--remove-instance pad_scan_out$(chain))
 
