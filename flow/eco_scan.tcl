@@ -165,10 +165,13 @@ proc eco_scan_assign {gates} {
         lassign $source reach name load
         lassign [dict get $candidates $name] places loads
         dict set candidates $name [list $places [expr {$loads + 1}] $load]
+        # spare cells are dont_touch, which also bars their pins from being connected
+        $buffer setDoNotTouch 0
         [$buffer findITerm A] disconnect
         [$buffer findITerm A] connect [$block findNet $name]
         set output [odb::dbNet_create $block eco_scan_[$buffer getName]]
         [$buffer findITerm X] connect $output
+        $buffer setDoNotTouch 1
         lappend spares_used [$buffer getName]
         puts [format "eco scan: spare %s input to %s, %.1f um" [$buffer getName] $name [expr {$reach / double($dbu)}]]
 
