@@ -680,6 +680,35 @@ cells. A metal-only fix disconnects the chosen cells' inputs from their tie net 
 and the output to the cells that it changes. The spare cell list with each cell's place is a
 generated table of the hand-off.
 
+Release 1.3 moves the test enable (SCE) of the 173 clock gates from test_mode to scan_en as a
+metal-only ECO on release 1.2's routed layout (flow variant scan). No cell is added, removed,
+moved, turned or resized, fill and spare cells included. The patch finds the gates by their
+cell, sg13g2_slgcp_1, and stops unless every SCE is fed from pad_test_mode through buffers and an
+even number of inverters. Each SCE then joins the nearest net of the scan_en tree that has
+scan_en's own polarity and room for one more load under the limits of the slow corner below,
+taking pairs of gate and net from the shortest distance up. A gate that no net can take shares
+the sg13g2_buf_1 of the nearest spare group, whose input leaves its tie net for a scan_en net.
+The repeaters of the test_mode tree that lose loads stay where they are, with their inputs
+connected.
+
+.. list-table:: Load limits of a scan_en net after the ECO (Liberty, slow corner)
+   :header-rows: 1
+
+   * - Limit
+     - Value
+   * - fanout
+     - 8
+   * - transition
+     - 2.5074 ns
+   * - capacitance
+     - 0.3 pF
+
+Only the nets whose pins changed are routed again. The ECO stage writes the patched layout as
+DEF, and a second router session reads it with every other net's wires as special wiring, which
+the routers keep as they are, routes the changed nets and returns their wiring. The metal layers
+that the old and new wires of those nets use are filled again in the GDS, and release 1.2's fill
+stays on every other layer.
+
 Latency
 ~~~~~~~
 
