@@ -90,7 +90,7 @@ equiv-logical: equiv-reference $(EQUIV_MISSING_SYNTH) $(SCAN_NETLIST)
 equiv-logical-bad: equiv-reference $(EQUIV_MISSING_SYNTH) $(ECO_NETLIST)
 	$(EQUIV_JOB) --work $(EQUIV_DIR)/logical_bad --netlist $(ECO_NETLIST)
 	$(call EQUIV_RUN,$(EQUIV_DIR)/logical_bad); test "$$status" = 1 && \
-		grep -q 'points that differ.*(173): .*gate_cell:input' $(EQUIV_DIR)/logical_bad/run.log
+		grep -q 'points that differ.*(173): .*gate_cell:input' run.log
 
 # the routed netlist of the ECO against the rtl, and against the logical ECO's netlist
 EQUIV_LOGICAL_REFERENCE = $(EQUIV_DIR)/logical_reference/dragonet_chip.v
