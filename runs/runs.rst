@@ -430,3 +430,16 @@ before the clock tree. Area is the core's side and its utilization.
      - -
      - -
      - ci-6.rst
+
+   * - eco-3
+     - 131f357
+     - test enable ECO of release 1.3 in metal on release 1.2's routed layout: frozen 11 of 11
+       with no cell changed and 166 nets rerouted, antenna, structure, electrical and slack
+       passed, routing open only on the listed top-layer item
+     - +0.596 ns
+     - 0
+     - +0.068 ns (shift, fast)
+     - none
+     - 0 (router)
+     - 56.39% routed
+     - eco-3.rst
