@@ -258,10 +258,12 @@ whose rows sit behind different gates. Those are covered by the runs named in th
        last_pos in functional mode, and no scan pattern can observe it. This now covers the
        enable logic of 173 gates where release 1.0 had two.
      - medium
-     - Kept, and written into the specification (Clock gates): the project has no test pattern
-       generation, and scan_en on SCE would make the enable of every gate a timed path of the
-       shift mode. The enable cones are covered by the functional bench only. Listed.
-     - none: no stuck-at coverage figure exists for the chip
+     - Kept in releases 1.1 and 1.2. Release 1.3 addresses it: every gate's SCE is on scan_en
+       (RTL of 40a478c, and a metal-only ECO on release 1.2's layout), so each gate follows its
+       enable in capture. The scan_en paths to the gates are timed by their own target (Scan
+       enable timing), and the figure counts stuck-at faults on the GATE pins only (finding
+       R-8).
+     - scan capture check, runs of release 1.3
    * - G-2
      - The interpolator's step counter gate was open in 9 cycles of each 10 (enable
        ``y_valid || step != STEP_IDLE``) for 4 bits, so it saved less than its own latch and
@@ -540,3 +542,169 @@ above are those of eco-2, built before these changes.
    * - E-9
      - None in release 1.2, since no base cell may be removed; listed for the next full layout.
      - not covered
+
+Review of the test enable change
+--------------------------------
+
+Release 1.3 moves the SCE pin of every clock gate from test_mode to scan_en (RTL of 40a478c), and
+makes the change as a metal-only ECO on release 1.2's routed layout, so that in capture each
+gate follows its enable (finding G-1). The change was reviewed afresh from the specification
+(Clocks, resets and modes, Clock gates, ECO and spare cells), the interface, the integration
+notes (Test mode and scan) and the test plan's scan capture section. The review read the RTL
+change and the control unit test's test mode check, the scan capture check and its list of
+redundant faults, the test enable count, the scan_en timing script and the part of the build
+that makes and checks the ECO: its patch, assignment and load check, the build rules for
+release 1.2's DEF and GDS, the fill script's kept fill, the equivalence jobs and the ECO report's
+metal-only rules. It did not read the DEF splice, the routing script of the changed nets, the
+spare list, the scan_en table script or the capture constraints in detail, and it read only the
+start of the delay of the tree's root from spare cells, which is still being built.
+
+The review ran these on this branch, each once unless a seed is given:
+
+- make synth, make test-enable-count-synth (173 of 173 gates on scan_en) and make unit-control
+  (511 checks, 0 errors).
+- The scan capture check with the arguments of ``make scan-capture`` on the 1.3 stand-in
+  (release 1.2's routed netlist with every SCE on the core net of pad_scan_en): 344 of 346 at
+  131,072 patterns with seeds 1 and 2, and 317 of 346 at 1,024 patterns with seed 7.
+- The routed netlist of a build of the metal-only ECO stage at commit d63bd85, which is not a
+  run of record: the scan capture check (344 of 346, the two listed faults accepted), the test
+  enable count (173 of 173 from scan_en through 4 to 14 buffers and inverters), and the scan_en
+  timing sessions of ``make scan-en-timing`` at both corners on the stage's own extraction.
+- The ECO report in its metal-only mode, with 3 threads, of that build's final DEF and GDS
+  against release 1.2's final DEF and GDS (the DEF has the digest that the ECO build holds for
+  signoff-15's final DEF): no violation, no cell added, removed, moved or resized, 166 nets with changed
+  pins and wiring, none other rerouted, no spare cell used, and only Metal2 to Metal5 and Via1
+  to Via4 differ in the GDS. It took 138 s.
+- A copy of that netlist with one SCE on a spare tie net, under the capture check, the test
+  enable count and the scan shift check (finding R-5), and a record-by-record comparison of two
+  builds of release 1.2's GDS (finding R-7).
+
+It did not run an equivalence job, the capture timing, the chip testbench, the sign-off command,
+or the bad inputs and self-tests of the capture check, the test enable count and the ECO report.
+The equivalence case below was reasoned from the job definitions only.
+
+.. list-table:: Findings on the test enable change
+   :header-rows: 1
+   :widths: 18 38 7 22 15
+
+   * - Finding
+     - Case
+     - Severity
+     - Handling
+     - Covered by
+   * - R-4, scan_en misses hold at the gates of the ECO layout as well as at the scan flops
+     - On the ECO layout, with the stage's nominal extraction at both corners (sign-off scales
+       the capacitance by 1.12 and 0.88), scan_en misses hold at 161 of 173 gates at the slow
+       corner (worst -2.766 ns, u_start_count_gate of the video output) and at 166 at the fast
+       corner (-1.225 ns). The flops miss by up to -3.305 and -1.428 ns. When scan_en falls at
+       the last shift edge, which the minimum of 0 ns allows, it reaches such a gate while its
+       CLK is still low, so the latch takes GATE and a closed gate withholds that edge from its
+       registers, and the load differs from the pattern. When it rises at the capture edge, it
+       opens the gate ahead of that edge, and the flops take SCD, so a good part fails the
+       expected response. The setup margin is +3.527 ns at the MISO register and +24.96 ns at
+       the next endpoint (u_hilbert.im_history), both at the slow corner.
+     - medium
+     - With the MISO register's SCE taken ahead of the delay, the window for a delay at the
+       root runs from 3.305 to about 24.96 ns at the slow corner, so the delay should be aimed
+       well above the hold deficit and not at the window's lower end, and must give at least
+       1.428 ns at the fast corner. A fix without cells is a minimum scan_en input delay of
+       at least 3.4 ns after the scan_clk edge at the pins, stated in the integration notes for
+       the test program and set in ``SCAN_EN_INPUT_MIN``. Both need a run on the sign-off parasitics.
+     - make scan-en-timing (fails now); review run on the ECO layout
+   * - R-5, neither equivalence nor the capture check sees an SCE held at 0
+     - The project's jobs hold scan_en and test_mode at 0 and compare the pads as boxes, and
+       sign-off's equivalence holds scan_en at 0, so an SCE tied low equals scan_en in every
+       case that they prove. In a copy of the ECO netlist with the SCE of u_line_number_gate
+       on spare_0_0_low_0, the capture check passed (344 of 346) and only named the tie cell
+       among the test pin sources, because SCE is 0 in every capture. The test enable count
+       failed ("1 of 173 clock gates take their test enable from elsewhere than scan_en"), and
+       the scan shift check failed in chain 1 (scan_out 0 in cycle 2260, 1 expected). The test
+       enable count printed the depth of that gate as "-1".
+     - low
+     - Have the capture check fail unless every SCE traces back to scan_en, make the tie-low
+       copy a bad input of make test-enable-count-bad, and print a depth of 0 for a gate on no
+       repeater.
+     - test enable count and scan shift check (review runs only)
+   * - R-6, the test_mode tree keeps 31 repeaters that serve no function
+     - After the ECO, 31 of the 42 buffers and inverters of the test_mode tree reach no end:
+       17 have no load on their output (net1155, net1183 and others), and 14 drive only those. The
+       ECO report names 28 of them ("no end below"). rebuffer1152, rebuffer1161 and
+       rebuffer1169 lost no load themselves, so the report does not name them, although every
+       path below them ends in an open net.
+     - low
+     - None in release 1.3, since no cell may be removed. The ECO report should name every
+       repeater whose outputs reach no end, and the next full layout should remove them.
+       They are drive 1 and 2 buffers and inverters that a later metal fix could use once
+       their inputs are cut from test_mode.
+     - ECO report (28 of 31); no check
+   * - R-7, release 1.2's GDS is rebuilt in each build and checked by nothing
+     - The DEF of release 1.2 is held to signoff-15's digest, but the GDS against which the ECO
+       report holds the front-end layers and top metals, and whose fill the ECO keeps, is made
+       again from the same DEF by the GDS merge and the fill script. A change to either would
+       change both sides of the comparison alike. Two builds of it (release 1.2's own and the
+       metal-only stage's) were compared record by record: of 21,524,127 records only 309 date
+       records differ, so a digest of the file would fail on every build.
+     - low
+     - Commit a digest of the GDS records less their dates, and check it with the DEF in make
+       base-check.
+     - not covered (review run only)
+   * - R-8, the capture figure counts the GATE pins only
+     - The 346 faults are stuck-at faults on the GATE pins. Faults inside the enable cones, such
+       as one term of the LMS clock enable, and faults on an enable net that feeds several gates
+       of a split group are not counted. The reset term of every enable is 0 in each capture,
+       because rst_n is held high and the reset multiplexers select it, so its faults cannot be
+       observed. They are redundant in silicon, where the asynchronous clear acts without a
+       clock edge. At 1,024 weighted patterns the check observes 317 of 346, so a test program
+       needs a pattern set of the weighted kind or pattern generation, and the project has
+       neither patterns nor expected responses for a tester.
+     - low
+     - State in the test plan and in G-1 that the figure covers the GATE pins under weighted
+       random loads and is not a stuck-at coverage of the enable logic, and that the test
+       program is still to be made.
+     - not covered
+   * - R-9, the MISO register's capture is never unloaded
+     - scan_en falls at most 20 ns after the last shift edge, so the falling-edge MISO register
+       takes D at the falling edge of that cycle, half a cycle before the capture pulse. It
+       shifts again at the falling edge of the capture pulse, once scan_en is high, and takes
+       scan_in over its captured bit before the next register of its chain samples it. Its D
+       logic is therefore not observed by any capture. The capture check counts it as taking no
+       edge and keeps its loaded value, so its verdict is unaffected, since no gate clocks it.
+     - low
+     - Say in the integration notes (Capture cycle) when the MISO register captures, and mask
+       it in the expected responses.
+     - reasoning only
+
+The review found no fault in these cases. In shift scan_en is high at every gate, so each gate is
+open and the control unit test sees the gated clocks of its units follow scan_clk. In capture the two domain
+gates follow their enables in that test, and on the ECO netlist all 171 register gates and both
+domain gates change a captured bit under GATE stuck at 0, and every stuck at 1 but the two listed.
+The two listed faults are redundant as written. With u_freq_adj_gate's enable low, cfg_nco_enable
+is high and apply low, so freq_adj_next is freq_adj, and with u_saturation_count_gate's enable low
+no saturation event counts and saturation_count_clear is low, so the register takes
+sat_count_base, which is sat_count. In both cases D equals Q whatever the loaded state, and the
+check's rule that every flipped edge meets D equal to Q is a necessary condition that the RTL
+reason then makes sufficient. The capture check decides a GATE pin fault as a fault simulation of
+one capture would, since the pin fault reaches only its own latch, and X from the SRAM outputs
+can only lose an observation. For the SPI port in test mode, spi_clk is scan_clk through its
+multiplexer and spi_cs_n is held low, which keeps frame_rst_n high, and both SPI gates' faults
+are observed. Their enables (issue_read, issue_write) are formed from armed, bit_count and
+header, which the chains load. In test mode the soft resets and the reset synchronizers take the
+pad reset, so no register of the reset unit can clear a register during shift or capture.
+
+The ECO itself met its limits on that build. Every gate went to a scan_en net of its own
+polarity, 173 pins on 131 nets, with no spare buffer. After routing, the 166 changed nets carry
+at most 8 loads, 0.1206 pF and 0.761 ns of slew at the slow corner, against 8, 0.3 pF and
+2.5074 ns. These figures come from the nominal extraction, as in finding E-5, but the margin is
+far larger than the 12% scaling of sign-off. The nets whose loads did not change keep release
+1.2's figures. In the ECO build, make base-check compares release12.def with signoff-15's digest,
+so a base with another DEF fails there, and the ECO report fails on any cell that differs from
+release12.def. The review did not run make base-check. The stage reads the database and parasitics of the same build, which the DEF digest
+covers only while they are made together with it, and the GDS is not covered (finding R-7).
+
+On equivalence, the project's jobs compare the pads as boxes, so a gate whose SCE still comes
+from pad_test_mode differs from the RTL. The ECO build's bad input of the logical ECO, release
+1.2's netlist, is expected to differ at all 173 gates, which this review did not run.
+Sign-off's equivalence leaves test_mode free, so such a gate differs there too, and so does an
+SCE on a branch of scan_en with the wrong polarity, which is 1 while scan_en is held at 0.
+Neither can see the shift or capture behaviour of a correct connection, nor an SCE held at 0
+(finding R-5).
