@@ -568,8 +568,11 @@ The review ran these on this branch, each once unless a seed is given:
   131,072 patterns with seeds 1 and 2, and 317 of 346 at 1,024 patterns with seed 7.
 - The routed netlist of a build of the metal-only ECO stage at commit d63bd85, which is not a
   run of record: the scan capture check (344 of 346, the two listed faults accepted), the test
-  enable count (173 of 173 from scan_en through 4 to 14 buffers and inverters), and the scan_en
-  timing sessions of ``make scan-en-timing`` at both corners on the stage's own extraction.
+  enable count (173 of 173 from scan_en through 4 to 14 buffers and inverters), and
+  ``make scan-en-timing`` at both corners, once on the stage's own extraction and once on the
+  parasitics that the sign-off command's electrical section extracted in that build. The
+  second run wrote its table and failed on hold as below. The first stopped at the table,
+  because the stage's extraction names the bond pad instances, which the netlist leaves out.
 - The ECO report in its metal-only mode, with 3 threads, of that build's final DEF and GDS
   against release 1.2's final DEF and GDS (the DEF has the digest that the ECO build holds for
   signoff-15's final DEF): no violation, no cell added, removed, moved or resized, 166 nets with changed
@@ -593,28 +596,30 @@ The equivalence case below was reasoned from the job definitions only.
      - Handling
      - Covered by
    * - R-4, scan_en misses hold at the gates of the ECO layout as well as at the scan flops
-     - On the ECO layout, with the stage's nominal extraction at both corners (sign-off scales
-       the capacitance by 1.12 and 0.88), scan_en misses hold at 161 of 173 gates at the slow
-       corner (worst -2.766 ns, u_start_count_gate of the video output) and at 166 at the fast
-       corner (-1.225 ns). The flops miss by up to -3.305 and -1.428 ns. When scan_en falls at
-       the last shift edge, which the minimum of 0 ns allows, it reaches such a gate while its
-       CLK is still low, so the latch takes GATE and a closed gate withholds that edge from its
-       registers, and the load differs from the pattern. When it rises at the capture edge, it
+     - On the ECO layout, with the sign-off parasitics of that build, scan_en misses hold at
+       160 of 173 gates at the slow corner (worst -2.660 ns, u_start_count_gate of the video
+       output) and at 167 at the fast corner (-1.191 ns). The flops miss at 8,232 and 8,685 of
+       9,028, by up to -3.294 and -1.380 ns. The scan_en tree reaches the gates 0.827 to
+       4.880 ns after its pad at the slow corner. When scan_en falls at the last shift edge,
+       which the minimum of 0 ns allows, it reaches such a gate while its CLK is still low, so
+       the latch takes GATE and a closed gate withholds that edge from its registers, and the
+       load differs from the pattern. When it rises at the capture edge, it
        opens the gate ahead of that edge, and the flops take SCD, so a good part fails the
-       expected response. The setup margin is +3.527 ns at the MISO register and +24.96 ns at
+       expected response. The setup margin is +3.788 ns at the MISO register and +26.301 ns at
        the next endpoint (u_hilbert.im_history), both at the slow corner.
      - medium
      - With the MISO register's SCE taken ahead of the delay, the window for a delay at the
-       root runs from 3.305 to about 24.96 ns at the slow corner, so the delay should be aimed
+       root runs from 3.294 to about 26.3 ns at the slow corner, so the delay should be aimed
        well above the hold deficit and not at the window's lower end, and must give at least
-       1.428 ns at the fast corner. A fix without cells is a minimum scan_en input delay of
+       1.380 ns at the fast corner. A fix without cells is a minimum scan_en input delay of
        at least 3.4 ns after the scan_clk edge at the pins, stated in the integration notes for
-       the test program and set in ``SCAN_EN_INPUT_MIN``. Both need a run on the sign-off parasitics.
+       the test program and set in ``SCAN_EN_INPUT_MIN``.
      - make scan-en-timing (fails now); review run on the ECO layout
    * - R-5, neither equivalence nor the capture check sees an SCE held at 0
-     - The project's jobs hold scan_en and test_mode at 0 and compare the pads as boxes, and
-       sign-off's equivalence holds scan_en at 0, so an SCE tied low equals scan_en in every
-       case that they prove. In a copy of the ECO netlist with the SCE of u_line_number_gate
+     - The project's placed and routed equivalence jobs hold scan_en at 0 and feed it past its
+       pad on both sides, and sign-off's equivalence holds scan_en at 0, so an SCE tied low
+       equals scan_en in what they prove. Only the logical job keeps the pad as a box, and it
+       checks the logical ECO, not the routed layout. In a copy of the ECO netlist with the SCE of u_line_number_gate
        on spare_0_0_low_0, the capture check passed (344 of 346) and only named the tie cell
        among the test pin sources, because SCE is 0 in every capture. The test enable count
        failed ("1 of 173 clock gates take their test enable from elsewhere than scan_en"), and
@@ -701,8 +706,9 @@ so a base with another DEF fails there, and the ECO report fails on any cell tha
 release12.def. The review did not run make base-check. The stage reads the database and parasitics of the same build, which the DEF digest
 covers only while they are made together with it, and the GDS is not covered (finding R-7).
 
-On equivalence, the project's jobs compare the pads as boxes, so a gate whose SCE still comes
-from pad_test_mode differs from the RTL. The ECO build's bad input of the logical ECO, release
+On equivalence, the project's jobs hold scan_en and test_mode at 0 and keep pad_test_mode as a
+box whose output is free, so a gate whose SCE still comes from pad_test_mode differs from the
+RTL. The ECO build's bad input of the logical ECO, release
 1.2's netlist, is expected to differ at all 173 gates, which this review did not run.
 Sign-off's equivalence leaves test_mode free, so such a gate differs there too, and so does an
 SCE on a branch of scan_en with the wrong polarity, which is 1 while scan_en is held at 0.
