@@ -559,25 +559,26 @@ metal-only rules. It did not read the DEF splice, the routing script of the chan
 spare list, the scan_en table script or the capture constraints in detail, and it read only the
 start of the delay of the tree's root from spare cells, which is still being built.
 
-The review ran these on this branch, each once unless a seed is given:
+The review ran the following, each once unless a seed is given:
 
 - make synth, make test-enable-count-synth (173 of 173 gates on scan_en) and make unit-control
   (511 checks, 0 errors).
 - The scan capture check with the arguments of ``make scan-capture`` on the 1.3 stand-in
   (release 1.2's routed netlist with every SCE on the core net of pad_scan_en): 344 of 346 at
   131,072 patterns with seeds 1 and 2, and 317 of 346 at 1,024 patterns with seed 7.
-- The routed netlist of a build of the metal-only ECO stage at commit d63bd85, which is not a
-  run of record: the scan capture check (344 of 346, the two listed faults accepted), the test
+- On the routed netlist of a build of the metal-only ECO stage at commit d63bd85, which is not
+  a run of record: the scan capture check (344 of 346, the two listed faults accepted), the test
   enable count (173 of 173 from scan_en through 4 to 14 buffers and inverters), and
   ``make scan-en-timing`` at both corners, once on the stage's own extraction and once on the
   parasitics that the sign-off command's electrical section extracted in that build. The
-  second run wrote its table and failed on hold as below. The first stopped at the table,
-  because the stage's extraction names the bond pad instances, which the netlist leaves out.
+  second run wrote its table and failed on hold as below. The first stopped at the table
+  with 129 mismatches, all of them bond pad instances and nets that the stage's extraction
+  names and the netlist leaves out.
 - The ECO report in its metal-only mode, with 3 threads, of that build's final DEF and GDS
   against release 1.2's final DEF and GDS (the DEF has the digest that the ECO build holds for
-  signoff-15's final DEF): no violation, no cell added, removed, moved or resized, 166 nets with changed
-  pins and wiring, none other rerouted, no spare cell used, and only Metal2 to Metal5 and Via1
-  to Via4 differ in the GDS. It took 138 s.
+  signoff-15's final DEF): no violation, no cell added, removed, moved or resized, 166 nets
+  with changed pins and wiring, none other rerouted, no spare cell used, and only Metal2 to
+  Metal5 and Via1 to Via4 differ in the GDS. It took 138 s.
 - A copy of that netlist with one SCE on a spare tie net, under the capture check, the test
   enable count and the scan shift check (finding R-5), and a record-by-record comparison of two
   builds of release 1.2's GDS (finding R-7).
@@ -603,9 +604,9 @@ The equivalence case below was reasoned from the job definitions only.
        4.880 ns after its pad at the slow corner. When scan_en falls at the last shift edge,
        which the minimum of 0 ns allows, it reaches such a gate while its CLK is still low, so
        the latch takes GATE and a closed gate withholds that edge from its registers, and the
-       load differs from the pattern. When it rises at the capture edge, it
-       opens the gate ahead of that edge, and the flops take SCD, so a good part fails the
-       expected response. The setup margin is +3.788 ns at the MISO register and +26.301 ns at
+       load differs from the pattern. When it rises at the capture edge, it opens the gate
+       ahead of that edge, and the flops take SCD, so a good part fails the expected
+       response. The setup margin is +3.788 ns at the MISO register and +26.301 ns at
        the next endpoint (u_hilbert.im_history), both at the slow corner.
      - medium
      - With the MISO register's SCE taken ahead of the delay, the window for a delay at the
@@ -619,8 +620,8 @@ The equivalence case below was reasoned from the job definitions only.
      - The project's placed and routed equivalence jobs hold scan_en at 0 and feed it past its
        pad on both sides, and sign-off's equivalence holds scan_en at 0, so an SCE tied low
        equals scan_en in what they prove. Only the logical job keeps the pad as a box, and it
-       checks the logical ECO, not the routed layout. In a copy of the ECO netlist with the SCE of u_line_number_gate
-       on spare_0_0_low_0, the capture check passed (344 of 346) and only named the tie cell
+       checks the logical ECO, not the routed layout. In a copy of the ECO netlist with the SCE
+       of u_line_number_gate on spare_0_0_low_0, the capture check passed (344 of 346) and only named the tie cell
        among the test pin sources, because SCE is 0 in every capture. The test enable count
        failed ("1 of 173 clock gates take their test enable from elsewhere than scan_en"), and
        the scan shift check failed in chain 1 (scan_out 0 in cycle 2260, 1 expected). The test
@@ -632,8 +633,8 @@ The equivalence case below was reasoned from the job definitions only.
      - test enable count and scan shift check (review runs only)
    * - R-6, the test_mode tree keeps 31 repeaters that serve no function
      - After the ECO, 31 of the 42 buffers and inverters of the test_mode tree reach no end:
-       17 have no load on their output (net1155, net1183 and others), and 14 drive only those. The
-       ECO report names 28 of them ("no end below"). rebuffer1152, rebuffer1161 and
+       17 have no load on their output (net1155, net1183 and others), and 14 drive only those.
+       The ECO report names 28 of them ("no end below"). rebuffer1152, rebuffer1161 and
        rebuffer1169 lost no load themselves, so the report does not name them, although every
        path below them ends in an open net.
      - low
@@ -680,37 +681,39 @@ The equivalence case below was reasoned from the job definitions only.
      - reasoning only
 
 The review found no fault in these cases. In shift scan_en is high at every gate, so each gate is
-open and the control unit test sees the gated clocks of its units follow scan_clk. In capture the two domain
-gates follow their enables in that test, and on the ECO netlist all 171 register gates and both
-domain gates change a captured bit under GATE stuck at 0, and every stuck at 1 but the two listed.
-The two listed faults are redundant as written. With u_freq_adj_gate's enable low, cfg_nco_enable
-is high and apply low, so freq_adj_next is freq_adj, and with u_saturation_count_gate's enable low
-no saturation event counts and saturation_count_clear is low, so the register takes
-sat_count_base, which is sat_count. In both cases D equals Q whatever the loaded state, and the
-check's rule that every flipped edge meets D equal to Q is a necessary condition that the RTL
-reason then makes sufficient. The capture check decides a GATE pin fault as a fault simulation of
-one capture would, since the pin fault reaches only its own latch, and X from the SRAM outputs
-can only lose an observation. For the SPI port in test mode, spi_clk is scan_clk through its
-multiplexer and spi_cs_n is held low, which keeps frame_rst_n high, and both SPI gates' faults
-are observed. Their enables (issue_read, issue_write) are formed from armed, bit_count and
-header, which the chains load. In test mode the soft resets and the reset synchronizers take the
-pad reset, so no register of the reset unit can clear a register during shift or capture.
+open and the control unit test sees the gated clocks of its units follow scan_clk. In capture the
+two domain gates follow their enables in that test, and on the ECO netlist all 171 register gates
+and both domain gates change a captured bit under GATE stuck at 0, and every stuck at 1 but the two
+listed. The two listed faults are redundant as written. With u_freq_adj_gate's enable low,
+cfg_nco_enable is high and apply low, so freq_adj_next is freq_adj, and with
+u_saturation_count_gate's enable low no saturation event counts and saturation_count_clear is low,
+so the register takes sat_count_base, which is sat_count. In both cases D equals Q whatever the
+loaded state. The check's rule (D equal to Q in every pattern that flips the edge) confirms this
+only for the sampled patterns, and the RTL reason covers the rest. The capture check decides a GATE
+pin fault as a fault simulation of one capture would, since the pin fault reaches only its own
+latch, and X from the SRAM outputs can only lose an observation. For the SPI port in test mode,
+spi_clk is scan_clk through its multiplexer and spi_cs_n is held low, which keeps frame_rst_n high,
+and both SPI gates' faults are observed. Their enables (issue_read, issue_write) are formed from
+armed, bit_count and header, which the chains load. In test mode the soft resets and the reset
+synchronizers take the pad reset, so no register of the reset unit can clear a register during
+shift or capture.
 
-The ECO itself met its limits on that build. Every gate went to a scan_en net of its own
-polarity, 173 pins on 131 nets, with no spare buffer. After routing, the 166 changed nets carry
-at most 8 loads, 0.1206 pF and 0.761 ns of slew at the slow corner, against 8, 0.3 pF and
-2.5074 ns. These figures come from the nominal extraction, as in finding E-5, but the margin is
-far larger than the 12% scaling of sign-off. The nets whose loads did not change keep release
-1.2's figures. In the ECO build, make base-check compares release12.def with signoff-15's digest,
-so a base with another DEF fails there, and the ECO report fails on any cell that differs from
-release12.def. The review did not run make base-check. The stage reads the database and parasitics of the same build, which the DEF digest
-covers only while they are made together with it, and the GDS is not covered (finding R-7).
+The ECO itself met its limits on that build. Every gate went to a scan_en net of its own polarity,
+173 pins on 131 nets, with no spare buffer. After routing, the 166 changed nets carry at most 8
+loads, 0.1206 pF and 0.761 ns of slew at the slow corner, against 8, 0.3 pF and 2.5074 ns. These
+figures come from the nominal extraction, as in finding E-5, but the margin is far larger than the
+12% scaling of sign-off. The nets whose loads did not change keep release 1.2's figures. In the ECO
+build, make base-check compares release12.def with signoff-15's digest, so a base with another DEF
+fails there, and the ECO report fails on any cell that differs from release12.def. By its commit
+message, the sign-off configuration's [frozen] table of the ECO build starts at the same
+release12.def. The review did not read that table and did not run make base-check. The stage
+reads the database and parasitics of the same build, which the DEF digest covers only while they
+are made together with it, and the GDS is not covered (finding R-7).
 
-On equivalence, the project's jobs hold scan_en and test_mode at 0 and keep pad_test_mode as a
-box whose output is free, so a gate whose SCE still comes from pad_test_mode differs from the
-RTL. The ECO build's bad input of the logical ECO, release
-1.2's netlist, is expected to differ at all 173 gates, which this review did not run.
-Sign-off's equivalence leaves test_mode free, so such a gate differs there too, and so does an
-SCE on a branch of scan_en with the wrong polarity, which is 1 while scan_en is held at 0.
-Neither can see the shift or capture behaviour of a correct connection, nor an SCE held at 0
-(finding R-5).
+On equivalence, the project's jobs hold scan_en and test_mode at 0 and keep pad_test_mode as a box
+whose output is free, so a gate whose SCE still comes from pad_test_mode differs from the RTL. The
+ECO build's bad input of the logical ECO, release 1.2's netlist, is expected to differ at all 173
+gates, which this review did not run. Sign-off's equivalence leaves test_mode free, so such a gate
+differs there too, and so does an SCE on a branch of scan_en with the wrong polarity, which is 1
+while scan_en is held at 0. Neither can see the shift or capture behaviour of a correct connection,
+nor an SCE held at 0 (finding R-5).
