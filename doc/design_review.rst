@@ -583,9 +583,11 @@ The review ran the following, each once unless a seed is given:
   enable count and the scan shift check (finding R-5), and a record-by-record comparison of two
   builds of release 1.2's GDS (finding R-7).
 
-It did not run an equivalence job, the capture timing, the chip testbench, the sign-off command,
-or the bad inputs and self-tests of the capture check, the test enable count and the ECO report.
-The equivalence case below was reasoned from the job definitions only.
+make scan-capture-selftest, make scan-capture-bad (on release 1.2's routed netlist and on the
+ECO netlist with u_line_number_gate moved back to test_mode) and make test-enable-count-bad failed
+on each bad input as they must. The review did not run an equivalence job, the capture timing,
+the chip testbench, the sign-off command or the ECO report's bad inputs. The equivalence case
+below was reasoned from the job definitions only.
 
 .. list-table:: Findings on the test enable change
    :header-rows: 1
