@@ -19,7 +19,7 @@ SCAN_CAPTURE_PINS = --pin test_mode=1 --pin scan_en=0 --pin rst_n=1 --pin spi_cs
 SCAN_CAPTURE = $(PYTHON) scripts/scan_capture.py --netlist $(1) --chains $(2) --chain-count 4 \
 	$(addprefix --liberty ,$(SCAN_CAPTURE_LIBS)) --clock scan_clk $(SCAN_CAPTURE_PINS) \
 	--gates $(SCAN_CAPTURE_GATES) --patterns $(SCAN_CAPTURE_PATTERNS) --seed $(SCAN_CAPTURE_SEED) \
-	--redundant $(SCAN_CAPTURE_REDUNDANT)
+	--redundant $(SCAN_CAPTURE_REDUNDANT) --test-enable scan_en
 
 .PHONY: scan-capture scan-capture-bad scan-capture-selftest
 
@@ -35,6 +35,8 @@ SCAN_CAPTURE_BASE_NETLIST ?= $(ECO_RESULTS)/6_final.v
 SCAN_CAPTURE_BASE_CHAINS ?= $(SCAN_CAPTURE_CHAINS)
 SCAN_CAPTURE_BAD_DIR = $(CHECKS_DIR)/scan_capture_bad
 SCAN_CAPTURE_BAD_GATE = u_core.u_sync_separator.u_line_number_gate.gate_cell
+# a tie net of a spare group, which holds SCE low like scan_en in capture but never opens the gate in shift
+SCAN_CAPTURE_TIE_NET = spare_1_5_low_0
 SCAN_CAPTURE_BAD_LINE = '^MISS  $(SCAN_CAPTURE_BAD_GATE) GATE stuck-at-1: gate always open, SCE is 1 in every pattern (SCE on test_mode)'
 
 scan-capture-bad:
@@ -46,6 +48,10 @@ scan-capture-bad:
 		--gate $(SCAN_CAPTURE_BAD_GATE) --output $(SCAN_CAPTURE_BAD_DIR)/test_mode_gate.v
 	$(call CHECKS_EXPECT_FAIL,scan_capture_test_mode_gate,$(call SCAN_CAPTURE,$(SCAN_CAPTURE_BAD_DIR)/test_mode_gate.v,\
 		$(SCAN_CAPTURE_CHAINS)),$(SCAN_CAPTURE_BAD_LINE))
+	$(PYTHON) tests/cases/clock_gate_test_pin.py --netlist $(SCAN_CAPTURE_NETLIST) --net $(SCAN_CAPTURE_TIE_NET) \
+		--gate $(SCAN_CAPTURE_BAD_GATE) --output $(SCAN_CAPTURE_BAD_DIR)/tied_gate.v
+	$(call CHECKS_EXPECT_FAIL,scan_capture_tied_gate,$(call SCAN_CAPTURE,$(SCAN_CAPTURE_BAD_DIR)/tied_gate.v,\
+		$(SCAN_CAPTURE_CHAINS)),'^MISS  $(SCAN_CAPTURE_BAD_GATE) SCE from .*tielo')
 
 # a netlist of six registers and two gates, one behind the other, that needs no layout
 SCAN_CAPTURE_TINY = $(PYTHON) scripts/scan_capture.py --chains tests/cases/scan_capture_tiny.rpt --chain-count 2 \

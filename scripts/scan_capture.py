@@ -596,6 +596,7 @@ def main():
     parser.add_argument("--patterns", type=int, default=131072)
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--redundant", help="list of faults that no capture can observe, with the reason of each")
+    parser.add_argument("--test-enable", help="input port that every gate's test pin must come from")
     args = parser.parse_args()
     started = time.time()
     try:
@@ -773,6 +774,13 @@ def capture(args):
     print("clock gates: %d, test pins on %s" % (len(gates), ", ".join(
         "%s (%d)" % item for item in sorted(by_source.items()))))
 
+    # a test pin from elsewhere shifts or captures wrongly even where this capture observes its gate
+    wrong_source = []
+    if args.test_enable:
+        wrong_source = ["MISS  %s %s from %s, not %s" % (gate, design.nodes[gate][0].test, sources[gate],
+                                                         args.test_enable)
+                        for gate in gates if sources[gate] != args.test_enable]
+
     # faults listed as redundant, each with its reason
     redundant = read_redundant(args.redundant, gates) if args.redundant else {}
     listed = []
@@ -833,6 +841,7 @@ def capture(args):
     print("registers behind the gates: %d; SRAMs clocked behind a gate: %d" % (len(behind_total), len(clocked_macros)))
     if fewest is not None:
         print("fewest patterns observing a fault: %d (%s %s stuck-at-%d)" % fewest)
+    misses = wrong_source + misses
     for line in listed + misses:
         print(line)
     total = 2 * len(gates)

@@ -87,7 +87,7 @@ def main():
     for label, count in sorted(sources.items()):
         print("%-24s %d clock gates" % (label, count))
     print("buffers and inverters between the pad and a gate: %s"
-          % ", ".join("%d for %d gates" % (depth - 1, count) for depth, count in sorted(depths.items())))
+          % ", ".join("%d for %d gates" % (max(depth - 1, 0), count) for depth, count in sorted(depths.items())))
     for miss in misses:
         print("miss  " + miss)
     if misses:
