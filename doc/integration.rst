@@ -286,6 +286,11 @@ simulation of the routed netlist (the hand-off's gate-level netlist with the kit
 The scan capture check (``make scan-capture``) simulates a capture of that netlist and counts
 the gate enable faults that it observes.
 
+The MISO register takes the falling edge. With scan_en low it takes D at the falling edge of the
+last shift cycle, half a cycle before the capture pulse, and it shifts again at the falling edge
+of the capture pulse, so its captured bit is overwritten before it is unloaded. Its bit must be
+masked in the expected responses, and its D logic is not observed by a capture.
+
 Scan enable
 ~~~~~~~~~~~
 
