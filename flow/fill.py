@@ -206,8 +206,10 @@ def main():
     for name, layer in [("Activ", ACTIV), ("GatPoly", GATPOLY)] + list(METALS.items()):
         note(f"density {name} {100 * density(layout, top, store, layer, die.area()):.1f}%")
 
+    # without time stamps, so that the same layout gives the same file and its digest can be checked
     options = db.SaveLayoutOptions()
     options.write_context_info = False
+    options.gds2_write_timestamps = False
     layout.write(arguments.output, options)
     note(f"wrote {arguments.output}")
 

@@ -155,3 +155,10 @@ name = "synchronizer_stage_dropped"
 patch = "tests/faults/synchronizer_stage_dropped.patch"
 build = "make fault-netlist-def"
 fails = "crossings:synchroniser/u_core.u_spi_port.req_toggle"
+
+[[fault]]
+name = "clock_gate_test_enable_on_test_mode"
+build = "python3 tests/cases/clock_gate_test_pin.py --netlist build/flow/results/ihp-sg13g2/dragonet/scan/6_final.v --pad pad_test_mode --gate u_core.u_canceller.u_slot_start_gate.gate_cell --output build/flow/results/ihp-sg13g2/dragonet/scan/6_final.v"
+command = "make scan-capture"
+says = "SCAN CAPTURE FAIL"
+needs = ["build/flow/results/ihp-sg13g2/dragonet/scan/6_final.v", "build/flow/reports/ihp-sg13g2/dragonet/base/scan_chains.rpt"]
