@@ -443,3 +443,16 @@ before the clock tree. Area is the core's side and its utilization.
      - -
      - -
      - scan-timing-1.rst
+
+   * - scan-en-delay-1
+     - e5aa89a
+     - a scan_en delay of 5 to 8 spare groups on development layouts of release 1.2, routed and
+       extracted but not committed: 7 groups meet scan_en hold at every scan flop, the capture
+       cycle is unchanged, the clock gates are not timed
+     - -
+     - -
+     - +0.483 ns (scan_en, fast); +1.714 ns (slow)
+     - -
+     - 0 (router)
+     - -
+     - scan-en-delay-1.rst
