@@ -55,7 +55,7 @@ def main():
 
     patched = open(arguments.def_path).read().split("\n")
     routed = open(arguments.routed).read().split("\n")
-    names = [line.strip() for line in open(arguments.nets) if line.strip()]
+    names = [unescape(line.strip()) for line in open(arguments.nets) if line.strip()]
 
     # The scratch session may not add vias of its own, since the patched DEF would lack them.
     vias = [section(lines, "VIAS") for lines in (patched, routed)]

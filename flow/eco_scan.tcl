@@ -201,6 +201,9 @@ proc eco_scan_assign {gates} {
 
 source $::env(DRAGONET_FLOW)/eco_scan_patch.tcl
 
+# scan_en's root delay from spare cells, with the falling-edge register's test enable ahead of it
+source $::env(DRAGONET_FLOW)/scan_en_delay.tcl
+
 # nets whose pins changed lose their wires, and the layers they used are noted
 set pins_after [net_pins $block]
 set changed {}
@@ -211,6 +214,58 @@ dict for {name pins} $pins_after {
 }
 set shape [odb::dbShape]
 set walker [odb::dbWireShapeItr]
+
+# A spare cell's output had no net before the change, so neighbours' wires may run over it, and
+# held, they would leave the router no access to it. Nets with wires on Metal1, Via1 or Metal2
+# within half a micron of such a pin are routed again as well, and are listed.
+set margin [expr {round(0.5 * $dbu)}]
+set pin_boxes {}
+foreach name $changed {
+    foreach iterm [[$block findNet $name] getITerms] {
+        if {[string match spare_* [[$iterm getInst] getName]] && [$iterm isOutputSignal]} {
+            set box [$iterm getBBox]
+            lappend pin_boxes [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+                [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+        }
+    }
+}
+set low_layers {Metal1 Via1 Metal2}
+set freed {}
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [lsearch -exact $changed [$net getName]] >= 0} {
+        continue
+    }
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+        continue
+    }
+    set covers 0
+    $walker begin $wire
+    while {!$covers && [$walker next $shape]} {
+        if {[$shape isVia]} {
+            set via [expr {[$shape getTechVia] ne "NULL" ? [$shape getTechVia] : [$shape getVia]}]
+            set names [lmap box [$via getBoxes] {[$box getTechLayer] getName}]
+        } else {
+            set names [list [[$shape getTechLayer] getName]]
+        }
+        if {[llength [lmap layer $names {expr {$layer in $low_layers ? 1 : [continue]}}]] == 0} {
+            continue
+        }
+        foreach box $pin_boxes {
+            lassign $box x0 y0 x1 y1
+            if {[$shape xMin] < $x1 && [$shape xMax] > $x0 && [$shape yMin] < $y1 && [$shape yMax] > $y0} {
+                set covers 1
+                break
+            }
+        }
+    }
+    if {$covers} {
+        lappend freed [$net getName]
+    }
+}
+puts "eco scan: [llength $pin_boxes] spare outputs connected, [llength $freed] neighbour nets over them routed again: [lsort $freed]"
+set changed [concat $changed $freed]
+
 set layers {}
 foreach name $changed {
     set wire [[$block findNet $name] getWire]
@@ -230,7 +285,7 @@ foreach name $changed {
     }
     odb::dbWire_destroy $wire
 }
-puts "eco scan: [llength $changed] nets whose pins changed, wires removed on [lsort [dict keys $layers]]"
+puts "eco scan: [expr {[llength $changed] - [llength $freed]}] nets whose pins changed and [llength $freed] freed, wires removed on [lsort [dict keys $layers]]"
 
 set handle [open $results/5_6_eco_scan_nets.txt w]
 puts $handle [join [lsort $changed] \n]

@@ -181,8 +181,9 @@ $(ECO_NETLIST): $(FLOW_NETLIST) $(addprefix $(FLOW_ROOT)/flow/,eco_patch.tcl eco
 
 # The base must be release 1.1's: its netlist as synthesis of 4c21e52 wrote it (but its first
 # line), and its routed DEF as signoff-13 wrote it, byte for byte. Release 1.2's final DEF must
-# be signoff-15's. The digests are those of the netlist in flow/base and of the final.def of
-# signoff-13 and signoff-15.
+# be signoff-15's, and its GDS, which the fill writes without time stamps, the one that two builds
+# of it gave alike (signoff-15's own GDS differs from it in its time stamps only). The digests are
+# those of the netlist in flow/base, of the final.def of signoff-13 and signoff-15, and of that GDS.
 BASE_DIGESTS = $(FLOW_ROOT)/flow/base/digests.sha256
 
 .PHONY: base-check base-check-netlist eco-patch-bad
@@ -190,7 +191,7 @@ BASE_DIGESTS = $(FLOW_ROOT)/flow/base/digests.sha256
 base-check-netlist: $(FLOW_NETLIST)
 	cd $(FLOW_BUILD) && grep base_netlist.v $(BASE_DIGESTS) | sha256sum -c -
 
-base-check: $(FLOW_NETLIST) $(BASE_DEF) $(RELEASE12_DEF)
+base-check: $(FLOW_NETLIST) $(BASE_DEF) $(RELEASE12_DEF) $(RELEASE12_GDS)
 	cd $(FLOW_BUILD) && sha256sum -c $(BASE_DIGESTS)
 
 # The patch on three bad base netlists, each of which must stop it with its own message: a register
@@ -301,7 +302,8 @@ SCAN_FLOW_MAKE = $(FLOW_MAKE) FLOW_VARIANT=scan
 eco-scan: $(SCAN_RESULTS)/6_1_fill.odb
 
 $(SCAN_RESULTS)/5_6_eco_scan.def: $(ECO_RESULTS)/6_final.def \
-		$(addprefix $(FLOW_ROOT)/flow/,eco_scan.tcl eco_scan_patch.tcl eco_scan_route.tcl def_splice.py route_layers.tcl)
+		$(addprefix $(FLOW_ROOT)/flow/,eco_scan.tcl eco_scan_patch.tcl scan_en_delay.tcl eco_scan_route.tcl \
+		def_splice.py route_layers.tcl)
 	mkdir -p $(SCAN_RESULTS)
 	cp $(ECO_RESULTS)/6_final.odb $(SCAN_RESULTS)/release12.odb
 	cp $(ECO_RESULTS)/6_final.sdc $(SCAN_RESULTS)/release12.sdc

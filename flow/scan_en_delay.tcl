@@ -78,11 +78,12 @@ proc scan_en_delay_evaluate {function values} {
 
 proc scan_en_delay_lib_pin {iterm} {
     set master [[$iterm getInst] getMaster]
-    set cell [get_lib_cells -quiet [$master getName]]
+    # with the libraries of several corners loaded, each cell has a view in each; their functions agree
+    set cell [lindex [get_lib_cells -quiet [$master getName]] 0]
     if {$cell eq ""} {
         scan_en_delay_fail "[$master getName] has no Liberty view"
     }
-    return [get_lib_pins -quiet [get_name $cell]/[[$iterm getMTerm] getName]]
+    return [lindex [get_lib_pins -quiet [get_name $cell]/[[$iterm getMTerm] getName]] 0]
 }
 
 # pad and its net
@@ -169,6 +170,7 @@ proc scan_en_delay_parity {net} {
                 }
             }
         }
+        set unate [lsort -unique $unate]
         if {[llength $unate] == 1} {
             lassign [lindex $unate 0] input sense
             set parity [expr {[scan_en_delay_parity [$input getNet]] ^ ($sense eq "negative_unate")}]
