@@ -536,15 +536,29 @@ class Design:
             if instance is None:
                 return prefix + self.names[net]
             model = self.nodes[instance][0]
-            if model.kind != "logic" or len(model.outputs) != 1 or len(self.inputs[instance]) != 1:
+            if model.kind != "logic" or len(model.outputs) != 1:
                 return prefix + "%s (%s)" % (instance, model.cell.name)
             (function, names), = model.outputs.values()
-            probe = function((1, 0))
-            if probe == (0, 1):
-                inverted = not inverted
-            elif probe != (1, 0):
+
+            # inputs on tie cells hold their constant, so a spare mux or gate can pass one input
+            constants = {}
+            for name in names:
+                tie = self.driver.get(self.inputs[instance][name])
+                if tie is not None and self.nodes[tie][0].kind == "logic" and not self.inputs[tie]:
+                    (tie_function, _), = self.nodes[tie][0].outputs.values()
+                    constants[name] = tuple(rail & 1 for rail in tie_function())
+            free = [name for name in names if name not in constants]
+            if len(free) != 1:
                 return prefix + "%s (%s)" % (instance, model.cell.name)
-            net = self.inputs[instance][names[0]]
+            probes = []
+            for value in ((1, 0), (0, 1)):
+                result = function(*[constants.get(name, value) for name in names])
+                probes.append(tuple(rail & 1 for rail in result))
+            if probes == [(0, 1), (1, 0)]:
+                inverted = not inverted
+            elif probes != [(1, 0), (0, 1)]:
+                return prefix + "%s (%s)" % (instance, model.cell.name)
+            net = self.inputs[instance][free[0]]
         raise CheckError("net %s is not traced to a source" % self.names[net])
 
     def clock_cone(self, gate):

@@ -8,6 +8,7 @@ from collections import Counter
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from netlist import ReadError, read_liberty, read_netlist  # noqa: E402
+from scan_capture import CheckError, compile_function, parse_function  # noqa: E402
 
 TEST_ENABLE_PIN = "SCE"
 
@@ -33,6 +34,28 @@ def main():
 
     instances = netlist.instances
 
+    def evaluate(cell_name, pin, values):
+        """The output of a cell pin for known inputs, from its Liberty function."""
+        node = parse_function(cells[cell_name].functions[pin], "%s/%s" % (cell_name, pin))
+        names = sorted(values)
+        scope = {"ALL": 1}
+        exec(compile_function(node, names, "%s/%s" % (cell_name, pin)), scope)
+        one, zero = scope["function"](*[(value, 1 - value) for _, value in sorted(values.items())])
+        return 1 if one & 1 else 0 if zero & 1 else None
+
+    def constant_of(net):
+        """The value of a net driven by a tie cell, or None."""
+        if net.startswith("1'b"):
+            return int(net[-1]) if net[-1] in "01" else None
+        instance, pin = netlist.drivers.get(net, (None, None))
+        if instance is None:
+            return None
+        cell_name, _ = instances[instance]
+        cell = cells[cell_name]
+        if cell.inputs() or not cell.combinational() or pin not in cell.functions:
+            return None
+        return evaluate(cell_name, pin, {})
+
     def source(net):
         """The port behind a net, through buffers, inverters and input pads, and the inversions on the way."""
         inversions = 0
@@ -55,14 +78,23 @@ def main():
                 net = pad_nets[0]
                 path.append(instance)
                 continue
-            function = cell.functions.get(pin, "").replace(" ", "")
-            if cell.combinational() and len(inputs) == 1 and function in (inputs[0], "(%s)" % inputs[0]):
-                pass
-            elif cell.combinational() and len(inputs) == 1 and function in ("!%s" % inputs[0], "(!%s)" % inputs[0], "!(%s)" % inputs[0]):
-                inversions += 1
-            else:
+            if not cell.combinational() or pin not in cell.functions:
                 return "%s (%s/%s)" % (instance, cell_name, pin), inversions, path
-            net = pins[inputs[0]][0]
+
+            # inputs on tie cells hold their constant, so a spare mux or gate can pass one input
+            constants = {name: constant_of(pins[name][0]) for name in inputs if len(pins.get(name, [])) == 1}
+            free = [name for name in inputs if constants.get(name) is None]
+            if len(free) != 1:
+                return "%s (%s/%s)" % (instance, cell_name, pin), inversions, path
+            try:
+                outputs = [evaluate(cell_name, pin, dict(constants, **{free[0]: value})) for value in (0, 1)]
+            except CheckError as error:
+                fail(str(error))
+            if outputs == [1, 0]:
+                inversions += 1
+            elif outputs != [0, 1]:
+                return "%s (%s/%s)" % (instance, cell_name, pin), inversions, path
+            net = pins[free[0]][0]
             path.append(instance)
 
     gates = sorted(name for name, (cell_name, _) in instances.items() if cells[cell_name].clock_gate)
