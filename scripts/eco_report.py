@@ -235,6 +235,36 @@ class Tree:
         return counts
 
 
+# Spare cells pass one input on where their other inputs sit on tie-low nets: the mux with its
+# select low, and the NOR and AND-OR-invert gates as inverters.
+PASS_THROUGH = {"sg13g2_mux2_1": ({"A0": False}, ("S",)), "sg13g2_nor2_1": ({"A": True, "B": True}, ()),
+                "sg13g2_a21oi_1": ({"B1": True}, ("A1", "A2"))}
+
+
+def tied_low(design, nets, macros, instance, pin):
+    net_name = nets.get((instance, pin))
+    if net_name is None:
+        return False
+    return any(other != "PIN" and design.components[other].master == "sg13g2_tielo"
+               and direction(design, macros, other, other_pin) == "OUTPUT"
+               for other, other_pin in design.nets[net_name].pins)
+
+
+def passes_on(design, nets, macros, instance, pin, master):
+    """Whether the spare cell passes pin on, and inverted, with every other input tied low."""
+    if master not in PASS_THROUGH or pin not in PASS_THROUGH[master][0]:
+        return None
+    inverting, needed = PASS_THROUGH[master]
+    others = [other for other, way in macros[master].directions.items() if way == "INPUT" and other != pin]
+    tied = [other for other in others if tied_low(design, nets, macros, instance, other)]
+    if master == "sg13g2_a21oi_1":
+        if not any(other in tied for other in needed):
+            return None
+    elif len(tied) != len(others):
+        return None
+    return inverting[pin]
+
+
 def trace(name, start, design, nets, macros):
     first = nets.get(start)
     if first is None:
@@ -250,13 +280,17 @@ def trace(name, start, design, nets, macros):
             if (instance, pin) == start or direction(design, macros, instance, pin) != "INPUT":
                 continue
             master = design.components[instance].master if instance != "PIN" else ""
-            if not TREE_MASTER.match(master):
-                tree.ends[(instance, pin)] = net_name
-                continue
+            if TREE_MASTER.match(master):
+                inverting = master.startswith("sg13g2_inv")
+            else:
+                inverting = passes_on(design, nets, macros, instance, pin, master) if master else None
+                if inverting is None:
+                    tree.ends[(instance, pin)] = net_name
+                    continue
             output_net = nets.get((instance, only_pin(macros, master, "OUTPUT")))
             tree.cells[instance] = (net_name, output_net)
             if output_net is not None and output_net not in tree.inverted:
-                tree.inverted[output_net] = tree.inverted[net_name] != master.startswith("sg13g2_inv")
+                tree.inverted[output_net] = tree.inverted[net_name] != inverting
                 pending.append(output_net)
     return tree
 
@@ -671,10 +705,15 @@ def main():
         else:
             sections += ["No buffer or inverter of the distribution lost a load.", ""]
         idle = [cell for cell in lost if eco_below.get(cell, 0) == 0]
+        # a cell that lost no load itself may still drive only cells that serve nothing
+        unused = sorted(cell for cell in eco_tree.cells if eco_below.get(cell, 0) == 0)
+        if unused:
+            sections += ["In the ECO %d buffers and inverters of the %s distribution reach no end: %s." % (
+                len(unused), name, ", ".join(unused)), ""]
         summary.append("%s distribution: %d buffers and inverters in the base, %d in the ECO, %d ends in the base, %d "
-                       "in the ECO; %d with fewer loads, %d of them with no end below%s" % (
+                       "in the ECO; %d with fewer loads, %d of them with no end below%s; %d reach no end in all" % (
                            name, len(base_tree.cells), len(eco_tree.cells), len(base_tree.ends), len(eco_tree.ends),
-                           len(lost), len(idle), " (%s)" % ", ".join(idle) if idle else ""))
+                           len(lost), len(idle), " (%s)" % ", ".join(idle) if idle else "", len(unused)))
 
     # nets
     for title, before_nets, after_nets in (("Nets", base.nets, eco.nets),
