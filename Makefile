@@ -130,7 +130,11 @@ ci:
 	$(MAKE) equiv-logical
 	$(MAKE) eco-patch-bad
 	$(MAKE) eco-scan-patch-bad
+	$(MAKE) test-enable-count-synth
 	signoff run signoff/dragonet.toml --early $(FLOW_RESULTS)/3_place.def -j $(SIGNOFF_THREADS) --out $(BUILD)/ci/early
+	$(MAKE) $(SCAN_RESULTS)/6_final.def
+	$(MAKE) test-enable-count
+	$(MAKE) scan-capture
 
 # signal routing on Metal1 to Metal5, read from the routed DEF
 check-layers:
