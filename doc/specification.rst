@@ -705,9 +705,42 @@ connected.
    * - capacitance
      - 0.3 pF
 
+scan_en changes up to 20 ns after a scan_clk edge, and as early as the edge itself, while scan_clk
+reaches the scan flops about 4 ns after its pad at the slow corner, through its multiplexer and
+tree. In release 1.2 scan_en reached many scan flops earlier than that, down to 0.48 ns at the
+flop on the pad's own net, so a change at the edge broke hold at most of them (untimed then,
+since both modes hold scan_en constant). The same ECO therefore puts a delay at the root of the
+scan_en tree, made of the spare cells of seven groups near the tree's root (spare_0_7, 1_7, 1_6,
+2_6, 2_5, 1_5 and 1_4): in each, the two inverters, the NOR and the AND-OR-invert gate as two
+inverter pairs with their other inputs on the tie nets, then the buffer and the mux with its
+select low. The chain gives about 4.8 ns at the slow corner and 1.8 ns at the fast corner. The
+falling-edge MISO register, whose setup at half a period would not allow that delay, takes its
+SCE from the pad's net ahead of the chain.
+
+.. list-table:: scan_en at the test enables of the trial build of the ECO (ns)
+   :header-rows: 1
+
+   * - Pins
+     - Setup slow
+     - Setup fast
+     - Hold slow
+     - Hold fast
+   * - 9,028 scan flops
+     - +6.226
+     - +4.848
+     - +1.906
+     - +0.544
+   * - 173 clock gates
+     - +20.877
+     - +26.003
+     - +2.570
+     - +0.747
+
 Only the nets whose pins changed are routed again. The ECO stage writes the patched layout as
 DEF, and a second router session reads it with every other net's wires as special wiring, which
-the routers keep as they are, routes the changed nets and returns their wiring. The metal layers
+the routers keep as they are, routes the changed nets and returns their wiring. A spare output
+that gains a net had none before, and neighbours' wires may cover it, so the nets with wires on
+Metal1, Via1 or Metal2 within 0.5 um of such a pin are routed again as well. The metal layers
 that the old and new wires of those nets use are filled again in the GDS, and release 1.2's fill
 stays on every other layer.
 
