@@ -719,3 +719,44 @@ gates, which this review did not run. Sign-off's equivalence leaves test_mode fr
 differs there too, and so does an SCE on a branch of scan_en with the wrong polarity, which is 1
 while scan_en is held at 0. Neither can see the shift or capture behaviour of a correct connection,
 nor an SCE held at 0 (finding R-5).
+
+The findings were handled as follows before the release run of 1.3.
+
+.. list-table:: Handling of findings R-4 to R-9
+   :header-rows: 1
+   :widths: 10 55 35
+
+   * - Finding
+     - Change
+     - Covered by
+   * - R-4
+     - The ECO puts a delay of seven spare groups (42 cells) at the root of the scan_en tree and
+       moves the falling-edge MISO register's SCE onto the pad's net ahead of it (specification,
+       ECO and spare cells). make scan-en-timing then meets setup and hold at every scan flop and
+       gate at both corners. make scan-en-delay-bad stops the chain's script on four bad inputs.
+       The neighbours whose wires covered a spare output that gained a net are routed again and
+       listed, since the held wires left four such pins without access.
+     - make scan-en-timing and make scan-en-delay-bad in make signoff
+   * - R-5
+     - The scan capture check takes ``--test-enable scan_en`` and fails a gate whose test pin comes
+       from elsewhere. Both it and the test enable count have a bad input with one SCE on a spare
+       tie net, and the count prints a depth of 0 for a gate on no repeater. Both trace a test
+       enable through a spare cell whose other inputs sit on tie cells, as the root delay's cells do.
+     - make scan-capture-bad, make test-enable-count-bad
+   * - R-6
+     - The ECO report names every repeater of a distribution that reaches no end, 31 of the
+       test_mode tree's 42 in the trial build. They stay in the layout, as no cell may be removed.
+     - make eco-report
+   * - R-7
+     - The fill writes its GDS without time stamps, so two builds of release 1.2's GDS are equal
+       byte for byte, and make base-check compares it with a committed digest.
+     - make base-check
+   * - R-8
+     - The test plan (scan capture check, Scope) states that the figure counts the GATE pins
+       under weighted random loads and is no stuck-at coverage of the enable logic, and that no
+       test program exists.
+     - documents
+   * - R-9
+     - The integration notes (Test mode and scan) say when the MISO register captures and that
+       its bit must be masked.
+     - documents
