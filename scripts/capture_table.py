@@ -10,6 +10,7 @@ import re
 import sys
 
 import layout
+from paths import project_path
 
 HEADER = ["endpoint", "master", "check", "slack", "startpoint", "start_master", "launch", "capture"]
 LATE = {"setup", "recovery", "output setup"}
@@ -219,8 +220,8 @@ def main():
               "is counted once for setup and once for hold at each corner, with its worst path. Clock trees are "
               "named by the clock multiplexer that the register's clock passes in test mode, and pad stands for "
               "the tester's side of a pad. Places are cell centres in the DEF %s."
-              % (args.run, literal(args.constraints), literal(args.netlist), literal(args.parasitics),
-                 literal(args.def_path)), ""]
+              % (args.run, literal(project_path(args.constraints)), literal(project_path(args.netlist)),
+                 literal(project_path(args.parasitics)), literal(project_path(args.def_path))), ""]
     lines += list_table("Worst slack of the capture cycle, scan data inputs left out (ns)",
                         ["Check", "Corner", "Worst slack", "Endpoint", "Startpoint", "Endpoints below zero"], overall)
     lines += list_table("Endpoints by cause and clock tree, worst slack (ns)",

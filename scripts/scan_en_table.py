@@ -10,6 +10,7 @@ import re
 import sys
 
 import layout
+from paths import project_path
 
 HEADER = ["pin", "class", "check", "slack", "arrival", "insertion", "net"]
 CLASSES = {"scan_flop": "scan flops", "clock_gate": "clock gates"}
@@ -179,7 +180,8 @@ def main():
             "%.1f ns (max) on scan_clk, and propagated clocks. The delay limit of a row is the largest maximum or "
             "the smallest minimum input delay at which every pin of the row would meet its check. The netlist is %s "
             "with the parasitics of %s, one timer session a corner. Places are cell centres in the DEF %s."
-            % (args.run, low, high, literal(args.netlist), literal(args.parasitics), literal(args.def_path)))
+            % (args.run, low, high, literal(project_path(args.netlist)), literal(project_path(args.parasitics)),
+               literal(project_path(args.def_path))))
     if args.stand_in:
         text += " The netlist is a stand-in: %s." % args.stand_in
     lines += [text, ""]
