@@ -17,6 +17,8 @@ parser.add_argument("--png", required=True)
 parser.add_argument("--size", type=int, default=640)
 parser.add_argument("--patch", default="eco_", help="name prefix of the patch's cells")
 parser.add_argument("--spare", default="spare_", help="name prefix of the spare cells")
+parser.add_argument("--gates", help="master of the cells to mark as well, such as the clock gates")
+parser.add_argument("--nets", help="nets of a later ECO, one a line; the spare groups whose tie nets it names are marked")
 args = parser.parse_args()
 
 try:
@@ -30,7 +32,12 @@ units = design.units()
 layout = db.Layout()
 layout.dbu = 1.0 / units
 top = layout.create_cell("eco")
-layers = {name: layout.layer(number, 0) for number, name in enumerate(["die", "sram", "spare", "patch"])}
+layers = {name: layout.layer(number, 0) for number, name in enumerate(["die", "sram", "spare", "patch", "gate", "used"])}
+used_groups = set()
+if args.nets:
+    import re
+    used_groups = {match.group(1) for line in open(args.nets)
+                   for match in [re.match(r"%s(\d+_\d+)_" % re.escape(args.spare), line.strip())] if match}
 x0, y0, x1, y1 = design.die()
 top.shapes(layers["die"]).insert(db.Box(x0, y0, x1, y1))
 
@@ -49,9 +56,14 @@ for name, component in design.components.items():
         top.shapes(layers["patch"]).insert(db.Box(x - half, y - half, x + half, y + half))
         patch += 1
     elif name.startswith(args.spare):
-        half = 8 * units
-        top.shapes(layers["spare"]).insert(db.Box(x - half, y - half, x + half, y + half))
+        group = name[len(args.spare):].split("_")
+        used = "_".join(group[:2]) in used_groups
+        half = (20 if used else 8) * units
+        top.shapes(layers["used" if used else "spare"]).insert(db.Box(x - half, y - half, x + half, y + half))
         spares += 1
+    elif args.gates and component.master == args.gates:
+        half = 5 * units
+        top.shapes(layers["gate"]).insert(db.Box(x - half, y - half, x + half, y + half))
 if patch == 0 or spares == 0:
     print("ERROR no cell named %s* or %s* in %s" % (args.patch, args.spare, args.def_path))
     sys.exit(2)
@@ -62,7 +74,8 @@ view.set_config("grid-visible", "false")
 view.set_config("cell-box-visible", "false")
 index = view.show_layout(layout, False)
 view.clear_layers()
-for name, color in [("die", 0x9e9e9e), ("sram", 0x424242), ("spare", 0x1e88e5), ("patch", 0xe53935)]:
+for name, color in [("die", 0x9e9e9e), ("sram", 0x424242), ("spare", 0x1e88e5), ("patch", 0xe53935),
+                    ("gate", 0x43a047), ("used", 0xfb8c00)]:
     props = lay.LayerPropertiesNode()
     props.source_layer_index = layers[name]
     props.source_cellview = index
