@@ -7,16 +7,24 @@ core pairs (VDD, VSS) at 1.2 V, four I/O pairs (IOVDD, IOVSS) at 3.3 V and one e
 beside the video outputs. The pins, registers and SPI frame are specified in the interface
 document (dragonet-gc interface).
 
-The views and tables belong to release 1.2, whose release commit is fa358e3 (dragonet-gc release
-notes, Release 1.2). The tables below marked as generated are written by ``make reports`` from
+The views and tables belong to release 1.3, whose release commit is 837e40b (dragonet-gc release
+notes, Release 1.3). The tables below marked as generated are written by ``make reports`` from
 the routed layout and its sign-off run, and are committed under ``doc/handoff``. The layout in
 them is route-5, release 1.1's layout rebuilt from its netlist, with the function ECO and the
-spare cells of release 1.2, and they were generated in signoff-15 (``make signoff`` on a clean
-clone of the release commit). The pad list and the I/O budget table name no run, so the sign-off
+spare cells of release 1.2 and the metal-only test enable ECO of release 1.3, and they were
+generated in signoff-16 (``make signoff`` on a clean clone of the release commit). The pad list and the I/O budget table name no run, so the sign-off
 command's rebuilt check, which holds them to the ones that a run builds, passes under any run
 name. The chip is not signed off (see Known limits).
 
-Release 1.2 changes no pin, register, mode, timing budget or power figure at the board. Its ECO
+Release 1.3 changes no pin, register, mode, timing budget or power figure at the board. In test,
+a capture now observes the clock gates' enables (Test mode and scan), and scan_en meets its pad
+budget at every test enable. Its ECO changed the netlists, the parasitics, the DEF and the GDS
+(Metal2 to Metal5 with their fill and Via1 to Via4, inside the core), and left the hand-off
+constraints byte for byte those of 1.2. The LEF abstract holds the same pins and shapes as 1.2's,
+with the four supply pins listed first. The Liberty views changed with the rerouted nets, and the
+I/O budget table by up to 12 ps (rst_n, the SPI, video and ADC pads and scan_in, all still met).
+
+Release 1.2 changed no pin, register, mode, timing budget or power figure at the board. Its ECO
 changed the netlists, the parasitics, the DEF and the GDS (layers Activ to Metal5 and their fill,
 inside the core; TopMetal1 and TopMetal2 unchanged), and left the LEF abstract and the hand-off
 constraints byte for byte those of 1.1. The Liberty views moved by under 0.1 ps, and the I/O
@@ -84,22 +92,23 @@ Every view of the release rebuilds from the release commit alone, with the kit i
 
 ::
 
-   git clone REPOSITORY dragonet-gc && cd dragonet-gc && git checkout fa358e3
+   git clone REPOSITORY dragonet-gc && cd dragonet-gc && git checkout 837e40b
    make signoff SIGNOFF_THREADS=12 PNR_THREADS=8 REPORTS_RUN=NAME SIGNOFF_RECORD=--record
 
 ``make signoff`` builds synthesis, the layout and the GDS, runs the sign-off command and the own
 checks, writes the views to ``build/handoff`` and the reports to ``build/reports``, and reads
 the views back. The layout repeats exactly only at the same thread count of the layout tools:
-the release was built with ``PNR_THREADS=8``. The base layout of release 1.2 is held to
-signoff-13's routed DEF by digest (``make base-check``), and the ECO stage's DEF of signoff-14
-equalled that of a working-tree build byte for byte. ``make gds`` followed by ``make handoff`` gives
+the release was built with ``PNR_THREADS=8``. The base layout is held to signoff-13's routed DEF,
+and release 1.2's layout to signoff-15's DEF and to the GDS that two builds of it gave alike, by
+digest (``make base-check``). The final DEF of signoff-16 equalled that of a working-tree build
+byte for byte. ``make gds`` followed by ``make handoff`` gives
 the layout and the views without the sign-off run. The reports need a sign-off run in
 ``build/signoff/dragonet``, and the I/O budget table the slack run in ``build/signoff/ports``,
 both of which ``make signoff`` makes. The committed tables can be compared with the rebuilt ones
 by ``diff`` of ``doc/handoff`` and ``build/reports``; the timing, IR and Liberty tables differ in
 the run's name. Release 1.0 rebuilds the same way from b5c383e with ``REPORTS_RUN=signoff-12``
-and without ``SIGNOFF_RECORD``, since its I/O budget table names that run, and release 1.1
-from 4c21e52 with any run name.
+and without ``SIGNOFF_RECORD``, since its I/O budget table names that run, release 1.1 from
+4c21e52 and release 1.2 from fa358e3 with any run name.
 
 GDS
 ~~~
@@ -311,6 +320,15 @@ that it cannot read, when the parasitics name connections that the netlist does 
 ``make scan-en-timing-bad`` shows it failing on a maximum input delay of 60 ns
 (``SCAN_EN_INPUT_MAX``) and on a copy of the netlist with the SCE of one scan flop left open.
 
+In release 1.3 the ECO delays scan_en at the root of its tree by about 4.8 ns at the slow corner
+and 1.8 ns at the fast corner with spare cells, and the falling-edge MISO register takes its SCE
+from the pad's net ahead of the delay (specification, ECO and spare cells). In signoff-16 every
+pin meets its check: the 9,028 scan flops with setup +6.226 ns (slow) and +4.848 ns (fast) and
+hold +1.906 ns and +0.544 ns, and the 173 clock gates with setup +20.877 ns and +26.003 ns and
+hold +2.570 ns and +0.747 ns. scan_en reaches the scan flops 0.341 to 11.419 ns after its pad
+at the slow corner (0.142 to 4.365 ns fast), and the gates 6.051 to 10.716 ns (2.257 to
+4.069 ns). The next paragraph gives release 1.2's figures, before the delay.
+
 In run scan-timing-1 on release 1.2's layout (signoff-15's parasitics), setup is met by 3.782 ns
 at the slow corner, at the MISO register, which captures on the falling edge. Hold is missed at
 8,284 of the 9,028 scan flops at the slow corner and at 8,698 at the fast corner, by up to 3.295
@@ -351,7 +369,9 @@ adds 0.5 ns of hold uncertainty, after which the table groups 7,223 failing endp
 fast corner and 217 at the slow corner, and the comparison with the shift mode finds the added
 line.
 
-In scan-timing-1 no endpoint of the capture cycle fails. The worst setup slack is +2.736 ns
+In signoff-16 (release 1.3) no endpoint of the capture cycle fails: worst setup +2.735 ns (slow)
+and +3.402 ns (fast), worst hold +0.244 ns (slow) and +0.068 ns (fast). In scan-timing-1 (1.2)
+no endpoint fails either. The worst setup slack is +2.736 ns
 (slow, from spi_cs_n to the reset of the MISO register) and the worst hold slack +0.069 ns
 (fast, into the reference waveform SRAM). Between trees the least hold margin is 0.120 ns, from
 core_clk to vid_clk registers at the fast corner.
@@ -432,8 +452,8 @@ its place, orientation and master, the fix and the spare cells go into free site
 cells are taken out, and only the nets whose pins change are routed again. Release 1.3 is a
 metal-only ECO on the routed layout of 1.2: no cell is added, removed, moved, turned or resized,
 fill and spare cells included, and only metal and via layers change. The SCE pins of the clock
-gates move from the test_mode distribution to the scan_en distribution, in part through spare
-buffers whose input is taken off its tie net.
+gates move from the test_mode distribution to the scan_en distribution, and 42 spare cells of
+seven groups form a delay at the root of the scan_en tree (specification, ECO and spare cells).
 
 ``make eco-report`` holds an ECO layout to these rules and writes what it changed to
 ``build/reports/eco_report.rst``, with a short summary on the console. By default it applies the
@@ -550,7 +570,7 @@ Known limits and weaknesses
        routing, a fault of the check; an own script shows every signal segment on Metal1 to
        Metal5
      - 43 nets counted
-     - signoff-5 to signoff-13, release-1 and release-2, ``signoff/pending``
+     - signoff-5 to signoff-16, release-1 to release-4, ``signoff/pending``
    * - echoes with a quadrature part, which one complex tap per delay cannot remove to -30 dB
        (bound derived in the LMS section)
      - near_echo -11.2 dB (bound -18.1 dB), window_echoes -21.7 dB (bound -23.1 dB)
@@ -561,9 +581,11 @@ Known limits and weaknesses
    * - mutants that survive the bench
      - 15 (SPI turnaround compare) at 1.1; 14 and 103 at 1.0
      - signoff-13, signoff-11, test plan
-   * - clock gates' enable logic not observed in scan capture, since test_mode opens every gate
-     - 171 gates of release 1.1
-     - design review G-1
+   * - up to release 1.2, the clock gates' enable logic was not observed in scan capture, since
+       test_mode opened every gate; from 1.3, two enable faults stay unobservable because the
+       registers hold through their own D logic, and the figure covers the GATE pins only
+     - 344 of 346 observed at 1.3, 2 listed as redundant (0 of 346 at 1.2)
+     - design review G-1, R-8; scan capture check of signoff-16
    * - latency after an underflow, outside the allowed core_clk holds
      - 47 in trial runs, 49 or 50 after two close holds; a reset of both the video interface and
        the pipeline sets 43 again
@@ -593,20 +615,20 @@ Known limits and weaknesses
        segment and the other as two counts as changed
      - 
      - Layout changes of an ECO
-   * - the metal-only rules of the ECO report and the spare list's used cells have been run
-       only on a copy of signoff-15's layout made for the purpose and on the bad inputs, not on
-       release 1.3's layout
-     - 
-     - Layout changes of an ECO
    * - the ECO report gives the polarity of each distribution's ends and does not judge it, and
        takes a spare cell as used when the name of a pin's net changed, so that a renamed tie
        net would mark its cells as used
      - 
      - Layout changes of an ECO
-   * - the ECO's router rerouted nets around the new cells whose pins did not change, so more
-       wiring changed than the ECO's own nets
-     - nets in the ECO report of signoff-15
+   * - the ECO's router rerouted nets whose pins did not change: at 1.2 around the new cells, at
+       1.3 the 22 neighbours whose low metal lay over a spare output that gained a net, one of
+       them a clock leaf net
+     - 152 nets at 1.2 (signoff-15), 22 at 1.3 (signoff-16)
      - ECO report
+   * - 31 repeaters of the test_mode tree serve nothing after the 1.3 ECO and stay, since a
+       metal-only change removes no cell
+     - 31 cells
+     - ECO report, design review R-6
    * - release 1.1's RTL equals 1.0's from the reset only with each reset's end taken as settled
        before the clock edge; with the race free, gated coefficient registers load at the edge
        that releases the core reset, where 1.0 holds them. Not reached while removal timing is
@@ -617,12 +639,12 @@ Known limits and weaknesses
        no base cell
      - 1 cell
      - design review E-9
-   * - scan_en misses hold against the 0 ns minimum of its pad budget, since its tree reaches
-       the scan flops ahead of scan_clk; sign-off does not judge it (a constant in both modes),
-       and ``make scan-en-timing`` is not part of ``make signoff``
-     - -3.295 ns slow, -1.380 ns fast, at 8,284 and 8,698 of 9,028 scan flops; the gates of
-       release 1.3 -3.457 and -1.463 ns on a stand-in
-     - scan-timing-1, Scan enable
+   * - sign-off does not judge scan_en's pad budget, since both modes hold it constant; the
+       project's own timing in ``make signoff`` stands in. Up to release 1.2 scan_en missed
+       hold against the 0 ns minimum
+     - met at 1.3: hold +1.906 ns slow and +0.544 ns fast at the scan flops (1.2: -3.295 and
+       -1.380 ns)
+     - signoff-16, scan-timing-1, Scan enable
 
 Cell recovery and power recovery were made in release 1.1, which put the held registers behind
 clock gates: 57,056 logic cells became 48,253 and the workload's 65.66 mW became 39.33 mW

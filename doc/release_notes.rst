@@ -1,6 +1,61 @@
 dragonet-gc release notes
 =========================
 
+Release 1.3
+-----------
+
+Release commit: 837e40b. The views, reports and figures of this release were built from that
+commit by ``make signoff`` with ``--record`` in a clean clone (run signoff-16), and the sign-off
+command's release run (run release-4) judged the same build. The later commits change documents,
+run records and the report tables generated in its runs only.
+
+What changed
+~~~~~~~~~~~~
+
+Every clock gate now takes its test enable (SCE) from scan_en instead of test_mode. In shift
+scan_en is high and every gate is open, as before. In capture scan_en is low, so each gate follows
+its enable and a scan capture observes the enable logic of the 173 gates (design review finding
+G-1). The function in functional mode, the pins, the register map and every bench run are those
+of 1.2.
+
+The change is a metal-only ECO on release 1.2's routed layout: no cell was added, removed, moved,
+turned or resized, fill and spare cells included. The 173 SCE pins moved from the test_mode tree
+to the nearest scan_en nets of scan_en's polarity with room under the load limits. Because
+scan_en may change at the scan_clk edge (its budget is 0 to 20 ns), and reached many scan flops
+before scan_clk did, the ECO also puts a delay of 42 spare cells of seven groups at the root of
+the scan_en tree, and takes the falling-edge MISO register's SCE ahead of it. Only the 224 nets
+whose pins changed and 22 neighbours over spare outputs were routed again, with every other wire
+held. Metal1 to Metal5 and Via1 to Via4 changed inside the core; the front-end layers, TopMetal1
+and TopMetal2 are those of 1.2 (``doc/handoff/eco_report.rst``).
+
+Views: the LEF abstract and the constraints are those of 1.2. The netlists, the parasitics, the
+DEF, the GDS and the Liberty views changed.
+
+Verdicts
+~~~~~~~~
+
+- signoff-16, ``make signoff SIGNOFF_THREADS=12 PNR_THREADS=8 REPORTS_RUN=signoff-16
+  SIGNOFF_RECORD=--record`` on a clean clone of the release commit: SIGNOFF OPEN, 30 checks
+  passed, only the routing top-layer item open; the frozen check found no cell changed and no
+  base layer changed; the faults check caught its three planted faults.
+- release-4, ``signoff run signoff/dragonet.toml --release`` on the same build: exit 1, SIGNOFF
+  FAIL, 31 checks passed, the routing top-layer item the only one open; the record check found
+  all 18 figures equal to those that signoff-16 wrote.
+- Neither run is SIGNOFF PASS, so release 1.3 is not signed off, for the same listed fault of
+  the check as 1.0 to 1.2.
+
+Listed misses
+~~~~~~~~~~~~~
+
+- The routing top-layer item, as at 1.0 to 1.2.
+- near_echo and window_echoes against -30 dB, as at 1.0.
+- Mutant survivors 15 and 107.
+- Two gate enable faults (GATE stuck at 1 of u_freq_adj_gate and u_saturation_count_gate) are
+  redundant, since the registers behind them hold their value through their own D logic, and are
+  listed as such by the scan capture check.
+- 31 repeaters of the test_mode tree now serve nothing and stay, as a metal-only change cannot
+  remove them.
+
 Release 1.2
 -----------
 

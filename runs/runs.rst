@@ -420,6 +420,31 @@ before the clock tree. Area is the core's side and its utilization.
      - 56.39% routed
      - release-3.rst
 
+   * - signoff-16
+     - 837e40b
+     - make signoff from a clean clone of the release 1.3 commit: exit 0, SIGNOFF OPEN, 30
+       passed, only the listed routing top-layer item open; frozen 11 of 11 with no cell changed
+       and 246 nets rerouted; faults 3 of 3; scan capture 344 of 346 with 2 listed redundant
+     - +0.596 ns
+     - 0
+     - +0.068 ns (shift, fast)
+     - none
+     - 0 (kit deck, main rules)
+     - 56.39% routed
+     - signoff-16.rst
+
+   * - release-4
+     - 837e40b
+     - the sign-off command's release run on the build of signoff-16: SIGNOFF FAIL, exit 1, with
+       only the listed routing top-layer item open; record 18 of 18
+     - +0.596 ns
+     - 0
+     - +0.068 ns (shift, fast)
+     - none
+     - 0 (kit deck, main rules)
+     - 56.39% routed
+     - release-4.rst
+
    * - ci-6
      - e52e2d2
      - CI from a clean clone of the release 1.2 declaration, pass in 14.5 minutes

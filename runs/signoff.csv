@@ -7,11 +7,11 @@ dragonet,die_area_um2,6.2001e+06
 dragonet,die_square,0
 dragonet,excepted_endpoints,36006
 dragonet,exceptions,20
-dragonet,hold_slack_ns,0.068552
+dragonet,hold_slack_ns,0.067556
 dragonet,max_delays_ns,92
 dragonet,period_ns,7.407
-dragonet,power_mw,39.33
-dragonet,setup_slack_ns,0.597774
-dragonet,synth_cells,49586
+dragonet,power_mw,39.3322
+dragonet,setup_slack_ns,0.595768
+dragonet,synth_cells,49708
 dragonet,timed_endpoints,54796
-dragonet,wire_length_um,3.13435e+06
+dragonet,wire_length_um,3.12876e+06
