@@ -456,6 +456,18 @@ before the clock tree. Area is the core's side and its utilization.
      - -
      - ci-6.rst
 
+   * - ci-7
+     - 6ebd121
+     - CI from a clean clone of the release 1.3 declaration, pass in 16 minutes, with the routed
+       1.3 layout, the test enable count and the scan capture check (344 of 346)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ci-7.rst
+
    * - scan-timing-1
      - 266eb78
      - scan_en from its pad to every SCE, and the capture cycle, on release 1.2's routed netlist
