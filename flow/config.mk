@@ -47,7 +47,7 @@ export MAX_ROUTING_LAYER = Metal5
 export MAKE_TRACKS = $(DRAGONET_FLOW)/tracks.tcl
 
 # placement, with the chains stitched after global placement and setup repaired before legalization
-export PLACE_DENSITY = 0.62
+# the placement density comes from the floorplan script
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(DRAGONET_FLOW)/scan_stitch.tcl

@@ -18,12 +18,20 @@ PAD_WIDTH = 80.0
 PAD_LENGTH = 180.0
 CORNER = 180.0
 BOND_AND_SEAL = 140.0
-PAD_CHANNEL = 80.0
+PAD_CHANNEL = 40.0
 RING_BAND = 30.0
 
+# least heights of the tap channel and the LMS band, from the cell area of the canceller and of
+# the LMS engine spread over the core's width at the placement density, with a halo either side
 HALO = 40.0
-TAP_CHANNEL = 600.0
-LMS_BAND = 200.0
+TAP_CHANNEL = 340.0
+LMS_BAND = 330.0
+CANCELLER_SHARE = 0.51
+
+# cells added after placement (clock trees, repairs, spare and tie cells) over the cells of the
+# netlist at their scan masters, and the placement density over the cells' share of the free area
+LAYOUT_GROWTH = 1.128
+DENSITY_MARGIN = 0.05
 BACK_TO_BACK = 2 * HALO
 SIDE_BY_SIDE = 2 * HALO
 
@@ -157,7 +165,8 @@ def main():
     core_top = core_y + core_height
     core_right = core_x + core_width
 
-    channel = core_height - (side_by_stack - TAP_CHANNEL)
+    extra = core_height - side_by_stack
+    channel = TAP_CHANNEL + snap(CANCELLER_SHARE * extra, ROW_HEIGHT)
     history_block = 2 * history_width + SIDE_BY_SIDE
     history_x = snap(core_x + (core_width - history_block) / 2, SITE_WIDTH)
     history_x1 = snap_up(history_x + history_width + SIDE_BY_SIDE, SITE_WIDTH)
@@ -184,6 +193,17 @@ def main():
     if average_x1 + reference_width > core_right:
         fail("the reference row is wider than the core")
 
+    # free area for cells: the core less each SRAM with its halo, clipped to the core
+    blocked = 0.0
+    for name, master, orient, x, y in macros:
+        width, height = sizes[master]
+        x0, y0 = max(x - HALO, core_x), max(y - HALO, core_y)
+        x1, y1 = min(x + width + HALO, core_right), min(y + height + HALO, core_top)
+        blocked += (x1 - x0) * (y1 - y0)
+    free_area = core_width * core_height - blocked
+    placed_share = LAYOUT_GROWTH * scan_area / free_area
+    place_density = math.ceil(100 * (placed_share + DENSITY_MARGIN)) / 100
+
     pad_pitch = math.floor((min(core_width, core_height) - PAD_WIDTH) / (PADS_PER_SIDE - 1))
     if pad_pitch < PAD_WIDTH + 1:
         fail("the core is too narrow for %d pads a side" % PADS_PER_SIDE)
@@ -197,17 +217,20 @@ def main():
         % (macro_area, side_by_area, side_by_stack, side_by_row),
         "# utilization %.1f%%, tap channel %.1f, LMS band %.1f, die side by core %.1f, by pads %.1f"
         % (100 * (scan_area + macro_area) / core_area, channel, lms_band, die_by_core, die_by_pads),
+        "# free area %.0f um2, cells after layout %.0f um2 (%.1f%% of it)"
+        % (free_area, LAYOUT_GROWTH * scan_area, 100 * placed_share),
         "export DIE_AREA = 0 0 %.3f %.3f" % (die, die),
         "export CORE_AREA = %.3f %.3f %.3f %.3f" % (core_x, core_y, core_right, core_top),
         "export PAD_PITCH = %d" % pad_pitch,
         "export FLOORPLAN_CELL_AREA = %.0f" % scan_area,
         "export FLOORPLAN_MACRO_AREA = %.0f" % macro_area,
+        "export PLACE_DENSITY = %.2f" % place_density,
         "export MACRO_SITES = %s" % " ".join(
             "%s %s %s %.3f %.3f" % (name, master, orient, x, y) for name, master, orient, x, y in macros),
     ]
     with open(args.output, "w") as handle:
         handle.write("\n".join(lines) + "\n")
-    print("\n".join(lines[1:6]))
+    print("\n".join(lines[1:7]))
 
 
 if __name__ == "__main__":
