@@ -30,3 +30,5 @@ source $::env(DRAGONET_FLOW)/stage_timing.tcl
 set_mode func
 source $::env(DRAGONET_SDC)
 set_propagated_clock [all_clocks]
+
+source $::env(DRAGONET_FLOW)/spare_place.tcl

@@ -1,13 +1,10 @@
 FLOW_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 FLOW_BUILD ?= $(FLOW_ROOT)/build/flow
-FLOW_NETLIST ?= $(FLOW_BUILD)/base_netlist.v
+FLOW_NETLIST ?= $(FLOW_ROOT)/build/synth/dragonet_chip.v
 FLOW_SDC ?= $(FLOW_ROOT)/constraints/func.sdc
 FLOW_RESULTS = $(FLOW_BUILD)/results/ihp-sg13g2/dragonet/base
 FLOW_REPORTS = $(FLOW_BUILD)/reports/ihp-sg13g2/dragonet/base
-ECO_RESULTS = $(FLOW_BUILD)/results/ihp-sg13g2/dragonet/eco
-ECO_REPORTS = $(FLOW_BUILD)/reports/ihp-sg13g2/dragonet/eco
-SCAN_RESULTS = $(FLOW_BUILD)/results/ihp-sg13g2/dragonet/scan
-FINAL_RESULTS = $(SCAN_RESULTS)
+FINAL_RESULTS = $(FLOW_RESULTS)
 PYTHON ?= python3
 LAYOUT_PYTHON ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),$(PYTHON))
 
@@ -34,22 +31,14 @@ FLOORPLAN_INPUTS = $(FLOW_NETLIST) $(FLOW_SDC) $(FLOW_BUILD)/floorplan.mk \
 PLACE_INPUTS = $(FLOW_RESULTS)/2_floorplan.odb \
 	$(addprefix $(FLOW_ROOT)/flow/,scan_stitch.tcl place_repair.tcl place_report.tcl)
 
-# Release 1.2 is an ECO on the routed layout of release 1.1, and release 1.3 a metal-only ECO on
-# that of 1.2, so the layout starts from 1.1's synthesized netlist and not from the RTL.
-BASE_NETLIST_SOURCE = $(FLOW_ROOT)/flow/base/dragonet_chip_1.1.v.gz
-
-$(FLOW_BUILD)/base_netlist.v: $(BASE_NETLIST_SOURCE)
-	mkdir -p $(FLOW_BUILD)
-	gunzip -c $< > $@
-
 .PHONY: floorplan place check-floorplan
 
 floorplan: $(FLOW_RESULTS)/2_floorplan.odb
 
 place: $(FLOW_RESULTS)/3_place.def $(FLOW_BUILD)/placed.png
 
-# the core side from 54% utilization of the netlist of the RTL freeze (7340a3d), held for later netlists
-FLOORPLAN_CORE_SIDE ?= 1619.1
+# the core side of the outline chosen from the trial placements (specification, Floorplan)
+FLOORPLAN_CORE_SIDE ?= 1416
 
 $(FLOW_BUILD)/floorplan.mk: $(FLOW_NETLIST) $(FLOW_ROOT)/flow/floorplan.py $(FLOW_ROOT)/flow/pads.tcl
 	mkdir -p $(FLOW_BUILD)
@@ -98,7 +87,7 @@ check-floorplan-bad: $(FLOW_RESULTS)/3_place.def
 
 # clock tree, routing and GDS, each stage from the database of the one before
 CTS_INPUTS = $(FLOW_RESULTS)/3_place.def \
-	$(addprefix $(FLOW_ROOT)/flow/,cts_repair.tcl clock_report.tcl stage_timing.tcl)
+	$(addprefix $(FLOW_ROOT)/flow/,cts_repair.tcl clock_report.tcl stage_timing.tcl spare_place.tcl spare_cells.tcl)
 GRT_INPUTS = $(FLOW_RESULTS)/4_cts.odb $(addprefix $(FLOW_ROOT)/flow/,route_layers.tcl route_report.tcl)
 
 .PHONY: cts grt route gds signoff
@@ -155,17 +144,21 @@ $(FLOW_BUILD)/seal_ring.gds: $(FLOW_BUILD)/floorplan.mk
 		-rd width=$$(awk '/^export DIE_AREA/ {print $$6 - $$4}' $<) \
 		-rd height=$$(awk '/^export DIE_AREA/ {print $$7 - $$5}' $<)
 
-# the base layout, release 1.1's, as DEF
-BASE_DEF = $(FLOW_BUILD)/base.def
 
-.PHONY: base eco-function
+$(FINAL_GDS): $(FLOW_RESULTS)/6_1_merged.gds $(FLOW_BUILD)/seal_ring.gds $(FLOW_ROOT)/flow/fill.py
+	$(LAYOUT_PYTHON) $(FLOW_ROOT)/flow/fill.py --gds $< --def $(FLOW_RESULTS)/6_final.def \
+		--top dragonet_chip --seal $(FLOW_BUILD)/seal_ring.gds --output $@ > $(FLOW_BUILD)/fill.log \
+		|| (cat $(FLOW_BUILD)/fill.log; rm -f $@; exit 1)
+	cat $(FLOW_BUILD)/fill.log
 
-base: $(BASE_DEF)
-
-$(BASE_DEF): $(FLOW_RESULTS)/6_final.def
+$(FINAL_DEF): $(FLOW_RESULTS)/6_final.def
 	cp $< $@
 
-# logical ECO: the same patch on the base netlist, for the equivalence check against the RTL
+gds: $(FINAL_GDS) $(FINAL_DEF)
+
+# The function patch of release 1.2, found by query, on the synthesized netlist, whose RTL holds
+# the fix already: the patched netlist must stay equivalent to the RTL, which shows the patch's
+# query on this layout's netlist.
 ECO_NETLIST = $(BUILD)/eco/logical.v
 
 .PHONY: eco-logical
@@ -179,22 +172,9 @@ $(ECO_NETLIST): $(FLOW_NETLIST) $(addprefix $(FLOW_ROOT)/flow/,eco_patch.tcl eco
 		> $(dir $@)/logical.log 2>&1 || (tail -20 $(dir $@)/logical.log; rm -f $@; exit 1)
 	grep '^eco patch' $(dir $@)/logical.log
 
-# The base must be release 1.1's: its netlist as synthesis of 4c21e52 wrote it (but its first
-# line), and its routed DEF as signoff-13 wrote it, byte for byte. Release 1.2's final DEF must
-# be signoff-15's, and its GDS, which the fill writes without time stamps, the one that two builds
-# of it gave alike (signoff-15's own GDS differs from it in its time stamps only). The digests are
-# those of the netlist in flow/base, of the final.def of signoff-13 and signoff-15, and of that GDS.
-BASE_DIGESTS = $(FLOW_ROOT)/flow/base/digests.sha256
+.PHONY: eco-patch-bad
 
-.PHONY: base-check base-check-netlist eco-patch-bad
-
-base-check-netlist: $(FLOW_NETLIST)
-	cd $(FLOW_BUILD) && grep base_netlist.v $(BASE_DIGESTS) | sha256sum -c -
-
-base-check: $(FLOW_NETLIST) $(BASE_DEF) $(RELEASE12_DEF) $(RELEASE12_GDS)
-	cd $(FLOW_BUILD) && sha256sum -c $(BASE_DIGESTS)
-
-# The patch on three bad base netlists, each of which must stop it with its own message: a register
+# The patch on three bad netlists, each of which must stop it with its own message: a register
 # renamed, a register's Q net named otherwise (as for a register kept as its complement), and a
 # netlist that holds the patch already.
 ECO_BAD_NETLISTS = $(BUILD)/eco/bad
@@ -218,127 +198,6 @@ eco-patch-bad: $(FLOW_NETLIST) $(ECO_NETLIST)
 		echo "eco-patch-bad: $$name stopped: $$(grep -o 'eco patch: .*' $(ECO_BAD_NETLISTS)/$$name.log | head -1)"; \
 	done
 
-# logical ECO of release 1.3: the test enable patch on release 1.2's logical ECO, every SCE on
-# the scan_en pad net
-SCAN_NETLIST = $(BUILD)/eco/scan_logical.v
-
-.PHONY: eco-scan-logical eco-scan-patch-bad
-
-eco-scan-logical: $(SCAN_NETLIST)
-
-$(SCAN_NETLIST): $(ECO_NETLIST) $(addprefix $(FLOW_ROOT)/flow/,eco_scan_patch.tcl eco_logical.tcl)
-	mkdir -p $(dir $@)
-	LAYOUT_LEFS="$(FLOW_LEFS)" LAYOUT_LIBS="$(EQUIV_LIBS)" ECO_BASE_NETLIST=$(ECO_NETLIST) ECO_NETLIST=$@ \
-		ECO_PATCH=$(FLOW_ROOT)/flow/eco_scan_patch.tcl $(PNR_SESSION) $(FLOW_ROOT)/flow/eco_logical.tcl \
-		> $(dir $@)/scan_logical.log 2>&1 || (tail -20 $(dir $@)/scan_logical.log; rm -f $@; exit 1)
-	grep '^eco scan patch' $(dir $@)/scan_logical.log
-
-# The test enable patch on three bad netlists, each of which must stop it with its own message:
-# one that holds the patch already, one with a gate's SCE on a register's output, and one with a
-# gate's SCE behind an inverter of test_mode.
-SCAN_BAD_NETLISTS = $(BUILD)/eco/scan_bad
-SCAN_BAD_GATE = u_core.u_spi_port.u_request_gate.gate_cell
-SCAN_PATCH_BAD_CASES = twice:'the patch is applied already' \
-	other:'not to pad_test_mode' inverted:'1 inversions from pad_test_mode'
-
-eco-scan-patch-bad: $(ECO_NETLIST) $(SCAN_NETLIST)
-	mkdir -p $(SCAN_BAD_NETLISTS)
-	cp $(SCAN_NETLIST) $(SCAN_BAD_NETLISTS)/twice.v
-	$(PYTHON) tests/cases/scan_patch_bad.py --netlist $(ECO_NETLIST) --gate '$(SCAN_BAD_GATE)' \
-		--other $(SCAN_BAD_NETLISTS)/other.v --inverted $(SCAN_BAD_NETLISTS)/inverted.v
-	for case in $(SCAN_PATCH_BAD_CASES); do \
-		name=$${case%%:*}; message=$${case#*:}; \
-		LAYOUT_LEFS="$(FLOW_LEFS)" LAYOUT_LIBS="$(EQUIV_LIBS)" ECO_BASE_NETLIST=$(SCAN_BAD_NETLISTS)/$$name.v \
-			ECO_NETLIST=$(SCAN_BAD_NETLISTS)/$$name.out.v ECO_PATCH=$(FLOW_ROOT)/flow/eco_scan_patch.tcl \
-			$(PNR_SESSION) $(FLOW_ROOT)/flow/eco_logical.tcl > $(SCAN_BAD_NETLISTS)/$$name.log 2>&1; \
-		if [ -f $(SCAN_BAD_NETLISTS)/$$name.out.v ] || ! grep -q "$$message" $(SCAN_BAD_NETLISTS)/$$name.log; then \
-			echo "eco-scan-patch-bad: $$name was not stopped"; exit 1; fi; \
-		echo "eco-scan-patch-bad: $$name stopped: $$(grep -o 'eco scan patch: .*' $(SCAN_BAD_NETLISTS)/$$name.log | head -1)"; \
-	done
-
-# function ECO of release 1.2 and the spare cells, on the base after its hold ECO
-# The stage writes the fill database of the flow variant eco, whose final report and GDS merge
-# are the stock steps.
-ECO_FLOW_MAKE = $(FLOW_MAKE) FLOW_VARIANT=eco
-
-eco-function: $(ECO_RESULTS)/6_1_fill.odb
-
-$(ECO_RESULTS)/6_1_fill.odb: $(FLOW_RESULTS)/5_4_eco.odb \
-		$(addprefix $(FLOW_ROOT)/flow/,eco_function.tcl eco_patch.tcl spare_cells.tcl route_layers.tcl)
-	mkdir -p $(ECO_RESULTS)
-	cp $(FLOW_RESULTS)/5_4_eco.odb $(FLOW_RESULTS)/5_4_eco.sdc $(ECO_RESULTS)/
-	rm -f $@
-	$(ECO_FLOW_MAKE) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco_function.tcl RUN_LOG_NAME_STEM=5_5_eco_function
-	test -f $@
-
-$(ECO_RESULTS)/6_final.def: $(ECO_RESULTS)/6_1_fill.odb
-	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
-	$(ECO_FLOW_MAKE) do-6_report
-
-$(ECO_RESULTS)/6_1_merged.gds: $(ECO_RESULTS)/6_final.def
-	$(ECO_FLOW_MAKE) do-klayout_tech do-klayout do-gds-merged
-
-# release 1.2's layout, the start of release 1.3, as DEF and as GDS with seal ring and full fill
-RELEASE12_DEF = $(FLOW_BUILD)/release12.def
-RELEASE12_GDS = $(FLOW_BUILD)/release12.gds
-
-$(RELEASE12_GDS): $(ECO_RESULTS)/6_1_merged.gds $(FLOW_BUILD)/seal_ring.gds $(FLOW_ROOT)/flow/fill.py
-	$(LAYOUT_PYTHON) $(FLOW_ROOT)/flow/fill.py --gds $< --def $(ECO_RESULTS)/6_final.def \
-		--top dragonet_chip --seal $(FLOW_BUILD)/seal_ring.gds --output $@ > $(FLOW_BUILD)/release12_fill.log \
-		|| (cat $(FLOW_BUILD)/release12_fill.log; rm -f $@; exit 1)
-	cat $(FLOW_BUILD)/release12_fill.log
-
-$(RELEASE12_DEF): $(ECO_RESULTS)/6_final.def
-	cp $< $@
-
-# test enable ECO of release 1.3, in metal only, on release 1.2's final database
-# The first stage moves the test enables, routes the nets whose pins changed with every other
-# net's wires held, and splices their wiring into its DEF. The second makes the variant's fill
-# database from that DEF and checks it, and the final report and GDS merge are the stock steps.
-SCAN_FLOW_MAKE = $(FLOW_MAKE) FLOW_VARIANT=scan
-
-.PHONY: eco-scan
-
-eco-scan: $(SCAN_RESULTS)/6_1_fill.odb
-
-$(SCAN_RESULTS)/5_6_eco_scan.def: $(ECO_RESULTS)/6_final.def \
-		$(addprefix $(FLOW_ROOT)/flow/,eco_scan.tcl eco_scan_patch.tcl scan_en_delay.tcl eco_scan_route.tcl \
-		def_splice.py route_layers.tcl)
-	mkdir -p $(SCAN_RESULTS)
-	cp $(ECO_RESULTS)/6_final.odb $(SCAN_RESULTS)/release12.odb
-	cp $(ECO_RESULTS)/6_final.sdc $(SCAN_RESULTS)/release12.sdc
-	rm -f $@
-	$(SCAN_FLOW_MAKE) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco_scan.tcl RUN_LOG_NAME_STEM=5_6_eco_scan \
-		ECO_SCAN_SPEF=$(ECO_RESULTS)/6_final.spef ECO_SCAN_PYTHON=$(PYTHON)
-	test -f $@
-
-$(SCAN_RESULTS)/6_1_fill.odb: $(SCAN_RESULTS)/5_6_eco_scan.def $(FLOW_ROOT)/flow/eco_scan_finish.tcl
-	rm -f $@
-	$(SCAN_FLOW_MAKE) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco_scan_finish.tcl RUN_LOG_NAME_STEM=5_7_eco_scan_finish
-	test -f $@
-
-$(SCAN_RESULTS)/6_final.def: $(SCAN_RESULTS)/6_1_fill.odb
-	cp $(SCAN_RESULTS)/6_1_fill.sdc $(SCAN_RESULTS)/6_final.sdc
-	$(SCAN_FLOW_MAKE) do-6_report
-
-$(SCAN_RESULTS)/6_1_merged.gds: $(SCAN_RESULTS)/6_final.def
-	$(SCAN_FLOW_MAKE) do-klayout_tech do-klayout do-gds-merged
-
-# The fill of release 1.2 stays on every layer that the ECO left alone, and only the metal layers
-# that its wires used before or after are filled again.
-$(FINAL_GDS): $(SCAN_RESULTS)/6_1_merged.gds $(RELEASE12_GDS) $(FLOW_BUILD)/seal_ring.gds $(FLOW_ROOT)/flow/fill.py
-	$(LAYOUT_PYTHON) $(FLOW_ROOT)/flow/fill.py --gds $< --def $(SCAN_RESULTS)/6_final.def \
-		--top dragonet_chip --seal $(FLOW_BUILD)/seal_ring.gds --keep-fill $(RELEASE12_GDS) \
-		--layers $$(cat $(SCAN_RESULTS)/5_7_eco_scan_layers.txt) --output $@ > $(FLOW_BUILD)/fill.log \
-		|| (cat $(FLOW_BUILD)/fill.log; rm -f $@; exit 1)
-	cat $(FLOW_BUILD)/fill.log
-
-$(FINAL_DEF): $(SCAN_RESULTS)/6_final.def
-	cp $< $@
-
-# release 1.2's DEF and GDS as well, the frozen start and the base of the ECO report
-gds: $(RELEASE12_DEF) $(RELEASE12_GDS) $(FINAL_GDS) $(FINAL_DEF)
-
 # sign-off from a clean checkout, every stage first
 # SIGNOFF_RECORD=--record writes the run's figures into runs/signoff.csv in place of comparing
 # them, for the first run on a new layout.
@@ -348,18 +207,16 @@ SIGNOFF_RECORD ?=
 # command ahead of the whole run, so that the whole run's rebuilt check judges the table built from
 # this layout. The reports are then made again from the whole run. Checks of the layout that need
 # no argument go into SIGNOFF_LAYOUT_CHECKS, each made on its own.
-SIGNOFF_BAD_INPUTS = eco-patch-bad eco-scan-patch-bad
-SIGNOFF_LAYOUT_CHECKS = scan-shift-bad exceptions-bad check-layers equiv-routed equiv-logical-bad \
+SIGNOFF_BAD_INPUTS = eco-patch-bad
+SIGNOFF_LAYOUT_CHECKS = scan-shift-bad exceptions-bad check-layers equiv-routed \
 	gate-distance gate-distance-bad spare-list-bad test-enable-count test-enable-count-bad \
-	scan-capture scan-capture-bad scan-en-timing scan-en-timing-bad capture-timing capture-timing-bad \
-	scan-en-delay-bad eco-report eco-report-bad
+	scan-capture scan-capture-bad
 
 signoff:
 	$(MAKE) synth
 	$(MAKE) gds
-	$(MAKE) eco-logical eco-scan-logical
+	$(MAKE) eco-logical
 	status=0; \
-	$(MAKE) base-check || status=1; \
 	for target in $(SIGNOFF_BAD_INPUTS); do $(MAKE) $$target || status=1; done; \
 	$(MAKE) pad-list || status=1; \
 	signoff run signoff/dragonet.toml --only slack -j $(SIGNOFF_THREADS) -D build=$(BUILD) --out $(BUILD)/signoff/ports || status=1; \
@@ -397,7 +254,7 @@ handoff: $(FINAL_RESULTS)/6_final.def $(FINAL_DEF) \
 		--output $(HANDOFF_DIR)/views/slow.rules
 	$(PYTHON) $(FLOW_ROOT)/flow/corner_rules.py --rules $(PLATFORM_ROOT)/rcx_patterns.rules --capacitance 0.88 \
 		--output $(HANDOFF_DIR)/views/fast.rules
-	$(SCAN_FLOW_MAKE) run RUN_SCRIPT=$(FLOW_ROOT)/flow/handoff_layout.tcl RUN_LOG_NAME_STEM=handoff_layout \
+	$(FLOW_MAKE) run RUN_SCRIPT=$(FLOW_ROOT)/flow/handoff_layout.tcl RUN_LOG_NAME_STEM=handoff_layout \
 		HANDOFF_DIR=$(HANDOFF_DIR)
 	HANDOFF_LEFS="$(FLOW_LEFS)" HANDOFF_DEF=$(FINAL_DEF) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_RULES="$(HANDOFF_RULES)" \
 		$(EXTRACTOR) $(FLOW_ROOT)/flow/handoff_parasitics.tcl > $(HANDOFF_DIR)/views/parasitics.log 2>&1 \
@@ -405,7 +262,7 @@ handoff: $(FINAL_RESULTS)/6_final.def $(FINAL_DEF) \
 	for mode in func shift; do \
 		grep -v '^set_driving_cell' $(FLOW_ROOT)/constraints/$$mode.sdc > $(HANDOFF_DIR)/views/$${mode}_without_drivers.sdc || exit 1; \
 		for corner in $(HANDOFF_CORNERS); do \
-			$(SCAN_FLOW_MAKE) run RUN_SCRIPT=$(FLOW_ROOT)/flow/handoff_liberty.tcl RUN_LOG_NAME_STEM=handoff_$${mode}_$$corner \
+			$(FLOW_MAKE) run RUN_SCRIPT=$(FLOW_ROOT)/flow/handoff_liberty.tcl RUN_LOG_NAME_STEM=handoff_$${mode}_$$corner \
 				HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_SDC=$(HANDOFF_DIR)/views/$${mode}_without_drivers.sdc \
 				HANDOFF_MODE=$$mode HANDOFF_CORNER=$$corner || exit 1; \
 		done; \

@@ -28,11 +28,9 @@ scan-capture:
 	$(call CHECKS_RUN,scan_capture,$(call SCAN_CAPTURE,$(SCAN_CAPTURE_NETLIST),$(SCAN_CAPTURE_CHAINS)))
 	@test "$$(cat $(CHECKS_DIR)/scan_capture.status)" = 0
 
-# Release 1.2's routed netlist, whose gates all have SCE on test_mode, and the checked netlist
-# with one gate's SCE moved back to the core net of the test_mode pad. Both need a routed
-# netlist, so this target stays out of checks-selftest.
-SCAN_CAPTURE_BASE_NETLIST ?= $(ECO_RESULTS)/6_final.v
-SCAN_CAPTURE_BASE_CHAINS ?= $(SCAN_CAPTURE_CHAINS)
+# The checked netlist with every gate's SCE on the core net of the test_mode pad, as at release
+# 1.2, and with one gate's SCE moved there. Both need a routed netlist, so this target stays out
+# of checks-selftest.
 SCAN_CAPTURE_BAD_DIR = $(CHECKS_DIR)/scan_capture_bad
 SCAN_CAPTURE_BAD_GATE = u_core.u_sync_separator.u_line_number_gate.gate_cell
 # a tie net of a spare group, which holds SCE low like scan_en in capture but never opens the gate in shift
@@ -42,8 +40,10 @@ SCAN_CAPTURE_BAD_LINE = '^MISS  $(SCAN_CAPTURE_BAD_GATE) GATE stuck-at-1: gate a
 scan-capture-bad:
 	rm -rf $(SCAN_CAPTURE_BAD_DIR)
 	mkdir -p $(SCAN_CAPTURE_BAD_DIR)
-	$(call CHECKS_EXPECT_FAIL,scan_capture_release_1_2,$(call SCAN_CAPTURE,$(SCAN_CAPTURE_BASE_NETLIST),\
-		$(SCAN_CAPTURE_BASE_CHAINS)),'SCAN CAPTURE FAIL: 0 of 346 ')
+	$(PYTHON) tests/cases/clock_gate_test_pin.py --netlist $(SCAN_CAPTURE_NETLIST) --pad pad_test_mode \
+		--output $(SCAN_CAPTURE_BAD_DIR)/test_mode_gates.v
+	$(call CHECKS_EXPECT_FAIL,scan_capture_test_mode_gates,$(call SCAN_CAPTURE,$(SCAN_CAPTURE_BAD_DIR)/test_mode_gates.v,\
+		$(SCAN_CAPTURE_CHAINS)),'SCAN CAPTURE FAIL: 0 of 346 ')
 	$(PYTHON) tests/cases/clock_gate_test_pin.py --netlist $(SCAN_CAPTURE_NETLIST) --pad pad_test_mode \
 		--gate $(SCAN_CAPTURE_BAD_GATE) --output $(SCAN_CAPTURE_BAD_DIR)/test_mode_gate.v
 	$(call CHECKS_EXPECT_FAIL,scan_capture_test_mode_gate,$(call SCAN_CAPTURE,$(SCAN_CAPTURE_BAD_DIR)/test_mode_gate.v,\

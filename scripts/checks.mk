@@ -1,7 +1,7 @@
 # the project's own checks of a layout and its sign-off run, and their bad inputs
 
 CHECKS_DIR = $(BUILD)/checks
-CHECKS_NETLIST ?= $(ECO_NETLIST)
+CHECKS_NETLIST ?= $(BUILD)/synth/dragonet_chip.v
 CHECKS_PLACED_NETLIST ?= $(FLOW_NETLIST)
 CHECKS_PLACED_DEF ?= $(FLOW_RESULTS)/3_place.def
 CHECKS_FLOORPLAN ?= $(FLOW_BUILD)/floorplan.mk
@@ -159,10 +159,9 @@ exceptions-bad:
 		--listing $(EXCEPTIONS_BAD_DIR)/func.tsv $(EXCEPTIONS_CLASSES) --check,'inside one clock. from .* (core_clk) to core_clk')
 
 # Every clock gate's test enable must come from scan_en, in the synthesized netlist and in the
-# routed one. Release 1.2's routed netlist, whose gates take test_mode, and the routed netlist with
-# one gate's SCE on a tie net are the bad inputs.
+# routed one. The routed netlist with every gate's SCE on test_mode, as at release 1.2, and with one
+# gate's SCE on a tie net are the bad inputs.
 TEST_ENABLE_COUNT = $(PYTHON) scripts/test_enable_count.py $(addprefix --liberty ,$(EXCEPTIONS_LIBS)) --expect scan_en --gates 173
-TEST_ENABLE_BAD_NETLIST ?= $(ECO_RESULTS)/6_final.v
 
 .PHONY: test-enable-count test-enable-count-synth test-enable-count-bad
 
@@ -174,7 +173,9 @@ test-enable-count: test-enable-count-synth
 
 test-enable-count-bad:
 	mkdir -p $(CHECKS_DIR)
-	$(call CHECKS_EXPECT_FAIL,test_enable_count,$(TEST_ENABLE_COUNT) --netlist $(TEST_ENABLE_BAD_NETLIST),'FAIL  173 of 173 clock gates take their test enable from elsewhere than scan_en')
+	$(PYTHON) tests/cases/clock_gate_test_pin.py --netlist $(CHECKS_ROUTED_NETLIST) --pad pad_test_mode \
+		--output $(CHECKS_DIR)/test_enable_test_mode.v
+	$(call CHECKS_EXPECT_FAIL,test_enable_count,$(TEST_ENABLE_COUNT) --netlist $(CHECKS_DIR)/test_enable_test_mode.v,'FAIL  173 of 173 clock gates take their test enable from elsewhere than scan_en')
 	$(PYTHON) tests/cases/clock_gate_test_pin.py --netlist $(CHECKS_ROUTED_NETLIST) --net $(SCAN_CAPTURE_TIE_NET) \
 		--gate $(SCAN_CAPTURE_BAD_GATE) --output $(CHECKS_DIR)/test_enable_tied_gate.v
 	$(call CHECKS_EXPECT_FAIL,test_enable_tied_gate,$(TEST_ENABLE_COUNT) --netlist $(CHECKS_DIR)/test_enable_tied_gate.v,'FAIL  1 of 173 clock gates take their test enable from elsewhere than scan_en')
