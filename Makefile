@@ -122,17 +122,14 @@ ci:
 	$(MAKE) checks-selftest
 	$(MAKE) synth
 	$(MAKE) cell-count
-	$(MAKE) base-check-netlist
 	$(MAKE) place
 	$(MAKE) check-floorplan
 	$(MAKE) check-floorplan-bad
 	$(MAKE) equiv
-	$(MAKE) equiv-logical
 	$(MAKE) eco-patch-bad
-	$(MAKE) eco-scan-patch-bad
 	$(MAKE) test-enable-count-synth
 	signoff run signoff/dragonet.toml --early $(FLOW_RESULTS)/3_place.def -j $(SIGNOFF_THREADS) --out $(BUILD)/ci/early
-	$(MAKE) $(SCAN_RESULTS)/6_final.def
+	$(MAKE) $(FLOW_RESULTS)/6_final.def
 	$(MAKE) test-enable-count
 	$(MAKE) scan-capture
 

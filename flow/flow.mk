@@ -145,6 +145,9 @@ $(FLOW_BUILD)/seal_ring.gds: $(FLOW_BUILD)/floorplan.mk
 		-rd height=$$(awk '/^export DIE_AREA/ {print $$7 - $$5}' $<)
 
 
+$(FLOW_RESULTS)/6_1_merged.gds: $(FLOW_RESULTS)/6_final.def
+	$(FLOW_MAKE) do-klayout_tech do-klayout do-gds-merged
+
 $(FINAL_GDS): $(FLOW_RESULTS)/6_1_merged.gds $(FLOW_BUILD)/seal_ring.gds $(FLOW_ROOT)/flow/fill.py
 	$(LAYOUT_PYTHON) $(FLOW_ROOT)/flow/fill.py --gds $< --def $(FLOW_RESULTS)/6_final.def \
 		--top dragonet_chip --seal $(FLOW_BUILD)/seal_ring.gds --output $@ > $(FLOW_BUILD)/fill.log \

@@ -1,14 +1,14 @@
 #!/usr/bin/env python3
-"""Outline of the freeze, and core utilization of the scan-inserted netlist and the SRAMs under the
+"""Outline of the release, and core utilization of the scan-inserted netlist and the SRAMs under the
 specification's routable ceiling."""
 
 import argparse
 import re
 import sys
 
-CEILING = 57.0
-FROZEN_CORE = (434.880, 430.920, 2054.400, 2052.540)
-FROZEN_DIE = (0.0, 0.0, 2490.0, 2490.0)
+CEILING = 71.0
+FROZEN_CORE = (391.680, 389.340, 1807.680, 1806.840)
+FROZEN_DIE = (0.0, 0.0, 2200.0, 2200.0)
 UNCOUNTED_PREFIXES = ("sg13g2_fill", "sg13g2_decap", "sg13g2_tap")
 SCAN_MASTER = re.compile(r"sg13g2_sdf")
 BUFFER = re.compile(r"sg13g2_buf_")

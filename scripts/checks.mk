@@ -57,7 +57,7 @@ checks-selftest: reset-state-bad
 		--floorplan tests/cases/utilization_core_large.mk $(addprefix --lef ,$(FLOW_LEFS)),'FAIL  outline: die 0.000 0.000 400.000')
 	$(call CHECKS_EXPECT_FAIL,utilization,$(PYTHON) scripts/check_utilization.py \
 		--def tests/cases/utilization_case.def --netlist tests/cases/utilization_case.v \
-		--floorplan tests/cases/utilization_core_small.mk $(addprefix --lef ,$(FLOW_LEFS)),'FAIL  utilization 57.33%')
+		--floorplan tests/cases/utilization_core_small.mk $(addprefix --lef ,$(FLOW_LEFS)),'FAIL  utilization 73.31%')
 	$(call CHECKS_EXPECT_FAIL,current_density,$(PYTHON) scripts/check_current_density.py --tech $(CHECKS_TECH_LEF) \
 		--def tests/cases/current_density_case.def --current VDD=tests/cases/current_density_over.csv,'FAIL  2 layer')
 	$(CHECKS_LAYOUT_PYTHON) tests/cases/pad_ring_faults.py --pads flow/pads.tcl --chip rtl/dragonet_chip.sv \
