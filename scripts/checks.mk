@@ -179,3 +179,21 @@ test-enable-count-bad:
 	$(PYTHON) tests/cases/clock_gate_test_pin.py --netlist $(CHECKS_ROUTED_NETLIST) --net $(SCAN_CAPTURE_TIE_NET) \
 		--gate $(SCAN_CAPTURE_BAD_GATE) --output $(CHECKS_DIR)/test_enable_tied_gate.v
 	$(call CHECKS_EXPECT_FAIL,test_enable_tied_gate,$(TEST_ENABLE_COUNT) --netlist $(CHECKS_DIR)/test_enable_tied_gate.v,'FAIL  1 of 173 clock gates take their test enable from elsewhere than scan_en')
+
+# The frozen start of the sign-off is release 1.3's pinout, extracted from its final DEF as the
+# flow of its commit builds it (signoff-16). pinout-extract writes it again from such a DEF and
+# compares it with the committed one; the bad input is this build's own DEF, whose digest differs.
+RELEASE13_DEF ?= $(BUILD)/release13/final.def
+RELEASE13_DIGEST = 869dc98f259d35c05c3afb2fcfe45a70172b36ddac95674ebe2a109c83b4e9f1
+PINOUT_EXTRACT = $(PYTHON) scripts/def_pins.py --sha256 $(RELEASE13_DIGEST)
+
+.PHONY: pinout-extract pinout-extract-bad
+
+pinout-extract:
+	mkdir -p $(CHECKS_DIR)
+	$(PINOUT_EXTRACT) --def $(RELEASE13_DEF) --output $(CHECKS_DIR)/release13_pins.def
+	diff flow/pinout/release13_pins.def $(CHECKS_DIR)/release13_pins.def
+
+pinout-extract-bad:
+	mkdir -p $(CHECKS_DIR)
+	$(call CHECKS_EXPECT_FAIL,pinout_extract,$(PINOUT_EXTRACT) --def $(CHECKS_DEF) --output $(CHECKS_DIR)/pinout_bad.def,'has digest .* not $(RELEASE13_DIGEST)')
