@@ -114,13 +114,13 @@ lassign [layout_state $block] cells_before nets_before
 # scan_clk delays to the video and SPI clock muxes
 # In the shift mode scan_clk reaches every register through the three clock muxes, and the
 # port registers must take it within 3% of the period (1.5 ns) of the mean of all registers,
-# which the core_clk tree sets. The video and SPI trees are short, and with the clock gates of
-# release 1.1 the core tree took scan_clk at a mean of 4.76 ns at the slow corner, where the
-# ADC capture registers took it at 1.15 ns, the video outputs at 2.68 ns and the SPI registers
-# at 2.83 ns with one delay cell. Delay cells ahead of the A1 inputs of each mux and of its
-# clones, with buffers after them for the fanout limit of eight, move those trees later (about
-# 0.85 ns a cell at the slow corner). A1 is selected only in test mode, so the functional clocks
-# do not change, and the hold repair below covers the shift paths into these registers.
+# which the core_clk tree sets. The video and SPI trees are short, so delay cells ahead of the A1
+# inputs of each mux and of its clones, with buffers after them for the fanout limit of eight,
+# move those trees later (about 0.85 ns a cell at the slow corner). A1 is selected only in test
+# mode, so the functional clocks do not change, and the hold repair below covers the shift paths
+# into these registers. On release 1.4's layout the core tree takes scan_clk at a mean of 4.0 ns
+# at the slow corner, and with three cells on the video tree the ADC capture registers took it at
+# 5.52 ns (signoff timing trial of the first routed layout), so the video tree takes two.
 proc delay_scan_clock {pattern count name} {
     set pins [get_pins -quiet $pattern]
     if {[llength $pins] == 0} {
@@ -136,7 +136,7 @@ proc delay_scan_clock {pattern count name} {
     }
     puts "eco scan_clk delay of $count cells ahead of [llength $pins] pins $pattern"
 }
-delay_scan_clock {*u_vid_clk_mux*mux_cell/A1} 3 vid_scan_delay
+delay_scan_clock {*u_vid_clk_mux*mux_cell/A1} 2 vid_scan_delay
 delay_scan_clock {*u_spi_clk_mux*mux_cell/A1} 2 spi_scan_delay
 
 # spi_cs_n clears the SPI frame registers, and its removal check in the shift mode would fail

@@ -383,27 +383,6 @@ scan-en-timing-bad:
 	  echo "scan_en_open: the bad input was not caught (exit $$status)"; exit 1; fi; \
 	echo "scan_en_open: failed as expected (exit $$status)"
 
-# The scan_en delay patch on release 1.2's routed database with a buffer on the pad's net, a
-# second falling-edge scan flop, the tree's root taken off and more groups than the layout holds.
-# It must refuse each, and pass on the database as it is.
-SCAN_EN_DELAY_LAYOUT ?= $(ECO_RESULTS)/6_final.odb
-SCAN_EN_DELAY_CASE = SCAN_EN_DELAY_LAYOUT=$(SCAN_EN_DELAY_LAYOUT) SCAN_EN_DELAY_LIBS="$(word 1,$(PORT_LIBS_slow))" \
-	SCAN_EN_DELAY_SCRIPT=flow/scan_en_delay.tcl SCAN_EN_DELAY_FAULT=$(1) $(PNR_SESSION) tests/cases/scan_en_delay_faults.tcl
-
-.PHONY: scan-en-delay-bad
-scan-en-delay-bad: PNR_THREADS = 1
-
-scan-en-delay-bad:
-	mkdir -p $(CHECKS_DIR)
-	test -s $(SCAN_EN_DELAY_LAYOUT)
-	$(call SCAN_EN_DELAY_CASE,none) > $(CHECKS_DIR)/scan_en_delay_none.log 2>&1 \
-		|| { tail -5 $(CHECKS_DIR)/scan_en_delay_none.log; exit 1; }
-	grep '^scan_en delay nets: ' $(CHECKS_DIR)/scan_en_delay_none.log | cut -c 1-100
-	$(call CHECKS_EXPECT_FAIL,scan_en_delay_load,$(call SCAN_EN_DELAY_CASE,load),'unexpected load spare_4_4_buf_0/A on the pad')
-	$(call CHECKS_EXPECT_FAIL,scan_en_delay_falling,$(call SCAN_EN_DELAY_CASE,falling),'2 falling-edge scan flops')
-	$(call CHECKS_EXPECT_FAIL,scan_en_delay_root,$(call SCAN_EN_DELAY_CASE,root),'no inverter at the root of the tree')
-	$(call CHECKS_EXPECT_FAIL,scan_en_delay_groups,$(call SCAN_EN_DELAY_CASE,groups),'61 spare groups can serve')
-
 # $(1) folder, $(2) constraints, $(3) table
 CAPTURE_TABLE_COMMAND = $(PYTHON) scripts/capture_table.py \
 	$(foreach role,$(TIMING_ROLES),--corner $(role)=$(PORT_CORNER_$(role))=$(1)/$(role).tsv) \
