@@ -760,3 +760,217 @@ The findings were handled as follows before the release run of 1.3.
      - The integration notes (Test mode and scan) say when the MISO register captures and that
        its bit must be masked.
      - documents
+
+Review of the smaller outline
+-----------------------------
+
+Release 1.4 lays the RTL of release 1.3 out anew from synthesis in a die of 2,200 um (specification,
+Floorplan), and its shift mode leaves scan_en free with its input delay on scan_clk, so that the
+sign-off times scan_en at every test enable together with the shift and capture paths. The review
+read the specification (Floorplan, Power, ECO and spare cells, Clock gates, Clocks, resets and
+modes), the interface, the integration notes (Pads and bonding, Supplies, Test mode and scan,
+I/O budgets), the constraints document and the three constraints files, the sign-off
+configuration and its limits, the trial outlines outline-1 to outline-3 and the flow's
+configuration, floorplan script, macro placement, power grid, pad straps, clock tree repair,
+spare placement and hold ECO.
+
+The layout under review is the first complete build of release 1.4. Its hold ECO log shows two
+delay cells ahead of the video clock multiplexer, as the script of commit 1766d48 puts them, where
+the script at 48963b2 puts three. Its sign-off timing group (run try2, verdict PARTIAL, not a run of
+record) ran the corners, parasitics, slack, clocks, electrical, constraints and exceptions checks.
+No stage of the flow was run again. The review ran the following, each once:
+
+- ``scripts/unit_area.py`` on the routed DEF.
+- Short scripts of its own on the routed DEF, which are not kept in the project: the share of
+  routing tracks used in boxes at the SRAM pin edges, in the 80 um gaps and in the middle of
+  the tap channel and the LMS band, the vertical wires that cross a line through each SRAM row,
+  the scan registers of the canceller, the LMS engine and the reference averager by band of the
+  core, and the cell density of each band in its free area.
+- Timer sessions on the final database in the shift mode, at the slow and the fast corner with
+  the parasitics of try2, and at the slow corner with the router's extraction that the hold ECO
+  read. One more session timed vout_field in the functional mode at the slow corner.
+- Reading of the global route log, the congestion reports, the clock tree and hold ECO logs and
+  try2's timing tables of both modes.
+
+The review did not run the IR, power, grid, DRC or LVS checks, the capture timing, the scan shift
+or scan capture checks, an equivalence job or the chip testbench. The IR drop and current density
+of case 3 were reasoned from release 1.3's figures and were not measured on this layout.
+
+.. list-table:: Findings on the smaller outline
+   :header-rows: 1
+   :widths: 18 38 7 22 15
+
+   * - Finding
+     - Case
+     - Severity
+     - Handling
+     - Covered by
+   * - A-1, the gap between hist_bank0 and hist_bank1 carries the north and south traffic of the
+       middle of the core
+     - Global route ends with 6 edges over by one track, all on Metal2, which the router derates
+       to 35% of its tracks. Four lie in or beside the 80 um gap between hist_bank0 and
+       hist_bank1 at (1051 to 1130, 893 to 965) and two at the east end of wave_bank at
+       (1397 to 1411, 1253 to 1260). On a line through that row at y = 1,000 um, 184 nets cross
+       the gap, on 121 of its 166 Metal4 tracks (73%) and 63 of its Metal2 tracks (38%), while the
+       strips west and east of the banks use 18% to 21% of theirs. The gap between hist_bank2 and
+       hist_bank3 and the one between avg_bank0 and avg_bank1 use 4% or less. The detailed
+       router closed with no violation, so the layout holds, but a later fix that adds nets
+       between the tap channel and the LMS band has about 20 Metal4 tracks left in the gap
+       before the derated capacity, and Metal2 is above its derated capacity there already.
+     - low
+     - None for release 1.4. A later ECO on nets that pass the upper history row should be
+       routed through the strips beside the banks, and its report should list the gap's
+       overflow.
+     - global route report of the flow; review run only
+   * - A-2, the tap channel and the LMS band do not hold the units that size them
+     - The floorplan sizes the tap channel from the canceller's cells and the LMS band from the
+       LMS engine's. In the routed layout 19% of the canceller's 2,243 registers sit in the tap
+       channel, 25% in the strips beside the upper history row and wave_bank, and 57% in the LMS
+       band, where all 768 coefficient registers (``g_coef``) and 70% of the near unit sit. The
+       tap channel holds the history sequencer (99% of its 283 registers) and the front and back
+       end (remixer, decimator, carrier NCO, interpolator). Both bands are filled alike, at
+       82.9% of the free area in the tap channel and 81.0% in the LMS band, against the 0.8
+       that the plan assumed. The worst functional setup path, +0.284 ns, runs about 970 um
+       from ``near_hist_i[0][6]`` at (563, 998) west of hist_bank0 to ``u_carrier_nco.sum_i[21]``
+       at (1283, 748) in the tap channel.
+     - low
+     - The specification should give the band heights as a share of the cells above and below
+       the upper history row, and say where the placer puts the coefficients. No change to the
+       outline.
+     - sign-off timing (try2, functional setup +0.284 ns)
+   * - A-3, the MISO register takes scan_en behind the flow's own root delay
+     - Release 1.3's delay at the scan_en root was made of spare cells by an ECO, with the
+       falling-edge MISO register's SCE ahead of it. In release 1.4 the hold repair of the clock
+       tree stage builds the delay itself from five sg13g2_dlygate4sd3_1 and one sg13g2_buf_1
+       (hold13481 to hold13486), 3.39 ns at the slow corner and 1.25 ns at the fast corner, and
+       the MISO register's SCE hangs behind it. Its setup at the falling edge is +1.307 ns at the
+       slow corner, the least of the shift mode. Without the chain the SCE of
+       ``u_spi_port.data_shift[13]`` would miss hold by about 0.9 ns (fast) and 2.6 to 2.7 ns
+       (slow), so at the slow corner the chain must lie between about 2.7 and 4.7 ns.
+     - low
+     - The specification (ECO and spare cells) should describe the delay of release 1.4 and its
+       window. An ECO on the scan_en tree must be timed in the shift mode at both corners.
+     - sign-off timing, shift mode (try2)
+   * - A-4, the repair sessions of another line of development hold scan_en high
+     - Commit 5a9f13d, which is not part of this branch, adds ``set_case_analysis 1`` on
+       scan_en to the shift mode of the clock tree repair and of the hold ECO so that release
+       1.1's layout rebuilds to its digest, and says that the root delay of release 1.3 meets
+       scan_en's hold. Release 1.4 has no such delay (the 1.3 stage has left the default flow), so with
+       those lines the repair would not build the chain of A-3, and hold at the test enables
+       would miss by about 0.9 ns (fast) and 2.7 ns (slow) at the SPI registers, and at most
+       scan flops by the figures of release 1.2 (8,284 of 9,028 at the slow corner).
+     - medium
+     - Keep the constant out of the repairs of release 1.4, for example under a variable that
+       only the rebuild of release 1.1 sets.
+     - sign-off timing, shift mode (would fail); not covered before sign-off
+   * - A-5, the hold ECO's shift timing is not the sign-off's at the pads
+     - The ECO took the router's extraction because the sign-off parasitics were older than the
+       routed database. That extraction puts 1.62 pF (nominal, 1.81 pF after the slow scaling)
+       on the outer net of every pad with its bond pad, where the sign-off parasitics hold
+       none. The stage reported shift setup at the slow corner of +0.145 ns before and
+       -0.698 ns after its repair and went on. A session on the final database read -0.81 ns at
+       spi_miso with that extraction, taken before the ECO's cells (scan_clk's input net
+       2.04 ns with a slew of 2.59 ns),
+       against +1.31 ns as the worst and +2.97 ns at spi_miso with try2's parasitics.
+     - low
+     - The stage should leave the pads' outer nets out of its own extraction or read the
+       sign-off's, and fail on a negative figure in either mode.
+     - review run only
+   * - A-6, the bond pads sit at a closer pitch in the same package
+     - The bond pads of 70 um now sit at 89 um instead of 102 um, with 19 um between them
+       instead of 32 um, and the die edge lies 145 um further from the package's bond fingers on
+       each side, since the board keeps its pinout. Longer and closer wires are a rule of the
+       package, which the project does not hold.
+     - low
+     - State the pitch, the bond pad centres and the smaller die in the integration notes
+       (Pads and bonding, which still gives 102 um) for the package's bonding rules.
+     - not covered
+   * - A-7, the spare grid keeps 47 groups, not 61
+     - The specification gives 61 groups of 549 logic cells (1.14% of release 1.1's cells). In
+       the smaller core the SRAMs and their halos cover more grid points: rows 0, 3, 4, 5 and 8 keep
+       only 2, 2, 2, 4 and 1 points, so 47 groups remain with 423 logic cells (0.88%) and 141
+       tie cells. No group lies between x = 602 and 1,596 um in grid rows 0, 3 and 4, which
+       cross the history rows, and the nearest group to the middle of the upper gap is about
+       220 um away. The groups sit at most
+       21.5 um from their grid points.
+     - low
+     - State release 1.4's count and the rows without groups in the specification (ECO and
+       spare cells).
+     - clock tree stage log (47 groups, 564 cells); no check of the count
+   * - A-8, hold into the SRAMs ends below the flow's own margin
+     - The flow repairs hold with a margin of 0.1 ns at the clock tree stage, for the SRAM
+       inputs at the fast corner, but the ECO pads only to 0.05 ns. In try2 the worst hold of
+       both modes is +0.059 ns at ``hist_bank3`` A_DIN[18], and 63 ends of the shift mode are
+       below 0.1 ns at the fast corner, 23 of them SRAM data and address pins.
+     - low
+     - None while sign-off meets hold with its 50 ps uncertainty. A margin of 0.1 ns in the ECO
+       would keep what the configuration says the SRAMs need.
+     - sign-off timing (try2)
+   * - A-9, documents still describe scan_en as a constant
+     - The constraints document gives the shift mode's case analysis as scan_en 1, the
+       integration notes (Scan enable) and the README's weaknesses say that sign-off does not
+       judge scan_en and that a free scan_en would be kept out of sign-off, and the
+       specification still gives release 1.3's root delay as the way scan_en meets hold.
+     - low
+     - Change the documents to the shift mode of release 1.4.
+     - documents
+
+The review found no fault in the following cases.
+
+The video outputs meet their budget over the new distances. vid_clk enters on the west side and
+reaches ``vout_field``'s register on the east side 1.94 ns after its pad at the slow corner, the
+register's output takes 0.70 ns, and the pad drives the board's 10 pF in 4.78 ns, which arrives
+at 7.42 ns against 12.29 ns. In try2 the worst output setup is +4.860 ns (vout_field, slow) and
+the worst output hold +2.294 ns (fast), against +4.642 ns in release 1.3's I/O budget table.
+adc_data meets setup by 7.751 ns and hold by 2.552 ns at the capture registers.
+
+In the shift mode of try2 scan_en is the worst start of all 9,201 test enables (9,028 scan flops
+and 173 clock gates) and of no other endpoint. Every pin meets its checks at both corners.
+
+.. list-table:: scan_en at the test enables in try2 (ns)
+   :header-rows: 1
+
+   * - Pins
+     - Setup slow
+     - Setup fast
+     - Hold slow
+     - Hold fast
+   * - 9,028 scan flops
+     - +1.307
+     - +2.871
+     - +0.662
+     - +0.330
+   * - 173 clock gates
+     - +19.512
+     - +25.230
+     - +2.298
+     - +1.013
+
+The gate's latch is open while its clock is low, and the Liberty view checks SCE against the
+rising edge that closes it, so a change of scan_en within the low phase is judged by the setup
+figure above. A change at the scan_clk edge reaches the gates after their clock has risen, which
+the hold figure covers. Every hold check of the shift mode is met, the least at +0.059 ns
+(A-8). Of the paths between the trees of the functional clocks, which are one clock in test mode,
+only the SPI read data into the SPI shift register was looked at (+0.155 ns at the fast corner).
+The capture timing, which sorts these paths by tree, was not run. Both repairs of the flow read
+the same shift constraints as the sign-off, so they see the same paths, but with other
+parasitics (A-5).
+
+The pad ring is closed with fillers: each gap of 9 um holds one sg13g2_Filler1000 and two
+sg13g2_Filler400, and each 72 um end beside a corner one sg13g2_Filler10000, one
+sg13g2_Filler4000 and one sg13g2_Filler400. All twelve supply pads reach their ring through
+straps of 20 um in the 40 um channel (the west VSS strap in two pieces), and the router routed
+every pad net with no violation. The wires of the pad nets in the channel were not looked at
+one by one.
+
+The IR drop was reasoned from release 1.3's figures. Its worst drop was 3.86 mV (0.32%) at
+39.3 mW. The core grid keeps its pitch of 75.6 um, so the 1,416 um core has 18 or 19 straps a net
+on each top layer where release 1.3 had about 21. With the same total current each strap carries
+about 1.15 times as much, over a length shorter by about the same ratio, so the drop along the straps stays
+about the same, and the ring and the pad straps are shorter. The cells fill 80.5% of the free
+area where release 1.3's filled about 56%, so the drop along the Metal1 rails between straps and
+the current of the via stacks to the straps can rise by about 1.45 times. If all of the drop
+rose that much, it would be about 5.6 mV (0.47%) against 3%. The current density ratios of
+Metal1 (0.279) and Via1 to Via3 (0.338) would rise to about 0.40 and 0.49. The worst ratio of
+release 1.3, 0.485 on Via4 of the SRAM straps, depends on the SRAMs alone. These are estimates,
+and only the sign-off's ir check on this layout gives the figures.
