@@ -644,7 +644,16 @@ through a strap of 20 um on its own top layer.
 ECO and spare cells
 ~~~~~~~~~~~~~~~~~~~
 
-Release 1.2 is made on the routed layout of release 1.1, as a released block is fixed. The
+Release 1.4 is laid out anew from synthesis of the 1.3 RTL, so the ECO stages of releases 1.2
+and 1.3 below left the flow, and each of those releases is rebuilt from its own commit. Their
+tools stay for a later change on 1.4's layout: the patch found by query, the spare groups, the
+route of the changed nets with every other wire held and its splice, the ECO report and the
+spare cell list. In release 1.4 scan_en's hold at the scan flops and gates is repaired by the
+flow with the rest of the shift mode (the clock tree stage built a delay of five delay cells and
+a buffer at the tree's root, about 3.4 ns at the slow corner and 1.25 ns at the fast corner), so
+no spare cell serves as a delay.
+
+Release 1.2 was made on the routed layout of release 1.1, as a released block is fixed. The
 layout is built from release 1.1's synthesized netlist (synthesis of commit 4c21e52, kept in the
 flow as the base netlist) through its hold ECO, which gives 1.1's routed database, and a
 function ECO stage then changes it. No cell of the base moves, turns or changes its cell, and
@@ -669,7 +678,10 @@ not change, to clear its own violations, and the ECO report lists them.
 
 Spare cells give a later fix a metal-only path. They stand in groups on a grid of 9 by 9 points
 over the core, at the centre of each of its 81 equal tiles. A point inside a memory or its
-placement halo of 40 um takes no group, which leaves 61 groups. Each group holds the cells below, with every input
+placement halo of 40 um takes no group, which left 61 groups in the core of releases 1.2 and 1.3
+and leaves 47 in the smaller core of release 1.4, where the SRAMs and their halos cover a larger
+share. The grid is kept at 9 by 9 so that a group stays within about 110 um of any cell (half a
+tile's diagonal in 1.4's core of 1,416 um), a reach that one spare net can cover with margin. Each group holds the cells below, with every input
 tied low through tie cells of at most eight loads each, for the kit's fanout limit of 8, and every
 output open. The spare cells are named ``spare_<row>_<column>_<kind>_<n>`` and are marked
 dont_touch in the database. No spare flip-flop is placed, because every register must be in a
@@ -706,8 +718,11 @@ scan chain and in the reset check, and a spare one would change both.
      - 3
      - the inputs' ties
 
-The 61 groups hold 549 logic cells, 1.14% of the 48,253 logic cells of release 1.1, and 183 tie
-cells. A metal-only fix disconnects the chosen cells' inputs from their tie net and routes them
+The 61 groups of releases 1.2 and 1.3 held 549 logic cells, 1.14% of the 48,253 logic cells of
+release 1.1, and 183 tie cells. In release 1.4 the 47 groups hold 423 logic cells and 141 tie
+cells, and are placed with the design: each group's cells start at its grid point after the clock
+tree stage's repairs, and the legalizer spreads them over the nearest free sites (at most 21.5 um
+from the point), so their tie nets are routed with every other net. A metal-only fix disconnects the chosen cells' inputs from their tie net and routes them
 and the output to the cells that it changes. The spare cell list with each cell's place is a
 generated table of the hand-off.
 

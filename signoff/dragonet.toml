@@ -92,6 +92,14 @@ modes = ["func"]
 from = ["rst_n"]
 reason = "asynchronous assertion in every domain, release synchronized per domain"
 
+# In test mode the reset multiplexers pass the raw reset to every register, and with scan_en free
+# the shift mode also times the capture cycle, whose functional paths carry it to data pins.
+[[crossing]]
+scheme = "other"
+modes = ["shift"]
+from = ["rst_n"]
+reason = "raw reset in test mode: the tester holds it inactive through shift and capture and moves it only with scan_clk stopped, and the shift constraints bound its delay to 50 ns"
+
 [[crossing]]
 scheme = "qualified"
 from = ["u_core.u_video_input.u_input_fifo.storage", "u_core.u_video_output.u_fifo.storage"]
