@@ -59,9 +59,9 @@ equiv-netlist: $(EQUIV_MISSING_SYNTH) $(EQUIV_MISSING_LAYOUT)
 # Pads are compared at their pins, so in the copy of the placed netlist the scan_out pads get
 # their rtl inputs (low) in place of the chain ends, which are not compared. The scan enable
 # tree is fed from the port past its pad, so that the constant reaches every scan register, and
-# so are the clock gates' test enables in the reference.
+# so are the clock gates' test enables in the reference and in the synthesis stages of the hints.
 EQUIV_PLACED_JOB = $(EQUIV_JOB) --tie-low 'pad_scan_out*/c2p' --bypass pad_scan_en/pad/p2c \
-	--reference-bypass pad_scan_en/pad/p2c
+	--reference-bypass pad_scan_en/pad/p2c --hints-bypass pad_scan_en/pad/p2c
 
 equiv: equiv-reference equiv-netlist
 	$(EQUIV_PLACED_JOB) --work $(EQUIV_DIR)/placed --netlist $(EQUIV_DIR)/placed.v

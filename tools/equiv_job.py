@@ -117,6 +117,7 @@ parser.add_argument("--reset", action="append", default=[])
 parser.add_argument("--reset-cycles", type=int, default=0)
 parser.add_argument("--race", choices=["free", "hold"], default="free")
 parser.add_argument("--hints", action="append", default=[])
+parser.add_argument("--hints-bypass", action="append", default=[])
 parser.add_argument("--threads", type=int, default=8)
 parser.add_argument("--budget", type=int, default=540)
 args = parser.parse_args()
@@ -150,6 +151,31 @@ if args.remove_port:
     netlist = drop_ports(netlist, top, args.remove_port)
 open(os.path.join(inputs, "netlist.v"), "w").write(netlist)
 
+# The hints are the stages of the reference's own synthesis, so they pass by the same pads. With a
+# gate's SCE left on the pad's output in the stages, they pair none of the clock gates and the
+# search falls back to free registers.
+hints = []
+for number, folder in enumerate(args.hints):
+    if not args.hints_bypass:
+        hints.append(os.path.realpath(folder))
+        continue
+    if not os.path.isdir(folder):
+        fail(f"{folder} is no folder of stages")
+    copy = os.path.join(inputs, f"hints{number}")
+    shutil.rmtree(copy, ignore_errors=True)
+    os.makedirs(copy)
+    stages = 0
+    for name in sorted(os.listdir(folder)):
+        path = os.path.join(folder, name)
+        if name.endswith(".v"):
+            open(os.path.join(copy, name), "w").write(bypass(open(path).read(), top, args.hints_bypass, path))
+            stages += 1
+        else:
+            shutil.copyfile(path, os.path.join(copy, name))
+    if stages == 0:
+        fail(f"no stage netlist in {folder}")
+    hints.append(copy)
+
 constants = levels(args.constant, "constant")
 resets = levels(args.reset, "reset")
 if args.mode == "reset" and (not resets or args.reset_cycles < 1):
@@ -177,7 +203,7 @@ lines = [
         f"reset_cycles: {args.reset_cycles}",
     ] if args.mode == "reset" else []),
     *([f"race: {args.race}"] if args.race != "free" else []),
-    f"hints: {quoted(os.path.realpath(hint) for hint in args.hints)}",
+    f"hints: {quoted(hints)}",
     f"threads: {args.threads}",
     f"budget_wall_s: {args.budget}",
     "report_json: report.json",
