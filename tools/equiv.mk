@@ -25,9 +25,11 @@ EQUIV_JOB_ARGS = $(addprefix --lib ,$(EQUIV_LIBS)) \
 EQUIV_JOB = $(PYTHON) tools/equiv_job.py --reference $(EQUIV_REFERENCE) $(EQUIV_JOB_ARGS) --hints $(BUILD)/synth/stages
 
 # The checker refuses a working folder reached through a link, and build/ is one.
-# Only exit 0 is a pass: 1 is a difference, 2 no answer within the budget.
+# Only exit 0 is a pass: 1 is a difference, 2 no answer within the budget. A report that lacks the
+# wall time or the budget counts as no answer.
 EQUIV_RUN = cd $$(realpath $(1)) && { $(EQUIV) --config job.yaml > run.log 2>&1; status=$$?; \
-	grep -h 'Verdict' run.log || tail -5 run.log; echo "equivalence check in $(1): exit $$status"; }
+	grep -h 'Verdict' run.log || tail -5 run.log; \
+	$(PYTHON) $(CURDIR)/tools/equiv_result.py report.json --name $(1) --status $$status || status=2; }
 
 .PHONY: equiv equiv-synth equiv-reference equiv-netlist equiv-bad equiv-bad-deep equiv-bad-box \
 	equiv-logical equiv-logical-bad equiv-logical-reference equiv-routed equiv-routed-netlist equiv-routed-rtl equiv-routed-logical
