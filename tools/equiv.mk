@@ -32,7 +32,8 @@ EQUIV_RUN = cd $$(realpath $(1)) && { $(EQUIV) --config job.yaml > run.log 2>&1;
 	$(PYTHON) $(CURDIR)/tools/equiv_result.py report.json --name $(1) --status $$status || status=2; }
 
 .PHONY: equiv equiv-synth equiv-reference equiv-netlist equiv-bad equiv-bad-deep equiv-bad-box \
-	equiv-logical equiv-logical-bad equiv-logical-reference equiv-routed equiv-routed-netlist equiv-routed-rtl equiv-routed-logical
+	equiv-logical equiv-logical-bad equiv-logical-reference equiv-routed equiv-routed-netlist equiv-routed-rtl equiv-routed-logical \
+	equiv-routed-bad
 
 EQUIV_WRITE_REFERENCE = $(SYNTH) ref --top dragonet_chip $(addprefix --lib ,$(EQUIV_LIBS)) --remove-port scan_out \
 	--ignore-assertions --threads $(EQUIV_THREADS)
@@ -128,5 +129,12 @@ equiv-routed-logical: equiv-logical-reference equiv-routed-netlist
 	$(PYTHON) tools/equiv_job.py --reference $(EQUIV_LOGICAL_REFERENCE) $(EQUIV_JOB_ARGS) $(EQUIV_ROUTED_PADS) \
 		--work $(EQUIV_DIR)/routed_logical --netlist $(EQUIV_DIR)/routed.v
 	$(call EQUIV_RUN,$(EQUIV_DIR)/routed_logical); exit $$status
+
+# One gate of the routed netlist changed, which the check against the rtl must find (exit 1): the
+# first gate that drives a memory or pad input, as in equiv-bad-box.
+equiv-routed-bad: equiv-reference equiv-routed-netlist
+	$(PYTHON) tests/cases/equiv_bad_netlist.py --at-box $(EQUIV_DIR)/routed.v $(EQUIV_DIR)/routed_bad.v
+	$(EQUIV_PLACED_JOB) --work $(EQUIV_DIR)/routed_bad --netlist $(EQUIV_DIR)/routed_bad.v
+	$(call EQUIV_RUN,$(EQUIV_DIR)/routed_bad); test "$$status" = 1
 
 include tools/equiv_releases.mk
