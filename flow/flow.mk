@@ -349,7 +349,7 @@ SIGNOFF_RECORD ?=
 # this layout. The reports are then made again from the whole run. Checks of the layout that need
 # no argument go into SIGNOFF_LAYOUT_CHECKS, each made on its own.
 SIGNOFF_BAD_INPUTS = eco-patch-bad eco-scan-patch-bad
-SIGNOFF_LAYOUT_CHECKS = scan-shift-bad exceptions-bad check-layers equiv-routed equiv-logical-bad \
+SIGNOFF_LAYOUT_CHECKS = scan-shift-bad exceptions-bad check-layers equiv-routed equiv-routed-bad equiv-logical-bad \
 	gate-distance gate-distance-bad spare-list-bad test-enable-count test-enable-count-bad \
 	scan-capture scan-capture-bad scan-en-timing scan-en-timing-bad capture-timing capture-timing-bad \
 	scan-en-delay-bad eco-report eco-report-bad
