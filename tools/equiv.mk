@@ -33,7 +33,7 @@ EQUIV_RUN = cd $$(realpath $(1)) && { $(EQUIV) --config job.yaml > run.log 2>&1;
 
 .PHONY: equiv equiv-synth equiv-reference equiv-netlist equiv-bad equiv-bad-deep equiv-bad-box \
 	equiv-logical equiv-logical-bad equiv-logical-reference equiv-routed equiv-routed-netlist equiv-routed-rtl equiv-routed-logical \
-	equiv-routed-bad
+	equiv-routed-bad equiv-routed-bad-deep
 
 EQUIV_WRITE_REFERENCE = $(SYNTH) ref --top dragonet_chip $(addprefix --lib ,$(EQUIV_LIBS)) --remove-port scan_out \
 	--ignore-assertions --threads $(EQUIV_THREADS)
@@ -136,5 +136,13 @@ equiv-routed-bad: equiv-reference equiv-routed-netlist
 	$(PYTHON) tests/cases/equiv_bad_netlist.py --at-box $(EQUIV_DIR)/routed.v $(EQUIV_DIR)/routed_bad.v
 	$(EQUIV_PLACED_JOB) --work $(EQUIV_DIR)/routed_bad --netlist $(EQUIV_DIR)/routed_bad.v
 	$(call EQUIV_RUN,$(EQUIV_DIR)/routed_bad); test "$$status" = 1
+
+# The first NAND of the routed netlist changed, as in equiv-bad-deep. make signoff leaves this case
+# out, since on release 1.3's routed netlist the same job found the difference in one run and gave
+# no answer within the budget in another.
+equiv-routed-bad-deep: equiv-reference equiv-routed-netlist
+	$(PYTHON) tests/cases/equiv_bad_netlist.py $(EQUIV_DIR)/routed.v $(EQUIV_DIR)/routed_bad_deep.v
+	$(EQUIV_PLACED_JOB) --work $(EQUIV_DIR)/routed_bad_deep --netlist $(EQUIV_DIR)/routed_bad_deep.v
+	$(call EQUIV_RUN,$(EQUIV_DIR)/routed_bad_deep); test "$$status" = 1
 
 include tools/equiv_releases.mk
