@@ -29,9 +29,16 @@ if not isinstance(budget, (int, float)) or budget <= 0:
 if report.get("exit_code") != args.status:
     fail(f"but the report gives exit {report.get('exit_code')}")
 
-# the hints line names every point they left open, so only its head is kept
+# outcome of the hints
 hints = report.get("hints") or "none"
-hints = re.sub(r"^data only\. With them: ", "", hints)
-hints = re.sub(r"(not decided):.*", r"\1", hints)
+undecided = re.search(r"(\d+) compare points are not decided", hints)
+if hints == "none":
+    hints = "no hints"
+elif "ladder: it served" in hints:
+    hints = "the hints decided every point"
+elif undecided:
+    hints = f"the hints left {undecided.group(1)} points undecided"
+else:
+    hints = f"hints: {hints[:120]}"
 print(f"equivalence check in {args.name}: exit {args.status}, wall {wall:.1f} s of budget {budget:.0f} s"
-      f" ({100 * wall / budget:.1f}%), hints: {hints}")
+      f" ({100 * wall / budget:.1f}%), {hints}")
