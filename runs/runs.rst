@@ -505,3 +505,16 @@ before the clock tree. Area is the core's side and its utilization.
      - 0 (router)
      - -
      - scan-en-delay-1.rst
+
+   * - equiv-routed-1
+     - cf7ba93
+     - equivalence of release 1.3's routed netlist (signoff-16's build) with the RTL: the hints
+       pass the scan enable pad by as the reference does and decide every point, 14.3 s of the
+       540 s budget (73.2 s in signoff-16, no answer on a second machine)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - equiv-routed-1.rst
