@@ -25,12 +25,15 @@ EQUIV_JOB_ARGS = $(addprefix --lib ,$(EQUIV_LIBS)) \
 EQUIV_JOB = $(PYTHON) tools/equiv_job.py --reference $(EQUIV_REFERENCE) $(EQUIV_JOB_ARGS) --hints $(BUILD)/synth/stages
 
 # The checker refuses a working folder reached through a link, and build/ is one.
-# Only exit 0 is a pass: 1 is a difference, 2 no answer within the budget.
+# Only exit 0 is a pass: 1 is a difference, 2 no answer within the budget. A report that lacks the
+# wall time or the budget counts as no answer.
 EQUIV_RUN = cd $$(realpath $(1)) && { $(EQUIV) --config job.yaml > run.log 2>&1; status=$$?; \
-	grep -h 'Verdict' run.log || tail -5 run.log; echo "equivalence check in $(1): exit $$status"; }
+	grep -h 'Verdict' run.log || tail -5 run.log; \
+	$(PYTHON) $(CURDIR)/tools/equiv_result.py report.json --name $(1) --status $$status || status=2; }
 
 .PHONY: equiv equiv-synth equiv-reference equiv-netlist equiv-bad equiv-bad-deep equiv-bad-box \
-	equiv-logical equiv-logical-bad equiv-logical-reference equiv-routed equiv-routed-netlist equiv-routed-rtl equiv-routed-logical
+	equiv-logical equiv-logical-bad equiv-logical-reference equiv-routed equiv-routed-netlist equiv-routed-rtl equiv-routed-logical \
+	equiv-routed-bad equiv-routed-bad-deep
 
 EQUIV_WRITE_REFERENCE = $(SYNTH) ref --top dragonet_chip $(addprefix --lib ,$(EQUIV_LIBS)) --remove-port scan_out \
 	--ignore-assertions --threads $(EQUIV_THREADS)
@@ -59,9 +62,9 @@ equiv-netlist: $(EQUIV_MISSING_SYNTH) $(EQUIV_MISSING_LAYOUT)
 # Pads are compared at their pins, so in the copy of the placed netlist the scan_out pads get
 # their rtl inputs (low) in place of the chain ends, which are not compared. The scan enable
 # tree is fed from the port past its pad, so that the constant reaches every scan register, and
-# so are the clock gates' test enables in the reference.
+# so are the clock gates' test enables in the reference and in the synthesis stages of the hints.
 EQUIV_PLACED_JOB = $(EQUIV_JOB) --tie-low 'pad_scan_out*/c2p' --bypass pad_scan_en/pad/p2c \
-	--reference-bypass pad_scan_en/pad/p2c
+	--reference-bypass pad_scan_en/pad/p2c --hints-bypass pad_scan_en/pad/p2c
 
 equiv: equiv-reference equiv-netlist
 	$(EQUIV_PLACED_JOB) --work $(EQUIV_DIR)/placed --netlist $(EQUIV_DIR)/placed.v
@@ -126,5 +129,20 @@ equiv-routed-logical: equiv-logical-reference equiv-routed-netlist
 	$(PYTHON) tools/equiv_job.py --reference $(EQUIV_LOGICAL_REFERENCE) $(EQUIV_JOB_ARGS) $(EQUIV_ROUTED_PADS) \
 		--work $(EQUIV_DIR)/routed_logical --netlist $(EQUIV_DIR)/routed.v
 	$(call EQUIV_RUN,$(EQUIV_DIR)/routed_logical); exit $$status
+
+# One gate of the routed netlist changed, which the check against the rtl must find (exit 1): the
+# first gate that drives a memory or pad input, as in equiv-bad-box.
+equiv-routed-bad: equiv-reference equiv-routed-netlist
+	$(PYTHON) tests/cases/equiv_bad_netlist.py --at-box $(EQUIV_DIR)/routed.v $(EQUIV_DIR)/routed_bad.v
+	$(EQUIV_PLACED_JOB) --work $(EQUIV_DIR)/routed_bad --netlist $(EQUIV_DIR)/routed_bad.v
+	$(call EQUIV_RUN,$(EQUIV_DIR)/routed_bad); test "$$status" = 1
+
+# The first NAND of the routed netlist changed, as in equiv-bad-deep. make signoff leaves this case
+# out, since on release 1.3's routed netlist the same job found the difference in one run and gave
+# no answer within the budget in another.
+equiv-routed-bad-deep: equiv-reference equiv-routed-netlist
+	$(PYTHON) tests/cases/equiv_bad_netlist.py $(EQUIV_DIR)/routed.v $(EQUIV_DIR)/routed_bad_deep.v
+	$(EQUIV_PLACED_JOB) --work $(EQUIV_DIR)/routed_bad_deep --netlist $(EQUIV_DIR)/routed_bad_deep.v
+	$(call EQUIV_RUN,$(EQUIV_DIR)/routed_bad_deep); test "$$status" = 1
 
 include tools/equiv_releases.mk
