@@ -32,7 +32,7 @@ EQUIV_RUN = cd $$(realpath $(1)) && { $(EQUIV) --config job.yaml > run.log 2>&1;
 	$(PYTHON) $(CURDIR)/tools/equiv_result.py report.json --name $(1) --status $$status || status=2; }
 
 .PHONY: equiv equiv-synth equiv-reference equiv-netlist equiv-bad equiv-bad-deep equiv-bad-box \
-	equiv-logical equiv-logical-bad equiv-logical-reference equiv-routed equiv-routed-netlist equiv-routed-rtl equiv-routed-logical \
+	equiv-logical equiv-routed equiv-routed-netlist equiv-routed-rtl \
 	equiv-routed-bad equiv-routed-bad-deep
 
 EQUIV_WRITE_REFERENCE = $(SYNTH) ref --top dragonet_chip $(addprefix --lib ,$(EQUIV_LIBS)) --remove-port scan_out \
@@ -51,14 +51,10 @@ equiv-synth: equiv-reference $(EQUIV_MISSING_SYNTH)
 equiv-netlist: $(EQUIV_MISSING_SYNTH) $(EQUIV_MISSING_LAYOUT)
 	mkdir -p $(EQUIV_DIR)
 	PLACED_LAYOUT=$(EQUIV_LAYOUT) PLACED_NETLIST=$(EQUIV_DIR)/placed.v \
-		ECO_PATCH="$(FLOW_ROOT)/flow/eco_patch.tcl $(FLOW_ROOT)/flow/eco_scan_patch.tcl" \
 		LAYOUT_LEFS="$(FLOW_LEFS)" LAYOUT_LIBS="$(EQUIV_LIBS)" \
 		$(PNR) -no_init -no_splash -threads $(PNR_THREADS) -exit flow/write_netlist.tcl \
 		> $(EQUIV_DIR)/write_netlist.log 2>&1 || (tail -20 $(EQUIV_DIR)/write_netlist.log; exit 1)
 
-# The layout is release 1.1's, so its netlist is written with the function patch of release 1.2
-# and the test enable patch of release 1.3 applied, as the ECO stages apply them to the routed
-# databases.
 # Pads are compared at their pins, so in the copy of the placed netlist the scan_out pads get
 # their rtl inputs (low) in place of the chain ends, which are not compared. The scan enable
 # tree is fed from the port past its pad, so that the constant reaches every scan register, and
@@ -80,30 +76,14 @@ equiv-bad-deep equiv-bad-box: equiv-bad-%: equiv-reference equiv-netlist
 	$(EQUIV_PLACED_JOB) --work $(EQUIV_DIR)/bad_$* --netlist $(EQUIV_DIR)/placed_bad_$*.v
 	$(call EQUIV_RUN,$(EQUIV_DIR)/bad_$*); test "$$status" = 1
 
-# the logical ECO of release 1.3, the base netlist with the function and test enable patches,
-# against the rtl
-# The jobs hold the scan_en and test_mode ports at 0, so nothing is proved of the test enable in
-# shift or capture, only that nothing else changed. The pads are boxes compared at their pins,
-# though, so each gate's SCE must come from the same pad in both designs: release 1.2's logical
-# ECO, whose gates read test_mode, differs from this rtl at all 173 gates (equiv-logical-bad).
-equiv-logical: equiv-reference $(EQUIV_MISSING_SYNTH) $(SCAN_NETLIST)
-	$(EQUIV_JOB) --work $(EQUIV_DIR)/logical --netlist $(SCAN_NETLIST)
+# the function patch of release 1.2 on the synthesized netlist, which holds its fix already, so
+# the patched netlist must stay equal to the rtl
+equiv-logical: equiv-reference $(EQUIV_MISSING_SYNTH) $(ECO_NETLIST)
+	$(EQUIV_JOB) --work $(EQUIV_DIR)/logical --netlist $(ECO_NETLIST)
 	$(call EQUIV_RUN,$(EQUIV_DIR)/logical); exit $$status
 
-equiv-logical-bad: equiv-reference $(EQUIV_MISSING_SYNTH) $(ECO_NETLIST)
-	$(EQUIV_JOB) --work $(EQUIV_DIR)/logical_bad --netlist $(ECO_NETLIST)
-	$(call EQUIV_RUN,$(EQUIV_DIR)/logical_bad); test "$$status" = 1 && \
-		grep -q 'points that differ.*(173): .*gate_cell:input' run.log
-
-# the routed netlist of the ECO against the rtl, and against the logical ECO's netlist
-EQUIV_LOGICAL_REFERENCE = $(EQUIV_DIR)/logical_reference/dragonet_chip.v
-
-equiv-logical-reference: $(SCAN_NETLIST)
-	mkdir -p $(dir $(EQUIV_LOGICAL_REFERENCE))
-	$(EQUIV_WRITE_REFERENCE) --findings $(dir $(EQUIV_LOGICAL_REFERENCE))/findings.txt \
-		-o $(EQUIV_LOGICAL_REFERENCE) $(SCAN_NETLIST) > $(dir $(EQUIV_LOGICAL_REFERENCE))/ref.log 2>&1 \
-		|| (tail -20 $(dir $(EQUIV_LOGICAL_REFERENCE))/ref.log; exit 1)
-
+# the routed netlist against the rtl, the pair that the sign-off's rtl check compares too, here as a
+# proof decided in full by the hints (the sign-off rests undecided points on random runs)
 equiv-routed-netlist: $(FINAL_RESULTS)/6_final.odb
 	mkdir -p $(EQUIV_DIR)
 	PLACED_LAYOUT=$(FINAL_RESULTS)/6_final.odb PLACED_NETLIST=$(EQUIV_DIR)/routed.v \
@@ -111,24 +91,11 @@ equiv-routed-netlist: $(FINAL_RESULTS)/6_final.odb
 		$(PNR) -no_init -no_splash -threads $(PNR_THREADS) -exit flow/write_netlist.tcl \
 		> $(EQUIV_DIR)/write_routed_netlist.log 2>&1 || (tail -20 $(EQUIV_DIR)/write_routed_netlist.log; exit 1)
 
-# The logical ECO's netlist has no scan, so its reference drops the scan data pads, which drive
-# nothing there and whose outputs are not compared. In the routed netlist they are taken out once
-# the scan inputs feed the chain heads, which are never selected. The scan enable pad drives the
-# clock gates in both, so both keep it, and the port feeds its tree past it.
-EQUIV_ROUTED_PADS = --bypass pad_scan_en/pad/p2c --reference-bypass pad_scan_en/pad/p2c \
-	$(foreach chain,0 1 2 3,--bypass pad_scan_in$(chain)/pad/p2c --remove-instance pad_scan_in$(chain) \
-	--remove-instance pad_scan_out$(chain))
-
-equiv-routed: equiv-routed-rtl equiv-routed-logical
+equiv-routed: equiv-routed-rtl
 
 equiv-routed-rtl: equiv-reference equiv-routed-netlist
 	$(EQUIV_PLACED_JOB) --work $(EQUIV_DIR)/routed --netlist $(EQUIV_DIR)/routed.v
 	$(call EQUIV_RUN,$(EQUIV_DIR)/routed); exit $$status
-
-equiv-routed-logical: equiv-logical-reference equiv-routed-netlist
-	$(PYTHON) tools/equiv_job.py --reference $(EQUIV_LOGICAL_REFERENCE) $(EQUIV_JOB_ARGS) $(EQUIV_ROUTED_PADS) \
-		--work $(EQUIV_DIR)/routed_logical --netlist $(EQUIV_DIR)/routed.v
-	$(call EQUIV_RUN,$(EQUIV_DIR)/routed_logical); exit $$status
 
 # One gate of the routed netlist changed, which the check against the rtl must find (exit 1): the
 # first gate that drives a memory or pad input, as in equiv-bad-box.
@@ -145,4 +112,3 @@ equiv-routed-bad-deep: equiv-reference equiv-routed-netlist
 	$(EQUIV_PLACED_JOB) --work $(EQUIV_DIR)/routed_bad_deep --netlist $(EQUIV_DIR)/routed_bad_deep.v
 	$(call EQUIV_RUN,$(EQUIV_DIR)/routed_bad_deep); test "$$status" = 1
 
-include tools/equiv_releases.mk
