@@ -15,7 +15,13 @@ PIN = 2
 FILLER = 22
 NOFILL = 23
 
-# fill squares as (size, pitch) in um, large ones in open areas and small ones between the
+# device fill squares as (size, space) in um, and the space between Activ and GatPoly rows
+ACTIV_FILL = (4.0, 1.1)
+POLY_FILL = (5.0, 0.85)
+POLY_GAP_FILL = [(2.0, 0.8), (1.0, 0.8)]
+DEVICE_SPACING = 1.15
+
+# metal fill squares as (size, pitch) in um, large ones in open areas and small ones between the
 # wires of the core, and their spacing to drawn metal
 METAL_FILL = [(4.5, 5.5), (1.0, 1.6), (0.6, 1.1)]
 TOP_METAL_FILL = [(8.0, 11.0)]
@@ -57,15 +63,15 @@ def shapes_of(layout, cell, store, layer, datatype):
     return db.Region(cell.begin_shapes_rec(index), store)
 
 
-def add_fill(layout, top, room, layer, size, steps, origins):
+def add_fill(layout, top, room, layer, size, steps, origins, tag=""):
     """rectangles on fixed lattices wherever they fit in the room, written flat into the top cell"""
     dbu = layout.dbu
     width, height = size if isinstance(size, tuple) else (size, size)
     index = layout.layer(layer, FILLER)
-    pattern = layout.create_cell(f"fill_{layer}")
+    pattern = layout.create_cell(f"fill_{layer}{tag}")
     shape = db.Box(0, 0, round(width / dbu), round(height / dbu))
     pattern.shapes(index).insert(shape)
-    holder = layout.create_cell(f"fill_holder_{layer}")
+    holder = layout.create_cell(f"fill_holder_{layer}{tag}")
     row = db.Vector(round(steps[0] / dbu), 0)
     column = db.Vector(0, round(steps[1] / dbu))
     for x, y in origins:
@@ -93,8 +99,6 @@ def main():
     parser.add_argument("--layers", nargs="*", help="metal layers to fill, all if not given")
     parser.add_argument("--keep-fill", help="GDS whose fill stays on every layer that --layers does not name, "
                         "in place of new device fill and of new fill there")
-    parser.add_argument("--device", type=float, nargs=2, default=(4.9, 6.1), metavar=("SIZE", "PITCH"),
-                        help="Activ and GatPoly fill squares")
     arguments = parser.parse_args()
 
     layout = db.Layout()
@@ -163,18 +167,27 @@ def main():
     ring_fillers.merge()
     note(f"outlines of {top.child_instances()} instances")
 
-    # Activ and GatPoly squares alternate like a checkerboard, 1.2 um apart, so that each layer
-    # gets about a third of the free area and every poly square keeps 1.1 um from Activ fill
+    # Activ and GatPoly fill in alternate rows 1.15 um apart, GatPoly squares of 5.0 um (the
+    # largest allowed) 0.85 um apart and Activ squares of 4.0 um 1.1 um apart, then smaller GatPoly
+    # squares in the gaps. In the denser core of release 1.4 a checkerboard of equal squares left
+    # GatPoly at 14.3% of the die against the kit's global minimum of 15% (Activ at 36.9% against
+    # 35%), so the rows give GatPoly the larger share.
     if not arguments.keep_fill:
-        size, pitch = arguments.device
         device_room = room - outlines.sized(round(1.1 / dbu))
-        steps = (2 * pitch, 2 * pitch)
-        count = add_fill(layout, top, device_room, ACTIV, size, steps, [(0, 0), (pitch, pitch)])
+        period = POLY_FILL[0] + ACTIV_FILL[0] + 2 * DEVICE_SPACING
+        count = add_fill(layout, top, device_room, ACTIV, ACTIV_FILL[0], (sum(ACTIV_FILL), period),
+                         [(0, POLY_FILL[0] + DEVICE_SPACING)])
         note(f"Activ fill {count}")
         activ_fill = db.Region(top.shapes(layout.layer(ACTIV, FILLER)))
         poly_room = device_room - activ_fill.sized(round(1.1 / dbu))
-        count = add_fill(layout, top, poly_room, GATPOLY, size, steps, [(pitch, 0), (0, pitch)])
+        count = add_fill(layout, top, poly_room, GATPOLY, POLY_FILL[0], (sum(POLY_FILL), period), [(0, 0)])
         note(f"GatPoly fill {count}")
+        for size, space in POLY_GAP_FILL:
+            poly_fill = db.Region(top.shapes(layout.layer(GATPOLY, FILLER)))
+            gap_room = poly_room - poly_fill.sized(round(space / dbu))
+            count = add_fill(layout, top, gap_room, GATPOLY, size, (size + space, size + space), [(0, 0)],
+                             f"_{size:g}")
+            note(f"GatPoly fill {count} squares of {size:g} um")
 
     # metal squares clear of drawn metal, pins and blocks
     store = db.DeepShapeStore()
