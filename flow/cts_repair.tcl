@@ -19,6 +19,10 @@ source $::env(DRAGONET_FLOW)/stage_timing.tcl
 # and only hands its constraints to the later stages.
 set_mode shift
 read_sdc $::env(DRAGONET_SHIFT_SDC)
+# The repair holds scan_en high, as the shift constraints did when release 1.1's layout was
+# built, so that the flow rebuilds that layout exactly. scan_en's own hold is met by the root
+# delay of release 1.3 and judged by sign-off.
+set_case_analysis 1 [get_ports scan_en]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 repair_timing_helper -hold

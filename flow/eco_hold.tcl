@@ -58,6 +58,10 @@ foreach corner {slow fast} {
 
 set_mode shift
 read_sdc $::env(DRAGONET_SHIFT_SDC)
+# The repair holds scan_en high, as the shift constraints did when release 1.1's layout was
+# built, so that the flow rebuilds that layout exactly. scan_en's own hold is met by the root
+# delay of release 1.3 and judged by sign-off.
+set_case_analysis 1 [get_ports scan_en]
 set_propagated_clock [all_clocks]
 foreach corner {slow fast} {
     read_spef -name ${corner}_rc [dict get $spef $corner]
