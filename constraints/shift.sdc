@@ -5,11 +5,9 @@ create_clock -name scan_clk -period 50.0 [get_ports scan_clk]
 set_clock_uncertainty -setup 1.0 [get_clocks scan_clk]
 set_clock_uncertainty -hold 0.05 [get_clocks scan_clk]
 
-# shift mode
+# test mode
 # test_mode high selects scan_clk at every clock multiplexer and the raw reset at every reset multiplexer
 set_case_analysis 1 [get_ports test_mode]
-# scan_en high selects the scan-data input of every scan flop
-set_case_analysis 1 [get_ports scan_en]
 
 # board
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X -input_transition_rise 2.0 -input_transition_fall 2.0 [all_inputs]
@@ -20,12 +18,14 @@ set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
 # scan pads
-set_input_delay -clock scan_clk -max 20.0 [get_ports {scan_in[*]}]
-set_input_delay -clock scan_clk -min 0.0 [get_ports {scan_in[*]}]
+# scan_en has no case analysis, so this mode times the shift and the capture cycle alike, and
+# scan_en itself at every scan flop and clock gate
+set_input_delay -clock scan_clk -max 20.0 [get_ports {scan_in[*] scan_en}]
+set_input_delay -clock scan_clk -min 0.0 [get_ports {scan_in[*] scan_en}]
 set_output_delay -clock scan_clk -max 20.0 [get_ports {scan_out[*]}]
 set_output_delay -clock scan_clk -min 0.0 [get_ports {scan_out[*]}]
 
-# asynchronous reset, which the tester holds inactive while shifting
+# asynchronous reset, which the tester holds inactive through the load, capture and unload
 set_max_delay 50.0 -ignore_clock_latency -from [get_ports rst_n]
 # the raw reset has no hold requirement while it is held
 set_false_path -hold -from [get_ports rst_n]
