@@ -4,8 +4,9 @@ dragonet-gc timing constraints
 The chip is timed in two modes, each from its own constraints file. The functional mode
 (``constraints/func.sdc``) times the three functional clocks with the port budgets of the
 specification. The shift mode (``constraints/shift.sdc``) times every register on scan_clk, as
-the clock multiplexers select it in test mode. Both are timed with 5% early and late derates and
-the board's driver and 10 pF load at every pad.
+the clock multiplexers select it in test mode, and leaves scan_en free, so that it times the
+shift and the capture cycle of a scan test and scan_en itself. Both are timed with 5% early and
+late derates and the board's driver and 10 pF load at every pad.
 
 .. list-table:: Modes
    :header-rows: 1
@@ -20,12 +21,35 @@ the board's driver and 10 pF load at every pad.
      - functional paths, port budgets on the video and SPI pins, crossings by bound
    * - shift
      - scan_clk 50 ns
-     - test_mode 1, scan_en 1
-     - scan chains, scan pads, and every other pin against scan_clk as the tester drives it
+     - test_mode 1
+     - scan chains, the capture cycle, scan_en at every test enable, scan pads, and every other
+       pin against scan_clk as the tester drives it
 
 A third file, ``constraints/capture.sdc``, holds the capture cycle of a scan test (test_mode 1,
 scan_en 0) for an analysis (dragonet-gc integration notes, Test mode and scan). Sign-off does not
 run it.
+
+Shift and capture
+-----------------
+
+A scan test shifts with scan_en high and captures with scan_en low, both with test_mode high on
+scan_clk at 50 ns (dragonet-gc specification, Test mode and scan). The shift mode holds only
+test_mode, and gives scan_en the scan pads' input delay of 0 to 20 ns on scan_clk, so one mode
+times both cycles:
+
+- the scan chains (SCD) and the functional data inputs (D) of every scan flop, whose setup and
+  hold checks carry no condition on the flop's test enable (SCE) in the kit's Liberty;
+- the enables (GATE) of the 173 clock gates, checked in the same way;
+- the SRAM pins, and the paths between registers of the three functional clocks, which are
+  paths inside scan_clk in test mode and are timed in full, without the bounds of the functional
+  crossings;
+- scan_en from its pad to the SCE pin of every scan flop and clock gate (9,201 pins), for setup
+  and hold against its budget.
+
+Only the scan flop's clock-to-output arcs depend on SCE. With scan_en free the timer takes the
+later arc for setup and the earlier for hold, which moved no slack of the shift mode by more than
+0.4 ps (run shift-mode-1). No exception was added for the capture cycle, so no path inside one
+clock is false or multicycle in this mode.
 
 Exceptions
 ----------
@@ -59,14 +83,15 @@ timer drops the paths that they name. Bounds are read with every exception in pl
 without ``-to`` also ends at pins that no check reaches, so the rst_n bound of the functional
 mode holds four more endpoints than its hold exception: the inputs of the four reset
 multiplexers that test_mode low deselects (``_051296_/A1`` and three more in this netlist).
-Case analysis excepts no path and has no endpoints in the table. In the functional mode it
-deselects the scan-data inputs of the 8,924 scan registers, and in the shift mode their
-functional data inputs. The timer still checks both inputs in both modes, because the kit's scan
-flop carries their setup and hold checks without a condition on SCE, and only its clock-to-output
-arcs follow the case (run scan-timing-1).
+Case analysis excepts no path and has no endpoints in the table. In the functional mode scan_en
+low deselects the scan-data inputs of the scan registers, and the shift mode holds test_mode
+alone. The timer still checks both inputs of every scan register in both modes, because the kit's
+scan flop carries their setup and hold checks without a condition on SCE, and only its
+clock-to-output arcs follow the case (run scan-timing-1).
 
-The table below was generated from the listing of signoff-11, on the routed netlist of route-4
-that ``make signoff`` built from commit 1577a7d, and endpoint names are those of that netlist.
+The table below was generated in run shift-mode-1 from the listing of release 1.3's routed
+netlist (the build of signoff-16) with the shift mode's scan_en free, and endpoint names are
+those of that netlist.
 The findings in the text were first made in run exceptions-1 on the build of f1bac78, whose RTL
 is that of the freeze, and the counts of both runs are given where they differ.
 
@@ -142,7 +167,10 @@ signoff-7 and again in the whole sign-off run on the build of f1bac78. The listi
 20 exceptions and 34,906 endpoints summed over them. On route-4 (signoff-11) the command counts
 35,328 of 54,454 and the listing 35,320, with every endpoint in one of the classes above. With
 the clock gates of release 1.1 (signoff-13) the command counts 36,006 of 54,796 and the listing
-35,998, since the gates' enable pins under the raw reset's bound are new endpoints. The sign-off
+35,998, since the gates' enable pins under the raw reset's bound are new endpoints. With scan_en
+free in the shift mode (shift-mode-1, release 1.3's layout) the command counts 19 exceptions and
+36,006 excepted endpoints of 63,997 timed ones, and the listing 35,998. The 9,201 new endpoints
+are the test enables, which no exception covers. The sign-off
 command reports only the total, so the difference of 8 endpoints was not traced. The four reset-multiplexer inputs under the
 functional rst_n bound show that two ways of counting can differ at pins where a path ends
 without a check.

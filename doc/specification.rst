@@ -330,6 +330,44 @@ with held data for SPI requests.
 The register bits that start the soft resets clear themselves. The unit sections and the
 interface document give what each port does during each reset.
 
+Test mode and scan
+~~~~~~~~~~~~~~~~~~
+
+While test_mode is high every clock multiplexer selects scan_clk and every reset multiplexer the
+raw reset, so every register and clock gate runs on scan_clk. The scan flops form four chains
+from scan_in[N] to scan_out[N]. A scan test alternates two kinds of cycle at 20 MHz, which differ
+only in scan_en:
+
+.. list-table:: Scan cycles
+   :header-rows: 1
+
+   * - Cycle
+     - scan_en
+     - Scan flops
+     - Clock gates
+   * - shift
+     - high
+     - take the scan data input (SCD), the previous flop of the chain
+     - open
+   * - capture
+     - low
+     - take the functional input (D)
+     - follow their enable (GATE)
+
+The tester drives scan_en like scan_in, from 0 to 20 ns after the scan_clk edge at the pads.
+
+Both cycles are timed in one mode, which keeps the name shift. It holds test_mode high and leaves
+scan_en free, with its input delay on scan_clk. The two cycles run at the same period, on the same
+clock trees and with the same pad budgets. The kit's scan flop checks D and SCD with no condition
+on its test enable (SCE), and the clock gate checks GATE in the same way, so one analysis checks
+every data input for either value of scan_en. Only the scan flop's clock-to-output arcs depend on
+SCE, and with scan_en free the timer takes the later of the two. The same mode times scan_en from
+its pad to the SCE pin of every scan flop and clock gate. Paths between registers of different
+functional clocks are paths inside scan_clk in this mode, because every multiplexer selects it,
+and they are timed without the bounds of the functional crossings. A capture mode of its own
+would add no check, and a shift mode that holds scan_en constant, as in the runs of release 1.3
+and before, leaves scan_en's pad budget and its paths untimed.
+
 Clock gates
 ~~~~~~~~~~~
 
@@ -436,8 +474,8 @@ an asynchronous reset.
      - scan_en
      - high in shift, so every gate is open and every register shifts on scan_clk. Low in
        capture, so each gate follows its enable and a capture observes the enable logic. Low
-       in functional mode. scan_en is timed from its pad to every gate and scan flop (Scan
-       enable timing)
+       in functional mode. scan_en is timed from its pad to every gate and scan flop (Test
+       mode and scan)
    * - GCLK
      - the register group, through its own subtree
      -
