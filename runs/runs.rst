@@ -505,3 +505,16 @@ before the clock tree. Area is the core's side and its utilization.
      - 0 (router)
      - -
      - scan-en-delay-1.rst
+
+   * - shift-mode-1
+     - 091294d
+     - sign-off timing group on release 1.3's layout with scan_en free in the shift mode: 8 of 8
+       passed, scan_en met at all 9,201 test enables at three corners, the capture cycle met, the
+       functional figures unchanged
+     - +0.596 ns
+     - 0
+     - +0.068 ns (shift, fast); scan_en +0.544 ns (fast)
+     - -
+     - -
+     - -
+     - shift-mode-1.rst
