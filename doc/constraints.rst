@@ -25,10 +25,6 @@ late derates and the board's driver and 10 pF load at every pad.
      - scan chains, the capture cycle, scan_en at every test enable, scan pads, and every other
        pin against scan_clk as the tester drives it
 
-A third file, ``constraints/capture.sdc``, holds the capture cycle of a scan test (test_mode 1,
-scan_en 0) for an analysis (dragonet-gc integration notes, Test mode and scan). Sign-off does not
-run it.
-
 Shift and capture
 -----------------
 

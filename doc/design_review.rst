@@ -260,9 +260,9 @@ whose rows sit behind different gates. Those are covered by the runs named in th
      - medium
      - Kept in releases 1.1 and 1.2. Release 1.3 addresses it: every gate's SCE is on scan_en
        (RTL of 40a478c, and a metal-only ECO on release 1.2's layout), so each gate follows its
-       enable in capture. The scan_en paths to the gates are timed by their own target (Scan
-       enable timing), and the figure counts stuck-at faults on the GATE pins only (finding
-       R-8).
+       enable in capture. The scan_en paths to the gates are timed by the shift mode of
+       sign-off (specification, Test mode and scan), and the figure counts stuck-at faults on
+       the GATE pins only (finding R-8).
      - scan capture check, runs of release 1.3
    * - G-2
      - The interpolator's step counter gate was open in 9 cycles of each 10 (enable
@@ -736,7 +736,8 @@ The findings were handled as follows before the release run of 1.3.
        gate at both corners. make scan-en-delay-bad stops the chain's script on four bad inputs.
        The neighbours whose wires covered a spare output that gained a net are routed again and
        listed, since the held wires left four such pins without access.
-     - make scan-en-timing and make scan-en-delay-bad in make signoff
+     - the shift mode of sign-off (shift-mode-1), which replaced make scan-en-timing, and make
+       scan-en-delay-bad in make signoff
    * - R-5
      - The scan capture check takes ``--test-enable scan_en`` and fails a gate whose test pin comes
        from elsewhere. Both it and the test enable count have a bad input with one SCE on a spare

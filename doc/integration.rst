@@ -285,9 +285,8 @@ pattern through each on the routed netlist.
 
 A capture is one scan_clk pulse with scan_en low, driven like scan_in (at most 20 ns after the
 edge before it). Each clock gate then follows its enable, so a register behind a closed gate keeps
-the value that the load left in it, and the unload shows the gates' enable logic. From release
-1.3 on, scan_en is timed from its pad to every scan flop and clock gate (hand-off table Scan
-enable timing). rst_n must stay high and spi_cs_n low through the load, the capture and the
+the value that the load left in it, and the unload shows the gates' enable logic. The shift mode
+of sign-off times both cycles and scan_en itself (Scan enable, Capture cycle). rst_n must stay high and spi_cs_n low through the load, the capture and the
 unload, since both reach registers asynchronously. The SRAMs' read data is unknown in a capture,
 so the expected responses must mask the registers that it reaches. No pattern generation tool is
 available for this design, so the expected responses of a test program must come from a
@@ -303,88 +302,107 @@ masked in the expected responses, and its D logic is not observed by a capture.
 Scan enable
 ~~~~~~~~~~~
 
-scan_en is a constant in both sign-off modes, so sign-off judges neither its pad budget (0 to
-20 ns on scan_clk, against the pin) nor any path from its pad. ``make scan-en-timing`` times
-those paths in timer sessions of its own, one a corner at the slow and the fast corner, with the
-shift mode's constraints less the scan_en constant and that budget as the pad's input delay. The
-constant stays in the sign-off modes, because a shift mode with scan_en free would bring these
-paths into sign-off. The endpoints are the test enables (SCE) of the 9,028 scan flops and, from
-release 1.3, of the 173 clock gates. The target reads the routed netlist (``SCAN_EN_NETLIST``),
-the sign-off run's parasitics (``SCAN_EN_PARASITICS``) and the routed DEF for the places of the
-worst pins (``SCAN_EN_DEF``).
+scan_en is timed by the shift mode of sign-off, which leaves it free with an input delay of 0 to
+20 ns on scan_clk, the scan pads' budget, counted against the pin (dragonet-gc specification,
+Test mode and scan). Its endpoints are the test enables (SCE) of the 9,028 scan flops and the
+173 clock gates. The shift mode held scan_en constant up to the runs of release 1.3, and the
+project's own timing of scan_en stood in then. Run shift-mode-1 timed release 1.3's layout with
+the present constraints and gave the figures of that own timing (signoff-16) to the picosecond
+at the slow and fast corners.
 
-The target fails when the netlist has no pin of a class or a pin of a class has no figure, when
-scan_en reaches any other pin, when the table of a corner is missing, cut off or holds a line
-that it cannot read, when the parasitics name connections that the netlist does not hold
-(antenna diodes aside, which the routed netlist leaves out), and when any slack is below zero.
-``make scan-en-timing-bad`` shows it failing on a maximum input delay of 60 ns
-(``SCAN_EN_INPUT_MAX``) and on a copy of the netlist with the SCE of one scan flop left open.
+.. list-table:: scan_en at the test enables, shift-mode-1 on release 1.3's layout (ns)
+   :header-rows: 1
 
-In release 1.3 the ECO delays scan_en at the root of its tree by about 4.8 ns at the slow corner
-and 1.8 ns at the fast corner with spare cells, and the falling-edge MISO register takes its SCE
-from the pad's net ahead of the delay (specification, ECO and spare cells). In signoff-16 every
-pin meets its check: the 9,028 scan flops with setup +6.226 ns (slow) and +4.848 ns (fast) and
-hold +1.906 ns and +0.544 ns, and the 173 clock gates with setup +20.877 ns and +26.003 ns and
-hold +2.570 ns and +0.747 ns. scan_en reaches the scan flops 0.341 to 11.419 ns after its pad
-at the slow corner (0.142 to 4.365 ns fast), and the gates 6.051 to 10.716 ns (2.257 to
-4.069 ns). The next paragraph gives release 1.2's figures, before the delay.
+   * - Pins
+     - Setup slow
+     - Setup typical
+     - Setup fast
+     - Hold slow
+     - Hold typical
+     - Hold fast
+   * - 9,028 scan flops
+     - +6.226
+     - +5.313
+     - +4.848
+     - +1.906
+     - +1.043
+     - +0.544
+   * - 173 clock gates
+     - +20.877
+     - +24.150
+     - +26.003
+     - +2.570
+     - +1.413
+     - +0.747
 
-In run scan-timing-1 on release 1.2's layout (signoff-15's parasitics), setup is met by 3.782 ns
-at the slow corner, at the MISO register, which captures on the falling edge. Hold is missed at
-8,284 of the 9,028 scan flops at the slow corner and at 8,698 at the fast corner, by up to 3.295
-ns and 1.380 ns. The scan_en tree reaches the flops 0.201 to 5.584 ns after its pad at the slow
-corner (0.082 to 2.188 ns at the fast corner), while scan_clk arrives at the worst flop through
-its own pad, a clock multiplexer and the tree 4.0 ns after the edge (1.65 ns at the fast
-corner). A change of scan_en at the scan_clk edge, which the minimum of 0 ns allows, therefore
-reaches most flops before that edge does. Every flop meets hold when scan_en changes at least
-3.3 ns after the scan_clk edge at the pins. A delay at the root of the tree would mend hold only
-within a narrow window: 3.295 to 3.782 ns at the slow corner, whose upper end is the setup
-margin of the MISO register's half period, and at least 1.380 ns at the fast corner. In release
-1.2 the clock gates take SCE from test_mode, so the table holds none of them and the target
-fails on that class too. On a stand-in netlist with the SCE of every gate on the net of the
-scan_en pad, the gates met setup by 29.150 ns or more and missed hold by up to 3.457 ns (slow)
-and 1.463 ns (fast), figures that lack the wires of the moved pins (run scan-timing-1). There
-the flops' setup margin at the slow corner fell to 3.297 ns, below the gates' hold deficit, so
-no delay at the root would mend both.
+The worst setup is at the MISO register, which captures on the falling edge and takes its SCE
+from the pad's net ahead of the root delay. The worst hold is at
+``u_core.u_canceller.u_history.hist_bank3.rdata[21]$_DFF_P_`` among the flops and at the video
+output's ``u_start_count_gate`` among the gates. In release 1.3 the ECO delays scan_en at the
+root of its tree by about 4.8 ns at the slow corner and 1.8 ns at the fast corner with spare
+cells (specification, ECO and spare cells). The own timing of signoff-16 found scan_en reaching
+the scan flops 0.341 to 11.419 ns after its pad at the slow corner (0.142 to 4.365 ns fast), and
+the gates 6.051 to 10.716 ns (2.257 to 4.069 ns).
 
-.. include:: handoff/scan_en_timing.rst
+In run scan-timing-1 on release 1.2's layout, before the delay, hold was missed at 8,284 of the
+9,028 scan flops at the slow corner and at 8,698 at the fast corner, by up to 3.295 ns and
+1.380 ns, because scan_en reached most flops before scan_clk did. Every flop would have met hold
+with scan_en changing at least 3.3 ns after the scan_clk edge at the pins.
 
 Capture cycle
 ~~~~~~~~~~~~~
 
-A scan test captures with test_mode high and scan_en low, clocked by scan_clk. These constraints
-(``constraints/capture.sdc``) are the shift mode's with scan_en low, and serve an analysis only:
-sign-off does not run them. ``make capture-timing`` times them at the slow and the fast corner,
-one session a corner, on the netlist, parasitics and DEF of the scan_en target
-(``CAPTURE_NETLIST``, ``CAPTURE_PARASITICS``, ``CAPTURE_DEF``), and sorts every endpoint by
-cause and by the clock trees of its launch and capture registers. A tree is named by the clock
-multiplexer that the register's clock passes in test mode, so that paths between the trees of
-formerly asynchronous clocks stand apart. For a failing group the table gives the path delay
-that would mend it and the box that holds its endpoints. The scan data inputs are listed apart
-and left out of the verdict, because scan_en low deselects them and the shift mode times them.
+A scan test captures with test_mode high and scan_en low, clocked by scan_clk. The shift mode of
+sign-off times this cycle together with the shift, because the two differ only in scan_en and
+the kit's cells check every data input whatever its value (dragonet-gc specification, Test mode
+and scan). Paths between registers of formerly asynchronous clocks are paths inside scan_clk in
+this cycle and are timed in full. In shift-mode-1 no endpoint failed, and each cause met the
+figures of the project's own capture timing of signoff-16 within 19 ps.
 
-The target fails on constraints that differ from the shift mode's anywhere but in scan_en, on a
-missing, cut-off or unreadable table, and on any endpoint below zero. ``make capture-timing-bad``
-adds 0.5 ns of hold uncertainty, after which the table groups 7,223 failing endpoints at the
-fast corner and 217 at the slow corner, and the comparison with the shift mode finds the added
-line.
+.. list-table:: Capture cycle by cause, worst slack in shift-mode-1 (ns)
+   :header-rows: 1
 
-In signoff-16 (release 1.3) no endpoint of the capture cycle fails: worst setup +2.735 ns (slow)
-and +3.402 ns (fast), worst hold +0.244 ns (slow) and +0.068 ns (fast). In scan-timing-1 (1.2)
-no endpoint fails either. The worst setup slack is +2.736 ns
-(slow, from spi_cs_n to the reset of the MISO register) and the worst hold slack +0.069 ns
-(fast, into the reference waveform SRAM). Between trees the least hold margin is 0.120 ns, from
-core_clk to vid_clk registers at the fast corner.
+   * - Cause
+     - Setup slow
+     - Setup fast
+     - Hold slow
+     - Hold fast
+   * - functional data inputs, within and between clock trees
+     - +22.046
+     - +23.276
+     - +0.244
+     - +0.105
+   * - SRAM inputs
+     - +42.667
+     - +46.572
+     - +0.284
+     - +0.068
+   * - clock gate enables
+     - +41.355
+     - +46.539
+     - +0.739
+     - +0.233
+   * - reset release (recovery and removal)
+     - +2.716
+     - +3.396
+     - +0.601
+     - +0.195
+   * - input pads to registers
+     - +28.384
+     - +28.647
+     - +0.483
+     - +1.353
+   * - registers to output pads
+     - +3.244
+     - +9.638
+     - +8.590
+     - +3.341
 
-Note that the capture cycle adds no check to sign-off. The kit's scan flop carries the setup and
-hold checks of D and SCD without a condition on SCE, so the shift mode already times the
-functional data inputs, and only the flop's clock-to-output arcs follow scan_en. Sessions of the
-same script on the shift constraints gave the same 54,737 endpoint checks at each corner, with
-slacks within 0.4 ps of the capture cycle's. The clock gates' GATE checks carry no such
-condition either, and the stand-in with every gate's SCE on scan_en gave the same figures within
-0.3 ps (scan-timing-1).
-
-.. include:: handoff/capture_timing.rst
+The least recovery margin is at the MISO register's reset from spi_cs_n, which the tester holds
+low through the test. The least hold margins are into ``u_core.u_spi_port.data_shift[13]`` (slow)
+and into the reference waveform SRAM's data input 44 (fast). Between clock trees the own timing of
+signoff-16 found the least hold margin, 0.129 ns, from core_clk to vid_clk registers at the fast
+corner.
 
 
 I/O budgets
@@ -397,6 +415,12 @@ hold figure reads "no check" only where a constraint removes hold (rst_n in both
 scan_out in functional mode, and scan_in paths that cross into spi_clk). The generator fails
 when a timed pad has no figure, and when any figure differs from the sign-off run's own by more
 than 0.5 ps.
+
+The committed table was made in signoff-16, whose shift mode still held scan_en constant, so its
+scan_en row reads "constant 1" in that mode. Made from the sign-off timing of shift-mode-1, the row
+gives scan_en's shift budget with its slack, setup +6.226 ns (slow) and +4.848 ns (fast) and hold
++1.906 ns and +0.544 ns, and irq's shift setup at the slow corner reads +18.508 ns. The table is
+made again with the next sign-off run of the layout.
 
 .. include:: handoff/io_budgets.rst
 
@@ -639,12 +663,13 @@ Known limits and weaknesses
        no base cell
      - 1 cell
      - design review E-9
-   * - sign-off does not judge scan_en's pad budget, since both modes hold it constant; the
-       project's own timing in ``make signoff`` stands in. Up to release 1.2 scan_en missed
-       hold against the 0 ns minimum
-     - met at 1.3: hold +1.906 ns slow and +0.544 ns fast at the scan flops (1.2: -3.295 and
-       -1.380 ns)
-     - signoff-16, scan-timing-1, Scan enable
+   * - the committed I/O budget table and the shift views of signoff-16 hold scan_en as a
+       constant. Made from the present constraints, the shift Liberty view at the slow corner
+       gives scan_en 36 ps more hold than flat timing. Up to release 1.2 scan_en missed hold
+       against the 0 ns minimum
+     - scan_en hold +1.906 ns slow and +0.544 ns fast at the scan flops (1.2: -3.295 and
+       -1.380 ns); view +1.942 ns slow
+     - shift-mode-1, scan-timing-1, Scan enable
 
 Cell recovery and power recovery were made in release 1.1, which put the held registers behind
 clock gates: 57,056 logic cells became 48,253 and the workload's 65.66 mW became 39.33 mW

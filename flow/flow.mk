@@ -351,8 +351,7 @@ SIGNOFF_RECORD ?=
 SIGNOFF_BAD_INPUTS = eco-patch-bad eco-scan-patch-bad
 SIGNOFF_LAYOUT_CHECKS = scan-shift-bad exceptions-bad check-layers equiv-routed equiv-logical-bad \
 	gate-distance gate-distance-bad spare-list-bad test-enable-count test-enable-count-bad \
-	scan-capture scan-capture-bad scan-en-timing scan-en-timing-bad capture-timing capture-timing-bad \
-	scan-en-delay-bad eco-report eco-report-bad
+	scan-capture scan-capture-bad scan-en-delay-bad eco-report eco-report-bad
 
 signoff:
 	$(MAKE) synth

@@ -11,8 +11,7 @@ REPORTS_COMMITTED = doc/handoff
 REPORTS_RUN ?= unnamed
 REPORTS_COMMIT ?= $(shell git rev-parse --short HEAD)
 PAD_LIST = $(REPORTS_DIR)/pad_list.rst
-REPORT_FILES = pad_list.rst io_budgets.rst timing.rst ir_em.rst ir_drop.png liberty_check.rst spare_cells.rst eco_report.rst gate_distance.rst \
-	scan_en_timing.rst capture_timing.rst
+REPORT_FILES = pad_list.rst io_budgets.rst timing.rst ir_em.rst ir_drop.png liberty_check.rst spare_cells.rst eco_report.rst gate_distance.rst
 
 .PHONY: pad-list port-timing io-budgets timing-excerpts ir-report handoff-check reports reports-update \
 	pad-list-bad io-budgets-bad spare-list spare-list-bad eco-picture
@@ -306,83 +305,6 @@ eco-picture:
 	$(CHECKS_LAYOUT_PYTHON) scripts/eco_picture.py --def $(REPORTS_DEF) $(addprefix --lef ,$(SRAM_LEFS)) \
 		--png $(REPORTS_DIR)/eco.png --size 480
 
-# Timing of scan_en from its pad to every test enable pin, in the shift mode's constraints without
-# the scan_en constant, and of the capture cycle (constraints/capture.sdc), on the routed netlist
-# with the sign-off run's parasitics, one timer session a corner. Neither is a sign-off mode.
-TIMING_ROLES = slow fast
-SCAN_EN_DIR ?= $(REPORTS_DIR)/scan_en
-SCAN_EN_NETLIST ?= $(CHECKS_ROUTED_NETLIST)
-SCAN_EN_DEF ?= $(REPORTS_DEF)
-SCAN_EN_PARASITICS ?= $(REPORTS_SIGNOFF)/parasitics
-SCAN_EN_INPUT_MIN ?= 0.0
-SCAN_EN_INPUT_MAX ?= 20.0
-SCAN_EN_TABLE ?= $(REPORTS_DIR)/scan_en_timing.rst
-# a netlist that stands in for a later one, whose changed pins the parasitics may miss
-SCAN_EN_STAND_IN ?=
-CAPTURE_DIR ?= $(REPORTS_DIR)/capture
-CAPTURE_NETLIST ?= $(SCAN_EN_NETLIST)
-CAPTURE_DEF ?= $(SCAN_EN_DEF)
-CAPTURE_PARASITICS ?= $(SCAN_EN_PARASITICS)
-CAPTURE_SDC ?= constraints/capture.sdc
-CAPTURE_TABLE ?= $(REPORTS_DIR)/capture_timing.rst
-
-# $(1) script, $(2) corner role, $(3) netlist, $(4) parasitics folder, $(5) constraints, $(6) folder
-TIMING_SESSION = TIMING_LEFS="$(FLOW_LEFS)" TIMING_LIBS="$(PORT_LIBS_$(2))" TIMING_NETLIST=$(3) \
-	TIMING_SPEF=$(4)/$(PORT_CORNER_$(2)).spef TIMING_SDC=$(abspath $(5)) TIMING_OUT=$(6)/$(2).tsv \
-	SCAN_EN_INPUT_MIN=$(SCAN_EN_INPUT_MIN) SCAN_EN_INPUT_MAX=$(SCAN_EN_INPUT_MAX) \
-	$(PORT_TIMER) $(1) > $(6)/$(2).log 2>&1
-
-# A session that fails leaves no table, which the table script then fails on.
-# $(1) script, $(2) netlist, $(3) parasitics folder, $(4) constraints, $(5) folder
-TIMING_CORNERS = rm -rf $(5) && mkdir -p $(5) && test -s $(2) && \
-	$(foreach role,$(TIMING_ROLES),test -s $(3)/$(PORT_CORNER_$(role)).spef &&) \
-	{ $(call TIMING_SESSION,$(1),slow,$(2),$(3),$(4),$(5)) & slow=$$!; \
-	  $(call TIMING_SESSION,$(1),fast,$(2),$(3),$(4),$(5)) & fast=$$!; \
-	  wait $$slow || { rm -f $(5)/slow.tsv; tail -5 $(5)/slow.log; }; \
-	  wait $$fast || { rm -f $(5)/fast.tsv; tail -5 $(5)/fast.log; }; true; }
-
-# $(1) folder, $(2) netlist, $(3) table
-SCAN_EN_TABLE_COMMAND = $(PYTHON) scripts/scan_en_table.py \
-	$(foreach role,$(TIMING_ROLES),--corner $(role)=$(PORT_CORNER_$(role))=$(1)/$(role).tsv) \
-	--def $(SCAN_EN_DEF) $(addprefix --lef ,$(FLOW_LEFS)) --netlist $(2) --parasitics $(SCAN_EN_PARASITICS) \
-	--input-delay $(SCAN_EN_INPUT_MIN),$(SCAN_EN_INPUT_MAX) --run $(REPORTS_RUN) \
-	$(if $(SCAN_EN_STAND_IN),--stand-in "$(SCAN_EN_STAND_IN)") --output $(3)
-
-.PHONY: scan-en-timing scan-en-timing-bad capture-timing capture-timing-bad
-
-# two sessions at once, on two threads each
-scan-en-timing scan-en-timing-bad capture-timing capture-timing-bad: PNR_THREADS = 2
-
-scan-en-timing:
-	mkdir -p $(dir $(SCAN_EN_TABLE))
-	$(call TIMING_CORNERS,flow/scan_en_timing.tcl,$(SCAN_EN_NETLIST),$(SCAN_EN_PARASITICS),constraints/shift.sdc,$(SCAN_EN_DIR))
-	$(call SCAN_EN_TABLE_COMMAND,$(SCAN_EN_DIR),$(SCAN_EN_NETLIST),$(SCAN_EN_TABLE))
-
-# the pad budget broken by a maximum input delay of 60 ns, and the netlist with one scan flop's
-# test enable left unconnected
-SCAN_EN_BAD_DIR = $(CHECKS_DIR)/scan_en_bad
-SCAN_EN_BAD_REGISTER ?= u_core.u_video_output.vout_vs$$_DFF_PP0_
-
-scan-en-timing-bad:
-	rm -rf $(SCAN_EN_BAD_DIR)
-	mkdir -p $(SCAN_EN_BAD_DIR)
-	$(MAKE) --no-print-directory scan-en-timing SCAN_EN_DIR=$(SCAN_EN_BAD_DIR)/late SCAN_EN_INPUT_MAX=60.0 \
-		SCAN_EN_TABLE=$(SCAN_EN_BAD_DIR)/late.rst > $(SCAN_EN_BAD_DIR)/late.log 2>&1; \
-	status=$$?; grep '^FAIL' $(SCAN_EN_BAD_DIR)/late.log; \
-	if [ $$status = 0 ] || ! grep -q '^FAIL  scan flops slow setup: worst' $(SCAN_EN_BAD_DIR)/late.log; then \
-	  echo "scan_en_late: the bad input was not caught (exit $$status)"; exit 1; fi; \
-	echo "scan_en_late: failed as expected (exit $$status)"
-	$(PYTHON) tests/cases/open_pin.py --netlist $(SCAN_EN_NETLIST) --instance '$(SCAN_EN_BAD_REGISTER)' --pin SCE \
-		--output $(SCAN_EN_BAD_DIR)/open.v
-	$(MAKE) --no-print-directory scan-en-timing SCAN_EN_DIR=$(SCAN_EN_BAD_DIR)/open \
-		SCAN_EN_NETLIST=$(SCAN_EN_BAD_DIR)/open.v SCAN_EN_TABLE=$(SCAN_EN_BAD_DIR)/open.rst \
-		> $(SCAN_EN_BAD_DIR)/open.log 2>&1; \
-	status=$$?; grep '^FAIL' $(SCAN_EN_BAD_DIR)/open.log; \
-	if [ $$status = 0 ] || ! grep -qF 'FAIL  scan flops, slow: ' $(SCAN_EN_BAD_DIR)/open.log \
-	  || ! grep -qF 'none at $(SCAN_EN_BAD_REGISTER)/SCE (net unconnected)' $(SCAN_EN_BAD_DIR)/open.log; then \
-	  echo "scan_en_open: the bad input was not caught (exit $$status)"; exit 1; fi; \
-	echo "scan_en_open: failed as expected (exit $$status)"
-
 # The scan_en delay patch on release 1.2's routed database with a buffer on the pad's net, a
 # second falling-edge scan flop, the tree's root taken off and more groups than the layout holds.
 # It must refuse each, and pass on the database as it is.
@@ -403,31 +325,3 @@ scan-en-delay-bad:
 	$(call CHECKS_EXPECT_FAIL,scan_en_delay_falling,$(call SCAN_EN_DELAY_CASE,falling),'2 falling-edge scan flops')
 	$(call CHECKS_EXPECT_FAIL,scan_en_delay_root,$(call SCAN_EN_DELAY_CASE,root),'no inverter at the root of the tree')
 	$(call CHECKS_EXPECT_FAIL,scan_en_delay_groups,$(call SCAN_EN_DELAY_CASE,groups),'61 spare groups can serve')
-
-# $(1) folder, $(2) constraints, $(3) table
-CAPTURE_TABLE_COMMAND = $(PYTHON) scripts/capture_table.py \
-	$(foreach role,$(TIMING_ROLES),--corner $(role)=$(PORT_CORNER_$(role))=$(1)/$(role).tsv) \
-	--constraints $(2) --def $(CAPTURE_DEF) $(addprefix --lef ,$(FLOW_LEFS)) \
-	--netlist $(CAPTURE_NETLIST) --parasitics $(CAPTURE_PARASITICS) --run $(REPORTS_RUN) --output $(3)
-
-capture-timing:
-	mkdir -p $(dir $(CAPTURE_TABLE))
-	$(call TIMING_CORNERS,flow/capture_timing.tcl,$(CAPTURE_NETLIST),$(CAPTURE_PARASITICS),$(CAPTURE_SDC),$(CAPTURE_DIR))
-	$(call CAPTURE_TABLE_COMMAND,$(CAPTURE_DIR),$(CAPTURE_SDC),$(CAPTURE_TABLE)) --shift constraints/shift.sdc
-
-# The capture constraints with 0.5 ns of hold uncertainty. The table must group the misses that this
-# makes, and the comparison with the shift mode's constraints must find the added line.
-CAPTURE_BAD_DIR = $(CHECKS_DIR)/capture_bad
-CAPTURE_BAD_SDC = $(CAPTURE_BAD_DIR)/uncertain.sdc
-CAPTURE_BAD_TABLES = $(CAPTURE_BAD_DIR)/uncertain
-
-capture-timing-bad:
-	rm -rf $(CAPTURE_BAD_DIR)
-	mkdir -p $(CAPTURE_BAD_DIR)
-	cat $(CAPTURE_SDC) tests/cases/capture_hold_uncertainty.sdc > $(CAPTURE_BAD_SDC)
-	$(call TIMING_CORNERS,flow/capture_timing.tcl,$(CAPTURE_NETLIST),$(CAPTURE_PARASITICS),$(CAPTURE_BAD_SDC),$(CAPTURE_BAD_TABLES))
-	$(call CHECKS_EXPECT_FAIL,capture_hold,$(call CAPTURE_TABLE_COMMAND,$(CAPTURE_BAD_TABLES),$(CAPTURE_BAD_SDC),\
-	$(CAPTURE_BAD_DIR)/uncertain.rst),'^FAIL  hold fast: [0-9]* endpoints below zero')
-	grep '^failing\|^FAIL' $(CHECKS_DIR)/bad_capture_hold.log
-	$(call CHECKS_EXPECT_FAIL,capture_constraints,$(call CAPTURE_TABLE_COMMAND,$(CAPTURE_BAD_TABLES),$(CAPTURE_BAD_SDC),\
-	$(CAPTURE_BAD_DIR)/compared.rst) --shift constraints/shift.sdc,'differs from constraints/shift.sdc beyond scan_en')
