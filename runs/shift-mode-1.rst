@@ -204,7 +204,8 @@ constraints, the clock tree stage's repair found 9,193 endpoints with hold viola
 mode (607 with the constant) and the base DEF failed its digest (146,256 components against 146,401).
 Both scripts now hold scan_en high in the repair session (commit 5a9f13d). With that, a second
 scratch build gave ``base.def: OK`` and ``release12.def: OK``, and its final DEF equals
-signoff-16's byte for byte.
+signoff-16's byte for byte. Both scratch builds ran the layout tools on four threads
+(``PNR_THREADS=4``), where the release was built on eight.
 
 The hand-off scripts read the same file and relied on nothing: ``flow/handoff_layout.tcl`` writes
 the shift constraints with scan_en's input delays in place of the constant, and
