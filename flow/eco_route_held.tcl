@@ -3,11 +3,11 @@ read_lef $::env(SC_LEF)
 foreach lef $::env(ADDITIONAL_LEFS) {
     read_lef $lef
 }
-read_def $::env(ECO_SCAN_PATCHED)
+read_def $::env(ECO_ROUTE_PATCHED)
 set block [ord::get_db_block]
 
 set routed {}
-set handle [open $::env(ECO_SCAN_NETS)]
+set handle [open $::env(ECO_ROUTE_NETS)]
 foreach name [split [string trim [read $handle]] \n] {
     dict set routed $name 1
 }
@@ -44,14 +44,14 @@ foreach net [$block getNets] {
     dict set held_nets [$net getName] 1
     incr held
 }
-puts "eco scan route: $held nets held with $boxes shapes, [dict size $routed] nets to route"
+puts "eco route: $held nets held with $boxes shapes, [dict size $routed] nets to route"
 
 # changed nets
 source $::env(DRAGONET_FLOW)/route_layers.tcl
 global_route -verbose
-detailed_route -output_drc $::env(ECO_SCAN_DRC) -verbose 1 -bridge_antennas
+detailed_route -output_drc $::env(ECO_ROUTE_DRC) -verbose 1 -bridge_antennas
 if {![design_is_routed]} {
-    error "eco scan route: nets left unrouted"
+    error "eco route: nets left unrouted"
 }
 # Only the routed nets are taken from this DEF. The held wires are taken off first, since DEF
 # cannot write a special wire whose width and length are both odd.
@@ -60,4 +60,4 @@ foreach net [$block getNets] {
         $net destroySWires
     }
 }
-write_def $::env(ECO_SCAN_ROUTED)
+write_def $::env(ECO_ROUTE_OUTPUT)
