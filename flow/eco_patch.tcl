@@ -90,7 +90,10 @@ set held_net [eco_output_net $held]
 set moved {}
 set kept {}
 set clock_loads 0
-foreach load [$held_net getITerms] {
+set loads [$held_net getITerms]
+while {[llength $loads] > 0} {
+    set load [lindex $loads 0]
+    set loads [lrange $loads 1 end]
     if {![$load isInputSignal]} {
         continue
     }
@@ -105,6 +108,15 @@ foreach load [$held_net getITerms] {
     }
     set ends [eco_cone_ends $load]
     set to_gate [expr {[lsearch -exact $ends $clock_enable_pin] >= 0}]
+    # The layout's repair may put a buffer after the register that feeds the clock enable's cone
+    # and other loads alike. Its loads are then sorted in its place, and the buffer stays.
+    set master [[[$load getInst] getMaster] getName]
+    if {$to_gate && [llength $ends] > 1 && [regexp {^sg13g2_buf_\d+$} $master]} {
+        set output [[$load getInst] findITerm X]
+        puts "eco patch: passes the buffer $load_name to the loads of [[$output getNet] getName]"
+        set loads [concat $loads [[$output getNet] getITerms]]
+        continue
+    }
     if {$to_gate && [llength $ends] > 1} {
         error "eco patch: $load_name reaches the LMS clock enable and [expr {[llength $ends] - 1}] other ends"
     }
