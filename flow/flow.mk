@@ -272,3 +272,94 @@ handoff: $(FINAL_RESULTS)/6_final.def $(FINAL_DEF) \
 	done
 	for file in $(HANDOFF_VIEWS); do test -s $(HANDOFF_DIR)/$$file || { echo "missing view $$file"; exit 1; }; done
 	ls -l $(HANDOFF_DIR)
+
+# Rehearsal of a metal-only ECO on this layout (flow variant rehearsal): the function patch of
+# release 1.2 in the and2 and mux2 of the nearest spare group. The patch's function is in the
+# RTL already, so the result must stay equivalent to it. The stage reads a copy of the final
+# database and writes its own, and the layout's own final database and DEF stay as they are.
+REHEARSAL_RESULTS = $(FLOW_BUILD)/results/ihp-sg13g2/dragonet/rehearsal
+REHEARSAL_REPORTS = $(FLOW_BUILD)/reports/ihp-sg13g2/dragonet/rehearsal
+REHEARSAL_FLOW_MAKE = $(FLOW_MAKE) FLOW_VARIANT=rehearsal
+REHEARSAL_DEF = $(FLOW_BUILD)/rehearsal.def
+REHEARSAL_GDS = $(FLOW_BUILD)/rehearsal.gds
+
+# two pitches of the spare grid (1,416 um / 9), as a Manhattan distance
+ECO_SPARE_REACH ?= 315
+
+.PHONY: eco-rehearsal eco-rehearsal-bad
+
+eco-rehearsal: $(REHEARSAL_DEF) $(REHEARSAL_GDS)
+
+$(REHEARSAL_RESULTS)/5_6_eco_rehearsal.def: $(FLOW_RESULTS)/6_final.def \
+		$(addprefix $(FLOW_ROOT)/flow/,eco_rehearsal.tcl eco_patch.tcl spare_take.tcl eco_metal_route.tcl \
+		eco_route_held.tcl def_splice.py route_layers.tcl)
+	mkdir -p $(REHEARSAL_RESULTS)
+	cp $(FLOW_RESULTS)/6_final.odb $(REHEARSAL_RESULTS)/release14.odb
+	cp $(FLOW_RESULTS)/6_final.sdc $(REHEARSAL_RESULTS)/release14.sdc
+	rm -f $@
+	$(REHEARSAL_FLOW_MAKE) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco_rehearsal.tcl RUN_LOG_NAME_STEM=5_6_eco_rehearsal \
+		ECO_PYTHON=$(PYTHON) ECO_SPARE_REACH=$(ECO_SPARE_REACH)
+	test -f $@
+
+$(REHEARSAL_RESULTS)/6_1_fill.odb: $(REHEARSAL_RESULTS)/5_6_eco_rehearsal.def $(FLOW_ROOT)/flow/eco_metal_finish.tcl
+	rm -f $@
+	$(REHEARSAL_FLOW_MAKE) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco_metal_finish.tcl RUN_LOG_NAME_STEM=5_7_eco_rehearsal_finish \
+		ECO_STAGE=5_6_eco_rehearsal ECO_FINISH_STAGE=5_7_eco_rehearsal ECO_BASE_SDC=release14.sdc
+	test -f $@
+
+$(REHEARSAL_RESULTS)/6_final.def: $(REHEARSAL_RESULTS)/6_1_fill.odb
+	cp $(REHEARSAL_RESULTS)/6_1_fill.sdc $(REHEARSAL_RESULTS)/6_final.sdc
+	$(REHEARSAL_FLOW_MAKE) do-6_report
+
+$(REHEARSAL_RESULTS)/6_1_merged.gds: $(REHEARSAL_RESULTS)/6_final.def
+	$(REHEARSAL_FLOW_MAKE) do-klayout_tech do-klayout do-gds-merged
+
+# The layout's fill stays on every layer that the change left alone, and only the metal layers
+# that the old or new wires used are filled again.
+$(REHEARSAL_GDS): $(REHEARSAL_RESULTS)/6_1_merged.gds $(FINAL_GDS) $(FLOW_BUILD)/seal_ring.gds $(FLOW_ROOT)/flow/fill.py
+	$(LAYOUT_PYTHON) $(FLOW_ROOT)/flow/fill.py --gds $< --def $(REHEARSAL_RESULTS)/6_final.def \
+		--top dragonet_chip --seal $(FLOW_BUILD)/seal_ring.gds --keep-fill $(FINAL_GDS) \
+		--layers $$(cat $(REHEARSAL_RESULTS)/5_7_eco_rehearsal_layers.txt) --output $@ \
+		> $(FLOW_BUILD)/rehearsal_fill.log || (cat $(FLOW_BUILD)/rehearsal_fill.log; rm -f $@; exit 1)
+	cat $(FLOW_BUILD)/rehearsal_fill.log
+
+$(REHEARSAL_DEF): $(REHEARSAL_RESULTS)/6_final.def
+	cp $< $@
+
+# The spare choice on the final database with the patch applied must stop when no group lies
+# within the reach (1 um here) and when the and2 of every group has an input on a logic net (the
+# held register's D), and
+# must pass on the database as it is.
+REHEARSAL_BAD_DIR = $(FLOW_BUILD)/rehearsal_bad
+REHEARSAL_CASE = ECO_LAYOUT=$(FLOW_RESULTS)/6_final.odb ECO_FAULT=$(1) ECO_SPARE_REACH=$(2) \
+	DRAGONET_FLOW=$(FLOW_ROOT)/flow $(PNR_SESSION) $(FLOW_ROOT)/tests/cases/spare_take_faults.tcl \
+	> $(REHEARSAL_BAD_DIR)/$(1).log 2>&1
+
+eco-rehearsal-bad: $(FLOW_RESULTS)/6_final.def
+	mkdir -p $(REHEARSAL_BAD_DIR)
+	$(call REHEARSAL_CASE,none,$(ECO_SPARE_REACH)) || { tail -5 $(REHEARSAL_BAD_DIR)/none.log; exit 1; }
+	grep '^eco spare: ' $(REHEARSAL_BAD_DIR)/none.log
+	for case in reach:1:'eco spare: no spare group within 1.0 um' \
+			used:$(ECO_SPARE_REACH):'eco spare: spare_[0-9_]*_and2_0/A is already used, it is on '; do \
+		name=$${case%%:*}; rest=$${case#*:}; reach=$${rest%%:*}; message=$${rest#*:}; \
+		$(call REHEARSAL_CASE,$$name,$$reach); status=$$?; \
+		if [ $$status = 0 ] || ! grep -q "$$message" $(REHEARSAL_BAD_DIR)/$$name.log; then \
+			tail -5 $(REHEARSAL_BAD_DIR)/$$name.log; echo "eco-rehearsal-bad: $$name was not stopped (exit $$status)"; exit 1; fi; \
+		echo "eco-rehearsal-bad: $$name stopped: $$(grep -o 'eco spare: .*' $(REHEARSAL_BAD_DIR)/$$name.log | tail -1)"; \
+	done
+
+# Spare cells of the rehearsal, whose used cells must be exactly those that the stage took.
+REHEARSAL_LOG = $(FLOW_BUILD)/logs/ihp-sg13g2/dragonet/rehearsal/5_6_eco_rehearsal.log
+REHEARSAL_SPARE_DEF ?= $(REHEARSAL_DEF)
+
+.PHONY: spare-list-rehearsal
+
+spare-list-rehearsal: $(REHEARSAL_SPARE_DEF)
+	mkdir -p $(REPORTS_DIR)
+	$(SPARE_LIST) --def $(REHEARSAL_SPARE_DEF) --run $(REPORTS_RUN) --output $(REPORTS_DIR)/spare_cells_rehearsal.rst \
+		> $(REPORTS_DIR)/spare_cells_rehearsal.log; status=$$?; cat $(REPORTS_DIR)/spare_cells_rehearsal.log; exit $$status
+	taken=$$(grep -o '^eco spare: .* is spare_[0-9a-z_]*$$' $(REHEARSAL_LOG) | sed 's/.* is //' | sort | paste -sd ' '); \
+	used=$$(grep -o '[0-9]* used ([^)]*)' $(REPORTS_DIR)/spare_cells_rehearsal.log | sed 's/.*(//; s/)//; s/,//g'); \
+	if [ -z "$$taken" ] || [ "$$taken" != "$$used" ]; then \
+		echo "spare-list-rehearsal: the stage took '$$taken', the list marks '$$used'"; exit 1; fi; \
+	echo "spare-list-rehearsal: used cells as taken: $$used"
