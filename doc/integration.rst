@@ -455,13 +455,20 @@ fill and spare cells included, and only metal and via layers change. The SCE pin
 gates move from the test_mode distribution to the scan_en distribution, and 42 spare cells of
 seven groups form a delay at the root of the scan_en tree (specification, ECO and spare cells).
 
+Release 1.4 lays the 1.3 RTL out again from synthesis, and a later fix on its layout will be a
+metal-only ECO in the spare cells. ``make eco-rehearsal`` rehearses one on the final database:
+the function patch of release 1.2, whose function the RTL holds already, is made in the and2 and
+mux2 of the nearest spare group (specification, ECO and spare cells). The stage writes the flow
+variant rehearsal and ``build/flow/rehearsal.def`` and ``rehearsal.gds``, and the layout's own
+final database and DEF stay as they are.
+
 ``make eco-report`` holds an ECO layout to these rules and writes what it changed to
 ``build/reports/eco_report.rst``, with a short summary on the console. By default it applies the
-metal-only rules of release 1.3 and traces the test_mode and scan_en distributions
-(``ECO_MODE``). The base is read from ``ECO_BASE_DEF`` and ``ECO_BASE_GDS``
-(``build/flow/release12.def`` and ``release12.gds``) and the ECO from ``ECO_DEF`` and ``ECO_GDS``
-(the build's final DEF and GDS). Release 1.2's report against 1.1 is made with ``ECO_MODE=``
-and the base set to ``build/flow/base.def`` and ``base.gds``.
+metal-only rules (``ECO_MODE``) to the rehearsal against the final layout: the base is read from
+``ECO_BASE_DEF`` and ``ECO_BASE_GDS`` (``build/flow/final.def`` and ``final.gds``) and the ECO
+from ``ECO_DEF`` and ``ECO_GDS`` (``rehearsal.def`` and ``rehearsal.gds``). A function ECO is
+reported with ``ECO_MODE=``, and release 1.3's report traced the test_mode and scan_en
+distributions with ``--distribution``.
 
 .. list-table:: What the ECO report compares
    :header-rows: 1
@@ -535,9 +542,8 @@ copy is not kept in the project, and release 1.3's own layout has not been throu
 
 ``make eco-report-bad`` makes four bad copies of the ECO layout and passes only when the report
 exits with 1 and names each fault: one register of the base moved by one site (0.48 um), one
-fill cell added, the input of one test_mode buffer (``rebuffer1159``) taken off its net, and the
-GDS with a box on Activ and one on TopMetal1. It took 7.5 minutes with 4 threads on the copy
-above.
+fill cell added, the input of one buffer (``rebuffer1159``) taken off its net, and the GDS with a
+box on Activ and one on TopMetal1.
 
 ``make spare-list`` lists the spare cells of a routed DEF with their places. A spare cell that a
 fix used, with an input off its tie net or its output connected, is marked with its new

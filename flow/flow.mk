@@ -278,7 +278,6 @@ handoff: $(FINAL_RESULTS)/6_final.def $(FINAL_DEF) \
 # RTL already, so the result must stay equivalent to it. The stage reads a copy of the final
 # database and writes its own, and the layout's own final database and DEF stay as they are.
 REHEARSAL_RESULTS = $(FLOW_BUILD)/results/ihp-sg13g2/dragonet/rehearsal
-REHEARSAL_REPORTS = $(FLOW_BUILD)/reports/ihp-sg13g2/dragonet/rehearsal
 REHEARSAL_FLOW_MAKE = $(FLOW_MAKE) FLOW_VARIANT=rehearsal
 REHEARSAL_DEF = $(FLOW_BUILD)/rehearsal.def
 REHEARSAL_GDS = $(FLOW_BUILD)/rehearsal.gds

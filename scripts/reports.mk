@@ -194,17 +194,17 @@ unit-power-bad:
 		--report $(POWER_BAD_DIR)/report.json,'FAIL  clock power')
 
 # What an ECO layout changed against the layout that it was made on, and the clock gates' distance
-# from their registers in a routed DEF. Release 1.3 is a metal-only ECO on release 1.2's
-# layout, and the ECO check then fails on any cell added, removed, moved, turned or resized, fill
-# and spare cells included, on an input left open or a changed net without one driver, on any
-# change to the pins, die area, rows or tracks, and on a GDS layer other than Metal1 to Metal5 and
-# Via1 to Via4 that differs. ECO_MODE= applies release 1.2's rules instead, for a function ECO on
-# release 1.1 (ECO_BASE_DEF=$(FLOW_BUILD)/base.def ECO_BASE_GDS=$(FLOW_BUILD)/base.gds).
-ECO_BASE_DEF ?= $(RELEASE12_DEF)
-ECO_BASE_GDS ?= $(RELEASE12_GDS)
-ECO_DEF ?= $(FLOW_BUILD)/final.def
-ECO_GDS ?= $(FLOW_BUILD)/final.gds
-ECO_MODE ?= --metal-only --distribution test_mode=pad_test_mode/p2c --distribution scan_en=pad_scan_en/p2c
+# from their registers in a routed DEF. The ECO is the rehearsal on this layout (make
+# eco-rehearsal), a metal-only change, and the check then fails on any cell added, removed, moved,
+# turned or resized, fill and spare cells included, on an input left open or a changed net without
+# one driver, on any change to the pins, die area, rows or tracks, and on a GDS layer other than
+# Metal1 to Metal5 and Via1 to Via4 that differs. ECO_MODE= applies the rules of a function ECO
+# instead, which adds cells.
+ECO_BASE_DEF ?= $(FINAL_DEF)
+ECO_BASE_GDS ?= $(FINAL_GDS)
+ECO_DEF ?= $(REHEARSAL_DEF)
+ECO_GDS ?= $(REHEARSAL_GDS)
+ECO_MODE ?= --metal-only
 ECO_REPORT ?= $(REPORTS_DIR)/eco_report.rst
 ECO_THREADS ?= 8
 ECO_LAYER_NAMES = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp
@@ -223,7 +223,7 @@ eco-report:
 
 # Bad copies of the ECO layout, each of which the report must fail with exit status 1 and name:
 # one logic cell of the base moved by one site (0.48 um), one fill cell added, one input of a
-# test_mode buffer taken off its net, and the GDS with a box on Activ and one on TopMetal1. The
+# buffer taken off its net, and the GDS with a box on Activ and one on TopMetal1. The
 # DEF cases keep the ECO's GDS, and the GDS case keeps its DEF.
 ECO_BAD_DIR = $(CHECKS_DIR)/eco_report_bad
 ECO_BAD_CELL ?= u_core.u_video_output.vout_vs$$_DFF_PP0_
