@@ -773,6 +773,20 @@ Metal1, Via1 or Metal2 within 0.5 um of such a pin are routed again as well. The
 that the old and new wires of those nets use are filled again in the GDS, and release 1.2's fill
 stays on every other layer.
 
+A metal-only fix on release 1.4's layout is rehearsed with the function patch of release 1.2 (flow
+variant rehearsal). The patch runs as above, and its two new cells are then made as the and2 and
+mux2 of one spare group. That group is the one nearest to the pins that the new cells connect,
+by the mean Manhattan distance of its two cells. The stage stops if that group lies more than
+315 um away (two pitches of the spare grid of the 1,416 um core) or if one of its two cells has
+an input off its tie net or a connected output. It never takes a farther group instead, so that
+a spare used by an earlier fix is seen. The chosen cells' inputs leave their tie nets and the
+new cells are taken out again, so no cell is added. Routing, splice, fill and checks are those of
+release 1.3.
+
+In the routed layout the placement's repair may put a buffer after upd_valid that feeds both the
+LMS clock gate's cone and other loads (rebuffer10124 in release 1.4). The patch then sorts that
+buffer's loads in its place and leaves the buffer where it is.
+
 Latency
 ~~~~~~~
 
