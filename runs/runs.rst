@@ -505,3 +505,15 @@ before the clock tree. Area is the core's side and its utilization.
      - 0 (router)
      - -
      - scan-en-delay-1.rst
+   * - eco-rehearsal-1
+     - b2ceba6
+     - metal-only ECO rehearsed on release 1.4's routed layout: release 1.2's function patch in
+       the and2 and mux2 of spare group spare_6_3, 0 cells added or moved, 13 nets rerouted,
+       ECO report without violation, routed netlist equal to the RTL; no timing or sign-off run
+     - -
+     - -
+     - -
+     - -
+     - 0 (router)
+     - -
+     - eco-rehearsal-1.rst
