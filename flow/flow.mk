@@ -338,13 +338,14 @@ eco-rehearsal-bad: $(FLOW_RESULTS)/6_final.def
 	mkdir -p $(REHEARSAL_BAD_DIR)
 	$(call REHEARSAL_CASE,none,$(ECO_SPARE_REACH)) || { tail -5 $(REHEARSAL_BAD_DIR)/none.log; exit 1; }
 	grep '^eco spare: ' $(REHEARSAL_BAD_DIR)/none.log
-	for case in reach:1:'eco spare: no spare group within 1.0 um' \
+	for case in delay:$(ECO_SPARE_REACH):'eco patch: .* reaches the LMS clock enable and' \
+			reach:1:'eco spare: no spare group within 1.0 um' \
 			used:$(ECO_SPARE_REACH):'eco spare: spare_[0-9_]*_and2_0/A is already used, it is on '; do \
 		name=$${case%%:*}; rest=$${case#*:}; reach=$${rest%%:*}; message=$${rest#*:}; \
 		$(call REHEARSAL_CASE,$$name,$$reach); status=$$?; \
 		if [ $$status = 0 ] || ! grep -q "$$message" $(REHEARSAL_BAD_DIR)/$$name.log; then \
 			tail -5 $(REHEARSAL_BAD_DIR)/$$name.log; echo "eco-rehearsal-bad: $$name was not stopped (exit $$status)"; exit 1; fi; \
-		echo "eco-rehearsal-bad: $$name stopped: $$(grep -o 'eco spare: .*' $(REHEARSAL_BAD_DIR)/$$name.log | tail -1)"; \
+		echo "eco-rehearsal-bad: $$name stopped: $$(grep -o 'eco [a-z]*: .*' $(REHEARSAL_BAD_DIR)/$$name.log | tail -1)"; \
 	done
 
 # Spare cells of the rehearsal, whose used cells must be exactly those that the stage took.
