@@ -29,6 +29,9 @@ set patch_y [expr {round([tcl::mathop::+ {*}[lmap pin $patch_pins {lindex $pin 1
 
 # groups that hold a cell of every master that the patch needs
 set needed [lsort -unique [lmap inst $eco_cells {[$inst getMaster] getName}]]
+if {[llength $needed] != [llength $eco_cells]} {
+    error "eco spare: the new cells repeat a master, and only the first spare cell of each kind is taken"
+}
 set group_cells {}
 foreach inst [$block getInsts] {
     if {![regexp {^spare_(\d+)_(\d+)_([a-z0-9]+)_0$} [$inst getName] -> row column kind]} {
