@@ -12,8 +12,9 @@ ran only the rehearsal's stages::
 
 The stage took 5 minutes 38 seconds: 12 s for the patch, the spare choice, the router session
 and the splice, 6 s for the fill database and its checks, 6 s for the final report, 10 s for the
-GDS merge and 301 s for the fill. The layout's own ``6_final.odb`` is byte for byte the copy that
-the stage read.
+GDS merge and 301 s for the fill. Run again at 5a1b083, which adds checks only, it gave the same
+DEF and GDS byte for byte in 4 minutes 27 seconds. The layout's own ``6_final.odb`` and final DEF
+are byte for byte those that the stage read.
 
 The first try stopped in the patch on the routed database: ``eco patch: rebuffer10124/A reaches
 the LMS clock enable and 77 other ends``. The placement's repair had put a buffer after
@@ -91,7 +92,11 @@ the group in red, the other spare groups in blue and the clock gates in green.
 
 The routed netlist of the rehearsal was proved equal to the RTL by the equivalence checker in 2
 minutes 44 seconds, with a job made as that of ``make equiv-routed-rtl`` (scan_en and test_mode
-held at 0). The job was run by hand because its make include is being changed elsewhere.
+held at 0). The job was run by hand because its make include is being changed elsewhere. The
+patch's function is in the RTL already, so this shows that the spare cells changed nothing else.
+As a probe, the same job on the routed netlist with the mux's A0 and A1 swapped ended
+INCONCLUSIVE (exit 2) when its budget of 540 s ran out, so the check was not seen to fail on a
+wrong patch. That weakness is open.
 
 Bad inputs
 ----------
@@ -106,10 +111,11 @@ Bad inputs
      - synthesized netlist with a register renamed, a Q net renamed, and the patch applied
      - each stopped with its own message
    * - ``make eco-rehearsal-bad`` (3 s)
-     - final database as it is, with a reach of 1 um, and with input A of every spare and2 on a
-       logic net
-     - passes as it is; stops with ``no spare group within 1.0 um of the patch, the nearest is
-       spare_6_3 at 204.0 um`` and ``spare_6_3_and2_0/A is already used, it is on _032654_``
+     - final database as it is, with rebuffer10124 made a delay cell, with a reach of 1 um, and
+       with input A of every spare and2 on a logic net
+     - passes as it is; stops with ``rebuffer10124/A reaches the LMS clock enable and 77 other
+       ends``, ``no spare group within 1.0 um of the patch, the nearest is spare_6_3 at 204.0 um``
+       and ``spare_6_3_and2_0/A is already used, it is on _032654_``
    * - ``make spare-list-bad`` (35 s)
      - release 1.4's final DEF with a spare output on a tie net, a spare input open, and a tie net
        cut
@@ -131,7 +137,6 @@ Not run
 The sign-off command on the rehearsal (frozen, DRC, LVS, timing with the sign-off parasitics, IR
 drop and the rest), the shift mode's timing, the own checks, and the scan shift and capture
 checks were not run. The equivalence job has no make target, because the make include of the
-equivalence jobs is being changed elsewhere. No bad input covers the patch's new buffer case
-with a cell other than a buffer in the same place, which must still stop the patch. Release
+equivalence jobs is being changed elsewhere. Release
 1.3's stage script (``flow/eco_scan.tcl``) now sources the shared steps, but it has no make rule
 on this layout and was not run again.
