@@ -217,7 +217,7 @@ GATE_DISTANCE = $(PYTHON) scripts/gate_distance.py $(addprefix --lef ,$(FLOW_LEF
 
 .PHONY: eco-report eco-report-bad gate-distance gate-distance-bad
 
-eco-report:
+eco-report: $(ECO_DEF) $(ECO_GDS)
 	mkdir -p $(REPORTS_DIR)
 	$(ECO_COMPARE) --eco-def $(ECO_DEF) --eco-gds $(ECO_GDS) --output $(ECO_REPORT)
 
@@ -236,7 +236,7 @@ ECO_BAD_CASE = { $(ECO_COMPARE) --eco-def $(2) --eco-gds $(3) --output $(ECO_BAD
 	  tail -5 $(ECO_BAD_DIR)/$(1).log; echo "eco_report $(1): the bad input was not caught (exit $$status)"; exit 1; fi; \
 	grep '^violation\|^FAIL' $(ECO_BAD_DIR)/$(1).log; echo "eco_report $(1): failed as expected (exit 1)"
 
-eco-report-bad:
+eco-report-bad: $(ECO_DEF) $(ECO_GDS)
 	rm -rf $(ECO_BAD_DIR)
 	mkdir -p $(ECO_BAD_DIR)
 	$(PYTHON) tests/cases/def_faults.py --def $(ECO_DEF) --move '$(ECO_BAD_CELL)' 0.48 0 --output $(ECO_BAD_DIR)/moved.def
