@@ -325,10 +325,10 @@ $(REHEARSAL_GDS): $(REHEARSAL_RESULTS)/6_1_merged.gds $(FINAL_GDS) $(FLOW_BUILD)
 $(REHEARSAL_DEF): $(REHEARSAL_RESULTS)/6_final.def
 	cp $< $@
 
-# The spare choice on the final database with the patch applied must stop when no group lies
-# within the reach (1 um here) and when the and2 of every group has an input on a logic net (the
-# held register's D), and
-# must pass on the database as it is.
+# The patch and the spare choice on the final database must stop when a delay cell stands in place
+# of the buffer after upd_valid, when no group lies within the reach (1 um here) and when the and2
+# of every group has an input on a logic net (the held register's D), and must pass on the
+# database as it is.
 REHEARSAL_BAD_DIR = $(FLOW_BUILD)/rehearsal_bad
 REHEARSAL_CASE = ECO_LAYOUT=$(FLOW_RESULTS)/6_final.odb ECO_FAULT=$(1) ECO_SPARE_REACH=$(2) \
 	DRAGONET_FLOW=$(FLOW_ROOT)/flow $(PNR_SESSION) $(FLOW_ROOT)/tests/cases/spare_take_faults.tcl \
