@@ -95,8 +95,15 @@ minutes 44 seconds, with a job made as that of ``make equiv-routed-rtl`` (scan_e
 held at 0). The job was run by hand because its make include is being changed elsewhere. The
 patch's function is in the RTL already, so this shows that the spare cells changed nothing else.
 As a probe, the same job on the routed netlist with the mux's A0 and A1 swapped ended
-INCONCLUSIVE (exit 2) when its budget of 540 s ran out, so the check was not seen to fail on a
-wrong patch. That weakness is open.
+INCONCLUSIVE (exit 2) when its budget of 540 s ran out. Run again with a budget of 1,200 s and 4
+threads, it ended INCONCLUSIVE (exit 2) after 10 minutes 41 seconds with no relation between the
+registers found, and its diagnosis named 76 points that differ, as many as the ends of the load
+that the patch moves::
+
+   diagnosis: points that differ, with registers paired by name or behaviour (76): _5647_[0]:data, _5673_[0]:data, _5673_[1]:data, _5673_[2]:data and 72 more
+
+The wrong patch was therefore not passed, but the check gave no proven difference (exit 1) either.
+That weakness is open.
 
 Bad inputs
 ----------
