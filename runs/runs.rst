@@ -511,6 +511,11 @@ before the clock tree. Area is the core's side and its utilization.
      - equivalence of release 1.3's routed netlist (signoff-16's build) with the RTL: the hints
        pass the scan enable pad by as the reference does and decide every point, 14.3 s of the
        540 s budget (73.2 s in signoff-16, no answer on a second machine)
+   * - eco-rehearsal-1
+     - b2ceba6
+     - metal-only ECO rehearsed on release 1.4's routed layout: release 1.2's function patch in
+       the and2 and mux2 of spare group spare_6_3, 0 cells added or moved, 13 nets rerouted,
+       ECO report without violation, routed netlist equal to the RTL; no timing or sign-off run
      - -
      - -
      - -
@@ -530,3 +535,6 @@ before the clock tree. Area is the core's side and its utilization.
      - -
      - -
      - shift-mode-1.rst
+     - 0 (router)
+     - -
+     - eco-rehearsal-1.rst

@@ -193,17 +193,17 @@ unit-power-bad:
 		--report $(POWER_BAD_DIR)/report.json,'FAIL  clock power')
 
 # What an ECO layout changed against the layout that it was made on, and the clock gates' distance
-# from their registers in a routed DEF. Release 1.3 is a metal-only ECO on release 1.2's
-# layout, and the ECO check then fails on any cell added, removed, moved, turned or resized, fill
-# and spare cells included, on an input left open or a changed net without one driver, on any
-# change to the pins, die area, rows or tracks, and on a GDS layer other than Metal1 to Metal5 and
-# Via1 to Via4 that differs. ECO_MODE= applies release 1.2's rules instead, for a function ECO on
-# release 1.1 (ECO_BASE_DEF=$(FLOW_BUILD)/base.def ECO_BASE_GDS=$(FLOW_BUILD)/base.gds).
-ECO_BASE_DEF ?= $(RELEASE12_DEF)
-ECO_BASE_GDS ?= $(RELEASE12_GDS)
-ECO_DEF ?= $(FLOW_BUILD)/final.def
-ECO_GDS ?= $(FLOW_BUILD)/final.gds
-ECO_MODE ?= --metal-only --distribution test_mode=pad_test_mode/p2c --distribution scan_en=pad_scan_en/p2c
+# from their registers in a routed DEF. The ECO is the rehearsal on this layout (make
+# eco-rehearsal), a metal-only change, and the check then fails on any cell added, removed, moved,
+# turned or resized, fill and spare cells included, on an input left open or a changed net without
+# one driver, on any change to the pins, die area, rows or tracks, and on a GDS layer other than
+# Metal1 to Metal5 and Via1 to Via4 that differs. ECO_MODE= applies the rules of a function ECO
+# instead, which adds cells.
+ECO_BASE_DEF ?= $(FINAL_DEF)
+ECO_BASE_GDS ?= $(FINAL_GDS)
+ECO_DEF ?= $(REHEARSAL_DEF)
+ECO_GDS ?= $(REHEARSAL_GDS)
+ECO_MODE ?= --metal-only
 ECO_REPORT ?= $(REPORTS_DIR)/eco_report.rst
 ECO_THREADS ?= 8
 ECO_LAYER_NAMES = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp
@@ -216,13 +216,13 @@ GATE_DISTANCE = $(PYTHON) scripts/gate_distance.py $(addprefix --lef ,$(FLOW_LEF
 
 .PHONY: eco-report eco-report-bad gate-distance gate-distance-bad
 
-eco-report:
+eco-report: $(ECO_DEF) $(ECO_GDS)
 	mkdir -p $(REPORTS_DIR)
 	$(ECO_COMPARE) --eco-def $(ECO_DEF) --eco-gds $(ECO_GDS) --output $(ECO_REPORT)
 
 # Bad copies of the ECO layout, each of which the report must fail with exit status 1 and name:
 # one logic cell of the base moved by one site (0.48 um), one fill cell added, one input of a
-# test_mode buffer taken off its net, and the GDS with a box on Activ and one on TopMetal1. The
+# buffer taken off its net, and the GDS with a box on Activ and one on TopMetal1. The
 # DEF cases keep the ECO's GDS, and the GDS case keeps its DEF.
 ECO_BAD_DIR = $(CHECKS_DIR)/eco_report_bad
 ECO_BAD_CELL ?= u_core.u_video_output.vout_vs$$_DFF_PP0_
@@ -235,7 +235,7 @@ ECO_BAD_CASE = { $(ECO_COMPARE) --eco-def $(2) --eco-gds $(3) --output $(ECO_BAD
 	  tail -5 $(ECO_BAD_DIR)/$(1).log; echo "eco_report $(1): the bad input was not caught (exit $$status)"; exit 1; fi; \
 	grep '^violation\|^FAIL' $(ECO_BAD_DIR)/$(1).log; echo "eco_report $(1): failed as expected (exit 1)"
 
-eco-report-bad:
+eco-report-bad: $(ECO_DEF) $(ECO_GDS)
 	rm -rf $(ECO_BAD_DIR)
 	mkdir -p $(ECO_BAD_DIR)
 	$(PYTHON) tests/cases/def_faults.py --def $(ECO_DEF) --move '$(ECO_BAD_CELL)' 0.48 0 --output $(ECO_BAD_DIR)/moved.def
