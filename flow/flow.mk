@@ -213,7 +213,8 @@ SIGNOFF_RECORD ?=
 SIGNOFF_BAD_INPUTS = eco-patch-bad
 SIGNOFF_LAYOUT_CHECKS = scan-shift-bad exceptions-bad check-layers equiv-routed equiv-routed-bad \
 	gate-distance gate-distance-bad spare-list-bad test-enable-count test-enable-count-bad \
-	scan-capture scan-capture-bad pinout-extract-bad equiv-logical
+	scan-capture scan-capture-bad pinout-extract-bad equiv-logical eco-rehearsal eco-rehearsal-bad \
+	spare-list-rehearsal eco-report eco-report-bad
 
 signoff:
 	$(MAKE) synth
