@@ -975,3 +975,37 @@ rose that much, it would be about 5.6 mV (0.47%) against 3%. The current density
 Metal1 (0.279) and Via1 to Via3 (0.338) would rise to about 0.40 and 0.49. The worst ratio of
 release 1.3, 0.485 on Via4 of the SRAM straps, depends on the SRAMs alone. These are estimates,
 and only the sign-off's ir check on this layout gives the figures.
+
+.. list-table:: Handling of findings A-1 to A-9
+   :header-rows: 1
+
+   * - Finding
+     - Handling
+   * - A-1
+     - Listed as open at release 1.4 (README); the detailed route of the release has no
+       violation, and a later fix there must use the tracks that are left or the upper layers.
+   * - A-2
+     - Listed as open at release 1.4. The bands were sized from the units' area, and the placer
+       chose otherwise; timing and routing met, so the plan's derivation stands with the note
+       that the placer is free to mix the bands.
+   * - A-3
+     - No change. The MISO register's setup of +1.307 ns at the slow corner is the least of the
+       shift mode and is judged by the sign-off in every run.
+   * - A-4
+     - Fixed before the release: the merge into release 1.4 keeps the repair sessions on the shift
+       constraints with scan_en free, so the clock tree stage builds scan_en's delay itself.
+   * - A-5
+     - Listed as open at release 1.4; the hold ECO's own report is advisory and sign-off judges
+       the shift mode on its own parasitics.
+   * - A-6
+     - Integration notes, Pads and bonding, state the new pitch and bond positions and that the
+       package's bond rules are not checked here; listed as open.
+   * - A-7
+     - Specification, ECO and spare cells, gives 47 groups with 423 logic and 141 tie cells and
+       the reason for keeping the 9 by 9 grid; the spare list of the release counts them.
+   * - A-8
+     - No change. Hold into the SRAMs is met at every corner in sign-off (+0.059 ns with the 50 ps
+       hold uncertainty), and the flow's 0.1 ns margin is a target of the clock tree stage only.
+   * - A-9
+     - The specification, constraints record, integration notes and README describe the shift
+       mode with scan_en free and the release 1.4 layout without a spare-cell root delay.

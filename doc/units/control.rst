@@ -12,8 +12,8 @@ Clocks
 Each functional clock passes a ``clock_mux`` that selects scan_clk while test_mode is high. The
 mux is the kit cell sg13g2_mux2_1, instantiated so that synthesis keeps exactly one cell at each
 clock root. The gated clocks are taken after the core_clk mux by ``clock_gate``, the kit's
-latch-based gate sg13g2_slgcp_1, with test_mode on its test enable so that both gated clocks run
-in test mode. From release 1.1 the other units hold gates of their own for their registers that hold
+latch-based gate sg13g2_slgcp_1, with scan_en on its test enable, so that both gated clocks run
+while the chains shift and follow their enables in a capture (from release 1.3; test_mode before). From release 1.1 the other units hold gates of their own for their registers that hold
 between loads (specification, Clock gates); the register file has 18 and the SPI port 2.
 
 .. list-table:: Clock cells in clock_reset
@@ -38,11 +38,11 @@ between loads (specification, Clock gates); the register file has 18 and the SPI
    * - ``u_lms_clk_gate``
      - clock_gate
      - lms_clk
-     - lms_clock_enable, test_mode
+     - lms_clock_enable, scan_en
    * - ``u_avg_clk_gate``
      - clock_gate
      - avg_clk
-     - avg_clock_enable, test_mode
+     - avg_clock_enable, scan_en
 
 The enables come from logic on the free core_clk. The gate latches its enable while core_clk is
 low, so an enable raised in cycle t lets the rising edge at the end of cycle t through.
