@@ -511,11 +511,6 @@ before the clock tree. Area is the core's side and its utilization.
      - equivalence of release 1.3's routed netlist (signoff-16's build) with the RTL: the hints
        pass the scan enable pad by as the reference does and decide every point, 14.3 s of the
        540 s budget (73.2 s in signoff-16, no answer on a second machine)
-   * - eco-rehearsal-1
-     - b2ceba6
-     - metal-only ECO rehearsed on release 1.4's routed layout: release 1.2's function patch in
-       the and2 and mux2 of spare group spare_6_3, 0 cells added or moved, 13 nets rerouted,
-       ECO report without violation, routed netlist equal to the RTL; no timing or sign-off run
      - -
      - -
      - -
@@ -535,6 +530,57 @@ before the clock tree. Area is the core's side and its utilization.
      - -
      - -
      - shift-mode-1.rst
+   * - outline-1
+     - 4d39c07
+     - trial outline of 2,280 um: placement, clock trees and global route of the 1.3 RTL
+       synthesized afresh
+     - +0.859 ns (global route)
+     - 0
+     - +0.101 ns (fast)
+     - 3 edges
+     - -
+     - 1,496 um, 60.7%
+     - outline-1.rst
+   * - outline-2
+     - 4d39c07
+     - trial outline of 2,240 um, through detailed route
+     - +0.692 ns (global route)
+     - 0
+     - +0.100 ns (fast)
+     - 6 edges
+     - 0 (router)
+     - 1,456 um, 64.0%
+     - outline-2.rst
+   * - outline-3
+     - 4d39c07
+     - trial outline of 2,200 um, through detailed route; the outline chosen
+     - +0.973 ns (global route)
+     - 0
+     - +0.100 ns (fast)
+     - 2 edges
+     - 0 (router)
+     - 1,416 um, 67.8%
+     - outline-3.rst
+   * - layout-1
+     - 1766d48
+     - the first complete 1.4 layout in the chosen outline, with sign-off trials: timing (try1,
+       try2) and a whole run (whole1)
+     - +0.284 ns
+     - 0
+     - +0.059 ns (fast)
+     - -
+     - GatPoly density 14.3% (whole1)
+     - 1,416 um, 72.9%
+     - layout-1.rst
+   * - eco-rehearsal-1
+     - b2ceba6
+     - metal-only ECO rehearsed on release 1.4's routed layout: release 1.2's function patch in
+       the and2 and mux2 of spare group spare_6_3, 0 cells added or moved, 13 nets rerouted,
+       ECO report without violation, routed netlist equal to the RTL; no timing or sign-off run
+     - -
+     - -
+     - -
+     - -
      - 0 (router)
      - -
      - eco-rehearsal-1.rst
