@@ -11,11 +11,12 @@ FROZEN_DIE = (0.0, 0.0, 2200.0, 2200.0)
 FROZEN_CORE = (391.680, 389.340, 1807.680, 1806.840)
 HALO = 40.0
 MIN_PIN_CHANNEL = 200.0
-TAP_CHANNEL = 600.0
+TAP_CHANNEL = 340.0
 PADS_PER_SIDE = 16
 CHAIN_COUNT = 4
 CHAIN_SPREAD = 0.02
 MAX_ENABLE_FANOUT = 32
+CLOCK_GATE = "sg13g2_slgcp_1"
 SIGNAL_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
 ORIENTATION = {
     "hist_bank0": "R0", "hist_bank1": "R0", "hist_bank2": "MX", "hist_bank3": "MX",
@@ -372,11 +373,13 @@ def main():
         spread = (max(lengths) - min(lengths)) / max(lengths)
         check.expect(spread <= CHAIN_SPREAD, "scan", "chain lengths %s" % lengths)
 
-    # scan enable through a buffer tree to every SCE pin
+    # scan enable through a buffer tree to every SCE pin, the clock gates' test enables included
     enable = net_of_pin.get(("pad_scan_en", "p2c"))
     enable_pins = {inst for inst, pin, parity in sinks(enable) if pin == "SCE" and parity == 0} if enable else set()
-    check.expect(enable_pins == registers and registers, "scan enable",
-                 "scan_en reaches %d of %d SCE pins" % (len(enable_pins), len(registers)))
+    gates = {name for name, c in components.items() if c["master"] == CLOCK_GATE}
+    check.expect(enable_pins == registers | gates and registers and gates, "scan enable",
+                 "scan_en reaches %d of %d SCE pins (%d scan registers, %d clock gates)"
+                 % (len(enable_pins), len(registers | gates), len(registers), len(gates)))
     widest = 0
     pending = [enable] if enable else []
     while pending:
