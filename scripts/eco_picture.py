@@ -64,8 +64,9 @@ for name, component in design.components.items():
     elif args.gates and component.master == args.gates:
         half = 5 * units
         top.shapes(layers["gate"]).insert(db.Box(x - half, y - half, x + half, y + half))
-if patch == 0 or spares == 0:
-    print("ERROR no cell named %s* or %s* in %s" % (args.patch, args.spare, args.def_path))
+# a layout before any ECO holds spare cells but no patch
+if spares == 0:
+    print("ERROR no cell named %s* in %s" % (args.spare, args.def_path))
     sys.exit(2)
 
 view = lay.LayoutView()
