@@ -584,3 +584,14 @@ before the clock tree. Area is the core's side and its utilization.
      - 0 (router)
      - -
      - eco-rehearsal-1.rst
+   * - signoff-17
+     - e6b05a5
+     - release 1.3's ``make signoff`` with the equivalence fix: exit 0, SIGNOFF OPEN, 31 passed,
+       record 18 of 18 against signoff-16, routed equivalence 13.9 s of 540 s
+     - +0.596 ns
+     - 0
+     - +0.068 ns (shift, fast)
+     - -
+     - clean
+     - 1,619 um, 56.4%
+     - signoff-17.rst
