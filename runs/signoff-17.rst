@@ -36,5 +36,6 @@ pinout-extract`` on it gave the committed extract again.
 
 Every own check passed and failed on its bad input, as in signoff-16. The lock check had nothing
 to compare in a clone outside the project's working folder. The run was made on this machine,
-not on the second one; there the check's wall time would be longer by the factor seen before
-(about 7 times for the search), which leaves the hints' 14 s well inside the budget.
+not on the second one. If that machine is slower by the factor seen for the search (537 s there,
+73 s here), the hints' 14 s would take about 100 s, still inside the budget; that is an estimate,
+not a run.
