@@ -61,3 +61,9 @@ mutants.
 
 .. image:: layout-1.png
    :width: 320
+
+signoff-18, the first ``make signoff`` of release 1.4 in a clean clone (commit 45378a8), built a
+final DEF and GDS equal to this build's byte for byte. Its whole sign-off run passed DRC with the
+new fill (3 of 3) and LVS (24 of 24), and failed the rebuilt check (0 of 2), because the
+committed pad list and I/O budget table were still release 1.3's. The run was stopped there, the
+two tables it built were committed (a8159cf), and signoff-19 started from that commit.

@@ -595,3 +595,16 @@ before the clock tree. Area is the core's side and its utilization.
      - clean
      - 1,619 um, 56.4%
      - signoff-17.rst
+   * - signoff-18
+     - 45378a8
+     - ``make signoff`` of release 1.4 in a clean clone, stopped after the whole sign-off run's
+       LVS: the rebuilt check failed 0 of 2, since the committed pad list and I/O budget table
+       were still release 1.3's; its final DEF and GDS equal the working build's, and its tables
+       were committed (a8159cf) for signoff-19
+     - +0.284 ns
+     - 0
+     - +0.059 ns (fast)
+     - -
+     - clean
+     - 1,416 um, 72.9%
+     - layout-1.rst
