@@ -679,6 +679,14 @@ has Metal5 straps 2 um wide at a pitch of 10 um across its Metal4 supply pins, j
 TopMetal1, and VDDARRAY is tied to VDD. Only the twelve core supply pads feed the ring, each
 through a strap of 20 um on its own top layer.
 
+Release 1.4 keeps the grid as it is in the smaller core: the same ring, strap widths and pitch,
+which give 18 or 19 straps a net on each top layer over the core of 1,416 um (about 21 in the
+core of 1,619 um), fed from the same twelve core supply pads through straps across the pad
+channel of 40 um. The straps carry about 1.15 times the current each over lengths shorter by
+about the same ratio. The sign-off's IR check found a worst static drop of 0.31% of a rail on the
+workload (3% allowed), and the own current density check a worst ratio of 0.419 of the
+technology LEF's limit (Metal1 on VSS).
+
 ECO and spare cells
 ~~~~~~~~~~~~~~~~~~~
 
