@@ -608,3 +608,14 @@ before the clock tree. Area is the core's side and its utilization.
      - clean
      - 1,416 um, 72.9%
      - layout-1.rst
+   * - signoff-19
+     - a8159cf
+     - ``make signoff`` of release 1.4 in a clean clone: exit 0 in 54 minutes, SIGNOFF OPEN, 30
+       passed, open: routing (the tool row); rebuilt 2 of 2, frozen 2 of 2, faults 3 of 3
+     - +0.284 ns
+     - 0
+     - +0.059 ns (fast)
+     - -
+     - clean
+     - 1,416 um, 72.9%
+     - signoff-19.rst

@@ -1,17 +1,17 @@
 name,figure,value
 dragonet,bench_core_cycles_per_sample,10
 dragonet,bench_latency_vid_cycles,43
-dragonet,cell_area_um2,1.07031e+06
-dragonet,core_area_um2,2.62625e+06
-dragonet,die_area_um2,6.2001e+06
+dragonet,cell_area_um2,1.05362e+06
+dragonet,core_area_um2,2.00718e+06
+dragonet,die_area_um2,4.84e+06
 dragonet,die_square,0
-dragonet,excepted_endpoints,36006
-dragonet,exceptions,20
-dragonet,hold_slack_ns,0.067556
+dragonet,excepted_endpoints,36004
+dragonet,exceptions,19
+dragonet,hold_slack_ns,0.058771
 dragonet,max_delays_ns,92
 dragonet,period_ns,7.407
-dragonet,power_mw,39.3322
-dragonet,setup_slack_ns,0.595768
+dragonet,power_mw,39.983
+dragonet,setup_slack_ns,0.284334
 dragonet,synth_cells,49708
-dragonet,timed_endpoints,54796
-dragonet,wire_length_um,3.12876e+06
+dragonet,timed_endpoints,63997
+dragonet,wire_length_um,2.8844e+06
