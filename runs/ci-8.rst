@@ -3,8 +3,8 @@ ci-8: the CI target on a clean clone of release 1.4's code
 
 ``make ci PYTHON=/usr/bin/python3 SIGNOFF_THREADS=4 PNR_THREADS=4`` ran on a clean clone of
 5146275 with an empty HOME, the same variables as ``.ci/run`` and its packages already installed
-(``.ci/run`` itself installs them with apt first). The commit's code is that of the release
-commit a8159cf, which adds only the pad list and the I/O budget table. It ran at 4 threads
+(``.ci/run`` itself installs them with apt first). The commit follows the release commit a8159cf
+with documents and run records only. It ran at 4 threads
 beside signoff-19 and exited 0 after 23 minutes.
 
 ::

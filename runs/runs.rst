@@ -621,7 +621,7 @@ before the clock tree. Area is the core's side and its utilization.
      - signoff-19.rst
    * - ci-8
      - 5146275
-     - ``make ci`` on a clean clone with an empty HOME, 4 threads, the code of a8159cf: exit 0 in
+     - ``make ci`` on a clean clone with an empty HOME, 4 threads, the code of a8159cf (documents after it only): exit 0 in
        23 minutes, the routed layout with the test enable count and the scan capture check
      - -
      - -
