@@ -2,19 +2,29 @@ Integration notes
 =================
 
 dragonet-gc is delivered as one flat chip, ``dragonet_chip``, with its pad ring, seal ring and
-metal fill on a square die of 2,490 um. The board sees 43 signal pads and 21 supply pads: six
+metal fill on a square die of 2,200 um. The board sees 43 signal pads and 21 supply pads: six
 core pairs (VDD, VSS) at 1.2 V, four I/O pairs (IOVDD, IOVSS) at 3.3 V and one extra I/O ground
 beside the video outputs. The pins, registers and SPI frame are specified in the interface
 document (dragonet-gc interface).
 
-The views and tables belong to release 1.3, whose release commit is 837e40b (dragonet-gc release
-notes, Release 1.3). The tables below marked as generated are written by ``make reports`` from
-the routed layout and its sign-off run, and are committed under ``doc/handoff``. The layout in
-them is route-5, release 1.1's layout rebuilt from its netlist, with the function ECO and the
-spare cells of release 1.2 and the metal-only test enable ECO of release 1.3, and they were
-generated in signoff-16 (``make signoff`` on a clean clone of the release commit). The pad list and the I/O budget table name no run, so the sign-off
-command's rebuilt check, which holds them to the ones that a run builds, passes under any run
-name. The chip is not signed off (see Known limits).
+The views and tables belong to release 1.4, whose release commit is a8159cf (dragonet-gc
+release notes, Release 1.4). The tables below marked as generated are written by ``make reports``
+from the routed layout and its sign-off run, and are committed under ``doc/handoff``. The layout
+is release 1.3's RTL synthesized and laid out anew in the die of 2,200 um, and the tables were
+generated in signoff-19 (``make signoff`` on a clean clone of the release commit). The pad list
+and the I/O budget table name no run, so the sign-off command's rebuilt check, which holds them to
+the ones that a run builds, passes under any run name. The chip is not signed off (see Known
+limits).
+
+Release 1.4 changes no pin name, pad order, register, mode, timing budget or supply at the board.
+What integration sees changed is the outline: the die is 2,200 um square instead of 2,490 um, the
+pads stand at a pitch of 89 um instead of 102 um, and every bond pad moved (Pads and bonding).
+The LEF abstract changed its outline and pin positions, and the GDS, the netlists, the
+parasitics and the Liberty views are those of the new layout. The shift SDC leaves scan_en free
+with its 0 to 20 ns budget on scan_clk, so the shift views time scan_en and the capture cycle
+(Test mode and scan). The functional SDC is that of 1.3. Power on the workload is 39.98 mW
+against 39.33 mW, within the 45 mW budget, and the core clock reaches its registers at about
+3.2 ns at the slow corner (1.3: about 4 ns), over the shorter trees of the smaller core.
 
 Release 1.3 changes no pin, register, mode, timing budget or power figure at the board. In test,
 a capture now observes the clock gates' enables (Test mode and scan), and scan_en meets its pad
@@ -92,23 +102,22 @@ Every view of the release rebuilds from the release commit alone, with the kit i
 
 ::
 
-   git clone REPOSITORY dragonet-gc && cd dragonet-gc && git checkout 837e40b
+   git clone REPOSITORY dragonet-gc && cd dragonet-gc && git checkout a8159cf
    make signoff SIGNOFF_THREADS=12 PNR_THREADS=8 REPORTS_RUN=NAME SIGNOFF_RECORD=--record
 
 ``make signoff`` builds synthesis, the layout and the GDS, runs the sign-off command and the own
 checks, writes the views to ``build/handoff`` and the reports to ``build/reports``, and reads
 the views back. The layout repeats exactly only at the same thread count of the layout tools:
-the release was built with ``PNR_THREADS=8``. The base layout is held to signoff-13's routed DEF,
-and release 1.2's layout to signoff-15's DEF and to the GDS that two builds of it gave alike, by
-digest (``make base-check``). The final DEF of signoff-16 equalled that of a working-tree build
-byte for byte. ``make gds`` followed by ``make handoff`` gives
+the release was built with ``PNR_THREADS=8``. ``make gds`` followed by ``make handoff`` gives
 the layout and the views without the sign-off run. The reports need a sign-off run in
 ``build/signoff/dragonet``, and the I/O budget table the slack run in ``build/signoff/ports``,
 both of which ``make signoff`` makes. The committed tables can be compared with the rebuilt ones
 by ``diff`` of ``doc/handoff`` and ``build/reports``; the timing, IR and Liberty tables differ in
 the run's name. Release 1.0 rebuilds the same way from b5c383e with ``REPORTS_RUN=signoff-12``
 and without ``SIGNOFF_RECORD``, since its I/O budget table names that run, release 1.1 from
-4c21e52 and release 1.2 from fa358e3 with any run name.
+4c21e52 and release 1.2 from fa358e3 with any run name, and release 1.3 from e6b05a5, whose
+design files equal those of its release commit 837e40b and whose routed equivalence check
+decides within its budget (README, Release 1.3).
 
 GDS
 ~~~
@@ -180,8 +189,13 @@ with 69,546 instances in the netlist and 153,932 in the physical netlist.
 Pads and bonding
 ----------------
 
-The pads sit at a pitch of 102 um, sixteen on each side, and each has a bond pad of
-70 x 70 um on TopMetal2 outside it. The table gives each pad's centre along its side, counted
+The pads sit at a pitch of 89 um, sixteen on each side, and each has a bond pad of
+70 x 70 um on TopMetal2 outside it, so 19 um lie between bond pads. Release 1.4 keeps release
+1.3's pads in the same order on the same sides, but in a die of 2,200 um instead of 2,490 um and at
+a pitch of 89 um instead of 102 um, so every bond pad moved: each die edge lies 145 um further in
+from the package's point of view, and the bond positions below replace 1.3's. The package's own
+bond rules (wire length, angle, the pitch of its fingers) are not checked in this project and
+must be checked against these positions. The table gives each pad's centre along its side, counted
 from the west end on the north and south sides and from the north end on the east and west
 sides, and the centre of its bond pad from the die's lower left corner.
 

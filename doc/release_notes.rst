@@ -1,6 +1,47 @@
 dragonet-gc release notes
 =========================
 
+Release 1.4
+-----------
+
+Release commit: a8159cf. The views, reports and figures of this release were built from
+that commit by ``make signoff`` with ``--record`` in a clean clone (run signoff-19), and the
+sign-off command's release run (run release-5) judged the same build.
+
+What changed
+~~~~~~~~~~~~
+
+Release 1.3's RTL is laid out anew from synthesis in a square die of 2,200 um instead of 2,490 um
+(4,840,000 um2, 22% less), with a core of 1,416.0 x 1,417.5 um. The pads, their order on each
+side, the pin names, the seven SRAMs, the function, the register map and every bench run are
+those of 1.3. The pads stand at a pitch of 89 um on every side (1.3: 102 um), centred on the
+core, and each die edge lies 145 um further in, so the bond positions change (integration notes,
+Pads and bonding).
+
+The shift mode's constraints leave scan_en free with an input delay of 0 to 20 ns against
+scan_clk, so the shift SDC of the hand-off and the shift Liberty views time scan_en and the
+capture cycle. test_mode is still a case constant.
+
+Views: the LEF abstract (outline and pin positions), the GDS, the netlists, the parasitics, the
+Liberty views and the shift SDC changed. The functional SDC, the pad order and the pin names did
+not.
+
+Verdicts
+~~~~~~~~
+
+- signoff-19, ``make signoff SIGNOFF_THREADS=12 PNR_THREADS=8 REPORTS_RUN=signoff-19
+  SIGNOFF_RECORD=--record`` on a clean clone of the release commit: SIGNOFF OPEN, 30 checks passed, only the routing top-layer item open; ``make
+  signoff`` exited 0 after 54 minutes; rebuilt 2 of 2, frozen 2 of 2 against release 1.3's pinout,
+  faults 3 of 3.
+- release-5, ``signoff run signoff/dragonet.toml --release`` on that build: exit 1, SIGNOFF FAIL, 31 passed, failed: routing
+  (top_layer, the tool row) only; record 18 of 18 against signoff-19.
+
+Known limits
+~~~~~~~~~~~~
+
+The routing top-layer item of the sign-off command stays open as a ``tool:`` row, as in every
+release. The other open items are listed in the README under Release 1.4.
+
 Release 1.3
 -----------
 

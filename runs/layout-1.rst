@@ -1,5 +1,5 @@
 layout-1: the first complete layout of release 1.4, with sign-off trials
-=======================================================================
+========================================================================
 
 ``make gds`` at commit 5290fd8 (8 threads) laid out the 1.3 RTL, synthesized afresh, in the
 outline of outline-3: core 1,416 um, die 2,200 um, spare groups placed at the clock tree stage.

@@ -630,3 +630,14 @@ before the clock tree. Area is the core's side and its utilization.
      - -
      - -
      - ci-8.rst
+   * - release-5
+     - a8159cf
+     - the sign-off command's release run on signoff-19's build: exit 1, SIGNOFF FAIL, 31 passed,
+       failed: routing (top_layer, the tool row) only; record 18 of 18; 25 minutes
+     - +0.284 ns
+     - 0
+     - +0.059 ns (fast)
+     - -
+     - clean
+     - 1,416 um, 72.9%
+     - release-5.rst

@@ -1,5 +1,5 @@
 signoff-17: make signoff of release 1.3 with the equivalence fix
-===============================================================
+================================================================
 
 A ``make signoff`` of 1b516e8 (release 1.3 with its records) from a clean clone on a second
 machine of the same kind exited 2: ``equiv-routed-rtl`` ended with no answer after its 540 s
