@@ -239,10 +239,10 @@ Clocks
      - Frequency
      - Source
    * - core_clk
-     - 135 MHz
-     - the board's generator, which must also give vid_clk, at exactly five times its frequency
+     - 135 MHz, plus or minus 100 ppm
+     - the board's generator, an oscillator of its own or one shared with vid_clk
    * - vid_clk
-     - 27 MHz
+     - 27 MHz, plus or minus 100 ppm
      - the board's video clock, shared with the ADC and the decoder
    * - spi_clk
      - up to 10 MHz, only during a frame
@@ -251,8 +251,12 @@ Clocks
      - 20 MHz, test mode only
      - the tester
 
-The video port is system-synchronous on vid_clk. The slot sequencer absorbs a small offset
-between core_clk and vid_clk, but not a free-running core_clk.
+The three functional clocks may come from independent oscillators. core_clk must stay within
+plus or minus 10,000 ppm of five vid_clk periods (interface document, Clock requirements), which
+two oscillators of plus or minus 100 ppm meet with a wide margin. The FIFOs and the canceller's
+catch-up slots absorb the offset and every phase between the clocks. A core_clk generator that
+is shared with vid_clk meets the requirement as well. The video port is system-synchronous on
+vid_clk.
 
 
 Reset sequence

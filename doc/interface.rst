@@ -103,4 +103,37 @@ The machine-readable pad list is ``flow/pads.tcl``, from which the ring is place
      - scan_clk
      - scan chains 0 to 3
 
+Clock requirements
+------------------
+
+core_clk, vid_clk and spi_clk may come from independent oscillators, at any phase against each
+other. The chip needs the following of them.
+
+.. list-table:: Clocks at the pads
+   :header-rows: 1
+
+   * - Clock
+     - Frequency
+     - Other requirements
+   * - core_clk
+     - 135 MHz, plus or minus 100 ppm
+     - within -10,000 and +10,000 ppm of five vid_clk periods. It may be held for up to 15
+       cycles at a time, at least 40 vid_clk cycles apart
+   * - vid_clk
+     - 27 MHz, plus or minus 100 ppm
+     - may stop at any time and for any length
+   * - spi_clk
+     - any frequency up to 10 MHz, during a frame only
+     - any phase against core_clk
+   * - scan_clk
+     - 20 MHz, test mode only
+     - low in functional mode
+
+Within these limits no sample is lost and the pad-to-pad latency stays at 43 vid_clk cycles.
+When core_clk is slower than five vid_clk periods by more than the design's limit of about
+18,000 ppm, a hold can run the output FIFO dry: output_error is set, the output is 0 until the
+FIFO has reached its start level again, and the output then goes on at a new latency (46 in the
+bench). A reset of both the video interface and the pipeline (CONTROL bits 8 and 9) sets the
+latency of 43 again. The derivation is in the specification (Clock stops, Frequency tolerance).
+
 .. include:: units/interface_registers.rst

@@ -571,12 +571,110 @@ and lost samples (the output FIFO overflowed at 45 and 46, and ran dry at 40).
 
 A core_clk hold longer than the allowance runs the output FIFO dry. The vid side pulses
 output_error and presents 0 until the FIFO reaches its start level again, and the latency that
-is set then depends on how far the core has caught up: 47 after one underflow, and 49 or 50
-after two holds of 16 cycles less than 36 vid_clk cycles apart, in trial runs. The latter is above the limit of 48. When a vid_clk stop overflows the output FIFO (which
+is set then depends on how far the core has caught up: 46 or 47 after one underflow (46 in the
+bench run ``drift`` under a clock offset, 47 in trial runs at a ratio of exactly five), and 49 or
+50 after two holds of 16 cycles less than 36 vid_clk cycles apart, in trial runs. The latter is
+above the limit of 48. When a vid_clk stop overflows the output FIFO (which
 takes a latency of 45 or more), the core side finds it full, pulses output_error and flushes
 it, the words in the FIFO and those that arrive before the flush ends are lost, and the latency
 that is set then is 43. After either error a reset of both the video interface and the
 pipeline sets the latency of 43 again.
+
+Frequency tolerance
+~~~~~~~~~~~~~~~~~~~
+
+The three functional clocks come from independent oscillators, so the ratio of core_clk to
+vid_clk is never exactly five and the phase of one against the other passes through every value.
+Each clock has a tolerance against its nominal frequency, and the relation between core_clk and
+five vid_clk periods has one of its own, which is the one the FIFOs and the canceller's slots
+depend on. An offset is given in ppm of core_clk's frequency against five times vid_clk's, and is
+negative when core_clk is slow.
+
+.. list-table:: Clock tolerances
+   :header-rows: 1
+
+   * - Clock or relation
+     - Specified
+     - Limit of the design
+   * - core_clk
+     - 135 MHz, plus or minus 100 ppm
+     - the setup timing, closed at 7.407 ns with slack to spare (+100 ppm takes 0.7 ps)
+   * - vid_clk
+     - 27 MHz, plus or minus 100 ppm
+     - the video port budgets, met at 37.035 ns (+100 ppm takes 3.7 ps)
+   * - spi_clk
+     - any frequency up to 10 MHz, any phase against core_clk
+     - the SPI budgets at 10 MHz
+   * - core_clk against five vid_clk periods, slow
+     - -10,000 ppm, with core_clk holds of 15 cycles and vid_clk stops
+     - -18,000 ppm with holds and stops, -100,000 ppm without holds
+   * - core_clk against five vid_clk periods, fast
+     - +10,000 ppm, with core_clk holds of 15 cycles and vid_clk stops
+     - none from the FIFOs or the slots (run up to +500,000 ppm)
+
+Two oscillators of plus or minus 100 ppm each give an offset of at most 200 ppm either way, which
+the specified tolerance covers fifty times over. Within the tolerance no sample is lost or
+repeated, the latency stays 43 vid_clk cycles, and the hold allowance and vid_clk stops of the
+section above still hold.
+
+The limits follow from the rates. A pair of input samples arrives every ``10 (1 + e)`` core_clk
+cycles at an offset ``e`` (a fraction, negative when core_clk is slow). The input FIFO (8 words)
+is read in any cycle in which it holds a word, and the carrier unit takes a sample every second
+cycle from its queue, so neither holds back a sample at any offset in the table. The canceller
+takes one pair a slot, of 10 cycles or of 9 when the next pair is waiting, so without holds it
+keeps up as long as ``10 (1 + e) >= 9``, that is down to ``e = -0.1``. Below that its input
+buffer of four pairs overflows.
+
+A core_clk hold of 15 cycles is covered by the words that the output FIFO holds ahead of its
+reads (16 cycles at 43, one of which is left for the cycle in which a pointer synchronizer
+takes a word). The core then catches up with slots of 9 cycles, each of which regains
+``1 + 10 e`` cycles, and the next hold may come 40 vid_clk cycles later, after 20 pairs. The hold
+and that cycle must be regained by then, so ``16 <= 20 (1 + 10 e)``, which gives ``e >= -0.02``.
+In the characterization runs (run record drift-1) -18,000 ppm passed with holds every 41
+vid_clk cycles and with stops, over three seeds of the workload set and two of ``average_ntsc``,
+and -20,000 ppm failed in one hold of about 420, at the phase that leaves the fewest words. A
+vid_clk stop needs no margin from the offset, because the words that it leaves in the output
+FIFO (``L - 28`` or ``L - 29``) are counted in samples, not in cycles. When core_clk is fast, each
+slot of the catch-up regains more than one cycle and the FIFO holds more words ahead, so the
+FIFOs and slots set no limit in that direction, and core_clk's own frequency is bounded by its
+timing.
+
+Beyond the limit a hold runs the output FIFO dry, as a hold longer than the allowance does at a
+ratio of five. The vid side pulses output_error (IRQ_STATUS, and irq if enabled) and presents 0
+until the FIFO reaches its start level again, and the output restarts at a new latency, 46 in the
+run ``drift``. input_overflow is not set, since the input FIFO keeps draining. Below -100,000
+ppm, and with holds below about -50,000 ppm, the canceller's input buffer also overflows and the
+pair that finds it full is lost, which no flag of its own reports, but output_error follows from
+the underflow that the lost pairs cause. A reset of both the video interface and the pipeline
+sets the latency of 43 again.
+
+.. list-table:: Bench runs under a clock offset
+   :header-rows: 1
+
+   * - Offset (ppm)
+     - Holds and stops
+     - Run
+     - Result
+   * - -10,000 and +10,000
+     - holds of 15 cycles 40 vid_clk cycles apart, stops
+     - ``drift``
+     - every sample, latency 43, no FIFO error
+   * - -18,000
+     - as above
+     - ``drift``
+     - every sample, latency 43, no FIFO error
+   * - -30,000
+     - one hold of 15 cycles, then a stop at the new latency
+     - ``drift``
+     - output_error and a restart at 46, then an overflow, the flush and a restart at 43
+   * - offset at the limit
+     - resets of each kind at their minimum length
+     - ``reset_sweep``
+     - latency after each restart, access in the first frame after each reset
+   * - 0, spi_clk 10 MHz and slower at a random phase per frame
+     - none
+     - ``spi``
+     - register writes and reads
 
 Floorplan
 ---------
