@@ -576,9 +576,11 @@ bench run ``drift`` under a clock offset, 47 in trial runs at a ratio of exactly
 50 after two holds of 16 cycles less than 36 vid_clk cycles apart, in trial runs. The latter is
 above the limit of 48. When a vid_clk stop overflows the output FIFO (which
 takes a latency of 45 or more), the core side finds it full, pulses output_error and flushes
-it, the words in the FIFO and those that arrive before the flush ends are lost, and the latency
-that is set then is 43. After either error a reset of both the video interface and the
-pipeline sets the latency of 43 again.
+it, the words in the FIFO and those that arrive before the flush ends are lost, and the output
+starts again at the start level, which sets a latency of 43 or 44 by the cycle in which the
+fourth word arrives (43 in every run at a ratio of exactly five, 44 in six of ten start phases of
+the bench run ``drift`` under a clock offset). After either error a reset of both the video
+interface and the pipeline sets the latency of 43 again.
 
 Frequency tolerance
 ~~~~~~~~~~~~~~~~~~~
@@ -666,7 +668,7 @@ sets the latency of 43 again.
    * - -30,000
      - one hold of 15 cycles, then a stop at the new latency
      - ``drift``
-     - output_error and a restart at 46, then an overflow, the flush and a restart at 43
+     - output_error and a restart at 46, then an overflow, the flush and a restart at 43 or 44
    * - offset at the limit
      - resets of each kind at their minimum length
      - ``reset_sweep``
