@@ -252,8 +252,8 @@ Clocks
      - the tester
 
 The three functional clocks may come from independent oscillators. core_clk must stay within
-plus or minus 10,000 ppm of five vid_clk periods (interface document, Clock requirements), which
-two oscillators of plus or minus 100 ppm meet with a wide margin. The FIFOs and the canceller's
+plus or minus 2,000 ppm of five vid_clk periods (interface document, Clock requirements), which
+two oscillators of plus or minus 100 ppm meet ten times over. The FIFOs and the canceller's
 catch-up slots absorb the offset and every phase between the clocks. A core_clk generator that
 is shared with vid_clk meets the requirement as well. The video port is system-synchronous on
 vid_clk.

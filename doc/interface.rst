@@ -117,23 +117,33 @@ other. The chip needs the following of them.
      - Other requirements
    * - core_clk
      - 135 MHz, plus or minus 100 ppm
-     - within -10,000 and +10,000 ppm of five vid_clk periods. It may be held for up to 15
-       cycles at a time, at least 40 vid_clk cycles apart
+     - within -2,000 and +2,000 ppm of five vid_clk periods; duty cycle 45 to 55%, jitter
+       within 2% of the period. It may be held at either level for up to 15 cycles at a time,
+       at least 40 vid_clk cycles apart
    * - vid_clk
      - 27 MHz, plus or minus 100 ppm
-     - may stop at any time and for any length
+     - duty cycle 45 to 55%, jitter within 2% of the period. It may stop at either level at any
+       time and for any length, except as below
    * - spi_clk
-     - any frequency up to 10 MHz, during a frame only
-     - any phase against core_clk
+     - any frequency up to 10 MHz plus 100 ppm, during a frame only
+     - any phase against core_clk; each half period at least 45 ns
    * - scan_clk
      - 20 MHz, test mode only
      - low in functional mode
+
+After a soft reset of the video interface or of the pipeline written alone (CONTROL bit 8 or 9),
+core_clk must not be held and vid_clk must not stop until STATUS.output_started reads 1, since
+the output then starts at the FIFO's start level and a stop before that start can change the
+latency. A soft reset of the pipeline alone also sets IRQ_STATUS.output_error, because the
+output FIFO runs dry while the pipeline restarts. Writing both bits together allows stops at any
+time.
 
 Within these limits no sample is lost and the pad-to-pad latency stays at 43 vid_clk cycles.
 When core_clk is slower than five vid_clk periods by more than the design's limit of about
 18,000 ppm, a hold can run the output FIFO dry: output_error is set, the output is 0 until the
 FIFO has reached its start level again, and the output then goes on at a new latency (46 in the
-bench). A reset of both the video interface and the pipeline (CONTROL bits 8 and 9) sets the
-latency of 43 again. The derivation is in the specification (Clock stops, Frequency tolerance).
+bench). A reset of both the video interface and the pipeline (CONTROL bits 8 and 9 together)
+sets the latency of 43 again. The derivation is in the specification (Clock stops, Frequency
+tolerance).
 
 .. include:: units/interface_registers.rst

@@ -519,9 +519,10 @@ core_clk may be held for up to 15 cycles at a time, with at least 40 vid_clk cyc
 end of one hold and the start of the next. During the hold the output is read from the output
 FIFO and the new samples wait in the input FIFO. The core then catches up with canceller slots
 of 9 cycles, which regain one core_clk cycle each. The output and the latency do not change. A
-longer hold runs the output FIFO dry and pulses output_error, and a hold of 20 vid_clk cycles
-also overflows the input FIFO. Samples are lost in both cases, and the output starts again with
-a new latency. The allowance is one cycle below what the RTL covers at a latency of 43, to leave
+longer hold runs the output FIFO dry and pulses output_error, and a hold of more than about 6
+vid_clk cycles (30 core_clk cycles) also overflows the input FIFO of 8 words, which gains a word
+at every vid_clk cycle of the hold and holds one or two at its start. Samples are lost in both
+cases, and the output starts again with a new latency. The allowance is one cycle below what the RTL covers at a latency of 43, to leave
 a cycle for the phase at which the pointer synchronizers take a word in silicon.
 
 The latency is set when the output FIFO first starts reading, and the two FIFOs keep it from
@@ -530,9 +531,13 @@ soft resets together) the first read comes exactly 25 vid_clk cycles after the f
 which gives a latency of 43. Both events are counted on vid_clk, so a vid_clk stop or a core_clk
 hold while the first words arrive cannot move it. After a soft reset of the video interface
 alone, the pipeline still holds samples taken before it, and the first read waits for the
-FIFO's start level of four words instead. That also gives 43 with both clocks running, but a
-clock stop in the 16 vid_clk cycles before such a start can move it by up to three cycles
-either way, so the clocks must run until STATUS.output_started is set after that reset. The
+FIFO's start level of four words instead. A soft reset of the pipeline alone drops the samples
+in flight while the output FIFO keeps reading, so the FIFO runs dry, output_error is set (the
+bench run ``resets`` expects it), and the output restarts at the start level in the same way.
+Such a start gives 43 with both clocks running, but a clock stop in the 16 vid_clk cycles before
+it can move the latency by a few cycles either way (up to three in trial runs; not derived), so
+the clocks must run until STATUS.output_started is set after either soft reset written alone.
+Writing both soft resets together gives the timed start, which allows a stop at any time. The
 latency then meets both rules below, which rest on the words that the output FIFO holds at the
 latency ``L``:
 
@@ -588,9 +593,9 @@ Frequency tolerance
 The three functional clocks come from independent oscillators, so the ratio of core_clk to
 vid_clk is never exactly five and the phase of one against the other passes through every value.
 Each clock has a tolerance against its nominal frequency, and the relation between core_clk and
-five vid_clk periods has one of its own, which is the one the FIFOs and the canceller's slots
-depend on. An offset is given in ppm of core_clk's frequency against five times vid_clk's, and is
-negative when core_clk is slow.
+five vid_clk periods has one of its own, which is the one that the FIFOs and the canceller's
+slots depend on. An offset ``e`` is core_clk's frequency against five times vid_clk's, in ppm or
+as a fraction, and is negative when core_clk is slow.
 
 .. list-table:: Clock tolerances
    :header-rows: 1
@@ -599,56 +604,80 @@ negative when core_clk is slow.
      - Specified
      - Limit of the design
    * - core_clk
-     - 135 MHz, plus or minus 100 ppm
-     - the setup timing, closed at 7.407 ns with slack to spare (+100 ppm takes 0.7 ps)
+     - 135 MHz, plus or minus 100 ppm, duty cycle 45 to 55%
+     - setup timing closed at 7.407 ns with +0.284 ns of slack (signoff-19); +100 ppm takes
+       0.7 ps
    * - vid_clk
-     - 27 MHz, plus or minus 100 ppm
-     - the video port budgets, met at 37.035 ns (+100 ppm takes 3.7 ps)
+     - 27 MHz, plus or minus 100 ppm, duty cycle 45 to 55%
+     - video port budgets met at 37.035 ns with at least +4.8 ns of slack (signoff-19); +100 ppm
+       takes 3.7 ps
    * - spi_clk
-     - any frequency up to 10 MHz, any phase against core_clk
-     - the SPI budgets at 10 MHz
+     - any frequency up to 10 MHz plus 100 ppm, any phase against core_clk, each half period at
+       least 45 ns
+     - SPI budgets met against a half period of 50 ns with at least +17 ns of slack
+       (signoff-19)
    * - core_clk against five vid_clk periods, slow
-     - -10,000 ppm, with core_clk holds of 15 cycles and vid_clk stops
-     - -18,000 ppm with holds and stops, -100,000 ppm without holds
+     - -2,000 ppm, with core_clk holds of 15 cycles and vid_clk stops
+     - -18,000 ppm with holds of 15 cycles and stops, -100,000 ppm without holds
    * - core_clk against five vid_clk periods, fast
-     - +10,000 ppm, with core_clk holds of 15 cycles and vid_clk stops
+     - +2,000 ppm, with core_clk holds of 15 cycles and vid_clk stops
      - none from the FIFOs or the slots (run up to +500,000 ppm)
 
-Two oscillators of plus or minus 100 ppm each give an offset of at most 200 ppm either way, which
-the specified tolerance covers fifty times over. Within the tolerance no sample is lost or
-repeated, the latency stays 43 vid_clk cycles, and the hold allowance and vid_clk stops of the
-section above still hold.
+Two oscillators of plus or minus 100 ppm give an offset of at most 200 ppm either way, which the
+specified relation covers ten times over. A board generator that derives core_clk from vid_clk
+meets it as well. Within the specified relation no sample is lost or repeated, the latency stays
+43 vid_clk cycles, and the hold allowance and the vid_clk stops of the section above hold with
+the cycle that they leave for a pointer synchronizer. Jitter is allowed up to the setup
+uncertainty of 2% of each period. A clock is held or stopped at either level, with no pulse
+shorter than the duty cycle allows. A vid_clk stop of any length between two core_clk holds
+counts as a gap of 40 vid_clk cycles, because the core drains while it lasts.
 
 The limits follow from the rates. A pair of input samples arrives every ``10 (1 + e)`` core_clk
-cycles at an offset ``e`` (a fraction, negative when core_clk is slow). The input FIFO (8 words)
-is read in any cycle in which it holds a word, and the carrier unit takes a sample every second
-cycle from its queue, so neither holds back a sample at any offset in the table. The canceller
-takes one pair a slot, of 10 cycles or of 9 when the next pair is waiting, so without holds it
-keeps up as long as ``10 (1 + e) >= 9``, that is down to ``e = -0.1``. Below that its input
-buffer of four pairs overflows.
+cycles. The input FIFO (8 words) is read in any cycle in which it holds a word, and the carrier
+unit takes a sample every second cycle from its queue, so neither holds back a sample at any
+offset in the table. The canceller takes one pair a slot, of 10 cycles or of 9 when the next
+pair is waiting, so without holds it keeps up while ``10 (1 + e) >= 9``, that is down to
+``e = -0.1``. Below that its input buffer of four pairs overflows.
 
-A core_clk hold of 15 cycles is covered by the words that the output FIFO holds ahead of its
-reads (16 cycles at 43, one of which is left for the cycle in which a pointer synchronizer
-takes a word). The core then catches up with slots of 9 cycles, each of which regains
-``1 + 10 e`` cycles, and the next hold may come 40 vid_clk cycles later, after 20 pairs. The hold
-and that cycle must be regained by then, so ``16 <= 20 (1 + 10 e)``, which gives ``e >= -0.02``.
-In the characterization runs (run record drift-1) -18,000 ppm passed with holds every 41
-vid_clk cycles and with stops, over three seeds of the workload set and two of ``average_ntsc``,
-and -20,000 ppm failed in one hold of about 420, at the phase that leaves the fewest words. A
-vid_clk stop needs no margin from the offset, because the words that it leaves in the output
-FIFO (``L - 28`` or ``L - 29``) are counted in samples, not in cycles. When core_clk is fast, each
-slot of the catch-up regains more than one cycle and the FIFO holds more words ahead, so the
-FIFOs and slots set no limit in that direction, and core_clk's own frequency is bounded by its
-timing.
+With holds of ``H`` cycles and gaps of ``G`` vid_clk cycles, the canceller runs only in the gaps,
+at one pair in 9 cycles, and must take every pair that arrives in the hold and the gap, so
+``5 G (1 + e) / 9 >= (H + 5 G (1 + e)) / (10 (1 + e))``. At ``H = 15`` and ``G = 40`` this holds
+down to ``e = -0.030``.
+
+The tighter limit is the output FIFO's margin. The latency is fixed in vid_clk cycles, and about
+49 of the core_clk cycles between a sample's arrival in the core and the write of its output word
+are not paced by samples (16 or 17 in the front end, 16 in the canceller, 16 in the back end,
+from the unit sections). Measured in cycles of a slow core_clk, the hold that the FIFO's words
+cover is therefore ``M (e) = M0 (1 + e) + 49 e``, where ``M0`` is the longest hold covered at a
+ratio of exactly five, at least 16 at 43. The allowance of 15 cycles keeps one cycle of ``M`` for a
+synchronizer that takes a word a cycle late. In the bench, which covers every phase of the two
+clocks but not a late synchronizer, a hold of 16 cycles stands for that case:
+
+* holds of 16 cycles 41 vid_clk cycles apart, with eight vid_clk stops, passed at -2,000 ppm
+  (two seeds of the workload set, 2,456 holds each), +2,000 ppm and -5,000 ppm, and failed at
+  -10,000 ppm, so the specified relation keeps the whole cycle;
+* holds of 15 cycles passed to -18,000 ppm and failed at -20,000 ppm in one hold of about 420,
+  at the phase that leaves the fewest words, which puts the worst-phase ``M0`` near 16.2. The
+  design's limit of -18,000 ppm leaves no cycle for a late synchronizer.
+
+A vid_clk stop needs no margin from the offset, because the words that it leaves in the output
+FIFO (``L - 28`` or ``L - 29``) are counted in samples, not in cycles. When core_clk is fast,
+``M`` grows and each slot of the catch-up regains more than one cycle, so the FIFOs and slots set
+no limit in that direction, and core_clk's own frequency is bounded by its timing. A start at the
+start level (after a soft reset of the video interface or the pipeline alone, an underflow or a
+flush) sets the latency by the cycle in which the fourth word arrives, so far outside the
+specified relation it can differ from 43 (by estimate 42 from about +90,000 ppm), which no run
+has checked.
 
 Beyond the limit a hold runs the output FIFO dry, as a hold longer than the allowance does at a
 ratio of five. The vid side pulses output_error (IRQ_STATUS, and irq if enabled) and presents 0
 until the FIFO reaches its start level again, and the output restarts at a new latency, 46 in the
-run ``drift``. input_overflow is not set, since the input FIFO keeps draining. Below -100,000
-ppm, and with holds below about -50,000 ppm, the canceller's input buffer also overflows and the
-pair that finds it full is lost, which no flag of its own reports, but output_error follows from
-the underflow that the lost pairs cause. A reset of both the video interface and the pipeline
-sets the latency of 43 again.
+run ``drift`` at -30,000 ppm. input_overflow is not set, since the input FIFO keeps draining.
+Below -100,000 ppm, and with holds at the least spacing below -30,000 ppm, the canceller cannot
+take every pair: its input buffer overflows and the pair that finds it full is lost, which no
+flag of its own reports, but output_error follows from the underflows that the lost pairs cause,
+and the latency set by the later restarts can pass 48. A reset of both the video interface and
+the pipeline sets the latency of 43 again.
 
 .. list-table:: Bench runs under a clock offset
    :header-rows: 1
@@ -657,23 +686,27 @@ sets the latency of 43 again.
      - Holds and stops
      - Run
      - Result
+   * - -2,000 and +2,000
+     - holds of 15 cycles and of 16 cycles, 40 vid_clk cycles apart, stops
+     - ``drift``
+     - every sample, latency 43, no FIFO error
    * - -10,000 and +10,000
-     - holds of 15 cycles 40 vid_clk cycles apart, stops
+     - holds of 15 cycles, stops
      - ``drift``
      - every sample, latency 43, no FIFO error
    * - -18,000
-     - as above
+     - holds of 15 cycles, stops
      - ``drift``
      - every sample, latency 43, no FIFO error
    * - -30,000
      - one hold of 15 cycles, then a stop at the new latency
      - ``drift``
      - output_error and a restart at 46, then an overflow, the flush and a restart at 43 or 44
-   * - offset at the limit
+   * - -10,000 and +10,000
      - resets of each kind at their minimum length
      - ``reset_sweep``
      - latency after each restart, access in the first frame after each reset
-   * - 0, spi_clk 10 MHz and slower at a random phase per frame
+   * - -10,000, spi_clk 100 to 400 ns at a random phase per frame
      - none
      - ``spi``
      - register writes and reads
