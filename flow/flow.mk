@@ -4,7 +4,8 @@ FLOW_NETLIST ?= $(FLOW_ROOT)/build/synth/dragonet_chip.v
 FLOW_SDC ?= $(FLOW_ROOT)/constraints/func.sdc
 FLOW_RESULTS = $(FLOW_BUILD)/results/ihp-sg13g2/dragonet/base
 FLOW_REPORTS = $(FLOW_BUILD)/reports/ihp-sg13g2/dragonet/base
-FINAL_RESULTS = $(FLOW_RESULTS)
+ECO_RESULTS = $(FLOW_BUILD)/results/ihp-sg13g2/dragonet/eco15
+FINAL_RESULTS = $(ECO_RESULTS)
 PYTHON ?= python3
 LAYOUT_PYTHON ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),$(PYTHON))
 
@@ -148,16 +149,88 @@ $(FLOW_BUILD)/seal_ring.gds: $(FLOW_BUILD)/floorplan.mk
 $(FLOW_RESULTS)/6_1_merged.gds: $(FLOW_RESULTS)/6_final.def
 	$(FLOW_MAKE) do-klayout_tech do-klayout do-gds-merged
 
-$(FINAL_GDS): $(FLOW_RESULTS)/6_1_merged.gds $(FLOW_BUILD)/seal_ring.gds $(FLOW_ROOT)/flow/fill.py
+# release 1.4's layout, the start of the scan_out ECO, as DEF and as GDS with seal ring and full fill
+RELEASE14_DEF = $(FLOW_BUILD)/release14.def
+RELEASE14_GDS = $(FLOW_BUILD)/release14.gds
+
+$(RELEASE14_GDS): $(FLOW_RESULTS)/6_1_merged.gds $(FLOW_BUILD)/seal_ring.gds $(FLOW_ROOT)/flow/fill.py
 	$(LAYOUT_PYTHON) $(FLOW_ROOT)/flow/fill.py --gds $< --def $(FLOW_RESULTS)/6_final.def \
-		--top dragonet_chip --seal $(FLOW_BUILD)/seal_ring.gds --output $@ > $(FLOW_BUILD)/fill.log \
+		--top dragonet_chip --seal $(FLOW_BUILD)/seal_ring.gds --output $@ > $(FLOW_BUILD)/release14_fill.log \
+		|| (cat $(FLOW_BUILD)/release14_fill.log; rm -f $@; exit 1)
+	cat $(FLOW_BUILD)/release14_fill.log
+
+$(RELEASE14_DEF): $(FLOW_RESULTS)/6_final.def
+	cp $< $@
+
+# The base must be release 1.4's layout as signoff-19 built it from commit a8159cf, which its
+# final DEF's digest shows. The bad input is the ECO's DEF.
+RELEASE14_DIGEST = 5223b793248bcba9b05032532ee76a213f49f5ccfceaacf8c686d38e3a97cfb0
+
+.PHONY: base-check base-check-bad
+
+base-check: $(RELEASE14_DEF)
+	echo "$(RELEASE14_DIGEST)  $(RELEASE14_DEF)" | sha256sum -c -
+
+base-check-bad: $(FINAL_DEF)
+	if echo "$(RELEASE14_DIGEST)  $(FINAL_DEF)" | sha256sum -c - > /dev/null 2>&1; then \
+		echo "base-check-bad: $(FINAL_DEF) has the digest of release 1.4"; exit 1; fi
+	echo "base-check-bad: $(FINAL_DEF) does not pass as the base"
+
+# scan_out ECO of release 1.5, in metal only, on release 1.4's final database (flow variant
+# eco15). The first stage gates the scan_out pads in spare and2 cells, applies the function patches
+# listed in ECO_FUNCTION_PATCHES, routes the nets whose pins changed with every other net's wires
+# held, and splices their wiring into its DEF. The second makes the variant's fill database from
+# that DEF and checks it, and the final report and GDS merge are the stock steps.
+ECO_FLOW_MAKE = $(FLOW_MAKE) FLOW_VARIANT=eco15
+ECO_LOG = $(FLOW_BUILD)/logs/ihp-sg13g2/dragonet/eco15/5_6_eco_scanout.log
+ECO_FUNCTION_PATCHES ?=
+
+.PHONY: eco-scanout
+
+eco-scanout: $(FINAL_DEF) $(FINAL_GDS)
+
+$(ECO_RESULTS)/5_6_eco_scanout.def: $(FLOW_RESULTS)/6_final.def $(ECO_FUNCTION_PATCHES) \
+		$(addprefix $(FLOW_ROOT)/flow/,eco_scanout.tcl scan_out_gate.tcl spare_take.tcl eco_metal_route.tcl \
+		eco_route_held.tcl def_splice.py route_layers.tcl)
+	mkdir -p $(ECO_RESULTS)
+	cp $(FLOW_RESULTS)/6_final.odb $(ECO_RESULTS)/release14.odb
+	cp $(FLOW_RESULTS)/6_final.sdc $(ECO_RESULTS)/release14.sdc
+	rm -f $@
+	$(ECO_FLOW_MAKE) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco_scanout.tcl RUN_LOG_NAME_STEM=5_6_eco_scanout \
+		ECO_PYTHON=$(PYTHON) ECO_SPARE_REACH=$(ECO_SPARE_REACH) ECO_FUNCTION_PATCHES="$(abspath $(ECO_FUNCTION_PATCHES))"
+	test -f $@
+
+$(ECO_RESULTS)/6_1_fill.odb: $(ECO_RESULTS)/5_6_eco_scanout.def $(FLOW_ROOT)/flow/eco_metal_finish.tcl
+	rm -f $@
+	$(ECO_FLOW_MAKE) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco_metal_finish.tcl RUN_LOG_NAME_STEM=5_7_eco_scanout_finish \
+		ECO_STAGE=5_6_eco_scanout ECO_FINISH_STAGE=5_7_eco_scanout ECO_BASE_SDC=release14.sdc
+	test -f $@
+
+$(ECO_RESULTS)/6_final.def: $(ECO_RESULTS)/6_1_fill.odb
+	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
+	$(ECO_FLOW_MAKE) do-6_report
+
+$(ECO_RESULTS)/6_1_merged.gds: $(ECO_RESULTS)/6_final.def
+	$(ECO_FLOW_MAKE) do-klayout_tech do-klayout do-gds-merged
+
+# The fill of release 1.4 stays on every layer that the ECO left alone, and only the metal layers
+# that its wires used before or after are filled again.
+$(FINAL_GDS): $(ECO_RESULTS)/6_1_merged.gds $(RELEASE14_GDS) $(FLOW_BUILD)/seal_ring.gds $(FLOW_ROOT)/flow/fill.py
+	$(LAYOUT_PYTHON) $(FLOW_ROOT)/flow/fill.py --gds $< --def $(ECO_RESULTS)/6_final.def \
+		--top dragonet_chip --seal $(FLOW_BUILD)/seal_ring.gds --keep-fill $(RELEASE14_GDS) \
+		--layers $$(cat $(ECO_RESULTS)/5_7_eco_scanout_layers.txt) --output $@ > $(FLOW_BUILD)/fill.log \
 		|| (cat $(FLOW_BUILD)/fill.log; rm -f $@; exit 1)
 	cat $(FLOW_BUILD)/fill.log
 
-$(FINAL_DEF): $(FLOW_RESULTS)/6_final.def
+$(FINAL_DEF): $(ECO_RESULTS)/6_final.def
 	cp $< $@
 
-gds: $(FINAL_GDS) $(FINAL_DEF)
+# release 1.4's DEF and GDS as well, the frozen start and the base of the ECO report
+gds: $(RELEASE14_DEF) $(RELEASE14_GDS) $(FINAL_GDS) $(FINAL_DEF)
+
+# Release 1.4's chains end on the pads without a gate, and its layout must rebuild byte for byte as
+# the ECO's base, so every target that builds it turns the scan_out gate off.
+gds eco-scanout base-check signoff: export SCAN_OUT_GATE = 0
 
 # The function patch of release 1.2, found by query, on the synthesized netlist, whose RTL holds
 # the fix already: the patched netlist must stay equivalent to the RTL, which shows the patch's
@@ -258,7 +331,7 @@ handoff: $(FINAL_RESULTS)/6_final.def $(FINAL_DEF) \
 		--output $(HANDOFF_DIR)/views/slow.rules
 	$(PYTHON) $(FLOW_ROOT)/flow/corner_rules.py --rules $(PLATFORM_ROOT)/rcx_patterns.rules --capacitance 0.88 \
 		--output $(HANDOFF_DIR)/views/fast.rules
-	$(FLOW_MAKE) run RUN_SCRIPT=$(FLOW_ROOT)/flow/handoff_layout.tcl RUN_LOG_NAME_STEM=handoff_layout \
+	$(ECO_FLOW_MAKE) run RUN_SCRIPT=$(FLOW_ROOT)/flow/handoff_layout.tcl RUN_LOG_NAME_STEM=handoff_layout \
 		HANDOFF_DIR=$(HANDOFF_DIR)
 	HANDOFF_LEFS="$(FLOW_LEFS)" HANDOFF_DEF=$(FINAL_DEF) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_RULES="$(HANDOFF_RULES)" \
 		$(EXTRACTOR) $(FLOW_ROOT)/flow/handoff_parasitics.tcl > $(HANDOFF_DIR)/views/parasitics.log 2>&1 \
@@ -266,7 +339,7 @@ handoff: $(FINAL_RESULTS)/6_final.def $(FINAL_DEF) \
 	for mode in func shift; do \
 		grep -v '^set_driving_cell' $(FLOW_ROOT)/constraints/$$mode.sdc > $(HANDOFF_DIR)/views/$${mode}_without_drivers.sdc || exit 1; \
 		for corner in $(HANDOFF_CORNERS); do \
-			$(FLOW_MAKE) run RUN_SCRIPT=$(FLOW_ROOT)/flow/handoff_liberty.tcl RUN_LOG_NAME_STEM=handoff_$${mode}_$$corner \
+			$(ECO_FLOW_MAKE) run RUN_SCRIPT=$(FLOW_ROOT)/flow/handoff_liberty.tcl RUN_LOG_NAME_STEM=handoff_$${mode}_$$corner \
 				HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_SDC=$(HANDOFF_DIR)/views/$${mode}_without_drivers.sdc \
 				HANDOFF_MODE=$$mode HANDOFF_CORNER=$$corner || exit 1; \
 		done; \
@@ -316,9 +389,9 @@ $(REHEARSAL_RESULTS)/6_1_merged.gds: $(REHEARSAL_RESULTS)/6_final.def
 
 # The layout's fill stays on every layer that the change left alone, and only the metal layers
 # that the old or new wires used are filled again.
-$(REHEARSAL_GDS): $(REHEARSAL_RESULTS)/6_1_merged.gds $(FINAL_GDS) $(FLOW_BUILD)/seal_ring.gds $(FLOW_ROOT)/flow/fill.py
+$(REHEARSAL_GDS): $(REHEARSAL_RESULTS)/6_1_merged.gds $(RELEASE14_GDS) $(FLOW_BUILD)/seal_ring.gds $(FLOW_ROOT)/flow/fill.py
 	$(LAYOUT_PYTHON) $(FLOW_ROOT)/flow/fill.py --gds $< --def $(REHEARSAL_RESULTS)/6_final.def \
-		--top dragonet_chip --seal $(FLOW_BUILD)/seal_ring.gds --keep-fill $(FINAL_GDS) \
+		--top dragonet_chip --seal $(FLOW_BUILD)/seal_ring.gds --keep-fill $(RELEASE14_GDS) \
 		--layers $$(cat $(REHEARSAL_RESULTS)/5_7_eco_rehearsal_layers.txt) --output $@ \
 		> $(FLOW_BUILD)/rehearsal_fill.log || (cat $(FLOW_BUILD)/rehearsal_fill.log; rm -f $@; exit 1)
 	cat $(FLOW_BUILD)/rehearsal_fill.log
