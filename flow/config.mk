@@ -58,6 +58,8 @@ export SCAN_CHAINS = 4
 export SCAN_FIRST = *u_spi_port*miso*
 export SCAN_NOT_LAST = *sync_stage1*
 export SCAN_DOMAINS = spi_clk core_clk vid_clk
+# each scan_out pad behind an and2 that test_mode opens, so that it stays low in functional mode
+export SCAN_OUT_GATE ?= 1
 
 # clock tree, with timing repaired in the hook after the constraints are read again
 # Liberty limits every IHP net to a fanout of 8, clock nets included.

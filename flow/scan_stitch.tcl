@@ -104,6 +104,10 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 }
 
 # stitch from scan_in[k] through SCD and Q to scan_out[k]
+set test_mode_net [[[$block findInst pad_test_mode] findITerm p2c] getNet]
+if {$::env(SCAN_OUT_GATE) && $test_mode_net eq "NULL"} {
+    utl::error FLW 745 "pad_test_mode has no core net for the scan_out gates"
+}
 set report [open $::env(REPORTS_DIR)/scan_chains.rpt w]
 for {set chain 0} {$chain < $chain_count} {incr chain} {
     set source [[$block findInst pad_scan_in$chain] findITerm p2c]
@@ -144,7 +148,24 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
             }
         }
     }
+
+    # The gate is placed on the core's edge nearest to the pad, and legalized with the rest.
+    if {$::env(SCAN_OUT_GATE)} {
+        set gate [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_and2_1] scan_out_gate_$chain]
+        set gated [odb::dbNet_create $block scan_out_gated_$chain]
+        [$gate findITerm A] connect $net
+        [$gate findITerm B] connect $test_mode_net
+        [$gate findITerm X] connect $gated
+        lassign [$sink getAvgXY] found pad_x pad_y
+        set core [$block getCoreArea]
+        set master [$gate getMaster]
+        set gate_x [expr {min(max($pad_x, [$core xMin]), [$core xMax] - [$master getWidth])}]
+        set gate_y [expr {min(max($pad_y, [$core yMin]), [$core yMax] - [$master getHeight])}]
+        $gate setLocation $gate_x $gate_y
+        $gate setPlacementStatus PLACED
+        set net $gated
+    }
     $sink connect $net
-    puts "scan chain $chain: [llength $chains($chain)] registers"
+    puts "scan chain $chain: [llength $chains($chain)] registers[expr {$::env(SCAN_OUT_GATE) ? ", scan_out gated by test_mode" : ""}]"
 }
 close $report
