@@ -169,3 +169,6 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     puts "scan chain $chain: [llength $chains($chain)] registers[expr {$::env(SCAN_OUT_GATE) ? ", scan_out gated by test_mode" : ""}]"
 }
 close $report
+if {$::env(SCAN_OUT_GATE)} {
+    global_connect
+}
