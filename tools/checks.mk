@@ -11,3 +11,6 @@ SIM_ARGUMENT_FILE = -f
 
 # timer session of the exception listing
 EXCEPTION_SESSION = $(PNR) -threads 4 -exit
+
+# functional scan_out check on the routed netlist, in the chip testbench's workload
+SCAN_OUT_QUIET_SIM = $(SIM) --threads $(SIM_THREADS) --top scan_out_quiet_tb $(SRAM_MODELS) $(IO_MODEL) $(NETLIST_CELL_MODELS)
