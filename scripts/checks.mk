@@ -107,6 +107,27 @@ scan-shift-bad:
 	$(call CHECKS_EXPECT_FAIL,scan_shift_unknown,$(SCAN_SHIFT_SIM) $(CHECKS_ROUTED_NETLIST) tb/scan_shift_tb.sv \
 		$(SIM_ARGUMENT_FILE) $(SCAN_BAD_DIR)/chain3_unknown.f,'SCAN SHIFT FAIL: a chain length is unknown')
 
+# Every scan_out pin must stay low from the release of rst_n over the first millisecond of the
+# workload on the routed netlist, with test_mode and scan_en low and all three functional clocks
+# running, and video must reach vout_data in that time. Release 1.4's routed netlist, whose chains
+# end on the pads, is the bad input.
+SCAN_OUT_QUIET_WINDOW_NS ?= 1000000
+SCAN_OUT_QUIET_BAD_NETLIST ?= $(FLOW_RESULTS)/6_final.v
+SCAN_OUT_QUIET = $(SCAN_OUT_QUIET_SIM) $(1) $(BENCH_FILES) tb/scan_out_quiet_tb.sv \
+	+test=workload +window_ns=$(SCAN_OUT_QUIET_WINDOW_NS)
+
+.PHONY: scan-out-quiet scan-out-quiet-bad
+
+scan-out-quiet:
+	mkdir -p $(CHECKS_DIR)
+	$(call CHECKS_RUN,scan_out_quiet,$(call SCAN_OUT_QUIET,$(CHECKS_ROUTED_NETLIST)))
+	@test "$$(cat $(CHECKS_DIR)/scan_out_quiet.status)" = 0
+
+scan-out-quiet-bad:
+	mkdir -p $(CHECKS_DIR)
+	$(call CHECKS_EXPECT_FAIL,scan_out_quiet,$(call SCAN_OUT_QUIET,$(SCAN_OUT_QUIET_BAD_NETLIST)),'SCAN OUT QUIET FAIL: 4 of 4 scan_out pins moved')
+	grep '^scan_out' $(CHECKS_DIR)/bad_scan_out_quiet.log
+
 # Each exception of each mode is listed with the endpoints that it covers, in a timer session on the
 # routed netlist, and every excepted endpoint must be a listed crossing, the raw reset, a test pin
 # or the scan-data input of a scan flop.
