@@ -3,6 +3,7 @@
 
 import argparse
 import math
+import os
 import re
 import sys
 
@@ -320,6 +321,20 @@ def main():
                     found.append((inst, pin, parity))
         return found
 
+    # With SCAN_OUT_GATE on, each chain reaches its pad through an and2 whose other input is
+    # test_mode. The environment's value comes first, as in the flow.
+    gate_expected = os.environ.get("SCAN_OUT_GATE", settings.get("SCAN_OUT_GATE", "0")) not in ("", "0")
+    test_mode_net = net_of_pin.get(("pad_test_mode", "p2c"))
+    test_mode_pins = {(inst, pin) for inst, pin, parity in sinks(test_mode_net) if parity == 0} if test_mode_net else set()
+
+    def scan_out_gate(inst, pin, chain):
+        master = components.get(inst, {}).get("master", "")
+        if not re.match(r"sg13g2_and2_\d+$", master) or pin not in ("A", "B"):
+            return False
+        output = net_of_pin.get((inst, "X"))
+        return ((inst, "B" if pin == "A" else "A") in test_mode_pins and output is not None
+                and any(load == "pad_scan_out%d" % chain and parity == 0 for load, _, parity in sinks(output)))
+
     left_plain = [name for name, c in components.items() if c["master"] in PLAIN_FLOPS]
     check.expect(not left_plain, "scan", "%d registers without a scan twin" % len(left_plain))
     registers = {name for name, c in components.items() if c["master"] in SCAN_MASTERS}
@@ -336,7 +351,8 @@ def main():
         while net_name and len(order) <= len(registers):
             loads = sinks(net_name)
             next_stage = [(inst, parity) for inst, pin, parity in loads if pin == "SCD" and inst in registers]
-            outputs = [(inst, parity) for inst, pin, parity in loads if inst == "pad_scan_out%d" % chain]
+            outputs = [(inst, parity, False) for inst, pin, parity in loads if inst == "pad_scan_out%d" % chain]
+            outputs += [(inst, parity, True) for inst, pin, parity in loads if scan_out_gate(inst, pin, chain)]
             if outputs:
                 ending = outputs[0]
             if len(next_stage) != 1:
@@ -352,9 +368,9 @@ def main():
             visited.add(register)
             order.append(register)
             net_name = net_of_pin.get((register, "Q"))
-        check.expect(ending is not None and ending[1] == 0 and order, "scan",
-                     "chain %d runs from scan_in[%d] through %d registers to scan_out[%d]"
-                     % (chain, chain, len(order), chain))
+        check.expect(ending is not None and ending[1] == 0 and ending[2] == gate_expected and order, "scan",
+                     "chain %d runs from scan_in[%d] through %d registers to scan_out[%d]%s"
+                     % (chain, chain, len(order), chain, " through a test_mode gate" if gate_expected else ""))
         if order:
             check.expect(not re.fullmatch(last_pattern, order[-1]), "scan",
                          "chain %d ends on %s" % (chain, order[-1]))
