@@ -130,8 +130,8 @@ ci:
 	$(MAKE) test-enable-count-synth
 	signoff run signoff/dragonet.toml --early $(FLOW_RESULTS)/3_place.def -j $(SIGNOFF_THREADS) --out $(BUILD)/ci/early
 	$(MAKE) $(FLOW_RESULTS)/6_final.def
-	$(MAKE) test-enable-count
-	$(MAKE) scan-capture
+	$(MAKE) test-enable-count CHECKS_ROUTED_NETLIST=$(FLOW_RESULTS)/6_final.v
+	$(MAKE) scan-capture CHECKS_ROUTED_NETLIST=$(FLOW_RESULTS)/6_final.v
 
 # signal routing on Metal1 to Metal5, read from the routed DEF
 check-layers:

@@ -66,7 +66,8 @@ check-floorplan: $(FLOW_RESULTS)/3_place.def
 		> $(FLOW_BUILD)/check_floorplan.log; status=$$?; grep -v '^pass' $(FLOW_BUILD)/check_floorplan.log; exit $$status
 
 # the floorplan check on two bad floorplans of the same placement: the core moved by 10 um, and
-# the core cut to 95% of its side, which pushes the utilization over the ceiling
+# the core cut to 95% of its side, which pushes the utilization over the ceiling; then the same
+# placement judged with the scan_out gate off, which must fail every chain that it ends
 FLOORPLAN_BAD_DIR = $(FLOW_BUILD)/floorplan_bad
 
 .PHONY: check-floorplan-bad
@@ -85,6 +86,12 @@ check-floorplan-bad: $(FLOW_RESULTS)/3_place.def
 			echo "check-floorplan-bad: $${case%%:*} floorplan not caught"; exit 1; fi; \
 		grep "^FAIL  $${case##*:}:" $(FLOORPLAN_BAD_DIR)/$${case%%:*}.log; \
 	done
+	SCAN_OUT_GATE=$(if $(filter 0,$(SCAN_OUT_GATE)),1,0) $(PYTHON) $(FLOW_ROOT)/scripts/check_floorplan.py --def $< \
+		--config $(FLOW_ROOT)/flow/config.mk --floorplan $(FLOW_BUILD)/floorplan.mk --pads $(FLOW_ROOT)/flow/pads.tcl \
+		--interface $(FLOW_ROOT)/doc/interface.rst $(addprefix --lef ,$(FLOW_LEFS)) > $(FLOORPLAN_BAD_DIR)/gate.log; \
+	if [ $$? = 0 ] || [ $$(grep -c '^FAIL  scan: chain [0-3] runs from' $(FLOORPLAN_BAD_DIR)/gate.log) != 4 ]; then \
+		echo "check-floorplan-bad: the scan_out gate setting not caught"; exit 1; fi
+	grep '^FAIL  scan: chain 0 runs from' $(FLOORPLAN_BAD_DIR)/gate.log
 
 # clock tree, routing and GDS, each stage from the database of the one before
 CTS_INPUTS = $(FLOW_RESULTS)/3_place.def \
@@ -283,17 +290,19 @@ SIGNOFF_RECORD ?=
 # command ahead of the whole run, so that the whole run's rebuilt check judges the table built from
 # this layout. The reports are then made again from the whole run. Checks of the layout that need
 # no argument go into SIGNOFF_LAYOUT_CHECKS, each made on its own.
-SIGNOFF_BAD_INPUTS = eco-patch-bad
+# The layout is release 1.4's, rebuilt and checked by its digest, with the scan_out ECO on it.
+SIGNOFF_BAD_INPUTS = eco-patch-bad base-check-bad
 SIGNOFF_LAYOUT_CHECKS = scan-shift-bad exceptions-bad check-layers equiv-routed equiv-routed-bad \
 	gate-distance gate-distance-bad spare-list-bad test-enable-count test-enable-count-bad \
-	scan-capture scan-capture-bad pinout-extract-bad equiv-logical eco-rehearsal eco-rehearsal-bad \
-	spare-list-rehearsal eco-report eco-report-bad
+	scan-capture scan-capture-bad pinout-extract-bad equiv-logical eco-rehearsal-bad \
+	eco-report eco-report-bad spare-list-eco scan-out-quiet scan-out-quiet-bad
 
 signoff:
 	$(MAKE) synth
 	$(MAKE) gds
 	$(MAKE) eco-logical
 	status=0; \
+	$(MAKE) base-check || status=1; \
 	for target in $(SIGNOFF_BAD_INPUTS); do $(MAKE) $$target || status=1; done; \
 	$(MAKE) pad-list || status=1; \
 	signoff run signoff/dragonet.toml --only slack -j $(SIGNOFF_THREADS) -D build=$(BUILD) --out $(BUILD)/signoff/ports || status=1; \
@@ -437,3 +446,16 @@ spare-list-rehearsal: $(REHEARSAL_SPARE_DEF)
 	if [ -z "$$taken" ] || [ "$$taken" != "$$used" ]; then \
 		echo "spare-list-rehearsal: the stage took '$$taken', the list marks '$$used'"; exit 1; fi; \
 	echo "spare-list-rehearsal: used cells as taken: $$used"
+
+# Spare cells of the scan_out ECO, whose used cells must be exactly those that its stage took.
+.PHONY: spare-list-eco
+
+spare-list-eco: $(FINAL_DEF)
+	mkdir -p $(REPORTS_DIR)
+	$(SPARE_LIST) --def $(FINAL_DEF) --run $(REPORTS_RUN) --output $(REPORTS_DIR)/spare_cells.rst \
+		> $(REPORTS_DIR)/spare_cells.log; status=$$?; cat $(REPORTS_DIR)/spare_cells.log; exit $$status
+	taken=$$(grep -o -E '^eco (scan_out: .* takes? [^ ]* through|spare: .* is) spare_[0-9a-z_]*' $(ECO_LOG) | sed 's/.* //' | sort | paste -sd ' '); \
+	used=$$(grep -o '[0-9]* used ([^)]*)' $(REPORTS_DIR)/spare_cells.log | sed 's/.*(//; s/)//; s/,//g'); \
+	if [ -z "$$taken" ] || [ "$$taken" != "$$used" ]; then \
+		echo "spare-list-eco: the stage took '$$taken', the list marks '$$used'"; exit 1; fi; \
+	echo "spare-list-eco: used cells as taken: $$used"
