@@ -16,6 +16,12 @@ and the I/O budget table name no run, so the sign-off command's rebuilt check, w
 the ones that a run builds, passes under any run name. The chip is not signed off (see Known
 limits).
 
+Release 1.5 is a metal-only ECO on release 1.4's layout that holds each scan_out pad low in
+functional mode (Test mode and scan), which takes 2.79 mW of pad power off the workload. No pin,
+pad, register, mode, timing budget or supply changes at the board. The generated tables and the
+views described below are still those of release 1.4 (signoff-19), since release 1.5 has had no
+``make signoff`` run yet.
+
 Release 1.4 changes no pin name, pad order, register, mode, timing budget or supply at the board.
 What integration sees changed is the outline: the die is 2,200 um square instead of 2,490 um, the
 pads stand at a pitch of 89 um instead of 102 um, and every bond pad moved (Pads and bonding).
@@ -297,6 +303,34 @@ tester strobes spi_miso later than the other outputs (10 ns of output delay agai
 chains are listed in the timing section, and the scan shift check (``make scan-shift``) shifts a
 pattern through each on the routed netlist.
 
+From release 1.5 each scan_out pad is gated by test_mode, so it stays low in functional mode
+and the board's load on it draws no power there. The scan_out pins behave as below in each mode.
+
+.. list-table:: scan_out pins by mode
+   :header-rows: 1
+
+   * - Mode
+     - test_mode
+     - scan_en
+     - scan_out[N]
+   * - functional
+     - low
+     - low
+     - constant low
+   * - scan shift
+     - high
+     - high
+     - chain N's data, one bit for each scan_clk cycle
+   * - scan capture
+     - high
+     - low
+     - chain N's last register as captured
+
+In release 1.4 and before, each scan_out pin followed the last register of its chain in
+functional mode as well (scan_out[2] a bit of the remixer's carrier phase, scan_out[3] a copy
+of vout_data[0]). The functional scan_out check (``make scan-out-quiet``) runs the first
+millisecond of the workload on the routed netlist and counts every scan_out change after reset.
+
 A capture is one scan_clk pulse with scan_en low, driven like scan_in (at most 20 ns after the
 edge before it). Each clock gate then follows its enable, so a register behind a closed gate keeps
 the value that the load left in it, and the unload shows the gates' enable logic. The shift mode
@@ -500,11 +534,17 @@ mux2 of the nearest spare group (specification, ECO and spare cells). The stage 
 variant rehearsal and ``build/flow/rehearsal.def`` and ``rehearsal.gds``, and the layout's own
 final database and DEF stay as they are.
 
+Release 1.5 is a metal-only ECO on the routed layout of 1.4 by the same rules: the four scan_out
+pads take their chains through spare and2 cells that test_mode opens (specification, ECO and
+spare cells). ``make gds`` rebuilds release 1.4's layout as ``build/flow/release14.def`` and
+``release14.gds``, and writes the ECO as ``final.def`` and ``final.gds``.
+
 ``make eco-report`` holds an ECO layout to these rules and writes what it changed to
 ``build/reports/eco_report.rst``, with a short summary on the console. By default it applies the
-metal-only rules (``ECO_MODE``) to the rehearsal against the final layout: the base is read from
-``ECO_BASE_DEF`` and ``ECO_BASE_GDS`` (``build/flow/final.def`` and ``final.gds``) and the ECO
-from ``ECO_DEF`` and ``ECO_GDS`` (``rehearsal.def`` and ``rehearsal.gds``). A function ECO is
+metal-only rules (``ECO_MODE``) to release 1.5 against release 1.4: the base is read from
+``ECO_BASE_DEF`` and ``ECO_BASE_GDS`` (``build/flow/release14.def`` and ``release14.gds``) and
+the ECO from ``ECO_DEF`` and ``ECO_GDS`` (``final.def`` and ``final.gds``). The rehearsal is
+reported with ``ECO_DEF`` and ``ECO_GDS`` set to ``rehearsal.def`` and ``rehearsal.gds``. A function ECO is
 reported with ``ECO_MODE=``, and release 1.3's report traced the test_mode and scan_en
 distributions with ``--distribution``.
 

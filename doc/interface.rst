@@ -98,9 +98,13 @@ The machine-readable pad list is ``flow/pads.tcl``, from which the ring is place
      - in
      -
      - scan clock, 20 MHz
-   * - scan_in[3:0], scan_out[3:0]
-     - in, out
+   * - scan_in[3:0]
+     - in
      - scan_clk
-     - scan chains 0 to 3
+     - scan data into chains 0 to 3
+   * - scan_out[3:0]
+     - out
+     - scan_clk
+     - scan data out of chains 0 to 3 while test_mode is high, low while test_mode is low
 
 .. include:: units/interface_registers.rst

@@ -356,6 +356,31 @@ only in scan_en:
 
 The tester drives scan_en like scan_in, from 0 to 20 ns after the scan_clk edge at the pads.
 
+Each chain reaches its scan_out pad through an and2 whose other input is test_mode, so the pad
+carries the chain's last register in test mode and stays low in functional mode. Without the
+gate each scan_out pad follows a working register in functional mode and drives the board's
+10 pF: in release 1.4 the four scan_out pads took 2.79 mW of the 5.11 mW of pad power on the
+workload (signoff-19). The stitch adds the gate (``scan_out_gate_<N>``, sg13g2_and2_1) while
+SCAN_OUT_GATE is on, the flow's default, and places it on the core's edge nearest to the pad.
+Release 1.4's layout has no gate, and release 1.5 adds the four gates in spare cells (ECO and
+spare cells).
+
+.. list-table:: scan_out[N] by mode
+   :header-rows: 1
+
+   * - test_mode
+     - scan_en
+     - scan_out[N]
+   * - low
+     - low
+     - low
+   * - high
+     - high
+     - the last register of chain N, shifted on scan_clk
+   * - high
+     - low
+     - the last register of chain N after the capture
+
 Both cycles are timed in one mode, which keeps the name shift. It holds test_mode high and leaves
 scan_en free, with its input delay on scan_clk. The two cycles run at the same period, on the same
 clock trees and with the same pad budgets. The kit's scan flop checks D and SCD with no condition
@@ -833,6 +858,59 @@ that gains a net had none before, and neighbours' wires may cover it, so the net
 Metal1, Via1 or Metal2 within 0.5 um of such a pin are routed again as well. The metal layers
 that the old and new wires of those nets use are filled again in the GDS, and release 1.2's fill
 stays on every other layer.
+
+Release 1.5 gates the four scan_out pads by test_mode (Test mode and scan) as a metal-only ECO
+on release 1.4's routed layout (flow variant eco15). The base is rebuilt from the committed files
+with the stitch's scan_out gate off, and its final DEF must have the digest of signoff-19's
+(``make base-check``). For each chain in turn the stage takes the and2 of the free spare group
+with the shortest path from the driver of the pad's net, through the and2, to the pad, and skips
+the groups that an earlier chain took. Of equal paths it takes the and2 nearest to the pad, so
+that the net's own driver, which the layout sized for the wire, keeps the longer part. The stage
+stops if the path through the and2 is more than 315 um longer than the direct one. The and2 takes
+the chain's net on A and drives the pad from X. Its B input takes test_mode through the buffer
+of the free spare group nearest to the four gates, because on the pad's own core net the four
+gates brought that net to 0.32 pF, over the 0.3 pF limit above. test_mode is high in test mode,
+so no inverter is needed. Routing, splice, fill and checks are those of release 1.3.
+
+.. list-table:: Spare cells of the scan_out ECO (eco-scanout-1)
+   :header-rows: 1
+
+   * - Pin
+     - Driver of the pad's net in release 1.4
+     - Spare cell
+     - Direct path (um)
+     - Path through the cell (um)
+   * - scan_out[0]
+     - load_slew9538, after u_input_fifo.u_rd_gray_sync.sync_stage2[3]
+     - spare_1_5_and2_0
+     - 815.8
+     - 815.8
+   * - scan_out[1]
+     - load_slew9537, after u_core_alive_sync.sync_stage2
+     - spare_1_6_and2_0
+     - 906.9
+     - 906.9
+   * - scan_out[2]
+     - u_remixer.carrier[10]
+     - spare_1_7_and2_0
+     - 365.5
+     - 410.2
+   * - scan_out[3]
+     - rebuffer11582, after u_video_output.vout_data[0]
+     - spare_0_8_and2_0
+     - 331.7
+     - 331.7
+   * - test_mode to the four B inputs
+     - pad_test_mode
+     - spare_1_7_buf_0
+     - -
+     - 110.1 from the gates' centre
+
+A later function fix can join the same ECO. Each script listed in ECO_FUNCTION_PATCHES runs on
+the database after the scan_out gates, adds its new cells as ``eco_cells`` with one cell of each
+master, as the patch of release 1.2 does, and the stage then makes those cells in the nearest
+spare group by the rules of the rehearsal below, before the changed nets are routed. A fix that
+changes the function also needs its change to the RTL and its equivalence job.
 
 A metal-only fix on release 1.4's layout is rehearsed with the function patch of release 1.2 (flow
 variant rehearsal). The patch runs as above, and its two new cells are then made as the and2 and
