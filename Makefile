@@ -52,11 +52,13 @@ bench:
 	exit $$failed
 
 # synthesis
+SYNTH_SDC ?= constraints/func.sdc
+
 synth: $(BUILD)/synth/dragonet_chip.v
 
-$(BUILD)/synth/dragonet_chip.v: $(RTL_FILES) constraints/func.sdc tools/synth.tcl
+$(BUILD)/synth/dragonet_chip.v: $(RTL_FILES) $(SYNTH_SDC) tools/synth.tcl
 	mkdir -p $(BUILD)/synth
-	$(SYNTH) tools/synth.tcl $(BUILD)/synth constraints/func.sdc $(RTL_FILES) > $(BUILD)/synth/synth.log 2>&1 || (tail -30 $(BUILD)/synth/synth.log; exit 1)
+	$(SYNTH) tools/synth.tcl $(BUILD)/synth $(SYNTH_SDC) $(RTL_FILES) > $(BUILD)/synth/synth.log 2>&1 || (tail -30 $(BUILD)/synth/synth.log; exit 1)
 	grep -E 'FLOW-040|FLOW-044' $(BUILD)/synth/synth.log || true
 
 # logic cells by unit, from a build with each unit kept apart

@@ -53,10 +53,7 @@ set_false_path -hold -to [get_ports irq]
 # test pins
 # scan_in reaches only scan-data pins that scan_en low deselects; it is timed from core_clk so that no endpoint is left unconstrained
 set_input_delay -clock core_clk 0.0 [get_ports {scan_in[*]}]
-# scan_out carries a functional register in this mode and is only bounded
-set_max_delay 20.0 -ignore_clock_latency -to [get_ports {scan_out[*]}]
-# no hold requirement on an output that nobody samples in this mode
-set_false_path -hold -to [get_ports {scan_out[*]}]
+# scan_out is held low by its test_mode gate in this mode, so it has no path to bound
 
 # clock-domain crossings
 # gray pointers, toggles and held data cross through two-flop synchronizers; the bound keeps pointer bits within one destination cycle

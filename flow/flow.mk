@@ -188,7 +188,7 @@ base-check-bad: $(FINAL_DEF)
 # listed in ECO_FUNCTION_PATCHES, routes the nets whose pins changed with every other net's wires
 # held, and splices their wiring into its DEF. The second makes the variant's fill database from
 # that DEF and checks it, and the final report and GDS merge are the stock steps.
-ECO_FLOW_MAKE = $(FLOW_MAKE) FLOW_VARIANT=eco15
+ECO_FLOW_MAKE = $(FLOW_MAKE) FLOW_VARIANT=eco15 DRAGONET_SDC=$(FLOW_ROOT)/constraints/func.sdc
 ECO_LOG = $(FLOW_BUILD)/logs/ihp-sg13g2/dragonet/eco15/5_6_eco_scanout.log
 ECO_FUNCTION_PATCHES ?=
 
@@ -235,9 +235,15 @@ $(FINAL_DEF): $(ECO_RESULTS)/6_final.def
 # release 1.4's DEF and GDS as well, the frozen start and the base of the ECO report
 gds: $(RELEASE14_DEF) $(RELEASE14_GDS) $(FINAL_GDS) $(FINAL_DEF)
 
-# Release 1.4's chains end on the pads without a gate, and its layout must rebuild byte for byte as
-# the ECO's base, so every target that builds it turns the scan_out gate off.
+# Release 1.4's layout must rebuild byte for byte as the ECO's base, so every target that builds
+# it turns the scan_out gate off, since its chains end on the pads, and reads release 1.4's
+# functional constraints, whose scan_out bound and hold exception match no path once the pads are
+# gated. flow/base/release14_func.sdc is constraints/func.sdc of a8159cf, written by git show.
+RELEASE14_SDC = $(FLOW_ROOT)/flow/base/release14_func.sdc
+
 gds eco-scanout base-check signoff: export SCAN_OUT_GATE = 0
+gds eco-scanout base-check signoff: export FLOW_SDC = $(RELEASE14_SDC)
+gds eco-scanout base-check signoff: export SYNTH_SDC = $(RELEASE14_SDC)
 
 # The function patch of release 1.2, found by query, on the synthesized netlist, whose RTL holds
 # the fix already: the patched netlist must stay equivalent to the RTL, which shows the patch's
