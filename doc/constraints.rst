@@ -87,9 +87,9 @@ alone. The timer still checks both inputs of every scan register in both modes, 
 scan flop carries their setup and hold checks without a condition on SCE, and only its
 clock-to-output arcs follow the case (run scan-timing-1).
 
-The table below was generated in run shift-mode-1 from the listing of release 1.3's routed
-netlist (the build of signoff-16) with the shift mode's scan_en free, and endpoint names are
-those of that netlist.
+The table below was generated in run eco-scanout-1 from the listing of release 1.5's routed
+netlist (the scan_out ECO on release 1.4's layout), and endpoint names are those of that
+netlist.
 The findings in the text were first made in run exceptions-1 on the build of f1bac78, whose RTL
 is that of the freeze, and the counts of both runs are given where they differ.
 
@@ -168,7 +168,9 @@ the clock gates of release 1.1 (signoff-13) the command counts 36,006 of 54,796 
 35,998, since the gates' enable pins under the raw reset's bound are new endpoints. With scan_en
 free in the shift mode (shift-mode-1, release 1.3's layout) the command counts 19 exceptions and
 36,006 excepted endpoints of 63,997 timed ones, and the listing 35,998. The 9,201 new endpoints
-are the test enables, which no exception covers. The sign-off
+are the test enables, which no exception covers. On release 1.5 (eco-scanout-1), whose
+functional constraints drop the two scan_out exceptions, the command counts 17 exceptions and
+35,996 excepted endpoints of 63,993 timed ones, and the listing 35,988. The sign-off
 command reports only the total, so the difference of 8 endpoints was not traced. The four reset-multiplexer inputs under the
 functional rst_n bound show that two ways of counting can differ at pins where a path ends
 without a check.
