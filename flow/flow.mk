@@ -454,11 +454,13 @@ spare-list-rehearsal: $(REHEARSAL_SPARE_DEF)
 	echo "spare-list-rehearsal: used cells as taken: $$used"
 
 # Spare cells of the scan_out ECO, whose used cells must be exactly those that its stage took.
+SPARE_ECO_DEF ?= $(FINAL_DEF)
+
 .PHONY: spare-list-eco
 
-spare-list-eco: $(FINAL_DEF)
+spare-list-eco: $(SPARE_ECO_DEF)
 	mkdir -p $(REPORTS_DIR)
-	$(SPARE_LIST) --def $(FINAL_DEF) --run $(REPORTS_RUN) --output $(REPORTS_DIR)/spare_cells.rst \
+	$(SPARE_LIST) --def $(SPARE_ECO_DEF) --run $(REPORTS_RUN) --output $(REPORTS_DIR)/spare_cells.rst \
 		> $(REPORTS_DIR)/spare_cells.log; status=$$?; cat $(REPORTS_DIR)/spare_cells.log; exit $$status
 	taken=$$(grep -o -E '^eco (scan_out: .* takes? [^ ]* through|spare: .* is) spare_[0-9a-z_]*' $(ECO_LOG) | sed 's/.* //' | sort | paste -sd ' '); \
 	used=$$(grep -o '[0-9]* used ([^)]*)' $(REPORTS_DIR)/spare_cells.log | sed 's/.*(//; s/)//; s/,//g'); \
