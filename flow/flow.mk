@@ -301,7 +301,7 @@ SIGNOFF_BAD_INPUTS = eco-patch-bad base-check-bad
 SIGNOFF_LAYOUT_CHECKS = scan-shift-bad exceptions-bad check-layers equiv-routed equiv-routed-bad \
 	gate-distance gate-distance-bad spare-list-bad test-enable-count test-enable-count-bad \
 	scan-capture scan-capture-bad pinout-extract-bad equiv-logical eco-rehearsal-bad \
-	eco-report eco-report-bad spare-list-eco scan-out-quiet scan-out-quiet-bad
+	eco-scanout-bad eco-report eco-report-bad spare-list-eco scan-out-quiet scan-out-quiet-bad
 
 signoff:
 	$(MAKE) synth
@@ -452,6 +452,29 @@ spare-list-rehearsal: $(REHEARSAL_SPARE_DEF)
 	if [ -z "$$taken" ] || [ "$$taken" != "$$used" ]; then \
 		echo "spare-list-rehearsal: the stage took '$$taken', the list marks '$$used'"; exit 1; fi; \
 	echo "spare-list-rehearsal: used cells as taken: $$used"
+
+# The scan_out patch must pass on release 1.4's final database, and must stop on the ECO's own,
+# whose pads are gated already, with a reach of 10 um, which chain 2's detour of 44.6 um exceeds,
+# and with input A of every spare and2 on a logic net.
+SCANOUT_BAD_DIR = $(FLOW_BUILD)/eco_scanout_bad
+SCANOUT_CASE = ECO_LAYOUT=$(2) ECO_FAULT=$(1) ECO_SPARE_REACH=$(3) SCAN_CHAINS=4 DRAGONET_FLOW=$(FLOW_ROOT)/flow \
+	$(PNR_SESSION) $(FLOW_ROOT)/tests/cases/scan_out_gate_faults.tcl > $(SCANOUT_BAD_DIR)/$(1).log 2>&1
+
+.PHONY: eco-scanout-bad
+
+eco-scanout-bad: $(FLOW_RESULTS)/6_final.def $(ECO_RESULTS)/6_final.def
+	mkdir -p $(SCANOUT_BAD_DIR)
+	$(call SCANOUT_CASE,none,$(FLOW_RESULTS)/6_final.odb,$(ECO_SPARE_REACH)) || { tail -5 $(SCANOUT_BAD_DIR)/none.log; exit 1; }
+	grep '^eco scan_out: pad_scan_out' $(SCANOUT_BAD_DIR)/none.log
+	for case in gated:$(ECO_RESULTS)/6_final.odb:$(ECO_SPARE_REACH):'pad_scan_out0 is driven by spare_[0-9_]*and2_0 (sg13g2_and2_1), so it is gated already' \
+			reach:$(FLOW_RESULTS)/6_final.odb:10:'the nearest free and2 for chain 2, spare_1_7_and2_0, adds 44.6 um' \
+			used:$(FLOW_RESULTS)/6_final.odb:$(ECO_SPARE_REACH):'no free spare and2 is left for chain 0'; do \
+		name=$${case%%:*}; rest=$${case#*:}; layout=$${rest%%:*}; rest=$${rest#*:}; reach=$${rest%%:*}; message=$${rest#*:}; \
+		$(call SCANOUT_CASE,$$name,$$layout,$$reach); status=$$?; \
+		if [ $$status = 0 ] || ! grep -q "$$message" $(SCANOUT_BAD_DIR)/$$name.log; then \
+			tail -5 $(SCANOUT_BAD_DIR)/$$name.log; echo "eco-scanout-bad: $$name was not stopped (exit $$status)"; exit 1; fi; \
+		echo "eco-scanout-bad: $$name stopped: $$(grep -o 'eco scan_out: .*' $(SCANOUT_BAD_DIR)/$$name.log | tail -1)"; \
+	done
 
 # Spare cells of the scan_out ECO, whose used cells must be exactly those that its stage took.
 SPARE_ECO_DEF ?= $(FINAL_DEF)
