@@ -18,9 +18,11 @@ limits).
 
 Release 1.5 is a metal-only ECO on release 1.4's layout that holds each scan_out pad low in
 functional mode (Test mode and scan), which takes 2.79 mW of pad power off the workload. No pin,
-pad, register, mode, timing budget or supply changes at the board. The generated tables and the
-views described below are still those of release 1.4 (signoff-19), since release 1.5 has had no
-``make signoff`` run yet.
+pad, register, mode, timing budget or supply changes at the board. The pad list and the I/O
+budget table are release 1.5's, built from the layout and the sign-off timing run of
+eco-scanout-1, where scan_out is no longer timed in the functional mode. The other generated
+tables and the views described below are still those of release 1.4 (signoff-19), since release
+1.5 has had no ``make signoff`` run yet.
 
 Release 1.4 changes no pin name, pad order, register, mode, timing budget or supply at the board.
 What integration sees changed is the outline: the die is 2,200 um square instead of 2,490 um, the
