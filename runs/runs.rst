@@ -641,3 +641,16 @@ before the clock tree. Area is the core's side and its utilization.
      - clean
      - 1,416 um, 72.9%
      - release-5.rst
+   * - eco-scanout-1
+     - 4f6158b
+     - scan_out ECO on release 1.4's layout, metal only: four spare and2 cells and a spare buffer,
+       0 cells added or moved, 25 nets rerouted, ECO report without violation, frozen 11 of 11;
+       pads 2.32 mW and chip 37.19 mW on the workload (1.4: 5.11 and 39.98); timing groups 8 of
+       8; no whole sign-off run
+     - +0.285 ns
+     - 0
+     - +0.058 ns (fast)
+     - -
+     - 0 (router)
+     - 1,416 um, 72.9%
+     - eco-scanout-1.rst
