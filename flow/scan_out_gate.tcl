@@ -1,11 +1,11 @@
 # scan_out gates of release 1.5, in spare cells
 # Each scan_out pad takes the net of its chain's last register through the and2 of a spare group,
 # whose other input is test_mode, so that the pad stays low in functional mode. test_mode is high
-# in test mode, so the and2 needs no inverter. Each chain takes the free
-# group with the shortest path from the net's driver through the and2 to the pad, among the groups
-# that no chain before it took, and the stage stops when that path is longer than the direct one by
-# more than the reach. Of equal paths the and2 nearest to the pad is taken, so that the net's own
-# driver, which the layout sized for it, keeps the longer part of the wire.
+# in test mode, so the and2 needs no inverter. Each chain takes the free group with the shortest
+# path from the net's driver through the and2 to the pad, among the groups that no chain before it
+# took, and the stage stops when that path is longer than the direct one by more than the reach.
+# Of equal paths the and2 nearest to the pad is taken, so that the net's own driver, which the
+# layout sized for it, keeps the longer part of the wire.
 set spare_reach [expr {round($::env(ECO_SPARE_REACH) * $dbu)}]
 set test_mode_net [[[$block findInst pad_test_mode] findITerm p2c] getNet]
 if {$test_mode_net eq "NULL"} {
@@ -58,9 +58,9 @@ for {set chain 0} {$chain < $::env(SCAN_CHAINS)} {incr chain} {
             continue
         }
         set box [$inst getBBox]
-        set path [expr {[manhattan $driver_x $driver_y [$box xCenter] [$box yCenter]] + \
-            [manhattan [$box xCenter] [$box yCenter] $pad_x $pad_y]}]
-        lappend candidates [list $path [manhattan [$box xCenter] [$box yCenter] $pad_x $pad_y] $group $inst]
+        set to_pad [manhattan [$box xCenter] [$box yCenter] $pad_x $pad_y]
+        set path [expr {[manhattan $driver_x $driver_y [$box xCenter] [$box yCenter]] + $to_pad}]
+        lappend candidates [list $path $to_pad $group $inst]
     }
     if {[llength $candidates] == 0} {
         error "eco scan_out: no free spare and2 is left for chain $chain"
