@@ -267,11 +267,29 @@ layout about 4 minutes and ``make gds`` after it 11 minutes.
 Not run
 -------
 
-``make signoff`` was not run, so release 1.5 has no whole sign-off run, no hand-off views and no
-generated tables other than the pad list and the I/O budget table, and the rebuilt check of those
-two was not run. The sign-off command's DRC, LVS, IR, antenna, routing and function groups were
+``make signoff`` was not run, so release 1.5 has no whole sign-off run and no generated tables
+other than the pad list and the I/O budget table, and the rebuilt check of those two was not run.
+``make handoff`` ran once on the rebuilt copy (1 minute 33 seconds) and wrote all 14 views, whose
+functional SDC no longer holds the scan_out bound. Their read-back (``make handoff-check``) was
+not run. The sign-off command's DRC, LVS, IR, antenna, routing and function groups were
 not run on the ECO. The rebuild above ran at 6 threads, not at the release's ``PNR_THREADS=8``.
 On the trial layout from synthesis only the sign-off command's early run (4 of 4 passed, 17
-exceptions) and the checks above were run, not the rest of ``make ci``. No function patch has
-been hooked into ``ECO_FUNCTION_PATCHES`` yet, so that hook has not been exercised, and a patch
-that changes the function has no RTL patch or equivalence job set up for it.
+exceptions) and the checks above were run, not the rest of ``make ci``. A patch that changes the
+function has no RTL patch or equivalence job set up for it yet.
+
+Function patch hook
+-------------------
+
+The hook was tried once on the rebuilt copy, with release 1.2's patch of the update bus, whose
+function the RTL holds already (``ECO_FUNCTION_PATCHES=flow/eco_patch.tcl``, the stage and its
+fill database only). The patch took spare_6_3_mux2_0 and spare_6_3_and2_0 as in the rehearsal,
+the router session routed 38 nets, and the checks passed::
+
+   eco spare: eco_upd_offer_select is spare_6_3_mux2_0
+   eco spare: eco_upd_offer_gate is spare_6_3_and2_0
+   eco metal: 38 nets routed again, 9145.9 um of wire, layers Metal1 Via1 Metal2 Via2 Metal3 Via3 Metal4 Via4 Metal5
+   eco metal: routing check report of 0 bytes, 0 antenna violations
+   eco metal: changed nets at most 8 loads, 0.2770 pF, 1.289 ns (limits 8, 0.3 pF, 2.5074 ns)
+
+Its routed netlist was proved equal to the RTL (``make equiv-routed``, 14.2 s). That copy was then
+put back to the ECO without the patch.
