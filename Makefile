@@ -52,11 +52,13 @@ bench:
 	exit $$failed
 
 # synthesis
+SYNTH_SDC ?= constraints/func.sdc
+
 synth: $(BUILD)/synth/dragonet_chip.v
 
-$(BUILD)/synth/dragonet_chip.v: $(RTL_FILES) constraints/func.sdc tools/synth.tcl
+$(BUILD)/synth/dragonet_chip.v: $(RTL_FILES) $(SYNTH_SDC) tools/synth.tcl
 	mkdir -p $(BUILD)/synth
-	$(SYNTH) tools/synth.tcl $(BUILD)/synth constraints/func.sdc $(RTL_FILES) > $(BUILD)/synth/synth.log 2>&1 || (tail -30 $(BUILD)/synth/synth.log; exit 1)
+	$(SYNTH) tools/synth.tcl $(BUILD)/synth $(SYNTH_SDC) $(RTL_FILES) > $(BUILD)/synth/synth.log 2>&1 || (tail -30 $(BUILD)/synth/synth.log; exit 1)
 	grep -E 'FLOW-040|FLOW-044' $(BUILD)/synth/synth.log || true
 
 # logic cells by unit, from a build with each unit kept apart
@@ -130,8 +132,8 @@ ci:
 	$(MAKE) test-enable-count-synth
 	signoff run signoff/dragonet.toml --early $(FLOW_RESULTS)/3_place.def -j $(SIGNOFF_THREADS) --out $(BUILD)/ci/early
 	$(MAKE) $(FLOW_RESULTS)/6_final.def
-	$(MAKE) test-enable-count
-	$(MAKE) scan-capture
+	$(MAKE) test-enable-count CHECKS_ROUTED_NETLIST=$(FLOW_RESULTS)/6_final.v
+	$(MAKE) scan-capture CHECKS_ROUTED_NETLIST=$(FLOW_RESULTS)/6_final.v
 
 # signal routing on Metal1 to Metal5, read from the routed DEF
 check-layers:

@@ -4,7 +4,8 @@ FLOW_NETLIST ?= $(FLOW_ROOT)/build/synth/dragonet_chip.v
 FLOW_SDC ?= $(FLOW_ROOT)/constraints/func.sdc
 FLOW_RESULTS = $(FLOW_BUILD)/results/ihp-sg13g2/dragonet/base
 FLOW_REPORTS = $(FLOW_BUILD)/reports/ihp-sg13g2/dragonet/base
-FINAL_RESULTS = $(FLOW_RESULTS)
+ECO_RESULTS = $(FLOW_BUILD)/results/ihp-sg13g2/dragonet/eco15
+FINAL_RESULTS = $(ECO_RESULTS)
 PYTHON ?= python3
 LAYOUT_PYTHON ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),$(PYTHON))
 
@@ -65,7 +66,8 @@ check-floorplan: $(FLOW_RESULTS)/3_place.def
 		> $(FLOW_BUILD)/check_floorplan.log; status=$$?; grep -v '^pass' $(FLOW_BUILD)/check_floorplan.log; exit $$status
 
 # the floorplan check on two bad floorplans of the same placement: the core moved by 10 um, and
-# the core cut to 95% of its side, which pushes the utilization over the ceiling
+# the core cut to 95% of its side, which pushes the utilization over the ceiling; then the same
+# placement judged with the scan_out gate off, which must fail every chain that it ends
 FLOORPLAN_BAD_DIR = $(FLOW_BUILD)/floorplan_bad
 
 .PHONY: check-floorplan-bad
@@ -84,6 +86,12 @@ check-floorplan-bad: $(FLOW_RESULTS)/3_place.def
 			echo "check-floorplan-bad: $${case%%:*} floorplan not caught"; exit 1; fi; \
 		grep "^FAIL  $${case##*:}:" $(FLOORPLAN_BAD_DIR)/$${case%%:*}.log; \
 	done
+	SCAN_OUT_GATE=$(if $(filter 0,$(SCAN_OUT_GATE)),1,0) $(PYTHON) $(FLOW_ROOT)/scripts/check_floorplan.py --def $< \
+		--config $(FLOW_ROOT)/flow/config.mk --floorplan $(FLOW_BUILD)/floorplan.mk --pads $(FLOW_ROOT)/flow/pads.tcl \
+		--interface $(FLOW_ROOT)/doc/interface.rst $(addprefix --lef ,$(FLOW_LEFS)) > $(FLOORPLAN_BAD_DIR)/gate.log; \
+	if [ $$? = 0 ] || [ $$(grep -c '^FAIL  scan: chain [0-3] runs from' $(FLOORPLAN_BAD_DIR)/gate.log) != 4 ]; then \
+		echo "check-floorplan-bad: the scan_out gate setting not caught"; exit 1; fi
+	grep '^FAIL  scan: chain 0 runs from' $(FLOORPLAN_BAD_DIR)/gate.log
 
 # clock tree, routing and GDS, each stage from the database of the one before
 CTS_INPUTS = $(FLOW_RESULTS)/3_place.def \
@@ -148,16 +156,94 @@ $(FLOW_BUILD)/seal_ring.gds: $(FLOW_BUILD)/floorplan.mk
 $(FLOW_RESULTS)/6_1_merged.gds: $(FLOW_RESULTS)/6_final.def
 	$(FLOW_MAKE) do-klayout_tech do-klayout do-gds-merged
 
-$(FINAL_GDS): $(FLOW_RESULTS)/6_1_merged.gds $(FLOW_BUILD)/seal_ring.gds $(FLOW_ROOT)/flow/fill.py
+# release 1.4's layout, the start of the scan_out ECO, as DEF and as GDS with seal ring and full fill
+RELEASE14_DEF = $(FLOW_BUILD)/release14.def
+RELEASE14_GDS = $(FLOW_BUILD)/release14.gds
+
+$(RELEASE14_GDS): $(FLOW_RESULTS)/6_1_merged.gds $(FLOW_BUILD)/seal_ring.gds $(FLOW_ROOT)/flow/fill.py
 	$(LAYOUT_PYTHON) $(FLOW_ROOT)/flow/fill.py --gds $< --def $(FLOW_RESULTS)/6_final.def \
-		--top dragonet_chip --seal $(FLOW_BUILD)/seal_ring.gds --output $@ > $(FLOW_BUILD)/fill.log \
+		--top dragonet_chip --seal $(FLOW_BUILD)/seal_ring.gds --output $@ > $(FLOW_BUILD)/release14_fill.log \
+		|| (cat $(FLOW_BUILD)/release14_fill.log; rm -f $@; exit 1)
+	cat $(FLOW_BUILD)/release14_fill.log
+
+$(RELEASE14_DEF): $(FLOW_RESULTS)/6_final.def
+	cp $< $@
+
+# The base must be release 1.4's layout as signoff-19 built it from commit a8159cf, which its
+# final DEF's digest shows. The bad input is the ECO's DEF.
+RELEASE14_DIGEST = 5223b793248bcba9b05032532ee76a213f49f5ccfceaacf8c686d38e3a97cfb0
+
+.PHONY: base-check base-check-bad
+
+base-check: $(RELEASE14_DEF)
+	echo "$(RELEASE14_DIGEST)  $(RELEASE14_DEF)" | sha256sum -c -
+
+base-check-bad: $(FINAL_DEF)
+	if echo "$(RELEASE14_DIGEST)  $(FINAL_DEF)" | sha256sum -c - > /dev/null 2>&1; then \
+		echo "base-check-bad: $(FINAL_DEF) has the digest of release 1.4"; exit 1; fi
+	echo "base-check-bad: $(FINAL_DEF) does not pass as the base"
+
+# scan_out ECO of release 1.5, in metal only, on release 1.4's final database (flow variant
+# eco15). The first stage gates the scan_out pads in spare and2 cells, applies the function patches
+# listed in ECO_FUNCTION_PATCHES, routes the nets whose pins changed with every other net's wires
+# held, and splices their wiring into its DEF. The second makes the variant's fill database from
+# that DEF and checks it, and the final report and GDS merge are the stock steps.
+ECO_FLOW_MAKE = $(FLOW_MAKE) FLOW_VARIANT=eco15 DRAGONET_SDC=$(FLOW_ROOT)/constraints/func.sdc
+ECO_LOG = $(FLOW_BUILD)/logs/ihp-sg13g2/dragonet/eco15/5_6_eco_scanout.log
+ECO_FUNCTION_PATCHES ?=
+
+.PHONY: eco-scanout
+
+eco-scanout: $(FINAL_DEF) $(FINAL_GDS)
+
+$(ECO_RESULTS)/5_6_eco_scanout.def: $(FLOW_RESULTS)/6_final.def $(ECO_FUNCTION_PATCHES) \
+		$(addprefix $(FLOW_ROOT)/flow/,eco_scanout.tcl scan_out_gate.tcl spare_take.tcl eco_metal_route.tcl \
+		eco_route_held.tcl def_splice.py route_layers.tcl)
+	mkdir -p $(ECO_RESULTS)
+	cp $(FLOW_RESULTS)/6_final.odb $(ECO_RESULTS)/release14.odb
+	cp $(FLOW_RESULTS)/6_final.sdc $(ECO_RESULTS)/release14.sdc
+	rm -f $@
+	$(ECO_FLOW_MAKE) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco_scanout.tcl RUN_LOG_NAME_STEM=5_6_eco_scanout \
+		ECO_PYTHON=$(PYTHON) ECO_SPARE_REACH=$(ECO_SPARE_REACH) ECO_FUNCTION_PATCHES="$(abspath $(ECO_FUNCTION_PATCHES))"
+	test -f $@
+
+$(ECO_RESULTS)/6_1_fill.odb: $(ECO_RESULTS)/5_6_eco_scanout.def $(FLOW_ROOT)/flow/eco_metal_finish.tcl
+	rm -f $@
+	$(ECO_FLOW_MAKE) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco_metal_finish.tcl RUN_LOG_NAME_STEM=5_7_eco_scanout_finish \
+		ECO_STAGE=5_6_eco_scanout ECO_FINISH_STAGE=5_7_eco_scanout ECO_BASE_SDC=release14.sdc
+	test -f $@
+
+$(ECO_RESULTS)/6_final.def: $(ECO_RESULTS)/6_1_fill.odb
+	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
+	$(ECO_FLOW_MAKE) do-6_report
+
+$(ECO_RESULTS)/6_1_merged.gds: $(ECO_RESULTS)/6_final.def
+	$(ECO_FLOW_MAKE) do-klayout_tech do-klayout do-gds-merged
+
+# The fill of release 1.4 stays on every layer that the ECO left alone, and only the metal layers
+# that its wires used before or after are filled again.
+$(FINAL_GDS): $(ECO_RESULTS)/6_1_merged.gds $(RELEASE14_GDS) $(FLOW_BUILD)/seal_ring.gds $(FLOW_ROOT)/flow/fill.py
+	$(LAYOUT_PYTHON) $(FLOW_ROOT)/flow/fill.py --gds $< --def $(ECO_RESULTS)/6_final.def \
+		--top dragonet_chip --seal $(FLOW_BUILD)/seal_ring.gds --keep-fill $(RELEASE14_GDS) \
+		--layers $$(cat $(ECO_RESULTS)/5_7_eco_scanout_layers.txt) --output $@ > $(FLOW_BUILD)/fill.log \
 		|| (cat $(FLOW_BUILD)/fill.log; rm -f $@; exit 1)
 	cat $(FLOW_BUILD)/fill.log
 
-$(FINAL_DEF): $(FLOW_RESULTS)/6_final.def
+$(FINAL_DEF): $(ECO_RESULTS)/6_final.def
 	cp $< $@
 
-gds: $(FINAL_GDS) $(FINAL_DEF)
+# release 1.4's DEF and GDS as well, the frozen start and the base of the ECO report
+gds: $(RELEASE14_DEF) $(RELEASE14_GDS) $(FINAL_GDS) $(FINAL_DEF)
+
+# Release 1.4's layout must rebuild byte for byte as the ECO's base, so every target that builds
+# it turns the scan_out gate off, since its chains end on the pads, and reads release 1.4's
+# functional constraints, whose scan_out bound and hold exception match no path once the pads are
+# gated. flow/base/release14_func.sdc is constraints/func.sdc of a8159cf, written by git show.
+RELEASE14_SDC = $(FLOW_ROOT)/flow/base/release14_func.sdc
+
+gds eco-scanout base-check signoff: export SCAN_OUT_GATE = 0
+gds eco-scanout base-check signoff: export FLOW_SDC = $(RELEASE14_SDC)
+gds eco-scanout base-check signoff: export SYNTH_SDC = $(RELEASE14_SDC)
 
 # The function patch of release 1.2, found by query, on the synthesized netlist, whose RTL holds
 # the fix already: the patched netlist must stay equivalent to the RTL, which shows the patch's
@@ -210,17 +296,19 @@ SIGNOFF_RECORD ?=
 # command ahead of the whole run, so that the whole run's rebuilt check judges the table built from
 # this layout. The reports are then made again from the whole run. Checks of the layout that need
 # no argument go into SIGNOFF_LAYOUT_CHECKS, each made on its own.
-SIGNOFF_BAD_INPUTS = eco-patch-bad
+# The layout is release 1.4's, rebuilt and checked by its digest, with the scan_out ECO on it.
+SIGNOFF_BAD_INPUTS = eco-patch-bad base-check-bad
 SIGNOFF_LAYOUT_CHECKS = scan-shift-bad exceptions-bad check-layers equiv-routed equiv-routed-bad \
 	gate-distance gate-distance-bad spare-list-bad test-enable-count test-enable-count-bad \
-	scan-capture scan-capture-bad pinout-extract-bad equiv-logical eco-rehearsal eco-rehearsal-bad \
-	spare-list-rehearsal eco-report eco-report-bad
+	scan-capture scan-capture-bad pinout-extract-bad equiv-logical eco-rehearsal-bad \
+	eco-scanout-bad eco-report eco-report-bad spare-list-eco scan-out-quiet scan-out-quiet-bad
 
 signoff:
 	$(MAKE) synth
 	$(MAKE) gds
 	$(MAKE) eco-logical
 	status=0; \
+	$(MAKE) base-check || status=1; \
 	for target in $(SIGNOFF_BAD_INPUTS); do $(MAKE) $$target || status=1; done; \
 	$(MAKE) pad-list || status=1; \
 	signoff run signoff/dragonet.toml --only slack -j $(SIGNOFF_THREADS) -D build=$(BUILD) --out $(BUILD)/signoff/ports || status=1; \
@@ -258,7 +346,7 @@ handoff: $(FINAL_RESULTS)/6_final.def $(FINAL_DEF) \
 		--output $(HANDOFF_DIR)/views/slow.rules
 	$(PYTHON) $(FLOW_ROOT)/flow/corner_rules.py --rules $(PLATFORM_ROOT)/rcx_patterns.rules --capacitance 0.88 \
 		--output $(HANDOFF_DIR)/views/fast.rules
-	$(FLOW_MAKE) run RUN_SCRIPT=$(FLOW_ROOT)/flow/handoff_layout.tcl RUN_LOG_NAME_STEM=handoff_layout \
+	$(ECO_FLOW_MAKE) run RUN_SCRIPT=$(FLOW_ROOT)/flow/handoff_layout.tcl RUN_LOG_NAME_STEM=handoff_layout \
 		HANDOFF_DIR=$(HANDOFF_DIR)
 	HANDOFF_LEFS="$(FLOW_LEFS)" HANDOFF_DEF=$(FINAL_DEF) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_RULES="$(HANDOFF_RULES)" \
 		$(EXTRACTOR) $(FLOW_ROOT)/flow/handoff_parasitics.tcl > $(HANDOFF_DIR)/views/parasitics.log 2>&1 \
@@ -266,7 +354,7 @@ handoff: $(FINAL_RESULTS)/6_final.def $(FINAL_DEF) \
 	for mode in func shift; do \
 		grep -v '^set_driving_cell' $(FLOW_ROOT)/constraints/$$mode.sdc > $(HANDOFF_DIR)/views/$${mode}_without_drivers.sdc || exit 1; \
 		for corner in $(HANDOFF_CORNERS); do \
-			$(FLOW_MAKE) run RUN_SCRIPT=$(FLOW_ROOT)/flow/handoff_liberty.tcl RUN_LOG_NAME_STEM=handoff_$${mode}_$$corner \
+			$(ECO_FLOW_MAKE) run RUN_SCRIPT=$(FLOW_ROOT)/flow/handoff_liberty.tcl RUN_LOG_NAME_STEM=handoff_$${mode}_$$corner \
 				HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_SDC=$(HANDOFF_DIR)/views/$${mode}_without_drivers.sdc \
 				HANDOFF_MODE=$$mode HANDOFF_CORNER=$$corner || exit 1; \
 		done; \
@@ -316,9 +404,9 @@ $(REHEARSAL_RESULTS)/6_1_merged.gds: $(REHEARSAL_RESULTS)/6_final.def
 
 # The layout's fill stays on every layer that the change left alone, and only the metal layers
 # that the old or new wires used are filled again.
-$(REHEARSAL_GDS): $(REHEARSAL_RESULTS)/6_1_merged.gds $(FINAL_GDS) $(FLOW_BUILD)/seal_ring.gds $(FLOW_ROOT)/flow/fill.py
+$(REHEARSAL_GDS): $(REHEARSAL_RESULTS)/6_1_merged.gds $(RELEASE14_GDS) $(FLOW_BUILD)/seal_ring.gds $(FLOW_ROOT)/flow/fill.py
 	$(LAYOUT_PYTHON) $(FLOW_ROOT)/flow/fill.py --gds $< --def $(REHEARSAL_RESULTS)/6_final.def \
-		--top dragonet_chip --seal $(FLOW_BUILD)/seal_ring.gds --keep-fill $(FINAL_GDS) \
+		--top dragonet_chip --seal $(FLOW_BUILD)/seal_ring.gds --keep-fill $(RELEASE14_GDS) \
 		--layers $$(cat $(REHEARSAL_RESULTS)/5_7_eco_rehearsal_layers.txt) --output $@ \
 		> $(FLOW_BUILD)/rehearsal_fill.log || (cat $(FLOW_BUILD)/rehearsal_fill.log; rm -f $@; exit 1)
 	cat $(FLOW_BUILD)/rehearsal_fill.log
@@ -364,3 +452,41 @@ spare-list-rehearsal: $(REHEARSAL_SPARE_DEF)
 	if [ -z "$$taken" ] || [ "$$taken" != "$$used" ]; then \
 		echo "spare-list-rehearsal: the stage took '$$taken', the list marks '$$used'"; exit 1; fi; \
 	echo "spare-list-rehearsal: used cells as taken: $$used"
+
+# The scan_out patch must pass on release 1.4's final database, and must stop on the ECO's own,
+# whose pads are gated already, with a reach of 10 um, which chain 2's detour of 44.6 um exceeds,
+# and with input A of every spare and2 on a logic net.
+SCANOUT_BAD_DIR = $(FLOW_BUILD)/eco_scanout_bad
+SCANOUT_CASE = ECO_LAYOUT=$(2) ECO_FAULT=$(1) ECO_SPARE_REACH=$(3) SCAN_CHAINS=4 DRAGONET_FLOW=$(FLOW_ROOT)/flow \
+	$(PNR_SESSION) $(FLOW_ROOT)/tests/cases/scan_out_gate_faults.tcl > $(SCANOUT_BAD_DIR)/$(1).log 2>&1
+
+.PHONY: eco-scanout-bad
+
+eco-scanout-bad: $(FLOW_RESULTS)/6_final.def $(ECO_RESULTS)/6_final.def
+	mkdir -p $(SCANOUT_BAD_DIR)
+	$(call SCANOUT_CASE,none,$(FLOW_RESULTS)/6_final.odb,$(ECO_SPARE_REACH)) || { tail -5 $(SCANOUT_BAD_DIR)/none.log; exit 1; }
+	grep '^eco scan_out: pad_scan_out' $(SCANOUT_BAD_DIR)/none.log
+	for case in gated:$(ECO_RESULTS)/6_final.odb:$(ECO_SPARE_REACH):'pad_scan_out0 is driven by spare_[0-9_]*and2_0 (sg13g2_and2_1), so it is gated already' \
+			reach:$(FLOW_RESULTS)/6_final.odb:10:'the nearest free and2 for chain 2, spare_1_7_and2_0, adds 44.6 um' \
+			used:$(FLOW_RESULTS)/6_final.odb:$(ECO_SPARE_REACH):'no free spare and2 is left for chain 0'; do \
+		name=$${case%%:*}; rest=$${case#*:}; layout=$${rest%%:*}; rest=$${rest#*:}; reach=$${rest%%:*}; message=$${rest#*:}; \
+		$(call SCANOUT_CASE,$$name,$$layout,$$reach); status=$$?; \
+		if [ $$status = 0 ] || ! grep -q "$$message" $(SCANOUT_BAD_DIR)/$$name.log; then \
+			tail -5 $(SCANOUT_BAD_DIR)/$$name.log; echo "eco-scanout-bad: $$name was not stopped (exit $$status)"; exit 1; fi; \
+		echo "eco-scanout-bad: $$name stopped: $$(grep -o 'eco scan_out: .*' $(SCANOUT_BAD_DIR)/$$name.log | tail -1)"; \
+	done
+
+# Spare cells of the scan_out ECO, whose used cells must be exactly those that its stage took.
+SPARE_ECO_DEF ?= $(FINAL_DEF)
+
+.PHONY: spare-list-eco
+
+spare-list-eco: $(SPARE_ECO_DEF)
+	mkdir -p $(REPORTS_DIR)
+	$(SPARE_LIST) --def $(SPARE_ECO_DEF) --run $(REPORTS_RUN) --output $(REPORTS_DIR)/spare_cells.rst \
+		> $(REPORTS_DIR)/spare_cells.log; status=$$?; cat $(REPORTS_DIR)/spare_cells.log; exit $$status
+	taken=$$(grep -o -E '^eco (scan_out: .* takes? [^ ]* through|spare: .* is) spare_[0-9a-z_]*' $(ECO_LOG) | sed 's/.* //' | sort | paste -sd ' '); \
+	used=$$(grep -o '[0-9]* used ([^)]*)' $(REPORTS_DIR)/spare_cells.log | sed 's/.*(//; s/)//; s/,//g'); \
+	if [ -z "$$taken" ] || [ "$$taken" != "$$used" ]; then \
+		echo "spare-list-eco: the stage took '$$taken', the list marks '$$used'"; exit 1; fi; \
+	echo "spare-list-eco: used cells as taken: $$used"
