@@ -18,9 +18,15 @@ module dragonet_tb;
 
     // clocks
 
+    // With none of the drift plusargs, vid_clk runs at exactly five core_clk periods on one
+    // edge schedule. Otherwise each clock keeps its own period and a start phase drawn from
+    // the seed, so the phase between them moves through every value.
     real core_period_ns = 7.407;
     real vid_period_ns;
     real vid_phase_ns = 2.9;
+    real core_phase_ns;
+    real core_offset_ppm;
+    bit drift;
     bit clocks_configured;
     bit vid_running;
     bit core_paused;
@@ -28,10 +34,42 @@ module dragonet_tb;
     logic vid_clk = 1'b0;
     longint vid_slot;
 
+    task automatic configure_clocks(input real nominal_ns);
+        real value;
+        vid_period_ns = 5.0 * nominal_ns;
+        core_period_ns = nominal_ns;
+        if ($value$plusargs("vid_period_ns=%f", value)) begin
+            vid_period_ns = value;
+            drift = 1;
+        end
+        if ($value$plusargs("core_offset_ppm=%f", core_offset_ppm)) begin
+            core_period_ns = vid_period_ns / 5.0 / (1.0 + core_offset_ppm * 1.0e-6);
+            drift = 1;
+        end
+        if ($value$plusargs("core_period_ns=%f", value)) begin
+            core_period_ns = value;
+            core_offset_ppm = (vid_period_ns / 5.0 / core_period_ns - 1.0) * 1.0e6;
+            drift = 1;
+        end
+        if ($value$plusargs("spi_period_ns=%f", value)) begin
+            spi.period_ns = value;
+            spi.gap_ns = value;
+            drift = 1;
+        end
+        if (core_period_ns <= 0.0 || vid_period_ns <= 0.0 || spi.period_ns <= 0.0) begin
+            $fatal(1, "clock periods must be positive");
+        end
+        core_phase_ns = core_period_ns / 2.0;
+        if (drift) begin
+            core_phase_ns = 0.001 * $urandom_range(1, int'(core_period_ns * 1000.0));
+            vid_phase_ns = 0.001 * $urandom_range(1, int'(vid_period_ns * 1000.0));
+        end
+    endtask
+
     initial begin : core_clock
         realtime next_edge;
         wait (clocks_configured);
-        next_edge = core_period_ns / 2.0;
+        next_edge = core_phase_ns;
         forever begin
             #(next_edge - $realtime);
             if (core_clk || !core_paused) begin
@@ -43,9 +81,10 @@ module dragonet_tb;
 
     // vid_clk edges stay on one grid whether or not the clock runs, and it restarts only on a
     // rising slot. While it is stopped the grid can be moved by whole core_clk periods, so that
-    // it restarts at another core_clk cycle of the vid_clk period, still 2.9 ns after a rising
-    // edge of core_clk.
+    // it restarts at another core_clk cycle of the vid_clk period on the fixed schedule, or by
+    // any time on the drift schedule.
     int vid_move_cycles;
+    real vid_move_ns;
 
     initial begin : vid_clock
         realtime next_edge;
@@ -62,8 +101,9 @@ module dragonet_tb;
             vid_slot++;
             next_edge += vid_period_ns / 2.0;
             if (!vid_running) begin
-                next_edge += vid_move_cycles * core_period_ns;
+                next_edge += vid_move_cycles * core_period_ns + vid_move_ns;
                 vid_move_cycles = 0;
+                vid_move_ns = 0.0;
             end
         end
     end
@@ -296,7 +336,14 @@ module dragonet_tb;
             return;
         end
         latency = monitor.offset + MODEL_DELAY;
+
+        // On the drift schedule the figure is scaled to five core_clk periods a vid_clk period,
+        // so that it counts against the sample rate, and the window's ends may fall anywhere in
+        // a core_clk cycle, which the limit allows for with one cycle at each end.
         cycles_per_sample = monitor.cycles_per_sample();
+        if (drift) begin
+            cycles_per_sample *= 5.0 * core_period_ns / vid_period_ns;
+        end
         $display("pad-to-pad latency %0d vid_clk cycles, %0.3f core_clk cycles per complex sample over %0d output samples",
                  latency, cycles_per_sample, monitor.checked);
         if (print_figures) begin
@@ -310,7 +357,7 @@ module dragonet_tb;
         if (monitor.checked < 1000) begin
             miss($sformatf("only %0d output samples were compared", monitor.checked));
         end
-        else if (cycles_per_sample > CYCLES_PER_SAMPLE_LIMIT) begin
+        else if (cycles_per_sample > CYCLES_PER_SAMPLE_LIMIT + (drift ? 4.0 / monitor.checked : 0.0)) begin
             miss($sformatf("%0.3f core_clk cycles per complex sample, above %0.1f", cycles_per_sample,
                            CYCLES_PER_SAMPLE_LIMIT));
         end
@@ -453,10 +500,14 @@ module dragonet_tb;
         end
         void'($urandom(seed));
         test_name = name;
-        vid_period_ns = 5.0 * core_period_ns;
+        configure_clocks(core_period_ns);
         clocks_configured = 1;
         $display("run %s, core_clk %0.3f ns, vid_clk %0.3f ns, seed %0d", name, core_period_ns,
                  vid_period_ns, seed);
+        if (drift) begin
+            $display("drift schedule: core_clk %0.6f ns (%0.1f ppm against five vid_clk periods) from %0.3f ns, vid_clk %0.6f ns from %0.3f ns, spi_clk %0.1f ns",
+                     core_period_ns, core_offset_ppm, core_phase_ns, vid_period_ns, vid_phase_ns, spi.period_ns);
+        end
 
         case (name)
             "workload": run_workload();
@@ -471,6 +522,7 @@ module dragonet_tb;
             "start_hold": run_start_hold();
             "start_stop": run_start_stop(START_STOP_DRY_EDGE, 0);
             "start_stop_hold": run_start_stop(START_STOP_SHORT_EDGE, 1);
+            "drift": run_drift();
             default: miss($sformatf("unknown run %s", name));
         endcase
         finish_run();
@@ -1331,6 +1383,180 @@ module dragonet_tb;
             reg_write(REG_CONTROL, 32'h42 | command);
             reg_expect(REG_CONTROL, 32'h42, "CONTROL after a soft reset");
             check_restart_latency(reference, $sformatf("after a soft %s reset at phase %0d", kind, j % 5));
+        end
+    endtask
+
+    // drift runs
+
+    localparam int DRIFT_LATENCY = 43;
+    localparam int DRIFT_HOLD_FROM = 2000;
+    localparam int DRIFT_STOP_FROM = 3000;
+    localparam int DRIFT_STOP_LONGEST = 300;
+    localparam real FIELD_SAMPLES = 1716.0 * 262.5;
+
+    bit watch_irq;
+    int irq_events;
+    longint first_irq_edge = -1;
+    int hold_train_id;
+    int holds_done;
+    int stops_done;
+    longint drift_first_vid_edge;
+    realtime drift_start_time;
+
+    initial begin : irq_watch
+        forever begin
+            @(posedge irq);
+            if (watch_irq) begin
+                irq_events++;
+                if (first_irq_edge < 0) begin
+                    first_irq_edge = source.edge_count;
+                end
+                note($sformatf("irq rises at vid_clk edge %0d, %0d edges after the capture of sample 0",
+                               source.edge_count, source.edge_count - source.capture_edge(0)));
+            end
+        end
+    end
+
+    // Holds core_clk for the longest allowed 15 cycles again and again, each one more than the
+    // shortest allowed gap of 40 vid_clk cycles after the one before and started in a random
+    // core_clk cycle, until a newer train starts or the train is stopped.
+    task automatic hold_train(input int first_sample);
+        int id;
+        hold_train_id++;
+        id = hold_train_id;
+        while (source.edge_count < source.capture_edge(first_sample)) begin
+            @(posedge vid_clk);
+        end
+        while (id == hold_train_id) begin
+            wait_core($urandom_range(0, 4));
+            @(posedge core_clk);
+            core_paused = 1;
+            #((CORE_HOLD_CYCLES + 0.25) * core_period_ns);
+            core_paused = 0;
+            holds_done++;
+            wait_vid(CORE_HOLD_GAP + 1);
+        end
+    endtask
+
+    // A stop of random length that restarts vid_clk at a random phase of its own grid.
+    task automatic stop_vid_anywhere(input int sample);
+        vid_move_ns = 0.001 * $urandom_range(0, int'(vid_period_ns * 1000.0));
+        stop_vid(sample, $urandom_range(1, DRIFT_STOP_LONGEST), 0);
+        stops_done++;
+    endtask
+
+    // best offset over the output from one vid_clk edge to another, with its mismatch count
+    task automatic fit_offset(input longint first_edge, input longint last_edge, output longint best,
+                              output int best_mismatches);
+        longint n;
+        int count;
+        best = -1;
+        best_mismatches = -1;
+        for (longint candidate = 0; candidate <= 100; candidate++) begin
+            count = 0;
+            for (longint vid_edge = first_edge; vid_edge <= last_edge; vid_edge++) begin
+                n = vid_edge - candidate - monitor.input_edge0;
+                if (n >= 0 && n < monitor.expected_count
+                        && monitor.observed[vid_edge - monitor.arm_edge] !== monitor.expected[n][12:0]) begin
+                    count++;
+                end
+            end
+            if (best_mismatches < 0 || count < best_mismatches) begin
+                best = candidate;
+                best_mismatches = count;
+            end
+        end
+    endtask
+
+    task automatic start_drift_set(input string set);
+        start_vector_set(set);
+        drift_first_vid_edge = source.edge_count;
+        drift_start_time = $realtime;
+        holds_done = 0;
+        stops_done = 0;
+        irq_events = 0;
+        first_irq_edge = -1;
+        reg_write(REG_IRQ_ENABLE, IRQ_INPUT_OVERFLOW | IRQ_OUTPUT_ERROR);
+        watch_irq = 1;
+    endtask
+
+    // What the pins show of the clock offset: the phase sweeps that the run made, and the
+    // core_clk cycles that the core lacked or had to spare against ten a sample pair, which
+    // catch-up slots of 9 cycles make up when it lacks them.
+    task automatic report_drift(input string when);
+        longint vid_edges;
+        real slip_cycles;
+        longint cycles;
+        longint pairs_cycles;
+        vid_edges = source.edge_count - drift_first_vid_edge;
+        slip_cycles = ($realtime - drift_start_time) / core_period_ns - 5.0 * ($realtime - drift_start_time) / vid_period_ns;
+        cycles = monitor.window_last_cycle - monitor.window_first_cycle;
+        pairs_cycles = 5 * (monitor.window_last_edge - monitor.window_first_edge);
+        $display("drift %s: %0.1f ppm, %0d vid_clk cycles (%0.2f fields), phase moved by %0.1f core_clk cycles (%0.1f sweeps of a vid_clk period), %0d holds, %0d vid_clk stops",
+                 when, core_offset_ppm, vid_edges, real'(vid_edges) / FIELD_SAMPLES, slip_cycles, slip_cycles / 5.0,
+                 holds_done, stops_done);
+        if (monitor.aligned && pairs_cycles > 0) begin
+            $display("drift %s: %0d core_clk cycles for %0d samples while compared, %0d against ten a sample pair",
+                     when, cycles, monitor.window_last_edge - monitor.window_first_edge, cycles - pairs_cycles);
+        end
+    endtask
+
+    // FIFO events and the latency after a loss
+    task automatic report_drift_events(input string when, output logic [31:0] status);
+        longint best;
+        int best_mismatches;
+        reg_read(REG_IRQ_STATUS, status);
+        $display("drift %s: IRQ_STATUS 0x%02h, %0d irq rises, first at vid_clk edge %0d", when, status, irq_events,
+                 first_irq_edge);
+        if (monitor.mismatches > 0 && monitor.checked > 6000) begin
+            fit_offset(monitor.window_last_edge - 4000, monitor.window_last_edge, best, best_mismatches);
+            $display("drift %s: the last 4000 output samples fit a latency of %0d with %0d mismatches", when,
+                     best + MODEL_DELAY, best_mismatches);
+        end
+    endtask
+
+    // A vector set under the drift schedule: with +holds, core_clk holds throughout, with
+    // +stops=N, N vid_clk stops spread over the set, with +last_sample=N, only that part.
+    task automatic run_drift();
+        string set;
+        int last_sample;
+        int stops;
+        int spacing;
+        logic [31:0] status;
+        set = "workload_ntsc";
+        void'($value$plusargs("set=%s", set));
+        if (!$value$plusargs("stops=%d", stops)) begin
+            stops = 0;
+        end
+        deadline_ns = 1.0e8;
+        start_drift_set(set);
+        if (!$value$plusargs("last_sample=%d", last_sample) || last_sample >= source.sample_count) begin
+            last_sample = source.sample_count - 1;
+        end
+        deadline_ns = $realtime + 2.0e6 + 1.3 * last_sample * vid_period_ns;
+        if ($test$plusargs("holds")) begin
+            fork
+                hold_train(DRIFT_HOLD_FROM);
+            join_none
+        end
+        spacing = (last_sample - DRIFT_STOP_FROM) / (stops + 1);
+        for (int i = 0; i < stops; i++) begin
+            stop_vid_anywhere(DRIFT_STOP_FROM + i * spacing);
+        end
+        if (last_sample == source.sample_count - 1) begin
+            finish_vector_set(set, 0);
+        end
+        else begin
+            end_vector_set_at(last_sample);
+        end
+        hold_train_id++;
+        report_drift("run");
+        report_drift_events("run", status);
+        if (monitor.offset + MODEL_DELAY != DRIFT_LATENCY) begin
+            miss($sformatf("latency %0d vid_clk cycles, against %0d", monitor.offset + MODEL_DELAY, DRIFT_LATENCY));
+        end
+        if ((status & (IRQ_INPUT_OVERFLOW | IRQ_OUTPUT_ERROR)) != 0) begin
+            miss($sformatf("IRQ_STATUS is 0x%02h, with a FIFO event", status));
         end
     endtask
 endmodule
