@@ -64,9 +64,7 @@
       "+test=spi +seed=1",
       "+test=resets +seed=1",
       "+test=reset_sweep +seed=2",
-      "+test=start_hold",
-      "+test=start_stop",
-      "+test=start_stop_hold"
+      "+test=starts"
     ]
   },
   "spec": "doc/specification.rst",

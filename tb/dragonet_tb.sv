@@ -519,9 +519,7 @@ module dragonet_tb;
             "spi": run_spi();
             "resets": run_resets();
             "reset_sweep": run_reset_sweep();
-            "start_hold": run_start_hold();
-            "start_stop": run_start_stop(START_STOP_DRY_EDGE, 0);
-            "start_stop_hold": run_start_stop(START_STOP_SHORT_EDGE, 1);
+            "starts": run_starts();
             "drift": run_drift();
             default: miss($sformatf("unknown run %s", name));
         endcase
@@ -715,7 +713,7 @@ module dragonet_tb;
 
     // core_clk held for 16 cycles in the start, then vid_clk stopped after an even sample count
     task automatic run_start_hold();
-        deadline_ns = 4.0e6;
+        deadline_ns = $realtime + 4.0e6;
         start_vector_set("windows");
         wait_vid(START_HOLD_EDGE);
         @(posedge core_clk);
@@ -734,7 +732,7 @@ module dragonet_tb;
     localparam int START_STOP_SHORT_EDGE = 25;
 
     task automatic run_start_stop(input int stop_edge, input bit hold);
-        deadline_ns = 4.0e6;
+        deadline_ns = $realtime + 4.0e6;
         start_vector_set("windows");
         wait_vid(stop_edge);
         @(negedge vid_clk);
@@ -749,6 +747,16 @@ module dragonet_tb;
         end
         end_vector_set_at(START_RUN_LAST_SAMPLE);
         expect_irq_status(IRQ_INPUT_OVERFLOW | IRQ_OUTPUT_ERROR, 0, "after a vid_clk stop in the start");
+    endtask
+
+    // each pass starts from rst_n in start_vector_set
+    task automatic run_starts();
+        $display("starts: core_clk held for 16 cycles in the start");
+        run_start_hold();
+        $display("starts: vid_clk stopped early in the start");
+        run_start_stop(START_STOP_DRY_EDGE, 0);
+        $display("starts: vid_clk stopped late in the start, then core_clk held");
+        run_start_stop(START_STOP_SHORT_EDGE, 1);
     endtask
 
     task automatic run_average(input string set, input bit round);
