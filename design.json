@@ -64,7 +64,8 @@
       "+test=spi +seed=1",
       "+test=resets +seed=1",
       "+test=reset_sweep +seed=2",
-      "+test=starts"
+      "+test=starts",
+      "+test=drift +seed=3"
     ]
   },
   "spec": "doc/specification.rst",

@@ -521,6 +521,7 @@ module dragonet_tb;
             "reset_sweep": run_reset_sweep();
             "starts": run_starts();
             "drift": run_drift();
+            "drift_trial": run_drift_trial();
             default: miss($sformatf("unknown run %s", name));
         endcase
         finish_run();
@@ -1523,9 +1524,231 @@ module dragonet_tb;
         end
     endtask
 
-    // A vector set under the drift schedule: with +holds, core_clk holds throughout, with
-    // +stops=N, N vid_clk stops spread over the set, with +last_sample=N, only that part.
+    task automatic set_core_offset(input real ppm);
+        core_offset_ppm = ppm;
+        core_period_ns = vid_period_ns / 5.0 / (1.0 + ppm * 1.0e-6);
+        drift = 1;
+    endtask
+
+    // a new start phase of vid_clk against core_clk, taken at the next edge slot while it is stopped
+    task automatic move_vid_phase();
+        vid_move_ns = 0.001 * $urandom_range(0, int'(vid_period_ns * 1000.0));
+    endtask
+
+    task automatic print_drift_schedule(input string when);
+        $display("drift schedule %s: core_clk %0.6f ns (%0.1f ppm against five vid_clk periods), vid_clk %0.6f ns moved by %0.3f ns",
+                 when, core_period_ns, core_offset_ppm, vid_period_ns, vid_move_ns);
+    endtask
+
+    // One pass of the workload set up to last_sample under an offset, from its own reset and
+    // start phase, with every output sample compared and the latency and FIFO flags checked.
+    task automatic drift_pass(input string name, input real ppm, input int last_sample, input bit holds,
+                              input int stops);
+        int spacing;
+        logic [31:0] status;
+        set_core_offset(ppm);
+        move_vid_phase();
+        print_drift_schedule(name);
+        deadline_ns = $realtime + 2.0e6 + 1.3 * last_sample * vid_period_ns;
+        start_drift_set("workload_ntsc");
+        if (holds) begin
+            fork
+                hold_train(DRIFT_HOLD_FROM);
+            join_none
+        end
+        spacing = (last_sample - DRIFT_STOP_FROM) / (stops + 1);
+        for (int i = 0; i < stops; i++) begin
+            stop_vid_anywhere(DRIFT_STOP_FROM + i * spacing);
+        end
+        end_vector_set_at(last_sample);
+        hold_train_id++;
+        report_drift(name);
+        report_drift_events(name, status);
+        if (monitor.offset + MODEL_DELAY != DRIFT_LATENCY) begin
+            miss($sformatf("%s: latency %0d vid_clk cycles, against %0d", name, monitor.offset + MODEL_DELAY,
+                           DRIFT_LATENCY));
+        end
+        if ((status & (IRQ_INPUT_OVERFLOW | IRQ_OUTPUT_ERROR)) != 0) begin
+            miss($sformatf("%s: IRQ_STATUS is 0x%02h, with a FIFO event", name, status));
+        end
+        watch_irq = 0;
+    endtask
+
+    // the workload set's first samples, in passes at the specified tolerance and at the design's limit
+    localparam real DRIFT_TOLERANCE_PPM = 10000.0;
+    localparam real DRIFT_LIMIT_PPM = -18000.0;
+    localparam int DRIFT_SAMPLES = 24000;
+    localparam int DRIFT_LIMIT_SAMPLES = 16000;
+    localparam int DRIFT_STOPS = 3;
+
     task automatic run_drift();
+        drift_pass("slow", -DRIFT_TOLERANCE_PPM, DRIFT_SAMPLES, 1, DRIFT_STOPS);
+        drift_pass("fast", DRIFT_TOLERANCE_PPM, DRIFT_SAMPLES, 1, DRIFT_STOPS);
+        drift_pass("limit", DRIFT_LIMIT_PPM, DRIFT_LIMIT_SAMPLES, 1, DRIFT_STOPS);
+        drift_beyond();
+    endtask
+
+    // Beyond the limit one hold of 15 cycles runs the output FIFO dry, and the output restarts at
+    // a latency of 46. A vid_clk stop at that latency then overflows the output FIFO, which is
+    // flushed and restarts at 43. The monitor only records the output here, and the segments
+    // between the two errors are compared afterwards.
+    localparam real BEYOND_PPM = -30000.0;
+    localparam int BEYOND_HOLD_SAMPLE = 8000;
+    localparam int BEYOND_STOP_SAMPLE = 12000;
+    localparam int BEYOND_STOP_PERIODS = 100;
+    localparam int BEYOND_LAST_SAMPLE = 18000;
+    localparam int BEYOND_RESTART_LATENCY = 46;
+    localparam int BEYOND_ERROR_WINDOW = 100;
+
+    function automatic bit output_matches(input longint vid_edge, input int latency);
+        longint n;
+        n = vid_edge - (latency - MODEL_DELAY) - monitor.input_edge0;
+        if (n < 0 || n >= monitor.expected_count) begin
+            return 1'b0;
+        end
+        return monitor.observed[vid_edge - monitor.arm_edge] === monitor.expected[n][12:0];
+    endfunction
+
+    function automatic longint first_mismatch(input longint first_edge, input longint last_edge, input int latency);
+        for (longint vid_edge = first_edge; vid_edge <= last_edge; vid_edge++) begin
+            if (!output_matches(vid_edge, latency)) begin
+                return vid_edge;
+            end
+        end
+        return -1;
+    endfunction
+
+    function automatic longint first_nonzero(input longint first_edge, input longint last_edge);
+        for (longint vid_edge = first_edge; vid_edge <= last_edge; vid_edge++) begin
+            if (monitor.observed[vid_edge - monitor.arm_edge] !== 13'h0) begin
+                return vid_edge;
+            end
+        end
+        return -1;
+    endfunction
+
+    task automatic drift_beyond();
+        real ppm;
+        longint hold_edge;
+        longint stop_edge;
+        longint last_edge;
+        longint dry_edge;
+        longint restart_edge;
+        longint overflow_edge;
+        longint second_restart_edge;
+        longint best;
+        int best_mismatches;
+        logic [31:0] status;
+        ppm = BEYOND_PPM;
+        void'($value$plusargs("beyond_ppm=%f", ppm));
+        set_core_offset(ppm);
+        move_vid_phase();
+        print_drift_schedule("beyond");
+        deadline_ns = $realtime + 2.0e6 + 1.3 * BEYOND_LAST_SAMPLE * vid_period_ns;
+        monitor.silent = 1;
+        start_drift_set("workload_ntsc");
+
+        // underflow
+        hold_core(BEYOND_HOLD_SAMPLE, $urandom_range(0, 4), CORE_HOLD_CYCLES);
+        hold_edge = source.edge_count;
+        while (source.edge_count < source.capture_edge(BEYOND_STOP_SAMPLE - 1000)) begin
+            @(posedge vid_clk);
+        end
+        reg_read(REG_IRQ_STATUS, status);
+        $display("drift beyond: IRQ_STATUS 0x%02h after the hold", status);
+        if ((status & (IRQ_INPUT_OVERFLOW | IRQ_OUTPUT_ERROR)) != IRQ_OUTPUT_ERROR) begin
+            miss($sformatf("beyond: IRQ_STATUS is 0x%02h after a hold of 15 cycles at %0.1f ppm, expected output_error alone",
+                           status, ppm));
+        end
+        reg_write(REG_IRQ_STATUS, 32'h1F);
+
+        // overflow
+        stop_vid(BEYOND_STOP_SAMPLE, BEYOND_STOP_PERIODS, 0);
+        stop_edge = source.edge_count;
+        while (source.edge_count < source.capture_edge(BEYOND_STOP_SAMPLE + 1000)) begin
+            @(posedge vid_clk);
+        end
+        reg_read(REG_IRQ_STATUS, status);
+        $display("drift beyond: IRQ_STATUS 0x%02h after the vid_clk stop", status);
+        if ((status & (IRQ_INPUT_OVERFLOW | IRQ_OUTPUT_ERROR)) != IRQ_OUTPUT_ERROR) begin
+            miss($sformatf("beyond: IRQ_STATUS is 0x%02h after a vid_clk stop at the latency of the restart, expected output_error alone",
+                           status));
+        end
+
+        while (source.edge_count < source.capture_edge(BEYOND_LAST_SAMPLE) + 1) begin
+            @(negedge vid_clk);
+        end
+        vid_running = 0;
+        monitor.disarm();
+        last_edge = monitor.edge_count;
+        wait_core(400);
+        monitor.silent = 0;
+        hold_train_id++;
+        report_drift("beyond");
+        $display("drift beyond: %0d irq rises, first at vid_clk edge %0d", irq_events, first_irq_edge);
+        watch_irq = 0;
+
+        // 43 up to the underflow, then 0 until the restart
+        dry_edge = first_mismatch(monitor.input_edge0 + DRIFT_LATENCY - MODEL_DELAY, last_edge, DRIFT_LATENCY);
+        if (dry_edge < 0 || dry_edge < hold_edge - BEYOND_ERROR_WINDOW || dry_edge > hold_edge + BEYOND_ERROR_WINDOW) begin
+            miss($sformatf("beyond: the output at a latency of %0d first differs at vid_clk edge %0d, where an underflow was expected near the hold at edge %0d",
+                           DRIFT_LATENCY, dry_edge, hold_edge));
+            return;
+        end
+        restart_edge = first_nonzero(dry_edge, last_edge);
+        $display("drift beyond: output 0 from vid_clk edge %0d, %0d edges after the hold, for %0d edges",
+                 dry_edge, dry_edge - hold_edge, restart_edge - dry_edge);
+        if (restart_edge < 0 || restart_edge >= stop_edge) begin
+            miss($sformatf("beyond: no output restart between the underflow at edge %0d and the vid_clk stop at edge %0d",
+                           dry_edge, stop_edge));
+            return;
+        end
+
+        // the restart's latency, then every sample at it up to the overflow
+        fit_offset(restart_edge, restart_edge + 2000, best, best_mismatches);
+        $display("drift beyond: the output restarts at vid_clk edge %0d with a latency of %0d (%0d mismatches over 2000 samples)",
+                 restart_edge, best + MODEL_DELAY, best_mismatches);
+        if (best + MODEL_DELAY != BEYOND_RESTART_LATENCY) begin
+            miss($sformatf("beyond: the output restarts at a latency of %0d, against %0d", best + MODEL_DELAY,
+                           BEYOND_RESTART_LATENCY));
+            return;
+        end
+        overflow_edge = first_mismatch(restart_edge, last_edge, BEYOND_RESTART_LATENCY);
+        if (overflow_edge < 0 || overflow_edge < stop_edge || overflow_edge > stop_edge + BEYOND_ERROR_WINDOW) begin
+            miss($sformatf("beyond: the output at a latency of %0d first differs at vid_clk edge %0d, where an overflow was expected after the stop at edge %0d",
+                           BEYOND_RESTART_LATENCY, overflow_edge, stop_edge));
+            return;
+        end
+        second_restart_edge = first_nonzero(overflow_edge, last_edge);
+        $display("drift beyond: output 0 from vid_clk edge %0d, %0d edges after the stop, for %0d edges",
+                 overflow_edge, overflow_edge - stop_edge, second_restart_edge - overflow_edge);
+        if (second_restart_edge < 0) begin
+            miss("beyond: no output restart after the overflow");
+            return;
+        end
+
+        // 43 again after the flush, to the end
+        fit_offset(second_restart_edge, second_restart_edge + 2000, best, best_mismatches);
+        $display("drift beyond: the output restarts at vid_clk edge %0d with a latency of %0d", second_restart_edge,
+                 best + MODEL_DELAY);
+        if (best + MODEL_DELAY != DRIFT_LATENCY) begin
+            miss($sformatf("beyond: the output restarts at a latency of %0d after the flush, against %0d",
+                           best + MODEL_DELAY, DRIFT_LATENCY));
+            return;
+        end
+        best = first_mismatch(second_restart_edge, last_edge, DRIFT_LATENCY);
+        if (best >= 0) begin
+            miss($sformatf("beyond: output sample at vid_clk edge %0d differs after the restart at a latency of %0d",
+                           best, DRIFT_LATENCY));
+        end
+        $display("drift beyond: samples compared %0d at 43, %0d at 46, %0d at 43 after the flush",
+                 dry_edge - (monitor.input_edge0 + DRIFT_LATENCY - MODEL_DELAY), overflow_edge - restart_edge, last_edge - second_restart_edge + 1);
+    endtask
+
+    // A vector set under the drift schedule of the plusargs: with +holds, core_clk holds
+    // throughout, with +stops=N, N vid_clk stops spread over the set, with +last_sample=N, only
+    // that part.
+    task automatic run_drift_trial();
         string set;
         int last_sample;
         int stops;
