@@ -1103,6 +1103,74 @@ module dragonet_tb;
         check_image("after window accesses");
 
         run_interrupts(control);
+        spi_random_timing();
+    endtask
+
+    // spi frames at random rates and phases under drift
+
+    localparam int SPI_RANDOM_ACCESSES = 40;
+    localparam real SPI_SLOWEST_NS = 400.0;
+    localparam int PHASE_BINS = 8;
+
+    realtime last_core_rise;
+    int frame_phase_bins[PHASE_BINS];
+
+    always @(posedge core_clk) begin
+        last_core_rise = $realtime;
+    end
+
+    always @(negedge spi_cs_n) begin
+        frame_phase_bins[int'(($realtime - last_core_rise) / core_period_ns * PHASE_BINS) % PHASE_BINS]++;
+    end
+
+    task automatic spi_random_timing();
+        int r;
+        int word;
+        int empty_bins;
+        int frames_before;
+        logic [31:0] data;
+        string counts;
+        set_core_offset(-DRIFT_TOLERANCE_PPM);
+        print_drift_schedule("spi");
+        write_image(register_index(REG_CONTROL), CTRL_NCO_ENABLE | CTRL_FREEZE);
+        foreach (frame_phase_bins[i]) begin
+            frame_phase_bins[i] = 0;
+        end
+        frames_before = spi.frames;
+        spi.fastest_ns = 100.0;
+        spi.slowest_ns = SPI_SLOWEST_NS;
+        spi.random_timing = 1;
+        for (int i = 0; i < SPI_RANDOM_ACCESSES; i++) begin
+            do begin
+                r = $urandom_range(1, REGISTER_COUNT - 1);
+            end while (REGISTER_WRITABLE[r] == 0 || REGISTER_ADDRESS[r] == REG_CONTROL);
+            data = $urandom();
+            write_image(r, data);
+            reg_expect(REGISTER_ADDRESS[r], register_image[r],
+                       $sformatf("register 0x%03h read after a write at random spi_clk rates", REGISTER_ADDRESS[r]));
+            word = $urandom_range(0, 2 * taps - 1);
+            reg_write(WIN_COEF + word, coefficient_pattern(i));
+            reg_expect(WIN_COEF + word, sign_extend24(coefficient_pattern(i)),
+                       $sformatf("coefficient word %0d at random spi_clk rates", word));
+        end
+        reg_expect(REG_CONTROL, CTRL_NCO_ENABLE | CTRL_FREEZE, "CONTROL after the frames at random spi_clk rates");
+        spi.random_timing = 0;
+        spi.period_ns = 100.0;
+        spi.gap_ns = 100.0;
+
+        empty_bins = 0;
+        counts = "";
+        foreach (frame_phase_bins[i]) begin
+            counts = {counts, $sformatf(" %0d", frame_phase_bins[i])};
+            if (frame_phase_bins[i] == 0) begin
+                empty_bins++;
+            end
+        end
+        $display("spi: %0d frames at spi_clk periods of 100 to %0.0f ns, frame starts in each eighth of a core_clk period:%s",
+                 spi.frames - frames_before, SPI_SLOWEST_NS, counts);
+        if (empty_bins > 0) begin
+            miss($sformatf("no frame started in %0d of the %0d phase bins of core_clk", empty_bins, PHASE_BINS));
+        end
     endtask
 
     function automatic logic [23:0] coefficient_pattern(input int i);
