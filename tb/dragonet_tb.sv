@@ -1461,6 +1461,69 @@ module dragonet_tb;
             reg_expect(REG_CONTROL, 32'h42, "CONTROL after a soft reset");
             check_restart_latency(reference, $sformatf("after a soft %s reset at phase %0d", kind, j % 5));
         end
+
+        reset_drift_pass(-DRIFT_TOLERANCE_PPM, 0, reference);
+        reset_drift_pass(DRIFT_TOLERANCE_PPM, 1, reference);
+    endtask
+
+    // Each reset released at a phase spread over the vid_clk period under an offset, the slow
+    // pass at the even fifths and the fast one at the odd fifths, with an access in the first
+    // frame after it.
+    localparam int RESET_PHASES = 5;
+
+    task automatic wait_reset_phase(input int i);
+        @(posedge vid_clk);
+        #((i + 0.001 * $urandom_range(0, 999)) * vid_period_ns / RESET_PHASES);
+    endtask
+
+    task automatic reset_drift_pass(input real ppm, input int first_phase, input int reference);
+        string when;
+        logic [31:0] command;
+        set_core_offset(ppm);
+        vid_running = 0;
+        move_vid_phase();
+        print_drift_schedule("reset_sweep");
+        #(2.0 * vid_period_ns);
+        vid_running = 1;
+        for (int i = first_phase; i < RESET_PHASES; i += 2) begin
+            when = $sformatf("at %0.0f ppm, phase %0d of %0d", ppm, i, RESET_PHASES);
+
+            // rst_n
+            reg_write(REG_SCRATCH, 32'h5D00_0000 | i);
+            @(posedge vid_clk);
+            rst_n = 1'b0;
+            #(200.0);
+            wait_reset_phase(i);
+            rst_n = 1'b1;
+            reg_expect(REG_ID, id_value, {"ID in the first frame after rst_n ", when});
+            reg_expect(REG_SCRATCH, 0, {"SCRATCH after rst_n ", when});
+            reg_expect(REG_CONTROL, 32'h42, {"CONTROL after rst_n ", when});
+            check_restart_latency(reference, {"after rst_n ", when});
+
+            // soft resets alone and together, with the canceller off so that the kept
+            // coefficient leaves the sync edges in place
+            reg_write(REG_CONTROL, CTRL_NCO_ENABLE);
+            reg_write(WIN_COEF + 5, 24'h2468AC);
+            for (int kind = 0; kind < 3; kind++) begin
+                command = kind == 0 ? CTRL_SOFT_RESET_VIDEO : kind == 1 ? CTRL_SOFT_RESET_PIPELINE
+                                    : CTRL_SOFT_RESET_VIDEO | CTRL_SOFT_RESET_PIPELINE;
+                reg_write(REG_SCRATCH, 32'h5D10_0000 | (kind << 8) | i);
+                wait_reset_phase(i);
+                reg_write(REG_CONTROL, CTRL_NCO_ENABLE | command);
+                reg_expect(WIN_COEF + 5, 32'h0024_68AC, $sformatf("coefficient in the first frame after soft reset 0x%03h %s", command, when));
+                reg_expect(REG_CONTROL, CTRL_NCO_ENABLE, $sformatf("CONTROL after soft reset 0x%03h %s", command, when));
+                reg_expect(REG_SCRATCH, 32'h5D10_0000 | (kind << 8) | i, $sformatf("SCRATCH after soft reset 0x%03h %s", command, when));
+                check_restart_latency(reference, $sformatf("after soft reset 0x%03h %s", command, when));
+            end
+
+            // spi_cs_n high for one spi_clk period in mid-frame
+            wait_reset_phase(i);
+            spi.cut(1'b1, REG_SCRATCH, 32'h0BAD_5D00 | i, 30);
+            reg_write(REG_SCRATCH, 32'h5D20_0000 | i);
+            reg_expect(REG_SCRATCH, 32'h5D20_0000 | i, {"SCRATCH written in the frame after a cut one ", when});
+        end
+        reg_write(WIN_COEF + 5, 0);
+        reg_write(REG_CONTROL, 32'h42);
     endtask
 
     // drift runs
