@@ -21,6 +21,7 @@ module dragonet_tb;
     // With none of the drift plusargs, vid_clk runs at exactly five core_clk periods on one
     // edge schedule. Otherwise each clock keeps its own period and a start phase drawn from
     // the seed, so the phase between them moves through every value.
+    localparam real DRIFT_TOLERANCE_PPM = 10000.0;
     real core_period_ns = 7.407;
     real vid_period_ns;
     real vid_phase_ns = 2.9;
@@ -1706,7 +1707,6 @@ module dragonet_tb;
     endtask
 
     // the workload set's first samples, in passes at the specified tolerance and at the design's limit
-    localparam real DRIFT_TOLERANCE_PPM = 10000.0;
     localparam real DRIFT_LIMIT_PPM = -18000.0;
     localparam int DRIFT_SAMPLES = 24000;
     localparam int DRIFT_LIMIT_SAMPLES = 16000;
