@@ -641,3 +641,15 @@ before the clock tree. Area is the core's side and its utilization.
      - clean
      - 1,416 um, 72.9%
      - release-5.rst
+   * - drift-1
+     - fa3d059
+     - testbench on independent clocks, lossless to -18,000 ppm slow and +500,000 ppm fast with
+       the specified holds and stops. New runs starts and drift and drift passes in spi and
+       reset_sweep, with drift at seed 1 listed as failing (restart after a flush at 44, not 43)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - drift-1.rst
