@@ -173,6 +173,10 @@ stop are lossless and the run ends in ``BENCH FAIL``:
    MISS drift at 3273350.475 ns: beyond: IRQ_STATUS is 0x00 after a vid_clk stop at the latency of the restart, expected output_error alone
    MISS drift at 3455782.178 ns: beyond: the output at a latency of 43 first differs at vid_clk edge -1, where an underflow was expected near the hold at edge 72027
 
+The count of SPI frame starts was seen to fail as well. A copy of ``spi`` (not kept) whose random
+frames all ran at 100 ns and started at a core_clk edge ended with
+``MISS spi at 5791917.787 ns: no frame started in 6 of the 8 phase bins of core_clk``.
+
 Restart after the flush
 -----------------------
 
@@ -209,7 +213,6 @@ Not run or not checked
 ----------------------
 
 * The gate-level and mutant checks of the sign-off command were not run with the new runs.
-* The phase count of the random SPI frames was not seen to fail on a bad input.
 * No drift pass runs a reference round, a solve or the PAL set.
 * A simulation without delays does not model a synchronizer's metastability or the cycle in
   which a pointer synchronizer takes a word when the edges fall close together.
