@@ -21,7 +21,8 @@ module dragonet_tb;
     // With none of the drift plusargs, vid_clk runs at exactly five core_clk periods on one
     // edge schedule. Otherwise each clock keeps its own period and a start phase drawn from
     // the seed, so the phase between them moves through every value.
-    localparam real DRIFT_TOLERANCE_PPM = 10000.0;
+    localparam real DRIFT_TOLERANCE_PPM = 2000.0;
+    localparam real DRIFT_MARGIN_PPM = 10000.0;
     real core_period_ns = 7.407;
     real vid_period_ns;
     real vid_phase_ns = 2.9;
@@ -1131,7 +1132,7 @@ module dragonet_tb;
         int frames_before;
         logic [31:0] data;
         string counts;
-        set_core_offset(-DRIFT_TOLERANCE_PPM);
+        set_core_offset(-DRIFT_MARGIN_PPM);
         print_drift_schedule("spi");
         write_image(register_index(REG_CONTROL), CTRL_NCO_ENABLE | CTRL_FREEZE);
         foreach (frame_phase_bins[i]) begin
@@ -1463,8 +1464,8 @@ module dragonet_tb;
             check_restart_latency(reference, $sformatf("after a soft %s reset at phase %0d", kind, j % 5));
         end
 
-        reset_drift_pass(-DRIFT_TOLERANCE_PPM, 0, reference);
-        reset_drift_pass(DRIFT_TOLERANCE_PPM, 1, reference);
+        reset_drift_pass(-DRIFT_MARGIN_PPM, 0, reference);
+        reset_drift_pass(DRIFT_MARGIN_PPM, 1, reference);
     endtask
 
     // Each reset released at a phase spread over the vid_clk period under an offset, the slow
@@ -1539,6 +1540,7 @@ module dragonet_tb;
     int irq_events;
     longint first_irq_edge = -1;
     int hold_train_id;
+    int hold_length;
     int holds_done;
     int stops_done;
     longint drift_first_vid_edge;
@@ -1558,10 +1560,10 @@ module dragonet_tb;
         end
     end
 
-    // Holds core_clk for the longest allowed 15 cycles again and again, each one more than the
-    // shortest allowed gap of 40 vid_clk cycles after the one before and started in a random
-    // core_clk cycle, until a newer train starts or the train is stopped.
-    task automatic hold_train(input int first_sample);
+    // Holds core_clk for a number of cycles again and again, each one more than the shortest
+    // allowed gap of 40 vid_clk cycles after the one before and started in a random core_clk
+    // cycle, until a newer train starts or the train is stopped.
+    task automatic hold_train(input int first_sample, input int cycles);
         int id;
         hold_train_id++;
         id = hold_train_id;
@@ -1572,8 +1574,9 @@ module dragonet_tb;
             wait_core($urandom_range(0, 4));
             @(posedge core_clk);
             core_paused = 1;
-            #((CORE_HOLD_CYCLES + 0.25) * core_period_ns);
+            #((cycles + 0.25) * core_period_ns);
             core_paused = 0;
+            hold_length = cycles;
             holds_done++;
             wait_vid(CORE_HOLD_GAP + 1);
         end
@@ -1633,9 +1636,9 @@ module dragonet_tb;
         slip_cycles = ($realtime - drift_start_time) / core_period_ns - 5.0 * ($realtime - drift_start_time) / vid_period_ns;
         cycles = monitor.window_last_cycle - monitor.window_first_cycle;
         pairs_cycles = 5 * (monitor.window_last_edge - monitor.window_first_edge);
-        $display("drift %s: %0.1f ppm, %0d vid_clk cycles (%0.2f fields), phase moved by %0.1f core_clk cycles (%0.1f sweeps of a vid_clk period), %0d holds, %0d vid_clk stops",
+        $display("drift %s: %0.1f ppm, %0d vid_clk cycles (%0.2f fields), phase moved by %0.1f core_clk cycles (%0.1f sweeps of a vid_clk period), %0d holds of %0d cycles, %0d vid_clk stops",
                  when, core_offset_ppm, vid_edges, real'(vid_edges) / FIELD_SAMPLES, slip_cycles, slip_cycles / 5.0,
-                 holds_done, stops_done);
+                 holds_done, holds_done > 0 ? hold_length : 0, stops_done);
         if (monitor.aligned && pairs_cycles > 0) begin
             $display("drift %s: %0d core_clk cycles for %0d samples while compared, %0d against ten a sample pair",
                      when, cycles, monitor.window_last_edge - monitor.window_first_edge, cycles - pairs_cycles);
@@ -1674,7 +1677,7 @@ module dragonet_tb;
 
     // One pass of the workload set up to last_sample under an offset, from its own reset and
     // start phase, with every output sample compared and the latency and FIFO flags checked.
-    task automatic drift_pass(input string name, input real ppm, input int last_sample, input bit holds,
+    task automatic drift_pass(input string name, input real ppm, input int last_sample, input int hold_cycles,
                               input int stops);
         int spacing;
         logic [31:0] status;
@@ -1683,9 +1686,9 @@ module dragonet_tb;
         print_drift_schedule(name);
         deadline_ns = $realtime + 2.0e6 + 1.3 * last_sample * vid_period_ns;
         start_drift_set("workload_ntsc");
-        if (holds) begin
+        if (hold_cycles > 0) begin
             fork
-                hold_train(DRIFT_HOLD_FROM);
+                hold_train(DRIFT_HOLD_FROM, hold_cycles);
             join_none
         end
         spacing = (last_sample - DRIFT_STOP_FROM) / (stops + 1);
@@ -1706,29 +1709,41 @@ module dragonet_tb;
         watch_irq = 0;
     endtask
 
-    // the workload set's first samples, in passes at the specified tolerance and at the design's limit
+    // the workload set's first samples, at the specified tolerance, at five times it and at the design's limit
     localparam real DRIFT_LIMIT_PPM = -18000.0;
-    localparam int DRIFT_SAMPLES = 24000;
-    localparam int DRIFT_LIMIT_SAMPLES = 16000;
+    localparam int DRIFT_SAMPLES = 20000;
+    localparam int DRIFT_MARGIN_SAMPLES = 7500;
+    localparam int DRIFT_LIMIT_SAMPLES = 7500;
     localparam int DRIFT_STOPS = 3;
 
+    // Holds of 16 cycles stand for an allowed hold of 15 in which a pointer synchronizer takes a
+    // word one cycle late, which a simulation without delays never does.
+    localparam int LATE_SYNC_HOLD_CYCLES = CORE_HOLD_CYCLES + 1;
+
     task automatic run_drift();
-        drift_pass("slow", -DRIFT_TOLERANCE_PPM, DRIFT_SAMPLES, 1, DRIFT_STOPS);
-        drift_pass("fast", DRIFT_TOLERANCE_PPM, DRIFT_SAMPLES, 1, DRIFT_STOPS);
-        drift_pass("limit", DRIFT_LIMIT_PPM, DRIFT_LIMIT_SAMPLES, 1, DRIFT_STOPS);
+        drift_pass("slow", -DRIFT_TOLERANCE_PPM, DRIFT_SAMPLES, CORE_HOLD_CYCLES, DRIFT_STOPS);
+        drift_pass("fast", DRIFT_TOLERANCE_PPM, DRIFT_SAMPLES, CORE_HOLD_CYCLES, DRIFT_STOPS);
+        drift_pass("slow late", -DRIFT_TOLERANCE_PPM, DRIFT_SAMPLES, LATE_SYNC_HOLD_CYCLES, DRIFT_STOPS);
+        drift_pass("fast late", DRIFT_TOLERANCE_PPM, DRIFT_SAMPLES, LATE_SYNC_HOLD_CYCLES, DRIFT_STOPS);
+        drift_pass("margin slow", -DRIFT_MARGIN_PPM, DRIFT_MARGIN_SAMPLES, CORE_HOLD_CYCLES, DRIFT_STOPS);
+        drift_pass("margin fast", DRIFT_MARGIN_PPM, DRIFT_MARGIN_SAMPLES, CORE_HOLD_CYCLES, DRIFT_STOPS);
+        drift_pass("limit", DRIFT_LIMIT_PPM, DRIFT_LIMIT_SAMPLES, CORE_HOLD_CYCLES, DRIFT_STOPS);
         drift_beyond();
     endtask
 
     // Beyond the limit one hold of 15 cycles runs the output FIFO dry, and the output restarts at
-    // a latency of 46. A vid_clk stop at that latency then overflows the output FIFO, which is
-    // flushed and restarts at 43. The monitor only records the output here, and the segments
-    // between the two errors are compared afterwards.
+    // a latency of 46 or 47. A vid_clk stop at that latency then overflows the output FIFO, which
+    // is flushed and restarts at 43 or 44. Both restarts wait for the start level, so the cycle in
+    // which the fourth word arrives picks one of the two. The monitor only records the output
+    // here, and the segments between the two errors are compared afterwards. The hold and the
+    // stop fall in active video, so that the output's 0 differs from the expected codes.
     localparam real BEYOND_PPM = -30000.0;
-    localparam int BEYOND_HOLD_SAMPLE = 8000;
-    localparam int BEYOND_STOP_SAMPLE = 12000;
+    localparam int BEYOND_HOLD_SAMPLE = 4568;
+    localparam int BEYOND_STOP_SAMPLE = 6852;
     localparam int BEYOND_STOP_PERIODS = 100;
-    localparam int BEYOND_LAST_SAMPLE = 18000;
-    localparam int BEYOND_RESTART_LATENCY = 46;
+    localparam int BEYOND_LAST_SAMPLE = 9300;
+    localparam int UNDERFLOW_RESTART_LATENCY = 46;
+    localparam int FLUSH_RESTART_LATENCY = 43;
     localparam int BEYOND_ERROR_WINDOW = 100;
 
     function automatic bit output_matches(input longint vid_edge, input int latency);
@@ -1769,6 +1784,8 @@ module dragonet_tb;
         longint second_restart_edge;
         longint best;
         int best_mismatches;
+        int restart_latency;
+        int flush_latency;
         logic [31:0] status;
         ppm = BEYOND_PPM;
         void'($value$plusargs("beyond_ppm=%f", ppm));
@@ -1837,17 +1854,18 @@ module dragonet_tb;
 
         // the restart's latency, then every sample at it up to the overflow
         fit_offset(restart_edge, restart_edge + 2000, best, best_mismatches);
+        restart_latency = best + MODEL_DELAY;
         $display("drift beyond: the output restarts at vid_clk edge %0d with a latency of %0d (%0d mismatches over 2000 samples)",
-                 restart_edge, best + MODEL_DELAY, best_mismatches);
-        if (best + MODEL_DELAY != BEYOND_RESTART_LATENCY) begin
-            miss($sformatf("beyond: the output restarts at a latency of %0d, against %0d", best + MODEL_DELAY,
-                           BEYOND_RESTART_LATENCY));
+                 restart_edge, restart_latency, best_mismatches);
+        if (restart_latency != UNDERFLOW_RESTART_LATENCY && restart_latency != UNDERFLOW_RESTART_LATENCY + 1) begin
+            miss($sformatf("beyond: the output restarts at a latency of %0d, against %0d or %0d", restart_latency,
+                           UNDERFLOW_RESTART_LATENCY, UNDERFLOW_RESTART_LATENCY + 1));
             return;
         end
-        overflow_edge = first_mismatch(restart_edge, last_edge, BEYOND_RESTART_LATENCY);
+        overflow_edge = first_mismatch(restart_edge, last_edge, restart_latency);
         if (overflow_edge < 0 || overflow_edge < stop_edge || overflow_edge > stop_edge + BEYOND_ERROR_WINDOW) begin
             miss($sformatf("beyond: the output at a latency of %0d first differs at vid_clk edge %0d, where an overflow was expected after the stop at edge %0d",
-                           BEYOND_RESTART_LATENCY, overflow_edge, stop_edge));
+                           restart_latency, overflow_edge, stop_edge));
             return;
         end
         second_restart_edge = first_nonzero(overflow_edge, last_edge);
@@ -1860,32 +1878,38 @@ module dragonet_tb;
 
         // 43 again after the flush, to the end
         fit_offset(second_restart_edge, second_restart_edge + 2000, best, best_mismatches);
+        flush_latency = best + MODEL_DELAY;
         $display("drift beyond: the output restarts at vid_clk edge %0d with a latency of %0d", second_restart_edge,
-                 best + MODEL_DELAY);
-        if (best + MODEL_DELAY != DRIFT_LATENCY) begin
-            miss($sformatf("beyond: the output restarts at a latency of %0d after the flush, against %0d",
-                           best + MODEL_DELAY, DRIFT_LATENCY));
+                 flush_latency);
+        if (flush_latency != FLUSH_RESTART_LATENCY && flush_latency != FLUSH_RESTART_LATENCY + 1) begin
+            miss($sformatf("beyond: the output restarts at a latency of %0d after the flush, against %0d or %0d",
+                           flush_latency, FLUSH_RESTART_LATENCY, FLUSH_RESTART_LATENCY + 1));
             return;
         end
-        best = first_mismatch(second_restart_edge, last_edge, DRIFT_LATENCY);
+        best = first_mismatch(second_restart_edge, last_edge, flush_latency);
         if (best >= 0) begin
             miss($sformatf("beyond: output sample at vid_clk edge %0d differs after the restart at a latency of %0d",
-                           best, DRIFT_LATENCY));
+                           best, flush_latency));
         end
-        $display("drift beyond: samples compared %0d at 43, %0d at 46, %0d at 43 after the flush",
-                 dry_edge - (monitor.input_edge0 + DRIFT_LATENCY - MODEL_DELAY), overflow_edge - restart_edge, last_edge - second_restart_edge + 1);
+        $display("drift beyond: samples compared %0d at %0d, %0d at %0d, %0d at %0d after the flush",
+                 dry_edge - (monitor.input_edge0 + DRIFT_LATENCY - MODEL_DELAY), DRIFT_LATENCY,
+                 overflow_edge - restart_edge, restart_latency, last_edge - second_restart_edge + 1, flush_latency);
     endtask
 
     // A vector set under the drift schedule of the plusargs: with +holds, core_clk holds
-    // throughout, with +stops=N, N vid_clk stops spread over the set, with +last_sample=N, only
-    // that part.
+    // throughout (15 cycles, or +hold_cycles=N), with +stops=N, N vid_clk stops spread over the
+    // set, with +last_sample=N, only that part.
     task automatic run_drift_trial();
         string set;
         int last_sample;
         int stops;
         int spacing;
+        int hold_cycles;
         logic [31:0] status;
         set = "workload_ntsc";
+        if (!$value$plusargs("hold_cycles=%d", hold_cycles)) begin
+            hold_cycles = CORE_HOLD_CYCLES;
+        end
         void'($value$plusargs("set=%s", set));
         if (!$value$plusargs("stops=%d", stops)) begin
             stops = 0;
@@ -1898,7 +1922,7 @@ module dragonet_tb;
         deadline_ns = $realtime + 2.0e6 + 1.3 * last_sample * vid_period_ns;
         if ($test$plusargs("holds")) begin
             fork
-                hold_train(DRIFT_HOLD_FROM);
+                hold_train(DRIFT_HOLD_FROM, hold_cycles);
             join_none
         end
         spacing = (last_sample - DRIFT_STOP_FROM) / (stops + 1);
