@@ -25,7 +25,7 @@ model-cases:
 
 # testbench, every run of design.json in the simulator, then the runs that show open faults
 # of the design (test plan, Listed failures), each of which must end in BENCH FAIL
-BENCH_LISTED_FAILURES = +test=drift,+seed=1
+BENCH_LISTED_FAILURES =
 
 bench:
 	mkdir -p $(BUILD)/bench

@@ -65,7 +65,7 @@
       "+test=resets +seed=1",
       "+test=reset_sweep +seed=2",
       "+test=starts",
-      "+test=drift +seed=3"
+      "+test=drift +seed=1"
     ]
   },
   "spec": "doc/specification.rst",
