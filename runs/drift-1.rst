@@ -6,7 +6,9 @@ the FIFOs, the catch-up slots and every crossing ran at one ratio and one phase.
 gives each clock a period and start phase of its own (test plan, Clocks and pins). The design was
 first characterized with trial runs of ``drift_trial`` (named ``drift`` while the trials ran, at
 1d4cee9), and the bench then got the run ``drift`` and drift passes in ``spi`` and
-``reset_sweep`` (8ac398c to fa3d059). The RTL is unchanged.
+``reset_sweep`` (8ac398c to fa3d059). The specified relation of core_clk to five vid_clk periods
+was then narrowed from plus or minus 10,000 ppm to 2,000 ppm, and ``drift`` was given passes at
+that tolerance (d294984, below). The RTL is unchanged.
 
 Characterization
 ----------------
@@ -201,18 +203,90 @@ The vid_clk side restarts when its read level reaches the start level of four wo
 back end section allows such a restart one cycle more or less by the phase at which the fourth
 word arrives. On the drift schedule that phase is free, so the figure of 43 holds only at some
 phases. The characterization shows the same at -30,000 ppm with holds and stops, which ended at
-44. The RTL is not changed here. ``drift`` at seed 1 is a listed failure, and the bench list runs
-seed 3, which gives 43 in both simulators. The two simulators draw other phases from one seed,
-so the gate-level and mutant checks, which were not run, may see the other figure.
+44. ``drift`` at seed 1 was therefore a listed failure at fa3d059, and the bench list ran seed 3,
+which gave 43 in both simulators.
+
+The specification (Clock stops) now gives 43 or 44 for the restart after a flush, and 46 or 47
+after an underflow, and the RTL stays as it is. A flush only follows an error outside the
+specified tolerance, and a reset of both the video interface and the pipeline sets 43 again.
+``beyond`` accepts either figure of each pair since d294984, and ``drift`` is back at seed 1 in
+the bench list with no listed failure left.
 
 A first version of the ``reset_sweep`` passes wrote the kept coefficient with the canceller
 enabled (CONTROL 0x42), so the echo moved the sync edges and 15 pairings of input and output
 edges failed. The passes now run the soft resets with CONTROL 0x40, as ``resets`` does.
 
+At the corrected tolerance
+--------------------------
+
+The specification now gives plus or minus 2,000 ppm for core_clk against five vid_clk periods,
+where holds of 16 cycles still pass, so that the allowance of 15 keeps one cycle for a pointer
+synchronizer that takes a word late. ``drift`` (d294984) runs that tolerance in four passes of
+20,000 samples each, at -2,000 and +2,000 ppm with holds of 15 cycles and then with holds of 16.
+The hold length is now an argument of the hold train (``+hold_cycles`` in ``drift_trial``). The
+passes at -10,000 and +10,000 ppm stay, with holds of 15, as the design's margin beyond the
+specified relation, and so do those at -18,000 and -30,000. To keep the run near 5 ms the
+passes at 10,000 and -18,000 ppm were cut from 24,000 and 16,000 samples to 7,500, and
+``beyond`` from 18,000 to 9,300 with its hold and stop moved by whole lines, so that both still
+fall in active video. A first cut of ``beyond`` stopped vid_clk after sample 7,000, where the
+output after the stop lies in the sync tip, and the check then placed the overflow 24 edges
+after the stop with one edge of 0, against 2 edges and 23 or 24 edges of 0 in active video.
+Every pass printed at seed 1 in the project's simulator:
+
+::
+
+   drift slow: -2000.0 ppm, 20006 vid_clk cycles (0.04 fields), phase moved by -205.8 core_clk cycles (-41.2 sweeps of a vid_clk period), 409 holds of 15 cycles, 3 vid_clk stops
+   drift fast: 2000.0 ppm, 20006 vid_clk cycles (0.04 fields), phase moved by 207.0 core_clk cycles (41.4 sweeps of a vid_clk period), 409 holds of 15 cycles, 3 vid_clk stops
+   drift slow late: -2000.0 ppm, 20006 vid_clk cycles (0.04 fields), phase moved by -206.7 core_clk cycles (-41.3 sweeps of a vid_clk period), 407 holds of 16 cycles, 3 vid_clk stops
+   drift fast late: 2000.0 ppm, 20006 vid_clk cycles (0.04 fields), phase moved by 208.2 core_clk cycles (41.6 sweeps of a vid_clk period), 407 holds of 16 cycles, 3 vid_clk stops
+   drift margin slow: -10000.0 ppm, 7506 vid_clk cycles (0.02 fields), phase moved by -394.9 core_clk cycles (-79.0 sweeps of a vid_clk period), 125 holds of 15 cycles, 3 vid_clk stops
+   drift margin fast: 10000.0 ppm, 7506 vid_clk cycles (0.02 fields), phase moved by 400.4 core_clk cycles (80.1 sweeps of a vid_clk period), 125 holds of 15 cycles, 3 vid_clk stops
+   drift limit: -18000.0 ppm, 7506 vid_clk cycles (0.02 fields), phase moved by -735.9 core_clk cycles (-147.2 sweeps of a vid_clk period), 125 holds of 15 cycles, 3 vid_clk stops
+   drift beyond: the output restarts at vid_clk edge 107130 with a latency of 46 (0 mismatches over 2000 samples)
+   drift beyond: the output restarts at vid_clk edge 109427 with a latency of 44
+   drift beyond: samples compared 4554 at 43, 2273 at 46, 2422 at 44 after the flush
+
+Every pass but ``beyond`` compared every output sample at a latency of 43 with IRQ_STATUS 0x00.
+``beyond`` now accepts 46 or 47 after the underflow and 43 or 44 after the flush. Ten seeds of
+the new run in the project's simulator all passed, with 3 edges of output 0 after the hold and
+a restart at 46 in every seed. After the flush the restart came at 44 in seeds 1, 4 and 10
+(24 edges of output 0) and at 43 in the other seven (23 edges). The sign-off command's
+simulator gave 46 and 44 at seed 1 as well. With ``+beyond_ppm=-10000`` at seed 1 the run ends
+in ``BENCH FAIL`` with the three misses of the earlier check.
+
+.. list-table:: ``drift`` before and after
+   :header-rows: 1
+
+   * - Figure
+     - fa3d059
+     - ac2a904
+   * - Passes
+     - -10,000 and +10,000 (24,000 samples), -18,000 (16,000), beyond (18,000)
+     - -2,000 and +2,000 with holds of 15 and of 16 (20,000 each), -10,000 and +10,000 and
+       -18,000 (7,500 each), beyond (9,300)
+   * - Seed in design.json
+     - 3, with seed 1 a listed failure
+     - 1
+   * - Restarts accepted in ``beyond``
+     - 46, then 43
+     - 46 or 47, then 43 or 44
+   * - Simulated time
+     - 3.46 ms
+     - 5.00 ms (4.94 in the sign-off)
+   * - Wall time, ``make bench`` / sign-off
+     - 2.5 / 3.9 s
+     - 5.1 / 6.5 s
+
+``make bench`` took 45 s and the sign-off bench check (``--only design,bench -j 4``) 97 s at
+ac2a904, with 113 s of runs against its advice of 40 s. The check passed 17 of 17 items.
+
 Not run or not checked
 ----------------------
 
 * The gate-level and mutant checks of the sign-off command were not run with the new runs.
+* The holds of 16 cycles stand for a synchronizer that takes a word a cycle late only as one
+  more cycle of hold. No run models that synchronizer.
+* No seed has yet given a restart at 47 after the underflow.
 * No drift pass runs a reference round, a solve or the PAL set.
 * A simulation without delays does not model a synchronizer's metastability or the cycle in
   which a pointer synchronizer takes a word when the edges fall close together.

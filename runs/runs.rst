@@ -645,7 +645,8 @@ before the clock tree. Area is the core's side and its utilization.
      - fa3d059
      - testbench on independent clocks, lossless to -18,000 ppm slow and +500,000 ppm fast with
        the specified holds and stops. New runs starts and drift and drift passes in spi and
-       reset_sweep, with drift at seed 1 listed as failing (restart after a flush at 44, not 43)
+       reset_sweep. At ac2a904 drift runs the specified 2,000 ppm with holds of 15 and 16
+       cycles and passes at seed 1, with a restart after a flush at 43 or 44
      - -
      - -
      - -
