@@ -92,6 +92,19 @@ SETS = {
         "echoes": [],
         "registers": {"ref_lms_enable": 1, "avg_fields_log2": 1, "mu_ref": 3},
     },
+    # The PAL counterpart of average_ntsc, run through the whole solve, so that every step of a
+    # solve with its fields turned by j**q is compared. The history file gives y of every
+    # canceller sample for the reads of the history window.
+    "solve_pal": {
+        "standard": "pal",
+        "fields": SOLVE_FIELDS,
+        "lines": AVERAGE_LINES,
+        "stop_after": "round",
+        "first_field": 4,
+        "echoes": [Echo(2, complex(0.1, -0.1))],
+        "registers": {"ref_lms_enable": 1, "avg_fields_log2": 1, "mu_ref": 3, "win_b": 100},
+        "history": True,
+    },
 }
 
 
@@ -145,6 +158,8 @@ def build(name, spec, out_dir):
     codes = source.samples(spec["fields"], lead=lead)[spec.get("first_sample", 0):]
     if spec.get("stop_after"):
         codes = codes[:average_end(Dragonet(settings, waveform=waveform), codes, spec["stop_after"])]
+    if spec.get("history"):
+        chip.start_trace()
     out, flags = chip.run(codes)
 
     write_words(out_dir / f"{name}_adc.hex", codes, 3)
@@ -161,6 +176,10 @@ def build(name, spec, out_dir):
         for i, q in chip.averager.average:
             words += [i & 0xFFFFFF, q & 0xFFFFFF]
         write_words(out_dir / f"{name}_average.hex", words, 6)
+    # y of every canceller sample since the pipeline reset, {q, i} as the history window reads it
+    if spec.get("history"):
+        words = [((int(y.imag) & 0xFFFF) << 16) | (int(y.real) & 0xFFFF) for y in chip.trace["y"]]
+        write_words(out_dir / f"{name}_history.hex", words, 8)
     summary = {
         "samples": len(codes),
         "outputs": len(out),
