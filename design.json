@@ -64,9 +64,9 @@
       "+test=spi +seed=1",
       "+test=resets +seed=1",
       "+test=reset_sweep +seed=2",
-      "+test=start_hold",
-      "+test=start_stop",
-      "+test=start_stop_hold"
+      "+test=start_clock_stops",
+      "+test=output_fifo",
+      "+test=solve_pal"
     ]
   },
   "spec": "doc/specification.rst",

@@ -471,6 +471,9 @@ module dragonet_tb;
             "start_hold": run_start_hold();
             "start_stop": run_start_stop(START_STOP_DRY_EDGE, 0);
             "start_stop_hold": run_start_stop(START_STOP_SHORT_EDGE, 1);
+            "output_fifo": run_output_fifo();
+            "solve_pal": run_solve_pal();
+            "start_clock_stops": run_start_clock_stops();
             default: miss($sformatf("unknown run %s", name));
         endcase
         finish_run();
@@ -1332,5 +1335,316 @@ module dragonet_tb;
             reg_expect(REG_CONTROL, 32'h42, "CONTROL after a soft reset");
             check_restart_latency(reference, $sformatf("after a soft %s reset at phase %0d", kind, j % 5));
         end
+    endtask
+
+    // The three runs of clock stops in the output's start, one after the other from rst_n, so
+    // that they take one entry of the run list.
+    task automatic run_start_clock_stops();
+        run_start_hold();
+        run_start_stop(START_STOP_DRY_EDGE, 0);
+        run_start_stop(START_STOP_SHORT_EDGE, 1);
+    endtask
+
+    // output FIFO run
+
+    // Every output word by the vid_clk edge that presents it, for runs in which the latency
+    // changes. The monitor is disarmed there, since it compares at one offset only.
+    logic [12:0] presented[longint];
+    bit recording;
+
+    initial begin : output_recorder
+        forever begin
+            @(negedge vid_clk);
+            if (recording) begin
+                presented[source.edge_count] = {vout_field, vout_vs, vout_hs, vout_data};
+            end
+        end
+    end
+
+    function automatic logic [12:0] expected_at(input longint vid_edge, input int latency);
+        longint n;
+        n = vid_edge - source.capture_edge(0) - (latency - MODEL_DELAY);
+        if (n < 0 || n >= monitor.expected_count) begin
+            return 'x;
+        end
+        return monitor.expected[n][12:0];
+    endfunction
+
+    function automatic longint sample_at(input longint vid_edge, input int latency);
+        return vid_edge - source.capture_edge(0) - (latency - MODEL_DELAY);
+    endfunction
+
+    // latency under which the words of the edges from first to last match best
+    function automatic int best_latency(input longint first, input longint last);
+        int best;
+        int best_count;
+        int count;
+        best = -1;
+        best_count = -1;
+        for (int latency = MODEL_DELAY; latency <= 80; latency++) begin
+            count = 0;
+            for (longint e = first; e <= last; e++) begin
+                if (presented.exists(e) && presented[e] === expected_at(e, latency)) begin
+                    count++;
+                end
+            end
+            if (count > best_count) begin
+                best = latency;
+                best_count = count;
+            end
+        end
+        return best;
+    endfunction
+
+    int segment_latency;
+    longint segment_restart;
+    longint segment_first_sample;
+    longint segment_last_old_sample;
+
+    // Checks the edges from first to last as one segment: the words of the old latency, then
+    // zeros while the output waits, then every word at one latency to the end. The old latency
+    // is -1 for the first segment, which starts with zeros only.
+    task automatic check_segment(input string name, input longint first, input longint last,
+                                 input int old_latency);
+        longint e;
+        longint last_old;
+        segment_latency = best_latency(last - 2000 > first ? last - 2000 : first, last);
+        e = last;
+        while (e >= first && presented.exists(e) && presented[e] === expected_at(e, segment_latency)) begin
+            e--;
+        end
+        segment_restart = e + 1;
+        segment_first_sample = sample_at(segment_restart, segment_latency);
+        last_old = first - 1;
+        for (longint k = first; k < segment_restart; k++) begin
+            if (!presented.exists(k)) begin
+                miss($sformatf("%s: no output word recorded at vid_clk edge %0d", name, k));
+            end
+            else if (old_latency >= 0 && k == last_old + 1 && presented[k] === expected_at(k, old_latency)) begin
+                last_old = k;
+            end
+            else if (presented[k] !== 13'd0) begin
+                miss($sformatf("%s: vid_clk edge %0d presents %s, neither the next sample at latency %0d nor 0 while the output waits",
+                               name, k, monitor.sample_text(presented[k]), old_latency));
+            end
+        end
+        segment_last_old_sample = sample_at(last_old, old_latency);
+        $display("%s: latency %0d from vid_clk edge %0d (sample %0d) to edge %0d, %0d words at latency %0d and %0d zeros before it",
+                 name, segment_latency, segment_restart, segment_first_sample, last, last_old - first + 1,
+                 old_latency, segment_restart - last_old - 1);
+        if (last - segment_restart < 1000) begin
+            miss($sformatf("%s: only %0d words match at one latency before edge %0d", name, last - segment_restart, last));
+        end
+    endtask
+
+    // A core_clk hold of 20 cycles runs the output FIFO dry, and the restart at the start level
+    // sets a latency of 47. A vid_clk stop then leaves 18 or 19 words for a FIFO of 16, so the
+    // core side finds it full, flushes it and restarts at 43. Each event is met twice, the
+    // stops after samples of both parities.
+    localparam int UNDERFLOW_HOLD_CYCLES = 20;
+    localparam int UNDERFLOW_LATENCY = 47;
+    localparam int FLUSH_LATENCY = 43;
+    localparam int FIFO_EVENTS = 4;
+    localparam int FIFO_EVENT_SAMPLE[FIFO_EVENTS] = '{4000, 10000, 16000, 22001};
+    localparam int FIFO_RUN_LAST_SAMPLE = 28000;
+
+    task automatic expect_output_error(input string when);
+        expect_irq_status(IRQ_INPUT_OVERFLOW | IRQ_OUTPUT_ERROR, IRQ_OUTPUT_ERROR, when);
+        if (irq !== 1'b1) begin
+            miss($sformatf("irq is %b with output_error pending and enabled %s", irq, when));
+        end
+        reg_write(REG_IRQ_STATUS, IRQ_OUTPUT_ERROR);
+        expect_irq(1'b0, $sformatf("after clearing output_error %s", when));
+    endtask
+
+    task automatic run_output_fifo();
+        longint edges[$];
+        int sample;
+        deadline_ns = 8.0e6;
+        start_vector_set("windows");
+        monitor.disarm();
+        recording = 1;
+        edges.push_back(source.edge_count + 1);
+        reg_write(REG_IRQ_ENABLE, IRQ_OUTPUT_ERROR | IRQ_INPUT_OVERFLOW);
+
+        for (int k = 0; k < FIFO_EVENTS; k++) begin
+            sample = FIFO_EVENT_SAMPLE[k];
+            if (k % 2 == 0) begin
+                hold_core(sample, 0, UNDERFLOW_HOLD_CYCLES);
+            end
+            else begin
+                stop_vid(sample, 100, 0);
+            end
+            edges.push_back(source.capture_edge(sample));
+            wait_vid(100);
+            expect_output_error($sformatf("after %s at sample %0d", k % 2 ? "a vid_clk stop" : "a core_clk hold", sample));
+        end
+
+        while (source.edge_count < source.capture_edge(FIFO_RUN_LAST_SAMPLE) + 1) begin
+            @(negedge vid_clk);
+        end
+        vid_running = 0;
+        wait_core(400);
+        recording = 0;
+        edges.push_back(source.capture_edge(FIFO_RUN_LAST_SAMPLE) - FLUSH_LATENCY + 1);
+
+        // every word between the events, at the latency that each restart sets
+        check_segment("start", edges[0], edges[1], -1);
+        if (segment_latency != FLUSH_LATENCY || segment_first_sample > 0) begin
+            miss($sformatf("the output starts at a latency of %0d with sample %0d, expected %0d from sample 0",
+                           segment_latency, segment_first_sample, FLUSH_LATENCY));
+        end
+        for (int k = 0; k < FIFO_EVENTS; k++) begin
+            check_segment($sformatf("%s at sample %0d", k % 2 ? "vid_clk stop" : "core_clk hold", FIFO_EVENT_SAMPLE[k]),
+                          edges[k + 1], edges[k + 2], segment_latency);
+            if (k % 2 == 0 && segment_first_sample != segment_last_old_sample + 1) begin
+                miss($sformatf("the output goes on with sample %0d after sample %0d across the underflow",
+                               segment_first_sample, segment_last_old_sample));
+            end
+            if (k % 2 == 1 && segment_first_sample <= segment_last_old_sample) begin
+                miss($sformatf("the output repeats from sample %0d after sample %0d across the flush",
+                               segment_first_sample, segment_last_old_sample));
+            end
+            if (k % 2 == 0 && segment_latency != UNDERFLOW_LATENCY) begin
+                miss($sformatf("the restart after the underflow at sample %0d set a latency of %0d, expected %0d",
+                               FIFO_EVENT_SAMPLE[k], segment_latency, UNDERFLOW_LATENCY));
+            end
+            if (k % 2 == 1 && segment_latency != FLUSH_LATENCY) begin
+                miss($sformatf("the restart after the flush at sample %0d set a latency of %0d, expected %0d",
+                               FIFO_EVENT_SAMPLE[k], segment_latency, FLUSH_LATENCY));
+            end
+        end
+        expect_irq_status(IRQ_INPUT_OVERFLOW | IRQ_OUTPUT_ERROR, 0, "at the end of the output FIFO run");
+    endtask
+
+    // history window
+
+    logic [31:0] history_words[];
+    int history_count;
+
+    task automatic load_history(input string set);
+        logic [31:0] words[1 << 19];
+        for (int i = 0; i < (1 << 19); i++) begin
+            words[i] = 'x;
+        end
+        $readmemh(vector_path(set, "history"), words);
+        history_count = 0;
+        while (history_count < (1 << 19) && !$isunknown(words[history_count])) begin
+            history_count++;
+        end
+        history_words = new[history_count];
+        for (int i = 0; i < history_count; i++) begin
+            history_words[i] = words[i];
+        end
+        if (history_count == 0) begin
+            miss($sformatf("no history words read from %s", vector_path(set, "history")));
+        end
+    endtask
+
+    // y[j] is in the history from the capture of input sample 2 j + HISTORY_LAG on, at the
+    // core_clk phase of every read of the trial that set this value
+    localparam int HISTORY_LAG = 18;
+
+    function automatic int written_index(input longint vid_edge);
+        return int'((vid_edge - source.capture_edge(0) - HISTORY_LAG) / 2);
+    endfunction
+
+    int history_reads;
+    int history_recent;
+    int history_near;
+    bit history_stop;
+
+    // A read is served between bit 15 of its frame and the first data bit, and returns the
+    // latest y[j] with j mod 1024 at the location as the bank holds it in the serving cycle.
+    // The bench takes the edges of those two bits, widened by one sample each way, so a word
+    // may hold one of two indices only for a location that is written during the read.
+    task automatic check_history_read(input int location, input longint request_edge,
+                                      input longint data_edge, input logic [31:0] value);
+        int first;
+        int last;
+        int candidates;
+        bit matched;
+        bit recent;
+        first = written_index(request_edge) - 1;
+        last = written_index(data_edge) + 1;
+        candidates = 0;
+        matched = 0;
+        for (int j = last; j > first - 1024; j--) begin
+            if ((j & 1023) == location && j >= 0 && j < history_count) begin
+                candidates++;
+                if (value === history_words[j]) begin
+                    matched = 1;
+                    recent = j > first;
+                end
+            end
+        end
+        history_reads++;
+        if (candidates > 1) begin
+            history_near++;
+            history_recent += int'(matched && recent);
+        end
+        if (!matched) begin
+            miss($sformatf("history location %0d reads 0x%08h between samples %0d and %0d, the model has 0x%08h at sample %0d",
+                           location, value, first, last, history_words[last - ((last - location) & 1023)],
+                           last - ((last - location) & 1023)));
+        end
+    endtask
+
+    // Reads at every core_clk cycle of a sample pair and on every bank, so that some requests
+    // meet a canceller read or the write of their bank. Three in four go through the locations
+    // in turn, and the fourth aims at the location being written.
+    task automatic read_history_while_playing(input int last_sample);
+        logic [31:0] value;
+        int location;
+        int next;
+        longint request_edge;
+        longint data_edge;
+        next = 0;
+        for (int r = 0; !history_stop; r++) begin
+            wait_vid(1 + r % 7);
+            #((r % 5) * core_period_ns);
+            if (source.edge_count > source.capture_edge(last_sample)) begin
+                break;
+            end
+            if (r % 4 == 3) begin
+                location = (written_index(source.edge_count) + 21 + (r / 4) % 9 - 5) & 1023;
+            end
+            else begin
+                location = next;
+                next = (next + 1) & 1023;
+            end
+            fork
+                reg_read(WIN_HISTORY + location, value);
+                begin
+                    wait (spi.in_frame && spi.bit_index == 15);
+                    request_edge = source.edge_count;
+                    wait (spi.in_frame && spi.bit_index == 24);
+                    data_edge = source.edge_count;
+                end
+            join
+            check_history_read(location, request_edge, data_edge, value);
+        end
+    endtask
+
+    localparam int HISTORY_FIRST_SAMPLE = 2200;
+    localparam int HISTORY_END_MARGIN = 2000;
+
+    // PAL solve to its end, with the history window read throughout
+    task automatic run_solve_pal();
+        deadline_ns = 3.0e7;
+        load_history("solve_pal");
+        start_vector_set("solve_pal");
+        while (source.edge_count < source.capture_edge(HISTORY_FIRST_SAMPLE)) begin
+            @(posedge vid_clk);
+        end
+        read_history_while_playing(source.sample_count - HISTORY_END_MARGIN);
+        $display("history reads: %0d, %0d of them while their location was written, %0d of those returned the new sample",
+                 history_reads, history_near, history_recent);
+        if (history_reads < 1024 || history_near == 0 || history_recent == 0 || history_recent == history_near) begin
+            miss("the history reads did not cover every location and both outcomes of a read that meets the write");
+        end
+        finish_vector_set("solve_pal", 0);
+        check_average("solve_pal", 8);
+        expect_irq_status(IRQ_REF_DONE, IRQ_REF_DONE, "after the reference round");
     endtask
 endmodule
