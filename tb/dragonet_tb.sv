@@ -1428,10 +1428,10 @@ module dragonet_tb;
                                name, k, monitor.sample_text(presented[k]), old_latency));
             end
         end
-        segment_last_old_sample = sample_at(last_old, old_latency);
-        $display("%s: latency %0d from vid_clk edge %0d (sample %0d) to edge %0d, %0d words at latency %0d and %0d zeros before it",
+        segment_last_old_sample = old_latency < 0 ? -1 : sample_at(last_old, old_latency);
+        $display("%s: latency %0d from vid_clk edge %0d (sample %0d) to edge %0d, %0d words at latency %0d up to sample %0d and %0d zeros before it",
                  name, segment_latency, segment_restart, segment_first_sample, last, last_old - first + 1,
-                 old_latency, segment_restart - last_old - 1);
+                 old_latency, segment_last_old_sample, segment_restart - last_old - 1);
         if (last - segment_restart < 1000) begin
             miss($sformatf("%s: only %0d words match at one latency before edge %0d", name, last - segment_restart, last));
         end
