@@ -67,6 +67,7 @@ cell-count:
 
 -include flow/flow.mk
 -include tools/equiv.mk
+-include tools/proofs.mk
 
 # The synthesized netlist alone, written over the final DEF, for a planted fault that needs no
 # layout (the sign-off faults group runs it in a copy of the project).
