@@ -558,13 +558,13 @@ latency ``L``:
      - ``windows``, second pass
    * - core_clk held for 16 cycles at that time, then vid_clk stopped
      - 43, no sample lost
-     - ``start_hold``
+     - ``start_clock_stops``, part ``start_hold``
    * - vid_clk stopped early in the ten cycles before the output starts
      - 43, no sample lost
-     - ``start_stop``
+     - ``start_clock_stops``, part ``start_stop``
    * - vid_clk stopped late in those ten cycles, then core_clk held for 15 cycles
      - 43, no sample lost
-     - ``start_stop_hold``
+     - ``start_clock_stops``, part ``start_stop_hold``
 
 Before the output start was timed from the first capture, these runs set latencies of 40 to 46
 and lost samples (the output FIFO overflowed at 45 and 46, and ran dry at 40).

@@ -641,3 +641,14 @@ before the clock tree. Area is the core's side and its utilization.
      - clean
      - 1,416 um, 72.9%
      - release-5.rst
+   * - gaps-1
+     - 8819cdb
+     - bench with ``output_fifo``, ``solve_pal`` and ``start_clock_stops``: twelve runs pass, sign-off
+       mutant check 29 of 30 and 19 of 20, survivors 15 and 107, both proofs undecided
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - gaps-1.rst
