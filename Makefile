@@ -81,6 +81,7 @@ fault-netlist-def: $(BUILD)/synth/dragonet_chip.v
 
 include tools/checks.mk
 include scripts/checks.mk
+include scripts/miter.mk
 include scripts/capture.mk
 include scripts/reports.mk
 
