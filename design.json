@@ -65,7 +65,8 @@
       "+test=resets +seed=1",
       "+test=reset_sweep +seed=2",
       "+test=starts",
-      "+test=drift +seed=1"
+      "+test=drift +seed=1",
+      "+test=solve_pal"
     ]
   },
   "spec": "doc/specification.rst",
