@@ -131,16 +131,55 @@ about 1 s in all four cases. Each proof had a budget of 600 s on two threads.
 The settled mode on mutant 15 gave no answer either, after 130 s. The first form of the history
 environment let the slot stages run free. The checker found a difference then, and a random
 simulation of the pair showed it after a bank collision that the canceller cannot make, so the
-environment now forms the stages as the canceller does. Random simulations of each pair under
-the proofs' assumptions (400,000 input changes for the SPI port, 200,000 cycles for the
-sequencer, not kept) gave no difference. An open model checker (PDR on a miter of the two SPI
-ports in a model with one global clock) reported a difference at step 47, which was not
-examined. Neither mutant is proved equivalent.
+environment now forms the stages as the canceller does.
+
+Since the equivalence checker gave no answer, the open model checker stands in
+(``make miter-proofs``, ``scripts/miter_proof.py``): yosys builds a miter of the design and the
+changed copy with every clock, latch and asynchronous clear as logic of one global clock, all
+inputs free and every register at 0, and ABC's dprove (signal correspondence, then PDR on what
+is left) proves that no output differs or finds a trace to a difference. The time limit is
+1,200 s.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Miter
+     - Result
+     - Time
+   * - ``miter-spi-turnaround``
+     - 392 registers, 2,216 AND gates
+     - proved
+     - 15 s
+   * - ``miter-spi-turnaround-bad``
+     - 388 registers, 2,032 AND gates
+     - difference at step 48, as required
+     - 6.4 s
+   * - ``miter-history-wait``
+     - 5,106 registers, 29,727 AND gates
+     - proved
+     - 1,033 s
+   * - ``miter-history-wait-bad``
+     - 5,106 registers, 29,725 AND gates
+     - difference at step 13, as required
+     - 5.6 s
+
+PDR alone proved mutant 15 in 29 s (113 frames) and left 107 undecided at 1,200 s in frame 165.
+Signal correspondence followed by PDR proved 107 in 53 s. The script now runs dprove, which
+took 1,033 s for 107, so ``make miter-history-wait`` needs most of its limit.
+
+The SPI port is taken in functional mode, with scan_en low. A first miter with scan_en free
+found a difference at step 47: with the clock gates open, ``req_wdata`` takes ``data_shift`` at
+every edge and so shows the early load at bit 23. Random simulations of each pair under the
+proofs' assumptions (400,000 input changes for the SPI port, 200,000 cycles for the sequencer,
+not kept) gave no difference.
 
 Open
 ----
 
-* Mutants 15 and 107 survive. Both proofs are undecided, so neither counts as a pass.
+* Mutants 15 and 107 survive the sign-off check. The equivalence checker decides neither. The
+  open model checker proves both, 107 under the stated request spacing and with a RAM model
+  that keeps one data bit, and ``make miter-history-wait`` takes 17 minutes with dprove.
 * The output FIFO's full test at exactly 16 words is not run, because no operation sets a
   latency of 44 or 45.
 * The bench takes 116 s in the sign-off check, nearly three times the command's advice.

@@ -3,7 +3,7 @@
 
 Yosys reads both, builds a miter whose output rises where any output differs, turns every clock,
 latch and asynchronous reset into logic of one global clock, and writes it as AIGER with every
-register at zero. ABC's PDR then proves that the output never rises, or finds a trace to it.
+register at zero. ABC's dprove then proves that the output never rises, or finds a trace to it.
 Exit 0 is a proof, 1 a difference, 2 no answer within the time limit, and any other failure to
 run is 3.
 """
@@ -64,26 +64,28 @@ def main():
         print(f"miter proof: the miter was not built, see {out / 'miter.log'}")
         return 3
 
-    command = f"read_aiger {aiger}; print_stats; strash; pdr -T {args.seconds}; print_status"
+    # dprove merges the registers that signal correspondence proves equal, most of them pairs of
+    # the two designs, and runs PDR on what is left.
+    command = f"read_aiger {aiger}; print_stats; strash; dprove -T {args.seconds}"
     try:
         checked = subprocess.run(["yosys-abc", "-c", command], capture_output=True, text=True,
                                  timeout=args.seconds + 60)
     except subprocess.TimeoutExpired:
         print(f"miter proof: no answer within {args.seconds} s")
         return 2
-    (out / "pdr.log").write_text(checked.stdout + checked.stderr)
+    (out / "prove.log").write_text(checked.stdout + checked.stderr)
     wall = time.time() - start
     stats = re.search(r"lat =\s*(\d+)\s+and =\s*(\d+)", checked.stdout)
     size = f"{stats.group(1)} registers, {stats.group(2)} AND gates" if stats else "size not read"
-    if re.search(r"^Property proved", checked.stdout, re.M):
-        frames = re.search(r"Frames = (\d+)", checked.stdout)
-        print(f"miter proof: proved ({size}, {frames.group(1) if frames else '?'} frames, {wall:.1f} s)")
+    if re.search(r"^Networks are equivalent", checked.stdout, re.M):
+        print(f"miter proof: proved ({size}, {wall:.1f} s)")
         return 0
-    found = re.search(r"asserted in frame (\d+)", checked.stdout)
-    if found:
-        print(f"miter proof: difference at step {found.group(1)} ({size}, {wall:.1f} s)")
+    if re.search(r"^Networks are not equivalent", checked.stdout, re.M | re.I):
+        found = re.search(r"asserted in frame (\d+)", checked.stdout)
+        step = f" at step {found.group(1)}" if found else ""
+        print(f"miter proof: difference{step} ({size}, {wall:.1f} s)")
         return 1
-    print(f"miter proof: no answer ({size}, {wall:.1f} s), see {out / 'pdr.log'}")
+    print(f"miter proof: no answer ({size}, {wall:.1f} s), see {out / 'prove.log'}")
     return 2
 
 
