@@ -183,5 +183,7 @@ Open
 * The output FIFO's full test at exactly 16 words is not run, because no operation sets a
   latency of 44 or 45.
 * The bench takes 116 s in the sign-off check, nearly three times the command's advice.
+* The sign-off coverage and gate-level simulation checks were not run on the new bench, and
+  ``make units`` was not run.
 * The branch with the drift runs of another worktree will need the run list shared within the
   twelve entries when the two are merged.
