@@ -69,6 +69,7 @@ cell-count:
 
 -include flow/flow.mk
 -include tools/equiv.mk
+-include tools/proofs.mk
 
 # The synthesized netlist alone, written over the final DEF, for a planted fault that needs no
 # layout (the sign-off faults group runs it in a copy of the project).
@@ -82,6 +83,7 @@ fault-netlist-def: $(BUILD)/synth/dragonet_chip.v
 
 include tools/checks.mk
 include scripts/checks.mk
+include scripts/miter.mk
 include scripts/capture.mk
 include scripts/reports.mk
 

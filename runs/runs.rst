@@ -654,3 +654,28 @@ before the clock tree. Area is the core's side and its utilization.
      - 0 (router)
      - 1,416 um, 72.9%
      - eco-scanout-1.rst
+   * - drift-1
+     - fa3d059
+     - testbench on independent clocks, lossless to -18,000 ppm slow and +500,000 ppm fast with
+       the specified holds and stops. New runs starts and drift and drift passes in spi and
+       reset_sweep. At ac2a904 drift runs the specified 2,000 ppm with holds of 15 and 16
+       cycles and passes at seed 1, with a restart after a flush at 43 or 44
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - drift-1.rst
+   * - gaps-1
+     - 8819cdb
+     - bench with ``output_fifo``, ``solve_pal`` and ``start_clock_stops``: twelve runs pass, sign-off
+       mutant check 29 of 30 and 19 of 20, survivors 15 and 107, undecided by the equivalence
+       checker and proved by the open model checker
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - gaps-1.rst
