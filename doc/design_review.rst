@@ -1009,3 +1009,118 @@ and only the sign-off's ir check on this layout gives the figures.
    * - A-9
      - The specification, constraints record, integration notes and README describe the shift
        mode with scan_en free and the release 1.4 layout without a spare-cell root delay.
+
+
+Review of the clocks under independent oscillators
+--------------------------------------------------
+
+Release 1.5 specifies each functional clock's tolerance and the relation of core_clk to five
+vid_clk periods, and runs the chip bench with the three clocks on independent schedules. The
+review read the requirements, the specification (Clocks, resets and modes, Clock stops,
+Frequency tolerance, Latency, and the unit sections on the video input, the canceller's slots and
+history window, the video output and the SPI port), the interface document with its registers
+and meeting requests, and the test plan, together with a list of the runs being added. It read
+no RTL and ran nothing, and worked five cases through the documents: core_clk slow at the limit
+with a hold and a vid_clk stop in one field, a soft reset of the video interface alone under
+drift, an SPI read of the history window that meets a canceller read, an SPI request toggle on
+the synchronizer's edge, and the output FIFO at 16 words under drift. The tolerance under review
+was plus or minus 10,000 ppm with a derivation from the catch-up slots alone.
+
+The figure ``D``, about 49 core_clk cycles of the pipeline that are not paced by samples, is the
+review's estimate from the unit sections' latency figures, and the margin figures rest on it.
+
+.. list-table:: Findings on the clocks under independent oscillators
+   :header-rows: 1
+   :widths: 18 38 7 22 15
+
+   * - Finding
+     - Case
+     - Severity
+     - Handling
+     - Covered by
+   * - C-1, the tolerance's derivation leaves out the output FIFO's margin
+     - The latency is fixed in vid_clk cycles, so at a slow offset ``e`` the hold that the FIFO
+       covers shrinks to ``M0 (1 + e) + D e`` slow cycles. At -10,000 ppm and ``M0 = 16`` that is
+       15.35 cycles, which leaves a third of the cycle that the hold allowance keeps for a
+       synchronizer that takes a word late, and at -18,000 ppm none. The derivation's catch-up
+       inequality alone cannot explain why -20,000 ppm failed and -18,000 passed.
+     - medium
+     - Fixed in the specification (Frequency tolerance): the margin term with ``D = 49``, the
+       catch-up bound from pair counts (-3.0% at holds of 15 cycles 40 vid_clk cycles apart),
+       and the specified relation narrowed to plus or minus 2,000 ppm, where holds of 16
+       cycles (standing for the late synchronizer) pass. -18,000 ppm is stated as the limit
+       without that cycle.
+     - ``drift`` (holds of 15 and 16 cycles at -2,000 and +2,000 ppm), drift-1's trials
+   * - C-2, the interface document allowed a clock stop where the specification forbids one
+     - After a soft reset of the video interface alone the output starts at the start level,
+       and a stop in the 16 vid_clk cycles before that start can set 46 (the next stop then
+       overflows the FIFO) or 40 (the next hold of 15 cycles runs it dry). The interface
+       document said that vid_clk may stop at any time. A soft reset of the pipeline alone
+       leads to the same kind of start, and the move of up to three cycles is not derived.
+     - high
+     - Fixed in the documents: the interface document's clock requirements forbid a hold or
+       stop until STATUS.output_started after either soft reset written alone, and recommend
+       both bits together; the specification extends the rule to the pipeline reset and marks
+       the three cycles as a trial figure, not a derivation.
+     - none (no run stops a clock there, as the rule requires)
+   * - C-3, the latency of a start at the start level was stated as 43 and as 43 plus or minus
+       one
+     - A start at four words sets 43 only while the margin at that phase lies in a window of
+       about five core_clk cycles. After the flush of the ``drift`` case at -30,000 ppm the
+       expectation of 43 lay within half a cycle of 44, and far on the fast side such a start
+       sets 42 by estimate. The reset runs accept a restart within two cycles by sync edges,
+       so they cannot tell 43 from 44.
+     - medium
+     - Specification, Clock stops and Frequency tolerance: the restart after a flush sets 43 or
+       44 and after an underflow 46 or 47; the estimate on the fast side is stated as unchecked.
+       ``drift`` accepts exactly those values (at seed 1 it had failed against the earlier 43).
+       The reset runs' rule of two cycles is listed as a weakness of the bench.
+     - ``drift`` for the flush and underflow; none for an exact start-level latency in the
+       reset runs
+   * - C-4, a soft reset of the pipeline alone always sets output_error
+     - The reset drops the samples in flight while the output FIFO, on the video resets only,
+       keeps reading 15 words at most, and the first new word needs more than 15 vid_clk cycles,
+       so the FIFO runs dry and output_error is set. No document said so.
+     - medium
+     - Stated in the specification (Clock stops) and the interface document (Clock
+       requirements); the bench already expected it.
+     - ``resets``
+   * - C-5, a history window read that meets a canceller access has no outcome at the pins
+     - At 32 taps one core_clk cycle of the request synchronizer's phase decides between the
+       word written in cycle 8 of the slot and the one before it, and the cycle is not visible
+       at the pins; locations not written since the last pipeline reset hold old or power-up
+       content.
+     - medium
+     - Interface document, Meeting requests: the outcome in pin terms, the sample held when the
+       read is served, which lies between the rising spi_clk edges of bit 15 and bit 24, with
+       the order free for a write in that interval and an undefined word from a location not
+       written since the last pipeline reset. The bench accepts either word of a read across
+       the location being written and fails unless it sees both outcomes.
+     - ``solve_pal`` (3,259 history reads, 401 with two candidates)
+   * - C-6, repeated holds were said to overflow the canceller's input buffer from about
+       -50,000 ppm
+     - The review's model, in which 20 slots must regain the hold's 15 cycles, puts the walk of
+       the canceller's lag at -25,000 ppm. Counted in pairs, the canceller takes every pair that
+       arrives in a hold of 15 cycles and a gap of 40 vid_clk cycles down to -3.0%, and the
+       characterization at -30,000 ppm with holds 41 vid_clk cycles apart was lossless after its
+       restart (drift-1), so the review's threshold does not hold.
+     - low
+     - Specification, Frequency tolerance: the bound derived from pair counts (-30,000 ppm at
+       the least spacing) replaces the figure from the trials.
+     - drift-1's trials at -30,000 and -50,000 ppm
+   * - C-7, the input FIFO's overflow threshold was given by an example of 20 vid_clk cycles
+     - The FIFO holds 8 words, one or two in use, and gains one at every vid_clk cycle of a hold,
+       so it overflows after about 6 vid_clk cycles (30 core_clk cycles).
+     - low
+     - Specification, Clock stops, gives the threshold.
+     - ``spi`` (input_overflow with core_clk stopped, not at the threshold)
+   * - C-8, limits that a board designer needs were missing
+     - The slack behind the +100 ppm periods, spi_clk's tolerance and duty cycle, the clocks'
+       duty cycle and jitter, the level of a stopped clock, whether a vid_clk stop counts in the
+       gap between holds, and which offset the reset runs use.
+     - low
+     - Specification (Frequency tolerance) and interface document (Clock requirements) give
+       them: slack from signoff-19, duty 45 to 55%, jitter within the 2% uncertainty, spi_clk
+       half period at least 45 ns up to 10 MHz plus 100 ppm, a stop at either level, a stop
+       counting as a gap, the runs' offsets in the bench table.
+     - sign-off timing at the constrained periods

@@ -407,8 +407,12 @@ and the chip's own activity can meet on one register, memory or reset.
        solve
      - the reset and ref_lms_enable drop the solve without setting ref_done, and the taps keep
        the steps already taken; a loss of lock leaves the solve running
-   * - SPI read of the history while the canceller writes it
-     - served in a spare cycle of the slot; returns the sample held at that cycle
+   * - SPI read of the history while the canceller reads or writes the same bank
+     - the read waits for a free cycle of the bank and returns the sample that location ``n``
+       holds in that cycle. The cycle lies between the rising spi_clk edge of bit 15 and that of
+       bit 24, so the read returns the sample last written to ``n`` before bit 15, or one written
+       to ``n`` between bit 15 and bit 24 (the order is free). A location not written since the
+       last pipeline reset returns an undefined word
    * - SPI access during the soft pipeline reset
      - registers are read and written as usual; a window read returns 0 and a window write is
        dropped at once, without reaching the unit
