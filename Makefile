@@ -6,6 +6,7 @@ BUILD ?= build
 RTL_FILES = $(shell $(PYTHON) scripts/design_files.py rtl)
 BENCH_FILES = $(shell $(PYTHON) scripts/design_files.py bench)
 BENCH_RUNS = $(shell $(PYTHON) scripts/design_files.py runs)
+BENCH_TOP = $(shell $(PYTHON) scripts/design_files.py bench-top)
 IO_MODEL = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/verilog/sg13g2_io.v
 
 .PHONY: all lint bench vectors model-cases synth cell-count equiv early ci signoff units clean
@@ -33,14 +34,14 @@ bench:
 	for run in $(BENCH_RUNS); do \
 	  log=$(BUILD)/bench/$$(echo $$run | tr ' +=,' '____').log; \
 	  echo "== $$run"; \
-	  $(SIM) --threads $(SIM_THREADS) --top dragonet_tb $(SRAM_MODELS) $(IO_MODEL) $(CELL_MODELS) $(RTL_FILES) $(BENCH_FILES) $$(echo $$run | tr ',' ' ') > $$log 2>&1 || failed=1; \
+	  $(SIM) --threads $(SIM_THREADS) --top $(BENCH_TOP) $(SRAM_MODELS) $(IO_MODEL) $(CELL_MODELS) $(RTL_FILES) $(BENCH_FILES) $$(echo $$run | tr ',' ' ') > $$log 2>&1 || failed=1; \
 	  grep -q '^BENCH PASS' $$log && ! grep -q '^BENCH FAIL' $$log || failed=1; \
 	  tail -1 $$log; \
 	done; \
 	for run in $(BENCH_LISTED_FAILURES); do \
 	  log=$(BUILD)/bench/$$(echo $$run | tr ' +=,' '____').log; \
 	  echo "== $$run (listed failure)"; \
-	  $(SIM) --threads $(SIM_THREADS) --top dragonet_tb $(SRAM_MODELS) $(IO_MODEL) $(CELL_MODELS) $(RTL_FILES) $(BENCH_FILES) $$(echo $$run | tr ',' ' ') > $$log 2>&1; \
+	  $(SIM) --threads $(SIM_THREADS) --top $(BENCH_TOP) $(SRAM_MODELS) $(IO_MODEL) $(CELL_MODELS) $(RTL_FILES) $(BENCH_FILES) $$(echo $$run | tr ',' ' ') > $$log 2>&1; \
 	  if grep -q '^BENCH FAIL' $$log; then \
 	    echo "fails as listed, $$(grep -c '^MISS' $$log) misses"; \
 	  elif grep -q '^BENCH PASS' $$log; then \
@@ -48,6 +49,26 @@ bench:
 	  else \
 	    echo "ended without a verdict"; failed=1; \
 	  fi; \
+	done; \
+	exit $$failed
+
+# The testbench of release 1.4 stays locked as it was, and every one of its runs must still pass.
+# The bench of design.json extends it in files of its own (test plan, Bench modules).
+LOCKED_BENCH_FILES = tb/dragonet_tb_pkg.sv tb/spi_host.sv tb/video_source.sv tb/output_checker.sv tb/dragonet_tb.sv
+LOCKED_BENCH_RUNS = +test=workload +test=pal +test=windows +test=saturation +test=average_ntsc +test=average_pal \
+	+test=spi,+seed=1 +test=resets,+seed=1 +test=reset_sweep,+seed=2 +test=start_hold +test=start_stop +test=start_stop_hold
+
+.PHONY: bench-locked
+
+bench-locked:
+	mkdir -p $(BUILD)/bench_locked
+	@failed=0; \
+	for run in $(LOCKED_BENCH_RUNS); do \
+	  log=$(BUILD)/bench_locked/$$(echo $$run | tr ' +=,' '____').log; \
+	  echo "== $$run"; \
+	  $(SIM) --threads $(SIM_THREADS) --top dragonet_tb $(SRAM_MODELS) $(IO_MODEL) $(CELL_MODELS) $(RTL_FILES) $(LOCKED_BENCH_FILES) $$(echo $$run | tr ',' ' ') > $$log 2>&1 || failed=1; \
+	  grep -q '^BENCH PASS' $$log && ! grep -q '^BENCH FAIL' $$log || failed=1; \
+	  tail -1 $$log; \
 	done; \
 	exit $$failed
 
@@ -124,6 +145,7 @@ SIGNOFF_THREADS ?= 8
 ci:
 	signoff run signoff/dragonet.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_THREADS) --out $(BUILD)/ci/function
 	$(MAKE) checks-selftest
+	$(MAKE) bench-locked
 	$(MAKE) synth
 	$(MAKE) cell-count
 	$(MAKE) place

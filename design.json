@@ -42,13 +42,13 @@
   ],
   "reset": {"port": "rst_n", "active": "low", "sync": false},
   "bench": {
-    "top": "dragonet_tb",
+    "top": "dragonet_chip_tb",
     "files": [
       "tb/dragonet_tb_pkg.sv",
-      "tb/spi_host.sv",
+      "tb/spi_frame_host.sv",
       "tb/video_source.sv",
-      "tb/output_checker.sv",
-      "tb/dragonet_tb.sv"
+      "tb/video_output_checker.sv",
+      "tb/dragonet_chip_tb.sv"
     ],
     "inc": [],
     "data": ["tb/vectors"],

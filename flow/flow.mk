@@ -308,6 +308,7 @@ signoff:
 	$(MAKE) gds
 	$(MAKE) eco-logical
 	status=0; \
+	$(MAKE) bench-locked || status=1; \
 	$(MAKE) base-check || status=1; \
 	for target in $(SIGNOFF_BAD_INPUTS); do $(MAKE) $$target || status=1; done; \
 	$(MAKE) pad-list || status=1; \

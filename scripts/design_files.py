@@ -8,6 +8,8 @@ if what == "rtl":
     print(" ".join(design["files"]))
 elif what == "bench":
     print(" ".join(design["bench"]["files"]))
+elif what == "bench-top":
+    print(design["bench"]["top"])
 elif what == "runs":
     print(" ".join(run.replace(" ", ",") for run in design["bench"]["plusargs"]))
 else:

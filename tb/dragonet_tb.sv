@@ -18,17 +18,9 @@ module dragonet_tb;
 
     // clocks
 
-    // With none of the drift plusargs, vid_clk runs at exactly five core_clk periods on one
-    // edge schedule. Otherwise each clock keeps its own period and a start phase drawn from
-    // the seed, so the phase between them moves through every value.
-    localparam real DRIFT_TOLERANCE_PPM = 2000.0;
-    localparam real DRIFT_MARGIN_PPM = 10000.0;
     real core_period_ns = 7.407;
     real vid_period_ns;
     real vid_phase_ns = 2.9;
-    real core_phase_ns;
-    real core_offset_ppm;
-    bit drift;
     bit clocks_configured;
     bit vid_running;
     bit core_paused;
@@ -36,42 +28,10 @@ module dragonet_tb;
     logic vid_clk = 1'b0;
     longint vid_slot;
 
-    task automatic configure_clocks(input real nominal_ns);
-        real value;
-        vid_period_ns = 5.0 * nominal_ns;
-        core_period_ns = nominal_ns;
-        if ($value$plusargs("vid_period_ns=%f", value)) begin
-            vid_period_ns = value;
-            drift = 1;
-        end
-        if ($value$plusargs("core_offset_ppm=%f", core_offset_ppm)) begin
-            core_period_ns = vid_period_ns / 5.0 / (1.0 + core_offset_ppm * 1.0e-6);
-            drift = 1;
-        end
-        if ($value$plusargs("core_period_ns=%f", value)) begin
-            core_period_ns = value;
-            core_offset_ppm = (vid_period_ns / 5.0 / core_period_ns - 1.0) * 1.0e6;
-            drift = 1;
-        end
-        if ($value$plusargs("spi_period_ns=%f", value)) begin
-            spi.period_ns = value;
-            spi.gap_ns = value;
-            drift = 1;
-        end
-        if (core_period_ns <= 0.0 || vid_period_ns <= 0.0 || spi.period_ns <= 0.0) begin
-            $fatal(1, "clock periods must be positive");
-        end
-        core_phase_ns = core_period_ns / 2.0;
-        if (drift) begin
-            core_phase_ns = 0.001 * $urandom_range(1, int'(core_period_ns * 1000.0));
-            vid_phase_ns = 0.001 * $urandom_range(1, int'(vid_period_ns * 1000.0));
-        end
-    endtask
-
     initial begin : core_clock
         realtime next_edge;
         wait (clocks_configured);
-        next_edge = core_phase_ns;
+        next_edge = core_period_ns / 2.0;
         forever begin
             #(next_edge - $realtime);
             if (core_clk || !core_paused) begin
@@ -83,10 +43,9 @@ module dragonet_tb;
 
     // vid_clk edges stay on one grid whether or not the clock runs, and it restarts only on a
     // rising slot. While it is stopped the grid can be moved by whole core_clk periods, so that
-    // it restarts at another core_clk cycle of the vid_clk period on the fixed schedule, or by
-    // any time on the drift schedule.
+    // it restarts at another core_clk cycle of the vid_clk period, still 2.9 ns after a rising
+    // edge of core_clk.
     int vid_move_cycles;
-    real vid_move_ns;
 
     initial begin : vid_clock
         realtime next_edge;
@@ -103,9 +62,8 @@ module dragonet_tb;
             vid_slot++;
             next_edge += vid_period_ns / 2.0;
             if (!vid_running) begin
-                next_edge += vid_move_cycles * core_period_ns + vid_move_ns;
+                next_edge += vid_move_cycles * core_period_ns;
                 vid_move_cycles = 0;
-                vid_move_ns = 0.0;
             end
         end
     end
@@ -338,14 +296,7 @@ module dragonet_tb;
             return;
         end
         latency = monitor.offset + MODEL_DELAY;
-
-        // On the drift schedule the figure is scaled to five core_clk periods a vid_clk period,
-        // so that it counts against the sample rate, and the window's ends may fall anywhere in
-        // a core_clk cycle, which the limit allows for with one cycle at each end.
         cycles_per_sample = monitor.cycles_per_sample();
-        if (drift) begin
-            cycles_per_sample *= 5.0 * core_period_ns / vid_period_ns;
-        end
         $display("pad-to-pad latency %0d vid_clk cycles, %0.3f core_clk cycles per complex sample over %0d output samples",
                  latency, cycles_per_sample, monitor.checked);
         if (print_figures) begin
@@ -359,7 +310,7 @@ module dragonet_tb;
         if (monitor.checked < 1000) begin
             miss($sformatf("only %0d output samples were compared", monitor.checked));
         end
-        else if (cycles_per_sample > CYCLES_PER_SAMPLE_LIMIT + (drift ? 4.0 / monitor.checked : 0.0)) begin
+        else if (cycles_per_sample > CYCLES_PER_SAMPLE_LIMIT) begin
             miss($sformatf("%0.3f core_clk cycles per complex sample, above %0.1f", cycles_per_sample,
                            CYCLES_PER_SAMPLE_LIMIT));
         end
@@ -502,14 +453,10 @@ module dragonet_tb;
         end
         void'($urandom(seed));
         test_name = name;
-        configure_clocks(core_period_ns);
+        vid_period_ns = 5.0 * core_period_ns;
         clocks_configured = 1;
         $display("run %s, core_clk %0.3f ns, vid_clk %0.3f ns, seed %0d", name, core_period_ns,
                  vid_period_ns, seed);
-        if (drift) begin
-            $display("drift schedule: core_clk %0.6f ns (%0.1f ppm against five vid_clk periods) from %0.3f ns, vid_clk %0.6f ns from %0.3f ns, spi_clk %0.1f ns",
-                     core_period_ns, core_offset_ppm, core_phase_ns, vid_period_ns, vid_phase_ns, spi.period_ns);
-        end
 
         case (name)
             "workload": run_workload();
@@ -521,11 +468,9 @@ module dragonet_tb;
             "spi": run_spi();
             "resets": run_resets();
             "reset_sweep": run_reset_sweep();
-            "starts": run_starts();
-            "drift": run_drift();
-            "drift_trial": run_drift_trial();
-            "output_fifo": run_output_fifo();
-            "solve_pal": run_solve_pal();
+            "start_hold": run_start_hold();
+            "start_stop": run_start_stop(START_STOP_DRY_EDGE, 0);
+            "start_stop_hold": run_start_stop(START_STOP_SHORT_EDGE, 1);
             default: miss($sformatf("unknown run %s", name));
         endcase
         finish_run();
@@ -718,7 +663,7 @@ module dragonet_tb;
 
     // core_clk held for 16 cycles in the start, then vid_clk stopped after an even sample count
     task automatic run_start_hold();
-        deadline_ns = $realtime + 4.0e6;
+        deadline_ns = 4.0e6;
         start_vector_set("windows");
         wait_vid(START_HOLD_EDGE);
         @(posedge core_clk);
@@ -737,7 +682,7 @@ module dragonet_tb;
     localparam int START_STOP_SHORT_EDGE = 25;
 
     task automatic run_start_stop(input int stop_edge, input bit hold);
-        deadline_ns = $realtime + 4.0e6;
+        deadline_ns = 4.0e6;
         start_vector_set("windows");
         wait_vid(stop_edge);
         @(negedge vid_clk);
@@ -752,18 +697,6 @@ module dragonet_tb;
         end
         end_vector_set_at(START_RUN_LAST_SAMPLE);
         expect_irq_status(IRQ_INPUT_OVERFLOW | IRQ_OUTPUT_ERROR, 0, "after a vid_clk stop in the start");
-    endtask
-
-    // each pass starts from rst_n in start_vector_set
-    task automatic run_starts();
-        $display("starts: core_clk held for 16 cycles in the start");
-        run_start_hold();
-        $display("starts: vid_clk stopped early in the start");
-        run_start_stop(START_STOP_DRY_EDGE, 0);
-        $display("starts: vid_clk stopped late in the start, then core_clk held");
-        run_start_stop(START_STOP_SHORT_EDGE, 1);
-        $display("starts: output FIFO run dry by a core_clk hold, then overflowed by a vid_clk stop");
-        run_output_fifo();
     endtask
 
     task automatic run_average(input string set, input bit round);
@@ -1109,74 +1042,6 @@ module dragonet_tb;
         check_image("after window accesses");
 
         run_interrupts(control);
-        spi_random_timing();
-    endtask
-
-    // spi frames at random rates and phases under drift
-
-    localparam int SPI_RANDOM_ACCESSES = 40;
-    localparam real SPI_SLOWEST_NS = 400.0;
-    localparam int PHASE_BINS = 8;
-
-    realtime last_core_rise;
-    int frame_phase_bins[PHASE_BINS];
-
-    always @(posedge core_clk) begin
-        last_core_rise = $realtime;
-    end
-
-    always @(negedge spi_cs_n) begin
-        frame_phase_bins[int'(($realtime - last_core_rise) / core_period_ns * PHASE_BINS) % PHASE_BINS]++;
-    end
-
-    task automatic spi_random_timing();
-        int r;
-        int word;
-        int empty_bins;
-        int frames_before;
-        logic [31:0] data;
-        string counts;
-        set_core_offset(-DRIFT_MARGIN_PPM);
-        print_drift_schedule("spi");
-        write_image(register_index(REG_CONTROL), CTRL_NCO_ENABLE | CTRL_FREEZE);
-        foreach (frame_phase_bins[i]) begin
-            frame_phase_bins[i] = 0;
-        end
-        frames_before = spi.frames;
-        spi.fastest_ns = 100.0;
-        spi.slowest_ns = SPI_SLOWEST_NS;
-        spi.random_timing = 1;
-        for (int i = 0; i < SPI_RANDOM_ACCESSES; i++) begin
-            do begin
-                r = $urandom_range(1, REGISTER_COUNT - 1);
-            end while (REGISTER_WRITABLE[r] == 0 || REGISTER_ADDRESS[r] == REG_CONTROL);
-            data = $urandom();
-            write_image(r, data);
-            reg_expect(REGISTER_ADDRESS[r], register_image[r],
-                       $sformatf("register 0x%03h read after a write at random spi_clk rates", REGISTER_ADDRESS[r]));
-            word = $urandom_range(0, 2 * taps - 1);
-            reg_write(WIN_COEF + word, coefficient_pattern(i));
-            reg_expect(WIN_COEF + word, sign_extend24(coefficient_pattern(i)),
-                       $sformatf("coefficient word %0d at random spi_clk rates", word));
-        end
-        reg_expect(REG_CONTROL, CTRL_NCO_ENABLE | CTRL_FREEZE, "CONTROL after the frames at random spi_clk rates");
-        spi.random_timing = 0;
-        spi.period_ns = 100.0;
-        spi.gap_ns = 100.0;
-
-        empty_bins = 0;
-        counts = "";
-        foreach (frame_phase_bins[i]) begin
-            counts = {counts, $sformatf(" %0d", frame_phase_bins[i])};
-            if (frame_phase_bins[i] == 0) begin
-                empty_bins++;
-            end
-        end
-        $display("spi: %0d frames at spi_clk periods of 100 to %0.0f ns, frame starts in each eighth of a core_clk period:%s",
-                 spi.frames - frames_before, SPI_SLOWEST_NS, counts);
-        if (empty_bins > 0) begin
-            miss($sformatf("no frame started in %0d of the %0d phase bins of core_clk", empty_bins, PHASE_BINS));
-        end
     endtask
 
     function automatic logic [23:0] coefficient_pattern(input int i);
@@ -1467,789 +1332,5 @@ module dragonet_tb;
             reg_expect(REG_CONTROL, 32'h42, "CONTROL after a soft reset");
             check_restart_latency(reference, $sformatf("after a soft %s reset at phase %0d", kind, j % 5));
         end
-
-        reset_drift_pass(-DRIFT_MARGIN_PPM, 0, reference);
-        reset_drift_pass(DRIFT_MARGIN_PPM, 1, reference);
-    endtask
-
-    // Each reset released at a phase spread over the vid_clk period under an offset, the slow
-    // pass at the even fifths and the fast one at the odd fifths, with an access in the first
-    // frame after it.
-    localparam int RESET_PHASES = 5;
-
-    task automatic wait_reset_phase(input int i);
-        @(posedge vid_clk);
-        #((i + 0.001 * $urandom_range(0, 999)) * vid_period_ns / RESET_PHASES);
-    endtask
-
-    task automatic reset_drift_pass(input real ppm, input int first_phase, input int reference);
-        string when;
-        logic [31:0] command;
-        set_core_offset(ppm);
-        vid_running = 0;
-        move_vid_phase();
-        print_drift_schedule("reset_sweep");
-        #(2.0 * vid_period_ns);
-        vid_running = 1;
-        for (int i = first_phase; i < RESET_PHASES; i += 2) begin
-            when = $sformatf("at %0.0f ppm, phase %0d of %0d", ppm, i, RESET_PHASES);
-
-            // rst_n
-            reg_write(REG_SCRATCH, 32'h5D00_0000 | i);
-            @(posedge vid_clk);
-            rst_n = 1'b0;
-            #(200.0);
-            wait_reset_phase(i);
-            rst_n = 1'b1;
-            reg_expect(REG_ID, id_value, {"ID in the first frame after rst_n ", when});
-            reg_expect(REG_SCRATCH, 0, {"SCRATCH after rst_n ", when});
-            reg_expect(REG_CONTROL, 32'h42, {"CONTROL after rst_n ", when});
-            check_restart_latency(reference, {"after rst_n ", when});
-
-            // soft resets alone and together, with the canceller off so that the kept
-            // coefficient leaves the sync edges in place
-            reg_write(REG_CONTROL, CTRL_NCO_ENABLE);
-            reg_write(WIN_COEF + 5, 24'h2468AC);
-            for (int kind = 0; kind < 3; kind++) begin
-                command = kind == 0 ? CTRL_SOFT_RESET_VIDEO : kind == 1 ? CTRL_SOFT_RESET_PIPELINE
-                                    : CTRL_SOFT_RESET_VIDEO | CTRL_SOFT_RESET_PIPELINE;
-                reg_write(REG_SCRATCH, 32'h5D10_0000 | (kind << 8) | i);
-                wait_reset_phase(i);
-                reg_write(REG_CONTROL, CTRL_NCO_ENABLE | command);
-                reg_expect(WIN_COEF + 5, 32'h0024_68AC, $sformatf("coefficient in the first frame after soft reset 0x%03h %s", command, when));
-                reg_expect(REG_CONTROL, CTRL_NCO_ENABLE, $sformatf("CONTROL after soft reset 0x%03h %s", command, when));
-                reg_expect(REG_SCRATCH, 32'h5D10_0000 | (kind << 8) | i, $sformatf("SCRATCH after soft reset 0x%03h %s", command, when));
-                check_restart_latency(reference, $sformatf("after soft reset 0x%03h %s", command, when));
-            end
-
-            // spi_cs_n high for one spi_clk period in mid-frame
-            wait_reset_phase(i);
-            spi.cut(1'b1, REG_SCRATCH, 32'h0BAD_5D00 | i, 30);
-            reg_write(REG_SCRATCH, 32'h5D20_0000 | i);
-            reg_expect(REG_SCRATCH, 32'h5D20_0000 | i, {"SCRATCH written in the frame after a cut one ", when});
-        end
-        reg_write(WIN_COEF + 5, 0);
-        reg_write(REG_CONTROL, 32'h42);
-    endtask
-
-    // drift runs
-
-    localparam int DRIFT_LATENCY = 43;
-    localparam int DRIFT_HOLD_FROM = 2000;
-    localparam int DRIFT_STOP_FROM = 3000;
-    localparam int DRIFT_STOP_LONGEST = 300;
-    localparam real FIELD_SAMPLES = 1716.0 * 262.5;
-
-    bit watch_irq;
-    int irq_events;
-    longint first_irq_edge = -1;
-    int hold_train_id;
-    int hold_length;
-    int holds_done;
-    int stops_done;
-    longint drift_first_vid_edge;
-    realtime drift_start_time;
-
-    initial begin : irq_watch
-        forever begin
-            @(posedge irq);
-            if (watch_irq) begin
-                irq_events++;
-                if (first_irq_edge < 0) begin
-                    first_irq_edge = source.edge_count;
-                end
-                note($sformatf("irq rises at vid_clk edge %0d, %0d edges after the capture of sample 0",
-                               source.edge_count, source.edge_count - source.capture_edge(0)));
-            end
-        end
-    end
-
-    // Holds core_clk for a number of cycles again and again, each one more than the shortest
-    // allowed gap of 40 vid_clk cycles after the one before and started in a random core_clk
-    // cycle, until a newer train starts or the train is stopped.
-    task automatic hold_train(input int first_sample, input int cycles);
-        int id;
-        hold_train_id++;
-        id = hold_train_id;
-        while (source.edge_count < source.capture_edge(first_sample)) begin
-            @(posedge vid_clk);
-        end
-        while (id == hold_train_id) begin
-            wait_core($urandom_range(0, 4));
-            @(posedge core_clk);
-            core_paused = 1;
-            #((cycles + 0.25) * core_period_ns);
-            core_paused = 0;
-            hold_length = cycles;
-            holds_done++;
-            wait_vid(CORE_HOLD_GAP + 1);
-        end
-    endtask
-
-    // A stop of random length that restarts vid_clk at a random phase of its own grid.
-    task automatic stop_vid_anywhere(input int sample);
-        vid_move_ns = 0.001 * $urandom_range(0, int'(vid_period_ns * 1000.0));
-        stop_vid(sample, $urandom_range(1, DRIFT_STOP_LONGEST), 0);
-        stops_done++;
-    endtask
-
-    // best offset over the output from one vid_clk edge to another, with its mismatch count
-    task automatic fit_offset(input longint first_edge, input longint last_edge, output longint best,
-                              output int best_mismatches);
-        longint n;
-        int count;
-        best = -1;
-        best_mismatches = -1;
-        for (longint candidate = 0; candidate <= 100; candidate++) begin
-            count = 0;
-            for (longint vid_edge = first_edge; vid_edge <= last_edge; vid_edge++) begin
-                n = vid_edge - candidate - monitor.input_edge0;
-                if (n >= 0 && n < monitor.expected_count
-                        && monitor.observed[vid_edge - monitor.arm_edge] !== monitor.expected[n][12:0]) begin
-                    count++;
-                end
-            end
-            if (best_mismatches < 0 || count < best_mismatches) begin
-                best = candidate;
-                best_mismatches = count;
-            end
-        end
-    endtask
-
-    task automatic start_drift_set(input string set);
-        start_vector_set(set);
-        drift_first_vid_edge = source.edge_count;
-        drift_start_time = $realtime;
-        holds_done = 0;
-        stops_done = 0;
-        irq_events = 0;
-        first_irq_edge = -1;
-        reg_write(REG_IRQ_ENABLE, IRQ_INPUT_OVERFLOW | IRQ_OUTPUT_ERROR);
-        watch_irq = 1;
-    endtask
-
-    // What the pins show of the clock offset: the phase sweeps that the run made, and the
-    // core_clk cycles that the core lacked or had to spare against ten a sample pair, which
-    // catch-up slots of 9 cycles make up when it lacks them.
-    task automatic report_drift(input string when);
-        longint vid_edges;
-        real slip_cycles;
-        longint cycles;
-        longint pairs_cycles;
-        vid_edges = source.edge_count - drift_first_vid_edge;
-        slip_cycles = ($realtime - drift_start_time) / core_period_ns - 5.0 * ($realtime - drift_start_time) / vid_period_ns;
-        cycles = monitor.window_last_cycle - monitor.window_first_cycle;
-        pairs_cycles = 5 * (monitor.window_last_edge - monitor.window_first_edge);
-        $display("drift %s: %0.1f ppm, %0d vid_clk cycles (%0.2f fields), phase moved by %0.1f core_clk cycles (%0.1f sweeps of a vid_clk period), %0d holds of %0d cycles, %0d vid_clk stops",
-                 when, core_offset_ppm, vid_edges, real'(vid_edges) / FIELD_SAMPLES, slip_cycles, slip_cycles / 5.0,
-                 holds_done, holds_done > 0 ? hold_length : 0, stops_done);
-        if (monitor.aligned && pairs_cycles > 0) begin
-            $display("drift %s: %0d core_clk cycles for %0d samples while compared, %0d against ten a sample pair",
-                     when, cycles, monitor.window_last_edge - monitor.window_first_edge, cycles - pairs_cycles);
-        end
-    endtask
-
-    // FIFO events and the latency after a loss
-    task automatic report_drift_events(input string when, output logic [31:0] status);
-        longint best;
-        int best_mismatches;
-        reg_read(REG_IRQ_STATUS, status);
-        $display("drift %s: IRQ_STATUS 0x%02h, %0d irq rises, first at vid_clk edge %0d", when, status, irq_events,
-                 first_irq_edge);
-        if (monitor.mismatches > 0 && monitor.checked > 6000) begin
-            fit_offset(monitor.window_last_edge - 4000, monitor.window_last_edge, best, best_mismatches);
-            $display("drift %s: the last 4000 output samples fit a latency of %0d with %0d mismatches", when,
-                     best + MODEL_DELAY, best_mismatches);
-        end
-    endtask
-
-    task automatic set_core_offset(input real ppm);
-        core_offset_ppm = ppm;
-        core_period_ns = vid_period_ns / 5.0 / (1.0 + ppm * 1.0e-6);
-        drift = 1;
-    endtask
-
-    // a new start phase of vid_clk against core_clk, taken at the next edge slot while it is stopped
-    task automatic move_vid_phase();
-        vid_move_ns = 0.001 * $urandom_range(0, int'(vid_period_ns * 1000.0));
-    endtask
-
-    task automatic print_drift_schedule(input string when);
-        $display("drift schedule %s: core_clk %0.6f ns (%0.1f ppm against five vid_clk periods), vid_clk %0.6f ns moved by %0.3f ns",
-                 when, core_period_ns, core_offset_ppm, vid_period_ns, vid_move_ns);
-    endtask
-
-    // One pass of the workload set up to last_sample under an offset, from its own reset and
-    // start phase, with every output sample compared and the latency and FIFO flags checked.
-    task automatic drift_pass(input string name, input real ppm, input int last_sample, input int hold_cycles,
-                              input int stops);
-        int spacing;
-        logic [31:0] status;
-        set_core_offset(ppm);
-        move_vid_phase();
-        print_drift_schedule(name);
-        deadline_ns = $realtime + 2.0e6 + 1.3 * last_sample * vid_period_ns;
-        start_drift_set("workload_ntsc");
-        if (hold_cycles > 0) begin
-            fork
-                hold_train(DRIFT_HOLD_FROM, hold_cycles);
-            join_none
-        end
-        spacing = (last_sample - DRIFT_STOP_FROM) / (stops + 1);
-        for (int i = 0; i < stops; i++) begin
-            stop_vid_anywhere(DRIFT_STOP_FROM + i * spacing);
-        end
-        end_vector_set_at(last_sample);
-        hold_train_id++;
-        report_drift(name);
-        report_drift_events(name, status);
-        if (monitor.offset + MODEL_DELAY != DRIFT_LATENCY) begin
-            miss($sformatf("%s: latency %0d vid_clk cycles, against %0d", name, monitor.offset + MODEL_DELAY,
-                           DRIFT_LATENCY));
-        end
-        if ((status & (IRQ_INPUT_OVERFLOW | IRQ_OUTPUT_ERROR)) != 0) begin
-            miss($sformatf("%s: IRQ_STATUS is 0x%02h, with a FIFO event", name, status));
-        end
-        watch_irq = 0;
-    endtask
-
-    // the workload set's first samples, at the specified tolerance, at five times it and at the design's limit
-    localparam real DRIFT_LIMIT_PPM = -18000.0;
-    localparam int DRIFT_SAMPLES = 20000;
-    localparam int DRIFT_MARGIN_SAMPLES = 7500;
-    localparam int DRIFT_LIMIT_SAMPLES = 7500;
-    localparam int DRIFT_STOPS = 3;
-
-    // Holds of 16 cycles stand for an allowed hold of 15 in which a pointer synchronizer takes a
-    // word one cycle late, which a simulation without delays never does.
-    localparam int LATE_SYNC_HOLD_CYCLES = CORE_HOLD_CYCLES + 1;
-
-    task automatic run_drift();
-        drift_pass("slow", -DRIFT_TOLERANCE_PPM, DRIFT_SAMPLES, CORE_HOLD_CYCLES, DRIFT_STOPS);
-        drift_pass("fast", DRIFT_TOLERANCE_PPM, DRIFT_SAMPLES, CORE_HOLD_CYCLES, DRIFT_STOPS);
-        drift_pass("slow late", -DRIFT_TOLERANCE_PPM, DRIFT_SAMPLES, LATE_SYNC_HOLD_CYCLES, DRIFT_STOPS);
-        drift_pass("fast late", DRIFT_TOLERANCE_PPM, DRIFT_SAMPLES, LATE_SYNC_HOLD_CYCLES, DRIFT_STOPS);
-        drift_pass("margin slow", -DRIFT_MARGIN_PPM, DRIFT_MARGIN_SAMPLES, CORE_HOLD_CYCLES, DRIFT_STOPS);
-        drift_pass("margin fast", DRIFT_MARGIN_PPM, DRIFT_MARGIN_SAMPLES, CORE_HOLD_CYCLES, DRIFT_STOPS);
-        drift_pass("limit", DRIFT_LIMIT_PPM, DRIFT_LIMIT_SAMPLES, CORE_HOLD_CYCLES, DRIFT_STOPS);
-        drift_beyond();
-    endtask
-
-    // Beyond the limit one hold of 15 cycles runs the output FIFO dry, and the output restarts at
-    // a latency of 46 or 47. A vid_clk stop at that latency then overflows the output FIFO, which
-    // is flushed and restarts at 43 or 44. Both restarts wait for the start level, so the cycle in
-    // which the fourth word arrives picks one of the two. The monitor only records the output
-    // here, and the segments between the two errors are compared afterwards. The hold and the
-    // stop fall in active video, so that the output's 0 differs from the expected codes.
-    localparam real BEYOND_PPM = -30000.0;
-    localparam int BEYOND_HOLD_SAMPLE = 4568;
-    localparam int BEYOND_STOP_SAMPLE = 6852;
-    localparam int BEYOND_STOP_PERIODS = 100;
-    localparam int BEYOND_LAST_SAMPLE = 9300;
-    localparam int UNDERFLOW_RESTART_LATENCY = 46;
-    localparam int FLUSH_RESTART_LATENCY = 43;
-    localparam int BEYOND_ERROR_WINDOW = 100;
-
-    function automatic bit output_matches(input longint vid_edge, input int latency);
-        longint n;
-        n = vid_edge - (latency - MODEL_DELAY) - monitor.input_edge0;
-        if (n < 0 || n >= monitor.expected_count) begin
-            return 1'b0;
-        end
-        return monitor.observed[vid_edge - monitor.arm_edge] === monitor.expected[n][12:0];
-    endfunction
-
-    function automatic longint first_mismatch(input longint first_edge, input longint last_edge, input int latency);
-        for (longint vid_edge = first_edge; vid_edge <= last_edge; vid_edge++) begin
-            if (!output_matches(vid_edge, latency)) begin
-                return vid_edge;
-            end
-        end
-        return -1;
-    endfunction
-
-    function automatic longint first_nonzero(input longint first_edge, input longint last_edge);
-        for (longint vid_edge = first_edge; vid_edge <= last_edge; vid_edge++) begin
-            if (monitor.observed[vid_edge - monitor.arm_edge] !== 13'h0) begin
-                return vid_edge;
-            end
-        end
-        return -1;
-    endfunction
-
-    task automatic drift_beyond();
-        real ppm;
-        longint hold_edge;
-        longint stop_edge;
-        longint last_edge;
-        longint dry_edge;
-        longint restart_edge;
-        longint overflow_edge;
-        longint second_restart_edge;
-        longint best;
-        int best_mismatches;
-        int restart_latency;
-        int flush_latency;
-        logic [31:0] status;
-        ppm = BEYOND_PPM;
-        void'($value$plusargs("beyond_ppm=%f", ppm));
-        set_core_offset(ppm);
-        move_vid_phase();
-        print_drift_schedule("beyond");
-        deadline_ns = $realtime + 2.0e6 + 1.3 * BEYOND_LAST_SAMPLE * vid_period_ns;
-        monitor.silent = 1;
-        start_drift_set("workload_ntsc");
-
-        // underflow
-        hold_core(BEYOND_HOLD_SAMPLE, $urandom_range(0, 4), CORE_HOLD_CYCLES);
-        hold_edge = source.edge_count;
-        while (source.edge_count < source.capture_edge(BEYOND_STOP_SAMPLE - 1000)) begin
-            @(posedge vid_clk);
-        end
-        reg_read(REG_IRQ_STATUS, status);
-        $display("drift beyond: IRQ_STATUS 0x%02h after the hold", status);
-        if ((status & (IRQ_INPUT_OVERFLOW | IRQ_OUTPUT_ERROR)) != IRQ_OUTPUT_ERROR) begin
-            miss($sformatf("beyond: IRQ_STATUS is 0x%02h after a hold of 15 cycles at %0.1f ppm, expected output_error alone",
-                           status, ppm));
-        end
-        reg_write(REG_IRQ_STATUS, 32'h1F);
-
-        // overflow
-        stop_vid(BEYOND_STOP_SAMPLE, BEYOND_STOP_PERIODS, 0);
-        stop_edge = source.edge_count;
-        while (source.edge_count < source.capture_edge(BEYOND_STOP_SAMPLE + 1000)) begin
-            @(posedge vid_clk);
-        end
-        reg_read(REG_IRQ_STATUS, status);
-        $display("drift beyond: IRQ_STATUS 0x%02h after the vid_clk stop", status);
-        if ((status & (IRQ_INPUT_OVERFLOW | IRQ_OUTPUT_ERROR)) != IRQ_OUTPUT_ERROR) begin
-            miss($sformatf("beyond: IRQ_STATUS is 0x%02h after a vid_clk stop at the latency of the restart, expected output_error alone",
-                           status));
-        end
-
-        while (source.edge_count < source.capture_edge(BEYOND_LAST_SAMPLE) + 1) begin
-            @(negedge vid_clk);
-        end
-        vid_running = 0;
-        monitor.disarm();
-        last_edge = monitor.edge_count;
-        wait_core(400);
-        monitor.silent = 0;
-        hold_train_id++;
-        report_drift("beyond");
-        $display("drift beyond: %0d irq rises, first at vid_clk edge %0d", irq_events, first_irq_edge);
-        watch_irq = 0;
-
-        // 43 up to the underflow, then 0 until the restart
-        dry_edge = first_mismatch(monitor.input_edge0 + DRIFT_LATENCY - MODEL_DELAY, last_edge, DRIFT_LATENCY);
-        if (dry_edge < 0 || dry_edge < hold_edge - BEYOND_ERROR_WINDOW || dry_edge > hold_edge + BEYOND_ERROR_WINDOW) begin
-            miss($sformatf("beyond: the output at a latency of %0d first differs at vid_clk edge %0d, where an underflow was expected near the hold at edge %0d",
-                           DRIFT_LATENCY, dry_edge, hold_edge));
-            return;
-        end
-        restart_edge = first_nonzero(dry_edge, last_edge);
-        $display("drift beyond: output 0 from vid_clk edge %0d, %0d edges after the hold, for %0d edges",
-                 dry_edge, dry_edge - hold_edge, restart_edge - dry_edge);
-        if (restart_edge < 0 || restart_edge >= stop_edge) begin
-            miss($sformatf("beyond: no output restart between the underflow at edge %0d and the vid_clk stop at edge %0d",
-                           dry_edge, stop_edge));
-            return;
-        end
-
-        // the restart's latency, then every sample at it up to the overflow
-        fit_offset(restart_edge, restart_edge + 2000, best, best_mismatches);
-        restart_latency = best + MODEL_DELAY;
-        $display("drift beyond: the output restarts at vid_clk edge %0d with a latency of %0d (%0d mismatches over 2000 samples)",
-                 restart_edge, restart_latency, best_mismatches);
-        if (restart_latency != UNDERFLOW_RESTART_LATENCY && restart_latency != UNDERFLOW_RESTART_LATENCY + 1) begin
-            miss($sformatf("beyond: the output restarts at a latency of %0d, against %0d or %0d", restart_latency,
-                           UNDERFLOW_RESTART_LATENCY, UNDERFLOW_RESTART_LATENCY + 1));
-            return;
-        end
-        overflow_edge = first_mismatch(restart_edge, last_edge, restart_latency);
-        if (overflow_edge < 0 || overflow_edge < stop_edge || overflow_edge > stop_edge + BEYOND_ERROR_WINDOW) begin
-            miss($sformatf("beyond: the output at a latency of %0d first differs at vid_clk edge %0d, where an overflow was expected after the stop at edge %0d",
-                           restart_latency, overflow_edge, stop_edge));
-            return;
-        end
-        second_restart_edge = first_nonzero(overflow_edge, last_edge);
-        $display("drift beyond: output 0 from vid_clk edge %0d, %0d edges after the stop, for %0d edges",
-                 overflow_edge, overflow_edge - stop_edge, second_restart_edge - overflow_edge);
-        if (second_restart_edge < 0) begin
-            miss("beyond: no output restart after the overflow");
-            return;
-        end
-
-        // 43 again after the flush, to the end
-        fit_offset(second_restart_edge, second_restart_edge + 2000, best, best_mismatches);
-        flush_latency = best + MODEL_DELAY;
-        $display("drift beyond: the output restarts at vid_clk edge %0d with a latency of %0d", second_restart_edge,
-                 flush_latency);
-        if (flush_latency != FLUSH_RESTART_LATENCY && flush_latency != FLUSH_RESTART_LATENCY + 1) begin
-            miss($sformatf("beyond: the output restarts at a latency of %0d after the flush, against %0d or %0d",
-                           flush_latency, FLUSH_RESTART_LATENCY, FLUSH_RESTART_LATENCY + 1));
-            return;
-        end
-        best = first_mismatch(second_restart_edge, last_edge, flush_latency);
-        if (best >= 0) begin
-            miss($sformatf("beyond: output sample at vid_clk edge %0d differs after the restart at a latency of %0d",
-                           best, flush_latency));
-        end
-        $display("drift beyond: samples compared %0d at %0d, %0d at %0d, %0d at %0d after the flush",
-                 dry_edge - (monitor.input_edge0 + DRIFT_LATENCY - MODEL_DELAY), DRIFT_LATENCY,
-                 overflow_edge - restart_edge, restart_latency, last_edge - second_restart_edge + 1, flush_latency);
-    endtask
-
-    // A vector set under the drift schedule of the plusargs: with +holds, core_clk holds
-    // throughout (15 cycles, or +hold_cycles=N), with +stops=N, N vid_clk stops spread over the
-    // set, with +last_sample=N, only that part.
-    task automatic run_drift_trial();
-        string set;
-        int last_sample;
-        int stops;
-        int spacing;
-        int hold_cycles;
-        logic [31:0] status;
-        set = "workload_ntsc";
-        if (!$value$plusargs("hold_cycles=%d", hold_cycles)) begin
-            hold_cycles = CORE_HOLD_CYCLES;
-        end
-        void'($value$plusargs("set=%s", set));
-        if (!$value$plusargs("stops=%d", stops)) begin
-            stops = 0;
-        end
-        deadline_ns = 1.0e8;
-        start_drift_set(set);
-        if (!$value$plusargs("last_sample=%d", last_sample) || last_sample >= source.sample_count) begin
-            last_sample = source.sample_count - 1;
-        end
-        deadline_ns = $realtime + 2.0e6 + 1.3 * last_sample * vid_period_ns;
-        if ($test$plusargs("holds")) begin
-            fork
-                hold_train(DRIFT_HOLD_FROM, hold_cycles);
-            join_none
-        end
-        spacing = (last_sample - DRIFT_STOP_FROM) / (stops + 1);
-        for (int i = 0; i < stops; i++) begin
-            stop_vid_anywhere(DRIFT_STOP_FROM + i * spacing);
-        end
-        if (last_sample == source.sample_count - 1) begin
-            finish_vector_set(set, 0);
-        end
-        else begin
-            end_vector_set_at(last_sample);
-        end
-        hold_train_id++;
-        report_drift("run");
-        report_drift_events("run", status);
-        if (monitor.offset + MODEL_DELAY != DRIFT_LATENCY) begin
-            miss($sformatf("latency %0d vid_clk cycles, against %0d", monitor.offset + MODEL_DELAY, DRIFT_LATENCY));
-        end
-        if ((status & (IRQ_INPUT_OVERFLOW | IRQ_OUTPUT_ERROR)) != 0) begin
-            miss($sformatf("IRQ_STATUS is 0x%02h, with a FIFO event", status));
-        end
-    endtask
-
-    // output FIFO run
-
-    // Every output word by the vid_clk edge that presents it, for runs in which the latency
-    // changes. The monitor is disarmed there, since it compares at one offset only.
-    logic [12:0] presented[longint];
-    bit recording;
-
-    initial begin : output_recorder
-        forever begin
-            @(negedge vid_clk);
-            if (recording) begin
-                presented[source.edge_count] = {vout_field, vout_vs, vout_hs, vout_data};
-            end
-        end
-    end
-
-    function automatic logic [12:0] expected_at(input longint vid_edge, input int latency);
-        longint n;
-        n = vid_edge - source.capture_edge(0) - (latency - MODEL_DELAY);
-        if (n < 0 || n >= monitor.expected_count) begin
-            return 'x;
-        end
-        return monitor.expected[n][12:0];
-    endfunction
-
-    function automatic longint sample_at(input longint vid_edge, input int latency);
-        return vid_edge - source.capture_edge(0) - (latency - MODEL_DELAY);
-    endfunction
-
-    // latency under which the words of the edges from first to last match best
-    function automatic int best_latency(input longint first, input longint last);
-        int best;
-        int best_count;
-        int count;
-        best = -1;
-        best_count = -1;
-        for (int latency = MODEL_DELAY; latency <= 80; latency++) begin
-            count = 0;
-            for (longint e = first; e <= last; e++) begin
-                if (presented.exists(e) && presented[e] === expected_at(e, latency)) begin
-                    count++;
-                end
-            end
-            if (count > best_count) begin
-                best = latency;
-                best_count = count;
-            end
-        end
-        return best;
-    endfunction
-
-    int segment_latency;
-    longint segment_restart;
-    longint segment_first_sample;
-    longint segment_last_old_sample;
-
-    // Checks the edges from first to last as one segment: the words of the old latency, then
-    // zeros while the output waits, then every word at one latency to the end. The old latency
-    // is -1 for the first segment, which starts with zeros only.
-    task automatic check_segment(input string name, input longint first, input longint last,
-                                 input int old_latency);
-        longint e;
-        longint last_old;
-        segment_latency = best_latency(last - 2000 > first ? last - 2000 : first, last);
-        e = last;
-        while (e >= first && presented.exists(e) && presented[e] === expected_at(e, segment_latency)) begin
-            e--;
-        end
-        segment_restart = e + 1;
-        segment_first_sample = sample_at(segment_restart, segment_latency);
-        last_old = first - 1;
-        for (longint k = first; k < segment_restart; k++) begin
-            if (!presented.exists(k)) begin
-                miss($sformatf("%s: no output word recorded at vid_clk edge %0d", name, k));
-            end
-            else if (old_latency >= 0 && k == last_old + 1 && presented[k] === expected_at(k, old_latency)) begin
-                last_old = k;
-            end
-            else if (presented[k] !== 13'd0) begin
-                miss($sformatf("%s: vid_clk edge %0d presents %s, neither the next sample at latency %0d nor 0 while the output waits",
-                               name, k, monitor.sample_text(presented[k]), old_latency));
-            end
-        end
-        segment_last_old_sample = old_latency < 0 ? -1 : sample_at(last_old, old_latency);
-        $display("%s: latency %0d from vid_clk edge %0d (sample %0d) to edge %0d, %0d words at latency %0d up to sample %0d and %0d zeros before it",
-                 name, segment_latency, segment_restart, segment_first_sample, last, last_old - first + 1,
-                 old_latency, segment_last_old_sample, segment_restart - last_old - 1);
-        if (last - segment_restart < 1000) begin
-            miss($sformatf("%s: only %0d words match at one latency before edge %0d", name, last - segment_restart, last));
-        end
-    endtask
-
-    // A core_clk hold of 20 cycles runs the output FIFO dry, and the restart at the start level
-    // sets a latency of 47. A vid_clk stop then leaves 18 or 19 words for a FIFO of 16, so the
-    // core side finds it full, flushes it and restarts at 43. Each event is met twice, the
-    // stops after samples of both parities.
-    localparam int UNDERFLOW_HOLD_CYCLES = 20;
-    localparam int UNDERFLOW_LATENCY = 47;
-    localparam int FLUSH_LATENCY = 43;
-    localparam int FIFO_EVENTS = 4;
-    localparam int FIFO_EVENT_SAMPLE[FIFO_EVENTS] = '{4000, 10000, 16000, 22001};
-    localparam int FIFO_RUN_LAST_SAMPLE = 28000;
-
-    task automatic expect_output_error(input string when);
-        expect_irq_status(IRQ_INPUT_OVERFLOW | IRQ_OUTPUT_ERROR, IRQ_OUTPUT_ERROR, when);
-        if (irq !== 1'b1) begin
-            miss($sformatf("irq is %b with output_error pending and enabled %s", irq, when));
-        end
-        reg_write(REG_IRQ_STATUS, IRQ_OUTPUT_ERROR);
-        expect_irq(1'b0, $sformatf("after clearing output_error %s", when));
-    endtask
-
-    task automatic run_output_fifo();
-        longint edges[$];
-        int sample;
-        deadline_ns = $realtime + 8.0e6;
-        start_vector_set("windows");
-        monitor.disarm();
-        recording = 1;
-        edges.push_back(source.edge_count + 1);
-        reg_write(REG_IRQ_ENABLE, IRQ_OUTPUT_ERROR | IRQ_INPUT_OVERFLOW);
-
-        for (int k = 0; k < FIFO_EVENTS; k++) begin
-            sample = FIFO_EVENT_SAMPLE[k];
-            if (k % 2 == 0) begin
-                hold_core(sample, 0, UNDERFLOW_HOLD_CYCLES);
-            end
-            else begin
-                stop_vid(sample, 100, 0);
-            end
-            edges.push_back(source.capture_edge(sample));
-            wait_vid(100);
-            expect_output_error($sformatf("after %s at sample %0d", k % 2 ? "a vid_clk stop" : "a core_clk hold", sample));
-        end
-
-        while (source.edge_count < source.capture_edge(FIFO_RUN_LAST_SAMPLE) + 1) begin
-            @(negedge vid_clk);
-        end
-        vid_running = 0;
-        wait_core(400);
-        recording = 0;
-        edges.push_back(source.capture_edge(FIFO_RUN_LAST_SAMPLE) - FLUSH_LATENCY + 1);
-
-        // every word between the events, at the latency that each restart sets
-        check_segment("start", edges[0], edges[1], -1);
-        if (segment_latency != FLUSH_LATENCY || segment_first_sample > 0) begin
-            miss($sformatf("the output starts at a latency of %0d with sample %0d, expected %0d from sample 0",
-                           segment_latency, segment_first_sample, FLUSH_LATENCY));
-        end
-        for (int k = 0; k < FIFO_EVENTS; k++) begin
-            check_segment($sformatf("%s at sample %0d", k % 2 ? "vid_clk stop" : "core_clk hold", FIFO_EVENT_SAMPLE[k]),
-                          edges[k + 1], edges[k + 2], segment_latency);
-            if (k % 2 == 0 && segment_first_sample != segment_last_old_sample + 1) begin
-                miss($sformatf("the output goes on with sample %0d after sample %0d across the underflow",
-                               segment_first_sample, segment_last_old_sample));
-            end
-            if (k % 2 == 1 && segment_first_sample <= segment_last_old_sample) begin
-                miss($sformatf("the output repeats from sample %0d after sample %0d across the flush",
-                               segment_first_sample, segment_last_old_sample));
-            end
-            if (k % 2 == 0 && segment_latency != UNDERFLOW_LATENCY) begin
-                miss($sformatf("the restart after the underflow at sample %0d set a latency of %0d, expected %0d",
-                               FIFO_EVENT_SAMPLE[k], segment_latency, UNDERFLOW_LATENCY));
-            end
-            if (k % 2 == 1 && segment_latency != FLUSH_LATENCY) begin
-                miss($sformatf("the restart after the flush at sample %0d set a latency of %0d, expected %0d",
-                               FIFO_EVENT_SAMPLE[k], segment_latency, FLUSH_LATENCY));
-            end
-        end
-        expect_irq_status(IRQ_INPUT_OVERFLOW | IRQ_OUTPUT_ERROR, 0, "at the end of the output FIFO run");
-    endtask
-
-    // history window
-
-    logic [31:0] history_words[];
-    int history_count;
-
-    task automatic load_history(input string set);
-        logic [31:0] words[1 << 19];
-        for (int i = 0; i < (1 << 19); i++) begin
-            words[i] = 'x;
-        end
-        $readmemh(vector_path(set, "history"), words);
-        history_count = 0;
-        while (history_count < (1 << 19) && !$isunknown(words[history_count])) begin
-            history_count++;
-        end
-        history_words = new[history_count];
-        for (int i = 0; i < history_count; i++) begin
-            history_words[i] = words[i];
-        end
-        if (history_count == 0) begin
-            miss($sformatf("no history words read from %s", vector_path(set, "history")));
-        end
-    endtask
-
-    // y[j] is in the history from the capture of input sample 2 j + HISTORY_LAG on, at the
-    // core_clk phase of every read of the trial that set this value
-    localparam int HISTORY_LAG = 18;
-
-    function automatic int written_index(input longint vid_edge);
-        return int'((vid_edge - source.capture_edge(0) - HISTORY_LAG) / 2);
-    endfunction
-
-    int history_reads;
-    int history_recent;
-    int history_near;
-    bit history_stop;
-
-    // A read is served between bit 15 of its frame and the first data bit, and returns the
-    // latest y[j] with j mod 1024 at the location as the bank holds it in the serving cycle.
-    // The bench takes the edges of those two bits, widened by one sample each way, so a word
-    // may hold one of two indices only for a location that is written during the read.
-    task automatic check_history_read(input int location, input longint request_edge,
-                                      input longint data_edge, input logic [31:0] value);
-        int first;
-        int last;
-        int candidates;
-        bit matched;
-        bit recent;
-        first = written_index(request_edge) - 1;
-        last = written_index(data_edge) + 1;
-        candidates = 0;
-        matched = 0;
-        for (int j = last; j > first - 1024; j--) begin
-            if ((j & 1023) == location && j >= 0 && j < history_count) begin
-                candidates++;
-                if (value === history_words[j]) begin
-                    matched = 1;
-                    recent = j > first;
-                end
-            end
-        end
-        history_reads++;
-        if (candidates > 1) begin
-            history_near++;
-            history_recent += int'(matched && recent);
-        end
-        if (!matched) begin
-            miss($sformatf("history location %0d reads 0x%08h between samples %0d and %0d, the model has 0x%08h at sample %0d",
-                           location, value, first, last, history_words[last - ((last - location) & 1023)],
-                           last - ((last - location) & 1023)));
-        end
-    endtask
-
-    // Reads at every core_clk cycle of a sample pair and on every bank, so that some requests
-    // meet a canceller read or the write of their bank. Three in four go through the locations
-    // in turn, and the fourth aims at the location being written.
-    task automatic read_history_while_playing(input int last_sample);
-        logic [31:0] value;
-        int location;
-        int next;
-        longint request_edge;
-        longint data_edge;
-        next = 0;
-        for (int r = 0; !history_stop; r++) begin
-            wait_vid(1 + r % 7);
-            #((r % 5) * core_period_ns);
-            if (source.edge_count > source.capture_edge(last_sample)) begin
-                break;
-            end
-            if (r % 4 == 3) begin
-                location = (written_index(source.edge_count) + 21 + (r / 4) % 9 - 5) & 1023;
-            end
-            else begin
-                location = next;
-                next = (next + 1) & 1023;
-            end
-            fork
-                reg_read(WIN_HISTORY + location, value);
-                begin
-                    wait (spi.in_frame && spi.bit_index == 15);
-                    request_edge = source.edge_count;
-                    wait (spi.in_frame && spi.bit_index == 24);
-                    data_edge = source.edge_count;
-                end
-            join
-            check_history_read(location, request_edge, data_edge, value);
-        end
-    endtask
-
-    localparam int HISTORY_FIRST_SAMPLE = 2200;
-    localparam int HISTORY_END_MARGIN = 2000;
-
-    // PAL solve to its end, with the history window read throughout
-    task automatic run_solve_pal();
-        deadline_ns = 3.0e7;
-        load_history("solve_pal");
-        start_vector_set("solve_pal");
-        while (source.edge_count < source.capture_edge(HISTORY_FIRST_SAMPLE)) begin
-            @(posedge vid_clk);
-        end
-        read_history_while_playing(source.sample_count - HISTORY_END_MARGIN);
-        $display("history reads: %0d, %0d of them while their location was written, %0d of those returned the new sample",
-                 history_reads, history_near, history_recent);
-        if (history_reads < 1024 || history_near == 0 || history_recent == 0 || history_recent == history_near) begin
-            miss("the history reads did not cover every location and both outcomes of a read that meets the write");
-        end
-        finish_vector_set("solve_pal", 0);
-        check_average("solve_pal", 8);
-        expect_irq_status(IRQ_REF_DONE, IRQ_REF_DONE, "after the reference round");
     endtask
 endmodule

@@ -46,9 +46,6 @@ module output_checker (
     // core_clk cycles while the bench holds vid_clk stopped do not count for the throughput
     bit held;
 
-    // mismatches are counted but not reported while silent
-    bit silent;
-
     always @(posedge core_clk) begin
         if (!held) begin
             core_cycles++;
@@ -139,7 +136,7 @@ module output_checker (
         window_last_cycle = core_cycles;
         if (got !== want) begin
             mismatches++;
-            if (mismatches <= REPORTED_MISMATCHES && !silent) begin
+            if (mismatches <= REPORTED_MISMATCHES) begin
                 dragonet_tb_pkg::miss($sformatf("output sample %0d at vid_clk edge %0d is %s, expected %s",
                                                 n, vid_edge, sample_text(got), sample_text(want)));
             end

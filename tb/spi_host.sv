@@ -16,12 +16,6 @@ module spi_host (
     // MOSI changes this long after the falling edge, inside the 22 ns input delay
     real mosi_delay_ns = 10.0;
 
-    // With random_timing each frame takes a period from period_ns to slowest_ns and starts
-    // up to 10 ns late, so that its edges fall at any phase of the other clocks.
-    bit random_timing;
-    real fastest_ns = 100.0;
-    real slowest_ns = 100.0;
-
     int frames;
     int bit_index;
     bit in_frame;
@@ -37,11 +31,6 @@ module spi_host (
     task automatic transfer(input logic [MAX_BITS-1:0] out_bits, input int bit_count,
                             output logic [MAX_BITS-1:0] in_bits);
         in_bits = '0;
-        if (random_timing) begin
-            period_ns = fastest_ns + (slowest_ns - fastest_ns) * $urandom_range(0, 1000) / 1000.0;
-            gap_ns = period_ns;
-            #(0.001 * $urandom_range(0, 10000));
-        end
         in_frame = 1;
         bit_index = 0;
         spi_cs_n = 1'b0;
