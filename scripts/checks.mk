@@ -113,7 +113,7 @@ scan-shift-bad:
 # end on the pads, is the bad input.
 SCAN_OUT_QUIET_WINDOW_NS ?= 1000000
 SCAN_OUT_QUIET_BAD_NETLIST ?= $(FLOW_RESULTS)/6_final.v
-SCAN_OUT_QUIET = $(SCAN_OUT_QUIET_SIM) $(1) $(BENCH_FILES) tb/scan_out_quiet_tb.sv \
+SCAN_OUT_QUIET = $(SCAN_OUT_QUIET_SIM) $(1) $(LOCKED_BENCH_FILES) tb/scan_out_quiet_tb.sv \
 	+test=workload +window_ns=$(SCAN_OUT_QUIET_WINDOW_NS)
 
 .PHONY: scan-out-quiet scan-out-quiet-bad
