@@ -601,10 +601,12 @@ and lost samples (the output FIFO overflowed at 45 and 46, and ran dry at 40).
 
 A core_clk hold longer than the allowance runs the output FIFO dry. The vid side pulses
 output_error and presents 0 until the FIFO reaches its start level again, and the latency that
-is set then depends on how far the core has caught up: 46 or 47 after one underflow (46 in the
-bench run ``drift`` under a clock offset, 47 in trial runs at a ratio of exactly five), and 49 or
-50 after two holds of 16 cycles less than 36 vid_clk cycles apart, in trial runs. The latter is
-above the limit of 48. When a vid_clk stop overflows the output FIFO (which
+is set then depends on how far the core has caught up: 46 or 47 after one underflow by a hold
+a little beyond the allowance (46 in the bench run ``drift`` under a clock offset, 47 in the
+fourth pass of ``starts`` at a ratio of exactly five with holds of 20 cycles, and in trial runs
+with holds of 18 to 22 cycles), 48 after one hold of 23 to 26 cycles (trial runs), and 49 or 50
+after two holds of 16 cycles less than 36 vid_clk cycles apart (trial runs). The last is above
+the limit of 48. When a vid_clk stop overflows the output FIFO (which
 takes a latency of 45 or more), the core side finds it full, pulses output_error and flushes
 it, the words in the FIFO and those that arrive before the flush ends are lost, and the output
 starts again at the start level, which sets a latency of 43 or 44 by the cycle in which the
