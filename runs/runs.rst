@@ -679,3 +679,15 @@ before the clock tree. Area is the core's side and its utilization.
      - -
      - -
      - gaps-1.rst
+   * - clock-power-1
+     - 4ddd814
+     - reading of the clock tree reports of release 1.3 and 1.4: the clock network fell from
+       10.31 to 8.46 mW with 13% less clock wire, 6% fewer tree cells and half the buf_8 cells
+       in the smaller core
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - clock-power-1.rst
