@@ -7,22 +7,19 @@ core pairs (VDD, VSS) at 1.2 V, four I/O pairs (IOVDD, IOVSS) at 3.3 V and one e
 beside the video outputs. The pins, registers and SPI frame are specified in the interface
 document (dragonet-gc interface).
 
-The views and tables belong to release 1.4, whose release commit is a8159cf (dragonet-gc
-release notes, Release 1.4). The tables below marked as generated are written by ``make reports``
+The views and tables belong to release 1.5, whose release commit is 99d4e8b (dragonet-gc
+release notes, Release 1.5). The tables below marked as generated are written by ``make reports``
 from the routed layout and its sign-off run, and are committed under ``doc/handoff``. The layout
-is release 1.3's RTL synthesized and laid out anew in the die of 2,200 um, and the tables were
-generated in signoff-19 (``make signoff`` on a clean clone of the release commit). The pad list
-and the I/O budget table name no run, so the sign-off command's rebuilt check, which holds them to
-the ones that a run builds, passes under any run name. The chip is not signed off (see Known
-limits).
+is release 1.4's with a metal-only ECO, and the tables were generated in signoff-21 (``make
+signoff`` on a clean clone of the release commit). The pad list and the I/O budget table name no
+run, so the sign-off command's rebuilt check, which holds them to the ones that a run builds,
+passes under any run name. The chip is not signed off (see Known limits).
 
-Release 1.5 is a metal-only ECO on release 1.4's layout that holds each scan_out pad low in
-functional mode (Test mode and scan), which takes 2.79 mW of pad power off the workload. No pin,
-pad, register, mode, timing budget or supply changes at the board. The pad list and the I/O
-budget table are release 1.5's, built from the layout and the sign-off timing run of
-eco-scanout-1, where scan_out is no longer timed in the functional mode. The other generated
-tables and the views described below are still those of release 1.4 (signoff-19), since release
-1.5 has had no ``make signoff`` run yet.
+Release 1.5 holds each scan_out pad low in functional mode (Test mode and scan), which takes
+2.79 mW of pad power off the workload, and gives the board's clock requirements (Clocks). No
+pin, pad, register, mode, timing budget or supply changes at the board. The GDS, the netlists,
+the parasitics, the Liberty views and the functional SDC changed, the last because scan_out is
+no longer bounded in the functional mode, where it is constant.
 
 Release 1.4 changes no pin name, pad order, register, mode, timing budget or supply at the board.
 What integration sees changed is the outline: the die is 2,200 um square instead of 2,490 um, the
@@ -660,7 +657,7 @@ Known limits and weaknesses
        routing, a fault of the check; an own script shows every signal segment on Metal1 to
        Metal5
      - 43 nets counted
-     - signoff-5 to signoff-16, release-1 to release-4, ``signoff/pending``
+     - signoff-5 to signoff-21, release-1 to release-6, ``signoff/pending``
    * - echoes with a quadrature part, which one complex tap per delay cannot remove to -30 dB
        (bound derived in the LMS section)
      - near_echo -11.2 dB (bound -18.1 dB), window_echoes -21.7 dB (bound -23.1 dB)
@@ -669,15 +666,21 @@ Known limits and weaknesses
      - -49.1 dB NTSC, -49.9 dB PAL, tones within 2%, worst 0.9834
      - model cases, back-end response check
    * - mutants that survive the bench
-     - 15 (SPI turnaround compare) at 1.1; 14 and 103 at 1.0
-     - signoff-13, signoff-11, test plan
+     - 15 (SPI turnaround compare) and 107 (history read wait) from 1.2, proved equivalent by an
+       open model checker under stated assumptions at 1.5; 14 and 103 at 1.0
+     - signoff-21, signoff-13, signoff-11, test plan
+   * - the clock tolerance rests on a simulation without delays, in which a synchronizer that
+       takes a word a cycle late stands as a hold one cycle longer
+     - plus or minus 2,000 ppm specified with that cycle kept; -18,000 ppm without it
+     - specification, Frequency tolerance; drift-1
    * - up to release 1.2, the clock gates' enable logic was not observed in scan capture, since
        test_mode opened every gate; from 1.3, two enable faults stay unobservable because the
        registers hold through their own D logic, and the figure covers the GATE pins only
      - 344 of 346 observed at 1.3, 2 listed as redundant (0 of 346 at 1.2)
      - design review G-1, R-8; scan capture check of signoff-16
-   * - latency after an underflow, outside the allowed core_clk holds
-     - 47 in trial runs, 49 or 50 after two close holds; a reset of both the video interface and
+   * - latency after an underflow, outside the allowed core_clk holds or the clock tolerance
+     - 46 or 47 after one hold a little beyond the allowance, 48 after holds of 23 to 26
+       cycles, 49 or 50 after two close holds; a reset of both the video interface and
        the pipeline sets 43 again
      - specification, Clock stops
    * - up to release 1.1, a take in the cycle after an LMS enable falls still applies the

@@ -1,6 +1,48 @@
 dragonet-gc release notes
 =========================
 
+Release 1.5
+-----------
+
+Release commit: 99d4e8b. The views, reports and figures of this release were built from that
+commit by ``make signoff`` with ``--record`` in a clean clone (run signoff-21), and the sign-off
+command's release run (run release-6) judged the same build.
+
+What changed
+~~~~~~~~~~~~
+
+Each scan_out pad takes its chain's last register through a spare and2 that test_mode opens, so
+scan_out[3:0] are low in functional mode and carry the chains in test mode as before. This takes
+2.79 mW of pad power off the functional workload (pads 5.11 to 2.32 mW, chip 39.98 to 37.19 mW).
+The change is a metal-only ECO on release 1.4's layout: no cell was added, removed, moved or
+resized, and only Metal1 to Metal5 and Via1 to Via4 changed. The pads, the pin names, the
+registers, the function and the timing budgets are those of 1.4. The functional constraints no
+longer bound scan_out, which is constant in that mode.
+
+The specification gives each functional clock's tolerance: core_clk and vid_clk within plus or
+minus 100 ppm of 135 and 27 MHz, spi_clk up to 10 MHz plus 100 ppm, and core_clk within plus or
+minus 2,000 ppm of five vid_clk periods with holds of 15 cycles and vid_clk stops (interface
+document, Clock requirements). The chip no longer needs core_clk and vid_clk from one generator.
+After a soft reset of the video interface or the pipeline written alone, the clocks must run
+until STATUS.output_started is set, and a soft reset of the pipeline alone sets output_error.
+
+Views: the GDS, the netlists, the parasitics, the Liberty views (the scan_out arcs) and the
+functional SDC changed. The LEF abstract VIEWS_LEF. The pad order and the pin names did not
+change.
+
+Verdicts
+~~~~~~~~
+
+VERDICTS
+
+Known limits
+~~~~~~~~~~~~
+
+The routing top-layer item of the sign-off command stays open as a ``tool:`` row, as in every
+release. The sign-off lock holds release 1.4's testbench, which passes unchanged (``make
+bench-locked``); the bench of 1.5 stands in files of its own until the lock is renewed. The other
+open items are listed in the README under Release 1.5.
+
 Release 1.4
 -----------
 
