@@ -691,3 +691,37 @@ before the clock tree. Area is the core's side and its utilization.
      - -
      - -
      - clock-power-1.rst
+   * - bench-15
+     - 99d4e8b
+     - the twelve bench runs of release 1.5 in signoff-21's bench check: all pass, 132 s of runs
+       against 84 s at 1.4; drift at seed 1 restarts at 46 and 44 beyond the limit
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - bench-15.rst
+   * - signoff-20
+     - 1e7b33a
+     - make signoff, bench in release 1.4's locked files: exit 0, SIGNOFF OPEN with only the
+       routing tool row open; the lock check fails in the working tree on those files
+     - +0.285 ns
+     - 0
+     - +0.058 ns (fast)
+     - -
+     - 0
+     - 1,416 um, 72.9%
+     - signoff-20.rst
+   * - signoff-21
+     - 99d4e8b
+     - make signoff of release 1.5 (the scan_out ECO on release 1.4's rebuilt layout): exit 0,
+       SIGNOFF OPEN, 30 passed, only the routing tool row open; frozen 11 of 11, 25 nets
+       rerouted; 37.19 mW
+     - +0.285 ns
+     - 0
+     - +0.058 ns (fast)
+     - -
+     - 0
+     - 1,416 um, 72.9%
+     - signoff-21.rst

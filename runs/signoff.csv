@@ -5,13 +5,13 @@ dragonet,cell_area_um2,1.05362e+06
 dragonet,core_area_um2,2.00718e+06
 dragonet,die_area_um2,4.84e+06
 dragonet,die_square,0
-dragonet,excepted_endpoints,36004
-dragonet,exceptions,19
-dragonet,hold_slack_ns,0.058771
-dragonet,max_delays_ns,92
+dragonet,excepted_endpoints,35996
+dragonet,exceptions,17
+dragonet,hold_slack_ns,0.057544
+dragonet,max_delays_ns,72
 dragonet,period_ns,7.407
-dragonet,power_mw,39.983
-dragonet,setup_slack_ns,0.284334
+dragonet,power_mw,37.1944
+dragonet,setup_slack_ns,0.284551
 dragonet,synth_cells,49708
-dragonet,timed_endpoints,63997
-dragonet,wire_length_um,2.8844e+06
+dragonet,timed_endpoints,63993
+dragonet,wire_length_um,2.88571e+06
