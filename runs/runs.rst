@@ -725,3 +725,14 @@ before the clock tree. Area is the core's side and its utilization.
      - 0
      - 1,416 um, 72.9%
      - signoff-21.rst
+   * - ci-9
+     - 540f6c2
+     - CI target on a clean clone of release 1.5's code with an empty HOME: exit 0 in 28 minutes
+       at 4 threads, with the drift runs in the bench check and the locked bench's runs
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ci-9.rst
