@@ -19,7 +19,8 @@ Release 1.5 holds each scan_out pad low in functional mode (Test mode and scan),
 2.79 mW of pad power off the workload, and gives the board's clock requirements (Clocks). No
 pin, pad, register, mode, timing budget or supply changes at the board. The GDS, the netlists,
 the parasitics, the Liberty views and the functional SDC changed, the last because scan_out is
-no longer bounded in the functional mode, where it is constant.
+no longer bounded in the functional mode, where it is constant. The LEF abstract holds the same
+pins and shapes as release 1.4's in another order, and the shift SDC is unchanged.
 
 Release 1.4 changes no pin name, pad order, register, mode, timing budget or supply at the board.
 What integration sees changed is the outline: the die is 2,200 um square instead of 2,490 um, the

@@ -27,13 +27,20 @@ After a soft reset of the video interface or the pipeline written alone, the clo
 until STATUS.output_started is set, and a soft reset of the pipeline alone sets output_error.
 
 Views: the GDS, the netlists, the parasitics, the Liberty views (the scan_out arcs) and the
-functional SDC changed. The LEF abstract VIEWS_LEF. The pad order and the pin names did not
+functional SDC changed. The LEF abstract holds the same pins and shapes in another order. The pad order and the pin names did not
 change.
 
 Verdicts
 ~~~~~~~~
 
-VERDICTS
+- signoff-21, ``make signoff SIGNOFF_THREADS=12 PNR_THREADS=6 REPORTS_RUN=signoff-21
+  SIGNOFF_RECORD=--record`` on a clean clone of the release commit: SIGNOFF OPEN, 30 checks
+  passed, only the routing top-layer item open; ``make signoff`` exited 0 after 58 minutes;
+  rebuilt 2 of 2, frozen 11 of 11 against release 1.4's final layout with no cell changed and
+  25 nets rerouted, faults 3 of 3.
+- release-6, ``signoff run signoff/dragonet.toml --release`` on that build: exit 1, SIGNOFF
+  FAIL, 31 passed, failed: routing (top_layer, the tool row) only; record 18 of 18 against
+  signoff-21.
 
 Known limits
 ~~~~~~~~~~~~

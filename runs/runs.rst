@@ -736,3 +736,14 @@ before the clock tree. Area is the core's side and its utilization.
      - -
      - -
      - ci-9.rst
+   * - release-6
+     - 99d4e8b
+     - release run on signoff-21's build: exit 1, SIGNOFF FAIL, 31 passed, failed: routing
+       (top_layer, the tool row) only; record 18 of 18
+     - +0.285 ns
+     - 0
+     - +0.058 ns (fast)
+     - -
+     - 0
+     - 1,416 um, 72.9%
+     - release-6.rst
