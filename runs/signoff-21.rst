@@ -38,8 +38,8 @@ Sign-off command
    PASS  faults       3 of 3 items passed, 175 s
    SIGNOFF OPEN dragonet (not signed off): 30 passed; open: routing; not applicable: lock, levels, record
 
-The lock check is not applicable in a clone outside the working tree, where ``../shared/lock``
-does not exist; in the working tree it passes at this commit (``LOCK PASS``, the locked bench
+The lock check is not applicable in a clone outside the working tree, which has no locked copies
+beside it; in the working tree it passes at this commit (``LOCK PASS``, the locked bench
 files unchanged). The routing item is the listed tool row (43 nets at the bond pads).
 
 .. list-table:: Worst slack in ns, by mode and corner
