@@ -356,8 +356,9 @@ module canceller #(
     end
 
     // coefficient window. A read waits until the operand port of its bank shows the tap, which
-    // every slot does once in cycles 2 to 9. Cycles 0 and 1 are skipped, since a slot start's
-    // changes are only partly made there.
+    // every slot does once in cycles 2 to 9. Cycle 1 is skipped, since a slot start's changes are
+    // only partly made there. Cycle 0 comes before all of them, and serves the tap of cycle 9
+    // when a slot of 9 cycles overlaps the two.
     logic       read_in_range;
     logic [2:0] read_port_tap;
 
@@ -373,7 +374,7 @@ module canceller #(
     end
 
     assign read_go = read_request && (!read_in_range
-        || ((read_port_tap == coef_addr[3:1]) && !stage[0] && !stage[1]));
+        || ((read_port_tap == coef_addr[3:1]) && !stage[1]));
 
     always_ff @(posedge clk or negedge coef_rst_n) begin
         if (!coef_rst_n) begin

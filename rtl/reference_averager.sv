@@ -516,7 +516,7 @@ module reference_averager (
                 : capture_write && capture_m[0] == b[0];
             if (lms_avg_req && lms_avg_addr[0] == b[0]) begin
                 avg_bank_addr[b] = lms_avg_addr[8:1];
-            end else if ((capture_read || capture_write) && capture_m[0] == b[0]) begin
+            end else if (((capture_read && !capture_probe) || capture_write) && capture_m[0] == b[0]) begin
                 avg_bank_addr[b] = capture_m[8:1];
             end else begin
                 avg_bank_addr[b] = avgmem_addr[9:2];
@@ -644,6 +644,10 @@ module reference_averager (
 
     assert property (@(posedge core_clk) disable iff (!rst_n) !(lms_wave_req && capture_read && capture_probe))
     else $error("waveform memory used by the LMS engine during a probe");
+
+    assert property (@(posedge core_clk) disable iff (!rst_n)
+        !avgmem_issue || (avg_bank_addr[avgmem_bank] == avgmem_addr[9:2]))
+    else $error("average window read issued at another address");
 
     assert property (@(posedge core_clk) disable iff (!rst_n) !lms_avg_req || avg_ready)
     else $error("average read while it is not ready");
