@@ -7,6 +7,8 @@ foreach liberty $::env(LAYOUT_LIBS) {
 read_verilog $::env(ECO_BASE_NETLIST)
 link_design dragonet_chip
 
-source $::env(ECO_PATCH)
+foreach patch $::env(ECO_PATCH) {
+    source $patch
+}
 
 write_verilog $::env(ECO_NETLIST)

@@ -6,73 +6,7 @@
 # scan input, which shifts the register itself. The same script patches the synthesized netlist
 # and the routed database, which hold the same registers by name.
 
-proc eco_register {block name} {
-    set found {}
-    foreach inst [$block getInsts] {
-        set inst_name [$inst getName]
-        if {$inst_name eq $name || [string first "$name\$" $inst_name] == 0} {
-            lappend found $inst
-        }
-    }
-    if {[llength $found] != 1} {
-        error "eco patch: [llength $found] registers named $name, one expected"
-    }
-    set inst [lindex $found 0]
-    set output [$inst findITerm Q]
-    if {$output eq "NULL" || [$output getNet] eq "NULL"} {
-        error "eco patch: register [$inst getName] has no connected Q"
-    }
-    # synthesis may keep a register as its complement, and then names its Q net otherwise
-    if {[[$output getNet] getName] ne $name} {
-        error "eco patch: the Q net of [$inst getName] is [[$output getNet] getName], not $name, so its polarity is unknown"
-    }
-    return $inst
-}
-
-proc eco_output_net {inst} {
-    return [[$inst findITerm Q] getNet]
-}
-
-# sequential cells, memories and pads end a cone
-proc eco_is_endpoint {inst} {
-    set master [[$inst getMaster] getName]
-    return [regexp {^(sg13g2_(s?dfrbp|dllrq|dlh|slgcp|lgcp|IOPad)|RM_IHPSG13)} $master]
-}
-
-# every endpoint pin that the cone from an input pin reaches, through combinational cells
-proc eco_cone_ends {start} {
-    set ends {}
-    set queue [list $start]
-    set seen {}
-    while {[llength $queue] > 0} {
-        set iterm [lindex $queue 0]
-        set queue [lrange $queue 1 end]
-        set inst [$iterm getInst]
-        if {[eco_is_endpoint $inst]} {
-            dict set ends "[$inst getName]/[[$iterm getMTerm] getName]" 1
-            continue
-        }
-        if {[dict exists $seen [$inst getName]]} {
-            continue
-        }
-        dict set seen [$inst getName] 1
-        foreach output [$inst getITerms] {
-            if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
-                continue
-            }
-            set net [$output getNet]
-            foreach load [$net getITerms] {
-                if {[$load isInputSignal]} {
-                    lappend queue $load
-                }
-            }
-            if {[llength [$net getBTerms]] > 0} {
-                dict set ends "port [[lindex [$net getBTerms] 0] getName]" 1
-            }
-        }
-    }
-    return [dict keys $ends]
-}
+source [file join [file dirname [info script]] eco_query.tcl]
 
 set block [ord::get_db_block]
 set db [ord::get_db]

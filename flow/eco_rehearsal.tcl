@@ -6,23 +6,7 @@ set reports $::env(REPORTS_DIR)
 set results $::env(RESULTS_DIR)
 set dbu [$block getDbUnitsPerMicron]
 
-proc net_pins {block} {
-    set nets {}
-    foreach net [$block getNets] {
-        if {[$net isSpecial]} {
-            continue
-        }
-        set pins {}
-        foreach iterm [$net getITerms] {
-            lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-        }
-        foreach bterm [$net getBTerms] {
-            lappend pins [$bterm getName]
-        }
-        dict set nets [$net getName] [lsort $pins]
-    }
-    return $nets
-}
+source $::env(DRAGONET_FLOW)/eco_query.tcl
 
 set cells_before [llength [$block getInsts]]
 set pins_before [net_pins $block]

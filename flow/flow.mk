@@ -1,11 +1,31 @@
 FLOW_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 FLOW_BUILD ?= $(FLOW_ROOT)/build/flow
+BASE_NETLIST = $(abspath $(FLOW_BUILD)/../synth_base/dragonet_chip.v)
+
+# Release 1.4's layout must rebuild byte for byte as the ECOs' base, so every goal that builds
+# it turns the scan_out gate off, since its chains end on the pads, synthesizes release 1.4's RTL,
+# and reads release 1.4's functional constraints, whose scan_out bound and hold exception match no
+# path once the pads are gated. flow/base/release14_func.sdc is constraints/func.sdc of a8159cf,
+# and flow/base/rtl holds the files of a8159cf's RTL that release 1.6 changed, each written by git
+# show.
+RELEASE14_SDC = $(FLOW_ROOT)/flow/base/release14_func.sdc
+BASE_RTL_CHANGED = rtl/canceller.sv rtl/reference_averager.sv
+BASE_RTL_FILES = $(foreach file,$(RTL_FILES),$(if $(filter $(file),$(BASE_RTL_CHANGED)),flow/base/$(file),$(file)))
+BASE_LAYOUT_GOALS = gds eco-scanout eco-function base-check signoff
+
+ifneq ($(filter $(BASE_LAYOUT_GOALS),$(MAKECMDGOALS)),)
+export SCAN_OUT_GATE = 0
+export FLOW_SDC = $(RELEASE14_SDC)
+export FLOW_NETLIST = $(BASE_NETLIST)
+endif
+
 FLOW_NETLIST ?= $(FLOW_ROOT)/build/synth/dragonet_chip.v
 FLOW_SDC ?= $(FLOW_ROOT)/constraints/func.sdc
 FLOW_RESULTS = $(FLOW_BUILD)/results/ihp-sg13g2/dragonet/base
 FLOW_REPORTS = $(FLOW_BUILD)/reports/ihp-sg13g2/dragonet/base
 ECO_RESULTS = $(FLOW_BUILD)/results/ihp-sg13g2/dragonet/eco15
-FINAL_RESULTS = $(ECO_RESULTS)
+FUNCTION_RESULTS = $(FLOW_BUILD)/results/ihp-sg13g2/dragonet/eco16
+FINAL_RESULTS = $(FUNCTION_RESULTS)
 PYTHON ?= python3
 LAYOUT_PYTHON ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),$(PYTHON))
 
@@ -156,6 +176,16 @@ $(FLOW_BUILD)/seal_ring.gds: $(FLOW_BUILD)/floorplan.mk
 $(FLOW_RESULTS)/6_1_merged.gds: $(FLOW_RESULTS)/6_final.def
 	$(FLOW_MAKE) do-klayout_tech do-klayout do-gds-merged
 
+
+.PHONY: synth-base
+
+synth-base: $(BASE_NETLIST)
+
+$(BASE_NETLIST): $(addprefix $(FLOW_ROOT)/,$(BASE_RTL_FILES)) $(RELEASE14_SDC) $(FLOW_ROOT)/tools/synth.tcl
+	mkdir -p $(dir $@)
+	cd $(FLOW_ROOT) && $(SYNTH) tools/synth.tcl $(dir $@) $(RELEASE14_SDC) $(BASE_RTL_FILES) > $(dir $@)synth.log 2>&1 \
+		|| (tail -30 $(dir $@)synth.log; exit 1)
+
 # release 1.4's layout, the start of the scan_out ECO, as DEF and as GDS with seal ring and full fill
 RELEASE14_DEF = $(FLOW_BUILD)/release14.def
 RELEASE14_GDS = $(FLOW_BUILD)/release14.gds
@@ -169,19 +199,26 @@ $(RELEASE14_GDS): $(FLOW_RESULTS)/6_1_merged.gds $(FLOW_BUILD)/seal_ring.gds $(F
 $(RELEASE14_DEF): $(FLOW_RESULTS)/6_final.def
 	cp $< $@
 
-# The base must be release 1.4's layout as signoff-19 built it from commit a8159cf, which its
-# final DEF's digest shows. The bad input is the ECO's DEF.
+# The bases must be release 1.4's layout as signoff-19 built it from commit a8159cf, and release
+# 1.5's as signoff-21 built it from 99d4e8b, which their final DEFs' digests show, and release 1.5's
+# GDS, whose fill the function ECO keeps. The bad input is the final DEF.
 RELEASE14_DIGEST = 5223b793248bcba9b05032532ee76a213f49f5ccfceaacf8c686d38e3a97cfb0
+RELEASE15_DIGEST = 5416efa4ba1cdffa83ea1c6d0877c2dfb9155ac0e1d749a2ac226597ecd9809b
+RELEASE15_GDS_DIGEST = 0850167ae8b09e2fcd4ce18d93fe19e7f2f4ea938605394ac2cdc01cb0aa4fdc
 
 .PHONY: base-check base-check-bad
 
-base-check: $(RELEASE14_DEF)
+base-check: $(RELEASE14_DEF) $(RELEASE15_DEF) $(RELEASE15_GDS)
 	echo "$(RELEASE14_DIGEST)  $(RELEASE14_DEF)" | sha256sum -c -
+	echo "$(RELEASE15_DIGEST)  $(RELEASE15_DEF)" | sha256sum -c -
+	echo "$(RELEASE15_GDS_DIGEST)  $(RELEASE15_GDS)" | sha256sum -c -
 
 base-check-bad: $(FINAL_DEF)
-	if echo "$(RELEASE14_DIGEST)  $(FINAL_DEF)" | sha256sum -c - > /dev/null 2>&1; then \
-		echo "base-check-bad: $(FINAL_DEF) has the digest of release 1.4"; exit 1; fi
-	echo "base-check-bad: $(FINAL_DEF) does not pass as the base"
+	for digest in $(RELEASE14_DIGEST) $(RELEASE15_DIGEST); do \
+		if echo "$$digest  $(FINAL_DEF)" | sha256sum -c - > /dev/null 2>&1; then \
+			echo "base-check-bad: $(FINAL_DEF) has the digest of a base"; exit 1; fi; \
+	done
+	echo "base-check-bad: $(FINAL_DEF) passes as neither base"
 
 # scan_out ECO of release 1.5, in metal only, on release 1.4's final database (flow variant
 # eco15). The first stage gates the scan_out pads in spare and2 cells, applies the function patches
@@ -194,10 +231,10 @@ ECO_FUNCTION_PATCHES ?=
 
 .PHONY: eco-scanout
 
-eco-scanout: $(FINAL_DEF) $(FINAL_GDS)
+eco-scanout: $(RELEASE15_DEF) $(RELEASE15_GDS)
 
 $(ECO_RESULTS)/5_6_eco_scanout.def: $(FLOW_RESULTS)/6_final.def $(ECO_FUNCTION_PATCHES) \
-		$(addprefix $(FLOW_ROOT)/flow/,eco_scanout.tcl scan_out_gate.tcl spare_take.tcl eco_metal_route.tcl \
+		$(addprefix $(FLOW_ROOT)/flow/,eco_scanout.tcl eco_query.tcl scan_out_gate.tcl spare_take.tcl eco_metal_route.tcl \
 		eco_route_held.tcl def_splice.py route_layers.tcl)
 	mkdir -p $(ECO_RESULTS)
 	cp $(FLOW_RESULTS)/6_final.odb $(ECO_RESULTS)/release14.odb
@@ -222,59 +259,114 @@ $(ECO_RESULTS)/6_1_merged.gds: $(ECO_RESULTS)/6_final.def
 
 # The fill of release 1.4 stays on every layer that the ECO left alone, and only the metal layers
 # that its wires used before or after are filled again.
-$(FINAL_GDS): $(ECO_RESULTS)/6_1_merged.gds $(RELEASE14_GDS) $(FLOW_BUILD)/seal_ring.gds $(FLOW_ROOT)/flow/fill.py
+RELEASE15_DEF = $(FLOW_BUILD)/release15.def
+RELEASE15_GDS = $(FLOW_BUILD)/release15.gds
+
+$(RELEASE15_GDS): $(ECO_RESULTS)/6_1_merged.gds $(RELEASE14_GDS) $(FLOW_BUILD)/seal_ring.gds $(FLOW_ROOT)/flow/fill.py
 	$(LAYOUT_PYTHON) $(FLOW_ROOT)/flow/fill.py --gds $< --def $(ECO_RESULTS)/6_final.def \
 		--top dragonet_chip --seal $(FLOW_BUILD)/seal_ring.gds --keep-fill $(RELEASE14_GDS) \
-		--layers $$(cat $(ECO_RESULTS)/5_7_eco_scanout_layers.txt) --output $@ > $(FLOW_BUILD)/fill.log \
+		--layers $$(cat $(ECO_RESULTS)/5_7_eco_scanout_layers.txt) --output $@ > $(FLOW_BUILD)/release15_fill.log \
+		|| (cat $(FLOW_BUILD)/release15_fill.log; rm -f $@; exit 1)
+	cat $(FLOW_BUILD)/release15_fill.log
+
+$(RELEASE15_DEF): $(ECO_RESULTS)/6_final.def
+	cp $< $@
+
+# Function ECO of release 1.6, in metal only, on release 1.5's final database (flow variant eco16):
+# the function patches of FUNCTION_PATCHES, each in the spare cells of the group nearest to its
+# pins, then the same routing, splice, finish and checks as the scan_out ECO.
+FUNCTION_PATCHES = $(addprefix $(FLOW_ROOT)/flow/,eco_avg_address.tcl eco_coef_read.tcl)
+FUNCTION_FLOW_MAKE = $(FLOW_MAKE) FLOW_VARIANT=eco16 DRAGONET_SDC=$(FLOW_ROOT)/constraints/func.sdc
+FUNCTION_LOG = $(FLOW_BUILD)/logs/ihp-sg13g2/dragonet/eco16/5_8_eco_function.log
+
+.PHONY: eco-function
+
+eco-function: $(FINAL_DEF) $(FINAL_GDS)
+
+$(FUNCTION_RESULTS)/5_8_eco_function.def: $(ECO_RESULTS)/6_final.def $(FUNCTION_PATCHES) \
+		$(addprefix $(FLOW_ROOT)/flow/,eco_function.tcl eco_query.tcl spare_take.tcl eco_metal_route.tcl \
+		eco_route_held.tcl def_splice.py route_layers.tcl)
+	mkdir -p $(FUNCTION_RESULTS)
+	cp $(ECO_RESULTS)/6_final.odb $(FUNCTION_RESULTS)/release15.odb
+	cp $(ECO_RESULTS)/6_final.sdc $(FUNCTION_RESULTS)/release15.sdc
+	rm -f $@
+	$(FUNCTION_FLOW_MAKE) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco_function.tcl RUN_LOG_NAME_STEM=5_8_eco_function \
+		ECO_PYTHON=$(PYTHON) ECO_SPARE_REACH=$(ECO_SPARE_REACH) ECO_FUNCTION_PATCHES="$(FUNCTION_PATCHES)"
+	test -f $@
+
+$(FUNCTION_RESULTS)/6_1_fill.odb: $(FUNCTION_RESULTS)/5_8_eco_function.def $(FLOW_ROOT)/flow/eco_metal_finish.tcl
+	rm -f $@
+	$(FUNCTION_FLOW_MAKE) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco_metal_finish.tcl RUN_LOG_NAME_STEM=5_9_eco_function_finish \
+		ECO_STAGE=5_8_eco_function ECO_FINISH_STAGE=5_9_eco_function ECO_BASE_SDC=release15.sdc
+	test -f $@
+
+$(FUNCTION_RESULTS)/6_final.def: $(FUNCTION_RESULTS)/6_1_fill.odb
+	cp $(FUNCTION_RESULTS)/6_1_fill.sdc $(FUNCTION_RESULTS)/6_final.sdc
+	$(FUNCTION_FLOW_MAKE) do-6_report
+
+$(FUNCTION_RESULTS)/6_1_merged.gds: $(FUNCTION_RESULTS)/6_final.def
+	$(FUNCTION_FLOW_MAKE) do-klayout_tech do-klayout do-gds-merged
+
+# The fill of release 1.5 stays on every layer that the function ECO left alone.
+$(FINAL_GDS): $(FUNCTION_RESULTS)/6_1_merged.gds $(RELEASE15_GDS) $(FLOW_BUILD)/seal_ring.gds $(FLOW_ROOT)/flow/fill.py
+	$(LAYOUT_PYTHON) $(FLOW_ROOT)/flow/fill.py --gds $< --def $(FUNCTION_RESULTS)/6_final.def \
+		--top dragonet_chip --seal $(FLOW_BUILD)/seal_ring.gds --keep-fill $(RELEASE15_GDS) \
+		--layers $$(cat $(FUNCTION_RESULTS)/5_9_eco_function_layers.txt) --output $@ > $(FLOW_BUILD)/fill.log \
 		|| (cat $(FLOW_BUILD)/fill.log; rm -f $@; exit 1)
 	cat $(FLOW_BUILD)/fill.log
 
-$(FINAL_DEF): $(ECO_RESULTS)/6_final.def
+$(FINAL_DEF): $(FUNCTION_RESULTS)/6_final.def
 	cp $< $@
 
-# release 1.4's DEF and GDS as well, the frozen start and the base of the ECO report
-gds: $(RELEASE14_DEF) $(RELEASE14_GDS) $(FINAL_GDS) $(FINAL_DEF)
+# the DEFs and GDS of releases 1.4 and 1.5 as well, the bases of the ECOs and the frozen start
+gds: $(RELEASE14_DEF) $(RELEASE14_GDS) $(RELEASE15_DEF) $(RELEASE15_GDS) $(FINAL_GDS) $(FINAL_DEF)
 
-# Release 1.4's layout must rebuild byte for byte as the ECO's base, so every target that builds
-# it turns the scan_out gate off, since its chains end on the pads, and reads release 1.4's
-# functional constraints, whose scan_out bound and hold exception match no path once the pads are
-# gated. flow/base/release14_func.sdc is constraints/func.sdc of a8159cf, written by git show.
-RELEASE14_SDC = $(FLOW_ROOT)/flow/base/release14_func.sdc
-
-gds eco-scanout base-check signoff: export SCAN_OUT_GATE = 0
-gds eco-scanout base-check signoff: export FLOW_SDC = $(RELEASE14_SDC)
-gds eco-scanout base-check signoff: export SYNTH_SDC = $(RELEASE14_SDC)
-
-# The function patch of release 1.2, found by query, on the synthesized netlist, whose RTL holds
-# the fix already: the patched netlist must stay equivalent to the RTL, which shows the patch's
-# query on this layout's netlist.
+# The function patches of releases 1.2 and 1.6, found by query, on the synthesized netlist of
+# release 1.4's RTL, which holds 1.2's fix already and lacks 1.6's: the patched netlist must be
+# equivalent to the RTL of this tree, which shows the patches' queries on the layout's netlist.
 ECO_NETLIST = $(BUILD)/eco/logical.v
+ECO_LOGICAL_PATCHES = $(FLOW_ROOT)/flow/eco_patch.tcl $(FUNCTION_PATCHES)
 
 .PHONY: eco-logical
 
 eco-logical: $(ECO_NETLIST)
 
-$(ECO_NETLIST): $(FLOW_NETLIST) $(addprefix $(FLOW_ROOT)/flow/,eco_patch.tcl eco_logical.tcl)
+$(ECO_NETLIST): $(BASE_NETLIST) $(ECO_LOGICAL_PATCHES) $(addprefix $(FLOW_ROOT)/flow/,eco_query.tcl eco_logical.tcl)
 	mkdir -p $(dir $@)
-	LAYOUT_LEFS="$(FLOW_LEFS)" LAYOUT_LIBS="$(EQUIV_LIBS)" ECO_BASE_NETLIST=$(FLOW_NETLIST) ECO_NETLIST=$@ \
-		ECO_PATCH=$(FLOW_ROOT)/flow/eco_patch.tcl DRAGONET_FLOW=$(FLOW_ROOT)/flow $(PNR_SESSION) $(FLOW_ROOT)/flow/eco_logical.tcl \
+	LAYOUT_LEFS="$(FLOW_LEFS)" LAYOUT_LIBS="$(EQUIV_LIBS)" ECO_BASE_NETLIST=$(BASE_NETLIST) ECO_NETLIST=$@ \
+		ECO_PATCH="$(ECO_LOGICAL_PATCHES)" DRAGONET_FLOW=$(FLOW_ROOT)/flow $(PNR_SESSION) $(FLOW_ROOT)/flow/eco_logical.tcl \
 		> $(dir $@)/logical.log 2>&1 || (tail -20 $(dir $@)/logical.log; rm -f $@; exit 1)
 	grep '^eco patch' $(dir $@)/logical.log
 
+# Each patch of release 1.6 on the patched netlist, which holds it already, must stop.
+.PHONY: eco-function-bad
+
+eco-function-bad: $(ECO_NETLIST)
+	mkdir -p $(ECO_BAD_NETLISTS)
+	for patch in $(FUNCTION_PATCHES); do \
+		name=$$(basename $$patch .tcl); \
+		LAYOUT_LEFS="$(FLOW_LEFS)" LAYOUT_LIBS="$(EQUIV_LIBS)" ECO_BASE_NETLIST=$(ECO_NETLIST) \
+			ECO_NETLIST=$(ECO_BAD_NETLISTS)/$$name.out.v ECO_PATCH=$$patch DRAGONET_FLOW=$(FLOW_ROOT)/flow \
+			$(PNR_SESSION) $(FLOW_ROOT)/flow/eco_logical.tcl > $(ECO_BAD_NETLISTS)/$$name.log 2>&1; \
+		if [ -f $(ECO_BAD_NETLISTS)/$$name.out.v ] || ! grep -q 'the patch is applied already' $(ECO_BAD_NETLISTS)/$$name.log; then \
+			echo "eco-function-bad: $$name was not stopped"; exit 1; fi; \
+		echo "eco-function-bad: $$name stopped: $$(grep -o 'eco patch: .*' $(ECO_BAD_NETLISTS)/$$name.log | head -1)"; \
+	done
+
 .PHONY: eco-patch-bad
 
-# The patch on three bad netlists, each of which must stop it with its own message: a register
-# renamed, a register's Q net named otherwise (as for a register kept as its complement), and a
-# netlist that holds the patch already.
+# The patch of release 1.2 on three bad netlists, each of which must stop it with its own message: a
+# register renamed, a register's Q net named otherwise (as for a register kept as its complement),
+# and a netlist that holds the patch already.
 ECO_BAD_NETLISTS = $(BUILD)/eco/bad
 ECO_PATCH_BAD_CASES = renamed:'0 registers named u_core.u_lms_engine.offered_ref' \
 	complement:'the Q net of u_core.u_lms_engine.upd_valid' twice:'the patch is applied already'
 
-eco-patch-bad: $(FLOW_NETLIST) $(ECO_NETLIST)
+eco-patch-bad: $(BASE_NETLIST) $(ECO_NETLIST)
 	mkdir -p $(ECO_BAD_NETLISTS)
-	sed 's/u_core\.u_lms_engine\.offered_ref\$$_DFFE/u_core.u_lms_engine.offered_reg$$_DFFE/' $(FLOW_NETLIST) \
+	sed 's/u_core\.u_lms_engine\.offered_ref\$$_DFFE/u_core.u_lms_engine.offered_reg$$_DFFE/' $(BASE_NETLIST) \
 		> $(ECO_BAD_NETLISTS)/renamed.v
-	sed 's/\\u_core\.u_lms_engine\.upd_valid /\\u_core.u_lms_engine.upd_valid_n /' $(FLOW_NETLIST) \
+	sed 's/\\u_core\.u_lms_engine\.upd_valid /\\u_core.u_lms_engine.upd_valid_n /' $(BASE_NETLIST) \
 		> $(ECO_BAD_NETLISTS)/complement.v
 	cp $(ECO_NETLIST) $(ECO_BAD_NETLISTS)/twice.v
 	for case in $(ECO_PATCH_BAD_CASES); do \
@@ -296,12 +388,14 @@ SIGNOFF_RECORD ?=
 # command ahead of the whole run, so that the whole run's rebuilt check judges the table built from
 # this layout. The reports are then made again from the whole run. Checks of the layout that need
 # no argument go into SIGNOFF_LAYOUT_CHECKS, each made on its own.
-# The layout is release 1.4's, rebuilt and checked by its digest, with the scan_out ECO on it.
+# The layout is release 1.4's, rebuilt and checked by its digest, with the scan_out ECO of release
+# 1.5 on it, also checked by digest, and the function ECO of release 1.6 on that.
 SIGNOFF_BAD_INPUTS = eco-patch-bad base-check-bad
 SIGNOFF_LAYOUT_CHECKS = scan-shift-bad exceptions-bad check-layers equiv-routed equiv-routed-bad \
 	gate-distance gate-distance-bad spare-list-bad test-enable-count test-enable-count-bad \
 	scan-capture scan-capture-bad pinout-extract-bad equiv-logical eco-rehearsal-bad \
-	eco-scanout-bad eco-report eco-report-bad spare-list-eco scan-out-quiet scan-out-quiet-bad
+	eco-scanout-bad eco-function-bad eco-report eco-report-bad spare-list-eco scan-out-quiet \
+	scan-out-quiet-bad
 
 signoff:
 	$(MAKE) synth
@@ -380,7 +474,7 @@ ECO_SPARE_REACH ?= 315
 eco-rehearsal: $(REHEARSAL_DEF) $(REHEARSAL_GDS)
 
 $(REHEARSAL_RESULTS)/5_6_eco_rehearsal.def: $(FLOW_RESULTS)/6_final.def \
-		$(addprefix $(FLOW_ROOT)/flow/,eco_rehearsal.tcl eco_patch.tcl spare_take.tcl eco_metal_route.tcl \
+		$(addprefix $(FLOW_ROOT)/flow/,eco_rehearsal.tcl eco_patch.tcl eco_query.tcl spare_take.tcl eco_metal_route.tcl \
 		eco_route_held.tcl def_splice.py route_layers.tcl)
 	mkdir -p $(REHEARSAL_RESULTS)
 	cp $(FLOW_RESULTS)/6_final.odb $(REHEARSAL_RESULTS)/release14.odb
@@ -477,7 +571,8 @@ eco-scanout-bad: $(FLOW_RESULTS)/6_final.def $(ECO_RESULTS)/6_final.def
 		echo "eco-scanout-bad: $$name stopped: $$(grep -o 'eco scan_out: .*' $(SCANOUT_BAD_DIR)/$$name.log | tail -1)"; \
 	done
 
-# Spare cells of the scan_out ECO, whose used cells must be exactly those that its stage took.
+# Spare cells of the final layout, whose used cells must be exactly those that the scan_out and
+# function ECO stages took.
 SPARE_ECO_DEF ?= $(FINAL_DEF)
 
 .PHONY: spare-list-eco
@@ -486,7 +581,7 @@ spare-list-eco: $(SPARE_ECO_DEF)
 	mkdir -p $(REPORTS_DIR)
 	$(SPARE_LIST) --def $(SPARE_ECO_DEF) --run $(REPORTS_RUN) --output $(REPORTS_DIR)/spare_cells.rst \
 		> $(REPORTS_DIR)/spare_cells.log; status=$$?; cat $(REPORTS_DIR)/spare_cells.log; exit $$status
-	taken=$$(grep -o -E '^eco (scan_out: .* takes? [^ ]* through|spare: .* is) spare_[0-9a-z_]*' $(ECO_LOG) | sed 's/.* //' | sort | paste -sd ' '); \
+	taken=$$(grep -h -o -E '^eco (scan_out: .* takes? [^ ]* through|spare: .* is) spare_[0-9a-z_]*' $(ECO_LOG) $(FUNCTION_LOG) | sed 's/.* //' | sort | paste -sd ' '); \
 	used=$$(grep -o '[0-9]* used ([^)]*)' $(REPORTS_DIR)/spare_cells.log | sed 's/.*(//; s/)//; s/,//g'); \
 	if [ -z "$$taken" ] || [ "$$taken" != "$$used" ]; then \
 		echo "spare-list-eco: the stage took '$$taken', the list marks '$$used'"; exit 1; fi; \
