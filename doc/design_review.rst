@@ -1122,5 +1122,5 @@ review's estimate from the unit sections' latency figures, and the margin figure
      - Specification (Frequency tolerance) and interface document (Clock requirements) give
        them: slack from signoff-19, duty 45 to 55%, jitter within the 2% uncertainty, spi_clk
        half period at least 45 ns up to 10 MHz plus 100 ppm, a stop at either level, a stop
-       counting as a gap, the runs' offsets in the bench table.
+       counting toward the gap by its length, the runs' offsets in the bench table.
      - sign-off timing at the constrained periods

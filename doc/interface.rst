@@ -123,7 +123,7 @@ other. The chip needs the following of them.
      - 135 MHz, plus or minus 100 ppm
      - within -2,000 and +2,000 ppm of five vid_clk periods; duty cycle 45 to 55%, jitter
        within 2% of the period. It may be held at either level for up to 15 cycles at a time,
-       at least 40 vid_clk cycles apart
+       at least 40 vid_clk periods apart, a vid_clk stop counting by its length
    * - vid_clk
      - 27 MHz, plus or minus 100 ppm
      - duty cycle 45 to 55%, jitter within 2% of the period. It may stop at either level at any

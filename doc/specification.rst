@@ -656,8 +656,8 @@ meets it as well. Within the specified relation no sample is lost or repeated, t
 43 vid_clk cycles, and the hold allowance and the vid_clk stops of the section above hold with
 the cycle that they leave for a pointer synchronizer. Jitter is allowed up to the setup
 uncertainty of 2% of each period. A clock is held or stopped at either level, with no pulse
-shorter than the duty cycle allows. A vid_clk stop of any length between two core_clk holds
-counts as a gap of 40 vid_clk cycles, because the core drains while it lasts.
+shorter than the duty cycle allows. A vid_clk stop between two core_clk holds counts toward
+their 40 vid_clk cycles by its length in vid_clk periods.
 
 The limits follow from the rates. A pair of input samples arrives every ``10 (1 + e)`` core_clk
 cycles. The input FIFO (8 words) is read in any cycle in which it holds a word, and the carrier
