@@ -330,7 +330,7 @@ Memory windows
 
 The coefficient window holds 2 x TAPS words. At TAPS = 16 it ends at 0x11F, and the addresses
 after it up to 0x1FF are unmapped. History location n holds y[j] for the latest sample j with
-j mod 1024 = n.
+j mod 1024 = n that has been written, and y[j] is written when sample j + 1 starts.
 
 
 Interrupt
