@@ -283,7 +283,7 @@ After rst_n is released and spi_cs_n has been high, the host programs the chip o
 32-bit word a frame:
 
 1. Read ID (0x000) and compare it with 0x44470110.
-2. For PAL, set CONTROL.pal and write NCO_FREQ (0x2A097B42 for the PAL subcarrier) and
+2. For PAL, set CONTROL.pal and write NCO_FREQ (0x2A098ACB for the PAL subcarrier) and
    BURST_PHASOR. The reset values are those of NTSC.
 3. Write NCO_GAIN, LMS_STEP, WINDOW, REF_LINE, REF_POSITION, REF_AVERAGE and SYNC where the
    board's signal needs other values than the reset ones.
