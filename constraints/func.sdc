@@ -41,9 +41,9 @@ set_output_delay -clock spi_clk -max 22.0 [get_ports spi_miso]
 set_output_delay -clock spi_clk -min 0.0 [get_ports spi_miso]
 
 # asynchronous reset and interrupt
-# rst_n asserts asynchronously and is released through the reset synchronizers; its spread across the die is bounded at a quarter of its 200 ns minimum length
+# rst_n asserts asynchronously in every domain; its spread across the die is bounded at a quarter of its 200 ns minimum length
 set_max_delay 50.0 -ignore_clock_latency -from [get_ports rst_n]
-# the synchronizer flops resolve the release, so the raw reset has no hold requirement
+# no hold requirement: the reset synchronizers resolve the release in core_clk and vid_clk, and the spi port, which takes rst_n directly, sees no spi_clk edge outside a frame and drops a frame under way at the release by its armed flag
 set_false_path -hold -from [get_ports rst_n]
 # irq is a level read by the host's interrupt controller, bounded like the reset
 set_max_delay 15.0 -ignore_clock_latency -to [get_ports irq]

@@ -63,12 +63,15 @@ clocks covers every path between them, not only the listed registers, which is w
 startpoints is checked below.
 
 rst_n is bounded at 50 ns, a quarter of its 200 ns minimum length (dragonet-gc specification,
-Clocks, resets and modes), and has no hold check, because every release passes a reset
-synchronizer. In the functional mode each scan_out pad is held low by its test_mode gate, so it
-has no path and no exception. Release 1.4, whose chains end on the pads, bounded scan_out at
-20 ns in that mode, the scan pad budget of the shift mode, with no hold check. Its layout is still
-built with those constraints as the base of the scan_out ECO. irq is bounded at 15 ns with no
-hold check. It is none of the three kinds and is listed under Findings.
+Clocks, resets and modes), and has no hold check. Its release reaches the core_clk and vid_clk
+registers through their reset synchronizers. The SPI port takes rst_n directly. spi_clk does not run
+outside a frame, so an spi_clk edge near the release falls in a frame that is under way, and the
+armed flag drops that frame (dragonet-gc specification, Control, SPI port). In the functional mode
+each scan_out pad is held low by its test_mode gate, so it has no path and no exception. Release
+1.4, whose chains end on the pads, bounded scan_out at 20 ns in that mode, the scan pad budget of
+the shift mode, with no hold check. Its layout is still built with those constraints as the base of
+the scan_out ECO. irq is bounded at 15 ns with no hold check. It is none of the three kinds and is
+listed under Findings.
 
 Endpoints of each exception
 ---------------------------

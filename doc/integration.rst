@@ -269,11 +269,12 @@ Reset sequence
 --------------
 
 rst_n must be held low for at least 200 ns with core_clk and vid_clk running. It clears every
-register in every domain at once, and its release reaches each domain through that domain's
-reset synchronizer. A frame that is under way when rst_n is released is ignored, and so is every
-frame until spi_cs_n has been high with rst_n high. The two soft resets (CONTROL bits 8 and 9)
-last a fixed 32 core_clk cycles and clear themselves. spi_cs_n must be high for at least one
-spi_clk period between frames.
+register in every domain at once. Its release reaches the core_clk and vid_clk domains through
+their reset synchronizers, while the SPI port takes rst_n directly, because spi_clk does not run
+outside a frame. A frame that is under way when rst_n is released is dropped by the port's armed
+flag, and so is every frame until spi_cs_n has been high with rst_n high. The two soft resets
+(CONTROL bits 8 and 9) last a fixed 32 core_clk cycles and clear themselves. spi_cs_n must be
+high for at least one spi_clk period between frames.
 
 
 Programming at power-up

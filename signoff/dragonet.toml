@@ -88,12 +88,14 @@ from = ["u_core.u_clock_reset.video_reset_hold_n", "u_core.u_video_input.core_al
 reason = "reset chains: each request clears only a reset synchronizer, whose release is synchronized"
 
 # The raw reset clears every register at once, so it is no synchronizer chain. Its release
-# reaches the registers only through the reset synchronizers of each domain.
+# reaches the core_clk and vid_clk registers through their reset synchronizers. The SPI port
+# takes it directly, which is safe because spi_clk does not run outside a frame and the armed
+# flag drops a frame that is under way at the release.
 [[crossing]]
 scheme = "other"
 modes = ["func"]
 from = ["rst_n"]
-reason = "asynchronous assertion in every domain, release synchronized per domain"
+reason = "asynchronous assertion in every domain, release synchronized in core_clk and vid_clk, and taken directly by the SPI port, which sees no spi_clk edge outside a frame and drops a frame under way at the release by its armed flag"
 
 # In test mode the reset multiplexers pass the raw reset to every register, and with scan_en free
 # the shift mode also times the capture cycle, whose functional paths carry it to data pins.
