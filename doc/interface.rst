@@ -139,14 +139,16 @@ After a soft reset of the video interface or of the pipeline written alone (CONT
 core_clk must not be held and vid_clk must not stop until STATUS.output_started reads 1, since
 the output then starts at the FIFO's start level and a stop before that start can change the
 latency. A soft reset of the pipeline alone also sets IRQ_STATUS.output_error, because the
-output FIFO runs dry while the pipeline restarts. Writing both bits together allows stops at any
-time.
+output FIFO runs dry while the pipeline restarts. A soft reset of the video interface, alone or
+with the pipeline, does not set it. Writing both bits together allows stops at any time.
 
 Within these limits no sample is lost and the pad-to-pad latency stays at 43 vid_clk cycles.
-When core_clk is slower than five vid_clk periods by more than the design's limit of about
-18,000 ppm, a hold can run the output FIFO dry: output_error is set, the output is 0 until the
-FIFO has reached its start level again, and the output then goes on at a new latency (46 in the
-bench). A reset of both the video interface and the pipeline (CONTROL bits 8 and 9 together)
+Latency counts vid_clk cycles from the rising edge that samples a code at adc_data to the rising
+edge that loads into vout_data the output code centred on that sample (the filters' delay of 17
+samples). When core_clk is slower than five vid_clk periods by more than the design's limit of
+about 18,000 ppm, a hold can run the output FIFO dry: output_error is set, the output is 0 until
+the FIFO has reached its start level again, and the output then goes on at a new latency (46 in
+the bench). A reset of both the video interface and the pipeline (CONTROL bits 8 and 9 together)
 sets the latency of 43 again. The derivation is in the specification (Clock stops, Frequency
 tolerance).
 

@@ -1064,6 +1064,9 @@ buffer's loads in its place and leaves the buffer where it is.
 Latency
 ~~~~~~~
 
+The latency is counted as the interface document defines it (Clock requirements), from the
+edge that samples a code to the edge that loads the output code centred on it.
+
 .. list-table:: Pad-to-pad latency in vid_clk cycles (bench run workload)
    :header-rows: 1
 
