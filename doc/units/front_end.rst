@@ -91,7 +91,8 @@ decimator's pairs and the remixer's phase pairing never slip. A realigning edge 
 is placed at position 0. An edge on an odd index is placed at position 1, so the sample before
 it, which lies next to the 50% crossing on the other side, is the line start.
 
-A line with no leading edge in its window is a miss. A line is confirmed when its realigning
+A line with no leading edge in its window is a miss, decided at the output sample of flywheel
+position 50. A line is confirmed when its realigning
 edge lay in the window and the pulse that it started ended after 96 to 191 low samples (a
 horizontal sync pulse is 127). The locking rules are:
 
@@ -141,7 +142,7 @@ line starts from line 0 and stops at 1,023. No number of lines per field is assu
 
 ``sync_locked`` is high when the flywheel is line locked and a field start has been found since
 line lock was gained. Losing line lock clears it, and ``event_lock_lost`` pulses for one cycle
-when it falls.
+when it falls. A reset that clears the lock gives no pulse.
 
 The tags of an output sample are computed from its flywheel position ``p``, its line number
 and the lock state after that sample:
@@ -154,20 +155,20 @@ and the lock state after that sample:
    * - line_start
      - ``p = 0``, also before lock
    * - hs
-     - locked and ``p`` in 0 to 126
+     - sync_locked and ``p`` in 0 to 126
    * - vs
-     - locked, and line 0 to 2 or the half line of field 1 before its line 0. It rises at the
+     - sync_locked, and line 0 to 2 or the half line of field 1 before its line 0. It rises at the
        sample that leaves as the first broad pulse is recognized (253 samples after its
        leading edge) in both fields
    * - field
-     - locked and field bit set
+     - sync_locked and field bit set
    * - burst
-     - locked, line confirmed by a sync pulse of 96 to 191 samples, and ``p`` in 152 to 202
+     - sync_locked, line confirmed by a sync pulse of 96 to 191 samples, and ``p`` in 152 to 202
        (NTSC) or 160 to 203 (PAL)
    * - ref
-     - locked and line number equal to ``cfg_ref_line``
+     - sync_locked and line number equal to ``cfg_ref_line``
    * - vswitch
-     - locked, and in PAL a toggle that changes at every line_start, in NTSC always
+     - sync_locked, and in PAL a toggle that changes at every line_start, in NTSC always
    * - locked
      - ``sync_locked``
 
@@ -430,7 +431,8 @@ the reference, 180 degrees apart for a burst phasor at 45 degrees. Each kept ``E
 right by 20 and saturated to 8 bits per part (``Es``). A nominal PAL burst gives ``|Es|`` of
 about 67, so the test below needs a burst of at least half the nominal level. If the dot product of ``Es`` with the
 previous ``Es`` is below -1,024 for two completions in a row, a correction bit is inverted at
-the next line_start at the input, and the previous ``Es`` is discarded. The decision is taken at
+the next line_start at the input, and no ``Es`` is kept, so the next completed burst only stores
+its own. The decision is taken at
 step 144 of the loop sequencer. ``mx_tags[6]`` is
 ``ss_tags[6]`` exclusive-or the correction bit while locked, and 0 before lock. In NTSC the
 correction bit stays 0. ``P`` must lie between 22.5 and 67.5 degrees from the real axis in PAL,
