@@ -737,7 +737,9 @@ Statuses
    * - avg_field_count
      - fields added in the current round, 0 to ``N``; it stays at ``N`` while ``avg_ready`` is high
    * - ref_busy
-     - a capture is running, or the average is held for the engine (through the solve)
+     - a capture is running, from the reference line start of a captured field (probe or
+       average) to its capture sample 511, or the average is held for the engine (through the
+       solve)
 
 Review cases
 ^^^^^^^^^^^^
