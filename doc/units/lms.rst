@@ -59,13 +59,15 @@ output ``16 v``, and 2,047 is about 1.0. The waveform covers the line positions 
      - ``A_i[m]`` (or ``e_i[m]``) for part 0, ``A_q[m]`` (or ``e_q[m]``) for part 1
      - read only
 
-Both windows use the memory handshake of the register port. The request is served in the
-first cycle in which no unit of the reference path uses that SRAM. The read is issued in that
-cycle (cycle ``t``), and ``ack`` is asserted with the data in cycle ``t + 2``. A write is issued
-and acknowledged in the same way. The engine leaves the waveform SRAM idle for at least two
-cycles in every 16 and each average bank for at least two cycles in every 4 (Block solve of
-a round), and the averager uses each SRAM for at most two cycles per ``y`` sample, so a window
-access is acknowledged at most 17 cycles after its request.
+Both windows use the memory handshake of the register port. The request is served in the first
+cycle in which no unit of the reference path uses that SRAM, and in that cycle the SRAM takes
+the window's address, so a served read always reads the requested word. A probe's capture reads
+only the waveform SRAM and writes nothing into the average banks, so it does not use them. The
+read is issued in the serving cycle (cycle ``t``), and ``ack`` is asserted with the data in
+cycle ``t + 2``. A write is issued and acknowledged in the same way. The engine leaves the
+waveform SRAM idle for at least two cycles in every 16 and each average bank for at least two
+cycles in every 4 (Block solve of a round), and the averager uses each SRAM for at most two
+cycles per ``y`` sample, so a window access is acknowledged at most 17 cycles after its request.
 
 Reference averaging
 ^^^^^^^^^^^^^^^^^^^
@@ -627,6 +629,9 @@ Meetings on a memory
      - the partial sum of ``A[m]``. It includes the current field's sample ``m`` if that
        sample's write-back (four cycles after its ``y_valid``) came before the read. In the first
        field of a round, samples not yet written still hold the values of the last solve
+   * - avgmem read
+     - probe capture
+     - the word at the requested address, since a probe leaves the average banks free
    * - avgmem read
      - average held, before the first window close
      - the average as formed
