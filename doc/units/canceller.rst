@@ -241,11 +241,17 @@ or above ``TAPS`` is ignored.
 
 Register port. A coefficient read (``coef_req`` with ``coef_we`` low, ``coef_addr = 2k + part``,
 part 0 for I and 1 for Q) goes through the operand port of the tap's bank. It is served in the
-first cycle outside cycles 0 and 1 of a slot in which that port shows the tap, and acknowledged in
-the next cycle with the value of the serving cycle. While no unit reads the bank that is at once.
-Otherwise the running slot shows every tap of the bank in its cycles 2 to 9, so the
-acknowledgement comes within 17 cycles of the request, and a read never sees the changes of a
-slot start in part.
+first cycle other than cycle 1 of a slot in which that port shows the tap, and acknowledged in
+the next cycle with the value of the serving cycle. While no unit reads the bank the port shows
+the requested tap, so the read is served at once, unless an increment taken at a slot start is
+waiting for cycle 1 and is for another position of its bank. Every slot shows every tap of the
+bank once in its cycles 2 to 9, so a read is served at the latest in cycle 9 of the slot after
+the one in which it arrives, and the acknowledgement comes within 17 cycles of the request. This
+holds in slots of 9 cycles as well, where cycle 9, in which the near unit shows tap 0, is cycle
+0 of the next slot. Cycle 1 is left out because the changes of a slot start are only partly made
+when it is sampled (a clear or a write in cycle 0 takes effect at its end, an increment or a
+write after a clear at the end of cycle 1), while cycle 0 comes before all of them, so a read
+never sees the changes of a slot start in part.
 
 A write and the clear command that are pending when a slot starts take effect in cycles 0 and 1
 of that slot, in the order of the table below. Those that arrive later wait for the next slot or
