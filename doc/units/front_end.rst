@@ -83,7 +83,10 @@ line has been confirmed, so an edge away from the predicted line start never res
 count. The realignment takes effect when the edge is recognized. The flywheel position of the
 output sample then in hand is set to 45 or 46, the value that it has if the line started at the
 edge, so line_start is always placed by the flywheel. An edge up to four samples off the
-prediction makes that line up to four samples longer or shorter.
+prediction makes that line up to four samples longer or shorter. A source whose lines are up to
+three samples longer or up to four shorter than the standard's stays locked. Lines four samples
+longer stay locked only with their sync edges on even samples, and lines five samples off either
+way never lock (sync separator model, docs-16).
 
 Line starts are placed on even sample indices only, counting from 0 at the first output sample
 after the pipeline reset. This keeps every line an even number of samples long, so the
