@@ -271,8 +271,9 @@ Where the negative image is present only in part, as for PAL from about 0.5 to 2
 shortfall of ``H`` lowers the output, so ``H`` is fitted to the output gain of both standards
 rather than to unit gain of its own. Every video frequency from 0.5 to 5.5 MHz must leave
 within 2% of unit gain. The output code is
-``sat10u(round(v) + blank_level)``, which restores the offset that the mixer removed, so that
-with every tap at zero the output returns the input code.
+``sat10u(round(v) + blank_level)``, which restores the offset that the mixer removed. With every
+tap at zero a flat input leaves within a few codes of its own, by the bound that the back end
+section gives (Output forming).
 
 
 Clocks, resets and modes

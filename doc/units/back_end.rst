@@ -174,10 +174,15 @@ to a unit ``Hg``. They are fitted to the gain of the whole output for NTSC and P
 
 ``cfg_blank_level`` is the same register field that the mixer subtracts (reset value 240), so
 blanking leaves at its own code. The scaling undoes the mixer's ``2047 / 2**6`` and the
-remixer's 2047. The gain of the whole path for a low-frequency input is
-``2047**2 * 1025 / 2**32 = 0.99999928``, so a zero-tap path returns the input code for every
-code from 0 to 1,023. The rounding to ``2**-10`` of ``re`` and ``im`` keeps 6 bits below the
-output code.
+remixer's 2047, with a gain of ``2047**2 * 1025 / 2**32 = 0.99999928``. The rounding to
+``2**-10`` of ``re`` and ``im`` keeps 6 bits below the output code.
+
+With every tap at zero a flat input does not leave exactly at its own code. The filters pass it
+at their gain near dc, and it leaves a component at 13.5 MHz whose sampled size depends on the
+NCO phase (Review case C-3 below). At a ``cfg_blank_level`` of 240 the output of a flat input of
+any code from 0 to 1,023 lies from one code below to two codes above the input in NTSC, and from
+three codes below to one above in PAL. At other blanking levels, with the input up to 1,023 codes
+from blanking, it lies within three codes in NTSC and four in PAL (chip model, docs-16).
 
 The Hilbert transformer has one multiplier. It takes the difference of two ``im`` samples in one
 stage, multiplies it by ``h_k / 4`` (every ``h_k`` is a multiple of 4) as two partial products
@@ -487,12 +492,13 @@ their limit of -35 dB.
      - 1.0085 to 1.0090
 
 Near dc the gain is that of the decimator and the interpolator at the subcarrier, which the fix
-does not change: 1.0006 for NTSC and 0.9987 for PAL by the prediction of ``--images``. A PAL
-input 783 codes above blanking can therefore leave one code low, which the statement on the
-scaling above does not cover. This was found by calculation and has not been measured on a
-constant input. The same tones also leave a component at 13.5 MHz minus the tone frequency (for
-example 10.5 MHz at a quarter of the tone for a 3.0 MHz NTSC tone), the interpolator's image of
-the part of the negative image that lies in the halfband transition. It is above the video band.
+does not change: 1.0006 for NTSC and 0.9987 for PAL by the prediction of ``--images``. A flat
+input also leaves a component at 13.5 MHz, where consecutive output samples alternate about the
+mean by an amount that depends on the NCO phase (up to three codes apart in NTSC and four in PAL
+at a ``cfg_blank_level`` of 240, docs-16). The tones leave a component at 13.5 MHz minus the
+tone frequency (for example 10.5 MHz at a quarter of the tone for a 3.0 MHz NTSC tone), the
+interpolator's image of the part of the negative image that lies in the halfband transition. It
+is above the video band.
 
 Video output
 ^^^^^^^^^^^^
