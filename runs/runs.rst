@@ -747,3 +747,16 @@ before the clock tree. Area is the core's side and its utilization.
      - 0
      - 1,416 um, 72.9%
      - release-6.rst
+   * - docs-16
+     - 962ad31
+     - model runs for the documents: a flat input with zero taps leaves -1 to +2 codes off in
+       NTSC and -3 to +1 in PAL at blank level 240; a source stays locked with lines up to three
+       samples longer or four shorter; the coefficient window's read waited at most 11 cycles in
+       a scratch canceller testbench
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - docs-16.rst
