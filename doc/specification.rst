@@ -271,8 +271,9 @@ Where the negative image is present only in part, as for PAL from about 0.5 to 2
 shortfall of ``H`` lowers the output, so ``H`` is fitted to the output gain of both standards
 rather than to unit gain of its own. Every video frequency from 0.5 to 5.5 MHz must leave
 within 2% of unit gain. The output code is
-``sat10u(round(v) + blank_level)``, which restores the offset that the mixer removed, so that
-with every tap at zero the output returns the input code.
+``sat10u(round(v) + blank_level)``, which restores the offset that the mixer removed. With every
+tap at zero a flat input leaves within a few codes of its own, by the bound that the back end
+section gives (Output forming).
 
 
 Clocks, resets and modes
@@ -656,8 +657,8 @@ meets it as well. Within the specified relation no sample is lost or repeated, t
 43 vid_clk cycles, and the hold allowance and the vid_clk stops of the section above hold with
 the cycle that they leave for a pointer synchronizer. Jitter is allowed up to the setup
 uncertainty of 2% of each period. A clock is held or stopped at either level, with no pulse
-shorter than the duty cycle allows. A vid_clk stop of any length between two core_clk holds
-counts as a gap of 40 vid_clk cycles, because the core drains while it lasts.
+shorter than the duty cycle allows. A vid_clk stop between two core_clk holds counts toward
+their 40 vid_clk cycles by its length in vid_clk periods.
 
 The limits follow from the rates. A pair of input samples arrives every ``10 (1 + e)`` core_clk
 cycles. The input FIFO (8 words) is read in any cycle in which it holds a word, and the carrier
@@ -1063,6 +1064,9 @@ buffer's loads in its place and leaves the buffer where it is.
 
 Latency
 ~~~~~~~
+
+The latency is counted as the interface document defines it (Clock requirements), from the
+edge that samples a code to the edge that loads the output code centred on it.
 
 .. list-table:: Pad-to-pad latency in vid_clk cycles (bench run workload)
    :header-rows: 1
