@@ -76,8 +76,8 @@ equiv-bad-deep equiv-bad-box: equiv-bad-%: equiv-reference equiv-netlist
 	$(EQUIV_PLACED_JOB) --work $(EQUIV_DIR)/bad_$* --netlist $(EQUIV_DIR)/placed_bad_$*.v
 	$(call EQUIV_RUN,$(EQUIV_DIR)/bad_$*); test "$$status" = 1
 
-# the function patch of release 1.2 on the synthesized netlist, which holds its fix already, so
-# the patched netlist must stay equal to the rtl
+# the function patches of releases 1.2 and 1.6 on release 1.4's synthesized netlist, which holds
+# 1.2's fix and lacks 1.6's, so the patched netlist must equal the rtl
 equiv-logical: equiv-reference $(EQUIV_MISSING_SYNTH) $(ECO_NETLIST)
 	$(EQUIV_JOB) --work $(EQUIV_DIR)/logical --netlist $(ECO_NETLIST)
 	$(call EQUIV_RUN,$(EQUIV_DIR)/logical); exit $$status
