@@ -779,6 +779,9 @@ module dragonet_chip_tb;
         if (!round) begin
             check_window_latch();
         end
+        else begin
+            read_average_during_probes();
+        end
     endtask
 
     // The solve latches both window starts from WINDOW at its start and keeps them to its end,
@@ -833,6 +836,132 @@ module dragonet_chip_tb;
         if ((first_a == 0) != (first_b == 0)) begin
             miss($sformatf("tap 8 is 0x%012h and tap 12 is 0x%012h, so the solve took its window starts from two WINDOW values",
                            first_a, first_b));
+        end
+    endtask
+
+    // After the round of average_ntsc the average memory holds the solve's last errors, which
+    // the model gives, and a probe writes nothing into it. With ref_lms_enable cleared and set
+    // again and a polarity of 0x00, which never aligns, the averager probes every field, and
+    // every read of the average window during a probe must return the model's word. The video
+    // goes on four short fields back, where line, field and subcarrier phase all continue.
+    localparam int PROBE_FIELD_SAMPLES = 24882;
+    localparam int PROBE_REPLAY_SAMPLES = 4 * PROBE_FIELD_SAMPLES;
+    localparam int PROBE_FIELDS = 2;
+    localparam int PROBE_LINE_START[PROBE_FIELDS] = '{475332, 501072};
+    localparam int PROBE_START = 160;
+    localparam int PROBE_LAST = 511;
+
+    // A probe reads capture sample m from its bank in one core_clk cycle, 20 vid_clk edges after
+    // the capture of input sample L + 2 (W + m), where L is the reference line start and W the
+    // capture start. A trial run with a probe inside the design found that cycle, and found the
+    // window read issued five core_clk cycles after the first edge that follows bit 15 of its
+    // frame. A frame that starts three core_clk cycles after the vid_clk edge 23 edges ahead of
+    // that capture edge therefore issues its read in the capture's cycle, which on the fixed
+    // schedule holds for every m. The reads moved by one cycle either way guard the aim. The
+    // second field reads the samples after those of the first, so that both banks are met, and
+    // its last read the last capture sample. The first frame of each capture reads STATUS.
+    localparam int PROBE_CAPTURE_EDGES = 20;
+    localparam int PROBE_AIM_EDGES = 23;
+    localparam int PROBE_AIM_CYCLES = 3;
+    localparam int PROBE_READS = 6;
+    localparam int PROBE_READ_SAMPLE[PROBE_READS] = '{109, 189, 269, 349, 429, 509};
+    localparam int PROBE_READ_MOVE[PROBE_READS] = '{0, -1, 0, 1, 0, 0};
+    localparam int PROBE_STATUS_SAMPLE = 29;
+
+    int probe_reads;
+    int probe_inside;
+    int probe_late;
+    int probe_aimed;
+    int probe_wrong;
+
+    task automatic wait_capture_cycle(input int line_start, input int m, input int move);
+        longint vid_edge;
+        vid_edge = source.capture_edge(line_start + 2 * (PROBE_START + m)) - PROBE_AIM_EDGES;
+        do begin
+            @(posedge vid_clk);
+            #(0.1);
+        end while (source.edge_count < vid_edge);
+        #((PROBE_AIM_CYCLES + move) * core_period_ns - 0.1);
+    endtask
+
+    // a word of the same bank as capture sample m, far from it and with another value
+    function automatic int probe_word(input int m, input int part);
+        int other;
+        other = (m + 256) & 511;
+        while (expected_words[2 * other + part] == expected_words[2 * m + part]) begin
+            other = (other + 2) & 511;
+        end
+        return 2 * other + part;
+    endfunction
+
+    task automatic read_average_during_probes();
+        logic [31:0] control;
+        logic [31:0] value;
+        longint request_edge;
+        int word;
+        int words[$];
+        int aim;
+        int m;
+        control = 32'h42;
+        for (int i = 0; i < write_count; i++) begin
+            if (register_writes[i][46:32] == REG_CONTROL) begin
+                control = register_writes[i][31:0];
+            end
+        end
+        reg_write(REG_CONTROL, control & ~CTRL_REF_LMS_ENABLE);
+        reg_write(REG_REF_AVERAGE, 32'h100);
+        reg_write(REG_CONTROL, control);
+        deadline_ns = $realtime + 2.0e6 + 1.2 * PROBE_REPLAY_SAMPLES * vid_period_ns;
+        source.resume(source.sample_count + 1 - PROBE_REPLAY_SAMPLES);
+        vid_running = 1;
+
+        for (int f = 0; f < PROBE_FIELDS; f++) begin
+            wait_capture_cycle(PROBE_LINE_START[f], PROBE_STATUS_SAMPLE, 0);
+            reg_read(REG_STATUS, value);
+            if ((value & (STAT_REF_BUSY | STAT_REF_ALIGNED)) != STAT_REF_BUSY) begin
+                miss($sformatf("STATUS is 0x%08h in the capture of probe field %0d, expected ref_busy and not ref_aligned",
+                               value, f));
+            end
+            for (int r = 0; r < PROBE_READS; r++) begin
+                aim = PROBE_READ_SAMPLE[r] + (r == PROBE_READS - 1 ? 2 * f : f);
+                word = probe_word(aim, r % 2);
+                words.push_back(word);
+                wait_capture_cycle(PROBE_LINE_START[f], aim, PROBE_READ_MOVE[r]);
+                fork
+                    reg_read(WIN_AVERAGE + word, value);
+                    begin
+                        wait (spi.in_frame && spi.bit_index == 15);
+                        request_edge = source.edge_count;
+                    end
+                join
+
+                // capture sample in the vid_clk cycle of the issue, one edge after bit 15
+                m = int'(request_edge + 1 - source.capture_edge(PROBE_LINE_START[f] + 2 * PROBE_START)
+                         - PROBE_CAPTURE_EDGES) / 2;
+                probe_reads++;
+                probe_inside += int'(m >= 0 && m <= PROBE_LAST);
+                probe_late += int'(m > PROBE_LAST - 128 && m <= PROBE_LAST);
+                probe_aimed += int'(PROBE_READ_MOVE[r] == 0);
+                if (value !== sign_extend24(expected_words[word])) begin
+                    probe_wrong++;
+                    miss($sformatf("average %0d %s read at capture sample %0d of probe field %0d is 0x%06h, the memory holds 0x%06h (0x%06h at the capture sample)",
+                                   word / 2, word % 2 ? "Q" : "I", m, f, value[23:0], expected_words[word],
+                                   expected_words[2 * aim + r % 2]));
+                end
+            end
+        end
+        vid_running = 0;
+        wait_core(400);
+        $display("probe reads: %0d average words at 10 MHz in %0d probe captures, %0d inside a capture (%0d in its last 128 samples), %0d aimed at the capture's own read, %0d wrong",
+                 probe_reads, PROBE_FIELDS, probe_inside, probe_late, probe_aimed, probe_wrong);
+
+        // the same words with vid_clk stopped
+        foreach (words[i]) begin
+            reg_read(WIN_AVERAGE + words[i], value);
+            if (value !== sign_extend24(expected_words[words[i]])) begin
+                miss($sformatf("average %0d %s is 0x%06h after the probes, the model has 0x%06h", words[i] / 2,
+                               words[i] % 2 ? "Q" : "I", value[23:0], expected_words[words[i]]));
+            end
         end
     endtask
 
