@@ -1239,6 +1239,7 @@ module dragonet_chip_tb;
 
         run_interrupts(control);
         spi_random_timing();
+        read_taps_across_holds();
     endtask
 
     // spi frames at random rates and phases under drift
@@ -1311,6 +1312,108 @@ module dragonet_chip_tb;
     function automatic logic [23:0] coefficient_pattern(input int i);
         return 24'((i * 24'h3A5F1) ^ 24'h812345);
     endfunction
+
+    // coefficient reads across core_clk holds
+
+    // Back at a ratio of exactly five, the canceller runs steady slots of 10 cycles, and each
+    // hold of 15 cycles is followed by slots of 9 cycles until the backlog is gone. Every read
+    // at 10 MHz meets one hold, started 0 to 54 core_clk cycles after the rising spi_clk edge
+    // of bit 12, that is up to that of bit 16, and must be answered within the turnaround with
+    // the tap's value. The holds are 300 vid_clk cycles apart, so each one meets steady slots.
+    // Both words of tap 0 are read with the hold at every second cycle, word 0 at the even ones
+    // and word 1 at the odd ones, and every other word twice, once in each half of the range.
+    localparam real FIXED_VID_PHASE_NS = 6.6;
+    localparam int HOLD_READ_GAP = 300;
+    localparam int HOLD_READ_FIRST_BIT = 12;
+    localparam int HOLD_READ_CYCLES = 55;
+
+    longint last_hold_edge;
+
+    // core_clk at five vid_clk periods again, with vid_clk rising 6.6 ns after core_clk as on
+    // the fixed schedule
+    task automatic restore_fixed_ratio();
+        realtime core_rise;
+        real phase;
+        set_core_offset(0.0);
+        wait_core(4);
+        core_rise = $realtime;
+        @(posedge vid_clk);
+        phase = $realtime - core_rise;
+        phase -= core_period_ns * $floor(phase / core_period_ns);
+        vid_move_ns = FIXED_VID_PHASE_NS - phase;
+        if (vid_move_ns < 0.0) begin
+            vid_move_ns += core_period_ns;
+        end
+        vid_running = 0;
+        #(3.0 * vid_period_ns);
+        vid_running = 1;
+        wait_vid(HOLD_READ_GAP);
+        @(posedge core_clk);
+        core_rise = $realtime;
+        @(posedge vid_clk);
+        phase = $realtime - core_rise;
+        phase -= core_period_ns * $floor(phase / core_period_ns);
+        $display("spi: core_clk %0.3f ns, vid_clk rises %0.3f ns after core_clk", core_period_ns, phase);
+    endtask
+
+    task automatic read_across_hold(input int word, input int cycles, output logic [31:0] value);
+        while (source.edge_count < last_hold_edge + HOLD_READ_GAP - 33) begin
+            @(posedge vid_clk);
+        end
+        fork
+            reg_read(WIN_COEF + word, value);
+            begin
+                wait (spi.in_frame && spi.bit_index == HOLD_READ_FIRST_BIT);
+                #(cycles * core_period_ns);
+                @(posedge core_clk);
+                last_hold_edge = source.edge_count;
+                core_paused = 1;
+                #((CORE_HOLD_CYCLES + 0.25) * core_period_ns);
+                core_paused = 0;
+            end
+        join
+    endtask
+
+    task automatic read_taps_across_holds();
+        logic [31:0] value;
+        int reads;
+        int wrong[int];
+        int starts[$];
+        string list;
+        deadline_ns = $realtime + 2.0e6 + 1.2 * (HOLD_READ_CYCLES + 4 * taps) * HOLD_READ_GAP * vid_period_ns;
+        restore_fixed_ratio();
+        for (int i = 0; i < 2 * taps; i++) begin
+            reg_write(WIN_COEF + i, coefficient_pattern(i));
+        end
+        last_hold_edge = source.edge_count;
+        for (int word = 0; word < 2 * taps; word++) begin
+            starts.delete();
+            if (word < 2) begin
+                for (int start = word; start < HOLD_READ_CYCLES; start += 2) begin
+                    starts.push_back(start);
+                end
+            end
+            else begin
+                starts.push_back((5 * word) % (HOLD_READ_CYCLES / 2));
+                starts.push_back(HOLD_READ_CYCLES / 2 + (5 * word) % (HOLD_READ_CYCLES - HOLD_READ_CYCLES / 2));
+            end
+            foreach (starts[k]) begin
+                read_across_hold(word, starts[k], value);
+                reads++;
+                if (value !== sign_extend24(coefficient_pattern(word))) begin
+                    wrong[word]++;
+                    miss($sformatf("coefficient word %0d reads 0x%08h with core_clk held from %0d cycles after bit %0d, expected 0x%08h",
+                                   word, value, starts[k], HOLD_READ_FIRST_BIT, sign_extend24(coefficient_pattern(word))));
+                end
+            end
+        end
+        list = "";
+        foreach (wrong[word]) begin
+            list = {list, $sformatf(" 0x%03h (%0d)", WIN_COEF + word, wrong[word])};
+        end
+        $display("spi: %0d coefficient reads at 10 MHz across holds of %0d cycles from bit %0d to bit %0d, wrong at%s",
+                 reads, CORE_HOLD_CYCLES, HOLD_READ_FIRST_BIT, HOLD_READ_FIRST_BIT + 4, wrong.size() == 0 ? " no word" : list);
+    endtask
 
     task automatic expect_irq(input logic level, input string when);
         wait_core(2);
