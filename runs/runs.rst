@@ -747,3 +747,15 @@ before the clock tree. Area is the core's side and its utilization.
      - 0
      - 1,416 um, 72.9%
      - release-6.rst
+   * - bench-16
+     - 74945cd
+     - bench passes for the average window during a probe (``average_ntsc``) and coefficient
+       reads across core_clk holds (``spi``): both fail on release 1.5's RTL (8 and 18 misses),
+       each only with its own file of 1.5, and pass on 962ad31's; 93 s of runs against 87 s
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - bench-16.rst
