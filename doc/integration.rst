@@ -541,13 +541,15 @@ final database and DEF stay as they are.
 
 Release 1.5 is a metal-only ECO on the routed layout of 1.4 by the same rules: the four scan_out
 pads take their chains through spare and2 cells that test_mode opens (specification, ECO and
-spare cells). ``make gds`` rebuilds release 1.4's layout as ``build/flow/release14.def`` and
-``release14.gds``, and writes the ECO as ``final.def`` and ``final.gds``.
+spare cells). Release 1.6 is a metal-only function ECO on the routed layout of 1.5: a spare mux2
+and a spare inverter mend two register windows. ``make gds`` rebuilds release 1.4's layout as
+``build/flow/release14.def`` and ``release14.gds`` and release 1.5's as ``release15.def`` and
+``release15.gds``, and writes release 1.6 as ``final.def`` and ``final.gds``.
 
 ``make eco-report`` holds an ECO layout to these rules and writes what it changed to
 ``build/reports/eco_report.rst``, with a short summary on the console. By default it applies the
-metal-only rules (``ECO_MODE``) to release 1.5 against release 1.4: the base is read from
-``ECO_BASE_DEF`` and ``ECO_BASE_GDS`` (``build/flow/release14.def`` and ``release14.gds``) and
+metal-only rules (``ECO_MODE``) to release 1.6 against release 1.5: the base is read from
+``ECO_BASE_DEF`` and ``ECO_BASE_GDS`` (``build/flow/release15.def`` and ``release15.gds``) and
 the ECO from ``ECO_DEF`` and ``ECO_GDS`` (``final.def`` and ``final.gds``). The rehearsal is
 reported with ``ECO_DEF`` and ``ECO_GDS`` set to ``rehearsal.def`` and ``rehearsal.gds``. A function ECO is
 reported with ``ECO_MODE=``, and release 1.3's report traced the test_mode and scan_en

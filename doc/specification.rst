@@ -1042,11 +1042,35 @@ so no inverter is needed. Routing, splice, fill and checks are those of release 
      - -
      - 110.1 from the gates' centre
 
-A later function fix can join the same ECO. Each script listed in ECO_FUNCTION_PATCHES runs on
-the database after the scan_out gates, adds its new cells as ``eco_cells`` with one cell of each
-master, as the patch of release 1.2 does, and the stage then makes those cells in the nearest
-spare group by the rules of the rehearsal below, before the changed nets are routed. A fix that
-changes the function also needs its change to the RTL and its equivalence job.
+Release 1.6 mends two register windows (LMS section, Register-port windows; Canceller, Register
+port) as a metal-only function ECO on release 1.5's routed layout (flow variant eco16). Release
+1.5's layout is rebuilt as above, and its final DEF and GDS must have the digests of
+signoff-21's. Release 1.4's layout is rebuilt from release 1.4's RTL, which the flow takes from
+the present RTL with the two changed files as they were in a8159cf (``flow/base/rtl``). Each
+function patch finds its point by query on the database, adds its new cells as ``eco_cells`` with
+one cell of each master, as the patch of release 1.2 does, and the stage then makes those cells
+in the nearest spare group by the rules of the rehearsal below, before the changed nets are
+routed. The same patches applied to release 1.4's synthesized netlist must give a netlist
+equivalent to the RTL (``make eco-logical``), and so must the routed netlist.
+
+.. list-table:: Function patches of release 1.6 (eco-function-1)
+   :header-rows: 1
+
+   * - Patch
+     - Point found
+     - Change
+     - Spare cell
+   * - average bank address
+     - the or2 of capture_read and capture_write, whose loads select the capture's address for
+       both average banks
+     - the two loads that reach the banks' address pins move to a mux2 that passes
+       capture_write alone while capture_probe is high; the averager's clock enable keeps the or2
+     - spare_6_5_mux2_0, 127.6 um from the patch's pins
+   * - coefficient read
+     - the nor2 of stage[0] and stage[1] in the canceller
+     - the load whose cone ends only at coef_ack and the read data's clock gate moves to an
+       inverter of stage[1]; the coefficient changes keep the nor2
+     - spare_5_1_inv_0, 221.4 um from the patch's pins
 
 A metal-only fix on release 1.4's layout is rehearsed with the function patch of release 1.2 (flow
 variant rehearsal). The patch runs as above, and its two new cells are then made as the and2 and

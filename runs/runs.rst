@@ -772,3 +772,16 @@ before the clock tree. Area is the core's side and its utilization.
      - -
      - -
      - bench-16.rst
+   * - eco-function-1
+     - 903c6b1
+     - function ECO of release 1.6 on release 1.5's layout, metal only: a spare mux2 and a spare
+       inverter, 0 cells added or moved, 15 nets rerouted, ECO report without violation, frozen
+       11 of 11 against release 1.5; routed netlist equal to the RTL (10.5 s); timing and frozen
+       groups passed; no whole sign-off run
+     - +0.282 ns
+     - 0
+     - +0.058 ns (fast)
+     - -
+     - 0 (router)
+     - 1,416 um, 72.9%
+     - eco-function-1.rst
