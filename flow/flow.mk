@@ -11,9 +11,11 @@ BASE_NETLIST = $(abspath $(FLOW_BUILD)/../synth_base/dragonet_chip.v)
 RELEASE14_SDC = $(FLOW_ROOT)/flow/base/release14_func.sdc
 BASE_RTL_CHANGED = rtl/canceller.sv rtl/reference_averager.sv
 BASE_RTL_FILES = $(foreach file,$(RTL_FILES),$(if $(filter $(file),$(BASE_RTL_CHANGED)),flow/base/$(file),$(file)))
+# Any other goal that reads the release's layout, such as a single check after make gds, needs
+# RELEASE_LAYOUT=1, or make takes the layout from synthesis as its base and rebuilds it.
 BASE_LAYOUT_GOALS = gds eco-scanout eco-function base-check signoff
 
-ifneq ($(filter $(BASE_LAYOUT_GOALS),$(MAKECMDGOALS)),)
+ifneq ($(filter $(BASE_LAYOUT_GOALS),$(MAKECMDGOALS))$(RELEASE_LAYOUT),)
 export SCAN_OUT_GATE = 0
 export FLOW_SDC = $(RELEASE14_SDC)
 export FLOW_NETLIST = $(BASE_NETLIST)
@@ -581,7 +583,7 @@ spare-list-eco: $(SPARE_ECO_DEF)
 	mkdir -p $(REPORTS_DIR)
 	$(SPARE_LIST) --def $(SPARE_ECO_DEF) --run $(REPORTS_RUN) --output $(REPORTS_DIR)/spare_cells.rst \
 		> $(REPORTS_DIR)/spare_cells.log; status=$$?; cat $(REPORTS_DIR)/spare_cells.log; exit $$status
-	taken=$$(grep -h -o -E '^eco (scan_out: .* takes? [^ ]* through|spare: .* is) spare_[0-9a-z_]*' $(ECO_LOG) $(FUNCTION_LOG) | sed 's/.* //' | sort | paste -sd ' '); \
+	taken=$$(grep -h -o -E '^eco (scan_out: .* takes? [^ ]* through|spare: [^ ]* is) spare_[0-9a-z_]*' $(ECO_LOG) $(FUNCTION_LOG) | sed 's/.* //' | sort | paste -sd ' '); \
 	used=$$(grep -o '[0-9]* used ([^)]*)' $(REPORTS_DIR)/spare_cells.log | sed 's/.*(//; s/)//; s/,//g'); \
 	if [ -z "$$taken" ] || [ "$$taken" != "$$used" ]; then \
 		echo "spare-list-eco: the stage took '$$taken', the list marks '$$used'"; exit 1; fi; \
