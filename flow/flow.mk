@@ -443,7 +443,7 @@ handoff: $(FINAL_RESULTS)/6_final.def $(FINAL_DEF) \
 		--output $(HANDOFF_DIR)/views/slow.rules
 	$(PYTHON) $(FLOW_ROOT)/flow/corner_rules.py --rules $(PLATFORM_ROOT)/rcx_patterns.rules --capacitance 0.88 \
 		--output $(HANDOFF_DIR)/views/fast.rules
-	$(ECO_FLOW_MAKE) run RUN_SCRIPT=$(FLOW_ROOT)/flow/handoff_layout.tcl RUN_LOG_NAME_STEM=handoff_layout \
+	$(FUNCTION_FLOW_MAKE) run RUN_SCRIPT=$(FLOW_ROOT)/flow/handoff_layout.tcl RUN_LOG_NAME_STEM=handoff_layout \
 		HANDOFF_DIR=$(HANDOFF_DIR)
 	HANDOFF_LEFS="$(FLOW_LEFS)" HANDOFF_DEF=$(FINAL_DEF) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_RULES="$(HANDOFF_RULES)" \
 		$(EXTRACTOR) $(FLOW_ROOT)/flow/handoff_parasitics.tcl > $(HANDOFF_DIR)/views/parasitics.log 2>&1 \
@@ -451,7 +451,7 @@ handoff: $(FINAL_RESULTS)/6_final.def $(FINAL_DEF) \
 	for mode in func shift; do \
 		grep -v '^set_driving_cell' $(FLOW_ROOT)/constraints/$$mode.sdc > $(HANDOFF_DIR)/views/$${mode}_without_drivers.sdc || exit 1; \
 		for corner in $(HANDOFF_CORNERS); do \
-			$(ECO_FLOW_MAKE) run RUN_SCRIPT=$(FLOW_ROOT)/flow/handoff_liberty.tcl RUN_LOG_NAME_STEM=handoff_$${mode}_$$corner \
+			$(FUNCTION_FLOW_MAKE) run RUN_SCRIPT=$(FLOW_ROOT)/flow/handoff_liberty.tcl RUN_LOG_NAME_STEM=handoff_$${mode}_$$corner \
 				HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_SDC=$(HANDOFF_DIR)/views/$${mode}_without_drivers.sdc \
 				HANDOFF_MODE=$$mode HANDOFF_CORNER=$$corner || exit 1; \
 		done; \
