@@ -785,3 +785,26 @@ before the clock tree. Area is the core's side and its utilization.
      - 0 (router)
      - 1,416 um, 72.9%
      - eco-function-1.rst
+   * - signoff-22
+     - 2b715ec
+     - make signoff of release 1.6 (the function ECO on release 1.5's rebuilt layout): exit 0,
+       SIGNOFF OPEN, 30 passed, only the routing tool row open; frozen 11 of 11, 15 nets
+       rerouted; 37.20 mW
+     - +0.282 ns
+     - 0
+     - +0.058 ns (fast)
+     - -
+     - 0
+     - 1,416 um, 72.9%
+     - signoff-22.rst
+   * - ci-10
+     - 2b715ec
+     - CI target on a clean clone of release 1.6 with an empty HOME: exit 0 in 20.5 minutes at 4
+       threads, with the two new bench passes and the patches on release 1.4's netlist
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ci-10.rst

@@ -1,0 +1,33 @@
+ci-10: the CI target on a clean clone of release 1.6
+====================================================
+
+``.ci/run`` ran on a clean clone of the release commit 2b715ec with an empty HOME and
+``SIGNOFF_THREADS=4 PNR_THREADS=4``, which installs its packages with apt and calls ``make ci``.
+It ran beside signoff-22 and exited 0 after 20.5 minutes.
+
+::
+
+   N/A   lock         there is no ../shared/lock, so nothing was compared
+   PASS  design       14 of 14 items passed, 1 s
+   PASS  coverage     3 of 3 items passed, 181 s
+   PASS  bench        18 of 18 items passed, 229 s
+           note: the runs took 94 s in all; over 40 s makes gatesim and mutants slow
+   PASS  mutants      2 of 2 items passed, 1019 s
+           note: survivor 15 (all): rtl/spi_port.sv:91: u_core.u_spi_port.bit_count[0] stuck at 1 in 'bit_count == LAST_TURNAROUND_BIT', in the logic of u_core.u_spi_port.data_shift (Yosys's $eq, pin A, bit 0 of 6)
+           note: control: set aside by rule, without proof, and redrawn: 107. Each changes only a RAM's idle pins, unused reads or order of words, or scan mode
+   104 checks, 0 failed
+   scan chain 0: 2257 registers, scan_out gated by test_mode
+   equivalence check in build/equiv/placed: exit 0, wall 9.0 s of budget 540 s (1.7%), the hints decided every point
+   eco-patch-bad: twice stopped: eco patch: the patch is applied already (eco_upd_offer_select or eco_upd_offer exists)
+   pass  173 of 173 clock gates take their test enable from scan_en
+   SCAN CAPTURE PASS: 344 of 346 gate enable faults observed, 2 listed as redundant, 131072 patterns, seed 1
+
+The function checks of the sign-off command with the two new bench passes, the locked bench's
+twelve runs, the own checks' self-tests, synthesis, the cell count, the placement from synthesis
+of the present RTL with the scan_out gates in the stitch, the floorplan check and its three bad
+inputs, the placed equivalence, the patches of releases 1.2 and 1.6 on release 1.4's synthesized
+netlist (built by CI from ``flow/base/rtl``) with the bad inputs of the 1.2 patch, the early run,
+and the routed layout with the test enable count and the scan capture check all passed. CI's
+layout is the one from synthesis of release 1.6's RTL, not the release layout, which is release
+1.5's with the function ECO. A first CI run of 917c0c7 was stopped during its function checks, when
+its commit was replaced by 2b715ec, which changes only the hand-off stage.
