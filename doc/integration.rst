@@ -7,13 +7,19 @@ core pairs (VDD, VSS) at 1.2 V, four I/O pairs (IOVDD, IOVSS) at 3.3 V and one e
 beside the video outputs. The pins, registers and SPI frame are specified in the interface
 document (dragonet-gc interface).
 
-The views and tables belong to release 1.5, whose release commit is 99d4e8b (dragonet-gc
-release notes, Release 1.5). The tables below marked as generated are written by ``make reports``
+The views and tables belong to release 1.6, whose release commit is 2b715ec (dragonet-gc
+release notes, Release 1.6). The tables below marked as generated are written by ``make reports``
 from the routed layout and its sign-off run, and are committed under ``doc/handoff``. The layout
-is release 1.4's with a metal-only ECO, and the tables were generated in signoff-21 (``make
-signoff`` on a clean clone of the release commit). The pad list and the I/O budget table name no
+is release 1.4's with two metal-only ECOs, those of releases 1.5 and 1.6, and the tables were
+generated in signoff-22 (``make signoff`` on a clean clone of the release commit). The pad list and the I/O budget table name no
 run, so the sign-off command's rebuilt check, which holds them to the ones that a run builds,
 passes under any run name. The chip is not signed off (see Known limits).
+
+Release 1.6 mends two register windows (interface document, Memory windows and SPI frame): a
+read of the averaged reference during a probe capture and a read of tap 0 just after a core_clk
+hold now return the requested word within the turnaround. No pin, pad, register, mode, timing
+budget or supply changes at the board. The GDS, the netlists, the parasitics and the Liberty
+views changed with the layout. The LEF abstract and both SDC views are equal to release 1.5's.
 
 Release 1.5 holds each scan_out pad low in functional mode (Test mode and scan), which takes
 2.79 mW of pad power off the workload, and gives the board's clock requirements (Clocks). No
@@ -661,7 +667,7 @@ Known limits and weaknesses
        routing, a fault of the check; an own script shows every signal segment on Metal1 to
        Metal5
      - 43 nets counted
-     - signoff-5 to signoff-21, release-1 to release-6, ``signoff/pending``
+     - signoff-5 to signoff-22, release-1 to release-7, ``signoff/pending``
    * - echoes with a quadrature part, which one complex tap per delay cannot remove to -30 dB
        (bound derived in the LMS section)
      - near_echo -11.2 dB (bound -18.1 dB), window_echoes -21.7 dB (bound -23.1 dB)
@@ -670,9 +676,10 @@ Known limits and weaknesses
      - -49.1 dB NTSC, -49.9 dB PAL, tones within 2%, worst 0.9834
      - model cases, back-end response check
    * - mutants that survive the bench
-     - 15 (SPI turnaround compare) and 107 (history read wait) from 1.2, proved equivalent by an
-       open model checker under stated assumptions at 1.5; 14 and 103 at 1.0
-     - signoff-21, signoff-13, signoff-11, test plan
+     - 15 (SPI turnaround compare) from 1.2, proved equivalent by an open model checker with
+       scan_en low at 1.5; 107 (history read wait), a survivor up to 1.5, is set aside by the
+       sign-off's rule at 1.6; 14 and 103 at 1.0
+     - signoff-22, signoff-21, signoff-13, signoff-11, test plan
    * - the clock tolerance rests on a simulation without delays, in which a synchronizer that
        takes a word a cycle late stands as a hold one cycle longer
      - plus or minus 2,000 ppm specified with that cycle kept; -18,000 ppm without it

@@ -1,6 +1,54 @@
 dragonet-gc release notes
 =========================
 
+Release 1.6
+-----------
+
+Release commit: 2b715ec. The views, reports and figures of this release were built from
+that commit by ``make signoff`` with ``--record`` in a clean clone (run signoff-22), and the
+sign-off command's release run (run release-7) judged the same build.
+
+What changed
+~~~~~~~~~~~~
+
+Two register windows returned wrong data to the host. A read of the averaged reference
+(0x1000 to 0x13FF) issued while a probe captured could return the capture sample's word instead
+of the requested one, and a read of tap 0 (0x100, 0x101) at 10 MHz right after a core_clk hold
+of 15 cycles was answered after the SPI turnaround. Both windows now return the requested word
+within the turnaround (interface document, Memory windows and SPI frame). The mends are a
+metal-only function ECO on release 1.5's layout in a spare mux2 and a spare inverter: no cell
+was added, removed, moved or resized, and only Metal1 to Metal5 and Via1 to Via4 changed. The
+pads, the pin names, the registers and the timing budgets are those of 1.5.
+
+The documents were corrected where they misstated the chip: a short vid_clk stop between two
+core_clk holds counts only by its length, the history window holds a sample once the next one
+starts, the PAL subcarrier value of the power-up sequence is 0x2A098ACB, and the zero-tap output
+of a flat input is bounded as the back end section gives. They also define the pad-to-pad
+latency count, the SPI port's use of the raw reset, and the tolerance of a source's line length.
+
+Views: the GDS, the netlists, the parasitics and the Liberty views changed with the layout. The
+LEF abstract, the pad order, the pin names and the SDC constraints did not change.
+
+Verdicts
+~~~~~~~~
+
+- signoff-22, ``make signoff SIGNOFF_THREADS=10 PNR_THREADS=6 REPORTS_RUN=signoff-22
+  SIGNOFF_RECORD=--record`` on a clean clone of the release commit: SIGNOFF OPEN, 30 checks
+  passed, only the routing top-layer item open; ``make signoff`` exited 0 after 51 minutes;
+  rebuilt 2 of 2, frozen 11 of 11 against release 1.5's final layout with no cell changed and
+  15 nets rerouted, faults 3 of 3.
+- release-7, ``signoff run signoff/dragonet.toml --release`` on that build: exit 1, SIGNOFF
+  FAIL, 31 passed, failed: routing (top_layer, the tool row) only; record 18 of 18 against
+  signoff-22.
+
+Known limits
+~~~~~~~~~~~~
+
+The routing top-layer item of the sign-off command stays open as a ``tool:`` row, as in every
+release. The sign-off lock holds release 1.4's testbench, which passes unchanged (``make
+bench-locked``); the bench of 1.6 stands in files of its own until the lock is renewed. The other
+open items are listed in the README under Release 1.6.
+
 Release 1.5
 -----------
 

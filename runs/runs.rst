@@ -808,3 +808,14 @@ before the clock tree. Area is the core's side and its utilization.
      - -
      - -
      - ci-10.rst
+   * - release-7
+     - 2b715ec
+     - release run on signoff-22's build: exit 1, SIGNOFF FAIL, 31 passed, failed: routing
+       (top_layer, the tool row) only; record 18 of 18
+     - +0.282 ns
+     - 0
+     - +0.058 ns (fast)
+     - -
+     - 0
+     - 1,416 um, 72.9%
+     - release-7.rst
