@@ -7,7 +7,6 @@ It ran beside signoff-22 and exited 0 after 20.5 minutes.
 
 ::
 
-   N/A   lock         there is no ../shared/lock, so nothing was compared
    PASS  design       14 of 14 items passed, 1 s
    PASS  coverage     3 of 3 items passed, 181 s
    PASS  bench        18 of 18 items passed, 229 s
@@ -22,7 +21,8 @@ It ran beside signoff-22 and exited 0 after 20.5 minutes.
    pass  173 of 173 clock gates take their test enable from scan_en
    SCAN CAPTURE PASS: 344 of 346 gate enable faults observed, 2 listed as redundant, 131072 patterns, seed 1
 
-The function checks of the sign-off command with the two new bench passes, the locked bench's
+The lock check is not applicable in a clone outside the working tree. The function checks of
+the sign-off command with the two new bench passes, the locked bench's
 twelve runs, the own checks' self-tests, synthesis, the cell count, the placement from synthesis
 of the present RTL with the scan_out gates in the stitch, the floorplan check and its three bad
 inputs, the placed equivalence, the patches of releases 1.2 and 1.6 on release 1.4's synthesized

@@ -7,9 +7,9 @@ synthesized release 1.4's RTL (``flow/base/rtl``) with release 1.4's constraints
 1.4's layout with ``SCAN_OUT_GATE=0``, made release 1.5's scan_out ECO on it and release 1.6's
 function ECO on that, and checked both bases by digest::
 
-   /var/cache/dragonet/rel16/build/flow/release14.def: OK
-   /var/cache/dragonet/rel16/build/flow/release15.def: OK
-   /var/cache/dragonet/rel16/build/flow/release15.gds: OK
+   build/flow/release14.def: OK
+   build/flow/release15.def: OK
+   build/flow/release15.gds: OK
 
 It then ran the patches on release 1.4's synthesized netlist, the locked bench of release 1.4,
 the bad inputs of the patch and the base check, the pad list, the slack run and the I/O budgets,
