@@ -22,15 +22,18 @@ POLY_GAP_FILL = [(2.0, 0.8), (1.0, 0.8)]
 DEVICE_SPACING = 1.15
 
 # metal fill squares as (size, pitch) in um, large ones in open areas and small ones between the
-# wires of the core, and their spacing to drawn metal
-METAL_FILL = [(4.5, 5.5), (1.0, 1.6), (0.6, 1.1)]
+# wires of the core, and their spacing to drawn metal; the kit's rules M1Fil.a1 to M5Fil.a1 want
+# fill of 1 um or wider
+METAL_FILL = [(4.5, 5.5), (1.0, 1.6)]
 TOP_METAL_FILL = [(8.0, 11.0)]
 METAL_SPACING = 0.42
 TOP_METAL_SPACING = 3.0
 
-# Last, on the vertical layers, bars of 0.3 um by 2 um fit where two tracks of the 0.48 um
-# grid are free. They start 0.09 um right of a track, in the middle of the 0.1 um range that
-# keeps them 0.42 um from wires on the tracks beside.
+# Releases 1.4 to 1.6 also drew squares of 0.6 um and, on the vertical layers, bars of 0.3 um by
+# 2 um where two tracks of the 0.48 um grid were free, all narrower than M1Fil.a1 to M5Fil.a1
+# allow. --narrow-fill draws them again, only so that those releases' layouts rebuild as they were
+# for the digest checks of the ECOs' bases.
+NARROW_FILL = (0.6, 1.1)
 BAR_LAYERS = {"Metal2", "Metal4"}
 BAR = (0.3, 2.0)
 BAR_STEPS = (0.96, 2.5)
@@ -97,6 +100,8 @@ def main():
     parser.add_argument("--seal", help="GDS of the seal ring, copied flat into the top cell")
     parser.add_argument("--output", required=True)
     parser.add_argument("--layers", nargs="*", help="metal layers to fill, all if not given")
+    parser.add_argument("--narrow-fill", action="store_true",
+                        help="the narrow squares and bars of releases 1.4 to 1.6, for their rebuilds only")
     parser.add_argument("--keep-fill", help="GDS whose fill stays on every layer that --layers does not name, "
                         "in place of new device fill and of new fill there")
     arguments = parser.parse_args()
@@ -203,12 +208,13 @@ def main():
         # so only Metal2 fill goes over them.
         keep_out = blocks if name == "Metal2" else blocks + ring_fillers
         metal_room = room - keep_out.sized(keep) - drawn.sized(keep)
-        for size, pitch in TOP_METAL_FILL if top_metal else METAL_FILL:
+        squares = TOP_METAL_FILL if top_metal else METAL_FILL + ([NARROW_FILL] if arguments.narrow_fill else [])
+        for size, pitch in squares:
             count = add_fill(layout, top, metal_room, layer, size, (pitch, pitch), [(0, 0)])
             note(f"{name} fill {count} squares of {size} um")
             placed = db.Region(top.shapes(layout.layer(layer, FILLER)))
             metal_room -= placed.sized(round((pitch - size) / dbu))
-        if name in BAR_LAYERS:
+        if arguments.narrow_fill and name in BAR_LAYERS:
             for origin in BAR_ORIGINS:
                 count = add_fill(layout, top, metal_room, layer, BAR, BAR_STEPS, [(origin, 0)])
                 note(f"{name} fill {count} bars")

@@ -3,20 +3,21 @@ FLOW_BUILD ?= $(FLOW_ROOT)/build/flow
 BASE_NETLIST = $(abspath $(FLOW_BUILD)/../synth_base/dragonet_chip.v)
 
 # Release 1.4's layout must rebuild byte for byte as the ECOs' base, so every goal that builds
-# it turns the scan_out gate off, since its chains end on the pads, synthesizes release 1.4's RTL,
-# and reads release 1.4's functional constraints, whose scan_out bound and hold exception match no
-# path once the pads are gated. flow/base/release14_func.sdc is constraints/func.sdc of a8159cf,
-# and flow/base/rtl holds the files of a8159cf's RTL that release 1.6 changed, each written by git
-# show.
+# it turns the scan_out gate off, since its chains end on the pads, keeps the grid generator's via
+# arrays over the pads, synthesizes release 1.4's RTL, and reads release 1.4's functional
+# constraints, whose scan_out bound and hold exception match no path once the pads are gated.
+# flow/base/release14_func.sdc is constraints/func.sdc of a8159cf, and flow/base/rtl holds the
+# files of a8159cf's RTL that release 1.6 changed, each written by git show.
 RELEASE14_SDC = $(FLOW_ROOT)/flow/base/release14_func.sdc
 BASE_RTL_CHANGED = rtl/canceller.sv rtl/reference_averager.sv
 BASE_RTL_FILES = $(foreach file,$(RTL_FILES),$(if $(filter $(file),$(BASE_RTL_CHANGED)),flow/base/$(file),$(file)))
 # Any other goal that reads the release's layout, such as a single check after make gds, needs
 # RELEASE_LAYOUT=1, or make takes the layout from synthesis as its base and rebuilds it.
-BASE_LAYOUT_GOALS = gds eco-scanout eco-function base-check signoff
+BASE_LAYOUT_GOALS = gds eco-scanout eco-function eco-rules base-check signoff
 
 ifneq ($(filter $(BASE_LAYOUT_GOALS),$(MAKECMDGOALS))$(RELEASE_LAYOUT),)
 export SCAN_OUT_GATE = 0
+export PAD_VIAS_KEPT = 1
 export FLOW_SDC = $(RELEASE14_SDC)
 export FLOW_NETLIST = $(BASE_NETLIST)
 endif
@@ -27,7 +28,8 @@ FLOW_RESULTS = $(FLOW_BUILD)/results/ihp-sg13g2/dragonet/base
 FLOW_REPORTS = $(FLOW_BUILD)/reports/ihp-sg13g2/dragonet/base
 ECO_RESULTS = $(FLOW_BUILD)/results/ihp-sg13g2/dragonet/eco15
 FUNCTION_RESULTS = $(FLOW_BUILD)/results/ihp-sg13g2/dragonet/eco16
-FINAL_RESULTS = $(FUNCTION_RESULTS)
+RULES_RESULTS = $(FLOW_BUILD)/results/ihp-sg13g2/dragonet/eco17
+FINAL_RESULTS = $(RULES_RESULTS)
 PYTHON ?= python3
 LAYOUT_PYTHON ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),$(PYTHON))
 
@@ -50,7 +52,7 @@ FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile $(FLOW_VARIABL
 
 FLOORPLAN_INPUTS = $(FLOW_NETLIST) $(FLOW_SDC) $(FLOW_BUILD)/floorplan.mk \
 	$(addprefix $(FLOW_ROOT)/flow/,config.mk pads.tcl pad_ring.tcl tracks.tcl scan_swap.tcl \
-	macro_place.tcl rows.tcl pdn.tcl pad_straps.tcl supply_check.tcl)
+	macro_place.tcl rows.tcl pdn.tcl pad_straps.tcl pad_vias.tcl supply_check.tcl)
 PLACE_INPUTS = $(FLOW_RESULTS)/2_floorplan.odb \
 	$(addprefix $(FLOW_ROOT)/flow/,scan_stitch.tcl place_repair.tcl place_report.tcl)
 
@@ -193,7 +195,7 @@ RELEASE14_DEF = $(FLOW_BUILD)/release14.def
 RELEASE14_GDS = $(FLOW_BUILD)/release14.gds
 
 $(RELEASE14_GDS): $(FLOW_RESULTS)/6_1_merged.gds $(FLOW_BUILD)/seal_ring.gds $(FLOW_ROOT)/flow/fill.py
-	$(LAYOUT_PYTHON) $(FLOW_ROOT)/flow/fill.py --gds $< --def $(FLOW_RESULTS)/6_final.def \
+	$(LAYOUT_PYTHON) $(FLOW_ROOT)/flow/fill.py --gds $< --def $(FLOW_RESULTS)/6_final.def --narrow-fill \
 		--top dragonet_chip --seal $(FLOW_BUILD)/seal_ring.gds --output $@ > $(FLOW_BUILD)/release14_fill.log \
 		|| (cat $(FLOW_BUILD)/release14_fill.log; rm -f $@; exit 1)
 	cat $(FLOW_BUILD)/release14_fill.log
@@ -201,22 +203,27 @@ $(RELEASE14_GDS): $(FLOW_RESULTS)/6_1_merged.gds $(FLOW_BUILD)/seal_ring.gds $(F
 $(RELEASE14_DEF): $(FLOW_RESULTS)/6_final.def
 	cp $< $@
 
-# The bases must be release 1.4's layout as signoff-19 built it from commit a8159cf, and release
-# 1.5's as signoff-21 built it from 99d4e8b, which their final DEFs' digests show, and release 1.5's
-# GDS, whose fill the function ECO keeps. The bad input is the final DEF.
+# The bases must be release 1.4's layout as signoff-19 built it from commit a8159cf, release 1.5's
+# as signoff-21 built it from 99d4e8b and release 1.6's as signoff-22 built it from 2b715ec, which
+# their final DEFs' digests show, and the GDS of releases 1.5 and 1.6, whose fill the next ECO keeps.
+# The bad input is the final DEF.
 RELEASE14_DIGEST = 5223b793248bcba9b05032532ee76a213f49f5ccfceaacf8c686d38e3a97cfb0
 RELEASE15_DIGEST = 5416efa4ba1cdffa83ea1c6d0877c2dfb9155ac0e1d749a2ac226597ecd9809b
 RELEASE15_GDS_DIGEST = 0850167ae8b09e2fcd4ce18d93fe19e7f2f4ea938605394ac2cdc01cb0aa4fdc
+RELEASE16_DIGEST = ec992f11a38f5ca0de482afb14d85c8de8c85ffe10e6610b3a435ab5d7cfa0d4
+RELEASE16_GDS_DIGEST = f170ecc565b98f2f77d8974e9285fa1895bb5a525f1bba60088fd4dc23f29185
 
 .PHONY: base-check base-check-bad
 
-base-check: $(RELEASE14_DEF) $(RELEASE15_DEF) $(RELEASE15_GDS)
+base-check: $(RELEASE14_DEF) $(RELEASE15_DEF) $(RELEASE15_GDS) $(RELEASE16_DEF) $(RELEASE16_GDS)
 	echo "$(RELEASE14_DIGEST)  $(RELEASE14_DEF)" | sha256sum -c -
 	echo "$(RELEASE15_DIGEST)  $(RELEASE15_DEF)" | sha256sum -c -
 	echo "$(RELEASE15_GDS_DIGEST)  $(RELEASE15_GDS)" | sha256sum -c -
+	echo "$(RELEASE16_DIGEST)  $(RELEASE16_DEF)" | sha256sum -c -
+	echo "$(RELEASE16_GDS_DIGEST)  $(RELEASE16_GDS)" | sha256sum -c -
 
 base-check-bad: $(FINAL_DEF)
-	for digest in $(RELEASE14_DIGEST) $(RELEASE15_DIGEST); do \
+	for digest in $(RELEASE14_DIGEST) $(RELEASE15_DIGEST) $(RELEASE16_DIGEST); do \
 		if echo "$$digest  $(FINAL_DEF)" | sha256sum -c - > /dev/null 2>&1; then \
 			echo "base-check-bad: $(FINAL_DEF) has the digest of a base"; exit 1; fi; \
 	done
@@ -265,7 +272,7 @@ RELEASE15_DEF = $(FLOW_BUILD)/release15.def
 RELEASE15_GDS = $(FLOW_BUILD)/release15.gds
 
 $(RELEASE15_GDS): $(ECO_RESULTS)/6_1_merged.gds $(RELEASE14_GDS) $(FLOW_BUILD)/seal_ring.gds $(FLOW_ROOT)/flow/fill.py
-	$(LAYOUT_PYTHON) $(FLOW_ROOT)/flow/fill.py --gds $< --def $(ECO_RESULTS)/6_final.def \
+	$(LAYOUT_PYTHON) $(FLOW_ROOT)/flow/fill.py --gds $< --def $(ECO_RESULTS)/6_final.def --narrow-fill \
 		--top dragonet_chip --seal $(FLOW_BUILD)/seal_ring.gds --keep-fill $(RELEASE14_GDS) \
 		--layers $$(cat $(ECO_RESULTS)/5_7_eco_scanout_layers.txt) --output $@ > $(FLOW_BUILD)/release15_fill.log \
 		|| (cat $(FLOW_BUILD)/release15_fill.log; rm -f $@; exit 1)
@@ -283,7 +290,7 @@ FUNCTION_LOG = $(FLOW_BUILD)/logs/ihp-sg13g2/dragonet/eco16/5_8_eco_function.log
 
 .PHONY: eco-function
 
-eco-function: $(FINAL_DEF) $(FINAL_GDS)
+eco-function: $(RELEASE16_DEF) $(RELEASE16_GDS)
 
 $(FUNCTION_RESULTS)/5_8_eco_function.def: $(ECO_RESULTS)/6_final.def $(FUNCTION_PATCHES) \
 		$(addprefix $(FLOW_ROOT)/flow/,eco_function.tcl eco_query.tcl spare_take.tcl eco_metal_route.tcl \
@@ -310,18 +317,59 @@ $(FUNCTION_RESULTS)/6_1_merged.gds: $(FUNCTION_RESULTS)/6_final.def
 	$(FUNCTION_FLOW_MAKE) do-klayout_tech do-klayout do-gds-merged
 
 # The fill of release 1.5 stays on every layer that the function ECO left alone.
-$(FINAL_GDS): $(FUNCTION_RESULTS)/6_1_merged.gds $(RELEASE15_GDS) $(FLOW_BUILD)/seal_ring.gds $(FLOW_ROOT)/flow/fill.py
-	$(LAYOUT_PYTHON) $(FLOW_ROOT)/flow/fill.py --gds $< --def $(FUNCTION_RESULTS)/6_final.def \
+RELEASE16_DEF = $(FLOW_BUILD)/release16.def
+RELEASE16_GDS = $(FLOW_BUILD)/release16.gds
+
+$(RELEASE16_GDS): $(FUNCTION_RESULTS)/6_1_merged.gds $(RELEASE15_GDS) $(FLOW_BUILD)/seal_ring.gds $(FLOW_ROOT)/flow/fill.py
+	$(LAYOUT_PYTHON) $(FLOW_ROOT)/flow/fill.py --gds $< --def $(FUNCTION_RESULTS)/6_final.def --narrow-fill \
 		--top dragonet_chip --seal $(FLOW_BUILD)/seal_ring.gds --keep-fill $(RELEASE15_GDS) \
-		--layers $$(cat $(FUNCTION_RESULTS)/5_9_eco_function_layers.txt) --output $@ > $(FLOW_BUILD)/fill.log \
+		--layers $$(cat $(FUNCTION_RESULTS)/5_9_eco_function_layers.txt) --output $@ > $(FLOW_BUILD)/release16_fill.log \
+		|| (cat $(FLOW_BUILD)/release16_fill.log; rm -f $@; exit 1)
+	cat $(FLOW_BUILD)/release16_fill.log
+
+$(RELEASE16_DEF): $(FUNCTION_RESULTS)/6_final.def
+	cp $< $@
+
+# Rule ECO of release 1.7 on release 1.6's final database (flow variant eco17): the grid
+# generator's via arrays over the pads, which break TV2.a and TV2.b, come out (flow/pad_vias.tcl),
+# and the metal layers get the fill that M1Fil.a1 to M5Fil.a1 allow in place of the narrow fill of
+# releases 1.4 to 1.6. No cell and no signal wire changes.
+RULES_FLOW_MAKE = $(FLOW_MAKE) FLOW_VARIANT=eco17 DRAGONET_SDC=$(FLOW_ROOT)/constraints/func.sdc
+RULES_FILL_LAYERS = Metal1 Metal2 Metal3 Metal4 Metal5
+
+.PHONY: eco-rules
+
+eco-rules: $(FINAL_DEF) $(FINAL_GDS)
+
+$(RULES_RESULTS)/6_1_fill.odb: $(FUNCTION_RESULTS)/6_final.def $(addprefix $(FLOW_ROOT)/flow/,eco_rules.tcl pad_vias.tcl supply_check.tcl)
+	mkdir -p $(RULES_RESULTS)
+	cp $(FUNCTION_RESULTS)/6_final.odb $(RULES_RESULTS)/release16.odb
+	cp $(FUNCTION_RESULTS)/6_final.sdc $(RULES_RESULTS)/release16.sdc
+	rm -f $@
+	$(RULES_FLOW_MAKE) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco_rules.tcl RUN_LOG_NAME_STEM=5_10_eco_rules
+	test -f $@
+
+$(RULES_RESULTS)/6_final.def: $(RULES_RESULTS)/6_1_fill.odb
+	cp $(RULES_RESULTS)/6_1_fill.sdc $(RULES_RESULTS)/6_final.sdc
+	$(RULES_FLOW_MAKE) do-6_report
+
+$(RULES_RESULTS)/6_1_merged.gds: $(RULES_RESULTS)/6_final.def
+	$(RULES_FLOW_MAKE) do-klayout_tech do-klayout do-gds-merged
+
+# The device and top metal fill of release 1.6 stays, and Metal1 to Metal5 are filled again.
+$(FINAL_GDS): $(RULES_RESULTS)/6_1_merged.gds $(RELEASE16_GDS) $(FLOW_BUILD)/seal_ring.gds $(FLOW_ROOT)/flow/fill.py
+	$(LAYOUT_PYTHON) $(FLOW_ROOT)/flow/fill.py --gds $< --def $(RULES_RESULTS)/6_final.def \
+		--top dragonet_chip --seal $(FLOW_BUILD)/seal_ring.gds --keep-fill $(RELEASE16_GDS) \
+		--layers $(RULES_FILL_LAYERS) --output $@ > $(FLOW_BUILD)/fill.log \
 		|| (cat $(FLOW_BUILD)/fill.log; rm -f $@; exit 1)
 	cat $(FLOW_BUILD)/fill.log
 
-$(FINAL_DEF): $(FUNCTION_RESULTS)/6_final.def
+$(FINAL_DEF): $(RULES_RESULTS)/6_final.def
 	cp $< $@
 
-# the DEFs and GDS of releases 1.4 and 1.5 as well, the bases of the ECOs and the frozen start
-gds: $(RELEASE14_DEF) $(RELEASE14_GDS) $(RELEASE15_DEF) $(RELEASE15_GDS) $(FINAL_GDS) $(FINAL_DEF)
+# the DEFs and GDS of releases 1.4 to 1.6 as well, the bases of the ECOs and the frozen start
+gds: $(RELEASE14_DEF) $(RELEASE14_GDS) $(RELEASE15_DEF) $(RELEASE15_GDS) $(RELEASE16_DEF) $(RELEASE16_GDS) \
+	$(FINAL_GDS) $(FINAL_DEF)
 
 # The function patches of releases 1.2 and 1.6, found by query, on the synthesized netlist of
 # release 1.4's RTL, which holds 1.2's fix already and lacks 1.6's: the patched netlist must be
@@ -443,7 +491,7 @@ handoff: $(FINAL_RESULTS)/6_final.def $(FINAL_DEF) \
 		--output $(HANDOFF_DIR)/views/slow.rules
 	$(PYTHON) $(FLOW_ROOT)/flow/corner_rules.py --rules $(PLATFORM_ROOT)/rcx_patterns.rules --capacitance 0.88 \
 		--output $(HANDOFF_DIR)/views/fast.rules
-	$(FUNCTION_FLOW_MAKE) run RUN_SCRIPT=$(FLOW_ROOT)/flow/handoff_layout.tcl RUN_LOG_NAME_STEM=handoff_layout \
+	$(RULES_FLOW_MAKE) run RUN_SCRIPT=$(FLOW_ROOT)/flow/handoff_layout.tcl RUN_LOG_NAME_STEM=handoff_layout \
 		HANDOFF_DIR=$(HANDOFF_DIR)
 	HANDOFF_LEFS="$(FLOW_LEFS)" HANDOFF_DEF=$(FINAL_DEF) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_RULES="$(HANDOFF_RULES)" \
 		$(EXTRACTOR) $(FLOW_ROOT)/flow/handoff_parasitics.tcl > $(HANDOFF_DIR)/views/parasitics.log 2>&1 \
@@ -451,7 +499,7 @@ handoff: $(FINAL_RESULTS)/6_final.def $(FINAL_DEF) \
 	for mode in func shift; do \
 		grep -v '^set_driving_cell' $(FLOW_ROOT)/constraints/$$mode.sdc > $(HANDOFF_DIR)/views/$${mode}_without_drivers.sdc || exit 1; \
 		for corner in $(HANDOFF_CORNERS); do \
-			$(FUNCTION_FLOW_MAKE) run RUN_SCRIPT=$(FLOW_ROOT)/flow/handoff_liberty.tcl RUN_LOG_NAME_STEM=handoff_$${mode}_$$corner \
+			$(RULES_FLOW_MAKE) run RUN_SCRIPT=$(FLOW_ROOT)/flow/handoff_liberty.tcl RUN_LOG_NAME_STEM=handoff_$${mode}_$$corner \
 				HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_SDC=$(HANDOFF_DIR)/views/$${mode}_without_drivers.sdc \
 				HANDOFF_MODE=$$mode HANDOFF_CORNER=$$corner || exit 1; \
 		done; \

@@ -204,6 +204,15 @@ define_pdn_grid -existing -name pad_straps
 add_pdn_connect -grid pad_straps -layers {TopMetal1 TopMetal2}
 pdngen
 
+# The generator's arrays over the pads break the kit's TopVia2 rules. Release 1.4's layout, the
+# base of the ECOs, still holds them (PAD_VIAS_KEPT=1).
+source $::env(DRAGONET_FLOW)/pad_vias.tcl
+if {[info exists ::env(PAD_VIAS_KEPT)] && $::env(PAD_VIAS_KEPT) eq "1"} {
+    puts "pad straps: via arrays over pads kept"
+} else {
+    puts "pad straps: [remove_pad_vias $block] via arrays over pads removed"
+}
+
 # every strap must reach its ring, through a via where the layers differ
 proc overlap {a b} {
     lassign $a ax0 ay0 ax1 ay1

@@ -440,6 +440,8 @@ def main():
     parser.add_argument("--layer-names", help="the kit's KLayout layer properties, for the layer names")
     parser.add_argument("--metal-only", action="store_true",
                         help="hold the ECO to a change of the routing layers only: no cell added, removed or moved")
+    parser.add_argument("--may-differ", action="append", default=[], metavar="LAYER",
+                        help="with --metal-only, a layer besides Metal1 to Metal5 and Via1 to Via4 that may differ")
     parser.add_argument("--distribution", action="append", default=[], metavar="NAME=INSTANCE/PIN",
                         help="a signal followed from this output through buffers and inverters")
     parser.add_argument("--top", default="dragonet_chip")
@@ -468,7 +470,10 @@ def main():
             raise ReadError("no cell LEF given, which the connections and distributions need")
         if args.metal_only:
             known = {name.split(".")[0] for name in names.values()}
-            missing = [layer for layer in HELD_LAYERS + ROUTING_LAYERS if layer not in known]
+            missing = [layer for layer in HELD_LAYERS + ROUTING_LAYERS + tuple(args.may_differ) if layer not in known]
+            held = [layer for layer in args.may_differ if layer in HELD_LAYERS]
+            if held:
+                raise ReadError("--may-differ names %s, which a metal-only change must hold" % ", ".join(held))
             if missing:
                 raise ReadError("the layer properties name no %s, which a metal-only report holds"
                                 % ", ".join(missing) if names else "a metal-only report needs --layer-names")
@@ -500,9 +505,9 @@ def main():
                   "input that is connected in the base must stay connected, every net whose pins changed must "
                   "have one driver, and the pins, die area, rows and tracks must not change. In the GDS, which "
                   "is compared layer by layer on the flattened top cell %s, only the routing layers Metal1 to "
-                  "Metal5 and Via1 to Via4 may differ." % (
+                  "Metal5 and Via1 to Via4%s may differ." % (
                       literal(paths[1]), literal(paths[3]), literal(paths[0]), literal(paths[2]),
-                      literal(args.top)), ""]
+                      literal(args.top), "".join(", and %s" % layer for layer in args.may_differ)), ""]
     else:
         lines += ["The ECO layout (%s, %s) is compared with its base (%s, %s). Every cell of the base other "
                   "than a fill cell must keep its place, orientation and master, and the pins, die area, rows "
@@ -849,14 +854,17 @@ def main():
                          "differs (violation)" if differ else "unchanged" if keys else "in neither GDS"])
         sections += list_table("Layers that a metal-only change must leave as they are", ["Layer", "Purposes in the "
                                "GDS", "XOR area (um2)", "Verdict"], rows)
+        allowed = ROUTING_LAYERS + tuple(args.may_differ)
+        named = "Metal1 to Metal5, Via1 to Via4 and %s" % ", ".join(args.may_differ) if args.may_differ else \
+            "Metal1 to Metal5 and Via1 to Via4"
         others = [key for key in sorted(layers) if layers[key] is not None
-                  and names.get(key, "").split(".")[0] not in ROUTING_LAYERS + HELD_LAYERS]
+                  and names.get(key, "").split(".")[0] not in allowed + HELD_LAYERS]
         for key in others:
             violations.append("layer %s (%d/%d), which is no routing layer, differs by %.3f um2"
                               % (names.get(key, "unnamed"), key[0], key[1], layers[key][0]))
-        sections += ["Other layers that differ outside Metal1 to Metal5 and Via1 to Via4 (violations): %s."
-                     % ", ".join("%s (%d/%d)" % (names.get(key, "unnamed"), *key) for key in others) if others else
-                     "No other layer outside Metal1 to Metal5 and Via1 to Via4 differs.", ""]
+        sections += ["Other layers that differ outside %s (violations): %s."
+                     % (named, ", ".join("%s (%d/%d)" % (names.get(key, "unnamed"), *key) for key in others)) if others
+                     else "No other layer outside %s differs." % named, ""]
     summary.append("GDS: %d of %d layers differ%s" % (len(changed_rows), len(layers), (
         " (%s)" % ", ".join("%s %s um2" % (row[1], row[2]) for row in changed_rows)) if changed_rows else ""))
 
@@ -868,7 +876,7 @@ def main():
     elif args.metal_only:
         lines += ["No violation: no cell is added, removed, moved, turned or resized, every input that was connected "
                   "is connected and every changed net has one driver, the pins, die area, rows and tracks are "
-                  "unchanged, and only routing layers differ in the GDS.", ""]
+                  "unchanged, and only routing layers%s differ in the GDS." % "".join(" and " + layer for layer in args.may_differ), ""]
     else:
         lines += ["No violation: every base cell other than fill is where it was, with its orientation and master, "
                   "and the pins, die area, rows and tracks are unchanged.", ""]

@@ -193,17 +193,17 @@ unit-power-bad:
 		--report $(POWER_BAD_DIR)/report.json,'FAIL  clock power')
 
 # What an ECO layout changed against the layout that it was made on, and the clock gates' distance
-# from their registers in a routed DEF. The ECO is the function ECO on release 1.5's layout (make
-# eco-function), a metal-only change, and the check then fails on any cell added, removed, moved,
+# from their registers in a routed DEF. The ECO is the rule ECO on release 1.6's layout (make
+# eco-rules), a metal-only change, and the check then fails on any cell added, removed, moved,
 # turned or resized, fill and spare cells included, on an input left open or a changed net without
 # one driver, on any change to the pins, die area, rows or tracks, and on a GDS layer other than
-# Metal1 to Metal5 and Via1 to Via4 that differs. ECO_MODE= applies the rules of a function ECO
-# instead, which adds cells.
-ECO_BASE_DEF ?= $(RELEASE15_DEF)
-ECO_BASE_GDS ?= $(RELEASE15_GDS)
+# Metal1 to Metal5, Via1 to Via4 and TopVia2 that differs. ECO_MODE= applies the rules of a
+# function ECO instead, which adds cells.
+ECO_BASE_DEF ?= $(RELEASE16_DEF)
+ECO_BASE_GDS ?= $(RELEASE16_GDS)
 ECO_DEF ?= $(FINAL_DEF)
 ECO_GDS ?= $(FINAL_GDS)
-ECO_MODE ?= --metal-only
+ECO_MODE ?= --metal-only --may-differ TopVia2
 ECO_REPORT ?= $(REPORTS_DIR)/eco_report.rst
 ECO_THREADS ?= 8
 ECO_LAYER_NAMES = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp

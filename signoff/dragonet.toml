@@ -11,17 +11,18 @@ synth = "$build/synth/dragonet_chip.v"
 def = "$build/flow/final.def"
 gds = "$build/flow/final.gds"
 
-# Release 1.6 is a metal-only function ECO on release 1.5's final layout, which is itself a
-# metal-only ECO on release 1.4's. Both are rebuilt from their commits and held to signoff-19's and
-# signoff-21's DEFs by digest (make base-check). The check holds every listed layer, so the list
-# names the layers that the ECO leaves alone: all but Metal1 to Metal5 and Via1 to Via4, which the
-# ECO stage found in the old and new wires of the nets whose pins changed. Releases 1.4 and 1.5
-# kept release 1.3's board pinout, so ports and pin order against release 1.5 keep that pinout too.
+# Release 1.7 is release 1.6's final layout with the grid generator's via arrays over the pads
+# taken out and the metal layers filled again; release 1.6 is a metal-only function ECO on release
+# 1.5's layout, which is a metal-only ECO on release 1.4's. All three are rebuilt from their commits
+# and held to signoff-19's, signoff-21's and signoff-22's DEFs by digest (make base-check). The
+# check holds every listed layer, so the list names every layer of the DEF but those of the removed
+# via arrays, TopMetal1, TopVia2 and TopMetal2. Releases 1.4 to 1.6 kept release 1.3's board pinout, so ports and pin
+# order against release 1.6 keep that pinout too.
 [frozen]
-start = "$build/flow/release15.def"
+start = "$build/flow/release16.def"
 keep = ["placement", "clock_tree", "ports", "pins", "pin_order", "outline", "base_layers"]
-layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
-reason = "two register window mends in spare cells and metal alone"
+layers = ["Metal1", "Via1", "Metal2", "Via2", "Metal3", "Via3", "Metal4", "Via4", "Metal5", "TopVia1"]
+reason = "via arrays over the pads that break the kit's TopVia2 rules removed, no other change to the database"
 
 # The layout holds the pad cells and the flow's bond pads, which the kit's list of LEFs lacks.
 # Their models come with the kit, so they are not listed as macros.
@@ -170,7 +171,7 @@ fails = "crossings:synchroniser/u_core.u_spi_port.req_toggle"
 
 [[fault]]
 name = "clock_gate_test_enable_on_test_mode"
-build = "python3 tests/cases/clock_gate_test_pin.py --netlist build/flow/results/ihp-sg13g2/dragonet/eco16/6_final.v --pad pad_test_mode --gate u_core.u_canceller.u_slot_start_gate.gate_cell --output build/flow/results/ihp-sg13g2/dragonet/eco16/6_final.v"
+build = "python3 tests/cases/clock_gate_test_pin.py --netlist build/flow/results/ihp-sg13g2/dragonet/eco17/6_final.v --pad pad_test_mode --gate u_core.u_canceller.u_slot_start_gate.gate_cell --output build/flow/results/ihp-sg13g2/dragonet/eco17/6_final.v"
 command = "make scan-capture"
 says = "SCAN CAPTURE FAIL"
-needs = ["build/flow/results/ihp-sg13g2/dragonet/eco16/6_final.v", "build/flow/reports/ihp-sg13g2/dragonet/base/scan_chains.rpt"]
+needs = ["build/flow/results/ihp-sg13g2/dragonet/eco17/6_final.v", "build/flow/reports/ihp-sg13g2/dragonet/base/scan_chains.rpt"]
