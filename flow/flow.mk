@@ -445,7 +445,7 @@ SIGNOFF_LAYOUT_CHECKS = scan-shift-bad exceptions-bad check-layers equiv-routed 
 	gate-distance gate-distance-bad spare-list-bad test-enable-count test-enable-count-bad \
 	scan-capture scan-capture-bad pinout-extract-bad equiv-logical eco-rehearsal-bad \
 	eco-scanout-bad eco-function-bad eco-report eco-report-bad spare-list-eco scan-out-quiet \
-	scan-out-quiet-bad
+	scan-out-quiet-bad kit-drc kit-drc-bad
 
 signoff:
 	$(MAKE) synth

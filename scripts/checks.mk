@@ -218,3 +218,47 @@ pinout-extract:
 pinout-extract-bad:
 	mkdir -p $(CHECKS_DIR)
 	$(call CHECKS_EXPECT_FAIL,pinout_extract,$(PINOUT_EXTRACT) --def $(CHECKS_DEF) --output $(CHECKS_DIR)/pinout_bad.def,'has digest .* not $(RELEASE13_DIGEST)')
+
+# The kit's main and maximal DRC decks on windows of the GDS: the four pad ring bands, which hold
+# every pad, bond pad, strap and ring joint, and four core windows, in the logic of both bands, at
+# the waveform SRAM's pin edge and at the core's south-west corner. The sign-off's drc runs the
+# main deck alone on a die of this size, and did not show the via arrays over the pads.
+# kit-drc-die runs the core in four quarters instead, the whole die, in about an hour. The bad
+# input is release 1.6's GDS in one window at the west pads and one in the core, which must show
+# TV2.a, TV2.b, M1Fil.a1 and M2Fil.a1.
+KIT_DRC_RUNNER = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/run_drc.py
+KIT_DRC_JOBS ?= 6
+KIT_DRC_BANDS = south=0,0,2200,400 north=0,1800,2200,2200 west=0,400,400,1800 east=1800,400,2200,1800
+KIT_DRC_WINDOWS = $(KIT_DRC_BANDS) core_logic_s=1300,650,1500,850 core_logic_n=1200,1400,1400,1600 \
+	core_sram_pins=900,1050,1100,1250 core_corner=400,400,600,600
+KIT_DRC_DIE_WINDOWS = $(KIT_DRC_BANDS) core_sw=400,400,1100,1100 core_se=1100,400,1800,1100 \
+	core_nw=400,1100,1100,1800 core_ne=1100,1100,1800,1800
+KIT_DRC_BAD_WINDOWS = west_pads=0,400,400,700 core_logic=900,700,1100,900
+KIT_DRC = $(CHECKS_LAYOUT_PYTHON) scripts/kit_drc.py --top dragonet_chip --runner $(KIT_DRC_RUNNER) \
+	--margin 25 --jobs $(KIT_DRC_JOBS)
+
+.PHONY: kit-drc kit-drc-die kit-drc-bad
+
+kit-drc: $(CHECKS_GDS)
+	rm -rf $(CHECKS_DIR)/kit_drc
+	mkdir -p $(REPORTS_DIR)
+	$(KIT_DRC) --gds $(CHECKS_GDS) $(addprefix --window ,$(KIT_DRC_WINDOWS)) --folder $(CHECKS_DIR)/kit_drc \
+		--run "$(REPORTS_RUN)" --output $(REPORTS_DIR)/kit_drc.rst
+
+kit-drc-die: $(CHECKS_GDS)
+	rm -rf $(CHECKS_DIR)/kit_drc_die
+	mkdir -p $(REPORTS_DIR)
+	$(KIT_DRC) --gds $(CHECKS_GDS) $(addprefix --window ,$(KIT_DRC_DIE_WINDOWS)) --folder $(CHECKS_DIR)/kit_drc_die \
+		--run "$(REPORTS_RUN)" --output $(REPORTS_DIR)/kit_drc_die.rst
+
+kit-drc-bad: $(RELEASE16_GDS)
+	rm -rf $(CHECKS_DIR)/kit_drc_bad
+	mkdir -p $(CHECKS_DIR)/kit_drc_bad
+	$(KIT_DRC) --gds $(RELEASE16_GDS) $(addprefix --window ,$(KIT_DRC_BAD_WINDOWS)) --folder $(CHECKS_DIR)/kit_drc_bad \
+		--output $(CHECKS_DIR)/kit_drc_bad/report.rst > $(CHECKS_DIR)/kit_drc_bad.log 2>&1; status=$$?; \
+	cat $(CHECKS_DIR)/kit_drc_bad.log; \
+	if [ $$status != 1 ]; then echo "kit-drc-bad: release 1.6's GDS was not failed (exit $$status)"; exit 1; fi; \
+	for rule in TV2.a TV2.b M1Fil.a1 M2Fil.a1; do \
+		grep -q "^marker  [a-z_]* $$rule " $(CHECKS_DIR)/kit_drc_bad.log || { echo "kit-drc-bad: no $$rule marker"; exit 1; }; \
+	done; \
+	echo "kit-drc-bad: release 1.6's GDS failed with TV2.a, TV2.b, M1Fil.a1 and M2Fil.a1 markers"

@@ -11,7 +11,8 @@ REPORTS_COMMITTED = doc/handoff
 REPORTS_RUN ?= unnamed
 REPORTS_COMMIT ?= $(shell git rev-parse --short HEAD)
 PAD_LIST = $(REPORTS_DIR)/pad_list.rst
-REPORT_FILES = pad_list.rst io_budgets.rst timing.rst ir_em.rst ir_drop.png liberty_check.rst spare_cells.rst eco_report.rst gate_distance.rst
+REPORT_FILES = pad_list.rst io_budgets.rst timing.rst ir_em.rst ir_drop.png liberty_check.rst spare_cells.rst eco_report.rst gate_distance.rst \
+	kit_drc.rst
 
 .PHONY: pad-list port-timing io-budgets timing-excerpts ir-report handoff-check reports reports-update \
 	pad-list-bad io-budgets-bad spare-list spare-list-bad eco-picture
