@@ -234,8 +234,10 @@ KIT_DRC_WINDOWS = $(KIT_DRC_BANDS) core_logic_s=1300,650,1500,850 core_logic_n=1
 KIT_DRC_DIE_WINDOWS = $(KIT_DRC_BANDS) core_sw=400,400,1100,1100 core_se=1100,400,1800,1100 \
 	core_nw=400,1100,1100,1800 core_ne=1100,1100,1800,1800
 KIT_DRC_BAD_WINDOWS = west_pads=0,400,400,700 core_logic=900,700,1100,900
+# Seal.n wants the passivation around the seal ring unbroken, which a window's cut always breaks;
+# the sign-off's drc runs it on the whole die.
 KIT_DRC = $(CHECKS_LAYOUT_PYTHON) scripts/kit_drc.py --top dragonet_chip --runner $(KIT_DRC_RUNNER) \
-	--margin 25 --jobs $(KIT_DRC_JOBS)
+	--margin 25 --whole-die Seal.n --jobs $(KIT_DRC_JOBS)
 
 .PHONY: kit-drc kit-drc-die kit-drc-bad
 

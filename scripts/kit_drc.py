@@ -7,7 +7,8 @@ window's inner part: the margin only keeps shapes that the cut makes narrow away
 left out only along a cut inside the die. The kit's blocks (its SRAMs, pad cells and the bond pads)
 are checked in the same window by themselves as well, and a marker that they give alone, the same
 rule at the same place, is listed and not counted, since the kit's layout of a block is taken as
-right. Exit status 0 with no counted marker, 1 with counted markers, 2 where a window could not be
+right. A rule that holds for the whole die or seal ring (--whole-die) cannot hold in a window,
+and its markers are listed and not counted. Exit status 0 with no counted marker, 1 with counted markers, 2 where a window could not be
 cut, checked or read."""
 
 import argparse
@@ -124,6 +125,7 @@ def run_decks(runner, python, name, path, top, folder, parts):
 
 
 def read_markers(report):
+    import klayout.db  # binds the shape types that the report's values return
     import klayout.rdb as rdb
 
     database = rdb.ReportDatabase("")
@@ -156,6 +158,8 @@ def main():
     parser.add_argument("--margin", type=float, default=5.0, help="um cut around each window and not counted")
     parser.add_argument("--kit-blocks", default=r"RM_IHPSG13_|sg13g2_IOPad|sg13g2_Corner|sg13g2_Filler\d|bondpad",
                         help="names of the kit's blocks, a regular expression matched at the start")
+    parser.add_argument("--whole-die", action="append", default=[], metavar="RULE",
+                        help="a rule of the whole die or seal ring, whose markers a window cannot judge")
     parser.add_argument("--jobs", type=int, default=4, help="windows checked side by side")
     parser.add_argument("--parts", type=int, default=2, help="parts of the main deck for each window")
     parser.add_argument("--folder", required=True)
@@ -192,6 +196,7 @@ def main():
                                  % (run, status, len(found)))
             markers[run] = found
         counted = collections.OrderedDict()
+        whole_die = {name: collections.Counter() for name in names}
         for name in names:
             _, kit_path, inner = cuts[name]
             kit_markers = collections.Counter((rule, str(box)) for rule, box in markers.get(name + "_kit", []))
@@ -201,6 +206,9 @@ def main():
             for rule, box in markers[name]:
                 if box.right < inner[0] or box.left > inner[2] or box.top < inner[1] or box.bottom > inner[3]:
                     margin_only += 1
+                    continue
+                if rule in args.whole_die:
+                    whole_die[name][rule] += 1
                     continue
                 if kit_markers[(rule, str(box))] > 0:
                     kit_markers[(rule, str(box))] -= 1
@@ -222,14 +230,20 @@ def main():
              "touches the window itself; markers in the margin along a cut inside the die are left out, since the "
              "cut makes shapes there narrow. The kit's blocks (cells matching ``%s``) are checked in the same window "
              "by themselves too, and a marker that they give alone, of the same rule at the same place, is listed "
-             "and not counted." % ("``%s``" % args.top, args.margin, args.kit_blocks), "",
+             "and not counted." % ("``%s``" % args.top, args.margin, args.kit_blocks), ""]
+    if args.whole_die:
+        lines += ["The markers of %s, a rule of the whole die or seal ring that no window can hold, are listed "
+                  "and not counted." % ", ".join("``%s``" % rule for rule in args.whole_die), ""]
+    lines += [
              ".. list-table:: Windows (um)", "   :header-rows: 1", "",
              "   * - Window", "     - Checked part", "     - Markers counted", "     - Left out in the margin",
-             "     - The kit's blocks' own, by rule", "     - Time (s)"]
+             "     - The kit's blocks' own, by rule", "     - Whole-die rules",
+             "     - Run time (s), window and blocks alone"]
     for name, (rules, margin_only, kit_own, elapsed, inner) in counted.items():
         lines += ["   * - %s" % name, "     - (%.1f, %.1f) to (%.1f, %.1f)" % tuple(inner),
                   "     - %d" % sum(len(boxes) for boxes in rules.values()), "     - %d" % margin_only,
                   "     - %s" % (", ".join("%s %d" % item for item in sorted(kit_own.items())) or "none"),
+                  "     - %s" % (", ".join("%s %d" % item for item in sorted(whole_die[name].items())) or "none"),
                   "     - %.0f" % elapsed]
     lines += [""]
     print("kit DRC of %s on %d windows" % (args.gds, len(counted)))
@@ -239,9 +253,10 @@ def main():
             places = "; ".join("(%.2f, %.2f)" % (box.center().x, box.center().y) for box in boxes[:LISTED])
             rows.append((name, rule, len(boxes), places))
             print("marker  %s %s %d at %s" % (name, rule, len(boxes), places))
-        print("window  %s: %d counted, %d in the margin, the kit's blocks' own: %s, %.0f s"
+        print("window  %s: %d counted, %d in the margin, the kit's blocks' own: %s, whole-die rules: %s, %.0f s"
               % (name, sum(len(boxes) for boxes in rules.values()), margin_only,
-                 ", ".join("%s %d" % item for item in sorted(kit_own.items())) or "none", elapsed))
+                 ", ".join("%s %d" % item for item in sorted(kit_own.items())) or "none",
+                 ", ".join("%s %d" % item for item in sorted(whole_die[name].items())) or "none", elapsed))
     if rows:
         lines += [".. list-table:: Markers by window and rule", "   :header-rows: 1", "",
                   "   * - Window", "     - Rule", "     - Markers", "     - First places (um)"]
