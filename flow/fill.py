@@ -26,6 +26,10 @@ DEVICE_SPACING = 1.15
 # fill of 1 um or wider
 METAL_FILL = [(4.5, 5.5), (1.0, 1.6)]
 TOP_METAL_FILL = [(8.0, 11.0)]
+# Metal2, which the core's vertical wires and the SRAMs leave the least room, takes its squares at
+# the kit's smallest fill spacing of 0.42 um (M2Fil.b): at the pitches above, the two 800 um
+# windows over the SRAMs' middle row held 24.8% and 24.6% of Metal2, under the kit's 25% (M2Fil.h).
+METAL2_FILL = [(4.5, 4.92), (1.0, 1.42)]
 METAL_SPACING = 0.42
 TOP_METAL_SPACING = 3.0
 
@@ -208,7 +212,12 @@ def main():
         # so only Metal2 fill goes over them.
         keep_out = blocks if name == "Metal2" else blocks + ring_fillers
         metal_room = room - keep_out.sized(keep) - drawn.sized(keep)
-        squares = TOP_METAL_FILL if top_metal else METAL_FILL + ([NARROW_FILL] if arguments.narrow_fill else [])
+        if top_metal:
+            squares = TOP_METAL_FILL
+        elif arguments.narrow_fill:
+            squares = METAL_FILL + [NARROW_FILL]
+        else:
+            squares = METAL2_FILL if name == "Metal2" else METAL_FILL
         for size, pitch in squares:
             count = add_fill(layout, top, metal_room, layer, size, (pitch, pitch), [(0, 0)])
             note(f"{name} fill {count} squares of {size} um")
