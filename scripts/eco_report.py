@@ -407,11 +407,19 @@ def compare_gds(args):
             for column in range(box.left // cell, box.right // cell + 1):
                 for row in range(box.bottom // cell, box.top // cell + 1):
                     grid.setdefault((column, row), []).append(number)
+        # A polygon lies in the one cluster that holds its corner. Clusters whose box misses the
+        # corner are passed by, and the point test, whose time grows with a cluster's points (a
+        # refilled layer merges into a few clusters of millions), runs on the smaller ones first
+        # and not at all on the last one left.
         areas = [0] * len(clusters)
+        points = [cluster.num_points() for cluster in clusters]
+        boxes = [cluster.bbox() for cluster in clusters]
         for polygon in difference.each():
             corner = next(polygon.each_point_hull())
-            for number in grid.get((corner.x // cell, corner.y // cell), []):
-                if clusters[number].inside(corner):
+            candidates = sorted((number for number in grid.get((corner.x // cell, corner.y // cell), [])
+                                 if boxes[number].contains(corner)), key=lambda number: points[number])
+            for index, number in enumerate(candidates):
+                if index == len(candidates) - 1 or clusters[number].inside(corner):
                     areas[number] += polygon.area()
                     break
         if sum(areas) != difference.area():
