@@ -7,13 +7,21 @@ core pairs (VDD, VSS) at 1.2 V, four I/O pairs (IOVDD, IOVSS) at 3.3 V and one e
 beside the video outputs. The pins, registers and SPI frame are specified in the interface
 document (dragonet-gc interface).
 
-The views and tables belong to release 1.6, whose release commit is 2b715ec (dragonet-gc
-release notes, Release 1.6). The tables below marked as generated are written by ``make reports``
+The views and tables belong to release 1.7, whose release commit is d26ffea (dragonet-gc
+release notes, Release 1.7). The tables below marked as generated are written by ``make reports``
 from the routed layout and its sign-off run, and are committed under ``doc/handoff``. The layout
-is release 1.4's with two metal-only ECOs, those of releases 1.5 and 1.6, and the tables were
-generated in signoff-22 (``make signoff`` on a clean clone of the release commit). The pad list and the I/O budget table name no
-run, so the sign-off command's rebuilt check, which holds them to the ones that a run builds,
-passes under any run name. The chip is not signed off (see Known limits).
+is release 1.4's with two metal-only ECOs, those of releases 1.5 and 1.6, and the rule ECO of
+release 1.7, and the tables were generated in signoff-23 (``make signoff`` on a clean clone of
+the release commit). The pad list and the I/O budget table name no run, so the sign-off
+command's rebuilt check, which holds them to the ones that a run builds, passes under any run
+name. The chip is not signed off (see Known limits).
+
+Release 1.7 changes no cell, signal wire, pin, pad, register, mode, timing budget or supply. It
+removes 18 TopVia2 arrays that the grid generator had put over supply pads and bond pads, which
+broke the kit's TopVia2 rules beside the cells' own arrays, and replaces the fill narrower than
+1 um on Metal1 to Metal5 (GDS). The GDS and the DEF changed. The final database's netlist,
+constraints and parasitics are byte for byte those of release 1.6, and the hand-off views are
+written from it.
 
 Release 1.6 mends two register windows (interface document, Memory windows and SPI frame): a
 read of the averaged reference during a probe capture and a read of tap 0 just after a core_clk
@@ -135,8 +143,13 @@ GDS
 ~~~
 
 The GDS is the stock merge of the routed database, with the kit's seal ring and the chip's own
-metal fill written flat into the top cell (``flow/fill.py``). Its pins are the 70 um bond pads
-on TopMetal2, labelled with the port name, or with the net name on supply pads.
+fill written flat into the top cell (``flow/fill.py``): Activ and GatPoly squares, metal squares
+of 4.5 um and 1 um on Metal1 to Metal5 (on Metal2 0.42 um apart) and of 8 um on TopMetal1 and
+TopMetal2. Its pins are the
+70 um bond pads on TopMetal2, labelled with the port name, or with the net name on supply pads.
+Beside the sign-off's DRC, which runs the kit's main deck, the kit's main and maximal decks run on
+windows of the GDS (``make kit-drc``: the four pad ring bands and four core windows; ``make
+kit-drc-die``: the whole die), with the report in ``doc/handoff/kit_drc.rst``.
 
 LEF abstract
 ~~~~~~~~~~~~
@@ -548,14 +561,18 @@ final database and DEF stay as they are.
 Release 1.5 is a metal-only ECO on the routed layout of 1.4 by the same rules: the four scan_out
 pads take their chains through spare and2 cells that test_mode opens (specification, ECO and
 spare cells). Release 1.6 is a metal-only function ECO on the routed layout of 1.5: a spare mux2
-and a spare inverter mend two register windows. ``make gds`` rebuilds release 1.4's layout as
-``build/flow/release14.def`` and ``release14.gds`` and release 1.5's as ``release15.def`` and
-``release15.gds``, and writes release 1.6 as ``final.def`` and ``final.gds``.
+and a spare inverter mend two register windows. Release 1.7 is a rule ECO on the routed layout of
+1.6: 18 supply via arrays over the pads come out and Metal1 to Metal5 are filled again, with no
+cell and no signal net changed. ``make gds`` rebuilds release 1.4's layout as
+``build/flow/release14.def`` and ``release14.gds``, release 1.5's as ``release15.def`` and
+``release15.gds`` and release 1.6's as ``release16.def`` and ``release16.gds``, and writes release
+1.7 as ``final.def`` and ``final.gds``.
 
 ``make eco-report`` holds an ECO layout to these rules and writes what it changed to
 ``build/reports/eco_report.rst``, with a short summary on the console. By default it applies the
-metal-only rules (``ECO_MODE``) to release 1.6 against release 1.5: the base is read from
-``ECO_BASE_DEF`` and ``ECO_BASE_GDS`` (``build/flow/release15.def`` and ``release15.gds``) and
+metal-only rules (``ECO_MODE``) to release 1.7 against release 1.6, with TopVia2 allowed to
+differ beside Metal1 to Metal5 and Via1 to Via4 (``--may-differ``): the base is read from
+``ECO_BASE_DEF`` and ``ECO_BASE_GDS`` (``build/flow/release16.def`` and ``release16.gds``) and
 the ECO from ``ECO_DEF`` and ``ECO_GDS`` (``final.def`` and ``final.gds``). The rehearsal is
 reported with ``ECO_DEF`` and ``ECO_GDS`` set to ``rehearsal.def`` and ``rehearsal.gds``. A function ECO is
 reported with ``ECO_MODE=``, and release 1.3's report traced the test_mode and scan_en
@@ -667,7 +684,16 @@ Known limits and weaknesses
        routing, a fault of the check; an own script shows every signal segment on Metal1 to
        Metal5
      - 43 nets counted
-     - signoff-5 to signoff-22, release-1 to release-7, ``signoff/pending``
+     - signoff-5 to signoff-23, release-1 to release-8, ``signoff/pending``
+   * - the sign-off's DRC runs the kit's main deck alone; the kit's main and maximal decks run on
+       windows of the GDS beside it, in ``make signoff`` on the pad ring bands and four core
+       windows only, and on the whole die once on this layout
+     - no marker counted
+     - ``doc/handoff/kit_drc.rst`` (signoff-23), kit-drc-1
+   * - markers that the kit's blocks give alone in a window are listed and not counted, and
+       Seal.n, which a window's cut always breaks, is left to the sign-off's DRC of the whole die
+     - the SRAMs' Metal1 pins off the 5 nm grid, recommended pad rules of the pads and bond pads
+     - ``doc/handoff/kit_drc.rst``
    * - echoes with a quadrature part, which one complex tap per delay cannot remove to -30 dB
        (bound derived in the LMS section)
      - near_echo -11.2 dB (bound -18.1 dB), window_echoes -21.7 dB (bound -23.1 dB)

@@ -1,6 +1,60 @@
 dragonet-gc release notes
 =========================
 
+Release 1.7
+-----------
+
+Release commit: d26ffea. The views, reports and figures of this release were built by ``make
+signoff`` with ``--record`` in a clean clone of f054d26, whose files differ only in the ECO
+report's script, and the last own checks of that run ran with d26ffea's script on the same build
+(run signoff-23). The sign-off command's release run (run release-8) judged the same build.
+
+What changed
+~~~~~~~~~~~~
+
+The GDS of release 1.6 broke four of the kit's rules that the sign-off's DRC did not show, since
+it runs the kit's main deck alone on a die of this size and does not look into the pad cells.
+The grid generator had put TopVia2 arrays of its own over 18 places in the supply pads and bond
+pads, offset from the cells' own arrays, which together broke the TopVia2 width and spacing
+(TV2.a, TV2.b). The metal fill held squares of 0.6 um and bars of 0.3 um, narrower than the
+1 um that the kit's maximal deck allows for fill (M1Fil.a1 to M5Fil.a1). Release 1.7 removes
+those via arrays, whose pads join the two top metals themselves, and fills Metal1 to Metal5
+again with squares of 4.5 um and 1 um only. No cell, no signal wire, no pin and no netlist
+changed; the pads, the registers, the timing budgets and every timing and power figure are those
+of 1.6.
+
+The kit's main and maximal decks now run on windows of the GDS beside the sign-off command
+(``make kit-drc``, in ``make signoff``: the four pad ring bands and four core windows; ``make
+kit-drc-die``: the whole die), with markers that the kit's own blocks give alone listed and not
+counted.
+
+Views: the GDS and the DEF changed. The netlist, the constraints and the parasitics of the final
+database are byte for byte those of 1.6, and the hand-off views are written from it.
+
+Verdicts
+~~~~~~~~
+
+- signoff-23, ``make signoff SIGNOFF_THREADS=8 PNR_THREADS=6 REPORTS_RUN=signoff-23
+  SIGNOFF_RECORD=--record`` on a clean clone of f054d26: SIGNOFF OPEN, 30 checks passed, only the
+  routing top-layer item open; drc 3 of 3 with density, frozen 17 of 17 against release 1.6's
+  final layout with no cell changed and VDD and VSS rerouted, faults 3 of 3. ``make signoff`` was
+  stopped in the ECO report, whose cluster step ran over 10 minutes on the refilled Metal2; that
+  report and the later own checks ran one by one on the same build with d26ffea's script, and
+  every one passed and failed on its bad input, the kit DRC on windows among them (no marker; on release 1.6's GDS TV2.a, TV2.b and M1Fil.a1 to M5Fil.a1).
+- release-8, ``signoff run signoff/dragonet.toml --release`` on that build: exit 1, SIGNOFF FAIL,
+  31 passed, failed: routing (top_layer, the tool row) only; record 18 of 18 against signoff-23.
+- kit-drc-1 and kit-drc-2: the kit's main and maximal decks on the whole die, with no marker
+  but Seal.n, which every window's cut breaks.
+
+Known limits
+~~~~~~~~~~~~
+
+The routing top-layer item of the sign-off command stays open as a ``tool:`` row, as in every
+release. The sign-off lock holds release 1.4's testbench, which passes unchanged (``make
+bench-locked``). The kit DRC of ``make signoff`` covers the pad ring and four core windows; the
+whole die was checked once on this layout (kit-drc-1). The other open items are listed in the
+README under Release 1.7.
+
 Release 1.6
 -----------
 

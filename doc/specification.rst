@@ -838,14 +838,19 @@ The core ring is 10 um wide on TopMetal1 and TopMetal2, with straps 4 um wide at
 75.6 um on both layers. The cells' Metal1 rails reach the straps through via stacks. Each SRAM
 has Metal5 straps 2 um wide at a pitch of 10 um across its Metal4 supply pins, joined to
 TopMetal1, and VDDARRAY is tied to VDD. Only the twelve core supply pads feed the ring, each
-through a strap of 20 um on its own top layer.
+through a strap of 20 um on its own top layer. The pad cells and bond pads join their own
+TopMetal1 and TopMetal2 through TopVia2 arrays of their own. Where a strap or a pad pin gives the
+grid generator both top layers of one supply over a pad, it adds an array there as well, offset
+from the cell's, and the two together break the kit's TopVia2 width and spacing (TV2.a, TV2.b);
+the flow removes every supply via that lies inside a pad cell or bond pad (``flow/pad_vias.tcl``),
+18 in this layout. Releases 1.4 to 1.6 held them.
 
 Release 1.4 keeps the grid as it is in the smaller core: the same ring, strap widths and pitch,
 which give 18 or 19 straps a net on each top layer over the core of 1,416 um (about 21 in the
 core of 1,619 um), fed from the same twelve core supply pads through straps across the pad
 channel of 40 um. The straps carry about 1.15 times the current each over lengths shorter by
-about the same ratio. The sign-off's IR check found a worst static drop of 0.31% of a rail on the
-workload (3% allowed), and the own current density check a worst ratio of 0.419 of the
+about the same ratio. The sign-off's IR check found a worst static drop of 0.30% of a rail on the
+workload (3% allowed; 0.31% before release 1.7 took the via arrays over the pads out), and the own current density check a worst ratio of 0.419 of the
 technology LEF's limit (Metal1 on VSS).
 
 ECO and spare cells
@@ -1071,6 +1076,16 @@ equivalent to the RTL (``make eco-logical``), and so must the routed netlist.
      - the load whose cone ends only at coef_ack and the read data's clock gate moves to an
        inverter of stage[1]; the coefficient changes keep the nor2
      - spare_5_1_inv_0, 221.4 um from the patch's pins
+
+Release 1.7 changes no cell and no signal wire. On release 1.6's final database (flow variant
+eco17), whose DEF and GDS must have signoff-22's digests, it takes out the grid generator's via
+arrays over the pad cells and bond pads (Power), and it fills Metal1 to Metal5 again with squares
+of 4.5 um and 1 um only, on Metal2 at the kit's smallest fill spacing of 0.42 um so that every
+800 um window holds the kit's 25%, keeping release 1.6's Activ, GatPoly, TopMetal1 and TopMetal2
+fill. The
+fill of releases 1.4 to 1.6 also had squares of 0.6 um and, on Metal2 and Metal4, bars of
+0.3 um, narrower than the kit's 1 um minimum for fill (M1Fil.a1 to M5Fil.a1); the flow draws
+them only to rebuild those releases for the digest checks.
 
 A metal-only fix on release 1.4's layout is rehearsed with the function patch of release 1.2 (flow
 variant rehearsal). The patch runs as above, and its two new cells are then made as the and2 and

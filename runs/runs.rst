@@ -819,3 +819,59 @@ before the clock tree. Area is the core's side and its utilization.
      - 0
      - 1,416 um, 72.9%
      - release-7.rst
+   * - kit-drc-1
+     - 5c0776a
+     - the kit's main and maximal decks on the whole die of the rule ECO's trial build, eight
+       windows: only Seal.n, which every cut breaks, counted (28 at the ring); no other marker
+     - -
+     - -
+     - -
+     - -
+     - 0 but Seal.n
+     - -
+     - kit-drc-1.rst
+   * - kit-drc-2
+     - f054d26
+     - the same on the release's Metal2 alone over the whole die: no marker
+     - -
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - kit-drc-2.rst
+   * - ci-11
+     - f054d26
+     - CI target on a clean clone of release 1.7 with an empty HOME: exit 0 in 25.9 minutes at 4
+       threads, the pad straps of the layout from synthesis without the via arrays over the pads
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ci-11.rst
+   * - signoff-23
+     - f054d26, d26ffea
+     - make signoff of release 1.7 (the rule ECO on release 1.6's rebuilt layout): SIGNOFF OPEN,
+       30 passed, only the routing tool row open; drc 3 of 3; frozen 17 of 17, VDD and VSS
+       rerouted; kit DRC on windows no marker; stopped in the ECO report and finished target by
+       target with d26ffea's report script
+     - +0.282 ns
+     - 0
+     - +0.058 ns (fast)
+     - -
+     - 0
+     - 1,416 um, 72.9%
+     - signoff-23.rst
+   * - release-8
+     - f054d26
+     - release run on signoff-23's build: exit 1, SIGNOFF FAIL, 31 passed, failed: routing
+       (top_layer, the tool row) only; record 18 of 18
+     - +0.282 ns
+     - 0
+     - +0.058 ns (fast)
+     - -
+     - 0
+     - 1,416 um, 72.9%
+     - release-8.rst
