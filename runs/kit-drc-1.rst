@@ -1,5 +1,5 @@
 kit-drc-1: the kit's main and maximal decks on the whole die of release 1.7
-==========================================================================
+===========================================================================
 
 The kit's runner ran the main deck and the maximal deck, without the density rules, on eight
 windows that cover the die of release 1.7's layout: the four pad ring bands (south and north

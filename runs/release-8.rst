@@ -1,5 +1,5 @@
 release-8: the sign-off command's release run on release 1.7
-=============================================================
+============================================================
 
 ``signoff run signoff/dragonet.toml --release -j 8 -D build=build --out build/signoff/release``
 ran in signoff-23's clean clone of f054d26 on its build, with its own output folder, after the
